@@ -17,8 +17,6 @@ module sram_1p #(
     input  wire [63:0]                   bist_din
 );
 
-    localparam ADDR_BITS = $clog2(WORDS);
-
     wire [63:0] mask = {64{1'b1}};
 
     generate
@@ -52,7 +50,7 @@ module sram_1p #(
     // The macros forbid any access in the cycle before and the cycle after A_BIST_EN changes.
     wire access = men | bist_men;
 
-    no_access_near_bist_switch: assert property (@(posedge clk) $changed(bist_en) |-> !access && !$past(access))
+    no_access_near_bist_switch: assert property (@(posedge clk) (bist_en == $past(bist_en)) || (!access && !$past(access)))
         else $error("SRAM accessed next to a change of A_BIST_EN");
 
 endmodule
