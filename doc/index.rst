@@ -1,0 +1,13 @@
+Ambleside-FEC
+=============
+
+Ambleside-FEC is the photon-counting demapper and layered LDPC decoder of the optical ground-station receiver,
+hardened as one flat macro on IHP SG13G2 at 120 MHz. It decodes one codeword of 1,536 slots every 12,288 cycles
+and sends the 512 information bits exactly 12,160 cycles after the codeword's last slot.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,554 @@
+Ambleside-FEC specification
+===========================
+
+Ambleside-FEC is the demapper and LDPC decoder of the optical ground-station receiver. The detector front end
+delivers one slot every eight cycles of the 120 MHz clock, as an early and a late half-slot photon count. We keep
+the counts of a whole codeword of 1,536 slots in SRAM, estimate the link's signal and background levels, turn
+every slot into a log-likelihood ratio (LLR) and decode the codeword with layered offset min-sum while the next
+codeword arrives. Estimation and decoding alternate for at most three rounds and 18 iterations in all. The 512
+information bits and a status word leave on a 32-bit stream exactly 12,160 cycles after the codeword's last slot,
+and a phase correction goes back to the front end once per codeword. The block sustains one codeword per 12,288
+cycles, which is 5.0 Mb/s of decoded data.
+
+The block is one flat macro on IHP SG13G2 with eight single-port SRAMs and about 32,000 standard cells. What is
+seen at its ports is specified in :doc:`interface`, and the bit-exact model in ``model/`` follows this document.
+
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Work
+   * - ``slot_ingest``
+     - Takes beats, parses configuration packets, checks codeword length and spacing, totals the counts and packs
+       eight slots a word into the history SRAM
+   * - ``config_regs``
+     - Holds the configuration and copies it for each codeword when its decoding starts
+   * - ``channel_estimator``
+     - Signal and background means, the 64-entry log table and the 31-entry LLR table of each round
+   * - ``llr_generator``
+     - Reads the history, maps every count to its LLR and hands 32 LLRs a block to the lanes
+   * - ``decode_scheduler``
+     - Base-matrix ROM, layer, iteration and round sequencing, syndrome stop, the frame timer, and the owner of
+       every memory in every cycle
+   * - ``shift_network``
+     - 32-lane by 8-bit cyclic rotator, two register stages
+   * - ``check_node_lane``
+     - One lane of offset min-sum, instanced 32 times
+   * - ``timing_tracker``
+     - Early-minus-late error over the pulse slots and the loop filter
+   * - ``output_unit``
+     - Output words, status word and phase strobe
+   * - ``bist_port``
+     - BIST port registers, macro select and read-data multiplexer
+   * - ``history_memory``, ``posterior_memory``, ``edge_memory``
+     - SRAM banks with their read registers
+
+A codeword arrives over 12,288 cycles and is written to one half of the history SRAM while the previous codeword,
+in the other half, is decoded. When the last slot is accepted, the scheduler captures the configuration and runs
+the rounds. Each round starts with an estimate of the means, from which the estimator builds the round's LLR
+table. The LLR generator then reads the whole history once and loads the posterior memory, 32 LLRs at a time,
+through the shift network and the lanes. The decoder iterates over the 32 layers of the code until the syndrome
+stop or the round's share of the iteration cap. After the last round one more pass over the history gives the
+timing error, and at the fixed time the output unit reads the 16 information columns and sends them with the
+status word.
+
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Quantity
+     - Format
+     - Range
+   * - Half-slot counts e (early) and l (late)
+     - unsigned, 4 bits, saturated by the front end
+     - 0 to 15
+   * - Slot count k = e + l
+     - unsigned, 5 bits
+     - 0 to 30
+   * - Codeword total T
+     - unsigned, 16 bits
+     - 0 to 46,080
+   * - Means λs (signal) and λb (background)
+     - unsigned, 13 bits with 8 fraction bits
+     - 1/256 to 8191/256
+   * - Logarithms
+     - unsigned, units of 1/4096
+     -
+   * - Channel LLR and edge message R
+     - signed, 6 bits, quarter steps
+     - −31 to +31
+   * - Posterior P
+     - signed, 8 bits, quarter steps
+     - −127 to +127
+   * - Q = P − R
+     - signed, 9 bits
+     - −158 to +158
+   * - Timing error and loop integrator
+     - signed, 16 bits
+     - ±32,767
+   * - Phase correction
+     - signed, 12 bits
+     - −2048 to 2047
+
+Saturation of LLRs, messages, posteriors and the integrator is symmetric, so a w-bit signed value is held within
+±(2\ :sup:`w−1` − 1). The hard decision of a value is its sign bit. A decision of 1 means a pulse, which is coded
+bit 1, and a positive LLR favours no pulse.
+
+
+The code
+--------
+
+The link uses a rate-1/3 quasi-cyclic LDPC code of 1,536 coded bits, 512 of them information. Coded bit n is
+slot n of the codeword in arrival order, which sits in block column n / 32 (rounded down) at position n mod 32.
+The information bits are n = 0 to 511, in block columns 0 to 15.
+
+The base matrix has 32 rows (the layers) and 48 block columns of 32-by-32 circulants. It has 160 nonzero blocks
+and every row has degree 5. Row 0 has four information blocks and every other row three. The parity part is a
+staircase of identities. Row r holds column 16 + r and, for r > 0, column 15 + r, both with shift 0, so the model
+encodes in linear time. There are no four-cycles, meaning that wherever two rows share two columns, their four
+shifts do not close a loop modulo 32.
+
+A block (r, c) with shift s connects check m of layer r, which is lane m, to coded bit 32c + ((m + s) mod 32).
+For example, block (0, 3) has shift 21, so lane 0 of layer 0 sees bit 117 and lane 15 sees bit 100. The nonzero
+blocks are numbered e = 0 to 159 in row order, columns ascending within a row, and each layer handles its five
+blocks in that order. The number e is also the block's word in the edge memory.
+
+The model encodes with the staircase. The parity block p\ :sub:`0` (column 16) is the sum of row 0's information
+contributions, and p\ :sub:`r` (column 16 + r) is p\ :sub:`r−1` plus row r's contributions, all modulo 2. The
+contribution of an information block (r, c) with shift s to check m is information bit 32c + ((m + s) mod 32).
+
+The table below is written by ``doc/gen_base_table.py`` from the model. The script checks every property above
+and refuses to write the table if one fails, and ``--check`` compares the committed table with the model.
+
+.. include:: base_matrix_table.rst
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_history``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - Slot counts of two codewords
+   * - ``u_post0`` to ``u_post3``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - Posteriors, 48 words of 256 bits across the four
+   * - ``u_edge0`` to ``u_edge2``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Edge messages, 160 words of 192 bits across the three
+
+The history holds two halves. Half 0 uses words 0 to 191 and half 1 words 256 to 447, so address bit 8 selects
+the half. The first codeword accepted after reset goes to half 0 and the half alternates with every accepted
+codeword, while a dropped codeword leaves it unchanged. Word w of a half holds slots 8w to 8w + 7, with slot
+8w + j in bits 8j + 7 to 8j exactly as it arrived on ``s_axis_tdata`` (early count in the upper nibble).
+
+Posterior word c holds block column c. Macro ``u_post``\ *k* holds lanes 8k to 8k + 7, lane m at bits
+8(m mod 8) + 7 to 8(m mod 8). Edge word e holds the 32 messages of nonzero block e. Bits 0 to 47 of ``u_edge0``,
+``u_edge1`` and ``u_edge2`` serve lanes 0 to 7, 8 to 15 and 24 to 31, lane m at bits 6(m mod 8) + 5 to
+6(m mod 8). Lanes 16 to 23 have no edge macro in their corner and use bits 48 to 63 of all three, lane 16 + i at
+bits 6i + 5 to 6i of the 48-bit word {``u_edge2``\ [63:48], ``u_edge1``\ [63:48], ``u_edge0``\ [63:48]}.
+
+Read data is registered at once by a register at the macro's pins, because clock to output at the slow corner is
+5.15 ns for the 64- and 256-word macros and 6.42 ns for the 512-word one. Byte masks and ``A_DLY`` are tied high.
+Contents are never trusted after a reset, since every round's first iteration reads the edge messages as zero and
+every round loads all posteriors.
+
+
+Decoding
+--------
+
+Rotations
+~~~~~~~~~
+
+The posterior of a column stays in the rotation of the last layer that wrote it, so that one shift network on the
+read side serves every access and the lanes write back without rotating. Column c is stored with rotation ρ(c),
+which means that position m of the stored word holds the posterior of bit 32c + ((m + ρ(c)) mod 32). A read of
+block (r, c) with shift s rotates the word by δ = (s − ρ(c)) mod 32, so that lane m receives stored position
+(m + δ) mod 32. The lanes write position m back unrotated, and ρ(c) becomes s. After an LLR load every ρ is 0.
+Reads for hard decisions (estimation, timing and output) rotate by δ = (−ρ(c)) mod 32 and return the bits in
+natural order.
+
+For example, row 0 writes column 3 with shift 21, and the next row to use column 3 is row 5, with shift 3. Row 5
+reads column 3 with δ = (3 − 21) mod 32 = 14 and leaves it with ρ = 3.
+
+Layer arithmetic
+~~~~~~~~~~~~~~~~
+
+Each lane m works through the five blocks j = 0 to 4 of the layer, with column c\ :sub:`j`, shift
+s\ :sub:`j` and edge word e\ :sub:`j`. In the first half of the layer, for each block:
+
+* P\ :sub:`j` is the rotated posterior and R\ :sub:`j` the stored edge message, which reads as 0 in the first
+  iteration of every round.
+* Q\ :sub:`j` = P\ :sub:`j` − R\ :sub:`j` is kept for the second half.
+* The running minima start at min1 = min2 = 255. If \|Q\ :sub:`j`\| < min1, min2 takes min1, min1 takes
+  \|Q\ :sub:`j`\| and idx = j. Otherwise, if \|Q\ :sub:`j`\| < min2, min2 takes \|Q\ :sub:`j`\|. Note that the
+  compare is strict, so of two equal magnitudes the first keeps idx.
+* The sign product is the XOR of the signs of Q\ :sub:`j`, and the layer parity the XOR of the signs of
+  P\ :sub:`j` as read.
+
+In the second half, for each block:
+
+* The magnitude is min2 for j = idx and min1 otherwise, less the configured offset, held within 0 to 31.
+* R'\ :sub:`j` takes that magnitude, negative when the sign product XOR the sign of Q\ :sub:`j` is 1.
+* P'\ :sub:`j` = Q\ :sub:`j` + R'\ :sub:`j`, saturated to 8 bits, goes to posterior word c\ :sub:`j` and
+  R'\ :sub:`j` to edge word e\ :sub:`j`.
+* The posterior changed sign if the sign of P'\ :sub:`j` differs from that of P\ :sub:`j`.
+
+The offset is 4 bits in quarter steps (0 to 15). The layer's parity holds when it is 0 in every lane.
+
+Pipeline
+~~~~~~~~
+
+With d = 5 blocks a layer and j the block number, the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S0
+     - j
+     - Scheduler registers the posterior address
+   * - S1
+     - j + 1
+     - Posterior SRAM samples the read
+   * - S2
+     - j + 2
+     - Read data registered at the pins
+   * - S3, S4
+     - j + 3, j + 4
+     - Shift network, two register stages, with the edge message arriving alongside
+   * - S5
+     - j + 5
+     - Q, running minima, sign product and parity, Q stored
+   * - S6
+     - d + 5 + j
+     - R' from min1 or min2, less the offset, saturated to 6 bits
+   * - S7
+     - d + 6 + j
+     - P' = Q + R' saturated to 8 bits, into the lanes' write registers
+   * - S8
+     - d + 7 + j
+     - Posterior and edge SRAMs sample the writes
+
+The layer turnaround runs from the edge that samples the layer's last read (S1 of block 4, cycle 5) to the edge
+that samples its first write (S8 of block 0, cycle 12). It is 7 cycles, against a limit of 8, and an
+assertion in the scheduler holds every layer to that limit. The last write lands in cycle 16, where the
+next layer's first address is registered, so a layer takes 2d + 6 = 16 cycles and an iteration 512. Layers never
+overlap, so there is no read-after-write hazard and no bypass. Every posterior write goes through the lanes'
+write registers, the LLR load included.
+
+Each stage added to the loop costs one cycle a layer, 32 cycles an iteration and 576 cycles at the caps, and it
+also lengthens the turnaround. One more stage fits both budgets and is kept in reserve for the shift network. A
+second would need 1,152 cycles against the margin of 1,089 worked out under Frame schedule, and a turnaround of 9,
+so it would need S6 and S7 merged first.
+
+
+Rounds, caps and the syndrome stop
+----------------------------------
+
+The configuration gives a round cap R of 1 to 3 and an iteration cap I of 1 to 18, after the clamps of the
+configuration packet (see :doc:`interface`). The iterations are shared over the rounds. With per = I / R rounded
+down, rounds 1 to R − 1 run per iterations each and round R runs the remaining I − (R − 1)·per. At the caps this
+is 6, 6 and 6. I = 10 with R = 3 gives 3, 3 and 4, and I = 2 with R = 3 gives 0, 0 and 2. A round without
+iterations still estimates and loads.
+
+A round is an estimate, the LLR table, a load of all 48 columns and then its iterations, the first of which reads
+every edge message as zero. Round 1 estimates from the codeword's total count and later rounds from the hard
+decisions left by the previous round.
+
+The syndrome stop is taken after an iteration in which every layer's parity held and no written posterior changed
+sign. Decoding of the codeword then ends, with no further iterations or rounds. Because the parity is taken on the
+values as read, an iteration without any sign change is needed to confirm it. The output follows at the fixed
+time in every case, and its status word (see :doc:`interface`) reports whether the stop was taken, the iterations
+run over all rounds, the rounds started and whether a mean was held at a bound.
+
+
+Estimation and LLRs
+-------------------
+
+Round 1
+~~~~~~~
+
+Round 1 assumes that half the slots carry a pulse, so the expected total is 768·(λs + 2λb). The configured
+background is held to at most T/3072, which keeps λs at least the mean count per slot. In the 8-fraction-bit
+format this is:
+
+* cap = T / 12, rounded down, and λb = the smaller of the configured background and cap. The bound flag is set
+  if the cap acts.
+* λb is held within 1 to 8191, and the flag is set if that acts.
+* λs = T / 3 rounded down, less 2λb, held within 1 to 8191, with the flag set if that acts.
+
+For example, a codeword with λs = 1 and λb = 0.5 has T near 1,536. With the default background of 64 (0.25) we
+get λb = 64 and λs = 512 − 128 = 384 (1.5), and round 2 then corrects both from the decisions. With a
+configured background of 512 (2.0), four times the true value, the cap gives λb = 128 and λs = 256 (1.0), and
+the bound flag is set.
+
+Later rounds
+~~~~~~~~~~~~
+
+Rounds 2 and 3 split the slots by the current hard decisions. With n1 slots decided as pulses, n0 = 1536 − n1,
+S1 the sum of k over the pulse slots and S0 = T − S1:
+
+* If n0 or n1 is 0, the means keep their previous values and the flag is unchanged.
+* Otherwise a serial divider gives m0 = 256·S0 / n0 and m1 = 256·S1 / n1, both rounded down. λb = m0 and
+  λs = m1 − m0, the difference taken signed from the unclamped quotients, and each is held within 1 to 8191 with
+  the flag set if a clamp acts.
+
+The bound flag is sticky over the codeword's rounds, is cleared when the codeword starts decoding, and is
+reported in the status word.
+
+Log table
+~~~~~~~~~
+
+The logarithm of an integer v ≥ 1 of up to 14 bits, in units of 1/4096, is built from the position p (0 to 13)
+of its leading one and the six bits i right below it. For p < 6 the bits below are padded with zeros, so
+i = (v shifted left by 6 − p) mod 64, and otherwise i = (v shifted right by p − 6) mod 64. Then
+
+   lnfx(v) = 2839·p + TAB[i],  with TAB[i] = round(4096·ln(1 + (i + 0.5)/64)), i = 0 to 63,
+
+where 2839 = round(4096·ln 2), rounding is half up, and every entry fits 12 bits (the largest is 2823).
+
+LLR table
+~~~~~~~~~
+
+The LLR of a slot with k photons takes the Poisson form given in the README of the photon-counting soft-input
+LDPC decoder (section High-Performance Optical Frontend), λs − k·ln(1 + λs/λb), which is positive for no pulse. With
+L = lnfx(λs + λb) − lnfx(λb), the estimator computes x\ :sub:`k` = 16·λs − k·L for k = 0 to 30 in units of
+1/4096, serially as x\ :sub:`k+1` = x\ :sub:`k` − L. Each value is quantized to quarter steps by rounding to
+nearest with ties away from zero, q\ :sub:`k` = sign(x\ :sub:`k`)·((\|x\ :sub:`k`\| + 512) / 1024) rounded down,
+and saturated to ±31. The 31 values are the round's table, and a slot's LLR is the entry at k = e + l.
+
+At λs = 1 and λb = 0.5 (256 and 128) the log gives L = 24394 − 19905 = 4489, against 4096·ln 3 ≈ 4500. The table
+starts 4, 0, −5, −9, −14, where the exact LLRs in quarter steps are 4.0, −0.39, −4.79, −9.18 and −13.58.
+
+
+Timing loop
+-----------
+
+After decoding ends, a pass over the history sums the early-minus-late error over the slots whose final decision
+is a pulse, err = Σ (e − l), which fits 16 bits signed (at most 23,040 in magnitude). The proportional-integral
+filter then updates once per output codeword, with kp and ki the configured shift gains and >>> an arithmetic
+shift that rounds down:
+
+* integ = integ + (err >>> ki), saturated to 16 bits. Reset clears integ.
+* corr = (err >>> kp) + (integ >>> 4) with the updated integ, held within −2048 to 2047.
+
+The correction is sent on ``phase_corr`` with the first output word. For example, with the default gains (kp = 4,
+ki = 6) and integ = 0, err = 100 gives integ = 1 and corr = 6, and err = −100 gives integ = −2 and
+corr = −7 + (−1) = −8.
+
+
+Frame schedule
+--------------
+
+Every pass over the history reads 48 blocks of 32 slots. A block is four history words read in consecutive cycles
+and one free cycle, which the next codeword's ingest uses for its writes, so a pass takes 48 × 5 = 240 cycles. We
+allow 16 more cycles for the read latency, the LLR generator, the shift network and the lanes to drain, 256 in
+all. During a load the pass writes one posterior column a block, and during an estimation or timing pass it reads
+one column of hard decisions a block. The arithmetic of an estimate (the dividers, the log and the 31 table
+entries) is budgeted at 100 cycles.
+
+Counting from the edge that samples a codeword's last beat, the worst case is at the caps (3 rounds, 18
+iterations, no early stop):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Acceptance and configuration capture
+     - 3
+   * - Round-1 means, log and LLR tables
+     - 100
+   * - Three LLR loads of 256
+     - 768
+   * - Two re-estimations, each a pass of 256 and the arithmetic of 100
+     - 712
+   * - 18 iterations of 512
+     - 9,216
+   * - Timing pass of 256 and the loop filter of 8
+     - 264
+   * - Output lead, from the first output read to the first word
+     - 8
+   * - Total, against the first output word at 12,160
+     - 11,071
+
+The margin is 1,089 cycles. The frame timer runs from the last slot regardless of decoding, and the first output
+word is sent at 12,160 in every case. The scheduler starts an iteration only if the iteration, the timing pass
+and the output lead all fit before that time, so the phase correction is always fresh and the output never meets
+a busy memory. With the clamped caps this guard never acts, and it protects the fixed latency if the budget
+changes.
+
+Back-to-back codewords are 12,288 cycles apart, so a codeword's 17 output words (cycles 12,160 to 12,176) are
+gone before the next codeword is accepted, and decoding never overlaps.
+
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide east-west as it is tall. Its core is sized so that the standard cells
+after synthesis plus the eight macros fill 46% of it, and the low utilization leaves room for the shift network's
+buses to bend around the macros. The outline is fixed at RTL freeze from the measured cell area. Until then we
+plan with an estimate of 0.60 mm² of cells. The macros are all 784.48 um wide and 64.36, 118.78 and 191.34 um
+tall (64, 256 and 512 words), 0.63 mm² together, which gives a core of 2.68 mm², near 2,004 by 1,336 um.
+
+The macros stand in four stacks, one in each corner, and leave a cross of standard cells, made of an east-west
+band across the middle and a north-south corridor between the stacks. At the estimated size the corridor is about
+435 um wide and the band about 897 um tall, less the pin channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Stack
+     - Outer row, at the die edge
+     - Inner row, facing the band
+   * - North-west
+     - ``u_edge0``, R0, pins south into a channel
+     - ``u_post0``, R0, pins south
+   * - North-east
+     - ``u_edge1``, R0, pins south into a channel
+     - ``u_post1``, R0, pins south
+   * - South-west
+     - ``u_history``, MX, pins north into a channel
+     - ``u_post2``, MX, pins north
+   * - South-east
+     - ``u_edge2``, MX, pins north into a channel
+     - ``u_post3``, MX, pins north
+
+The macros block Metal1 to Metal4 and keep their pins on one edge. Metal5 runs east-west over them, but nothing
+crosses them north to south, so every north-south bus bends through the corridor. The shift network sits at the
+center of the cross. Lanes 0 to 7 are placed under ``u_post0``, 8 to 15 under ``u_post1``, 16 to 23 over
+``u_post2`` and 24 to 31 over ``u_post3``, each beside its own posterior bits. Ingest, configuration, estimation
+and the timing tracker take the west end of the band, next to the slot input and the phase output, and the output
+unit takes the east end. The BIST, scan and reset logic sits at the south end of the corridor. The LLR generator
+and its table sit beside the shift network's input.
+
+Edge and history read registers sit in the channels at the macro pins, and the south-west lanes' edge bits are
+registered once more where they enter the corridor. Wide buses are kept short and narrow ones travel. The 64-bit
+history data goes to the LLR generator at the center, and only the 32-bit hard decisions go back west and east.
+
+Signals are routed on Metal1 to Metal5. TopMetal1 carries the grid, and TopMetal2 belongs to the chip.
+
+
+Clocks, resets and port timing
+------------------------------
+
+``clk`` is the only functional clock, 120 MHz (8.333 ns) in functional mode and 25 MHz (40 ns) in scan shift,
+synchronous with the front end. Timing is met at the slow corner (1.08 V, 125 °C) with OCV, and hold at the fast
+corner too, with an uncertainty of 250 ps for setup and 50 ps for hold. The block is flat, with one level,
+``ambleside_fec``, so timing across a hierarchy does not apply.
+
+The clock enters at the middle of the south edge and the tree is rooted at the center of the die. The eight SRAM
+clock pins hang on a shorter branch that reaches them about 0.8 ns ahead of the registers at the slow corner. The
+reason is the macros' input hold, about 1.0 ns at the slow corner and 0.4 ns at the fast one, against a flop's
+clock to output of 0.35 and 0.15 ns. With the macros as ordinary sinks several hundred of their input pins would
+fail hold at both corners. The early branch covers most of it and adds the same 0.8 ns to the read paths, which
+had about 1.0 ns of slack on the 512-word macro and 2.3 ns on the others. The paths into the macros lose it, and
+they start at registers with most of a cycle to spare. The hold left over is repaired at both corners.
+
+Each unit has its own clock gate (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) that stops it while idle, and
+the lanes have four, one for each group of eight. ``scan_mode`` opens every gate.
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, whose first stage samples the
+inverse of ``bist_en`` so that BIST holds the functional logic in reset. The assertion clears the synchronizer
+and the BIST delay line at once, and the release reaches the logic only through the synchronizer, so the port has
+no budget. The synchronizer's output is timed as recovery and removal to every flop.
+
+The macros' BIST enable comes from a delay line of three flops on ``bist_en``, cleared by ``rst_n``. It switches
+to BIST a cycle after the functional reset has cleared every enable, and back a cycle before the reset is
+released, because the macros forbid any access in the cycle before and after a switch. The sequence is given edge
+by edge in :doc:`interface`.
+
+Every input is registered by its first flop and every output comes straight from a flop, and budgets count from
+the mean clock arrival at those registers. Every port is driven like an ``sg13g2_buf_4``, every output carries
+10 fF, and the minimum external delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 22 18 20
+
+   * - Ports
+     - Mode
+     - External delay
+     - Left in the block
+     - Reason
+   * - ``s_axis_*``, ``bist_*`` inputs
+     - func
+     - input 3.3 ns
+     - 4.78 ns
+     - front end, test controller
+   * - ``m_axis_*``, ``bist_dout``
+     - func
+     - output 3.7 ns
+     - 4.38 ns
+     - framer, test controller
+   * - ``phase_*``
+     - func
+     - output 4.2 ns
+     - 3.88 ns
+     - converter across the front end
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 16 ns
+     - 23.75 ns
+     - tester, 40% of the period
+   * - ``scan_en``, ``scan_mode``
+     - both
+     - constant
+     -
+     - case analysis
+   * - ``rst_n``
+     - both
+     - none
+     -
+     - asynchronous
+
+The time left in the block is the period less the external delay and the setup uncertainty. The phase output
+gets the least, because the front end's time-to-digital converter sits across the front end from the block. The
+BIST ports are timed in functional mode like the slot ports. The chip's memory test controller sits beside the
+south edge on the same clock and takes the same share of the cycle as the front end, so its inputs get the slot
+input's 3.3 ns and ``bist_dout`` the decoded output's 3.7 ns. In shift the tester's ports take 40% of the 40 ns
+period on each side. ``scan_en`` and ``scan_mode`` are held by case analysis, both 0 in functional mode and both 1
+in shift.
+
+Scan replaces every flop except the two of the reset synchronizer. There are eight chains of balanced length,
+stitched by placement after a first global placement. ``scan_mode`` also bypasses the reset synchronizer, so
+``rst_n`` reaches every flop directly in test.
+
+
+Power grid
+----------
+
+Standard-cell rails run on Metal1, and straps on Metal5 and TopMetal1 form the grid. The block's supply pins are
+its TopMetal1 straps, which the chip's TopMetal2 grid feeds. Each SRAM's Metal4 supply pins are crossed by Metal5
+stripes, with ``VDDARRAY!`` on VDD. Static IR drop is held within 3% on each rail. With feeds every 75 um along
+the TopMetal1 straps the planned drop is far below that limit.
+
+
+Lane count
+----------
+
+The lane count is the parameter ``LANES``. At 16 lanes each lane would serve rows r and r + 16 of a layer with two
+sets of minimum state, each block would still be read and written once, whole, a layer would take 4d + 7 = 27
+cycles and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes is expected
+near the planned size of about 32,000 cells, so the 16-lane variant is not built.
