@@ -1,0 +1,13 @@
+# Functional mode, 120 MHz
+
+# clk
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Shift enable held off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Test mode held off, so the clock gates and the reset synchronizer work normally
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/func_interfaces.sdc

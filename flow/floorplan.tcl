@@ -1,0 +1,131 @@
+# Floorplan from the synthesized area, with the macro stacks, rows and pins
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/check_macros.tcl
+source flow/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+
+# Measured area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core at the target utilization and aspect, on whole rows and sites
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} { set site_master $found }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {$core_aspect * $core_height}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+
+# Margins on whole rows and sites, so the rows and tracks line up with the die's origin
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+
+# Macro stacks
+# Outer macros sit on the core edge. The inner macro follows a read channel further in, where the
+# outer macro's read registers are placed at its pins.
+foreach {wrapper stack row orientation} $macro_stacks {
+    set inst [find_macro $wrapper]
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    dict set macro_height $stack $row $height
+    set x [expr {[string match *_west $stack] ? $core_x0 : $core_x1 - $width}]
+    if {[string match north_* $stack]} {
+        set y [expr {$core_y1 - $height}]
+        if {$row eq "inner"} {
+            set y [expr {$y - [dict get $macro_height $stack outer] - $read_channel}]
+        }
+    } else {
+        set y $core_y0
+        if {$row eq "inner"} {
+            set y [expr {$y + [dict get $macro_height $stack outer] + $read_channel}]
+        }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# No rows within the halo of a macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Band and corridor between the stacks
+set band_top $core_y1
+set band_bottom $core_y0
+set corridor_left $core_x0
+set corridor_right $core_x1
+foreach {wrapper stack row orientation} $macro_stacks {
+    set box [[find_macro $wrapper] getBBox]
+    if {[string match north_* $stack]} {
+        set band_top [expr {min($band_top, [microns [$box yMin]] - $macro_halo)}]
+    } else {
+        set band_bottom [expr {max($band_bottom, [microns [$box yMax]] + $macro_halo)}]
+    }
+    if {[string match *_west $stack]} {
+        set corridor_left [expr {max($corridor_left, [microns [$box xMax]] + $macro_halo)}]
+    } else {
+        set corridor_right [expr {min($corridor_right, [microns [$box xMin]] - $macro_halo)}]
+    }
+}
+puts [format "floorplan: band %.1f to %.1f um, corridor %.1f to %.1f um" $band_bottom $band_top $corridor_left $corridor_right]
+
+# Pins
+# clk enters at the middle of the south edge. The other ports spread over the free part of their edge.
+set die_width [expr {$core_x1 + $margin_x}]
+place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+foreach {edge patterns} $port_edges {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            set name [get_full_name $port]
+            if {$name ne "clk"} { lappend names $name }
+        }
+    }
+    switch $edge {
+        west  { set region [format "left:%.2f-%.2f" $band_bottom $band_top] }
+        east  { set region [format "right:%.2f-%.2f" $band_bottom $band_top] }
+        south { set region [format "bottom:%.2f-%.2f" $corridor_left $corridor_right] }
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+require_legal_macros
+save_stage 1_floorplan

@@ -1,0 +1,70 @@
+# Flow settings, read by every stage and by the floorplan check
+
+set design ambleside_fec
+set build_dir $::env(BUILD_DIR)
+set flow_sdc constraints/flow.sdc
+
+# Libraries at the slow corner, the OpenROAD platform's views of the PDK, as sign-off reads them
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_corner slow_1p08V_125C
+
+# Floorplan
+set target_utilization 0.46
+set core_aspect 1.5
+set site CoreSite
+set die_margin 10.0
+set macro_halo 6.0
+set read_channel 36.0
+
+# Macro stacks: instance, stack, row (outer at the die edge, inner facing the band), orientation
+set macro_stacks {
+    u_edge0   north_west outer R0
+    u_post0   north_west inner R0
+    u_edge1   north_east outer R0
+    u_post1   north_east inner R0
+    u_history south_west outer MX
+    u_post2   south_west inner MX
+    u_edge2   south_east outer MX
+    u_post3   south_east inner MX
+}
+
+# Ports by edge
+set port_edges {
+    west  {s_axis_* phase_*}
+    east  {m_axis_*}
+    south {clk rst_n scan_* bist_*}
+}
+
+# Routing layers, within Metal1 to Metal5
+set signal_layers {Metal2 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# Power grid
+set rail_layer Metal1
+set macro_strap_layer Metal5
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+
+# Scan
+set scan_chains 8
+set scan_skip u_reset_sync.*
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.60
+
+# The LLR generator's registers sit beside the shift network's, within a quarter of the core's width
+set llr_generator u_llr
+set shift_network u_shift
+set llr_reach 0.25
