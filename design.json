@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=caps",
@@ -51,7 +51,9 @@
       "+test=reset_packet",
       "+test=malformed_codeword",
       "+test=malformed_packet",
-      "+test=bist"
+      "+test=bist",
+      "+test=extremes",
+      "+test=rounds"
     ]
   },
   "spec": "doc/specification.rst",
