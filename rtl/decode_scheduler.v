@@ -617,14 +617,14 @@ module decode_scheduler (
     wire edge_write_sampled = edge_men && edge_wen;
 
     layer_turnaround: assert property (@(posedge clk)
-        !(decoding && post_write_sampled && !$past(post_write_sampled))
+        !rst_n || !(decoding && post_write_sampled && !$past(post_write_sampled))
         || $past(post_read_sampled, 1) || $past(post_read_sampled, 2) || $past(post_read_sampled, 3)
         || $past(post_read_sampled, 4) || $past(post_read_sampled, 5) || $past(post_read_sampled, 6)
         || $past(post_read_sampled, 7) || $past(post_read_sampled, 8))
         else $error("layer turnaround above 8 cycles");
 
     edge_turnaround: assert property (@(posedge clk)
-        !(decoding && edge_write_sampled && !$past(edge_write_sampled) && !first_iteration)
+        !rst_n || !(decoding && edge_write_sampled && !$past(edge_write_sampled) && !first_iteration)
         || $past(edge_read_sampled, 1) || $past(edge_read_sampled, 2) || $past(edge_read_sampled, 3)
         || $past(edge_read_sampled, 4) || $past(edge_read_sampled, 5) || $past(edge_read_sampled, 6)
         || $past(edge_read_sampled, 7) || $past(edge_read_sampled, 8))
@@ -632,19 +632,19 @@ module decode_scheduler (
 
     // Interface rules of the front side
     history_gap: assert property (@(posedge clk)
-        !(hist_ren && $past(hist_ren, 1) && $past(hist_ren, 2) && $past(hist_ren, 3) && $past(hist_ren, 4)))
+        !rst_n || !(hist_ren && $past(hist_ren, 1) && $past(hist_ren, 2) && $past(hist_ren, 3) && $past(hist_ren, 4)))
         else $error("more than four history reads in a row");
 
     accept_when_idle: assert property (@(posedge clk)
-        !cw_accept || (state == S_IDLE))
+        !rst_n || !cw_accept || (state == S_IDLE))
         else $error("codeword accepted while the decoder is busy");
 
     output_after_decode: assert property (@(posedge clk)
-        !output_start || (state == S_DONE))
+        !rst_n || !output_start || (state == S_DONE))
         else $error("output reads due while the decoder still owns the posterior memory");
 
     llr_in_load: assert property (@(posedge clk)
-        !llr_valid || (state == S_LOAD))
+        !rst_n || !llr_valid || (state == S_LOAD))
         else $error("LLR block outside a load pass");
 
 endmodule
