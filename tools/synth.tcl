@@ -39,11 +39,14 @@ read_rtl -top ambleside_fec -ignore_assertions $rtl_files
 link_design ambleside_fec
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
-synthesize -effort medium
+# The stages and hints guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages $out_dir/hints
+synthesize -effort medium -stages $out_dir/stages
 
 # Netlist and reports
 file mkdir $out_dir
 write_netlist -flat $out_dir/ambleside_fec.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -12,3 +12,6 @@ VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Simulation and equivalence, for the later stages
 SIM ?= poppy
 EQUIV ?= eqcheck
+
+# Equivalence of a layout netlist with the RTL: work folder, netlist, synthesis hints, RTL files
+EQUIVALENCE ?= bash tools/equivalence.sh
