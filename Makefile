@@ -10,6 +10,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 PICTURE ?= doc/placement.png
+FINAL := $(BUILD)/final
+ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME THREADS NETLIST
@@ -26,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place timing picture check clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route route fill eco final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
 # Synthesis
@@ -64,8 +67,44 @@ $(STAMPS)/4_global_place.in: | $(BUILD)/3_grid.odb
 $(STAMPS)/5_scan_chains.in: | $(BUILD)/4_global_place.odb
 $(STAMPS)/6_placed.in: | $(BUILD)/5_scan_chains.odb
 
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl))
+$(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl))
+
+$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl))
+$(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
+$(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES)))
+$(eval $(call layout_stage,12_final,final,$(STAMPS)/11_eco.in,flow/corners.tcl))
+
+$(STAMPS)/7_clock_tree.in: | $(BUILD)/6_placed.odb
+$(STAMPS)/8_global_route.in: | $(BUILD)/7_clock_tree.odb
+$(STAMPS)/9_route.in: | $(BUILD)/8_global_route.odb
+$(STAMPS)/10_fill.in: | $(BUILD)/9_route.odb
+$(STAMPS)/11_eco.in: | $(BUILD)/10_fill.odb
+$(STAMPS)/12_final.in: | $(BUILD)/11_eco.odb
+
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
+clock_tree: $(BUILD)/7_clock_tree.odb
+global_route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
+fill: $(BUILD)/10_fill.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/12_final.odb
+
+# GDS: the final DEF's wires with the kit's cell and SRAM layouts, merged in KLayout
+$(STAMPS)/gds.in: $(STAMPS)/12_final.in flow/gds_merge.py FORCE | $(BUILD)/12_final.odb
+	$(stamp)
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.in
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(FINAL)/$(DESIGN).def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 \
+		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+gds: $(FINAL)/$(DESIGN).gds
+
+# Clock skew and insertion delay of the final layout at each corner
+clock_report: $(BUILD)/12_final.odb
+	CLOCK_STAGE=12_final $(PNR) flow/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	@cat $(BUILD)/reports/clock_12_final.txt
 
 # Timing after placement, slow corner
 $(STAMPS)/timing.in: $(STAMPS)/6_placed.in flow/timing.tcl $(FLOW_COMMON) FORCE | $(BUILD)/6_placed.odb
@@ -84,6 +123,15 @@ $(PICTURE): $(STAMPS)/picture.in
 	PICTURE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 picture: $(PICTURE)
 
+# Picture of the routed design
+LAYOUT_PICTURE ?= doc/layout.png
+$(STAMPS)/layout_picture.in: $(STAMPS)/12_final.in flow/layout_picture.tcl FORCE | $(BUILD)/12_final.odb
+	$(stamp)
+$(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
+	PICTURE=$@ $(VIEWER) flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
+layout_picture: $(LAYOUT_PICTURE)
+
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 	CHECK_STAGE=1_floorplan $(PNR) flow/check.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -92,9 +140,123 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 		|| { tail -30 $(BUILD)/logs/check_placed.log; exit 1; }
 	@cat $(BUILD)/reports/check_1_floorplan.txt $(BUILD)/reports/check_6_placed.txt
 
-# Later stages
-# Clock tree, routing, GDS and the hand-off views follow the placed database here, and the signoff
-# target runs the sign-off command on each level once they exist.
+# Sign-off
+# Every stage is rebuilt from nothing, synthesis to GDS, then the sign-off command runs and after
+# it each of the project's own checks. A check is a make target that fails on a miss; add more to
+# SIGNOFF_SCRIPTS. Every one runs even when an earlier one fails, and any failure fails the target.
+SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final
+
+.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds layout_picture
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off"; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every project check passed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/final $(BUILD)/*.odb $(BUILD)/*.def
+
+# Equivalence of the placed netlist with the RTL
+PLACED_NETLIST := $(BUILD)/6_placed.v
+SYNTH_HINTS := $(BUILD)/synth/hints
+
+.PHONY: equiv
+$(STAMPS)/netlist.in: $(STAMPS)/6_placed.in flow/write_netlist.tcl FORCE | $(BUILD)/6_placed.odb
+	$(stamp)
+$(PLACED_NETLIST): $(STAMPS)/netlist.in
+	@mkdir -p $(BUILD)/logs
+	NETLIST_STAGE=6_placed $(PNR) flow/write_netlist.tcl > $(BUILD)/logs/write_netlist.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/write_netlist.log; exit 1; }
+equiv: $(PLACED_NETLIST) $(NETLIST)
+	$(EQUIVALENCE) $(BUILD)/equiv $(PLACED_NETLIST) $(SYNTH_HINTS) $(RTL_FILES)
+
+# Continuous integration
+# The function checks need only the sources, so they run beside the flow, on 6 cores against its 8.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS := 6
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_LOGS := $(BUILD)/logs/ci
+
+.PHONY: ci ci-model ci-function ci-early
+ci-model:
+	python3 -m unittest model.test_model
+	python3 doc/gen_base_table.py --check
+
+# signoff_run LOG, OPTIONS: only PASS, OPEN and PARTIAL pass, as the last line of the run.
+# OPTIONS must not hold a bare comma, which would split the call's arguments.
+define signoff_run
+	@mkdir -p $(CI_LOGS)
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(2) > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
+	cat $(CI_LOGS)/$(1).log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(CI_LOGS)/$(1).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'; then \
+		echo "ci: sign-off run $(1) failed (exit $$status)"; exit 1; \
+	fi
+endef
+
+ci-function:
+	$(call signoff_run,function,--only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function)
+
+ci-early: $(BUILD)/6_placed.odb
+	$(call signoff_run,early,--early $(BUILD)/6_placed.def -j $(THREADS) --out $(BUILD)/signoff/ci-early)
+
+# ci_step NAME, COMMAND: runs one step, times it, and stops the target when it fails
+define ci_step
+start=$$(date +%s); \
+if $(2); then result=passed; else result=FAILED; failed=1; fi; \
+echo "ci: $(1) $$result in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/steps.txt; \
+[ -z "$$failed" ]
+endef
+
+ci: SHELL := /bin/bash
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/steps.txt
+	@$(call ci_step,model,$(MAKE) --no-print-directory ci-model)
+	@{ $(call ci_step,function,$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.out 2>&1); } & function=$$!; \
+	flow=0; \
+	{ $(call ci_step,place,$(MAKE) --no-print-directory place) && \
+	  $(call ci_step,equiv,$(MAKE) --no-print-directory equiv) && \
+	  $(call ci_step,early,$(MAKE) --no-print-directory ci-early) && \
+	  $(call ci_step,check,$(MAKE) --no-print-directory check) && \
+	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
+	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
+	wait $$function || flow=1; \
+	cat $(CI_LOGS)/function.out; \
+	echo "ci: steps"; cat $(CI_LOGS)/steps.txt; \
+	echo "ci: $$(grep -c ' passed in ' $(CI_LOGS)/steps.txt) passed, $$(grep -c ' FAILED in ' $(CI_LOGS)/steps.txt) failed"; \
+	exit $$flow
+
+# Scan shift and four-state reset simulations
+# The scan simulation reads a stitched netlist, the placed one unless SCAN_NETLIST names another
+# (the final netlist, for one). A netlist under $(BUILD) that is missing or older than its database
+# is written from that database first. Layout is never started from here.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DATABASE ?= $(SCAN_NETLIST:.v=.odb)
+SCAN_SHIFT ?= bash tools/scan_shift.sh
+XPROP ?= bash tools/xprop.sh
+SIM_OUT := $(BUILD)/sim
+
+.PHONY: scan-sim scan-final xprop
+scan-sim:
+	@if [ ! -f $(SCAN_NETLIST) ] || [ $(SCAN_DATABASE) -nt $(SCAN_NETLIST) ]; then \
+		if [ ! -f $(SCAN_DATABASE) ]; then \
+			echo "SCAN FAIL: neither $(SCAN_NETLIST) nor $(SCAN_DATABASE) exists"; exit 1; \
+		fi; \
+		mkdir -p $(BUILD)/logs; \
+		NETLIST_STAGE=$(patsubst $(BUILD)/%.odb,%,$(SCAN_DATABASE)) $(PNR) flow/write_netlist.tcl \
+			> $(BUILD)/logs/scan_netlist.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/scan_netlist.log; echo "SCAN FAIL: $(SCAN_NETLIST) could not be written"; exit 1; }; \
+	fi
+	@$(SCAN_SHIFT) $(SIM_OUT)/scan_shift $(SCAN_NETLIST)
+
+xprop:
+	@$(XPROP) $(SIM_OUT)/xprop $(RTL_FILES)
+
+# The scan shift simulation on the final netlist, for sign-off
+scan-final:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(DESIGN).v

@@ -54,8 +54,8 @@ set misplaced {}
 foreach {wrapper stack row orientation} $macro_stacks {
     if {[catch {find_macro $wrapper} inst]} continue
     set box [$inst getBBox]
-    set west [expr {[$box xMin] == [$core xMin]}]
-    set east [expr {[$box xMax] == [$core xMax]}]
+    set west [expr {[$box xMin] == [$core xMin] + [dbu $stack_side_gap]}]
+    set east [expr {[$box xMax] == [$core xMax] - [dbu $stack_side_gap]}]
     set north [expr {$row eq "outer" ? [$box yMax] == [$core yMax] : [$box yMax] < [$core yMax] && [$box yMin] > [$core yCenter]}]
     set south [expr {$row eq "outer" ? [$box yMin] == [$core yMin] : [$box yMin] > [$core yMin] && [$box yMax] < [$core yCenter]}]
     switch $stack {

@@ -101,3 +101,167 @@ proc find_macro {wrapper} {
     }
     return [lindex $found 0]
 }
+
+# Clock pins of the SRAM macros, found by their masters
+proc sram_clock_pins {} {
+    global sram_clock_pin_names
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $sram_clock_pin_names {
+            lappend names "[$inst getName]/$pin"
+        }
+    }
+    if {![llength $names]} {
+        error "no SRAM clock pins found"
+    }
+    get_pins $names
+}
+
+# The first cell of the clock tree that drives more than one load, and its distance from the die's centre
+proc clock_tree_root {clock_port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock_port] getNet]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set inst [[lindex $loads 0] getInst]
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        if {[llength $loads] != 1 || $output eq "" || [[$inst getMaster] isBlock]} {
+            set driver [$net getFirstOutput]
+            return [list [expr {$driver eq "NULL" ? "" : [$driver getInst]}] [llength $loads]]
+        }
+        set net [$output getNet]
+    }
+}
+
+proc report_clock_tree_root {clock_port} {
+    lassign [clock_tree_root $clock_port] root loads
+    if {$root eq ""} {
+        error "$clock_port drives its $loads loads without a tree"
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set box [$root getBBox]
+    set dx [microns [expr {[$box xMin] + ([$box dx] / 2) - [$die xCenter]}]]
+    set dy [microns [expr {[$box yMin] + ([$box dy] / 2) - [$die yCenter]}]]
+    puts [format "clock tree: root %s (%s, %d loads) %.1f um from the die's centre" \
+        [$root getName] [[$root getMaster] getName] $loads [expr {hypot($dx, $dy)}]]
+}
+
+# A high-fanout input reaches its loads through a buffer tree, no net above the fanout limit
+proc require_fanout_tree {port limit} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set buffers 0
+    set loads 0
+    set worst 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr fanout
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![string match *buf* [$master getName]] && ![string match *inv* [$master getName]]} {
+                incr loads
+                continue
+            }
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+        set worst [expr {max($worst, $fanout)}]
+    }
+    puts "$port: $loads loads behind $buffers buffers, fanout at most $worst"
+    if {$worst > $limit} {
+        error "$port drives a net of fanout $worst, over the limit of $limit"
+    }
+}
+
+# Worst setup and hold slack and total negative slack at each corner
+proc report_corner_slacks {} {
+    global timing_corners
+    foreach corner [dict keys $timing_corners] {
+        puts [format "timing %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+}
+
+# Slacks at each corner and the worst setup and hold paths, for one stage
+proc write_timing_summary {stage} {
+    global build_dir timing_corners
+    set reports $build_dir/reports
+    file mkdir $reports
+    set summary [open $reports/timing_$stage.txt w]
+    foreach corner [dict keys $timing_corners] {
+        foreach {side label} {max setup min hold} {
+            puts $summary [format "%s %s wns_ns %.3f tns_ns %.3f" $corner $label \
+                [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
+        }
+    }
+    close $summary
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/paths_setup_$stage.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/paths_hold_$stage.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$stage.rpt
+    puts [string trim [read [set channel [open $reports/timing_$stage.txt]]]]
+    close $channel
+}
+
+# The router writes a congestion report only when some gcell edge is over its capacity, and lists
+# every such edge in it
+proc require_no_overflow {report} {
+    if {![grt::have_routes]} {
+        error "no global routes to judge"
+    }
+    if {![file exists $report]} {
+        puts "global routing: no gcell edge over capacity"
+        return
+    }
+    set channel [open $report]
+    set overflow [regexp -all {violation type:} [read $channel]]
+    close $channel
+    error "global routing left $overflow gcell edges over capacity, see $report"
+}
+
+# The detailed router's own check finds no violation
+proc require_clean_route {report} {
+    set count [detailed_route -check_only -output_drc $report -verbose 0]
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "detailed routing: $markers violations"
+    if {$markers} {
+        error "detailed routing left $markers violations, see $report"
+    }
+}
+
+proc require_no_antennas {report} {
+    set count [check_antennas -report_file $report]
+    puts "antennas: $count violations"
+    if {$count} {
+        error "$count antenna violations, see $report"
+    }
+}
+
+# Each signal net's pins and their places, to find the nets that an edit touched
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}

@@ -67,7 +67,7 @@ foreach {wrapper stack row orientation} $macro_stacks {
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     dict set macro_height $stack $row $height
-    set x [expr {[string match *_west $stack] ? $core_x0 : $core_x1 - $width}]
+    set x [expr {[string match *_west $stack] ? $core_x0 + $stack_side_gap : $core_x1 - $width - $stack_side_gap}]
     if {[string match north_* $stack]} {
         set y [expr {$core_y1 - $height}]
         if {$row eq "inner"} {
@@ -85,6 +85,40 @@ foreach {wrapper stack row orientation} $macro_stacks {
 
 # No rows within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Side gaps beside the stacks stay free of cells, for routing
+foreach {wrapper stack row orientation} $macro_stacks {
+    set box [[find_macro $wrapper] getBBox]
+    if {[string match *_west $stack]} {
+        set x0 [dbu $core_x0]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [dbu $core_x1]
+    }
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+}
+
+# Channel mouths
+# Channel traffic turns into the corridor beside the inner macro. Soft blockages there keep global
+# placement from filling that corner, while repair can still put buffers in it.
+foreach {wrapper stack row orientation} $macro_stacks {
+    dict set stack_boxes $stack $row [[find_macro $wrapper] getBBox]
+}
+dict for {stack rows} $stack_boxes {
+    set inner [dict get $rows inner]
+    set outer [dict get $rows outer]
+    set y0 [expr {min([$inner yMin], [$outer yMin])}]
+    set y1 [expr {max([$inner yMax], [$outer yMax])}]
+    if {[string match *_west $stack]} {
+        set x0 [$inner xMax]
+        set x1 [expr {$x0 + [dbu $channel_mouth]}]
+    } else {
+        set x1 [$inner xMin]
+        set x0 [expr {$x1 - [dbu $channel_mouth]}]
+    }
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
 
 # Band and corridor between the stacks
 set band_top $core_y1

@@ -7,6 +7,10 @@ set_thread_count $::env(THREADS)
 open_stage 5_scan_chains
 
 set_routing_layers -signal [join $signal_layers -]
+
+# Every output port is driven by a buffer of its own, the register or gate behind it never directly
+buffer_ports -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -18,7 +18,12 @@ set core_aspect 1.5
 set site CoreSite
 set die_margin 10.0
 set macro_halo 6.0
-set read_channel 36.0
+# Every signal pin of an outer macro leaves its read channel sideways, on Metal3 and Metal5 alone,
+# so the channel is sized for that traffic (about 280 nets at the corridor end). The stacks also
+# keep a gap free of cells at the die's side edges, where the channels' outer ends turn north or south.
+set read_channel 80.0
+set stack_side_gap 40.32
+set channel_mouth 40.0
 
 # Macro stacks: instance, stack, row (outer at the die edge, inner facing the band), orientation
 set macro_stacks {
@@ -68,3 +73,40 @@ set place_density 0.60
 set llr_generator u_llr
 set shift_network u_shift
 set llr_reach 0.25
+
+# Timing corners from the clock tree on: cell and SRAM views
+set timing_corners {
+    slow {cells sg13g2_stdcell_slow_1p08V_125C.lib srams slow_1p08V_125C}
+    fast {cells sg13g2_stdcell_fast_1p32V_m40C.lib srams fast_1p32V_m55C}
+}
+
+# Clock tree
+# Liberty limits every fanout to 8, the clock's too. The SRAM clock pins lead the registers by
+# about 0.8 ns at the slow corner, for the macros' input hold. The tree builder is asked for
+# 0.85 ns, because routing takes about 0.05 ns of it back.
+set clock_fanout 8
+set clock_root_cell sg13g2_buf_16
+set clock_max_skew 0.15
+set sram_clock_pin_names {A_CLK A_BIST_CLK}
+set sram_clock_lead 0.85
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global routing
+# Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
+# most pin access beside Metal1's rails, so it keeps the most.
+set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+
+# Detailed routing, antennas and fill
+# Fill cells only: the decap cells break Metal1 spacing next to some cells.
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Clock report: bounds at each corner, in ns
+# Register skew is the spread of clock arrivals over every register. The SRAM lead is the mean
+# register arrival less each SRAM clock pin's arrival.
+set clock_bounds {
+    slow {register_skew 0.25 insertion 2.5 sram_lead {0.6 1.0}}
+    fast {register_skew 0.15 insertion 1.2 sram_lead {0.2 0.6}}
+}

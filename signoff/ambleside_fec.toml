@@ -2,10 +2,15 @@
 include = "signoff/ambleside_fec.limits.toml"
 design = "design.json"
 
+# Outputs of the flow; -D final=FOLDER judges a saved copy
+[vars]
+synth = "build/synth"
+final = "build/final"
+
 [files]
-synth = "build/synth/ambleside_fec.v"
-def = "build/final/ambleside_fec.def"
-gds = "build/final/ambleside_fec.gds"
+synth = "$synth/ambleside_fec.v"
+def = "$final/ambleside_fec.def"
+gds = "$final/ambleside_fec.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,69 @@
+# Engineering changes on the routed database, one round
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+open_stage 10_fill
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# Timing on the routed wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slacks
+
+# Open the round
+remove_fillers
+set before [net_signatures]
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [$inst getPlacementStatus] }
+global_route -start_incremental
+
+# Changes
+# Each script under eco/ edits the database in turn: sizing, buffers, spare cells or repair_timing.
+foreach change [lsort [glob -nocomplain eco/*.tcl]] {
+    puts "eco: $change"
+    source $change
+}
+
+# Only new and resized cells move
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [dict get $cells_before [$inst getName]]
+    }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched 0
+dict for {name signature} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr touched
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $reports/drc_eco.rpt -verbose 1
+
+# Close the round
+filler_placement $fill_cells
+global_connect
+require_connected_supplies
+check_placement -verbose
+require_clean_route $reports/drc_eco.rpt
+require_no_antennas $reports/antenna_eco.rpt
+
+save_stage 11_eco
