@@ -35,15 +35,17 @@ module ambleside_fec (
     // Scan chains are stitched after placement, so the RTL only ties off their outputs.
     assign scan_out = 8'd0;
 
-    // Functional reset
+    // Functional and BIST resets
     wire rst_sync_n;
+    wire rst_test_n;
 
     reset_sync u_reset_sync (
         .clk(clk),
         .rst_n(rst_n),
         .bist_en(bist_en),
         .scan_mode(scan_mode),
-        .rst_sync_n(rst_sync_n)
+        .rst_sync_n(rst_sync_n),
+        .rst_test_n(rst_test_n)
     );
 
     // Nets between units
@@ -388,7 +390,7 @@ module ambleside_fec (
     // read registers must also load BIST reads while bist_en holds the logic in reset.
     posterior_memory u_posterior_mem (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(rst_test_n),
         .men(post_men),
         .wen(post_wen),
         .ren(post_ren),
@@ -405,7 +407,7 @@ module ambleside_fec (
 
     edge_memory u_edge_mem (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(rst_test_n),
         .men(edge_men),
         .wen(edge_wen),
         .ren(edge_ren),
@@ -479,7 +481,7 @@ module ambleside_fec (
     bist_port u_bist (
         .clk(clk),
         .bist_clk(bist_clk),
-        .rst_n(rst_n),
+        .rst_n(rst_test_n),
         .wake(bist_wake),
         .bist_en(bist_en),
         .bist_sel(bist_sel),

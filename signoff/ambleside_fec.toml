@@ -42,6 +42,13 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-flop synchronizers of reset_sync"
+
 # SRAMs of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
