@@ -23,7 +23,7 @@ set macro_halo 6.0
 # keep a gap free of cells at the die's side edges, where the channels' outer ends turn north or south.
 set read_channel 80.0
 set stack_side_gap 40.32
-set channel_mouth 40.0
+set channel_mouth 60.0
 
 # Macro stacks: instance, stack, row (outer at the die edge, inner facing the band), orientation
 set macro_stacks {
@@ -95,7 +95,7 @@ set hold_margin 0.1
 # Global routing
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
 # most pin access beside Metal1's rails, so it keeps the most.
-set layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 
 # Detailed routing, antennas and fill
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
