@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.channel import transmit  # noqa: E402
-from model.code import encode  # noqa: E402
+from model.code import LAYER_COLUMNS, LAYER_SHIFTS, encode  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -64,6 +64,46 @@ def entry(edge, kind, payload=0):
     return "%016x" % ((edge << 40) | (kind << 36) | payload)
 
 
+def clear_last_column(info):
+    """Flips a few information bits so that the last parity block (column 47) of the codeword is all zero.
+
+    That block is the sum of every information block's circulants, so each information bit adds a fixed
+    32-bit pattern to it. Elimination over GF(2) finds the bits whose patterns cancel the current block.
+    """
+    patterns = []
+    for bit in range(512):
+        column, position = divmod(bit, 32)
+        pattern = 0
+        for columns, shifts in zip(LAYER_COLUMNS, LAYER_SHIFTS):
+            for block_column, shift in zip(columns, shifts):
+                if block_column == column:
+                    pattern ^= 1 << ((position - shift) % 32)
+        patterns.append(pattern)
+
+    basis = {}
+    for bit, pattern in enumerate(patterns):
+        chosen = 1 << bit
+        for pivot in reversed(range(32)):
+            if not pattern >> pivot & 1:
+                continue
+            if pivot not in basis:
+                basis[pivot] = (pattern, chosen)
+                break
+            pattern ^= basis[pivot][0]
+            chosen ^= basis[pivot][1]
+
+    remainder = int((encode(info)[32 * 47:] << np.arange(32)).sum())
+    chosen = 0
+    for pivot in reversed(range(32)):
+        if remainder >> pivot & 1:
+            remainder ^= basis[pivot][0]
+            chosen ^= basis[pivot][1]
+    info = info.copy()
+    for bit in range(512):
+        info[bit] ^= chosen >> bit & 1
+    return info
+
+
 class Case:
     """One run of the testbench: port events in, the model's outputs and the run's own checks."""
 
@@ -108,10 +148,19 @@ class Case:
             self.sent[beats[-1].edge] = codeword
         return beats[-1].edge
 
-    def fixed_codeword(self, first_edge, pulse, idle):
-        """A codeword with the same count in every pulse slot and every idle slot."""
-        codeword = encode(self.rng.integers(0, 2, 512, dtype=np.uint8))
-        slot_bytes = np.where(codeword == 1, pulse, idle)
+    def fixed_codeword(self, first_edge, pulse, idle, flipped=(), quiet_last_column=False):
+        """A codeword with the same count in every pulse slot and every idle slot.
+
+        The coded bits in flipped are sent inverted, as channel errors. With quiet_last_column the information
+        is chosen so that the last parity block carries no pulse.
+        """
+        info = self.rng.integers(0, 2, 512, dtype=np.uint8)
+        if quiet_last_column:
+            info = clear_last_column(info)
+        codeword = encode(info)
+        received = codeword.copy()
+        received[list(flipped)] ^= 1
+        slot_bytes = np.where(received == 1, pulse, idle)
         beats = [Beat(first_edge + SPACING * index, int(value), 0, int(index == 1535))
                  for index, value in enumerate(slot_bytes)]
         self.beats += beats
@@ -272,7 +321,8 @@ def workload():
 
 def caps():
     """Configuration packets between codewords with the caps and fields at and beyond their ranges."""
-    case = Case("caps", 202, "cap pairs (0,18) (3,0) (3,1) (7,18) (3,19) (3,31) (3,9) with extreme field values")
+    case = Case("caps", 202, "cap pairs (0,18) (3,0) (3,1) (7,18) (3,19) (3,31) (3,9) with extreme field values, "
+                "then one packet held for two codewords")
     settings = [
         dict(rounds=0, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6),
         dict(rounds=3, iterations=0, background=0, offset=0, kp_shift=0, ki_shift=0),
@@ -288,34 +338,54 @@ def caps():
     for fields, offset, signal in zip(settings, offsets, signals):
         edge = case.packet(edge, **fields) + SPACING
         edge = case.codeword(edge, signal, 0.25, offset) + SPACING
+
+    # Field values whose low bits are the inverse of the defaults, held for two codewords, so that the registers
+    # in force must keep every such bit from one capture to the next.
+    edge = case.packet(edge, rounds=2, iterations=13, background=63, offset=13, kp_shift=11, ki_shift=9) + SPACING
+    edge = case.codeword(edge, 3.0, 0.25, 0.25) + SPACING
+    case.codeword(edge, 3.0, 0.25, -0.2)
     case.run()
 
     rows = case.decoded()
-    check(len(rows) == len(settings), case, "every codeword must be decoded")
+    check(len(rows) == len(settings) + 2, case, "every codeword must be decoded")
     expected = [(1, 18), (3, 1), (3, 1), (3, 18), (3, 18), (3, 18)]
     for row, (rounds, iterations) in zip(rows, expected):
         check((row["rounds"], row["iterations"]) == (rounds, iterations), case,
               "codeword at %d ran %d rounds, %d iterations" % (row["edge"], row["rounds"], row["iterations"]))
-    check(rows[-1]["decoded"] and rows[-1]["iterations"] < 6, case, "the last codeword must stop early")
+    check(rows[6]["decoded"] and rows[6]["iterations"] < 6, case, "the seventh codeword must stop early")
     check(len({row["correction"] for row in rows}) == len(rows), case, "phase corrections must all differ")
+    check(all(row["rounds"] == 2 for row in rows[7:]), case, "the last packet must hold for two codewords")
     return case
 
 
 def background():
     """A configured background four times the true one (and one far above), against the round-1 bound."""
-    case = Case("background", 303, "configured background four times the true background, then at its maximum")
+    case = Case("background", 303, "configured background four times the true background, then at its maximum, "
+                "then a daylight codeword")
     runs = [(256, 3.0, 0.25), (512, 1.6, 0.5), (8191, 2.5, 0.25)]
     edge = FIRST_BEAT
     for configured, signal, true_background in runs:
         edge = case.packet(edge, background=configured) + SPACING
         edge = case.codeword(edge, signal, true_background, 0.1) + SPACING
+
+    # Daylight: 18 background photons a slot put nearly every count in use, and the later rounds' flat tables
+    # give each count its own LLR. The raw proportional gain shows every pulse decision in the correction.
+    edge = case.packet(edge, background=8191, kp_shift=0) + SPACING
+    case.codeword(edge, 5.0, 18.0, 0.1)
     case.run()
 
     rows = case.decoded()
-    check(len(rows) == len(runs), case, "every codeword must be decoded")
+    check(len(rows) == len(runs) + 1, case, "every codeword must be decoded")
     for row in rows:
         check(not row["decoded"] or row["errors"] == 0, case, "a success flag with wrong decisions")
     check(rows[2]["bound"] == 1, case, "the maximum background must be held at its bound")
+
+    daylight = case.result.codewords[-1].result
+    check(daylight.rounds == 3, case, "the daylight codeword must reach round 3")
+    for record in daylight.round_records[1:]:
+        check(max(abs(value) for value in record.table) < 31, case, "a later round's LLR table saturates")
+    counts = {(beat.tdata >> 4) + (beat.tdata & 15) for beat in case.beats[-1536:]}
+    check(counts >= set(range(8, 31)), case, "the daylight counts must cover 8 to 30")
     return case
 
 
@@ -421,7 +491,7 @@ def malformed_codeword():
 
 def malformed_packet():
     """Packets without a header, short and long, after the last good one, and a codeword that overruns."""
-    case = Case("malformed_packet", 707, "headerless, short and long packets, then an overrun")
+    case = Case("malformed_packet", 707, "headerless, short and long packets, an overrun, then a lone header")
 
     # the beats after a long packet are discarded up to its tlast, and the good packet behind it applies
     edge = case.packet(FIRST_BEAT, rounds=1, iterations=5, offset=2, kp_shift=5, ki_shift=7) + SPACING
@@ -438,6 +508,9 @@ def malformed_packet():
     edge = case.raw_packet(edge, [HEADER, 1, 4, 0x40, 0, 2, 4]) + SPACING
     edge = case.raw_packet(edge, [0xA4, 1, 1, 0x40, 0, 0, 0, 0]) + SPACING
 
+    # a long packet whose last eight beats would make a good packet on their own
+    edge = case.raw_packet(edge, [HEADER, 3, 3, 0x40, 0, 2, 4, 6, HEADER, 1, 1, 0x10, 0, 9, 1, 1]) + SPACING
+
     # a long packet that data beats end
     edge = case.raw_packet(edge, [HEADER, 1, 1, 0x40, 0, 0, 0, 0, 1], tlast=False) + SPACING
     first = case.codeword(edge, 1.5, 0.25, 0.15)
@@ -445,7 +518,11 @@ def malformed_packet():
     # sixteen beats every seventh edge bring the tlast in too soon
     case.fast_beats_allowed = True
     overrun = case.codeword(first + SPACING, 3.0, 0.25, 0.0, fast_beats=16)
-    third = case.codeword(overrun + SPACING, 2.5, 0.25, -0.15)
+
+    # a lone header with tlast, then a good packet that must be parsed from its own header
+    edge = case.raw_packet(overrun + SPACING, [HEADER]) + SPACING
+    edge = case.packet(edge, rounds=1, iterations=9, offset=1, kp_shift=2, ki_shift=5) + SPACING
+    third = case.codeword(edge, 2.5, 0.25, -0.15)
     case.run()
 
     rows = case.decoded()
@@ -454,6 +531,8 @@ def malformed_packet():
     check((rows[0]["rounds"], rows[0]["iterations"], rows[0]["config_error"]) == (2, 7, 1), case,
           "the last good packet must apply and the bad ones be flagged")
     check(rows[1]["overrun"] == 1 and rows[1]["dropped"] == 0, case, "the overrun must be flagged as such")
+    check(rows[1]["config_error"] == 1 and rows[1]["rounds"] == 1 and rows[1]["iterations"] <= 9, case,
+          "the lone header must be flagged and the packet behind it apply")
     return case
 
 
@@ -484,7 +563,8 @@ def rounds():
 
 def bist():
     """BIST entry during a layer, a write and a read of every macro, and a slot right after the exit."""
-    case = Case("bist", 808, "BIST during a decode, every macro written and read, a slot right after the exit")
+    case = Case("bist", 808, "BIST during a decode, every macro written and read, reads back to back, a slot right "
+                "after the exit")
 
     first = case.codeword(FIRST_BEAT, 2.8, 0.25, 0.2)
     second = case.codeword(first + SPACING, 1.5, 0.25, -0.1)
@@ -508,6 +588,12 @@ def bist():
             address &= (1 << MACRO_ADDRESS_BITS[select]) - 1
         case.bist_read(edge, select, address)
         edge += 1 + int(case.rng.integers(2))
+
+    # both words of each macro on consecutive edges, so that a read register must hold its word while the
+    # macro already reads the next one
+    for select, address in patterns:
+        case.bist_read(edge, select, address)
+        edge += 1
     end = edge + BIST_READ_LATENCY + 4
     case.bist_session(start, end)
 
@@ -525,7 +611,8 @@ def bist():
 
 def extremes():
     """Saturated and empty counts, which drive the total, the means and the timing loop to their limits."""
-    case = Case("extremes", 909, "saturated and empty slot counts with raw loop gains")
+    case = Case("extremes", 909, "saturated and empty slot counts with raw loop gains, a check left failing, "
+                "false pulses corrected at once")
 
     # perfect pulses all early: the integrator saturates on the third codeword
     edge = case.packet(FIRST_BEAT, kp_shift=0, ki_shift=0) + SPACING
@@ -538,14 +625,26 @@ def extremes():
 
     # largest and smallest totals
     edge = case.fixed_codeword(edge, 0xFF, 0xFF) + SPACING
-    case.fixed_codeword(edge, 0x00, 0x00)
+    edge = case.fixed_codeword(edge, 0x00, 0x00) + SPACING
+
+    # A pulse lost in the last parity column, which has a single check (lane 0 of layer 31). Its channel LLR
+    # outweighs the check's message, so the decoder holds with that one check failing and never stops early.
+    edge = case.fixed_codeword(edge, 0xF0, 0x00, flipped=[32 * 47]) + SPACING
+
+    # A false pulse in every slot of that column. Each lane's message of layer 31 is held at 31 and cancels its
+    # slot's LLR of -31 exactly, and a posterior of 0 decides no pulse, so the errors are corrected at once.
+    case.fixed_codeword(edge, 0xF0, 0x00, flipped=range(32 * 47, 32 * 48), quiet_last_column=True)
     case.run()
 
     rows = case.decoded()
-    check(len(rows) == 6, case, "six codewords must leave the block")
+    check(len(rows) == 8, case, "eight codewords must leave the block")
     check([row["correction"] for row in rows[:3]] == [2047] * 3, case, "the correction must be held at its maximum")
     check(0 < rows[3]["correction"] < 2047, case, "the saturated integrator must show in the correction")
     check(rows[5]["bound"] == 1, case, "empty counts must hold the means at their bounds")
+    check((rows[6]["decoded"], rows[6]["rounds"], rows[6]["iterations"], rows[6]["errors"]) == (0, 3, 18, 1), case,
+          "the lost pulse must stay wrong through every round")
+    check((rows[7]["decoded"], rows[7]["iterations"], rows[7]["errors"]) == (1, 2, 0), case,
+          "the false pulses must be corrected in the first iteration")
     return case
 
 
