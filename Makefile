@@ -260,3 +260,8 @@ xprop:
 # The scan shift simulation on the final netlist, for sign-off
 scan-final:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(DESIGN).v
+
+# Edge-memory nets across the corridor (design review R9)
+corridor: $(BUILD)/4_global_place.odb
+	$(PNR) flow/corridor_report.tcl > $(BUILD)/logs/corridor.log 2>&1 || { tail -20 $(BUILD)/logs/corridor.log; exit 1; }
+	@cat $(BUILD)/reports/corridor_4_global_place.txt
