@@ -23,8 +23,10 @@ fix that the specification now carries, and the test or run that covers it.
      - Packets have a 0xA5 header and a fixed length of eight beats, and a short, long or headerless packet is
        discarded whole and flagged. The first accepted beat is defined as the one sampled at the third edge after
        ``rst_n`` rises or ``bist_en`` falls.
-     - Bench runs with reset in mid-packet and at a packet boundary, with a configuration beat at the first,
-       second and third edge after reset ends. Either the defaults or the whole packet apply, never a shifted one.
+     - Bench runs ``reset_packet`` and ``reset_slot``: reset in mid-packet, at a packet boundary and in
+       mid-traffic, with a configuration beat or a slot at the first, second and third edge after reset ends.
+       Either the defaults or the whole packet apply, never a shifted one. Model test
+       ``test_reset_packet_is_not_applied_shifted``.
    * - R2
      - The macros' input hold is about 1.05 ns at the slow corner and 0.41 ns at the fast one, against a flop
        clock to output of 0.35 and 0.15 ns. With the SRAM clock pins as ordinary sinks, several hundred macro
@@ -32,8 +34,8 @@ fix that the specification now carries, and the test or run that covers it.
      - high
      - The SRAM clock pins take a shorter branch of the tree, about 0.8 ns early at the slow corner, which also
        adds slack to the read paths. The hold left over is repaired at both corners.
-     - Layout run, hold into every SRAM pin at the slow and fast corners after routing (``u_post0/A_DIN[0]`` and
-       ``u_history/A_ADDR[0]`` reported), then the sign-off hold checks in func at both corners.
+     - Layout run r07: the SRAM clock pins lead the registers by 0.79 to 0.84 ns at the slow corner and hold
+       is met at both corners after routing; then the sign-off hold items in func at both corners.
    * - R3
      - The caps were not clamped. An iteration cap of 21 over three rounds runs past the start of the timing pass,
        so ``phase_corr`` is sent stale, and a round cap of 0 divides by zero. The only guard acted when the output
@@ -41,16 +43,17 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - The round cap is clamped to 1 to 3 and the iteration cap to 1 to 18. The scheduler starts an iteration
        only if it ends in time for the timing pass and the output's first read.
-     - Bench runs with (rounds, iterations) of (0, 18), (3, 0), (3, 1), (7, 18), (3, 19) and (3, 31). The
-       latency stays 12,160, the correction is fresh and the output equals the model.
+     - Bench run ``caps`` with (rounds, iterations) of (0, 18), (3, 0), (3, 1), (7, 18), (3, 19) and (3, 31).
+       The latency stays 12,160, the correction is fresh and the output equals the model.
    * - R4
      - Read literally, round 1 took T/768 as λs, which is λs + 2λb, and later rounds took the pulse-class mean
        m1, which is λs + λb. At λs = 1 and λb = 0.5 a one-photon slot got an LLR of +2 quarter steps instead of
        0, and a model written from the same text would agree.
      - medium
      - Round 1 takes λs = T/768 − 2λb. Later rounds take λb = m0 and λs = m1 − m0, each held within its bounds.
-     - Model unit test of the 31-entry table against the floating-point Poisson LLR at (λs, λb) of (1, 0.5),
-       (2, 0.1) and (0.5, 0.5). The bench compares the RTL's tables with the model's.
+     - Model tests ``test_table_against_poisson_llr`` and ``test_one_photon_llr_at_r4_point`` at (λs, λb) of
+       (1, 0.5), (2, 0.1) and (0.5, 0.5). Every bench run compares the decoded words, which follow from the
+       tables, with the model's.
    * - R5
      - A configured background four times too high drives λs below zero. Held at 1/256, it makes every LLR 0
        and every decision "no pulse", the syndrome stop fires after one iteration, and the status word reports
@@ -58,8 +61,8 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - The round-1 background is held to at most T/3072, so λs stays at least the mean count per slot, and the
        status word's ``bound`` flag reports a mean held at a bound.
-     - Model unit test and bench run with the configured background at four times the true value. The
-       ``bound`` flag is set, and decoding succeeds or the status word has ``decoded`` clear.
+     - Model test ``test_background_four_times_too_high`` and bench run ``background``. The ``bound`` flag is
+       set, and decoding succeeds or the status word has ``decoded`` clear.
    * - R6
      - At 16 lanes, writing back half a block without rotation overwrote positions that the second pass still
        had to read, and nothing could write the posterior bits of ``u_post2`` and ``u_post3``.
@@ -77,16 +80,16 @@ fix that the specification now carries, and the test or run that covers it.
      - Every functional enable is forced low a cycle before ``A_BIST_EN`` rises, and ``A_BIST_EN`` falls a cycle
        before the functional reset is released. The memory test controller keeps ``bist_men`` low around a change
        of ``bist_en``. ``bist_dout`` is sampled four edges after the read is sampled at the port.
-     - Bench runs entering and leaving BIST during a layer, with a slot at the first accepted edge after. The
-       assertion in each SRAM wrapper against an access next to a change of ``A_BIST_EN``. A BIST write and read
-       of every macro, checking the latency.
+     - Bench run ``bist``: BIST entered and left during a layer, with a slot at the first accepted edge after,
+       and a write and read of every macro checking the latency. The assertion ``no_access_near_bist_switch``
+       in each SRAM wrapper.
    * - R8
      - The plan counted two added layer-loop stages as affordable in cycles, but each also lengthens the layer
        turnaround, which is 7 against the limit of 8. Two stages would make it 9.
      - medium
      - One stage of headroom, kept for the shift network. A second needs S6 and S7 merged.
-     - The RTL assertion in the scheduler, at most 8 edges from a layer's last read to its first write, and the
-       bench runs at the caps.
+     - The scheduler's assertions ``layer_turnaround`` and ``edge_turnaround`` (at most 8 edges from a layer's
+       last read to its first write) in every bench run, ``workload`` and ``caps`` among them.
    * - R9
      - With lane m at edge bits 6m to 6m + 5, the south-west lanes (16 to 23) had no edge macro in their stack
        and took 64 bits each way from the diagonal and east stacks, through the corridor that carries the shift
@@ -94,14 +97,14 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - Bits 0 to 47 of each edge macro serve the lanes of its own stack, and bits 48 to 63 of all three serve the
        south-west lanes, registered once where they enter the corridor.
-     - Layout run at global route, with the congestion at the center and a count of edge-memory nets crossing
-       the corridor.
+     - Layout runs r03 to r06 (congestion at global route) and ``make corridor`` (edge-memory nets across the
+       corridor), recorded in r08.
    * - R10
      - The LLR generator was placed both at the west end of the band and at the center. At the west end its
        output of 32 LLRs runs about 1 mm to the shift network.
      - low
      - The LLR generator sits beside the shift network's input, and only the 64-bit history data travels to it.
-     - The floorplan's region check for the LLR generator, and the placement picture.
+     - The floorplan check's item ``llr_beside_shift`` on the placed design, and the placement picture.
 
 The same review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the

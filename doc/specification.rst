@@ -407,13 +407,17 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide east-west as it is tall. Its core is sized so that the standard cells
 after synthesis plus the eight macros fill 46% of it, and the low utilization leaves room for the shift network's
-buses to bend around the macros. The outline is fixed at RTL freeze from the measured cell area. Until then we
-plan with an estimate of 0.60 mm² of cells. The macros are all 784.48 um wide and 64.36, 118.78 and 191.34 um
-tall (64, 256 and 512 words), 0.63 mm² together, which gives a core of 2.68 mm², near 2,004 by 1,336 um.
+buses to bend around the macros. The outline is fixed at RTL freeze from the measured cell area (see RTL freeze
+below). The plan started from an estimate of 0.60 mm² of cells. The macros are all 784.48 um wide and 64.36,
+118.78 and 191.34 um tall (64, 256 and 512 words), 0.63 mm² together, which gave a planned core of 2.68 mm², near
+2,004 by 1,336 um.
 
 The macros stand in four stacks, one in each corner, and leave a cross of standard cells, made of an east-west
-band across the middle and a north-south corridor between the stacks. At the estimated size the corridor is about
-435 um wide and the band about 897 um tall, less the pin channels.
+band across the middle and a north-south corridor between the stacks. Each stack keeps an 80 um channel between
+its outer and inner macro for the read registers at the pins, and a 40.32 um gap to the die's side edge that
+carries north-south wires past the stack. Soft placement blockages 60 um wide at each channel's mouth keep the
+corner where channel traffic turns into the corridor free of logic. With the frozen outline the corridor is
+336.6 um wide (834.9 to 1171.5 um) and the band about 720 um tall between the inner macros' halos.
 
 .. list-table::
    :header-rows: 1
@@ -550,5 +554,6 @@ Lane count
 
 The lane count is the parameter ``LANES``. At 16 lanes each lane would serve rows r and r + 16 of a layer with two
 sets of minimum state, each block would still be read and written once, whole, a layer would take 4d + 7 = 27
-cycles and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes is expected
-near the planned size of about 32,000 cells, so the 16-lane variant is not built.
+cycles and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes gave 36,389
+cells against the planned 32,000. At 16 lanes the block would be about 26,000 cells, further from the plan, so
+``LANES`` is 32 and the 16-lane variant is not built.

@@ -1,0 +1,100 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ns at the slow corner (setup) and at the fast corner (hold)
+unless the row says otherwise; area is the standard-cell area in um2 without fill. A record of each run, with
+its cause and fix, is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - synthesis
+     - (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 566,022 (36,389 cells)
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - placement
+     - +0.429
+     - 0
+     - -0.681 (ideal clock)
+     - 
+     - 
+     - 558,044 (35,365 cells)
+     - :doc:`r02_first_placement`
+   * - r03
+     - global route
+     - -5.72
+     - 
+     - -0.29
+     - 1,200 edges
+     - 
+     - 
+     - :doc:`r03_channels`
+   * - r04
+     - global route
+     - 
+     - 
+     - 
+     - 794, then 118 edges
+     - 
+     - 
+     - :doc:`r03_channels`
+   * - r05
+     - global route
+     - 
+     - 
+     - 
+     - 27 edges
+     - 
+     - 
+     - :doc:`r03_channels`
+   * - r06
+     - global route
+     - +0.357
+     - 0
+     - +0.100
+     - 0
+     - 
+     - 
+     - :doc:`r03_channels`
+   * - r07
+     - GDS
+     - +0.593
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 53.2% utilization
+     - :doc:`r07_first_route`
+   * - r08
+     - global placement
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`r08_corridor`
+   * - r09
+     - GDS, full sign-off
+     - +0.528
+     - 0
+     - +0.101
+     - 0 (after the fix)
+     - 0
+     - 
+     - :doc:`r09_reset_crossing`
