@@ -265,3 +265,37 @@ scan-final:
 corridor: $(BUILD)/4_global_place.odb
 	$(PNR) flow/corridor_report.tcl > $(BUILD)/logs/corridor.log 2>&1 || { tail -20 $(BUILD)/logs/corridor.log; exit 1; }
 	@cat $(BUILD)/reports/corridor_4_global_place.txt
+
+# Hand-off views
+# Each corner's Liberty and SPEF come from a router session with that corner alone loaded. The slow
+# session also writes the abstract LEF and the functional SDC. The views are read from the final
+# database and checked against the RTL top and the die.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
+FEED_PITCH ?= 75.6
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/power_sources.toml \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+# view_session CORNER, TARGETS
+define view_session
+$(2) &: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	VIEW_CORNER=$(1) $(PNR) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+endef
+
+$(eval $(call view_session,slow,$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc))
+$(eval $(call view_session,fast,$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef))
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/12_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(DESIGN).v $@
+
+$(VIEWS)/power_sources.toml: $(BUILD)/12_final.odb flow/feed_points.py
+	@mkdir -p $(VIEWS)
+	python3 flow/feed_points.py --pitch $(FEED_PITCH) $(FINAL)/$(DESIGN).def > $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+	python3 flow/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
+		--lef $(VIEWS)/$(DESIGN).lef --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_fast.lib

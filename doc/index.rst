@@ -10,4 +10,5 @@ and sends the 512 information bits exactly 12,160 cycles after the codeword's la
 
    specification
    interface
+   integration
    design_review

@@ -1,0 +1,306 @@
+Ambleside-FEC integration notes
+===============================
+
+Ambleside-FEC is one flat hard macro of 2,006.4 by 1,345.68 um on IHP SG13G2, with one clock, one asynchronous
+reset and its own power grid up to TopMetal1. The chip places it, feeds its TopMetal1 supply straps from the
+chip's TopMetal2 grid and connects its signal pins at three edges. These notes give what that takes. The ports
+and their behaviour are specified in :doc:`interface`, and the reasons behind the figures in
+:doc:`specification`.
+
+
+Views
+-----
+
+``make gds`` builds the layout into ``build/final/``, and ``make views`` reads the final database from there and
+writes the views into ``build/views/``. Both corners' Liberty and SPEF files come from the same routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``build/final/ambleside_fec.gds``
+     - Layout, with the kit's cell and SRAM layouts merged in
+   * - ``build/views/ambleside_fec.lef``
+     - Abstract: outline, signal pins with their antenna data, VDD and VSS on TopMetal1, and obstructions on
+       Metal1 to TopMetal1 over the whole outline
+   * - ``build/views/ambleside_fec_slow.lib``
+     - Timing model at the slow corner (1.08 V, 125 °C), functional mode
+   * - ``build/views/ambleside_fec_fast.lib``
+     - Timing model at the fast corner (1.32 V, −40 °C, SRAMs at −55 °C), functional mode
+   * - ``build/views/ambleside_fec_slow.spef``, ``_fast.spef``
+     - Extracted parasitics of each corner
+   * - ``build/views/ambleside_fec.v``
+     - Final netlist, scan chains included, filler cells left out
+   * - ``build/views/ambleside_fec.sdc``
+     - Functional constraints, written out flat from ``constraints/func.sdc`` as read on the final layout
+   * - ``build/views/power_sources.toml``
+     - Supply feed points for the sign-off IR-drop check (see Power)
+
+Each timing model is written in a router session of its own with only that corner's libraries loaded. With both
+corners loaded, a model can carry the slow corner's clock-to-output, which would hide hold misses at the chip.
+The models are written from ``constraints/views.sdc``, which is the functional SDC without the input driving
+cell, because the model would otherwise count the driver's delay into every arc. The arcs carry no OCV derate (a
+model written with the derates set to 1.0 came out the same), so the chip's own derates apply to them as to any
+cell.
+
+The flow's extraction rules are nominal. As in sign-off, the wire capacitance is scaled by 1.12 for the slow
+corner and 0.88 for the fast one, and resistance is left alone.
+
+``make views`` ends with ``flow/check_views.py``, which fails unless every port of the RTL top is in the LEF and
+in both Liberty files with its direction, the LEF's size equals the die in the final DEF, VDD and VSS are TopMetal1
+pins, and every output's clock-to-output at the fast corner is below its slow one. On the current layout it
+reported:
+
+.. list-table:: Timing views of the current layout (``make views``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Clock-to-output, smallest slew and load
+     - 2.155 to 2.967 ns
+     - 0.882 to 1.151 ns
+   * - Clock tree, registers (max_clock_tree_path)
+     - 1.679 ns
+     - 0.713 ns
+   * - Clock tree, SRAM branch (min_clock_tree_path)
+     - 0.706 ns
+     - 0.296 ns
+   * - Minimum period
+     - 7.816 ns
+     - 3.150 ns
+   * - Worst setup and hold slack in the session
+     - 0.517 and 0.203 ns
+     - 3.136 and 0.034 ns
+
+Note that the model's shortest clock path is the SRAM branch, which leads the registers on purpose (see Clock).
+Only the functional mode is modelled. Scan shift at the chip must be timed flat, from the netlist and the SPEF.
+
+
+Outline and pins
+----------------
+
+The die is 2,006.4 by 1,345.68 um (``DIEAREA`` of ``build/final/ambleside_fec.def``), and the macro's LEF size
+is the same. Each signal pin is 0.2 um wide and reaches 0.72 um in from the die edge.
+
+.. list-table:: Pins by edge, from the final DEF
+   :header-rows: 1
+   :widths: 10 42 20 28
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position
+   * - West
+     - ``s_axis_*``, ``phase_corr``, ``phase_valid`` (24 pins)
+     - Metal3
+     - y 353.2 to 408.7 um
+   * - East
+     - ``m_axis_*`` (34 pins)
+     - Metal3
+     - y 368.3 to 412.9 um
+   * - South
+     - ``clk``, ``rst_n``, ``scan_*``, ``bist_*`` (164 pins)
+     - Metal2 and Metal4
+     - x 841.0 to 1,165.4 um
+   * - North
+     - none
+     -
+     -
+
+The macro uses Metal1 to Metal5 for signals and TopMetal1 for its grid, and its LEF obstructs all six layers over
+the outline. The chip may route only TopMetal2 over the block. The south pins face the corridor between the macro
+stacks, toward the chip's memory test controller.
+
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps. They run north to south, 2.2 um wide, one VDD and one VSS in
+every 75.6 um, from y 11.1 to 1,334.6 um.
+
+.. list-table:: TopMetal1 supply straps (final DEF)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Net
+     - Strap centers
+     - Count
+   * - VDD
+     - x = 66.78 + 75.6k um, k = 0 to 25, and short pieces at x = 17.6 and 1,976.12 um
+     - 26 full straps and 8 pieces
+   * - VSS
+     - x = 28.98 + 75.6k um, k = 0 to 26
+     - 27 full straps
+
+The chip feeds them from TopMetal2 straps running east to west, with a TopVia2 array at each crossing of like
+nets. We assume a TopMetal2 grid of the same 75.6 um pitch for each net, 2.2 um wide, with the first VDD strap
+18.9 um above the block's lower edge and each VSS strap half a pitch above its VDD strap. The feed points are
+then the crossings only, not the whole length of each strap: 481 points on VDD and 459 on VSS, each TopMetal1
+piece getting at least one. ``flow/feed_points.py`` computes them from the final DEF and writes them as
+sign-off's ``[power]`` sources::
+
+    python3 flow/feed_points.py --pitch 75.6 --offset 18.9 build/final/ambleside_fec.def
+
+A chip grid with another pitch or phase changes the points, and the script should be run again with the chip's
+figures once the block is placed.
+
+.. list-table:: Static IR drop with these feed points (sign-off, ``--only power,ir``, on the final layout)
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Net
+     - Worst drop
+     - Limit
+     - Where
+   * - VDD
+     - 0.057% (0.68 mV)
+     - 3%
+     - a clock buffer at (1,427.6, 1,050.4) um
+   * - VSS
+     - 0.064% (0.76 mV)
+     - 3%
+     - a clock buffer at (1,273.4, 200.0) um
+
+The block drew 28.6 mW in that run, from the testbench's sustained workload on the final netlist at the typical
+corner (1.2 V, 25 °C) and 120 MHz. To repeat the run, the generated table is appended to a copy of
+``signoff/ambleside_fec.toml`` and sign-off is run on that copy with ``--only power,ir``. The repository's own
+configuration has no ``[power]`` table and feeds each rail over all of its pins.
+
+A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
+shared out between the two levels. The block takes the figures above, about 0.06%, and the chip's grid must hold
+its own drop at the feed points over the block within the remaining 2.9%. If the chip feeds the straps less often
+than every 75.6 um, the block's figure no longer holds and must be measured again with the real points.
+
+
+Clock
+-----
+
+``clk`` is the only clock, 120 MHz in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
+south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. The figures below are from
+``build/reports/clock_12_final.txt`` (``make clock_report`` on the final layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Insertion delay to the registers, mean
+     - 1.578 ns
+     - 0.693 ns
+   * - Insertion delay to the registers, range
+     - 1.516 to 1.680 ns
+     - 0.658 to 0.763 ns
+   * - Register skew (5,995 registers)
+     - 0.164 ns
+     - 0.105 ns
+   * - SRAM clock pins ahead of the registers' mean
+     - 0.748 to 0.842 ns
+     - 0.323 to 0.366 ns
+
+The tree root is 4.9 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
+sit on a shorter branch, because the macros need about 1.0 ns of input hold at the slow corner. The chip should
+balance its tree against the block's register insertion delay, the mean above or the model's
+``max_clock_tree_path``, and not against the SRAM branch, which is the model's ``min_clock_tree_path``.
+
+
+Reset
+-----
+
+``rst_n`` is active low. Its assertion reaches every flop asynchronously, and its release goes through two
+two-flop synchronizers in ``u_reset_sync``. One releases the functional logic, and its first stage samples the
+inverse of ``bist_en``, so BIST holds the functional logic in reset. The other releases the BIST port and the SRAM
+read registers, which keep running during BIST. Inside the block the path from ``rst_n`` is bounded at 4.0 ns
+(``constraints/reset.sdc``), and the port has no budget of its own.
+
+The first beat accepted after reset is the one sampled at the third rising edge after ``rst_n`` rises. That
+count holds only when ``rst_n`` rises away from a rising edge of ``clk``, so a chip that relies on it should
+release ``rst_n`` from a flop on the falling edge. Otherwise the first beat can be at the third or the fourth edge.
+
+
+Port budgets
+------------
+
+The chip owns the external delays below, counted from the mean clock arrival at the block's registers. The
+minimum external delay of every timed port is 0. Every input is assumed driven like an ``sg13g2_buf_4`` and every
+output loaded with 10 fF.
+
+.. list-table:: External delays (``constraints/func_interfaces.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+   :widths: 36 12 22 30
+
+   * - Ports
+     - Mode
+     - External delay
+     - Far side
+   * - ``s_axis_*``
+     - func
+     - input 3.3 ns
+     - Detector front end
+   * - ``phase_corr``, ``phase_valid``
+     - func
+     - output 4.2 ns
+     - Time-to-digital converter across the front end
+   * - ``m_axis_*``
+     - func
+     - output 3.7 ns
+     - Framer
+   * - ``bist_*`` inputs
+     - func
+     - input 3.3 ns
+     - Memory test controller
+   * - ``bist_dout``
+     - func
+     - output 3.7 ns
+     - Memory test controller
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 16 ns each side
+     - Tester
+   * - ``scan_en``, ``scan_mode``
+     - both
+     - constant
+     - Tester or test controller
+   * - ``rst_n``
+     - both
+     - none
+     - Asynchronous
+
+In functional mode the scan ports are also timed like the test controller's (input 3.3 ns, output 3.7 ns), while
+the chains are idle.
+
+
+Memory test controller
+----------------------
+
+While ``bist_en`` is high, the controller owns the eight SRAMs through the ``bist_*`` ports and the functional
+logic is held in reset. The controller must keep these rules, which are given edge by edge in :doc:`interface`:
+
+* ``bist_men`` is low at every edge that samples ``bist_en`` low, at the first three edges that sample it high
+  (E1 to E3), and at the last edge that samples it high. The macros forbid any access in the cycle before and after
+  their BIST enable changes.
+* The first access is presented at E4, three edges after ``bist_en`` is first sampled high, and the macro
+  performs it at E5.
+* Read data comes four cycles after the read. A read sampled at edge n is on ``bist_dout`` for the controller to
+  sample at edge n + 4, and it holds until the next read.
+* ``rst_n`` must not be asserted while the controller is accessing a macro, because it also clears the BIST
+  registers.
+
+Leaving BIST behaves as the end of a reset, so the first slot beat is accepted at the third edge after
+``bist_en`` is sampled low.
+
+
+Scan
+----
+
+Scan runs with ``scan_mode`` high. With ``scan_en`` high the eight chains shift from ``scan_in[i]`` to
+``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. The chains hold 748 or 749 flops each
+(``build/reports/check_6_placed.txt``), every flop except the four of the reset synchronizers, and their order is
+in the final netlist. ``scan_mode`` opens every clock gate and takes ``rst_n`` straight to every flop, so
+``rst_n`` must be high while shifting, and a reset must follow any use of test mode. In functional mode both
+``scan_en`` and ``scan_mode`` must be held low, and ``scan_out`` carries no meaning.
