@@ -149,7 +149,7 @@ SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds layout_picture
+	$(MAKE) gds layout_picture views
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
