@@ -144,7 +144,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # Every stage is rebuilt from nothing, synthesis to GDS, then the sign-off command runs and after
 # it each of the project's own checks. A check is a make target that fails on a miss; add more to
 # SIGNOFF_SCRIPTS. Every one runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final
+SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path
 
 .PHONY: signoff
 signoff:
@@ -299,3 +299,8 @@ $(VIEWS)/power_sources.toml: $(BUILD)/12_final.odb flow/feed_points.py
 views: $(VIEW_FILES)
 	python3 flow/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
 		--lef $(VIEWS)/$(DESIGN).lef --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_fast.lib
+
+# Worst path through the shift network on the final layout, with its wire share
+shift_path: $(BUILD)/12_final.odb
+	$(PNR) flow/shift_path.tcl > $(BUILD)/logs/shift_path.log 2>&1 || { tail -20 $(BUILD)/logs/shift_path.log; exit 1; }
+	@python3 flow/wire_share.py $(BUILD)/reports/shift_path.rpt
