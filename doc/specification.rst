@@ -417,7 +417,8 @@ band across the middle and a north-south corridor between the stacks. Each stack
 its outer and inner macro for the read registers at the pins, and a 40.32 um gap to the die's side edge that
 carries north-south wires past the stack. Soft placement blockages 60 um wide at each channel's mouth keep the
 corner where channel traffic turns into the corridor free of logic. With the frozen outline the corridor is
-336.6 um wide (834.9 to 1171.5 um) and the band about 720 um tall between the inner macros' halos.
+336.6 um wide (834.9 to 1171.5 um), and the band between the inner macros is 724.2 um tall on the west side and
+796.7 um on the east, where the stack is shorter.
 
 .. list-table::
    :header-rows: 1
@@ -557,3 +558,27 @@ sets of minimum state, each block would still be read and written once, whole, a
 cycles and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes gave 36,389
 cells against the planned 32,000. At 16 lanes the block would be about 26,000 cells, further from the plan, so
 ``LANES`` is 32 and the 16-lane variant is not built.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e3c74d7``. Its synthesis gives 37,592 cells with 5,995 registers, 577,788 um² of
+standard cells and 631,601 um² of macros, which at 46% and an aspect of 1.5 fix the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Core
+     - 1,986.2
+     - 1,323.0
+   * - Die
+     - 2,006.4
+     - 1,345.68
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and it is recorded with
+that reason.

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at the target utilization and aspect, on whole rows and sites
+# Core at the target utilization and aspect, on whole rows and sites, or the outline frozen with the RTL
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} { set site_master $found }
 }
@@ -35,6 +35,9 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 set core_width [expr {$core_aspect * $core_height}]
 set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
+if {[llength $frozen_core]} {
+    lassign $frozen_core sites rows
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 

@@ -15,6 +15,9 @@ set sram_corner slow_1p08V_125C
 # Floorplan
 set target_utilization 0.46
 set core_aspect 1.5
+# Outline frozen with the RTL (commit e3c74d7): 4,138 sites by 350 rows, a core of 1986.24 by 1323.00 um.
+# The floorplan computes the outline from the measured area only while this is empty.
+set frozen_core {4138 350}
 set site CoreSite
 set die_margin 10.0
 set macro_halo 6.0
