@@ -145,13 +145,15 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # it each of the project's own checks. A check is a make target that fails on a miss; add more to
 # SIGNOFF_SCRIPTS. Every one runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path
+# Options for the sign-off command, such as --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds layout_picture views
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
