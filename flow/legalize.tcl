@@ -8,8 +8,8 @@ open_stage 5_scan_chains
 
 set_routing_layers -signal [join $signal_layers -]
 
-# Every output port is driven by a buffer of its own, the register or gate behind it never directly
-buffer_ports -outputs
+# Every port meets a buffer of its own, never the registers or gates behind it directly
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
