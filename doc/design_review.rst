@@ -34,8 +34,8 @@ fix that the specification now carries, and the test or run that covers it.
      - high
      - The SRAM clock pins take a shorter branch of the tree, about 0.8 ns early at the slow corner, which also
        adds slack to the read paths. The hold left over is repaired at both corners.
-     - Layout run r07: the SRAM clock pins lead the registers by 0.79 to 0.84 ns at the slow corner and hold
-       is met at both corners after routing; then the sign-off hold items in func at both corners.
+     - Layout run r07, in which the SRAM clock pins lead the registers by 0.79 to 0.84 ns at the slow corner
+       and hold is met at both corners after routing. The sign-off's hold items in func at both corners.
    * - R3
      - The caps were not clamped. An iteration cap of 21 over three rounds runs past the start of the timing pass,
        so ``phase_corr`` is sent stale, and a round cap of 0 divides by zero. The only guard acted when the output
@@ -104,11 +104,12 @@ fix that the specification now carries, and the test or run that covers it.
        output of 32 LLRs runs about 1 mm to the shift network.
      - low
      - The LLR generator sits beside the shift network's input, and only the 64-bit history data travels to it.
-     - The floorplan check's item ``llr_beside_shift`` on the placed design, and the placement picture.
+     - The floorplan check's item ``llr_beside_shift`` on the placed design (350 um against 497 um in run r08),
+       and the placement picture.
 
 The same review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
 read paths registered at the macro pins, the shift network in two stages, the port budgets, the outline, the pin
 counts of each edge, the north-south routing capacity of the corridor, eight scan chains at 25 MHz, and the static
-drop. The frame budget was recomputed afterwards with passes of 48 blocks of 5 cycles, and it holds with a margin
-of 1,089 cycles, which also leaves room for one added layer-loop stage but not two.
+drop. The frame budget was recomputed afterwards with passes of 48 blocks of five cycles. It still holds and
+leaves room for one added layer-loop stage but not two, as the specification's Frame schedule shows.

@@ -34,7 +34,8 @@ writes the views into ``build/views/``. Both corners' Liberty and SPEF files com
    * - ``build/views/ambleside_fec.v``
      - Final netlist, scan chains included, filler cells left out
    * - ``build/views/ambleside_fec.sdc``
-     - Functional constraints, written out flat from ``constraints/func.sdc`` as read on the final layout
+     - Functional constraints, written out flat from ``constraints/func.sdc`` as read on the final layout, input
+       drivers included
    * - ``build/views/power_sources.toml``
      - Supply feed points for the sign-off IR-drop check (see Power)
 
@@ -50,10 +51,11 @@ corner and 0.88 for the fast one, and resistance is left alone.
 
 ``make views`` ends with ``flow/check_views.py``, which fails unless every port of the RTL top is in the LEF and
 in both Liberty files with its direction, the LEF's size equals the die in the final DEF, VDD and VSS are TopMetal1
-pins, and every output's clock-to-output at the fast corner is below its slow one. On the current layout it
-reported:
+pins, and every output's clock-to-output at the fast corner is below its slow one. The figures below are from the
+layout of run r09 (commit ``68dc35b``). The input port buffers of run r10 came later and have not been measured
+here.
 
-.. list-table:: Timing views of the current layout (``make views``)
+.. list-table:: Timing views of the layout of run r09 (``make views``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -148,7 +150,7 @@ sign-off's ``[power]`` sources::
 A chip grid with another pitch or phase changes the points, and the script should be run again with the chip's
 figures once the block is placed.
 
-.. list-table:: Static IR drop with these feed points (sign-off, ``--only power,ir``, on the final layout)
+.. list-table:: Static IR drop with these feed points (sign-off, ``--only power,ir``, on the layout of run r09)
    :header-rows: 1
    :widths: 14 26 14 46
 
@@ -166,9 +168,10 @@ figures once the block is placed.
      - a clock buffer at (1,273.4, 200.0) um
 
 The block drew 28.6 mW in that run, from the testbench's sustained workload on the final netlist at the typical
-corner (1.2 V, 25 °C) and 120 MHz. To repeat the run, the generated table is appended to a copy of
-``signoff/ambleside_fec.toml`` and sign-off is run on that copy with ``--only power,ir``. The repository's own
-configuration has no ``[power]`` table and feeds each rail over all of its pins.
+corner (1.2 V, 25 °C) and 120 MHz. The sign-off configuration includes these feed points from
+``signoff/ambleside_fec.power.toml``, which the script generates, and sign-off fails if that file differs from the
+``build/views/power_sources.toml`` of the layout just built. After a layout change the new file is committed in its
+place.
 
 A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
 shared out between the two levels. The block takes the figures above, about 0.06%, and the chip's grid must hold
@@ -181,7 +184,7 @@ Clock
 
 ``clk`` is the only clock, 120 MHz in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
 south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. The figures below are from
-``build/reports/clock_12_final.txt`` (``make clock_report`` on the final layout).
+``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r09.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +206,7 @@ south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. T
      - 0.748 to 0.842 ns
      - 0.323 to 0.366 ns
 
-The tree root is 4.9 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
+In that layout the tree root is 4.9 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
 sit on a shorter branch, because the macros need about 1.0 ns of input hold at the slow corner. The chip should
 balance its tree against the block's register insertion delay, the mean above or the model's
 ``max_clock_tree_path``, and not against the SRAM branch, which is the model's ``min_clock_tree_path``.
@@ -214,8 +217,8 @@ Reset
 
 ``rst_n`` is active low. Its assertion reaches every flop asynchronously, and its release goes through two
 two-flop synchronizers in ``u_reset_sync``. One releases the functional logic, and its first stage samples the
-inverse of ``bist_en``, so BIST holds the functional logic in reset. The other releases the BIST port and the SRAM
-read registers, which keep running during BIST. Inside the block the path from ``rst_n`` is bounded at 4.0 ns
+inverse of ``bist_en``, so BIST holds the functional logic in reset. The other releases the BIST port and the read
+registers of the posterior and edge banks, which keep running during BIST. Inside the block the path from ``rst_n`` is bounded at 4.0 ns
 (``constraints/reset.sdc``), and the port has no budget of its own.
 
 The first beat accepted after reset is the one sampled at the third rising edge after ``rst_n`` rises. That
@@ -262,6 +265,10 @@ output loaded with 10 fF.
      - shift
      - 16 ns each side
      - Tester
+   * - Every other timed port
+     - shift
+     - 16 ns each side
+     - Tester
    * - ``scan_en``, ``scan_mode``
      - both
      - constant
@@ -299,8 +306,8 @@ Scan
 ----
 
 Scan runs with ``scan_mode`` high. With ``scan_en`` high the eight chains shift from ``scan_in[i]`` to
-``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. The chains hold 748 or 749 flops each
-(``build/reports/check_6_placed.txt``), every flop except the four of the reset synchronizers, and their order is
-in the final netlist. ``scan_mode`` opens every clock gate and takes ``rst_n`` straight to every flop, so
+``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. The chains hold every flop except the four of the reset
+synchronizers, seven chains of 749 flops and one of 748, as traced in the final netlist by ``make scan-final``.
+Their order is in that netlist. ``scan_mode`` opens every clock gate and takes ``rst_n`` straight to every flop, so
 ``rst_n`` must be high while shifting, and a reset must follow any use of test mode. In functional mode both
 ``scan_en`` and ``scan_mode`` must be held low, and ``scan_out`` carries no meaning.

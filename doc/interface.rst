@@ -324,7 +324,8 @@ flag. A reset during the 17 output words ends them at once, and the words sample
 rule starts afresh. SRAM contents are not cleared, and nothing relies on them.
 
 The first beat accepted is the one sampled at the third rising edge after ``rst_n`` rises. At the first edge the
-synchronizer's first stage rises, at the second its output rises, and at the third the input registers sample.
+functional synchronizer's first stage rises, at the second its output rises, and at the third the input registers
+sample.
 Beats at the first and second edges are lost. For this count ``rst_n`` must rise away from a rising edge, and the
 testbench releases it at a falling edge.
 
@@ -343,7 +344,7 @@ BIST
 ----
 
 While ``bist_en`` is high the eight macros take their inputs from the BIST ports, and the functional logic is held
-in reset through the reset synchronizer, as by ``rst_n``. The BIST inputs are registered at the port. A macro is
+in reset through the functional reset synchronizer, as by ``rst_n``. The BIST inputs are registered at the port. A macro is
 accessed at the edge after its inputs were sampled, when ``bist_men`` was high and ``bist_sel`` selected it.
 
 .. list-table::
@@ -380,7 +381,7 @@ switch. Counting E1 as the first edge that samples ``bist_en`` high and X1 as th
    * - Edge
      - Event
    * - E1
-     - The synchronizer's first stage falls after this edge
+     - The functional reset synchronizer's first stage falls after this edge
    * - E2
      - The functional reset asserts after this edge, clearing every functional enable
    * - E3
@@ -408,9 +409,9 @@ Scan
 
 Scan is used with ``scan_mode`` high. ``scan_en`` high shifts the eight chains from ``scan_in[i]`` to
 ``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. In test every clock gate is open and ``rst_n`` reaches
-every flop directly, bypassing the synchronizer, so ``rst_n`` must be high while shifting. The chains are stitched
-in layout, which records their order. In functional mode ``scan_out`` carries no
-meaning. A reset must follow any use of test mode.
+every flop directly, bypassing both reset synchronizers, so ``rst_n`` must be high while shifting. The chains are
+stitched in layout, which records their order. In functional mode ``scan_out`` carries no meaning. A reset must
+follow any use of test mode.
 
 
 Shared resources

@@ -10,8 +10,8 @@ information bits and a status word leave on a 32-bit stream exactly 12,160 cycle
 and a phase correction goes back to the front end once per codeword. The block sustains one codeword per 12,288
 cycles, which is 5.0 Mb/s of decoded data.
 
-The block is one flat macro on IHP SG13G2 with eight single-port SRAMs and about 32,000 standard cells. What is
-seen at its ports is specified in :doc:`interface`, and the bit-exact model in ``model/`` follows this document.
+The block is one flat macro on IHP SG13G2 with eight single-port SRAMs. What is seen at its ports is specified in
+:doc:`interface`, and the bit-exact model in ``model/`` follows this document.
 
 
 Data flow
@@ -329,11 +329,11 @@ where 2839 = round(4096·ln 2), rounding is half up, and every entry fits 12 bit
 LLR table
 ~~~~~~~~~
 
-The LLR of a slot with k photons takes the Poisson form given in the README of the photon-counting soft-input
-LDPC decoder (section High-Performance Optical Frontend), λs − k·ln(1 + λs/λb), which is positive for no pulse. With
-L = lnfx(λs + λb) − lnfx(λb), the estimator computes x\ :sub:`k` = 16·λs − k·L for k = 0 to 30 in units of
-1/4096, serially as x\ :sub:`k+1` = x\ :sub:`k` − L. Each value is quantized to quarter steps by rounding to
-nearest with ties away from zero, q\ :sub:`k` = sign(x\ :sub:`k`)·((\|x\ :sub:`k`\| + 512) / 1024) rounded down,
+The LLR of a slot with k photons takes the Poisson form given in the README of the photon-counting soft-input LDPC
+decoder (section High-Performance Optical Frontend, Advanced Configuration), λs − k·ln(1 + λs/λb), which is positive
+for no pulse. With L = lnfx(λs + λb) − lnfx(λb), the estimator computes x\ :sub:`k` = 16·λs − k·L for k = 0 to 30 in
+units of 1/4096, serially as x\ :sub:`k+1` = x\ :sub:`k` − L. Each value is quantized to quarter steps by rounding
+to nearest with ties away from zero, q\ :sub:`k` = sign(x\ :sub:`k`)·((\|x\ :sub:`k`\| + 512) / 1024) rounded down,
 and saturated to ±31. The 31 values are the round's table, and a slot's LLR is the entry at k = e + l.
 
 At λs = 1 and λb = 0.5 (256 and 128) the log gives L = 24394 − 19905 = 4489, against 4096·ln 3 ≈ 4500. The table
@@ -360,11 +360,12 @@ Frame schedule
 --------------
 
 Every pass over the history reads 48 blocks of 32 slots. A block is four history words read in consecutive cycles
-and one free cycle, which the next codeword's ingest uses for its writes, so a pass takes 48 × 5 = 240 cycles. We
-allow 16 more cycles for the read latency, the LLR generator, the shift network and the lanes to drain, 256 in
-all. During a load the pass writes one posterior column a block, and during an estimation or timing pass it reads
-one column of hard decisions a block. The arithmetic of an estimate (the dividers, the log and the 31 table
-entries) is budgeted at 100 cycles.
+and one free cycle, which the next codeword's ingest uses for its writes, so the reads take 48 × 5 = 240 cycles.
+During a load the pass writes one posterior column a block, and during an estimation or timing pass it reads one
+column of hard decisions a block. The history reads trail the posterior reads by four cycles, and the scheduler
+ends an estimation or timing pass at its 248th cycle. A load ends when its last column is written, a few cycles
+later because of the LLR generator and the write registers. The budget below allows 256 cycles for every pass. The
+arithmetic of an estimate (the dividers, the log and the 31 table entries) is budgeted at 100 cycles.
 
 Counting from the edge that samples a codeword's last beat, the worst case is at the caps (3 rounds, 18
 iterations, no early stop):
@@ -395,8 +396,26 @@ iterations, no early stop):
 The margin is 1,089 cycles. The frame timer runs from the last slot regardless of decoding, and the first output
 word is sent at 12,160 in every case. The scheduler starts an iteration only if the iteration, the timing pass
 and the output lead all fit before that time, so the phase correction is always fresh and the output never meets
-a busy memory. With the clamped caps this guard never acts, and it protects the fixed latency if the budget
-changes.
+a busy memory. The timer counts from 0 in the cycle after edge n + 3, where n is the edge that samples the last
+beat, and the scheduler holds these limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Timer
+   * - Output reads begin
+     - 12,148
+   * - Latest start of the timing pass
+     - 11,840
+   * - Latest start of an iteration (512 cycles and 4 for its syndrome check)
+     - 11,324
+   * - Latest start of a further round
+     - 11,140
+
+An estimate or load still running at 11,840 is abandoned for the timing pass. With the clamped caps none of these
+limits acts, and they protect the fixed latency if the budget changes.
 
 Back-to-back codewords are 12,288 cycles apart, so a codeword's 17 output words (cycles 12,160 to 12,176) are
 gone before the next codeword is accepted, and decoding never overlaps.
@@ -418,7 +437,8 @@ its outer and inner macro for the read registers at the pins, and a 40.32 um gap
 carries north-south wires past the stack. Soft placement blockages 60 um wide at each channel's mouth keep the
 corner where channel traffic turns into the corridor free of logic. With the frozen outline the corridor is
 336.6 um wide (834.9 to 1171.5 um), and the band between the inner macros is 724.2 um tall on the west side and
-796.7 um on the east, where the stack is shorter.
+796.7 um on the east, where the stack is shorter. Runs r03 to r06 and r09 set these widths from the global
+route's overflow.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +472,11 @@ Edge and history read registers sit in the channels at the macro pins, and the s
 registered once more where they enter the corridor. Wide buses are kept short and narrow ones travel. The 64-bit
 history data goes to the LLR generator at the center, and only the 32-bit hard decisions go back west and east.
 
-Signals are routed on Metal1 to Metal5. TopMetal1 carries the grid, and TopMetal2 belongs to the chip.
+The router uses Metal2 to Metal5 for signals, and Metal1 carries only the cells' own wiring and rails. TopMetal1
+carries the grid, and TopMetal2 belongs to the chip. Global routing holds back part of each layer's capacity for
+the detailed router's vias and pin access: 30% on Metal2, which carries most pin access beside the Metal1 rails,
+25% on Metal3 and 10% on Metal4 and Metal5. Metal2's share came down from 45% in runs r09 and r10 to clear one
+gcell edge at the north-east corner of ``u_post2``.
 
 
 Clocks, resets and port timing
@@ -471,18 +495,23 @@ fail hold at both corners. The early branch covers most of it and adds the same 
 had about 1.0 ns of slack on the 512-word macro and 2.3 ns on the others. The paths into the macros lose it, and
 they start at registers with most of a cycle to spare. The hold left over is repaired at both corners.
 
-Each unit has its own clock gate (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) that stops it while idle, and
-the lanes have four, one for each group of eight. ``scan_mode`` opens every gate.
+The configuration registers, the estimator, the LLR generator, the timing tracker, the output unit and the BIST
+port each have a clock gate (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) that stops them while idle, and the
+lanes have four, one for each group of eight. Synthesis infers more gates of the same cell on wide register
+enables. ``scan_mode`` opens every gate.
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, whose first stage samples the
-inverse of ``bist_en`` so that BIST holds the functional logic in reset. The assertion clears the synchronizer
-and the BIST delay line at once, and the release reaches the logic only through the synchronizer, so the port has
-no budget. The synchronizer's output is timed as recovery and removal to every flop.
+``rst_n`` is asserted asynchronously and released through two two-flop synchronizers in ``reset_sync``. The
+functional one has a first stage that samples the inverse of ``bist_en``, so that BIST holds the functional logic
+in reset. The other is not held by ``bist_en`` and releases the BIST port and the read registers of the posterior
+and edge banks, which must keep running during BIST. The assertion clears both synchronizers at once, and the
+release reaches the logic only through them. The port therefore has no external budget, and the path from
+``rst_n`` inside the block is bounded at 4.0 ns, half a functional period. The synchronizers' outputs are timed as
+recovery and removal to every flop.
 
-The macros' BIST enable comes from a delay line of three flops on ``bist_en``, cleared by ``rst_n``. It switches
-to BIST a cycle after the functional reset has cleared every enable, and back a cycle before the reset is
-released, because the macros forbid any access in the cycle before and after a switch. The sequence is given edge
-by edge in :doc:`interface`.
+The macros' BIST enable comes from a delay line of three flops on ``bist_en``, cleared by the BIST port's reset. It
+switches to BIST a cycle after the functional reset has cleared every enable, and back a cycle before the reset is
+released, because the macros forbid any access in the cycle before and after a switch. The sequence is given edge by
+edge in :doc:`interface`.
 
 Every input is registered by its first flop and every output comes straight from a flop, and budgets count from
 the mean clock arrival at those registers. Every port is driven like an ``sg13g2_buf_4``, every output carries
@@ -525,37 +554,38 @@ the mean clock arrival at those registers. Every port is driven like an ``sg13g2
    * - ``rst_n``
      - both
      - none
-     -
+     - 4.0 ns bound
      - asynchronous
 
-The time left in the block is the period less the external delay and the setup uncertainty. The phase output
-gets the least, because the front end's time-to-digital converter sits across the front end from the block. The
-BIST ports are timed in functional mode like the slot ports. The chip's memory test controller sits beside the
-south edge on the same clock and takes the same share of the cycle as the front end, so its inputs get the slot
-input's 3.3 ns and ``bist_dout`` the decoded output's 3.7 ns. In shift the tester's ports take 40% of the 40 ns
-period on each side. ``scan_en`` and ``scan_mode`` are held by case analysis, both 0 in functional mode and both 1
-in shift.
+The time left in the block is the period less the external delay and the setup uncertainty. The phase output gets
+the least, because the front end's time-to-digital converter sits across the front end from the block. The BIST
+ports are timed in functional mode like the slot ports. The chip's memory test controller sits beside the south edge
+on the same clock and takes the same share of the cycle as the front end, so its inputs get the slot input's 3.3 ns
+and ``bist_dout`` the decoded output's 3.7 ns. In shift the tester's ports take 40% of the 40 ns period on each
+side, and so do the functional and BIST ports, which the tester holds. ``scan_en`` and ``scan_mode`` are held by
+case analysis, both 0 in functional mode and both 1 in shift.
 
-Scan replaces every flop except the two of the reset synchronizer. There are eight chains of balanced length,
-stitched by placement after a first global placement. ``scan_mode`` also bypasses the reset synchronizer, so
-``rst_n`` reaches every flop directly in test.
+Scan replaces every flop except the four of the two reset synchronizers. There are eight chains, balanced to
+within one flop and stitched by placement after a first global placement. ``scan_mode`` also bypasses both
+synchronizers, so ``rst_n`` reaches every flop directly in test.
 
 
 Power grid
 ----------
 
 Standard-cell rails run on Metal1, and straps on Metal5 and TopMetal1 form the grid. The block's supply pins are
-its TopMetal1 straps, which the chip's TopMetal2 grid feeds. Each SRAM's Metal4 supply pins are crossed by Metal5
-stripes, with ``VDDARRAY!`` on VDD. Static IR drop is held within 3% on each rail. With feeds every 75 um along
-the TopMetal1 straps the planned drop is far below that limit.
+its TopMetal1 straps, 2.2 um wide with one VDD and one VSS in every 75.6 um, which the chip's TopMetal2 grid feeds.
+Each SRAM's Metal4 supply pins are crossed by Metal5 stripes, with ``VDDARRAY!`` on VDD. Static IR drop is held
+within 3% on each rail, and the drop measured with the feed points assumed in :doc:`integration` is far below
+that.
 
 
 Lane count
 ----------
 
 The lane count is the parameter ``LANES``. At 16 lanes each lane would serve rows r and r + 16 of a layer with two
-sets of minimum state, each block would still be read and written once, whole, a layer would take 4d + 7 = 27
-cycles and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes gave 36,389
+sets of minimum state, each block would still be read and written once, whole, a layer would take 4d + 7 = 27 cycles
+and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes (run r01) gave 36,389
 cells against the planned 32,000. At 16 lanes the block would be about 26,000 cells, further from the plan, so
 ``LANES`` is 32 and the 16-lane variant is not built.
 
@@ -563,8 +593,9 @@ cells against the planned 32,000. At 16 lanes the block would be about 26,000 ce
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e3c74d7``. Its synthesis gives 37,592 cells with 5,995 registers, 577,788 um² of
-standard cells and 631,601 um² of macros, which at 46% and an aspect of 1.5 fix the outline:
+The RTL is frozen at commit ``e3c74d7``. Its synthesis report (``build/synth/results.rpt``) gives 37,592 cells
+with 5,995 registers, 577,788 um² of standard cells and 631,601 um² of macros, which at 46% and an aspect of 1.5
+fix the outline. ``flow/settings.tcl`` holds it as 4,138 sites by 350 rows:
 
 .. list-table::
    :header-rows: 1
