@@ -98,3 +98,21 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 
      - :doc:`r09_reset_crossing`
+   * - r10
+     - GDS, sign-off (stopped)
+     - +0.264
+     - 0
+     - +0.100
+     - 0 (after the fix)
+     - 0
+     - 
+     - :doc:`r10_port_buffers`
+   * - r11
+     - GDS, full sign-off: PASS
+     - +0.426 (func), +0.036 (shift)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 737,584 (46,108 cells)
+     - :doc:`r11_signoff`
