@@ -121,6 +121,23 @@ dict for {stack rows} $stack_boxes {
         set x0 [expr {$x1 - [dbu $channel_mouth]}]
     }
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+
+    # Mouth entrance
+    # Wires along the inner macro's pin edge turn into the mouth at the macro's corner, and the
+    # bus from the band enters it there. Lane cells packed against that corner overflowed it.
+    if {[string match north_* $stack]} {
+        set y1 [$inner yMin]
+        set y0 [expr {$y1 - [dbu $mouth_apron]}]
+    } else {
+        set y0 [$inner yMax]
+        set y1 [expr {$y0 + [dbu $mouth_apron]}]
+    }
+    if {[string match *_west $stack]} {
+        set x0 [expr {$x0 - [dbu $mouth_apron]}]
+    } else {
+        set x1 [expr {$x1 + [dbu $mouth_apron]}]
+    }
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
 # Band and corridor between the stacks

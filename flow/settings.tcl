@@ -27,6 +27,7 @@ set macro_halo 6.0
 set read_channel 80.0
 set stack_side_gap 40.32
 set channel_mouth 60.0
+set mouth_apron 20.0
 
 # Macro stacks: instance, stack, row (outer at the die edge, inner facing the band), orientation
 set macro_stacks {
