@@ -107,9 +107,62 @@ fix that the specification now carries, and the test or run that covers it.
      - The floorplan check's item ``llr_beside_shift`` on the placed design (350 um against 497 um in run r08),
        and the placement picture.
 
-The same review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
+   * - R11
+     - At full rate the last slot of one codeword and the first of the next are eight edges apart. With every beat
+       held to one in eight cycles, a configuration packet can only take the place of slots, and the codeword
+       after it arrives short and is dropped. Every configuration change in continuous traffic cost a codeword.
+     - high
+     - Only data beats are held to one in eight cycles. Configuration beats can come back to back, the packet is
+       seven beats (a header and six fields, ``kp`` and ``ki`` sharing one), and it fits the seven edges between
+       two codewords. A codeword uses the configuration in force at its last beat.
+     - Bench run ``full_rate_packets``: back-to-back codewords with a packet in every gap, each packet applying to
+       the next codeword only, no codeword dropped, every interval 12,288 cycles.
+   * - R12
+     - The plan gave neither the meaning nor the sign of ``phase_corr``. A front end that adds it to its offset at
+       every strobe, or that moves the boundary the other way, drives the loop unstable, and the block's tests
+       passed either way because they compare the value with the model.
+     - high
+     - ``phase_corr`` replaces the front end's offset at each strobe. One unit is 1/1024 slot, and a positive value
+       moves the slot boundaries earlier.
+     - Bench run ``timing_loop``: the testbench's front end starts 100 units off and applies every correction as
+       the interface states, and its offset must stay within 8 units of the pulses from the seventh codeword on.
+       The correction is compared with the model's closed loop at every strobe.
+   * - R13
+     - With ``bist_men`` low for only one cycle on either side of a change of ``bist_en``, the controller's first
+       access reaches the macros in the cycle after ``A_BIST_EN`` changes, where the macros forbid it. The read
+       latency leaves no cycle to delay the command in the block.
+     - medium
+     - The controller keeps ``bist_men`` low at the first three edges that sample ``bist_en`` high and may raise it
+       at the fourth, as the interface's BIST sequence gives.
+     - Bench run ``bist``: a write and a read sampled at exactly the fourth edge, and the assertion
+       ``no_access_near_bist_switch`` in each SRAM wrapper.
+   * - R14
+     - A codeword without light (T = 0) holds both means at 1/256, every LLR is 0 and every decision "no pulse".
+       The all-zero word meets every check, so 512 zeros left as a successful decode. The bound flag did not help,
+       since a good codeword with three background photons sets it too.
+     - medium
+     - A status flag ``no_pulse`` marks a codeword whose final decisions contain no pulse, and such a codeword is
+       reported as not decoded.
+     - Bench run ``extremes``: a dark codeword between good ones, and a good codeword with three background
+       photons, which is decoded with the bound flag set and ``no_pulse`` clear. Model test
+       ``test_dark_codeword_is_not_decoded``.
+   * - R15
+     - At 16 lanes the plan's layer of 4d + 7 cycles writes the first block at cycle 18 or later, a turnaround of
+       9 or more against the limit of 8.
+     - low
+     - At 16 lanes S6 of rows 0 to 15 starts while rows 16 to 31 finish S5, which gives a turnaround of 8 and a
+       layer of 4d + 5 cycles, with no stage in reserve.
+     - The 16-lane variant is not built. The specification's Lane count section gives the schedule, and the
+       turnaround assertion and a run at the caps would cover it.
+
+The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
 read paths registered at the macro pins, the shift network in two stages, the port budgets, the outline, the pin
 counts of each edge, the north-south routing capacity of the corridor, eight scan chains at 25 MHz, and the static
 drop. The frame budget was recomputed afterwards with passes of 48 blocks of five cycles. It still holds and
 leaves room for one added layer-loop stage but not two, as the specification's Frame schedule shows.
+
+R11 to R15 come from a second reading of the plan, made after the RTL freeze. Each case was run on the design as
+built. R11 and R14 failed and changed the RTL and the interface. R12 was settled in the interface and closed in a
+bench run, without an RTL change, because the loop filter's output already was the whole offset. R13 was already
+met by the stricter BIST entry rule, and R15 concerns the 16-lane variant, which is not built.

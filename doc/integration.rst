@@ -278,6 +278,21 @@ In functional mode the scan ports are also timed like the test controller's (inp
 the chains are idle.
 
 
+Front end and framer
+--------------------
+
+The front end must load ``phase_corr`` as the whole offset of its slot boundaries at each ``phase_valid``, not add
+it to the offset it has. One unit is 1/1024 slot and a positive value moves the boundaries earlier. The loop's gain
+grows with the signal level, and the specification's Timing loop section gives it, so the loop gains in the
+configuration packet should be chosen for the link's expected light.
+
+Configuration packets can be sent at full rate in the seven cycles between the last slot of one codeword and the
+first of the next, with their beats back to back. A packet applies from the codeword that follows it.
+
+The framer should treat a status word with ``decoded`` clear as a failed codeword. ``no_pulse`` marks one without
+light. A transmitted all-zero codeword looks the same, so the link must avoid it, for example by scrambling.
+
+
 Memory test controller
 ----------------------
 

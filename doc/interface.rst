@@ -38,7 +38,7 @@ Ports
      - 1
      - W
      - func, input 3.3 ns
-     - Beat valid, at most one beat in any eight cycles
+     - Beat valid, at most one data beat in any eight cycles
    * - ``s_axis_tdata``
      - in
      - 8
@@ -169,8 +169,10 @@ Slot stream
 -----------
 
 A beat is sampled at a rising edge with ``s_axis_tvalid`` high. There is no TREADY, and the block accepts every
-beat outside reset. Two beats must be at least eight edges apart. Faster beats can be lost or misread, but the block
-does not hang, and the next well-formed codeword is handled normally.
+beat outside reset. Two data beats must be at least eight edges apart. Configuration beats can come at any edge,
+back to back and right after or before a data beat, so that a packet fits between two codewords at full rate.
+Faster data beats can be lost or misread, but the block does not hang, and the next well-formed codeword is handled
+normally.
 
 A data beat has ``s_axis_tuser`` low and carries one slot, with the early count in ``s_axis_tdata[7:4]`` and the
 late count in ``s_axis_tdata[3:0]``. The front end saturates both counts. A codeword is the run of data beats up
@@ -212,7 +214,7 @@ did. Word i (0 to 15) holds the decisions of information bits 32i to 32i + 31, w
      - Meaning
    * - 0
      - ``decoded``
-     - The syndrome stop was taken
+     - The syndrome stop was taken and ``no_pulse`` is clear
    * - 5:1
      - ``iterations``
      - Iterations run over all rounds, 0 to 18
@@ -231,14 +233,17 @@ did. Word i (0 to 15) holds the decisions of information bits 32i to 32i + 31, w
    * - 11
      - ``config_error``
      - A configuration packet was discarded since the previous status word
-   * - 15:12
+   * - 12
+     - ``no_pulse``
+     - No slot of the codeword was decided a pulse at the end of decoding
+   * - 15:13
      -
      - 0
    * - 31:16
      - ``sequence``
      - Number of status words sent since reset before this one, wrapping at 65,536
 
-Bits 0 to 8 describe the codeword being sent. The flags in bits 9 to 11 are sticky and are cleared as the status
+Bits 0 to 8 and bit 12 describe the codeword being sent. The flags in bits 9 to 11 are sticky and are cleared as the status
 word that carries them is formed. Each event sets its flag in exactly one status word. An event sampled at or
 before the edge of a codeword's first output word (n + 12,160) shows in that codeword's status word. An event
 sampled in the 16 edges after it, up to the status word's own edge, may show in that word or in the next one, and
@@ -249,15 +254,24 @@ Phase correction
 ----------------
 
 ``phase_valid`` is high for one cycle, sampled at the same edge as the codeword's first output word (n + 12,160).
-``phase_corr`` takes its new value at that edge and holds it until the next update. Both are 0 after reset. The
-value and the loop that computes it are given in the specification.
+``phase_corr`` takes its new value at that edge and holds it until the next update. Both are 0 after reset.
+
+``phase_corr`` is the whole offset of the front end's slot boundaries, not a step to add to it. At each
+``phase_valid`` the front end replaces its offset with the new value, and every slot that it sends after that edge
+uses it. One unit is 1/1024 of a slot (65.1 ps at 15 Mslot/s), so the range is −2 to +2 slots. A positive value
+moves every slot boundary earlier than the front end's free-running slot clock, and a negative value later.
+
+The sign follows from the error. Pulses that fall early in their slots put more photons in the early half, so the
+error and then the correction grow positive, and moving the boundaries earlier centres the pulses again. Once the
+loop has settled the error averages zero and the correction holds the offset. The loop filter and its gains are
+given in the specification.
 
 
 Configuration packets
 ---------------------
 
-A configuration packet is a run of beats with ``s_axis_tuser`` high, sent between codewords. It has eight beats,
-a header and seven fields, with ``s_axis_tlast`` on the eighth beat only.
+A configuration packet is a run of beats with ``s_axis_tuser`` high, sent between codewords. It has seven beats,
+a header and six fields, with ``s_axis_tlast`` on the seventh beat only.
 
 .. list-table::
    :header-rows: 1
@@ -292,25 +306,27 @@ a header and seven fields, with ``s_axis_tlast`` on the eighth beat only.
      -
      - 2 (0.5)
    * - 6
-     - ``kp`` shift in [3:0], [7:4] ignored
+     - ``kp`` shift in [3:0], ``ki`` shift in [7:4]
      -
-     - 4
-   * - 7
-     - ``ki`` shift in [3:0], [7:4] ignored
-     -
-     - 6
+     - 4 and 6
 
 The background is the 13-bit mean λb with 8 fraction bits, and the offset is in quarter steps. The defaults apply
 from reset until the first good packet.
 
 A packet is discarded whole, and ``config_error`` set, when its first beat is not 0xA5, when it ends with
-``s_axis_tlast`` before its eighth beat, or when its eighth beat has no ``s_axis_tlast``. After such a long packet
+``s_axis_tlast`` before its seventh beat, or when its seventh beat has no ``s_axis_tlast``. After such a long packet
 every beat up to and including the next ``s_axis_tlast`` is discarded. A data beat inside a packet discards the
 packet, sets ``config_error`` and counts as codeword data.
 
-A good packet updates the configuration when its last beat is accepted. A codeword uses the configuration in force
-when its decoding starts, at its acceptance just after its last beat. A packet therefore applies from the first codeword
-whose last beat follows the packet's last beat, and never to a codeword already in decode.
+A good packet updates the configuration two edges after its last beat is sampled. A codeword uses the configuration
+in force at the edge that samples its own last beat, and the decoder copies it at the codeword's acceptance. A
+packet therefore applies from the first codeword whose last beat follows the packet's last beat, and never to a
+codeword already in decode.
+
+At full rate the last beat of one codeword is sampled at edge n and the first beat of the next at n + 8, so the
+seven edges n + 1 to n + 7 take exactly one packet. It applies to the next codeword, and no codeword is lost. For
+example, a packet at n + 1 to n + 7 that sets the iteration cap to 4 leaves the codeword that ended at n decoding
+with its own cap, and the codeword that ends at n + 12,288 runs at most 4 iterations.
 
 
 Reset
@@ -334,7 +350,7 @@ form a short codeword, which is dropped and flagged. For example, if reset inter
 the beats that follow reset up to that codeword's last beat are dropped, the next full codeword is accepted, and
 its status word has ``dropped`` set and sequence 0.
 
-A reset in mid-packet leaves a tail of fewer than eight beats, which is always discarded with ``config_error``,
+A reset in mid-packet leaves a tail of fewer than seven beats, which is always discarded with ``config_error``,
 even when its first beat happens to be 0xA5. The same holds for a packet whose header falls on the first or second
 edge after reset. A packet whose header is sampled at the third edge or later is accepted whole. No shifted
 packet is ever applied.

@@ -275,7 +275,15 @@ every edge message as zero. Round 1 estimates from the codeword's total count an
 decisions left by the previous round.
 
 The syndrome stop is taken after an iteration in which every layer's parity held and no written posterior changed
-sign. Decoding of the codeword then ends, with no further iterations or rounds. Because the parity is taken on the
+sign. Decoding of the codeword then ends, with no further iterations or rounds.
+
+A codeword whose final decisions contain no pulse is reported as not decoded, with the status flag ``no_pulse``,
+even if the syndrome stop was taken. Without light (T = 0) both means are held at 1/256, every LLR is 0, every
+decision is "no pulse", and the all-zero word satisfies every check after the first iteration. The bound flag
+cannot tell this from a good codeword with a few background photons, whose background is held at the same bound.
+The timing pass already reads the final decisions of every slot, and it notes whether any of them is a pulse. Note
+that a transmitted all-zero codeword sends no pulse either and is reported the same way, so the link must not
+send one, for example by scrambling its data. Because the parity is taken on the
 values as read, an iteration without any sign change is needed to confirm it. The output follows at the fixed
 time in every case, and its status word (see :doc:`interface`) reports whether the stop was taken, the iterations
 run over all rounds, the rounds started and whether a mean was held at a bound.
@@ -354,6 +362,30 @@ shift that rounds down:
 The correction is sent on ``phase_corr`` with the first output word. For example, with the default gains (kp = 4,
 ki = 6) and integ = 0, err = 100 gives integ = 1 and corr = 6, and err = −100 gives integ = −2 and
 corr = −7 + (−1) = −8.
+
+The front end replaces its slot offset with corr at each update, in units of 1/1024 slot, and a positive value
+moves the slot boundaries earlier (see :doc:`interface`). The loop is closed through the front end, and its gain
+depends on the light. We take the pulse as a rectangle half a slot (512 units) wide. If its centre lies x units
+ahead of the slot's centre, a signal photon falls in the early half with probability 1/2 + x/512, so the error's
+mean is Ns·x/256, with Ns the signal photons of the codeword. At λs = 2.5 this is 7.5x. A correction sent with the
+first output word reaches only the last 16 slots of the codeword then arriving, so the loop acts with a delay of
+about two codewords, and gains that ignore this make it ring. At λs = 2.5, kp = 6 and ki = 0 bring an offset of
+100 units to within about 8 from the seventh codeword on. Over 20 sets of random codewords in the model, the
+largest residual from there was 8 or less in 19 sets and 9 in one, and the bench's set stays within 4. The defaults are slow and suit a front end that drifts only a
+little per codeword.
+
+The model and the testbench close the loop with a front end that splits each slot's photons by this rule. A slot
+with s signal and b background photons, whose pulse lies x units ahead of the slot's centre after the front end's
+offset is taken off, gives
+
+* a = x + 256, held within 0 to 512, and early signal photons (s·a + d) / 512 rounded down, with the dither
+  d = 317·n mod 512 for slot number n,
+* early background photons (b + 1) / 2 rounded down for odd slot numbers and b / 2 for even ones,
+* e and l as the sums of the early and of the remaining photons, each saturated to 15.
+
+The slot's total k = e + l does not depend on x while both halves stay below 16, so the decisions do not either.
+The dither matters. With a fixed rounding a single photon always falls in the same half for small x, so the error
+jumps by about 200 as x changes sign, and the loop then rings at about 40 units instead of settling.
 
 
 Frame schedule
@@ -435,7 +467,9 @@ The macros stand in four stacks, one in each corner, and leave a cross of standa
 band across the middle and a north-south corridor between the stacks. Each stack keeps an 80 um channel between
 its outer and inner macro for the read registers at the pins, and a 40.32 um gap to the die's side edge that
 carries north-south wires past the stack. Soft placement blockages 60 um wide at each channel's mouth keep the
-corner where channel traffic turns into the corridor free of logic. With the frozen outline the corridor is
+corner where channel traffic turns into the corridor free of logic. Each blockage also reaches 20 um into the
+band and 20 um back over the inner macro's corner, because wires along the macro's pin edge and the bus from the
+band enter the mouth there (run r12). With the frozen outline the corridor is
 336.6 um wide (834.9 to 1171.5 um), and the band between the inner macros is 724.2 um tall on the west side and
 796.7 um on the east, where the stack is shorter. Runs r03 to r06 and r09 set these widths from the global
 route's overflow.
@@ -584,8 +618,14 @@ Lane count
 ----------
 
 The lane count is the parameter ``LANES``. At 16 lanes each lane would serve rows r and r + 16 of a layer with two
-sets of minimum state, each block would still be read and written once, whole, a layer would take 4d + 7 = 27 cycles
-and an iteration 864, and the iteration cap would fall to 9. The first synthesis at 32 lanes (run r01) gave 36,389
+sets of minimum state, and each block would still be read and written once, whole. Every block then spends two
+cycles in the lanes, so the reads are sampled at cycles 1, 3, 5, 7 and 9, and the second row set finishes S5 for
+the last block at cycle 14. Running S6 and S7 for both row sets after that would write the first block at
+cycle 18, a turnaround of 9 against the limit of 8. The 16-lane schedule therefore starts S6 for rows 0 to 15 at
+cycle 14, while rows 16 to 31 finish S5, and writes the first block at cycle 17. The turnaround is then 8, a layer
+takes 4d + 5 = 25 cycles, an iteration 800, and the iteration cap falls to 9. No stage is left in reserve at 16
+lanes. The turnaround assertion of the scheduler and a bench run at the caps would cover this schedule, and the
+model would check the decisions against the 32-lane ones after every iteration. The first synthesis at 32 lanes (run r01) gave 36,389
 cells against the planned 32,000. At 16 lanes the block would be about 26,000 cells, further from the plan, so
 ``LANES`` is 32 and the 16-lane variant is not built.
 
@@ -612,4 +652,19 @@ fix the outline. ``flow/settings.tcl`` holds it as 4,138 sites by 350 rows:
      - 1,345.68
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and it is recorded with
-that reason.
+that reason. The outline stays as frozen.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Review case
+     - Change
+   * - R11
+     - Configuration packets of seven beats, ``kp`` and ``ki`` in one byte, beats accepted back to back
+       (``slot_ingest``)
+   * - R14
+     - The timing pass notes whether any final decision is a pulse, and the status word carries ``no_pulse`` and
+       clears ``decoded`` without one (``timing_tracker``, ``output_unit``)
+
+With both, synthesis gives 37,612 cells with 5,997 registers, 20 cells and 2 registers more than at the freeze.

@@ -118,13 +118,23 @@ class RoundRecord:
 @dataclass
 class DecodeResult:
     decisions: np.ndarray
-    decoded: bool
+    stopped: bool
     iterations: int
     rounds: int
     bound: bool
     timing_error: int
     posterior: np.ndarray
     round_records: list = field(default_factory=list)
+
+    @property
+    def no_pulse(self):
+        """No slot decided a pulse in the final decisions."""
+        return not self.decisions.any()
+
+    @property
+    def decoded(self):
+        """The status word's success flag: the syndrome stop was taken on a word with some pulse."""
+        return self.stopped and not self.no_pulse
 
     @property
     def information_bits(self):
@@ -139,8 +149,9 @@ class DecodeResult:
         return words
 
     def status_bits(self):
-        """Status bits 8:0, the part that depends on this codeword alone."""
-        return int(self.decoded) | (self.iterations << 1) | (self.rounds << 6) | (int(self.bound) << 8)
+        """Status bits 8:0 and 12, the part that depends on this codeword alone."""
+        return (int(self.decoded) | (self.iterations << 1) | (self.rounds << 6) | (int(self.bound) << 8)
+                | (int(self.no_pulse) << 12))
 
 
 def round_schedule(config):
@@ -219,7 +230,7 @@ def decode(slot_bytes, config=DEFAULT_CONFIG, observer=None):
 
     memories = Memories()
     records = []
-    decoded = False
+    stopped = False
     iterations = 0
     bound = False
     signal = background = 0
@@ -241,12 +252,12 @@ def decode(slot_bytes, config=DEFAULT_CONFIG, observer=None):
             iterations += 1
             record.iterations += 1
             if syndrome_stop(parity_held, changes):
-                decoded = True
+                stopped = True
                 break
-        if decoded:
+        if stopped:
             break
 
     posterior = memories.unrotated()
     decisions = (posterior < 0).astype(np.uint8)
     error = estimator.timing_error(early, late, decisions)
-    return DecodeResult(decisions, decoded, iterations, len(records), bound, error, posterior, records)
+    return DecodeResult(decisions, stopped, iterations, len(records), bound, error, posterior, records)

@@ -17,7 +17,7 @@ BEAT_SPACING = 8
 RELEASE_DELAY = 2
 BIST_ENTRY_DELAY = 2
 HEADER = 0xA5
-PACKET_BEATS = 8
+PACKET_BEATS = 7
 
 # Flag events closer than this to the status word's edge may land in it or in the next one.
 FLAG_GUARD = 16
@@ -28,15 +28,15 @@ Phase = namedtuple("Phase", "edge corr")
 
 
 def packet_config(fields):
-    """Configuration after a good packet, from its seven field bytes, with the field clamps."""
-    rounds, iterations, background_low, background_high, offset, kp_shift, ki_shift = fields
+    """Configuration after a good packet, from its six field bytes, with the field clamps."""
+    rounds, iterations, background_low, background_high, offset, gains = fields
     background = background_low | ((background_high & 0x1F) << 8)
     return Config(rounds=estimator.clamp(rounds, 1, 3),
                   iterations=estimator.clamp(iterations, 1, 18),
                   background=max(background, 1),
                   offset=offset & 0xF,
-                  kp_shift=kp_shift & 0xF,
-                  ki_shift=ki_shift & 0xF)
+                  kp_shift=gains & 0xF,
+                  ki_shift=(gains >> 4) & 0xF)
 
 
 @dataclass
@@ -235,6 +235,7 @@ class StreamModel:
                 continue
             heapq.heappush(self.events, (beat.edge, 2, "beat", order, beat))
 
+        # configuration beats may come at any edge, so only data beats are held to the input rate
         previous = None
         while self.events:
             edge, _, kind, _, item = heapq.heappop(self.events)
@@ -242,14 +243,14 @@ class StreamModel:
                 self._clear(edge)
                 previous = None
             elif kind == "beat":
-                if previous is not None and edge - previous < BEAT_SPACING:
-                    self.result.warnings.append("beat at edge %d is %d edges after the previous one"
-                                                % (edge, edge - previous))
-                previous = edge
                 if item.tuser:
                     self._packet_beat(item)
-                else:
-                    self._data_beat(item)
+                    continue
+                if previous is not None and edge - previous < BEAT_SPACING:
+                    self.result.warnings.append("data beat at edge %d is %d edges after the previous one"
+                                                % (edge, edge - previous))
+                previous = edge
+                self._data_beat(item)
             elif kind == "phase":
                 self._phase(item)
             elif kind == "status":
@@ -297,9 +298,12 @@ def packet_beats(data, first_edge, spacing=BEAT_SPACING, tlast=True):
             for index, value in enumerate(data)]
 
 
-def config_beats(first_edge, rounds=3, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6,
-                 spacing=BEAT_SPACING):
+def packet_fields(rounds=3, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6):
+    """The seven bytes of a well-formed packet with these raw field values."""
+    return [HEADER, rounds, iterations, background & 0xFF, (background >> 8) & 0x1F, offset,
+            ((ki_shift & 0xF) << 4) | (kp_shift & 0xF)]
+
+
+def config_beats(first_edge, spacing=BEAT_SPACING, **fields):
     """A well-formed configuration packet with these raw field values."""
-    data = [HEADER, rounds, iterations, background & 0xFF, (background >> 8) & 0x1F,
-            offset, kp_shift, ki_shift]
-    return packet_beats(data, first_edge, spacing)
+    return packet_beats(packet_fields(**fields), first_edge, spacing)

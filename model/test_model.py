@@ -11,6 +11,7 @@ from model.channel import transmit
 from model.code import BITS, BLOCKS, INFO_BITS, LAYER_COLUMNS, LAYER_SHIFTS, SHIFTS, encode, four_cycles
 from model.code import is_codeword, syndrome
 from model.decoder import Config, Memories, decode, round_schedule, run_iteration, run_layer, syndrome_stop
+from model.front_end import LoopSlot, closed_loop, dither, split_slot
 from model.stream import LATENCY, codeword_beats, config_beats, packet_beats, packet_config, run_stream
 
 SPACING = 12288
@@ -296,6 +297,30 @@ class DecoderTest(unittest.TestCase):
         self.assertEqual([record.iterations for record in result.round_records], [6, 6, 6])
         self.assertEqual(result.status_bits() & 0xFF, (18 << 1) | (3 << 6))
 
+    def test_dark_codeword_is_not_decoded(self):
+        # R14: without light every LLR is 0 and the all-zero word passes every check at once
+        result = decode(np.zeros(1536, dtype=np.uint8))
+        self.assertTrue(result.stopped)
+        self.assertEqual(result.iterations, 1)
+        self.assertTrue(result.no_pulse)
+        self.assertFalse(result.decoded)
+        self.assertTrue(result.bound)
+        status = result.status_bits()
+        self.assertEqual((status & 1, (status >> 8) & 1, (status >> 12) & 1), (0, 1, 1))
+
+    def test_few_background_photons_still_decoded(self):
+        # pulses of one photon and three background photons in all: the round-1 cap holds the background
+        info = np.random.default_rng(23).integers(0, 2, INFO_BITS)
+        codeword = encode(info)
+        slots = np.where(codeword == 1, 0x10, 0x00).astype(np.uint8)
+        idle = np.flatnonzero(codeword == 0)
+        slots[idle[[5, 300, 700]]] = 0x01
+        result = decode(slots)
+        self.assertTrue(result.decoded)
+        self.assertFalse(result.no_pulse)
+        self.assertEqual(result.bound, int(codeword.sum()) + 3 < 768)
+        self.assertTrue(np.array_equal(result.decisions, codeword))
+
     def test_background_four_times_too_high(self):
         # R5: decoding succeeds, or the status carries no success flag
         for seed, signal in enumerate((1.5, 2.5, 4.0, 6.0)):
@@ -330,8 +355,8 @@ class DecoderTest(unittest.TestCase):
 
 class ConfigurationTest(unittest.TestCase):
 
-    def fields(self, rounds=3, iterations=18, low=64, high=0, offset=2, kp=4, ki=6):
-        return [rounds, iterations, low, high, offset, kp, ki]
+    def fields(self, rounds=3, iterations=18, low=64, high=0, offset=2, gains=0x64):
+        return [rounds, iterations, low, high, offset, gains]
 
     def test_clamps(self):
         cases = {(0, 18): (1, 18), (3, 0): (3, 1), (3, 1): (3, 1), (7, 18): (3, 18), (3, 19): (3, 18),
@@ -341,8 +366,9 @@ class ConfigurationTest(unittest.TestCase):
             self.assertEqual((config.rounds, config.iterations), expected, (rounds, iterations))
 
     def test_fields(self):
-        config = packet_config(self.fields(low=0x34, high=0xF2, offset=0xF7, kp=0xA3, ki=0x5C))
+        config = packet_config(self.fields(low=0x34, high=0xF2, offset=0xF7, gains=0xC3))
         self.assertEqual(config, Config(3, 18, 0x1234, 7, 3, 12))
+        self.assertEqual(packet_config(self.fields()), Config())
         self.assertEqual(packet_config(self.fields(low=0, high=0xE0)).background, 1)
 
     def test_caps_reach_the_decoder(self):
@@ -402,12 +428,12 @@ class StreamTest(unittest.TestCase):
 
     def test_bad_packets(self):
         cases = [
-            packet_beats([0x5A, 1, 5, 64, 0, 2, 4, 6], 0),
+            packet_beats([0x5A, 1, 5, 64, 0, 2, 0x64], 0),
             packet_beats([0xA5, 1, 5, 64, 0, 2], 0),
-            packet_beats([0xA5, 1, 5, 64, 0, 2, 4, 6, 7], 0),
+            packet_beats([0xA5, 1, 5, 64, 0, 2, 0x64, 7], 0),
             packet_beats([0xA5, 1, 5, 64, 0], 0, tlast=False)
             + codeword_beats(self.good[0][:1], 32),
-            packet_beats([0xA5, 1, 5, 64, 0, 2, 4, 6, 0xA5, 2, 3, 64, 0, 2, 4, 6], 0)]
+            packet_beats([0xA5, 1, 5, 64, 0, 2, 0x64, 0xA5, 2, 3, 64, 0, 2, 0x64], 0)]
         for index, packet in enumerate(cases):
             beats = packet + codeword_beats(self.good[0], 200)
             result = run_stream(beats)
@@ -421,6 +447,31 @@ class StreamTest(unittest.TestCase):
         result = run_stream(beats)
         self.assertEqual(result.codewords[0].config, Config())
         self.assertEqual(result.codewords[1].config, Config(rounds=2, iterations=3, offset=1))
+
+    def test_full_rate_packet_in_gap(self):
+        # R11: the seven edges between two codewords at full rate take one packet, at one beat an edge
+        first_end = 8 * 1535
+        beats = codeword_beats(self.good[0], 0)
+        beats += config_beats(first_end + 1, spacing=1, rounds=1, iterations=4, kp_shift=2, ki_shift=9)
+        beats += codeword_beats(self.good[1], first_end + 8)
+        beats += codeword_beats(self.good[2], first_end + 8 + SPACING)
+        result = run_stream(beats)
+        self.assertEqual(result.warnings, [])
+        self.assertEqual([record.accept_edge for record in result.codewords],
+                         [first_end, first_end + SPACING, first_end + 2 * SPACING])
+        self.assertEqual(result.codewords[0].config, Config())
+        self.assertEqual(result.codewords[1].config, Config(rounds=1, iterations=4, kp_shift=2, ki_shift=9))
+        self.assertEqual(result.codewords[2].config, result.codewords[1].config)
+        self.assertEqual([(status >> 9) & 7 for status in status_of(result.words)], [0, 0, 0])
+
+    def test_fast_configuration_beats_are_not_warned(self):
+        beats = config_beats(0, spacing=1) + codeword_beats(self.good[0], 7)
+        self.assertEqual(run_stream(beats).warnings, [])
+        beats = codeword_beats(self.good[0], 0)
+        beats[700] = beats[700]._replace(edge=beats[700].edge - 1)
+        warnings = run_stream(beats).warnings
+        self.assertEqual(len(warnings), 1)
+        self.assertTrue(warnings[0].startswith("data beat at edge %d" % (8 * 700 - 1)), warnings)
 
     def test_first_beat_after_reset(self):
         for first, accepted in ((21, False), (22, True)):
@@ -471,6 +522,77 @@ class StreamTest(unittest.TestCase):
         self.assertEqual([status >> 16 for status in status_of(again.words)], [0, 0])
         self.assertEqual(again.phases[1].corr, estimator.timing_update(0, error, 4, 6)[1])
         self.assertNotEqual(again.phases[1].corr, plain.phases[1].corr)
+
+class FrontEndTest(unittest.TestCase):
+
+    def test_dither(self):
+        self.assertEqual([dither(slot) for slot in (0, 1, 2, 3, 1535)], [0, 317, 122, 439, 195])
+        # every value once in each 512 slots
+        for first in (0, 512, 1024):
+            self.assertEqual(sorted(dither(slot) for slot in range(first, first + 512)), list(range(512)))
+
+    def test_split_rule(self):
+        # centred pulse: floor((4 * 256 + 317) / 512) = 2 in slot 1, and the odd background photon goes early
+        self.assertEqual(split_slot(4, 3, 1, 0), (2 + 2) << 4 | (2 + 1))
+        self.assertEqual(split_slot(4, 3, 2, 0), (2 + 1) << 4 | (2 + 2))
+        # a = 356, d = 171: floor((4 * 356 + 171) / 512) = 3 early signal photons
+        self.assertEqual(split_slot(4, 3, 7, 100), (3 + 2) << 4 | (1 + 1))
+        # a = 156: floor((5 * 156 + 0) / 512) = 1 in slot 0, floor((5 * 156 + 317) / 512) = 2 in slot 1
+        self.assertEqual(split_slot(5, 0, 0, -100), 1 << 4 | 4)
+        self.assertEqual(split_slot(5, 0, 1, -100), 2 << 4 | 3)
+        # a = 256, d = 439: floor((3 * 256 + 439) / 512) = 2
+        self.assertEqual(split_slot(3, 0, 3, 0), 2 << 4 | 1)
+        # the share is held within the slot
+        self.assertEqual(split_slot(6, 1, 3, 900), (6 + 1) << 4 | 0)
+        self.assertEqual(split_slot(6, 1, 4, -900), 0 << 4 | (6 + 1))
+        self.assertEqual(split_slot(6, 0, 0, 256), split_slot(6, 0, 0, 300))
+        # a lone photon of a centred pulse goes early where the dither is 256 or more
+        self.assertEqual([split_slot(1, 0, slot, 0) >> 4 for slot in range(8)], [0, 1, 0, 1, 0, 0, 1, 0])
+        # each half saturates on its own
+        self.assertEqual(split_slot(15, 15, 1, 256), 15 << 4 | 7)
+
+    def test_split_is_exact_over_512_slots(self):
+        # The dither makes the early signal photons of 512 consecutive slots add up to s * a / 512 each, with no
+        # rounding, so the timing error moves in steps of one unit of offset and not by a jump at zero.
+        for signal in range(1, 16):
+            for residual in range(-300, 301, 7):
+                share = min(max(residual + 256, 0), 512)
+                for first in (0, 1024):
+                    early = sum(split_slot(signal, 0, slot, residual) >> 4 for slot in range(first, first + 512))
+                    self.assertEqual(early, signal * share, (signal, residual, first))
+        lone = [sum(split_slot(1, 0, slot, residual) >> 4 for slot in range(512)) for residual in (-1, 0, 1)]
+        self.assertEqual(lone, [255, 256, 257])
+
+    def test_total_does_not_depend_on_offset(self):
+        for signal in range(16):
+            for background in range(16 - signal):
+                totals = {sum(divmod(split_slot(signal, background, slot, residual), 16))
+                          for slot in (0, 1, 2, 3, 1535) for residual in range(-600, 601, 25)}
+                self.assertEqual(totals, {signal + background}, (signal, background))
+
+    def test_correction_replaces_offset(self):
+        rng = np.random.default_rng(70)
+        slots = []
+        for index in range(3):
+            codeword = random_codeword(70 + index)
+            signal = np.where(codeword == 1, np.minimum(rng.poisson(3.0, 1536), 12), 0)
+            first = index * SPACING
+            slots += [LoopSlot(first + 8 * n, int(signal[n]), 0, n, n == 1535) for n in range(1536)]
+        result, sent, offsets = closed_loop([], slots, 100)
+        strobes = [phase.edge for phase in result.phases]
+        last = 8 * 1535
+        self.assertEqual(strobes, [last + LATENCY, last + SPACING + LATENCY, last + 2 * SPACING + LATENCY])
+        corrections = [phase.corr for phase in result.phases]
+        self.assertGreater(corrections[0], 0)
+        for beat, offset in zip(sent, offsets):
+            expected = 0
+            for edge, corr in zip(strobes, corrections):
+                if edge < beat.edge:
+                    expected = corr
+            self.assertEqual(offset, expected, beat.edge)
+        # the second codeword's last 16 slots come after the first strobe
+        self.assertEqual(sum(1 for beat in sent[1536:3072] if beat.edge > strobes[0]), 16)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -85,9 +85,9 @@ def main(argv=None):
     parser.add_argument("--timing-offset", type=float, default=0.0, help="early fraction minus 0.5")
     parser.add_argument("--seed", type=int, default=1, help="channel seed")
     parser.add_argument("--info-seed", type=int, default=1, help="seed of the information bits")
-    parser.add_argument("--config", type=lambda value: int(value, 0), nargs=7,
-                        metavar=("ROUNDS", "ITERATIONS", "BG_LOW", "BG_HIGH", "OFFSET", "KP", "KI"),
-                        help="the seven field bytes of a configuration packet (default: reset values)")
+    parser.add_argument("--config", type=lambda value: int(value, 0), nargs=6,
+                        metavar=("ROUNDS", "ITERATIONS", "BG_LOW", "BG_HIGH", "OFFSET", "GAINS"),
+                        help="the six field bytes of a configuration packet (default: reset values)")
     parser.add_argument("--dump-after", type=parse_dump, action="append", default=[],
                         help="ITERATION:LAYER (iterations counted from 0 over all rounds) or 'load'")
     parser.add_argument("--layers", action="store_true", help="print every layer's parity and sign changes")
@@ -116,8 +116,9 @@ def main(argv=None):
 
     result = decode(slots, config, TracePrinter(set(args.dump_after), args.layers, out))
 
-    out.write("status bits 8:0 = 0x%03x: decoded %d, iterations %d, rounds %d, bound %d\n" % (
-        result.status_bits(), int(result.decoded), result.iterations, result.rounds, int(result.bound)))
+    out.write("status bits 12:0 = 0x%04x: decoded %d, iterations %d, rounds %d, bound %d, no_pulse %d "
+              "(syndrome stop %d)\n" % (result.status_bits(), int(result.decoded), result.iterations, result.rounds,
+                                       int(result.bound), int(result.no_pulse), int(result.stopped)))
     out.write("timing error %d\n" % result.timing_error)
     if codeword is not None:
         out.write("bit errors: %d of 1536, %d of 512 information\n" % (
