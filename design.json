@@ -53,7 +53,9 @@
       "+test=malformed_packet",
       "+test=bist",
       "+test=extremes",
-      "+test=rounds"
+      "+test=rounds",
+      "+test=full_rate_packets",
+      "+test=timing_loop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,6 +100,7 @@ module ambleside_fec (
     wire [191:0] llr_block;
 
     wire        timing_update;
+    wire        st_no_pulse;
 
     wire        out_valid;
     wire [31:0] out_word;
@@ -332,6 +333,7 @@ module ambleside_fec (
         .cfg_ki(cfg_ki),
         .out_valid(out_valid),
         .out_first(out_first),
+        .no_pulse(st_no_pulse),
         .phase_corr(phase_corr),
         .phase_valid(phase_valid)
     );
@@ -469,6 +471,7 @@ module ambleside_fec (
         .st_iterations(st_iterations),
         .st_rounds(st_rounds),
         .st_bound(st_bound),
+        .st_no_pulse(st_no_pulse),
         .flag_dropped(flag_dropped),
         .flag_overrun(flag_overrun),
         .flag_config_error(flag_config_error),

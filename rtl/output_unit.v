@@ -12,6 +12,7 @@ module output_unit (
     input  wire [4:0]  st_iterations,
     input  wire [1:0]  st_rounds,
     input  wire        st_bound,
+    input  wire        st_no_pulse,
     input  wire        flag_dropped,
     input  wire        flag_overrun,
     input  wire        flag_config_error,
@@ -28,14 +29,15 @@ module output_unit (
 
     wire [31:0] status = {
         sequence_number,
-        4'd0,
+        3'd0,
+        st_no_pulse,
         flag_config_error,
         flag_overrun,
         flag_dropped,
         st_bound,
         st_rounds,
         st_iterations,
-        st_decoded
+        st_decoded & ~st_no_pulse
     };
 
     // Flags raised in the cycle of the status word stay for the next one.

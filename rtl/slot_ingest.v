@@ -1,8 +1,8 @@
 // Slot input, configuration packets, codeword acceptance and history writes
 //
 // Every beat is registered at the port and handled one cycle later. Configuration beats
-// (tuser high) run through a packet parser that hands a good packet's fields to the
-// configuration registers. Data beats are counted, totalled and packed eight to a history
+// (tuser high) can come back to back and run through a packet parser that hands a good
+// packet's fields to the configuration registers. Data beats are counted, totalled and packed eight to a history
 // word in the half that is not being decoded. A codeword is accepted at its tlast beat when
 // it has exactly 1,536 slots and ends at least 12,288 cycles after the previous accepted one.
 module slot_ingest (
@@ -38,6 +38,7 @@ module slot_ingest (
 );
 
     localparam [7:0]  HEADER = 8'hA5;
+    localparam [2:0]  LAST_FIELD = 3'd6;
     localparam [10:0] SLOTS = 11'd1536;
     localparam [10:0] LAST_SLOT = 11'd1535;
     localparam [13:0] MIN_SPACING = 14'd12288;
@@ -73,12 +74,12 @@ module slot_ingest (
     wire header_ok = (beat_data == HEADER);
     wire field_beat = config_beat & ~discarding & in_packet;
     wire header_beat = config_beat & ~discarding & ~in_packet;
-    wire packet_complete = field_beat & (packet_beat == 3'd7) & beat_last;
+    wire packet_complete = field_beat & (packet_beat == LAST_FIELD) & beat_last;
 
     wire bad_header = header_beat & ~header_ok;
     wire header_only = header_beat & header_ok & beat_last;
-    wire short_packet = field_beat & (packet_beat != 3'd7) & beat_last;
-    wire long_packet = field_beat & (packet_beat == 3'd7) & ~beat_last;
+    wire short_packet = field_beat & (packet_beat != LAST_FIELD) & beat_last;
+    wire long_packet = field_beat & (packet_beat == LAST_FIELD) & ~beat_last;
     wire broken_packet = slot_beat & in_packet;
     wire config_error_event = bad_header | header_only | short_packet | long_packet | broken_packet;
 
@@ -98,7 +99,7 @@ module slot_ingest (
                         packet_beat <= 3'd1;
                     end
                     discarding <= ~header_ok & ~beat_last;
-                end else if (packet_beat == 3'd7 || beat_last) begin
+                end else if (packet_beat == LAST_FIELD || beat_last) begin
                     packet_beat <= 3'd0;
                     discarding <= ~beat_last;
                 end else begin
@@ -126,8 +127,10 @@ module slot_ingest (
                     3'd3: field_background[7:0] <= beat_data;
                     3'd4: field_background[12:8] <= beat_data[4:0];
                     3'd5: field_offset <= beat_data[3:0];
-                    3'd6: field_kp <= beat_data[3:0];
-                    default: field_ki <= beat_data[3:0];
+                    default: begin
+                        field_kp <= beat_data[3:0];
+                        field_ki <= beat_data[7:4];
+                    end
                 endcase
             end
             cfg_write <= packet_complete;

@@ -1,9 +1,10 @@
 // Slot-timing error over pulse-decided slots and the PI loop filter
 //
 // A timing pass sums early minus late counts over the slots that the final decisions call
-// pulses. The update request then runs the filter in three steps: scale the error by the
-// two gains, add the integral part into the saturating integrator, and clamp the sum to the
-// 12-bit correction. The correction goes to the port with the codeword's first output word.
+// pulses, and notes whether there was any pulse at all. The update request then runs the
+// filter in three steps: scale the error by the two gains, add the integral part into the
+// saturating integrator, and clamp the sum to the 12-bit correction. The correction goes to
+// the port with the codeword's first output word.
 module timing_tracker (
     input  wire        clk,
     input  wire        rst_n,
@@ -21,6 +22,8 @@ module timing_tracker (
 
     input  wire        out_valid,
     input  wire        out_first,
+    output reg         no_pulse,
+
     output reg  [11:0] phase_corr,
     output reg         phase_valid
 );
@@ -44,17 +47,20 @@ module timing_tracker (
     reg        slots_valid;
     reg        slots_first;
     reg [39:0] slots_difference;
+    reg        pulse_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slots_valid <= 1'b0;
             slots_first <= 1'b0;
             slots_difference <= 40'd0;
+            pulse_seen <= 1'b0;
         end else begin
             slots_valid <= timing_word;
             if (timing_word) begin
                 slots_first <= pass_first;
                 slots_difference <= pulse_differences;
+                pulse_seen <= (|pass_dec) | (pulse_seen & ~pass_first);
             end
         end
     end
@@ -122,8 +128,12 @@ module timing_tracker (
             proportional <= 16'sd0;
             integrator <= 16'sd0;
             correction <= 12'sd0;
+            no_pulse <= 1'b0;
         end else begin
             filter_wait <= timing_update;
+            if (filter_wait) begin
+                no_pulse <= ~pulse_seen;
+            end
             filter_scale <= filter_wait;
             filter_integrate <= filter_scale;
             filter_output <= filter_integrate;

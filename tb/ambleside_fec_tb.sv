@@ -17,6 +17,9 @@ module ambleside_fec_tb;
     localparam logic [3:0] STIM_BIST_ACCESS = 4'd4;
     localparam logic [3:0] STIM_BIST_DATA_LOW = 4'd5;
     localparam logic [3:0] STIM_BIST_DATA_HIGH = 4'd6;
+    localparam logic [3:0] STIM_LOOP_SLOT = 4'd7;
+    localparam logic [3:0] STIM_LOOP_SETUP = 4'd8;
+    localparam logic [3:0] STIM_LOOP_CHECK = 4'd9;
     localparam logic [3:0] STIM_END = 4'd15;
 
     // expected entry kinds
@@ -130,6 +133,17 @@ module ambleside_fec_tb;
     int          stim_index = 0;
     logic [63:0] data_pending = 64'd0;
 
+    // front end of the closed timing loop, in 1/1024 slot
+    int          displacement = 0;
+    int          front_end_offset = 0;
+    bit          front_end_adds = 1'b0;
+    bit          residual_checking = 1'b0;
+    int          residual_limit = 0;
+    int          residual_largest = 0;
+    int          residual_slots = 0;
+    int          residual_expected = 0;
+    int          residual_reported = 0;
+
     function automatic int unsigned entry_edge(logic [63:0] entry);
         return int'(entry[63:40]);
     endfunction
@@ -162,6 +176,53 @@ module ambleside_fec_tb;
         end
         last_held_report = what;
         mismatch(edge_number, what);
+    endtask
+
+    // Early and late counts of a closed-loop slot whose pulse lies `residual` units ahead of the slot's centre.
+    // The signal split is rounded with a dither that steps through 0 to 511 along the codeword, because a fixed
+    // rounding makes the loop ring. Background photons split evenly, the odd one early in odd slots.
+    function automatic logic [7:0] front_end_byte(int signal, int background, int slot, int residual);
+        int share;
+        int dither;
+        int early_signal;
+        int early_background;
+        int early;
+        int late;
+
+        share = residual + 256;
+        if (share < 0)
+            share = 0;
+        if (share > 512)
+            share = 512;
+        dither = (317 * slot) % 512;
+        early_signal = (signal * share + dither) / 512;
+        early_background = (slot % 2 == 1) ? (background + 1) / 2 : background / 2;
+        early = early_signal + early_background;
+        late = signal - early_signal + background - early_background;
+        if (early > 15)
+            early = 15;
+        if (late > 15)
+            late = 15;
+        return {early[3:0], late[3:0]};
+    endfunction
+
+    // the front end's own settling check, on the offset it uses for this slot
+    task automatic check_residual(int unsigned edge_number);
+        int residual;
+
+        residual = displacement - front_end_offset;
+        if (residual < 0)
+            residual = -residual;
+        residual_slots++;
+        if (residual > residual_largest)
+            residual_largest = residual;
+        if (residual > residual_limit && residual != residual_reported) begin
+            residual_reported = residual;
+            mismatch(edge_number, $sformatf("front end %0d units off the pulses (offset %0d), limit %0d",
+                                            residual, front_end_offset, residual_limit));
+        end else if (residual > residual_limit) begin
+            errors++;
+        end
     endtask
 
     // load and sort the expected entries into queues
@@ -287,6 +348,21 @@ module ambleside_fec_tb;
                     data_pending[31:0] = entry[31:0];
                 STIM_BIST_DATA_HIGH:
                     data_pending[63:32] = entry[31:0];
+                STIM_LOOP_SETUP:
+                    displacement = int'($signed(entry[11:0]));
+                STIM_LOOP_CHECK: begin
+                    residual_checking = 1'b1;
+                    residual_limit = int'(entry[11:0]);
+                    residual_expected = int'(entry[35:12]);
+                end
+                STIM_LOOP_SLOT: begin
+                    s_axis_tvalid = 1'b1;
+                    s_axis_tlast = entry[8];
+                    s_axis_tdata = front_end_byte(int'(entry[7:4]), int'(entry[3:0]), int'(entry[19:9]),
+                                                  displacement - front_end_offset);
+                    if (residual_checking)
+                        check_residual(edge_number);
+                end
                 default: begin
                     stop_failed($sformatf("stimulus entry %0d has an unknown kind", stim_index));
                     return;
@@ -301,6 +377,15 @@ module ambleside_fec_tb;
         bit word_here;
         bit phase_here;
         int latency;
+
+        // The front end takes the new offset for the beats after this edge. With +front_end_adds it adds the
+        // correction instead, which is the wrong reading that the loop check must catch.
+        if (phase_valid === 1'b1) begin
+            if (front_end_adds)
+                front_end_offset = front_end_offset + int'($signed(phase_corr));
+            else
+                front_end_offset = int'($signed(phase_corr));
+        end
 
         while (clear_index < clear_count && clear_edge[clear_index] == edge_number) begin
             corr_expected = 12'd0;
@@ -382,6 +467,12 @@ module ambleside_fec_tb;
         if (packets_seen != codeword_end_count)
             mismatch(end_edge, $sformatf("%0d output packets against %0d accepted codewords",
                                          packets_seen, codeword_end_count));
+        if (residual_checking && (residual_slots == 0 || residual_slots != residual_expected))
+            mismatch(end_edge, $sformatf("the front end's residual check covered %0d slots, expected %0d",
+                                         residual_slots, residual_expected));
+        if (residual_checking)
+            $display("test=%s: front end at most %0d units off the pulses over the last %0d slots, limit %0d",
+                     test_name, residual_largest, residual_slots, residual_limit);
         if (packets_seen > 0)
             $display("FIGURE latency_cycles %0d", latency_max);
         if (sustained)
@@ -414,6 +505,7 @@ module ambleside_fec_tb;
     initial begin : stimulus_loop
         int unsigned edge_number;
 
+        front_end_adds = $test$plusargs("front_end_adds");
         if (!$value$plusargs("test=%s", test_name))
             stop_failed("no +test given");
         else

@@ -12,6 +12,8 @@ sys.path.insert(0, ROOT)
 
 from model.channel import transmit  # noqa: E402
 from model.code import LAYER_COLUMNS, LAYER_SHIFTS, encode  # noqa: E402
+from model.decoder import Config  # noqa: E402
+from model.front_end import LoopSlot, closed_loop  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -27,6 +29,11 @@ STIM_BIST_ENABLE = 3
 STIM_BIST_ACCESS = 4
 STIM_BIST_DATA_LOW = 5
 STIM_BIST_DATA_HIGH = 6
+# a closed-loop slot carries its slot number in 19:9, tlast in 8, signal photons in 7:4 and background in 3:0,
+# and the residual check the number of slots it must cover in 35:12 and its limit in 11:0
+STIM_LOOP_SLOT = 7
+STIM_LOOP_SETUP = 8
+STIM_LOOP_CHECK = 9
 STIM_END = 15
 
 # expected kinds
@@ -43,7 +50,8 @@ EXPECT_END = 15
 
 # data words must precede the access that uses them within one edge
 STIM_ORDER = {STIM_RESET: 0, STIM_BIST_ENABLE: 1, STIM_BIST_DATA_LOW: 2, STIM_BIST_DATA_HIGH: 3,
-              STIM_BIST_ACCESS: 4, STIM_BEAT: 5, STIM_END: 9}
+              STIM_BIST_ACCESS: 4, STIM_BEAT: 5, STIM_LOOP_SETUP: 6, STIM_LOOP_CHECK: 7, STIM_LOOP_SLOT: 8,
+              STIM_END: 9}
 
 # rst_n starts high, so that the synchronizer's output falls when rst_n is asserted at edge ASSERT and every
 # asynchronous clear sees an edge, also behind clock gates that are closed in reset
@@ -115,6 +123,12 @@ class Case:
         self.resets = [(ASSERT, RELEASE)]
         self.bist = []
         self.accesses = []
+        self.loop_slots = []
+        self.loop_beats = []
+        self.loop_offsets = []
+        self.displacement = 0
+        self.residual_limit = None
+        self.residual_from = None
         self.sustained = False
         self.fast_beats_allowed = False
         self.sent = {}
@@ -167,17 +181,56 @@ class Case:
         self.sent[beats[-1].edge] = codeword if pulse != idle else np.zeros(1536, dtype=np.uint8)
         return beats[-1].edge
 
+    def faint_codeword(self, first_edge, stray_photons):
+        """One photon in every pulse slot and a few stray background photons in idle slots.
+
+        The information is drawn again until the total stays below 768 photons, so that the round-1 cap
+        (T/3072 a slot) holds the background under its default of 0.25.
+        """
+        while True:
+            codeword = encode(self.rng.integers(0, 2, 512, dtype=np.uint8))
+            if int(codeword.sum()) + stray_photons < 768:
+                break
+        slot_bytes = np.where(codeword == 1, 0x10, 0x00)
+        idle = np.flatnonzero(codeword == 0)
+        slot_bytes[self.rng.choice(idle, stray_photons, replace=False)] = 0x01
+        beats = [Beat(first_edge + SPACING * index, int(value), 0, int(index == 1535))
+                 for index, value in enumerate(slot_bytes)]
+        self.beats += beats
+        self.sent[beats[-1].edge] = codeword
+        return beats[-1].edge
+
+    def loop_codeword(self, first_edge, signal, background):
+        """Photon counts of one codeword for the closed loop, which the testbench's front end splits.
+
+        Signal and background are Poisson, with every slot held to 15 photons so that neither half saturates.
+        """
+        codeword = encode(self.rng.integers(0, 2, 512, dtype=np.uint8))
+        photons = np.where(codeword == 1, self.rng.poisson(signal, 1536), 0)
+        stray = self.rng.poisson(background, 1536)
+        photons = np.minimum(photons, 15)
+        stray = np.minimum(stray, 15 - photons)
+        for index in range(1536):
+            self.loop_slots.append(LoopSlot(first_edge + SPACING * index, int(photons[index]), int(stray[index]),
+                                            index, index == 1535))
+        last = first_edge + SPACING * 1535
+        self.sent[last] = codeword
+        return last
+
     def lone_beat(self, edge):
         self.beats.append(Beat(edge, int(self.rng.integers(256)), 0, 0))
 
-    def packet(self, first_edge, rounds=3, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6):
-        data = [HEADER, rounds, iterations, background & 0xFF, background >> 8, offset, kp_shift, ki_shift]
-        return self.raw_packet(first_edge, data)
+    def packet(self, first_edge, rounds=3, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6,
+               spacing=SPACING):
+        if not 0 <= kp_shift < 16 or not 0 <= ki_shift < 16:
+            raise ValueError("the loop gains share one byte")
+        data = [HEADER, rounds, iterations, background & 0xFF, background >> 8, offset, ki_shift << 4 | kp_shift]
+        return self.raw_packet(first_edge, data, spacing=spacing)
 
-    def raw_packet(self, first_edge, data, tlast=True):
+    def raw_packet(self, first_edge, data, tlast=True, spacing=SPACING):
         """Configuration beats with these bytes, tlast on the last one unless tlast is False."""
         last = len(data) - 1 if tlast else -1
-        beats = [Beat(first_edge + SPACING * index, value, 1, int(index == last)) for index, value in enumerate(data)]
+        beats = [Beat(first_edge + spacing * index, value, 1, int(index == last)) for index, value in enumerate(data)]
         self.beats += beats
         return beats[-1].edge
 
@@ -196,9 +249,13 @@ class Case:
     # model and checks
 
     def run(self):
-        self.result = run_stream(self.beats, resets=self.resets, bist=self.bist)
+        if self.loop_slots:
+            self.result, self.loop_beats, self.loop_offsets = closed_loop(
+                self.beats, self.loop_slots, self.displacement, resets=self.resets, bist=self.bist)
+        else:
+            self.result = run_stream(self.beats, resets=self.resets, bist=self.bist)
         for warning in self.result.warnings:
-            if self.fast_beats_allowed and warning.startswith("beat at edge"):
+            if self.fast_beats_allowed and warning.startswith("data beat at edge"):
                 continue
             raise AssertionError("%s: %s" % (self.name, warning))
         return self.result
@@ -213,7 +270,7 @@ class Case:
             rows.append({"edge": record.accept_edge, "decoded": status & 1, "iterations": (status >> 1) & 31,
                          "rounds": (status >> 6) & 3, "bound": (status >> 8) & 1, "dropped": (status >> 9) & 1,
                          "overrun": (status >> 10) & 1, "config_error": (status >> 11) & 1,
-                         "sequence": status >> 16, "correction": record.correction,
+                         "no_pulse": (status >> 12) & 1, "sequence": status >> 16, "correction": record.correction,
                          "errors": int((record.result.decisions != self.sent[record.accept_edge]).sum()),
                          "words": record.words_sent})
         return rows
@@ -246,6 +303,14 @@ class Case:
         for start, end in self.bist:
             lines.append((start, STIM_BIST_ENABLE, 1))
             lines.append((end, STIM_BIST_ENABLE, 0))
+        if self.loop_slots:
+            lines.append((1, STIM_LOOP_SETUP, self.displacement & 0xFFF))
+        if self.residual_limit is not None:
+            checked = sum(slot.edge >= self.residual_from for slot in self.loop_slots)
+            lines.append((self.residual_from, STIM_LOOP_CHECK, (checked << 12) | self.residual_limit))
+        for slot in self.loop_slots:
+            lines.append((slot.edge, STIM_LOOP_SLOT, (slot.slot << 9) | (int(slot.tlast) << 8) | (slot.signal << 4)
+                          | slot.background))
         for edge, select, address, write, read, data in self.accesses:
             lines.append((edge, STIM_BIST_DATA_LOW, data & 0xFFFFFFFF))
             lines.append((edge, STIM_BIST_DATA_HIGH, data >> 32))
@@ -272,13 +337,16 @@ class Case:
         for edge, data in self.bist_expectations():
             lines.append((edge, EXPECT_DOUT_LOW, data & 0xFFFFFFFF))
             lines.append((edge, EXPECT_DOUT_HIGH, data >> 32))
+        # bist_dout is checked up to the session's end, or up to the last read if that is later
+        reads = self.bist_expectations()
         for start, end in self.bist:
-            lines.append((end, EXPECT_DOUT_RELEASE, 0))
+            last_read = max([edge for edge, _ in reads if start <= edge <= end + BIST_READ_LATENCY], default=end)
+            lines.append((max(end, last_read + 1), EXPECT_DOUT_RELEASE, 0))
         lines.sort(key=lambda line: line[0])
         return [entry(*line) for line in lines]
 
     def end_edge(self):
-        edges = [beat.edge for beat in self.beats] + [word.edge for word in self.result.words]
+        edges = [beat.edge for beat in self.beats + self.loop_beats] + [word.edge for word in self.result.words]
         edges += [end for _, end in self.resets + self.bist]
         edges += [access[0] + BIST_READ_LATENCY for access in self.accesses]
         return max(edges) + TAIL
@@ -327,7 +395,7 @@ def caps():
         dict(rounds=0, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6),
         dict(rounds=3, iterations=0, background=0, offset=0, kp_shift=0, ki_shift=0),
         dict(rounds=3, iterations=1, background=8191, offset=15, kp_shift=15, ki_shift=15),
-        dict(rounds=7, iterations=18, background=0xFFFF, offset=0xF5, kp_shift=0x32, ki_shift=0x43),
+        dict(rounds=7, iterations=18, background=0xFFFF, offset=0xF5, kp_shift=2, ki_shift=3),
         dict(rounds=3, iterations=19, background=100, offset=1, kp_shift=2, ki_shift=3),
         dict(rounds=3, iterations=31, background=64, offset=2, kp_shift=4, ki_shift=8),
         dict(rounds=3, iterations=9, background=64, offset=2, kp_shift=4, ki_shift=6),
@@ -495,24 +563,24 @@ def malformed_packet():
 
     # the beats after a long packet are discarded up to its tlast, and the good packet behind it applies
     edge = case.packet(FIRST_BEAT, rounds=1, iterations=5, offset=2, kp_shift=5, ki_shift=7) + SPACING
-    edge = case.raw_packet(edge, [HEADER, 1, 2, 0x40, 0, 2, 4, 6, 7, 8]) + SPACING
+    edge = case.raw_packet(edge, [HEADER, 1, 2, 0x40, 0, 2, 0x64, 7, 8]) + SPACING
     edge = case.packet(edge, rounds=2, iterations=7, offset=2, kp_shift=3, ki_shift=4) + SPACING
 
     # none of these may change the configuration
-    edge = case.raw_packet(edge, [0x5A, 3, 18, 0x40, 0, 2, 4, 6]) + SPACING
+    edge = case.raw_packet(edge, [0x5A, 3, 18, 0x40, 0, 2, 0x64]) + SPACING
     edge = case.raw_packet(edge, [HEADER, 1, 1, 0x40, 0]) + SPACING
     edge = case.raw_packet(edge, [HEADER]) + SPACING
-    edge = case.raw_packet(edge, [HEADER, 3, 3, 0x10, 0, 9, 1, 1], tlast=False) + SPACING
+    edge = case.raw_packet(edge, [HEADER, 3, 3, 0x10, 0, 9, 0x11], tlast=False) + SPACING
     edge = case.raw_packet(edge, [0x33]) + SPACING
-    edge = case.raw_packet(edge, [HEADER, 3, 9, 0x10, 0, 9, 1, 1, HEADER]) + SPACING
-    edge = case.raw_packet(edge, [HEADER, 1, 4, 0x40, 0, 2, 4]) + SPACING
-    edge = case.raw_packet(edge, [0xA4, 1, 1, 0x40, 0, 0, 0, 0]) + SPACING
+    edge = case.raw_packet(edge, [HEADER, 3, 9, 0x10, 0, 9, 0x11, HEADER]) + SPACING
+    edge = case.raw_packet(edge, [HEADER, 1, 4, 0x40, 0, 2]) + SPACING
+    edge = case.raw_packet(edge, [0xA4, 1, 1, 0x40, 0, 0, 0]) + SPACING
 
-    # a long packet whose last eight beats would make a good packet on their own
-    edge = case.raw_packet(edge, [HEADER, 3, 3, 0x40, 0, 2, 4, 6, HEADER, 1, 1, 0x10, 0, 9, 1, 1]) + SPACING
+    # a long packet whose last seven beats would make a good packet on their own
+    edge = case.raw_packet(edge, [HEADER, 3, 3, 0x40, 0, 2, 0x64, HEADER, 1, 1, 0x10, 0, 9, 0x11]) + SPACING
 
     # a long packet that data beats end
-    edge = case.raw_packet(edge, [HEADER, 1, 1, 0x40, 0, 0, 0, 0, 1], tlast=False) + SPACING
+    edge = case.raw_packet(edge, [HEADER, 1, 1, 0x40, 0, 0, 0, 1], tlast=False) + SPACING
     first = case.codeword(edge, 1.5, 0.25, 0.15)
 
     # sixteen beats every seventh edge bring the tlast in too soon
@@ -563,20 +631,27 @@ def rounds():
 
 def bist():
     """BIST entry during a layer, a write and a read of every macro, and a slot right after the exit."""
-    case = Case("bist", 808, "BIST during a decode, every macro written and read, reads back to back, a slot right "
-                "after the exit")
+    case = Case("bist", 808, "BIST during a decode, accesses at the first and last edges allowed, every macro "
+                "written and read, reads back to back, a slot right after the exit")
 
     first = case.codeword(FIRST_BEAT, 2.8, 0.25, 0.2)
     second = case.codeword(first + SPACING, 1.5, 0.25, -0.1)
 
     # entry in the middle of a layer of the second codeword
     start = second + 3001
+
+    # a write at the fourth edge that samples bist_en high, the first one allowed, and a read of it right after
+    early_word = (1, 0x2A)
+    case.bist_write(start + 3, *early_word, int(case.rng.integers(1 << 63)) << 1 | 1)
+    case.bist_read(start + 4, *early_word)
     edge = start + 6
     patterns = []
+    # the two words of a macro are complements, so that every data bit is read as 0 and as 1
     for select, bits in enumerate(MACRO_ADDRESS_BITS):
+        data = int(case.rng.integers(1 << 63)) << 1 | int(case.rng.integers(2))
         for address in (1 << bits) - 1, 0x145 & ((1 << 9) - 1):
-            data = int(case.rng.integers(1 << 63)) << 1 | int(case.rng.integers(2))
             case.bist_write(edge, select, address, data)
+            data ^= (1 << 64) - 1
             patterns.append((select, address))
             edge += 1
     edge += 1
@@ -594,7 +669,11 @@ def bist():
     for select, address in patterns:
         case.bist_read(edge, select, address)
         edge += 1
-    end = edge + BIST_READ_LATENCY + 4
+
+    # the last read two edges before bist_en is sampled low, so that bist_men is low at the last edge that
+    # samples it high, and its data comes out after the exit
+    case.bist_read(edge, *early_word)
+    end = edge + 2
     case.bist_session(start, end)
 
     # slot in the first cycle after bist_en falls: ignored
@@ -603,6 +682,9 @@ def bist():
     case.run()
 
     rows = case.decoded()
+    access_edges = [access[0] for access in case.accesses]
+    check(min(access_edges) == start + 3 and max(access_edges) == end - 2, case,
+          "the accesses must reach the first and the last edge allowed")
     check(len(rows) == 2, case, "two codewords must leave the block")
     check(case.lost() == [second], case, "the codeword in decode must be lost to BIST")
     check(rows[1]["sequence"] == 0, case, "BIST must restart the sequence count")
@@ -612,7 +694,7 @@ def bist():
 def extremes():
     """Saturated and empty counts, which drive the total, the means and the timing loop to their limits."""
     case = Case("extremes", 909, "saturated and empty slot counts with raw loop gains, a check left failing, "
-                "false pulses corrected at once")
+                "false pulses corrected at once, a dark codeword between good ones, three background photons")
 
     # perfect pulses all early: the integrator saturates on the third codeword
     edge = case.packet(FIRST_BEAT, kp_shift=0, ki_shift=0) + SPACING
@@ -633,14 +715,31 @@ def extremes():
 
     # A false pulse in every slot of that column. Each lane's message of layer 31 is held at 31 and cancels its
     # slot's LLR of -31 exactly, and a posterior of 0 decides no pulse, so the errors are corrected at once.
-    case.fixed_codeword(edge, 0xF0, 0x00, flipped=range(32 * 47, 32 * 48), quiet_last_column=True)
+    edge = case.fixed_codeword(edge, 0xF0, 0x00, flipped=range(32 * 47, 32 * 48), quiet_last_column=True) + SPACING
+
+    # A dark codeword between good ones. Its all-zero word meets every check after one iteration, which is no
+    # decode. A good codeword with three background photons has its background held at the round-1 cap too.
+    edge = case.codeword(edge, 3.0, 0.25, 0.05) + SPACING
+    edge = case.fixed_codeword(edge, 0x00, 0x00) + SPACING
+    case.faint_codeword(edge, 3)
     case.run()
 
     rows = case.decoded()
-    check(len(rows) == 8, case, "eight codewords must leave the block")
+    records = [record for record in case.result.codewords if record.words_sent]
+    check(len(rows) == 11, case, "eleven codewords must leave the block")
     check([row["correction"] for row in rows[:3]] == [2047] * 3, case, "the correction must be held at its maximum")
     check(0 < rows[3]["correction"] < 2047, case, "the saturated integrator must show in the correction")
-    check(rows[5]["bound"] == 1, case, "empty counts must hold the means at their bounds")
+    for index in (5, 9):
+        check((rows[index]["bound"], rows[index]["decoded"], rows[index]["no_pulse"]) == (1, 0, 1), case,
+              "a dark codeword must hold the means at their bounds and be reported as no decode")
+        check(records[index].result.stopped and rows[index]["iterations"] == 1, case,
+              "a dark codeword must take the syndrome stop after one iteration")
+    check((rows[8]["decoded"], rows[8]["errors"]) == (1, 0), case, "the codeword before the dark one must decode")
+    check((rows[10]["bound"], rows[10]["decoded"], rows[10]["no_pulse"], rows[10]["errors"]) == (1, 1, 0, 0), case,
+          "three background photons must hold the background at its bound and still decode")
+    # every slot of the saturated codeword looks alike, and it also ends with no pulse
+    check([index for index, row in enumerate(rows) if row["no_pulse"]] == [4, 5, 9], case,
+          "no_pulse must mark the saturated and the dark codewords only")
     check((rows[6]["decoded"], rows[6]["rounds"], rows[6]["iterations"], rows[6]["errors"]) == (0, 3, 18, 1), case,
           "the lost pulse must stay wrong through every round")
     check((rows[7]["decoded"], rows[7]["iterations"], rows[7]["errors"]) == (1, 2, 0), case,
@@ -648,8 +747,78 @@ def extremes():
     return case
 
 
+def full_rate_packets():
+    """Back-to-back codewords at the full input rate with a packet in every seven-edge gap between them."""
+    case = Case("full_rate_packets", 1111, "back-to-back codewords at the full input rate, a seven-beat packet on "
+                "consecutive edges in every gap between them")
+    settings = [
+        dict(rounds=1, iterations=5, offset=1, kp_shift=2, ki_shift=9),
+        dict(rounds=2, iterations=9, background=96, offset=3, kp_shift=7, ki_shift=3),
+        dict(rounds=3, iterations=2, offset=0, kp_shift=3, ki_shift=5),
+        dict(rounds=2, iterations=14, background=40, kp_shift=5, ki_shift=1),
+    ]
+    offsets = [0.1, -0.2, 0.15, 0.0, -0.1]
+
+    # weak light, so that every codeword runs to its caps and shows them in its status word
+    ends = [case.codeword(FIRST_BEAT, 0.8, 0.8, offsets[0])]
+    for fields, offset in zip(settings, offsets[1:]):
+        last = case.packet(ends[-1] + 1, spacing=1, **fields)
+        check(last == ends[-1] + 7, case, "a packet must fill the gap exactly")
+        ends.append(case.codeword(ends[-1] + SPACING, 0.8, 0.8, offset))
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "no codeword may be dropped")
+    check(all(b - a == CODEWORD_CYCLES for a, b in zip(ends, ends[1:])), case, "not back-to-back")
+    check(all(row["dropped"] + row["overrun"] + row["config_error"] == 0 for row in rows), case,
+          "a packet in the gap must raise no flag")
+    expected = [Config()] + [Config(**fields) for fields in settings]
+    for record, config in zip(case.result.codewords, expected):
+        check(record.config == config, case, "codeword at %d took %s" % (record.accept_edge, record.config))
+    for row, config in zip(rows, expected):
+        check((row["rounds"], row["iterations"]) == (config.rounds, config.iterations), case,
+              "codeword at %d must run to its own caps" % row["edge"])
+    return case
+
+
+def timing_loop():
+    """The timing loop closed through the testbench's front end, with the pulses 100 units early."""
+    case = Case("timing_loop", 1212, "ten back-to-back codewords with the timing loop closed through the "
+                "testbench's front end, pulses 100 units early, signal 2.5, kp 6, ki 0")
+    case.displacement = 100
+    edge = case.packet(FIRST_BEAT, kp_shift=6, ki_shift=0) + SPACING
+    ends = []
+    for _ in range(10):
+        ends.append(case.loop_codeword(edge, 2.5, 0.25))
+        edge = ends[-1] + SPACING
+
+    # the specification's settling figure, from the first slot of the seventh codeword on
+    case.residual_limit = 8
+    case.residual_from = ends[6] - SPACING * 1535
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "every codeword must be decoded")
+    check(rows[0]["correction"] > 0, case, "pulses early must give a positive correction")
+    check(all(row["dropped"] + row["overrun"] + row["config_error"] == 0 for row in rows), case, "no flag expected")
+    check(sum(slot.edge >= case.residual_from for slot in case.loop_slots) == 4 * 1536, case,
+          "the residual check must cover the last four codewords")
+    check(max(residuals(case)[6:]) <= case.residual_limit, case, "the loop must settle by the seventh codeword")
+    return case
+
+
+def residuals(case):
+    """Largest |displacement - offset| over the slots of each codeword of a closed-loop run."""
+    largest = []
+    for slot, offset in zip(case.loop_slots, case.loop_offsets):
+        if slot.slot == 0:
+            largest.append(0)
+        largest[-1] = max(largest[-1], abs(case.displacement - offset))
+    return largest
+
+
 RUNS = [workload, caps, background, reset_slot, reset_packet, malformed_codeword, malformed_packet, bist,
-        extremes, rounds]
+        extremes, rounds, full_rate_packets, timing_loop]
 
 
 def main():
@@ -675,10 +844,12 @@ def main():
 
         print("%-20s %6d edges" % (case.name, case.end_edge()))
         for row in case.decoded():
-            print("    tlast %6d  rounds %d  iterations %2d  decoded %d  bound %d  flags %d%d%d  seq %d  corr %5d  "
-                  "errors %d" % (row["edge"], row["rounds"], row["iterations"], row["decoded"], row["bound"],
-                                 row["dropped"], row["overrun"], row["config_error"], row["sequence"],
-                                 row["correction"], row["errors"]))
+            print("    tlast %6d  rounds %d  iterations %2d  decoded %d  bound %d  flags %d%d%d  no_pulse %d  seq %d  "
+                  "corr %5d  errors %d" % (row["edge"], row["rounds"], row["iterations"], row["decoded"], row["bound"],
+                                          row["dropped"], row["overrun"], row["config_error"], row["no_pulse"],
+                                          row["sequence"], row["correction"], row["errors"]))
+        if case.loop_slots:
+            print("    largest residual by codeword: %s" % " ".join(str(value) for value in residuals(case)))
 
     if stale:
         print("stale or missing in tests/cases/: %s" % " ".join(stale))
