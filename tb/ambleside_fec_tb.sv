@@ -379,8 +379,9 @@ module ambleside_fec_tb;
         int latency;
 
         // The front end takes the new offset for the beats after this edge. With +front_end_adds it adds the
-        // correction instead, which is the wrong reading that the loop check must catch.
-        if (phase_valid === 1'b1) begin
+        // correction instead, which is the wrong reading that the loop check must catch. Strobes before the
+        // reset has acted come from the registers' initial state, so the front end ignores them.
+        if (phase_valid === 1'b1 && edge_number >= check_start) begin
             if (front_end_adds)
                 front_end_offset = front_end_offset + int'($signed(phase_corr));
             else

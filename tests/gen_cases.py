@@ -2,6 +2,7 @@
 """Builds the testbench's stimulus and expected outputs in tests/cases/ from the reference model."""
 
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -12,7 +13,8 @@ sys.path.insert(0, ROOT)
 
 from model.channel import transmit  # noqa: E402
 from model.code import LAYER_COLUMNS, LAYER_SHIFTS, encode  # noqa: E402
-from model.decoder import Config  # noqa: E402
+from model.decoder import Config, decode  # noqa: E402
+from model.estimator import asr, clamp, saturate  # noqa: E402
 from model.front_end import LoopSlot, closed_loop  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
 
@@ -133,6 +135,7 @@ class Case:
         self.fast_beats_allowed = False
         self.sent = {}
         self.result = None
+        self.decoded_slots = []
 
     # stimulus
 
@@ -253,12 +256,24 @@ class Case:
             self.result, self.loop_beats, self.loop_offsets = closed_loop(
                 self.beats, self.loop_slots, self.displacement, resets=self.resets, bist=self.bist)
         else:
-            self.result = run_stream(self.beats, resets=self.resets, bist=self.bist)
+            self.result = run_stream(self.beats, resets=self.resets, bist=self.bist, decode_function=self.decode)
         for warning in self.result.warnings:
             if self.fast_beats_allowed and warning.startswith("data beat at edge"):
                 continue
             raise AssertionError("%s: %s" % (self.name, warning))
         return self.result
+
+    def decode(self, slot_bytes, config):
+        self.decoded_slots.append(slot_bytes.copy())
+        return decode(slot_bytes, config)
+
+    def offset_bit_matters(self, record, bit=3):
+        """True when the codeword's words or status change with this bit of its min-sum offset inverted."""
+        index = next(index for index, entry in enumerate(self.result.codewords) if entry is record)
+        slot_bytes = self.decoded_slots[index]
+        other = decode(slot_bytes, dataclasses.replace(record.config, offset=record.config.offset ^ (1 << bit)))
+        return (other.output_words() != record.result.output_words()
+                or other.status_bits() != record.result.status_bits())
 
     def decoded(self):
         """Accepted codewords whose output leaves the block, with their status fields."""
@@ -366,6 +381,15 @@ def check(condition, case, message):
         raise AssertionError("%s: %s" % (case.name, message))
 
 
+def check_offset_bit(case, count):
+    """Offset bit 3 must reach the output: every codeword decoded with an offset of 8 or more changes with it."""
+    records = [record for record in case.result.codewords if record.words_sent and record.config.offset >= 8]
+    check(len(records) >= count, case, "%d codewords with an offset of 8 or more, expected %d" % (len(records), count))
+    for record in records:
+        check(case.offset_bit_matters(record), case, "codeword at %d gives the same output with offset %d and %d"
+              % (record.accept_edge, record.config.offset, record.config.offset ^ 8))
+
+
 # runs
 
 def workload():
@@ -390,11 +414,11 @@ def workload():
 def caps():
     """Configuration packets between codewords with the caps and fields at and beyond their ranges."""
     case = Case("caps", 202, "cap pairs (0,18) (3,0) (3,1) (7,18) (3,19) (3,31) (3,9) with extreme field values, "
-                "then one packet held for two codewords")
+                "then one packet held for two codewords, offsets 15 and 13 with beats 3 and 2 edges apart")
     settings = [
         dict(rounds=0, iterations=18, background=64, offset=2, kp_shift=4, ki_shift=6),
         dict(rounds=3, iterations=0, background=0, offset=0, kp_shift=0, ki_shift=0),
-        dict(rounds=3, iterations=1, background=8191, offset=15, kp_shift=15, ki_shift=15),
+        dict(rounds=3, iterations=1, background=8191, offset=15, kp_shift=15, ki_shift=15, spacing=3),
         dict(rounds=7, iterations=18, background=0xFFFF, offset=0xF5, kp_shift=2, ki_shift=3),
         dict(rounds=3, iterations=19, background=100, offset=1, kp_shift=2, ki_shift=3),
         dict(rounds=3, iterations=31, background=64, offset=2, kp_shift=4, ki_shift=8),
@@ -409,7 +433,8 @@ def caps():
 
     # Field values whose low bits are the inverse of the defaults, held for two codewords, so that the registers
     # in force must keep every such bit from one capture to the next.
-    edge = case.packet(edge, rounds=2, iterations=13, background=63, offset=13, kp_shift=11, ki_shift=9) + SPACING
+    edge = case.packet(edge, rounds=2, iterations=13, background=63, offset=13, kp_shift=11, ki_shift=9,
+                       spacing=2) + SPACING
     edge = case.codeword(edge, 3.0, 0.25, 0.25) + SPACING
     case.codeword(edge, 3.0, 0.25, -0.2)
     case.run()
@@ -423,6 +448,7 @@ def caps():
     check(rows[6]["decoded"] and rows[6]["iterations"] < 6, case, "the seventh codeword must stop early")
     check(len({row["correction"] for row in rows}) == len(rows), case, "phase corrections must all differ")
     check(all(row["rounds"] == 2 for row in rows[7:]), case, "the last packet must hold for two codewords")
+    check_offset_bit(case, 3)
     return case
 
 
@@ -694,7 +720,8 @@ def bist():
 def extremes():
     """Saturated and empty counts, which drive the total, the means and the timing loop to their limits."""
     case = Case("extremes", 909, "saturated and empty slot counts with raw loop gains, a check left failing, "
-                "false pulses corrected at once, a dark codeword between good ones, three background photons")
+                "false pulses corrected at once, a dark codeword between good ones, three background photons, "
+                "then late pulses after a reset")
 
     # perfect pulses all early: the integrator saturates on the third codeword
     edge = case.packet(FIRST_BEAT, kp_shift=0, ki_shift=0) + SPACING
@@ -721,12 +748,23 @@ def extremes():
     # decode. A good codeword with three background photons has its background held at the round-1 cap too.
     edge = case.codeword(edge, 3.0, 0.25, 0.05) + SPACING
     edge = case.fixed_codeword(edge, 0x00, 0x00) + SPACING
-    case.faint_codeword(edge, 3)
+    faint = case.faint_codeword(edge, 3)
+
+    # A reset clears the integrator, then pulses all late drive it and the correction to their negative bounds.
+    # Early pulses with no proportional gain then show the integrator held at -32767.
+    start = faint + LATENCY + OUTPUT_WORDS + 4
+    release = start + 4
+    case.reset(start, release)
+    edge = case.packet(release + FIRST_BEAT - RELEASE, kp_shift=0, ki_shift=0) + SPACING
+    for _ in range(3):
+        edge = case.fixed_codeword(edge, 0x0F, 0x00) + SPACING
+    edge = case.packet(edge, kp_shift=15, ki_shift=0) + SPACING
+    case.fixed_codeword(edge, 0xF0, 0x00)
     case.run()
 
     rows = case.decoded()
     records = [record for record in case.result.codewords if record.words_sent]
-    check(len(rows) == 11, case, "eleven codewords must leave the block")
+    check(len(rows) == 15 and not case.lost(), case, "fifteen codewords must leave the block")
     check([row["correction"] for row in rows[:3]] == [2047] * 3, case, "the correction must be held at its maximum")
     check(0 < rows[3]["correction"] < 2047, case, "the saturated integrator must show in the correction")
     for index in (5, 9):
@@ -744,18 +782,28 @@ def extremes():
           "the lost pulse must stay wrong through every round")
     check((rows[7]["decoded"], rows[7]["iterations"], rows[7]["errors"]) == (1, 2, 0), case,
           "the false pulses must be corrected in the first iteration")
+
+    # negative bounds, with the integrator that an unsaturated filter would reach for comparison
+    check([row["correction"] for row in rows[11:14]] == [-2048] * 3, case, "the correction must be held at -2048")
+    unbounded = sum(record.result.timing_error for record in records[11:14])
+    check(unbounded < -32767, case, "the late pulses must take the integrator past its negative bound")
+    error = records[14].result.timing_error
+    held = clamp(asr(error, 15) + asr(saturate(-32767 + error, 16), 4), -2048, 2047)
+    free = clamp(asr(error, 15) + asr(unbounded + error, 4), -2048, 2047)
+    check(rows[14]["correction"] == held and held != free, case,
+          "the correction after the late pulses must show the integrator held at -32767")
     return case
 
 
 def full_rate_packets():
     """Back-to-back codewords at the full input rate with a packet in every seven-edge gap between them."""
     case = Case("full_rate_packets", 1111, "back-to-back codewords at the full input rate, a seven-beat packet on "
-                "consecutive edges in every gap between them")
+                "consecutive edges in every gap between them, three of them with offsets of 8 or more")
     settings = [
-        dict(rounds=1, iterations=5, offset=1, kp_shift=2, ki_shift=9),
-        dict(rounds=2, iterations=9, background=96, offset=3, kp_shift=7, ki_shift=3),
+        dict(rounds=1, iterations=5, offset=9, kp_shift=2, ki_shift=9),
+        dict(rounds=2, iterations=9, background=96, offset=11, kp_shift=7, ki_shift=3),
         dict(rounds=3, iterations=2, offset=0, kp_shift=3, ki_shift=5),
-        dict(rounds=2, iterations=14, background=40, kp_shift=5, ki_shift=1),
+        dict(rounds=2, iterations=14, background=40, offset=12, kp_shift=5, ki_shift=1),
     ]
     offsets = [0.1, -0.2, 0.15, 0.0, -0.1]
 
@@ -778,6 +826,7 @@ def full_rate_packets():
     for row, config in zip(rows, expected):
         check((row["rounds"], row["iterations"]) == (config.rounds, config.iterations), case,
               "codeword at %d must run to its own caps" % row["edge"])
+    check_offset_bit(case, 3)
     return case
 
 
