@@ -72,7 +72,7 @@ $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in
 
 $(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
-$(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES)))
+$(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
 $(eval $(call layout_stage,12_final,final,$(STAMPS)/11_eco.in,flow/corners.tcl))
 
 $(STAMPS)/7_clock_tree.in: | $(BUILD)/6_placed.odb
@@ -80,6 +80,12 @@ $(STAMPS)/8_global_route.in: | $(BUILD)/7_clock_tree.odb
 $(STAMPS)/9_route.in: | $(BUILD)/8_global_route.odb
 $(STAMPS)/10_fill.in: | $(BUILD)/9_route.odb
 $(STAMPS)/11_eco.in: | $(BUILD)/10_fill.odb
+
+# Nets that the ECO stage routes again, found on the filled layout
+$(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py | $(BUILD)/10_fill.odb
+	@mkdir -p $(BUILD)/reports
+	python3 flow/junction_nets.py $(BUILD)/10_fill.def > $@
+	@echo "junction_nets: $$(wc -l < $@) nets to route again"
 $(STAMPS)/12_final.in: | $(BUILD)/11_eco.odb
 
 floorplan: $(BUILD)/3_grid.odb
@@ -95,6 +101,7 @@ final: $(BUILD)/12_final.odb
 $(STAMPS)/gds.in: $(STAMPS)/12_final.in flow/gds_merge.py FORCE | $(BUILD)/12_final.odb
 	$(stamp)
 $(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.in
+	python3 flow/junction_nets.py --none $(FINAL)/$(DESIGN).def
 	$(LAYOUT_PYTHON) flow/gds_merge.py $(FINAL)/$(DESIGN).def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 \
 		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log

@@ -53,7 +53,26 @@ dict for {name signature} [net_signatures] {
         incr touched
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets to route again"
+
+# Where four wire ends of one layer meet at a via, the sign-off's extraction loses a branch of the net
+# although the layout is connected (run r13). flow/junction_nets.py lists such nets from the fill stage,
+# and they are routed again.
+set crowded {}
+set crowded_file $reports/junction_nets.txt
+if {[file exists $crowded_file]} {
+    set handle [open $crowded_file]
+    set crowded [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+foreach name $crowded {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of $crowded_file is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr touched
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $crowded] nets with crowded junctions, $touched nets to route again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $reports/drc_eco.rpt -verbose 1
