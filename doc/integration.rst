@@ -52,9 +52,9 @@ corner and 0.88 for the fast one, and resistance is left alone.
 ``make views`` ends with ``flow/check_views.py``, which fails unless every port of the RTL top is in the LEF and
 in both Liberty files with its direction, the LEF's size equals the die in the final DEF, VDD and VSS are TopMetal1
 pins, and every output's clock-to-output at the fast corner is below its slow one. The figures below are from the
-signed-off layout of run r11 (commit ``74fdd53``).
+signed-off layout of run r13 (commit ``41c927b``).
 
-.. list-table:: Timing views of the layout of run r11 (``make views``)
+.. list-table:: Timing views of the layout of run r13 (``make views``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -62,17 +62,17 @@ signed-off layout of run r11 (commit ``74fdd53``).
      - Slow
      - Fast
    * - Clock-to-output, smallest slew and load
-     - 2.339 to 3.188 ns
-     - 0.946 to 1.224 ns
+     - 2.146 to 3.581 ns
+     - 0.869 to 1.337 ns
    * - Clock tree, registers (max_clock_tree_path)
-     - 1.781 ns
-     - 0.714 ns
+     - 1.596 ns
+     - 0.677 ns
    * - Clock tree, SRAM branch (min_clock_tree_path)
-     - 0.799 ns
-     - 0.310 ns
+     - 0.708 ns
+     - 0.292 ns
    * - Worst setup and hold slack in the session
-     - 0.372 and 0.221 ns
-     - 3.014 and 0.086 ns
+     - 0.700 and 0.220 ns
+     - 3.050 and 0.084 ns
 
 Note that the model's shortest clock path is the SRAM branch, which leads the registers on purpose (see Clock).
 Only the functional mode is modelled. Scan shift at the chip must be timed flat, from the netlist and the SPEF.
@@ -146,7 +146,7 @@ sign-off's ``[power]`` sources::
 A chip grid with another pitch or phase changes the points, and the script should be run again with the chip's
 figures once the block is placed.
 
-.. list-table:: Static IR drop with these feed points (sign-off run r11)
+.. list-table:: Static IR drop with these feed points (sign-off run r13)
    :header-rows: 1
    :widths: 14 26 14 46
 
@@ -155,22 +155,22 @@ figures once the block is placed.
      - Limit
      - Feed points
    * - VDD
-     - 0.052% (0.62 mV)
+     - 0.066% (0.80 mV)
      - 3%
      - 481 feed points
    * - VSS
-     - 0.050% (0.61 mV)
+     - 0.060% (0.73 mV)
      - 3%
      - 459 feed points
 
-The block drew 28.5 mW in that run, from the testbench's sustained workload on the final netlist at the typical
+The block drew 29.3 mW in that run, from the testbench's sustained workload on the final netlist at the typical
 corner (1.2 V, 25 °C) and 120 MHz. The sign-off configuration includes these feed points from
 ``signoff/ambleside_fec.power.toml``, which the script generates, and sign-off fails if that file differs from the
 ``build/views/power_sources.toml`` of the layout just built. After a layout change the new file is committed in its
 place.
 
 A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
-shared out between the two levels. The block takes the figures above, about 0.05%, and the chip's grid must hold
+shared out between the two levels. The block takes the figures above, under 0.07%, and the chip's grid must hold
 its own drop at the feed points over the block within the remaining 2.9%. If the chip feeds the straps less often
 than every 75.6 um, the block's figure no longer holds and must be measured again with the real points.
 
@@ -180,7 +180,7 @@ Clock
 
 ``clk`` is the only clock, 120 MHz in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
 south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. The figures below are from
-``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r11.
+``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -190,19 +190,19 @@ south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. T
      - Slow
      - Fast
    * - Insertion delay to the registers, mean
-     - 1.672 ns
-     - 0.730 ns
+     - 1.564 ns
+     - 0.685 ns
    * - Insertion delay to the registers, range
-     - 1.584 to 1.753 ns
-     - 0.694 to 0.762 ns
-   * - Register skew (5,995 registers)
-     - 0.169 ns
-     - 0.068 ns
+     - 1.501 to 1.606 ns
+     - 0.654 to 0.717 ns
+   * - Register skew (5,997 registers)
+     - 0.105 ns
+     - 0.064 ns
    * - SRAM clock pins ahead of the registers' mean
-     - 0.789 to 0.871 ns
-     - 0.318 to 0.384 ns
+     - 0.791 to 0.821 ns
+     - 0.330 to 0.361 ns
 
-In that layout the tree root is 4.9 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
+In that layout the tree root is 3.6 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
 sit on a shorter branch, because the macros need about 1.0 ns of input hold at the slow corner. The chip should
 balance its tree against the block's register insertion delay, the mean above or the model's
 ``max_clock_tree_path``, and not against the SRAM branch, which is the model's ``min_clock_tree_path``.

@@ -116,3 +116,21 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 737,584 (46,108 cells)
      - :doc:`r11_signoff`
+   * - r12
+     - global route, then GDS
+     - +0.523 (flow, routed)
+     - 0
+     - +0.101 (flow)
+     - 2 edges, then 0
+     - 0
+     -
+     - :doc:`r12_mouth_entrance`
+   * - r13
+     - GDS, full sign-off: PASS
+     - +0.809 (func), +0.349 (shift)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 732,624 (45,295 cells)
+     - :doc:`r13_signoff`

@@ -10,34 +10,37 @@ the front end once per codeword. The block is one flat macro on IHP SG13G2 at 12
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` at commit `74fdd53` gave SIGNOFF PASS at the block's only level, and every
-project check passed (run r11 in [runs/](runs/README.rst)). The RTL is frozen at commit `e3c74d7`, and the
-outline with it. No item is pending, so there is no `signoff/pending`. Figures below come from run r11 unless the
-row names another run.
+**Status: signed off.** `make signoff` at commit `41c927b` gave SIGNOFF PASS at the block's only level, and every
+project check passed (run r13 in [runs/](runs/README.rst)). The outline is frozen with the RTL at commit `e3c74d7`.
+The RTL changed after the freeze only for the review cases R11 (configuration packets at full rate) and R14 (the
+`no_pulse` flag), as the specification's RTL freeze section lists. No item is pending, so there is no
+`signoff/pending`. Figures below come from run r13 unless the row names another run.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup slack +0.426 ns (func), +0.036 ns (shift, 25 MHz) | r11 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack +0.087 ns | r11 |
-| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.062 ns | r11 |
-| Modes: functional and scan shift, full scan, clock gating | both modes timed at three corners; eight chains of 748 and 749 flops holding every flop but the reset synchronizers | r11 |
-| One codeword per 12,288 cycles, 5.0 Mb/s | 12,288 cycles, 5.0 Mb/s (sustained bench run) | r11 |
-| First output word exactly 12,160 cycles after the last slot | 12,160 in every bench run, at the caps and with early stop | r11 |
-| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 37,584 cells after synthesis, 46,108 placed with the tree, repair and scan | r01, r11 |
-| Outline 1.5 times as wide as tall at 46% | core 1,986.24 by 1,323.0 um (1.50) at 46.0%; die 2,006.4 by 1,345.68 um | r11 |
-| Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | r11 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | r11 |
-| Static IR drop at most 3% per rail | VDD 0.052%, VSS 0.050% with feed points every 75.6 um | r11 |
-| DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | r11 |
-| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.3% and 96.8%; 27 of 30 and 16 of 20 | r11 |
+| 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup slack +0.809 ns (func), +0.349 ns (shift, 25 MHz) | r13 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack +0.077 ns | r13 |
+| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.052 ns | r13 |
+| Modes: functional and scan shift, full scan, clock gating | both modes timed at three corners; eight chains of 749 and 750 flops holding every flop but the reset synchronizers | r13 |
+| One codeword per 12,288 cycles, 5.0 Mb/s | 12,288 cycles, 5.0 Mb/s (sustained bench run), also with a configuration packet between every two codewords | r13 |
+| First output word exactly 12,160 cycles after the last slot | 12,160 in every bench run, at the caps and with early stop | r13 |
+| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 37,604 cells after synthesis, 45,295 placed with the tree, repair and scan | r01, r13 |
+| Outline 1.5 times as wide as tall at 46% | core 1,986.24 by 1,323.0 um (1.50) at 46.0%; die 2,006.4 by 1,345.68 um | r13 |
+| Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | r13 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | r13 |
+| Static IR drop at most 3% per rail | VDD 0.066%, VSS 0.060% with feed points every 75.6 um | r13 |
+| DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | r13 |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | r13 |
 
-Known limits of these figures: the shift-mode setup margin of +0.036 ns is the asynchronous reset's 4.0 ns bound,
-which also applies in scan shift; the SRAM macros are the kit's black boxes in DRC and LVS; the density rules were
+Known limits of these figures: the SRAM macros are the kit's black boxes in DRC and LVS; the density rules were
 not checked; the IR figure assumes the chip feeds the TopMetal1 straps every 75.6 um (see the integration notes).
-The worst path through the shift network has 1.117 ns of slack at the slow corner with a wire share of 0.1% of
-its delay, from the flow's own extraction of the signed-off layout.
+The worst path through the shift network has 0.865 ns of slack at the slow corner with a wire share under 0.1% of
+its delay, from the flow's own extraction of the signed-off layout. The mutant bars pass at the sign-off's draw
+but not at `--seed 1` (24 of 30), and one survivor, `decision_word[11]`, is not explained (run r13). The closed
+timing loop settles within 8 units in the testbench's case and in 19 of 20 random cases of the model, 9 in the
+last.
 
 ## Layout of the repository
 
