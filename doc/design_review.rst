@@ -134,8 +134,8 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - The controller keeps ``bist_men`` low at the first three edges that sample ``bist_en`` high and may raise it
        at the fourth, as the interface's BIST sequence gives.
-     - Bench run ``bist``: a write and a read sampled at exactly the fourth edge, and the assertion
-       ``no_access_near_bist_switch`` in each SRAM wrapper.
+     - Bench run ``bist``: a write sampled at exactly the fourth edge and a read of the same word right after
+       it, and the assertion ``no_access_near_bist_switch`` in each SRAM wrapper.
    * - R14
      - A codeword without light (T = 0) holds both means at 1/256, every LLR is 0 and every decision "no pulse".
        The all-zero word meets every check, so 512 zeros left as a successful decode. The bound flag did not help,

@@ -654,7 +654,7 @@ fix the outline. ``flow/settings.tcl`` holds it as 4,138 sites by 350 rows:
 From here on an RTL change needs a reason from a report, a review or a failing test, and it is recorded with
 that reason. The outline stays as frozen.
 
-.. list-table:: RTL changes after the freeze
+.. list-table:: RTL changes after the freeze (commit ``288b61e``)
    :header-rows: 1
    :widths: 20 80
 
