@@ -13,7 +13,7 @@ sys.path.insert(0, ROOT)
 
 from model.channel import transmit  # noqa: E402
 from model.code import LAYER_COLUMNS, LAYER_SHIFTS, encode  # noqa: E402
-from model.decoder import Config, decode  # noqa: E402
+from model.decoder import Config, Observer, decode  # noqa: E402
 from model.estimator import asr, clamp, saturate  # noqa: E402
 from model.front_end import LoopSlot, closed_loop  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
@@ -114,6 +114,15 @@ def clear_last_column(info):
     return info
 
 
+def rotate_columns(bits, rotation):
+    """Moves bit position p of every block column to p + rotation (mod 32).
+
+    The code is quasi-cyclic, so a codeword stays a codeword, and the decoder does the same work with lane m's
+    part moved to lane m + rotation.
+    """
+    return np.roll(np.asarray(bits).reshape(-1, 32), rotation, axis=1).reshape(-1)
+
+
 class Case:
     """One run of the testbench: port events in, the model's outputs and the run's own checks."""
 
@@ -165,13 +174,14 @@ class Case:
             self.sent[beats[-1].edge] = codeword
         return beats[-1].edge
 
-    def fixed_codeword(self, first_edge, pulse, idle, flipped=(), quiet_last_column=False):
+    def fixed_codeword(self, first_edge, pulse, idle, flipped=(), quiet_last_column=False, info=None):
         """A codeword with the same count in every pulse slot and every idle slot.
 
         The coded bits in flipped are sent inverted, as channel errors. With quiet_last_column the information
-        is chosen so that the last parity block carries no pulse.
+        is chosen so that the last parity block carries no pulse. Without info the information is drawn.
         """
-        info = self.rng.integers(0, 2, 512, dtype=np.uint8)
+        if info is None:
+            info = self.rng.integers(0, 2, 512, dtype=np.uint8)
         if quiet_last_column:
             info = clear_last_column(info)
         codeword = encode(info)
@@ -374,6 +384,47 @@ class Case:
                               (".expect", self.expected_lines() + [entry(end_edge, EXPECT_END)])):
             contents[self.name + suffix] = HEADER_LINE + "// %s\n" % self.note + "\n".join(lines) + "\n"
         return contents
+
+
+class LaneTrace(Observer):
+    """Checks that failed and posteriors that changed sign in each iteration, by lane.
+
+    Lane m of a block with shift s holds bit position (m + s) mod 32 of its column, so every layer's parity and
+    sign changes can be traced back to their lanes from the posterior in bit order before and after the layer.
+    """
+
+    def __init__(self):
+        self.iterations = []
+        self.bits = None
+        self.failing = set()
+        self.changed = set()
+
+    def round_start(self, round_index, signal, background, bound, step, table, memories):
+        self.bits = memories.unrotated().copy()
+
+    def layer_done(self, iteration, layer, parity_held, changes, memories):
+        if layer == 0:
+            self.failing = set()
+            self.changed = set()
+        parity = np.zeros(32, dtype=np.uint8)
+        for column, shift in zip(LAYER_COLUMNS[layer], LAYER_SHIFTS[layer]):
+            before = self.bits[32 * column:32 * (column + 1)]
+            after = memories.read_block(column, 0)
+            parity ^= before[(np.arange(32) + shift) % 32] < 0
+            self.changed |= {int(position - shift) % 32 for position in np.flatnonzero((before < 0) != (after < 0))}
+            self.bits[32 * column:32 * (column + 1)] = after
+        self.failing |= {int(lane) for lane in np.flatnonzero(parity)}
+
+    def iteration_done(self, iteration, round_index, parity_held, changes, memories):
+        self.iterations.append((self.failing, self.changed))
+
+
+def lane_trace(case, record):
+    """Failing and changing lanes of each iteration of an accepted codeword, from the model."""
+    index = next(index for index, entry in enumerate(case.result.codewords) if entry is record)
+    trace = LaneTrace()
+    decode(case.decoded_slots[index], record.config, trace)
+    return trace.iterations
 
 
 def check(condition, case, message):
@@ -721,7 +772,7 @@ def extremes():
     """Saturated and empty counts, which drive the total, the means and the timing loop to their limits."""
     case = Case("extremes", 909, "saturated and empty slot counts with raw loop gains, a check left failing, "
                 "false pulses corrected at once, a dark codeword between good ones, three background photons, "
-                "then late pulses after a reset")
+                "then late pulses after a reset, the lost pulse again in lane 25 and a sign change in lane 18 alone")
 
     # perfect pulses all early: the integrator saturates on the third codeword
     edge = case.packet(FIRST_BEAT, kp_shift=0, ki_shift=0) + SPACING
@@ -738,7 +789,8 @@ def extremes():
 
     # A pulse lost in the last parity column, which has a single check (lane 0 of layer 31). Its channel LLR
     # outweighs the check's message, so the decoder holds with that one check failing and never stops early.
-    edge = case.fixed_codeword(edge, 0xF0, 0x00, flipped=[32 * 47]) + SPACING
+    lost = case.fixed_codeword(edge, 0xF0, 0x00, flipped=[32 * 47])
+    edge = lost + SPACING
 
     # A false pulse in every slot of that column. Each lane's message of layer 31 is held at 31 and cancels its
     # slot's LLR of -31 exactly, and a posterior of 0 decides no pulse, so the errors are corrected at once.
@@ -759,12 +811,23 @@ def extremes():
     for _ in range(3):
         edge = case.fixed_codeword(edge, 0x0F, 0x00) + SPACING
     edge = case.packet(edge, kp_shift=15, ki_shift=0) + SPACING
-    case.fixed_codeword(edge, 0xF0, 0x00)
+    edge = case.fixed_codeword(edge, 0xF0, 0x00) + SPACING
+
+    # The lost pulse again, rotated into lane 25, so that lane's check is the only one failing
+    info = rotate_columns(case.sent[lost][:512], 25)
+    edge = case.fixed_codeword(edge, 0xF0, 0x00, flipped=[32 * 47 + 25], info=info) + SPACING
+
+    # Fifteen channel errors that take four iterations. In the second every check holds on the values read, yet
+    # one posterior of lane 18 changes sign, so that lane's flag alone keeps the decoder from stopping with a
+    # wrong bit. The model found this pattern in lane 1, and a rotation by 17 moves it to lane 18.
+    info = rotate_columns(np.random.default_rng(200325).integers(0, 2, 512, dtype=np.uint8), 17)
+    errors = [46, 342, 451, 497, 639, 694, 745, 754, 818, 959, 1117, 1138, 1325, 1426, 1435]
+    case.fixed_codeword(edge, 0xF0, 0x00, flipped=errors, info=info)
     case.run()
 
     rows = case.decoded()
     records = [record for record in case.result.codewords if record.words_sent]
-    check(len(rows) == 15 and not case.lost(), case, "fifteen codewords must leave the block")
+    check(len(rows) == 17 and not case.lost(), case, "seventeen codewords must leave the block")
     check([row["correction"] for row in rows[:3]] == [2047] * 3, case, "the correction must be held at its maximum")
     check(0 < rows[3]["correction"] < 2047, case, "the saturated integrator must show in the correction")
     for index in (5, 9):
@@ -792,6 +855,15 @@ def extremes():
     free = clamp(asr(error, 15) + asr(unbounded + error, 4), -2048, 2047)
     check(rows[14]["correction"] == held and held != free, case,
           "the correction after the late pulses must show the integrator held at -32767")
+
+    check((rows[15]["decoded"], rows[15]["iterations"], rows[15]["errors"]) == (0, 18, 1), case,
+          "the pulse lost in lane 25 must stay wrong to the cap")
+    check(all(iteration == ({25}, set()) for iteration in lane_trace(case, records[15])), case,
+          "lane 25's check must be the only one failing, with no sign change")
+    check((rows[16]["decoded"], rows[16]["iterations"], rows[16]["errors"]) == (1, 4, 0), case,
+          "the fifteen errors must be corrected in four iterations")
+    check(lane_trace(case, records[16])[1] == (set(), {18}), case,
+          "the second iteration must hold every check and change a sign in lane 18 alone")
     return case
 
 
