@@ -134,3 +134,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 732,624 (45,295 cells)
      - :doc:`r13_signoff`
+   * - r14
+     - function checks only (bench, coverage, mutants, gate-level bench on r13's netlists)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r14_function_checks`

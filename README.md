@@ -38,7 +38,7 @@ Known limits of these figures: the SRAM macros are the kit's black boxes in DRC 
 not checked; the IR figure assumes the chip feeds the TopMetal1 straps every 75.6 um (see the integration notes).
 The worst path through the shift network has 0.865 ns of slack at the slow corner with a wire share under 0.1% of
 its delay, from the flow's own extraction of the signed-off layout. The mutant bars pass at the sign-off's draw
-but not at `--seed 1` (24 of 30), and one survivor, `decision_word[11]`, is not explained (run r13). The closed
+and at seeds 1 to 3 after the lane-specific cases of run r14, which changed only the testbench's cases. The closed
 timing loop settles within 8 units in the testbench's case and in 19 of 20 random cases of the model, 9 in the
 last.
 
