@@ -68,3 +68,8 @@ min = 12160
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12160
+
+# outline frozen with the RTL: die 2,006.4 by 1,345.68 um (2,699,972 um2), core at 46% and an aspect of 1.5
+[[goal]]
+figure = "die_area_um2"
+max = 2700000
