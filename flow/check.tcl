@@ -246,6 +246,41 @@ if {$stage ne "1_floorplan"} {
     judge scan_coverage [expr {$unchained == 0}] "$unchained flops outside the chains"
 }
 
+# Clock gates' test enable on scan_en, back through the repair tree's buffers and inverter pairs
+proc source_port {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+if {$stage ne "1_floorplan"} {
+    set gates 0
+    set wrong_gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        incr gates
+        set port [source_port [[$inst findITerm SCE] getNet]]
+        if {$port ne "scan_en"} { lappend wrong_gates "[$inst getName] from [expr {$port eq {} ? {logic} : $port}]" }
+    }
+    judge clock_gate_test_enable [expr {$gates > 0 && ![llength $wrong_gates]}] \
+        [expr {[llength $wrong_gates] ? [join [lrange $wrong_gates 0 4] "; "] : "$gates gates on scan_en"}]
+}
+
 # LLR generator beside the shift network, by the centers of their registers
 proc register_center {module} {
     set x 0.0
@@ -272,6 +307,39 @@ if {$stage ne "1_floorplan"} {
         judge llr_beside_shift [expr {$distance <= $llr_reach * $core_width}] \
             [format "%.0f um apart, at most %.0f" $distance [expr {$llr_reach * $core_width}]]
     }
+}
+
+# Lane groups in their own stack's half of the band, by the centres of their registers
+# The band's middle line carries the shift network, so a group past it would cross the network with its write bus.
+if {$stage ne "1_floorplan"} {
+    set outside {}
+    set figures {}
+    foreach {wrapper first} $lane_groups {
+        set box [[find_macro $wrapper] getBBox]
+        set north [expr {[$box yMin] > [$core yCenter]}]
+        set facing ""
+        foreach {other unused} $lane_groups {
+            set other_box [[find_macro $other] getBBox]
+            if {$other ne $wrapper && [$other_box xMin] == [$box xMin]} { set facing $other_box }
+        }
+        set centre [lane_group_centre $first]
+        if {![llength $centre] || $facing eq ""} {
+            lappend outside "no placed registers or no facing macro for lanes $first to [expr {$first + 7}]"
+            continue
+        }
+        lassign $centre x y
+        set edge [expr {$north ? [$box yMin] : [$box yMax]}]
+        set middle [expr {($north ? [$box yMin] + [$facing yMax] : [$box yMax] + [$facing yMin]) / 2.0}]
+        set depth [expr {$north ? $edge - $y : $y - $edge}]
+        set bound [expr {abs($middle - $edge)}]
+        lappend figures [format "%s %.0f of %.0f um (%.0f to its pins)" $wrapper [microns $depth] [microns $bound] \
+            [microns [pin_edge_distance [find_macro $wrapper] $x $y]]]
+        if {$depth < 0 || $depth > $bound} {
+            lappend outside [format "lanes %d to %d %.0f um from the pin edge of %s, the band's middle at %.0f um" \
+                $first [expr {$first + 7}] [microns $depth] $wrapper [microns $bound]]
+        }
+    }
+    judge lane_groups [expr {![llength $outside]}] [expr {[llength $outside] ? [join $outside "; "] : [join $figures ", "]}]
 }
 
 # Report

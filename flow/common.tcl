@@ -265,3 +265,37 @@ proc net_signatures {} {
     }
     return $signatures
 }
+
+# Register centre of lanes first to first + 7, in database units
+proc lane_group_centre {first} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} continue
+        if {$lane < $first || $lane >= $first + 8} continue
+        if {![[$inst getMaster] isSequential] || ![$inst isPlaced]} continue
+        lassign [$inst getLocation] left bottom
+        set x [expr {$x + $left}]
+        set y [expr {$y + $bottom}]
+        incr count
+    }
+    if {!$count} { return {} }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Distance from a point to a macro's pin edge, the span of its signal pins, in database units
+proc pin_edge_distance {macro x y} {
+    set boxes {}
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set nearest [expr {min(max($x, $left), $right)}]
+    expr {hypot($x - $nearest, $y - ($bottom + $top) / 2.0)}
+}

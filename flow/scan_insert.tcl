@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_mode [[$block findBTerm scan_mode] getNet]
 
 # The twins have more pins, so each flop is rebuilt under its own name with the same connections.
 proc replace_master {inst master} {
@@ -58,19 +57,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock gates open in test mode, inferred ones included
+# Clock gates open while the chains shift, inferred ones included
+# In capture the functional enables stay in force, so the enable logic is observed by the chains.
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set enable [$inst findITerm SCE]
-    if {[$enable getNet] ne $scan_mode} {
+    if {[$enable getNet] ne $scan_enable} {
         $enable disconnect
-        $enable connect $scan_mode
+        $enable connect $scan_enable
         incr gates
     }
 }
 
-puts "scan: $swapped flops swapped, $already scan cells enabled, $gates clock gates tied to scan_mode"
+puts "scan: $swapped flops swapped, $already scan cells enabled, $gates clock gates tied to scan_en"
 puts "scan: left out [join $skipped {, }]"
 if {$swapped == 0} {
     error "no flop was swapped for a scan twin"

@@ -78,6 +78,9 @@ set llr_generator u_llr
 set shift_network u_shift
 set llr_reach 0.25
 
+# Lanes 8k to 8k+7 write the posterior bits of u_postk
+set lane_groups {u_post0 0 u_post1 8 u_post2 16 u_post3 24}
+
 # Timing corners from the clock tree on: cell and SRAM views
 set timing_corners {
     slow {cells sg13g2_stdcell_slow_1p08V_125C.lib srams slow_1p08V_125C}

@@ -167,42 +167,42 @@ module ambleside_fec (
     clock_gate u_config_gate (
         .clk(clk),
         .enable(config_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(config_clk)
     );
 
     clock_gate u_estimator_gate (
         .clk(clk),
         .enable(estimator_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(estimator_clk)
     );
 
     clock_gate u_llr_gate (
         .clk(clk),
         .enable(llr_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(llr_clk)
     );
 
     clock_gate u_timing_gate (
         .clk(clk),
         .enable(timing_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(timing_clk)
     );
 
     clock_gate u_output_gate (
         .clk(clk),
         .enable(output_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(output_clk)
     );
 
     clock_gate u_bist_gate (
         .clk(clk),
         .enable(bist_wake),
-        .scan_mode(scan_mode),
+        .test_enable(scan_en),
         .gclk(bist_clk)
     );
 
@@ -213,7 +213,7 @@ module ambleside_fec (
             clock_gate u_lane_gate (
                 .clk(clk),
                 .enable(busy_lanes),
-                .scan_mode(scan_mode),
+                .test_enable(scan_en),
                 .gclk(lane_clk[group])
             );
         end

@@ -1,15 +1,15 @@
-// Latch-based clock gate; scan_mode holds it open
+// Latch-based clock gate; scan_en holds it open while the chains shift
 module clock_gate (
     input  wire clk,
     input  wire enable,
-    input  wire scan_mode,
+    input  wire test_enable,
     output wire gclk
 );
 
     sg13g2_slgcp_1 u_cell (
         .CLK(clk),
         .GATE(enable),
-        .SCE(scan_mode),
+        .SCE(test_enable),
         .GCLK(gclk)
     );
 

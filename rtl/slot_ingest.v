@@ -257,7 +257,7 @@ module slot_ingest (
     end
 
     // The decoder reads nothing while a codeword ends, so its last word is written before its decode starts.
-    last_word_written: assert property (@(posedge clk) !cw_accept || !write_request || write_grant)
+    last_word_written: assert property (@(posedge clk) !rst_n || !cw_accept || !write_request || write_grant)
         else $error("last history word of an accepted codeword still waiting");
 
 endmodule
