@@ -276,25 +276,36 @@ corridor: $(BUILD)/4_global_place.odb
 	@cat $(BUILD)/reports/corridor_4_global_place.txt
 
 # Hand-off views
-# Each corner's Liberty and SPEF come from a router session with that corner alone loaded. The slow
-# session also writes the abstract LEF and the functional SDC. The views are read from the final
-# database and checked against the RTL top and the die.
+# Each mode and corner gets a router session with that corner alone loaded. The functional sessions
+# extract the parasitics, and the shift sessions time from the SPEF so written. The slow sessions
+# also write their mode's flat SDC, and the functional one the abstract LEF, whose obstructions are
+# then cut back from the pins. The views are read from the final database and checked against the
+# RTL top, the die and the technology LEF.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 FEED_PITCH ?= 75.6
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/power_sources.toml \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+BLOATED_LEF := $(BUILD)/reports/$(DESIGN)_bloated.lef
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).v \
+	$(VIEWS)/power_sources.toml \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib \
+		$(VIEWS)/$(DESIGN)_$(corner).spef)
 
-# view_session CORNER, TARGETS
+# view_session MODE, CORNER, TARGETS, EXTRA INPUTS
 define view_session
-$(2) &: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON)
+$(3) &: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON) $(4)
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	VIEW_CORNER=$(1) $(PNR) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PNR) flow/views.tcl > $(BUILD)/logs/views_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 
-$(eval $(call view_session,slow,$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc))
-$(eval $(call view_session,fast,$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef))
+$(eval $(call view_session,func,slow,$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(BLOATED_LEF) $(VIEWS)/$(DESIGN).sdc))
+$(eval $(call view_session,func,fast,$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef))
+$(eval $(call view_session,shift,slow,$(VIEWS)/$(DESIGN)_shift_slow.lib $(VIEWS)/$(DESIGN)_shift.sdc,$(VIEWS)/$(DESIGN)_slow.spef))
+$(eval $(call view_session,shift,fast,$(VIEWS)/$(DESIGN)_shift_fast.lib,$(VIEWS)/$(DESIGN)_fast.spef))
+
+$(VIEWS)/$(DESIGN).lef: $(BLOATED_LEF) flow/pin_access.py
+	python3 flow/pin_access.py --tech $(TECH_LEF) --output $@ $(BLOATED_LEF)
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/12_final.odb
 	@mkdir -p $(VIEWS)
@@ -307,7 +318,10 @@ $(VIEWS)/power_sources.toml: $(BUILD)/12_final.odb flow/feed_points.py
 .PHONY: views
 views: $(VIEW_FILES)
 	python3 flow/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
-		--lef $(VIEWS)/$(DESIGN).lef --slow $(VIEWS)/$(DESIGN)_slow.lib --fast $(VIEWS)/$(DESIGN)_fast.lib
+		--tech $(TECH_LEF) --lef $(VIEWS)/$(DESIGN).lef \
+		$(foreach corner,$(VIEW_CORNERS),--liberty func $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib \
+			--liberty shift $(corner) $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
+		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc
 
 # Worst path through the shift network on the final layout, with its wire share
 shift_path: $(BUILD)/12_final.odb

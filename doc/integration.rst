@@ -12,70 +12,139 @@ Views
 -----
 
 ``make gds`` builds the layout into ``build/final/``, and ``make views`` reads the final database from there and
-writes the views into ``build/views/``. Both corners' Liberty and SPEF files come from the same routed layout.
+writes the views into ``build/views/``. Every Liberty and SPEF file comes from the same routed layout. The slow
+corner is 1.08 V and 125 °C, and the fast corner 1.32 V and −40 °C with the SRAMs at −55 °C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 36 9 9 46
 
    * - File
+     - Mode
+     - Corner
      - Content
    * - ``build/final/ambleside_fec.gds``
+     - both
+     - both
      - Layout, with the kit's cell and SRAM layouts merged in
    * - ``build/views/ambleside_fec.lef``
+     - both
+     - both
      - Abstract: outline, signal pins with their antenna data, VDD and VSS on TopMetal1, and obstructions on
-       Metal1 to TopMetal1 over the whole outline
+       Metal1 to TopMetal1 over the outline, cut back from the pins
    * - ``build/views/ambleside_fec_slow.lib``
-     - Timing model at the slow corner (1.08 V, 125 °C), functional mode
+     - func
+     - slow
+     - Timing model
    * - ``build/views/ambleside_fec_fast.lib``
-     - Timing model at the fast corner (1.32 V, −40 °C, SRAMs at −55 °C), functional mode
-   * - ``build/views/ambleside_fec_slow.spef``, ``_fast.spef``
-     - Extracted parasitics of each corner
+     - func
+     - fast
+     - Timing model
+   * - ``build/views/ambleside_fec_shift_slow.lib``
+     - shift
+     - slow
+     - Timing model
+   * - ``build/views/ambleside_fec_shift_fast.lib``
+     - shift
+     - fast
+     - Timing model
+   * - ``build/views/ambleside_fec_slow.spef``
+     - both
+     - slow
+     - Extracted parasitics
+   * - ``build/views/ambleside_fec_fast.spef``
+     - both
+     - fast
+     - Extracted parasitics
    * - ``build/views/ambleside_fec.v``
+     - both
+     - both
      - Final netlist, scan chains included, filler cells left out
    * - ``build/views/ambleside_fec.sdc``
+     - func
+     - both
      - Functional constraints, written out flat from ``constraints/func.sdc`` as read on the final layout, input
        drivers included
+   * - ``build/views/ambleside_fec_shift.sdc``
+     - shift
+     - both
+     - Scan shift constraints, written out flat from ``constraints/shift.sdc`` in the same way
    * - ``build/views/power_sources.toml``
+     - both
+     - both
      - Supply feed points for the sign-off IR-drop check (see Power)
 
-Each timing model is written in a router session of its own with only that corner's libraries loaded. With both
-corners loaded, a model can carry the slow corner's clock-to-output, which would hide hold misses at the chip.
-The models are written from ``constraints/views.sdc``, which is the functional SDC without the input driving
-cell, because the model would otherwise count the driver's delay into every arc. The arcs carry no OCV derate (a
+Each timing model is written in a router session of its own, for one mode at one corner, with only that corner's
+libraries loaded. With both corners loaded, a model can carry the slow corner's clock-to-output, which would hide
+hold misses at the chip. The functional models are written from ``constraints/views.sdc``, which is the functional
+SDC without the input driving cell, and the shift models from ``constraints/shift.sdc`` with the driving cell
+left out in the same way, because the model would otherwise count the driver's delay into every arc. The shift
+sessions read the SPEF that the functional session of their corner extracted. The arcs carry no OCV derate (a
 model written with the derates set to 1.0 came out the same), so the chip's own derates apply to them as to any
 cell.
 
 The flow's extraction rules are nominal. As in sign-off, the wire capacitance is scaled by 1.12 for the slow
 corner and 0.88 for the fast one, and resistance is left alone.
 
+The shift models hold ``scan_en`` and ``scan_mode`` at 1. They differ from the functional models in one arc only,
+the recovery of ``rst_n``, which in test mode reaches every flop directly (0.363 ns at the slow corner and
+0.140 ns at the fast one, against −0.838 and −0.358 ns in functional mode). The scan flops' data and scan inputs
+are timed in both modes, because the kit's setup and hold checks on them do not depend on the scan enable, so the
+shift models still carry the functional paths and the same minimum period. What sets scan shift apart at the chip
+is the shift SDC: the 40 ns clock, the case values and the 16 ns budget of every timed port.
+
+The abstract obstructs each of Metal1 to TopMetal1 over the whole outline, except within the layer's minimum
+spacing of each pin shape on that layer: 0.21 um around the signal pins on Metal2 to Metal4 and 1.64 um around
+the TopMetal1 supply straps. ``flow/pin_access.py`` cuts them back in the written abstract. The chip's router and
+grid can then reach every pin, and they still see the block's own metal as blocked. Metal1 and Metal5 hold no pins
+and stay obstructed whole.
+
 ``make views`` ends with ``flow/check_views.py``, which fails unless every port of the RTL top is in the LEF and
-in both Liberty files with its direction, the LEF's size equals the die in the final DEF, VDD and VSS are TopMetal1
-pins, and every output's clock-to-output at the fast corner is below its slow one. The figures below are from the
-signed-off layout of run r13 (commit ``41c927b``).
+in all four Liberty files with its direction, the LEF's size equals the die in the final DEF, and VDD and VSS are
+TopMetal1 pins. Each obstruction must keep its layer's minimum spacing (from the technology LEF) from every pin
+on that layer and cover the rest of the outline on Metal1 to TopMetal1. In each mode, every output's
+clock-to-output at the fast corner must be below its slow one, and each model's library name, nominal voltage and
+temperature must match its mode and corner, with a minimum period within its mode's clock. Each SDC must carry the
+clock period and case values of the constraints it was written from, a driving cell on every input and a load on
+every output. The figures below are from the layout of run r13 (commit ``41c927b``).
 
 .. list-table:: Timing views of the layout of run r13 (``make views``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Slow
-     - Fast
+     - Func, slow
+     - Func, fast
+     - Shift, slow
+     - Shift, fast
    * - Clock-to-output, smallest slew and load
      - 2.146 to 3.581 ns
      - 0.869 to 1.337 ns
+     - 2.146 to 3.581 ns
+     - 0.869 to 1.337 ns
+   * - Minimum period of ``clk``
+     - 7.633 ns
+     - 3.165 ns
+     - 7.633 ns
+     - 3.165 ns
    * - Clock tree, registers (max_clock_tree_path)
+     - 1.596 ns
+     - 0.677 ns
      - 1.596 ns
      - 0.677 ns
    * - Clock tree, SRAM branch (min_clock_tree_path)
      - 0.708 ns
      - 0.292 ns
+     - 0.708 ns
+     - 0.292 ns
    * - Worst setup and hold slack in the session
      - 0.700 and 0.220 ns
      - 3.050 and 0.084 ns
+     - 0.541 and 0.220 ns
+     - 2.572 and 0.085 ns
 
 Note that the model's shortest clock path is the SRAM branch, which leads the registers on purpose (see Clock).
-Only the functional mode is modelled. Scan shift at the chip must be timed flat, from the netlist and the SPEF.
+The models carry no port budgets. Those of each mode are in its SDC and under Port budgets below.
 
 
 Outline and pins
@@ -110,7 +179,7 @@ is the same. Each signal pin is 0.2 um wide and reaches 0.72 um in from the die 
      -
 
 The macro uses Metal1 to Metal5 for signals and TopMetal1 for its grid, and its LEF obstructs all six layers over
-the outline. The chip may route only TopMetal2 over the block. The south pins face the corridor between the macro
+the outline except around the pins (see Views). The chip may route only TopMetal2 over the block. The south pins face the corridor between the macro
 stacks, toward the chip's memory test controller.
 
 
