@@ -275,6 +275,13 @@ corridor: $(BUILD)/4_global_place.odb
 	$(PNR) flow/corridor_report.tcl > $(BUILD)/logs/corridor.log 2>&1 || { tail -20 $(BUILD)/logs/corridor.log; exit 1; }
 	@cat $(BUILD)/reports/corridor_4_global_place.txt
 
+# Lane groups against their posterior macros: register centres, write-bus length and slack
+LANE_STAGE ?= 12_final
+.PHONY: lanes
+lanes: $(BUILD)/$(LANE_STAGE).odb
+	LANE_STAGE=$(LANE_STAGE) $(PNR) flow/lane_report.tcl > $(BUILD)/logs/lanes.log 2>&1 || { tail -20 $(BUILD)/logs/lanes.log; exit 1; }
+	@cat $(BUILD)/reports/lanes_$(LANE_STAGE).txt
+
 # Hand-off views
 # Each mode and corner gets a router session with that corner alone loaded. The functional sessions
 # extract the parasitics, and the shift sessions time from the SPEF so written. The slow sessions

@@ -424,8 +424,10 @@ Scan
 ----
 
 Scan is used with ``scan_mode`` high. ``scan_en`` high shifts the eight chains from ``scan_in[i]`` to
-``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. In test every clock gate is open and ``rst_n`` reaches
-every flop directly, bypassing both reset synchronizers, so ``rst_n`` must be high while shifting. The chains are
+``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. While ``scan_en`` is high every clock gate is open. In
+capture each gate follows its functional enable, so a register whose unit is idle keeps its shifted value. In test
+``rst_n`` reaches every flop directly, bypassing both reset synchronizers, so ``rst_n`` must be high while
+shifting. The chains are
 stitched in layout, which records their order. In functional mode ``scan_out`` carries no meaning. A reset must
 follow any use of test mode.
 

@@ -496,8 +496,15 @@ route's overflow.
 
 The macros block Metal1 to Metal4 and keep their pins on one edge. Metal5 runs east-west over them, but nothing
 crosses them north to south, so every north-south bus bends through the corridor. The shift network sits at the
-center of the cross. Lanes 0 to 7 are placed under ``u_post0``, 8 to 15 under ``u_post1``, 16 to 23 over
-``u_post2`` and 24 to 31 over ``u_post3``, each beside its own posterior bits. Ingest, configuration, estimation
+center of the cross. The placer decides where the lanes go. Each group of eight writes its posterior bits
+straight into its own macro (lanes 8k to 8k+7 into ``u_postk``), and three groups end up next to their macro's pin
+edge. Lanes 16 to 23 are pulled toward the shift network and the corridor, where their edge bits arrive, and
+centre about 475 um from the pin edge of ``u_post2``. Binding the groups to regions along their pin edges shortened
+the write buses but cost 2.8 to 26% of the placed wire length and overflowed global routing in every variant, while
+the write paths keep over 5.8 ns of slack without them (run r17). So no region is set. The floorplan check holds
+each group's register centre within its own half of the band, measured from its macro's pin edge to the band's
+middle line (362 um on the west side, 398 um on the east), so that no write bus crosses the shift network on that
+line. Ingest, configuration, estimation
 and the timing tracker take the west end of the band, next to the slot input and the phase output, and the output
 unit takes the east end. The BIST, scan and reset logic sits at the south end of the corridor. The LLR generator
 and its table sit beside the shift network's input.
@@ -532,7 +539,10 @@ they start at registers with most of a cycle to spare. The hold left over is rep
 The configuration registers, the estimator, the LLR generator, the timing tracker, the output unit and the BIST
 port each have a clock gate (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) that stops them while idle, and the
 lanes have four, one for each group of eight. Synthesis infers more gates of the same cell on wide register
-enables. ``scan_mode`` opens every gate.
+enables. ``scan_en`` opens every gate while the chains shift. In capture (``scan_mode`` high, ``scan_en`` low) the
+gates follow their functional enables, so the chains observe the enable logic and capture clocks only the registers
+that the functional logic would clock. Until review item R18 the gates' test enable was ``scan_mode``, which held
+them open in capture as well.
 
 ``rst_n`` is asserted asynchronously and released through two two-flop synchronizers in ``reset_sync``. The
 functional one has a first stage that samples the inverse of ``bist_en``, so that BIST holds the functional logic
@@ -654,17 +664,25 @@ fix the outline. ``flow/settings.tcl`` holds it as 4,138 sites by 350 rows:
 From here on an RTL change needs a reason from a report, a review or a failing test, and it is recorded with
 that reason. The outline stays as frozen.
 
-.. list-table:: RTL changes after the freeze (commit ``288b61e``)
+.. list-table:: RTL changes after the freeze
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 16 70
 
    * - Review case
+     - Commit
      - Change
    * - R11
+     - ``288b61e``
      - Configuration packets of seven beats, ``kp`` and ``ki`` in one byte, beats accepted back to back
        (``slot_ingest``)
    * - R14
+     - ``288b61e``
      - The timing pass notes whether any final decision is a pulse, and the status word carries ``no_pulse`` and
        clears ``decoded`` without one (``timing_tracker``, ``output_unit``)
+   * - R18
+     - ``3931a5b``
+     - Every clock gate takes its test enable from ``scan_en`` instead of ``scan_mode`` (``ambleside_fec``,
+       ``clock_gate``), and the scan stage ties the inferred gates the same way
 
-With both, synthesis gives 37,612 cells with 5,997 registers, 20 cells and 2 registers more than at the freeze.
+With R11 and R14, synthesis gives 37,612 cells with 5,997 registers, 20 cells and 2 registers more than at the
+freeze. R18 moves a wire and leaves the cell count as it was.
