@@ -330,7 +330,27 @@ views: $(VIEW_FILES)
 			--liberty shift $(corner) $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
 		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc
 
-# Worst path through the shift network on the final layout, with its wire share
-shift_path: $(BUILD)/12_final.odb
-	$(PNR) flow/shift_path.tcl > $(BUILD)/logs/shift_path.log 2>&1 || { tail -20 $(BUILD)/logs/shift_path.log; exit 1; }
-	@python3 flow/wire_share.py $(BUILD)/reports/shift_path.rpt
+# Worst paths through the shift network on the final layout at the slow corner, timed once with the
+# slow view's parasitics and once with none, and the wires' share of their delay
+.PHONY: shift_path
+shift_path: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/reports/shift_path*
+	SHIFT_PARASITICS=extracted $(PNR) flow/shift_path.tcl > $(BUILD)/logs/shift_path_extracted.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/shift_path_extracted.log; exit 1; }
+	SHIFT_PARASITICS=none $(PNR) flow/shift_path.tcl > $(BUILD)/logs/shift_path_none.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/shift_path_none.log; exit 1; }
+	@python3 flow/wire_share.py $(BUILD)/reports > $(BUILD)/reports/shift_path.txt
+	@cat $(BUILD)/reports/shift_path.txt
+
+# Worst path of each group on the final layout, setup at the slow corner and hold at the fast one, each
+# corner in a session of its own on its view's parasitics, with the utilization and standard-cell density
+.PHONY: path_report
+path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/reports/path_report_*.txt
+	REPORT_CORNER=slow $(PNR) flow/path_report.tcl > $(BUILD)/logs/path_report_slow.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/path_report_slow.log; exit 1; }
+	REPORT_CORNER=fast $(PNR) flow/path_report.tcl > $(BUILD)/logs/path_report_fast.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/path_report_fast.log; exit 1; }
+	@cat $(BUILD)/reports/path_report_slow.txt $(BUILD)/reports/path_report_fast.txt

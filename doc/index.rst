@@ -11,4 +11,5 @@ and sends the 512 information bits exactly 12,160 cycles after the codeword's la
    specification
    interface
    integration
+   implementation
    design_review
