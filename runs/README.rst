@@ -143,3 +143,12 @@ its cause and fix, is in the file named in the last column.
      -
      -
      - :doc:`r14_function_checks`
+   * - r17
+     - global route (lane-group trials), then GDS
+     - +0.404 (flow, routed)
+     - 0
+     - +0.101 (flow)
+     - 0; 32 to 18,784 edges with regions
+     - 0
+     -
+     - :doc:`r17_lane_groups`
