@@ -370,9 +370,22 @@ ahead of the slot's centre, a signal photon falls in the early half with probabi
 mean is Ns·x/256, with Ns the signal photons of the codeword. At λs = 2.5 this is 7.5x. A correction sent with the
 first output word reaches only the last 16 slots of the codeword then arriving, so the loop acts with a delay of
 about two codewords, and gains that ignore this make it ring. At λs = 2.5, kp = 6 and ki = 0 bring an offset of
-100 units to within about 8 from the seventh codeword on. Over 20 sets of random codewords in the model, the
-largest residual from there was 8 or less in 19 sets and 9 in one, and the bench's set stays within 4. The defaults are slow and suit a front end that drifts only a
-little per codeword.
+100 units to within 12 units (about 1/85 slot) from the seventh codeword on, and the bench's run ``timing_loop``
+holds every slot from there to that bound. The defaults are slow and suit a front end that drifts only a little per
+codeword.
+
+The bound has two parts. Without noise the loop leaves 4 units of the step at the seventh codeword, or 6 units when
+the codewords carry 7% more signal photons than the mean, which raises the error's slope from 7.5x to 8x. The rest is
+noise in the error sum, which spreads by about 21 counts (one standard deviation) at a residual of 0. It has two
+independent sources, the rounding of each pulse slot's split (about 16), which the dither makes exact only over 512
+slots of equal count, and the odd background photon (about 12), which goes early or late by slot number. A correction
+takes 5/64 of the error (1/16 through the integrator and 1/64 directly), so each correction carries about 1.6 units of
+noise, and three of those on top of the step's remainder come to 9 to 11. We set the bound one unit above the largest
+residual seen. Over 1,000 seeded sets of ten random codewords in the model, with the offset at +100 and −100 in turn,
+the largest residual from the seventh codeword on was 11, the 99th percentile 9 and the median 4, and 16 sets went
+past 8 (``python3 tests/gen_cases.py --settling 1000``, which also prints the parts above). The first 200 sets alone
+give 9, 9 and 4, and the bench's own set stays within 4. Other gains and light levels settle at other rates, and the
+bound holds only for these.
 
 The model and the testbench close the loop with a front end that splits each slot's photons by this rule. A slot
 with s signal and b background photons, whose pulse lies x units ahead of the slot's centre after the front end's

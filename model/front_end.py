@@ -4,9 +4,10 @@ from collections import namedtuple
 
 import numpy as np
 
+from model.code import encode
 from model.decoder import decode
 from model.estimator import clamp
-from model.stream import Beat, run_stream
+from model.stream import BEAT_SPACING, CODEWORD_BEATS, Beat, config_beats, run_stream
 
 # offsets and displacements in 1/1024 slot
 HALF_SLOT = 512
@@ -94,3 +95,30 @@ def closed_loop(beats, loop_slots, displacement, resets=(), bist=(), decode_func
             offsets.append(offset)
 
     return run_stream(beats + sent, resets, bist, decoder), sent, offsets
+
+
+def settling_run(seed, displacement, signal, background, kp_shift, ki_shift, codewords=10):
+    """Largest |displacement - offset| in each of `codewords` back-to-back random codewords of a closed loop.
+
+    The gains come in a packet before the first codeword. For each codeword the draws are the information bits,
+    then Poisson signal photons for every slot, kept in pulse slots, then Poisson background photons, each slot
+    held to 15 photons. The testbench's closed-loop cases draw in the same order.
+    """
+    rng = np.random.default_rng(seed)
+    beats = config_beats(1, kp_shift=kp_shift, ki_shift=ki_shift)
+    first = beats[-1].edge + BEAT_SPACING
+    slots = []
+    for index in range(codewords):
+        codeword = encode(rng.integers(0, 2, 512, dtype=np.uint8))
+        photons = np.minimum(np.where(codeword == 1, rng.poisson(signal, CODEWORD_BEATS), 0), COUNT_MAX)
+        stray = np.minimum(rng.poisson(background, CODEWORD_BEATS), COUNT_MAX - photons)
+        start = first + BEAT_SPACING * CODEWORD_BEATS * index
+        slots += [LoopSlot(start + BEAT_SPACING * slot, int(photons[slot]), int(stray[slot]), slot,
+                           slot == CODEWORD_BEATS - 1) for slot in range(CODEWORD_BEATS)]
+
+    _, _, offsets = closed_loop(beats, slots, displacement)
+    largest = [0] * codewords
+    for index, offset in enumerate(offsets):
+        codeword = index // CODEWORD_BEATS
+        largest[codeword] = max(largest[codeword], abs(displacement - offset))
+    return largest

@@ -11,7 +11,7 @@ from model.channel import transmit
 from model.code import BITS, BLOCKS, INFO_BITS, LAYER_COLUMNS, LAYER_SHIFTS, SHIFTS, encode, four_cycles
 from model.code import is_codeword, syndrome
 from model.decoder import Config, Memories, decode, round_schedule, run_iteration, run_layer, syndrome_stop
-from model.front_end import LoopSlot, closed_loop, dither, split_slot
+from model.front_end import LoopSlot, closed_loop, dither, settling_run, split_slot
 from model.stream import LATENCY, codeword_beats, config_beats, packet_beats, packet_config, run_stream
 
 SPACING = 12288
@@ -592,6 +592,13 @@ class FrontEndTest(unittest.TestCase):
             self.assertEqual(offset, expected, beat.edge)
         # the second codeword's last 16 slots come after the first strobe
         self.assertEqual(sum(1 for beat in sent[1536:3072] if beat.edge > strobes[0]), 16)
+
+    def test_settling_bound(self):
+        # seeds of 1 to 1000 whose residual passed 8 in tests/gen_cases.py --settling 1000, offset +100 on odd ones
+        for seed in (749, 507, 751, 931, 22, 50, 70, 129, 165, 182, 557, 639, 661, 677, 868, 912):
+            displacement = 100 if seed % 2 else -100
+            largest = settling_run(seed, displacement, 2.5, 0.25, 6, 0)
+            self.assertLessEqual(max(largest[6:]), 12, (seed, largest))
 
 
 if __name__ == "__main__":

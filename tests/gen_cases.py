@@ -2,6 +2,7 @@
 """Builds the testbench's stimulus and expected outputs in tests/cases/ from the reference model."""
 
 import argparse
+import concurrent.futures
 import dataclasses
 import os
 import sys
@@ -12,10 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.channel import transmit  # noqa: E402
-from model.code import LAYER_COLUMNS, LAYER_SHIFTS, encode  # noqa: E402
+from model.code import LAYER_COLUMNS, LAYER_EDGES, LAYER_SHIFTS, encode  # noqa: E402
 from model.decoder import Config, Observer, decode  # noqa: E402
-from model.estimator import asr, clamp, saturate  # noqa: E402
-from model.front_end import LoopSlot, closed_loop  # noqa: E402
+from model.estimator import asr, clamp, saturate, timing_update  # noqa: E402
+from model.front_end import LoopSlot, closed_loop, settling_run, split_slot  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -66,6 +67,10 @@ BIST_READ_LATENCY = 4
 # address bits that each macro uses, by bist_sel
 MACRO_ADDRESS_BITS = [9, 6, 6, 6, 6, 8, 8, 8]
 TAIL = 24
+
+# The closed loop's settling bound from the seventh codeword on, in 1/1024 slot, at kp 6, ki 0 and signal 2.5
+SETTLING_LIMIT = 12
+SETTLING_FROM = 6
 
 
 def entry(edge, kind, payload=0):
@@ -145,6 +150,7 @@ class Case:
         self.sent = {}
         self.result = None
         self.decoded_slots = []
+        self.images = []
 
     # stimulus
 
@@ -230,6 +236,38 @@ class Case:
         self.sent[last] = codeword
         return last
 
+    def saturating_codeword(self, first_edge, lane, signal, background=0.25, config=Config()):
+        """A drawn codeword whose decode last writes some column with a posterior sum of exactly -128 in `lane`.
+
+        Codewords are drawn until one has such a sum in any lane, and its block columns are then rotated to move
+        that lane to `lane`. The write saturates the sum to -127, which only a read of the memory can show.
+        """
+        while True:
+            codeword, slot_bytes = self.slots(signal, background, 0.0)
+            hits = saturated_writes(slot_bytes, config)
+            if hits:
+                break
+        rotation = (lane - hits[0][1]) % 32
+        slot_bytes = rotate_columns(slot_bytes, rotation)
+        beats = [Beat(first_edge + SPACING * index, int(value), 0, int(index == 1535))
+                 for index, value in enumerate(slot_bytes)]
+        self.beats += beats
+        self.sent[beats[-1].edge] = rotate_columns(codeword, rotation)
+        return beats[-1].edge
+
+    def memory_image(self, edge, record):
+        """Posterior and edge words that this codeword's decode leaves, as BIST reads them from `edge` on."""
+        index = next(index for index, entry in enumerate(self.result.codewords) if entry is record)
+        writes = LastWrites()
+        decode(self.decoded_slots[index], record.config, writes)
+        for column, words in enumerate(writes.memories.posterior_words()):
+            for macro, word in enumerate(words):
+                self.images.append((edge, 1 + macro, column, word))
+        for address, words in enumerate(writes.memories.edge_words()):
+            for macro, word in enumerate(words):
+                self.images.append((edge, 5 + macro, address, word))
+        return writes
+
     def lone_beat(self, edge):
         self.beats.append(Beat(edge, int(self.rng.integers(256)), 0, 0))
 
@@ -308,7 +346,10 @@ class Case:
     def bist_expectations(self):
         contents = [dict() for _ in MACRO_ADDRESS_BITS]
         reads = []
-        for edge, select, address, write, read, data in sorted(self.accesses):
+        # an image stands for the decoder's writes, ahead of any BIST access at its edge
+        entries = [(edge, 0, select, address, True, False, data) for edge, select, address, data in self.images]
+        entries += [(access[0], 1) + tuple(access[1:]) for access in self.accesses]
+        for edge, _, select, address, write, read, data in sorted(entries):
             word = address & ((1 << MACRO_ADDRESS_BITS[select]) - 1)
             if write:
                 contents[select][word] = data
@@ -417,6 +458,52 @@ class LaneTrace(Observer):
 
     def iteration_done(self, iteration, round_index, parity_held, changes, memories):
         self.iterations.append((self.failing, self.changed))
+
+
+class LastWrites(Observer):
+    """Each column's last write of a decode, as the lanes' sums before saturation, and the memories at the end.
+
+    A lane's sum is (P - R) + R' from the posterior read, the old and the new edge message. The first iteration of
+    each round reads every edge message as zero.
+    """
+
+    def __init__(self):
+        self.memories = None
+        self.sums = {}
+        self.first_iteration = True
+        self.posterior = None
+        self.rotation = None
+        self.edge = None
+
+    def keep(self, memories):
+        self.posterior = memories.posterior.copy()
+        self.rotation = memories.rotation.copy()
+        self.edge = memories.edge.copy()
+
+    def round_start(self, round_index, signal, background, bound, step, table, memories):
+        self.memories = memories
+        self.sums = {}
+        self.first_iteration = True
+        self.keep(memories)
+
+    def layer_done(self, iteration, layer, parity_held, changes, memories):
+        for column, shift, edge in zip(LAYER_COLUMNS[layer], LAYER_SHIFTS[layer], LAYER_EDGES[layer]):
+            delta = (shift - int(self.rotation[column])) % 32
+            read = self.posterior[column][(np.arange(32) + delta) % 32].astype(np.int64)
+            old = 0 if self.first_iteration else self.edge[edge].astype(np.int64)
+            self.sums[column] = read - old + memories.edge[edge].astype(np.int64)
+        self.keep(memories)
+
+    def iteration_done(self, iteration, round_index, parity_held, changes, memories):
+        self.first_iteration = False
+
+
+def saturated_writes(slot_bytes, config):
+    """(column, lane) of every last write of a decode whose sum is exactly -128."""
+    writes = LastWrites()
+    decode(slot_bytes, config, writes)
+    return [(column, int(lane)) for column, sums in sorted(writes.sums.items())
+            for lane in np.flatnonzero(sums == -128)]
 
 
 def lane_trace(case, record):
@@ -707,9 +794,11 @@ def rounds():
 
 
 def bist():
-    """BIST entry during a layer, a write and a read of every macro, and a slot right after the exit."""
+    """BIST entry during a layer, a write and a read of every macro, a slot right after the exit, then a read of
+    every word that a decode left."""
     case = Case("bist", 808, "BIST during a decode, accesses at the first and last edges allowed, every macro "
-                "written and read, reads back to back, a slot right after the exit")
+                "written and read, reads back to back, a slot right after the exit, then every posterior and edge "
+                "word read after a decode with a sum of -128 in lane 6")
 
     first = case.codeword(FIRST_BEAT, 2.8, 0.25, 0.2)
     second = case.codeword(first + SPACING, 1.5, 0.25, -0.1)
@@ -755,14 +844,34 @@ def bist():
 
     # slot in the first cycle after bist_en falls: ignored
     case.lone_beat(end)
-    case.codeword(end + SPACING, 2.4, 0.25, 0.1)
+    third = case.codeword(end + SPACING, 2.4, 0.25, 0.1)
+
+    # The fourth codeword's decode last writes a column with a sum of exactly -128 in lane 6, which the lane holds
+    # at -127. A second session after its output reads every posterior and edge word that the decode left.
+    fourth = case.saturating_codeword(third + SPACING, 6, 2.5)
+    image_start = fourth + LATENCY + OUTPUT_WORDS + 8
+    edge = image_start + 3
+    for select, words in (1, 48), (2, 48), (3, 48), (4, 48), (5, 160), (6, 160), (7, 160):
+        for address in range(words):
+            case.bist_read(edge, select, address)
+            edge += 1
+    case.bist_session(image_start, edge + 1)
     case.run()
 
+    record = case.result.codewords[-1]
+    writes = case.memory_image(image_start, record)
+    check(record.accept_edge == fourth and record.words_sent == OUTPUT_WORDS, case,
+          "the fourth codeword must leave the block before the second session")
+    check(all(np.array_equal(writes.memories.posterior[column], np.clip(sums, -127, 127))
+              for column, sums in writes.sums.items()) and len(writes.sums) == 48, case,
+          "the last writes must account for every posterior word")
+    check(any(sums[6] == -128 for sums in writes.sums.values()), case, "lane 6 must write a sum of -128 last")
+
     rows = case.decoded()
-    access_edges = [access[0] for access in case.accesses]
+    access_edges = [access[0] for access in case.accesses if access[0] < end]
     check(min(access_edges) == start + 3 and max(access_edges) == end - 2, case,
           "the accesses must reach the first and the last edge allowed")
-    check(len(rows) == 2, case, "two codewords must leave the block")
+    check(len(rows) == 3, case, "three codewords must leave the block")
     check(case.lost() == [second], case, "the codeword in decode must be lost to BIST")
     check(rows[1]["sequence"] == 0, case, "BIST must restart the sequence count")
     return case
@@ -913,9 +1022,9 @@ def timing_loop():
         ends.append(case.loop_codeword(edge, 2.5, 0.25))
         edge = ends[-1] + SPACING
 
-    # the specification's settling figure, from the first slot of the seventh codeword on
-    case.residual_limit = 8
-    case.residual_from = ends[6] - SPACING * 1535
+    # the specification's settling bound, from the first slot of the seventh codeword on
+    case.residual_limit = SETTLING_LIMIT
+    case.residual_from = ends[SETTLING_FROM] - SPACING * 1535
     case.run()
 
     rows = case.decoded()
@@ -924,7 +1033,8 @@ def timing_loop():
     check(all(row["dropped"] + row["overrun"] + row["config_error"] == 0 for row in rows), case, "no flag expected")
     check(sum(slot.edge >= case.residual_from for slot in case.loop_slots) == 4 * 1536, case,
           "the residual check must cover the last four codewords")
-    check(max(residuals(case)[6:]) <= case.residual_limit, case, "the loop must settle by the seventh codeword")
+    check(max(residuals(case)[SETTLING_FROM:]) <= case.residual_limit, case,
+          "the loop must settle by the seventh codeword")
     return case
 
 
@@ -938,6 +1048,65 @@ def residuals(case):
     return largest
 
 
+def settling_worst(seed):
+    """Worst residual from the seventh codeword on of one seeded closed loop, offset +100 or -100 by seed."""
+    displacement = 100 if seed % 2 else -100
+    return max(settling_run(seed, displacement, 2.5, 0.25, 6, 0)[SETTLING_FROM:])
+
+
+def step_left(gain):
+    """Residual left of a 100-unit offset from the seventh codeword on, with every error sum at gain * residual."""
+    integrator = 0
+    corrections = []
+    for index in range(SETTLING_FROM + 3):
+        residual = 100 - (corrections[index - 2] if index >= 2 else 0)
+        integrator, correction = timing_update(integrator, round(gain * residual), 6, 0)
+        corrections.append(correction)
+    # a codeword uses the correction of two codewords back, and the next one in its last 16 slots
+    return max(abs(100 - correction) for correction in corrections[SETTLING_FROM - 2:])
+
+
+def error_spread(count):
+    """Standard deviations of the error sum's signal and background parts at zero residual, over count codewords."""
+    rng = np.random.default_rng(31)
+    signal_part = []
+    background_part = []
+    for _ in range(count):
+        codeword = encode(rng.integers(0, 2, 512, dtype=np.uint8))
+        photons = np.minimum(np.where(codeword == 1, rng.poisson(2.5, 1536), 0), 15)
+        stray = np.minimum(rng.poisson(0.25, 1536), 15 - photons)
+        pulses = np.flatnonzero(codeword)
+        signal_part.append(sum(2 * (split_slot(int(photons[n]), 0, n, 0) >> 4) - int(photons[n]) for n in pulses))
+        both = sum((split_slot(int(photons[n]), int(stray[n]), n, 0) >> 4) * 2 - int(photons[n] + stray[n])
+                   for n in pulses)
+        background_part.append(both - signal_part[-1])
+    return np.std(signal_part), np.std(background_part), np.std(np.add(signal_part, background_part))
+
+
+def settling(count):
+    """Spread of the settled residual over seeds 1 to count, at the timing_loop run's gains and light."""
+    seeds = range(1, count + 1)
+    with concurrent.futures.ProcessPoolExecutor(4) as pool:
+        worst = dict(zip(seeds, pool.map(settling_worst, seeds)))
+    values = np.array(list(worst.values()))
+    print("%d closed loops of 10 codewords, offset +100 (odd seeds) or -100, signal 2.5, background 0.25, "
+          "kp 6, ki 0" % count)
+    print("worst residual from the seventh codeword on: largest %d, 99th percentile %.1f, median %.1f, "
+          "above %d in %d" % (values.max(), np.percentile(values, 99), np.median(values), SETTLING_LIMIT,
+                               int((values > SETTLING_LIMIT).sum())))
+    for value in sorted(set(worst.values())):
+        chosen = [seed for seed in seeds if worst[seed] == value]
+        listed = " ".join(str(seed) for seed in chosen) if len(chosen) <= 12 else ""
+        print(("    %2d units: %3d cases  %s" % (value, len(chosen), listed)).rstrip())
+
+    # parts of the bound: what the loop leaves of the step without noise, and the noise of the error sum
+    print("step left without noise: %d units at loop gain 7.5 (signal 2.5), %d at 8.0"
+          % (step_left(7.5), step_left(8.0)))
+    print("error sum at zero residual over 500 codewords: standard deviation %.1f from the signal's split, %.1f from "
+          "the background, %.1f together" % error_spread(500))
+    return int((values > SETTLING_LIMIT).sum())
+
+
 RUNS = [workload, caps, background, reset_slot, reset_packet, malformed_codeword, malformed_packet, bist,
         extremes, rounds, full_rate_packets, timing_loop]
 
@@ -946,7 +1115,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", nargs="*", help="names of the runs to build")
     parser.add_argument("--check", action="store_true", help="compare with the files in tests/cases/, write nothing")
+    parser.add_argument("--settling", type=int, metavar="COUNT",
+                        help="measure the closed loop's settling over COUNT seeds instead, write nothing")
     arguments = parser.parse_args()
+
+    if arguments.settling:
+        sys.exit(1 if settling(arguments.settling) else 0)
 
     stale = []
     os.makedirs(CASES, exist_ok=True)
