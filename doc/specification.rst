@@ -528,9 +528,10 @@ history data goes to the LLR generator at the center, and only the 32-bit hard d
 
 The router uses Metal2 to Metal5 for signals, and Metal1 carries only the cells' own wiring and rails. TopMetal1
 carries the grid, and TopMetal2 belongs to the chip. Global routing holds back part of each layer's capacity for
-the detailed router's vias and pin access: 30% on Metal2, which carries most pin access beside the Metal1 rails,
-25% on Metal3 and 10% on Metal4 and Metal5. Metal2's share came down from 45% in runs r09 and r10 to clear one
-gcell edge at the north-east corner of ``u_post2``.
+the detailed router's vias and pin access: 25% on Metal2, which carries most pin access beside the Metal1 rails,
+25% on Metal3 and 10% on Metal4 and Metal5. Metal2's share came down from 45% in runs r09, r10 and r18, each time
+to clear one gcell edge in the corridor beside the north-east corner of ``u_post2``, where wires along its pin edge
+turn south into the channel mouth. The detailed router still leaves no violation at 25%.
 
 
 Clocks, resets and port timing
@@ -541,7 +542,8 @@ synchronous with the front end. Timing is met at the slow corner (1.08 V, 125 °
 corner too, with an uncertainty of 250 ps for setup and 50 ps for hold. The block is flat, with one level,
 ``ambleside_fec``, so timing across a hierarchy does not apply.
 
-The clock enters at the middle of the south edge and the tree is rooted at the center of the die. The eight SRAM
+The clock enters at the middle of the south edge and the tree is rooted at the center of the die. The root buffer
+is placed there by hand, and so is the tree's first branching cell when the tree builder hangs it below the root. The eight SRAM
 clock pins hang on a shorter branch that reaches them about 0.8 ns ahead of the registers at the slow corner. The
 reason is the macros' input hold, about 1.0 ns at the slow corner and 0.4 ns at the fast one, against a flop's
 clock to output of 0.35 and 0.15 ns. With the macros as ordinary sinks several hundred of their input pins would

@@ -27,6 +27,16 @@ set_dont_touch $root
 # Clock gates stay where synthesis put them, with no copies.
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
     -latency_as_skew -no_gate_clones
+
+# The tree builder can hang its first branching cell below the root, at the centroid of its clusters,
+# so that cell is moved to the die's centre as well.
+lassign [clock_tree_root clk] top loads
+if {$top ne "" && [$top getName] ne [$root getName]} {
+    set box [$top getBBox]
+    $top setLocation [expr {[$die xCenter] - [$box dx] / 2}] [expr {[$die yCenter] - [$box dy] / 2}]
+    $top setPlacementStatus PLACED
+    detailed_placement
+}
 report_clock_tree_root clk
 
 # Port budgets now count from the built tree

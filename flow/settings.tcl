@@ -102,7 +102,7 @@ set hold_margin 0.1
 # Global routing
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
 # most pin access beside Metal1's rails, so it keeps the most.
-set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 
 # Detailed routing, antennas and fill
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
