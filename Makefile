@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place clock_tree global_route route fill eco final gds clock_report timing picture layout_picture check clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route route fill eco metal_fill final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
 # Synthesis
@@ -73,7 +73,8 @@ $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in
 $(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
-$(eval $(call layout_stage,12_final,final,$(STAMPS)/11_eco.in,flow/corners.tcl))
+$(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))
+$(eval $(call layout_stage,12_final,final,$(STAMPS)/11_metal_fill.in,flow/corners.tcl))
 
 $(STAMPS)/7_clock_tree.in: | $(BUILD)/6_placed.odb
 $(STAMPS)/8_global_route.in: | $(BUILD)/7_clock_tree.odb
@@ -86,7 +87,8 @@ $(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py |
 	@mkdir -p $(BUILD)/reports
 	python3 flow/junction_nets.py $(BUILD)/10_fill.def > $@
 	@echo "junction_nets: $$(wc -l < $@) nets to route again"
-$(STAMPS)/12_final.in: | $(BUILD)/11_eco.odb
+$(STAMPS)/11_metal_fill.in: | $(BUILD)/11_eco.odb
+$(STAMPS)/12_final.in: | $(BUILD)/11_metal_fill.odb
 
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
@@ -95,6 +97,7 @@ global_route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
 fill: $(BUILD)/10_fill.odb
 eco: $(BUILD)/11_eco.odb
+metal_fill: $(BUILD)/11_metal_fill.odb
 final: $(BUILD)/12_final.odb
 
 # GDS: the final DEF's wires with the kit's cell and SRAM layouts, merged in KLayout
@@ -151,7 +154,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # Every stage is rebuilt from nothing, synthesis to GDS, then the sign-off command runs and after
 # it each of the project's own checks. A check is a make target that fails on a miss; add more to
 # SIGNOFF_SCRIPTS. Every one runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path
+SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 

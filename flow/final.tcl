@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
-open_stage 11_eco
+open_stage 11_metal_fill
 
 # Hand-off files, written ahead of extraction
 set final_dir $build_dir/final

@@ -26,6 +26,14 @@ def main(def_file, gds_file, platform):
     layout.read(def_file, options)
     top = layout.top_cell()
 
+    # Metal fill from the DEF's FILLS comes in as a child cell; its shapes belong in the top cell
+    fill_cell = layout.cell(f"{top.name}_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
+
     # Cell abstracts from the LEF are emptied and filled from the kit's GDS
     abstracts = {layout.cell(index).name for index in top.each_child_cell()}
     for index in top.each_child_cell():
