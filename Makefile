@@ -297,7 +297,7 @@ FEED_PITCH ?= 75.6
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 BLOATED_LEF := $(BUILD)/reports/$(DESIGN)_bloated.lef
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).v \
-	$(VIEWS)/power_sources.toml \
+	$(VIEWS)/power_sources.toml $(VIEWS)/power_ends.toml \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib \
 		$(VIEWS)/$(DESIGN)_$(corner).spef)
 
@@ -357,3 +357,22 @@ path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIG
 	REPORT_CORNER=fast $(PNR) flow/path_report.tcl > $(BUILD)/logs/path_report_fast.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/path_report_fast.log; exit 1; }
 	@cat $(BUILD)/reports/path_report_slow.txt $(BUILD)/reports/path_report_fast.txt
+
+# Supply feed at the straps' ends only
+# The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file
+# differs from the one of the layout just built, and ir_ends runs the sign-off's power and drop checks with it.
+FEED_ENDS := signoff/$(DESIGN).power_ends.toml
+LAYOUT_JOBS := 4
+
+$(VIEWS)/power_ends.toml: $(BUILD)/12_final.odb flow/feed_points.py
+	@mkdir -p $(VIEWS)
+	python3 flow/feed_points.py --ends $(FINAL)/$(DESIGN).def > $@
+
+.PHONY: feed_ends ir_ends
+feed_ends: $(VIEWS)/power_ends.toml
+	@cmp -s $< $(FEED_ENDS) || { echo "feed_ends: $(FEED_ENDS) differs from $<"; exit 1; }
+	@echo "feed_ends: $(FEED_ENDS) is the layout's"
+
+ir_ends: feed_ends
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed_points=$(FEED_ENDS) -D final=$(FINAL) \
+		-D synth=$(BUILD)/synth -j $(LAYOUT_JOBS) --out $(BUILD)/signoff/ir_ends

@@ -203,45 +203,138 @@ every 75.6 um, from y 11.1 to 1,334.6 um.
      - x = 28.98 + 75.6k um, k = 0 to 26
      - 27 full straps
 
-The chip feeds them from TopMetal2 straps running east to west, with a TopVia2 array at each crossing of like
-nets. We assume a TopMetal2 grid of the same 75.6 um pitch for each net, 2.2 um wide, with the first VDD strap
-18.9 um above the block's lower edge and each VSS strap half a pitch above its VDD strap. The feed points are
-then the crossings only, not the whole length of each strap: 481 points on VDD and 459 on VSS, each TopMetal1
-piece getting at least one. ``flow/feed_points.py`` computes them from the final DEF and writes them as
-sign-off's ``[power]`` sources::
+The chip feeds them from TopMetal2, which the block leaves to the chip. The block needs every full strap fed at
+both of its ends, at the north and the south edge, and it has been measured with two feeds:
+
+* Ends only. One TopMetal2 strap along the north edge and one along the south edge, over the straps' last
+  2.2 um, with a TopVia2 array on each strap end of its own net, and no TopMetal2 over the rest of the block.
+  Every full strap gets two feed points, 56 on VDD and 54 on VSS. The four short VDD pieces beside the outer
+  macros reach neither edge and draw their current through the block's own grid.
+* Grid. TopMetal2 straps running east to west at the same 75.6 um pitch for each net, 2.2 um wide, the first
+  VDD strap 18.9 um above the block's lower edge and each VSS strap half a pitch above its VDD strap, with a
+  TopVia2 array at each crossing of like nets. The feed points are the crossings only, not the whole length of
+  each strap: 481 points on VDD and 459 on VSS, each TopMetal1 piece getting at least one.
+
+``flow/feed_points.py`` computes the points from the final DEF and writes them as sign-off's ``[power]``
+sources::
 
     python3 flow/feed_points.py --pitch 75.6 --offset 18.9 build/final/ambleside_fec.def
+    python3 flow/feed_points.py --ends build/final/ambleside_fec.def
 
 A chip grid with another pitch or phase changes the points, and the script should be run again with the chip's
 figures once the block is placed.
 
-.. list-table:: Static IR drop with these feed points (sign-off run r13)
+.. list-table:: Static IR drop by feed (sign-off runs r13 and r16)
    :header-rows: 1
-   :widths: 14 26 14 46
+   :widths: 24 16 20 20 10
 
-   * - Net
-     - Worst drop
-     - Limit
-     - Feed points
-   * - VDD
+   * - Feed
+     - Feed points, VDD / VSS
+     - Worst drop, VDD
+     - Worst drop, VSS
+     - Run
+   * - Strap ends only
+     - 56 / 54
+     - 0.207% (2.49 mV)
+     - 0.206% (2.47 mV)
+     - r16
+   * - TopMetal2 grid, 75.6 um
+     - 481 / 459
      - 0.066% (0.80 mV)
-     - 3%
-     - 481 feed points
-   * - VSS
      - 0.060% (0.73 mV)
-     - 3%
-     - 459 feed points
+     - r13
 
-The block drew 29.3 mW in that run, from the testbench's sustained workload on the final netlist at the typical
-corner (1.2 V, 25 °C) and 120 MHz. The sign-off configuration includes these feed points from
+The block drew 29.3 mW in both runs, from the testbench's sustained workload on the final netlist at the typical
+corner (1.2 V, 25 °C) and 120 MHz. Fed at the ends alone, the worst drop is at mid-height, at a clock buffer near
+(1,146, 672) um, half a strap from either edge. The sign-off configuration includes the grid's points from
 ``signoff/ambleside_fec.power.toml``, which the script generates, and sign-off fails if that file differs from the
 ``build/views/power_sources.toml`` of the layout just built. After a layout change the new file is committed in its
-place.
+place. The ends-only points are in ``signoff/ambleside_fec.power_ends.toml``, which ``make feed_ends`` holds to
+the layout just built and ``make ir_ends`` judges (``-D feed_points=`` selects the file).
 
 A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
-shared out between the two levels. The block takes the figures above, under 0.07%, and the chip's grid must hold
-its own drop at the feed points over the block within the remaining 2.9%. If the chip feeds the straps less often
-than every 75.6 um, the block's figure no longer holds and must be measured again with the real points.
+shared out between the two levels. Fed at the strap ends alone, the block takes 0.21%, and the chip must hold its
+own drop at the strap ends within the remaining 2.79%. Feed points added between the ends can only lower the
+block's share, so 0.21% bounds it for any chip that feeds at least both ends of every strap. With the 75.6 um grid
+the block's share falls to 0.07%. A chip that feeds only one end of a strap, or leaves a strap unfed, is outside
+both figures and must be measured again with its real points.
+
+
+Metal density and fill
+----------------------
+
+The block's abstract obstructs Metal1 to TopMetal1 over the whole outline but for the narrow gaps around its pins,
+so the chip's fill cannot reach inside it, and the block carries its own. ``flow/metal_fill.tcl`` fills the core
+after the last routing change. On Metal1 to Metal5 it draws squares of 5, 3, 2 and 1 um, 0.6 um from every wire,
+pin and other fill shape, and on TopMetal1 squares of 10 and 5 um, 4.9 um from the straps. The fill belongs to
+no net. It is in the final DEF (``FILLS``) and in the GDS on datatype 22 of each layer. The 10 um margin at the
+die edge has none, and neither has TopMetal2, which is the chip's.
+
+.. list-table:: Density of the block with its fill, in % (run r15)
+   :header-rows: 1
+   :widths: 16 22 20 22 20
+
+   * - Layer
+     - Kit's global bounds
+     - Global
+     - 800 um windows (kit: 25 to 75)
+     - Left to the chip
+   * - Activ
+     - 35 to 55
+     - 32.50
+     - 32.11 to 35.71 (kit: 25 to 65)
+     - global minimum
+   * - GatPoly
+     - at least 15
+     - 23.67
+     -
+     -
+   * - Metal1
+     - 35 to 60
+     - 40.49
+     - 39.05 to 42.90
+     -
+   * - Metal2
+     - 35 to 60
+     - 36.57
+     - 25.42 to 41.74
+     -
+   * - Metal3
+     - 35 to 60
+     - 36.19
+     - 26.36 to 40.53
+     -
+   * - Metal4
+     - 35 to 60
+     - 42.61
+     - 29.85 to 46.54
+     -
+   * - Metal5
+     - 35 to 60
+     - 45.28
+     - 34.07 to 50.97
+     -
+   * - TopMetal1
+     - 25 to 70
+     - 44.89
+     -
+     -
+   * - TopMetal2
+     - 25 to 70
+     - 0
+     -
+     - all of it
+
+Every window rule holds inside the block. Two global rules, which the kit sets for the whole die, are left to the
+chip. The block's Activ comes from its cells and SRAMs and stays at 32.5% of its area, so the rest of the chip must
+carry the 0.068 mm2 that the block lacks to reach 35%. TopMetal2 over the block is the chip's grid and the chip's
+fill, and counts toward the chip's own 25 to 70%. The sign-off of the block runs the density rules only with
+``-D decks=signoff/ambleside_fec.density.toml``, because these two rules fail at the block level.
+
+The fill adds capacitance to the block's wires. The flow's extraction counts it, at 6.2% of the signal wires'
+capacitance, and takes 24 ps from the worst register path at the slow corner. The sign-off's extraction leaves
+fill out, so its slack is that much optimistic on a filled layout. The timing views in the Views section were
+written from the layout of run r13, which has no fill.
 
 
 Clock
@@ -385,9 +478,35 @@ Leaving BIST behaves as the end of a reset, so the first slot beat is accepted a
 Scan
 ----
 
-Scan runs with ``scan_mode`` high. With ``scan_en`` high the eight chains shift from ``scan_in[i]`` to
-``scan_out[i]`` at 25 MHz, and ``scan_en`` low captures. The chains hold every flop except the four of the reset
-synchronizers, seven chains of 749 flops and one of 748, as traced in the final netlist by ``make scan-final``.
-Their order is in that netlist. ``scan_mode`` opens every clock gate and takes ``rst_n`` straight to every flop, so
-``rst_n`` must be high while shifting, and a reset must follow any use of test mode. In functional mode both
-``scan_en`` and ``scan_mode`` must be held low, and ``scan_out`` carries no meaning.
+Scan replaces every flop except the four of the two reset synchronizers, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``. They are stitched by placement, so their order is in the final netlist, and ``make scan-final``
+traces and shifts them there: seven chains of 749 flops and one of 750 on the layout of run r13.
+
+.. list-table:: Test inputs in each use
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Use
+     - ``scan_mode``
+     - ``scan_en``
+     - Behaviour
+   * - Functional
+     - 0
+     - 0
+     - Clock gates follow their enables, ``rst_n`` goes through the synchronizers, ``scan_out`` carries no meaning
+   * - Scan shift, 25 MHz
+     - 1
+     - 1
+     - Every clock gate is open and the chains shift
+   * - Scan capture
+     - 1
+     - 0
+     - Each clock gate follows its functional enable, so registers of an idle unit keep their shifted values
+
+``scan_en`` drives the test enable of every clock gate (``sg13g2_slgcp_1``). There are ten, all instantiated in
+the RTL, and the scan stage would tie any that synthesis inferred the same way. The floorplan check traces each
+test enable back to the port. ``scan_mode`` takes
+``rst_n`` straight to every flop, bypassing both synchronizers, so ``rst_n`` must be high while shifting and
+capturing, and a reset must follow any use of test mode. The sign-off times scan shift with both inputs at 1
+(``constraints/shift.sdc``). Capture is not timed as a mode of its own. In functional mode both inputs must be
+held low.

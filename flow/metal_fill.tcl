@@ -8,9 +8,10 @@ set ::clock_tree_built 1
 open_stage 11_eco
 
 # Fill rules: layer, GDS layer, square sizes tried largest first, space to fill, space to other shapes
-# The platform's own rules (2 by 5 um, 1.0 um from other metal) leave Metal1 to Metal3 near 32%, under
-# the kit's global minimum of 35%. The kit takes fill squares up to 5 um, 0.42 um from drawn metal, so
-# we keep 0.6 um from every wire and pin. TopMetal2 is left alone because it belongs to the chip.
+# The platform's own rules (2 by 5 um shapes, 1.0 um from other metal) leave Metal2 at 24%, under the
+# kit's global minimum of 35%, and squares with the same keep-out still leave Metal1 to Metal3 near 32%.
+# The kit takes fill squares up to 5 um, 0.42 um from drawn metal, so we keep 0.6 um from every wire and
+# pin. TopMetal2 is left alone because it belongs to the chip.
 set fill_layers {
     Metal1    8   {5.0 3.0 2.0 1.0} 0.6 0.6
     Metal2    10  {5.0 3.0 2.0 1.0} 0.6 0.6

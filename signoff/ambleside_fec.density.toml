@@ -1,0 +1,3 @@
+# Deck settings with the kit's density rules
+[decks]
+density = true
