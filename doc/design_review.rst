@@ -125,7 +125,8 @@ fix that the specification now carries, and the test or run that covers it.
      - ``phase_corr`` replaces the front end's offset at each strobe. One unit is 1/1024 slot, and a positive value
        moves the slot boundaries earlier.
      - Bench run ``timing_loop``: the testbench's front end starts 100 units off and applies every correction as
-       the interface states, and its offset must stay within 8 units of the pulses from the seventh codeword on.
+       the interface states, and its offset must stay within 12 units of the pulses from the seventh codeword on
+       (R21).
        The correction is compared with the model's closed loop at every strobe.
    * - R13
      - With ``bist_men`` low for only one cycle on either side of a change of ``bist_en``, the controller's first
@@ -154,6 +155,73 @@ fix that the specification now carries, and the test or run that covers it.
        layer of 4d + 5 cycles, with no stage in reserve.
      - The 16-lane variant is not built. The specification's Lane count section gives the schedule, and the
        turnaround assertion and a run at the caps would cover it.
+   * - R16
+     - The outline was fixed at RTL freeze, but no limit held it, so a later layout could grow the die unnoticed.
+     - low
+     - The locked limits carry the frozen die, 2,006.4 by 1,345.68 um, as a goal of at most 2,700,000 um².
+     - The sign-off's goals item ``die_area_um2`` in every full run from r18 on.
+   * - R17
+     - The plan placed lanes 8k to 8k+7 beside ``u_postk``, but nothing constrained or measured it. On the layout
+       of r13 lanes 16 to 23 sat 477 um from ``u_post2``'s pin edge, nearer ``u_post3``, and their write bus was
+       52 mm long against 14 to 27 mm for the others.
+     - medium
+     - Regions along the pin edges were tried and overflowed global routing in every variant, for 2.8 to 26% more
+       placed wire, while every write path keeps over 5.8 ns of slack. The specification drops the claim and
+       states the measured placement, and each group must stay in its own half of the band.
+     - Run r17 and ``make lanes``. Floorplan check item ``lane_groups`` on every placement.
+   * - R18
+     - Every clock gate's test enable was ``scan_mode``, so in capture every gate was held open. The gating
+       enables' logic was never observed, a stuck enable could not be caught by scan patterns, and capture clocked
+       registers that the functional logic would hold.
+     - medium
+     - The test enable is ``scan_en`` (commit ``3931a5b``), so the gates are open while shifting and follow their
+       enables in capture. The scan stage ties inferred gates the same way.
+     - Floorplan check item ``clock_gate_test_enable``, which traces every gate's test enable to ``scan_en`` and
+       fails on the earlier netlist. Scan shift simulation on the final netlist, equivalence with ``scan_en`` at
+       0, and both modes' timing in the sign-off.
+   * - R19
+     - The block was routed without metal fill and its abstract obstructs every layer over the outline, so the
+       chip's fill cannot reach inside it, and the kit's density rules had not been run.
+     - medium
+     - A metal fill stage after the ECO stage fills Metal1 to TopMetal1, and every metal then meets the kit's
+       global and window bounds. Activ (32.5% against a global minimum of 35%) and TopMetal2 (the chip's layer)
+       stay open at the block and are left to the chip's fill. The density deck stays out of the default deck
+       settings, because these two whole-die rules fail at the block whatever it does.
+     - Runs r15 and r20: the sign-off's DRC with ``-D decks=signoff/ambleside_fec.density.toml``, before and after
+       the fill.
+   * - R20
+     - The static drop of 0.066% assumed a TopMetal2 strap over every TopMetal1 strap at a 75.6 um pitch, which
+       the chip may not provide.
+     - low
+     - The block's drop is also measured with each TopMetal1 strap fed only at its north and south ends, 0.21% per
+       rail, which bounds it for any chip that feeds both ends of every strap. The integration notes require
+       that feed and give both figures.
+     - Runs r16 and r20: the sign-off's power and IR checks with
+       ``-D feed_points=signoff/ambleside_fec.power_ends.toml``.
+   * - R21
+     - The closed timing loop settled within 9 units in one random model set against the stated 8. The assertion
+       ``last_word_written`` had no reset guard and fired before reset from an all-ones start. A stuck low bit of
+       a lane's sum, which acts only on a sum of exactly −128, survived the mutants of seed 1.
+     - low
+     - The settling bound is derived in the specification as 12 units, from the step's remainder and the error
+       sum's noise. The assertion is guarded by reset like the others. The ``bist`` run reads back every posterior
+       and edge word after a decode whose last write holds −128 in lane 6.
+     - Model test ``test_settling_bound`` and ``tests/gen_cases.py --settling 1000`` (largest 11, 99th percentile
+       9, median 4). Bench run ``timing_loop`` at 12 units. Mutants at the default draw and seeds 1 to 3.
+   * - R22
+     - The wire share of the shift network's worst path was counted from the load-pin rows of its timing report
+       alone, which leaves out the delay that wire capacitance adds to every driving cell, and came out under 0.1%.
+     - medium
+     - The share is the path's delay with the extracted parasitics less its delay with pin capacitance only, at
+       the slow corner, and is reported for the worst path and for the longest bus.
+     - ``make shift_path`` on the final layout, in the implementation notes.
+   * - R23
+     - The abstract LEF obstructed Metal1 to TopMetal1 over the whole outline, over the TopMetal1 supply pins and
+       the edge signal pins too, so a chip router or grid tool could take them as blocked.
+     - medium
+     - Each obstruction is cut back from every pin shape on its layer by the layer's minimum spacing.
+     - ``make views`` (``flow/check_views.py``), which fails on an obstruction that overlaps or crowds a pin and
+       failed on all 283 pin shapes of the earlier LEF.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -166,3 +234,7 @@ R11 to R15 come from a second reading of the plan, made after the RTL freeze. Ea
 built. R11 and R14 failed and changed the RTL and the interface. R12 was settled in the interface and closed in a
 bench run, without an RTL change, because the loop filter's output already was the whole offset. R13 was already
 met by the stricter BIST entry rule, and R15 concerns the 16-lane variant, which is not built.
+
+R16 to R23 come from a reading of the signed-off layout of r13, its scripts and its run records. Each was checked
+against the layout, the scripts or a run before its fix. R18 changed the RTL, R17 and R21 corrected the
+specification, and R19, R20, R22 and R23 added fill, checks or views for chip integration.

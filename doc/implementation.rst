@@ -2,10 +2,10 @@ Ambleside-FEC implementation notes
 ==================================
 
 Ambleside-FEC is hardened flat on IHP SG13G2, with its eight SRAMs in four corner stacks and about 45,000 placed
-cells in the cross between them. The outline was frozen with the RTL at commit ``e3c74d7`` at 46% utilization,
-and the layout signed off in run r13 at commit ``41c927b``. On the way there we met the classes of violation
-below and fixed each in the floorplan, the flow or the RTL. The final figures that follow are those of the layout
-of run r13, which the flow rebuilt with the same cells, area and clock tree at commit ``a18a94d``.
+cells in the cross between them. The outline was frozen with the RTL at commit ``e3c74d7`` at 46% utilization.
+The layout first signed off in run r13 at commit ``41c927b``, and the release layout in run r19 at commit
+``8766fe4``. On the way we met the classes of violation below and fixed each in the floorplan, the flow or the
+RTL. The final figures that follow are those of run r19.
 
 
 Closure
@@ -78,20 +78,52 @@ Closure
        ``41c927b``).
      - r13
 
-.. Rows for the lane-group placement and the clock gates' test enable go here.
+   * - Lane groups away from their macros
+     - Nothing bound lanes 8k to 8k+7 to ``u_postk``. Lanes 16 to 23 sat 477 um from ``u_post2``'s pin edge,
+       pulled toward the shift network and the corridor, and their write bus was 52 mm long.
+     - Regions along the pin edges overflowed global routing in every variant, so the placer keeps its choice.
+       The specification says so, and the floorplan check holds each group in its own half of the band.
+     - r17
+   * - Clock root off the centre
+     - After the clock gates' test enable moved to ``scan_en``, the tree builder hung its first branching cell
+       86.4 um from the die's centre, below the hand-placed root buffer.
+     - That cell is moved to the centre too (6.1 um).
+     - r18
+   * - Corner of ``u_post2``, again
+     - The move left one Metal2 edge over capacity in the corridor beside ``u_post2``'s north-east corner.
+     - Metal2's global-route reserve from 0.30 to 0.25. A lower reserve over the mouths alone cannot be set,
+       because a region adjustment cuts capacity on top of the layer's own.
+     - r18
+   * - Metal density
+     - The block had no metal fill, and every metal failed the kit's density rules (Metal2 to Metal5 below 25% in
+       every 800 um window).
+     - A metal fill stage after the ECO stage, Metal1 to TopMetal1. Two global rules stay open at the block,
+       Activ and TopMetal2, which the chip's fill must make up.
+     - r15
 
 The trial sign-off of run r13 also failed a gate-level simulation, which was a testbench fault: the testbench's
 front end took a strobe from the registers' state before reset as a phase correction.
 
 
+Fixed latency
+-------------
+
+In run r19 every codeword of every bench run left its first output word exactly 12,160 cycles after its last slot
+(the sign-off's ``bench_min_latency_cycles`` and ``bench_max_latency_cycles`` are both 12,160). The sustained run
+``workload`` feeds codewords back to back at full rate, some decoded by an early stop after three to five
+iterations and some running to the caps of three rounds and 18 iterations, and its longest interval between
+first output words is 12,288 cycles, 5.0 Mb/s at 120 MHz. The runs ``caps`` and ``rounds`` do the same at every
+cap pair of the design review's R3. The gate-level items of r19 ran the same twelve runs on the synthesized and
+the final netlist, from three random starts and from all ones, and all passed.
+
+
 Timing
 ------
 
-The sign-off command times every mode at three corners on its own extraction. Its figures for the layout of run
-r13 are below. A slack-only sign-off run on the same layout rebuilt at commit ``a18a94d``
-(``signoff run --only slack``) gave the same worst setup, shift and hold figures.
+The sign-off command times every mode at three corners on its own extraction. Its figures for the release layout
+are below.
 
-.. list-table:: Sign-off slack, run r13 (commit ``41c927b``)
+.. list-table:: Sign-off slack, run r19 (commit ``8766fe4``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -99,17 +131,17 @@ r13 are below. A slack-only sign-off run on the same layout rebuilt at commit ``
      - Slack (ns)
      - Worst path
    * - Setup, functional mode, slow corner
-     - +0.809
-     - ``u_shift.fine[9]$_DFF_P_`` to ``u_lane[1].u_node.min2[2]$_DFFE_PP_``
+     - +1.399
+     - ``u_scheduler.lane_block[2]$_DFFE_PP0P_`` to ``u_lane[29].u_node.edge_out[4]$_DFFE_PP_``
    * - Setup, functional mode, typical and fast corners
-     - +2.448, +2.944
+     - +2.396, +2.897
      -
    * - Recovery, scan shift, slow corner
-     - +0.349
-     - ``rst_n`` to an output register's clear (4.0 ns bound)
+     - +0.418
+     - ``rst_n`` to a scheduler register's clear (4.0 ns bound)
    * - Hold, fast and slow corners
-     - +0.077, +0.248
-     -
+     - +0.091, +0.198
+     - ``bist_din[55]`` to ``u_bist.write_data[55]$_DFF_PP0_`` at the fast corner
 
 The sign-off reports only the five worst paths of each group, so ``make path_report`` gives the worst path of
 each kind from the final database. It runs one session for each corner with only that corner's libraries, as
@@ -117,9 +149,7 @@ the views do, on the corner's hand-off SPEF, which is extracted with the sign-of
 the slow corner, 0.88 at the fast). The constraints are those of the functional mode. Setup is taken at the slow
 corner and hold at the fast one.
 
-.. Release run: replace both tables with the output of make path_report on the release build, and its run.
-
-.. list-table:: Worst setup path of each group, slow corner, functional mode (``make path_report``, layout of run r13)
+.. list-table:: Worst setup path of each group, slow corner, functional mode (``make path_report``, run r19)
    :header-rows: 1
    :widths: 16 34 38 12
 
@@ -128,31 +158,31 @@ corner and hold at the fast one.
      - End
      - Slack (ns)
    * - Register to register
-     - ``u_shift.fine[9]$_DFF_P_``
-     - ``u_lane[1].u_node.min2[2]$_DFFE_PP_``
-     - +0.700
+     - ``u_scheduler.lane_block[2]$_DFFE_PP0P_``
+     - ``u_lane[29].u_node.edge_out[4]$_DFFE_PP_``
+     - +1.194
    * - Input to register
      - ``scan_in[1]``
-     - ``u_history_mem.hist_rdata[32]$_DFF_P_``
-     - +3.320
+     - ``u_history_mem.hist_rdata[35]$_DFF_P_``
+     - +3.265
    * - Register to output
-     - ``u_edge_mem.bist_rdata[165]$_DFFE_PP_``
-     - ``scan_out[6]``
-     - +2.061
+     - ``u_history_mem.hist_rdata[63]$_DFF_P_``
+     - ``scan_out[2]``
+     - +2.717
    * - Into the SRAMs
-     - ``u_bist.address[1]$_DFF_PP0_``
-     - ``u_edge_mem.u_edge1.g_256.u_macro/A_BIST_ADDR[1]``
-     - +1.912
+     - ``u_bist.write$_DFF_PP0_``
+     - ``u_posterior_mem.u_post1.g_64.u_macro/A_BIST_WEN``
+     - +2.318
    * - Out of the SRAMs
-     - ``u_history_mem.u_history.g_512.u_macro/A_DOUT[59]``
-     - ``u_history_mem.hist_rdata[59]$_DFF_P_``
-     - +1.642
+     - ``u_history_mem.u_history.g_512.u_macro/A_DOUT[31]``
+     - ``u_history_mem.hist_rdata[31]$_DFF_P_``
+     - +1.650
    * - Reset release (recovery)
      - ``rst_n``
-     - ``u_reset_sync.test_stage2$_DFF_PN0_``
-     - +1.616
+     - ``u_reset_sync.stage1$_DFF_PN0_``
+     - +1.483
 
-.. list-table:: Worst hold path of each group, fast corner, functional mode (``make path_report``, layout of run r13)
+.. list-table:: Worst hold path of each group, fast corner, functional mode (``make path_report``, run r19)
    :header-rows: 1
    :widths: 16 34 38 12
 
@@ -161,37 +191,36 @@ corner and hold at the fast one.
      - End
      - Slack (ns)
    * - Register to register
-     - ``u_edge_mem.rdata[84]$_DFFE_PP_``
-     - ``u_lane[14].u_node.p_sign_store[3]$_DFFE_PP_``
-     - +0.110
+     - ``u_lane[11].u_node.q_store[2][7]$_DFFE_PP_``
+     - ``u_shift.fine[102]$_DFF_P_``
+     - +0.109
    * - Input to register
-     - ``s_axis_tdata[1]``
-     - ``u_ingest.beat_data[1]$_DFF_PP0_``
-     - +0.112
+     - ``bist_din[24]``
+     - ``u_bist.write_data[24]$_DFF_PP0_``
+     - +0.094
    * - Register to output
-     - ``u_bist.write_data[50]$_DFF_PP0_``
-     - ``scan_out[3]``
-     - +0.124
+     - ``u_timing.phase_corr[9]$_DFFE_PP0P_``
+     - ``phase_corr[9]``
+     - +0.147
    * - Into the SRAMs
-     - ``u_lane[6].u_node.posterior_out[0]$_DFFE_PP_``
-     - ``u_posterior_mem.u_post0.g_64.u_macro/A_DIN[48]``
-     - +0.084
+     - ``u_lane[7].u_node.posterior_out[4]$_DFFE_PP_``
+     - ``u_posterior_mem.u_post0.g_64.u_macro/A_DIN[60]``
+     - +0.094
    * - Out of the SRAMs
-     - ``u_posterior_mem.u_post2.g_64.u_macro/A_DOUT[49]``
-     - ``u_posterior_mem.rdata[177]$_DFFE_PP_``
-     - +1.515
+     - ``u_posterior_mem.u_post1.g_64.u_macro/A_DOUT[44]``
+     - ``u_posterior_mem.rdata[108]$_DFFE_PP_``
+     - +1.447
    * - Reset release (removal)
      - ``u_reset_sync.test_stage2$_DFF_PN0_``
-     - ``u_bist.write_data[2]$_DFF_PP0_``
-     - +0.262
+     - ``u_bist.write_data[5]$_DFF_PP0_``
+     - +0.283
 
-The worst setup path of the block runs through the shift network. It leaves the second shift stage and ends in
-lane 1's second-minimum register, so it holds the subtraction Q = P − R and the running minima of stage S5. The
-project's extraction gives it 0.700 ns of slack, and the sign-off 0.809 ns on the same path, because the
-sign-off's extraction makes its data path 0.11 ns shorter (6.809 against 6.921 ns). The tables above are
-therefore a little pessimistic on setup. The worst hold path goes into a posterior macro's data input, with
-+0.084 ns here against +0.077 ns in the sign-off. The scan-shift mode is not in these tables, and its sign-off
-figure is given above.
+The worst setup path of the block runs from the scheduler's block counter to lane 29's edge-message register,
+through the selection of R' in stage S6. The path tables count the metal fill, because they read the hand-off
+SPEF, which the flow extracts with the fill in place. The sign-off's extraction leaves the fill out (run r15) and
+gives the same path +1.399 ns, against +1.194 ns here. The worst hold path goes into a posterior macro's data input
+and from a BIST input port, each at +0.094 ns here and +0.091 ns in the sign-off. The scan-shift mode is not in
+these tables, and its sign-off figure is given above.
 
 
 Shift network wires
@@ -211,35 +240,36 @@ posterior read registers of the stack farthest from the shift network's register
 centre) into the first shift stage, whose worst path runs from ``u_posterior_mem.rdata[14]`` to
 ``u_shift.coarse[14]``.
 
-.. Release run: replace this table with the output of make shift_path on the release build, and its run.
-
-.. list-table:: Wire share at the slow corner (``make shift_path``, layout of run r13)
+.. list-table:: Wire share at the slow corner (``make shift_path``, run r19)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Worst path through the shift network
      - Longest bus, ``u_post0`` to the first stage
+   * - Start and end
+     - ``u_shift.fine[24]`` to ``u_lane[3].u_node.min_index[2]``
+     - ``u_posterior_mem.rdata[21]`` to ``u_shift.coarse[149]``
    * - Slack with wires, pin capacitance only
-     - +0.700 ns, +2.212 ns
-     - +4.598 ns, +6.533 ns
+     - +1.206 ns, +2.866 ns
+     - +4.247 ns, +6.554 ns
    * - Data delay with wires
-     - 6.921 ns
-     - 3.020 ns
+     - 6.435 ns
+     - 3.261 ns
    * - Data delay with pin capacitance only
-     - 5.475 ns
-     - 1.106 ns
+     - 4.800 ns
+     - 1.101 ns
    * - Wire share
-     - 1.446 ns (20.9%)
-     - 1.914 ns (63.4%)
+     - 1.635 ns (25.4%)
+     - 2.160 ns (66.2%)
    * - Wire RC delay on the load pins
-     - 0.004 ns
-     - 0.048 ns
+     - 0.029 ns
+     - 0.045 ns
 
-On the worst path the wire share is spread over the 34 nets that it drives, each with 1 to 17 fF of wire. On the
-bus it sits in two long nets. The read register drives 0.103 pF and a repair buffer (``sg13g2_buf_1``) 0.156 pF with a slew near 1 ns,
-which the 4.6 ns of slack allows. Measured against the sign-off's own delay of the worst path (6.809 ns), the
-share of that path is 1.334 ns (19.6%).
+On the worst path the wire share is spread over the many nets that the shift stage's output drives, each with a
+few fF of wire, and the RC delay on the load pins is a small part of it. On the bus it sits in a few long nets
+from ``u_post0``'s read registers to the centre. Both figures count the metal fill. On the layout of r13,
+without fill, the same measurement gave 20.9% and 63.4%.
 
 
 Clock tree
@@ -248,9 +278,7 @@ Clock tree
 ``make clock_report`` measures the tree on the final layout with the flow's nominal extraction, at both corners.
 The register figures cover all 5,997 registers and the SRAM lead all 16 SRAM clock pins.
 
-.. Release run: replace this table with the output of make clock_report on the release build, and its run.
-
-.. list-table:: Clock tree (``make clock_report``, layout of run r13)
+.. list-table:: Clock tree (``make clock_report``, run r19)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -258,23 +286,23 @@ The register figures cover all 5,997 registers and the SRAM lead all 16 SRAM clo
      - Slow
      - Fast
    * - Insertion delay to the registers, mean
-     - 1.564 ns
-     - 0.685 ns
+     - 1.665 ns
+     - 0.740 ns
    * - Insertion delay to the registers, range
-     - 1.501 to 1.606 ns
-     - 0.654 to 0.717 ns
+     - 1.624 to 1.764 ns
+     - 0.706 to 0.805 ns
    * - Register skew
-     - 0.105 ns
-     - 0.064 ns
+     - 0.140 ns
+     - 0.099 ns
    * - SRAM clock pins ahead of the registers' mean
-     - 0.791 to 0.821 ns
-     - 0.330 to 0.361 ns
+     - 0.771 to 0.852 ns
+     - 0.320 to 0.390 ns
    * - Skew over the SRAM clock pins
-     - 0.029 ns
-     - 0.031 ns
+     - 0.081 ns
+     - 0.070 ns
 
-The root buffer sits 3.6 um from the die's centre. The sign-off measured a register clock latency of 1.674 ns, a
-skew of 0.110 ns and a clock slew of 67 ps on the same layout (run r13).
+The tree's first branching cell sits 6.1 um from the die's centre (run r18). The sign-off measured a register
+clock latency of 1.737 ns, a skew of 0.153 ns and a clock slew of 67 ps on the same layout (run r19).
 
 
 Utilization and density
@@ -287,16 +315,14 @@ core's height, from the inner edge of the west macros to that of the east macros
 macros of each side, west and east of the corridor, so the two areas share nothing. ``flow/path_report.tcl`` finds
 both from the macros' places and counts each cell's area inside a box, cut at its edges.
 
-.. Release run: replace both tables with the output of make path_report on the release build, and its run.
-
-.. list-table:: Utilization (``make path_report``, layout of run r13)
+.. list-table:: Utilization (``make path_report``, run r19)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Standard cells placed, fill left out
-     - 45,295 cells, 732,624 um²
+     - 45,370 cells, 733,007 um²
    * - Macros
      - 631,601 um²
    * - Core
@@ -304,7 +330,7 @@ both from the macros' places and counts each cell's area inside a box, cut at it
    * - Utilization, cells and macros over the core
      - 51.9%
 
-.. list-table:: Standard-cell density (``make path_report``, layout of run r13)
+.. list-table:: Standard-cell density (``make path_report``, run r19)
    :header-rows: 1
    :widths: 28 20 20 16 16
 
@@ -316,22 +342,22 @@ both from the macros' places and counts each cell's area inside a box, cut at it
    * - Band, west of the corridor
      - 10.1 to 834.9
      - 347.0 to 1,071.2
-     - 223,883
-     - 37.5%
+     - 237,451
+     - 39.8%
    * - Band, east of the corridor
      - 1,171.5 to 1,996.3
      - 274.5 to 1,071.2
-     - 271,018
-     - 41.2%
+     - 274,478
+     - 41.8%
    * - Corridor
      - 834.9 to 1,171.5
      - 11.3 to 1,334.3
-     - 182,812
-     - 41.0%
+     - 173,968
+     - 39.1%
    * - Core less the macros
      - 10.1 to 1,996.3
      - 11.3 to 1,334.3
-     - 732,624
+     - 733,007
      - 36.7%
 
 Every area stays well below the placer's target density of 60%, which leaves room for the buses that bend
@@ -341,18 +367,21 @@ around the macros.
 Not checked
 -----------
 
-* The kit's density rules. The sign-off's DRC ran the kit's main and extra rules and notes that density was not
-  checked.
+* Two of the kit's density rules. With the metal fill every metal meets its global and window bounds, but the
+  chip-wide minimums of Activ (32.5% against 35%) and TopMetal2 (the chip's layer, empty in the block) fail at the
+  block, so the density deck runs on its own (runs r15 and r20) and not in the default sign-off.
+* The fill's capacitance in the sign-off's timing, which its extraction leaves out. The flow's extraction counts
+  it, about 6% of the wire capacitance, and the hand-off SPEF carries it.
 * The inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
 * Crosstalk. The project's timing counts coupling capacitance as capacitance to ground and computes no crosstalk
   delay or noise.
 * Glitch power, dynamic IR drop and electromigration.
-* Scan-shift timing at the chip level. Only the functional mode is in the path tables above, and the chip must
-  time scan shift flat from the netlist and the SPEF.
-* The project's extraction differs from the sign-off's. On the worst setup path it gives 0.11 ns less slack,
-  and the path tables and wire share here rest on it.
+* Scan capture as a timing mode of its own, and scan-shift timing at the chip level. Only the functional mode is in
+  the path tables above.
+* The project's extraction differs from the sign-off's, mainly by the fill, and the path tables and wire share
+  here rest on it.
 * In the session without parasitics the clock tree also loses its wires, so the launch clock arrives earlier and
   with a sharper edge. The data delays compare well, since each counts from the startpoint's clock pin, but the
   slack without wires moves with the clock too and is not a wire share.
-* The static IR drop holds only for the chip feeding the TopMetal1 straps every 75.6 um, as the integration
-  notes assume.
+* The static IR drop is measured for two feeds only, a 75.6 um TopMetal2 grid and the strap ends alone, as the
+  integration notes state.

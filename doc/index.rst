@@ -13,3 +13,4 @@ and sends the 512 information bits exactly 12,160 cycles after the codeword's la
    integration
    implementation
    design_review
+   release_1.0

@@ -2,8 +2,8 @@ Ambleside-FEC integration notes
 ===============================
 
 Ambleside-FEC is one flat hard macro of 2,006.4 by 1,345.68 um on IHP SG13G2, with one clock, one asynchronous
-reset and its own power grid up to TopMetal1. The chip places it, feeds its TopMetal1 supply straps from the
-chip's TopMetal2 grid and connects its signal pins at three edges. These notes give what that takes. The ports
+reset and its own power grid up to TopMetal1. The chip places it, feeds its TopMetal1 supply straps from
+TopMetal2 at least at both ends of each strap and connects its signal pins at three edges. These notes give what that takes. The ports
 and their behaviour are specified in :doc:`interface`, and the reasons behind the figures in
 :doc:`specification`.
 
@@ -87,8 +87,8 @@ The flow's extraction rules are nominal. As in sign-off, the wire capacitance is
 corner and 0.88 for the fast one, and resistance is left alone.
 
 The shift models hold ``scan_en`` and ``scan_mode`` at 1. They differ from the functional models in one arc only,
-the recovery of ``rst_n``, which in test mode reaches every flop directly (0.363 ns at the slow corner and
-0.140 ns at the fast one, against −0.838 and −0.358 ns in functional mode). The scan flops' data and scan inputs
+the check on ``rst_n``, which in test mode reaches every flop directly (a setup of 0.122 ns at the slow corner and
+0.043 ns at the fast one at the smallest slews, against −0.913 and −0.371 ns in functional mode, run r19). The scan flops' data and scan inputs
 are timed in both modes, because the kit's setup and hold checks on them do not depend on the scan enable, so the
 shift models still carry the functional paths and the same minimum period. What sets scan shift apart at the chip
 is the shift SDC: the 40 ns clock, the case values and the 16 ns budget of every timed port.
@@ -106,9 +106,9 @@ on that layer and cover the rest of the outline on Metal1 to TopMetal1. In each 
 clock-to-output at the fast corner must be below its slow one, and each model's library name, nominal voltage and
 temperature must match its mode and corner, with a minimum period within its mode's clock. Each SDC must carry the
 clock period and case values of the constraints it was written from, a driving cell on every input and a load on
-every output. The figures below are from the layout of run r13 (commit ``41c927b``).
+every output. The figures below are from the layout of run r19 (commit ``8766fe4``).
 
-.. list-table:: Timing views of the layout of run r13 (``make views``)
+.. list-table:: Timing views of the layout of run r19 (``make views``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -118,30 +118,30 @@ every output. The figures below are from the layout of run r13 (commit ``41c927b
      - Shift, slow
      - Shift, fast
    * - Clock-to-output, smallest slew and load
-     - 2.146 to 3.581 ns
-     - 0.869 to 1.337 ns
-     - 2.146 to 3.581 ns
-     - 0.869 to 1.337 ns
+     - 2.253 to 3.137 ns
+     - 0.932 to 1.197 ns
+     - 2.253 to 3.137 ns
+     - 0.932 to 1.197 ns
    * - Minimum period of ``clk``
-     - 7.633 ns
-     - 3.165 ns
-     - 7.633 ns
-     - 3.165 ns
-   * - Clock tree, registers (max_clock_tree_path)
-     - 1.596 ns
-     - 0.677 ns
-     - 1.596 ns
-     - 0.677 ns
-   * - Clock tree, SRAM branch (min_clock_tree_path)
-     - 0.708 ns
-     - 0.292 ns
-     - 0.708 ns
-     - 0.292 ns
+     - 7.139 ns
+     - 2.931 ns
+     - 7.139 ns
+     - 2.931 ns
+   * - Clock tree, registers (max_clock_tree_path, rising, smallest slew)
+     - 1.770 ns
+     - 0.751 ns
+     - 1.770 ns
+     - 0.751 ns
+   * - Clock tree, SRAM branch (min_clock_tree_path, rising, smallest slew)
+     - 0.789 ns
+     - 0.316 ns
+     - 0.789 ns
+     - 0.316 ns
    * - Worst setup and hold slack in the session
-     - 0.700 and 0.220 ns
-     - 3.050 and 0.084 ns
-     - 0.541 and 0.220 ns
-     - 2.572 and 0.085 ns
+     - 1.194 and 0.189 ns
+     - 3.020 and 0.090 ns
+     - 0.549 and 0.189 ns
+     - 2.571 and 0.090 ns
 
 Note that the model's shortest clock path is the SRAM branch, which leads the registers on purpose (see Clock).
 The models carry no port budgets. Those of each mode are in its SDC and under Port budgets below.
@@ -333,8 +333,8 @@ fill, and counts toward the chip's own 25 to 70%. The sign-off of the block runs
 
 The fill adds capacitance to the block's wires. The flow's extraction counts it, at 6.2% of the signal wires'
 capacitance, and takes 24 ps from the worst register path at the slow corner. The sign-off's extraction leaves
-fill out, so its slack is that much optimistic on a filled layout. The timing views in the Views section were
-written from the layout of run r13, which has no fill.
+fill out, so its slack is that much optimistic on a filled layout. The timing views and SPEF in the Views
+section are written by the flow's extraction, so they count the fill.
 
 
 Clock
@@ -342,7 +342,7 @@ Clock
 
 ``clk`` is the only clock, 120 MHz in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
 south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. The figures below are from
-``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r13.
+``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r19.
 
 .. list-table::
    :header-rows: 1
@@ -352,19 +352,19 @@ south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. T
      - Slow
      - Fast
    * - Insertion delay to the registers, mean
-     - 1.564 ns
-     - 0.685 ns
+     - 1.665 ns
+     - 0.740 ns
    * - Insertion delay to the registers, range
-     - 1.501 to 1.606 ns
-     - 0.654 to 0.717 ns
+     - 1.624 to 1.764 ns
+     - 0.706 to 0.805 ns
    * - Register skew (5,997 registers)
-     - 0.105 ns
-     - 0.064 ns
+     - 0.140 ns
+     - 0.099 ns
    * - SRAM clock pins ahead of the registers' mean
-     - 0.791 to 0.821 ns
-     - 0.330 to 0.361 ns
+     - 0.771 to 0.852 ns
+     - 0.320 to 0.390 ns
 
-In that layout the tree root is 3.6 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
+In that layout the tree's first branching cell is 6.1 um from the die's center. The eight SRAMs' clock pins (``A_CLK`` and ``A_BIST_CLK``, 16 pins)
 sit on a shorter branch, because the macros need about 1.0 ns of input hold at the slow corner. The chip should
 balance its tree against the block's register insertion delay, the mean above or the model's
 ``max_clock_tree_path``, and not against the SRAM branch, which is the model's ``min_clock_tree_path``.
@@ -480,7 +480,7 @@ Scan
 
 Scan replaces every flop except the four of the two reset synchronizers, in eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. They are stitched by placement, so their order is in the final netlist, and ``make scan-final``
-traces and shifts them there: seven chains of 749 flops and one of 750 on the layout of run r13.
+traces and shifts them there: seven chains of 749 flops and one of 750 on the layout of run r19.
 
 .. list-table:: Test inputs in each use
    :header-rows: 1

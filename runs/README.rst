@@ -143,6 +143,24 @@ its cause and fix, is in the file named in the last column.
      -
      -
      - :doc:`r14_function_checks`
+   * - r15
+     - density rules on the r13 layout, then with metal fill
+     - +0.809 (sign-off, unchanged by fill)
+     - 0
+     - +0.077
+     -
+     - 13 density rules, then 2 (chip-wide Activ and TopMetal2)
+     -
+     - :doc:`r15_density`
+   * - r16
+     - static IR drop, straps fed at their ends only
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r16_ir_ends`
    * - r17
      - global route (lane-group trials), then GDS
      - +0.404 (flow, routed)
@@ -152,3 +170,21 @@ its cause and fix, is in the file named in the last column.
      - 0
      -
      - :doc:`r17_lane_groups`
+   * - r18
+     - GDS (clock root, Metal2 reserve)
+     - +0.582 (flow, routed)
+     - 0
+     - +0.101 (flow)
+     - 1 edge, then 0
+     - 0
+     -
+     - :doc:`r18_clock_root`
+   * - r19
+     - GDS, full sign-off: PASS
+     - +1.399 (func), +0.418 (shift)
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 733,007 (45,370 cells)
+     - :doc:`r19_signoff`

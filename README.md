@@ -10,43 +10,46 @@ the front end once per codeword. The block is one flat macro on IHP SG13G2 at 12
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` at commit `41c927b` gave SIGNOFF PASS at the block's only level, and every
-project check passed (run r13 in [runs/](runs/README.rst)). The outline is frozen with the RTL at commit `e3c74d7`.
-The RTL changed after the freeze only for the review cases R11 (configuration packets at full rate) and R14 (the
-`no_pulse` flag), as the specification's RTL freeze section lists. No item is pending, so there is no
-`signoff/pending`. Figures below come from run r13 unless the row names another run.
+**Release 1.0.** `make signoff` from a clean checkout of commit `8766fe4` gave SIGNOFF PASS at the block's only
+level, and every project check passed (run r19 in [runs/](runs/README.rst)). The release notes are in
+[doc/release_1.0.rst](doc/release_1.0.rst). The outline is frozen with the RTL at commit `e3c74d7`. The RTL changed
+after the freeze only for the review cases R11, R14 and R18, as the specification's RTL freeze section lists. No
+item is pending, so there is no `signoff/pending`. Figures below come from run r19 unless the row names another
+run.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup slack +0.809 ns (func), +0.349 ns (shift, 25 MHz) | r13 |
-| Hold at the fast corner, 50 ps uncertainty | hold slack +0.077 ns | r13 |
-| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.052 ns | r13 |
-| Modes: functional and scan shift, full scan, clock gating | both modes timed at three corners; eight chains of 749 and 750 flops holding every flop but the reset synchronizers | r13 |
-| One codeword per 12,288 cycles, 5.0 Mb/s | 12,288 cycles, 5.0 Mb/s (sustained bench run), also with a configuration packet between every two codewords | r13 |
-| First output word exactly 12,160 cycles after the last slot | 12,160 in every bench run, at the caps and with early stop | r13 |
-| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 37,604 cells after synthesis, 45,295 placed with the tree, repair and scan | r01, r13 |
-| Outline 1.5 times as wide as tall at 46% | core 1,986.24 by 1,323.0 um (1.50) at 46.0%; die 2,006.4 by 1,345.68 um | r13 |
-| Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | r13 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | r13 |
-| Static IR drop at most 3% per rail | VDD 0.066%, VSS 0.060% with feed points every 75.6 um | r13 |
-| DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | r13 |
-| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | r13 |
+| 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup slack +1.399 ns (func), +0.418 ns (shift, 25 MHz) | r19 |
+| Hold at the fast corner, 50 ps uncertainty | hold slack +0.091 ns | r19 |
+| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.043 ns | r19 |
+| Modes: functional and scan shift, full scan, clock gating | both modes timed at three corners; eight chains of 749 and 750 flops holding every flop but the reset synchronizers; clock gates open on `scan_en` | r19 |
+| One codeword per 12,288 cycles, 5.0 Mb/s | 12,288 cycles, 5.0 Mb/s (sustained bench run), also with a configuration packet between every two codewords | r19 |
+| First output word exactly 12,160 cycles after the last slot | 12,160 in every bench run, at the caps and with early stop | r19 |
+| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 38,154 cells after synthesis, 45,370 placed with the tree, repair and scan | r19 |
+| Outline 1.5 times as wide as tall at 46%, frozen at RTL freeze | core 1,986.24 by 1,323.0 um (1.50) at 46.0%; die 2,006.4 by 1,345.68 um, 2,699,972 um² (goal at most 2,700,000) | r19 |
+| Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | r19 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | r19 |
+| Static IR drop at most 3% per rail | VDD 0.067%, VSS 0.058% with a TopMetal2 grid every 75.6 um; 0.207% and 0.206% with the straps fed at their ends only | r19, r16 |
+| DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | r19 |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | r19 |
+| Shift network: worst path and wire share recorded | +1.206 ns by the flow's extraction, 25.4% of its delay in wires; 66.2% on the longest bus | r19 |
 
-Known limits of these figures: the SRAM macros are the kit's black boxes in DRC and LVS; the density rules were
-not checked; the IR figure assumes the chip feeds the TopMetal1 straps every 75.6 um (see the integration notes).
-The worst path through the shift network has 0.865 ns of slack at the slow corner with a wire share under 0.1% of
-its delay, from the flow's own extraction of the signed-off layout. The mutant bars pass at the sign-off's draw
-and at seeds 1 to 3 after the lane-specific cases of run r14, which changed only the testbench's cases. The closed
-timing loop settles within 8 units in the testbench's case and in 19 of 20 random cases of the model, 9 in the
-last.
+Known limits of these figures: the SRAM macros are the kit's black boxes in DRC and LVS. The kit's density rules
+are not in the default sign-off. With the block's metal fill every metal meets them, but the chip-wide minimums of
+Activ (32.5% against 35%) and TopMetal2 (the chip's layer) fail at the block, so the density deck runs on its own
+(runs r15 and r20) and the chip's fill must make them up. The sign-off's extraction leaves the fill out, so its
+slack does not count the fill's 6% of wire capacitance. The flow's own extraction does and gives +1.194 ns on the
+worst functional path. The IR figures hold for the feeds named, which the integration notes describe. The closed
+timing loop settles within 12 units from the seventh codeword on, a bound derived in the specification from
+1,000 model sets (largest 11).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design-review table, integration notes |
+| `doc/` | Specification, interface, design-review table, integration notes, implementation notes, release notes |
 | `rtl/` | Verilog, one module per file; `rom_base_matrix.v` is generated by `scripts/gen_rom.py` |
 | `model/` | Bit-exact reference model in Python, with its unit tests |
 | `tb/`, `tests/` | Top-level testbench, generated cases (`tests/gen_cases.py`), scan and reset benches |
@@ -69,4 +72,7 @@ a synthesis tool, a router, a simulator and an equivalence checker, named with t
 | `make ci` | The test command: model tests, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, scan shift and four-state reset simulations |
 | `make gds` | Synthesis to GDS under `build/` |
 | `make signoff` | Rebuilds every stage from nothing, then runs `signoff run signoff/ambleside_fec.toml` and the project's own checks |
+| `make views` | Hand-off views of the final layout: LEF, Liberty and SDC of both modes, SPEF, netlist, feed points |
 | `make scan-final`, `make xprop`, `make clock_report`, `make check` | The project's own checks, one at a time |
+| `make shift_path`, `make path_report`, `make lanes` | Reports for the implementation notes: the shift network's wire share, the worst path of each group, the lane groups |
+| `make ir_ends` | The sign-off's power and drop checks with the straps fed at their ends only |
