@@ -159,7 +159,7 @@ fix that the specification now carries, and the test or run that covers it.
      - The outline was fixed at RTL freeze, but no limit held it, so a later layout could grow the die unnoticed.
      - low
      - The locked limits carry the frozen die, 2,006.4 by 1,345.68 um, as a goal of at most 2,700,000 um².
-     - The sign-off's goals item ``die_area_um2`` in every full run from r18 on.
+     - The sign-off's goals item ``die_area_um2`` in every full run from r19 on.
    * - R17
      - The plan placed lanes 8k to 8k+7 beside ``u_postk``, but nothing constrained or measured it. On the layout
        of r13 lanes 16 to 23 sat 477 um from ``u_post2``'s pin edge, nearer ``u_post3``, and their write bus was
@@ -193,7 +193,7 @@ fix that the specification now carries, and the test or run that covers it.
      - The static drop of 0.066% assumed a TopMetal2 strap over every TopMetal1 strap at a 75.6 um pitch, which
        the chip may not provide.
      - low
-     - The block's drop is also measured with each TopMetal1 strap fed only at its north and south ends, 0.21% per
+     - The block's drop is also measured with each TopMetal1 strap fed only at its north and south ends, 0.22% per
        rail, which bounds it for any chip that feeds both ends of every strap. The integration notes require
        that feed and give both figures.
      - Runs r16 and r20: the sign-off's power and IR checks with

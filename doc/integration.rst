@@ -224,7 +224,7 @@ sources::
 A chip grid with another pitch or phase changes the points, and the script should be run again with the chip's
 figures once the block is placed.
 
-.. list-table:: Static IR drop by feed (sign-off runs r13 and r16)
+.. list-table:: Static IR drop by feed, release layout (sign-off runs r19 and r20)
    :header-rows: 1
    :widths: 24 16 20 20 10
 
@@ -235,29 +235,34 @@ figures once the block is placed.
      - Run
    * - Strap ends only
      - 56 / 54
-     - 0.207% (2.49 mV)
-     - 0.206% (2.47 mV)
-     - r16
+     - 0.216% (2.59 mV)
+     - 0.198% (2.38 mV)
+     - r20
    * - TopMetal2 grid, 75.6 um
      - 481 / 459
-     - 0.066% (0.80 mV)
-     - 0.060% (0.73 mV)
-     - r13
+     - 0.067% (0.81 mV)
+     - 0.058% (0.70 mV)
+     - r19
 
-The block drew 29.3 mW in both runs, from the testbench's sustained workload on the final netlist at the typical
-corner (1.2 V, 25 °C) and 120 MHz. Fed at the ends alone, the worst drop is at mid-height, at a clock buffer near
-(1,146, 672) um, half a strap from either edge. The sign-off configuration includes the grid's points from
+The block drew 28.6 mW in both runs, from the testbench's sustained workload on the final netlist at the typical
+corner (1.2 V, 25 °C) and 120 MHz. Fed at the ends alone, the worst drop is near mid-height, at a clock buffer near
+(1,212, 809) um, about half a strap from either edge. On the layout of r13 the same feeds gave 0.207% and 0.206%
+(run r16) and 0.066% and 0.060% (run r13). The sign-off configuration includes the grid's points from
 ``signoff/ambleside_fec.power.toml``, which the script generates, and sign-off fails if that file differs from the
 ``build/views/power_sources.toml`` of the layout just built. After a layout change the new file is committed in its
 place. The ends-only points are in ``signoff/ambleside_fec.power_ends.toml``, which ``make feed_ends`` holds to
 the layout just built and ``make ir_ends`` judges (``-D feed_points=`` selects the file).
 
 A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
-shared out between the two levels. Fed at the strap ends alone, the block takes 0.21%, and the chip must hold its
-own drop at the strap ends within the remaining 2.79%. Feed points added between the ends can only lower the
-block's share, so 0.21% bounds it for any chip that feeds at least both ends of every strap. With the 75.6 um grid
+shared out between the two levels. Fed at the strap ends alone, the block takes 0.22%, and the chip must hold its
+own drop at the strap ends within the remaining 2.78%. Feed points added between the ends can only lower the
+block's share, so 0.22% bounds it for any chip that feeds at least both ends of every strap. With the 75.6 um grid
 the block's share falls to 0.07%. A chip that feeds only one end of a strap, or leaves a strap unfed, is outside
 both figures and must be measured again with its real points.
+
+The block has no decoupling capacitance of its own. The kit's decap cells break rule M1.b beside some standard
+cells, so the rows are filled with plain fill cells only (``sg13g2_fill_*``). Any decoupling the supply needs must
+come from the chip, outside the block or in its pads.
 
 
 Metal density and fill
@@ -270,7 +275,7 @@ pin and other fill shape, and on TopMetal1 squares of 10 and 5 um, 4.9 um from t
 no net. It is in the final DEF (``FILLS``) and in the GDS on datatype 22 of each layer. The 10 um margin at the
 die edge has none, and neither has TopMetal2, which is the chip's.
 
-.. list-table:: Density of the block with its fill, in % (run r15)
+.. list-table:: Density of the block with its fill, in % (global: release layout, run r20; windows: run r15)
    :header-rows: 1
    :widths: 16 22 20 22 20
 
@@ -291,27 +296,27 @@ die edge has none, and neither has TopMetal2, which is the chip's.
      -
    * - Metal1
      - 35 to 60
-     - 40.49
+     - 40.45
      - 39.05 to 42.90
      -
    * - Metal2
      - 35 to 60
-     - 36.57
+     - 36.36
      - 25.42 to 41.74
      -
    * - Metal3
      - 35 to 60
-     - 36.19
+     - 35.82
      - 26.36 to 40.53
      -
    * - Metal4
      - 35 to 60
-     - 42.61
+     - 42.75
      - 29.85 to 46.54
      -
    * - Metal5
      - 35 to 60
-     - 45.28
+     - 45.86
      - 34.07 to 50.97
      -
    * - TopMetal1
@@ -324,6 +329,9 @@ die edge has none, and neither has TopMetal2, which is the chip's.
      - 0
      -
      - all of it
+
+The window figures were measured on the layout of r13 with the same fill. On the release layout every window
+rule passed again (run r20), with no figure reported for passing windows.
 
 Every window rule holds inside the block. Two global rules, which the kit sets for the whole die, are left to the
 chip. The block's Activ comes from its cells and SRAMs and stays at 32.5% of its area, so the rest of the chip must

@@ -1,13 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of Ambleside-FEC is the photon-counting demapper and layered LDPC decoder macro, hardened flat on IHP
-SG13G2 at 120 MHz. Its design is that of commit ``8766fe4``: ``make signoff`` from a clean checkout of that commit
-rebuilt every stage from nothing, and the sign-off command gave SIGNOFF PASS with every project check passing
-(run r19). The commits after it add that run's record, the documents, and the ends-only feed points as a rebuilt
-view, and change no stage's result. The runs of ``make signoff`` and of the sign-off command's release bars at
-the release commit are recorded in ``runs/``.
-
+Release 1.0 of Ambleside-FEC is commit ``c810c77``, the photon-counting demapper and layered LDPC decoder macro
+hardened flat on IHP SG13G2 at 120 MHz. ``make signoff`` from a clean checkout of that commit rebuilt every stage
+from nothing, and the sign-off command gave SIGNOFF PASS with every project check passing (run r21). The sign-off
+command's release bars, with nothing open, passed on the same build (run r22). The design and layout were first
+signed off at commit ``8766fe4`` (run r19). The release commit adds that run's record, the documents and the
+ends-only feed points as a rebuilt view, and its final DEF is the same file as r19's.
 
 Outline
 -------
@@ -73,7 +72,7 @@ memory test controller's rules, scan and metal density.
 Results
 -------
 
-.. list-table:: Targets and results, run r19
+.. list-table:: Targets and results (runs r19 and r21, with the same figures)
    :header-rows: 1
    :widths: 44 56
 
@@ -92,7 +91,7 @@ Results
    * - Outline frozen at RTL freeze
      - Die 2,006.4 by 1,345.68 um, core at 46.0% after synthesis and 51.9% placed
    * - Static IR drop at most 3% per rail
-     - 0.067% and 0.058% with a 75.6 um TopMetal2 grid, 0.207% and 0.206% with the straps fed at their ends (r16)
+     - 0.067% and 0.058% with a 75.6 um TopMetal2 grid, 0.216% and 0.198% with the straps fed at their ends (r20)
    * - DRC, LVS, routing and antennas
      - Clean, with the kit's main and extra rules
    * - Coverage 90%, mutants 26 of 30 and 14 of 20

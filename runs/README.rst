@@ -188,3 +188,30 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 733,007 (45,370 cells)
      - :doc:`r19_signoff`
+   * - r20
+     - density rules and ends-only drop on the r19 layout
+     -
+     -
+     -
+     -
+     - 2 density rules (chip-wide Activ and TopMetal2)
+     -
+     - :doc:`r20_release_density_ir`
+   * - r21
+     - GDS, full sign-off at the release commit: PASS
+     - +1.399 (func), +0.418 (shift)
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 733,007 (45,370 cells)
+     - :doc:`r21_release`
+   * - r22
+     - release bars (``--release``) on the build of r21: PASS
+     - +1.399 (func), +0.418 (shift)
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 733,007 (45,370 cells)
+     - :doc:`r21_release`

@@ -10,12 +10,14 @@ the front end once per codeword. The block is one flat macro on IHP SG13G2 at 12
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.0.** `make signoff` from a clean checkout of commit `8766fe4` gave SIGNOFF PASS at the block's only
-level, and every project check passed (run r19 in [runs/](runs/README.rst)). The release notes are in
-[doc/release_1.0.rst](doc/release_1.0.rst). The outline is frozen with the RTL at commit `e3c74d7`. The RTL changed
-after the freeze only for the review cases R11, R14 and R18, as the specification's RTL freeze section lists. No
-item is pending, so there is no `signoff/pending`. Figures below come from run r19 unless the row names another
-run.
+**Release 1.0 is commit `c810c77`.** `make signoff` from a clean checkout of that commit gave SIGNOFF PASS at the
+block's only level with every project check passing (run r21), and the sign-off command's release bars passed on
+the same build (run r22). Its design and layout are those first signed off at commit `8766fe4` (run r19, the same
+final DEF and figures). The release notes are in [doc/release_1.0.rst](doc/release_1.0.rst), and the runs in
+[runs/](runs/README.rst). The outline is frozen with the RTL at commit `e3c74d7`. The RTL changed after the freeze
+only for the review cases R11, R14 and R18, as the specification's RTL freeze section lists. No item is pending,
+so there is no `signoff/pending`. Figures below come from run r19, which r21 repeated exactly, unless the row
+names another run.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ run.
 | Outline 1.5 times as wide as tall at 46%, frozen at RTL freeze | core 1,986.24 by 1,323.0 um (1.50) at 46.0%; die 2,006.4 by 1,345.68 um, 2,699,972 um² (goal at most 2,700,000) | r19 |
 | Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | r19 |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | r19 |
-| Static IR drop at most 3% per rail | VDD 0.067%, VSS 0.058% with a TopMetal2 grid every 75.6 um; 0.207% and 0.206% with the straps fed at their ends only | r19, r16 |
+| Static IR drop at most 3% per rail | VDD 0.067%, VSS 0.058% with a TopMetal2 grid every 75.6 um; 0.216% and 0.198% with the straps fed at their ends only | r19, r20 |
 | DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | r19 |
 | Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | r19 |
 | Shift network: worst path and wire share recorded | +1.206 ns by the flow's extraction, 25.4% of its delay in wires; 66.2% on the longest bus | r19 |
