@@ -26,7 +26,7 @@ Guiding placement
 
 The synthesized netlist keeps module names on registers only, so a group can be bound by its 768 registers and
 not by its logic. The placer also closes a region that holds cells to every other cell, whatever the region's
-type (GPL-9040), which rules out loose regions such as a quarter of the band. We placed each group's registers
+type, which rules out loose regions such as a quarter of the band. We placed each group's registers
 in a region by the macro's pin edge with a scratch copy of ``flow/place.tcl``, on the r13 floorplan, and took each
 variant through the flow's own stages to global route on 8 threads:
 
