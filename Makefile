@@ -3,13 +3,36 @@
 include tools/tools.mk
 
 DESIGN := ambleside_fec
+
+# Speed grades
+# The 120 MHz macro builds under build/, the 140 MHz grade (GRADE=140) under build/grade_140/ from the
+# same sources, with its own period, sign-off configuration and design description.
+GRADE ?= 120
+ifeq ($(GRADE),120)
+CONFIG := $(DESIGN)
 BUILD ?= build
+CLOCK_PERIOD := 8.333
+PICTURE ?= doc/placement.png
+LAYOUT_PICTURE ?= doc/layout.png
+FOOTPRINT_DEF :=
+unexport FOOTPRINT_DEF
+else ifeq ($(GRADE),140)
+CONFIG := $(DESIGN)_140
+BUILD ?= build/grade_140
+CLOCK_PERIOD := 7.142
+PICTURE ?= doc/placement_140.png
+LAYOUT_PICTURE ?= doc/layout_140.png
+FOOTPRINT_LEF := build/views/$(DESIGN).lef
+export FOOTPRINT_DEF := build/1_floorplan.def
+else
+$(error GRADE is 120 or 140, not $(GRADE))
+endif
+export GRADE CLOCK_PERIOD
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-PICTURE ?= doc/placement.png
 FINAL := $(BUILD)/final
 ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -53,7 +76,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).in
 	$(PNR) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST),flow/check_macros.tcl))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST),flow/check_macros.tcl $(FOOTPRINT_DEF)))
 $(eval $(call layout_stage,2_scan,scan_insert,$(STAMPS)/1_floorplan.in,))
 $(eval $(call layout_stage,3_grid,power_grid,$(STAMPS)/2_scan.in,))
 $(eval $(call layout_stage,4_global_place,place,$(STAMPS)/3_grid.in,))
@@ -89,6 +112,12 @@ $(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py |
 	@echo "junction_nets: $$(wc -l < $@) nets to route again"
 $(STAMPS)/11_metal_fill.in: | $(BUILD)/11_eco.odb
 $(STAMPS)/12_final.in: | $(BUILD)/11_metal_fill.odb
+
+# The 120 MHz macro's floorplan, whose pins the 140 MHz grade takes
+ifdef FOOTPRINT_DEF
+$(FOOTPRINT_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=120 $(FOOTPRINT_DEF:.def=.odb)
+endif
 
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
@@ -134,7 +163,6 @@ $(PICTURE): $(STAMPS)/picture.in
 picture: $(PICTURE)
 
 # Picture of the routed design
-LAYOUT_PICTURE ?= doc/layout.png
 $(STAMPS)/layout_picture.in: $(STAMPS)/12_final.in flow/layout_picture.tcl FORCE | $(BUILD)/12_final.odb
 	$(stamp)
 $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
@@ -163,7 +191,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds layout_picture views
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
@@ -189,7 +217,7 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 
 # Continuous integration
 # The function checks need only the sources, so they run beside the flow, on 6 cores against its 8.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_JOBS := 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_LOGS := $(BUILD)/logs/ci
@@ -198,6 +226,7 @@ CI_LOGS := $(BUILD)/logs/ci
 ci-model:
 	python3 -m unittest model.test_model
 	python3 doc/gen_base_table.py --check
+	python3 scripts/gen_grade_design.py --check
 
 # signoff_run LOG, OPTIONS: only PASS, OPEN and PARTIAL pass, as the last line of the run.
 # OPTIONS must not hold a bare comma, which would split the call's arguments.
@@ -331,7 +360,8 @@ views: $(VIEW_FILES)
 		--tech $(TECH_LEF) --lef $(VIEWS)/$(DESIGN).lef \
 		$(foreach corner,$(VIEW_CORNERS),--liberty func $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib \
 			--liberty shift $(corner) $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
-		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc
+		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc \
+		--clock-period $(CLOCK_PERIOD) $(if $(FOOTPRINT_LEF),--footprint $(FOOTPRINT_LEF))
 
 # Worst paths through the shift network on the final layout at the slow corner, timed once with the
 # slow view's parasitics and once with none, and the wires' share of their delay
@@ -361,7 +391,7 @@ path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIG
 # Supply feed at the straps' ends only
 # The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file
 # differs from the one of the layout just built, and ir_ends runs the sign-off's power and drop checks with it.
-FEED_ENDS := signoff/$(DESIGN).power_ends.toml
+FEED_ENDS := signoff/$(CONFIG).power_ends.toml
 LAYOUT_JOBS := 4
 
 $(VIEWS)/power_ends.toml: $(BUILD)/12_final.odb flow/feed_points.py

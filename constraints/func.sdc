@@ -1,7 +1,9 @@
-# Functional mode, 120 MHz
+# Functional mode, 120 MHz or the 140 MHz grade
 
 # clk
-create_clock -name clk -period 8.333 [get_ports clk]
+# 8.333 ns for the 120 MHz macro; the 140 MHz grade sets CLOCK_PERIOD to 7.142
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 8.333}]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -153,10 +153,14 @@ def liberty_view(path, top, clock):
     }
 
 
-def sdc_facts(path, clock):
+def sdc_facts(path, clock, clock_period=None):
     """Clock period, case values, and the ports with a driving cell or a load."""
     text = open(path).read().replace("\\\n", " ")
-    periods = re.findall(r"^\s*create_clock\b[^\n]*-period\s+([\d.]+)[^\n]*\[get_ports\s+\{?" + clock + r"\}?\]", text, re.M)
+    periods = re.findall(r"^\s*create_clock\b[^\n]*-period\s+(\S+)[^\n]*\[get_ports\s+\{?" + clock + r"\}?\]", text, re.M)
+    # The functional constraints take the period from a variable, which the grade sets
+    periods = [clock_period if period == "$clock_period" else period for period in periods]
+    if None in periods:
+        raise SystemExit(f"{path} takes the clock period from a variable: give --clock-period")
     cases = dict((port, value) for value, port in
                  re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([\w\[\]]+)\}?\]", text, re.M))
     driven = set(re.findall(r"^\s*set_driving_cell\b[^\n]*\[get_ports\s+\{([^}]+)\}\]", text, re.M))
@@ -190,6 +194,8 @@ def main():
     parser.add_argument("--sdc", nargs=3, action="append", required=True, metavar=("MODE", "FILE", "SOURCE"),
                         help="a mode's flat SDC and the constraints it was written from")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock-period", help="the period in ns where the constraints set it as $clock_period")
+    parser.add_argument("--footprint", help="another grade's LEF, whose size, pins and layers this one must have")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--obstructed", default="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1",
                         help="layers that the abstract must obstruct")
@@ -217,6 +223,26 @@ def main():
         pin = lef_pins.get(supply)
         if not pin or pin["use"] != use or options.supply_layer not in pin["layers"]:
             faults.append(f"LEF lacks {supply} as a {use} pin on {options.supply_layer}")
+
+    # Footprint of another grade: same size, pin names, directions, layers and shapes
+    footprint_notes = []
+    if options.footprint:
+        other_size, other_pins, other_obstructions = lef_macro(options.footprint, options.top)
+        if other_size != size:
+            faults.append(f"LEF size {size} differs from {other_size} in {options.footprint}")
+        for name in sorted(set(lef_pins) ^ set(other_pins)):
+            faults.append(f"pin {name} is in only one of the LEF and {options.footprint}")
+        moved = [name for name in sorted(set(lef_pins) & set(other_pins))
+                 if {key: lef_pins[name][key] for key in ("direction", "use", "layers")}
+                 != {key: other_pins[name][key] for key in ("direction", "use", "layers")}
+                 or sorted(lef_pins[name]["shapes"]) != sorted(other_pins[name]["shapes"])]
+        if moved:
+            faults.append(f"{len(moved)} pins differ from {options.footprint} in direction, use, layer or shape, first {moved[0]}")
+        if set(obstructions) != set(other_obstructions):
+            faults.append(f"LEF obstructs {sorted(obstructions)}, {options.footprint} {sorted(other_obstructions)}")
+        changed = [layer for layer in sorted(obstructions) if sorted(obstructions[layer]) != sorted(other_obstructions.get(layer, []))]
+        footprint_notes.append(f"views: footprint of {options.footprint}: same size, {len(lef_pins)} pins with the same "
+                               f"shapes and layers; obstruction rectangles differ on {' '.join(changed) or 'no layer'}")
 
     # LEF obstructions: clear of every pin of their layer by its spacing, and whole elsewhere
     spacing = minimum_spacing(options.tech)
@@ -258,7 +284,8 @@ def main():
     outputs = {port for port, direction in ports.items() if direction == "output"}
     periods = {}
     for mode, path, source in options.sdc:
-        written, expected = sdc_facts(path, options.clock), sdc_facts(source, options.clock)
+        written = sdc_facts(path, options.clock)
+        expected = sdc_facts(source, options.clock, options.clock_period)
         if len(expected["periods"]) != 1:
             faults.append(f"{source} creates {len(expected['periods'])} clocks on {options.clock}")
             continue
@@ -324,7 +351,7 @@ def main():
     if size:
         print(f"views: {len(ports)} ports, macro {size[0]} by {size[1]} um, obstructions on "
               f"{' '.join(sorted(obstructions))} in {sum(len(shapes) for shapes in obstructions.values())} rectangles")
-    for line in summary:
+    for line in summary + footprint_notes:
         print(line)
     if faults:
         sys.exit(f"views: {len(faults)} faults")

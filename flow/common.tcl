@@ -299,3 +299,33 @@ proc pin_edge_distance {macro x y} {
     set nearest [expr {min(max($x, $left), $right)}]
     expr {hypot($x - $nearest, $y - ($bottom + $top) / 2.0)}
 }
+
+# Signal pins copied from another layout's DEF: layer, shape and place of each
+proc copy_pins {def_file} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section
+    set copied 0
+    foreach entry [split [string map [list "\n    - " \x01] $section] \x01] {
+        if {![regexp {^\s*(\S+) \+ NET .*\+ USE (SIGNAL|CLOCK)} $entry -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+            || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> status x y]} {
+            error "pin $name in $def_file has no single placed shape"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {double($x + ($x0 + $x1) / 2.0) / $units}] [expr {double($y + ($y0 + $y1) / 2.0) / $units}]] \
+            -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+        # place_pin leaves a pin FIRM, which the DEF writes as FIXED
+        foreach pin [[[ord::get_db_block] findBTerm $name] getBPins] {
+            $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        }
+        incr copied
+    }
+    set ports [llength [[ord::get_db_block] getBTerms]]
+    puts "pins: $copied copied from $def_file"
+    if {$copied != $ports} {
+        error "$copied pins copied from $def_file, the design has $ports"
+    }
+}

@@ -162,24 +162,30 @@ puts [format "floorplan: band %.1f to %.1f um, corridor %.1f to %.1f um" $band_b
 
 # Pins
 # clk enters at the middle of the south edge. The other ports spread over the free part of their edge.
+# The 140 MHz grade takes every pin from the 120 MHz macro's floorplan instead, so that either grade
+# fits the same place on the chip.
 set die_width [expr {$core_x1 + $margin_x}]
-place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-foreach {edge patterns} $port_edges {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            set name [get_full_name $port]
-            if {$name ne "clk"} { lappend names $name }
+if {$footprint_def ne ""} {
+    copy_pins $footprint_def
+} else {
+    place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+    foreach {edge patterns} $port_edges {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports -quiet $pattern] {
+                set name [get_full_name $port]
+                if {$name ne "clk"} { lappend names $name }
+            }
         }
+        switch $edge {
+            west  { set region [format "left:%.2f-%.2f" $band_bottom $band_top] }
+            east  { set region [format "right:%.2f-%.2f" $band_bottom $band_top] }
+            south { set region [format "bottom:%.2f-%.2f" $corridor_left $corridor_right] }
+        }
+        set_io_pin_constraint -pin_names $names -region $region
     }
-    switch $edge {
-        west  { set region [format "left:%.2f-%.2f" $band_bottom $band_top] }
-        east  { set region [format "right:%.2f-%.2f" $band_bottom $band_top] }
-        south { set region [format "bottom:%.2f-%.2f" $corridor_left $corridor_right] }
-    }
-    set_io_pin_constraint -pin_names $names -region $region
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 
 require_legal_macros
 save_stage 1_floorplan
