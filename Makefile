@@ -179,24 +179,57 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 	@cat $(BUILD)/reports/check_1_floorplan.txt $(BUILD)/reports/check_6_placed.txt
 
 # Sign-off
-# Every stage is rebuilt from nothing, synthesis to GDS, then the sign-off command runs and after
-# it each of the project's own checks. A check is a make target that fails on a miss; add more to
-# SIGNOFF_SCRIPTS. Every one runs even when an earlier one fails, and any failure fails the target.
+# Both grades are rebuilt from nothing, synthesis to GDS, the 120 MHz macro first because the grade
+# takes its pins from it. The sign-off command then judges the two layouts side by side, each on
+# SIGNOFF_THREADS cores, and after it each of the project's own checks runs on each grade. A check is a
+# make target that fails on a miss; add more to SIGNOFF_SCRIPTS. Every one runs even when an earlier
+# one fails, and any failure fails the target. With --record the two runs go one after the other,
+# because both write runs/signoff.csv.
+SIGNOFF_GRADES ?= 120 140
 SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes
+SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-run signoff-scripts
 signoff:
-	$(MAKE) clean
-	$(MAKE) gds layout_picture views
+	@for grade in $(SIGNOFF_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade clean || exit 1; done
+	@for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade gds layout_picture views || exit 1; \
+	done
 	@failed=""; \
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	if [ -n "$(findstring --record,$(SIGNOFF_FLAGS))" ]; then \
+		for grade in $(SIGNOFF_GRADES); do \
+			$(MAKE) --no-print-directory GRADE=$$grade signoff-run || failed="$$failed sign-off-$$grade"; \
+		done; \
+	else \
+		runs=""; \
+		for grade in $(SIGNOFF_GRADES); do \
+			$(MAKE) --no-print-directory GRADE=$$grade signoff-run & runs="$$runs $$grade:$$!"; \
+		done; \
+		for run in $$runs; do wait $${run#*:} || failed="$$failed sign-off-$${run%%:*}"; done; \
+	fi; \
+	for grade in $(SIGNOFF_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-scripts || failed="$$failed scripts-$$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES)"
+
+# One grade's sign-off run, its output kept in the grade's logs
+signoff-run:
+	@mkdir -p $(BUILD)/logs
+	@status=0; signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> $(BUILD)/logs/signoff.log 2>&1 || status=$$?; \
+	sed 's/^/$(CONFIG): /' $(BUILD)/logs/signoff.log; \
+	exit $$status
+
+signoff-scripts:
+	@failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every project check passed"
+	if [ -n "$$failed" ]; then echo "signoff: $(CONFIG) failed:$$failed"; exit 1; fi; \
+	echo "signoff: every project check passed for $(CONFIG)"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/final $(BUILD)/*.odb $(BUILD)/*.def
@@ -266,6 +299,11 @@ ci:
 	  $(call ci_step,check,$(MAKE) --no-print-directory check) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
 	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
+	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
+	  $(call ci_step,grade-140 equiv,$(MAKE) --no-print-directory GRADE=140 equiv) && \
+	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
+	  $(call ci_step,grade-140 check,$(MAKE) --no-print-directory GRADE=140 check) && \
+	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
 	echo "ci: steps"; cat $(CI_LOGS)/steps.txt; \
