@@ -340,6 +340,14 @@ xprop:
 scan-final:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(DESIGN).v
 
+# Mutants that survive the bench, in the model and in differential runs of the RTL against changed copies
+DIFFERENTIAL ?= bash tools/differential.sh
+
+.PHONY: survivors
+survivors:
+	python3 -m model.survivors
+	python3 tests/survivors/run_differential.py --work $(BUILD)/survivors --simulate "$(DIFFERENTIAL)"
+
 # Edge-memory nets across the corridor (design review R9)
 corridor: $(BUILD)/4_global_place.odb
 	$(PNR) flow/corridor_report.tcl > $(BUILD)/logs/corridor.log 2>&1 || { tail -20 $(BUILD)/logs/corridor.log; exit 1; }
