@@ -198,3 +198,8 @@ set channel [open $report w]
 puts $channel [join $output "\n"]
 close $channel
 puts "wrote $report"
+
+# With the fill counted, as the hand-off parasitics have it, no path may fail
+if {[worst_slack -$side] < 0} {
+    error [format "negative %s slack at the %s corner: %+.3f ns" $check $corner [worst_slack -$side]]
+}
