@@ -222,6 +222,36 @@ fix that the specification now carries, and the test or run that covers it.
      - Each obstruction is cut back from every pin shape on its layer by the layer's minimum spacing.
      - ``make views`` (``flow/check_views.py``), which fails on an obstruction that overlaps or crowds a pin and
        failed on all 283 pin shapes of the earlier LEF.
+   * - R24
+     - The sign-off's extraction leaves the metal fill out, so its slack misses the fill's 6% of wire capacitance.
+       At 120 MHz the worst functional path had +1.399 ns by the sign-off and +1.194 ns with the fill counted. At
+       the 140 MHz grade's period the difference is a large part of the margin.
+     - medium
+     - ``make path_report`` times the final layout on the hand-off parasitics, which count the fill, at the slow
+       and fast corners, and fails on a negative slack. A grade is closed only when both it and the sign-off
+       show no negative slack.
+     - ``make path_report`` in every ``make signoff``. Seen failing on the grade's layout timed at 6.5 ns.
+   * - R25
+     - Mutant ``u_scheduler.decision_word[11]`` inverted survived the bench and had been judged harmless from the
+       RTL alone. The bit (slot 32c + 11 of each block column) feeds the class means of rounds 2 and 3, the timing
+       error and the ``no_pulse`` flag, so an inversion where the passes read it changes ``phase_corr``, status
+       fields or decoded bits in every bench case.
+     - medium
+     - None needed. As the mutants check inserts it, the inversion also feeds the register's hold path, so the bit
+       toggles between loads. Byte 1 of each column is read exactly two cycles after the load, so every pass reads
+       the true decision. No port differs in the model or in the differential RTL runs, and the bench has no gap
+       here. This is shown by simulation, not proved.
+     - Run r23 and ``make survivors``: the model over the twelve bench cases and 384 random codewords, and
+       differential RTL runs with controls that are seen to differ.
+   * - R26
+     - Mutant ``u_timing.slots_valid`` without its reset survived the bench, and none of the bench's resets lands
+       while the flag is set.
+     - low
+     - None needed. The flag loads ``timing_word``, which is 0 in reset, and keeps its own clock gate open, so it
+       clears at the first edge in reset. A reset in mid-traffic, with the flag set, changes no port in any cycle.
+       The only effect is one more clock edge into a unit that is held in reset.
+     - Run r23 and ``make survivors``: eleven resets placed in the timing passes, by ``rst_n`` and by ``bist_en``,
+       compared with the unchanged RTL at every port in every cycle.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -238,3 +268,6 @@ met by the stricter BIST entry rule, and R15 concerns the 16-lane variant, which
 R16 to R23 come from a reading of the signed-off layout of r13, its scripts and its run records. Each was checked
 against the layout, the scripts or a run before its fix. R18 changed the RTL, R17 and R21 corrected the
 specification, and R19, R20, R22 and R23 added fill, checks or views for chip integration.
+
+R24 to R26 come from a reading of release 1.0 before the 140 MHz grade. R24 added a check of the timing with the
+fill counted, and R25 and R26 settled two mutant survivors by simulation. None of them changed the RTL.
