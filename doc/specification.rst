@@ -538,7 +538,8 @@ Clocks, resets and port timing
 ------------------------------
 
 ``clk`` is the only functional clock, 120 MHz (8.333 ns) in functional mode and 25 MHz (40 ns) in scan shift,
-synchronous with the front end. Timing is met at the slow corner (1.08 V, 125 °C) with OCV, and hold at the fast
+synchronous with the front end. The 140 MHz grade, described under Speed grades below, runs the same design at
+7.142 ns. Timing is met at the slow corner (1.08 V, 125 °C) with OCV, and hold at the fast
 corner too, with an uncertainty of 250 ps for setup and 50 ps for hold. The block is flat, with one level,
 ``ambleside_fec``, so timing across a hierarchy does not apply.
 
@@ -564,7 +565,9 @@ functional one has a first stage that samples the inverse of ``bist_en``, so tha
 in reset. The other is not held by ``bist_en`` and releases the BIST port and the read registers of the posterior
 and edge banks, which must keep running during BIST. The assertion clears both synchronizers at once, and the
 release reaches the logic only through them. The port therefore has no external budget, and the path from
-``rst_n`` inside the block is bounded at 4.0 ns, half a functional period. The synchronizers' outputs are timed as
+``rst_n`` inside the block is bounded at 4.0 ns, half the 120 MHz period. The 140 MHz grade keeps 4.0 ns, since
+the bound sets no timing against ``clk`` in functional mode. It only keeps the reset tree short for test, where
+``rst_n`` reaches every flop directly. The synchronizers' outputs are timed as
 recovery and removal to every flop.
 
 The macros' BIST enable comes from a delay line of three flops on ``bist_en``, cleared by the BIST port's reset. It
@@ -627,6 +630,48 @@ case analysis, both 0 in functional mode and both 1 in shift.
 Scan replaces every flop except the four of the two reset synchronizers. There are eight chains, balanced to
 within one flop and stitched by placement after a first global placement. ``scan_mode`` also bypasses both
 synchronizers, so ``rst_n`` reaches every flop directly in test.
+
+
+Speed grades
+------------
+
+The block comes in two grades from the same RTL, constraints and scripts. The 120 MHz macro is the one described
+above. The 140 MHz grade serves links at 17.5 Mslot/s, still eight cycles a slot, and decodes 5.8 Mb/s. Every
+cycle count is the same in both grades, the fixed latency of 12,160 cycles and the codeword interval of 12,288
+cycles included, so the grade changes only the time that they take.
+
+The grade differs only in the functional period, a setting of the constraints (``CLOCK_PERIOD``) that the flow and
+the sign-off pass in. Synthesis and every later stage then work at 7.142 ns. The outline, macro stacks, power grid
+and pins are the 120 MHz macro's. The grade's floorplan copies every pin from the 120 MHz floorplan, so the chip
+can take either grade in the same place, and the sign-off holds pins, pin order and outline to the 120 MHz final
+layout. Scan shift stays at 25 MHz.
+
+The port budgets keep their values in nanoseconds, so the time left in the block shrinks by the 1.191 ns of the
+shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - External delay
+     - Left at 120 MHz
+     - Left at 140 MHz
+   * - ``s_axis_*``, ``bist_*`` inputs
+     - 3.3 ns
+     - 4.78 ns
+     - 3.59 ns
+   * - ``m_axis_*``, ``bist_dout``
+     - 3.7 ns
+     - 4.38 ns
+     - 3.19 ns
+   * - ``phase_*``
+     - 4.2 ns
+     - 3.88 ns
+     - 2.69 ns
+
+Every input is registered by its first flop and every output leaves from a flop, so even the phase output keeps
+more than a flop's clock to output and a port buffer at 140 MHz.
 
 
 Power grid
