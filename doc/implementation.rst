@@ -364,6 +364,61 @@ Every area stays well below the placer's target density of 60%, which leaves roo
 around the macros.
 
 
+The 140 MHz grade
+-----------------
+
+The grade is the same design built with a period of 7.142 ns. Nothing was changed for it but the period and the
+pins, which its floorplan copies from the 120 MHz floorplan. We had expected to need work on two families of
+paths, the scheduler's lane controls into the 32 lanes and the shift network, because the 120 MHz layout left
+them about 1.2 ns and the period is 1.191 ns shorter. Synthesis and repair at the shorter period won back most of
+that, and the first layout met timing everywhere (run r24).
+
+.. list-table:: Worst setup slack of each family at the slow corner, fill counted (ns, runs r19 and r24)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Family
+     - 120 MHz
+     - 140 MHz
+   * - Lane controls, ``lane_block`` to ``edge_out``
+     - +1.194
+     - +0.407
+   * - Shift network to the lanes
+     - +1.207
+     - +0.320
+   * - Into the shift network
+     - +1.329
+     - +0.677
+   * - Every path (at 140 MHz, an edge read register into a lane's minimum search)
+     - +1.194
+     - +0.226
+
+The grade's worst path runs from an edge read register into a lane's minimum search, a path that synthesis had
+already named as its longest. Its worst shift-network path has 22.9% of its delay in wires and the longest bus
+68.2%, about as at 120 MHz. Global routing ends with no edge over capacity at the same tightest area, the detailed
+router leaves no violation, and the grade has 3.52 m of wire against 3.48 m.
+
+.. list-table:: Slack of the 140 MHz grade (ns, run r25)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Sign-off, fill left out
+     - ``make path_report``, fill counted
+   * - Setup, functional, slow
+     - +0.355
+     - +0.226
+   * - Setup, scan shift, slow
+     - +0.228
+     -
+   * - Hold, fast
+     - +0.080
+     - +0.093
+
+With the fill counted the margin is 0.226 ns, 3.2% of the period. The scan shift mode's worst path is the reset's
+4.0 ns bound, the same as at 120 MHz.
+
+
 Not checked
 -----------
 

@@ -146,6 +146,56 @@ every output. The figures below are from the layout of run r19 (commit ``8766fe4
 Note that the model's shortest clock path is the SRAM branch, which leads the registers on purpose (see Clock).
 The models carry no port budgets. Those of each mode are in its SDC and under Port budgets below.
 
+The 140 MHz grade
+~~~~~~~~~~~~~~~~~
+
+``make GRADE=140 gds views`` builds the 140 MHz grade under ``build/grade_140/`` and writes the same set of files,
+under the same names, into ``build/grade_140/views/``. The grade's abstract has the 120 MHz macro's size, pins,
+pin layers and shapes, and obstructions, so the chip can take either grade in the same place with the same
+routes to its pins and the same supply feed. Only the pins' antenna figures differ, because they come from each
+layout's own wires. ``make views`` for the grade fails unless its LEF matches the 120 MHz one in all but those
+figures (``flow/check_views.py --footprint``). The netlist, the parasitics and the timing models are the grade's
+own, and its functional SDC has a period of 7.142 ns. The chip must time the block with the views of the grade
+that it places. The port budgets are the same in nanoseconds for both grades.
+
+.. list-table:: Timing views of the 140 MHz grade, layout of run r25 (``make GRADE=140 views``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Func, slow
+     - Func, fast
+     - Shift, slow
+     - Shift, fast
+   * - Clock-to-output, smallest slew and load
+     - 2.350 to 3.257 ns
+     - 0.945 to 1.233 ns
+     - 2.350 to 3.257 ns
+     - 0.945 to 1.233 ns
+   * - Minimum period of ``clk``
+     - 6.916 ns
+     - 2.868 ns
+     - 6.916 ns
+     - 2.868 ns
+   * - Clock tree, registers (max_clock_tree_path, rising, smallest slew)
+     - 1.763 ns
+     - 0.733 ns
+     - 1.763 ns
+     - 0.733 ns
+   * - Clock tree, SRAM branch (min_clock_tree_path, rising, smallest slew)
+     - 0.753 ns
+     - 0.318 ns
+     - 0.753 ns
+     - 0.318 ns
+   * - Worst setup and hold slack in the session
+     - 0.226 and 0.238 ns
+     - 2.299 and 0.093 ns
+     - 0.326 and 0.238 ns
+     - 2.493 and 0.093 ns
+
+The grade's outputs leave up to 0.12 ns later than the 120 MHz macro's at the slow corner (2.253 to 3.137 ns, run
+r19). The cause was not looked into, since every output of both grades meets its budget in the sign-off.
+
 
 Outline and pins
 ----------------
@@ -348,7 +398,7 @@ section are written by the flow's extraction, so they count the fill.
 Clock
 -----
 
-``clk`` is the only clock, 120 MHz in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
+``clk`` is the only clock, 120 MHz (140 MHz in the 140 MHz grade) in functional mode and 25 MHz in scan shift. Its pin is at the middle of the
 south edge (x 1,003.2 um, Metal2), and the tree is rooted at the die's center. The figures below are from
 ``build/reports/clock_12_final.txt``, written by ``make clock_report`` on the layout of run r19.
 
