@@ -437,7 +437,7 @@ path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIG
 # Supply feed at the straps' ends only
 # The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file
 # differs from the one of the layout just built, and ir_ends runs the sign-off's power and drop checks with it.
-FEED_ENDS := signoff/$(CONFIG).power_ends.toml
+FEED_ENDS := signoff/$(DESIGN).power_ends.toml
 LAYOUT_JOBS := 4
 
 $(VIEWS)/power_ends.toml: $(BUILD)/12_final.odb flow/feed_points.py
