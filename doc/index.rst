@@ -2,8 +2,9 @@ Ambleside-FEC
 =============
 
 Ambleside-FEC is the photon-counting demapper and layered LDPC decoder of the optical ground-station receiver,
-hardened as one flat macro on IHP SG13G2 at 120 MHz. It decodes one codeword of 1,536 slots every 12,288 cycles
-and sends the 512 information bits exactly 12,160 cycles after the codeword's last slot.
+hardened as one flat macro on IHP SG13G2 at 120 MHz, and as a 140 MHz grade with the same outline and pins. It
+decodes one codeword of 1,536 slots every 12,288 cycles and sends the 512 information bits exactly 12,160 cycles
+after the codeword's last slot.
 
 .. toctree::
    :maxdepth: 2
@@ -14,3 +15,4 @@ and sends the 512 information bits exactly 12,160 cycles after the codeword's la
    implementation
    design_review
    release_1.0
+   release_1.1
