@@ -112,7 +112,7 @@ In run r19 every codeword of every bench run left its first output word exactly 
 (the sign-off's ``bench_min_latency_cycles`` and ``bench_max_latency_cycles`` are both 12,160). The sustained run
 ``workload`` feeds codewords back to back at full rate, some decoded by an early stop after three to five
 iterations and some running to the caps of three rounds and 18 iterations, and its longest interval between
-first output words is 12,288 cycles, 5.0 Mb/s at 120 MHz. The runs ``caps`` and ``rounds`` do the same at every
+first output words is 12,288 cycles, 5.0 Mb/s at 120 MHz and 5.83 Mb/s at 140 MHz. The runs ``caps`` and ``rounds`` do the same at every
 cap pair of the design review's R3. The gate-level items of r19 ran the same twelve runs on the synthesized and
 the final netlist, from three random starts and from all ones, and all passed.
 

@@ -303,10 +303,13 @@ corner (1.2 V, 25 °C) and 120 MHz. Fed at the ends alone, the worst drop is nea
 place. The ends-only points are in ``signoff/ambleside_fec.power_ends.toml``, which ``make feed_ends`` holds to
 the layout just built and ``make ir_ends`` judges (``-D feed_points=`` selects the file).
 
+The 140 MHz grade has the same straps and feed points and draws 33.1 mW at 140 MHz. Its worst drop is 0.249% on
+VDD and 0.241% on VSS fed at the strap ends, and 0.059% on each rail with the grid (run r25).
+
 A cell sees the chip's drop down to the feed points plus the block's drop from them, so the 3% of each rail is
-shared out between the two levels. Fed at the strap ends alone, the block takes 0.22%, and the chip must hold its
-own drop at the strap ends within the remaining 2.78%. Feed points added between the ends can only lower the
-block's share, so 0.22% bounds it for any chip that feeds at least both ends of every strap. With the 75.6 um grid
+shared out between the two levels. Fed at the strap ends alone, the block takes 0.22% at 120 MHz and 0.25% in the
+140 MHz grade, and the chip must hold its own drop at the strap ends within the remaining 2.75%. Feed points added between the ends can only lower the
+block's share, so 0.25% bounds it for either grade in any chip that feeds at least both ends of every strap. With the 75.6 um grid
 the block's share falls to 0.07%. A chip that feeds only one end of a strap, or leaves a strap unfed, is outside
 both figures and must be measured again with its real points.
 

@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      - S
-     - 8.333 ns in func, 40 ns in shift
+     - 8.333 ns in func (7.142 ns in the 140 MHz grade), 40 ns in shift
      - The only clock
    * - ``rst_n``
      - in
@@ -258,7 +258,7 @@ Phase correction
 
 ``phase_corr`` is the whole offset of the front end's slot boundaries, not a step to add to it. At each
 ``phase_valid`` the front end replaces its offset with the new value, and every slot that it sends after that edge
-uses it. One unit is 1/1024 of a slot (65.1 ps at 15 Mslot/s), so the range is −2 to +2 slots. A positive value
+uses it. One unit is 1/1024 of a slot (65.1 ps at 15 Mslot/s, 55.8 ps at 17.5 Mslot/s), so the range is −2 to +2 slots. A positive value
 moves every slot boundary earlier than the front end's free-running slot clock, and a negative value later.
 
 The sign follows from the error. Pulses that fall early in their slots put more photons in the early half, so the

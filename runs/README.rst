@@ -215,3 +215,30 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 733,007 (45,370 cells)
      - :doc:`r21_release`
+   * - r23
+     - differential runs of two mutant survivors against the RTL and the model: no port differs
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r23_survivors`
+   * - r24
+     - 140 MHz grade, GDS and full sign-off (all checks but the missing record row)
+     - +0.355 (func), +0.228 (shift)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 732,981 (45,781 cells)
+     - :doc:`r24_grade_140`
+   * - r25
+     - both grades, GDS and full sign-off with ``--record``: PASS
+     - 120: +1.399 (func), +0.418 (shift); 140: +0.355 (func), +0.228 (shift)
+     - 0
+     - 120: +0.091; 140: +0.080
+     - 0
+     - 0
+     - 120: 733,007 (45,370 cells); 140: 732,981 (45,781 cells)
+     - :doc:`r25_signoff_grades`

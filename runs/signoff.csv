@@ -15,3 +15,19 @@ ambleside_fec,setup_slack_ns,0.418226
 ambleside_fec,synth_cells,38154
 ambleside_fec,timed_endpoints,30086
 ambleside_fec,wire_length_um,3.48311e+06
+ambleside_fec_140,bench_codeword_cycles,12288
+ambleside_fec_140,bench_latency_cycles,12160
+ambleside_fec_140,cell_area_um2,732981
+ambleside_fec_140,core_area_um2,2.6278e+06
+ambleside_fec_140,decoded_mbps,5.83403
+ambleside_fec_140,die_area_um2,2.69997e+06
+ambleside_fec_140,excepted_endpoints,3488
+ambleside_fec_140,exceptions,6
+ambleside_fec_140,hold_slack_ns,0.079881
+ambleside_fec_140,max_delays_ns,4
+ambleside_fec_140,period_ns,7.142
+ambleside_fec_140,power_mw,33.1316
+ambleside_fec_140,setup_slack_ns,0.228487
+ambleside_fec_140,synth_cells,36628
+ambleside_fec_140,timed_endpoints,30086
+ambleside_fec_140,wire_length_um,3.51958e+06
