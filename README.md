@@ -39,14 +39,14 @@ the specification's RTL freeze section lists, and not for the 140 MHz grade. No 
 | Static IR drop at most 3% per rail | VDD 0.067%, VSS 0.058% with a TopMetal2 grid every 75.6 um; 0.216% and 0.198% fed at the straps' ends (r20) | VDD 0.059%, VSS 0.059% with the same grid; 0.249% and 0.241% fed at the straps' ends (r25) |
 | Power on the sustained workload, typical corner | 28.6 mW | 33.1 mW |
 | DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | the same |
-| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | the same RTL and bench |
+| Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 (the same RTL and bench) |
 | Shift network: worst path and wire share recorded | +1.206 ns by the flow's extraction, 25.4% of its delay in wires; 66.2% on the longest bus | +0.320 ns, 22.9%; 68.2% on the longest bus |
 
 Known limits of these figures: the SRAM macros are the kit's black boxes in DRC and LVS. The kit's density rules
 are not in the default sign-off. With the block's metal fill every metal meets them, but the chip-wide minimums of
 Activ (32.5% against 35%) and TopMetal2 (the chip's layer) fail at the block, so the density deck runs on its own
-(runs r15 and r20 on the 120 MHz layout, r25 on the grade's) and the chip's fill must make them up. The sign-off's extraction leaves
-the fill out, so its slack does not count the fill's 6% of wire capacitance. `make path_report` times the final
+(runs r15 and r20 on the 120 MHz layout, r25 on the grade's) and the chip's fill must make them up. The
+sign-off's extraction leaves the fill out, so its slack does not count the fill's 6% of wire capacitance. `make path_report` times the final
 layout on the hand-off parasitics, which count the fill, and fails on a negative slack (second row of the table).
 The IR figures hold for the feeds named, which the integration notes describe. The closed timing loop settles
 within 12 units from the seventh codeword on, a bound derived in the specification from 1,000 model sets
