@@ -1,13 +1,14 @@
 Release 1.1
 ===========
 
-Release 1.1 of Ambleside-FEC adds a 140 MHz speed grade to the 120 MHz macro of release 1.0, for links at
-17.5 Mslot/s. The grade is the same design, built from the same RTL, constraints and scripts with a functional
-period of 7.142 ns, in the 120 MHz macro's outline and with its pins, so the chip can take either grade in the
-same place. Its design is that of commit ``b202940``: ``make signoff`` from a clean checkout of that commit rebuilt
-both grades from nothing and gave SIGNOFF PASS for each, with every project check passing on each, and recorded
-the grade's figures (run r25). The commits after it add the run records and documents and the make target of the
-ends-only drop, and change no stage's result. The 120 MHz macro's final DEF is the same file as in release 1.0.
+Release 1.1 of Ambleside-FEC is commit ``f762f34``. It adds a 140 MHz speed grade to the 120 MHz macro of release
+1.0, for links at 17.5 Mslot/s. The grade is the same design, built from the same RTL, constraints and scripts
+with a functional period of 7.142 ns, in the 120 MHz macro's outline and with its pins, so the chip can take
+either grade in the same place. ``make signoff`` from a clean checkout of the release commit rebuilt both grades
+from nothing and gave SIGNOFF PASS for each, with every project check passing on each (run r26), and the sign-off
+command's release bars passed on both builds (run r27). The design is that of commit ``b202940``, where both
+grades were first signed off and the grade's figures recorded (run r25). The 120 MHz macro's final DEF is the same
+file as in release 1.0.
 
 
 The 140 MHz grade
@@ -84,7 +85,7 @@ project's checks on each.
 Results
 -------
 
-.. list-table:: Targets and results (runs r19 and r25)
+.. list-table:: Targets and results (runs r19 and r25, repeated in r26)
    :header-rows: 1
    :widths: 34 33 33
 

@@ -242,3 +242,21 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 120: 733,007 (45,370 cells); 140: 732,981 (45,781 cells)
      - :doc:`r25_signoff_grades`
+   * - r26
+     - both grades, GDS and full sign-off at the release commit: PASS
+     - 120: +1.399 (func), +0.418 (shift); 140: +0.355 (func), +0.228 (shift)
+     - 0
+     - 120: +0.091; 140: +0.080
+     - 0
+     - 0
+     - 120: 733,007 (45,370 cells); 140: 732,981 (45,781 cells)
+     - :doc:`r26_release`
+   * - r27
+     - release bars (``--release``) on both builds of r26: PASS
+     - as r26
+     - 0
+     - as r26
+     - 0
+     - 0
+     - as r26
+     - :doc:`r26_release`

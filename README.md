@@ -11,19 +11,21 @@ lanes. It comes in two grades from the same sources: the 120 MHz macro, and a 14
 
 ![Routed layout of the 120 MHz macro](doc/layout.png)
 
-**Release 1.1** holds both grades. Its design is that of commit `b202940`: `make signoff` from a clean checkout of
-that commit gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade, with every project check passing on
-both, and recorded the grade's figures (run r25). The commits after it change documents, run records and the make
-target of the ends-only drop, and no stage's result. The 120 MHz macro is the layout of release 1.0 (commit
-`c810c77`), rebuilt to the same final DEF. The release notes are in [doc/release_1.1.rst](doc/release_1.1.rst)
-and [doc/release_1.0.rst](doc/release_1.0.rst), and the runs in [runs/](runs/README.rst). The outline is frozen
+**Release 1.1 is commit `f762f34`.** It holds both grades. `make signoff` from a clean checkout of that commit
+gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade, with every project check passing on both (run
+r26), and the sign-off command's release bars passed on both builds (run r27). The design is that of commit
+`b202940`, where both grades were first signed off and the grade's figures recorded (run r25); the commits
+between change documents, run records and the make target of the ends-only drop, and no stage's result. The
+120 MHz macro is the layout of release 1.0 (commit `c810c77`), rebuilt to the same final DEF. The release notes
+are in [doc/release_1.1.rst](doc/release_1.1.rst) and [doc/release_1.0.rst](doc/release_1.0.rst), and the runs in
+[runs/](runs/README.rst). The outline is frozen
 with the RTL at commit `e3c74d7`. The RTL changed after the freeze only for the review cases R11, R14 and R18, as
 the specification's RTL freeze section lists, and not for the 140 MHz grade. No item is pending, so there is no
 `tb/pending`. The 140 MHz grade's layout is in [doc/layout_140.png](doc/layout_140.png).
 
 ## Targets and results
 
-| Target (specification) | 120 MHz macro (r19) | 140 MHz grade (r25) |
+| Target (specification) | 120 MHz macro (r19, repeated in r25 and r26) | 140 MHz grade (r25, repeated in r26) |
 |---|---|---|
 | Clock at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty: 8.333 ns, or 7.142 ns for the grade | setup slack +1.399 ns (func), +0.418 ns (shift, 25 MHz) | +0.355 ns (func), +0.228 ns (shift, 25 MHz) |
 | The same with the metal fill counted (`make path_report`) | +1.194 ns | +0.226 ns |
