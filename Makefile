@@ -23,7 +23,7 @@ CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
-export FOOTPRINT_DEF := build/1_floorplan.def
+export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 else
 $(error GRADE is 120 or 140, not $(GRADE))
 endif
@@ -113,12 +113,6 @@ $(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py |
 $(STAMPS)/11_metal_fill.in: | $(BUILD)/11_eco.odb
 $(STAMPS)/12_final.in: | $(BUILD)/11_metal_fill.odb
 
-# The 120 MHz macro's floorplan, whose pins the 140 MHz grade takes
-ifdef FOOTPRINT_DEF
-$(FOOTPRINT_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE=120 $(FOOTPRINT_DEF:.def=.odb)
-endif
-
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
 clock_tree: $(BUILD)/7_clock_tree.odb
@@ -170,6 +164,12 @@ $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
 		|| { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 layout_picture: $(LAYOUT_PICTURE)
 
+# Release 1.0's die, rows and pins, on the final layout or on a stage's (FOOTPRINT_STAGE=6_placed in CI)
+FOOTPRINT_STAGE ?= final
+.PHONY: footprint
+footprint:
+	python3 scripts/check_footprint.py $(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
+
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 	CHECK_STAGE=1_floorplan $(PNR) flow/check.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -186,7 +186,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes
+SIGNOFF_SCRIPTS ?= footprint check clock_report xprop scan-final shift_path path_report lanes
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -297,12 +297,14 @@ ci:
 	  $(call ci_step,equiv,$(MAKE) --no-print-directory equiv) && \
 	  $(call ci_step,early,$(MAKE) --no-print-directory ci-early) && \
 	  $(call ci_step,check,$(MAKE) --no-print-directory check) && \
+	  $(call ci_step,footprint,$(MAKE) --no-print-directory footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
 	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
 	  $(call ci_step,grade-140 equiv,$(MAKE) --no-print-directory GRADE=140 equiv) && \
 	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
 	  $(call ci_step,grade-140 check,$(MAKE) --no-print-directory GRADE=140 check) && \
+	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
