@@ -81,7 +81,7 @@ $(eval $(call layout_stage,2_scan,scan_insert,$(STAMPS)/1_floorplan.in,))
 $(eval $(call layout_stage,3_grid,power_grid,$(STAMPS)/2_scan.in,))
 $(eval $(call layout_stage,4_global_place,place,$(STAMPS)/3_grid.in,))
 $(eval $(call layout_stage,5_scan_chains,scan_stitch,$(STAMPS)/4_global_place.in,))
-$(eval $(call layout_stage,6_placed,legalize,$(STAMPS)/5_scan_chains.in,))
+$(eval $(call layout_stage,6_placed,legalize,$(STAMPS)/5_scan_chains.in,flow/spare_cells.tcl))
 
 # A stage's stamp also needs its upstream database built first
 $(STAMPS)/2_scan.in: | $(BUILD)/1_floorplan.odb
@@ -170,6 +170,16 @@ FOOTPRINT_STAGE ?= final
 footprint:
 	python3 scripts/check_footprint.py $(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
 
+# Spare modules on the final layout, held to the placed one, or on a stage's layout alone (CI)
+SPARE_STAGE ?= final
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: spares
+spares:
+	@mkdir -p $(BUILD)/reports
+	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(BUILD)/reports/spares.txt \
+		$(if $(filter final,$(SPARE_STAGE)),$(FINAL)/$(DESIGN).def --placed $(BUILD)/6_placed.def,$(BUILD)/$(SPARE_STAGE).def)
+
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 	CHECK_STAGE=1_floorplan $(PNR) flow/check.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -186,7 +196,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= footprint check clock_report xprop scan-final shift_path path_report lanes
+SIGNOFF_SCRIPTS ?= footprint spares check clock_report xprop scan-final shift_path path_report lanes
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -298,6 +308,7 @@ ci:
 	  $(call ci_step,early,$(MAKE) --no-print-directory ci-early) && \
 	  $(call ci_step,check,$(MAKE) --no-print-directory check) && \
 	  $(call ci_step,footprint,$(MAKE) --no-print-directory footprint FOOTPRINT_STAGE=6_placed) && \
+	  $(call ci_step,spares,$(MAKE) --no-print-directory spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
 	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
@@ -305,6 +316,7 @@ ci:
 	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
 	  $(call ci_step,grade-140 check,$(MAKE) --no-print-directory GRADE=140 check) && \
 	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
+	  $(call ci_step,grade-140 spares,$(MAKE) --no-print-directory GRADE=140 spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
@@ -454,3 +466,24 @@ feed_ends: $(VIEWS)/power_ends.toml
 ir_ends: feed_ends
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed_points=$(FEED_ENDS) -D final=$(FINAL) \
 		-D synth=$(BUILD)/synth -j $(LAYOUT_JOBS) --out $(BUILD)/signoff/ir_ends
+
+# Metal-only trial change through a spare inverter, on a scratch copy of the final layout (not released)
+# The changed RTL is a patched copy, synthesized for the equivalence check. The sign-off command then
+# compares the changed layout's cells with the final layout's and its netlist with the changed RTL.
+TRIAL := $(BUILD)/trial
+TRIAL_CONFIG := trials/spare_inverter/ambleside_fec_trial.toml
+
+.PHONY: spare_trial
+spare_trial: $(BUILD)/12_final.odb
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)/rtl $(BUILD)/logs
+	cp $(RTL_FILES) $(TRIAL)/rtl/
+	patch -s -d $(TRIAL) -p1 < trials/spare_inverter/phase_valid.patch
+	sed 's|"rtl/|"$(TRIAL)/rtl/|' design.json > $(TRIAL)/design.json
+	$(SYNTH) tools/synth.tcl $(TRIAL)/synth constraints/flow.sdc $(TRIAL)/rtl/*.v \
+		> $(BUILD)/logs/trial_synth.log 2>&1 || { tail -20 $(BUILD)/logs/trial_synth.log; exit 1; }
+	TRIAL_DIR=$(TRIAL) $(PNR) trials/spare_inverter/eco.tcl > $(BUILD)/logs/trial_eco.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/trial_eco.log; exit 1; }
+	@grep '^trial:' $(BUILD)/logs/trial_eco.log
+	signoff run $(TRIAL_CONFIG) --only frozen,equiv -D trial=$(TRIAL) -j $(THREADS) --out $(BUILD)/signoff/trial \
+		> $(BUILD)/logs/trial_signoff.log 2>&1; status=$$?; cat $(BUILD)/logs/trial_signoff.log; exit $$status

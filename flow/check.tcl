@@ -233,9 +233,11 @@ if {$stage ne "1_floorplan"} {
         }
         lappend lengths $length
     }
+    # Spare flops stay outside the chains until an ECO takes one
     set unchained 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match sg13g2_sdf* $master] && ![dict exists $chained [$inst getName]]} { incr unchained }
         if {[dict exists $scan_twins $master] && ![string match $scan_skip [$inst getName]]} { incr unchained }
     }

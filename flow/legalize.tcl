@@ -14,7 +14,11 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Spare cells among the placed logic, fixed where legalization puts them
+source flow/spare_cells.tcl
 detailed_placement
+file mkdir $build_dir/reports
+fix_spare_modules $modules $build_dir/reports/spares_6_placed.txt
 check_placement -verbose
 
 # Supplies of the buffers that repair added

@@ -75,6 +75,30 @@ set scan_twins {
 # Placement
 set place_density 0.60
 
+# Spare cells
+# Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,
+# on a grid whose pitch leaves every register within spare_reach of a module's centre. Registers
+# that the grid leaves further than spare_reach less spare_margin get a module of their own.
+set spare_module {
+    inv   sg13g2_inv_2
+    inv   sg13g2_inv_2
+    nand2 sg13g2_nand2_2
+    nor2  sg13g2_nor2_2
+    and2  sg13g2_and2_2
+    or2   sg13g2_or2_2
+    xor2  sg13g2_xor2_1
+    mux2  sg13g2_mux2_2
+    buf   sg13g2_buf_8
+    flop  sg13g2_sdfrbp_1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# The flop's reset is tied inactive, so an ECO that takes the flop only moves its clock and data
+set spare_high_pins {RESET_B}
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_margin 15.0
+
 # The LLR generator's registers sit beside the shift network's, within a quarter of the core's width
 set llr_generator u_llr
 set shift_network u_shift

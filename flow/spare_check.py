@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Spare modules of a layout: count, tied inputs, open outputs, fixed places and reach to every register."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+
+def tcl_setting(text, name):
+    match = re.search(r"^set %s (\{[^}]*\}|\S+)" % name, text, re.M)
+    if not match:
+        raise ValueError(f"{name} is not set")
+    return match.group(1).strip("{}").split()
+
+
+def lef_cells(paths):
+    sizes, directions = {}, defaultdict(dict)
+    for path in paths:
+        text = open(path).read()
+        for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[macro] = (float(size.group(1)), float(size.group(2)))
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                directions[macro][pin] = direction.group(1) if direction else "INPUT"
+    return sizes, directions
+
+
+def sequential_cells(liberty):
+    text = open(liberty).read()
+    names = set()
+    parts = re.split(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text)
+    for name, body in zip(parts[1::2], parts[2::2]):
+        if re.search(r"\n\s*(ff|latch|ff_bank)\s*\(", body):
+            names.add(name)
+    return names
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[match.group(1)] = (match.group(2),) + (
+            (place.group(1), int(place.group(2)) / units, int(place.group(3)) / units) if place else (None, 0.0, 0.0))
+    pins = {}
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    for entry in re.split(r"\n(?=\s*- )", "\n" + section.group(1)):
+        head = re.match(r"\s*- (\S+)(.*?)(?:\+|;)", entry, re.S)
+        if not head:
+            continue
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head.group(2)):
+            if instance.startswith("spare_") or instance == "PIN":
+                pins[(instance, pin)] = head.group(1)
+    return components, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout_def")
+    parser.add_argument("--placed", help="placed DEF whose modules the layout must keep")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    settings = open(args.settings).read()
+    module_cells = tcl_setting(settings, "spare_module")
+    kinds = defaultdict(list)
+    for kind, master in zip(module_cells[0::2], module_cells[1::2]):
+        kinds[kind].append(master)
+    tie_masters = set(tcl_setting(settings, "spare_tie_low") + tcl_setting(settings, "spare_tie_high"))
+    reach = float(tcl_setting(settings, "spare_reach")[0])
+    sizes, directions = lef_cells(args.lef)
+    registers = sequential_cells(args.liberty)
+    components, pins = read_def(args.layout_def)
+
+    faults = []
+    modules = defaultdict(list)
+    for name, (master, status, x, y) in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            modules[int(match.group(1))].append(name)
+    if not modules:
+        faults.append("no spare modules")
+
+    def center(name):
+        master, status, x, y = components[name]
+        width, height = sizes[master]
+        return x + width / 2, y + height / 2
+
+    centers = {}
+    for module, names in sorted(modules.items()):
+        prefix = f"spare_{module}_"
+        for kind, masters in kinds.items():
+            for index, master in enumerate(masters):
+                name = f"{prefix}{kind}_{index}"
+                if name not in components:
+                    faults.append(f"{name} is missing")
+                elif components[name][0] != master:
+                    faults.append(f"{name} is a {components[name][0]}, not a {master}")
+        for name in names:
+            master, status, x, y = components[name]
+            if status != "FIXED":
+                faults.append(f"{name} is {status}, not FIXED")
+            if master in tie_masters:
+                continue
+            for pin, direction in directions[master].items():
+                net = pins.get((name, pin))
+                if direction == "INPUT":
+                    tie = net and net.startswith(prefix) and [
+                        instance for (instance, _), other in pins.items()
+                        if other == net and components.get(instance, ("",))[0] in tie_masters]
+                    if not tie:
+                        faults.append(f"{name}/{pin} is not tied within its module ({net})")
+                elif net is not None:
+                    faults.append(f"{name}/{pin} is not open: on {net}")
+        points = [center(name) for name in names]
+        centers[module] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    if args.placed:
+        placed, _ = read_def(args.placed)
+        expected = {name for name in placed if name.startswith("spare_")}
+        found = {name for name in components if name.startswith("spare_")}
+        for name in sorted(expected - found)[:10]:
+            faults.append(f"{name} of the placed layout is gone")
+        if expected - found:
+            faults.append(f"{len(expected - found)} spare cells of the placed layout are gone")
+        for name in sorted(expected & found):
+            if placed[name][1:] != components[name][1:] or placed[name][0] != components[name][0]:
+                faults.append(f"{name} moved or changed since placement")
+
+    farthest, far_register, beyond = 0.0, None, 0
+    register_count = 0
+    for name, (master, status, x, y) in components.items():
+        if master not in registers or name.startswith("spare_"):
+            continue
+        register_count += 1
+        px, py = center(name)
+        distance = min((math.hypot(px - cx, py - cy) for cx, cy in centers.values()), default=math.inf)
+        if distance > farthest:
+            farthest, far_register = distance, name
+        if distance > reach:
+            beyond += 1
+    if not register_count:
+        faults.append("no registers found")
+    if beyond:
+        faults.append(f"{beyond} registers lie further than {reach} um from a spare module, {far_register} at {farthest:.1f} um")
+
+    cells = sum(len(names) for names in modules.values())
+    lines = [f"spares: {len(modules)} modules, {cells} cells in {args.layout_def}",
+             f"spares: {register_count} registers, farthest {far_register} at {farthest:.1f} um from a module centre (reach {reach} um)"]
+    lines += [f"spares: {fault}" for fault in faults[:20]]
+    lines.append(f"spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    print("\n".join(lines))
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
