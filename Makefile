@@ -186,7 +186,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes
+SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes crosstalk
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -433,6 +433,24 @@ path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIG
 	REPORT_CORNER=fast $(PNR) flow/path_report.tcl > $(BUILD)/logs/path_report_fast.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/path_report_fast.log; exit 1; }
 	@cat $(BUILD)/reports/path_report_slow.txt $(BUILD)/reports/path_report_fast.txt
+
+# Crosstalk bound on the final layout and the hand-off parasitics: setup at the slow corner with every coupling
+# capacitance counted twice and hold at the fast corner with none, in both modes, each mode and corner in a
+# session of its own, then the glitch peak of every coupled net against the receivers' noise margin.
+# CROSSTALK_FLAGS=--margin VOLTS replaces the margin, only to see the check fail.
+CROSSTALK_FLAGS ?=
+
+.PHONY: crosstalk
+crosstalk: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@rm -f $(BUILD)/reports/crosstalk*
+	@for mode in func shift; do for corner in slow fast; do \
+		CROSSTALK_MODE=$$mode CROSSTALK_CORNER=$$corner $(PNR) flow/crosstalk.tcl \
+			> $(BUILD)/logs/crosstalk_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/crosstalk_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@python3 flow/crosstalk.py --reports $(BUILD)/reports --views $(VIEWS) --design $(DESIGN) \
+		--environment constraints/environment.sdc $(CROSSTALK_FLAGS)
 
 # Supply feed at the straps' ends only
 # The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file

@@ -1,0 +1,102 @@
+# Final layout timed on the hand-off parasitics with the crosstalk bound, one mode at one corner
+
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+set mode $::env(CROSSTALK_MODE)
+set corner $::env(CROSSTALK_CORNER)
+set reports $build_dir/reports
+file mkdir $reports
+
+# Setup at the slow corner with every coupling capacitance counted twice, as if each neighbour switched
+# against the victim; hold at the fast corner with none, as if each switched with it. The reader adds
+# the factor times each coupling to the net's capacitance to ground.
+set side [dict get {slow max fast min} $corner]
+set check [dict get {max setup min hold} $side]
+set coupling_factor [dict get {slow 2 fast 0} $corner]
+
+# This corner's libraries alone, as in the hand-off views
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+set libraries [dict get $timing_corners $corner]
+set liberty_files [list $platform_dir/lib/[dict get $libraries cells]]
+foreach master $sram_masters {
+    lappend liberty_files $platform_dir/lib/${master}_[dict get $libraries srams].lib
+}
+foreach file $liberty_files {
+    read_liberty $file
+}
+read_db $build_dir/final/$design.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+set spef $build_dir/views/${design}_$corner.spef
+
+# Nominal slack first, for the cost of the bound
+read_spef $spef
+set nominal [worst_slack -$side]
+
+read_spef -coupling_reduction_factor $coupling_factor $spef
+report_parasitic_annotation
+set data [open $reports/crosstalk_${mode}_$corner.data w]
+puts $data "mode $mode"
+puts $data "corner $corner"
+puts $data "check $check"
+puts $data "coupling_factor $coupling_factor"
+puts $data "clock_period [get_property [get_clocks clk] period]"
+foreach file $liberty_files {
+    puts $data "liberty $file"
+}
+puts $data [format "nominal_slack %.4f" $nominal]
+puts $data [format "worst_slack %.4f" [worst_slack -$side]]
+puts $data [format "total_negative_slack %.4f" [total_negative_slack -$side]]
+
+# Worst endpoints, one path each
+set path_ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $path_ends]} {
+    error "no $check path in $mode mode at the $corner corner"
+}
+foreach path_end [lrange $path_ends 0 19] {
+    puts $data [format "path %.4f %s %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+set failing 0
+foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path_end slack] < 0} { incr failing }
+}
+puts $data "failing_endpoints $failing"
+report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $reports/crosstalk_${mode}_$corner.rpt
+
+# Glitch data from the functional sessions
+# Each net's driver and its sharpest edges. The coupling is counted at zero here, so that no aggressor
+# is slowed by its own neighbours.
+if {$mode eq "func"} {
+    read_spef -coupling_reduction_factor 0 $spef
+    set nets [open $reports/crosstalk_nets_$corner.tsv w]
+    puts $nets "net\tdriver\tslew_rise\tslew_fall"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+            set pin [get_pins $name]
+        } else {
+            set name ""
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set name [$bterm getName] }
+            }
+            if {$name eq ""} continue
+            set pin [get_ports $name]
+        }
+        puts $nets [format "%s\t%s\t%.5f\t%.5f" [$net getName] $name \
+            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+    }
+    close $nets
+}
+puts $data "end"
+close $data
