@@ -30,6 +30,7 @@ global_connect
 # Detailed routing within Metal1 to Metal5
 set route_layers [list -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1]]
 detailed_route {*}$route_layers -output_drc $reports/drc_route.rpt -verbose 1
+source flow/crosstalk_repair.tcl
 
 # Setup and hold on extracted wires
 # Hold at the fast corner loses most of its margin between global and extracted wires, so it is
