@@ -23,6 +23,48 @@ require_no_overflow $congestion
 estimate_parasitics -global_routing
 report_corner_slacks
 global_route -start_incremental
+
+# Strong drivers on long runs
+# About half of a routed wire's capacitance is coupling to its neighbours. The crosstalk check counts it twice
+# at setup and lifts a quiet net against its driver's resistance, so a weak cell at the start of a long run is
+# both slowed and exposed. Such a run gets a strong buffer beside its driver, or a repeater becomes a strong
+# one, where the net has less setup slack than the bound may take. Both are kept from the later repairs, which
+# see no coupling and would size them down again.
+set long_run_load 0.03
+set long_run_slack [expr {0.5 * [get_property [get_clocks clk] period]}]
+set strong_buffer sg13g2_buf_4
+set strong_repeaters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set block [ord::get_db_block]
+set long_runs {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match *_1 $cell] && ![dict exists $strong_repeaters $cell]} continue
+    if {[get_property [get_nets [$net getName]] capacitance] < $long_run_load} continue
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $pin slack_max] < $long_run_slack} { lappend long_runs $net }
+}
+set buffers 0
+set resized 0
+foreach net $long_runs {
+    set inst [[$net getFirstOutput] getInst]
+    set cell [[$inst getMaster] getName]
+    if {[dict exists $strong_repeaters $cell]} {
+        replace_cell [get_cells [$inst getName]] [dict get $strong_repeaters $cell]
+        set_dont_touch [get_cells [$inst getName]]
+        incr resized
+    } else {
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $strong_buffer \
+            -buffer_name long_run -location [list [microns $x] [microns $y]]]
+        set_dont_touch $buffer
+        incr buffers
+    }
+}
+puts "long runs: $buffers strong buffers added, $resized repeaters made strong"
+detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
