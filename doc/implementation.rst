@@ -272,6 +272,174 @@ from ``u_post0``'s read registers to the centre. Both figures count the metal fi
 without fill, the same measurement gave 20.9% and 63.4%.
 
 
+Crosstalk
+---------
+
+About half of the block's wire capacitance is coupling to neighbouring wires (311,741 of 634,662 fF in the slow
+view of the 120 MHz layout of release 1.1), so the timing above, which counts every coupling as capacitance to
+ground, says nothing of what switching neighbours do. ``make crosstalk`` bounds it on the final layout and the
+hand-off SPEF, which counts the metal fill.
+
+The timing part runs one session for each mode and corner with that corner's libraries alone, as the views do.
+Setup is timed at the slow corner with every coupling capacitance counted twice, as if each neighbour switched
+against the victim, and hold at the fast corner with none, as if each switched with it. The router reads the
+factor with ``read_spef -coupling_reduction_factor``, which multiplies each coupling of the file and adds it to the
+net's capacitance to ground. ``-keep_capacitive_coupling`` keeps the pairs for ``report_net_couplings`` and changes
+no timing. We measured both on the slow view of the 120 MHz layout of release 1.1 in the functional mode.
+
+.. list-table:: Load of two nets and worst setup slack by coupling factor (slow view, 120 MHz, release 1.1)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Factor 0
+     - Factor 1
+     - Factor 2
+   * - ``_02000_``: 2.059 fF to ground, 0.806 fF coupled
+     - 2.059 fF
+     - 2.865 fF
+     - 3.672 fF
+   * - ``net1039``: 2.966 fF to ground, 14.750 fF coupled
+     - 2.966 fF
+     - 17.717 fF
+     - 32.467 fF
+   * - Worst setup slack, with or without the pairs kept
+     - +1.549 ns
+     - +1.194 ns
+     - -0.493 ns
+
+The capture clock takes the same factor as the launch clock and the data, so the tree's common part is credited
+as usual and a late capture edge helps setup a little. Each session also times the nominal coupling, which gives
+the cost of the bound.
+
+For glitches we take a quiet victim held by its driver while its aggressors switch. The victim's capacitance C is
+its ground and coupling capacitance with its receivers' least pin capacitance. Its holding resistance R is the
+largest slope of the driver's delay over load at the sharpest input edge in the kit's Liberty, held low by the
+fall arc against rising aggressors and high by the rise arc against falling ones, plus the net's wire resistance.
+The slope is the transistor's resistance while it switches, which is higher than when it holds a small glitch. The
+tie cells have no delay tables, and since their output transistors are at least as wide as those of
+``sg13g2_inv_1`` in the kit's cell netlists, they take that inverter's resistance. Each aggressor ramps over its
+full swing in t, its sharpest slew from the same session with the coupling counted at zero, divided by its
+library's slew thresholds (20% to 80% for the cells). An aggressor of coupling Cc adds
+
+    V = Vdd (Cc / C) (tau / t) (1 - exp(-t / tau)),  tau = R C,
+
+at the end of its ramp, and the bound adds these peaks for every aggressor of the victim, as if all switched the
+same way at once. Constants, which the timer gives no edge, never switch. The kit's Liberty has no noise tables
+and no ``input_voltage`` groups for the cells or the SRAMs (only the I/O library has them, for the pads). It gives
+the supply (1.08 V slow, 1.32 V fast), switching thresholds of 50% and slew thresholds of 20% and 80% for the cells
+and 30% and 70% for the SRAMs. We take the lowest slew threshold, 20% of the supply, as the receivers' margin,
+because below it the library does not count a waveform as an edge at all and it lies far below the 50% switching
+point. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
+more than half their capacitance in coupling), so no cut-off by share is needed. The target fails on a negative
+slack or on any peak over the margin, prints its report and writes it to ``reports/crosstalk.txt`` in the grade's
+build folder.
+
+.. list-table:: Crosstalk bound before and after the layout fix (ns, nominal coupling in brackets; run r29)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - 120 MHz, 1.1
+     - 120 MHz, r29
+     - 140 MHz, 1.1
+     - 140 MHz, r29
+   * - Setup, functional, slow, couplings x2
+     - -0.493 (+1.194), 16 ends
+     - +0.623 (+1.398)
+     - -1.299 (+0.226), 551 ends
+     - +0.030 (+0.508)
+   * - Setup, scan shift, slow, couplings x2
+     - +0.110 (+0.442)
+     - +0.106 (+0.394)
+     - -0.303 (+0.198), 489 ends
+     - +0.058 (+0.418)
+   * - Hold, both modes, fast, couplings x0
+     - +0.041 (+0.094)
+     - +0.036 (+0.088)
+     - +0.033 (+0.093)
+     - +0.031 (+0.089)
+   * - Nets over the glitch margin, slow and fast
+     - 4,659 and 3,503
+     - 4,745 and 3,489
+     - 4,937 and 3,757
+     - 5,005 and 3,729
+   * - Of these, nets into clock or asynchronous pins (slow)
+     - 74
+     - 84
+     - 74
+     - 85
+
+The paths that failed the bound ran through long nets driven by weak cells: the buffer chains of the
+``read_done`` selects into the posterior read registers, the scheduler's ``lane_block`` and ``lane_load`` into the
+32 lanes, the shift network's second stage into the lanes and, in the scan shift mode, the reset from ``rst_n``
+against its 4.0 ns bound. A cell of the smallest size drives 75 to 160 fF there, mostly coupled, so doubling the
+coupling added up to 0.8 ns to a single stage (``_41079_``, an ``sg13g2_a221oi_1`` on a 320 um run, went from 1.40
+to 2.22 ns at 120 MHz). The fix strengthens those drivers in two places. At global routing,
+every net whose driver is a cell of the smallest size or a weak repeater, whose load is over 30 fF and whose setup
+slack is under half the period gets a ``sg13g2_buf_4`` beside its driver, or its repeater becomes a strong one,
+and the later repairs keep them (1,084 buffers and 3,152 repeaters at 120 MHz, 1,564 and 3,828 at 140 MHz). After
+detailed routing, setup is repaired once more on the slow extraction read back with every coupling counted twice,
+with 0.3 ns kept for the fill to come, and the changed nets are routed again. The standard-cell area grew by 5.2%
+at 120 MHz and 5.6% at 140 MHz (utilization 53.4% and 53.5%), global routing still ends with no edge over
+capacity, and detailed routing and antennas stay clean.
+
+The glitch bound still fails on both grades. Most victims are long nets behind the smallest flops, buffers and
+AOI cells, which hold with 4.7 to 14 kohm at the slow corner against wires 70 to 80% coupled, so when every
+neighbour switches at once the peak reaches 60 to 70% of the supply. The bound is far from a likely event: with
+only the strongest aggressor of each victim 186 nets (120 MHz) and 177 (140 MHz) stay over 20% of the supply, and
+with the three strongest and a margin of 40% of the supply only 47 and 41 do. Closing it as it stands would take
+a stronger driver or wider spacing on several thousand nets. A finer estimate with timing windows is not made.
+
+The buses into the lanes, on the layouts of run r29, are listed below with each victim's three strongest
+aggressors. The shift network's outputs and the buffers behind them run beside each other and beside the
+posterior read data that enter the shift network, and those are their strongest aggressors. The edge read data
+are short nets of 20 to 36 fF whose aggressors are lane logic; they fail only the glitch margin, by up to 1.9 times.
+
+.. list-table:: Worst victims on the buses into the lanes (slow corner, run r29)
+   :header-rows: 1
+   :widths: 10 22 14 10 44
+
+   * - Grade
+     - Victim
+     - C, coupled
+     - Peak
+     - Strongest aggressors (fF)
+   * - 120 MHz
+     - ``net8702`` (buffer behind ``u_shift.fine``)
+     - 225.2 fF, 58%
+     - 0.499 V
+     - ``net2176`` 35.6, ``u_shift.fine[111]`` 15.3, ``net2455`` 14.5
+   * - 120 MHz
+     - ``u_shift.fine[246]`` (fast corner)
+     - 108.1 fF, 63%
+     - 0.524 V
+     - ``u_shift.fine[226]`` 14.6, ``u_shift.fine[237]`` 12.2, ``net1588`` 13.7
+   * - 140 MHz
+     - ``net8333`` (buffer behind ``u_shift.fine``)
+     - 188.1 fF, 57%
+     - 0.489 V
+     - ``_02728_`` 28.1, ``u_posterior_mem.rdata[240]`` 26.5, ``net4790`` 16.7
+   * - 140 MHz
+     - ``u_shift.fine[207]``
+     - 179.6 fF, 53%
+     - 0.457 V
+     - ``u_shift.fine[237]`` 22.0, ``net1604`` 18.1, ``u_posterior_mem.rdata[227]`` 13.7
+   * - 120 MHz
+     - ``u_edge_mem.rdata[27]``
+     - 35.8 fF, 51%
+     - 0.402 V
+     - ``u_lane[4].u_node.q_store[0][4]`` 4.4, ``_18485_`` 2.3, ``_18484_`` 1.9
+   * - 140 MHz
+     - ``u_edge_mem.rdata[25]``
+     - 28.0 fF, 50%
+     - 0.298 V
+     - ``u_shift.fine[18]`` 8.9, ``u_lane[4].u_node.q_store[2][2]`` 1.9, ``_17625_`` 1.3
+
+Of the shift network's 697 nets (120 MHz) and 677 (140 MHz), 98 and 135 exceed the glitch margin, and of the edge
+read data's 416 and 407, 31 and 18. In timing, no path from either bus fails the bound after the fix.
+
+
 Clock tree
 ----------
 
@@ -428,8 +596,8 @@ Not checked
 * The fill's capacitance in the sign-off's timing, which its extraction leaves out. The flow's extraction counts
   it, about 6% of the wire capacitance, and the hand-off SPEF carries it.
 * The inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
-* Crosstalk. The project's timing counts coupling capacitance as capacitance to ground and computes no crosstalk
-  delay or noise.
+* Crosstalk beyond the bound of ``make crosstalk``. No timing windows or switching directions narrow it, and its
+  glitch part fails on both grades, as the Crosstalk section states.
 * Glitch power, dynamic IR drop and electromigration.
 * Scan capture as a timing mode of its own, and scan-shift timing at the chip level. Only the functional mode is in
   the path tables above.
