@@ -260,3 +260,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r26
      - :doc:`r26_release`
+   * - r29
+     - both grades, crosstalk bound on the 1.1 layouts, then to the hand-off views with the layout fix (no sign-off)
+     - 120: +1.398 (flow, fill counted), +0.623 under the bound; 140: +0.508, +0.030 under the bound
+     - 0
+     - 120: +0.088, +0.036 under the bound; 140: +0.089, +0.031 (flow)
+     - 0
+     - 0 (router)
+     - 120: 770,997 (46,203 cells); 140: 773,978 (46,271 cells)
+     - :doc:`r29_crosstalk`

@@ -1,0 +1,121 @@
+r29: the crosstalk bound on both grades
+=======================================
+
+``make crosstalk`` (commit ``5d0fd68``) times the final layout on the hand-off SPEF with every coupling
+capacitance counted twice for setup at the slow corner and not at all for hold at the fast corner, in both modes,
+and bounds the glitch of every coupled net against 20% of the supply. The implementation notes' Crosstalk section
+gives the method and the measurement of the coupling factor. All runs here used 4 threads, in a build folder that
+started as a copy of the release 1.1 build of both grades.
+
+On the layouts of release 1.1 both grades missed the setup bound, the 120 MHz macro on 16 endpoints and the grade
+on 551 in the functional mode and 489 in the scan shift mode:
+
+.. code-block:: text
+
+   func   slow    setup  x2        +1.194   -0.493  16       u_scheduler.lane_load$_DFF_PP0_/Q          u_lane[2].u_node.posterior_out[2]$_DFFE_PP_/D
+   func   slow    setup  x2        +0.226   -1.299  551      u_posterior_mem.read_done[3]$_DFF_PP0_/Q   u_posterior_mem.rdata[222]$_DFFE_PP_/D
+   shift  slow    setup  x2        +0.198   -0.303  489      rst_n                                      u_output.m_axis_tdata[17]$_DFFE_PP0P_/RESET_B
+
+The failing paths ran through long nets driven by cells of the smallest size, where 60 to 80% of the load is
+coupling: the ``read_done`` select trees of the posterior read registers, ``lane_block`` and ``lane_load`` into the
+lanes, the shift network's outputs and the reset from ``rst_n``. Of the grade's 551 failing ends, 268 started at
+``lane_block`` and 123 at ``u_shift.fine``.
+
+Attempts
+--------
+
+1. Setup repaired after detailed routing on the slow extraction read back with the couplings doubled
+   (``flow/crosstalk_repair.tcl``, then with 0.15 ns kept for the fill). The grade went to -0.202 ns (95 ends) in
+   the functional mode and -0.095 ns (356 ends) in the scan shift mode. The repair sized 200 cells and stopped at
+   -0.09 ns in its own view. It took its buffers back as not worth their area, and the AOI cells at the start of
+   the worst runs (``sg13g2_a221oi_1``) have no larger size.
+2. In addition, ``repair_design -max_wire_length 300`` at global routing. It put 5,174 buffers into 2,947 nets and
+   made both parts worse: -0.520 ns (356 ends), and 9,016 nets over the glitch margin against 4,917. Dropped.
+3. Strong drivers on long runs at global routing (``flow/global_route.tcl``) with the repair of attempt 1. The
+   first setting, nets over 200 um between their pins with less than a quarter of the period in slack, passed the
+   grade by +0.005 ns but left the 120 MHz macro at -0.094 ns, 0.25 ns below the repair's own view after routing
+   (+0.16 ns), which has no fill. With a load over 40 fF, 35% of the period and 0.3 ns kept for the fill, the
+   macro missed by 0.009 ns. With 30 fF and half the period the macro passed and the grade missed by 0.100 ns on
+   weak repeaters at the start of long runs. The repairs after the new drivers see no coupling and had sized many
+   cells down (1,284 in the grade's global-route repair of the first setting), so the new drivers are now kept
+   from them, which gave the result below (commits ``fea78cb`` and ``779200f``).
+
+.. list-table:: Crosstalk bound (ns; ``make crosstalk``)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 1.1
+     - 120 MHz, r29
+     - 140 MHz, 1.1
+     - 140 MHz, r29
+   * - Setup, functional, slow, x2 (nominal)
+     - -0.493 (+1.194)
+     - +0.623 (+1.398)
+     - -1.299 (+0.226)
+     - +0.030 (+0.508)
+   * - Setup, scan shift, slow, x2 (nominal)
+     - +0.110 (+0.442)
+     - +0.106 (+0.394)
+     - -0.303 (+0.198)
+     - +0.058 (+0.418)
+   * - Hold, fast, x0 (nominal)
+     - +0.041 (+0.094)
+     - +0.036 (+0.088)
+     - +0.033 (+0.093)
+     - +0.031 (+0.089)
+   * - Nets over the glitch margin, slow / fast
+     - 4,659 / 3,503
+     - 4,745 / 3,489
+     - 4,937 / 3,757
+     - 5,005 / 3,729
+   * - Standard cells placed, area (um²)
+     - 45,370, 733,007
+     - 46,203, 770,997
+     - 45,781, 732,981
+     - 46,271, 773,978
+
+``make path_report`` passes on both new layouts (+1.398 and +0.508 ns setup, +0.088 and +0.089 ns hold), global
+routing ends with no edge over capacity, and detailed routing, the antenna check and ``make views`` pass. The
+grade's margin under the bound, +0.030 ns, is thin.
+
+The glitch bound fails on both grades before and after, and the fix hardly moves it, since it strengthens only
+nets short of setup slack. The worst victims are long nets behind ``sg13g2_sdfrbpq_1``, ``sg13g2_buf_1``,
+``sg13g2_inv_1`` and ``sg13g2_a221oi_1`` cells (1,242, 797, 586 and 162 of the 120 MHz macro's 4,745), such as
+``u_posterior_mem.rdata[127]`` at 0.670 V with its neighbours ``rdata[101]``, ``rdata[110]`` and ``rdata[126]``. The
+bound lets every neighbour switch the same way at once. With the strongest aggressor alone, 186 nets (120 MHz) and
+177 (140 MHz) stay over 20% of the supply, and with the three strongest and a margin of 40% only 47 and 41. What
+limits it is the number of weakly driven, strongly coupled nets; closing the bound as it stands would take
+stronger drivers or wider spacing on several thousand nets, or a finer estimate with timing windows beside it.
+
+Seen to fail
+------------
+
+On the r29 layout of the 120 MHz macro, ``make GRADE=120 crosstalk CLOCK_PERIOD=7.5`` failed (make exit 2) on the
+timing part:
+
+.. code-block:: text
+
+   crosstalk: FAIL
+     setup slack -0.210 ns in func mode at the slow corner, 5 endpoints
+
+With ``CROSSTALK_FLAGS="--margin 1.0"``, which replaces the noise margin for a test, the same layout passed
+(``crosstalk: pass``, exit 0), so the pass path works. With the real margin it fails on the glitch part on both
+grades, as above.
+
+Output paths
+------------
+
+Read at the slow corner in the functional mode on the release 1.1 layouts with the hand-off parasitics, the latest
+output leaves 3.540 ns after the clock edge at 140 MHz (``m_axis_tdata``) and 3.412 ns at 120 MHz (``scan_out``),
+0.128 ns later. The output registers of ``m_axis_tdata`` sit behind the output clock gate, whose branch reaches
+them at 1.907 ns on average against 1.804 ns (+0.10 ns), and a few registers stand farther from their port buffers
+(``m_axis_tdata[12]`` drives 0.147 pF against 0.085 pF, and its clock to output grows by 0.28 ns). From register to
+port the paths take 0.32 ns against 0.38 ns on average. The slack at the ports stays over 1.36 ns.
+
+Not run or not checked
+----------------------
+
+The sign-off command was not run on the r29 layouts, so DRC, LVS, the ``frozen`` check, equivalence and the
+sign-off's own timing are unchecked for them, as are the scan shift simulation and the project's other checks.
+The capture clock takes the same coupling factor as the data. No timing windows or switching directions narrow
+the bound, and the glitch margin is taken from the Liberty's slew threshold, not from a measured transfer curve.
