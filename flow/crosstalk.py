@@ -373,7 +373,8 @@ def read_session(path):
             summary[key] = float(value)
         else:
             fail(f"{path}: cannot read the line '{line}'")
-    for key in ("check", "coupling_factor", "nominal_slack", "worst_slack", "failing_endpoints", "liberty"):
+    for key in ("check", "coupling_factor", "clock_period", "nominal_slack", "worst_slack", "failing_endpoints",
+                "liberty"):
         if not summary.get(key) and summary.get(key) != 0:
             fail(f"{path} has no {key}")
     return summary
