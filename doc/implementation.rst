@@ -329,8 +329,10 @@ same way at once. Constants, which the timer gives no edge, never switch. The ki
 and no ``input_voltage`` groups for the cells or the SRAMs (only the I/O library has them, for the pads). It gives
 the supply (1.08 V slow, 1.32 V fast), switching thresholds of 50% and slew thresholds of 20% and 80% for the cells
 and 30% and 70% for the SRAMs. We take the lowest slew threshold, 20% of the supply, as the receivers' margin,
-because below it the library does not count a waveform as an edge at all and it lies far below the 50% switching
-point. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
+because below it the library does not count a waveform as an edge at all. It is about half the cells' static
+noise margin: a DC sweep of one input with the kit's transistor models puts the unity-gain points of
+``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` at 0.46 to 0.49 V above ground and 0.45 to 0.48 V below
+the supply at the slow corner (43% to 46% of 1.08 V), and at 41% to 47% of 1.32 V at the fast corner. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
 more than half their capacitance in coupling), so no cut-off by share is needed. The target fails on a negative
 slack or on any peak over the margin, prints its report and writes it to ``reports/crosstalk.txt`` in the grade's
 build folder.
@@ -388,8 +390,9 @@ The glitch bound still fails on both grades. Most victims are long nets behind t
 AOI cells, which hold with 4.7 to 14 kohm at the slow corner against wires 70 to 80% coupled, so when every
 neighbour switches at once the peak reaches 60 to 70% of the supply. The bound is far from a likely event: with
 only the strongest aggressor of each victim 186 nets (120 MHz) and 177 (140 MHz) stay over 20% of the supply, and
-with the three strongest and a margin of 40% of the supply only 47 and 41 do. Closing it as it stands would take
-a stronger driver or wider spacing on several thousand nets. A finer estimate with timing windows is not made.
+with the three strongest and a margin of 40% of the supply only 47 and 41 do. With every aggressor and that
+margin, 694 and 778 nets remain. Closing the bound as it stands would take a stronger driver or wider spacing on
+several thousand nets. A finer estimate with timing windows is not made.
 
 The buses into the lanes, on the layouts of run r29, are listed below with each victim's three strongest
 aggressors. The shift network's outputs and the buffers behind them run beside each other and beside the

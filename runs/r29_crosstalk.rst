@@ -83,7 +83,11 @@ nets short of setup slack. The worst victims are long nets behind ``sg13g2_sdfrb
 ``sg13g2_inv_1`` and ``sg13g2_a221oi_1`` cells (1,242, 797, 586 and 162 of the 120 MHz macro's 4,745), such as
 ``u_posterior_mem.rdata[127]`` at 0.670 V with its neighbours ``rdata[101]``, ``rdata[110]`` and ``rdata[126]``. The
 bound lets every neighbour switch the same way at once. With the strongest aggressor alone, 186 nets (120 MHz) and
-177 (140 MHz) stay over 20% of the supply, and with the three strongest and a margin of 40% only 47 and 41. What
+177 (140 MHz) stay over 20% of the supply, with the three strongest and a margin of 40% only 47 and 41, and with
+every aggressor and a margin of 40%, 694 and 778. The cells' own static margin is at least 41% of the supply: a DC
+sweep of one input of ``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` with the kit's transistor models
+(ngspice, slow models at 125 C and 1.08 V, fast at -40 C and 1.32 V) put the unity-gain points at 0.460 to 0.492 V
+and 0.594 to 0.627 V at the slow corner, and 0.538 to 0.616 V and 0.728 to 0.795 V at the fast corner. What
 limits it is the number of weakly driven, strongly coupled nets; closing the bound as it stands would take
 stronger drivers or wider spacing on several thousand nets, or a finer estimate with timing windows beside it.
 
@@ -118,4 +122,5 @@ Not run or not checked
 The sign-off command was not run on the r29 layouts, so DRC, LVS, the ``frozen`` check, equivalence and the
 sign-off's own timing are unchecked for them, as are the scan shift simulation and the project's other checks.
 The capture clock takes the same coupling factor as the data. No timing windows or switching directions narrow
-the bound, and the glitch margin is taken from the Liberty's slew threshold, not from a measured transfer curve.
+the bound. The glitch margin is the Liberty's slew threshold, and the transfer curves above cover three cells
+with one input switching, not every receiver.
