@@ -331,8 +331,8 @@ the supply (1.08 V slow, 1.32 V fast), switching thresholds of 50% and slew thre
 and 30% and 70% for the SRAMs. We take the lowest slew threshold, 20% of the supply, as the receivers' margin,
 because below it the library does not count a waveform as an edge at all. It is about half the cells' static
 noise margin: a DC sweep of one input with the kit's transistor models puts the unity-gain points of
-``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` at 0.46 to 0.49 V above ground and 0.45 to 0.48 V below
-the supply at the slow corner (43% to 46% of 1.08 V), and at 41% to 47% of 1.32 V at the fast corner. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
+``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` at 0.46 to 0.49 V above ground and 0.45 to 0.49 V below
+the supply at the slow corner (42% to 46% of 1.08 V), and at 40% to 47% of 1.32 V at the fast corner. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
 more than half their capacitance in coupling), so no cut-off by share is needed. The target fails on a negative
 slack or on any peak over the margin, prints its report and writes it to ``reports/crosstalk.txt`` in the grade's
 build folder.

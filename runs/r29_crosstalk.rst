@@ -84,7 +84,7 @@ nets short of setup slack. The worst victims are long nets behind ``sg13g2_sdfrb
 ``u_posterior_mem.rdata[127]`` at 0.670 V with its neighbours ``rdata[101]``, ``rdata[110]`` and ``rdata[126]``. The
 bound lets every neighbour switch the same way at once. With the strongest aggressor alone, 186 nets (120 MHz) and
 177 (140 MHz) stay over 20% of the supply, with the three strongest and a margin of 40% only 47 and 41, and with
-every aggressor and a margin of 40%, 694 and 778. The cells' own static margin is at least 41% of the supply: a DC
+every aggressor and a margin of 40%, 694 and 778. The cells' own static margin is at least 40% of the supply: a DC
 sweep of one input of ``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` with the kit's transistor models
 (ngspice, slow models at 125 C and 1.08 V, fast at -40 C and 1.32 V) put the unity-gain points at 0.460 to 0.492 V
 and 0.594 to 0.627 V at the slow corner, and 0.538 to 0.616 V and 0.728 to 0.795 V at the fast corner. What
