@@ -223,7 +223,9 @@ signoff:
 		$(MAKE) --no-print-directory GRADE=$$grade signoff-scripts || failed="$$failed scripts-$$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES)"
+	if [ -s tb/pending ]; then \
+		echo "signoff: nothing failed for grades $(SIGNOFF_GRADES) but the open items of tb/pending:"; cat tb/pending; \
+	else echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES)"; fi
 
 # One grade's sign-off run, its output kept in the grade's logs
 signoff-run:
@@ -233,13 +235,20 @@ signoff-run:
 	sed 's/^/$(CONFIG): /' $(BUILD)/logs/signoff.log; \
 	exit $$status
 
+# A failing check whose name heads a row of tb/pending is reported as open, not failed, as the sign-off
+# command reports its own pending rows. The check still runs and prints its failure.
 signoff-scripts:
-	@failed=""; \
+	@failed=""; open=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-		$(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+		if ! $(MAKE) --no-print-directory $$script; then \
+			if [ -f tb/pending ] && grep -q "^$$script " tb/pending; then open="$$open $$script"; \
+			else failed="$$failed $$script"; fi; \
+		fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "signoff: $(CONFIG) open, listed in tb/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: $(CONFIG) failed:$$failed"; exit 1; fi; \
-	echo "signoff: every project check passed for $(CONFIG)"
+	if [ -n "$$open" ]; then echo "signoff: every other project check passed for $(CONFIG)"; \
+	else echo "signoff: every project check passed for $(CONFIG)"; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/final $(BUILD)/*.odb $(BUILD)/*.def

@@ -28,7 +28,7 @@ report_corner_slacks
 # Repair
 # The metal fill, laid later, adds about 6% to the wire capacitance and up to 0.25 ns to a path under the
 # bound, so the repair keeps a margin for it.
-set crosstalk_setup_margin 0.3
+set crosstalk_setup_margin 0.45
 set block [ord::get_db_block]
 set before [net_signatures]
 global_route -start_incremental

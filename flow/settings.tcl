@@ -125,6 +125,16 @@ set sram_clock_lead 0.85
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
+# and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
+set reset_pin_names {RESET_B}
+set reset_driver_cells {
+    sg13g2_buf_* sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_* sg13g2_inv_8 sg13g2_inv_16
+}
+set reset_strong_span 50.0
+set reset_spacing_span 100.0
+
 # Global routing
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
 # most pin access beside Metal1's rails, so it keeps the most.
