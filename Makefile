@@ -1,6 +1,7 @@
 # Ambleside-FEC implementation flow
 
 include tools/tools.mk
+include tools/power.mk
 
 DESIGN := ambleside_fec
 
@@ -186,7 +187,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes
+SIGNOFF_SCRIPTS ?= check clock_report xprop scan-final shift_path path_report lanes em
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -452,3 +453,38 @@ feed_ends: $(VIEWS)/power_ends.toml
 ir_ends: feed_ends
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D feed_points=$(FEED_ENDS) -D final=$(FINAL) \
 		-D synth=$(BUILD)/synth -j $(LAYOUT_JOBS) --out $(BUILD)/signoff/ir_ends
+
+# Electromigration
+# The grid is solved at the sign-off's cell powers, which are the typical corner's, and at the slow and fast
+# corners' powers on the same workload, each fed at the sign-off's points and at the strap ends alone. The
+# nets take their charge from the slow and fast hand-off parasitics. The workload's activity and the typical
+# powers come from the sign-off's output folder, which must be of this layout. EM_SCALE below 1 tightens
+# every limit, to see the check fail.
+EM_DIR := $(BUILD)/reports/em
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
+EM_FEEDS := grid signoff/$(DESIGN).power.toml ends $(FEED_ENDS)
+EM_SCALE ?= 1.0
+
+# em_sessions LOG STEM, COMMAND, ITEMS: the command once for each item, side by side, with the item in $$item
+define em_sessions
+	@sessions=""; for item in $(3); do \
+		( $(2) > $(BUILD)/logs/$(1)_$$item.log 2>&1 || { tail -20 $(BUILD)/logs/$(1)_$$item.log; exit 1; } ) & \
+		sessions="$$sessions $$!"; \
+	done; status=0; for session in $$sessions; do wait $$session || status=1; done; exit $$status
+endef
+
+.PHONY: em
+em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	@rm -rf $(EM_DIR) $(BUILD)/reports/em.txt
+	@python3 flow/signoff_inputs.py --name $(CONFIG) --def $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT) \
+		activity/activity.tcl power/instances.tsv
+	@mkdir -p $(EM_DIR) $(BUILD)/logs
+	@cp $(SIGNOFF_OUT)/power/instances.tsv $(EM_DIR)/power_typ.tsv
+	$(call em_sessions,em_power,EM_CORNER=$$item EM_DIR=$(EM_DIR) EM_SPEF=$(VIEWS)/$(DESIGN)_$$item.spef \
+		EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl THREADS=2 $(POWER_ANALYSIS) flow/em_power.tcl,slow fast)
+	$(call em_sessions,em_grid,EM_CORNER=$$item EM_DIR=$(EM_DIR) EM_FEEDS="$(EM_FEEDS)" THREADS=1 \
+		$(POWER_ANALYSIS) flow/em_grid.tcl,typ slow fast)
+	@python3 flow/em_check.py --title "$(CONFIG) at $(CLOCK_PERIOD) ns" --signoff-dir $(SIGNOFF_OUT) \
+		--grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
+		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv \
+		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt

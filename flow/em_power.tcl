@@ -1,0 +1,133 @@
+# Cell powers and net loads of the final layout on the workload's activity, at one corner
+
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+set corner $::env(EM_CORNER)
+set out_dir $::env(EM_DIR)
+file mkdir $out_dir
+
+# Libraries and supply of the corner
+source flow/em_corners.tcl
+set libraries [dict get $em_corners $corner]
+set supply_volts [dict get $libraries volts]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_liberty $platform_dir/lib/[dict get $libraries cells]
+foreach master $sram_masters {
+    read_liberty $platform_dir/lib/${master}_[dict get $libraries srams].lib
+}
+read_def $build_dir/final/$design.def
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+read_spef $::env(EM_SPEF)
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
+# Workload activity
+# The file gives each pin and port its transitions per second and duty, with the hierarchy written
+# with dots. Every entry must land on a pin or port of this netlist.
+set activity_file $::env(EM_ACTIVITY)
+set channel [open $activity_file]
+set entries 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name rate duty]} {
+        set activity([string map {\\ {}} $name]) [list $rate $duty]
+        incr entries
+    }
+}
+close $channel
+if {$entries == 0} {
+    error "no activity entries in $activity_file"
+}
+
+set pins 0
+foreach pin [get_pins *] {
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    incr pins
+    if {![info exists activity($name)]} continue
+    lassign $activity($name) rate duty
+    set_power_activity -pins $pin -density [expr {$rate * 1e-9}] -duty $duty
+    set applied($name) 1
+}
+
+# A clock's port keeps the clock's activity, and an output takes its driver's
+foreach port [get_ports *] {
+    set name [string map {\\ {}} [get_full_name $port]]
+    if {![info exists activity($name)]} continue
+    set applied($name) 1
+    if {$name in $clock_ports || [get_property $port direction] ne "input"} continue
+    lassign $activity($name) rate duty
+    set_power_activity -input_ports $port -density [expr {$rate * 1e-9}] -duty $duty
+}
+puts [format "activity: %d of %d entries applied, %d pins in the netlist" [array size applied] $entries $pins]
+foreach name [array names activity] {
+    if {![info exists applied($name)]} {
+        error "the activity entry $name names no pin or port of the netlist"
+    }
+}
+
+# Cell powers
+set total 0.0
+set table [open $out_dir/power_$corner.tsv w]
+puts $table "instance\ttotal_w"
+foreach inst [get_cells *] {
+    set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+    puts $table "[string map {\\ {}} [get_full_name $inst]]\t$watts"
+    set total [expr {$total + $watts}]
+}
+close $table
+puts [format "power %s: %.3f mW at %.2f V" $corner [expr {$total * 1e3}] $supply_volts]
+
+# Net loads
+# The charge of a transition is the net's wire and pin capacitance at the corner's supply. The
+# driver's fastest transition bounds the pulse width of that charge.
+set table [open $out_dir/nets_$corner.tsv w]
+puts $table "net\tclock\tdriver\tdensity_per_s\tduty\torigin\twire_f\tpin_f\tslew_ns\tvolts"
+set scene [sta::cmd_scene]
+set count 0
+set undriven 0
+foreach net [get_nets *] {
+    if {[$net is_power] || [$net is_ground]} continue
+    set drivers {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} { lappend drivers [list pin $pin] }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "input"} { lappend drivers [list port $port] }
+    }
+    if {[llength $drivers] > 1} {
+        error "net [get_full_name $net] has [llength $drivers] drivers"
+    }
+    # An undriven net carries no switching current and is listed as such
+    if {![llength $drivers]} {
+        puts $table [join [list [string map {\\ {}} [get_full_name $net]] 0 - 0 0 undriven 0 0 0 $supply_volts] \t]
+        incr undriven
+        continue
+    }
+    lassign [lindex $drivers 0] kind driver
+    set key [string map {\\ {} / .} [get_full_name $driver]]
+    if {[info exists activity($key)]} {
+        lassign $activity($key) density duty
+        set origin workload
+    } else {
+        lassign [get_property $driver activity] density duty origin
+    }
+    set slew [expr {min([get_property $driver slew_min_rise], [get_property $driver slew_min_fall])}]
+    if {$kind eq "port"} {
+        set clock [expr {[get_full_name $driver] in $clock_ports}]
+    } else {
+        set clock [expr {[llength [get_property $driver clocks]] > 0}]
+    }
+    puts $table [join [list [string map {\\ {}} [get_full_name $net]] $clock [string map {\\ {}} [get_full_name $driver]] \
+        $density $duty $origin [$net wire_capacitance $scene max] [$net pin_capacitance $scene max] $slew $supply_volts] \t]
+    incr count
+}
+close $table
+puts "nets: $count driven, $undriven undriven"
