@@ -253,6 +253,19 @@ fix that the specification now carries, and the test or run that covers it.
      - Run r23 and ``make survivors``: eleven resets placed in the timing passes, by ``rst_n`` and by ``bist_en``,
        compared with the unchanged RTL at every port in every cycle.
 
+   * - R29
+     - Electromigration was not analysed. The sign-off measures static drop and power but no current density,
+       so neither the grid nor the clock tree, whose trunk nets carry up to 0.34 pF and make two transitions
+       every cycle, had been held to the kit's current limits.
+     - low
+     - ``make em`` solves every rail, strap and via of both supply nets at the sign-off's power and at the slow
+       and fast corners', fed at the TopMetal2 grid's points and at the strap ends, and bounds every net's
+       average current from its extracted capacitance and workload activity. It fails on any element over the
+       kit's average limit. The worst are 12.9% of the limit in the grid and 23.8% in the clock tree. The kit
+       gives no RMS limit, and against the average limit as a stand-in the clock trunks reach 282%, so the RMS
+       stays open.
+     - Run r30 on both grades, and ``make em`` in every ``make signoff``. Seen failing with ``EM_SCALE=0.1``.
+
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
 read paths registered at the macro pins, the shift network in two stages, the port budgets, the outline, the pin

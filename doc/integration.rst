@@ -318,6 +318,86 @@ cells, so the rows are filled with plain fill cells only (``sg13g2_fill_*``). An
 come from the chip, outside the block or in its pads.
 
 
+Electromigration
+----------------
+
+The block's wires and vias are held to the kit's current limits, from the SG13G2 Process Specification (Rev.
+1.2, section 2.15) for 11 years at 105 °C with under 0.01% failures. The document gives one maximum for each
+metal and via and no RMS or peak limit for any layer, so each maximum is applied to the average current.
+
+.. list-table:: Average current limits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 0.36 mA for widths of 0.16 to 0.36 um, 1 mA/um above
+   * - Metal2 to Metal5
+     - 0.6 mA for widths of 0.2 to 0.3 um, 2 mA/um above
+   * - TopMetal1
+     - 15 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2 (the chip's)
+     - 10 mA per cut
+
+``make em`` checks the final layout in two parts and fails if any element is over its limit. It reads the
+workload's activity and the typical cell powers from the sign-off's output folder of the same layout, so in
+``make signoff`` it runs after the sign-off, and on its own it fails when that folder is missing or holds
+another layout.
+
+The grid part solves VDD and VSS with every rail, strap and via, the SRAMs' supply pins and the cells' supply
+pins, at three sets of cell powers on the sustained workload: the sign-off's own at the typical corner (28.6 mW
+at 120 MHz) and the slow and fast corners' from the same activity (24.1 and 35.4 mW). Each set is fed once at
+the points of the TopMetal2 grid and once at the strap ends alone. The slow corner draws less current than the
+typical one and the fast corner (1.32 V) the most, so the fast figures below bound the others, although the
+limits are given at 105 °C. The chip's TopVia2 array at a feed point carries at most 0.83 mA, and one cut would
+do.
+
+The net part takes every net's wire and pin capacitance from the slow and fast hand-off parasitics and its
+transitions per second from the workload. Each transition moves the charge C·V through the wire next to the
+driver, so C·V times the transitions per second is the average current there, charging and discharging counted
+alike. That current is laid on the net's narrowest wire of each layer and on each of its vias, so every segment
+is judged with at least its own current. For RMS and peak, each transition is taken as a triangle as wide as
+the driver's fastest 20 to 80% transition, which overstates both. Each grid figure below names the corner,
+feed and net of its solve.
+
+.. list-table:: Worst element as % of its average limit (run r30, layouts of release 1.1)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Element
+     - 120 MHz macro
+     - 140 MHz grade
+   * - Grid rail or strap
+     - 12.1%: Metal1 rail, 53 uA in 0.44 um (fast, strap ends, VDD)
+     - 12.9%: Metal1 rail, 57 uA in 0.44 um (fast, strap ends, VSS)
+   * - Grid via
+     - 3.0%: TopVia1, 83 uA in 2 cuts (fast, strap ends, VDD)
+     - 3.5%: TopVia1, 98 uA in 2 cuts (fast, strap ends, VDD)
+   * - Feed point on a TopMetal1 strap
+     - 2.1%: 0.71 mA (fast, strap ends)
+     - 2.5%: 0.83 mA (fast, strap ends)
+   * - Clock net
+     - 23.8%: ``clknet_0_clk_root12067``, 95 uA in a single-cut Via1 (fast)
+     - 22.6%: ``clknet_7_9_0_clk_root11835``, 90 uA in a single-cut Via1 (fast)
+   * - Signal net
+     - 1.7%: ``net1944``, 6.7 uA in a single-cut Via1 (slow)
+     - 1.8%: ``net4728``, 6.4 uA in a 0.16 um Metal1 wire (slow)
+   * - Clock net, RMS against the average limit (not judged)
+     - 148% at slow, 282% at fast (``clknet_0_clk_root12067``, 1.13 mA)
+     - 146% at slow, 274% at fast (``clknet_2_0_0_clk_root11835``, 1.10 mA)
+
+With the TopMetal2 grid and the sign-off's own power, the worst rail takes 10.6% of its limit at 120 MHz. Signal
+nets stay within 35% of the average limit even in RMS. The RMS of the clock tree is open: the kit gives no RMS
+limit, and measured against the average limit as a stand-in, 9 clock nets at the slow corner and 67 at the fast
+one exceed it at 120 MHz (17 and 113 in the 140 MHz grade), all in the single-cut Via1 next to a clock buffer.
+An RMS limit from the foundry of at least 1.13 mA for a single Via1 cut would cover both grades as laid out.
+
+
 Metal density and fill
 ----------------------
 

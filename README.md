@@ -87,4 +87,5 @@ a synthesis tool, a router, a simulator and an equivalence checker, named with t
 | `make scan-final`, `make xprop`, `make clock_report`, `make check` | The project's own checks, one at a time |
 | `make shift_path`, `make path_report`, `make lanes` | Reports for the implementation notes: the shift network's wire share, the worst path of each group, the lane groups |
 | `make ir_ends` | The sign-off's power and drop checks with the straps fed at their ends only |
+| `make em` | Electromigration of the final layout: grid and net currents against the kit's limits, after the sign-off run of that layout |
 | `make survivors` | The model and differential RTL runs behind the answers to the mutants that survive the bench |
