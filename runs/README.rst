@@ -260,3 +260,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r26
      - :doc:`r26_release`
+   * - r30
+     - electromigration of the r26 layouts (``make em``, both grades): PASS, worst 23.8% of a limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r30_em`
