@@ -269,3 +269,13 @@ its cause and fix, is in the file named in the last column.
      - 0 (router)
      - 120: 770,997 (46,203 cells); 140: 773,978 (46,271 cells)
      - :doc:`r29_crosstalk`
+
+   * - r30
+     - electromigration of the r26 layouts (``make em``, both grades): PASS, worst 23.8% of a limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r30_em`
