@@ -72,13 +72,19 @@ puts $data "failing_endpoints $failing"
 report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     > $reports/crosstalk_${mode}_$corner.rpt
 
+proc finite {time} {
+    expr {[string is double -strict $time] && abs($time) < 1e20}
+}
+
+# Extreme of a list of times in ns, or "none" for an empty one
+proc extreme {which times} {
+    if {![llength $times]} { return none }
+    format %.4f [tcl::mathfunc::$which {*}$times]
+}
+
 # Glitch data from the functional sessions
-# Each net's driver and its sharpest edges. The coupling is counted at zero here, so that no aggressor
-# is slowed by its own neighbours.
 if {$mode eq "func"} {
-    read_spef -coupling_reduction_factor 0 $spef
-    set nets [open $reports/crosstalk_nets_$corner.tsv w]
-    puts $nets "net\tdriver\tslew_rise\tslew_fall"
+    set drivers {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set driver [$net getFirstOutput]
@@ -93,9 +99,49 @@ if {$mode eq "func"} {
             if {$name eq ""} continue
             set pin [get_ports $name]
         }
-        puts $nets [format "%s\t%s\t%.5f\t%.5f" [$net getName] $name \
-            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+        lappend drivers [$net getName] $name $pin
     }
+
+    # Late edge of each driver's switching window and its setup requirement, with every coupling counted
+    # twice as in the setup bound. The timer gives INF for a pin that no clocked path reaches.
+    read_spef -coupling_reduction_factor 2 $spef
+    set late {}
+    foreach {net name pin} $drivers {
+        set arrival {}
+        set required {}
+        foreach edge {rise fall} {
+            set time [get_property $pin arrival_max_$edge]
+            if {![finite $time]} continue
+            lappend arrival $time
+            set slack [get_property $pin slack_max_$edge]
+            if {[finite $slack]} { lappend required [expr {$time + $slack}] }
+        }
+        dict set late $net [list [extreme max $arrival] [extreme min $required]]
+    }
+
+    # Each driver and its sharpest edges, with the early edge of its window and its hold requirement. The
+    # coupling is counted at zero here, so that no aggressor is slowed by its own neighbours.
+    read_spef -coupling_reduction_factor 0 $spef
+    set nets [open $reports/crosstalk_nets_$corner.tsv w]
+    puts $nets "net\tdriver\tslew_rise\tslew_fall"
+    set windows [open $reports/crosstalk_windows_$corner.tsv w]
+    puts $windows "net\tarrival_min\tarrival_max\trequired_min\trequired_max"
+    foreach {net name pin} $drivers {
+        puts $nets [format "%s\t%s\t%.5f\t%.5f" $net $name \
+            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+        set arrival {}
+        set required {}
+        foreach edge {rise fall} {
+            set time [get_property $pin arrival_min_$edge]
+            if {![finite $time]} continue
+            lappend arrival $time
+            set slack [get_property $pin slack_min_$edge]
+            if {[finite $slack]} { lappend required [expr {$time - $slack}] }
+        }
+        lassign [dict get $late $net] arrival_max required_max
+        puts $windows [join [list $net [extreme min $arrival] $arrival_max [extreme max $required] $required_max] "\t"]
+    }
+    close $windows
     close $nets
 }
 puts $data "end"
