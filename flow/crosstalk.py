@@ -1,4 +1,5 @@
-"""Crosstalk bound of the final layout: timing under the coupling factors, and the glitch peak of every coupled net."""
+"""Crosstalk bound of the final layout: timing under the coupling factors, the glitch peak of every coupled net,
+and a timing-window estimate beside the glitch bound."""
 
 import argparse
 import math
@@ -341,15 +342,170 @@ def glitches(corner, parasitics, libraries, nets, port_cell, margin):
         wire = parasitics.wire_resistance[net] / 1000.0
         value, cell = holding[net]
         worst = None
+        levels = {}
         for held, aggressors, level in (("fall", "rise", "low"), ("rise", "fall", "high")):
             peak, parts = glitch_peak(voltage, total, couplings, value[held] + wire, ramps[aggressors])
+            levels[level] = {"peak": peak, "aggressors": parts, "tau": (value[held] + wire) * total,
+                             "ramps": ramps[aggressors]}
             if worst is None or peak > worst["peak"]:
                 worst = {"peak": peak, "aggressors": parts, "level": level, "resistance": value[held] + wire}
         worst.update(net=net, cell=cell, corner=corner, total=total, coupled=sum(couplings.values()),
                      share=sum(couplings.values()) / total, ratio=worst["peak"] / margin,
-                     sensitive=any(load in sensitive for load in loads))
+                     sensitive=any(load in sensitive for load in loads), levels=levels)
         results[net] = worst
     return results, voltage
+
+
+# Timing windows
+# An estimate beside the bound, which alone decides. Each aggressor switches at most once a cycle within
+# [arrival_min, arrival_max + ramp] of its driver, and only those whose windows meet at one instant add their
+# peaks. A window that runs past the cycle's end also meets the early windows of the next cycle.
+
+WINDOW_HEADER = ["net", "arrival_min", "arrival_max", "required_min", "required_max"]
+
+
+def read_windows(path):
+    if not path.exists():
+        fail(f"{path} is missing")
+    rows = path.read_text().splitlines()
+    if not rows or rows[0].split("\t") != WINDOW_HEADER:
+        fail(f"{path} has no header")
+    windows = {}
+    for row in rows[1:]:
+        fields = row.split("\t")
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            windows[plain(fields[0])] = tuple(None if field == "none" else float(field) for field in fields[1:])
+        except ValueError:
+            fail(f"{path}: cannot read the line '{row}'")
+    return windows
+
+
+def window_verdict(start, end, required_min, required_max, period):
+    """Whether a glitch over [start, end] corrupts a capture, as "setup" or "hold", or None if it settles.
+
+    The victim must hold still from each setup requirement to the hold requirement of the same capture edge,
+    which is required_min one period later. Without a hold requirement only the setup instants count.
+    """
+    if required_min is None:
+        required_min = required_max - period
+    cycle = math.floor((start - required_max) / period)
+    if start < required_min + (cycle + 1) * period:
+        return "hold"
+    if end > required_max + (cycle + 1) * period:
+        return "setup"
+    return None
+
+
+def windowed(level, windows, victim, period, margin):
+    """Largest peak of the aggressors that switch at one instant, and the verdict of every overlap over the margin."""
+    always, events = [], []
+    for part, aggressor, _ in level["aggressors"]:
+        early, late = windows[aggressor][:2]
+        if early is None or late is None:
+            always.append((part, -math.inf, math.inf))
+            continue
+        end = late + level["ramps"][aggressor]
+        if end - early >= period:
+            always.append((part, early, end))
+            continue
+        for shift in (-period, 0.0, period):
+            index = len(events) // 2
+            events += [(early + shift, 0, index, part, end + shift), (end + shift, 1, index, part, early + shift)]
+    events.sort(key=lambda event: event[:2])
+
+    # Sweep over the window edges, starts before ends at one instant since the windows are closed
+    base = sum(part for part, _, _ in always)
+    active, total = {}, base
+    best = {"peak": base, "members": list(always)}
+    overlaps = [(base, list(always))] if base > margin else []
+    for position, (time, kind, index, part, other) in enumerate(events):
+        if kind == 1:
+            active.pop(index)
+            total -= part
+            continue
+        active[index] = (part, time, other)
+        total += part
+        following = events[position + 1] if position + 1 < len(events) else None
+        if following and following[0] == time and following[1] == 0:
+            continue
+        if total > best["peak"]:
+            best = {"peak": total, "members": always + list(active.values())}
+        if total > margin:
+            overlaps.append((total, always + list(active.values())))
+
+    # Span of each overlap over the margin, to three time constants past its last ramp, shifted by whole
+    # periods to start within the first cycle
+    _, _, required_min, required_max = windows[victim]
+    settle = 3 * level["tau"]
+    harmful = None
+    for total, members in sorted(overlaps, key=lambda overlap: -overlap[0]):
+        start = min(member[1] for member in members)
+        end = max(member[2] for member in members) + settle
+        if start == -math.inf:
+            verdict = "aggressor window unknown"
+        elif required_max is None:
+            verdict = "victim without timing"
+        else:
+            verdict = window_verdict(start, end, required_min, required_max, period)
+        if verdict:
+            harmful = (verdict, start, end)
+            break
+    members = best["members"]
+    span = (min(member[1] for member in members), max(member[2] for member in members) + settle) if members else None
+    if harmful:
+        span = harmful[1:]
+    if span and not math.isinf(span[0]):
+        shift = math.floor(span[0] / period) * period
+        span = (span[0] - shift, span[1] - shift)
+    return {"peak": best["peak"], "overlapping": len(members), "verdict": harmful[0] if harmful else None,
+            "span": span}
+
+
+VERDICTS = ("clock or asynchronous pin", "victim without timing", "aggressor window unknown", "setup", "hold")
+ESTIMATE_COLUMNS = ("corner", "net", "driver", "cell", "level", "bound", "peak", "margin", "aggressors", "overlapping",
+                    "span_start", "span_end", "required_min", "required_max", "verdict")
+
+
+def time_text(time):
+    return "none" if time is None or math.isinf(time) else f"{time:.3f}"
+
+
+def span_text(span):
+    return "unknown" if span is None or math.isinf(span[0]) else f"{span[0]:.2f} to {span[1]:.2f}"
+
+
+def required_text(required):
+    return f"{time_text(required[0])}, {time_text(required[1])}"
+
+
+def estimate_field(row, column):
+    if column in ("span_start", "span_end"):
+        return time_text(row["span"][column == "span_end"] if row["span"] else None)
+    if column in ("required_min", "required_max"):
+        return time_text(row["required"][column == "required_max"])
+    if column in ("bound", "peak", "margin"):
+        return f"{row[column]:.4f}"
+    if column == "verdict":
+        return row[column] or "no"
+    return str(row[column])
+
+
+def estimate(corner, over, windows, nets, period, margin):
+    """The window estimate of every victim over the margin in the bound, one row each."""
+    rows = []
+    for result in over:
+        outcomes = [windowed(level, windows, result["net"], period, margin) | {"level": name}
+                    for name, level in result["levels"].items() if level["peak"] > margin]
+        outcome = max(outcomes, key=lambda outcome: (outcome["verdict"] is not None, outcome["peak"]))
+        if result["sensitive"] and outcome["peak"] > margin:
+            outcome["verdict"] = "clock or asynchronous pin"
+        rows.append(outcome | {"corner": corner, "net": result["net"], "driver": nets[result["net"]][0],
+                               "cell": result["cell"], "bound": result["peak"], "margin": margin,
+                               "aggressors": len(result["levels"][outcome["level"]]["aggressors"]),
+                               "required": windows[result["net"]][2:]})
+    return rows
 
 
 def read_session(path):
@@ -424,6 +580,7 @@ def main():
     # Glitch bound at each corner, on the functional sessions' edges
     port_cell = port_driver(arguments.environment)
     worst = {}
+    estimates, summaries = [], []
     parasitics = None
     for corner in CORNERS:
         libraries = [Library(path) for path in sessions["func", corner]["liberty"]]
@@ -445,6 +602,23 @@ def main():
         for result in over:
             failures.append(f"glitch of {result['peak']:.3f} V on {result['net']} at the {corner} corner "
                             f"(margin {margin:.3f} V)")
+
+        windows = read_windows(arguments.reports / f"crosstalk_windows_{corner}.tsv")
+        missing = [net for net in parasitics.coupling if net not in windows]
+        if missing:
+            fail(f"{corner}: {len(missing)} coupled nets have no timing window, such as {missing[0]}")
+        found = estimate(corner, over, windows, nets, sessions["func", corner]["clock_period"], margin)
+        estimates += found
+        overlapping = [row for row in found if row["peak"] > margin]
+        reasons = {}
+        for row in overlapping:
+            if row["verdict"]:
+                reasons[row["verdict"]] = reasons.get(row["verdict"], 0) + 1
+        harmful = sum(reasons.values())
+        summaries.append(f"{corner.capitalize()} corner: {len(over)} victims over the margin in the bound, "
+                         f"{len(overlapping)} with window-overlapping aggressors only, {harmful} harmful by the window "
+                         f"test" + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in VERDICTS
+                                                     if reason in reasons) + ")." if harmful else "."))
         for net, result in results.items():
             if net not in worst or result["ratio"] > worst[net]["ratio"]:
                 worst[net] = result
@@ -469,6 +643,24 @@ def main():
                   f"{sum(1 for member in members if member['ratio'] > 1)} over the margin", "",
                   table(["Victim", "Corner", "C (fF)", "Coupled", "Peak (V)", "Of margin", "Strongest aggressors (fF)"],
                         rows), ""]
+
+    # Window estimate, which never passes a net that the bound fails
+    harmful = {}
+    for row in sorted(estimates, key=lambda row: -row["peak"] / row["margin"]):
+        if row["verdict"] and row["net"] not in harmful:
+            harmful[row["net"]] = row
+    ranked = list(harmful.values())
+    rows = [[r["net"], r["cell"], r["corner"], f"{r['bound']:.3f}", f"{r['peak']:.3f}",
+             f"{r['overlapping']} of {r['aggressors']}", span_text(r["span"]), required_text(r["required"]),
+             r["verdict"]] for r in ranked[:8]]
+    lines += ["Timing windows, an estimate beside the bound (the bound alone decides)", ""] + summaries + [""]
+    if rows:
+        lines += [table(["Victim", "Driver", "Corner", "Bound (V)", "Windows (V)", "Aggressors", "Span (ns)",
+                         "Required (ns)", "Harmful by"], rows), ""]
+    with open(arguments.reports / "crosstalk_estimate.tsv", "w") as tsv:
+        tsv.write("\t".join(ESTIMATE_COLUMNS) + "\n")
+        for row in estimates:
+            tsv.write("\t".join(estimate_field(row, column) for column in ESTIMATE_COLUMNS) + "\n")
 
     lines.append("crosstalk: FAIL" if failures else "crosstalk: pass")
     lines += [f"  {failure}" for failure in failures[:12]]
