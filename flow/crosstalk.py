@@ -382,18 +382,22 @@ def read_windows(path):
     return windows
 
 
+def frame(start, required_max, period):
+    """Whole periods to take off a span so that it starts less than a period before the setup requirement."""
+    return (math.floor((start - required_max) / period) + 1) * period
+
+
 def window_verdict(start, end, required_min, required_max, period):
     """Whether a glitch over [start, end] corrupts a capture, as "setup" or "hold", or None if it settles.
 
     The victim must hold still from each setup requirement to the hold requirement of the same capture edge,
-    which is required_min one period later. Without a hold requirement only the setup instants count.
+    which is required_min one period later. Without a hold requirement only the setup instants count. Times
+    equal to the 0.1 ps of the windows file meet their requirement.
     """
-    if required_min is None:
-        required_min = required_max - period
-    cycle = math.floor((start - required_max) / period)
-    if start < required_min + (cycle + 1) * period:
+    shift = frame(start, required_max, period)
+    if required_min is not None and start - shift < required_min - 1e-6:
         return "hold"
-    if end > required_max + (cycle + 1) * period:
+    if end - shift > required_max + 1e-6:
         return "setup"
     return None
 
@@ -435,8 +439,8 @@ def windowed(level, windows, victim, period, margin):
         if total > margin:
             overlaps.append((total, always + list(active.values())))
 
-    # Span of each overlap over the margin, to three time constants past its last ramp, shifted by whole
-    # periods to start within the first cycle
+    # Span of each overlap over the margin, to three time constants past its last ramp, given in the cycle
+    # of the victim's requirements
     _, _, required_min, required_max = windows[victim]
     settle = 3 * level["tau"]
     harmful = None
@@ -457,7 +461,7 @@ def windowed(level, windows, victim, period, margin):
     if harmful:
         span = harmful[1:]
     if span and not math.isinf(span[0]):
-        shift = math.floor(span[0] / period) * period
+        shift = frame(span[0], required_max, period) if required_max is not None else 0.0
         span = (span[0] - shift, span[1] - shift)
     return {"peak": best["peak"], "overlapping": len(members), "verdict": harmful[0] if harmful else None,
             "span": span}
