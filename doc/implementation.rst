@@ -392,7 +392,138 @@ neighbour switches at once the peak reaches 60 to 70% of the supply. The bound i
 only the strongest aggressor of each victim 186 nets (120 MHz) and 177 (140 MHz) stay over 20% of the supply, and
 with the three strongest and a margin of 40% of the supply only 47 and 41 do. With every aggressor and that
 margin, 694 and 778 nets remain. Closing the bound as it stands would take a stronger driver or wider spacing on
-several thousand nets. A finer estimate with timing windows is not made.
+several thousand nets.
+
+A finer estimate with timing windows is made beside the bound and never changes its verdict. The functional
+sessions write each driver's switching window, from its earliest arrival to its latest over both edges, with its
+setup requirement (the latest arrival plus the setup slack) and hold requirement (the earliest arrival less the
+hold slack), the tightest over the two edges. The late edge and the setup requirement are timed with every
+coupling counted twice and the early edge and the hold requirement with none, so each window is the widest that
+coupling can make. A pin that no clocked path reaches has no window. We assume the one functional clock, windows
+from the same session's timing, and an aggressor that switches at most once a cycle, anywhere from its earliest
+arrival to its latest arrival plus its full ramp. For every victim over the margin in the bound a sweep over the
+window edges, taken modulo the period, finds the instant at which the overlapping aggressors give the largest peak
+by the bound's formula. Every instant whose overlapping sum is over the margin gives a glitch span, from the
+earliest arrival of those aggressors to the latest arrival plus ramp of any of them and three time constants of
+the victim. A glitch on data does no harm if it starts after the hold requirement and settles before the setup
+requirement, so a victim counts as harmful when a span reaches past its setup requirement or starts before its
+hold requirement. It also counts as harmful when it feeds a clock or asynchronous pin, whatever the time, and
+when the victim has no setup requirement or an aggressor no window. The estimate leaves out the propagation of
+a glitch through the gates behind the victim, so a harmful glitch is still only a bound on its receivers. It also
+leaves out switching directions from the testbench, the receivers' filtering of short pulses and the tail of a
+glitch once its aggressor's window has closed. ``make crosstalk`` prints the figures under the bound's and writes
+every victim's row to ``reports/crosstalk_estimate.tsv``.
+
+.. list-table:: Glitch victims by the bound and by the window estimate (run r29)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Victims
+     - 120 MHz, slow
+     - 120 MHz, fast
+     - 140 MHz, slow
+     - 140 MHz, fast
+   * - Over the margin in the bound
+     - 4,672
+     - 3,439
+     - 5,052
+     - 3,798
+   * - Over it with window-overlapping aggressors only
+     - 3,938
+     - 2,918
+     - 4,350
+     - 3,295
+   * - Harmful by the window test
+     - 1,960
+     - 865
+     - 2,443
+     - 971
+   * - Of these, into clock or asynchronous pins
+     - 0
+     - 0
+     - 1
+     - 3
+   * - Of these, without a requirement or a window
+     - 57
+     - 50
+     - 42
+     - 35
+   * - Of these, past the setup requirement
+     - 1,303
+     - 10
+     - 1,693
+     - 26
+   * - Of these, before the hold requirement
+     - 600
+     - 805
+     - 707
+     - 907
+
+The windows remove about one victim in six, because most aggressors of a victim are launched by the same clock edge
+and their windows overlap early in the cycle. The spans are long, since the window of a net behind deep logic runs
+from its shortest path to its longest and a weak aggressor with a late window stretches the span of a strong
+glitch. The hold verdicts are mostly close, with the earliest aggressor a median of 0.17 ns (slow) and 0.08 ns
+(fast) ahead of the victim's hold requirement at 120 MHz, because the aggressors leave their registers on the same
+edge as the victim's own data. The harmful victims gather on the parallel buses around the SRAMs and in the lanes.
+At the slow corner of the 120 MHz macro 295 are behind the edge memory's BIST read data, 287 behind the posterior
+read data, 239 behind lane registers, 213 behind the BIST write data and 103 behind the history read data, counted
+by the register behind the repeaters. The worst of them are listed below. The victims into clock or asynchronous
+pins at 140 MHz are a spare flop's tie net to its clock pin (slow) and three buffered nets from one tie cell to the
+``RESET_B`` pins of posterior read and lane registers without a reset (fast). Victims without a requirement are
+mostly the scan enable's distribution, which is constant in the functional mode, and the SRAMs' BIST enables.
+
+.. list-table:: Worst harmful victims by the window estimate (slow corner, times in ns, run r29)
+   :header-rows: 1
+   :widths: 10 30 18 10 16 16
+
+   * - Grade
+     - Victim, behind
+     - Driver
+     - Peak
+     - Span
+     - Hold, setup
+   * - 120 MHz
+     - ``u_edge_mem.bist_rdata[183]``
+     - ``sg13g2_sdfrbpq_1``
+     - 0.720 V
+     - 1.82 to 7.53
+     - 1.148, 4.515
+   * - 120 MHz
+     - ``u_history_mem.hist_rdata[34]``
+     - ``sg13g2_sdfrbpq_1``
+     - 0.692 V
+     - 1.17 to 8.01
+     - 1.144, 6.510
+   * - 120 MHz
+     - ``u_bist.write_data[35]``
+     - ``sg13g2_sdfrbpq_1``
+     - 0.687 V
+     - 1.51 to 9.58
+     - 1.520, 3.744
+   * - 120 MHz
+     - ``_29630_``, BIST read multiplexer
+     - ``sg13g2_a221oi_1``
+     - 0.628 V
+     - 1.37 to 8.88
+     - 1.140, 8.690
+   * - 140 MHz
+     - ``net2075``, ``u_scheduler.post_addr[1]``
+     - ``sg13g2_inv_1``
+     - 0.748 V
+     - 2.03 to 6.91
+     - 1.442, 6.005
+   * - 140 MHz
+     - ``net3209``, ``u_bist.write_data[57]``
+     - ``sg13g2_inv_1``
+     - 0.712 V
+     - 1.57 to 7.35
+     - 1.332, 6.060
+   * - 140 MHz
+     - ``_28151_``, BIST read multiplexer
+     - ``sg13g2_nor2b_1``
+     - 0.694 V
+     - 1.98 to 8.22
+     - 1.074, 7.206
 
 The buses into the lanes, on the layouts of run r29, are listed below with each victim's three strongest
 aggressors. The shift network's outputs and the buffers behind them run beside each other and beside the
@@ -599,8 +730,9 @@ Not checked
 * The fill's capacitance in the sign-off's timing, which its extraction leaves out. The flow's extraction counts
   it, about 6% of the wire capacitance, and the hand-off SPEF carries it.
 * The inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
-* Crosstalk beyond the bound of ``make crosstalk``. No timing windows or switching directions narrow it, and its
-  glitch part fails on both grades, as the Crosstalk section states.
+* Crosstalk beyond the bound of ``make crosstalk``, whose glitch part fails on both grades. The timing-window
+  estimate beside it leaves out glitch propagation through gates, switching directions from the testbench and the
+  receivers' filtering, as the Crosstalk section states.
 * Glitch power, dynamic IR drop and electromigration.
 * Scan capture as a timing mode of its own, and scan-shift timing at the chip level. Only the functional mode is in
   the path tables above.
