@@ -15,6 +15,7 @@ BUILD ?= build
 CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
+CROSSTALK_OPEN := glitch-data
 FOOTPRINT_DEF :=
 unexport FOOTPRINT_DEF
 else ifeq ($(GRADE),140)
@@ -23,6 +24,7 @@ BUILD ?= build/grade_140
 CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
+CROSSTALK_OPEN := glitch-data glitch-sensitive
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 else
@@ -236,13 +238,23 @@ signoff-run:
 	sed 's/^/$(CONFIG): /' $(BUILD)/logs/signoff.log; \
 	exit $$status
 
-# A failing check whose name heads a row of tb/pending is reported as open, not failed, as the sign-off
-# command reports its own pending rows. The check still runs and prints its failure.
+# open_status NAME, COMMAND: runs a check's script; its exit status 3, a miss of open kinds alone, leaves
+# $(BUILD)/reports/NAME.open behind, and any failure still fails the target
+define open_status
+	@rm -f $(BUILD)/reports/$(1).open
+	@status=0; $(2) || status=$$?; \
+	if [ $$status -eq 3 ]; then touch $(BUILD)/reports/$(1).open; fi; exit $$status
+endef
+
+# A check that ran in full and found only misses of the kinds it was told are open leaves NAME.open in the
+# reports (exit status 3 of its script, see open_status). Such a check is reported as open, not failed, if
+# its name heads a row of tb/pending, as the sign-off command reports its own pending rows.
 signoff-scripts:
-	@failed=""; open=""; \
+	@rm -f $(BUILD)/reports/*.open; failed=""; open=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		if ! $(MAKE) --no-print-directory $$script; then \
-			if [ -f tb/pending ] && grep -q "^$$script " tb/pending; then open="$$open $$script"; \
+			if [ -f $(BUILD)/reports/$$script.open ] && [ -f tb/pending ] && grep -q "^$$script " tb/pending; then \
+				open="$$open $$script"; \
 			else failed="$$failed $$script"; fi; \
 		fi; \
 	done; \
@@ -473,8 +485,8 @@ crosstalk: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)
 			> $(BUILD)/logs/crosstalk_$${mode}_$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD)/logs/crosstalk_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@python3 flow/crosstalk.py --reports $(BUILD)/reports --views $(VIEWS) --design $(DESIGN) \
-		--environment constraints/environment.sdc $(CROSSTALK_FLAGS)
+	$(call open_status,crosstalk,python3 flow/crosstalk.py --reports $(BUILD)/reports --views $(VIEWS) \
+		--design $(DESIGN) --environment constraints/environment.sdc --open $(CROSSTALK_OPEN) $(CROSSTALK_FLAGS))
 
 # Supply feed at the straps' ends only
 # The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file
@@ -546,7 +558,7 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl THREADS=2 $(POWER_ANALYSIS) flow/em_power.tcl,slow fast)
 	$(call em_sessions,em_grid,EM_CORNER=$$item EM_DIR=$(EM_DIR) EM_FEEDS="$(EM_FEEDS)" THREADS=1 \
 		$(POWER_ANALYSIS) flow/em_grid.tcl,typ slow fast)
-	@python3 flow/em_check.py --title "$(CONFIG) at $(CLOCK_PERIOD) ns" --signoff-dir $(SIGNOFF_OUT) \
-		--grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
+	$(call open_status,em,python3 flow/em_check.py --title "$(CONFIG) at $(CLOCK_PERIOD) ns" \
+		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv \
-		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt
+		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)

@@ -23,6 +23,10 @@ FAMILIES = {
 }
 
 
+# Kinds of miss: negative slack of a check in a mode, and glitches into clock or asynchronous pins or into data
+KINDS = ["setup-func", "setup-shift", "hold-func", "hold-shift", "glitch-sensitive", "glitch-data"]
+
+
 def fail(message):
     sys.exit("crosstalk: " + message)
 
@@ -560,8 +564,10 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--environment", required=True, help="SDC that sets the input ports' driving cell")
     parser.add_argument("--margin", type=float, help="noise margin in volts in place of the Liberty's, to test the check")
+    parser.add_argument("--open", nargs="*", default=[], choices=KINDS,
+                        help="kinds of miss that stand open: the check then exits with 3 if it finds no other")
     arguments = parser.parse_args()
-    lines, failures = [], []
+    lines, failures, kinds = [], [], set()
 
     # Timing under the bound
     sessions = {}
@@ -574,6 +580,7 @@ def main():
                          f"{summary['nominal_slack']:+.3f}", f"{summary['worst_slack']:+.3f}",
                          f"{summary['failing_endpoints']:.0f}", start, end])
             if summary["worst_slack"] < 0:
+                kinds.add(f"{summary['check']}-{mode}")
                 failures.append(f"{summary['check']} slack {summary['worst_slack']:+.3f} ns in {mode} mode at the "
                                 f"{corner} corner, {summary['failing_endpoints']:.0f} endpoints")
     period = sessions["func", "slow"]["clock_period"]
@@ -604,6 +611,7 @@ def main():
                      f"the most {100 * shares[0]['share']:.0f}% ({shares[0]['net']}). {len(over)} over the margin, "
                      f"{sum(1 for r in over if r['sensitive'])} of them into clock or asynchronous pins.")
         for result in over:
+            kinds.add("glitch-sensitive" if result["sensitive"] else "glitch-data")
             failures.append(f"glitch of {result['peak']:.3f} V on {result['net']} at the {corner} corner "
                             f"(margin {margin:.3f} V)")
 
@@ -666,14 +674,23 @@ def main():
         for row in estimates:
             tsv.write("\t".join(estimate_field(row, column) for column in ESTIMATE_COLUMNS) + "\n")
 
-    lines.append("crosstalk: FAIL" if failures else "crosstalk: pass")
+    # A miss of a kind named open leaves the check open rather than failed; any other kind fails it
+    status = 0
+    if failures:
+        others = sorted(kinds - set(arguments.open))
+        status = 1 if others else 3
+        verdict = (f"crosstalk: FAIL, kinds not open: {', '.join(others)}" if others else
+                   f"crosstalk: OPEN, every miss is of a kind named open: {', '.join(sorted(kinds))}")
+        lines.append(verdict)
+    else:
+        lines.append("crosstalk: pass")
     lines += [f"  {failure}" for failure in failures[:12]]
     if len(failures) > 12:
         lines.append(f"  and {len(failures) - 12} more")
     report = "\n".join(lines) + "\n"
     (arguments.reports / "crosstalk.txt").write_text(report)
     print(report, end="")
-    sys.exit(1 if failures else 0)
+    sys.exit(status)
 
 
 if __name__ == "__main__":

@@ -8,9 +8,9 @@ set corner $::env(CROSSTALK_CORNER)
 set reports $build_dir/reports
 file mkdir $reports
 
-# Setup at the slow corner with every coupling capacitance counted twice, as if each neighbour switched
-# against the victim; hold at the fast corner with none, as if each switched with it. The reader adds
-# the factor times each coupling to the net's capacitance to ground.
+# Setup at the slow corner and hold at the fast corner, each with every coupling capacitance counted twice
+# on the late side, as if each neighbour switched against the victim, and at zero on the early side, as if
+# each switched with it. The reader adds the factor times each coupling to the net's capacitance to ground.
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 set coupling_factor [dict get {slow 2 fast 0} $corner]
@@ -40,8 +40,32 @@ set spef $build_dir/views/${design}_$corner.spef
 read_spef $spef
 set nominal [worst_slack -$side]
 
-read_spef -coupling_reduction_factor $coupling_factor $spef
-report_parasitic_annotation
+# The bound: late timing with every coupling counted twice and early timing with none, so that at setup the
+# data is slowed while the capture clock is not, and at hold the capture clock is slowed while the data is not
+read_spef -max -coupling_reduction_factor 2 $spef
+read_spef -min -coupling_reduction_factor 0 $spef
+
+# Every driver with a load has its parasitics. The spare cells' open outputs drive nothing.
+set annotation $reports/crosstalk_annotation_${mode}_$corner.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set listed 0
+set loaded {}
+set channel [open $annotation]
+foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> instance pin]} continue
+    incr listed
+    set iterm [[$block findInst $instance] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend loaded "$instance/$pin" }
+}
+close $channel
+if {![regexp {Found (\d+) unannotated} [read [set channel [open $annotation]]] -> found] || $found != $listed} {
+    error "cannot read the annotation report $annotation"
+}
+close $channel
+if {[llength $loaded]} {
+    error "[llength $loaded] drivers with loads have no parasitics in $spef, such as [lindex $loaded 0]"
+}
 set data [open $reports/crosstalk_${mode}_$corner.data w]
 puts $data "mode $mode"
 puts $data "corner $corner"

@@ -537,12 +537,14 @@ def main():
         if len(failures) > 20:
             say(f"EM FAIL: {len(failures) - 20} more")
     else:
-        say("EM PASS: every grid element and every net within its average limit")
+        say("EM OPEN: every grid element and every net within its average limit; RMS not judged, since the kit "
+            "gives no RMS limit for any layer")
     text = "\n".join(lines) + "\n"
     with open(options.report, "w") as report:
         report.write(text)
     sys.stdout.write(text)
-    return 1 if failures else 0
+    # The missing RMS limits leave the check open even when every average is within its limit
+    return 1 if failures else 3
 
 
 def describe(kind, entry):
