@@ -1,34 +1,47 @@
-# Setup repair against the crosstalk bound on the routed wires, sourced by the routing stage
+# Setup and hold repair against the crosstalk bound on the routed wires, sourced by the routing stage
 
-# Slow rules
-# The crosstalk check times setup on the slow view's parasitics, extracted with the sign-off's capacitance
-# scaling of 1.12, and counts every coupling capacitance twice. The repair sees the same.
-set crosstalk_rules $reports/rcx_slow_crosstalk.rules
-set nominal [open $platform_dir/rcx_patterns.rules]
-set scaled [open $crosstalk_rules w]
-set table ""
-while {[gets $nominal line] >= 0} {
-    if {[lindex $line 0] eq "Metal"} {
-        set table [lindex $line 2]
-    } elseif {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
-        lassign $line distance coupling fringe resistance
-        set line [list $distance [expr {$coupling * 1.12}] [expr {$fringe * 1.12}] $resistance]
+# Rules of each corner
+# The crosstalk check times on the hand-off views' parasitics, extracted with the sign-off's capacitance
+# scaling of 1.12 at the slow corner and 0.88 at the fast one. The repair reads the same, with every
+# coupling counted twice on the late side and at zero on the early side, as the check does.
+proc scaled_rules {file scale} {
+    global platform_dir
+    set nominal [open $platform_dir/rcx_patterns.rules]
+    set scaled [open $file w]
+    set table ""
+    while {[gets $nominal line] >= 0} {
+        if {[lindex $line 0] eq "Metal"} {
+            set table [lindex $line 2]
+        } elseif {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lassign $line distance coupling fringe resistance
+            set line [list $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+        }
+        puts $scaled $line
     }
-    puts $scaled $line
+    close $nominal
+    close $scaled
 }
-close $nominal
-close $scaled
 
-set crosstalk_spef $reports/route_crosstalk.spef
-extract_parasitics -ext_model_file $crosstalk_rules
-write_spef $crosstalk_spef
-read_spef -coupling_reduction_factor 2 $crosstalk_spef
+set crosstalk_spefs {}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set rules $reports/rcx_${corner}_crosstalk.rules
+    scaled_rules $rules $scale
+    set spef $reports/route_crosstalk_$corner.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    lappend crosstalk_spefs $spef
+}
+foreach {corner} {slow fast} spef $crosstalk_spefs {
+    read_spef -corner $corner -max -coupling_reduction_factor 2 $spef
+    read_spef -corner $corner -min -coupling_reduction_factor 0 $spef
+}
 report_corner_slacks
 
 # Repair
 # The metal fill, laid later, adds about 6% to the wire capacitance and up to 0.25 ns to a path under the
 # bound, so the repair keeps a margin for it.
 set crosstalk_setup_margin 0.45
+set crosstalk_hold_margin 0.05
 set block [ord::get_db_block]
 set before [net_signatures]
 global_route -start_incremental
@@ -62,6 +75,9 @@ dict for {name size} $upsized {
 puts "crosstalk repair: [dict size $upsized] buffers and inverters on paths within $crosstalk_setup_margin ns sized up"
 detailed_placement
 repair_timing -setup -setup_margin $crosstalk_setup_margin
+
+# Hold with the capture clock slowed by its neighbours and the data not, at both corners
+repair_timing -hold -hold_margin $crosstalk_hold_margin
 detailed_placement
 check_placement -verbose
 report_corner_slacks
@@ -78,4 +94,4 @@ dict for {name signature} [net_signatures] {
 puts "crosstalk repair: $touched nets to route again"
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/drc_route_crosstalk.rpt -verbose 1
-file delete $crosstalk_spef
+file delete {*}$crosstalk_spefs
