@@ -253,6 +253,31 @@ fix that the specification now carries, and the test or run that covers it.
      - Run r23 and ``make survivors``: eleven resets placed in the timing passes, by ``rst_n`` and by ``bist_en``,
        compared with the unchanged RTL at every port in every cycle.
 
+   * - R27
+     - Crosstalk was unbounded while the 140 MHz grade kept 0.226 ns of setup margin with the fill counted, 3.2%
+       of its period, across the shift network's parallel buses. About half of the wire capacitance is coupling.
+       Timed on release 1.1's layouts with every coupling counted twice, setup fails by 0.493 ns at 120 MHz (16
+       endpoints) and by 1.299 ns at 140 MHz (551), and a quiet victim held by its driver peaks at up to 0.74 V
+       against 20% of the 1.08 V supply, 86 such victims driving asynchronous reset pins.
+     - medium
+     - ``make crosstalk`` times both grades with couplings doubled at the slow corner and removed at the fast
+       one, and bounds every net's glitch. The layout now puts strong drivers on long weakly driven runs, sizes
+       up the repeaters of paths near the bound after routing, and sizes and spaces the reset distribution.
+       Both grades then meet the bound's functional setup and every hold, and no net into an asynchronous pin of
+       the 120 MHz macro is over the margin. The glitch bound still fails on several thousand data nets in both
+       grades, and the grade's scan-shift reset paths miss by about 0.13 ns with couplings doubled. Both stand
+       in ``tb/pending``.
+     - Runs r29 and r31, and ``make crosstalk`` in every ``make signoff``. Seen failing with the period
+       shortened to 7.5 ns at 120 MHz.
+   * - R28
+     - The block had no spare cells, so a fix after tape-out would need new base layers.
+     - medium
+     - 78 spare modules in the 120 MHz macro and 81 in the grade, placed before the clock tree, fixed and kept
+       do-not-touch, leave every register within 150 um of a module. A trial change inverted ``phase_valid``
+       through a spare inverter in metal alone.
+     - Run r28: ``make spares`` on both final layouts, seen failing with one module removed, and
+       ``make spare_trial``, where the sign-off's ``frozen`` check with ``base_layers`` found no cell changed and
+       its equivalence check proved the changed RTL.
    * - R29
      - Electromigration was not analysed. The sign-off measures static drop and power but no current density,
        so neither the grid nor the clock tree, whose trunk nets carry up to 0.34 pF and make two transitions
@@ -265,6 +290,93 @@ fix that the specification now carries, and the test or run that covers it.
        gives no RMS limit, and against the average limit as a stand-in the clock trunks reach 282%, so the RMS
        stays open.
      - Run r30 on both grades, and ``make em`` in every ``make signoff``. Seen failing with ``EM_SCALE=0.1``.
+   * - R30
+     - The 140 MHz grade's outputs leave up to 0.12 ns later than the 120 MHz macro's at the slow corner, and the
+       cause had not been read.
+     - low
+     - None needed. On release 1.1's layouts the latest output of the grade leaves at 3.540 ns
+       (``m_axis_tdata``) against 3.412 ns (``scan_out``) at 120 MHz. The ``m_axis_tdata`` registers sit behind
+       the output unit's clock gate, whose branch reaches them 0.10 ns later than the registers' mean, and a few
+       of them lie further from their port buffers (``m_axis_tdata[12]`` drives 0.147 pF against 0.085 pF). Every
+       output still meets its budget by more than 1.36 ns.
+     - The output paths of both grades read at the slow corner (run r29).
+   * - R31
+     - None of the bench's resets lands in a timing pass, so a fault that only such a reset shows would pass the
+       bench.
+     - low
+     - Open. The bench is locked for this release. The differential runs of r23 place eleven resets in timing
+       passes and find no port that differs, which covers the two survivors concerned but is not a bench test.
+     - Open; ``make survivors`` (run r23) only.
+   * - R32
+     - ``make signoff-scripts`` reported a failing check as open whenever a row of ``tb/pending`` began with its
+       name, and the ``crosstalk`` row covered the whole target. With its reports folder missing,
+       ``flow/crosstalk.py`` stopped with exit 1, and ``signoff-scripts`` still printed the check as open and
+       ended with exit 0. A crashed session, a missing SPEF or a new setup miss would have passed the same way.
+     - high
+     - The check is told which kinds of miss stand open (``CROSSTALK_OPEN`` of each grade: setup or hold in a
+       mode, glitches into clock or asynchronous pins, glitches into data). It exits with 3 only when it ran in
+       full and every miss is of an open kind, the make target then leaves ``reports/crosstalk.open``, and
+       ``signoff-scripts`` reports a check as open only with that file and a ``tb/pending`` row of its name. Any
+       other failure fails ``make signoff``. ``make em`` works the same way.
+     - Run r31. A missing reports folder and a hold miss, which no grade names open, were each seen to fail.
+   * - R33
+     - Each crosstalk session read the SPEF with one coupling factor, so the capture clock took the factor of
+       the launch clock and the data. Setup at x2 made the capture edge late and hold at x0 made it early, and
+       both favoured the check. Estimated from the drivers' delay slopes, the grade's worst hold path under the
+       bound (+0.011 ns) would fall to about -0.013 ns with its capture branch at x2.
+     - high
+     - Each session now reads the SPEF twice, for late timing with every coupling counted twice and for early
+       timing with none, so setup takes the capture clock at x0 and hold takes it at x2, and the common part
+       of the tree is credited as before. Timed so, the 120 MHz layout of r29's attempt 5 missed hold by
+       0.097 ns on 20 endpoints, input ports and scan hops. The crosstalk repair after routing now reads the
+       parasitics of both corners the same way and repairs hold as well as setup.
+     - Run r31 on both grades.
+   * - R34
+     - ``flow/crosstalk.tcl`` printed the parasitic annotation report and read nothing from it. Each session
+       reported 859 unannotated drivers, and a net without parasitics is timed with no wire at all.
+     - medium
+     - The sessions list the unannotated drivers and fail on any that drives a load. The 859 are the 858 open
+       outputs of the spare cells and one tie cell whose net has no load, so none of them is timed wrongly.
+     - Run r31, in every crosstalk session of both grades.
+   * - R35
+     - The kit gives no RMS or peak limit, and ``make em`` reported both without judging them, so ``make
+       signoff`` ended with every check passed while the single-cut Via1 at the clock buffers' outputs carries
+       up to 282% of its average limit in RMS at the fast corner.
+     - medium
+     - ``make em`` stays open while the kit gives no RMS limit (exit status 3, as in R32), and ``tb/pending``
+       names the item with its worst figure and the limit that would cover it (1.13 mA for one Via1 cut).
+     - Run r31; open.
+   * - R36
+     - The 150 um criterion was measured in a straight line from a register's centre to the mean of its nearest
+       module's cell centres, and no document stated the measure. The Manhattan distance to the nearest spare
+       flop, which sets the length of an ECO wire, reaches 192 um on the 120 MHz layout, and 407 of 5,997
+       registers are over 150 um by it (377 in the grade).
+     - low
+     - The implementation notes state the measure and give the Manhattan figure. The design keeps the
+       straight-line criterion.
+     - ``make spares`` (run r28).
+   * - R37
+     - Without ``--placed``, as CI runs it, ``flow/spare_check.py`` has no list of modules and fails on a
+       removed one only when a register falls out of reach. Any one of 33 of the 78 modules can be removed with
+       every register still within reach.
+     - low
+     - None in CI. The final check compares every spare with the placed layout, and the placement stage fails
+       when a register lies out of reach.
+     - ``make spares`` on the final layout in every ``make signoff``; open in CI.
+   * - R38
+     - The kit's current limits hold for 11 years at 105 C, and the notes took the fast corner's figures, at
+       -40 C, as the bound of the others. The slow corner runs at 125 C, where the kit gives no limit.
+     - low
+     - None needed for the figures: the worst clock net takes 21.9% of its average limit at the slow corner.
+       The integration notes say that the limits are not derated to 125 C and give that factor of four.
+     - Run r30.
+   * - R39
+     - The spare cells were in the flow but in no document, ``runs/`` had no record of the trial, and the
+       README still said there was no ``tb/pending``.
+     - low
+     - The implementation and integration notes' spare-cell sections, run record r28 and the README of release
+       1.2.
+     - This release's documents.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -284,3 +396,11 @@ specification, and R19, R20, R22 and R23 added fill, checks or views for chip in
 
 R24 to R26 come from a reading of release 1.0 before the 140 MHz grade. R24 added a check of the timing with the
 fill counted, and R25 and R26 settled two mutant survivors by simulation. None of them changed the RTL.
+
+R27 to R31 come from a reading of release 1.1 before the tape-out base. R27 to R29 added the crosstalk bound, the
+spare cells and the electromigration check, R30 needed no change, and R31 stays open while the bench is locked.
+
+R32 to R39 come from a reading of the spare-cell stage and the crosstalk and electromigration checks before
+release 1.2, by someone who had no part in them. Each case was shown on the layouts of both grades, on their
+reports, or by feeding a check a bad input. R32 to R35 changed the checks, R33 also the crosstalk repair, and the
+rest the documents.

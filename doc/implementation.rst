@@ -281,10 +281,11 @@ ground, says nothing of what switching neighbours do. ``make crosstalk`` bounds 
 hand-off SPEF, which counts the metal fill.
 
 The timing part runs one session for each mode and corner with that corner's libraries alone, as the views do.
-Setup is timed at the slow corner with every coupling capacitance counted twice, as if each neighbour switched
-against the victim, and hold at the fast corner with none, as if each switched with it. The router reads the
-factor with ``read_spef -coupling_reduction_factor``, which multiplies each coupling of the file and adds it to the
-net's capacitance to ground. ``-keep_capacitive_coupling`` keeps the pairs for ``report_net_couplings`` and changes
+Setup is timed at the slow corner and hold at the fast one. Late timing counts every coupling capacitance twice,
+as if each neighbour switched against the victim, and early timing counts none, as if each switched with it, so at
+setup the data is slowed while the capture clock is not, and at hold the capture clock is slowed while the data is
+not. The router reads the factor with ``read_spef -coupling_reduction_factor``, once with ``-max`` and once with
+``-min``, and the factor multiplies each coupling of the file and adds it to the net's capacitance to ground. ``-keep_capacitive_coupling`` keeps the pairs for ``report_net_couplings`` and changes
 no timing. We measured both on the slow view of the 120 MHz layout of release 1.1 in the functional mode.
 
 .. list-table:: Load of two nets and worst setup slack by coupling factor (slow view, 120 MHz, release 1.1)
@@ -308,9 +309,11 @@ no timing. We measured both on the slow view of the 120 MHz layout of release 1.
      - +1.194 ns
      - -0.493 ns
 
-The capture clock takes the same factor as the launch clock and the data, so the tree's common part is credited
-as usual and a late capture edge helps setup a little. Each session also times the nominal coupling, which gives
-the cost of the bound.
+The tree's common part is credited as usual. Each session also times the nominal coupling, which gives the cost
+of the bound, and fails on any driver with a load that has no parasitics. The report classes each miss as setup
+or hold in a mode, a glitch into a clock or asynchronous pin, or a glitch into data. The target fails on any miss,
+but ends open rather than failed when every miss is of a kind that ``CROSSTALK_OPEN`` names for the grade and
+``tb/pending`` lists the check.
 
 For glitches we take a quiet victim held by its driver while its aggressors switch. The victim's capacitance C is
 its ground and coupling capacitance with its receivers' least pin capacitance. Its holding resistance R is the
@@ -721,6 +724,88 @@ With the fill counted the margin is 0.226 ns, 3.2% of the period. The scan shift
 4.0 ns bound, the same as at 120 MHz.
 
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a fix after tape-out can be made in the metal masks
+alone. They come in modules of ten logic cells and four tie cells, and every register of the design must have a
+module within 150 um of its centre. The distance is measured in a straight line from the register's centre to
+the mean of the module's cell centres. Measured as a Manhattan distance to the nearest spare flop, which sets the
+length of a change's wire, the worst register of the 120 MHz layout lies 192 um away, and 407 of 5,997 lie over
+150 um.
+
+.. list-table:: One spare module
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_2``
+     - 1 each
+     - tied low
+   * - ``sg13g2_buf_8``
+     - 1
+     - tied low
+   * - ``sg13g2_sdfrbp_1``, the scan flop with reset of the chains
+     - 1
+     - ``RESET_B`` tied high, ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - each drives at most eight inputs, the library's fanout limit
+
+Every output is left open, and one module takes 214 um2. A square grid leaves no point further than its pitch
+over the square root of two from a node, so the pitch can be at most 212 um. We split the core into 10 columns and
+7 lines, 198.6 by 189.0 um, which leaves at most 137 um in open rows. Nodes over a macro or outside the rows get no
+module. That leaves registers further away at the band's edges beside the inner macros and in the read channels,
+and each register still more than 135 um from a module gets a module of its own at its place. The 15 um kept in
+hand covers legalization and the small moves of the later stages.
+
+The modules are placed in the legalize stage, after global placement, scan stitching and the first electrical
+repair and before the clock tree. Legalization puts each cell at the nearest free site, and the stage then fixes
+every spare cell and marks it and its tie nets do-not-touch, so repair, the tree, hold repair, fill and the ECO
+stage neither move, resize nor remove them. The stage fails if a register lies beyond 150 um. The spare flops
+stay out of the scan chains, so the chain lengths are those of release 1.1.
+
+.. list-table:: Spare modules (run r28)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Modules, on the grid and added
+     - 78 (50 and 28)
+     - 81 (50 and 31)
+   * - Cells
+     - 1,092
+     - 1,134
+   * - Farthest register from a module centre
+     - 135.5 um
+     - 136.1 um
+
+``make spares`` reads the final DEF and holds it to the placed one. It counts the modules and their cells, checks
+that every input is tied within its own module and every output is open, that no spare has moved or changed since
+placement, and that every register lies within 150 um of a module centre. It runs in CI on both grades' placed
+DEFs, where the comparison with the placed layout is left out. On a copy of the final DEF with module 40 removed it
+failed with 14 cells gone and 27 registers up to 167.5 um from a module.
+
+Neither equivalence check needs a setting for the spares. A spare flop has constant inputs and no load, so the
+comparison drops it, and the sign-off's equivalence counts the same 5,997 registers as before.
+
+A trial change shows that the spares serve (``make spare_trial``, run r28). On a scratch copy of the 120 MHz final
+layout, the output buffer of ``phase_valid`` was made to drive the nearest unused spare inverter, 108.7 um away,
+and the inverter's output took the port's net. The metal fill came off, the four touched nets were routed again
+with no violation, and the fill went back with the flow's rules. The sign-off command's ``frozen`` check with
+``keep = ["base_layers"]`` against the unchanged layout found no cell added, removed, resized or moved and four
+nets rerouted, and its equivalence check proved the changed layout equal to the RTL with ``phase_valid``
+inverted (a patch applied to a copy). The trial is not part of the release.
+
+
 Not checked
 -----------
 
@@ -733,7 +818,8 @@ Not checked
 * Crosstalk beyond the bound of ``make crosstalk``, whose glitch part fails on both grades. The timing-window
   estimate beside it leaves out glitch propagation through gates, switching directions from the testbench and the
   receivers' filtering, as the Crosstalk section states.
-* Glitch power, dynamic IR drop and electromigration.
+* Glitch power and dynamic IR drop. Electromigration is checked against the kit's average limits only, since the
+  kit gives no RMS limit, as the integration notes state.
 * Scan capture as a timing mode of its own, and scan-shift timing at the chip level. Only the functional mode is in
   the path tables above.
 * The project's extraction differs from the sign-off's, mainly by the fill, and the path tables and wire share

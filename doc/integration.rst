@@ -344,7 +344,9 @@ metal and via and no RMS or peak limit for any layer, so each maximum is applied
    * - TopVia2 (the chip's)
      - 10 mA per cut
 
-``make em`` checks the final layout in two parts and fails if any element is over its limit. It reads the
+``make em`` checks the final layout in two parts and fails if any element is over its limit. Otherwise it ends
+open, because the RMS of the clock tree cannot be judged without an RMS limit, and ``tb/pending`` lists it. It
+reads the
 workload's activity and the typical cell powers from the sign-off's output folder of the same layout, so in
 ``make signoff`` it runs after the sign-off, and on its own it fails when that folder is missing or holds
 another layout.
@@ -353,8 +355,9 @@ The grid part solves VDD and VSS with every rail, strap and via, the SRAMs' supp
 pins, at three sets of cell powers on the sustained workload: the sign-off's own at the typical corner (28.6 mW
 at 120 MHz) and the slow and fast corners' from the same activity (24.1 and 35.4 mW). Each set is fed once at
 the points of the TopMetal2 grid and once at the strap ends alone. The slow corner draws less current than the
-typical one and the fast corner (1.32 V) the most, so the fast figures below bound the others, although the
-limits are given at 105 °C. The chip's TopVia2 array at a feed point carries at most 0.83 mA, and one cut would
+typical one and the fast corner (1.32 V) the most. The limits hold at 105 °C and are not derated here. At the
+slow corner, 125 °C, the worst element takes 21.9% of its limit, so the check holds there as long as the kit's
+limit at 125 °C is at least a quarter of that at 105 °C. The chip's TopVia2 array at a feed point carries at most 0.83 mA, and one cut would
 do.
 
 The net part takes every net's wire and pin capacitance from the slow and fast hand-off parasitics and its
@@ -651,3 +654,47 @@ test enable back to the port. ``scan_mode`` takes
 capturing, and a reset must follow any use of test mode. The sign-off times scan shift with both inputs at 1
 (``constraints/shift.sdc``). Capture is not timed as a mode of its own. In functional mode both inputs must be
 held low.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both grades carry spare modules for changes after tape-out, 78 in the 120 MHz macro and 81 in the 140 MHz grade
+(run r28). The layout pictures mark each module with a square. Every register lies within 150 um of a
+module, and the implementation notes list the cells of a module and how they are placed.
+
+.. list-table:: Names in the final netlist and DEF
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Name
+     - Object
+   * - ``spare_M_inv_0``, ``spare_M_inv_1``
+     - inverters of module M
+   * - ``spare_M_nand2_0``, ``spare_M_nor2_0``, ``spare_M_and2_0``, ``spare_M_or2_0``, ``spare_M_xor2_0``,
+       ``spare_M_mux2_0``, ``spare_M_buf_0``
+     - gates and the strong buffer
+   * - ``spare_M_flop_0``
+     - scan flop with reset
+   * - ``spare_M_tielow_0`` to ``spare_M_tielow_2``, ``spare_M_tiehigh_0``
+     - tie cells, driving the nets ``spare_M_low_0`` to ``spare_M_low_2`` and ``spare_M_high_0``
+
+The spares are fixed and marked do-not-touch. A change takes a spare by first clearing that mark on the cell and
+its tie net, then moving the input pins from the tie net to the new signals and hanging the outputs on their
+loads. The cells stay where they are, so only wires and vias change. The route that ``make spare_trial`` follows
+on a scratch copy of the final layout is:
+
+#. Remove the metal fill.
+#. Start incremental global routing, make the connections, and delete the wires of every net whose pins changed,
+   the tie net included.
+#. End incremental global routing and run the detailed router on those nets.
+#. Put the fill back with the rules of the metal fill stage, and write the DEF and the netlist.
+#. Run the sign-off command's ``frozen`` check with ``keep = ["base_layers"]`` against the released layout, and
+   its equivalence check against the changed RTL, then the full sign-off.
+
+A spare flop has its clock tied low and its reset tied inactive. A change that uses one connects ``CLK`` to the
+output of the nearest clock-tree leaf buffer, which then drives one more sink, and ``RESET_B`` to the nearest
+buffer of the synchronized reset if the new register needs a reset. The tree's timing must then be checked again,
+since that leaf's load grows. The flop is a scan flop, so it can join a chain by metal, with ``SCE`` on the
+``scan_en`` tree and ``SCD`` between two neighbours of a chain. That lengthens one chain by one flop and changes
+the chain's order, so the test patterns must be made again. Without such a change the spares stay out of the
+chains, and the chain lengths are those given under Scan.

@@ -91,6 +91,47 @@ and 0.594 to 0.627 V at the slow corner, and 0.538 to 0.616 V and 0.728 to 0.795
 limits it is the number of weakly driven, strongly coupled nets; closing the bound as it stands would take
 stronger drivers or wider spacing on several thousand nets, or a finer estimate with timing windows beside it.
 
+With the spares and the reset distribution
+------------------------------------------
+
+The branch above was merged with the spare cells of r28, and both grades were rebuilt at 6 threads. The 120 MHz
+macro then met the timing of the bound (+0.676 ns functional, +0.229 ns shift, hold +0.023 ns), but 86 of its
+4,719 nets over the glitch margin drove asynchronous reset pins. Every one of them was a net of the reset
+distribution behind ``sg13g2_buf_1`` or ``sg13g2_inv_1``, such as ``net468`` (213 fF, 65% coupled, 0.474 V). A
+glitch there clears registers at any time of the cycle, so the distribution was attacked at its cause, in
+``flow/global_route.tcl`` before the first global routing:
+
+1. Every buffer and inverter between the reset's source and the ``RESET_B`` pins made ``sg13g2_buf_16`` or
+   ``sg13g2_inv_16`` (1,515 cells) and kept from the later repairs, and all 1,308 nets into the pins routed at
+   twice the spacing. The grade met the bound's timing (+0.313 ns functional, +0.100 ns shift) with two nets left
+   into reset pins over the margin, a spare flop's tie net at 0.237 V and a reset net at 0.221 V. The 120 MHz
+   macro failed global routing, one edge over capacity by one track after the incremental repair.
+2. Only nets spanning more than 100 um spaced (246 and 255). The 120 MHz macro now failed at the first global
+   routing, one edge over by two tracks at the mouth of the north-west read channel, (813.6, 1137.6) um, and
+   still did after the three spaced nets crossing that edge gave up their spacing. Placement there had filled
+   with the larger cells (utilization 56.8% against 53.4%).
+3. Strong cells only where a net drives other buffers of the distribution or spans more than 50 um, and
+   ``sg13g2_buf_4`` or ``sg13g2_inv_4`` on the shorter nets into the pins. Both grades routed. The 120 MHz macro
+   met the bound's timing, with none of its nets into a reset pin over the margin, but the grade's scan-shift
+   reset paths missed by 0.109 ns (268 endpoints).
+4. ``sg13g2_buf_8`` and ``sg13g2_inv_8`` as the medium size, strong cells on every net that drives other
+   buffers. The grade's shift paths passed (+0.035 ns), but the 120 MHz macro lost 0.011 ns on one BIST data path
+   (``u_bist.write_data[35]`` to ``u_edge0``'s ``A_BIST_DIN[35]``), behind ``sg13g2_inv_1`` repeaters on a 0.37 pF
+   run. The repair after routing had left it, since its slack there, without fill, lay above the 0.3 ns kept.
+   Keeping 0.45 ns changed nothing on that path, and the grade's shift paths moved to -0.132 ns.
+5. Before the repair after routing, every buffer and inverter on a path within 0.45 ns of the bound takes the
+   next size up (187 cells at 120 MHz, 627 at 140 MHz). The 120 MHz macro met every timing of the bound
+   (+0.958 ns functional, +0.181 ns shift, hold +0.024 ns), and the grade met the functional setup (+0.171 ns)
+   and hold (+0.011 ns) but missed the shift reset paths by 0.131 ns (214 endpoints).
+
+The grade's shift-mode reset path runs from ``rst_n`` through the scan bypass multiplexer and ten
+``sg13g2_buf_16`` stages, each with a fanout of two to five, to the registers (3.932 ns against 3.801 ns required
+with couplings doubled). The stages are as strong as the library allows, so only a shallower distribution can
+help. Rebuilding it with the electrical repair, after removing its 1,223 buffers in a scratch session on the
+grade's tree database, gave a chain of ``sg13g2_buf_2`` cells and -0.59 ns at placement, so that was dropped. The
+miss stands in ``tb/pending`` with the glitch bound. The layout that the release carries is that of attempt 5,
+rebuilt and signed off at 8 threads in run r31, whose figures the README gives.
+
 Seen to fail
 ------------
 
