@@ -27,11 +27,12 @@ proc arrivals {corner pins} {
     return $found
 }
 
-# Registers without the macros, which are judged apart
+# Registers without the macros, which are judged apart, and without the spare flops, whose clocks are tied
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { lappend registers $pin }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    lappend registers $pin
 }
 set sram_pins [sram_clock_pins]
 

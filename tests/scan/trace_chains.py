@@ -73,7 +73,9 @@ class Netlist:
 
 def trace(netlist):
     faults = []
-    flops = [name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)]
+    # Spare flops stay out of the chains until a change takes one
+    flops = [name for name, master in netlist.masters.items()
+             if SCAN_FLOP.match(master) and not name.startswith("spare_")]
     following = {}
     heads = {}
     for flop in flops:
