@@ -340,40 +340,44 @@ more than half their capacitance in coupling), so no cut-off by share is needed.
 slack or on any peak over the margin, prints its report and writes it to ``reports/crosstalk.txt`` in the grade's
 build folder.
 
-.. list-table:: Crosstalk bound before and after the layout fix (ns, nominal coupling in brackets; run r29)
+.. list-table:: Crosstalk bound before and after the layout fix (ns, nominal coupling in brackets; runs r29 and r31)
    :header-rows: 1
    :widths: 34 16 16 17 17
 
    * - Figure
      - 120 MHz, 1.1
-     - 120 MHz, r29
+     - 120 MHz, r31
      - 140 MHz, 1.1
-     - 140 MHz, r29
-   * - Setup, functional, slow, couplings x2
+     - 140 MHz, r31
+   * - Setup, functional, slow
      - -0.493 (+1.194), 16 ends
-     - +0.623 (+1.398)
+     - +0.754 (+1.481)
      - -1.299 (+0.226), 551 ends
-     - +0.030 (+0.508)
-   * - Setup, scan shift, slow, couplings x2
+     - +0.083 (+0.309)
+   * - Setup, scan shift, slow
      - +0.110 (+0.442)
-     - +0.106 (+0.394)
+     - +0.164 (+0.416)
      - -0.303 (+0.198), 489 ends
-     - +0.058 (+0.418)
-   * - Hold, both modes, fast, couplings x0
+     - +0.052 (+0.347)
+   * - Hold, both modes, fast
      - +0.041 (+0.094)
-     - +0.036 (+0.088)
+     - +0.036 (+0.101)
      - +0.033 (+0.093)
-     - +0.031 (+0.089)
+     - +0.032 (+0.096)
    * - Nets over the glitch margin, slow and fast
      - 4,659 and 3,503
-     - 4,745 and 3,489
+     - 4,742 and 3,488
      - 4,937 and 3,757
-     - 5,005 and 3,729
+     - 5,119 and 3,826
    * - Of these, nets into clock or asynchronous pins (slow)
      - 74
-     - 84
+     - 0
      - 74
-     - 85
+     - 3
+
+The columns of release 1.1 were timed with one factor for the capture clock and the data (run r29), which favours
+both checks. The capture clock on the other side, as the check now times it, cost the 120 MHz layout of r29's
+fifth attempt 0.13 ns of hold, which the repair after routing now takes back.
 
 The paths that failed the bound ran through long nets driven by weak cells: the buffer chains of the
 ``read_done`` selects into the posterior read registers, the scheduler's ``lane_block`` and ``lane_load`` into the
@@ -384,10 +388,14 @@ to 2.22 ns at 120 MHz). The fix strengthens those drivers in two places. At glob
 every net whose driver is a cell of the smallest size or a weak repeater, whose load is over 30 fF and whose setup
 slack is under half the period gets a ``sg13g2_buf_4`` beside its driver, or its repeater becomes a strong one,
 and the later repairs keep them (1,084 buffers and 3,152 repeaters at 120 MHz, 1,564 and 3,828 at 140 MHz). After
-detailed routing, setup is repaired once more on the slow extraction read back with every coupling counted twice,
-with 0.3 ns kept for the fill to come, and the changed nets are routed again. The standard-cell area grew by 5.2%
-at 120 MHz and 5.6% at 140 MHz (utilization 53.4% and 53.5%), global routing still ends with no edge over
-capacity, and detailed routing and antennas stay clean.
+detailed routing, each corner is extracted again and read as the bound reads it, every buffer and inverter on a
+path within 0.45 ns of the bound takes the next size up, setup and hold are repaired with 0.45 ns and 0.05 ns kept
+for the fill to come, and the changed nets are routed again. The reset distribution, whose nets drive every
+asynchronous reset pin, is sized up at global routing, strong cells where a net drives other buffers of it or
+spans more than 50 um, and its nets into the pins that span more than 100 um are routed at twice the spacing. With the spares the standard-cell area grew
+from 733,007 to 843,789 um2 at 120 MHz and from 732,981 to 868,372 um2 at 140 MHz (utilization 56.1% and 57.1%,
+run r31), global routing still ends with no edge over capacity, and detailed routing and antennas stay clean.
+Run r29 gives the attempts that led here.
 
 The glitch bound still fails on both grades. Most victims are long nets behind the smallest flops, buffers and
 AOI cells, which hold with 4.7 to 14 kohm at the slow corner against wires 70 to 80% coupled, so when every
@@ -417,7 +425,7 @@ leaves out switching directions from the testbench, the receivers' filtering of 
 glitch once its aggressor's window has closed. ``make crosstalk`` prints the figures under the bound's and writes
 every victim's row to ``reports/crosstalk_estimate.tsv``.
 
-.. list-table:: Glitch victims by the bound and by the window estimate (run r29)
+.. list-table:: Glitch victims by the bound and by the window estimate (run r31)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -427,40 +435,40 @@ every victim's row to ``reports/crosstalk_estimate.tsv``.
      - 140 MHz, slow
      - 140 MHz, fast
    * - Over the margin in the bound
-     - 4,672
-     - 3,439
-     - 5,052
-     - 3,798
+     - 4,742
+     - 3,488
+     - 5,119
+     - 3,826
    * - Over it with window-overlapping aggressors only
-     - 3,938
-     - 2,918
-     - 4,350
-     - 3,295
+     - 3,975
+     - 2,944
+     - 4,394
+     - 3,301
    * - Harmful by the window test
-     - 1,960
-     - 865
-     - 2,443
-     - 971
+     - 1,947
+     - 832
+     - 2,440
+     - 935
    * - Of these, into clock or asynchronous pins
      - 0
      - 0
      - 1
      - 3
    * - Of these, without a requirement or a window
-     - 57
-     - 50
-     - 42
-     - 35
+     - 51
+     - 47
+     - 37
+     - 28
    * - Of these, past the setup requirement
-     - 1,303
-     - 10
-     - 1,693
+     - 1,361
      - 26
+     - 1,756
+     - 37
    * - Of these, before the hold requirement
-     - 600
-     - 805
-     - 707
-     - 907
+     - 535
+     - 759
+     - 646
+     - 867
 
 The windows remove about one victim in six, because most aggressors of a victim are launched by the same clock edge
 and their windows overlap early in the cycle. The spans are long, since the window of a net behind deep logic runs

@@ -16,3 +16,4 @@ after the codeword's last slot.
    design_review
    release_1.0
    release_1.1
+   release_1.2

@@ -352,11 +352,11 @@ workload's activity and the typical cell powers from the sign-off's output folde
 another layout.
 
 The grid part solves VDD and VSS with every rail, strap and via, the SRAMs' supply pins and the cells' supply
-pins, at three sets of cell powers on the sustained workload: the sign-off's own at the typical corner (28.6 mW
-at 120 MHz) and the slow and fast corners' from the same activity (24.1 and 35.4 mW). Each set is fed once at
+pins, at three sets of cell powers on the sustained workload: the sign-off's own at the typical corner (28.8 mW
+at 120 MHz in run r31) and the slow and fast corners' from the same activity (24.2 and 35.5 mW). Each set is fed once at
 the points of the TopMetal2 grid and once at the strap ends alone. The slow corner draws less current than the
 typical one and the fast corner (1.32 V) the most. The limits hold at 105 °C and are not derated here. At the
-slow corner, 125 °C, the worst element takes 21.9% of its limit, so the check holds there as long as the kit's
+slow corner, 125 °C, the worst element takes 22.3% of its limit (run r31), so the check holds there as long as the kit's
 limit at 125 °C is at least a quarter of that at 105 °C. The chip's TopVia2 array at a feed point carries at most 0.83 mA, and one cut would
 do.
 
@@ -368,38 +368,38 @@ is judged with at least its own current. For RMS and peak, each transition is ta
 the driver's fastest 20 to 80% transition, which overstates both. Each grid figure below names the corner,
 feed and net of its solve.
 
-.. list-table:: Worst element as % of its average limit (run r30, layouts of release 1.1)
+.. list-table:: Worst element as % of its average limit (run r31, layouts of release 1.2)
    :header-rows: 1
    :widths: 28 36 36
 
    * - Element
      - 120 MHz macro
      - 140 MHz grade
-   * - Grid rail or strap
-     - 12.1%: Metal1 rail, 53 uA in 0.44 um (fast, strap ends, VDD)
-     - 12.9%: Metal1 rail, 57 uA in 0.44 um (fast, strap ends, VSS)
+   * - Grid rail, strap or cell supply pin
+     - 11.9%: Metal1 at a cell's supply pin, 43 uA in 0.26 um (fast, strap ends, VDD)
+     - 14.8%: Metal1 at a cell's supply pin, 53 uA in 0.26 um (fast, strap ends, VSS)
    * - Grid via
      - 3.0%: TopVia1, 83 uA in 2 cuts (fast, strap ends, VDD)
-     - 3.5%: TopVia1, 98 uA in 2 cuts (fast, strap ends, VDD)
+     - 3.6%: TopVia1, 101 uA in 2 cuts (fast, strap ends, VDD)
    * - Feed point on a TopMetal1 strap
-     - 2.1%: 0.71 mA (fast, strap ends)
-     - 2.5%: 0.83 mA (fast, strap ends)
+     - 2.1%: 0.70 mA (fast, strap ends)
+     - 2.6%: 0.86 mA (fast, strap ends)
    * - Clock net
-     - 23.8%: ``clknet_0_clk_root12067``, 95 uA in a single-cut Via1 (fast)
-     - 22.6%: ``clknet_7_9_0_clk_root11835``, 90 uA in a single-cut Via1 (fast)
+     - 23.5%: ``clknet_6_6_0_clk_root12067``, 84 uA in a 0.16 um Metal1 wire (fast)
+     - 18.8%: ``clk_root11835``, 75 uA in a single-cut Via1 (fast)
    * - Signal net
-     - 1.7%: ``net1944``, 6.7 uA in a single-cut Via1 (slow)
-     - 1.8%: ``net4728``, 6.4 uA in a 0.16 um Metal1 wire (slow)
+     - 1.7%: ``net1944``, 6.8 uA in a single-cut Via1 (slow)
+     - 1.4%: ``u_ingest.spacing[0]``, 5.0 uA in a 0.16 um Metal1 wire (fast)
    * - Clock net, RMS against the average limit (not judged)
-     - 148% at slow, 282% at fast (``clknet_0_clk_root12067``, 1.13 mA)
-     - 146% at slow, 274% at fast (``clknet_2_0_0_clk_root11835``, 1.10 mA)
+     - 149% at slow, 255% at fast (``clknet_6_6_0_clk_root12067``, 0.92 mA)
+     - 123% at slow, 219% at fast (``clk_root11835``, 0.87 mA)
 
-With the TopMetal2 grid and the sign-off's own power, the worst rail takes 10.6% of its limit at 120 MHz. Signal
-nets stay within 35% of the average limit even in RMS. The RMS of the clock tree is open: the kit gives no RMS
-limit, and measured against the average limit as a stand-in, 9 clock nets at the slow corner and 67 at the fast
-one exceed it at 120 MHz (17 and 113 in the 140 MHz grade), all in the single-cut Via1 next to a clock buffer.
-An RMS limit from the foundry of at least 1.13 mA for a single Via1 cut would cover both grades as laid out.
-
+With the TopMetal2 grid the worst rail takes 11.6% of its limit at 120 MHz. Signal nets stay within 35% of the
+average limit even in RMS. The RMS of the clock tree is open: the kit gives no RMS limit, and measured against the
+average limit as a stand-in, 4 clock nets at the slow corner and 63 at the fast one exceed it at 120 MHz (11 and
+112 in the 140 MHz grade), all in the narrowest Metal1 wire or the single-cut Via1 next to a clock buffer. RMS
+limits from the foundry of at least 0.92 mA for a 0.16 um Metal1 wire and 0.88 mA for one Via1 cut would cover
+both grades as laid out. Run r30 gives the same check on the layouts of release 1.1.
 
 Metal density and fill
 ----------------------

@@ -260,6 +260,15 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r26
      - :doc:`r26_release`
+   * - r28
+     - both grades with spare cells, to GDS; 120 MHz sign-off until DRC (stopped by the r29 rebuild); metal-only trial
+     - 120: +1.481 (flow, fill counted, after r29's changes: see r31)
+     - 0
+     - 
+     - 0
+     - 0 (router, trial)
+     - 120: 78 spare modules, 1,092 cells; 140: 81, 1,134
+     - :doc:`r28_spares`
    * - r29
      - both grades, crosstalk bound on the 1.1 layouts, then to the hand-off views with the layout fix (no sign-off)
      - 120: +1.398 (flow, fill counted), +0.623 under the bound; 140: +0.508, +0.030 under the bound
@@ -269,7 +278,6 @@ its cause and fix, is in the file named in the last column.
      - 0 (router)
      - 120: 770,997 (46,203 cells); 140: 773,978 (46,271 cells)
      - :doc:`r29_crosstalk`
-
    * - r30
      - electromigration of the r26 layouts (``make em``, both grades): PASS, worst 23.8% of a limit
      - 
@@ -279,3 +287,13 @@ its cause and fix, is in the file named in the last column.
      - 
      - 
      - :doc:`r30_em`
+   * - r31
+     - both grades from a clean clone of ``f100f22``, ``make signoff`` with ``--record``: SIGNOFF PASS; crosstalk and EM
+       open, clock report and scan trace failed on the spares (corrected)
+     - 120: +1.509 (func), +0.388 (shift); 140: +0.307, +0.324
+     - 0
+     - 120: +0.114; 140: +0.106
+     - 0
+     - 0
+     - 120: 843,789 (49,411 cells); 140: 868,372 (49,927 cells)
+     - :doc:`r31_signoff`
