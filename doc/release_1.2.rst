@@ -1,15 +1,16 @@
 Release 1.2
 ===========
 
-Release 1.2 of Ambleside-FEC is the tape-out base of both grades. The RTL, the bench, the outline and the pins are
+Release 1.2 of Ambleside-FEC is commit ``b8a55b4``, the tape-out base of both grades. The RTL, the bench, the outline and the pins are
 those of release 1.1, and each grade now carries spare cells, so that a fix after tape-out can be made in the
 metal masks alone. Two analyses that the sign-off command does not make are added as checks of the project, a
 crosstalk bound and an electromigration check, and the layout was changed where the crosstalk bound showed
 weak drivers on long coupled runs. ``make signoff`` from a clean checkout rebuilt both grades and gave SIGNOFF
 PASS for each (run r31, figures recorded at commit ``f100f22``). Every project check passed on both grades but
 the two that stand open in ``tb/pending``: the glitch part of the crosstalk bound and the RMS current of the clock
-tree. The runs of the release commit itself, a clean ``make signoff`` and the sign-off command's release bars,
-are recorded in r32 and r33.
+tree. At the release commit itself a clean ``make signoff`` gave SIGNOFF PASS for both grades with the same two items
+open and every other project check passing (run r32), and the sign-off command's release bars passed on both
+builds (run r33).
 
 
 What changed from 1.1

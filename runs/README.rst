@@ -297,3 +297,21 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 120: 843,789 (49,411 cells); 140: 868,372 (49,927 cells)
      - :doc:`r31_signoff`
+   * - r32
+     - both grades, GDS and full sign-off at the release commit ``b8a55b4``: PASS; crosstalk and EM open as listed
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
+     - :doc:`r32_release`
+   * - r33
+     - release bars (``--release``) on both builds of r32: PASS
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
+     - :doc:`r32_release`

@@ -11,15 +11,17 @@ lanes. It comes in two grades from the same sources: the 120 MHz macro, and a 14
 
 ![Routed layout of the 120 MHz macro, spare modules marked by squares](doc/layout.png)
 
-**Release 1.2** is the tape-out base of both grades: release 1.1's RTL, bench, outline and pins, with spare cells
-for changes in metal alone, a crosstalk bound and an electromigration check. `make signoff` from a clean checkout
-of commit `f100f22` gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade and recorded their figures
-(run r31). Every project check passed on both grades but two, which end open and stand in
-[tb/pending](tb/pending): the glitch part of the crosstalk bound, and the RMS current of the clock tree, for which
-the kit gives no limit. Two project checks, the clock report and the scan chain trace, first failed on the spare
-flops there and were corrected after it. The figures below are those of r31. The release notes are in
-[doc/release_1.2.rst](doc/release_1.2.rst), with those of
-[1.1](doc/release_1.1.rst) and [1.0](doc/release_1.0.rst), and the runs in [runs/](runs/README.rst). The outline is
+**Release 1.2 is commit `b8a55b4`.** It is the tape-out base of both grades: release 1.1's RTL, bench, outline
+and pins, with spare cells for changes in metal alone, a crosstalk bound and an electromigration check. `make
+signoff` from a clean checkout of that commit gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade
+(run r32), and the sign-off command's release bars passed on both builds (run r33). Every project check passed on
+both grades but two, which end open and stand in [tb/pending](tb/pending): the glitch part of the crosstalk bound,
+and the RMS current of the clock tree, for which the kit gives no limit. So the block is signed off by the
+sign-off command, and its own crosstalk and current checks leave those two items open. The figures were recorded
+in run r31 at commit `f100f22`, whose layouts r32 rebuilt exactly; the commits between correct the clock report
+and the scan chain trace for the spare flops and add the documents. The release notes are in
+[doc/release_1.2.rst](doc/release_1.2.rst), with those of [1.1](doc/release_1.1.rst) and
+[1.0](doc/release_1.0.rst), and the runs in [runs/](runs/README.rst). The outline is
 frozen with the RTL at commit `e3c74d7`, and both grades keep release 1.0's die, rows and pins
 (`signoff/ambleside_fec.footprint.def`). The 140 MHz grade's layout is in [doc/layout_140.png](doc/layout_140.png).
 
