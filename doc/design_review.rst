@@ -400,7 +400,7 @@ fill counted, and R25 and R26 settled two mutant survivors by simulation. None o
 R27 to R31 come from a reading of release 1.1 before the tape-out base. R27 to R29 added the crosstalk bound, the
 spare cells and the electromigration check, R30 needed no change, and R31 stays open while the bench is locked.
 
-R32 to R39 come from a reading of the spare-cell stage and the crosstalk and electromigration checks before
-release 1.2, by someone who had no part in them. Each case was shown on the layouts of both grades, on their
+R32 to R39 come from an independent reading of the spare-cell stage and the crosstalk and electromigration
+checks before release 1.2, separate from their making. Each case was shown on the layouts of both grades, on their
 reports, or by feeding a check a bad input. R32 to R35 changed the checks, R33 also the crosstalk repair, and the
 rest the documents.

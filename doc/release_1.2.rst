@@ -38,8 +38,7 @@ What changed from 1.1
   against the 120 MHz final DEF.
 * ``make signoff`` reports a project check as open, not failed, when it ran in full, found only misses of the
   kinds named open for the grade, and ``tb/pending`` lists it.
-* The design review gained R27 to R39, R32 to R39 from a reading of the new stage and checks by someone who had no
-  part in them.
+* The design review gained R27 to R39, R32 to R39 from an independent reading of the new stage and checks.
 
 
 Results

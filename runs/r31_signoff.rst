@@ -4,7 +4,7 @@ r31: both grades signed off with spares and the crosstalk fixes, figures recorde
 ``make signoff SIGNOFF_FLAGS=--record`` ran from clean clones of commit ``f100f22``, one clone for each grade so
 that both could record side by side (``SIGNOFF_GRADES=120`` and ``140``, 6 threads each; the grade's clone also
 built the 120 MHz macro and its views first, since its ``frozen`` start and its abstract's comparison need
-them). The flow ran at the default 8 threads, and both final DEFs equal those of the lead's build at the same
+them). The flow ran at the default 8 threads, and both final DEFs equal those of a working build at the same
 commit and thread count (316a179f...f9a4 and b69f6bae...f90a).
 
 .. code-block:: text
