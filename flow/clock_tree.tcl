@@ -49,6 +49,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+place_ties_near
 check_placement -verbose
 
 global_connect

@@ -266,6 +266,145 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Tie cells of held asynchronous pins further than tie_reach from their pins, with the distance
+proc far_ties {} {
+    global held_pins tie_reach
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach {pin inactive} $held_pins {
+            set load [$inst findITerm $pin]
+            if {$load eq "NULL" || [$load getNet] eq "NULL" || ![[$load getNet] isDoNotTouch]} continue
+            set driver [[$load getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set from [$driver getBBox]
+            set to [$load getBBox]
+            set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+            if {$distance > [dbu $tie_reach]} { lappend far [list [$driver getInst] $load $distance] }
+        }
+    }
+    return $far
+}
+
+# Site for a tie cell whose output lies nearest its pin, in the pin's row or up to two rows over or under it,
+# clear of the cells in taken (row to intervals); {distance x y orient}, or {} where none lies within reach
+proc tie_site {tie load taken rows} {
+    global tie_reach
+    set reach [dbu $tie_reach]
+    set master [$tie getMaster]
+    set width [$master getWidth]
+    set output [[$tie getFirstOutput] getMTerm]
+    set offset_x [[$output getBBox] xCenter]
+    set offset_y [[$output getBBox] yCenter]
+    set pin [$load getBBox]
+    set target [expr {[$pin xCenter] - $offset_x}]
+    set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
+    set height [$master getHeight]
+    set middle [expr {$bottom + (([$pin yCenter] - $bottom) / $height) * $height}]
+    set best {}
+    foreach step {0 1 -1 2 -2} {
+        set y [expr {$middle + $step * $height}]
+        if {![dict exists $rows $y]} continue
+        set cells [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+        foreach segment [dict get $rows $y] {
+            lassign $segment left right orient site
+            set tie_y [expr {$y + ($orient eq "MX" ? $height - $offset_y : $offset_y)}]
+            set budget [expr {$reach - abs($tie_y - [$pin yCenter])}]
+            if {$budget < 0} continue
+            set cursor $left
+            foreach cell [concat $cells [list [list $right $right]]] {
+                lassign $cell start end
+                if {$end <= $cursor} continue
+                set low [expr {max($cursor, $target - $budget)}]
+                set high [expr {min($start, $right) - $width}]
+                set high [expr {min($high, $target + $budget)}]
+                set low [expr {$left + (($low - $left + $site - 1) / $site) * $site}]
+                set high [expr {$left + (($high - $left) / $site) * $site}]
+                if {$low <= $high} {
+                    set x [expr {$left + ((min(max($target, $low), $high) - $left) / $site) * $site}]
+                    set x [expr {max($x, $low)}]
+                    set distance [expr {abs($x - $target) + abs($tie_y - [$pin yCenter])}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $x $y $orient]
+                    }
+                }
+                set cursor [expr {max($cursor, $end)}]
+                if {$cursor >= $right} break
+            }
+        }
+    }
+    return $best
+}
+
+# Each such tie cell moves to the free sites nearest its pin. Where none are free within reach, it takes the
+# nearest sites that no fixed cell holds and is fixed there while the placement is legalized again, so that
+# the cells under it make room. A tie keeps its placement status, and one whose register is fixed stays.
+proc place_ties_near {} {
+    global tie_reach
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    for {set round 0} {$round < 6 && [llength [set far [far_ties]]]} {incr round} {
+        puts "tied pins: [llength $far] tie cells beyond $tie_reach um, round $round"
+
+        # Cells and blockages in each row, all of them and the fixed ones
+        set taken {}
+        set fixed {}
+        set boxes {}
+        foreach blockage [$block getBlockages] {
+            lappend boxes [list [$blockage getBBox] 1]
+        }
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            lappend boxes [list [$inst getBBox] [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]]
+        }
+        foreach entry $boxes {
+            lassign $entry box held
+            set y [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]
+            for {} {$y < [$box yMax]} {incr y $height} {
+                dict lappend taken $y [list [$box xMin] [$box xMax]]
+                if {$held} { dict lappend fixed $y [list [$box xMin] [$box xMax]] }
+            }
+        }
+
+        set moved {}
+        foreach entry $far {
+            lassign $entry tie load
+            if {[[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
+            set status PLACED
+            set site [tie_site $tie $load $taken $rows]
+            if {$site eq ""} {
+                set status FIRM
+                set site [tie_site $tie $load $fixed $rows]
+            }
+            if {$site eq ""} continue
+            lassign $site distance x y orient
+            lappend moved $tie [$tie getPlacementStatus]
+            $tie setPlacementStatus PLACED
+            $tie setOrient $orient
+            $tie setLocation $x $y
+            $tie setPlacementStatus $status
+            set interval [list $x [expr {$x + [[$tie getMaster] getWidth]}]]
+            dict lappend taken $y $interval
+            dict lappend fixed $y $interval
+        }
+        detailed_placement
+        foreach {tie status} $moved { $tie setPlacementStatus $status }
+    }
+    set far [far_ties]
+    foreach entry $far {
+        lassign $entry tie load distance
+        puts "tied pins: [[$load getInst] getName]/[[$load getMTerm] getName] is [format %.1f [microns $distance]] um from [$tie getName]"
+    }
+    if {[llength $far]} {
+        error "[llength $far] asynchronous pins lie further than $tie_reach um from their tie cells"
+    }
+}
+
 # Register centre of lanes first to first + 7, in database units
 proc lane_group_centre {first} {
     set x 0.0

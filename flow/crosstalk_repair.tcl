@@ -79,6 +79,7 @@ repair_timing -setup -setup_margin $crosstalk_setup_margin
 # Hold with the capture clock slowed by its neighbours and the data not, at both corners
 repair_timing -hold -hold_margin $crosstalk_hold_margin
 detailed_placement
+place_ties_near
 check_placement -verbose
 report_corner_slacks
 

@@ -16,7 +16,8 @@ foreach {layer adjustment} $layer_adjustments {
 # data matters only near the capture edge. So every buffer and inverter between the reset's source and the
 # registers' reset pins is sized up and kept from the later repairs: a strong cell where it drives other
 # buffers of the distribution or a long net, a medium one on a short net into the reset pins. Nets into the
-# reset pins that span more than reset_spacing_span are also routed at twice the spacing.
+# reset pins that span more than reset_spacing_span are also routed at twice the spacing. Pins held inactive
+# by a tie cell of their own are left out, and so are their nets, which are kept as placed.
 set block [ord::get_db_block]
 create_ndr -name reset_spacing -spacing *2
 
@@ -40,7 +41,8 @@ foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} continue
     foreach pin $reset_pin_names {
         set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+        lappend pending [$iterm getNet]
     }
 }
 foreach net [lsort -unique $pending] {
@@ -127,7 +129,7 @@ set strong_repeaters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2
 set block [ord::get_db_block]
 set long_runs {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     set cell [[[$driver getInst] getMaster] getName]
@@ -159,6 +161,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+place_ties_near
 check_placement -verbose
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion

@@ -24,6 +24,7 @@ if {![grt::have_routes]} {
 # Antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
+place_ties_near
 check_placement -verbose
 global_connect
 

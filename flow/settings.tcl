@@ -75,6 +75,15 @@ set scan_twins {
 # Placement
 set place_density 0.60
 
+# Tied asynchronous pins
+# Each asynchronous pin held inactive, named with the level that holds it so, gets a tie cell of its own whose
+# output lies within tie_reach um of the pin (Manhattan). A tie abutting the flop on the pin's side, or in the
+# row next to it, is within that reach.
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set held_pins {RESET_B 1 SET_B 1}
+set tie_reach 10.0
+
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,
 # on a grid whose pitch leaves every register within spare_reach of a module's centre. Registers

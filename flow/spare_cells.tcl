@@ -18,8 +18,9 @@ proc inst_center {inst} {
 }
 
 # One module: its cells in two rows around (x, y), inputs tied, outputs left open
+# An asynchronous pin held inactive gets a tie cell of its own, placed just before its cell in the row.
 proc create_spare_module {module x y} {
-    global spare_module spare_tie_low spare_tie_high spare_high_pins tie_fanout block db
+    global spare_module spare_tie_low spare_tie_high spare_high_pins held_pins tie_fanout block db
     set row_height [dbu 3.78]
     set cells {}
     set low_pins {}
@@ -40,35 +41,58 @@ proc create_spare_module {module x y} {
         }
     }
 
-    # Ties within the library's fanout limit
+    # Ties within the library's fanout limit, one for each held pin
+    set units [lmap inst $cells {list $inst}]
     foreach {level master_name pins} [list low $spare_tie_low $low_pins high $spare_tie_high $high_pins] {
-        for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
-            set index [expr {$first / $tie_fanout}]
+        set groups {}
+        set shared {}
+        foreach iterm $pins {
+            if {[dict exists $held_pins [[$iterm getMTerm] getName]]} {
+                lappend groups [list $iterm]
+            } else {
+                lappend shared $iterm
+            }
+        }
+        for {set first 0} {$first < [llength $shared]} {incr first $tie_fanout} {
+            lappend groups [lrange $shared $first [expr {$first + $tie_fanout - 1}]]
+        }
+        set index 0
+        foreach group $groups {
             set tie [odb::dbInst_create $block [$db findMaster $master_name] ${module}_tie${level}_$index]
             set net [odb::dbNet_create $block ${module}_${level}_$index]
             [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
-            foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
+            foreach iterm $group {
                 $iterm connect $net
             }
             $net setDoNotTouch 1
-            lappend cells $tie
+            if {[llength $group] == 1 && [dict exists $held_pins [[[lindex $group 0] getMTerm] getName]]} {
+                set owner [lsearch -index 0 $units [[lindex $group 0] getInst]]
+                lset units $owner [linsert [lindex $units $owner] 0 $tie]
+            } else {
+                lappend units [list $tie]
+            }
+            incr index
         }
     }
 
     # Two rows of about equal width, centred on (x, y)
     set width 0
-    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+    foreach unit $units {
+        foreach inst $unit { incr width [[$inst getMaster] getWidth] }
+    }
     set left [expr {round($x - $width / 4.0)}]
     set cursor $left
     set bottom [expr {round($y - $row_height)}]
-    foreach inst $cells {
+    foreach unit $units {
         if {$cursor - $left > $width / 2.0 && $bottom < round($y)} {
             set cursor $left
             set bottom [expr {round($y)}]
         }
-        $inst setLocation $cursor $bottom
-        $inst setPlacementStatus PLACED
-        incr cursor [[$inst getMaster] getWidth]
+        foreach inst $unit {
+            $inst setLocation $cursor $bottom
+            $inst setPlacementStatus PLACED
+            incr cursor [[$inst getMaster] getWidth]
+        }
     }
 }
 
