@@ -183,6 +183,16 @@ spares:
 	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(BUILD)/reports/spares.txt \
 		$(if $(filter final,$(SPARE_STAGE)),$(FINAL)/$(DESIGN).def --placed $(BUILD)/6_placed.def,$(BUILD)/$(SPARE_STAGE).def)
 
+# Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
+TIE_STAGE ?= final
+SRAM_LEFS := $(foreach master,$(shell sed -n 's/^set sram_masters {\(.*\)}/\1/p' flow/settings.tcl),\
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef)
+.PHONY: ties
+ties:
+	@mkdir -p $(BUILD)/reports
+	python3 flow/tie_check.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --liberty $(CELL_LIBERTY) \
+		--report $(BUILD)/reports/ties.txt $(if $(filter final,$(TIE_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(TIE_STAGE).def)
+
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 	CHECK_STAGE=1_floorplan $(PNR) flow/check.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
@@ -199,7 +209,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= footprint spares check clock_report xprop scan-final shift_path path_report lanes crosstalk em
+SIGNOFF_SCRIPTS ?= footprint spares ties check clock_report xprop scan-final shift_path path_report lanes crosstalk em
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -331,6 +341,7 @@ ci:
 	  $(call ci_step,check,$(MAKE) --no-print-directory check) && \
 	  $(call ci_step,footprint,$(MAKE) --no-print-directory footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,spares,$(MAKE) --no-print-directory spares SPARE_STAGE=6_placed) && \
+	  $(call ci_step,ties,$(MAKE) --no-print-directory ties TIE_STAGE=6_placed) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
 	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
@@ -339,6 +350,7 @@ ci:
 	  $(call ci_step,grade-140 check,$(MAKE) --no-print-directory GRADE=140 check) && \
 	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 spares,$(MAKE) --no-print-directory GRADE=140 spares SPARE_STAGE=6_placed) && \
+	  $(call ci_step,grade-140 ties,$(MAKE) --no-print-directory GRADE=140 ties TIE_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
