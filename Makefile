@@ -173,7 +173,8 @@ FOOTPRINT_STAGE ?= final
 footprint:
 	python3 scripts/check_footprint.py $(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
 
-# Spare modules on the final layout, held to the placed one, or on a stage's layout alone (CI)
+# Spare modules against the placement grid, on the final layout held to the placed one too, or on a stage's
+# layout alone (CI)
 SPARE_STAGE ?= final
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

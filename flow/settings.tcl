@@ -86,7 +86,8 @@ set tie_reach 10.0
 
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,
-# on a grid whose pitch leaves every register within spare_reach of a module's centre. Registers
+# on a grid whose pitch leaves every register within spare_reach of a module's centre. A grid point
+# takes a module where a row within spare_row_offset of it runs spare_row_width across it. Registers
 # that the grid leaves further than spare_reach less spare_margin get a module of their own.
 set spare_module {
     inv   sg13g2_inv_2
@@ -105,6 +106,8 @@ set spare_tie_high sg13g2_tiehi
 # The flop's reset is tied inactive, so an ECO that takes the flop only moves its clock and data
 set spare_high_pins {RESET_B}
 set spare_pitch 200.0
+set spare_row_width 80.0
+set spare_row_offset 4.0
 set spare_reach 150.0
 set spare_margin 15.0
 

@@ -103,12 +103,12 @@ foreach row [$block getRows] {
     lappend spare_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 proc spare_site {x y} {
-    global spare_rows
-    set half_width [dbu 40.0]
+    global spare_rows spare_row_width spare_row_offset
+    set half_width [dbu [expr {$spare_row_width / 2}]]
     set fits 0
     foreach row $spare_rows {
         lassign $row x0 y0 x1 y1
-        if {$x - $half_width >= $x0 && $x + $half_width <= $x1 && abs($y - $y0) <= [dbu 4.0]} { incr fits }
+        if {$x - $half_width >= $x0 && $x + $half_width <= $x1 && abs($y - $y0) <= [dbu $spare_row_offset]} { incr fits }
     }
     expr {$fits >= 1}
 }

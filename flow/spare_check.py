@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare modules of a layout: count, tied inputs, open outputs, fixed places and reach to every register."""
+"""Spare modules of a layout: count against the placement grid, tied inputs, open outputs, fixed places and reach
+to every register."""
 
 import argparse
 import math
@@ -19,6 +20,10 @@ def lef_cells(paths):
     sizes, directions = {}, defaultdict(dict)
     for path in paths:
         text = open(path).read()
+        for site, body in re.findall(r"^SITE\s+(\S+)\n(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[site] = (float(size.group(1)), float(size.group(2)))
         for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             if size:
@@ -45,6 +50,15 @@ def sequential_cells(liberty):
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise ValueError(f"{path} has no DIEAREA")
+    die = tuple(int(value) / units for value in die.groups())
+    rows = [(int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;",
+                                               text, re.M)]
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)) or not rows:
+        raise ValueError(f"{path} has rows that cannot be read, or none")
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -67,7 +81,30 @@ def read_def(path):
         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head.group(2)):
             if instance.startswith("spare_") or instance == "PIN":
                 pins[(instance, pin)] = head.group(1)
-    return components, pins
+    return components, pins, die, rows
+
+
+def grid_points(settings, site_size, die, rows):
+    """Points of the placement script's grid that take a module: the core is the die less the margin on whole
+    sites and rows, cut into spare_pitch squares, and a point needs a row close by that is wide enough."""
+    margin = float(tcl_setting(settings, "die_margin")[0])
+    pitch = float(tcl_setting(settings, "spare_pitch")[0])
+    half_width = float(tcl_setting(settings, "spare_row_width")[0]) / 2
+    offset = float(tcl_setting(settings, "spare_row_offset")[0])
+    margin_x = math.ceil(margin / site_size[0]) * site_size[0]
+    margin_y = math.ceil(margin / site_size[1]) * site_size[1]
+    left, bottom, right, top = die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y
+    columns = math.ceil(round((right - left) / pitch, 6))
+    lines = math.ceil(round((top - bottom) / pitch, 6))
+    step_x, step_y = (right - left) / columns, (top - bottom) / lines
+    points = []
+    for line in range(lines):
+        for column in range(columns):
+            x, y = left + (column + 0.5) * step_x, bottom + (line + 0.5) * step_y
+            if any(x - half_width >= x0 - 1e-6 and x + half_width <= x1 + 1e-6 and abs(y - y0) <= offset + 1e-6
+                   for x0, y0, x1 in rows):
+                points.append((x, y))
+    return points, columns, lines
 
 
 def main():
@@ -87,9 +124,14 @@ def main():
         kinds[kind].append(master)
     tie_masters = set(tcl_setting(settings, "spare_tie_low") + tcl_setting(settings, "spare_tie_high"))
     reach = float(tcl_setting(settings, "spare_reach")[0])
+    drift = float(tcl_setting(settings, "spare_margin")[0])
     sizes, directions = lef_cells(args.lef)
     registers = sequential_cells(args.liberty)
-    components, pins = read_def(args.layout_def)
+    components, pins, die, rows = read_def(args.layout_def)
+    site = tcl_setting(settings, "site")[0]
+    if site not in sizes:
+        raise ValueError(f"the LEF files give no size for the site {site}")
+    points, columns, lines = grid_points(settings, sizes[site], die, rows)
 
     faults = []
     modules = defaultdict(list)
@@ -131,11 +173,24 @@ def main():
                         faults.append(f"{name}/{pin} is not tied within its module ({net})")
                 elif net is not None:
                     faults.append(f"{name}/{pin} is not open: on {net}")
-        points = [center(name) for name in names]
-        centers[module] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        places = [center(name) for name in names]
+        centers[module] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+
+    # Modules against the grid: every point that takes one has its module, and the numbers run without a gap
+    if not points:
+        faults.append("the placement grid gives no point for a module")
+    unmatched = [point for point in points
+                 if min((math.hypot(point[0] - cx, point[1] - cy) for cx, cy in centers.values()), default=math.inf) > drift]
+    for x, y in unmatched[:10]:
+        faults.append(f"no module within {drift} um of the grid point ({x:.1f}, {y:.1f})")
+    if unmatched:
+        faults.append(f"{len(unmatched)} of the grid's {len(points)} modules are missing")
+    gaps = sorted(set(range(max(modules, default=-1) + 1)) - set(modules))
+    if gaps:
+        faults.append(f"module numbers skip {', '.join(f'spare_{number}' for number in gaps[:10])}")
 
     if args.placed:
-        placed, _ = read_def(args.placed)
+        placed = read_def(args.placed)[0]
         expected = {name for name in placed if name.startswith("spare_")}
         found = {name for name in components if name.startswith("spare_")}
         for name in sorted(expected - found)[:10]:
@@ -164,14 +219,17 @@ def main():
         faults.append(f"{beyond} registers lie further than {reach} um from a spare module, {far_register} at {farthest:.1f} um")
 
     cells = sum(len(names) for names in modules.values())
-    lines = [f"spares: {len(modules)} modules, {cells} cells in {args.layout_def}",
-             f"spares: {register_count} registers, farthest {far_register} at {farthest:.1f} um from a module centre (reach {reach} um)"]
-    lines += [f"spares: {fault}" for fault in faults[:20]]
-    lines.append(f"spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
-    print("\n".join(lines))
+    report = [f"spares: {len(modules)} modules, {cells} cells in {args.layout_def}",
+              f"spares: grid of {columns} by {lines} points, {len(points)} of them on rows that take a module, "
+              f"{len(points) - len(unmatched)} with their module; {len(modules) - len(points) + len(unmatched)} "
+              f"modules more for registers the grid leaves too far",
+              f"spares: {register_count} registers, farthest {far_register} at {farthest:.1f} um from a module centre (reach {reach} um)"]
+    report += [f"spares: {fault}" for fault in faults[:20]]
+    report.append(f"spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    print("\n".join(report))
     if args.report:
         with open(args.report, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+            handle.write("\n".join(report) + "\n")
     sys.exit(1 if faults else 0)
 
 
