@@ -88,7 +88,7 @@ set index 0
 foreach {iterm level} $held {
     set master [$db findMaster [expr {$level ? $tie_high_cell : $tie_low_cell}]]
     set tie [odb::dbInst_create $block $master tie_held_$index]
-    set net [odb::dbNet_create $block tie_held_$index]
+    set net [odb::dbNet_create $block held_$index]
     foreach output [$tie getITerms] {
         if {[$output isOutputSignal]} { $output connect $net }
     }
