@@ -538,8 +538,37 @@ spare_trial: $(BUILD)/12_final.odb
 	TRIAL_DIR=$(TRIAL) $(PNR) trials/spare_inverter/eco.tcl > $(BUILD)/logs/trial_eco.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/trial_eco.log; exit 1; }
 	@grep '^trial:' $(BUILD)/logs/trial_eco.log
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(TRIAL)/final/$(DESIGN).def $(TRIAL)/final/$(DESIGN).gds $(FLOW_HOME)/platforms/ihp-sg13g2 \
+		> $(BUILD)/logs/trial_gds.log 2>&1 || { tail -20 $(BUILD)/logs/trial_gds.log; exit 1; }
 	signoff run $(TRIAL_CONFIG) --only frozen,equiv -D trial=$(TRIAL) -j $(THREADS) --out $(BUILD)/signoff/trial \
 		> $(BUILD)/logs/trial_signoff.log 2>&1; status=$$?; cat $(BUILD)/logs/trial_signoff.log; exit $$status
+
+# DRC of the trial layout beside the final layout it came from
+# The kit's KLayout deck runs its main rules and density on each GDS, in DRC_JOBS processes of one thread each,
+# and the trial may break no rule more often than the final layout. The final layout's run is kept while its
+# GDS stands.
+PDK_ROOT ?= /opt/pdk
+DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_JOBS := 4
+DRC_FINAL := $(BUILD)/reports/drc_final
+DRC_TRIAL := $(TRIAL)/drc
+
+# drc_run GDS, RUN FOLDER: the deck's own exit status is left aside, since markers and a crash both give 1
+define drc_run
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(LAYOUT_PYTHON) $(DRC_DECK) --path=$(1) --topcell=$(DESIGN) --run_dir=$(2) --mp=$(DRC_JOBS) --density_thr=1 \
+		--disable_extra_rules > $(2)/output.log 2>&1 || true
+endef
+
+$(DRC_FINAL)/output.log: $(FINAL)/$(DESIGN).gds
+	$(call drc_run,$<,$(DRC_FINAL))
+
+.PHONY: trial_drc
+trial_drc: $(DRC_FINAL)/output.log
+	@test -f $(TRIAL)/final/$(DESIGN).gds || { echo "trial_drc: no trial GDS, run make spare_trial first"; exit 1; }
+	$(call drc_run,$(TRIAL)/final/$(DESIGN).gds,$(DRC_TRIAL))
+	python3 flow/drc_compare.py $(DRC_FINAL) $(DRC_TRIAL) --report $(BUILD)/reports/trial_drc.txt
 
 # Electromigration
 # The grid is solved at the sign-off's cell powers, which are the typical corner's, and at the slow and fast
