@@ -104,6 +104,34 @@ foreach {iterm level} $held {
     incr index
 }
 
+# Data pins behind the same buffers, such as a synchronizer's constant input, get tie cells of their own too,
+# left to the repairs as any data pin's tie, so that the old net goes whole
+set loose {}
+dict for {name carrier} $carriers {
+    if {[lindex [cell_role [$carrier getMaster]] 0] eq "tie"} continue
+    foreach output [$carrier getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $carriers [[$load getInst] getName]]} { lappend loose $load }
+        }
+    }
+}
+foreach iterm $loose {
+    set level [lindex [tie_level [$iterm getNet]] 0]
+    set master [$db findMaster [expr {$level ? $tie_high_cell : $tie_low_cell}]]
+    set tie [odb::dbInst_create $block $master tie_data_$index]
+    set net [odb::dbNet_create $block data_$index]
+    foreach output [$tie getITerms] {
+        if {[$output isOutputSignal]} { $output connect $net }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    $tie setLocation [expr {$x - [$master getWidth]}] [lindex [[$iterm getInst] getLocation] 1]
+    $tie setPlacementStatus PLACED
+    incr index
+}
+
 # Old carriers without loads, from the registers back to the tie cells
 set removed 0
 set found 1
@@ -124,7 +152,8 @@ while {$found} {
         set found 1
     }
 }
-puts "tied pins: [expr {[llength $held] / 2}] asynchronous pins on tie cells of their own, $removed cells of the old tie nets removed"
+puts "tied pins: [expr {[llength $held] / 2}] asynchronous pins and [llength $loose] data pins on tie cells of their own,\
+    $removed cells of the old tie nets removed"
 
 estimate_parasitics -placement
 repair_design
