@@ -545,8 +545,8 @@ spare_trial: $(BUILD)/12_final.odb
 
 # DRC of the trial layout beside the final layout it came from
 # The kit's KLayout deck runs its main rules and density on each GDS, in DRC_JOBS processes of one thread each,
-# and the trial may break no rule more often than the final layout. The final layout's run is kept while its
-# GDS stands.
+# and the trial may have no marker that the final layout lacks. The final layout's run is kept while its GDS
+# stands.
 PDK_ROOT ?= /opt/pdk
 DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_JOBS := 4
@@ -566,7 +566,8 @@ $(DRC_FINAL)/output.log: $(FINAL)/$(DESIGN).gds
 
 .PHONY: trial_drc
 trial_drc: $(DRC_FINAL)/output.log
-	@test -f $(TRIAL)/final/$(DESIGN).gds || { echo "trial_drc: no trial GDS, run make spare_trial first"; exit 1; }
+	@test $(TRIAL)/final/$(DESIGN).gds -nt $(FINAL)/$(DESIGN).gds \
+		|| { echo "trial_drc: no trial GDS newer than the final one, run make spare_trial first"; exit 1; }
 	$(call drc_run,$(TRIAL)/final/$(DESIGN).gds,$(DRC_TRIAL))
 	python3 flow/drc_compare.py $(DRC_FINAL) $(DRC_TRIAL) --report $(BUILD)/reports/trial_drc.txt
 
