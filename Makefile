@@ -94,9 +94,9 @@ $(STAMPS)/5_scan_chains.in: | $(BUILD)/4_global_place.odb
 $(STAMPS)/6_placed.in: | $(BUILD)/5_scan_chains.odb
 
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl))
-$(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl))
+$(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl flow/noise.tcl flow/noise/holding.tsv))
 
-$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl))
+$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/noise.tcl flow/noise/holding.tsv))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
 $(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))

@@ -73,6 +73,29 @@ dict for {name size} $upsized {
     [$block findInst $name] setDoNotTouch $kept
 }
 puts "crosstalk repair: [dict size $upsized] buffers and inverters on paths within $crosstalk_setup_margin ns sized up"
+
+# Repeaters whose holding resistance times their extracted load still exceeds the noise time constant of
+# the global routing stage take the next size up as well
+source flow/noise.tcl
+set holding [holding_resistance]
+set noise_sized 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] || ![dict exists $next_size $master]} continue
+    set key $master/[[$driver getMTerm] getName]
+    if {![dict exists $holding $key]} continue
+    if {[dict get $holding $key] * [get_property [get_nets [$net getName]] capacitance] < $noise_time_constant} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [dict get $next_size $master]
+    $inst setDoNotTouch $kept
+    incr noise_sized
+}
+puts "crosstalk repair: $noise_sized repeaters sized up against noise"
 detailed_placement
 repair_timing -setup -setup_margin $crosstalk_setup_margin
 

@@ -76,6 +76,24 @@ foreach name $spaced_nets {
 set strong [llength [lsearch -all -regexp [dict values $reset_drivers] {_16$}]]
 puts "reset distribution: [dict size $reset_nets] nets, [dict size $reset_drivers] drivers sized ($strong strong),\
     [llength $spaced_nets] nets into reset pins at twice the spacing"
+
+# Heavy runs at twice the spacing
+# The longest data runs, such as the BIST write data and address fanned out to every SRAM, lie side by side
+# and switch together, so their glitches add up beyond what the strongest driver holds. Runs whose load
+# after placement reaches spaced_run_load take the spacing rule too.
+set spaced_run_load 0.2
+estimate_parasitics -placement
+set heavy_runs 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]] || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    if {[get_property [get_nets [$net getName]] capacitance] < $spaced_run_load} continue
+    assign_ndr -ndr reset_spacing -net [$net getName]
+    lappend spaced_nets [$net getName]
+    incr heavy_runs
+}
+puts "heavy runs: $heavy_runs nets at twice the spacing"
 detailed_placement
 check_placement -verbose
 
@@ -86,8 +104,10 @@ set congestion $reports/congestion_global_route.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
 
-# A spaced reset net that crosses an edge over capacity gives up its spacing, and the design is routed again
-if {[file exists $congestion]} {
+# A spaced net that crosses an edge over capacity gives up its spacing, and the design is routed again
+proc release_spacing {congestion} {
+    global block spaced_nets
+    if {![file exists $congestion]} return
     set channel [open $congestion]
     set crossing [regexp -all -inline {net:(\S+)} [read $channel]]
     close $channel
@@ -103,12 +123,13 @@ if {[file exists $congestion]} {
             lappend released $name
         }
     }
-    puts "reset distribution: [llength $released] spaced nets cross an edge over capacity and lose the spacing: $released"
+    puts "spacing: [llength $released] spaced nets cross an edge over capacity and lose the spacing: $released"
     if {[llength $released]} {
         file delete -force $congestion
         global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
     }
 }
+release_spacing $congestion
 require_no_overflow $congestion
 
 # Repair on global wires
@@ -119,52 +140,117 @@ global_route -start_incremental
 # Strong drivers on long runs
 # About half of a routed wire's capacitance is coupling to its neighbours. The crosstalk check counts it twice
 # at setup and lifts a quiet net against its driver's resistance, so a weak cell at the start of a long run is
-# both slowed and exposed. Such a run gets a strong buffer beside its driver, or a repeater becomes a strong
-# one, where the net has less setup slack than the bound may take. Both are kept from the later repairs, which
-# see no coupling and would size them down again.
+# both slowed and exposed. Such a run gets a strong buffer beside its driver, or its repeater becomes a strong
+# one: where the net has less setup slack than the bound may take, and where the driver's holding resistance
+# from the noise tables times the load exceeds noise_time_constant, since the noise analysis finds such
+# victims glitching past their receivers' curves. Loads over heavy_run_load take the strongest cells. Both
+# are kept from the later repairs, which see no coupling and would size them down again. The repairs add
+# repeaters of their own, so the pass is made again after them.
 set long_run_load 0.03
+set heavy_run_load 0.1
 set long_run_slack [expr {0.5 * [get_property [get_clocks clk] period]}]
-set strong_buffer sg13g2_buf_4
-set strong_repeaters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set strong_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set strong_repeaters {
+    sg13g2_buf_1 {sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_2 {sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_4 {{} sg13g2_buf_8}
+    sg13g2_inv_1 {sg13g2_inv_4 sg13g2_inv_8} sg13g2_inv_2 {sg13g2_inv_4 sg13g2_inv_8} sg13g2_inv_4 {{} sg13g2_inv_8}
+}
 set block [ord::get_db_block]
-set long_runs {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-    set cell [[[$driver getInst] getMaster] getName]
-    if {![string match *_1 $cell] && ![dict exists $strong_repeaters $cell]} continue
-    if {[get_property [get_nets [$net getName]] capacitance] < $long_run_load} continue
-    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {[get_property $pin slack_max] < $long_run_slack} { lappend long_runs $net }
-}
-set buffers 0
-set resized 0
-foreach net $long_runs {
-    set inst [[$net getFirstOutput] getInst]
-    set cell [[$inst getMaster] getName]
-    if {[dict exists $strong_repeaters $cell]} {
-        replace_cell [get_cells [$inst getName]] [dict get $strong_repeaters $cell]
-        set_dont_touch [get_cells [$inst getName]]
-        incr resized
-    } else {
-        lassign [$inst getLocation] x y
-        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $strong_buffer \
-            -buffer_name long_run -location [list [microns $x] [microns $y]]]
-        set_dont_touch $buffer
-        incr buffers
+
+source flow/noise.tcl
+set holding [holding_resistance]
+
+proc strengthen_long_runs {} {
+    global block long_run_load noise_time_constant heavy_run_load long_run_slack strong_buffers strong_repeaters holding
+    set buffers 0
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch]} continue
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(8|16)$} $cell]} continue
+        set repeater [dict exists $strong_repeaters $cell]
+        set load [get_property [get_nets [$net getName]] capacitance]
+        set key $cell/[[$driver getMTerm] getName]
+        set exposed [expr {[dict exists $holding $key] && [dict get $holding $key] * $load >= $noise_time_constant}]
+        if {!$exposed} {
+            if {!$repeater && ![string match *_1 $cell]} continue
+            if {$load < $long_run_load} continue
+            if {[get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slack_max] >= $long_run_slack} continue
+        }
+        set heavy [expr {$load >= $heavy_run_load}]
+        if {$repeater} {
+            set size [lindex [dict get $strong_repeaters $cell] $heavy]
+            if {$size eq ""} continue
+            replace_cell [get_cells [$inst getName]] $size
+            set_dont_touch [get_cells [$inst getName]]
+            incr resized
+        } else {
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $strong_buffers $heavy] \
+                -buffer_name long_run -net_name long_run -location [list [microns $x] [microns $y]]]
+            set_dont_touch $buffer
+            incr buffers
+        }
     }
+    puts "long runs: $buffers strong buffers added, $resized repeaters made strong"
 }
-puts "long runs: $buffers strong buffers added, $resized repeaters made strong"
+
+# SRAM input buffers
+# The SRAMs have no netlist, so their inputs keep a static noise margin of 20% of the supply, which a long
+# coupled run cannot meet. Each input pin on a net with a pin further than sram_pin_span away gets a buffer
+# of its own beside the pin, which leaves only a short stub at the macro and moves the long run onto a
+# standard cell's input, whose immunity curve is higher. Clock and constant nets are left alone.
+set sram_pin_buffer sg13g2_buf_2
+set sram_pin_span 40.0
+
+proc buffer_sram_inputs {} {
+    global block sram_clock_pin_names sram_pin_span sram_pin_buffer macro_halo
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $sram_clock_pin_names} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set far 0
+            foreach other [$net getITerms] {
+                lassign [$other getAvgXY] found other_x other_y
+                if {[microns [expr {abs($x - $other_x) + abs($y - $other_y)}]] > $sram_pin_span} { set far 1 }
+            }
+            if {!$far} continue
+            set offset [expr {($y < $middle ? -1 : 1) * ($macro_halo + 2.0)}]
+            set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -buffer_cell $sram_pin_buffer -buffer_name sram_input -net_name sram_input \
+                -location [list [microns $x] [expr {[microns $y] + $offset}]]]
+            set_dont_touch $buffer
+            incr buffers
+        }
+    }
+    puts "SRAM inputs: $buffers buffers beside the pins"
+}
+
+strengthen_long_runs
+buffer_sram_inputs
 detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+strengthen_long_runs
+buffer_sram_inputs
 detailed_placement
 place_ties_near
 check_placement -verbose
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
+release_spacing $congestion
 require_no_overflow $congestion
 
 global_connect
