@@ -381,7 +381,14 @@ proc place_ties_near {} {
                 set status FIRM
                 set site [tie_site $tie $load $fixed $rows]
             }
-            if {$site eq ""} continue
+
+            # Where held cells fill every site within reach of the pin, the register moves beside its tie
+            if {$site eq ""} {
+                set box [$tie getBBox]
+                [$load getInst] setOrient [$tie getOrient]
+                [$load getInst] setLocation [$box xMax] [$box yMin]
+                continue
+            }
             lassign $site distance x y orient
             lappend moved $tie [$tie getPlacementStatus]
             $tie setPlacementStatus PLACED
