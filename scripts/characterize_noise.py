@@ -48,6 +48,7 @@ RESOLUTION = 0.0005
 FIRST_STEP = 0.008
 EXCURSIONS = tuple(round(0.05 * step, 2) for step in range(1, 17))
 SWEEP_STEP = 0.005
+HOLDING_ONLY = False
 SAMPLE = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_dfrbpq_1", "sg13g2_tiehi")
 
 # Set from the Liberty: output load in pF, failure threshold as a share of the supply
@@ -1002,11 +1003,12 @@ def holding(task):
             raise SimulationError(f"{cell.name} {pin} at {corner_name}: {current[0] * 1e6:.2f} uA at the rail "
                                   f"in state {held}, the output is not held {level}")
         excursion = np.abs(voltage - rail)
-        rise = np.diff(current)
-        step = np.diff(excursion)
-        segment = np.where(rise > 0, step / np.where(rise > 0, rise, 1.0), np.inf) / 1e3
+        # Large-signal resistance, excursion over current. The holding current rises ever more slowly with
+        # the excursion, so a resistor of this value at a glitch's peak draws less than the cell at every
+        # excursion below it, and a linear model with it never understates the glitch.
+        chord = np.where(current[1:] > 0, excursion[1:] / np.where(current[1:] > 0, current[1:], 1.0), np.inf) / 1e3
         for limit in EXCURSIONS:
-            value = float(segment[excursion[1:] <= limit + 1e-9].max())
+            value = float(chord[excursion[1:] <= limit + 1e-9].max())
             worst[(level, limit)] = max(worst.get((level, limit), 0.0), value)
     SESSION.release()
     return ("holding", cell.name, corner_name, pin, worst, runs)
@@ -1139,8 +1141,9 @@ def run(cells, jobs, work):
         for cell in cells.values():
             for corner_name in CORNERS:
                 states = settled[(cell.name, corner_name)]
-                tasks += [(immunity, (cell, corner_name, pin, glitch, states))
-                          for pin in cell.inputs for glitch in GLITCHES]
+                if not HOLDING_ONLY:
+                    tasks += [(immunity, (cell, corner_name, pin, glitch, states))
+                              for pin in cell.inputs for glitch in GLITCHES]
                 tasks += [(holding, (cell, corner_name, pin, states)) for pin in cell.outputs]
         tasks.sort(key=lambda task: -weight(task[1][0], task))
         for result in gather(tasks):
@@ -1206,8 +1209,8 @@ def header_lines(table):
         lines += [
             "# An ideal source forces the output from its rail in 5 mV steps (DC sweep), in every state of the",
             "# inputs (and the stored value, through Q and Q_N) that holds the output at the level.",
-            "# resistance: highest dV/dI over the excursions up to the row's, highest over the states; inf once",
-            "# the current stops rising (the bus holder flips).",
+            "# resistance: highest excursion over current (large-signal) at the excursions up to the row's,",
+            "# highest over the states; inf where no current flows (the bus holder flips).",
         ]
     return lines
 
@@ -1317,6 +1320,8 @@ def main():
     parser.add_argument("--work", type=Path, help="scratch folder for decks, outside the repository")
     parser.add_argument("--slow-lib", type=Path, help="slow corner Liberty")
     parser.add_argument("--fast-lib", type=Path, help="fast corner Liberty")
+    parser.add_argument("--holding-only", action="store_true",
+                        help="simulate the holding resistance alone and leave immunity.tsv as it is")
     parser.add_argument("--check", action="store_true",
                         help="check the tables' coverage and simulate the sample cells (or --cells) again")
     arguments = parser.parse_args()
@@ -1350,9 +1355,14 @@ def execute(arguments, every, work):
         check(every, arguments.cells or SAMPLE, arguments.output, arguments.jobs, work)
         return
     cells = {name: every[name] for name in arguments.cells} if arguments.cells else every
+    global HOLDING_ONLY
+    HOLDING_ONLY = arguments.holding_only
+    if HOLDING_ONLY and not (arguments.output / "immunity.tsv").exists():
+        fail(f"--holding-only keeps {arguments.output / 'immunity.tsv'}, which is missing")
     immunity_rows, holding_rows, total = run(cells, arguments.jobs, work)
     arguments.output.mkdir(parents=True, exist_ok=True)
-    (arguments.output / "immunity.tsv").write_text(immunity_table(cells, immunity_rows))
+    if not HOLDING_ONLY:
+        (arguments.output / "immunity.tsv").write_text(immunity_table(cells, immunity_rows))
     (arguments.output / "holding.tsv").write_text(holding_table(cells, holding_rows))
     print(f"{len(cells)} cells, {total} simulations, {time.time() - started:.0f} s")
 
