@@ -1,5 +1,5 @@
-"""Crosstalk bound of the final layout: timing under the coupling factors, the glitch peak of every coupled net,
-and a timing-window estimate beside the glitch bound."""
+"""Crosstalk of the final layout: timing under the coupling factors and the noise analysis of every coupled net,
+with the glitch bound and its timing-window estimate beside it."""
 
 import argparse
 import math
@@ -276,18 +276,20 @@ def glitch_peak(voltage, total, couplings, resistance, ramps):
 
 
 def read_nets(path):
+    """Each net's driver and sharpest slews, and its constant value and clock flag in the functional mode."""
     if not path.exists():
         fail(f"{path} is missing")
     rows = path.read_text().splitlines()
-    if not rows or rows[0].split("\t") != ["net", "driver", "slew_rise", "slew_fall"]:
+    if not rows or rows[0].split("\t") != ["net", "driver", "slew_rise", "slew_fall", "constant", "clock"]:
         fail(f"{path} has no header")
-    nets = {}
+    nets, states = {}, {}
     for row in rows[1:]:
         fields = row.split("\t")
-        if len(fields) != 4:
+        if len(fields) != 6 or fields[4] not in ("0", "1", "none") or fields[5] not in ("yes", "no"):
             fail(f"{path}: cannot read the line '{row}'")
         nets[plain(fields[0])] = (plain(fields[1]), float(fields[2]), float(fields[3]))
-    return nets
+        states[plain(fields[0])] = (None if fields[4] == "none" else int(fields[4]), fields[5] == "yes")
+    return nets, states
 
 
 def port_driver(sdc):
@@ -311,7 +313,7 @@ def glitches(corner, parasitics, libraries, nets, port_cell, margin):
 
     # Full swing time of each net's sharpest rising and falling edge
     ramps = {"rise": {}, "fall": {}}
-    holding = {}
+    holding, drivers = {}, {}
     for net, (driver, slew_rise, slew_fall) in nets.items():
         if net not in parasitics.total:
             continue
@@ -332,6 +334,7 @@ def glitches(corner, parasitics, libraries, nets, port_cell, margin):
         ramps["rise"][net] = slew_rise * scale
         ramps["fall"][net] = slew_fall * scale
         holding[net] = (value, cell)
+        drivers[net] = (cell, bit_free(pin))
 
     # A net held low by its pull-down against rising aggressors, and held high against falling ones. The
     # receivers' pins add their least capacitance to the victim's.
@@ -357,7 +360,7 @@ def glitches(corner, parasitics, libraries, nets, port_cell, margin):
                      share=sum(couplings.values()) / total, ratio=worst["peak"] / margin,
                      sensitive=any(load in sensitive for load in loads), levels=levels)
         results[net] = worst
-    return results, voltage
+    return results, voltage, ramps, drivers
 
 
 # Timing windows
@@ -516,6 +519,382 @@ def estimate(corner, over, windows, nets, period, margin):
     return rows
 
 
+# Noise tables
+# Both come from transient simulation of the kit's cell netlists, and their comment lines say how. A pin or
+# driver that a table does not hold fails the check, since no default stands for a cell nobody simulated.
+
+IMMUNITY_HEADER = ["corner", "cell", "pin", "kind", "glitch", "width", "peak"]
+HOLDING_HEADER = ["corner", "cell", "pin", "level", "excursion", "resistance"]
+PIN_KINDS = ("combinational", "flop_data", "clock", "async", "passive")
+SRAM = re.compile(r"^RM_IHPSG13_")
+
+
+def read_table(path, header):
+    if not path.exists():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    position = 0
+    while position < len(lines) and lines[position].startswith("#"):
+        position += 1
+    if position == len(lines) or lines[position].split("\t") != header:
+        fail(f"{path} has no header")
+    rows = []
+    for line in lines[position + 1:]:
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(header) or fields[0] not in CORNERS:
+                raise ValueError
+            numbers = [float(field) for field in fields[-2:]]
+            if min(numbers) < 0 or not all(math.isfinite(number) for number in numbers):
+                raise ValueError
+        except ValueError:
+            fail(f"{path}: cannot read the line '{line}'")
+        rows.append(fields[:-2] + numbers)
+    if not rows:
+        fail(f"{path} holds no row")
+    return rows
+
+
+class Immunity:
+    """Receivers' immunity curves, glitch peak against width at half peak, by corner, cell, pin and glitch."""
+
+    def __init__(self, path):
+        self.kinds, self.curves, points = {}, {}, {}
+        for corner, cell, pin, kind, glitch, width, peak in read_table(path, IMMUNITY_HEADER):
+            if kind not in PIN_KINDS or glitch not in ("rise", "fall") or width <= 0:
+                fail(f"{path}: cannot read the row {corner} {cell} {pin} {kind} {glitch}")
+            if self.kinds.setdefault((corner, cell, pin), kind) != kind:
+                fail(f"{path}: {cell} pin {pin} has two kinds at the {corner} corner")
+            points.setdefault((corner, cell, pin, glitch), []).append((width, peak))
+        grid = None
+        for key, rows in points.items():
+            rows.sort()
+            widths = [width for width, _ in rows]
+            if grid is None:
+                grid = widths
+            if widths != grid:
+                fail(f"{path}: {key[1]} pin {key[2]} is not on the table's width grid")
+            self.curves[key] = [(math.log(width), peak) for width, peak in rows]
+
+    def value(self, key, width):
+        """The curve at a width, linear in log width and held at its end values beyond the grid."""
+        curve = self.curves[key]
+        position = math.log(width) if width > 0 else -math.inf
+        if position <= curve[0][0]:
+            return curve[0][1]
+        for (left, low), (right, high) in zip(curve, curve[1:]):
+            if position <= right:
+                return low + (high - low) * (position - left) / (right - left)
+        return curve[-1][1]
+
+    def lowest(self, key, width):
+        """Lowest value of the curve over every width up to this one."""
+        position = math.log(width) if width > 0 else -math.inf
+        return min([self.value(key, width)] + [peak for point, peak in self.curves[key] if point <= position])
+
+
+class Holding:
+    """Drivers' holding resistance by corner, cell, output pin and level, over the excursion from the rail."""
+
+    def __init__(self, path):
+        self.grids = {}
+        for corner, cell, pin, level, excursion, resistance in read_table(path, HOLDING_HEADER):
+            if level not in ("low", "high") or resistance <= 0:
+                fail(f"{path}: cannot read the row {corner} {cell} {pin} {level} {excursion}")
+            self.grids.setdefault((corner, cell, pin, level), []).append((excursion, resistance))
+
+        # Each row already holds the highest resistance up to its excursion; the running maximum only keeps a
+        # rounding step in the table from lowering it
+        for key, rows in self.grids.items():
+            rows.sort()
+            if len({excursion for excursion, _ in rows}) != len(rows):
+                fail(f"{path}: {key[1]} pin {key[2]} held {key[3]} repeats an excursion")
+            highest = 0.0
+            for index, (excursion, resistance) in enumerate(rows):
+                highest = max(highest, resistance)
+                rows[index] = (excursion, highest)
+
+
+def holding_at(grid, excursion):
+    """Resistance of the first row at or above the excursion, or None past the last row."""
+    for point, resistance in grid:
+        if point >= excursion - 1e-9:
+            return resistance
+    return None
+
+
+# Noise analysis
+# The victim's glitch is the sum of its aggressors' waveforms, each a ramp over the coupling into the
+# victim's RC, with every ramp ending at one instant so that the parts peak together. Each part rises as
+# 1 - exp(-u / tau) from the start of its own ramp and all of them decay with tau after the common end, so
+# the width at half peak is tau ln 2 after the end less the time the rise crosses half the peak before it.
+
+def wave_parts(voltage, total, resistance, aggressors):
+    tau = resistance * total
+    return tau, [voltage * coupling / total * (tau / ramp) for coupling, ramp in aggressors]
+
+
+def wave_peak(voltage, total, resistance, aggressors):
+    tau, heights = wave_parts(voltage, total, resistance, aggressors)
+    return sum(height * -math.expm1(-ramp / tau) for height, (_, ramp) in zip(heights, aggressors))
+
+
+def wave_width(voltage, total, resistance, aggressors, peak):
+    """Width at half peak. The ramps start one after the other, longest first, and between two starts the
+    rise is the sum of the started parts less one exponential, which crosses half the peak in closed form."""
+    tau, heights = wave_parts(voltage, total, resistance, aggressors)
+    parts = sorted(zip((ramp for _, ramp in aggressors), heights), reverse=True)
+    rising = falling = 0.0
+    for index, (ramp, height) in enumerate(parts):
+        following = parts[index + 1][0] if index + 1 < len(parts) else 0.0
+        rising += height
+        falling += height
+        # Level rising - falling exp(-u / tau) at u after this ramp's start, up to the next start
+        if rising > peak / 2 and rising - falling * math.exp(-(ramp - following) / tau) >= peak / 2 - 1e-12:
+            crossing = -ramp + tau * math.log(falling / (rising - peak / 2))
+            return tau * math.log(2) - min(crossing, 0.0)
+        falling *= math.exp(-(ramp - following) / tau)
+    return tau * math.log(2)
+
+
+def settle(victim, level, aggressors):
+    """Glitch of the aggressors with the holding resistance taken over the excursion that its peak spans.
+
+    The resistance grows with the excursion and the peak with the resistance, so the loop climbs the table
+    until the resistance covers its own peak, or runs past the table's last row. The Liberty's switching slope
+    stands where it is the larger."""
+    grid = victim["grids"][level]
+    excursion = 0.0
+    while True:
+        table = holding_at(grid, excursion)
+        beyond = table is None
+        if beyond:
+            table = grid[-1][1]
+        resistance = max(table, victim["liberty"][level]) + victim["wire"]
+        peak = wave_peak(victim["voltage"], victim["total"], resistance, aggressors) if aggressors else 0.0
+        if beyond or holding_at(grid, peak) == table:
+            break
+        excursion = peak
+    return {"peak": peak, "resistance": resistance, "table": table, "beyond": beyond,
+            "liberty": victim["liberty"][level] > table, "tau": resistance * victim["total"]}
+
+
+def overlap_sets(aggressors, windows, ramps, period):
+    """Every distinct set of aggressors whose switching windows hold one instant in common, as members
+    (aggressor, start, end). A window as long as the period, or unknown, holds every instant."""
+    always, events = [], []
+    for name in aggressors:
+        early, late = windows[name][:2]
+        if early is None or late is None:
+            always.append((name, -math.inf, math.inf))
+            continue
+        end = late + ramps[name]
+        if end - early >= period:
+            always.append((name, early, end))
+            continue
+        for shift in (-period, 0.0, period):
+            events += [(early + shift, 0, name, shift, end + shift), (end + shift, 1, name, shift, early + shift)]
+    events.sort(key=lambda event: event[:2])
+
+    # Sets after every group of starts and every group of ends at one instant, the same set a whole
+    # number of periods later counted once
+    sets, seen, active = [], set(), {}
+    for position in range(-1, len(events)):
+        if position >= 0:
+            time, kind, name, shift, other = events[position]
+            if kind == 0:
+                active[name] = (name, time, other, shift)
+            else:
+                active.pop(name)
+            following = events[position + 1] if position + 1 < len(events) else None
+            if following and following[:2] == (time, kind):
+                continue
+        lowest = min((member[3] for member in active.values()), default=0.0)
+        key = frozenset(list(name for name, _, _ in always) +
+                        [(name, round((shift - lowest) / period)) for name, _, _, shift in active.values()])
+        if key in seen or not key:
+            continue
+        seen.add(key)
+        sets.append(always + [member[:3] for member in active.values()])
+    return sets
+
+
+GLITCH = {"low": "rise", "high": "fall"}
+FAILING = ("clock or asynchronous pin", "setup", "hold", "victim without timing", "aggressor window unknown")
+NOISE_COLUMNS = ("corner", "net", "driver", "cell", "driver_kind", "family", "constant", "clock", "level",
+                 "capacitance", "resistance", "holding_from", "aggressors", "switching", "peak", "width", "receiver",
+                 "receiver_cell", "receiver_kind", "curve", "ratio", "span_start", "span_end", "verdict")
+
+
+def driver_kind(cell):
+    if cell is None:
+        return "input port"
+    for pattern, kind in ((r"^RM_IHPSG13_", "SRAM"), (r"^sg13g2_tie", "tie cell"),
+                          (r"^sg13g2_s?lgcp", "clock gate"), (r"^sg13g2_(s?df|dl[hl])", "flop or latch"),
+                          (r"^sg13g2_(buf|inv|dlygate)", "buffer or inverter"),
+                          (r"^sg13g2_[ao]\d+o?i?_", "AND-OR gate")):
+        if re.match(pattern, cell):
+            return kind
+    return "simple gate"
+
+
+class Noise:
+    """Noise analysis of one corner: every coupled net as a victim, both levels, against its receivers."""
+
+    def __init__(self, corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables, period, scale):
+        self.corner, self.parasitics, self.nets, self.states, self.windows = corner, parasitics, nets, states, windows
+        self.ramps, self.drivers, self.period, self.scale = ramps, drivers, period, scale
+        self.immunity, self.holding = tables
+        self.voltage = libraries[0].voltage
+        self.static = 0.2 * self.voltage
+        self.capacitance, self.sensitive, self.slopes = {}, set(), {}
+        for library in libraries:
+            self.capacitance.update(library.capacitance)
+            self.sensitive.update(library.sensitive)
+            self.slopes.update(library.resistance)
+        self.missing = {}
+
+    def victim(self, net):
+        """The victim's capacitance, wire resistance, holding tables and Liberty slope at each level it can hold."""
+        parasitics = self.parasitics
+        loads = [(parasitics.cells.get(instance), bit_free(pin)) for instance, pin in parasitics.loads[net]
+                 if pin is not None]
+        total = parasitics.total[net] + sum(self.capacitance[load] for load in loads)
+        cell, pin = self.drivers[net]
+        constant, clock = self.states[net]
+        levels = ["low", "high"] if constant is None else [("low", "high")[constant]]
+        grids, liberty = {}, {}
+        slopes = self.slopes.get((cell, pin), {})
+        for level in levels:
+            grid = self.holding.grids.get((self.corner, cell, pin, level))
+            if grid is None:
+                self.missing.setdefault(f"holding resistance of {cell} pin {pin} held {level}", []).append(net)
+                continue
+            grids[level] = grid
+            liberty[level] = slopes.get({"low": "fall", "high": "rise"}[level], 0.0)
+        return {"total": total, "wire": parasitics.wire_resistance[net] / 1000.0, "voltage": self.voltage,
+                "grids": grids, "liberty": liberty, "levels": [level for level in levels if level in grids],
+                "constant": constant, "clock": clock}
+
+    def receivers(self, net, clock):
+        found = []
+        for instance, pin in self.parasitics.loads[net]:
+            if pin is None:
+                continue
+            cell = self.parasitics.cells[instance]
+            if SRAM.match(cell):
+                kind = "SRAM"
+            else:
+                kind = self.immunity.kinds.get((self.corner, cell, pin))
+                if kind is None or any((self.corner, cell, pin, glitch) not in self.immunity.curves
+                                       for glitch in ("rise", "fall")):
+                    self.missing.setdefault(f"immunity curve of {cell} pin {pin}", []).append(net)
+                    continue
+            if kind == "passive":
+                continue
+            anytime = clock or kind in ("clock", "async") or (cell, bit_free(pin)) in self.sensitive
+            found.append({"pin": f"{instance}/{pin}", "cell": cell, "name": pin, "kind": kind, "anytime": anytime})
+        return found
+
+    def curve(self, receiver, glitch, width):
+        if receiver["kind"] == "SRAM":
+            return self.static * self.scale
+        return self.immunity.value((self.corner, receiver["cell"], receiver["name"], glitch), width) * self.scale
+
+    def lowest(self, receivers, glitch, width):
+        values = [self.static if receiver["kind"] == "SRAM" else
+                  self.immunity.lowest((self.corner, receiver["cell"], receiver["name"], glitch), width)
+                  for receiver in receivers]
+        return min(values) * self.scale if values else math.inf
+
+    def worst_receiver(self, receivers, glitch, glitch_result, width):
+        worst = None
+        for receiver in receivers:
+            curve = self.curve(receiver, glitch, width)
+            ratio = math.inf if glitch_result["beyond"] else glitch_result["peak"] / curve
+            if worst is None or ratio > worst[0]:
+                worst = (ratio, receiver, curve)
+        return worst
+
+    def scenario(self, victim, level, members, receivers):
+        """Glitch of a set of aggressors switching at once, and its worst receiver."""
+        glitch = GLITCH[level]
+        parts = [(coupling, self.ramps[glitch][name]) for name, coupling in members]
+        result = settle(victim, level, parts)
+        result["width"] = wave_width(self.voltage, victim["total"], result["resistance"], parts, result["peak"]) \
+            if result["peak"] > 0 else 0.0
+        result["worst"] = self.worst_receiver(receivers, glitch, result, result["width"]) if receivers else None
+        return result
+
+    def analyse(self, net):
+        couplings = self.parasitics.coupling[net]
+        victim = self.victim(net)
+        receivers = self.receivers(net, victim["clock"])
+        switching = [(name, coupling) for name, coupling in couplings.items() if self.states[name][0] is None]
+        anytime = [receiver for receiver in receivers if receiver["anytime"]]
+        data = [receiver for receiver in receivers if not receiver["anytime"]]
+        _, _, required_min, required_max = self.windows[net]
+        outcomes, all_over = [], False
+        for level in victim["levels"]:
+            glitch = GLITCH[level]
+            everything = self.scenario(victim, level, switching, receivers)
+            outcome = {"level": level, "glitch": everything, "span": None, "verdict": "under the curve",
+                       "worst": everything["worst"]}
+            all_over = all_over or bool(everything["worst"]) and everything["worst"][0] > 1
+
+            # Into clock and asynchronous pins with every aggressor at once
+            if anytime:
+                worst = self.worst_receiver(anytime, glitch, everything, everything["width"])
+                if worst[0] > 1:
+                    outcome.update(verdict="clock or asynchronous pin", worst=worst)
+                    outcomes.append(outcome)
+                    continue
+
+            # Into data only by the sets whose windows meet, and only if a set can reach a curve at all. No
+            # set is higher than every aggressor at once or wider than its time constant and longest ramp.
+            if data and switching and outcome["worst"][0] > 1:
+                outcome["verdict"] = "windows apart"
+            if data and switching and (everything["beyond"] or everything["peak"] > self.lowest(
+                    data, glitch, everything["tau"] * math.log(2) + max(self.ramps[glitch][n] for n, _ in switching))):
+                coupling = dict(switching)
+                best = None
+                for members in overlap_sets(coupling, self.windows, self.ramps[glitch], self.period):
+                    parts = [(coupling[name], self.ramps[glitch][name]) for name, _, _ in members]
+                    ceiling = wave_peak(self.voltage, victim["total"], everything["resistance"], parts)
+                    widest = everything["tau"] * math.log(2) + max(ramp for _, ramp in parts)
+                    if not everything["beyond"] and ceiling <= self.lowest(data, glitch, widest):
+                        continue
+                    result = self.scenario(victim, level, [(name, coupling[name]) for name, _, _ in members], data)
+                    ratio = result["worst"][0]
+                    if ratio <= 1:
+                        continue
+                    start = min(member[1] for member in members)
+                    end = max(member[2] for member in members) + 3 * result["tau"]
+                    if start == -math.inf:
+                        verdict = "aggressor window unknown"
+                    elif required_max is None:
+                        verdict = "victim without timing"
+                    else:
+                        verdict = window_verdict(start, end, required_min, required_max, self.period)
+                    candidate = {"level": level, "glitch": result, "worst": result["worst"], "span": (start, end),
+                                 "verdict": verdict or "outside the capture window"}
+                    if best is None or (verdict is not None, ratio) > (best["verdict"] in FAILING, best["worst"][0]):
+                        best = candidate
+                if best:
+                    outcome = best
+            outcomes.append(outcome)
+        if not outcomes:
+            return None
+        chosen = max(outcomes, key=lambda outcome: (outcome["verdict"] in FAILING,
+                                                    outcome["worst"][0] if outcome["worst"] else 0.0))
+        chosen.update(net=net, victim=victim, aggressors=len(couplings), switching=len(switching),
+                      required=(required_min, required_max), all_over=all_over)
+        if chosen["span"] and not math.isinf(chosen["span"][0]) and required_max is not None:
+            shift = frame(chosen["span"][0], required_max, self.period)
+            chosen["span"] = (chosen["span"][0] - shift, chosen["span"][1] - shift)
+        return chosen
+
+
 def read_session(path):
     if not path.exists():
         fail(f"{path} is missing")
@@ -557,13 +936,168 @@ def aggressor_list(result, count=3):
     return ", ".join(f"{name} {1000 * capacitance:.1f}" for _, name, capacitance in result["aggressors"][:count])
 
 
+# Noise report
+
+def family(noise, net):
+    """Net family of a victim: the clock tree, tie nets, the reset, or the bus or register that drives it."""
+    parasitics = noise.parasitics
+    constant, clock = noise.states[net]
+    if clock:
+        return "clock tree"
+    source = parasitics.source(net) or ""
+    cell = parasitics.cells.get(source) or ""
+    if cell.startswith("sg13g2_tie"):
+        return "tie net"
+    if source in ("scan_en", "scan_mode"):
+        return {"scan_en": "scan enable", "scan_mode": "scan mode"}[source]
+    kinds = {noise.immunity.kinds.get((noise.corner, parasitics.cells.get(instance), pin))
+             for instance, pin in parasitics.loads[net]}
+    if source == "rst_n" or source.startswith("u_reset_sync.") or "async" in kinds:
+        return "reset"
+    for name, prefix in FAMILIES.items():
+        if source.startswith(prefix):
+            return name
+    for name in (net, source):
+        if "." in name:
+            return re.sub(r"\[\d+\]", "", name.split("$")[0])
+    return "logic"
+
+
+def noise_fields(noise, row):
+    net = row["net"]
+    glitch, victim = row["glitch"], row["victim"]
+    ratio, receiver, curve = row["worst"] or (0.0, None, None)
+    cell = noise.drivers[net][0]
+    port = noise.parasitics.driver[net][1] is None
+    values = {
+        "corner": noise.corner, "net": net, "driver": noise.nets[net][0], "cell": cell,
+        "driver_kind": driver_kind(None if port else cell), "family": family(noise, net),
+        "constant": "none" if victim["constant"] is None else str(victim["constant"]),
+        "clock": "yes" if victim["clock"] else "no", "level": row["level"],
+        "capacitance": f"{1000 * victim['total']:.2f}", "resistance": f"{glitch['resistance']:.3f}",
+        "holding_from": "beyond table" if glitch["beyond"] else "liberty" if glitch["liberty"] else "table",
+        "aggressors": str(row["aggressors"]), "switching": str(row["switching"]), "peak": f"{glitch['peak']:.4f}",
+        "width": f"{glitch['width']:.4f}", "receiver": receiver["pin"] if receiver else "none",
+        "receiver_cell": receiver["cell"] if receiver else "none",
+        "receiver_kind": receiver["kind"] if receiver else "none",
+        "curve": f"{curve:.4f}" if receiver else "none", "ratio": "inf" if math.isinf(ratio) else f"{ratio:.3f}",
+        "span_start": time_text(row["span"][0] if row["span"] else None),
+        "span_end": time_text(row["span"][1] if row["span"] else None), "verdict": row["verdict"],
+    }
+    return [values[column] for column in NOISE_COLUMNS]
+
+
+def peak_text(glitch):
+    """A peak past the holding table's last row is at least the figure given."""
+    return f"{'>' if glitch['beyond'] else ''}{glitch['peak']:.3f}"
+
+
+def counted(values):
+    found = {}
+    for value in values:
+        found[value] = found.get(value, 0) + 1
+    return found
+
+
+def noise_report(analyses, arguments):
+    lines = [f"Noise analysis: immunity curves and holding resistance from {arguments.noise}", ""]
+    if arguments.curve_scale != 1:
+        lines += [f"Every immunity curve and the SRAM margin scaled by {arguments.curve_scale:g}, to test the check",
+                  ""]
+    failing = {}
+    for corner, (noise, victims, _) in analyses.items():
+        failing[corner] = [row for row in victims if row["verdict"] in FAILING]
+        over = sum(1 for row in victims if row["all_over"])
+        constant = sum(1 for row in victims if row["victim"]["constant"] is not None)
+        reasons = counted(row["verdict"] for row in failing[corner])
+        lines.append(
+            f"{corner.capitalize()} corner: {noise.voltage:.2f} V, {len(victims)} coupled nets as victims, "
+            f"{constant} of them constant in the functional mode. {len(failing[corner])} failing"
+            + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in FAILING if reason in reasons) + ")"
+               if failing[corner] else "")
+            + f". Over a curve with every aggressor at once: {over}. "
+            f"Holding past the table's last row: {sum(1 for row in victims if row['glitch']['beyond'])}. "
+            f"The Liberty slope stood above the table on "
+            f"{sum(1 for row in failing[corner] if row['glitch']['liberty'])} of the failing.")
+    lines.append("")
+
+    # Failing victims by class
+    rows = []
+    for label, key in (("Driver", lambda noise, row: driver_kind(
+                           None if noise.parasitics.driver[row["net"]][1] is None else noise.drivers[row["net"]][0])),
+                       ("Receiver", lambda noise, row: row["worst"][1]["kind"]),
+                       ("Family", lambda noise, row: family(noise, row["net"]))):
+        counts = {corner: counted(key(analyses[corner][0], row) for row in failing[corner]) for corner in failing}
+        names = sorted({name for found in counts.values() for name in found},
+                       key=lambda name: -sum(found.get(name, 0) for found in counts.values()))
+        for index, name in enumerate(names[:10]):
+            rows.append([label if index == 0 else "", name] + [str(counts[corner].get(name, 0)) for corner in failing])
+        if len(names) > 10:
+            rows.append(["", f"{len(names) - 10} others"] +
+                        [str(sum(counts[corner].get(name, 0) for name in names[10:])) for corner in failing])
+    if rows:
+        lines += ["Failing victims by class", "", table(["Class", "Kind"] + [corner.capitalize() for corner in failing],
+                                                         rows), ""]
+
+    # Worst victims
+    ranked = sorted(((corner, row) for corner, (_, victims, _) in analyses.items() for row in victims
+                     if row["worst"]), key=lambda item: (-(item[1]["verdict"] in FAILING), -item[1]["worst"][0]))
+    rows = []
+    for corner, row in ranked[:12]:
+        ratio, receiver, curve = row["worst"]
+        glitch = row["glitch"]
+        rows.append([row["net"], analyses[corner][0].drivers[row["net"]][0], corner, row["level"],
+                     f"{1000 * row['victim']['total']:.1f}", f"{glitch['resistance']:.1f}",
+                     f"{row['switching']} of {row['aggressors']}", peak_text(glitch), f"{glitch['width']:.3f}",
+                     f"{curve:.3f}", f"{receiver['pin']} ({receiver['kind']})", row["verdict"]])
+    lines += ["Worst victims" if not any(failing.values()) else "Worst failing victims", "",
+              table(["Victim", "Driver", "Corner", "Held", "C (fF)", "R (kohm)", "Switching", "Peak (V)", "Width (ns)",
+                     "Curve (V)", "Receiver", "Verdict"], rows), ""]
+
+    # Constant nets, which hold their level and never switch
+    noise, victims, _ = analyses[CORNERS[0]]
+    groups = {}
+    for row in victims:
+        constant = row["victim"]["constant"]
+        if constant is None:
+            continue
+        source = noise.parasitics.source(row["net"]) or "logic"
+        cell = noise.parasitics.cells.get(source) or ""
+        if cell.startswith("sg13g2_tie"):
+            key = (f"tie cells ({cell})", constant)
+        elif source in noise.parasitics.driver and not cell:
+            key = (f"port {source}", constant)
+        else:
+            key = ("logic behind the constants", constant)
+        groups.setdefault(key, []).append(row["net"])
+    rows = [[name, str(value), str(len(members)),
+             ", ".join(sorted(members)[:3]) + (", ..." if len(members) > 3 else "")]
+            for (name, value), members in sorted(groups.items(), key=lambda item: -len(item[1]))]
+    lines += ["Constant in the functional mode by the case analysis and the tie cells, never aggressors (every net is "
+              "named in crosstalk_noise.tsv, column constant)", "",
+              table(["Source", "Value", "Nets", "Such as"], rows), ""]
+
+    # Output ports
+    for corner, (noise, victims, _) in analyses.items():
+        ports = [row for row in victims if any(pin is None for _, pin in noise.parasitics.loads[row["net"]])]
+        if ports:
+            top = max(ports, key=lambda row: row["glitch"]["peak"])
+            lines.append(f"{corner.capitalize()} corner: {len(ports)} victims also drive output ports, whose receivers "
+                         f"are outside the block and not judged here (highest peak {top['glitch']['peak']:.3f} V on "
+                         f"{top['net']}).")
+    lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--environment", required=True, help="SDC that sets the input ports' driving cell")
-    parser.add_argument("--margin", type=float, help="noise margin in volts in place of the Liberty's, to test the check")
+    parser.add_argument("--noise", type=Path, default=Path("flow/noise"), help="folder of the noise tables")
+    parser.add_argument("--curve-scale", type=float, default=1.0,
+                        help="factor on every immunity curve and the SRAM margin, only to test the check")
     parser.add_argument("--open", nargs="*", default=[], choices=KINDS,
                         help="kinds of miss that stand open: the check then exits with 3 if it finds no other")
     arguments = parser.parse_args()
@@ -588,32 +1122,27 @@ def main():
               table(["Mode", "Corner", "Check", "Coupling", "Nominal", "Bound", "Failing", "Worst start", "Worst end"],
                     rows), ""]
 
-    # Glitch bound at each corner, on the functional sessions' edges
+    # Noise analysis and the glitch bound at each corner, on the functional sessions' edges
     port_cell = port_driver(arguments.environment)
+    tables = (Immunity(arguments.noise / "immunity.tsv"), Holding(arguments.noise / "holding.tsv"))
     worst = {}
-    estimates, summaries = [], []
+    estimates, summaries, bound_lines, analyses, glitches_failing = [], [], [], {}, []
     parasitics = None
     for corner in CORNERS:
         libraries = [Library(path) for path in sessions["func", corner]["liberty"]]
         parasitics = Parasitics(arguments.views / f"{arguments.design}_{corner}.spef")
         voltage = libraries[0].voltage
         margin = min(library.lower for library in libraries) * voltage
-        if arguments.margin is not None:
-            margin = arguments.margin
-            lines.append(f"{corner}: noise margin forced to {margin:.3f} V to test the check")
-        nets = read_nets(arguments.reports / f"crosstalk_nets_{corner}.tsv")
-        results, voltage = glitches(corner, parasitics, libraries, nets, port_cell, margin)
+        nets, states = read_nets(arguments.reports / f"crosstalk_nets_{corner}.tsv")
+        results, voltage, ramps, drivers = glitches(corner, parasitics, libraries, nets, port_cell, margin)
         over = sorted((result for result in results.values() if result["peak"] > margin), key=lambda r: -r["peak"])
         shares = sorted(results.values(), key=lambda result: -result["share"])
         groups = ", ".join(libraries[0].noise_groups) or "no noise or input_voltage groups"
-        lines.append(f"Glitch, {corner} corner: {voltage:.2f} V, margin {margin:.3f} V, the cell Liberty has {groups}. "
-                     f"{len(results)} coupled nets, {sum(1 for r in shares if r['share'] > 0.5)} over half coupled, "
-                     f"the most {100 * shares[0]['share']:.0f}% ({shares[0]['net']}). {len(over)} over the margin, "
-                     f"{sum(1 for r in over if r['sensitive'])} of them into clock or asynchronous pins.")
-        for result in over:
-            kinds.add("glitch-sensitive" if result["sensitive"] else "glitch-data")
-            failures.append(f"glitch of {result['peak']:.3f} V on {result['net']} at the {corner} corner "
-                            f"(margin {margin:.3f} V)")
+        bound_lines.append(f"Bound, {corner} corner: {voltage:.2f} V, margin {margin:.3f} V, the cell Liberty has "
+                           f"{groups}. {len(results)} coupled nets, {sum(1 for r in shares if r['share'] > 0.5)} over "
+                           f"half coupled, the most {100 * shares[0]['share']:.0f}% ({shares[0]['net']}). {len(over)} "
+                           f"over the margin, {sum(1 for r in over if r['sensitive'])} of them into clock or "
+                           f"asynchronous pins.")
 
         windows = read_windows(arguments.reports / f"crosstalk_windows_{corner}.tsv")
         missing = [net for net in parasitics.coupling if net not in windows]
@@ -635,11 +1164,35 @@ def main():
             if net not in worst or result["ratio"] > worst[net]["ratio"]:
                 worst[net] = result
 
+        noise = Noise(corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables,
+                      sessions["func", corner]["clock_period"], arguments.curve_scale)
+        victims = [row for row in (noise.analyse(net) for net in parasitics.coupling) if row]
+        # A driver or receiver that the tables do not hold fails the check whatever is open
+        for missing, members in sorted(noise.missing.items()):
+            kinds.add("noise-table")
+            failures.append(f"no {missing} in {arguments.noise} at the {corner} corner, for {len(members)} victims "
+                            f"such as {members[0]}")
+        analyses[corner] = (noise, victims, {"margin": margin, "over": over, "bound": results})
+        for row in victims:
+            if row["verdict"] in FAILING:
+                kinds.add("glitch-sensitive" if row["verdict"] == FAILING[0] else "glitch-data")
+                ratio, receiver, curve = row["worst"]
+                glitches_failing.append((-ratio, f"glitch of {peak_text(row['glitch'])} V, "
+                                                 f"{row['glitch']['width']:.3f} ns on {row['net']} into "
+                                                 f"{receiver['pin']} ({receiver['kind']}, curve {curve:.3f} V) at the "
+                                                 f"{corner} corner, {row['verdict']}"))
+    failures = [failure for failure in failures if failure.startswith("no ")] + \
+        [failure for failure in failures if not failure.startswith("no ")] + \
+        [text for _, text in sorted(glitches_failing)]
+    lines += noise_report(analyses, arguments)
+
     ranked = sorted(worst.values(), key=lambda result: -result["ratio"])
     rows = [[r["net"], r["cell"], r["corner"], f"{1000 * r['total']:.1f}", f"{100 * r['share']:.0f}%",
              f"{r['resistance']:.1f}", r["level"], f"{r['peak']:.3f}", f"{100 * r['ratio']:.0f}%", aggressor_list(r)]
             for r in ranked[:8]]
-    lines += ["", "Worst victims", "",
+    lines += ["Glitch bound, a figure beside the noise analysis: the Liberty's switching slope, every aggressor at "
+              "once and 20% of the supply", ""] + bound_lines
+    lines += ["", "Worst victims by the bound", "",
               table(["Victim", "Driver", "Corner", "C (fF)", "Coupled", "R (kohm)", "Held", "Peak (V)", "Of margin",
                      "Strongest aggressors (fF)"], rows), ""]
 
@@ -665,7 +1218,7 @@ def main():
     rows = [[r["net"], r["cell"], r["corner"], f"{r['bound']:.3f}", f"{r['peak']:.3f}",
              f"{r['overlapping']} of {r['aggressors']}", span_text(r["span"]), required_text(r["required"]),
              r["verdict"]] for r in ranked[:8]]
-    lines += ["Timing windows, an estimate beside the bound (the bound alone decides)", ""] + summaries + [""]
+    lines += ["Timing windows, an estimate beside the bound", ""] + summaries + [""]
     if rows:
         lines += [table(["Victim", "Driver", "Corner", "Bound (V)", "Windows (V)", "Aggressors", "Span (ns)",
                          "Required (ns)", "Harmful by"], rows), ""]
@@ -673,6 +1226,12 @@ def main():
         tsv.write("\t".join(ESTIMATE_COLUMNS) + "\n")
         for row in estimates:
             tsv.write("\t".join(estimate_field(row, column) for column in ESTIMATE_COLUMNS) + "\n")
+
+    with open(arguments.reports / "crosstalk_noise.tsv", "w") as tsv:
+        tsv.write("\t".join(NOISE_COLUMNS) + "\n")
+        for corner, (noise, victims, _) in analyses.items():
+            for row in victims:
+                tsv.write("\t".join(noise_fields(noise, row)) + "\n")
 
     # A miss of a kind named open leaves the check open rather than failed; any other kind fails it
     status = 0

@@ -109,12 +109,14 @@ proc extreme {which times} {
 # Glitch data from the functional sessions
 if {$mode eq "func"} {
     set drivers {}
+    set states {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
             set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
             set pin [get_pins $name]
+            set node $pin
         } else {
             set name ""
             foreach bterm [$net getBTerms] {
@@ -122,8 +124,12 @@ if {$mode eq "func"} {
             }
             if {$name eq ""} continue
             set pin [get_ports $name]
+            set node [sta::get_port_pin $pin]
         }
         lappend drivers [$net getName] $name $pin
+
+        # Value held in this mode by the case analysis and the tie cells, and whether a clock reaches the driver
+        dict set states [$net getName] [list [sta::pin_sim_logic_value $node] [sta::is_clock $node]]
     }
 
     # Late edge of each driver's switching window and its setup requirement, with every coupling counted
@@ -147,12 +153,14 @@ if {$mode eq "func"} {
     # coupling is counted at zero here, so that no aggressor is slowed by its own neighbours.
     read_spef -coupling_reduction_factor 0 $spef
     set nets [open $reports/crosstalk_nets_$corner.tsv w]
-    puts $nets "net\tdriver\tslew_rise\tslew_fall"
+    puts $nets "net\tdriver\tslew_rise\tslew_fall\tconstant\tclock"
     set windows [open $reports/crosstalk_windows_$corner.tsv w]
     puts $windows "net\tarrival_min\tarrival_max\trequired_min\trequired_max"
     foreach {net name pin} $drivers {
-        puts $nets [format "%s\t%s\t%.5f\t%.5f" $net $name \
-            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+        lassign [dict get $states $net] value clock
+        puts $nets [format "%s\t%s\t%.5f\t%.5f\t%s\t%s" $net $name \
+            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall] \
+            [expr {$value in {0 1} ? $value : "none"}] [expr {$clock ? "yes" : "no"}]]
         set arrival {}
         set required {}
         foreach edge {rise fall} {
