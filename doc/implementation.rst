@@ -277,8 +277,8 @@ Crosstalk
 
 About half of the block's wire capacitance is coupling to neighbouring wires (311,741 of 634,662 fF in the slow
 view of the 120 MHz layout of release 1.1), so the timing above, which counts every coupling as capacitance to
-ground, says nothing of what switching neighbours do. ``make crosstalk`` bounds it on the final layout and the
-hand-off SPEF, which counts the metal fill.
+ground, says nothing of what switching neighbours do. ``make crosstalk`` bounds their effect on timing and
+analyses the glitches they cause, on the final layout and the hand-off SPEF, which counts the metal fill.
 
 The timing part runs one session for each mode and corner with that corner's libraries alone, as the views do.
 Setup is timed at the slow corner and hold at the fast one. Late timing counts every coupling capacitance twice,
@@ -314,31 +314,6 @@ of the bound, and fails on any driver with a load that has no parasitics. The re
 or hold in a mode, a glitch into a clock or asynchronous pin, or a glitch into data. The target fails on any miss,
 but ends open rather than failed when every miss is of a kind that ``CROSSTALK_OPEN`` names for the grade and
 ``tb/pending`` lists the check.
-
-For glitches we take a quiet victim held by its driver while its aggressors switch. The victim's capacitance C is
-its ground and coupling capacitance with its receivers' least pin capacitance. Its holding resistance R is the
-largest slope of the driver's delay over load at the sharpest input edge in the kit's Liberty, held low by the
-fall arc against rising aggressors and high by the rise arc against falling ones, plus the net's wire resistance.
-The slope is the transistor's resistance while it switches, which is higher than when it holds a small glitch. The
-tie cells have no delay tables, and since their output transistors are at least as wide as those of
-``sg13g2_inv_1`` in the kit's cell netlists, they take that inverter's resistance. Each aggressor ramps over its
-full swing in t, its sharpest slew from the same session with the coupling counted at zero, divided by its
-library's slew thresholds (20% to 80% for the cells). An aggressor of coupling Cc adds
-
-    V = Vdd (Cc / C) (tau / t) (1 - exp(-t / tau)),  tau = R C,
-
-at the end of its ramp, and the bound adds these peaks for every aggressor of the victim, as if all switched the
-same way at once. Constants, which the timer gives no edge, never switch. The kit's Liberty has no noise tables
-and no ``input_voltage`` groups for the cells or the SRAMs (only the I/O library has them, for the pads). It gives
-the supply (1.08 V slow, 1.32 V fast), switching thresholds of 50% and slew thresholds of 20% and 80% for the cells
-and 30% and 70% for the SRAMs. We take the lowest slew threshold, 20% of the supply, as the receivers' margin,
-because below it the library does not count a waveform as an edge at all. It is about half the cells' static
-noise margin: a DC sweep of one input with the kit's transistor models puts the unity-gain points of
-``sg13g2_inv_1``, ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` at 0.46 to 0.49 V above ground and 0.45 to 0.49 V below
-the supply at the slow corner (42% to 46% of 1.08 V), and at 40% to 47% of 1.32 V at the fast corner. The peak is computed for every coupled net at both corners (about 44,000 nets, of which some 2,200 have
-more than half their capacitance in coupling), so no cut-off by share is needed. The target fails on a negative
-slack or on any peak over the margin, prints its report and writes it to ``reports/crosstalk.txt`` in the grade's
-build folder.
 
 .. list-table:: Crosstalk bound before and after the layout fix (ns, nominal coupling in brackets; runs r29 and r31)
    :header-rows: 1
@@ -397,35 +372,102 @@ from 733,007 to 843,789 um2 at 120 MHz and from 732,981 to 868,372 um2 at 140 MH
 run r31), global routing still ends with no edge over capacity, and detailed routing and antennas stay clean.
 Run r29 gives the attempts that led here.
 
-The glitch bound still fails on both grades. Most victims are long nets behind the smallest flops, buffers and
-AOI cells, which hold with 4.7 to 14 kohm at the slow corner against wires 70 to 80% coupled, so when every
-neighbour switches at once the peak reaches 60 to 70% of the supply. The bound is far from a likely event: with
-only the strongest aggressor of each victim 186 nets (120 MHz) and 177 (140 MHz) stay over 20% of the supply, and
-with the three strongest and a margin of 40% of the supply only 47 and 41 do. With every aggressor and that
-margin, 694 and 778 nets remain. Closing the bound as it stands would take a stronger driver or wider spacing on
-several thousand nets.
+Glitches
+~~~~~~~~
 
-A finer estimate with timing windows is made beside the bound and never changes its verdict. The functional
-sessions write each driver's switching window, from its earliest arrival to its latest over both edges, with its
-setup requirement (the latest arrival plus the setup slack) and hold requirement (the earliest arrival less the
-hold slack), the tightest over the two edges. The late edge and the setup requirement are timed with every
-coupling counted twice and the early edge and the hold requirement with none, so each window is the widest that
-coupling can make. A pin that no clocked path reaches has no window. We assume the one functional clock, windows
-from the same session's timing, and an aggressor that switches at most once a cycle, anywhere from its earliest
-arrival to its latest arrival plus its full ramp. For every victim over the margin in the bound a sweep over the
-window edges, taken modulo the period, finds the instant at which the overlapping aggressors give the largest peak
-by the bound's formula. Every instant whose overlapping sum is over the margin gives a glitch span, from the
-earliest arrival of those aggressors to the latest arrival plus ramp of any of them and three time constants of
-the victim. A glitch on data does no harm if it starts after the hold requirement and settles before the setup
-requirement, so a victim counts as harmful when a span reaches past its setup requirement or starts before its
-hold requirement. It also counts as harmful when it feeds a clock or asynchronous pin, whatever the time, and
-when the victim has no setup requirement or an aggressor no window. The estimate leaves out the propagation of
-a glitch through the gates behind the victim, so a harmful glitch is still only a bound on its receivers. It also
-leaves out switching directions from the testbench, the receivers' filtering of short pulses and the tail of a
-glitch once its aggressor's window has closed. ``make crosstalk`` prints the figures under the bound's and writes
-every victim's row to ``reports/crosstalk_estimate.tsv``.
+Glitches are judged by a noise analysis of every coupled net, in the functional mode at the slow and fast
+corners, against what each of its receivers takes. Two tables, generated by ``scripts/characterize_noise.py`` from
+simulations of the kit's cell netlists with its transistor models, give the cells' side.
+``flow/noise/immunity.tsv`` holds each input pin's immunity curve, the largest glitch peak that the cell takes at
+each width at half peak, and ``flow/noise/holding.tsv`` each output's holding resistance against how far the
+output has been pushed off its rail. Their comment lines define failure for each kind of pin.
 
-.. list-table:: Glitch victims by the bound and by the window estimate (run r31)
+We take a quiet victim held at one level by its driver while its aggressors switch the other way. A victim held
+low sees rising aggressors and a rising glitch, one held high falling aggressors and a falling glitch. The
+victim's capacitance C is its ground and coupling capacitance from the SPEF, every coupling counted whole, with
+its receivers' least pin capacitance. It is held through R, the driver's holding resistance plus the net's wire
+resistance. An aggressor of coupling Cc ramps over its full swing in t, its sharpest slew from the functional
+session with the coupling at zero divided by its library's slew thresholds (20% to 80% for the cells). While it
+ramps it drives Vdd Cc / t into the victim, and a time u after the start of its ramp it has lifted the victim by
+
+    v(u) = Vdd (Cc / C) (tau / t) (1 - exp(-u / tau)),  tau = R C,
+
+up to its peak at u = t, after which the lift decays with tau. The glitch is the sum of the aggressors' parts with
+every ramp ending at one instant, which puts every part at its peak together, so the glitch's peak is the sum of
+the parts' peaks. Its width at half peak comes from the same sum. After the common end every part decays with
+tau, so the glitch falls to half its peak tau ln 2 later. Before it the parts start one after the other, longest
+ramp first, and between two starts the sum is a constant less one exponential, so the instant at which it passes
+half the peak is found in closed form. The width runs from that instant to tau ln 2 after the end, and so grows
+with the victim's time constant and with the ramps that carry most of the peak.
+
+A driver holds its output well near the rail and ever more weakly as the output is pushed away, because the
+holding transistor leaves its linear region. Each row of the holding table gives the highest incremental
+resistance dV/dI over excursions from the rail up to the row's (0.05 V steps to 0.8 V), over every input and stored
+state that holds the output at that level. The analysis starts at the first row, computes the peak, takes the
+first row at or above that peak and repeats until the resistance no longer changes. The resistance grows with the
+excursion and the peak with the resistance, so this ends at the lowest resistance that covers its own glitch. The
+Liberty's switching slope, which the bound below uses, stands instead where it is the larger. A driver without a
+row fails the check, and so does a glitch that runs past the table's last row, for which no resistance is known.
+The input ports are held by the ``sg13g2_buf_4`` of the environment constraints.
+
+Nets that are constant in the functional mode never switch. The functional session asks the timer for the value
+of every driver, which the case analysis of ``constraints/func.sdc`` (``scan_en`` and ``scan_mode`` at 0) and the
+tie cells set and the timer carries through the buffers behind them. These nets are never aggressors, hold only
+their own level as victims, and the report lists them by source. Every other neighbour is an aggressor.
+
+Each load pin of the victim is judged against its own curve for the glitch's direction, interpolated linearly in
+log width and held at its end values outside the table's widths (0.02 to 5 ns). The glitch fails the pin when its
+peak is over the curve at its width. The SRAMs have no netlist, so their pins keep a static margin of 20% of the
+supply. A passive pin (the antenna diode) cannot fail, and a pin missing from the table fails the check. Output
+ports lead to receivers outside the block and are not judged here.
+
+A glitch into a clock or asynchronous pin is judged with every switching aggressor at once, at any time of the
+cycle. These pins are the Liberty's clock, clear and preset pins, the table's ``clock`` and ``async`` kinds, and
+every load of a net that the timer counts in the clock network. Into data, aggressors switch together only where
+their timing windows meet. The functional sessions write each driver's window, from its earliest arrival with the
+coupling at zero to its latest with every coupling counted twice, over both edges, and its setup requirement (the
+latest arrival plus the setup slack) and hold requirement (the earliest arrival less the hold slack), the tightest
+over the two edges. A pin that no clocked path reaches has no window. An aggressor switches at most once a cycle,
+anywhere from its earliest arrival to its latest arrival plus its ramp. A sweep over the window edges, taken
+modulo the period, gives every set of aggressors whose windows share an instant, and each set gets its own glitch, with its own holding resistance,
+peak and width, against the data pins' curves. A set over a curve fails when its span, from the set's earliest
+arrival to its latest arrival plus ramp and three time constants of the victim, meets the capture window of the
+registers behind the victim. That is, it starts before their hold requirement or ends after their setup
+requirement, both the tightest over the victim's fanout. A victim without a requirement, or an aggressor without a
+window, counts as meeting it. A set is worked out only when it could reach a curve, because no set is higher than
+every aggressor at once or wider than tau ln 2 plus its longest ramp.
+
+The check fails on any such glitch. Glitches into clock or asynchronous pins and glitches into data are two kinds
+of miss, which ``CROSSTALK_OPEN`` can leave open, but a driver or receiver missing from the tables always fails
+the check. ``make crosstalk`` prints the failing victims by driver kind, receiver kind and net family at
+each corner, the worst with their peak, width, curve value and receiver, and the constant nets by source, and
+writes every victim's row, at its worst level and aggressor set, to ``reports/crosstalk_noise.tsv``.
+``CROSSTALK_FLAGS=--curve-scale FACTOR`` scales every curve and the SRAM margin, only to test the check.
+
+As an example, ``u_bist.write_data[35]`` on the 120 MHz layout of release 1.2 runs from its ``sg13g2_sdfrbpq_1``
+register to three inverters and the scan input of another register. At the slow corner it carries 216.9 fF, of
+which 146.4 fF is coupled to 22 neighbours, and 0.42 kohm of wire. One neighbour is a tie net and never switches,
+so 21 aggressors remain. Held high against their falling edges, the register's output holds with 2.73 kohm in the
+table's first row, under its Liberty slope of 5.35 kohm, so R starts at 5.77 kohm (tau = 1.25 ns) and the peak at
+0.649 V, the bound's own figure. The table gives 18.19 kohm at 0.65 V, which takes the peak to 0.697 V, and
+20.37 kohm at 0.70 V, with which R = 20.79 kohm and tau = 4.51 ns give 0.700 V, inside that row, so the loop stops
+there. The glitch is 3.24 ns wide at half peak. Its worst receiver is ``rebuffer2932/A``, an ``sg13g2_inv_1``,
+whose falling curve gives 0.512 V at that width, so the glitch is 1.37 times what that pin takes. The windows of all
+21 aggressors meet, and their span, 1.51 to 19.73 ns, runs past the setup requirement at 6.51 ns, so the victim
+fails as a setup miss. Held low it fares no better (0.702 V, 4.30 ns, 27.69 kohm). The bound had it at 0.649 V
+against 0.216 V.
+
+The bound that decided until release 1.2 is printed beside the analysis as a figure, with its window estimate.
+It holds every victim with the Liberty's switching slope (the largest delay step over load at the sharpest input
+edge, and the slope of ``sg13g2_inv_1`` for the tie cells, whose Liberty has no delay tables), lets every
+aggressor with an edge in the timer switch at once, and compares the peak with 20% of the supply, the library's
+lower slew threshold. The estimate applies the window sweep and capture test above to the victims over that
+margin and writes ``reports/crosstalk_estimate.tsv``.
+
+On a rebuild of the release 1.2 layouts, whose bound figures equal those of run r31, the analysis fails both
+grades, on data alone. The table below gives its figures with the bound and the estimate beside them.
+
+.. list-table:: Glitch victims on the release 1.2 layouts (``make crosstalk``)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -434,155 +476,61 @@ every victim's row to ``reports/crosstalk_estimate.tsv``.
      - 120 MHz, fast
      - 140 MHz, slow
      - 140 MHz, fast
-   * - Over the margin in the bound
+   * - Analysed (of them constant in the functional mode)
+     - 46,490 (3,335)
+     - 45,636 (3,298)
+     - 47,034 (3,262)
+     - 46,198 (3,237)
+   * - Not analysed, behind SRAM read data without a holding row
+     - 510
+     - 493
+     - 503
+     - 487
+   * - Over a curve with every aggressor at once
+     - 850
+     - 560
+     - 908
+     - 629
+   * - Failing into clock or asynchronous pins
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Failing into data (past setup, before hold, without a requirement or window)
+     - 589 (450, 131, 8)
+     - 169 (18, 143, 8)
+     - 642 (494, 142, 6)
+     - 190 (55, 130, 5)
+   * - Of the failing, past the holding table's last row
+     - 1
+     - 14
+     - 4
+     - 23
+   * - Bound: over 20% of the supply
      - 4,742
      - 3,488
      - 5,119
      - 3,826
-   * - Over it with window-overlapping aggressors only
-     - 3,975
-     - 2,944
-     - 4,394
-     - 3,301
-   * - Harmful by the window test
+   * - Estimate: harmful by the window test
      - 1,947
      - 832
      - 2,440
      - 935
-   * - Of these, into clock or asynchronous pins
-     - 0
-     - 0
-     - 1
-     - 3
-   * - Of these, without a requirement or a window
-     - 51
-     - 47
-     - 37
-     - 28
-   * - Of these, past the setup requirement
-     - 1,361
-     - 26
-     - 1,756
-     - 37
-   * - Of these, before the hold requirement
-     - 535
-     - 759
-     - 646
-     - 867
 
-The windows remove about one victim in six, because most aggressors of a victim are launched by the same clock edge
-and their windows overlap early in the cycle. The spans are long, since the window of a net behind deep logic runs
-from its shortest path to its longest and a weak aggressor with a late window stretches the span of a strong
-glitch. The hold verdicts are mostly close, with the earliest aggressor a median of 0.17 ns (slow) and 0.08 ns
-(fast) ahead of the victim's hold requirement at 120 MHz, because the aggressors leave their registers on the same
-edge as the victim's own data. The harmful victims gather on the parallel buses around the SRAMs and in the lanes.
-At the slow corner of the 120 MHz macro 295 are behind the edge memory's BIST read data, 287 behind the posterior
-read data, 239 behind lane registers, 213 behind the BIST write data and 103 behind the history read data, counted
-by the register behind the repeaters. The worst of them are listed below. The victims into clock or asynchronous
-pins at 140 MHz are a spare flop's tie net to its clock pin (slow) and three buffered nets from one tie cell to the
-``RESET_B`` pins of posterior read and lane registers without a reset (fast). Victims without a requirement are
-mostly the scan enable's distribution, which is constant in the functional mode, and the SRAMs' BIST enables.
+The failing victims are the weakly held data nets that the bound found before. Of the 120 MHz macro's 589 at the
+slow corner, 274 are behind buffers and inverters (198 of them ``sg13g2_buf_1`` and ``sg13g2_inv_1``), 152 behind
+registers (126 of them ``sg13g2_sdfrbpq_1``) and 84 behind AND-OR cells, on the BIST write and read data, the
+posterior and history read data, the BIST address and ``post_addr``. Most of their receivers are combinational
+inputs. They fail on wide glitches, because once the output is pushed past half the supply the holding resistance
+of such a driver climbs steeply, to a median of 19 kohm at the slow corner and past 70 kohm for a tenth of them,
+mostly behind the stacks of ``sg13g2_a221oi_1`` and ``sg13g2_nand4_1``. That gives a median width of 1.7 ns, where
+the curves have fallen to about 0.52 V. No glitch into a
+clock or asynchronous pin fails. The worst of them is a clock net at half its curve (fast corner), and the tie
+nets into ``RESET_B`` that the bound put over its margin in the 140 MHz grade peak at 0.30 V and 0.13 ns against
+an ``async`` curve of 0.89 V. Every victim behind the SRAMs' read data fails the check besides, since the SRAMs
+have no netlist and so no holding row.
 
-.. list-table:: Worst harmful victims by the window estimate (slow corner, times in ns, run r29)
-   :header-rows: 1
-   :widths: 10 30 18 10 16 16
-
-   * - Grade
-     - Victim, behind
-     - Driver
-     - Peak
-     - Span
-     - Hold, setup
-   * - 120 MHz
-     - ``u_edge_mem.bist_rdata[183]``
-     - ``sg13g2_sdfrbpq_1``
-     - 0.720 V
-     - 1.82 to 7.53
-     - 1.148, 4.515
-   * - 120 MHz
-     - ``u_history_mem.hist_rdata[34]``
-     - ``sg13g2_sdfrbpq_1``
-     - 0.692 V
-     - 1.17 to 8.01
-     - 1.144, 6.510
-   * - 120 MHz
-     - ``u_bist.write_data[35]``
-     - ``sg13g2_sdfrbpq_1``
-     - 0.687 V
-     - 1.51 to 9.58
-     - 1.520, 3.744
-   * - 120 MHz
-     - ``_29630_``, BIST read multiplexer
-     - ``sg13g2_a221oi_1``
-     - 0.628 V
-     - 1.37 to 8.88
-     - 1.140, 8.690
-   * - 140 MHz
-     - ``net2075``, ``u_scheduler.post_addr[1]``
-     - ``sg13g2_inv_1``
-     - 0.748 V
-     - 2.03 to 6.91
-     - 1.442, 6.005
-   * - 140 MHz
-     - ``net3209``, ``u_bist.write_data[57]``
-     - ``sg13g2_inv_1``
-     - 0.712 V
-     - 1.57 to 7.35
-     - 1.332, 6.060
-   * - 140 MHz
-     - ``_28151_``, BIST read multiplexer
-     - ``sg13g2_nor2b_1``
-     - 0.694 V
-     - 1.98 to 8.22
-     - 1.074, 7.206
-
-The buses into the lanes, on the layouts of run r29, are listed below with each victim's three strongest
-aggressors. The shift network's outputs and the buffers behind them run beside each other and beside the
-posterior read data that enter the shift network, and those are their strongest aggressors. The edge read data
-are short nets of 20 to 36 fF whose aggressors are lane logic; they fail only the glitch margin, by up to 1.9 times.
-
-.. list-table:: Worst victims on the buses into the lanes (slow corner, run r29)
-   :header-rows: 1
-   :widths: 10 22 14 10 44
-
-   * - Grade
-     - Victim
-     - C, coupled
-     - Peak
-     - Strongest aggressors (fF)
-   * - 120 MHz
-     - ``net8702`` (buffer behind ``u_shift.fine``)
-     - 225.2 fF, 58%
-     - 0.499 V
-     - ``net2176`` 35.6, ``u_shift.fine[111]`` 15.3, ``net2455`` 14.5
-   * - 120 MHz
-     - ``u_shift.fine[246]`` (fast corner)
-     - 108.1 fF, 63%
-     - 0.524 V
-     - ``u_shift.fine[226]`` 14.6, ``u_shift.fine[237]`` 12.2, ``net1588`` 13.7
-   * - 140 MHz
-     - ``net8333`` (buffer behind ``u_shift.fine``)
-     - 188.1 fF, 57%
-     - 0.489 V
-     - ``_02728_`` 28.1, ``u_posterior_mem.rdata[240]`` 26.5, ``net4790`` 16.7
-   * - 140 MHz
-     - ``u_shift.fine[207]``
-     - 179.6 fF, 53%
-     - 0.457 V
-     - ``u_shift.fine[237]`` 22.0, ``net1604`` 18.1, ``u_posterior_mem.rdata[227]`` 13.7
-   * - 120 MHz
-     - ``u_edge_mem.rdata[27]``
-     - 35.8 fF, 51%
-     - 0.402 V
-     - ``u_lane[4].u_node.q_store[0][4]`` 4.4, ``_18485_`` 2.3, ``_18484_`` 1.9
-   * - 140 MHz
-     - ``u_edge_mem.rdata[25]``
-     - 28.0 fF, 50%
-     - 0.298 V
-     - ``u_shift.fine[18]`` 8.9, ``u_lane[4].u_node.q_store[2][2]`` 1.9, ``_17625_`` 1.3
-
-Of the shift network's 697 nets (120 MHz) and 677 (140 MHz), 98 and 135 exceed the glitch margin, and of the edge
-read data's 416 and 407, 31 and 18. In timing, no path from either bus fails the bound after the fix.
+SEENTOFAIL
 
 
 Clock tree
@@ -823,9 +771,12 @@ Not checked
 * The fill's capacitance in the sign-off's timing, which its extraction leaves out. The flow's extraction counts
   it, about 6% of the wire capacitance, and the hand-off SPEF carries it.
 * The inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.
-* Crosstalk beyond the bound of ``make crosstalk``, whose glitch part fails on both grades. The timing-window
-  estimate beside it leaves out glitch propagation through gates, switching directions from the testbench and the
-  receivers' filtering, as the Crosstalk section states.
+* Glitches beyond the noise analysis of ``make crosstalk``. It leaves out the propagation of a glitch through
+  the gates behind its receivers, the shape of the glitch along the victim's wire (every receiver sees the same
+  glitch), switching directions from the testbench, and glitches in the scan shift mode. The holding resistance
+  is the highest incremental one over the glitch's range, applied to the whole glitch, which overstates wide
+  glitches behind weak drivers. The receivers outside the block, at the output ports, are not judged, and the SRAM
+  pins are judged by a static margin.
 * Glitch power and dynamic IR drop. Electromigration is checked against the kit's average limits only, since the
   kit gives no RMS limit, as the integration notes state.
 * Scan capture as a timing mode of its own, and scan-shift timing at the chip level. Only the functional mode is in

@@ -545,7 +545,7 @@ def read_table(path, header):
             if len(fields) != len(header) or fields[0] not in CORNERS:
                 raise ValueError
             numbers = [float(field) for field in fields[-2:]]
-            if min(numbers) < 0 or not all(math.isfinite(number) for number in numbers):
+            if min(numbers) < 0 or not math.isfinite(numbers[0]) or math.isnan(numbers[1]):
                 raise ValueError
         except ValueError:
             fail(f"{path}: cannot read the line '{line}'")
@@ -671,6 +671,11 @@ def settle(victim, level, aggressors):
         if beyond:
             table = grid[-1][1]
         resistance = max(table, victim["liberty"][level]) + victim["wire"]
+
+        # An infinite resistance is a driver that lets go, which no excursion bounds
+        if math.isinf(resistance):
+            return {"peak": victim["voltage"] if aggressors else 0.0, "resistance": resistance, "table": table,
+                    "beyond": bool(aggressors), "liberty": False, "tau": math.inf, "width": math.inf}
         peak = wave_peak(victim["voltage"], victim["total"], resistance, aggressors) if aggressors else 0.0
         if beyond or holding_at(grid, peak) == table:
             break
@@ -722,8 +727,8 @@ def overlap_sets(aggressors, windows, ramps, period):
 GLITCH = {"low": "rise", "high": "fall"}
 FAILING = ("clock or asynchronous pin", "setup", "hold", "victim without timing", "aggressor window unknown")
 NOISE_COLUMNS = ("corner", "net", "driver", "cell", "driver_kind", "family", "constant", "clock", "level",
-                 "capacitance", "resistance", "holding_from", "aggressors", "switching", "peak", "width", "receiver",
-                 "receiver_cell", "receiver_kind", "curve", "ratio", "span_start", "span_end", "verdict")
+                 "capacitance", "resistance", "holding_from", "aggressors", "switching", "together", "peak", "width",
+                 "receiver", "receiver_cell", "receiver_kind", "curve", "ratio", "span_start", "span_end", "verdict")
 
 
 def driver_kind(cell):
@@ -768,7 +773,7 @@ class Noise:
         for level in levels:
             grid = self.holding.grids.get((self.corner, cell, pin, level))
             if grid is None:
-                self.missing.setdefault(f"holding resistance of {cell} pin {pin} held {level}", []).append(net)
+                self.missing.setdefault(f"holding resistance of {cell} pin {pin}", set()).add(net)
                 continue
             grids[level] = grid
             liberty[level] = slopes.get({"low": "fall", "high": "rise"}[level], 0.0)
@@ -788,7 +793,7 @@ class Noise:
                 kind = self.immunity.kinds.get((self.corner, cell, pin))
                 if kind is None or any((self.corner, cell, pin, glitch) not in self.immunity.curves
                                        for glitch in ("rise", "fall")):
-                    self.missing.setdefault(f"immunity curve of {cell} pin {pin}", []).append(net)
+                    self.missing.setdefault(f"immunity curve of {cell} pin {pin}", set()).add(net)
                     continue
             if kind == "passive":
                 continue
@@ -821,8 +826,9 @@ class Noise:
         glitch = GLITCH[level]
         parts = [(coupling, self.ramps[glitch][name]) for name, coupling in members]
         result = settle(victim, level, parts)
-        result["width"] = wave_width(self.voltage, victim["total"], result["resistance"], parts, result["peak"]) \
-            if result["peak"] > 0 else 0.0
+        if "width" not in result:
+            result["width"] = wave_width(self.voltage, victim["total"], result["resistance"], parts, result["peak"]) \
+                if result["peak"] > 0 else 0.0
         result["worst"] = self.worst_receiver(receivers, glitch, result, result["width"]) if receivers else None
         return result
 
@@ -839,7 +845,7 @@ class Noise:
             glitch = GLITCH[level]
             everything = self.scenario(victim, level, switching, receivers)
             outcome = {"level": level, "glitch": everything, "span": None, "verdict": "under the curve",
-                       "worst": everything["worst"]}
+                       "worst": everything["worst"], "together": len(switching)}
             all_over = all_over or bool(everything["worst"]) and everything["worst"][0] > 1
 
             # Into clock and asynchronous pins with every aggressor at once
@@ -877,7 +883,7 @@ class Noise:
                     else:
                         verdict = window_verdict(start, end, required_min, required_max, self.period)
                     candidate = {"level": level, "glitch": result, "worst": result["worst"], "span": (start, end),
-                                 "verdict": verdict or "outside the capture window"}
+                                 "verdict": verdict or "outside the capture window", "together": len(members)}
                     if best is None or (verdict is not None, ratio) > (best["verdict"] in FAILING, best["worst"][0]):
                         best = candidate
                 if best:
@@ -976,7 +982,8 @@ def noise_fields(noise, row):
         "clock": "yes" if victim["clock"] else "no", "level": row["level"],
         "capacitance": f"{1000 * victim['total']:.2f}", "resistance": f"{glitch['resistance']:.3f}",
         "holding_from": "beyond table" if glitch["beyond"] else "liberty" if glitch["liberty"] else "table",
-        "aggressors": str(row["aggressors"]), "switching": str(row["switching"]), "peak": f"{glitch['peak']:.4f}",
+        "aggressors": str(row["aggressors"]), "switching": str(row["switching"]), "together": str(row["together"]),
+        "peak": f"{glitch['peak']:.4f}",
         "width": f"{glitch['width']:.4f}", "receiver": receiver["pin"] if receiver else "none",
         "receiver_cell": receiver["cell"] if receiver else "none",
         "receiver_kind": receiver["kind"] if receiver else "none",
@@ -1010,9 +1017,12 @@ def noise_report(analyses, arguments):
         over = sum(1 for row in victims if row["all_over"])
         constant = sum(1 for row in victims if row["victim"]["constant"] is not None)
         reasons = counted(row["verdict"] for row in failing[corner])
+        unheld = {net for missing, nets in noise.missing.items() if missing.startswith("holding") for net in nets}
         lines.append(
             f"{corner.capitalize()} corner: {noise.voltage:.2f} V, {len(victims)} coupled nets as victims, "
-            f"{constant} of them constant in the functional mode. {len(failing[corner])} failing"
+            f"{constant} of them constant in the functional mode"
+            + (f", and {len(unheld)} more not analysed for want of a holding row" if unheld else "") +
+            f". {len(failing[corner])} failing"
             + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in FAILING if reason in reasons) + ")"
                if failing[corner] else "")
             + f". Over a curve with every aggressor at once: {over}. "
@@ -1041,17 +1051,18 @@ def noise_report(analyses, arguments):
 
     # Worst victims
     ranked = sorted(((corner, row) for corner, (_, victims, _) in analyses.items() for row in victims
-                     if row["worst"]), key=lambda item: (-(item[1]["verdict"] in FAILING), -item[1]["worst"][0]))
+                     if row["worst"]), key=lambda item: (-(item[1]["verdict"] in FAILING), -item[1]["worst"][0],
+                                                         -item[1]["glitch"]["peak"]))
     rows = []
     for corner, row in ranked[:12]:
         ratio, receiver, curve = row["worst"]
         glitch = row["glitch"]
         rows.append([row["net"], analyses[corner][0].drivers[row["net"]][0], corner, row["level"],
                      f"{1000 * row['victim']['total']:.1f}", f"{glitch['resistance']:.1f}",
-                     f"{row['switching']} of {row['aggressors']}", peak_text(glitch), f"{glitch['width']:.3f}",
+                     f"{row['together']} of {row['aggressors']}", peak_text(glitch), f"{glitch['width']:.3f}",
                      f"{curve:.3f}", f"{receiver['pin']} ({receiver['kind']})", row["verdict"]])
     lines += ["Worst victims" if not any(failing.values()) else "Worst failing victims", "",
-              table(["Victim", "Driver", "Corner", "Held", "C (fF)", "R (kohm)", "Switching", "Peak (V)", "Width (ns)",
+              table(["Victim", "Driver", "Corner", "Held", "C (fF)", "R (kohm)", "Together", "Peak (V)", "Width (ns)",
                      "Curve (V)", "Receiver", "Verdict"], rows), ""]
 
     # Constant nets, which hold their level and never switch
@@ -1171,19 +1182,19 @@ def main():
         for missing, members in sorted(noise.missing.items()):
             kinds.add("noise-table")
             failures.append(f"no {missing} in {arguments.noise} at the {corner} corner, for {len(members)} victims "
-                            f"such as {members[0]}")
+                            f"such as {min(members)}")
         analyses[corner] = (noise, victims, {"margin": margin, "over": over, "bound": results})
         for row in victims:
             if row["verdict"] in FAILING:
                 kinds.add("glitch-sensitive" if row["verdict"] == FAILING[0] else "glitch-data")
                 ratio, receiver, curve = row["worst"]
-                glitches_failing.append((-ratio, f"glitch of {peak_text(row['glitch'])} V, "
+                glitches_failing.append((-ratio, -row["glitch"]["peak"], f"glitch of {peak_text(row['glitch'])} V, "
                                                  f"{row['glitch']['width']:.3f} ns on {row['net']} into "
                                                  f"{receiver['pin']} ({receiver['kind']}, curve {curve:.3f} V) at the "
                                                  f"{corner} corner, {row['verdict']}"))
     failures = [failure for failure in failures if failure.startswith("no ")] + \
         [failure for failure in failures if not failure.startswith("no ")] + \
-        [text for _, text in sorted(glitches_failing)]
+        [text for _, _, text in sorted(glitches_failing)]
     lines += noise_report(analyses, arguments)
 
     ranked = sorted(worst.values(), key=lambda result: -result["ratio"])
