@@ -1012,7 +1012,7 @@ def noise_report(analyses, arguments):
         lines += [f"Every immunity curve and the SRAM margin scaled by {arguments.curve_scale:g}, to test the check",
                   ""]
     failing = {}
-    for corner, (noise, victims, _) in analyses.items():
+    for corner, (noise, victims) in analyses.items():
         failing[corner] = [row for row in victims if row["verdict"] in FAILING]
         over = sum(1 for row in victims if row["all_over"])
         constant = sum(1 for row in victims if row["victim"]["constant"] is not None)
@@ -1050,7 +1050,7 @@ def noise_report(analyses, arguments):
                                                          rows), ""]
 
     # Worst victims
-    ranked = sorted(((corner, row) for corner, (_, victims, _) in analyses.items() for row in victims
+    ranked = sorted(((corner, row) for corner, (_, victims) in analyses.items() for row in victims
                      if row["worst"]), key=lambda item: (-(item[1]["verdict"] in FAILING), -item[1]["worst"][0],
                                                          -item[1]["glitch"]["peak"]))
     rows = []
@@ -1066,7 +1066,7 @@ def noise_report(analyses, arguments):
                      "Curve (V)", "Receiver", "Verdict"], rows), ""]
 
     # Constant nets, which hold their level and never switch
-    noise, victims, _ = analyses[CORNERS[0]]
+    noise, victims = analyses[CORNERS[0]]
     groups = {}
     for row in victims:
         constant = row["victim"]["constant"]
@@ -1089,7 +1089,7 @@ def noise_report(analyses, arguments):
               table(["Source", "Value", "Nets", "Such as"], rows), ""]
 
     # Output ports
-    for corner, (noise, victims, _) in analyses.items():
+    for corner, (noise, victims) in analyses.items():
         ports = [row for row in victims if any(pin is None for _, pin in noise.parasitics.loads[row["net"]])]
         if ports:
             top = max(ports, key=lambda row: row["glitch"]["peak"])
@@ -1178,12 +1178,13 @@ def main():
         noise = Noise(corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables,
                       sessions["func", corner]["clock_period"], arguments.curve_scale)
         victims = [row for row in (noise.analyse(net) for net in parasitics.coupling) if row]
+
         # A driver or receiver that the tables do not hold fails the check whatever is open
         for missing, members in sorted(noise.missing.items()):
             kinds.add("noise-table")
             failures.append(f"no {missing} in {arguments.noise} at the {corner} corner, for {len(members)} victims "
                             f"such as {min(members)}")
-        analyses[corner] = (noise, victims, {"margin": margin, "over": over, "bound": results})
+        analyses[corner] = (noise, victims)
         for row in victims:
             if row["verdict"] in FAILING:
                 kinds.add("glitch-sensitive" if row["verdict"] == FAILING[0] else "glitch-data")
@@ -1240,7 +1241,7 @@ def main():
 
     with open(arguments.reports / "crosstalk_noise.tsv", "w") as tsv:
         tsv.write("\t".join(NOISE_COLUMNS) + "\n")
-        for corner, (noise, victims, _) in analyses.items():
+        for corner, (noise, victims) in analyses.items():
             for row in victims:
                 tsv.write("\t".join(noise_fields(noise, row)) + "\n")
 
