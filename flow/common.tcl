@@ -402,7 +402,19 @@ proc place_ties_near {} {
         detailed_placement
         foreach {tie status} $moved { $tie setPlacementStatus $status }
     }
+
+    # Registers that the rounds leave out of reach move beside their ties, which stay where they are
     set far [far_ties]
+    if {[llength $far]} {
+        foreach entry $far {
+            lassign $entry tie load
+            set box [$tie getBBox]
+            [$load getInst] setOrient [$tie getOrient]
+            [$load getInst] setLocation [$box xMax] [$box yMin]
+        }
+        detailed_placement
+        set far [far_ties]
+    }
     foreach entry $far {
         lassign $entry tie load distance
         puts "tied pins: [[$load getInst] getName]/[[$load getMTerm] getName] is [format %.1f [microns $distance]] um from [$tie getName]"

@@ -105,9 +105,15 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
 
 # A spaced net that crosses an edge over capacity gives up its spacing, and the design is routed again
-proc release_spacing {congestion} {
+proc release_spacing {congestion {rounds 3}} {
     global block spaced_nets
-    if {![file exists $congestion]} return
+    for {set round 0} {$round < $rounds && [file exists $congestion]} {incr round} {
+        if {![release_crossing $congestion]} break
+    }
+}
+
+proc release_crossing {congestion} {
+    global block spaced_nets
     set channel [open $congestion]
     set crossing [regexp -all -inline {net:(\S+)} [read $channel]]
     close $channel
@@ -128,6 +134,7 @@ proc release_spacing {congestion} {
         file delete -force $congestion
         global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
     }
+    llength $released
 }
 release_spacing $congestion
 require_no_overflow $congestion
