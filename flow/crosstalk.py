@@ -772,6 +772,10 @@ class Noise:
         slopes = self.slopes.get((cell, pin), {})
         for level in levels:
             grid = self.holding.grids.get((self.corner, cell, pin, level))
+
+            # The SRAMs have no netlist, so their outputs hold with the Liberty's switching slope over any excursion
+            if grid is None and SRAM.match(cell or "") and slopes.get({"low": "fall", "high": "rise"}[level]):
+                grid = [(self.voltage, slopes[{"low": "fall", "high": "rise"}[level]])]
             if grid is None:
                 self.missing.setdefault(f"holding resistance of {cell} pin {pin}", set()).add(net)
                 continue
