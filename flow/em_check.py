@@ -12,7 +12,9 @@ from collections import defaultdict
 # Limits
 # SG13G2 Process Specification, Rev. 1.2, section 2.15 "Maximum Current Densities", 11 years at 105 C
 # with under 0.01% failures (note A.v). Each is a maximum from electromigration tests, applied here to
-# the average current. The section gives no RMS or peak limit for any layer.
+# the average current and, as a stand-in, to the RMS current. The section gives no RMS or peak limit for any
+# layer, and no document of the kit gives a rule to derate the limits to another temperature, so they stay
+# at 105 C against the 125 C of the timing corner.
 # Wires: narrowest width of the range, top of the narrow range, current in that range (mA), and
 # current per width above it (mA/um). TopMetal1 and TopMetal2 have a density alone.
 WIRE_LIMITS = {
@@ -423,6 +425,7 @@ def main():
 
     lines = []
     failures = []
+    rms_misses = []
 
     def say(text=""):
         lines.append(text)
@@ -437,6 +440,8 @@ def main():
         failures.append(f"cannot read {options.def_file}: {error.strerror}")
     say("Limits: SG13G2 Process Specification Rev. 1.2, section 2.15, 11 years at 105 C, under 0.01% failures.")
     say("Each is an average (DC) limit. The document gives no RMS and no peak limit for any layer.")
+    say("Temperature: no document of the kit (Process Specification, Layout Rules, technology LEF) gives a rule to")
+    say("derate these limits from 105 C to the 125 C of the timing corner, so the margins below are at 105 C.")
     if options.scale != 1.0:
         say(f"Test mode: every limit scaled by {options.scale}")
     say()
@@ -493,8 +498,9 @@ def main():
         say()
         say("Nets: the whole net's charge through its weakest wire or via (% of the average limit)")
         say("RMS and peak: each transition a triangle as wide as the driver's fastest transition.")
-        say("RMS is set against the average limit as a stand-in only. It is reported and not judged.")
+        say("RMS: with no RMS limit in the kit, each net's RMS current is held to the average limit as a stand-in.")
         stand_in = []
+        rms_misses = []
         for entry in options.nets:
             corner, path = entry.split("=", 1)
             results, origins = check_nets(path, routes, options.scale)
@@ -516,6 +522,8 @@ def main():
                         f"{result['element']:18} {result['ratio'] * 100:6.2f} {result['rms_ratio'] * 100:6.1f}")
                 worst_rms = max(members, key=lambda r: r["rms_ratio"])
                 over = sum(1 for r in members if r["rms_ratio"] > 1.0)
+                rms_misses.extend(f"{corner} {group} net {r['net']} at {r['rms_ratio'] * 100:.1f}% of the average "
+                                  f"limit in RMS ({r['element']})" for r in members if r["rms_ratio"] > 1.0)
                 stand_in.append(f"{corner} {group}: {over} nets over 100%, highest {worst_rms['net']} at "
                                 f"{worst_rms['rms'] * 1e3:.3f} mA, {worst_rms['rms_ratio'] * 100:.0f}% "
                                 f"of {worst_rms['limit']:.2f} mA ({worst_rms['element']})")
@@ -524,7 +532,7 @@ def main():
                         failures.append(f"{corner} {group} net {result['net']} at {result['ratio'] * 100:.1f}% "
                                         f"of its limit")
         say()
-        say("RMS against the average limit (stand-in, not judged):")
+        say("RMS against the average limit (stand-in):")
         for line in stand_in:
             say(f"  {line}")
     except CheckError as error:
@@ -537,8 +545,10 @@ def main():
         if len(failures) > 20:
             say(f"EM FAIL: {len(failures) - 20} more")
     else:
-        say("EM OPEN: every grid element and every net within its average limit; RMS not judged, since the kit "
-            "gives no RMS limit for any layer")
+        for miss in rms_misses[:20]:
+            say(f"EM OPEN: {miss}")
+        say(f"EM OPEN: every grid element and every net within its average limit at 105 C; {len(rms_misses)} nets "
+            "over the average limit in RMS, and the limits are not derated to 125 C, for which the kit gives no rule")
     text = "\n".join(lines) + "\n"
     with open(options.report, "w") as report:
         report.write(text)
