@@ -377,6 +377,85 @@ fix that the specification now carries, and the test or run that covers it.
      - The implementation and integration notes' spare-cell sections, run record r28 and the README of release
        1.2.
      - This release's documents.
+   * - R40
+     - The glitch verdict of release 1.2 took the Liberty's lower slew threshold (20% of the supply) as every
+       receiver's margin and the driver's switching slope as its holding resistance. Neither says what a
+       receiver takes: at the slow corner ``sg13g2_inv_1`` takes a rising glitch of 0.52 V at 1 ns and of 0.72 V
+       at 20 ps, against the bound's 0.216 V for both.
+     - medium
+     - A noise analysis against immunity curves and holding resistance simulated from the kit's cell netlists
+       at both corners (``scripts/characterize_noise.py``, ``flow/noise/``), with the bound kept as a figure.
+       On the release 1.2 layouts it fails 143 / 71 and 161 / 56 data victims (slow / fast), none into a clock
+       or asynchronous pin.
+     - ``make crosstalk``; runs r34 and r35. The victims left stand in ``tb/pending``.
+   * - R41
+     - The clock tree has no rule designed for it. Only the tree builder's own rule, twice the spacing at the
+       minimum width with single cuts, lies on its 15 top nets. The clock buffers' single Via1 cuts and 0.16 um
+       Metal1 wires carry up to 255% of the average limit in RMS (run r31), and the clock nets couple to the data
+       buses beside them. An independent reading of release 1.3 rated the missing rule high, since the tree's
+       target is not met.
+     - medium
+     - Open in this release. A rule with double width and spacing and two-cut vias on the trunk nets was tried
+       outside it and had not brought every clock net within the limit. The EM check now holds RMS to the average
+       limit as the stand-in and ends open on the misses.
+     - ``make em``; ``tb/pending`` row ``em``.
+   * - R42
+     - Registers without a reset had ``RESET_B`` tied through one tie cell whose net the repairs buffered across
+       the block: 4,258 pins behind buffers, the farthest 2,181.7 um from its tie (release 1.2, 120 MHz), and
+       three of the grade's bound victims were such nets.
+     - medium
+     - Every asynchronous pin held inactive gets a tie cell of its own within 10 um, with no buffer, kept from
+       every repair; ``flow/tie_check.py`` measures the tie nets and failed on the release 1.2 layout.
+     - ``make ties`` in CI (placed layout) and in ``make signoff`` (final layout); run r34.
+   * - R43
+     - The current limits of the kit's process specification hold at 105 C, and the timing corner runs at 125 C.
+     - low
+     - No document of the kit gives a rule to derate them, so the EM check says so and keeps its margins at
+       105 C.
+     - ``make em``; ``tb/pending`` row ``em``.
+   * - R44
+     - The spare check in CI had no list of modules (R37), and the trial layout of ``make spare_trial`` had not
+       been through DRC.
+     - low
+     - The check computes the expected modules from the placement grid, the die and the spare settings, and
+       fails on a missing grid module or a gap in the numbering. ``make trial_drc`` runs the kit's DRC on the
+       trial and the final layout and fails on any marker the final layout lacks; both gave the same 8,194
+       markers (SRAM pin grid, and the two whole-die density rules).
+     - CI spare step; ``make trial_drc``.
+   * - R45
+     - The routing stage's repair sizes repeaters against noise before its hold repair, and nothing looks at the
+       hold buffers after. ``hold24594``, an ``sg13g2_buf_1`` added there, drives ``net24593`` (14.9 fF) into
+       ``A_DIN[30]`` of ``u_post2`` at 0.316 V against the SRAM's 0.216 V (120 MHz, slow).
+     - medium
+     - Open. The noise sizing and the SRAM input buffers must run again after the hold repair, and no size-1
+       buffer may drive an SRAM pin.
+     - ``tb/pending`` row ``crosstalk``.
+   * - R46
+     - The open row first said that every victim left is a bus run behind a size-8 or size-16 repeater. Four are
+       not: the hold buffer of R45, size-4 buffers on ``u_shift.fine[27]`` and ``net11385``, and a tie cell into
+       an SRAM mask pin (``net10285``, 0.239 V against 0.216 V).
+     - medium
+     - The row now names them. Sizing them up and tie cells beside the SRAM mask pins are left for the next
+       release.
+     - ``tb/pending`` row ``crosstalk``.
+   * - R47
+     - The curves are convex in log width, so linear interpolation between grid widths reads slightly high:
+       ``sg13g2_buf_16`` A at 35 ps takes 1.026 V in simulation against 1.056 V interpolated (fast, falling).
+       With simulated values five of the grade's victims go past a curve with every aggressor at once; the
+       window test clears all five.
+     - low
+     - Open. Taking the value at the next wider grid width, or a finer grid, would make the interpolation safe.
+       No verdict of these layouts changes.
+     - Noted in the implementation notes.
+   * - R48
+     - A combinational receiver whose output reaches ``RESET_B`` pins through repeaters is judged as data, with a
+       capture window, while an asynchronous pin must be judged at any time. ``rebuffer7028`` (``sg13g2_buf_16``)
+       drives the reset pins of ``u_llr.llr_table[48..93]``; with the curves scaled by 0.15, ``net6917`` goes 1.23
+       times over its curve and passes as outside the capture window.
+     - low
+     - Open. Reset victims reach at most 0.19 of their curves at 120 MHz and 0.24 in the grade, so none fails.
+       The analysis should follow repeaters to the pins they serve.
+     - Noted in the implementation notes.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -404,3 +483,13 @@ R32 to R39 come from an independent reading of the spare-cell stage and the cros
 checks before release 1.2, separate from their making. Each case was shown on the layouts of both grades, on their
 reports, or by feeding a check a bad input. R32 to R35 changed the checks, R33 also the crosstalk repair, and the
 rest the documents.
+
+R40 to R44 come from a reading of release 1.2's noise, clock and current checks before release 1.3. R40, R42 and
+R44 changed the checks and the layout, and R41 and R43 stay open. R45 to R48, and the rating of R41, come from an
+independent reading of the noise analysis, the characterization, the layout fixes and the clock tree of release
+1.3, separate from their making, on the layouts built from its flow. That reading also re-simulated curves
+through the generator within 1 mV of the table, confirmed the holding loop and the SRAM outputs' Liberty slope
+(every SRAM read-data victim peaks at 0.10 V or less, below where a cell's holding exceeds its slope), found no
+glitch into a clock or asynchronous pin past half of its curve in either grade (0.60 and 0.68 at most), passed
+the tie check on both grades, and found the EM check's reading of the kit's temperature rule correct. R45 to R48
+were found after the release's sign-off run had started and stay open.

@@ -401,13 +401,18 @@ half the peak is found in closed form. The width runs from that instant to tau l
 with the victim's time constant and with the ramps that carry most of the peak.
 
 A driver holds its output well near the rail and ever more weakly as the output is pushed away, because the holding
-transistor leaves its linear region. Each row of the holding table gives the highest incremental resistance dV/dI
-over excursions from the rail up to the row's (0.05 V steps to 0.8 V), over every input and stored state that holds
-the output at that level. The analysis starts at the first row, computes the peak, takes the first row at or above
+transistor leaves its linear region. Each row of the holding table gives the highest large-signal resistance, the
+excursion over the current that holds against it, over excursions from the rail up to the row's (0.05 V steps to
+0.8 V) and over every input and stored state that holds the output at that level. The holding current rises ever
+more slowly with the excursion, so a resistor of the row's value draws less than the cell at every excursion below
+the row's, and the linear glitch above with it never understates the peak. The incremental resistance would not
+serve: it runs away once the transistor saturates (29 kohm for ``sg13g2_inv_1`` at 0.8 V, where the large-signal
+value is 5.4 kohm). The analysis starts at the first row, computes the peak, takes the first row at or above
 that peak and repeats until the resistance no longer changes. The resistance grows with the excursion and the peak
 with the resistance, so this ends at the lowest resistance that covers its own glitch. The Liberty's switching
-slope, which the bound below uses, stands instead where it is the larger. A driver without a row fails the check,
-and so does a glitch that runs past the table's last row, for which no resistance is known. The input ports are
+slope, which the bound below uses, stands instead where it is the larger. The SRAMs have no netlist, so their read
+data holds with the Liberty slope over any excursion. Any other driver without a row fails the check, and so does a
+glitch that runs past the table's last row, for which no resistance is known. The input ports are
 held by the ``sg13g2_buf_4`` of the environment constraints.
 
 Nets that are constant in the functional mode never switch. The functional session asks the timer for the value of
@@ -415,11 +420,13 @@ every driver, which the case analysis of ``constraints/func.sdc`` (``scan_en`` a
 cells set and the timer carries through the buffers behind them. These nets are never aggressors, hold only their
 own level as victims, and the report lists them by source. Every other neighbour is an aggressor.
 
-Each load pin of the victim is judged against its own curve for the glitch's direction, interpolated linearly in
-log width and held at its end values outside the table's widths (0.02 to 5 ns). The glitch fails the pin when its
-peak is over the curve at its width. The SRAMs have no netlist, so their pins keep a static margin of 20% of the
-supply. A passive pin (the antenna diode) cannot fail, and a pin missing from the table fails the check. Output
-ports lead to receivers outside the block and are not judged here.
+Each load pin of the victim is judged against its own curve for the glitch's direction, interpolated linearly in log
+width and held at its end values outside the table's widths (0.02 to 5 ns). Between grid widths this reads a little
+high, since the curves are convex in log width (design review R47). The glitch fails the pin when its peak is over
+the curve at its width. The SRAMs have no netlist, so their pins keep a static margin of 20% of the supply. A
+passive pin (the antenna diode) cannot fail, and a pin missing from the table fails the check. Output ports lead to
+receivers outside the block and are not judged here. A buffer that drives asynchronous pins is still judged as a
+data receiver (design review R48).
 
 A glitch into a clock or asynchronous pin is judged with every switching aggressor at once, at any time of the
 cycle. These pins are the Liberty's clock, clear and preset pins, the table's ``clock`` and ``async`` kinds, and
@@ -447,15 +454,14 @@ victim's row, at its worst level and aggressor set, to ``reports/crosstalk_noise
 As an example, ``u_bist.write_data[35]`` on the 120 MHz layout of release 1.2 runs from its ``sg13g2_sdfrbpq_1``
 register to three inverters and the scan input of another register. At the slow corner it carries 216.9 fF, of
 which 146.4 fF is coupled to 22 neighbours, and 0.42 kohm of wire. One neighbour is a tie net and never switches,
-so 21 aggressors remain. Held high against their falling edges, the register's output holds with 2.73 kohm in the
-table's first row, under its Liberty slope of 5.35 kohm, so R starts at 5.77 kohm (tau = 1.25 ns) and the peak at
-0.649 V, the bound's own figure. The table gives 18.19 kohm at 0.65 V, which takes the peak to 0.697 V, and 20.37
-kohm at 0.70 V, with which R = 20.79 kohm and tau = 4.51 ns give 0.700 V, inside that row, so the loop stops there.
-The glitch is 3.24 ns wide at half peak. Its worst receiver is ``rebuffer2932/A``, an ``sg13g2_inv_1``, whose
-falling curve gives 0.512 V at that width, so the glitch is 1.37 times what that pin takes. The windows of all 21
-aggressors meet, and their span, 1.51 to 19.73 ns, runs past the setup requirement at 6.51 ns, so the victim fails
-as a setup miss. Held low it fares no better (0.702 V, 4.30 ns, 27.69 kohm). The bound had it at 0.649 V against
-0.216 V.
+so 21 aggressors remain. Held high against their falling edges, the register's output holds with 2.61 kohm in the
+table's first row, under its Liberty slope of 5.35 kohm, so R starts at 5.77 kohm and the peak at 0.649 V, the
+bound's own figure. The table gives 5.46 kohm at 0.65 V and 5.76 kohm at 0.70 V, with which R = 6.18 kohm
+(tau = 1.34 ns) gives 0.653 V, inside that row, so the loop stops there. The glitch is 1.05 ns wide at half peak.
+Its worst receiver is ``rebuffer2934/A``, an ``sg13g2_inv_4``, whose falling curve gives 0.512 V at that width,
+so the glitch is 1.28 times what that pin takes. The windows of all 21 aggressors meet, and their span, 1.51 to
+10.22 ns, runs past the setup requirement at 6.51 ns, so the victim fails as a setup miss. The bound had it at
+0.649 V against 0.216 V. In release 1.3 this run has a strong buffer beside the register.
 
 The bound that decided until release 1.2 is printed beside the analysis as a figure, with its window estimate. It
 holds every victim with the Liberty's switching slope (the largest delay step over load at the sharpest input edge,
@@ -465,82 +471,89 @@ threshold. The estimate applies the window sweep and capture test above to the v
 ``reports/crosstalk_estimate.tsv``.
 
 On a rebuild of the release 1.2 layouts, whose bound figures equal those of run r31, the analysis fails both
-grades, on glitches into data and on the SRAMs' read data, which has no holding row. The table below gives its
-figures with the bound and the estimate beside them.
+grades on glitches into data alone. The table below gives its figures with the bound and the estimate beside them,
+and the same for the release 1.3 layouts (run r34, from the flow of commit ``1b60fd6``).
 
-.. list-table:: Glitch victims on the release 1.2 layouts (``make crosstalk``)
+.. list-table:: Glitch victims (``make crosstalk``), slow / fast
    :header-rows: 1
    :widths: 36 16 16 16 16
 
    * - Victims
-     - 120 MHz, slow
-     - 120 MHz, fast
-     - 140 MHz, slow
-     - 140 MHz, fast
-   * - Analysed (of them constant in the functional mode)
-     - 46,490 (3,335)
-     - 45,636 (3,298)
-     - 47,034 (3,262)
-     - 46,198 (3,237)
-   * - Not analysed, behind SRAM read data without a holding row
-     - 510
-     - 493
-     - 503
-     - 487
+     - 120 MHz, 1.2
+     - 140 MHz, 1.2
+     - 120 MHz, 1.3
+     - 140 MHz, 1.3
+   * - Analysed
+     - 47,000 / 46,129
+     - 47,537 / 46,685
+     - 51,960 / 50,759
+     - 51,780 / 50,532
    * - Over a curve with every aggressor at once
-     - 850
-     - 560
-     - 908
-     - 629
+     - 270 / 240
+     - 326 / 281
+     - 25 / 59
+     - 52 / 120
    * - Failing into clock or asynchronous pins
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Failing into data (past setup, before hold, without a requirement or window)
-     - 589 (450, 131, 8)
-     - 169 (18, 143, 8)
-     - 642 (494, 142, 6)
-     - 190 (55, 130, 5)
-   * - Of the failing, past the holding table's last row
-     - 1
-     - 14
-     - 4
-     - 23
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - Failing into data
+     - 143 / 71
+     - 161 / 56
+     - 8 / 21
+     - 17 / 40
    * - Bound: over 20% of the supply
-     - 4,742
-     - 3,488
-     - 5,119
-     - 3,826
+     - 4,742 / 3,488
+     - 5,119 / 3,826
+     - 5,294 / 3,883
+     - 5,655 / 4,181
    * - Estimate: harmful by the window test
-     - 1,947
-     - 832
-     - 2,440
-     - 935
+     - 1,947 / 832
+     - 2,440 / 935
+     - (in the report)
+     - (in the report)
 
-The failing victims are the weakly held data nets that the bound found before. Of the 120 MHz macro's 589 at the
-slow corner, 274 are behind buffers and inverters (198 of them ``sg13g2_buf_1`` and ``sg13g2_inv_1``), 152 behind
-registers (126 of them ``sg13g2_sdfrbpq_1``) and 84 behind AND-OR cells, on the BIST write and read data, the
-posterior and history read data, the BIST address and ``post_addr``. Most of their receivers are combinational
-inputs. They fail on wide glitches, because once the output is pushed past half the supply the holding resistance
-of such a driver climbs steeply, to a median of 19 kohm at the slow corner and past 70 kohm for a tenth of them,
-mostly behind the stacks of ``sg13g2_a221oi_1`` and ``sg13g2_nand4_1``. That gives a median width of 1.7 ns, where
-the curves have fallen to about 0.52 V. No glitch into a clock or asynchronous pin fails. The worst of them is a
-clock net at half its curve (fast corner), and the tie nets into ``RESET_B`` that the bound put over its margin in
-the 140 MHz grade peak at 0.30 V and 0.13 ns against an ``async`` curve of 0.89 V. Every victim behind the SRAMs'
-read data fails the check besides, since the SRAMs have no netlist and so no holding row.
+The failing victims of release 1.2 were the weakly held data nets that the bound found before: long bus runs behind
+``sg13g2_sdfrbpq_1`` registers, ``sg13g2_a221oi_1`` cells and repeaters of the smallest sizes, on the BIST write
+and read data, the posterior and history read data, the BIST address and ``post_addr``, and the SRAMs' inputs at
+the end of the BIST buses, whose static margin no long coupled run meets. Run r34 reads them by class and gives
+the fixes below. No glitch into a clock or asynchronous pin fails. The tie nets into ``RESET_B`` that the bound put
+over its margin in the 140 MHz grade peak at 0.30 V and 0.13 ns against an ``async`` curve of 0.89 V.
 
-The check was seen to fail on these layouts, with the tables as committed. ``make GRADE=140 crosstalk``
-ended with exit 2 from make and these lines among its last:
+The check was seen to fail on the release 1.2 layouts, with the tables as committed. ``make GRADE=120 crosstalk
+CROSSTALK_OPEN=`` ends with these lines among its last:
 
 .. code-block:: text
 
-   crosstalk: FAIL, kinds not open: noise-table
-     no holding resistance of RM_IHPSG13_1P_256x64_c2_bm_bist pin A_DOUT in flow/noise at the slow corner, for 192 victims such as _00358_
-     glitch of >0.867 V, 0.945 ns on net1612 into _58909_/B1 (combinational, curve 0.636 V) at the fast corner, setup
-     glitch of >0.846 V, 2.178 ns on net2075 into rebuffer2077/A (combinational, curve 0.524 V) at the slow corner, setup
+   crosstalk: FAIL, kinds not open: glitch-data
+     glitch of >0.821 V, 0.199 ns on u_history_mem.hist_rdata[34] into rebuffer9055/A (combinational, curve 0.686 V) at the fast corner, hold
+     glitch of 0.586 V, 0.141 ns on net11543 into u_history_mem.u_history.g_512.u_macro/A_BIST_DIN[36] (SRAM, curve 0.216 V) at the slow corner, hold
 
-With nothing open, ``make GRADE=120 crosstalk CROSSTALK_OPEN=`` failed on ``glitch-data`` and ``noise-table``.
+Before the SRAMs' read data took the Liberty slope, the check also failed every grade on ``noise-table``, a miss
+that no open kind covers, for want of their holding rows.
+
+Noise fixes
+~~~~~~~~~~~
+
+The fixes act at the cause, in the global routing stage and the routing stage's repair, and leave the coupling
+factor and the curves alone.
+
+* Every driver whose holding resistance from ``flow/noise/holding.tsv`` (slow corner, a third of the supply off
+  its rail) times its load exceeds 0.12 ns gets a strong buffer beside it, or becomes a strong repeater, and loads
+  over 0.1 pF take size 8. The pass runs before and again after the global routing stage's repairs, because the
+  repairs add weak repeaters of their own, and the routing stage's repair sizes up the repeaters that the extracted
+  loads still expose. The limit was set at 0.2 ns first and lowered to 0.12 ns after the victims it left
+  (run r34), since the loads that global routing estimates read below their extraction.
+* Every SRAM input on a net with a pin more than 40 um away gets a ``sg13g2_buf_2`` beside the pin (about 900),
+  which leaves a stub of a few microns at the static margin and moves the long run onto a buffer's input, whose
+  curve is more than twice as high.
+* Runs whose load after placement reaches 0.2 pF are routed at twice the spacing (about 100 to 150 nets), and a
+  spaced net that crosses an edge over capacity gives up its spacing, over up to three rounds.
+* Every asynchronous pin held inactive has a tie cell of its own within 10 um, with no buffer on the tie net,
+  kept from every repair (``make ties`` checks it on the final layout).
+
+What they leave, and what was tried beyond them, is in run r34 and ``tb/pending``.
 
 
 Clock tree
