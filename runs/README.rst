@@ -315,3 +315,30 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r31
      - :doc:`r32_release`
+   * - r34
+     - noise analysis on release 1.2 and four rounds of fixes at global routing and routing, both grades
+     - 120: +0.796 under the bound; 140: -0.037 (shift, bound)
+     - 
+     - 120: +0.010 (bound); 140: +0.029
+     - 0
+     - 
+     - see r35
+     - :doc:`r34_noise`
+   * - r35
+     - both grades, GDS and full sign-off at the release commit ``1b60fd6``, recorded: R35_STATUS
+     - R35_WNS
+     - 0
+     - R35_HOLD
+     - 0
+     - 0
+     - R35_AREA
+     - :doc:`r35_release`
+   * - r36
+     - release bars (``--release``) on both builds of r35: R36_STATUS
+     - as r35
+     - 0
+     - as r35
+     - 0
+     - 0
+     - as r35
+     - :doc:`r35_release`

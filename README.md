@@ -11,23 +11,24 @@ lanes. It comes in two grades from the same sources: the 120 MHz macro, and a 14
 
 ![Routed layout of the 120 MHz macro, spare modules marked by squares](doc/layout.png)
 
-**Release 1.2 is commit `b8a55b4`.** It is the tape-out base of both grades: release 1.1's RTL, bench, outline
-and pins, with spare cells for changes in metal alone, a crosstalk bound and an electromigration check. `make
-signoff` from a clean checkout of that commit gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade
-(run r32), and the sign-off command's release bars passed on both builds (run r33). Every project check passed on
-both grades but two, which end open and stand in [tb/pending](tb/pending): the glitch part of the crosstalk bound,
-and the RMS current of the clock tree, for which the kit gives no limit. So the block is signed off by the
-sign-off command, and its own crosstalk and current checks leave those two items open. The figures were recorded
-in run r31 at commit `f100f22`, whose layouts r32 rebuilt exactly; the commits between correct the clock report
-and the scan chain trace for the spare flops and add the documents. The release notes are in
-[doc/release_1.2.rst](doc/release_1.2.rst), with those of [1.1](doc/release_1.1.rst) and
-[1.0](doc/release_1.0.rst), and the runs in [runs/](runs/README.rst). The outline is
-frozen with the RTL at commit `e3c74d7`, and both grades keep release 1.0's die, rows and pins
-(`signoff/ambleside_fec.footprint.def`). The 140 MHz grade's layout is in [doc/layout_140.png](doc/layout_140.png).
+**Release 1.3 is commit `1b60fd6`.** It keeps release 1.2's RTL, bench, outline and pins, decides glitches by a
+noise analysis against the cells' own immunity curves and holding resistance, simulated from the kit's netlists,
+and changes the layout at the causes that the analysis found. `make signoff` from a clean checkout of that commit
+gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade (run r35), and the sign-off command's release
+bars passed on both builds (run r36). Every project check passed on both grades but two, which end open and stand
+in [tb/pending](tb/pending): the noise analysis still fails a few dozen bus victims in each grade, and the grade's
+scan-shift reset recovery misses the crosstalk bound by 0.037 ns; and the clock tree has no designed non-default
+rule, so its RMS current stays over the average limit that stands in for the kit's missing RMS limit. So the block
+is signed off by the sign-off command, and its own noise and current checks leave those items open. The figures
+below are those of r35; the commits after the release add its records and documents. The release notes are in
+[doc/release_1.3.rst](doc/release_1.3.rst), with those of [1.2](doc/release_1.2.rst), [1.1](doc/release_1.1.rst)
+and [1.0](doc/release_1.0.rst), and the runs in [runs/](runs/README.rst). The outline is frozen with the RTL at
+commit `e3c74d7`, and both grades keep release 1.0's die, rows and pins (`signoff/ambleside_fec.footprint.def`).
+The 140 MHz grade's layout is in [doc/layout_140.png](doc/layout_140.png).
 
 ## Targets and results
 
-| Target (specification) | 120 MHz macro (r31) | 140 MHz grade (r31) |
+| Target (specification) | 120 MHz macro (r35) | 140 MHz grade (r35) |
 |---|---|---|
 | Clock at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty: 8.333 ns, or 7.142 ns for the grade | setup slack +1.509 ns (func), +0.388 ns (shift, 25 MHz) | +0.307 ns (func), +0.324 ns (shift, 25 MHz) |
 | The same with the metal fill counted (`make path_report`) | +1.481 ns | +0.309 ns |
@@ -83,21 +84,24 @@ in the specification from 1,000 model sets (largest 11).
 
 The sign-off command `signoff` judges the design; only its SIGNOFF PASS signs the block off. The flow also needs
 a synthesis tool, a router, a simulator and an equivalence checker, named with their versions in
-[tools/README.rst](tools/README.rst), and OpenROAD, Verilator, Yosys, KLayout and Python 3 with NumPy.
+[tools/README.rst](tools/README.rst), and OpenROAD, Verilator, Yosys, KLayout and Python 3 with NumPy. The noise tables are written with ngspice
+and the kit's models, which the rest of the flow does not need.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the footprint and spare-cell checks, scan shift and four-state reset simulations; for the 140 MHz grade the same but the four-state simulation |
+| `make ci` | The test command: model tests, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the footprint, spare-cell and tie checks, scan shift and four-state reset simulations; for the 140 MHz grade the same but the four-state simulation |
 | `make gds` | Synthesis to GDS of the 120 MHz macro under `build/` |
 | `make GRADE=140 gds` | The same for the 140 MHz grade under `build/grade_140/`; every target below takes `GRADE=140` |
 | `make signoff` | Rebuilds both grades from nothing, then runs `signoff run` on `signoff/ambleside_fec.toml` and `signoff/ambleside_fec_140.toml` and the project's own checks on each; a check that ends open is reported as such when `tb/pending` lists it |
 | `make views` | Hand-off views of the final layout: LEF, Liberty and SDC of both modes, SPEF, netlist, feed points |
 | `make scan-final`, `make xprop`, `make clock_report`, `make check` | The project's own checks, one at a time |
-| `make crosstalk`, `make em` | The crosstalk bound with its timing-window estimate, and electromigration against the kit's limits (`make em` reads the sign-off's output folder of the same layout) |
+| `make crosstalk`, `make em` | Timing under the crosstalk bound and the noise analysis against the cells' immunity curves, with the old glitch bound and its window estimate beside it; electromigration against the kit's limits (`make em` reads the sign-off's output folder of the same layout) |
 | `make spares`, `make footprint` | The spare modules of the final layout, and its die, rows and pins against release 1.0's |
-| `make spare_trial` | The metal-only trial change on a scratch copy of the 120 MHz final layout, judged by the sign-off's frozen and equivalence checks |
+| `make ties` | Every asynchronous pin held inactive on a tie cell of its own within 10 um, with no buffer |
+| `python3 scripts/characterize_noise.py` | Writes the noise tables `flow/noise/` from ngspice runs of the kit's cells (about 40 minutes on six sessions; `--holding-only` for the holding table alone, `--check` to compare a sample with the tables) |
+| `make spare_trial`, `make trial_drc` | The metal-only trial change on a scratch copy of the 120 MHz final layout, judged by the sign-off's frozen and equivalence checks, and the kit's DRC on it against the final layout's |
 | `make shift_path`, `make path_report`, `make lanes` | Reports for the implementation notes: the shift network's wire share, the worst path of each group, the lane groups |
 | `make ir_ends` | The sign-off's power and drop checks with the straps fed at their ends only |
 | `make em` | Electromigration of the final layout: grid and net currents against the kit's limits, after the sign-off run of that layout |
