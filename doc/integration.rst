@@ -368,6 +368,12 @@ is judged with at least its own current. For RMS and peak, each transition is ta
 the driver's fastest 20 to 80% transition, which overstates both. Each grid figure below names the corner,
 feed and net of its solve.
 
+On the layouts of release 1.3 (run r35) the worst grid element takes 11.3% of its limit at 120 MHz and 16.7% in
+the grade, the worst clock net 21.3% and 27.2% and the worst signal net 1.4% and 1.5%, all at the fast corner. The
+check now holds each net's RMS current to its average limit as the stand-in for the RMS limit that the kit does not
+give, and ends open: 60 clock nets of the 120 MHz macro and 99 of the grade exceed it at the fast corner, up to 235%
+and 275%, beside the clock buffers. The table below is that of release 1.2, with the same method.
+
 .. list-table:: Worst element as % of its average limit (run r31, layouts of release 1.2)
    :header-rows: 1
    :widths: 28 36 36

@@ -325,13 +325,13 @@ its cause and fix, is in the file named in the last column.
      - see r35
      - :doc:`r34_noise`
    * - r35
-     - both grades, GDS and full sign-off at the release commit ``1b60fd6``, recorded: R35_STATUS
-     - R35_WNS
+     - both grades, GDS and full sign-off at the release commit ``1b60fd6``, recorded: SIGNOFF PASS on both; noise and current checks open as listed
+     - 120: +1.571 (func), +0.401 (shift); 140: +0.448, +0.260
      - 0
-     - R35_HOLD
+     - 120: +0.114; 140: +0.105
      - 0
      - 0
-     - R35_AREA
+     - 120: 931,373 (56,546 cells); 140: 939,504 (56,200 cells)
      - :doc:`r35_release`
    * - r36
      - release bars (``--release``) on both builds of r35: R36_STATUS

@@ -76,7 +76,16 @@ temperature. The sign-off took 48 minutes for the 120 MHz macro, DRC (38 minutes
      - 1.712 / 0.744 ns
 
 The area grew by another 10% over release 1.2, from the strong drivers, the SRAM input buffers and the tie cells.
-EM_LINES
+``make em`` put the worst grid element at 11.3% of its average limit at 120 MHz and 16.7% in the grade (fast corner,
+strap ends), the worst clock net at 21.3% and 27.2% and the worst signal net at 1.4% and 1.5%. Held to the
+average limit as the stand-in for RMS, 60 clock nets of the 120 MHz macro and 99 of the grade exceed it at the fast
+corner, up to 235% and 275% (the grade's is worse than 1.2's 219%), at a single-cut Via1 or a 0.16 um Metal1 wire
+beside a clock buffer. Signal nets stay within 63% in RMS.
+
+.. code-block:: text
+
+   fast clock: 99 nets over 100%, highest clknet_6_10_0_clk_root11775 at 0.991 mA, 275% of 0.36 mA (Metal1 0.16 um)
+   EM OPEN: every grid element and every net within its average limit at 105 C; 114 nets over the average limit in RMS, and the limits are not derated to 125 C, for which the kit gives no rule
 
 Final DEFs (SHA-256 of ``final/ambleside_fec.def``): 120 MHz
 ``656a864b083afb118ad9fe622cd38929fe8ebdb4551deea9ad379d8e1544e8d5``, 140 MHz

@@ -1,33 +1,33 @@
 name,figure,value
 ambleside_fec,bench_codeword_cycles,12288
 ambleside_fec,bench_latency_cycles,12160
-ambleside_fec,cell_area_um2,843789
+ambleside_fec,cell_area_um2,931373
 ambleside_fec,core_area_um2,2.6278e+06
 ambleside_fec,decoded_mbps,5
 ambleside_fec,die_area_um2,2.69997e+06
 ambleside_fec,excepted_endpoints,3488
 ambleside_fec,exceptions,6
-ambleside_fec,hold_slack_ns,0.113979
+ambleside_fec,hold_slack_ns,0.113748
 ambleside_fec,max_delays_ns,4
 ambleside_fec,period_ns,8.333
-ambleside_fec,power_mw,28.7688
-ambleside_fec,setup_slack_ns,0.387802
+ambleside_fec,power_mw,29.3109
+ambleside_fec,setup_slack_ns,0.400956
 ambleside_fec,synth_cells,38154
 ambleside_fec,timed_endpoints,30086
-ambleside_fec,wire_length_um,3.56482e+06
+ambleside_fec,wire_length_um,3.49722e+06
 ambleside_fec_140,bench_codeword_cycles,12288
 ambleside_fec_140,bench_latency_cycles,12160
-ambleside_fec_140,cell_area_um2,868372
+ambleside_fec_140,cell_area_um2,939504
 ambleside_fec_140,core_area_um2,2.6278e+06
 ambleside_fec_140,decoded_mbps,5.83403
 ambleside_fec_140,die_area_um2,2.69997e+06
 ambleside_fec_140,excepted_endpoints,3488
 ambleside_fec_140,exceptions,6
-ambleside_fec_140,hold_slack_ns,0.105829
+ambleside_fec_140,hold_slack_ns,0.10508
 ambleside_fec_140,max_delays_ns,4
 ambleside_fec_140,period_ns,7.142
-ambleside_fec_140,power_mw,33.9838
-ambleside_fec_140,setup_slack_ns,0.306671
+ambleside_fec_140,power_mw,34.3879
+ambleside_fec_140,setup_slack_ns,0.259836
 ambleside_fec_140,synth_cells,36628
 ambleside_fec_140,timed_endpoints,30086
-ambleside_fec_140,wire_length_um,3.59785e+06
+ambleside_fec_140,wire_length_um,3.55628e+06

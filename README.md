@@ -30,39 +30,46 @@ The 140 MHz grade's layout is in [doc/layout_140.png](doc/layout_140.png).
 
 | Target (specification) | 120 MHz macro (r35) | 140 MHz grade (r35) |
 |---|---|---|
-| Clock at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty: 8.333 ns, or 7.142 ns for the grade | setup slack +1.509 ns (func), +0.388 ns (shift, 25 MHz) | +0.307 ns (func), +0.324 ns (shift, 25 MHz) |
-| The same with the metal fill counted (`make path_report`) | +1.481 ns | +0.309 ns |
-| Hold at the fast corner, 50 ps uncertainty | +0.114 ns (+0.101 ns with the fill) | +0.106 ns (+0.096 ns) |
-| Crosstalk bound (`make crosstalk`): setup at slow with couplings doubled on the late side, hold at fast with them doubled on the capture clock | setup +0.754 ns (func), +0.164 ns (shift); hold +0.036 ns | +0.083 ns, +0.052 ns; hold +0.032 ns |
-| Glitch bound: a quiet net against every neighbour at once, margin 20% of the supply | **open**: 4,742 nets over at the slow corner, none into a clock or reset pin; 1,947 harmful by the timing-window estimate | **open**: 5,119 over, 3 into reset or spare clock pins (up to 0.233 V); 2,440 by the estimate |
-| Electromigration, kit's average limits (`make em`) | grid 11.9%, clock net 23.5%, signal net 1.7% of the limit; RMS **open**, no limit in the kit (up to 255% of the average limit) | 14.8%, 18.8%, 1.4%; RMS **open** (219%) |
-| Spare cells: every register within 150 um of a module (`make spares`) | 78 modules, 1,092 cells, farthest register 135.5 um | 81 modules, 1,134 cells, 136.1 um |
-| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.081 ns | met; port skew 0.036 ns |
+| Clock at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty: 8.333 ns, or 7.142 ns for the grade | setup slack +1.571 ns (func), +0.401 ns (shift, 25 MHz) | +0.448 ns (func), +0.260 ns (shift, 25 MHz) |
+| The same with the metal fill counted (`make path_report`) | +1.602 ns | +0.448 ns |
+| Hold at the fast corner, 50 ps uncertainty | +0.114 ns (+0.115 ns with the fill) | +0.105 ns (+0.107 ns) |
+| Crosstalk bound (`make crosstalk`): setup at slow with couplings doubled on the late side, hold at fast with them doubled on the capture clock | setup +0.796 ns (func), +0.200 ns (shift); hold +0.010 ns | +0.023 ns (func); shift **open**: -0.037 ns on 49 reset recovery endpoints; hold +0.029 ns |
+| Noise (`make crosstalk`): no glitch past its receiver's immunity curve, into a clock or asynchronous pin at any time, into data inside a capture window | clock and asynchronous pins: none; data **open**: 8 victims at slow, 21 at fast (143 and 71 on the release 1.2 layout) | none; data **open**: 17 and 40 (161 and 56 on 1.2) |
+| The glitch bound of 1.2 beside it, as a figure: every neighbour at once against 20% of the supply | 5,294 nets over at slow | 5,655 |
+| Asynchronous pins held inactive on a tie cell of their own (`make ties`) | 4,337 pins, each within 10.0 um of its tie, no buffer | 4,340 pins, 10.0 um |
+| Clock tree: a designed non-default rule, skew and insertion (`make clock_report`) not worse than 1.2 by more than 10% | **open**: no designed rule; skew 0.118 / 0.064 ns, insertion 1.508 / 0.671 ns (slow / fast), better than 1.2 | **open**: no designed rule; skew 0.157 / 0.091 ns, 29% and 82% worse than 1.2; insertion 1.712 / 0.744 ns |
+| Electromigration, kit's average limits at 105 C (`make em`); RMS held to the average limit as the stand-in | grid 11.3%, clock net 21.3%, signal net 1.4% of the limit; RMS **open**: 60 clock nets over at fast, up to 235%; not derated to 125 C (no rule in the kit) | grid 16.7%, clock net 27.2%, signal net 1.5%; RMS **open**: 99 clock nets over at fast, up to 275%; not derated to 125 C |
+| Spare cells: every register within 150 um of a module (`make spares`) | 78 modules, 1,092 cells, farthest register 135.5 um | 81 modules, 1,134 cells, 135.1 um |
+| Slot input 3.3 ns, phase output 4.2 ns, decoded output 3.7 ns | met in the slack and sdc checks; port skew 0.055 ns | met; port skew 0.095 ns |
 | Modes: functional and scan shift, full scan, clock gating | both modes timed at three corners; eight chains of 749 and 750 flops; clock gates open on `scan_en` | the same |
 | One codeword per 12,288 cycles: 5.0 Mb/s, or 5.8 Mb/s for the grade | 12,288 cycles, 5.0 Mb/s (sustained bench run) | 12,288 cycles, 5.83 Mb/s |
 | First output word exactly 12,160 cycles after the last slot | 12,160 in every bench run, at the caps and with early stop | the same |
-| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 38,154 cells after synthesis, 49,411 placed, spares included | 36,628 after synthesis, 49,927 placed |
-| Outline and pins of release 1.0 for both grades | die 2,006.4 by 1,345.68 um, 2,699,972 um² (goal at most 2,700,000), 56.1% placed; die, rows and pins equal to the footprint (`make footprint`) | the same, and pins, pin order and outline equal to the 120 MHz final layout (frozen check), 57.1% placed |
+| About 32,000 cells (at most 64,000), eight SRAMs, 32 lanes | 38,154 cells after synthesis, 56,546 placed, spares and ties included | 36,628 after synthesis, 56,200 placed |
+| Outline and pins of release 1.0 for both grades | die 2,006.4 by 1,345.68 um, 2,699,972 um² (goal at most 2,700,000), 59.5% placed; die, rows and pins equal to the footprint (`make footprint`) | the same, and pins, pin order and outline equal to the 120 MHz final layout (frozen check), 59.8% placed |
 | Pin edges: slot and phase west, decoded output east, the rest south | every port on its edge, clock at the middle of the south edge | the same pins |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5; supply pins on TopMetal1 | the same |
-| Static IR drop at most 3% per rail | VDD 0.063%, VSS 0.051% with a TopMetal2 grid every 75.6 um | VDD 0.061%, VSS 0.076% |
-| Power on the sustained workload, typical corner | 28.8 mW | 34.0 mW |
+| Static IR drop at most 3% per rail | VDD 0.067%, VSS 0.076% with a TopMetal2 grid every 75.6 um | VDD 0.062%, VSS 0.066% |
+| Power on the sustained workload, typical corner | 29.3 mW | 34.4 mW |
 | DRC and LVS of the kit, routing and antennas clean | 0 DRC (main and extra rules), LVS clean, 0 router and antenna violations | the same |
 | Coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | 98.8% and 97.8%; 27 of 30 and 15 of 20 | the same RTL and bench |
-| Shift network: worst path and wire share recorded | +1.481 ns by the flow's extraction, 19.8% of its delay in wires | +0.971 ns, 17.1% |
+| Shift network: worst path and wire share recorded | +1.602 ns by the flow's extraction, 22.2% of its delay in wires | +0.734 ns, 14.1% |
 
-Known limits of these figures: the two open items above stand in `tb/pending`, with their figures and causes,
-and `make signoff` reports them as open only while each check finds nothing but misses of the kinds named open
-for the grade. The glitch bound lets every neighbour of a net switch the same way at once against a margin of 20%
-of the supply, and the timing-window estimate beside it is described in the implementation notes. The kit's
-current limits hold at 105 C and are not derated for 125 C. The SRAM macros are the kit's black boxes in DRC and
-LVS. The kit's density rules are not in the default sign-off: with the block's metal fill every metal meets them,
-but the chip-wide minimums of Activ (32.5% against 35%) and TopMetal2 (the chip's layer) fail at the block, so the
-density deck runs on its own (runs r15, r20 and r25) and the chip's fill must make them up. The sign-off's
-extraction leaves the fill out, so its slack does not count the fill's 6% of wire capacitance; `make path_report`
-and `make crosstalk` time the hand-off parasitics, which count it. The IR figures hold for the feeds named in the
-integration notes. The closed timing loop settles within 12 units from the seventh codeword on, a bound derived
-in the specification from 1,000 model sets (largest 11).
+Known limits of these figures: the open items above stand in `tb/pending`, with their figures and causes, and
+`make signoff` reports them as open only while each check finds nothing but misses of the kinds named open for the
+grade. The noise analysis judges every coupled net in the functional mode against curves simulated from the kit's
+cell netlists; it lets every neighbour whose timing window meets the others switch the same way at once, takes the
+SRAMs' pins at a static 20% of the supply and their outputs at the Liberty's slope, and leaves glitches at the
+output ports (up to 0.31 V at 120 MHz and 0.33 V in the grade) to the chip. Its method, and the weaknesses found
+in its independent reading (design review R45 to R48), are in the implementation notes. The kit gives no RMS
+current limit and no rule to derate its 105 C limits to the timing corner's 125 C, so the current check holds RMS
+to the average limit and keeps 105 C. The SRAM macros are the kit's black boxes in DRC and LVS. The kit's density
+rules are not in the default sign-off: with the block's metal fill every metal meets them, but the chip-wide
+minimums of Activ (32.5% against 35%) and TopMetal2 (the chip's layer) fail at the block, so the density deck runs
+on its own (runs r15, r20 and r25) and the chip's fill must make them up. The sign-off's extraction leaves the
+fill out, so its slack does not count the fill's 6% of wire capacitance; `make path_report` and `make crosstalk`
+time the hand-off parasitics, which count it. The IR figures hold for the feeds named in the integration notes.
+The closed timing loop settles within 12 units from the seventh codeword on, a bound derived in the specification
+from 1,000 model sets (largest 11).
 
 ## Layout of the repository
 
