@@ -334,7 +334,7 @@ its cause and fix, is in the file named in the last column.
      - 120: 931,373 (56,546 cells); 140: 939,504 (56,200 cells)
      - :doc:`r35_release`
    * - r36
-     - release bars (``--release``) on both builds of r35: R36_STATUS
+     - release bars (``--release``) on both builds of r35: PASS
      - as r35
      - 0
      - as r35

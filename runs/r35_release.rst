@@ -94,11 +94,21 @@ Final DEFs (SHA-256 of ``final/ambleside_fec.def``): 120 MHz
 Run r36 is the sign-off command with ``--release`` on both builds of r35, side by side at 6 threads each, with
 output folders of their own.
 
-R36_LINES
+.. code-block:: text
+
+   SIGNOFF PASS ambleside_fec: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ambleside_fec_140: 32 passed; not applicable: levels, faults
+
+Each took about 20 minutes. The command left the kit's extra DRC rules out of the release runs, as for any release
+of over 10,000 cells; they passed in r35 on the same layouts.
 
 The clock report of release 1.2 comes from a rebuild of its layouts (the same DEFs as r31). The grade's register
 skew is 29% worse at the slow corner and 82% worse at the fast one than in 1.2, past the 10% that the clock tree's
 target allows, with no rule on the tree to explain it; its insertion delay is 4% and 3% longer. The 120 MHz macro's
 tree is better on all four figures.
 
-Not run: CI_LINE
+CI (``.ci/run`` on a clean clone of ``9125bf5``, the release commit with the first documents, with an empty
+``HOME``, beside the release bars) passed its 19 steps in 7 min 21 s, the tie checks among them.
+
+Not run: DRC with the kit's extra rules on the trial layout, the density deck (which stays out of the default
+sign-off), and the characterization's own ``--check`` in CI.
