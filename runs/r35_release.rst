@@ -87,6 +87,10 @@ beside a clock buffer. Signal nets stay within 63% in RMS.
    fast clock: 99 nets over 100%, highest clknet_6_10_0_clk_root11775 at 0.991 mA, 275% of 0.36 mA (Metal1 0.16 um)
    EM OPEN: every grid element and every net within its average limit at 105 C; 114 nets over the average limit in RMS, and the limits are not derated to 125 C, for which the kit gives no rule
 
+``make views`` ran for both grades within r35, and ``flow/check_views.py --footprint`` passed on both grades' views
+against the abstract of release 1.0, rebuilt from its commit ``c810c77`` (final DEF da2ce0d0...1027 again): same
+size, the same 224 pins in shape and layer, and no obstruction that differs.
+
 Final DEFs (SHA-256 of ``final/ambleside_fec.def``): 120 MHz
 ``656a864b083afb118ad9fe622cd38929fe8ebdb4551deea9ad379d8e1544e8d5``, 140 MHz
 ``d891aafa3740e5aa8c02502d555c99d73b889c8c1d851e043fb776b03e98b5f8``.
