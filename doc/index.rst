@@ -17,3 +17,4 @@ after the codeword's last slot.
    release_1.0
    release_1.1
    release_1.2
+   release_1.3
