@@ -501,6 +501,22 @@ crosstalk: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)
 	$(call open_status,crosstalk,python3 flow/crosstalk.py --reports $(BUILD)/reports --views $(VIEWS) \
 		--design $(DESIGN) --environment constraints/environment.sdc --open $(CROSSTALK_OPEN) $(CROSSTALK_FLAGS))
 
+# Noise tables
+# The receivers' immunity curves and the drivers' holding resistance, simulated from the kit's cell netlists.
+# Only this target writes flow/noise, so that a layout stage never starts a characterization of its own. The
+# check covers every cell and pin of the Liberty and simulates a sample of cells again.
+NOISE_JOBS ?= 4
+NOISE_WORK := $(BUILD)/noise_work
+
+.PHONY: noise_tables noise_tables_check
+noise_tables:
+	@mkdir -p $(NOISE_WORK)
+	python3 scripts/characterize_noise.py --jobs $(NOISE_JOBS) --work $(NOISE_WORK)
+
+noise_tables_check:
+	@mkdir -p $(NOISE_WORK)
+	python3 scripts/characterize_noise.py --check --jobs $(NOISE_JOBS) --work $(NOISE_WORK)
+
 # Supply feed at the straps' ends only
 # The feed points of a chip without a TopMetal2 grid over the block. feed_ends fails when the committed file
 # differs from the one of the layout just built, and ir_ends runs the sign-off's power and drop checks with it.

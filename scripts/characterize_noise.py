@@ -42,7 +42,8 @@ class Corner:
 
 CORNERS = {"slow": Corner("mos_ss", 125.0, 1.08), "fast": Corner("mos_ff", -40.0, 1.32)}
 
-WIDTHS = (0.02, 0.05, 0.1, 0.2, 0.5, 1.0, 2.0, 5.0)
+# The delay gates' and RESET_B's curves still fall between 2 and 5 ns, so the grid ends at 20 ns
+WIDTHS = (0.02, 0.05, 0.1, 0.2, 0.5, 1.0, 2.0, 5.0, 20.0)
 GLITCHES = ("rise", "fall")
 RESOLUTION = 0.0005
 FIRST_STEP = 0.008
@@ -816,8 +817,31 @@ def keeper_tests(cell, pin, level):
     return [Test({pin: level}, {"xcell." + net.lower(): None for net in stages}, label="keeper")]
 
 
-def transient(width, stop):
-    return f"tran {min(width / 20, 0.01):.6g}n {stop:.6g}n 0 {min(width, 0.1):.6g}n"
+def transient(width, stop, refine=1):
+    return f"tran {min(width / 20, 0.01) / refine:.6g}n {stop:.6g}n 0 {min(width, 0.1) / refine:.6g}n"
+
+
+def glitch_run(width, stop):
+    """Transient of a glitch, run again once with Gear integration and a tenth of the time step when ngspice
+    stops for a too small time step, which the trapezoidal rule can hit on a flop's internal node while the
+    glitch holds it near its switching point. Returns whether the retry was needed."""
+    try:
+        SESSION.command(transient(width, stop))
+        return False
+    except SimulationError as error:
+        if "too small" not in str(error).lower():
+            raise
+        first = next(line for line in str(error).splitlines() if "too small" in line.lower())
+    SESSION.command("destroy all")
+    SESSION.command("option method=gear")
+    try:
+        SESSION.command(transient(width, stop, refine=10))
+    except SimulationError as error:
+        raise SimulationError(f"the retry with Gear integration failed as well: {error}") from None
+    finally:
+        SESSION.command("option method=trapezoidal")
+    print(f"characterize_noise: run again with Gear integration after: {first}", file=sys.stderr, flush=True)
+    return True
 
 
 def search(passes, supply, guess=None, failing=None):
@@ -863,7 +887,7 @@ def immunity(task):
     level = 0 if glitch == "rise" else 1
     kind = cell.kind(pin)
     if kind == "passive":
-        return ("immunity", cell.name, corner_name, pin, glitch, {width: supply for width in WIDTHS}, 0)
+        return ("immunity", cell.name, corner_name, pin, glitch, {width: supply for width in WIDTHS}, 0, 0)
     if cell.storage is not None:
         tests = storage_tests(cell, pin, level, settled)
     elif cell.pins[pin].direction == "inout":
@@ -875,7 +899,7 @@ def immunity(task):
     threshold = THRESHOLD[corner_name] * supply
     settle = 1.5 + 3.0 * cell.delay[corner_name]
     sign = 1 if glitch == "rise" else -1
-    runs = 0
+    runs = retries = 0
 
     # Every state's circuit stays loaded, so each width can start with the state that was worst at the last
     for test in tests:
@@ -897,14 +921,18 @@ def immunity(task):
     rails = [{} for _ in tests]
 
     def excursion(index, peak, width):
-        nonlocal runs
+        nonlocal runs, retries
         test = tests[index]
         edge = EDGE_SHARE * width
         # ngspice numbers its circuits from the newest one
         SESSION.command(f"setcirc {len(tests) - index}")
         SESSION.command(f"alter @v_glitch[pulse] = [ 0 {sign * peak:.6g} {GLITCH_START:g}n {edge:.6g}n "
                         f"{edge:.6g}n {width - edge:.6g}n 1u ]")
-        SESSION.command(transient(width, GLITCH_START + width + 2 * edge + settle))
+        try:
+            retries += glitch_run(width, GLITCH_START + width + 2 * edge + settle)
+        except SimulationError as error:
+            raise SimulationError(f"{cell.name} {pin} {glitch} ({test.label}) at {corner_name}, "
+                                  f"{width:g} ns, {peak:.4f} V: {error}") from None
         runs += 1
         worst = 0.0
         for name, expected in test.observed.items():
@@ -943,7 +971,7 @@ def immunity(task):
     for _ in tests:
         SESSION.command("setcirc 1")
         SESSION.command("remcirc")
-    return ("immunity", cell.name, corner_name, pin, glitch, best, runs)
+    return ("immunity", cell.name, corner_name, pin, glitch, best, runs, retries)
 
 
 # Holding resistance
@@ -1106,7 +1134,7 @@ def weight(cell, task):
 
 def run(cells, jobs, work):
     immunity_rows, holding_rows = {}, {}
-    total = 0
+    total = retried = 0
     # ngspice and NumPy start OpenMP threads on every core: one per worker keeps the run to --jobs cores.
     os.environ["OMP_NUM_THREADS"] = "1"
     context = multiprocessing.get_context("spawn")
@@ -1148,13 +1176,14 @@ def run(cells, jobs, work):
         tasks.sort(key=lambda task: -weight(task[1][0], task))
         for result in gather(tasks):
             if result[0] == "immunity":
-                _, name, corner_name, pin, glitch, best, runs = result
+                _, name, corner_name, pin, glitch, best, runs, retries = result
                 immunity_rows[(corner_name, name, pin, glitch)] = best
+                retried += retries
             else:
                 _, name, corner_name, pin, worst, runs = result
                 holding_rows[(corner_name, name, pin)] = worst
             total += runs
-    return immunity_rows, holding_rows, total
+    return immunity_rows, holding_rows, total, retried
 
 
 # Tables
@@ -1203,7 +1232,8 @@ def header_lines(table):
             "# Other pins are held at their rails and asynchronous pins released unless stated. A storage state is",
             "# set by a clocked preamble and held by .nodeset. peak is the lowest over the states, width by width,",
             f"# found by bisection to {RESOLUTION * 1000:g} mV and rounded down to 1 mV; the supply when a full swing",
-            "# passes. Time step at most the width and 0.1 ns.",
+            "# passes. Time step at most the width and 0.1 ns. A run that ngspice stops for a too small time step",
+            "# is run again once with Gear integration and a tenth of the time step; a second stop fails the table.",
         ]
     else:
         lines += [
@@ -1288,7 +1318,7 @@ def check(cells, sample, folder, jobs, work):
 
     # The sample simulated again
     chosen = {name: cells[name] for name in sample}
-    fresh_immunity, fresh_holding, _ = run(chosen, jobs, work)
+    fresh_immunity, fresh_holding, _, _ = run(chosen, jobs, work)
     expected = {}
     for line in immunity_table(chosen, fresh_immunity).splitlines()[len(header_lines("immunity")) + 1:]:
         fields = line.split("\t")
@@ -1359,12 +1389,13 @@ def execute(arguments, every, work):
     HOLDING_ONLY = arguments.holding_only
     if HOLDING_ONLY and not (arguments.output / "immunity.tsv").exists():
         fail(f"--holding-only keeps {arguments.output / 'immunity.tsv'}, which is missing")
-    immunity_rows, holding_rows, total = run(cells, arguments.jobs, work)
+    immunity_rows, holding_rows, total, retried = run(cells, arguments.jobs, work)
     arguments.output.mkdir(parents=True, exist_ok=True)
     if not HOLDING_ONLY:
         (arguments.output / "immunity.tsv").write_text(immunity_table(cells, immunity_rows))
     (arguments.output / "holding.tsv").write_text(holding_table(cells, holding_rows))
-    print(f"{len(cells)} cells, {total} simulations, {time.time() - started:.0f} s")
+    print(f"{len(cells)} cells, {total} simulations ({retried} run again with Gear integration), "
+          f"{time.time() - started:.0f} s")
 
 if __name__ == "__main__":
     main()
