@@ -23,8 +23,13 @@ FAMILIES = {
 }
 
 
-# Kinds of miss: negative slack of a check in a mode, and glitches into clock or asynchronous pins or into data
-KINDS = ["setup-func", "setup-shift", "hold-func", "hold-shift", "glitch-sensitive", "glitch-data"]
+# Kinds of miss: negative slack of a check in a mode, and glitches into clock or asynchronous pins, into data
+# in the functional mode, or into the scan pins in the shift mode
+KINDS = ["setup-func", "setup-shift", "hold-func", "hold-shift", "glitch-sensitive", "glitch-data", "glitch-shift"]
+
+# Pins that count in the shift mode besides the clock and asynchronous ones. With scan_en high every register
+# loads its scan input, so its functional data input and the logic that only feeds such inputs are left out.
+SCAN_PINS = ("SCD", "SCE")
 
 
 def fail(message):
@@ -165,7 +170,7 @@ class Library:
 class Parasitics:
     def __init__(self, path):
         self.total, self.ground, self.wire_resistance, self.coupling = {}, {}, {}, {}
-        self.pins, self.cells, self.driver, self.loads = {}, {}, {}, {}
+        self.pins, self.cells, self.driver, self.loads, self.outputs = {}, {}, {}, {}, {}
         names, node_net, raw = {}, {}, []
         net = section = None
         if not Path(path).exists():
@@ -208,6 +213,7 @@ class Parasitics:
                         instance, pin = name, None
                     if output:
                         self.driver[net] = (instance, pin)
+                        self.outputs.setdefault(instance, []).append(net)
                     else:
                         self.loads[net].append((instance, pin))
                 elif section == "*CAP" and len(fields) == 3:
@@ -276,7 +282,7 @@ def glitch_peak(voltage, total, couplings, resistance, ramps):
 
 
 def read_nets(path):
-    """Each net's driver and sharpest slews, and its constant value and clock flag in the functional mode."""
+    """Each net's driver and sharpest slews, and its constant value and clock flag in the session's mode."""
     if not path.exists():
         fail(f"{path} is missing")
     rows = path.read_text().splitlines()
@@ -299,14 +305,11 @@ def port_driver(sdc):
     return found.group(1), found.group(2)
 
 
-def glitches(corner, parasitics, libraries, nets, port_cell, margin):
-    resistance, capacitance, sensitive = {}, {}, set()
+def edges(corner, parasitics, libraries, nets, port_cell):
+    """Each net's full swing times and its driver's Liberty slope, cell and pin."""
+    resistance = {}
     for library in libraries:
         resistance.update({key: (value, library) for key, value in library.resistance.items()})
-        capacitance.update(library.capacitance)
-        sensitive.update(library.sensitive)
-    voltage = libraries[0].voltage
-
     missing = [net for net in parasitics.coupling if net not in nets]
     if missing:
         fail(f"{corner}: {len(missing)} coupled nets have no driver data, such as {missing[0]}")
@@ -335,6 +338,16 @@ def glitches(corner, parasitics, libraries, nets, port_cell, margin):
         ramps["fall"][net] = slew_fall * scale
         holding[net] = (value, cell)
         drivers[net] = (cell, bit_free(pin))
+    return ramps, holding, drivers
+
+
+def glitches(corner, parasitics, libraries, nets, port_cell, margin):
+    capacitance, sensitive = {}, set()
+    for library in libraries:
+        capacitance.update(library.capacitance)
+        sensitive.update(library.sensitive)
+    voltage = libraries[0].voltage
+    ramps, holding, drivers = edges(corner, parasitics, libraries, nets, port_cell)
 
     # A net held low by its pull-down against rising aggressors, and held high against falling ones. The
     # receivers' pins add their least capacitance to the victim's.
@@ -577,14 +590,17 @@ class Immunity:
             self.curves[key] = [(math.log(width), peak) for width, peak in rows]
 
     def value(self, key, width):
-        """The curve at a width, linear in log width and held at its end values beyond the grid."""
+        """The curve at a width: the lower of the two grid values around it, and the end values beyond the grid.
+
+        A line between grid widths reads high where the curve bends between them (design review R47), while
+        a curve that runs one way between two grid widths never lies below the lower of their values."""
         curve = self.curves[key]
         position = math.log(width) if width > 0 else -math.inf
-        if position <= curve[0][0]:
+        if position <= curve[0][0] + 1e-9:
             return curve[0][1]
-        for (left, low), (right, high) in zip(curve, curve[1:]):
-            if position <= right:
-                return low + (high - low) * (position - left) / (right - left)
+        for (_, low), (right, high) in zip(curve, curve[1:]):
+            if position <= right + 1e-9:
+                return high if position >= right - 1e-9 else min(low, high)
         return curve[-1][1]
 
     def lowest(self, key, width):
@@ -725,8 +741,10 @@ def overlap_sets(aggressors, windows, ramps, period):
 
 
 GLITCH = {"low": "rise", "high": "fall"}
+MODE_NAMES = {"func": "functional", "shift": "shift"}
+GLITCH_KINDS = {"func": "data", "shift": "shift"}
 FAILING = ("clock or asynchronous pin", "setup", "hold", "victim without timing", "aggressor window unknown")
-NOISE_COLUMNS = ("corner", "net", "driver", "cell", "driver_kind", "family", "constant", "clock", "level",
+NOISE_COLUMNS = ("mode", "corner", "net", "driver", "cell", "driver_kind", "family", "constant", "clock", "level",
                  "capacitance", "resistance", "holding_from", "aggressors", "switching", "together", "peak", "width",
                  "receiver", "receiver_cell", "receiver_kind", "curve", "ratio", "span_start", "span_end", "verdict")
 
@@ -744,10 +762,13 @@ def driver_kind(cell):
 
 
 class Noise:
-    """Noise analysis of one corner: every coupled net as a victim, both levels, against its receivers."""
+    """Noise analysis of one mode at one corner: every coupled net as a victim, both levels, against the receivers
+    that count in the mode."""
 
-    def __init__(self, corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables, period, scale):
-        self.corner, self.parasitics, self.nets, self.states, self.windows = corner, parasitics, nets, states, windows
+    def __init__(self, mode, corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables, period,
+                 scale):
+        self.mode, self.corner, self.parasitics, self.nets = mode, corner, parasitics, nets
+        self.states, self.windows = states, windows
         self.ramps, self.drivers, self.period, self.scale = ramps, drivers, period, scale
         self.immunity, self.holding = tables
         self.voltage = libraries[0].voltage
@@ -757,7 +778,7 @@ class Noise:
             self.capacitance.update(library.capacitance)
             self.sensitive.update(library.sensitive)
             self.slopes.update(library.resistance)
-        self.missing = {}
+        self.missing, self.chains = {}, {}
 
     def victim(self, net):
         """The victim's capacitance, wire resistance, holding tables and Liberty slope at each level it can hold."""
@@ -785,34 +806,100 @@ class Noise:
                 "grids": grids, "liberty": liberty, "levels": [level for level in levels if level in grids],
                 "constant": constant, "clock": clock}
 
+    def pin_kind(self, cell, pin):
+        """Kind of a load pin from the immunity table, SRAM for the memories, or None if the table lacks it."""
+        if SRAM.match(cell):
+            return "SRAM"
+        kind = self.immunity.kinds.get((self.corner, cell, pin))
+        if kind is None or any((self.corner, cell, pin, glitch) not in self.immunity.curves
+                               for glitch in ("rise", "fall")):
+            return None
+        return kind
+
+    def sensitive_pin(self, cell, pin, kind, clock):
+        return clock or kind in ("clock", "async") or (cell, bit_free(pin)) in self.sensitive
+
+    def served(self, instance):
+        """Pins that a repeater serves through any further repeaters and inverters: the clock and asynchronous
+        ones, and the scan pins in the shift mode, each as (cell, pin, kind, whether the chain inverts)."""
+        if instance in self.chains:
+            return self.chains[instance]
+        self.chains[instance] = set()
+        inverting = "_inv_" in self.parasitics.cells[instance]
+        found = set()
+        for net in self.parasitics.outputs.get(instance, []):
+            clock = self.states.get(net, (None, False))[1]
+            for load, pin in self.parasitics.loads[net]:
+                if pin is None:
+                    continue
+                cell = self.parasitics.cells[load]
+                kind = self.pin_kind(cell, pin)
+                if kind in (None, "passive"):
+                    continue
+                if kind == "combinational" and REPEATER.match(cell):
+                    found |= {(end, name, sort, flipped != inverting)
+                              for end, name, sort, flipped in self.served(load)}
+                elif self.sensitive_pin(cell, pin, kind, clock):
+                    found.add((cell, pin, "clock" if clock or kind == "clock" else "async", inverting))
+                elif self.mode == "shift" and pin in SCAN_PINS and kind == "flop_data":
+                    found.add((cell, pin, "scan", inverting))
+        self.chains[instance] = found
+        return found
+
     def receivers(self, net, clock):
+        """Load pins judged in this mode. A repeater whose chain reaches clock or asynchronous pins is judged at
+        any time, as those pins are (design review R48)."""
         found = []
         for instance, pin in self.parasitics.loads[net]:
             if pin is None:
                 continue
             cell = self.parasitics.cells[instance]
-            if SRAM.match(cell):
-                kind = "SRAM"
-            else:
-                kind = self.immunity.kinds.get((self.corner, cell, pin))
-                if kind is None or any((self.corner, cell, pin, glitch) not in self.immunity.curves
-                                       for glitch in ("rise", "fall")):
-                    self.missing.setdefault(f"immunity curve of {cell} pin {pin}", set()).add(net)
-                    continue
+            kind = self.pin_kind(cell, pin)
+            if kind is None:
+                self.missing.setdefault(f"immunity curve of {cell} pin {pin}", set()).add(net)
+                continue
             if kind == "passive":
                 continue
-            anytime = clock or kind in ("clock", "async") or (cell, bit_free(pin)) in self.sensitive
-            found.append({"pin": f"{instance}/{pin}", "cell": cell, "name": pin, "kind": kind, "anytime": anytime})
+            served = self.served(instance) if kind == "combinational" and REPEATER.match(cell) else set()
+            behind = sorted(entry for entry in served if entry[2] != "scan")
+            anytime = self.sensitive_pin(cell, pin, kind, clock) or bool(behind)
+            label = kind
+            if behind and not self.sensitive_pin(cell, pin, kind, clock):
+                label = f"{kind} to " + " and ".join(sorted({entry[2] for entry in behind}))
+            elif self.mode == "shift" and served:
+                label = f"{kind} to scan"
+            if self.mode == "shift" and not (anytime or served or (kind == "flop_data" and pin in SCAN_PINS)):
+                continue
+            found.append({"pin": f"{instance}/{pin}", "cell": cell, "name": pin, "kind": label, "anytime": anytime,
+                          "behind": behind})
+        return found
+
+    def floors(self, receiver, glitch):
+        """Lowest curves of the pins behind a repeater that lie under the table's failure threshold.
+
+        A glitch under the repeater's own curve moves its output by less than that threshold, 20% of the
+        supply, so only a pin that takes less than that could still fail behind it. The SRAMs' static margin
+        equals the threshold, and no cell's curve in the table lies under it."""
+        found = []
+        for cell, pin, _, inverted in receiver["behind"]:
+            if SRAM.match(cell):
+                continue
+            arriving = {"rise": "fall", "fall": "rise"}[glitch] if inverted else glitch
+            lowest = min(peak for _, peak in self.immunity.curves[(self.corner, cell, pin, arriving)])
+            if lowest < self.static:
+                found.append(lowest)
         return found
 
     def curve(self, receiver, glitch, width):
         if receiver["kind"] == "SRAM":
             return self.static * self.scale
-        return self.immunity.value((self.corner, receiver["cell"], receiver["name"], glitch), width) * self.scale
+        value = self.immunity.value((self.corner, receiver["cell"], receiver["name"], glitch), width)
+        return min([value] + self.floors(receiver, glitch)) * self.scale
 
     def lowest(self, receivers, glitch, width):
         values = [self.static if receiver["kind"] == "SRAM" else
-                  self.immunity.lowest((self.corner, receiver["cell"], receiver["name"], glitch), width)
+                  min([self.immunity.lowest((self.corner, receiver["cell"], receiver["name"], glitch), width)] +
+                      self.floors(receiver, glitch))
                   for receiver in receivers]
         return min(values) * self.scale if values else math.inf
 
@@ -840,6 +927,8 @@ class Noise:
         couplings = self.parasitics.coupling[net]
         victim = self.victim(net)
         receivers = self.receivers(net, victim["clock"])
+        if self.mode == "shift" and not receivers:
+            return None
         switching = [(name, coupling) for name, coupling in couplings.items() if self.states[name][0] is None]
         anytime = [receiver for receiver in receivers if receiver["anytime"]]
         data = [receiver for receiver in receivers if not receiver["anytime"]]
@@ -897,7 +986,8 @@ class Noise:
             return None
         chosen = max(outcomes, key=lambda outcome: (outcome["verdict"] in FAILING,
                                                     outcome["worst"][0] if outcome["worst"] else 0.0))
-        chosen.update(net=net, victim=victim, aggressors=len(couplings), switching=len(switching),
+        chosen.update(net=net, victim=victim, receivers=receivers, aggressors=len(couplings),
+                      switching=len(switching),
                       required=(required_min, required_max), all_over=all_over)
         if chosen["span"] and not math.isinf(chosen["span"][0]) and required_max is not None:
             shift = frame(chosen["span"][0], required_max, self.period)
@@ -980,7 +1070,7 @@ def noise_fields(noise, row):
     cell = noise.drivers[net][0]
     port = noise.parasitics.driver[net][1] is None
     values = {
-        "corner": noise.corner, "net": net, "driver": noise.nets[net][0], "cell": cell,
+        "mode": noise.mode, "corner": noise.corner, "net": net, "driver": noise.nets[net][0], "cell": cell,
         "driver_kind": driver_kind(None if port else cell), "family": family(noise, net),
         "constant": "none" if victim["constant"] is None else str(victim["constant"]),
         "clock": "yes" if victim["clock"] else "no", "level": row["level"],
@@ -1016,23 +1106,27 @@ def noise_report(analyses, arguments):
         lines += [f"Every immunity curve and the SRAM margin scaled by {arguments.curve_scale:g}, to test the check",
                   ""]
     failing = {}
-    for corner, (noise, victims) in analyses.items():
-        failing[corner] = [row for row in victims if row["verdict"] in FAILING]
+    for view, (noise, victims) in analyses.items():
+        failing[view] = [row for row in victims if row["verdict"] in FAILING]
         over = sum(1 for row in victims if row["all_over"])
         constant = sum(1 for row in victims if row["victim"]["constant"] is not None)
-        reasons = counted(row["verdict"] for row in failing[corner])
+        reasons = counted(row["verdict"] for row in failing[view])
         unheld = {net for missing, nets in noise.missing.items() if missing.startswith("holding") for net in nets}
+        behind = sum(1 for row in victims if any(receiver["behind"] for receiver in row["receivers"]))
         lines.append(
-            f"{corner.capitalize()} corner: {noise.voltage:.2f} V, {len(victims)} coupled nets as victims, "
-            f"{constant} of them constant in the functional mode"
+            f"{noise.corner.capitalize()} corner, {MODE_NAMES[noise.mode]} mode: {noise.voltage:.2f} V, "
+            f"{len(victims)} coupled nets as victims"
+            + (" (those into scan, clock and asynchronous pins)" if noise.mode == "shift" else "") +
+            f", {constant} of them constant in this mode"
             + (f", and {len(unheld)} more not analysed for want of a holding row" if unheld else "") +
-            f". {len(failing[corner])} failing"
+            f". {behind} reach clock or asynchronous pins through repeaters and are judged at any time"
+            f". {len(failing[view])} failing"
             + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in FAILING if reason in reasons) + ")"
-               if failing[corner] else "")
+               if failing[view] else "")
             + f". Over a curve with every aggressor at once: {over}. "
             f"Holding past the table's last row: {sum(1 for row in victims if row['glitch']['beyond'])}. "
             f"The Liberty slope stood above the table on "
-            f"{sum(1 for row in failing[corner] if row['glitch']['liberty'])} of the failing.")
+            f"{sum(1 for row in failing[view] if row['glitch']['liberty'])} of the failing.")
     lines.append("")
 
     # Failing victims by class
@@ -1041,36 +1135,36 @@ def noise_report(analyses, arguments):
                            None if noise.parasitics.driver[row["net"]][1] is None else noise.drivers[row["net"]][0])),
                        ("Receiver", lambda noise, row: row["worst"][1]["kind"]),
                        ("Family", lambda noise, row: family(noise, row["net"]))):
-        counts = {corner: counted(key(analyses[corner][0], row) for row in failing[corner]) for corner in failing}
+        counts = {view: counted(key(analyses[view][0], row) for row in failing[view]) for view in failing}
         names = sorted({name for found in counts.values() for name in found},
                        key=lambda name: -sum(found.get(name, 0) for found in counts.values()))
         for index, name in enumerate(names[:10]):
-            rows.append([label if index == 0 else "", name] + [str(counts[corner].get(name, 0)) for corner in failing])
+            rows.append([label if index == 0 else "", name] + [str(counts[view].get(name, 0)) for view in failing])
         if len(names) > 10:
             rows.append(["", f"{len(names) - 10} others"] +
-                        [str(sum(counts[corner].get(name, 0) for name in names[10:])) for corner in failing])
+                        [str(sum(counts[view].get(name, 0) for name in names[10:])) for view in failing])
     if rows:
-        lines += ["Failing victims by class", "", table(["Class", "Kind"] + [corner.capitalize() for corner in failing],
-                                                         rows), ""]
+        lines += ["Failing victims by class", "",
+                  table(["Class", "Kind"] + [f"{corner.capitalize()} {mode}" for mode, corner in failing], rows), ""]
 
     # Worst victims
-    ranked = sorted(((corner, row) for corner, (_, victims) in analyses.items() for row in victims
+    ranked = sorted(((view, row) for view, (_, victims) in analyses.items() for row in victims
                      if row["worst"]), key=lambda item: (-(item[1]["verdict"] in FAILING), -item[1]["worst"][0],
                                                          -item[1]["glitch"]["peak"]))
     rows = []
-    for corner, row in ranked[:12]:
+    for view, row in ranked[:12]:
         ratio, receiver, curve = row["worst"]
         glitch = row["glitch"]
-        rows.append([row["net"], analyses[corner][0].drivers[row["net"]][0], corner, row["level"],
+        rows.append([row["net"], analyses[view][0].drivers[row["net"]][0], view[0], view[1], row["level"],
                      f"{1000 * row['victim']['total']:.1f}", f"{glitch['resistance']:.1f}",
                      f"{row['together']} of {row['aggressors']}", peak_text(glitch), f"{glitch['width']:.3f}",
                      f"{curve:.3f}", f"{receiver['pin']} ({receiver['kind']})", row["verdict"]])
     lines += ["Worst victims" if not any(failing.values()) else "Worst failing victims", "",
-              table(["Victim", "Driver", "Corner", "Held", "C (fF)", "R (kohm)", "Together", "Peak (V)", "Width (ns)",
-                     "Curve (V)", "Receiver", "Verdict"], rows), ""]
+              table(["Victim", "Driver", "Mode", "Corner", "Held", "C (fF)", "R (kohm)", "Together", "Peak (V)",
+                     "Width (ns)", "Curve (V)", "Receiver", "Verdict"], rows), ""]
 
     # Constant nets, which hold their level and never switch
-    noise, victims = analyses[CORNERS[0]]
+    noise, victims = analyses["func", CORNERS[0]]
     groups = {}
     for row in victims:
         constant = row["victim"]["constant"]
@@ -1093,7 +1187,9 @@ def noise_report(analyses, arguments):
               table(["Source", "Value", "Nets", "Such as"], rows), ""]
 
     # Output ports
-    for corner, (noise, victims) in analyses.items():
+    for (mode, corner), (noise, victims) in analyses.items():
+        if mode != "func":
+            continue
         ports = [row for row in victims if any(pin is None for _, pin in noise.parasitics.loads[row["net"]])]
         if ports:
             top = max(ports, key=lambda row: row["glitch"]["peak"])
@@ -1137,7 +1233,7 @@ def main():
               table(["Mode", "Corner", "Check", "Coupling", "Nominal", "Bound", "Failing", "Worst start", "Worst end"],
                     rows), ""]
 
-    # Noise analysis and the glitch bound at each corner, on the functional sessions' edges
+    # Glitch bound at each corner on the functional sessions' edges, and the noise analysis in each mode
     port_cell = port_driver(arguments.environment)
     tables = (Immunity(arguments.noise / "immunity.tsv"), Holding(arguments.noise / "holding.tsv"))
     worst = {}
@@ -1148,7 +1244,7 @@ def main():
         parasitics = Parasitics(arguments.views / f"{arguments.design}_{corner}.spef")
         voltage = libraries[0].voltage
         margin = min(library.lower for library in libraries) * voltage
-        nets, states = read_nets(arguments.reports / f"crosstalk_nets_{corner}.tsv")
+        nets, states = read_nets(arguments.reports / f"crosstalk_nets_func_{corner}.tsv")
         results, voltage, ramps, drivers = glitches(corner, parasitics, libraries, nets, port_cell, margin)
         over = sorted((result for result in results.values() if result["peak"] > margin), key=lambda r: -r["peak"])
         shares = sorted(results.values(), key=lambda result: -result["share"])
@@ -1159,7 +1255,7 @@ def main():
                            f"over the margin, {sum(1 for r in over if r['sensitive'])} of them into clock or "
                            f"asynchronous pins.")
 
-        windows = read_windows(arguments.reports / f"crosstalk_windows_{corner}.tsv")
+        windows = read_windows(arguments.reports / f"crosstalk_windows_func_{corner}.tsv")
         missing = [net for net in parasitics.coupling if net not in windows]
         if missing:
             fail(f"{corner}: {len(missing)} coupled nets have no timing window, such as {missing[0]}")
@@ -1179,24 +1275,33 @@ def main():
             if net not in worst or result["ratio"] > worst[net]["ratio"]:
                 worst[net] = result
 
-        noise = Noise(corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables,
-                      sessions["func", corner]["clock_period"], arguments.curve_scale)
-        victims = [row for row in (noise.analyse(net) for net in parasitics.coupling) if row]
+        for mode in MODES:
+            if mode != "func":
+                nets, states = read_nets(arguments.reports / f"crosstalk_nets_{mode}_{corner}.tsv")
+                windows = read_windows(arguments.reports / f"crosstalk_windows_{mode}_{corner}.tsv")
+                missing = [net for net in parasitics.coupling if net not in windows]
+                if missing:
+                    fail(f"{corner}, {mode}: {len(missing)} coupled nets have no timing window, such as {missing[0]}")
+                ramps, _, drivers = edges(corner, parasitics, libraries, nets, port_cell)
+            noise = Noise(mode, corner, parasitics, libraries, nets, states, windows, ramps, drivers, tables,
+                          sessions[mode, corner]["clock_period"], arguments.curve_scale)
+            victims = [row for row in (noise.analyse(net) for net in parasitics.coupling) if row]
 
-        # A driver or receiver that the tables do not hold fails the check whatever is open
-        for missing, members in sorted(noise.missing.items()):
-            kinds.add("noise-table")
-            failures.append(f"no {missing} in {arguments.noise} at the {corner} corner, for {len(members)} victims "
-                            f"such as {min(members)}")
-        analyses[corner] = (noise, victims)
-        for row in victims:
-            if row["verdict"] in FAILING:
-                kinds.add("glitch-sensitive" if row["verdict"] == FAILING[0] else "glitch-data")
-                ratio, receiver, curve = row["worst"]
-                glitches_failing.append((-ratio, -row["glitch"]["peak"], f"glitch of {peak_text(row['glitch'])} V, "
-                                                 f"{row['glitch']['width']:.3f} ns on {row['net']} into "
-                                                 f"{receiver['pin']} ({receiver['kind']}, curve {curve:.3f} V) at the "
-                                                 f"{corner} corner, {row['verdict']}"))
+            # A driver or receiver that the tables do not hold fails the check whatever is open
+            for missing, members in sorted(noise.missing.items()):
+                kinds.add("noise-table")
+                failures.append(f"no {missing} in {arguments.noise} at the {corner} corner in the {MODE_NAMES[mode]} "
+                                f"mode, for {len(members)} victims such as {min(members)}")
+            analyses[mode, corner] = (noise, victims)
+            for row in victims:
+                if row["verdict"] in FAILING:
+                    kinds.add("glitch-sensitive" if row["verdict"] == FAILING[0] else f"glitch-{GLITCH_KINDS[mode]}")
+                    ratio, receiver, curve = row["worst"]
+                    glitches_failing.append((-ratio, -row["glitch"]["peak"],
+                                             f"glitch of {peak_text(row['glitch'])} V, {row['glitch']['width']:.3f} ns "
+                                             f"on {row['net']} into {receiver['pin']} ({receiver['kind']}, curve "
+                                             f"{curve:.3f} V) at the {corner} corner in the {MODE_NAMES[mode]} mode, "
+                                             f"{row['verdict']}"))
     failures = [failure for failure in failures if failure.startswith("no ")] + \
         [failure for failure in failures if not failure.startswith("no ")] + \
         [text for _, _, text in sorted(glitches_failing)]

@@ -106,75 +106,78 @@ proc extreme {which times} {
     format %.4f [tcl::mathfunc::$which {*}$times]
 }
 
-# Glitch data from the functional sessions
-if {$mode eq "func"} {
-    set drivers {}
-    set states {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-            set pin [get_pins $name]
-            set node $pin
-        } else {
-            set name ""
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} { set name [$bterm getName] }
-            }
-            if {$name eq ""} continue
-            set pin [get_ports $name]
-            set node [sta::get_port_pin $pin]
-        }
-        lappend drivers [$net getName] $name $pin
-
-        # Value held in this mode by the case analysis and the tie cells, and whether a clock reaches the driver
-        dict set states [$net getName] [list [sta::pin_sim_logic_value $node] [sta::is_clock $node]]
-    }
-
-    # Late edge of each driver's switching window and its setup requirement, with every coupling counted
-    # twice as in the setup bound. The timer gives INF for a pin that no clocked path reaches.
-    read_spef -coupling_reduction_factor 2 $spef
-    set late {}
-    foreach {net name pin} $drivers {
-        set arrival {}
-        set required {}
-        foreach edge {rise fall} {
-            set time [get_property $pin arrival_max_$edge]
-            if {![finite $time]} continue
-            lappend arrival $time
-            set slack [get_property $pin slack_max_$edge]
-            if {[finite $slack]} { lappend required [expr {$time + $slack}] }
-        }
-        dict set late $net [list [extreme max $arrival] [extreme min $required]]
-    }
-
-    # Each driver and its sharpest edges, with the early edge of its window and its hold requirement. The
-    # coupling is counted at zero here, so that no aggressor is slowed by its own neighbours.
-    read_spef -coupling_reduction_factor 0 $spef
-    set nets [open $reports/crosstalk_nets_$corner.tsv w]
-    puts $nets "net\tdriver\tslew_rise\tslew_fall\tconstant\tclock"
-    set windows [open $reports/crosstalk_windows_$corner.tsv w]
-    puts $windows "net\tarrival_min\tarrival_max\trequired_min\trequired_max"
-    foreach {net name pin} $drivers {
-        lassign [dict get $states $net] value clock
-        puts $nets [format "%s\t%s\t%.5f\t%.5f\t%s\t%s" $net $name \
-            [get_property $pin slew_min_rise] [get_property $pin slew_min_fall] \
-            [expr {$value in {0 1} ? $value : "none"}] [expr {$clock ? "yes" : "no"}]]
-        set arrival {}
-        set required {}
-        foreach edge {rise fall} {
-            set time [get_property $pin arrival_min_$edge]
-            if {![finite $time]} continue
-            lappend arrival $time
-            set slack [get_property $pin slack_min_$edge]
-            if {[finite $slack]} { lappend required [expr {$time - $slack}] }
-        }
-        lassign [dict get $late $net] arrival_max required_max
-        puts $windows [join [list $net [extreme min $arrival] $arrival_max [extreme max $required] $required_max] "\t"]
-    }
-    close $windows
-    close $nets
+# Glitch data of this mode, whose case analysis sets the constants and whose clock sets the windows. The
+# tester holds rst_n inactive through every shift, so it is a constant of the shift mode here. It is set only
+# now, so that the timing above keeps the reset recovery paths of the shift mode.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports rst_n]
 }
+set drivers {}
+set states {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        set pin [get_pins $name]
+        set node $pin
+    } else {
+        set name ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set name [$bterm getName] }
+        }
+        if {$name eq ""} continue
+        set pin [get_ports $name]
+        set node [sta::get_port_pin $pin]
+    }
+    lappend drivers [$net getName] $name $pin
+
+    # Value held in this mode by the case analysis and the tie cells, and whether a clock reaches the driver
+    dict set states [$net getName] [list [sta::pin_sim_logic_value $node] [sta::is_clock $node]]
+}
+
+# Late edge of each driver's switching window and its setup requirement, with every coupling counted
+# twice as in the setup bound. The timer gives INF for a pin that no clocked path reaches.
+read_spef -coupling_reduction_factor 2 $spef
+set late {}
+foreach {net name pin} $drivers {
+    set arrival {}
+    set required {}
+    foreach edge {rise fall} {
+        set time [get_property $pin arrival_max_$edge]
+        if {![finite $time]} continue
+        lappend arrival $time
+        set slack [get_property $pin slack_max_$edge]
+        if {[finite $slack]} { lappend required [expr {$time + $slack}] }
+    }
+    dict set late $net [list [extreme max $arrival] [extreme min $required]]
+}
+
+# Each driver and its sharpest edges, with the early edge of its window and its hold requirement. The
+# coupling is counted at zero here, so that no aggressor is slowed by its own neighbours.
+read_spef -coupling_reduction_factor 0 $spef
+set nets [open $reports/crosstalk_nets_${mode}_$corner.tsv w]
+puts $nets "net\tdriver\tslew_rise\tslew_fall\tconstant\tclock"
+set windows [open $reports/crosstalk_windows_${mode}_$corner.tsv w]
+puts $windows "net\tarrival_min\tarrival_max\trequired_min\trequired_max"
+foreach {net name pin} $drivers {
+    lassign [dict get $states $net] value clock
+    puts $nets [format "%s\t%s\t%.5f\t%.5f\t%s\t%s" $net $name \
+        [get_property $pin slew_min_rise] [get_property $pin slew_min_fall] \
+        [expr {$value in {0 1} ? $value : "none"}] [expr {$clock ? "yes" : "no"}]]
+    set arrival {}
+    set required {}
+    foreach edge {rise fall} {
+        set time [get_property $pin arrival_min_$edge]
+        if {![finite $time]} continue
+        lappend arrival $time
+        set slack [get_property $pin slack_min_$edge]
+        if {[finite $slack]} { lappend required [expr {$time - $slack}] }
+    }
+    lassign [dict get $late $net] arrival_max required_max
+    puts $windows [join [list $net [extreme min $arrival] $arrival_max [extreme max $required] $required_max] "\t"]
+}
+close $windows
+close $nets
 puts $data "end"
 close $data
