@@ -50,7 +50,7 @@ FIRST_STEP = 0.008
 EXCURSIONS = tuple(round(0.05 * step, 2) for step in range(1, 17))
 SWEEP_STEP = 0.005
 HOLDING_ONLY = False
-SAMPLE = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_dfrbpq_1", "sg13g2_tiehi")
+SAMPLE = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_dfrbpq_1", "sg13g2_tiehi", "sg13g2_buf_16")
 
 # Set from the Liberty: output load in pF, failure threshold as a share of the supply
 LOAD = 0.0
@@ -881,13 +881,13 @@ def search(passes, supply, guess=None, failing=None):
 
 
 def immunity(task):
-    cell, corner_name, pin, glitch, settled = task
+    cell, corner_name, pin, glitch, settled, widths = task
     corner = CORNERS[corner_name]
     supply = corner.supply
     level = 0 if glitch == "rise" else 1
     kind = cell.kind(pin)
     if kind == "passive":
-        return ("immunity", cell.name, corner_name, pin, glitch, {width: supply for width in WIDTHS}, 0, 0)
+        return ("immunity", cell.name, corner_name, pin, glitch, {width: supply for width in widths}, 0, 0)
     if cell.storage is not None:
         tests = storage_tests(cell, pin, level, settled)
     elif cell.pins[pin].direction == "inout":
@@ -952,13 +952,13 @@ def immunity(task):
         return lambda peak: excursion(index, peak, width) <= threshold
 
     for index, test in enumerate(tests):
-        if not passes(index, WIDTHS[-1])(0.0):
+        if not passes(index, widths[-1])(0.0):
             raise SimulationError(f"{cell.name} {pin} {glitch} ({test.label}) at {corner_name}: "
                                   "an output moves with no glitch")
     best = {}
     order = list(range(len(tests)))
     guess = 0.5 * supply
-    for width in reversed(WIDTHS):
+    for width in reversed(widths):
         bound, worst = None, order[0]
         for index in order:
             if bound is None:
@@ -1132,7 +1132,7 @@ def weight(cell, task):
     return len(cell.devices) * max(1, len(combinational_tests(cell, pin, level)))
 
 
-def run(cells, jobs, work):
+def run(cells, jobs, work, widths=WIDTHS, holding_too=True):
     immunity_rows, holding_rows = {}, {}
     total = retried = 0
     # ngspice and NumPy start OpenMP threads on every core: one per worker keeps the run to --jobs cores.
@@ -1170,9 +1170,10 @@ def run(cells, jobs, work):
             for corner_name in CORNERS:
                 states = settled[(cell.name, corner_name)]
                 if not HOLDING_ONLY:
-                    tasks += [(immunity, (cell, corner_name, pin, glitch, states))
+                    tasks += [(immunity, (cell, corner_name, pin, glitch, states, widths))
                               for pin in cell.inputs for glitch in GLITCHES]
-                tasks += [(holding, (cell, corner_name, pin, states)) for pin in cell.outputs]
+                if holding_too:
+                    tasks += [(holding, (cell, corner_name, pin, states)) for pin in cell.outputs]
         tasks.sort(key=lambda task: -weight(task[1][0], task))
         for result in gather(tasks):
             if result[0] == "immunity":
@@ -1334,12 +1335,32 @@ def check(cells, sample, folder, jobs, work):
         if old is None or not (math.isinf(new) and old == "inf" or
                                old != "inf" and abs(float(old) - new) <= 0.01 * new + 0.002):
             problems.append(f"holding {' '.join(fields[:-1])}: table {old}, simulated {fields[-1]}")
+    # Between two grid widths the noise analysis reads the lower of their values, which must not stand above
+    # the curve simulated there (design review R47). The sample is simulated at the grid's geometric midpoints.
+    sys.path.insert(0, str(ROOT / "flow"))
+    from crosstalk import Immunity
+    reading = Immunity(folder / "immunity.tsv")
+    between = tuple(float(f"{math.sqrt(left * right):.4g}") for left, right in zip(WIDTHS, WIDTHS[1:]))
+    middle, _, _, _ = run(chosen, jobs, work, widths=between, holding_too=False)
+    closest = None
+    for (corner_name, name, pin, glitch), best in sorted(middle.items()):
+        key = (corner_name, name, pin, glitch)
+        for width, simulated in sorted(best.items()):
+            read = reading.value(key, width)
+            if read > floor3(simulated) + 0.002:
+                problems.append(f"between grid widths: {' '.join(key)} at {width:g} ns reads {read:.3f} V, "
+                                f"simulated {floor3(simulated):.3f} V")
+            if closest is None or floor3(simulated) - read < closest[0]:
+                closest = (floor3(simulated) - read, key, width, read, floor3(simulated))
     for problem in problems[:40]:
         print(problem)
     if problems:
         fail(f"the tables in {folder} fail on {len(problems)} rows")
     print(f"noise tables: {len(immunity_rows)} immunity and {len(holding_rows)} holding rows cover "
           f"{len(cells)} cells; {', '.join(sample)} simulated again agree")
+    print(f"between grid widths ({', '.join(f'{width:g}' for width in between)} ns) the sample's curves lie at or "
+          f"above the analysis's reading, closest {' '.join(closest[1])} at {closest[2]:g} ns: read "
+          f"{closest[3]:.3f} V, simulated {closest[4]:.3f} V")
 
 
 def main():
