@@ -866,7 +866,7 @@ class Noise:
             label = kind
             if behind and not self.sensitive_pin(cell, pin, kind, clock):
                 label = f"{kind} to " + " and ".join(sorted({entry[2] for entry in behind}))
-            elif self.mode == "shift" and served:
+            elif served and not anytime:
                 label = f"{kind} to scan"
             if self.mode == "shift" and not (anytime or served or (kind == "flop_data" and pin in SCAN_PINS)):
                 continue
@@ -1112,14 +1112,16 @@ def noise_report(analyses, arguments):
         constant = sum(1 for row in victims if row["victim"]["constant"] is not None)
         reasons = counted(row["verdict"] for row in failing[view])
         unheld = {net for missing, nets in noise.missing.items() if missing.startswith("holding") for net in nets}
-        behind = sum(1 for row in victims if any(receiver["behind"] for receiver in row["receivers"]))
+        behind = sum(1 for row in victims if not row["victim"]["clock"] and
+                     any(receiver["behind"] for receiver in row["receivers"]))
         lines.append(
             f"{noise.corner.capitalize()} corner, {MODE_NAMES[noise.mode]} mode: {noise.voltage:.2f} V, "
             f"{len(victims)} coupled nets as victims"
             + (" (those into scan, clock and asynchronous pins)" if noise.mode == "shift" else "") +
             f", {constant} of them constant in this mode"
             + (f", and {len(unheld)} more not analysed for want of a holding row" if unheld else "") +
-            f". {behind} reach clock or asynchronous pins through repeaters and are judged at any time"
+            f". {behind} outside the clock tree reach clock or asynchronous pins through repeaters and are judged "
+            f"at any time"
             f". {len(failing[view])} failing"
             + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in FAILING if reason in reasons) + ")"
                if failing[view] else "")
