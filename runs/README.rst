@@ -342,3 +342,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r35
      - :doc:`r35_release`
+   * - r37
+     - noise analysis with the lower grid reading, repeaters to asynchronous pins and the shift mode, on the release 1.3 layouts; noise tables to 20 ns
+     - as r35 (shift, bound: 120 +0.200; 140 -0.037)
+     -
+     - as r35
+     -
+     -
+     - as r35
+     - :doc:`r37_noise_analysis`
