@@ -143,6 +143,10 @@ Seen to fail
   times over its curve and passed as ``outside the capture window`` under r34's analysis. Under this one it
   fails as ``clock or asynchronous pin``, 1.328 times over at the fast corner and 1.167 at the slow one, into
   ``rebuffer7028/A (combinational to async)``.
+* Solver retry. A scratch run of the generator's functions on ``sg13g2_dfrbpq_1`` ``RESET_B`` (slow, falling)
+  had every 40th transient stop with ngspice's ``Timestep too small`` message. The two stopped runs went again
+  with Gear integration and the curve came out equal to the table's at every width. With the retry stopped as
+  well, the run failed on the first, naming the cell, pin, state, width and peak.
 * Shift mode. The release 1.3 layouts fail on it themselves, as above. A weakened scan input driver did not make
   a victim: with the holding resistance of ``sg13g2_buf_1``, which drives 611 nets that lead only to ``SCD``
   pins, raised 100 times, none of them failed, because those nets are short (0.4 to 5.3 fF of wire, at most six
