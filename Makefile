@@ -485,8 +485,8 @@ path_report: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIG
 
 # Crosstalk bound on the final layout and the hand-off parasitics: setup at the slow corner with every coupling
 # capacitance counted twice and hold at the fast corner with none, in both modes, each mode and corner in a
-# session of its own, then the noise analysis of every coupled net against its receivers' immunity curves.
-# CROSSTALK_FLAGS=--curve-scale FACTOR scales every curve, only to test the check.
+# session of its own, then the noise analysis of every coupled net in each mode against its receivers' immunity
+# curves. CROSSTALK_FLAGS=--curve-scale FACTOR scales every curve, only to test the check.
 CROSSTALK_FLAGS ?=
 
 .PHONY: crosstalk
