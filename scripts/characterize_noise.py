@@ -42,8 +42,10 @@ class Corner:
 
 CORNERS = {"slow": Corner("mos_ss", 125.0, 1.08), "fast": Corner("mos_ff", -40.0, 1.32)}
 
-# The delay gates' and RESET_B's curves still fall between 2 and 5 ns, so the grid ends at 20 ns
-WIDTHS = (0.02, 0.05, 0.1, 0.2, 0.5, 1.0, 2.0, 5.0, 20.0)
+# The delay gates' and RESET_B's curves still fall between 2 and 5 ns, so the grid ends at 20 ns. Below 0.5 ns,
+# where the curves fall fastest, steps of about 1.5 keep the noise analysis's reading, the lower of the two grid
+# values around a width, close to the curve.
+WIDTHS = (0.02, 0.03, 0.05, 0.07, 0.1, 0.14, 0.2, 0.3, 0.5, 1.0, 2.0, 5.0, 20.0)
 GLITCHES = ("rise", "fall")
 RESOLUTION = 0.0005
 FIRST_STEP = 0.008
