@@ -383,14 +383,15 @@ cell takes at each width at half peak, and ``flow/noise/holding.tsv`` each outpu
 far the output has been pushed off its rail. Their comment lines define failure for each kind of pin.
 
 ``make noise_tables`` regenerates both (``NOISE_JOBS`` ngspice sessions, 4 by default), and no layout stage does.
-The widths run from 0.02 to 20 ns. The delay gates' inputs and the ``RESET_B`` pins still lose immunity between 2
-and 5 ns, so the grid no longer stops at 5 ns, where their curves were not yet flat. At 20 ns they are, within
-1 mV of a 50 ns glitch (run r37). A transient that ngspice stops
-for a too small time step, which the trapezoidal rule can meet on a flop's internal node held near its switching
-point by a long glitch, runs once more with Gear integration and a tenth of the step, and a second stop fails the
-run. ``make noise_tables_check`` checks that the tables cover every cell and pin of the Liberty, simulates a sample
-of five cells again (within 2 mV of each curve and 1% of each resistance), and simulates the same sample at the
-geometric midpoints of the width grid, where the curves must lie at or above the analysis's reading.
+The widths run from 0.02 to 20 ns, in steps of about 1.5 up to 0.5 ns, where the curves fall fastest, and of 2 to 4
+beyond. The delay gates' inputs and the ``RESET_B`` pins still lose immunity between 2 and 5 ns, so the grid no
+longer stops at 5 ns, where their curves were not yet flat. At 20 ns they are, within 1 mV of a 50 ns glitch (run
+r37). A transient that ngspice stops for a too small time step, which the trapezoidal rule can meet on a flop's
+internal node held near its switching point by a long glitch, runs once more with Gear integration and a tenth of
+the step, and a second stop fails the run. ``make noise_tables_check`` checks that the tables cover every cell and
+pin of the Liberty, simulates a sample of five cells again (within 2 mV of each curve and 1% of each resistance),
+and simulates the same sample at the geometric midpoints of the width grid, where the curves must lie at or above
+the analysis's reading.
 
 We take a quiet victim held at one level by its driver while its aggressors switch the other way. A victim held low
 sees rising aggressors and a rising glitch, one held high falling aggressors and a falling glitch. The victim's
@@ -580,10 +581,10 @@ Before the SRAMs' read data took the Liberty slope, the check also failed every 
 that no open kind covers, for want of their holding rows.
 
 Run r37 read the release 1.3 layouts again with the lower grid reading, the repeaters followed and the shift mode.
-The reading alone added functional victims, each within 4% of its curve (9 / 27 at 120 MHz and 20 / 47 in the
-grade, slow / fast). The shift mode fails 0 / 8 and 2 / 9 victims into ``SCD`` pins, every one a bus run that
-also fails in the functional mode. No glitch into a clock or asynchronous pin fails in either mode, and the reset
-nets behind repeaters reach at most 0.43 of their curves. The run record gives how each change was seen to fail:
+The reading alone added functional victims, each within 4% of its curve (9 / 25 at 120 MHz and 20 / 46 in the
+grade, slow / fast, against 8 / 21 and 17 / 40). The shift mode fails 0 / 6 and 2 / 9 victims into ``SCD`` pins,
+every one a bus run that also fails in the functional mode. No glitch into a clock or asynchronous pin fails in
+either mode, and the reset nets behind repeaters reach at most 0.40 of their curves. The run record gives how each change was seen to fail:
 the table check with the straight-line reading put back fails on ``sg13g2_buf_16``, and ``net6917`` with the
 curves scaled by 0.15 now fails into ``rebuffer7028`` where it passed before as outside the capture window.
 

@@ -14,8 +14,11 @@ thread, so only the four timing sessions and the analysis ran.
 Noise tables
 ------------
 
-``make noise_tables`` ran at 4 ngspice sessions in 47 minutes (73,840 simulations, with one session paused for about ten
-minutes in all while the analysis ran beside it). No transient needed the retry with Gear integration. An
+``make noise_tables`` first ran at 4 ngspice sessions in 47 minutes on a grid of nine widths (73,840 simulations, with
+one session paused for about ten minutes in all while the analysis ran beside it). Its lower grid reading left
+victims a few percent over curves that fall steeply between 0.05 and 0.2 ns, so a second run added 0.03, 0.07,
+0.14 and 0.3 ns. That run took 56 minutes at 4 sessions (102,045 simulations), as the target's own command with
+its output in a scratch folder, and gave the committed tables. Neither run needed the retry with Gear integration. An
 earlier trial of the 20 ns width, before the retry existed, had stopped on ``Timestep too small`` at a flop's
 internal node, so the retry guards a failure seen once but not met in this run. ``flow/noise/holding.tsv`` came
 out byte for byte as before, so no layout stage reruns for it.
@@ -48,14 +51,14 @@ The largest steps are on the delay gates, the four-input gates and the ``RESET_B
      - 0.544
 
 The 50 ns column is a one-off run of the generator's own functions on two cells at 20 and 50 ns, within 1 mV
-at every pin and corner, so the curves are flat at 20 ns. The 68 rows that changed at the old widths moved by
-1 mV, the rounding of a bisection that now starts from the 20 ns value. ``make noise_tables_check`` passed in
-3 min 17 s at one session:
+at every pin and corner, so the curves are flat at 20 ns. The 204 rows that changed at the old widths moved by
+1 mV, the rounding of a bisection that now starts from other values. ``make noise_tables_check`` passed on the
+committed tables in 1 min 2 s at 4 sessions (and on the first run's in 3 min 17 s at one):
 
 .. code-block:: text
 
-   noise tables: 7200 immunity and 5312 holding rows cover 78 cells; sg13g2_inv_1, sg13g2_nand2_1, sg13g2_dfrbpq_1, sg13g2_tiehi, sg13g2_buf_16 simulated again agree
-   between grid widths (0.03162, 0.07071, 0.1414, 0.3162, 0.7071, 1.414, 3.162, 10 ns) the sample's curves lie at or above the analysis's reading, closest fast sg13g2_buf_16 A fall at 3.162 ns: read 0.650 V, simulated 0.650 V
+   noise tables: 10400 immunity and 5312 holding rows cover 78 cells; sg13g2_inv_1, sg13g2_nand2_1, sg13g2_dfrbpq_1, sg13g2_tiehi, sg13g2_buf_16 simulated again agree
+   between grid widths (0.02449, 0.03873, 0.05916, 0.08367, 0.1183, 0.1673, 0.2449, 0.3873, 0.7071, 1.414, 3.162, 10 ns) the sample's curves lie at or above the analysis's reading, closest fast sg13g2_buf_16 A fall at 3.162 ns: read 0.650 V, simulated 0.650 V
 
 Release 1.3 read by the new analysis
 ------------------------------------
@@ -70,14 +73,14 @@ Release 1.3 read by the new analysis
      - 140 MHz, r37
    * - Functional: failing into data
      - 8 / 21
-     - 9 / 27
+     - 9 / 25
      - 17 / 40
-     - 20 / 47
+     - 20 / 46
    * - Functional: over a curve with every aggressor at once
      - 25 / 59
-     - 33 / 71
+     - 30 / 66
      - 52 / 120
-     - 70 / 146
+     - 65 / 135
    * - Reaching asynchronous pins through repeaters, now judged at any time
      -
      - 296 / 292
@@ -87,7 +90,7 @@ Release 1.3 read by the new analysis
      -
      - 0.28 / 0.32
      -
-     - 0.38 / 0.43
+     - 0.35 / 0.40
    * - Shift: victims judged
      -
      - 13,988 / 13,664
@@ -95,7 +98,7 @@ Release 1.3 read by the new analysis
      - 14,140 / 13,765
    * - Shift: failing into scan pins
      -
-     - 0 / 8
+     - 0 / 6
      -
      - 2 / 9
    * - Failing into clock or asynchronous pins, either mode
@@ -104,23 +107,23 @@ Release 1.3 read by the new analysis
      - 0 / 0
      - 0 / 0
 
-The functional victims grew by the reading of R47 alone. Every new one is within 4% of its curve, with a
-glitch 0.05 to 0.19 ns wide, where the curves fall fastest and the lower grid value lies furthest below the
-line (``u_posterior_mem.rdata[201]`` at 120 MHz, fast: 0.667 V read against 0.698 V before, 1.006 times over).
-The reset distribution between its buffers now counts as asynchronous. Its worst victim reaches 0.28 and 0.32 of
-its curve at 120 MHz (``net6920`` into ``rebuffer6941``) and 0.38 and 0.43 in the grade (``net6926`` into
-``rebuffer12572``), so none fails. The clock tree's buffers were judged at any time before, and still are.
+The functional victims grew by the reading of R47 alone, and every victim of r34 still fails. Every new one is
+within 4% of its curve, with a glitch 0.07 to 0.19 ns wide, where the curves fall fastest and the lower grid value
+lies furthest below the line (``u_posterior_mem.rdata[223]`` at 120 MHz, fast: 0.667 V read against 0.685 V
+before, 1.001 times over). On the first run's grid of nine widths the counts were 9 / 27 and 20 / 47, and the
+shift mode's 0 / 8 and 2 / 9. The reset distribution between its buffers now counts as asynchronous. Its worst
+victim reaches 0.28 and 0.32 of its curve at 120 MHz (``net6920`` into ``rebuffer6941``) and 0.35 and 0.40 in
+the grade (``net6926`` into ``rebuffer12572``), so none fails. The clock tree's buffers were judged at any time before, and still are.
 
 Every shift victim is a bus run that also fails in the functional mode, into the ``SCD`` pin of the next
 register of its chain, with a span that starts before that register's hold requirement. In the 120 MHz macro
-they are six posterior read data bits, one edge BIST read data bit and ``u_lane[23].u_node.posterior_out[4]``;
-in the grade, four posterior read data bits, ``net9984`` (output data, behind an ``sg13g2_buf_8``), a history
+they are five posterior read data bits and ``u_lane[23].u_node.posterior_out[4]``; in the grade, four posterior read data bits, ``net9984`` (output data, behind an ``sg13g2_buf_8``), a history
 mark, a BIST write data bit and two lane outputs. Fixing the functional victims at their cause fixes these.
 
 .. code-block:: text
 
    crosstalk: FAIL, kinds not open: glitch-shift
-     glitch of >0.803 V, 0.104 ns on net2999 into rebuffer3007/A (combinational, curve 0.643 V) at the fast corner in the functional mode, hold
+     glitch of >0.803 V, 0.104 ns on net2999 into rebuffer3007/A (combinational, curve 0.645 V) at the fast corner in the functional mode, hold
      glitch of 0.316 V, 0.087 ns on net24593 into u_posterior_mem.u_post2.g_64.u_macro/A_DIN[30] (SRAM, curve 0.216 V) at the slow corner in the functional mode, hold
 
 The timing part is unchanged: the shift mode's recovery paths keep their place, with +0.200 ns at 120 MHz and
