@@ -435,8 +435,8 @@ Each load pin of the victim is judged against its own curve for the glitch's dir
 curve is read as the lower of the two grid values, and outside the table's widths (0.02 to 20 ns) it is held at
 its end values. The glitch fails the pin when its peak is over the curve at its width. A straight line in log width
 would read high, since most curves are convex there (design review R47). For example, ``sg13g2_buf_16`` A takes
-1.026 V at 35 ps in simulation (fast corner, falling glitch), where the line reads 1.056 V and the lower grid value
-0.918 V. A curve that runs one way between two grid widths never lies below the lower of their values, and a few
+1.026 V at 35 ps in simulation (fast corner, falling glitch), where a line between 0.02 and 0.05 ns reads 1.056 V,
+one between 0.03 and 0.05 ns still 1.032 V, and the lower grid value 0.918 V. A curve that runs one way between two grid widths never lies below the lower of their values, and a few
 curves rise with width over part of the grid (the three-state inverters' data inputs below 0.1 ns), so the lower
 value is taken rather than always the wider one's. ``make noise_tables_check`` simulates its sample cells at the
 grid's midpoints to confirm it. The SRAMs have no netlist, so their pins keep a static margin of 20% of the supply. A

@@ -138,14 +138,16 @@ Seen to fail
 ------------
 
 * R47. The generator's own functions simulated ``sg13g2_buf_16`` A at 35 ps: 1.026 V at the fast corner for a
-  falling glitch, where a line in log width reads 1.056 V and the lower grid value 0.918 V. The table check,
+  falling glitch, where a line in log width between 0.02 and 0.05 ns reads 1.056 V, one between 0.03 and 0.05 ns
+  still 1.032 V, and the lower grid value 0.918 V. The table check,
   run on a table of that cell alone with the straight-line reading put back in place of the analysis's, failed
   on 17 midpoints, the first ``slow sg13g2_buf_16 A fall at 0.3162 ns reads 0.644 V, simulated 0.636 V``. With
   the analysis's reading it passed on the same table.
 * R48. With every curve scaled by 0.15 (``--curve-scale 0.15``), ``net6917`` on the 120 MHz layout went 1.233
   times over its curve and passed as ``outside the capture window`` under r34's analysis. Under this one it
-  fails as ``clock or asynchronous pin``, 1.328 times over at the fast corner and 1.167 at the slow one, into
-  ``rebuffer7028/A (combinational to async)``.
+  fails as ``clock or asynchronous pin``, 1.262 times over at the fast corner and 1.077 at the slow one in the
+  functional mode (1.242 and 1.059 in shift), into ``rebuffer7028/A (combinational to async)``, on the committed
+  tables.
 * Solver retry. A scratch run of the generator's functions on ``sg13g2_dfrbpq_1`` ``RESET_B`` (slow, falling)
   had every 40th transient stop with ngspice's ``Timestep too small`` message. The two stopped runs went again
   with Gear integration and the curve came out equal to the table's at every width. With the retry stopped as
