@@ -432,16 +432,17 @@ cells set and the timer carries through the buffers behind them. These nets are 
 own level as victims, and the report lists them by source. Every other neighbour is an aggressor.
 
 Each load pin of the victim is judged against its own curve for the glitch's direction. Between two grid widths the
-curve is read as the lower of the two grid values, and outside the table's widths (0.02 to 20 ns) it is held at
-its end values. The glitch fails the pin when its peak is over the curve at its width. A straight line in log width
+curve is read as the lower of the two grid values, and outside the table's widths (0.02 to 20 ns) it is held at its
+end values. The glitch fails the pin when its peak is over the curve at its width. A straight line in log width
 would read high, since most curves are convex there (design review R47). For example, ``sg13g2_buf_16`` A takes
 1.026 V at 35 ps in simulation (fast corner, falling glitch), where a line between 0.02 and 0.05 ns reads 1.056 V,
-one between 0.03 and 0.05 ns still 1.032 V, and the lower grid value 0.918 V. A curve that runs one way between two grid widths never lies below the lower of their values, and a few
-curves rise with width over part of the grid (the three-state inverters' data inputs below 0.1 ns), so the lower
-value is taken rather than always the wider one's. ``make noise_tables_check`` simulates its sample cells at the
-grid's midpoints to confirm it. The SRAMs have no netlist, so their pins keep a static margin of 20% of the supply. A
-passive pin (the antenna diode) cannot fail, and a pin missing from the table fails the check. Output ports lead to
-receivers outside the block and are not judged here.
+one between 0.03 and 0.05 ns still 1.032 V, and the lower grid value 0.918 V. A curve that runs one way between two
+grid widths never lies below the lower of their values, and a few curves rise with width over part of the grid (the
+three-state inverters' data inputs below 0.1 ns), so the lower value is taken rather than always the wider one's.
+``make noise_tables_check`` simulates its sample cells at the grid's midpoints to confirm it. The SRAMs have no
+netlist, so their pins keep a static margin of 20% of the supply. A passive pin (the antenna diode) cannot fail,
+and a pin missing from the table fails the check. Output ports lead to receivers outside the block and are not
+judged here.
 
 A glitch into a clock or asynchronous pin is judged with every switching aggressor at once, at any time of the
 cycle. These pins are the Liberty's clock, clear and preset pins, the table's ``clock`` and ``async`` kinds, and
@@ -492,11 +493,12 @@ runs through other logic that the shift mode would miss.
 
 The check fails on any such glitch. Glitches into clock or asynchronous pins in either mode, glitches into data in
 the functional mode and glitches into the scan pins in the shift mode are three kinds of miss
-(``glitch-sensitive``, ``glitch-data`` and ``glitch-shift``), which ``CROSSTALK_OPEN`` can leave open, but a
-driver or receiver missing from the tables always fails the check. ``make crosstalk`` prints the failing victims by driver kind, receiver kind and net family at each corner,
-the worst with their peak, width, curve value and receiver, and the constant nets by source, and writes every
-victim's row in each mode, at its worst level and aggressor set, to ``reports/crosstalk_noise.tsv``.
-``CROSSTALK_FLAGS=--curve-scale FACTOR`` scales every curve and the SRAM margin, only to test the check.
+(``glitch-sensitive``, ``glitch-data`` and ``glitch-shift``), which ``CROSSTALK_OPEN`` can leave open, but a driver
+or receiver missing from the tables always fails the check. ``make crosstalk`` prints the failing victims by driver
+kind, receiver kind and net family at each corner, the worst with their peak, width, curve value and receiver, and
+the constant nets by source, and writes every victim's row in each mode, at its worst level and aggressor set, to
+``reports/crosstalk_noise.tsv``. ``CROSSTALK_FLAGS=--curve-scale FACTOR`` scales every curve and the SRAM margin,
+only to test the check.
 
 As an example, ``u_bist.write_data[35]`` on the 120 MHz layout of release 1.2 runs from its ``sg13g2_sdfrbpq_1``
 register to three inverters and the scan input of another register. At the slow corner it carries 216.9 fF, of
@@ -584,9 +586,10 @@ Run r37 read the release 1.3 layouts again with the lower grid reading, the repe
 The reading alone added functional victims, each within 4% of its curve (9 / 25 at 120 MHz and 20 / 46 in the
 grade, slow / fast, against 8 / 21 and 17 / 40). The shift mode fails 0 / 6 and 2 / 9 victims into ``SCD`` pins,
 every one a bus run that also fails in the functional mode. No glitch into a clock or asynchronous pin fails in
-either mode, and the reset nets behind repeaters reach at most 0.40 of their curves. The run record gives how each change was seen to fail:
-the table check with the straight-line reading put back fails on ``sg13g2_buf_16``, and ``net6917`` with the
-curves scaled by 0.15 now fails into ``rebuffer7028`` where it passed before as outside the capture window.
+either mode, and the reset nets behind repeaters reach at most 0.40 of their curves. The run record gives how each
+change was seen to fail: the table check with the straight-line reading put back fails on ``sg13g2_buf_16``, and
+``net6917`` with the curves scaled by 0.15 now fails into ``rebuffer7028`` where it passed before as outside the
+capture window.
 
 Noise fixes
 ~~~~~~~~~~~

@@ -14,13 +14,13 @@ thread, so only the four timing sessions and the analysis ran.
 Noise tables
 ------------
 
-``make noise_tables`` first ran at 4 ngspice sessions in 47 minutes on a grid of nine widths (73,840 simulations, with
-one session paused for about ten minutes in all while the analysis ran beside it). Its lower grid reading left
-victims a few percent over curves that fall steeply between 0.05 and 0.2 ns, so a second run added 0.03, 0.07,
-0.14 and 0.3 ns. That run took 56 minutes at 4 sessions (102,045 simulations), as the target's own command with
-its output in a scratch folder, and gave the committed tables. Neither run needed the retry with Gear integration. An
+``make noise_tables`` first ran at 4 ngspice sessions in 47 minutes on a grid of nine widths (73,840 simulations,
+with one session paused for about ten minutes in all while the analysis ran beside it). Its lower grid reading left
+victims a few percent over curves that fall steeply between 0.05 and 0.2 ns, so a second run added 0.03, 0.07, 0.14
+and 0.3 ns. That run took 56 minutes at 4 sessions (102,045 simulations), as the target's own command with its
+output in a scratch folder, and gave the committed tables. Neither run needed the retry with Gear integration. An
 earlier trial of the 20 ns width, before the retry existed, had stopped on ``Timestep too small`` at a flop's
-internal node, so the retry guards a failure seen once but not met in this run. ``flow/noise/holding.tsv`` came
+internal node, so the retry guards a failure seen once but not met in these runs. ``flow/noise/holding.tsv`` came
 out byte for byte as before, so no layout stage reruns for it.
 
 The 20 ns width lowered 163 of the 800 curves by more than 2 mV from their 5 ns value, and 43 by more than 5 mV.
@@ -109,16 +109,18 @@ Release 1.3 read by the new analysis
 
 The functional victims grew by the reading of R47 alone, and every victim of r34 still fails. Every new one is
 within 4% of its curve, with a glitch 0.07 to 0.19 ns wide, where the curves fall fastest and the lower grid value
-lies furthest below the line (``u_posterior_mem.rdata[223]`` at 120 MHz, fast: 0.667 V read against 0.685 V
-before, 1.001 times over). On the first run's grid of nine widths the counts were 9 / 27 and 20 / 47, and the
-shift mode's 0 / 8 and 2 / 9. The reset distribution between its buffers now counts as asynchronous. Its worst
-victim reaches 0.28 and 0.32 of its curve at 120 MHz (``net6920`` into ``rebuffer6941``) and 0.35 and 0.40 in
-the grade (``net6926`` into ``rebuffer12572``), so none fails. The clock tree's buffers were judged at any time before, and still are.
+lies furthest below the line (``u_posterior_mem.rdata[223]`` at 120 MHz, fast: 0.667 V read against 0.685 V before,
+1.001 times over). On the first run's grid of nine widths the counts were 9 / 27 and 20 / 47, and the shift mode's
+0 / 8 and 2 / 9. The reset distribution between its buffers now counts as asynchronous. Its worst victim reaches
+0.28 and 0.32 of its curve at 120 MHz (``net6920`` into ``rebuffer6941``) and 0.35 and 0.40 in the grade
+(``net6926`` into ``rebuffer12572``), so none fails. The clock tree's buffers were judged at any time before, and
+still are.
 
-Every shift victim is a bus run that also fails in the functional mode, into the ``SCD`` pin of the next
-register of its chain, with a span that starts before that register's hold requirement. In the 120 MHz macro
-they are five posterior read data bits and ``u_lane[23].u_node.posterior_out[4]``; in the grade, four posterior read data bits, ``net9984`` (output data, behind an ``sg13g2_buf_8``), a history
-mark, a BIST write data bit and two lane outputs. Fixing the functional victims at their cause fixes these.
+Every shift victim is a bus run that also fails in the functional mode, into the ``SCD`` pin of the next register
+of its chain, with a span that starts before that register's hold requirement. In the 120 MHz macro they are five
+posterior read data bits and ``u_lane[23].u_node.posterior_out[4]``; in the grade, four posterior read data bits,
+``net9984`` (output data, behind an ``sg13g2_buf_8``), a history mark, a BIST write data bit and two lane outputs.
+Fixing the functional victims at their cause fixes these.
 
 .. code-block:: text
 
@@ -139,18 +141,17 @@ Seen to fail
 
 * R47. The generator's own functions simulated ``sg13g2_buf_16`` A at 35 ps: 1.026 V at the fast corner for a
   falling glitch, where a line in log width between 0.02 and 0.05 ns reads 1.056 V, one between 0.03 and 0.05 ns
-  still 1.032 V, and the lower grid value 0.918 V. The table check,
-  run on a table of that cell alone with the straight-line reading put back in place of the analysis's, failed
-  on 17 midpoints, the first ``slow sg13g2_buf_16 A fall at 0.3162 ns reads 0.644 V, simulated 0.636 V``. With
-  the analysis's reading it passed on the same table.
+  still 1.032 V, and the lower grid value 0.918 V. The table check, run on a table of that cell alone with the
+  straight-line reading put back in place of the analysis's, failed on 17 midpoints, the first ``slow sg13g2_buf_16
+  A fall at 0.3162 ns reads 0.644 V, simulated 0.636 V``. With the analysis's reading it passed on the same table.
 * R48. With every curve scaled by 0.15 (``--curve-scale 0.15``), ``net6917`` on the 120 MHz layout went 1.233
   times over its curve and passed as ``outside the capture window`` under r34's analysis. Under this one it
   fails as ``clock or asynchronous pin``, 1.262 times over at the fast corner and 1.077 at the slow one in the
   functional mode (1.242 and 1.059 in shift), into ``rebuffer7028/A (combinational to async)``, on the committed
   tables.
-* Solver retry. A scratch run of the generator's functions on ``sg13g2_dfrbpq_1`` ``RESET_B`` (slow, falling)
-  had every 40th transient stop with ngspice's ``Timestep too small`` message. The two stopped runs went again
-  with Gear integration and the curve came out equal to the table's at every width. With the retry stopped as
+* Solver retry. A scratch run of the generator's functions on ``sg13g2_dfrbpq_1`` ``RESET_B`` (slow, falling) had
+  every 40th transient stop with ngspice's ``Timestep too small`` message. The two stopped runs went again with
+  Gear integration and the curve came out equal to the first run's table at every width. With the retry stopped as
   well, the run failed on the first, naming the cell, pin, state, width and peak.
 * Shift mode. The release 1.3 layouts fail on it themselves, as above. A weakened scan input driver did not make
   a victim: with the holding resistance of ``sg13g2_buf_1``, which drives 611 nets that lead only to ``SCD``
