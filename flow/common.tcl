@@ -266,30 +266,52 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Tie cells of held asynchronous pins further than tie_reach from their pins, with the distance
+# Tie cells of held asynchronous pins further than tie_reach from their pins, and of tied SRAM inputs further
+# than sram_tie_reach, with the distance and the reach
 proc far_ties {} {
-    global held_pins tie_reach
+    global held_pins tie_reach sram_tie_reach
     set far {}
+    set loads {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach load [tied_inputs $inst] { lappend loads $load $sram_tie_reach }
+            continue
+        }
         foreach {pin inactive} $held_pins {
             set load [$inst findITerm $pin]
             if {$load eq "NULL" || [$load getNet] eq "NULL" || ![[$load getNet] isDoNotTouch]} continue
-            set driver [[$load getNet] getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set from [$driver getBBox]
-            set to [$load getBBox]
-            set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
-            if {$distance > [dbu $tie_reach]} { lappend far [list [$driver getInst] $load $distance] }
+            lappend loads $load $tie_reach
         }
+    }
+    foreach {load reach} $loads {
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set from [$driver getBBox]
+        set to [$load getBBox]
+        set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+        if {$distance > [dbu $reach]} { lappend far [list [$driver getInst] $load $distance $reach] }
     }
     return $far
 }
 
-# Site for a tie cell whose output lies nearest its pin, in the pin's row or up to two rows over or under it,
+# Input pins of a macro on kept nets of their own from a tie cell
+proc tied_inputs {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Site for a tie cell whose output lies nearest its pin, in the pin's row or up to three rows over or under it,
 # clear of the cells in taken (row to intervals); {distance x y orient}, or {} where none lies within reach
-proc tie_site {tie load taken rows} {
-    global tie_reach
-    set reach [dbu $tie_reach]
+proc tie_site {tie load taken rows reach} {
+    set reach [dbu $reach]
     set master [$tie getMaster]
     set width [$master getWidth]
     set output [[$tie getFirstOutput] getMTerm]
@@ -301,7 +323,7 @@ proc tie_site {tie load taken rows} {
     set height [$master getHeight]
     set middle [expr {$bottom + (([$pin yCenter] - $bottom) / $height) * $height}]
     set best {}
-    foreach step {0 1 -1 2 -2} {
+    foreach step {0 1 -1 2 -2 3 -3} {
         set y [expr {$middle + $step * $height}]
         if {![dict exists $rows $y]} continue
         set cells [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
@@ -338,8 +360,8 @@ proc tie_site {tie load taken rows} {
 # Each such tie cell moves to the free sites nearest its pin. Where none are free within reach, it takes the
 # nearest sites that no fixed cell holds and is fixed there while the placement is legalized again, so that
 # the cells under it make room. A tie keeps its placement status, and one whose register is fixed stays.
+# Macros never move, so their ties alone move towards them.
 proc place_ties_near {} {
-    global tie_reach
     set block [ord::get_db_block]
     set rows {}
     foreach row [$block getRows] {
@@ -349,13 +371,15 @@ proc place_ties_near {} {
     set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     for {set round 0} {$round < 6 && [llength [set far [far_ties]]]} {incr round} {
-        puts "tied pins: [llength $far] tie cells beyond $tie_reach um, round $round"
+        puts "tied pins: [llength $far] tie cells beyond their reach, round $round"
 
         # Cells and blockages in each row, all of them and the fixed ones
         set taken {}
         set fixed {}
         set boxes {}
+        # Soft blockages only steer global placement, and a tie cell is small enough for the mouths
         foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
             lappend boxes [list [$blockage getBBox] 1]
         }
         foreach inst [$block getInsts] {
@@ -373,14 +397,16 @@ proc place_ties_near {} {
 
         set moved {}
         foreach entry $far {
-            lassign $entry tie load
-            if {[[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
+            lassign $entry tie load distance reach
+            set macro [[[$load getInst] getMaster] isBlock]
+            if {!$macro && [[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
             set status PLACED
-            set site [tie_site $tie $load $taken $rows]
+            set site [tie_site $tie $load $taken $rows $reach]
             if {$site eq ""} {
                 set status FIRM
-                set site [tie_site $tie $load $fixed $rows]
+                set site [tie_site $tie $load $fixed $rows $reach]
             }
+            if {$site eq "" && $macro} continue
 
             # Where held cells fill every site within reach of the pin, the register moves beside its tie
             if {$site eq ""} {
@@ -408,6 +434,7 @@ proc place_ties_near {} {
     if {[llength $far]} {
         foreach entry $far {
             lassign $entry tie load
+            if {[[[$load getInst] getMaster] isBlock]} continue
             set box [$tie getBBox]
             [$load getInst] setOrient [$tie getOrient]
             [$load getInst] setLocation [$box xMax] [$box yMin]
@@ -420,7 +447,7 @@ proc place_ties_near {} {
         puts "tied pins: [[$load getInst] getName]/[[$load getMTerm] getName] is [format %.1f [microns $distance]] um from [$tie getName]"
     }
     if {[llength $far]} {
-        error "[llength $far] asynchronous pins lie further than $tie_reach um from their tie cells"
+        error "[llength $far] tied pins lie beyond the reach of their tie cells"
     }
 }
 

@@ -83,6 +83,9 @@ set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set held_pins {RESET_B 1 SET_B 1}
 set tie_reach 10.0
+# Tied SRAM inputs get a tie cell of their own too. The rows cut back by the macro halo put the nearest tie
+# output 9.6 to 12.4 um from an SRAM pin, so these ties are held to 14 um.
+set sram_tie_reach 14.0
 
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Tie nets of asynchronous pins held inactive: own tie cell, nothing else on the net, and a short reach."""
+"""Tie nets of asynchronous pins held inactive and of tied SRAM inputs: own tie cell, nothing else on the net,
+and a short reach."""
 
 import argparse
 import re
@@ -183,11 +184,15 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--bound", type=float, help="largest tie to pin distance in um, else tie_reach")
+    parser.add_argument("--sram-bound", type=float, help="the same for SRAM inputs, else sram_tie_reach")
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    bound = args.bound if args.bound is not None else float(tcl_setting(open(args.settings).read(), "tie_reach"))
-    ties, repeaters, asynchronous = cell_roles(liberty_cells(args.liberty))
+    settings = open(args.settings).read()
+    bound = args.bound if args.bound is not None else float(tcl_setting(settings, "tie_reach"))
+    sram_bound = args.sram_bound if args.sram_bound is not None else float(tcl_setting(settings, "sram_tie_reach"))
+    cells = liberty_cells(args.liberty)
+    ties, repeaters, asynchronous = cell_roles(cells)
     if not ties or not asynchronous:
         fail(f"{args.liberty} gives no tie cell or no asynchronous pin")
     macros = lef_macros(args.lef)
@@ -273,6 +278,34 @@ def main():
             if distance > bound:
                 faults.append(("far", distance, f"{name} lies {distance:.1f} um from {tie}"))
 
+    # Tied SRAM inputs: every pin of a macro without a Liberty cell whose net a tie cell holds
+    sram_rows = []
+    for net, pins in sorted(nets.items()):
+        macro_pins = [(instance, pin) for instance, pin in pins
+                      if instance != "PIN" and components[instance][0] not in cells]
+        if not macro_pins:
+            continue
+        level, chain = level_of(net)
+        if level is None:
+            continue
+        tie = chain[-1]
+        source = pin_point(tie, ties[components[tie][0]][0])
+        for instance, pin in macro_pins:
+            name = f"{instance}/{pin}"
+            point = pin_point(instance, pin)
+            distance = abs(point[0] - source[0]) + abs(point[1] - source[1]) if point and source else float("inf")
+            others = [f"{other}/{other_pin}" for other, other_pin in pins
+                      if (other, other_pin) != (instance, pin) and other != chain[0]]
+            sram_rows.append((distance, name, tie, net, len(chain) - 1, len(others), wire[net]))
+            if len(chain) > 1:
+                faults.append(("buffered", distance, f"{name} is tied through {len(chain) - 1} buffers from {tie}"))
+            elif others:
+                faults.append(("shared", distance, f"{name} shares {net} of {tie} with {len(others)} more pins, "
+                                                   f"such as {others[0]}"))
+            if distance > sram_bound:
+                faults.append(("far", distance, f"{name} lies {distance:.1f} um from {tie}"))
+    sram_rows.sort(key=lambda row: -row[0])
+
     if not checked:
         faults.append(("none", float("inf"), "no asynchronous pin held by a tie cell was found"))
     faults.sort(key=lambda fault: -fault[1])
@@ -289,6 +322,12 @@ def main():
     lines.append("ties: worst pins (distance um, pin, tie cell, net, buffers, other pins, wire of the net um)")
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in rows[:10]]
+    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
+                 + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
+                    f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
+                    f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
+    lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
+              for row in sram_rows[:5]]
     kinds = defaultdict(int)
     for kind, _, _ in faults:
         kinds[kind] += 1
