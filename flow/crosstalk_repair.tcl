@@ -49,10 +49,6 @@ global_route -start_incremental
 # Each buffer and inverter on a path within the margin first takes the next size up, the reset
 # distribution's too. The repair alone leaves weak repeaters on long runs whose slack is lost only to
 # the fill, and it may not resize the reset distribution.
-set next_size {
-    sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
-    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
-}
 set upsized {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $crosstalk_setup_margin -group_path_count 5000 \
         -endpoint_path_count 1] {
@@ -76,31 +72,14 @@ puts "crosstalk repair: [dict size $upsized] buffers and inverters on paths with
 
 # Repeaters whose holding resistance times their extracted load still exceeds the noise time constant of
 # the global routing stage take the next size up as well
-source flow/noise.tcl
-set holding [holding_resistance]
-set noise_sized 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || ![dict exists $next_size $master]} continue
-    set key $master/[[$driver getMTerm] getName]
-    if {![dict exists $holding $key]} continue
-    if {[dict get $holding $key] * [get_property [get_nets [$net getName]] capacitance] < $noise_time_constant} continue
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell [get_cells [$inst getName]] [dict get $next_size $master]
-    $inst setDoNotTouch $kept
-    incr noise_sized
-}
+set noise_sized [size_against_noise [holding_resistance]]
 puts "crosstalk repair: $noise_sized repeaters sized up against noise"
 detailed_placement
 repair_timing -setup -setup_margin $crosstalk_setup_margin
 
 # Hold with the capture clock slowed by its neighbours and the data not, at both corners
 repair_timing -hold -hold_margin $crosstalk_hold_margin
+repair_noise_after_hold [holding_resistance]
 detailed_placement
 place_ties_near
 check_placement -verbose

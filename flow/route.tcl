@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source flow/noise.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 open_stage 8_global_route
@@ -39,6 +40,32 @@ source flow/crosstalk_repair.tcl
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extraction -route_args $route_layers
+
+# Noise after the last hold repair
+# Its hold buffers come after every noise pass so far, so the pass runs once more on freshly extracted
+# wires, and the nets that it changed are routed again. It reads the holding table at the excursion where
+# the analysis found the victims that this sizing had left, 0.55 to 0.66 V at the slow corner, such as
+# 0.57 V on u_shift.fine[27] behind an sg13g2_buf_4 (release 1.3).
+set noise_repair_excursion 0.65
+set block [ord::get_db_block]
+extract_parasitics {*}$extraction
+set before [net_signatures]
+global_route -start_incremental
+repair_noise_after_hold [holding_resistance $noise_repair_excursion]
+detailed_placement
+place_ties_near
+check_placement -verbose
+set touched 0
+dict for {name signature} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr touched
+    }
+}
+puts "noise after hold repair: $touched nets to route again"
+global_route -end_incremental
+detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
 global_connect
 require_connected_supplies
 require_clean_route $reports/drc_route.rpt
