@@ -70,12 +70,77 @@ dict for {name size} $reset_drivers {
     replace_cell [get_cells $name] $size
     set_dont_touch [get_cells $name]
 }
+set leaves [llength $spaced_nets]
+
+# The trunk, every net of the distribution that drives another of its buffers, runs the longest spans and
+# carries every reset pin's release. In scan shift that release is bounded from rst_n, and the coupling on the
+# trunk took most of the distribution's part of the bound, so the trunk is spaced at any span.
+set trunk 0
+dict for {name net} $reset_nets {
+    if {[dict exists $leaf_nets $name] && [net_span $net] > $reset_spacing_span} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $reset_drivers [[$iterm getInst] getName]]} {
+            lappend spaced_nets $name
+            incr trunk
+            break
+        }
+    }
+}
 foreach name $spaced_nets {
     assign_ndr -ndr reset_spacing -net $name
 }
 set strong [llength [lsearch -all -regexp [dict values $reset_drivers] {_16$}]]
 puts "reset distribution: [dict size $reset_nets] nets, [dict size $reset_drivers] drivers sized ($strong strong),\
-    [llength $spaced_nets] nets into reset pins at twice the spacing"
+    $leaves nets into reset pins and $trunk trunk nets at twice the spacing"
+
+# Long repeated runs
+# A bus bit repeated over a long run lies beside the same neighbours all the way, and they switch with it, so
+# the glitch that they couple grows with the segment's time constant. Each data run that spans more than
+# bus_segment_length gets repeaters of its own, so that no segment runs further beside the same neighbours.
+# Runs from registers and SRAMs count too, since the strong buffer that the pass below puts beside their
+# driver leaves the run whole. The repair is asked for that wire length with every other net held, the reset
+# distribution too, whose depth sets its recovery. Its repeaters are made strong, as the runs' drivers are.
+set bus_repeater sg13g2_buf_8
+
+proc repeated_run {net} {
+    global reset_nets
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    if {[string match clk* [$net getName]] || [dict exists $reset_nets [$net getName]]} { return 0 }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+if {$bus_segment_length > 0} {
+    set held {}
+    set runs 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} continue
+        if {[repeated_run $net] && [net_span $net] > $bus_segment_length} {
+            incr runs
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    estimate_parasitics -placement
+    repair_design -max_wire_length $bus_segment_length
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        replace_cell [get_cells [$inst getName]] $bus_repeater
+        incr added
+    }
+    puts "long repeated runs: $runs over $bus_segment_length um, $added repeaters added"
+}
 
 # Heavy runs at twice the spacing
 # The longest data runs, such as the BIST write data and address fanned out to every SRAM, lie side by side
@@ -131,10 +196,23 @@ proc release_crossing {congestion} {
     }
     puts "spacing: [llength $released] spaced nets cross an edge over capacity and lose the spacing: $released"
     if {[llength $released]} {
+        set kept {}
+        foreach name $spaced_nets {
+            if {[string map {\\ ""} $name] ni $released} { lappend kept $name }
+        }
+        set spaced_nets $kept
         file delete -force $congestion
+        clear_route_markers
         global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
     }
     llength $released
+}
+
+# The router writes the markers of an earlier route into the report of a route that stored none of its own,
+# so they are cleared before each route again
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 }
 release_spacing $congestion
 require_no_overflow $congestion
@@ -205,45 +283,6 @@ proc strengthen_long_runs {} {
     puts "long runs: $buffers strong buffers added, $resized repeaters made strong"
 }
 
-# SRAM input buffers
-# The SRAMs have no netlist, so their inputs keep a static noise margin of 20% of the supply, which a long
-# coupled run cannot meet. Each input pin on a net with a pin further than sram_pin_span away gets a buffer
-# of its own beside the pin, which leaves only a short stub at the macro and moves the long run onto a
-# standard cell's input, whose immunity curve is higher. Clock and constant nets are left alone.
-set sram_pin_buffer sg13g2_buf_2
-set sram_pin_span 40.0
-
-proc buffer_sram_inputs {} {
-    global block sram_clock_pin_names sram_pin_span sram_pin_buffer macro_halo
-    set buffers 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $sram_clock_pin_names} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-            lassign [$iterm getAvgXY] found x y
-            set far 0
-            foreach other [$net getITerms] {
-                lassign [$other getAvgXY] found other_x other_y
-                if {[microns [expr {abs($x - $other_x) + abs($y - $other_y)}]] > $sram_pin_span} { set far 1 }
-            }
-            if {!$far} continue
-            set offset [expr {($y < $middle ? -1 : 1) * ($macro_halo + 2.0)}]
-            set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
-                -buffer_cell $sram_pin_buffer -buffer_name sram_input -net_name sram_input \
-                -location [list [microns $x] [expr {[microns $y] + $offset}]]]
-            set_dont_touch $buffer
-            incr buffers
-        }
-    }
-    puts "SRAM inputs: $buffers buffers beside the pins"
-}
-
 strengthen_long_runs
 buffer_sram_inputs
 detailed_placement
@@ -256,6 +295,7 @@ detailed_placement
 place_ties_near
 check_placement -verbose
 file delete -force $congestion
+clear_route_markers
 global_route -end_incremental -congestion_report_file $congestion
 release_spacing $congestion
 require_no_overflow $congestion

@@ -154,6 +154,8 @@ set reset_spacing_span 100.0
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
 # most pin access beside Metal1's rails, so it keeps the most.
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Longest span of a repeated bus segment, in um; 0 leaves the runs as placed
+set bus_segment_length 400.0
 
 # Detailed routing, antennas and fill
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
