@@ -360,7 +360,7 @@ proc tie_site {tie load taken rows reach} {
 # Each such tie cell moves to the free sites nearest its pin. Where none are free within reach, it takes the
 # nearest sites that no fixed cell holds and is fixed there while the placement is legalized again, so that
 # the cells under it make room. A tie keeps its placement status, and one whose register is fixed stays.
-# Macros never move, so their ties alone move towards them.
+# Macros never move, so their ties alone move towards them and stay fixed once beside them.
 proc place_ties_near {} {
     set block [ord::get_db_block]
     set rows {}
@@ -370,78 +370,84 @@ proc place_ties_near {} {
     }
     set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
-    for {set round 0} {$round < 6 && [llength [set far [far_ties]]]} {incr round} {
-        puts "tied pins: [llength $far] tie cells beyond their reach, round $round"
+    # Moving a register beside its tie can push it away again in a crowded row, so the rounds and that move
+    # are tried twice
+    for {set pass 0} {$pass < 2 && [llength [far_ties]]} {incr pass} {
+        for {set round 0} {$round < 10 && [llength [set far [far_ties]]]} {incr round} {
+            puts "tied pins: [llength $far] tie cells beyond their reach, round $round"
 
-        # Cells and blockages in each row, all of them and the fixed ones
-        set taken {}
-        set fixed {}
-        set boxes {}
-        # Soft blockages only steer global placement, and a tie cell is small enough for the mouths
-        foreach blockage [$block getBlockages] {
-            if {[$blockage isSoft]} continue
-            lappend boxes [list [$blockage getBBox] 1]
-        }
-        foreach inst [$block getInsts] {
-            if {![$inst isPlaced]} continue
-            lappend boxes [list [$inst getBBox] [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]]
-        }
-        foreach entry $boxes {
-            lassign $entry box held
-            set y [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]
-            for {} {$y < [$box yMax]} {incr y $height} {
-                dict lappend taken $y [list [$box xMin] [$box xMax]]
-                if {$held} { dict lappend fixed $y [list [$box xMin] [$box xMax]] }
+            # Cells and blockages in each row, all of them and the fixed ones
+            set taken {}
+            set fixed {}
+            set boxes {}
+            # Soft blockages only steer global placement, and a tie cell is small enough for the mouths
+            foreach blockage [$block getBlockages] {
+                if {[$blockage isSoft]} continue
+                lappend boxes [list [$blockage getBBox] 1]
             }
+            foreach inst [$block getInsts] {
+                if {![$inst isPlaced]} continue
+                lappend boxes [list [$inst getBBox] [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]]
+            }
+            foreach entry $boxes {
+                lassign $entry box held
+                set y [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]
+                for {} {$y < [$box yMax]} {incr y $height} {
+                    dict lappend taken $y [list [$box xMin] [$box xMax]]
+                    if {$held} { dict lappend fixed $y [list [$box xMin] [$box xMax]] }
+                }
+            }
+
+            set moved {}
+            foreach entry $far {
+                lassign $entry tie load distance reach
+                set macro [[[$load getInst] getMaster] isBlock]
+                if {!$macro && [[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
+                set status PLACED
+                set site [tie_site $tie $load $taken $rows $reach]
+                if {$site eq ""} {
+                    set status FIRM
+                    set site [tie_site $tie $load $fixed $rows $reach]
+                }
+                if {$site eq "" && $macro} continue
+
+                # Where held cells fill every site within reach of the pin, the register moves beside its tie
+                if {$site eq ""} {
+                    set box [$tie getBBox]
+                    [$load getInst] setOrient [$tie getOrient]
+                    [$load getInst] setLocation [$box xMax] [$box yMin]
+                    continue
+                }
+                lassign $site distance x y orient
+                if {$macro} { set status FIRM }
+                lappend moved $tie [expr {$macro ? "FIRM" : [$tie getPlacementStatus]}]
+                $tie setPlacementStatus PLACED
+                $tie setOrient $orient
+                $tie setLocation $x $y
+                $tie setPlacementStatus $status
+                set interval [list $x [expr {$x + [[$tie getMaster] getWidth]}]]
+                dict lappend taken $y $interval
+                dict lappend fixed $y $interval
+            }
+            detailed_placement
+            foreach {tie status} $moved { $tie setPlacementStatus $status }
         }
 
-        set moved {}
-        foreach entry $far {
-            lassign $entry tie load distance reach
-            set macro [[[$load getInst] getMaster] isBlock]
-            if {!$macro && [[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
-            set status PLACED
-            set site [tie_site $tie $load $taken $rows $reach]
-            if {$site eq ""} {
-                set status FIRM
-                set site [tie_site $tie $load $fixed $rows $reach]
-            }
-            if {$site eq "" && $macro} continue
-
-            # Where held cells fill every site within reach of the pin, the register moves beside its tie
-            if {$site eq ""} {
+        # Registers that the rounds leave out of reach move beside their ties, which stay where they are
+        set far [far_ties]
+        if {[llength $far]} {
+            foreach entry $far {
+                lassign $entry tie load
+                if {[[[$load getInst] getMaster] isBlock]} continue
                 set box [$tie getBBox]
                 [$load getInst] setOrient [$tie getOrient]
                 [$load getInst] setLocation [$box xMax] [$box yMin]
-                continue
             }
-            lassign $site distance x y orient
-            lappend moved $tie [$tie getPlacementStatus]
-            $tie setPlacementStatus PLACED
-            $tie setOrient $orient
-            $tie setLocation $x $y
-            $tie setPlacementStatus $status
-            set interval [list $x [expr {$x + [[$tie getMaster] getWidth]}]]
-            dict lappend taken $y $interval
-            dict lappend fixed $y $interval
+            detailed_placement
+            set far [far_ties]
         }
-        detailed_placement
-        foreach {tie status} $moved { $tie setPlacementStatus $status }
     }
-
-    # Registers that the rounds leave out of reach move beside their ties, which stay where they are
     set far [far_ties]
-    if {[llength $far]} {
-        foreach entry $far {
-            lassign $entry tie load
-            if {[[[$load getInst] getMaster] isBlock]} continue
-            set box [$tie getBBox]
-            [$load getInst] setOrient [$tie getOrient]
-            [$load getInst] setLocation [$box xMax] [$box yMin]
-        }
-        detailed_placement
-        set far [far_ties]
-    }
     foreach entry $far {
         lassign $entry tie load distance
         puts "tied pins: [[$load getInst] getName]/[[$load getMTerm] getName] is [format %.1f [microns $distance]] um from [$tie getName]"
