@@ -41,7 +41,9 @@ report_corner_slacks
 # The metal fill, laid later, adds about 6% to the wire capacitance and up to 0.25 ns to a path under the
 # bound, so the repair keeps a margin for it.
 set crosstalk_setup_margin 0.45
-set crosstalk_hold_margin 0.05
+# The noise pass after the hold repair and the routing after it take up to 0.05 ns of hold back, so the
+# hold repair keeps 0.07 ns.
+set crosstalk_hold_margin 0.07
 set block [ord::get_db_block]
 set before [net_signatures]
 global_route -start_incremental

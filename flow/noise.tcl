@@ -110,6 +110,35 @@ proc buffer_sram_inputs {} {
     puts "SRAM inputs: $buffers buffers beside the pins"
 }
 
+# Delay cells of the hold repairs
+# A delay cell holds its output about as weakly as the smallest buffer, and the hold repairs put them at the
+# start of long runs, such as those to the output ports' buffers at the die's edge. Each one whose holding
+# resistance times its load reaches the time constant gets a strong buffer after it, which only adds to the
+# delay that the hold repair wanted.
+set delay_cell_buffer sg13g2_buf_8
+
+proc buffer_delay_cells {holding} {
+    global noise_time_constant delay_cell_buffer
+    set buffers 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_dlygate* $master]} continue
+        set key $master/[[$driver getMTerm] getName]
+        if {![dict exists $holding $key]} continue
+        if {[dict get $holding $key] * [get_property [get_nets [$net getName]] capacitance] < $noise_time_constant} continue
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_cell_buffer \
+            -buffer_name delay_buffer -net_name delay_buffer -location [list [microns $x] [microns $y]]]
+        set_dont_touch $buffer
+        incr buffers
+    }
+    return $buffers
+}
+
 # No cell of size 1 drives an SRAM input, since such a cell holds a few femtofarads of stub past the SRAM's
 # margin. A weak buffer or inverter takes the next size up; any other cell, such as a delay cell of the hold
 # repair, gets a buffer beside the pin.
@@ -138,7 +167,8 @@ proc strengthen_sram_drivers {} {
 # Every hold repair adds cells that the noise sizing before it never saw, so the sizing, the SRAM input
 # buffers and the SRAM drivers' rule run again after each one, with the holding resistance given
 proc repair_noise_after_hold {holding} {
-    puts "noise after hold repair: [size_against_noise $holding] repeaters sized up"
+    puts "noise after hold repair: [size_against_noise $holding] repeaters sized up,\
+        [buffer_delay_cells $holding] delay cells buffered"
     buffer_sram_inputs
     strengthen_sram_drivers
 }

@@ -32,6 +32,10 @@ global_connect
 # Detailed routing within Metal1 to Metal5
 set route_layers [list -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1]]
 detailed_route {*}$route_layers -output_drc $reports/drc_route.rpt -verbose 1
+
+# The repairs below may not use the weakest buffer. Its coupling delay under the bound is the largest, and
+# the hold repairs' sg13g2_buf_1 cells on SRAM read data left the 140 MHz grade short of the bound.
+set_dont_use sg13g2_buf_1
 source flow/crosstalk_repair.tcl
 
 # Setup and hold on extracted wires
@@ -40,6 +44,7 @@ source flow/crosstalk_repair.tcl
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extraction -route_args $route_layers
+unset_dont_use sg13g2_buf_1
 
 # Noise after the last hold repair
 # Its hold buffers come after every noise pass so far, so the pass runs once more on freshly extracted
