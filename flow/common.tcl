@@ -285,7 +285,7 @@ proc far_ties {} {
     }
     foreach {load reach} $loads {
         set driver [[$load getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         set from [$driver getBBox]
         set to [$load getBBox]
         set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
@@ -405,9 +405,18 @@ proc place_ties_near {} {
                 if {!$macro && [[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
                 set status PLACED
                 set site [tie_site $tie $load $taken $rows $reach]
+                # Clear of the register itself, which legalization would otherwise push away from its tie
                 if {$site eq ""} {
                     set status FIRM
-                    set site [tie_site $tie $load $fixed $rows $reach]
+                    set avoid $fixed
+                    if {!$macro} {
+                        set box [[$load getInst] getBBox]
+                        set y [expr {$bottom + max(0, ([$box yMin] - $bottom) / $height) * $height}]
+                        for {} {$y < [$box yMax]} {incr y $height} {
+                            dict lappend avoid $y [list [$box xMin] [$box xMax]]
+                        }
+                    }
+                    set site [tie_site $tie $load $avoid $rows $reach]
                 }
                 if {$site eq "" && $macro} continue
 

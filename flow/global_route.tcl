@@ -89,6 +89,13 @@ dict for {name net} $reset_nets {
 foreach name $spaced_nets {
     assign_ndr -ndr reset_spacing -net $name
 }
+
+# The distribution's nets are kept as well. A repair that buffers one of them delays every reset pin behind
+# it: the routing stage's hold repair put an sg13g2_buf_1 on the trunk's root for the removal check from
+# scan_mode, a port that holds still in either mode, which cost the grade's shift recovery 0.18 ns.
+dict for {name net} $reset_nets {
+    $net setDoNotTouch 1
+}
 set strong [llength [lsearch -all -regexp [dict values $reset_drivers] {_16$}]]
 puts "reset distribution: [dict size $reset_nets] nets, [dict size $reset_drivers] drivers sized ($strong strong),\
     $leaves nets into reset pins and $trunk trunk nets at twice the spacing"
