@@ -274,7 +274,9 @@ proc far_ties {} {
     set loads {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            foreach load [tied_inputs $inst] { lappend loads $load $sram_tie_reach }
+            if {$sram_tie_reach > 0} {
+                foreach load [tied_inputs $inst] { lappend loads $load $sram_tie_reach }
+            }
             continue
         }
         foreach {pin inactive} $held_pins {

@@ -163,7 +163,7 @@ repair_design
 # up to 50 um away. Each such pin keeps a tie cell of its own on a net kept from the later repairs, and the
 # tie is brought beside the pin with the registers' ties below.
 set sram_ties {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$sram_tie_reach > 0 ? [$block getInsts] : {}}] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -190,7 +190,7 @@ foreach inst [$block getInsts] {
         lappend sram_ties [$driver getInst]
     }
 }
-puts "tied SRAM inputs: [llength $sram_ties] tie cells of their own"
+puts "tied SRAM inputs: [llength $sram_ties] tie cells of their own, kept"
 
 # Spare cells among the placed logic, fixed where legalization puts them
 source flow/spare_cells.tcl

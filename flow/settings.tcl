@@ -84,8 +84,10 @@ set tie_low_cell sg13g2_tielo
 set held_pins {RESET_B 1 SET_B 1}
 set tie_reach 10.0
 # Tied SRAM inputs get a tie cell of their own too. The rows cut back by the macro halo put the nearest tie
-# output 9.6 to 12.4 um from an SRAM pin, so these ties are held to 14 um.
-set sram_tie_reach 14.0
+# output 9.6 to 12.4 um from an SRAM pin, so these ties would be held to 14 um. That is off (0) for now:
+# with the ties beside the pins before the clock tree, the tree builder brought every register's clock about
+# 0.3 ns later, and brought in after it, 27 ties found no site within reach.
+set sram_tie_reach 0.0
 
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,

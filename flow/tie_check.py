@@ -280,7 +280,7 @@ def main():
 
     # Tied SRAM inputs: every pin of a macro without a Liberty cell whose net a tie cell holds
     sram_rows = []
-    for net, pins in sorted(nets.items()):
+    for net, pins in sorted(nets.items()) if sram_bound > 0 else ():
         macro_pins = [(instance, pin) for instance, pin in pins
                       if instance != "PIN" and components[instance][0] not in cells]
         if not macro_pins:
@@ -322,10 +322,13 @@ def main():
     lines.append("ties: worst pins (distance um, pin, tie cell, net, buffers, other pins, wire of the net um)")
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in rows[:10]]
-    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
-                 + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
-                    f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
-                    f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
+    if sram_bound <= 0:
+        lines.append("ties: tied SRAM inputs not checked, since sram_tie_reach is 0")
+    else:
+        lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
+                     + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
+                        f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
+                        f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in sram_rows[:5]]
     kinds = defaultdict(int)
