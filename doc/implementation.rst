@@ -367,7 +367,11 @@ detailed routing, each corner is extracted again and read as the bound reads it,
 path within 0.45 ns of the bound takes the next size up, setup and hold are repaired with 0.45 ns and 0.05 ns kept
 for the fill to come, and the changed nets are routed again. The reset distribution, whose nets drive every
 asynchronous reset pin, is sized up at global routing, strong cells where a net drives other buffers of it or
-spans more than 50 um, and its nets into the pins that span more than 100 um are routed at twice the spacing. With the spares the standard-cell area grew
+spans more than 50 um, and its nets into the pins that span more than 100 um are routed at twice the spacing,
+as are its trunk nets, those that drive its own buffers, at any span. Every net of the distribution is kept
+from the later repairs, because a buffer on one of them delays every pin behind it. The routing stage's hold
+repair had put one on the trunk's root for the removal check from ``scan_mode``, which holds still in either
+mode. With the spares the standard-cell area grew
 from 733,007 to 843,789 um2 at 120 MHz and from 732,981 to 868,372 um2 at 140 MHz (utilization 56.1% and 57.1%,
 run r31), global routing still ends with no edge over capacity, and detailed routing and antennas stay clean.
 Run r29 gives the attempts that led here.
@@ -547,11 +551,32 @@ factor and the curves alone.
   (run r34), since the loads that global routing estimates read below their extraction.
 * Every SRAM input on a net with a pin more than 40 um away gets a ``sg13g2_buf_2`` beside the pin (about 900),
   which leaves a stub of a few microns at the static margin and moves the long run onto a buffer's input, whose
-  curve is more than twice as high.
-* Runs whose load after placement reaches 0.2 pF are routed at twice the spacing (about 100 to 150 nets), and a
-  spaced net that crosses an edge over capacity gives up its spacing, over up to three rounds.
+  curve is more than twice as high. No cell of size 1 drives an SRAM input: a weak buffer or inverter there takes
+  the next size up, and any other cell, such as a delay cell, gets a buffer beside the pin.
+* Every hold repair adds cells that the sizing before it never saw (design review R45), so the sizing and the SRAM
+  input rules run again after the crosstalk repair's hold repair, and once more at the end of the routing stage on
+  freshly extracted wires, after which the changed nets are routed again. That last pass reads the holding table
+  at 0.65 V, where the analysis found the victims that the sizing had left (0.57 V behind the ``sg13g2_buf_4`` on
+  ``u_shift.fine[27]`` in release 1.3), and leaves cells within 0.05 ns of the hold margin alone, since no hold
+  repair follows it. A delay cell of a hold repair holds its net about as weakly as the smallest buffer, so one on
+  a long run gets an ``sg13g2_buf_8`` after it, and the routing stage's repairs may not use ``sg13g2_buf_1`` at
+  all, whose coupling delay under the bound is the largest.
+* A bus bit repeated over a long run lies beside the same neighbours all the way, and its glitch grows with the
+  segment's time constant. At global routing every data run whose pins span more than 400 um gets ``sg13g2_buf_8``
+  repeaters from the wire length repair, with the clock, the reset distribution and every other net held, so no
+  segment runs further beside the same neighbours (about 2,000 repeaters on 1,500 runs in either grade). The
+  victims of release 1.3 ran 520 to 1,000 um. Spacing every run over 0.15 pF had overflowed global routing (run
+  r34); after the split only a handful of runs still reach the 0.2 pF of the spacing rule.
+* Runs whose load after placement reaches 0.2 pF are routed at twice the spacing, and a spaced net that crosses an
+  edge over capacity gives up its spacing, over up to three rounds.
 * Every asynchronous pin held inactive has a tie cell of its own within 10 um, with no buffer on the tie net,
   kept from every repair (``make ties`` checks it on the final layout).
+* Every tied SRAM input (the mask pins, 1,032 of them) has a tie cell of its own on a net kept from the repairs.
+  The halo leaves the first row 8.3 to 9.7 um from the SRAM pin edge, which puts a tie's output 9.6 to 12.4 um
+  from the pin at best, so these ties could keep to 14 um but not to 10 um. With ``sram_tie_reach`` above 0 the
+  placement brings them that close and ``make ties`` checks them, but beside the pins before the clock tree they
+  cost every register's clock about 0.3 ns of insertion, so the setting is 0 and the ties stay where
+  legalization puts them, up to about 50 um away (run r38).
 
 What they leave, and what was tried beyond them, is in run r34 and ``tb/pending``.
 
