@@ -24,7 +24,7 @@ BUILD ?= build/grade_140
 CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
-CROSSTALK_OPEN := glitch-data setup-shift
+CROSSTALK_OPEN := glitch-data
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 else
