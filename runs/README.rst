@@ -351,3 +351,12 @@ its cause and fix, is in the file named in the last column.
      -
      - as r35
      - :doc:`r37_noise_analysis`
+   * - r38
+     - route, both grades at 4 threads, noise fixes of R45 and R46 and the split of long runs (attempt 12)
+     - 120: +1.568; 140: +0.395 (shift, bound: 120 +0.093; 140 +0.122)
+     - 0
+     - 120: +0.114; 140: +0.113
+     - 0
+     - 0
+     - 120: 966,547 (57,937 cells); 140: 982,516 (58,796 cells)
+     - :doc:`r38_noise_fixes`

@@ -5,9 +5,10 @@ Release 1.3 left 8 / 21 data victims (slow / fast) in the 120 MHz macro and 17 /
 grade's scan-shift reset recovery 0.037 ns short of the crosstalk bound on 49 endpoints. This record covers the
 fixes at their causes in the global routing and routing stages and the tie placement. Every layout was rebuilt
 at 4 threads from the flow of release 1.3. That flow rebuilt at 4 threads gives release 1.3's 120 MHz figures
-exactly (8 / 21 victims, the same bounds), so the 1.3 columns below stand for both thread counts. The
-attempts from 8 on were judged with the analysis of design review R47 and R48 and the shift mode, merged from
-the main line during the run; the earlier ones with release 1.3's analysis.
+exactly (8 / 21 victims, the same bounds), so the 1.3 columns below stand for both thread counts. From attempt
+8 on the layouts were judged with the analysis of run r37 (design review R47 and R48, the shift mode); the
+earlier ones with release 1.3's. Attempt 12 is the flow as committed, and its 120 MHz layout gives the same
+figures under the tables regenerated in r37.
 
 Causes and fixes
 ----------------
@@ -49,8 +50,9 @@ counts them: on the release 1.3 layout of the grade it fails with 633 beyond 14 
 pins before the clock tree, though, the tree builder gave every register's clock about 0.3 ns more insertion
 (latency 1.04 to 1.94 ns against 0.73 to 1.65 ns on the same placement without them), which took the reset
 recovery of both grades below the bound (attempt 10: -0.075 ns at 120 MHz, -0.066 ns in the grade). Brought in
-after the tree, 27 ties found no site within reach. The setting ``sram_tie_reach`` is therefore 0 in this run,
-which leaves the ties where legalization puts them, and the check says that it did not judge them.
+after the tree, 27 ties found no site within reach. The setting ``sram_tie_reach`` is therefore 0 in attempt 12,
+which leaves the ties to the repair as in release 1.3, and the check says that it did not judge them. One such
+tie net is a victim in the grade (``net10819``, 0.222 V against 0.216 V).
 
 Stale congestion markers
 ------------------------
@@ -74,6 +76,10 @@ Attempts
      - release 1.3's flow
      - 8 / 21; shift +0.200
      - 17 / 40; shift -0.037 (49)
+   * - 1
+     - SRAM ties beside the pins in the placement stage
+     - 3 ties out of reach
+     - 4 ties out of reach, soft blockages in the way
    * - 2
      - noise pass after every hold repair, SRAM ties, trunk spacing, repeater-to-repeater runs split at 400 um
      - 6 / 10; shift -0.002, hold -0.002
@@ -106,3 +112,91 @@ Attempts
      - delay cells buffered, 0.07 ns hold kept, ties never over their register
      - 2 / 1, shift 1 / 0; shift -0.075 (168)
      - 8 / 7, shift 1 / 3; shift -0.066 (21)
+   * - 11
+     - SRAM ties off (``sram_tie_reach`` 0), their nets still kept
+     - 3 / 4 (+16 tie nets of up to 178 fF into SRAM mask pins); shift +0.179
+     - stopped
+   * - 12
+     - SRAM ties left to the repair as in release 1.3
+     - 3 / 4, shift 0 / 0; shift +0.093
+     - 3 / 1, shift 0 / 1; shift +0.122
+
+Result
+------
+
+.. list-table:: Release 1.3 against attempt 12 (victims slow / fast; bounds in ns, nominal in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 1.3
+     - 120 MHz, r38
+     - 140 MHz, 1.3
+     - 140 MHz, r38
+   * - Data victims, functional mode
+     - 8 / 21
+     - 3 / 4
+     - 17 / 40
+     - 3 / 1
+   * - Victims, shift mode
+     - not judged
+     - 0 / 0
+     - not judged
+     - 0 / 1
+   * - Setup, functional, slow, x2
+     - +0.796 (+1.602)
+     - +0.668 (+1.568)
+     - +0.023 (+0.448)
+     - +0.124 (+0.395)
+   * - Setup, scan shift, slow, x2
+     - +0.200 (+0.478)
+     - +0.093 (+0.323)
+     - -0.037 (+0.266), 49 ends
+     - +0.122 (+0.328)
+   * - Hold, fast, x0
+     - +0.010 (+0.115)
+     - +0.002 (+0.114)
+     - +0.029 (+0.107)
+     - +0.030 (+0.113)
+   * - Clock skew, slow / fast
+     - 0.118 / 0.064
+     - 0.107 / 0.080
+     - 0.157 / 0.091
+     - 0.117 / 0.065
+   * - Standard cells placed
+     - 56,546
+     - 57,937
+     - 56,200
+     - 58,796
+   * - Cell area (um2), utilization
+     - 931,373, 59.5%
+     - 966,547, 60.8%
+     - 939,504, 59.8%
+     - 982,516, 61.4%
+
+Global routing ends without overflow and detailed routing and antennas are clean in both grades. The growth is
+the split of long runs (about 2,000 ``sg13g2_buf_8``), the repeaters sized up after the hold repairs (about 650
+in the last pass), the delay cells' buffers (60 to 150) and the SRAM drivers sized up (about 300); the two
+causes were not built apart. The 120 MHz macro's shift recovery is lower than in 1.3, because its clock arrives
+0.085 ns later at the reference register and its reset path is 0.030 ns longer (1.784 against 1.754 ns from
+``rst_n``); it stays 0.09 ns inside the bound. The 120 MHz hold bound is at +0.002 ns on an output port
+(``phase_corr[10]``).
+
+The victims left are segments of 80 to 150 fF behind ``sg13g2_buf_8`` and ``sg13g2_inv_8`` repeaters, with 13 to
+46 neighbours switching together, one ``sg13g2_a22oi_1`` of 23 fF, the SRAM tie net above and, in the grade's
+shift mode, a 79 fF run behind an ``sg13g2_buf_4`` into a scan input. Spacing only the segments that the analysis
+names, by their names, was not tried: most are generated names that the next build gives to other nets.
+
+.. code-block:: text
+
+   glitch of 0.727 V, 0.045 ns on net14032 into rebuffer2390/A (combinational, curve 0.644 V) at the fast corner in the functional mode, hold
+   glitch of 0.737 V, 0.059 ns on net13101 into u_history_mem.hist_rdata[33]$_DFF_P_/SCD (flop_data, curve 0.687 V) at the fast corner in the shift mode, hold
+
+Not run or not checked
+----------------------
+
+No sign-off run was made; these figures come from ``make final views crosstalk ties path_report clock_report`` in
+the build folders of this work, and the EM, scan, lane and view checks were not run on these layouts. The
+noise tables were not regenerated here. The clock rule of the same release was not merged into these builds,
+and the tree builder's response to it will move the clock's mean arrival that the reset recovery is bounded
+from. The SRAM tie placement is kept behind its setting; the way to keep the tree builder's SRAM clock branches
+clear of the ties was not found.
