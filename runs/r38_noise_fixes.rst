@@ -120,6 +120,10 @@ Attempts
      - SRAM ties left to the repair as in release 1.3
      - 3 / 4, shift 0 / 0; shift +0.093
      - 3 / 1, shift 0 / 1; shift +0.122
+   * - 13
+     - repeaters of the split runs ``sg13g2_buf_16``
+     - 4 / 4; hold -0.009, 1,014,279 um2, dropped
+     - stopped
 
 Result
 ------
