@@ -83,6 +83,11 @@ set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set held_pins {RESET_B 1 SET_B 1}
 set tie_reach 10.0
+# Tied SRAM inputs get a tie cell of their own too. The rows cut back by the macro halo put the nearest tie
+# output 9.6 to 12.4 um from an SRAM pin, so these ties would be held to 14 um. That is off (0) for now:
+# with the ties beside the pins before the clock tree, the tree builder brought every register's clock about
+# 0.3 ns later, and brought in after it, 27 ties found no site within reach.
+set sram_tie_reach 0.0
 
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,
@@ -151,6 +156,8 @@ set reset_spacing_span 100.0
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
 # most pin access beside Metal1's rails, so it keeps the most.
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Longest span of a repeated bus segment, in um; 0 leaves the runs as placed
+set bus_segment_length 400.0
 
 # Detailed routing, antennas and fill
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.

@@ -1,0 +1,206 @@
+r38: the last noise victims and the grade's scan-shift reset recovery
+=====================================================================
+
+Release 1.3 left 8 / 21 data victims (slow / fast) in the 120 MHz macro and 17 / 40 in the 140 MHz grade, and the
+grade's scan-shift reset recovery 0.037 ns short of the crosstalk bound on 49 endpoints. This record covers the
+fixes at their causes in the global routing and routing stages and the tie placement. Every layout was rebuilt
+at 4 threads from the flow of release 1.3. That flow rebuilt at 4 threads gives release 1.3's 120 MHz figures
+exactly (8 / 21 victims, the same bounds), so the 1.3 columns below stand for both thread counts. From attempt
+8 on the layouts were judged with the analysis of run r37 (design review R47 and R48, the shift mode); the
+earlier ones with release 1.3's. Attempt 12 is the flow as committed, and its 120 MHz layout gives the same
+figures under the tables regenerated in r37.
+
+Causes and fixes
+----------------
+
+The routing stage sized repeaters against noise before its hold repair, and nothing looked at the hold buffers
+after it (R45). The sizing, the SRAM input buffers and a new rule, that no cell of size 1 drives an SRAM input,
+now run after every hold repair, the last time on freshly extracted wires, with the changed nets routed again.
+The routing stage's repairs may not use ``sg13g2_buf_1`` at all, and a hold repair's delay cell on a long run gets
+a strong buffer after it, since both hold their nets about as weakly. Attempt 9 showed why: the history read
+data of the grade missed the bound by 0.029 ns through two ``sg13g2_buf_1`` cells that the hold repair had sized
+down, and its delay cells then drove 60 to 100 fF runs to the output buffers.
+
+The two size-4 buffers of R46 (``u_shift.fine[27]``, ``net11385``) sat on runs of 100 and 120 fF. The split of
+long runs below leaves ``u_shift.fine[27]`` at 85 fF behind the same buffer, under its curve, and the last noise
+pass reads the holding table at 0.65 V, where the analysis found such victims.
+
+The bus victims were repeated runs of 520 to 1,000 um beside the same 15 to 66 neighbours. Every data run whose
+pins span more than 400 um now gets ``sg13g2_buf_8`` repeaters from the wire length repair at global routing,
+with every other net held (about 2,000 repeaters on 1,500 runs in each grade). Global routing stays without
+overflow, and the spacing rule for loads over 0.2 pF now finds only a handful of runs.
+
+The grade's reset recovery is bounded at 4.0 ns from the clock's mean arrival, which itself takes 0.2 ns of the
+doubled coupling (1.929 ns nominal, 2.129 ns under the bound, release 1.3). The distribution's own part, ten
+``sg13g2_buf_16`` stages, took 0.100 ns more, most of it on the trunk nets ``rebuffer6926`` and
+``rebuffer12631`` (0.161 to 0.222 pF and 0.167 to 0.200 pF). The trunk, every net that drives another buffer of
+the distribution, is now spaced at any span (136 to 205 nets), and the distribution's nets are kept from the
+later repairs. Before that, the routing stage's hold repair put an ``sg13g2_buf_1`` on the trunk's root for the
+removal check from ``scan_mode`` and a setup repair another ahead of the multiplexer, which together cost
+0.30 ns. An attempt to rebuild the distribution as one tree by the design repair gave a chain of eleven stages
+and was dropped.
+
+Tied SRAM inputs
+----------------
+
+The 1,032 tied mask inputs of the SRAMs each have a tie cell of their own, which legalization had put up to
+52.6 um from the pin (``net10285``, 50.0 um, was the victim of R46). The placement stage can bring every one
+within 14 um, the nearest a tie's output gets past the halo's cut rows (9.6 to 12.4 um), and ``make ties``
+counts them: on the release 1.3 layout of the grade it fails with 633 beyond 14 um. With the ties beside the
+pins before the clock tree, though, the tree builder gave every register's clock about 0.3 ns more insertion
+(latency 1.04 to 1.94 ns against 0.73 to 1.65 ns on the same placement without them), which took the reset
+recovery of both grades below the bound (attempt 10: -0.075 ns at 120 MHz, -0.066 ns in the grade). Brought in
+after the tree, 27 ties found no site within reach. The setting ``sram_tie_reach`` is therefore 0 in attempt 12,
+which leaves the ties to the repair as in release 1.3, and the check says that it did not judge them. One such
+tie net is a victim in the grade (``net10819``, 0.222 V against 0.216 V).
+
+Stale congestion markers
+------------------------
+
+The router writes the markers of an earlier global route into the report of a later route that stored none
+(GRT-1279). The spacing release read that report, released the same nets over all three rounds and failed the
+stage with a route that had no overflow. The markers are now cleared before each route again. Release 1.3's note
+that spacing the reset distribution's long nets overflowed one edge after three releases may have been this.
+
+Attempts
+--------
+
+.. list-table:: Attempts (victims in the functional mode, slow / fast; bounds in ns)
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - 120 MHz
+     - 140 MHz
+   * - 1.3
+     - release 1.3's flow
+     - 8 / 21; shift +0.200
+     - 17 / 40; shift -0.037 (49)
+   * - 1
+     - SRAM ties beside the pins in the placement stage
+     - 3 ties out of reach
+     - 4 ties out of reach, soft blockages in the way
+   * - 2
+     - noise pass after every hold repair, SRAM ties, trunk spacing, repeater-to-repeater runs split at 400 um
+     - 6 / 10; shift -0.002, hold -0.002
+     - not run
+   * - 3
+     - split runs exclude the reset distribution, strong repeaters, hold guard, last pass at 0.65 V
+     - 3 / 14; hold -0.004
+     - tie 38 um from its register
+   * - 4
+     - every data run split, tie placement twice
+     - 4 / 4; shift +0.087
+     - 4 / 3; setup -0.029 (1), shift -0.088 (1)
+   * - 5
+     - crosstalk repair after the repair on extracted wires
+     - 4 / 3; shift +0.090
+     - 14 / 10; setup -0.046 (4), shift -0.099
+   * - 6, 7
+     - last pass at 0.085 ns and gates buffered
+     - 12,641 and 5,041 cells changed, stopped
+     - stopped
+   * - 8
+     - order of 4 again, no ``sg13g2_buf_1`` in the repair on extracted wires
+     - 4 / 4, shift 0 / 1
+     - 6 / 4; setup -0.029, shift -0.088
+   * - 9
+     - no ``sg13g2_buf_1`` in any routing-stage repair, reset nets kept
+     - tie 32 um from its register
+     - 15 / 6; setup +0.150, shift -0.002 (4), hold -0.002
+   * - 10
+     - delay cells buffered, 0.07 ns hold kept, ties never over their register
+     - 2 / 1, shift 1 / 0; shift -0.075 (168)
+     - 8 / 7, shift 1 / 3; shift -0.066 (21)
+   * - 11
+     - SRAM ties off (``sram_tie_reach`` 0), their nets still kept
+     - 3 / 4 (+16 tie nets of up to 178 fF into SRAM mask pins); shift +0.179
+     - stopped
+   * - 12
+     - SRAM ties left to the repair as in release 1.3
+     - 3 / 4, shift 0 / 0; shift +0.093
+     - 3 / 1, shift 0 / 1; shift +0.122
+   * - 13
+     - repeaters of the split runs ``sg13g2_buf_16``
+     - 4 / 4; hold -0.009, 1,014,279 um2, dropped
+     - stopped
+
+Result
+------
+
+.. list-table:: Release 1.3 against attempt 12 (victims slow / fast; bounds in ns, nominal in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 1.3
+     - 120 MHz, r38
+     - 140 MHz, 1.3
+     - 140 MHz, r38
+   * - Data victims, functional mode
+     - 8 / 21
+     - 3 / 4
+     - 17 / 40
+     - 3 / 1
+   * - Victims, shift mode
+     - not judged
+     - 0 / 0
+     - not judged
+     - 0 / 1
+   * - Setup, functional, slow, x2
+     - +0.796 (+1.602)
+     - +0.668 (+1.568)
+     - +0.023 (+0.448)
+     - +0.124 (+0.395)
+   * - Setup, scan shift, slow, x2
+     - +0.200 (+0.478)
+     - +0.093 (+0.323)
+     - -0.037 (+0.266), 49 ends
+     - +0.122 (+0.328)
+   * - Hold, fast, x0
+     - +0.010 (+0.115)
+     - +0.002 (+0.114)
+     - +0.029 (+0.107)
+     - +0.030 (+0.113)
+   * - Clock skew, slow / fast
+     - 0.118 / 0.064
+     - 0.107 / 0.080
+     - 0.157 / 0.091
+     - 0.117 / 0.065
+   * - Standard cells placed
+     - 56,546
+     - 57,937
+     - 56,200
+     - 58,796
+   * - Cell area (um2), utilization
+     - 931,373, 59.5%
+     - 966,547, 60.8%
+     - 939,504, 59.8%
+     - 982,516, 61.4%
+
+Global routing ends without overflow and detailed routing and antennas are clean in both grades. The growth is
+the split of long runs (about 2,000 ``sg13g2_buf_8``), the repeaters sized up after the hold repairs (about 650
+in the last pass), the delay cells' buffers (60 to 150) and the SRAM drivers sized up (about 300); the two
+causes were not built apart. The 120 MHz macro's shift recovery is lower than in 1.3, because its clock arrives
+0.085 ns later at the reference register and its reset path is 0.030 ns longer (1.784 against 1.754 ns from
+``rst_n``); it stays 0.09 ns inside the bound. The 120 MHz hold bound is at +0.002 ns on an output port
+(``phase_corr[10]``).
+
+The victims left are segments of 80 to 150 fF behind ``sg13g2_buf_8`` and ``sg13g2_inv_8`` repeaters, with 13 to
+46 neighbours switching together, one ``sg13g2_a22oi_1`` of 23 fF, the SRAM tie net above and, in the grade's
+shift mode, a 79 fF run behind an ``sg13g2_buf_4`` into a scan input. Spacing only the segments that the analysis
+names, by their names, was not tried: most are generated names that the next build gives to other nets.
+
+.. code-block:: text
+
+   glitch of 0.727 V, 0.045 ns on net14032 into rebuffer2390/A (combinational, curve 0.644 V) at the fast corner in the functional mode, hold
+   glitch of 0.737 V, 0.059 ns on net13101 into u_history_mem.hist_rdata[33]$_DFF_P_/SCD (flop_data, curve 0.687 V) at the fast corner in the shift mode, hold
+
+Not run or not checked
+----------------------
+
+No sign-off run was made; these figures come from ``make final views crosstalk ties path_report clock_report`` in
+the build folders of this work, and the EM, scan, lane and view checks were not run on these layouts. The
+noise tables were not regenerated here. The clock rule of the same release was not merged into these builds,
+and the tree builder's response to it will move the clock's mean arrival that the reset recovery is bounded
+from. The SRAM tie placement is kept behind its setting; the way to keep the tree builder's SRAM clock branches
+clear of the ties was not found.
