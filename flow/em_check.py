@@ -32,6 +32,7 @@ CUT_BETWEEN = {
     ("Metal1", "Metal2"): "Via1", ("Metal2", "Metal3"): "Via2", ("Metal3", "Metal4"): "Via3",
     ("Metal4", "Metal5"): "Via4", ("Metal5", "TopMetal1"): "TopVia1", ("TopMetal1", "TopMetal2"): "TopVia2",
 }
+METALS_OF_CUT = {cut: metals for metals, cut in CUT_BETWEEN.items()}
 LIMIT_NOTES = {
     "Metal1": "0.36 mA for w = 0.16 to 0.36 um, 1 mA/um above",
     "Metal2": "0.6 mA for w = 0.2 to 0.3 um, 2 mA/um above",
@@ -346,6 +347,259 @@ def parse_net(words, rules, via_cuts, default_widths):
     return name, route
 
 
+# Charge traced along clock nets
+
+def read_geometry(path, names, via_cuts, default_widths):
+    """Wires and vias of the named nets, in microns, from the final DEF."""
+    rules = {}
+    vias = {}
+    geometry = {}
+    units = None
+    section = None
+    rule = None
+    statement = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            if words[0] in ("NONDEFAULTRULES", "VIAS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "NONDEFAULTRULES":
+                if words[0] == "-":
+                    rule = words[1]
+                    rules[rule] = {}
+                elif words[:2] == ["+", "LAYER"]:
+                    rules[rule][words[2]] = float(words[4]) / units
+            elif section == "VIAS":
+                statement += words
+                if words[-1] == ";":
+                    text = " ".join(statement)
+                    match = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+                    if match:
+                        vias[statement[1]] = (match.group(1), match.group(3))
+                    statement = []
+            elif section == "NETS":
+                if words[0] == "-":
+                    statement = []
+                if statement or words[0] == "-":
+                    statement += words
+                if statement and words[-1] == ";":
+                    name = statement[1].replace("\\", "")
+                    if name in names:
+                        geometry[name] = net_geometry(statement, rules, via_cuts, vias, default_widths, units)
+                    statement = []
+    return geometry
+
+
+def net_geometry(words, rules, via_cuts, via_layers, default_widths, units):
+    name = words[1].replace("\\", "")
+    rule = rules.get(words[words.index("NONDEFAULTRULE") + 1]) if "NONDEFAULTRULE" in words else None
+    wires = []
+    vias = []
+    index = 0
+    while index < len(words):
+        if words[index] not in ("ROUTED", "NEW", "FIXED", "COVER") or index + 1 >= len(words):
+            index += 1
+            continue
+        layer = words[index + 1]
+        index += 2
+        taper = False
+        last = None
+        while index < len(words) and words[index] not in ("NEW", ";", "+"):
+            token = words[index]
+            if token == "TAPER":
+                taper = True
+            elif token == "RECT":
+                index = words.index(")", index) + 1
+                continue
+            elif token == "(":
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                x = last[0] if values[0] == "*" else float(values[0]) / units
+                y = last[1] if values[1] == "*" else float(values[1]) / units
+                if last is not None and (x, y) != last:
+                    width = default_widths.get(layer)
+                    if rule and not taper and layer in rule:
+                        width = rule[layer]
+                    wires.append((layer, last, (x, y), width))
+                last = (x, y)
+                index = end + 1
+                continue
+            elif token in via_cuts:
+                cut_layer, cuts = via_cuts[token]
+                bottom, top = via_layers.get(token, METALS_OF_CUT.get(cut_layer, (None, None)))
+                if bottom is None:
+                    raise CheckError(f"net {name}: via {token} has no layers")
+                vias.append((bottom, top, last, cut_layer, cuts))
+                layer = top if layer == bottom else bottom
+            elif token not in ("MASK", "VIRTUAL") and not token.isdigit():
+                raise CheckError(f"net {name}: unread route token {token}")
+            index += 1
+    return {"wires": wires, "vias": vias}
+
+
+def read_pins(path):
+    pins = defaultdict(lambda: defaultdict(lambda: {"role": None, "cap": 0.0, "shapes": []}))
+    for row in read_table(path):
+        pin = pins[row["net"]][row["pin"]]
+        pin["role"] = row["role"]
+        pin["cap"] = float(row["cap_f"])
+        pin["shapes"].append((row["layer"], float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"])))
+    return pins
+
+
+def trace_net(geometry, pins, scale):
+    """Each wire and via of a net with the share of the net's charge that passes it, or None if the
+    wires do not form one tree from the driver to every load."""
+    nodes = {}
+    edges = []
+
+    def node(key):
+        if key not in nodes:
+            nodes[key] = len(nodes)
+        return nodes[key]
+
+    def key_of(layer, point):
+        return (layer, round(point[0], 4), round(point[1], 4))
+
+    # Points on each layer, so that a wire is split where another path starts on it
+    points = defaultdict(set)
+    for layer, start, end, width in geometry["wires"]:
+        points[layer].add(key_of(layer, start)[1:])
+        points[layer].add(key_of(layer, end)[1:])
+    for bottom, top, at, cut_layer, cuts in geometry["vias"]:
+        points[bottom].add(key_of(bottom, at)[1:])
+        points[top].add(key_of(top, at)[1:])
+    # A wire that lies on the metal of one of the net's own pins is part of that pin, whose metal is the
+    # cell's and not checked here
+    pin_shapes = defaultdict(list)
+    for pin in pins.values():
+        for shape_layer, x0, y0, x1, y1 in pin["shapes"]:
+            pin_shapes[shape_layer].append((x0 - 0.001, y0 - 0.001, x1 + 0.001, y1 + 0.001))
+
+    def on_pin(layer, a, b):
+        return any(x0 <= min(a[0], b[0]) and max(a[0], b[0]) <= x1 and y0 <= min(a[1], b[1]) and max(a[1], b[1]) <= y1
+                   for x0, y0, x1, y1 in pin_shapes[layer])
+
+    wire_length = 0.0
+    for layer, start, end, width in geometry["wires"]:
+        (x0, y0), (x1, y1) = key_of(layer, start)[1:], key_of(layer, end)[1:]
+        inner = [p for p in points[layer] if min(x0, x1) <= p[0] <= max(x0, x1) and min(y0, y1) <= p[1] <= max(y0, y1)
+                 and (x0 == x1 or y0 == y1)]
+        inner.sort(key=lambda p: abs(p[0] - x0) + abs(p[1] - y0))
+        for a, b in zip(inner, inner[1:]):
+            length = abs(a[0] - b[0]) + abs(a[1] - b[1])
+            wire_length += length
+            limit = wire_limit(layer, width, scale)
+            if limit is None:
+                raise CheckError(f"a {layer} wire of {width:.3f} um has no limit in the document")
+            if on_pin(layer, a, b):
+                limit = None
+            edges.append((node((layer,) + a), node((layer,) + b), length, limit, f"{layer} {width:.2f} um", a))
+    for bottom, top, at, cut_layer, cuts in geometry["vias"]:
+        limit = cut_limit(cut_layer, cuts, scale)
+        if limit is None:
+            raise CheckError(f"a {cut_layer} via has no limit in the document")
+        edges.append((node(key_of(bottom, at)), node(key_of(top, at)), 0.0, limit,
+                      f"{cut_layer} {cuts} cut{'s' if cuts > 1 else ''}", at))
+
+    # Pins join the points that lie on their shapes, through the cell's own metal
+    driver = None
+    load_of = {}
+    pin_cap = {}
+    route_nodes = list(nodes.items())
+    for pin_name, pin in pins.items():
+        touching = set()
+        for key, index in route_nodes:
+            layer, x, y = key
+            for shape_layer, x0, y0, x1, y1 in pin["shapes"]:
+                if layer == shape_layer and x0 - 0.01 <= x <= x1 + 0.01 and y0 - 0.01 <= y <= y1 + 0.01:
+                    touching.add(index)
+        if not touching:
+            return None
+        anchor = node(("pin", pin_name))
+        for index in touching:
+            edges.append((anchor, index, 0.0, None, "pin", None))
+        if pin["role"] == "driver":
+            driver = anchor
+        else:
+            pin_cap[anchor] = pin["cap"]
+    if driver is None:
+        return None
+
+    adjacent = defaultdict(list)
+    for number, edge in enumerate(edges):
+        adjacent[edge[0]].append((edge[1], number))
+        adjacent[edge[1]].append((edge[0], number))
+    parent_edge = {driver: None}
+    depth = {driver: 0}
+    order = [driver]
+    for current in order:
+        for neighbour, number in adjacent[current]:
+            if neighbour in parent_edge:
+                continue
+            parent_edge[neighbour] = number
+            depth[neighbour] = depth[current] + 1
+            order.append(neighbour)
+    if len(parent_edge) != len(nodes):
+        return None
+
+    def upstream(current):
+        edge = edges[parent_edge[current]]
+        return edge[0] if edge[1] == current else edge[1]
+
+    # Capacitance beyond each node: loads by their own pins, wires by their share of the length, each
+    # element's own length counted whole
+    total_pins = sum(pin_cap.values())
+    pins_below = defaultdict(float, pin_cap)
+    length_below = defaultdict(float)
+    for current in reversed(order):
+        if parent_edge[current] is None:
+            continue
+        above = upstream(current)
+        pins_below[above] += pins_below[current]
+        length_below[above] += length_below[current] + edges[parent_edge[current]][2]
+
+    def share_of(current, own):
+        return (pins_below[current] / total_pins if total_pins else 1.0,
+                (length_below[current] + own) / wire_length if wire_length else 1.0)
+
+    shares = {}
+    for current in order:
+        number = parent_edge[current]
+        if number is not None:
+            shares[number] = share_of(current, edges[number][2])
+
+    # A ring of wire, such as a wire beside the metal of a pin, shares the current in a way the tree
+    # does not show, so each element of the ring takes all that lies beyond the ring's first node.
+    tree_edges = set(shares)
+    for number, edge in enumerate(edges):
+        if number in tree_edges:
+            continue
+        a, b = edge[0], edge[1]
+        ring = [number]
+        while a != b:
+            if depth[a] >= depth[b]:
+                ring.append(parent_edge[a])
+                a = upstream(a)
+            else:
+                ring.append(parent_edge[b])
+                b = upstream(b)
+        top = share_of(a, 0.0)
+        for member in ring:
+            old = shares.get(member, (0.0, 0.0))
+            shares[member] = (max(old[0], top[0]), max(old[1], top[1]))
+    return [(edges[number], pin_share, length_share) for number, (pin_share, length_share) in shares.items()
+            if edges[number][3] is not None]
+
+
 def net_currents(row):
     """Average, RMS and peak current of a net's driver-side wire, in amperes.
 
@@ -380,10 +634,14 @@ def weakest_element(route, scale):
     return min(elements) if elements else None
 
 
-def check_nets(table_path, routes, scale):
+def check_nets(table_path, routes, scale, geometry=None, pins=None):
+    """Every routed net against its limits. A clock net with its pins given is traced: each element
+    carries the charge of what lies beyond it. Any other net, or a clock net whose wires are not one
+    tree from the driver, carries its whole charge through its weakest element."""
     results = []
     unrouted = 0
     origins = defaultdict(int)
+    traced = whole = 0
     for row in read_table(table_path):
         origins[row["origin"]] += 1
         average, rms, peak = net_currents(row)
@@ -394,16 +652,38 @@ def check_nets(table_path, routes, scale):
                 unrouted += 1
             continue
         limit, element = weakest
-        results.append({"net": row["net"], "clock": row["clock"] == "1", "average": average, "rms": rms,
-                        "peak": peak, "limit": limit, "element": element,
-                        "ratio": average * 1e3 / limit, "rms_ratio": rms * 1e3 / limit,
-                        "capacitance": float(row["wire_f"]) + float(row["pin_f"]),
-                        "density": float(row["density_per_s"])})
+        result = {"net": row["net"], "clock": row["clock"] == "1", "average": average, "rms": rms,
+                  "peak": peak, "limit": limit, "element": element,
+                  "ratio": average * 1e3 / limit, "rms_ratio": rms * 1e3 / limit,
+                  "capacitance": float(row["wire_f"]) + float(row["pin_f"]),
+                  "density": float(row["density_per_s"]), "traced": False}
+        if result["clock"] and pins is not None and average > 0.0:
+            shares = None
+            if row["net"] in geometry and row["net"] in pins:
+                shares = trace_net(geometry[row["net"]], pins[row["net"]], scale)
+            if shares:
+                wire_f, pin_f = float(row["wire_f"]), float(row["pin_f"])
+                worst = None
+                for edge, pin_share, length_share in shares:
+                    share = (wire_f * length_share + pin_f * pin_share) / (wire_f + pin_f)
+                    entry = (rms * share * 1e3 / edge[3], average * share * 1e3 / edge[3], edge, share)
+                    if worst is None or entry[:2] > worst[:2]:
+                        worst = entry
+                rms_ratio, ratio, edge, share = worst
+                average_worst = max(average * s * 1e3 / e[3] for e, p, l in shares
+                                    for s in [(wire_f * l + pin_f * p) / (wire_f + pin_f)])
+                x, y = edge[5]
+                result.update(limit=edge[3], element=f"{edge[4]} at ({x:.2f}, {y:.2f})", rms_ratio=rms_ratio,
+                              ratio=average_worst, share=share, traced=True)
+                traced += 1
+            else:
+                whole += 1
+        results.append(result)
     if unrouted:
         raise CheckError(f"{table_path}: {unrouted} switching nets have no route in the DEF")
     if not results:
         raise CheckError(f"{table_path} holds no routed nets")
-    return results, origins
+    return results, origins, (traced, whole)
 
 
 # Report
@@ -416,6 +696,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True, help="corners of the grid solves")
     parser.add_argument("--feeds", nargs="+", required=True, help="feeds of the grid solves")
     parser.add_argument("--nets", nargs="+", required=True, metavar="CORNER=TABLE", help="net load tables")
+    parser.add_argument("--pins", nargs="+", metavar="CORNER=TABLE",
+                        help="clock net pin tables, to trace each clock net's charge along its wires")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--scale", type=float, default=1.0,
@@ -495,37 +777,59 @@ def main():
         # Signal nets
         widths, via_cuts = read_technology(options.tech)
         routes = read_routes(options.def_file, via_cuts, widths)
+        pin_tables = dict(entry.split("=", 1) for entry in options.pins or [])
+        geometry = None
+        if pin_tables:
+            clock_names = set()
+            for entry in options.nets:
+                clock_names.update(row["net"] for row in read_table(entry.split("=", 1)[1]) if row["clock"] == "1")
+            geometry = read_geometry(options.def_file, clock_names, via_cuts, widths)
         say()
         say("Nets: the whole net's charge through its weakest wire or via (% of the average limit)")
+        if pin_tables:
+            say("Clock nets: each wire and via carries the charge of the loads and wire beyond it from the driver,")
+            say("its own length counted whole. A clock net whose wires are no single tree from the driver is")
+            say("taken whole, as the other nets are.")
         say("RMS and peak: each transition a triangle as wide as the driver's fastest transition.")
         say("RMS: with no RMS limit in the kit, each net's RMS current is held to the average limit as a stand-in.")
         stand_in = []
         rms_misses = []
         for entry in options.nets:
             corner, path = entry.split("=", 1)
-            results, origins = check_nets(path, routes, options.scale)
+            pins = None
+            if pin_tables:
+                if corner not in pin_tables:
+                    raise CheckError(f"no clock pin table for {corner}")
+                pins = read_pins(pin_tables[corner])
+            results, origins, (traced, whole) = check_nets(path, routes, options.scale, geometry, pins)
             say()
             say(f"{corner}: driver activity of " + ", ".join(f"{count} nets from {origin}"
                                                           for origin, count in sorted(origins.items())))
+            if pins is not None:
+                say(f"{corner}: {traced} switching clock nets traced along their wires, {whole} taken whole")
             for group, members in (("clock", [r for r in results if r["clock"]]),
                                    ("signal", [r for r in results if not r["clock"]])):
                 if not members:
                     raise CheckError(f"{path} has no {group} nets")
-                members.sort(key=lambda r: -r["ratio"])
-                say()
-                say(f"{corner}, {len(members)} {group} nets, highest average first")
-                say(f"  {'Net':42} {'C fF':>7} {'Mtr/s':>7} {'Avg uA':>7} {'RMS uA':>7} {'Peak mA':>7} "
-                    f"{'Weakest':18} {'Avg %':>6} {'RMS %':>6}")
-                for result in members[:5]:
-                    say(f"  {result['net'][:42]:42} {result['capacitance'] * 1e15:7.1f} {result['density'] / 1e6:7.1f} "
-                        f"{result['average'] * 1e6:7.2f} {result['rms'] * 1e6:7.1f} {result['peak'] * 1e3:7.2f} "
-                        f"{result['element']:18} {result['ratio'] * 100:6.2f} {result['rms_ratio'] * 100:6.1f}")
+                orders = [("average", "ratio")] + ([("RMS", "rms_ratio")] if group == "clock" else [])
+                for title, key in orders:
+                    members.sort(key=lambda r: -r[key])
+                    say()
+                    say(f"{corner}, {len(members)} {group} nets, highest {title} first (currents in the element named)")
+                    say(f"  {'Net':42} {'C fF':>7} {'Mtr/s':>7} {'Avg uA':>7} {'RMS uA':>7} {'Peak mA':>7} "
+                        f"{'Weakest':34} {'Avg %':>6} {'RMS %':>6}")
+                    for result in members[:5]:
+                        say(f"  {result['net'][:42]:42} {result['capacitance'] * 1e15:7.1f} {result['density'] / 1e6:7.1f} "
+                            f"{result['average'] * 1e6 * result.get('share', 1.0):7.2f} "
+                            f"{result['rms_ratio'] * result['limit'] * 1e3:7.1f} "
+                            f"{result['peak'] * 1e3 * result.get('share', 1.0):7.2f} "
+                            f"{result['element']:34} {result['ratio'] * 100:6.2f} {result['rms_ratio'] * 100:6.1f}")
                 worst_rms = max(members, key=lambda r: r["rms_ratio"])
                 over = sum(1 for r in members if r["rms_ratio"] > 1.0)
                 rms_misses.extend(f"{corner} {group} net {r['net']} at {r['rms_ratio'] * 100:.1f}% of the average "
                                   f"limit in RMS ({r['element']})" for r in members if r["rms_ratio"] > 1.0)
                 stand_in.append(f"{corner} {group}: {over} nets over 100%, highest {worst_rms['net']} at "
-                                f"{worst_rms['rms'] * 1e3:.3f} mA, {worst_rms['rms_ratio'] * 100:.0f}% "
+                                f"{worst_rms['rms_ratio'] * worst_rms['limit']:.3f} mA, {worst_rms['rms_ratio'] * 100:.0f}% "
                                 f"of {worst_rms['limit']:.2f} mA ({worst_rms['element']})")
                 for result in members:
                     if result["ratio"] > 1.0:
@@ -544,17 +848,22 @@ def main():
             say(f"EM FAIL: {failure}")
         if len(failures) > 20:
             say(f"EM FAIL: {len(failures) - 20} more")
-    else:
+    elif rms_misses:
         for miss in rms_misses[:20]:
             say(f"EM OPEN: {miss}")
         say(f"EM OPEN: every grid element and every net within its average limit at 105 C; {len(rms_misses)} nets "
-            "over the average limit in RMS, and the limits are not derated to 125 C, for which the kit gives no rule")
+            "over the average limit in RMS")
+    else:
+        say("EM PASS: every grid element and every net within its average limit at 105 C, and every net's RMS "
+            "current within the average limit as the stand-in")
     text = "\n".join(lines) + "\n"
     with open(options.report, "w") as report:
         report.write(text)
     sys.stdout.write(text)
-    # The missing RMS limits leave the check open even when every average is within its limit
-    return 1 if failures else 3
+    # RMS over the stand-in leaves the check open, a miss of the average limits fails it
+    if failures:
+        return 1
+    return 3 if rms_misses else 0
 
 
 def describe(kind, entry):

@@ -91,6 +91,7 @@ puts [format "power %s: %.3f mW at %.2f V" $corner [expr {$total * 1e3}] $supply
 set table [open $out_dir/nets_$corner.tsv w]
 puts $table "net\tclock\tdriver\tdensity_per_s\tduty\torigin\twire_f\tpin_f\tslew_ns\tvolts"
 set scene [sta::cmd_scene]
+set clock_nets {}
 set count 0
 set undriven 0
 foreach net [get_nets *] {
@@ -127,7 +128,54 @@ foreach net [get_nets *] {
     }
     puts $table [join [list [string map {\\ {}} [get_full_name $net]] $clock [string map {\\ {}} [get_full_name $driver]] \
         $density $duty $origin [$net wire_capacitance $scene max] [$net pin_capacitance $scene max] $slew $supply_volts] \t]
+    if {$clock} { lappend clock_nets [get_full_name $net] }
     incr count
 }
 close $table
 puts "nets: $count driven, $undriven undriven"
+
+# Clock net pins
+# The check traces each clock net's charge along its wires from the driver, so it needs every pin's
+# shapes and each load's own capacitance.
+set block [ord::get_db_block]
+set table [open $out_dir/pins_$corner.tsv w]
+puts $table "net\tpin\trole\tcap_f\tlayer\tx0\ty0\tx1\ty1"
+foreach name $clock_nets {
+    set label [string map {\\ {}} $name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet $label] }
+    if {$net eq "NULL"} { error "clock net $name is not in the layout" }
+    foreach iterm [$net getITerms] {
+        set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[$iterm isOutputSignal]} {
+            set role driver
+            set farads 0.0
+        } else {
+            set role load
+            set farads 0.0
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![info exists pin_farads($key)]} {
+                set library_pin [lindex [get_lib_pins -quiet */$key] 0]
+                if {$library_pin eq ""} { error "no Liberty pin for $key" }
+                set pin_farads($key) [expr {[get_property $library_pin capacitance] * 1e-12}]
+            }
+            set farads $pin_farads($key)
+        }
+        foreach pair [$iterm getGeometries] {
+            lassign $pair layer box
+            puts $table [join [list $label $pin_name $role $farads [$layer getName] [microns [$box xMin]] [microns [$box yMin]] \
+                [microns [$box xMax]] [microns [$box yMax]]] \t]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set role [expr {[$bterm getIoType] eq "INPUT" ? "driver" : "load"}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $table [join [list $label [$bterm getName] $role 0.0 [[$box getTechLayer] getName] [microns [$box xMin]] \
+                    [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \t]
+            }
+        }
+    }
+}
+close $table
+puts "clock pins: [llength $clock_nets] nets"
