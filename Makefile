@@ -93,10 +93,10 @@ $(STAMPS)/4_global_place.in: | $(BUILD)/3_grid.odb
 $(STAMPS)/5_scan_chains.in: | $(BUILD)/4_global_place.odb
 $(STAMPS)/6_placed.in: | $(BUILD)/5_scan_chains.odb
 
-$(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl))
-$(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl flow/noise.tcl flow/noise/holding.tsv))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl flow/clock_rule.tcl flow/em_corners.tcl))
+$(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl flow/noise.tcl flow/noise/holding.tsv flow/clock_rule.tcl))
 
-$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/noise.tcl flow/noise/holding.tsv))
+$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/noise.tcl flow/noise/holding.tsv flow/clock_rule.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
 $(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))
@@ -603,5 +603,5 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		$(POWER_ANALYSIS) flow/em_grid.tcl,typ slow fast)
 	$(call open_status,em,python3 flow/em_check.py --title "$(CONFIG) at $(CLOCK_PERIOD) ns" \
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
-		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv \
+		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)

@@ -25,8 +25,12 @@ set_dont_touch $root
 
 # Tree below the root
 # Clock gates stay where synthesis put them, with no copies.
+set tree_options {}
+if {$clock_rule} {
+    lappend tree_options -apply_ndr none
+}
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -latency_as_skew -no_gate_clones
+    -latency_as_skew -no_gate_clones {*}$tree_options
 
 # The tree builder can hang its first branching cell below the root, at the centroid of its clusters,
 # so that cell is moved to the die's centre as well.
@@ -38,6 +42,14 @@ if {$top ne "" && [$top getName] ne [$root getName]} {
     detailed_placement
 }
 report_clock_tree_root clk
+
+# Clock driver loads
+source flow/clock_rule.tcl
+source flow/em_corners.tcl
+if {$clock_load_bound} {
+    estimate_parasitics -placement
+    bound_clock_loads fast 3
+}
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
@@ -56,6 +68,12 @@ global_connect
 require_connected_supplies
 require_fanout_tree scan_en $clock_fanout
 
+# Clock rule and driver currents
+if {$clock_rule} {
+    assign_clock_rule
+}
+
 estimate_parasitics -placement
+clock_driver_currents fast
 report_corner_slacks
 save_stage 7_clock_tree

@@ -137,6 +137,8 @@ proc release_crossing {congestion} {
     llength $released
 }
 release_spacing $congestion
+source flow/clock_rule.tcl
+relax_clock_rule $congestion
 require_no_overflow $congestion
 
 # Repair on global wires

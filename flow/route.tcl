@@ -39,6 +39,8 @@ source flow/crosstalk_repair.tcl
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extraction -route_args $route_layers
+source flow/clock_rule.tcl
+if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 global_connect
 require_connected_supplies
 require_clean_route $reports/drc_route.rpt

@@ -137,6 +137,26 @@ set sram_clock_lead 0.85
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Clock tree rule
+# Trunk nets, the root and the levels with at least clock_trunk_sinks registers below them, take twice the
+# width and spacing. Leaf nets that span more than clock_leaf_span um take twice the spacing on Metal4 and
+# Metal5, where they run beside the data buses. The tree builder's own rule is left off. Each clock driver's
+# output pin is measured against clock_pin_rms mA RMS at the fast corner, below the average limit of the
+# wire that leaves it, 0.8 mA at the trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um, and with
+# clock_load_bound a leaf driver over it is split in two. That is off: with the tree evened out after it,
+# the SRAM clock pins' lead left its bounds, and without, the routing stage's tie placement failed. Clock
+# nets routed near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After
+# routing, the clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
+set clock_rule 1
+set clock_trunk_rule {-width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}}
+set clock_trunk_sinks 64
+set clock_leaf_rule {-spacing {Metal4:Metal5 *2}}
+set clock_leaf_span 60.0
+set clock_pin_rms {trunk 0.75 leaf 0.55}
+set clock_load_bound 0
+set clock_two_cut_vias 1
+set clock_relax_reach 30.0
+
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
 set reset_pin_names {RESET_B}

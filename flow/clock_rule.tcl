@@ -1,0 +1,578 @@
+# Clock tree rule: trunk and leaf rules, clock driver loads and two-cut vias on the clock nets
+
+# Trunk and leaves
+# The trunk is the root and the upper levels of the tree, every clock net with at least clock_trunk_sinks
+# register or SRAM clock pins below it. Every other clock net counts as a leaf.
+proc clock_sinks_below {net} {
+    global clock_sinks_below_memo
+    set name [$net getName]
+    if {[info exists clock_sinks_below_memo($name)]} { return $clock_sinks_below_memo($name) }
+    set clock_sinks_below_memo($name) 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            incr count
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr count [clock_sinks_below [$output getNet]] }
+        }
+    }
+    set clock_sinks_below_memo($name) $count
+    return $count
+}
+
+proc clock_net_kind {net} {
+    global clock_trunk_sinks
+    set sinks [clock_sinks_below $net]
+    if {$sinks >= $clock_trunk_sinks} { return trunk }
+    if {$sinks} { return leaf }
+    return ""
+}
+
+proc clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Half the perimeter of a net's pins, in um
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A leaf whose pins lie within clock_leaf_span runs beside little else, so it keeps the default rule
+proc assign_clock_rule {} {
+    global clock_trunk_rule clock_leaf_rule clock_leaf_span clock_sinks_below_memo
+    array unset clock_sinks_below_memo
+    create_ndr -name clock_trunk {*}$clock_trunk_rule
+    create_ndr -name clock_leaf {*}$clock_leaf_rule
+    set count {trunk 0 leaf 0 short 0}
+    foreach net [clock_nets] {
+        set kind [clock_net_kind $net]
+        if {$kind eq ""} continue
+        if {$kind eq "leaf" && [pin_span $net] <= $clock_leaf_span} {
+            dict incr count short
+            continue
+        }
+        assign_ndr -ndr clock_$kind -net [$net getName]
+        dict incr count $kind
+    }
+    puts "clock rule: [dict get $count trunk] trunk nets, [dict get $count leaf] leaf nets spaced,\
+        [dict get $count short] leaf nets within $clock_leaf_span um left at the default rule"
+}
+
+# Where global routing leaves an edge over capacity, the clock nets that cross it give up their extra
+# spacing, a leaf its rule and a trunk net all but its width, and the design is routed again. A trunk net
+# still crossing one in the next round gives up its width too. Where no ruled clock net crosses the edge,
+# the nearest ones are relaxed, whose wider wires push the data nets onto it: those within
+# clock_relax_reach um, or twice as far until some are found. If an edge is still over capacity after
+# the rounds, every leaf gives up its spacing.
+proc relax_clock_rule {congestion {rounds 8}} {
+    global clock_trunk_rule clock_relax_reach
+    set block [ord::get_db_block]
+    if {[[ord::get_db_tech] findNonDefaultRule clock_trunk_narrow] eq "NULL" && [$block findNonDefaultRule clock_trunk_narrow] eq "NULL"} {
+        create_ndr -name clock_trunk_narrow -width [dict get $clock_trunk_rule -width]
+    }
+    # A report left by a route before the last one is routed again first
+    if {[file exists $congestion]} { route_again $congestion }
+    for {set round 0} {$round < $rounds && [file exists $congestion]} {incr round} {
+        set channel [open $congestion]
+        set text [read $channel]
+        close $channel
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net ne "NULL"} { lappend nets $net }
+        }
+        # With no ruled clock net on the edge itself, the nearest ones, from clock_relax_reach um on
+        set reach $clock_relax_reach
+        while {![llength [lmap net $nets {expr {[$net getNonDefaultRule] ne "NULL" && [string match clock_* [[$net getNonDefaultRule] getName]] ? $net : [continue]}}]] && $reach < 2000} {
+            set nets [clock_nets_near $text $reach]
+            set reach [expr {2 * $reach}]
+        }
+        set relaxed {}
+        foreach net $nets {
+            if {[$net getNonDefaultRule] eq "NULL"} continue
+            set rule [[$net getNonDefaultRule] getName]
+            if {$rule in {clock_leaf clock_trunk_narrow}} {
+                $net setNonDefaultRule NULL
+            } elseif {$rule eq "clock_trunk"} {
+                assign_ndr -ndr clock_trunk_narrow -net [$net getName]
+            } else {
+                continue
+            }
+            lappend relaxed [$net getName]
+        }
+        puts "clock rule: [llength $relaxed] clock nets near an edge over capacity give up their spacing: $relaxed"
+        if {![llength $relaxed]} break
+        route_again $congestion
+    }
+
+    # Last, every leaf gives up its spacing
+    if {[file exists $congestion]} {
+        set released 0
+        foreach net [clock_nets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_leaf"} {
+                $net setNonDefaultRule NULL
+                incr released
+            }
+        }
+        puts "clock rule: every leaf gives up its spacing, $released nets"
+        route_again $congestion
+    }
+    set count {}
+    foreach net [clock_nets] {
+        set rule [$net getNonDefaultRule]
+        dict incr count [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+    }
+    puts "clock rule after global routing: $count"
+}
+
+# A global route after one that left edges over capacity writes that route's markers into its own report
+# even when it leaves none (GRT-1279), so the markers are removed before each route.
+proc route_again {congestion} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $congestion
+    global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
+}
+
+# Clock nets with a rule of their own whose global route passes within reach um of an edge in a
+# congestion report
+proc clock_nets_near {text reach} {
+    set reach [dbu $reach]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] [expr {[dbu $y1] + $reach}]]
+    }
+    set found {}
+    foreach net [clock_nets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || ![string match clock_* [$rule getName]]} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set hit 0
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set hit 1; break }
+            }
+            if {$hit} { lappend found $net; break }
+        }
+    }
+    return $found
+}
+
+# Clock driver loads
+# The charge of each clock edge leaves the driver through its output pin, so the RMS current there is
+# C V sqrt(4 f / 3 t) with the driver's fastest edge t, as the electromigration check takes it. This
+# lists the drivers that exceed their kind's bound in clock_pin_rms at the fast corner on the current
+# parasitics.
+proc clock_driver_currents {corner} {
+    global clock_pin_rms em_corners clock_sinks_below_memo
+    array unset clock_sinks_below_memo
+    set period [get_property [get_clocks clk] period]
+    set rate [expr {2.0 / ($period * 1e-9)}]
+    set volts [dict get $em_corners $corner volts]
+    set scene [sta::find_scene $corner]
+    set found {}
+    foreach net [clock_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set sta_net [get_nets [$net getName]]
+        set farads [expr {[$sta_net wire_capacitance $scene max] + [$sta_net pin_capacitance $scene max]}]
+        set edge [expr {1e-9 * min([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+        if {$edge <= 0} continue
+        set amps [expr {$farads * $volts * sqrt(4.0 * $rate / (3.0 * $edge))}]
+        set kind [clock_net_kind $net]
+        if {$kind eq ""} { set kind leaf }
+        lappend found [list [$net getName] [expr {$amps * 1e3}] [expr {$farads * 1e15}] [expr {$edge * 1e12}] $kind]
+    }
+    set found [lsort -real -decreasing -index 1 $found]
+    set over [lmap item $found {expr {[lindex $item 1] > [dict get $clock_pin_rms [lindex $item 4]] ? $item : [continue]}}]
+    puts [format "clock drivers at %s: %d nets, %d over the bound at the output pin (%s mA)" $corner [llength $found] \
+        [llength $over] $clock_pin_rms]
+    foreach item [lrange $found 0 9] {
+        puts [format "  %-44s %.3f mA  %.1f fF  %.1f ps  %s" {*}$item]
+    }
+    return $over
+}
+
+# A leaf driver over the bound gets a copy beside it, and the half of its loads that lies furthest along
+# the net's longer side moves to the copy. Each half then has about half the charge and a sharper edge,
+# which lowers the RMS current by 30 to 50%, where a smaller cell would delay the branch and so add skew.
+# Trunk nets are left alone: their charge is mostly wire, which a copy beside the driver does not halve.
+proc split_clock_net {net} {
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {$input eq "" || [llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set name [$inst getName]_split
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    set copy [odb::dbInst_create $block $master $name]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    set net_name [$net getName]_split
+    while {[$block findNet $net_name] ne "NULL"} { append net_name _1 }
+    set new_net [odb::dbNet_create $block $net_name]
+    $new_net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    return 1
+}
+
+proc bound_clock_loads {corner rounds} {
+    set block [ord::get_db_block]
+    set split 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        foreach item [clock_driver_currents $corner] {
+            set net [$block findNet [lindex $item 0]]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[lindex $item 4] ne "leaf" || [$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            incr changed [split_clock_net $net]
+        }
+        if {!$changed} break
+        incr split $changed
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "clock driver bound: $split drivers copied and their loads split"
+}
+
+# Two-cut vias
+# The router places single cuts only, whatever a rule names. After routing, every single cut of a clock
+# net above Metal1, and the one on each clock driver's output pin, is swapped for one of the kit's two-cut
+# vias, whose second cut lies along the wire that leaves it where it can, and on the pin's own metal at a
+# driver. A swap that the design rule check then flags moves to the next candidate, and is taken back when
+# none is left. The cuts on the loads' pins stay single, since each carries one load's charge.
+set two_cut_vias {Via1 Via2 Via3 Via4}
+
+proc wire_ops {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while 1 {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        set item [list op $op]
+        switch -- $op {
+            0 { lappend item layer [$decoder getLayer] type [$decoder getWireType] }
+            1 - 2 - 3 { lappend item layer [$decoder getLayer] type [$decoder getWireType] }
+            4 { lappend item point [$decoder getPoint] }
+            5 { lappend item point [$decoder getPoint_ext] }
+            6 { lappend item via [$decoder getVia] }
+            7 { lappend item via [$decoder getTechVia] }
+            8 { lappend item rect [$decoder getRect] }
+            9 { lappend item iterm [$decoder getITerm] }
+            10 { lappend item bterm [$decoder getBTerm] }
+            11 { lappend item rule [$decoder getRule] }
+        }
+        lappend ops $item
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $ops
+}
+
+proc write_wire_ops {net ops} {
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+        set item [lindex $ops $index]
+        set op [dict get $item op]
+        set rule {}
+        if {$op <= 3 && $index + 1 < $count && [dict get [lindex $ops [expr {$index + 1}]] op] == 11} {
+            set rule [list [dict get [lindex $ops [incr index]] rule]]
+        }
+        switch -- $op {
+            0 { $encoder newPath [dict get $item layer] [dict get $item type] {*}$rule }
+            4 - 5 { $encoder addPoint {*}[dict get $item point] }
+            6 { $encoder addVia [dict get $item via] }
+            7 { $encoder addTechVia [dict get $item via] }
+            8 { $encoder addRect {*}[dict get $item rect] }
+            9 { $encoder addITerm [dict get $item iterm] }
+            10 { $encoder addBTerm [dict get $item bterm] }
+        }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+}
+
+# Cut layer of a single-cut technology via, or empty
+proc single_cut_layer {via} {
+    set cuts {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} { lappend cuts [$layer getName] }
+    }
+    if {[llength $cuts] == 1} { return [lindex $cuts 0] }
+    return ""
+}
+
+# Directions in which the wires at a point leave it, on either layer of a via there
+proc leaving_directions {ops index} {
+    set point [dict get [lindex $ops [expr {$index - 1}]] point]
+    lassign $point x y
+    set directions {}
+    foreach neighbour [list [expr {$index - 2}] [expr {$index + 1}]] {
+        if {$neighbour < 0 || $neighbour >= [llength $ops]} continue
+        set item [lindex $ops $neighbour]
+        if {![dict exists $item point]} continue
+        lassign [dict get $item point] other_x other_y
+        if {$other_y > $y} { lappend directions B } elseif {$other_y < $y} { lappend directions T }
+        if {$other_x > $x} { lappend directions L } elseif {$other_x < $x} { lappend directions R }
+    }
+    return $directions
+}
+
+proc inside_pin {iterm layer box} {
+    foreach pair [$iterm getGeometries] {
+        lassign $pair shape_layer shape
+        if {$shape_layer ne $layer} continue
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] <= $x0 && [$shape yMin] <= $y0 && [$shape xMax] >= $x1 && [$shape yMax] >= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cut boxes of a via placed at x y
+proc via_cut_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
+# Whether every cut's centre lies on the pin's metal; the via's own enclosure covers the rest
+proc cuts_on_pin {iterm via x y} {
+    foreach box [via_cut_boxes $via $x $y] {
+        lassign $box x0 y0 x1 y1
+        set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {![inside_pin $iterm [$via getBottomLayer] [concat $centre $centre]]} { return 0 }
+    }
+    return 1
+}
+
+# Candidate swaps of one net: list of {op index, original via, candidates in order}
+proc via_swaps {net} {
+    global two_cut_vias
+    set tech [ord::get_db_tech]
+    set driver [$net getFirstOutput]
+    set ops [wire_ops [$net getWire]]
+    set swaps {}
+    # Paths that start at a junction of another are left as they are
+    foreach item $ops {
+        if {[dict get $item op] in {1 2 3}} { return [list $ops {}] }
+    }
+    for {set index 1} {$index < [llength $ops]} {incr index} {
+        set item [lindex $ops $index]
+        if {[dict get $item op] != 7} continue
+        set via [dict get $item via]
+        set cut [single_cut_layer $via]
+        if {$cut ni $two_cut_vias} continue
+        set previous [lindex $ops [expr {$index - 1}]]
+        if {![dict exists $previous point]} continue
+        lassign [dict get $previous point] x y
+        set at_driver 0
+        if {$cut eq "Via1"} {
+            if {$driver eq "NULL"} continue
+            set at_driver [cuts_on_pin $driver $via $x $y]
+            if {!$at_driver} continue
+        }
+        set order [leaving_directions $ops $index]
+        foreach direction {B T L R} {
+            if {$direction ni $order} { lappend order $direction }
+        }
+        # At a pin both cuts must land on the pin's own metal
+        set candidates {}
+        foreach direction $order {
+            set double [$tech findVia ${cut}_DC1$direction]
+            if {$double eq "NULL" || ($at_driver && ![cuts_on_pin $driver $double $x $y])} continue
+            lappend candidates $double
+        }
+        if {[llength $candidates]} { lappend swaps [list $index $via $candidates [list $x $y] $at_driver] }
+    }
+    return [list $ops $swaps]
+}
+
+proc swap_clock_vias {report} {
+    set block [ord::get_db_block]
+    set state {}
+    set tried 0
+    foreach net [clock_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        lassign [via_swaps $net] ops swaps
+        if {![llength $swaps]} continue
+        dict set state [$net getName] [list $ops $swaps [lrepeat [llength $swaps] 0]]
+        incr tried [llength $swaps]
+    }
+
+    # Each round writes every net with its current candidate, checks the design, and moves each via
+    # near a marker to its next candidate, or back to its single cut when none is left. In the last
+    # rounds every swapped via near a marker, on any net, goes back to its single cut.
+    set rounds 10
+    for {set round 0} {$round < $rounds} {incr round} {
+        dict for {name entry} $state {
+            lassign $entry ops swaps choices
+            write_wire_ops [$block findNet $name] [chosen_ops $ops $swaps $choices]
+        }
+        set last [expr {$round >= $rounds - 3}]
+        lassign [flagged_vias $state $report $last] markers flagged
+        puts "two-cut vias: round $round, $markers markers, [expr {[llength $flagged] / 2}] swapped vias near one"
+        if {!$markers} break
+        foreach {name position} $flagged {
+            lassign [dict get $state $name] ops swaps choices
+            lset choices $position [expr {$last ? 99 : [lindex $choices $position] + 1}]
+            dict set state $name [list $ops $swaps $choices]
+        }
+    }
+    if {$markers} {
+        error "two-cut vias: $markers markers of the rule check remain, see $report"
+    }
+    set kept 0
+    set pins 0
+    dict for {name entry} $state {
+        lassign $entry ops swaps choices
+        foreach swap $swaps choice $choices {
+            if {$choice < [llength [lindex $swap 2]]} {
+                incr kept
+                incr pins [lindex $swap 4]
+            }
+        }
+    }
+    set drivers 0
+    foreach net [clock_nets] {
+        if {[$net getWire] ne "NULL" && [$net getFirstOutput] ne "NULL"} { incr drivers }
+    }
+    puts "two-cut vias: $kept of $tried single cuts on clock nets swapped, $pins of them on the pins of $drivers clock drivers"
+}
+
+proc chosen_ops {ops swaps choices} {
+    set new $ops
+    foreach swap $swaps choice $choices {
+        lassign $swap index via candidates
+        if {$choice < [llength $candidates]} {
+            lset new $index [dict replace [lindex $ops $index] via [lindex $candidates $choice]]
+        }
+    }
+    return $new
+}
+
+# Markers of a report as boxes in database units, with the nets they name, the reach and the kind given;
+# of the router's own check only the opens are taken, since the rule check has the rest
+proc read_markers {report reach open} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set markers {}
+    set number {\s*([-0-9.]+),?\s*}
+    set pattern "violation type: (\[^\n\]*)\n\\s*srcs:(\[^\n\]*)\n\\s*bbox = \\($number$number\\) - \\($number$number\\)"
+    foreach {match type sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        if {$open && [string trim $type] ni {LoosePatch Open}} continue
+        set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} [string range $source 4 end]}]
+        lappend markers [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $nets $reach $open]
+    }
+    return $markers
+}
+
+# Vias whose neighbourhood holds a marker of the design rule check, as net name and swap position
+# The rule check sees spacing and shorts, the router's own check also pieces of a net that a swapped via
+# no longer joins, which may lie further off.
+proc flagged_vias {state report wide} {
+    drt::check_drc -output_file $report -marker_name clock_vias
+    set markers [read_markers $report [dbu 0.8] 0]
+    detailed_route -check_only -output_drc $report.open -verbose 0
+    set markers [concat $markers [read_markers $report.open [dbu 2.0] 1]]
+    set bucket [dbu 10.0]
+    set swapped {}
+    dict for {name entry} $state {
+        lassign $entry ops swaps choices
+        set position 0
+        foreach swap $swaps choice $choices {
+            if {$choice < [llength [lindex $swap 2]]} {
+                lassign [lindex $swap 3] x y
+                dict lappend swapped [expr {$x / $bucket}],[expr {$y / $bucket}] [list $name $position $x $y [lindex $swap 4]]
+            }
+            incr position
+        }
+    }
+
+    # The vias near a marker on the nets that it names move on, those on driver pins only when no other
+    # via is there to blame or the net is broken. Wide, every via within 3 um of a marker moves on.
+    set flagged {}
+    foreach box $markers {
+        lassign $box x0 y0 x1 y1 nets reach open
+        if {$wide} {
+            set nets {}
+            set reach [dbu 3.0]
+            set open 1
+        }
+        set near {}
+        for {set bx [expr {($x0 - $reach) / $bucket}]} {$bx <= ($x1 + $reach) / $bucket} {incr bx} {
+            for {set by [expr {($y0 - $reach) / $bucket}]} {$by <= ($y1 + $reach) / $bucket} {incr by} {
+                if {![dict exists $swapped $bx,$by]} continue
+                foreach item [dict get $swapped $bx,$by] {
+                    lassign $item name position x y at_driver
+                    if {[llength $nets] && [string map {\\ ""} $name] ni $nets} continue
+                    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+                        lappend near $item
+                    }
+                }
+            }
+        }
+        set others [lsearch -all -inline -index 4 $near 0]
+        foreach item [expr {[llength $others] && !$open ? $others : $near}] {
+            dict set flagged [lindex $item 0],[lindex $item 1] [lrange $item 0 1]
+        }
+    }
+    set flagged [concat {*}[dict values $flagged]]
+    return [list [llength $markers] $flagged]
+}
