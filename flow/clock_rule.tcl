@@ -143,7 +143,7 @@ proc relax_clock_rule {congestion {rounds 8}} {
 }
 
 # A global route after one that left edges over capacity writes that route's markers into its own report
-# even when it leaves none (GRT-1279), so the markers are removed before each route.
+# even when it leaves none, so the markers are removed before each route.
 proc route_again {congestion} {
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
