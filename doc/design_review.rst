@@ -395,10 +395,12 @@ fix that the specification now carries, and the test or run that covers it.
        buses beside them. An independent reading of release 1.3 rated the missing rule high, since the tree's
        target is not met.
      - medium
-     - Open in this release. A rule with double width and spacing and two-cut vias on the trunk nets was tried
-       outside it and had not brought every clock net within the limit. The EM check now holds RMS to the average
-       limit as the stand-in and ends open on the misses.
-     - ``make em``; ``tb/pending`` row ``em``.
+     - A rule from the tree's structure: trunk nets with 64 or more sinks below at twice the width and spacing,
+       leaves over 60 um at twice the spacing on Metal4 and Metal5, and two-cut vias swapped in after routing on
+       every clock net and on 615 of 1,163 driver pins (120 MHz). The EM check traces each clock net's charge
+       along its wires. The clock nets over the RMS stand-in fell from 60 to 25 (120 MHz) and from 99 to 41
+       (140 MHz) at the fast corner (run r37). What is left sits at the heaviest drivers' pins and stays open.
+     - ``make em``; run r37; ``tb/pending`` row ``em``.
    * - R42
      - Registers without a reset had ``RESET_B`` tied through one tie cell whose net the repairs buffered across
        the block: 4,258 pins behind buffers, the farthest 2,181.7 um from its tie (release 1.2, 120 MHz), and

@@ -588,6 +588,88 @@ The register figures cover all 5,997 registers and the SRAM lead all 16 SRAM clo
 The tree's first branching cell sits 6.1 um from the die's centre (run r18). The sign-off measured a register
 clock latency of 1.737 ns, a skew of 0.153 ns and a clock slew of 67 ps on the same layout (run r19).
 
+Clock tree rule
+~~~~~~~~~~~~~~~
+
+The rule follows the tree's structure. We call a clock net trunk when 64 or more register or SRAM clock pins lie
+below it, which takes the root and the upper levels, 86 nets at 120 MHz and 101 in the grade. The trunk is
+routed at twice the width and twice the spacing on Metal2 to Metal5, so its wires carry twice the current and
+keep their neighbours at a distance. Every other clock net is a leaf. A leaf that spans more than 60 um takes
+twice the spacing on Metal4 and Metal5, where the leaves run beside the data buses (646 and 688 nets). A
+shorter one keeps the default rule, since it runs beside little. The tree builder's own rule is left off.
+
+Where global routing leaves an edge over capacity, the clock nets on that edge give up their extra spacing, a
+leaf its rule and a trunk net all but its width, and the design is routed again. When no ruled clock net lies
+on the edge, the nearest ones within 30 um, or twice as far until some are found, are relaxed instead. Note
+that a global route after one that overflowed writes the old route's markers into its own congestion report
+even when it leaves no edge over capacity. The flow removes the markers before each route, or every later check
+of the report would fail. Neither grade needed a relaxed net in the runs below.
+
+The router places single cuts only, whatever a rule names. After routing, every single cut of a clock net
+above Metal1 and the cut on each clock driver's output pin are swapped for the kit's two-cut vias
+(``Via1_DC1B`` and its kin), with the second cut along the wire that leaves the via, and on the pin's own metal
+at a driver. The swapped layout goes through the rule check and the router's own check for opens. A via near a
+marker moves to its next candidate and goes back to its single cut when none is left, until no marker remains.
+Cuts on the loads' pins stay single, because each carries only one load's charge.
+
+.. list-table:: Clock rule on the layouts of run r37
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Trunk nets, spaced leaves, leaves at the default rule
+     - 86, 646, 432
+     - 101, 688, 275
+   * - Single cuts of clock nets made two-cut
+     - 12,647 of 13,647
+     - 12,592 of 13,618
+   * - Clock drivers whose output pin has two cuts
+     - 615 of 1,163
+     - 580 of 1,063
+
+The drivers left with one cut have no second direction that lands on the pin's metal (about a fifth), or every
+such direction breaks a rule beside the pin.
+
+Clock current
+~~~~~~~~~~~~~
+
+The electromigration check traces each clock net's charge along its wires. The driver's pin is the source and
+each wire or via carries the charge of the loads and the wire beyond it, its own length counted whole. A ring
+of wire, such as a route that runs beside the metal of its own pin, gives every element of the ring the charge
+beyond its first node. A wire that lies on one of the net's own pins is part of that pin, whose metal is the
+cell's. Signal nets are still taken whole.
+
+Every clock edge still leaves the driver through its output pin, so the cuts and wires next to the driver carry
+the whole charge. The RMS current there is C·V·sqrt(4f/3t) with the driver's fastest edge t. At the fast corner
+a 300 fF trunk net at 120 MHz with a 45 ps edge draws about 1 mA, against 0.4 mA for one Via1 cut, 0.8 mA for
+two and 0.6 mA for a 0.2 um Metal2 wire. A strong cell makes this worse, because its sharper edge crowds the same
+charge into less time.
+
+.. list-table:: Clock nets over the average limit in RMS, slow / fast corner (``make em``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout
+     - 120 MHz
+     - 140 MHz
+   * - Release 1.3 whole (run r35)
+     - 10 / 60, up to 235%
+     - 17 / 99, up to 275%
+   * - Release 1.3 traced, fast corner only
+     - 56, up to 235%
+     - not run
+   * - Clock rule and two-cut vias (run r37)
+     - 5 / 25, up to 267%
+     - 7 / 41, up to 220%
+
+What remains sits at clock drivers whose pin kept one cut (16 of the 25 at 120 MHz), at a Metal1 or 0.2 um
+wire next to a driver, and on the trunk nets with the largest load, which the wider wire makes heavier. A bound
+on each driver's load is the fix still open. Two forms were tried and left off (``clock_load_bound``, run r37):
+smaller cells on the heavy drivers added up to 0.7 ns of skew, and splitting each heavy leaf between its driver
+and a copy beside it moved the SRAM clock pins' lead out of its bounds once the tree was evened out again.
+
 
 Utilization and density
 -----------------------

@@ -342,3 +342,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r35
      - :doc:`r35_release`
+   * - r37
+     - both grades to the final layout with the clock tree rule and two-cut clock vias; ``make em`` open on 25 and 41 clock nets (fast corner)
+     - 120: +0.297; 140: -0.056 (flow's own extraction)
+     - 0; 140: -0.056
+     - 120: +0.098; 140: +0.097
+     - 0
+     - 0 (router); kit's deck in r37
+     - 
+     - :doc:`r37_clock_rule`
