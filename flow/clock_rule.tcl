@@ -53,16 +53,31 @@ proc pin_span {net} {
     microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# A leaf whose pins lie within clock_leaf_span runs beside little else, so it keeps the default rule
+# A leaf whose pins lie within clock_leaf_span runs beside little else, so it keeps the default rule. A leaf
+# into an SRAM clock pin takes clock_sram_rule whatever its span, because the macro's static margin of 20% of
+# the supply is far below a cell's immunity curve.
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 proc assign_clock_rule {} {
-    global clock_trunk_rule clock_leaf_rule clock_leaf_span clock_sinks_below_memo
+    global clock_trunk_rule clock_leaf_rule clock_sram_rule clock_leaf_span clock_sinks_below_memo
     array unset clock_sinks_below_memo
     create_ndr -name clock_trunk {*}$clock_trunk_rule
     create_ndr -name clock_leaf {*}$clock_leaf_rule
-    set count {trunk 0 leaf 0 short 0}
+    create_ndr -name clock_sram {*}$clock_sram_rule
+    set count {trunk 0 leaf 0 short 0 sram 0}
     foreach net [clock_nets] {
         set kind [clock_net_kind $net]
         if {$kind eq ""} continue
+        if {$kind eq "leaf" && [drives_macro $net]} {
+            assign_ndr -ndr clock_sram -net [$net getName]
+            dict incr count sram
+            continue
+        }
         if {$kind eq "leaf" && [pin_span $net] <= $clock_leaf_span} {
             dict incr count short
             continue
@@ -71,7 +86,8 @@ proc assign_clock_rule {} {
         dict incr count $kind
     }
     puts "clock rule: [dict get $count trunk] trunk nets, [dict get $count leaf] leaf nets spaced,\
-        [dict get $count short] leaf nets within $clock_leaf_span um left at the default rule"
+        [dict get $count sram] into SRAM clock pins, [dict get $count short] leaf nets within $clock_leaf_span um\
+        left at the default rule"
 }
 
 # Where global routing leaves an edge over capacity, the clock nets that cross it give up their extra
