@@ -396,10 +396,11 @@ fix that the specification now carries, and the test or run that covers it.
        target is not met.
      - medium
      - A rule from the tree's structure: trunk nets with 64 or more sinks below at twice the width and spacing,
-       leaves over 60 um at twice the spacing on Metal4 and Metal5, and two-cut vias swapped in after routing on
-       every clock net and on 615 of 1,163 driver pins (120 MHz). The EM check traces each clock net's charge
-       along its wires. The clock nets over the RMS stand-in fell from 60 to 25 (120 MHz) and from 99 to 41
-       (140 MHz) at the fast corner (run r37). What is left sits at the heaviest drivers' pins and stays open.
+       leaves over 60 um and every leaf into an SRAM clock pin at twice the spacing, and two-cut vias swapped in
+       after routing on every clock net and on 613 of 1,163 driver pins (120 MHz). The EM check traces each clock
+       net's charge along its wires. The clock nets over the RMS stand-in fell from 60 to 24 (120 MHz) and from
+       99 to 36 (140 MHz) at the fast corner (run r37). What is left sits at the heaviest drivers' pins and stays
+       open.
      - ``make em``; run r37; ``tb/pending`` row ``em``.
    * - R42
      - Registers without a reset had ``RESET_B`` tied through one tie cell whose net the repairs buffered across

@@ -595,8 +595,11 @@ The rule follows the tree's structure. We call a clock net trunk when 64 or more
 below it, which takes the root and the upper levels, 86 nets at 120 MHz and 101 in the grade. The trunk is
 routed at twice the width and twice the spacing on Metal2 to Metal5, so its wires carry twice the current and
 keep their neighbours at a distance. Every other clock net is a leaf. A leaf that spans more than 60 um takes
-twice the spacing on Metal4 and Metal5, where the leaves run beside the data buses (646 and 688 nets). A
-shorter one keeps the default rule, since it runs beside little. The tree builder's own rule is left off.
+twice the spacing on Metal4 and Metal5, where the leaves run beside the data buses. A shorter one keeps the
+default rule, since it runs beside little, except a leaf into an SRAM clock pin. The macro holds only its static
+margin of 20% of the supply, so such a leaf takes twice the spacing on Metal2 to Metal5 whatever its span. A
+short one at the default rule coupled 0.225 V into ``A_BIST_CLK`` of ``u_post3`` in the grade's first build. The
+tree builder's own rule is left off.
 
 Where global routing leaves an edge over capacity, the clock nets on that edge give up their extra spacing, a
 leaf its rule and a trunk net all but its width, and the design is routed again. When no ruled clock net lies
@@ -619,15 +622,15 @@ Cuts on the loads' pins stay single, because each carries only one load's charge
    * - Figure
      - 120 MHz
      - 140 MHz
-   * - Trunk nets, spaced leaves, leaves at the default rule
-     - 86, 646, 432
-     - 101, 688, 275
+   * - Trunk nets, spaced leaves, leaves into SRAM clock pins, leaves at the default rule
+     - 86, 646, 8, 424
+     - 101, 682, 8, 273
    * - Single cuts of clock nets made two-cut
-     - 12,647 of 13,647
-     - 12,592 of 13,618
+     - 12,610 of 13,597
+     - 12,501 of 13,542
    * - Clock drivers whose output pin has two cuts
-     - 615 of 1,163
-     - 580 of 1,063
+     - 613 of 1,163
+     - 588 of 1,063
 
 The drivers left with one cut have no second direction that lands on the pin's metal (about a fifth), or every
 such direction breaks a rule beside the pin.
@@ -661,14 +664,15 @@ charge into less time.
      - 56, up to 235%
      - not run
    * - Clock rule and two-cut vias (run r37)
-     - 5 / 25, up to 267%
-     - 7 / 41, up to 220%
+     - 4 / 24, up to 227%
+     - 7 / 36, up to 220%
 
-What remains sits at clock drivers whose pin kept one cut (16 of the 25 at 120 MHz), at a Metal1 or 0.2 um
+What remains sits at clock drivers whose pin kept one cut (16 of the 24 at 120 MHz), at a Metal1 or 0.2 um
 wire next to a driver, and on the trunk nets with the largest load, which the wider wire makes heavier. A bound
-on each driver's load is the fix still open. Two forms were tried and left off (``clock_load_bound``, run r37):
-smaller cells on the heavy drivers added up to 0.7 ns of skew, and splitting each heavy leaf between its driver
-and a copy beside it moved the SRAM clock pins' lead out of its bounds once the tree was evened out again.
+on each driver's load is the fix still open. Smaller cells on the heavy drivers added up to 0.7 ns of skew, and
+splitting each heavy driver's loads with a copy beside it moved the SRAM clock pins' lead out of its bounds once
+the tree was evened out again (run r37). The split of leaves stays in the flow behind ``clock_load_bound``,
+which is off.
 
 
 Utilization and density

@@ -6,9 +6,9 @@ its top nets, and ``make em`` found 60 clock nets of the 120 MHz macro and 99 of
 limit in RMS at the fast corner, up to 235% and 275%. This run adds a rule designed from the tree, two-cut vias
 swapped in after routing, and a check that traces each clock net's charge along its wires. The implementation
 notes give the rule and the method. Both grades were built from synthesis to the final layout at 4 threads
-with ``make final`` (``make GRADE=140 final``), then ``make views``, ``make clock_report`` and ``make em``. The
-sign-off's power check gave ``make em`` its workload activity (``signoff run ... --only power``, 29.32 mW at 120
-MHz, the same as release 1.3 within 0.1%).
+with ``make final`` (``make GRADE=140 final``), then ``make views``, ``make clock_report``, ``make crosstalk`` and
+``make em``. The sign-off's power check gave ``make em`` its workload activity (``signoff run ... --only power``
+with its own output folder, on each final layout).
 
 Cause
 -----
@@ -22,10 +22,11 @@ Fix
 ---
 
 * Rule: trunk nets (64 or more sinks below) at twice the width and spacing on Metal2 to Metal5, leaves over 60 um
-  at twice the spacing on Metal4 and Metal5, the tree builder's own rule off.
-* Two-cut vias: after routing, 12,647 of 13,647 single cuts on the clock nets of the 120 MHz macro and 12,592 of
-  13,618 in the grade became two-cut vias, 615 of 1,163 and 580 of 1,063 of them on driver pins. Every swap
-  near a marker of the rule check or of the router's own check was moved or taken back, in six rounds.
+  at twice the spacing on Metal4 and Metal5, leaves into SRAM clock pins at twice the spacing on Metal2 to Metal5
+  whatever their span, and the tree builder's own rule off.
+* Two-cut vias: after routing, 12,610 of 13,597 single cuts on the clock nets of the 120 MHz macro and 12,501 of
+  13,542 in the grade became two-cut vias, 613 of 1,163 and 588 of 1,063 of them on driver pins. Every swap near
+  a marker of the rule check or of the router's own check was moved or taken back, in six rounds.
 * Check: each wire and via carries the charge beyond it, counted from the driver (the notes give the rules for
   rings and for wires on a pin's own metal). On the release 1.3 layout of the 120 MHz macro this alone moves
   the fast-corner count from 60 to 56, since the misses lie next to the drivers.
@@ -35,11 +36,17 @@ BIST buses). Reading the congestion reports showed that after the spacing releas
 no overflow, while the report still held the first route's markers. The flow now removes those markers before
 each new route. With that, both grades route with no edge over capacity and no clock net relaxed.
 
+The first build of both grades (commit ``54d8943``) left the leaves into SRAM clock pins at the default rule
+when they were short. In the grade, ``clknet_leaf_8`` coupled 0.225 V into ``A_BIST_CLK`` of ``u_post3``
+against the macro's static margin of 0.216 V, a victim into a clock pin that release 1.3 did not have, and
+``make crosstalk`` failed on it and on a functional setup slack of -0.003 ns under the doubled coupling. Those
+leaves now take the SRAM rule (8 nets in each grade), and the second build, whose figures follow, has neither.
+
 .. code-block:: text
 
-   clock rule: 86 trunk nets, 646 leaf nets spaced, 432 leaf nets within 60.0 um left at the default rule
-   clock rule after global routing: default 432 clock_trunk 86 clock_leaf 646
-   two-cut vias: 12647 of 13647 single cuts on clock nets swapped, 615 of them on the pins of 1163 clock drivers
+   clock rule: 86 trunk nets, 646 leaf nets spaced, 8 into SRAM clock pins, 424 leaf nets within 60.0 um left at the default rule
+   clock rule after global routing: default 424 clock_trunk 86 clock_leaf 646 clock_sram 8
+   two-cut vias: 12610 of 13597 single cuts on clock nets swapped, 613 of them on the pins of 1163 clock drivers
    detailed routing: 0 violations
 
 Figures
@@ -55,73 +62,83 @@ Figures
      - 140 MHz, r37
    * - Register skew, slow / fast (``make clock_report``)
      - 0.118 / 0.064 ns
-     - 0.130 / 0.049 ns
+     - 0.136 / 0.052 ns
      - 0.157 / 0.091 ns
-     - 0.186 / 0.082 ns
+     - 0.192 / 0.087 ns
    * - Insertion to the registers, mean, slow / fast
      - 1.508 / 0.671 ns
-     - 1.540 / 0.667 ns
+     - 1.544 / 0.668 ns
      - 1.712 / 0.744 ns
-     - 1.780 / 0.754 ns
+     - 1.788 / 0.757 ns
    * - Skew over the SRAM clock pins, slow / fast
      - 0.022 / 0.036 ns
-     - 0.049 / 0.024 ns
+     - 0.042 / 0.027 ns
      - 0.069 / 0.044 ns
-     - 0.079 / 0.029 ns
-   * - Flow's own timing after routing, setup slow / hold fast
-     - +0.272 / +0.097 ns
-     - +0.297 / +0.098 ns
-     - +0.031 / +0.095 ns
-     - -0.056 / +0.097 ns
+     - 0.071 / 0.028 ns
+   * - Crosstalk bound, setup func / hold / setup shift (``make crosstalk``)
+     - +0.796 / +0.010 / +0.200 ns
+     - +0.755 / +0.018 / +0.110 ns
+     - +0.023 / +0.029 / -0.037 ns (49)
+     - +0.111 / +0.022 / -0.138 ns (299)
+   * - Failing data victims, slow / fast
+     - 8 / 21
+     - 4 / 16
+     - 17 / 40
+     - 15 / 31
    * - Clock nets over the average limit in RMS, slow / fast
      - 10 / 60, up to 235%
-     - 5 / 25, up to 267%
+     - 4 / 24, up to 227%
      - 17 / 99, up to 275%
-     - 7 / 41, up to 220%
+     - 7 / 36, up to 220%
    * - Worst clock net, average current
      - 21.3%
-     - 26.0%
+     - 20.8%
      - 27.2%
      - 20.0%
+   * - Worst grid element
+     - 11.3%
+     - 11.4%
+     - 16.7%
+     - 14.9%
+   * - Power, typical corner, sign-off's power check
+     - 29.3 mW
+     - 29.34 mW
+     - 34.4 mW
+     - 34.39 mW
 
 Against release 1.2 (register skew 0.175 / 0.067 ns and 0.122 / 0.050 ns, mean insertion 1.556 / 0.684 ns and
 1.641 / 0.722 ns, SRAM skew 0.082 / 0.042 ns and 0.069 / 0.041 ns), the 120 MHz macro is within 10% on every
-figure. The grade is not: its register skew is 52% and 64% over 1.2's, and its SRAM skew 15% over at the slow
-corner. The grade's skew is set by three leaves near the edge memory and the shift network (``clknet_leaf_208``,
-``212`` and ``184``, 1.700 ns at the slow corner) against six leaves of the ingest write data and history read
-data behind size-4 drivers (``clknet_leaf_17`` to ``22``, 1.886 ns). At the clock tree stage the leaves lay
-within 63 ps of each other, so the spread comes with routing. The tree builder's own repair on the routed grade
-undid its only round (slew 114 to 266 ps), and no sizing of the leaves at the clock tree stage had anything to
-act on. Balancing those leaves after routing is still open.
+figure. The grade is not: its register skew is 57% and 74% over 1.2's. Its SRAM skew (3% over at the slow corner)
+and mean insertion (9% and 5%) are within. In the first build the grade's skew was set by three leaves near the
+edge memory and the shift network (``clknet_leaf_208``, ``212`` and ``184``, 1.700 ns at the slow corner) against
+six leaves of the ingest write data and history read data behind size-4 drivers (``clknet_leaf_17`` to ``22``,
+1.886 ns). At the clock tree stage the leaves lay within 63 ps of each other, so the spread comes with routing.
+The tree builder's own repair on the routed grade undid its only round (slew 114 to 266 ps), and no sizing of
+the leaves at the clock tree stage had anything to act on. Balancing those leaves after routing is still open.
 
-What remains of the clock current at 120 MHz:
+The grade's scan-shift reset recovery under the doubled coupling is worse than in release 1.3, -0.138 ns on 299
+endpoints against -0.037 ns on 49, on the same path from ``rst_n`` through the reset distribution. Its cause was
+not traced in this run. The clock reaches the grade's registers 0.08 ns later on average than in release 1.3 and
+spreads 0.035 ns more. The functional bounds held in both grades.
 
-.. code-block:: text
-
-   fast clock: 25 nets over 100%, highest clknet_leaf_11_clk_root11996 at 0.961 mA, 267% of 0.36 mA (Metal1 0.16 um at (1445.17, 334.32))
-   EM OPEN: every grid element and every net within its average limit at 105 C; 30 nets over the average limit in RMS
-
-Of the 25, 16 end at a driver's single Via1 cut, two at a Metal1 wire beside the driver's pin, six at a 0.2 um
-Metal2 or Metal3 wire and one at a two-cut Via1. The worst net is heavier than in release 1.3
-(295.7 against 269.0 fF), because the trunk's wider wire adds capacitance.
-
-``make crosstalk`` on the 120 MHz layout kept its timing bounds, with every coupling counted twice at setup and
-none at hold:
+``make em`` ends open on both grades, every average current within its limit:
 
 .. code-block:: text
 
-   func   slow    setup  x2        +1.582   +1.004  0        u_shift.fine[225]$_DFF_P_/Q              u_lane[28].u_node.min2[2]$_DFFE_PP_/D
-   func   fast    hold   x0        +0.114   +0.013  0        u_output.m_axis_tdata[16]$_DFFE_PP0P_/Q  m_axis_tdata[16]
-   shift  slow    setup  x2        +0.519   +0.230  0        rst_n                                    u_estimator.log_sum[4]$_DFF_PP0_/RESET_B
+   fast clock: 24 nets over 100%, highest clknet_leaf_5_clk_root11996 at 0.907 mA, 227% of 0.40 mA (Via1 1 cut at (1447.68, 829.92))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 28 nets over the average limit in RMS
+   fast clock: 36 nets over 100%, highest clknet_7_22_0_clk_root11775 at 0.880 mA, 220% of 0.40 mA (Via1 1 cut at (1650.24, 988.68))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 43 nets over the average limit in RMS
 
-Release 1.3 had +0.796, +0.010 and +0.200 ns there. The noise analysis found 4 / 15 data victims (release 1.3:
-8 / 21) and none into a clock or asynchronous pin, so the check ends open on glitches into data as before.
-XT140_LINE
+Of the 24 at 120 MHz, 16 end at a driver's single Via1 cut, six at a 0.2 um Metal2 or Metal3 wire, one at a
+single Via2 cut and one at a two-cut Via1. In the grade 22 of the 36 end at a single Via1 cut, eight at a 0.2 um
+wire, three at a Metal1 wire beside the pin and three at other vias. Every one carries its net's whole charge,
+next to the driver.
 
 Attempts at a bound on the drivers' load
 ----------------------------------------
 
-Both stay in the flow behind ``clock_load_bound``, which is off.
+The last of them stays in the flow behind ``clock_load_bound``, which is off.
 
 1. Smaller cells. Each clock driver over 0.6 mA at the fast corner, estimated at the clock tree stage, took
    the next smaller size, in three rounds (56 drivers). One driver was left over the bound, but the estimated
@@ -149,7 +166,27 @@ Seen to fail
   not see, and both checks now run in every round. Markers were first matched to vias by position alone, and a
   mistaken pattern paired each net with the next marker's box, which left 2,980 markers after the last round.
 
+Kit DRC and LVS
+---------------
+
+The kit's KLayout deck ran on the GDS of the first build of the 120 MHz macro, the one with the two-cut vias and
+without the SRAM rule, as ``make trial_drc`` runs it (main rules and density, extra rules left out, 2,307 s on
+four processes). It found the same 8,194 markers as release 1.3, all from the SRAM pins off the grid and the two
+whole-die density rules, and none from a swapped via:
+
+.. code-block:: text
+
+   Violated rules are : {'metal1_pin_Offgrid', 'AFil.g', 'TM2.c'}
+   metal1_pin_Offgrid 8192, AFil.g 1, TM2.c 1
+
+The sign-off's LVS (``signoff run signoff/ambleside_fec.toml --only lvs --out build/signoff/lvs_only -j 4``) passed
+on that GDS, 12 of 12 items in 758 s. LVS_FINAL
+
 Not checked
 -----------
 
-TO_FILL_OPEN
+* The kit's DRC on the second build of either grade. The SRAM rule changes only the spacing of eight leaves and
+  the swap runs as before, but the deck was not run on those GDS files.
+* The grade's register skew against release 1.2, and its worse scan-shift reset recovery, stay open (see above).
+* No full sign-off was run. The router's own rule check and its check for opens passed on every layout of this
+  record, and every stage kept its own checks.
