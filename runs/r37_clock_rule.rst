@@ -138,7 +138,8 @@ next to the driver.
 Attempts at a bound on the drivers' load
 ----------------------------------------
 
-The last of them stays in the flow behind ``clock_load_bound``, which is off.
+Three attempts were made before the first build. The last stays in the flow behind ``clock_load_bound``,
+which is off.
 
 1. Smaller cells. Each clock driver over 0.6 mA at the fast corner, estimated at the clock tree stage, took
    the next smaller size, in three rounds (56 drivers). One driver was left over the bound, but the estimated
@@ -155,16 +156,20 @@ The last of them stays in the flow behind ``clock_load_bound``, which is off.
 Seen to fail
 ------------
 
-* ``flow/em_check.py`` with every limit scaled by 0.1, on the 120 MHz run's own solves and tables, stopped with exit
-  1 and 18 failures, the first ``EM FAIL: grid Metal1 cell pin at 123.8% of its limit (fast ends VDD)``.
+* ``flow/em_check.py`` with every limit scaled by 0.1, on the solves and tables of the first build of the 120 MHz
+  macro, stopped with exit 1 and 18 failures, the first ``EM FAIL: grid Metal1 cell pin at 123.8% of its limit (fast ends VDD)``.
 * With the fast corner's clock pin table missing it stopped with ``EM FAIL: check could not run: cannot read
   build/scratch/missing.tsv``.
 * With the drivers taken out of that table, no fast-corner clock net could be traced. All 1,134 were taken whole,
-  and 65 nets were over the stand-in against 25 traced, which is the share of the misses that the tracing moves.
+  and 65 nets were over the stand-in against the 25 that the traced check found on that build.
 * The via swap's own checks failed on the way and shaped it. A swap that left a Metal1 patch of the router's
   unjoined was flagged by the router's check as an open (16 on the first layout), which the rule check alone does
   not see, and both checks now run in every round. Markers were first matched to vias by position alone, and a
   mistaken pattern paired each net with the next marker's box, which left 2,980 markers after the last round.
+
+Final DEFs of the second build (SHA-256 of ``final/ambleside_fec.def``, commit ``fbc1a59``): 120 MHz
+``16e87547bb7fe1991ab069c7377cb7f8487925121e9621eecd311dc33c527a6d``, 140 MHz
+``726ad81673ca95ae983edab38916b20e6b590fe1d3a51b4911736d666919bbd7``.
 
 Kit DRC and LVS
 ---------------
@@ -180,7 +185,8 @@ whole-die density rules, and none from a swapped via:
    metal1_pin_Offgrid 8192, AFil.g 1, TM2.c 1
 
 The sign-off's LVS (``signoff run signoff/ambleside_fec.toml --only lvs --out build/signoff/lvs_only -j 4``) passed
-on that GDS, 12 of 12 items in 758 s. LVS_FINAL
+on that GDS, 12 of 12 items in 758 s, and again on the GDS of the second build of each grade, 12 of 12 items
+in 594 s (120 MHz) and 576 s (140 MHz, ``signoff/ambleside_fec_140.toml``), the SRAMs taken as black boxes.
 
 Not checked
 -----------
@@ -190,3 +196,6 @@ Not checked
 * The grade's register skew against release 1.2, and its worse scan-shift reset recovery, stay open (see above).
 * No full sign-off was run. The router's own rule check and its check for opens passed on every layout of this
   record, and every stage kept its own checks.
+* The relaxing of clock nets near an edge over capacity was exercised only before the stale markers were found.
+  Neither final build entered it, so it is untested on the layouts of this record. It also counts the SRAM
+  leaves' rule as one it may relax, so it stops early where only such a leaf lies near the edge.
