@@ -222,6 +222,8 @@ proc clear_route_markers {} {
     if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 }
 release_spacing $congestion
+source flow/clock_rule.tcl
+relax_clock_rule $congestion
 require_no_overflow $congestion
 
 # Repair on global wires

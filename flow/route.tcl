@@ -71,6 +71,8 @@ dict for {name signature} [net_signatures] {
 puts "noise after hold repair: $touched nets to route again"
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
+source flow/clock_rule.tcl
+if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 global_connect
 require_connected_supplies
 require_clean_route $reports/drc_route.rpt

@@ -360,3 +360,12 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 120: 966,547 (57,937 cells); 140: 982,516 (58,796 cells)
      - :doc:`r38_noise_fixes`
+   * - r39
+     - both grades to the final layout with the clock tree rule and two-cut clock vias; ``make em`` open on 25 and 41 clock nets (fast corner)
+     - 120: +0.297; 140: -0.056 (flow's own extraction)
+     - 0; 140: -0.056
+     - 120: +0.098; 140: +0.097
+     - 0
+     - 0 (router); kit's deck in r39
+     - 
+     - :doc:`r39_clock_rule`

@@ -1,0 +1,201 @@
+r39: clock tree rule and clock current
+======================================
+
+Release 1.3 routed its clock tree with the tree builder's own rule alone, twice the spacing at minimum width on
+its top nets, and ``make em`` found 60 clock nets of the 120 MHz macro and 99 of the grade over the average
+limit in RMS at the fast corner, up to 235% and 275%. This run adds a rule designed from the tree, two-cut vias
+swapped in after routing, and a check that traces each clock net's charge along its wires. The implementation
+notes give the rule and the method. Both grades were built from synthesis to the final layout at 4 threads
+with ``make final`` (``make GRADE=140 final``), then ``make views``, ``make clock_report``, ``make crosstalk`` and
+``make em``. The sign-off's power check gave ``make em`` its workload activity (``signoff run ... --only power``
+with its own output folder, on each final layout).
+
+Cause
+-----
+
+The RMS excess sits at the clock drivers. Every clock edge leaves the driver through its output pin, so the cut
+on that pin, the Metal1 next to it and the first wires carry the net's whole charge. With one Via1 cut the limit
+is 0.4 mA, and a heavy trunk net with a buf_16 driver draws about 1 mA at the fast corner. The release 1.3 check
+laid every net's whole charge on its weakest element, which also counted the single cuts on the loads' pins.
+
+Fix
+---
+
+* Rule: trunk nets (64 or more sinks below) at twice the width and spacing on Metal2 to Metal5, leaves over 60 um
+  at twice the spacing on Metal4 and Metal5, leaves into SRAM clock pins at twice the spacing on Metal2 to Metal5
+  whatever their span, and the tree builder's own rule off.
+* Two-cut vias: after routing, 12,610 of 13,597 single cuts on the clock nets of the 120 MHz macro and 12,501 of
+  13,542 in the grade became two-cut vias, 613 of 1,163 and 588 of 1,063 of them on driver pins. Every swap near
+  a marker of the rule check or of the router's own check was moved or taken back, in six rounds.
+* Check: each wire and via carries the charge beyond it, counted from the driver (the notes give the rules for
+  rings and for wires on a pin's own metal). On the release 1.3 layout of the 120 MHz macro this alone moves
+  the fast-corner count from 60 to 56, since the misses lie next to the drivers.
+
+Global routing overflowed at first with the rule (one to eight gcell edges, at the die's east edge and beside the
+BIST buses). Reading the congestion reports showed that after the spacing release rounds the router's totals had
+no overflow, while the report still held the first route's markers. The flow now removes those markers before
+each new route. With that, both grades route with no edge over capacity and no clock net relaxed.
+
+The first build of both grades (commit ``54d8943``) left the leaves into SRAM clock pins at the default rule
+when they were short. In the grade, ``clknet_leaf_8`` coupled 0.225 V into ``A_BIST_CLK`` of ``u_post3``
+against the macro's static margin of 0.216 V, a victim into a clock pin that release 1.3 did not have, and
+``make crosstalk`` failed on it and on a functional setup slack of -0.003 ns under the doubled coupling. Those
+leaves now take the SRAM rule (8 nets in each grade), and the second build, whose figures follow, has neither.
+
+.. code-block:: text
+
+   clock rule: 86 trunk nets, 646 leaf nets spaced, 8 into SRAM clock pins, 424 leaf nets within 60.0 um left at the default rule
+   clock rule after global routing: default 424 clock_trunk 86 clock_leaf 646 clock_sram 8
+   two-cut vias: 12610 of 13597 single cuts on clock nets swapped, 613 of them on the pins of 1163 clock drivers
+   detailed routing: 0 violations
+
+Figures
+-------
+
+.. list-table:: Release 1.3 (run r35) against run r39
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 1.3
+     - 120 MHz, r39
+     - 140 MHz, 1.3
+     - 140 MHz, r39
+   * - Register skew, slow / fast (``make clock_report``)
+     - 0.118 / 0.064 ns
+     - 0.136 / 0.052 ns
+     - 0.157 / 0.091 ns
+     - 0.192 / 0.087 ns
+   * - Insertion to the registers, mean, slow / fast
+     - 1.508 / 0.671 ns
+     - 1.544 / 0.668 ns
+     - 1.712 / 0.744 ns
+     - 1.788 / 0.757 ns
+   * - Skew over the SRAM clock pins, slow / fast
+     - 0.022 / 0.036 ns
+     - 0.042 / 0.027 ns
+     - 0.069 / 0.044 ns
+     - 0.071 / 0.028 ns
+   * - Crosstalk bound, setup func / hold / setup shift (``make crosstalk``)
+     - +0.796 / +0.010 / +0.200 ns
+     - +0.755 / +0.018 / +0.110 ns
+     - +0.023 / +0.029 / -0.037 ns (49)
+     - +0.111 / +0.022 / -0.138 ns (299)
+   * - Failing data victims, slow / fast
+     - 8 / 21
+     - 4 / 16
+     - 17 / 40
+     - 15 / 31
+   * - Clock nets over the average limit in RMS, slow / fast
+     - 10 / 60, up to 235%
+     - 4 / 24, up to 227%
+     - 17 / 99, up to 275%
+     - 7 / 36, up to 220%
+   * - Worst clock net, average current
+     - 21.3%
+     - 20.8%
+     - 27.2%
+     - 20.0%
+   * - Worst grid element
+     - 11.3%
+     - 11.4%
+     - 16.7%
+     - 14.9%
+   * - Power, typical corner, sign-off's power check
+     - 29.3 mW
+     - 29.34 mW
+     - 34.4 mW
+     - 34.39 mW
+
+Against release 1.2 (register skew 0.175 / 0.067 ns and 0.122 / 0.050 ns, mean insertion 1.556 / 0.684 ns and
+1.641 / 0.722 ns, SRAM skew 0.082 / 0.042 ns and 0.069 / 0.041 ns), the 120 MHz macro is within 10% on every
+figure. The grade is not: its register skew is 57% and 74% over 1.2's. Its SRAM skew (3% over at the slow corner)
+and mean insertion (9% and 5%) are within. In the first build the grade's skew was set by three leaves near the
+edge memory and the shift network (``clknet_leaf_208``, ``212`` and ``184``, 1.700 ns at the slow corner) against
+six leaves of the ingest write data and history read data behind size-4 drivers (``clknet_leaf_17`` to ``22``,
+1.886 ns). At the clock tree stage the leaves lay within 63 ps of each other, so the spread comes with routing.
+The tree builder's own repair on the routed grade undid its only round (slew 114 to 266 ps), and no sizing of
+the leaves at the clock tree stage had anything to act on. Balancing those leaves after routing is still open.
+
+The grade's scan-shift reset recovery under the doubled coupling is worse than in release 1.3, -0.138 ns on 299
+endpoints against -0.037 ns on 49, on the same path from ``rst_n`` through the reset distribution. Its cause was
+not traced in this run. The clock reaches the grade's registers 0.08 ns later on average than in release 1.3 and
+spreads 0.035 ns more. The functional bounds held in both grades.
+
+``make em`` ends open on both grades, every average current within its limit:
+
+.. code-block:: text
+
+   fast clock: 24 nets over 100%, highest clknet_leaf_5_clk_root11996 at 0.907 mA, 227% of 0.40 mA (Via1 1 cut at (1447.68, 829.92))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 28 nets over the average limit in RMS
+   fast clock: 36 nets over 100%, highest clknet_7_22_0_clk_root11775 at 0.880 mA, 220% of 0.40 mA (Via1 1 cut at (1650.24, 988.68))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 43 nets over the average limit in RMS
+
+Of the 24 at 120 MHz, 16 end at a driver's single Via1 cut, six at a 0.2 um Metal2 or Metal3 wire, one at a
+single Via2 cut and one at a two-cut Via1. In the grade 22 of the 36 end at a single Via1 cut, eight at a 0.2 um
+wire, three at a Metal1 wire beside the pin and three at other vias. Every one carries its net's whole charge,
+next to the driver.
+
+Attempts at a bound on the drivers' load
+----------------------------------------
+
+Three attempts were made before the first build. The last stays in the flow behind ``clock_load_bound``,
+which is off.
+
+1. Smaller cells. Each clock driver over 0.6 mA at the fast corner, estimated at the clock tree stage, took
+   the next smaller size, in three rounds (56 drivers). One driver was left over the bound, but the estimated
+   skew rose from 0.87 to 1.60 ns (SRAM lead included), the tree builder's repair brought it back only to
+   1.31 ns, and the slow setup slack at the clock tree stage fell from +0.424 to +0.105 ns.
+2. Split loads. A driver over its bound (0.75 mA trunk, 0.55 mA leaf) got a copy beside it, and the half of its
+   loads furthest along the net moved to the copy (51 drivers). With the tree builder's repair afterwards, 3 of
+   1,214 drivers stayed over the bound, but the slow SRAM lead fell to 0.528 ns (bound 0.6) and the slow
+   register skew rose to 0.214 ns. Without the repair, the routing stage's tie placement left one tie 21.4 um
+   from its register and stopped. On trunk nets the copy does not halve the charge, which is mostly wire, and
+   copies of the first level's cells loaded the root from 0.70 to 1.2 mA.
+3. Split loads on leaves only (11 drivers): the routing stage stopped on a tie cell 10.4 um from its pin.
+
+Seen to fail
+------------
+
+* ``flow/em_check.py`` with every limit scaled by 0.1, on the solves and tables of the first build of the 120 MHz
+  macro, stopped with exit 1 and 18 failures, the first ``EM FAIL: grid Metal1 cell pin at 123.8% of its limit (fast ends VDD)``.
+* With the fast corner's clock pin table missing it stopped with ``EM FAIL: check could not run: cannot read
+  build/scratch/missing.tsv``.
+* With the drivers taken out of that table, no fast-corner clock net could be traced. All 1,134 were taken whole,
+  and 65 nets were over the stand-in against the 25 that the traced check found on that build.
+* The via swap's own checks failed on the way and shaped it. A swap that left a Metal1 patch of the router's
+  unjoined was flagged by the router's check as an open (16 on the first layout), which the rule check alone does
+  not see, and both checks now run in every round. Markers were first matched to vias by position alone, and a
+  mistaken pattern paired each net with the next marker's box, which left 2,980 markers after the last round.
+
+Final DEFs of the second build (SHA-256 of ``final/ambleside_fec.def``, commit ``fbc1a59``): 120 MHz
+``16e87547bb7fe1991ab069c7377cb7f8487925121e9621eecd311dc33c527a6d``, 140 MHz
+``726ad81673ca95ae983edab38916b20e6b590fe1d3a51b4911736d666919bbd7``.
+
+Kit DRC and LVS
+---------------
+
+The kit's KLayout deck ran on the GDS of the first build of the 120 MHz macro, the one with the two-cut vias and
+without the SRAM rule, as ``make trial_drc`` runs it (main rules and density, extra rules left out, 2,307 s on
+four processes). It found the same 8,194 markers as release 1.3, all from the SRAM pins off the grid and the two
+whole-die density rules, and none from a swapped via:
+
+.. code-block:: text
+
+   Violated rules are : {'metal1_pin_Offgrid', 'AFil.g', 'TM2.c'}
+   metal1_pin_Offgrid 8192, AFil.g 1, TM2.c 1
+
+The sign-off's LVS (``signoff run signoff/ambleside_fec.toml --only lvs --out build/signoff/lvs_only -j 4``) passed
+on that GDS, 12 of 12 items in 758 s, and again on the GDS of the second build of each grade, 12 of 12 items
+in 594 s (120 MHz) and 576 s (140 MHz, ``signoff/ambleside_fec_140.toml``), the SRAMs taken as black boxes.
+
+Not checked
+-----------
+
+* The kit's DRC on the second build of either grade. The SRAM rule changes only the spacing of eight leaves and
+  the swap runs as before, but the deck was not run on those GDS files.
+* The grade's register skew against release 1.2, and its worse scan-shift reset recovery, stay open (see above).
+* No full sign-off was run. The router's own rule check and its check for opens passed on every layout of this
+  record, and every stage kept its own checks.
+* The relaxing of clock nets near an edge over capacity was exercised only before the stale markers were found.
+  Neither final build entered it, so it is untested on the layouts of this record. It also counts the SRAM
+  leaves' rule as one it may relax, so it stops early where only such a leaf lies near the edge.
