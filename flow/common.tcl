@@ -251,6 +251,20 @@ proc require_no_antennas {report} {
     }
 }
 
+# Wires of the nets whose pins changed since a signature, taken off for routing again
+proc unroute_changed_nets {before} {
+    set block [ord::get_db_block]
+    set touched 0
+    dict for {name signature} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr touched
+        }
+    }
+    return $touched
+}
+
 # Each signal net's pins and their places, to find the nets that an edit touched
 proc net_signatures {} {
     set signatures {}

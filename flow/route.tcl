@@ -60,19 +60,30 @@ repair_noise_after_hold [holding_resistance $noise_repair_excursion]
 detailed_placement
 place_ties_near
 check_placement -verbose
-set touched 0
-dict for {name signature} [net_signatures] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr touched
-    }
-}
-puts "noise after hold repair: $touched nets to route again"
+puts "noise after hold repair: [unroute_changed_nets $before] nets to route again"
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
+
 source flow/clock_rule.tcl
 if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
+
+# Antennas on the rerouted nets
+# The noise pass routes its nets again after the antenna repair, and the two-cut vias add metal to the clock
+# nets, which took one gate of a trunk past the ratio (201 against 200). Such a net gets its diode here, is
+# routed once more, and has its cuts doubled again.
+if {[check_antennas] > 0} {
+    set before [net_signatures]
+    global_route -start_incremental
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    place_ties_near
+    check_placement -verbose
+    puts "antennas after the noise pass: [unroute_changed_nets $before] nets to route again"
+    global_route -end_incremental
+    global_connect
+    detailed_route {*}$route_layers -output_drc $reports/drc_route_antenna.rpt -verbose 1
+    if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
+}
 global_connect
 require_connected_supplies
 require_clean_route $reports/drc_route.rpt
