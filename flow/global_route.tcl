@@ -32,6 +32,77 @@ proc net_span {net} {
     microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Shallower distribution
+# The earlier stages' repairs grow the distribution into a chain of up to eleven strong buffers behind the
+# multiplexer, each about 0.14 ns, where the coupling adds only 0.05 ns over the whole path. That depth, not
+# the coupling, took the scan-shift recovery below its bound once the clock's mean arrival grew. A buffer fed
+# by another buffer of the distribution is therefore taken out wherever the net that it joins stays within
+# reset_merge_fanout pins and reset_merge_load, the lightest such buffer of each net first.
+proc reset_buffers {} {
+    global block reset_pin_names
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        foreach pin $reset_pin_names {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+            lappend pending [$iterm getNet]
+        }
+    }
+    set seen {}
+    set buffers {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set input [[$driver getInst] findITerm A]
+        lappend buffers [list [$driver getInst] [$input getNet] $net]
+        lappend pending [$input getNet]
+    }
+    return $buffers
+}
+
+proc net_load {net} {
+    get_property [get_nets [$net getName]] capacitance
+}
+
+if {$reset_merge_fanout > 0} {
+    estimate_parasitics -placement
+    set removed 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set buffers [reset_buffers]
+        set fed {}
+        foreach entry $buffers {
+            dict set fed [[lindex $entry 2] getName] 1
+        }
+        set candidates {}
+        foreach entry $buffers {
+            lassign $entry inst input output
+            if {![dict exists $fed [$input getName]] || [$inst isDoNotTouch]} continue
+            set pins [expr {[llength [$input getITerms]] + [llength [$output getITerms]] - 2}]
+            set load [expr {[net_load $input] + [net_load $output]}]
+            if {$pins > $reset_merge_fanout || $load > $reset_merge_load} continue
+            lappend candidates [list $load [$inst getName] [$input getName]]
+        }
+        set joined {}
+        set names {}
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate load name input
+            if {[dict exists $joined $input]} continue
+            dict set joined $input 1
+            lappend names $name
+        }
+        if {![llength $names]} break
+        remove_buffers [get_cells $names]
+        incr removed [llength $names]
+        estimate_parasitics -placement
+    }
+    puts "reset distribution: $removed buffers taken out in $pass passes"
+}
+
 set reset_nets {}
 set reset_drivers {}
 set spaced_nets {}
