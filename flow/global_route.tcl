@@ -177,7 +177,9 @@ puts "reset distribution: [dict size $reset_nets] nets, [dict size $reset_driver
 # bus_segment_length gets repeaters of its own, so that no segment runs further beside the same neighbours.
 # Runs from registers and SRAMs count too, since the strong buffer that the pass below puts beside their
 # driver leaves the run whole. The repair is asked for that wire length with every other net held, the reset
-# distribution too, whose depth sets its recovery. Its repeaters are made strong, as the runs' drivers are.
+# distribution too, whose depth sets its recovery. Its repeaters are made strong, as the runs' drivers are,
+# and kept: left free, the later repairs sized them down to sg13g2_buf_4, whose runs of 90 to 110 fF were the
+# grade's last bus victims.
 set bus_repeater sg13g2_buf_8
 
 proc repeated_run {net} {
@@ -215,6 +217,7 @@ if {$bus_segment_length > 0} {
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         replace_cell [get_cells [$inst getName]] $bus_repeater
+        set_dont_touch [get_cells [$inst getName]]
         incr added
     }
     puts "long repeated runs: $runs over $bus_segment_length um, $added repeaters added"
