@@ -62,6 +62,31 @@ The router writes the markers of an earlier global route into the report of a la
 stage with a route that had no overflow. The markers are now cleared before each route again. Release 1.3's note
 that spacing the reset distribution's long nets overflowed one edge after three releases may have been this.
 
+Reset recovery after the clock rule
+-----------------------------------
+
+With the clock rule merged, the clock's mean arrival under the bound grew to 2.022 ns and the 120 MHz macro's
+shift recovery fell to -0.011 ns on 19 reset pins. Timing the worst path at nominal and doubled coupling on the
+same layout shows where the bound goes: 0.197 ns to the clock's mean arrival and 0.050 ns to the distribution,
+0.032 ns of it on the first three trunk nets (83 to 165 fF nominal). The larger part is the depth. The tree
+stage's repairs had grown the distribution into a chain of eleven ``sg13g2_buf_16`` stages after the
+multiplexer, 0.13 to 0.18 ns each.
+
+.. code-block:: text
+
+   rebuffer6912/X (sg13g2_buf_16)   6 loads   0.141 pF  0.162 ns nominal   0.165 pF  0.176 ns under the bound
+   rebuffer7066/X (sg13g2_buf_16)   2 loads   0.057 pF  0.142 ns nominal   0.070 pF  0.153 ns under the bound
+   rebuffer6910/X (sg13g2_buf_16)   7 loads   0.051 pF  0.141 ns nominal   0.056 pF  0.143 ns under the bound
+
+The global routing stage now takes out every buffer of the distribution that another of its buffers feeds,
+where the joined net stays within 10 pins and 0.12 pF after placement, the lightest of each net first. That
+took out 436 buffers in the 120 MHz macro and 331 in the grade, and the 120 MHz chain has eight stages. The
+nets that it leaves are longer (up to 19 loads and 0.21 pF), and they are spaced and kept as before.
+
+The grade's last bus victims (``net14591``, ``net14622`` and the scan input run ``net13101``) were repeaters of
+the split runs that later repairs had sized down from ``sg13g2_buf_8`` to ``sg13g2_buf_4``. Those repeaters are
+now kept, and the noise passes may still size them up.
+
 Attempts
 --------
 
@@ -124,6 +149,26 @@ Attempts
      - repeaters of the split runs ``sg13g2_buf_16``
      - 4 / 4; hold -0.009, 1,014,279 um2, dropped
      - stopped
+   * - 14
+     - flow of the clock rule's merge, reset distribution made shallower
+     - 3 / 3 + 1 tie net, shift 0 / 0; shift +0.046, setup +0.468, hold +0.057
+     - not run
+   * - 15
+     - as 14, split runs' repeaters kept
+     - 4 / 4, shift 0 / 0; shift +0.043, setup +0.582, hold +0.052; 57,806 cells, 955,024 um2
+     - 9 / 7 + 1 tie net, shift 0 / 0; shift +0.132, setup +0.081, hold +0.047; 58,431 cells, 970,007 um2
+
+Attempts 14 and 15 were built at 4 threads from the merge of the clock rule. Its own build at 8 threads gave
+-0.011 ns (19 ends) and 2 / 1 victims at 120 MHz, and +0.054 ns with 7 / 2 victims (2 / 1 in shift) in the
+grade, with 58,263 and 58,787 cells (971,424 and 983,844 um2, counted the same way, without fill and SRAMs).
+The victims of both do not include the
+clock leaf into an SRAM BIST clock pin, which belongs to the clock rule. The victims moved rather than fell:
+what remains are runs of 80 to 160 fF behind ``sg13g2_buf_8`` and ``sg13g2_inv_8`` with 14 to 56 neighbours
+switching together, and register outputs of 45 to 95 fF, all within 0.01 to 0.06 V of their curves. Against
+the merge's build the shift victims went (the grade's 2 / 1 to 0 / 0), and the functional ones grew. The
+register skew of these builds is 0.151 / 0.058 ns (120 MHz) and 0.148 / 0.050 ns (grade), against 0.133 / 0.055
+and 0.132 / 0.044 ns in the 8-thread build of the merge. The share of the thread count and of the changed
+routes in that was not separated. No EM run was made on these layouts.
 
 Result
 ------
