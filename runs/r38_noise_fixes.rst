@@ -170,6 +170,12 @@ register skew of these builds is 0.151 / 0.058 ns (120 MHz) and 0.148 / 0.050 ns
 and 0.132 / 0.044 ns in the 8-thread build of the merge. The share of the thread count and of the changed
 routes in that was not separated. No EM run was made on these layouts.
 
+The last noise pass leaves those ``sg13g2_buf_8`` and ``sg13g2_inv_8`` runs because its own figure is lower
+than the analysis's. On ``net2999`` (120 MHz) it reads 0.683 kohm from the holding table at 0.65 V and 142 fF
+extracted, 0.097 ns against its 0.12 ns, where the analysis reads 1.0 kohm and 158 fF, 0.158 ns. Taking the
+pass to the analysis's figure was not tried, since at the analysis's own values about 2,450 more buffers and
+inverters lie between 0.075 and 0.12 ns.
+
 Result
 ------
 
