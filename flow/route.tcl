@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 source flow/noise.tcl
+source flow/noise_victims.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 open_stage 8_global_route
@@ -57,6 +58,7 @@ extract_parasitics {*}$extraction
 set before [net_signatures]
 global_route -start_incremental
 repair_noise_after_hold [holding_resistance $noise_repair_excursion]
+if {$noise_victim_share > 0} { repair_noise_victims $noise_victim_share }
 detailed_placement
 place_ties_near
 check_placement -verbose

@@ -185,6 +185,12 @@ set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set bus_segment_length 400.0
 
 # Detailed routing, antennas and fill
+# The routing stage's last noise pass also judges each buffer, inverter and register output by its glitch
+# against its receivers' lowest curve, every neighbour switching at once, and strengthens those at
+# noise_victim_share of the curve or more (0 leaves them). That reading lies 5 to 15% above the crosstalk
+# analysis's, which times the neighbours apart.
+set noise_victim_share 0.95
+set noise_victim_buffer sg13g2_buf_8
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
