@@ -66,6 +66,23 @@ puts "noise after hold repair: [unroute_changed_nets $before] nets to route agai
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
 
+# Noise victims on the rerouted layout
+# Routing the changed nets again moves their neighbours, which left a register output and a size-8 run
+# over their curves in the 140 MHz grade, so the victims are judged once more on the new routes.
+if {$noise_victim_share > 0} {
+    extract_parasitics -for_timing {*}$extraction
+    extract_parasitics {*}$extraction
+    set before [net_signatures]
+    global_route -start_incremental
+    repair_noise_victims $noise_victim_share
+    detailed_placement
+    place_ties_near
+    check_placement -verbose
+    puts "noise victims: [unroute_changed_nets $before] nets to route again"
+    global_route -end_incremental
+    detailed_route {*}$route_layers -output_drc $reports/drc_route_victims.rpt -verbose 1
+}
+
 source flow/clock_rule.tcl
 if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 
