@@ -90,6 +90,28 @@ proc assign_clock_rule {} {
         left at the default rule"
 }
 
+# Drivers of the SRAM clock pins
+# The macro's clock pins take 20% of the supply as a static glitch margin, and a leaf into one behind a
+# size-4 buffer picked up 0.219 V against 0.216 V with its spacing doubled. Such a driver takes at least
+# clock_sram_driver_size, whose lower output resistance holds the net against its neighbours' edges.
+proc size_sram_drivers {size} {
+    set db [ord::get_db]
+    set sized {}
+    foreach net [clock_nets] {
+        if {![drives_macro $net]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] match kind strength]} continue
+        if {$strength >= $size} continue
+        set master [$db findMaster ${kind}_$size]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        lappend sized [$net getName]
+    }
+    puts "SRAM clock drivers: [llength $sized] sized to $size: $sized"
+}
+
 # Where global routing leaves an edge over capacity, the clock nets that cross it give up their extra
 # spacing, a leaf its rule and a trunk net all but its width, and the design is routed again. A trunk net
 # still crossing one in the next round gives up its width too. Where no ruled clock net crosses the edge,
@@ -454,9 +476,32 @@ proc via_swaps {net} {
             if {$double eq "NULL" || ($at_driver && ![cuts_on_pin $driver $double $x $y])} continue
             lappend candidates $double
         }
-        if {[llength $candidates]} { lappend swaps [list $index $via $candidates [list $x $y] $at_driver] }
+        set patches {}
+        if {$at_driver} { set patches [pin_patches $ops $x $y] }
+        if {[llength $candidates]} { lappend swaps [list $index $via $candidates [list $x $y] $at_driver $patches] }
     }
     return [list $ops $swaps]
+}
+
+# Paths of patches alone on Metal1 at a point, as first and last op index
+# The router fills the notch between a single cut's Metal1 and the driver's pin with a patch, which a
+# two-cut via may no longer touch, and its check then reports the patch as loose. The two-cut via's Metal1
+# lies on the pin, so a patch that it does not touch goes with the swap.
+proc pin_patches {ops x y} {
+    set found {}
+    set count [llength $ops]
+    for {set index 0} {$index + 2 < $count} {incr index} {
+        set item [lindex $ops $index]
+        if {[dict get $item op] != 0 || [[dict get $item layer] getName] ne "Metal1"} continue
+        set point [lindex $ops [expr {$index + 1}]]
+        if {[dict get $point op] != 4 || [dict get $point point] ne [list $x $y]} continue
+        set last [expr {$index + 1}]
+        while {$last + 1 < $count && [dict get [lindex $ops [expr {$last + 1}]] op] == 8} { incr last }
+        if {$last == $index + 1} continue
+        if {$last + 1 < $count && [dict get [lindex $ops [expr {$last + 1}]] op] != 0} continue
+        lappend found [list $index $last]
+    }
+    return $found
 }
 
 proc swap_clock_vias {report} {
@@ -493,6 +538,52 @@ proc swap_clock_vias {report} {
     if {$markers} {
         error "two-cut vias: $markers markers of the rule check remain, see $report"
     }
+
+    # Driver pins once more
+    # A driver's via goes back to its single cut after two flagged rounds, often beside swaps that went back
+    # later, and that cut carries the net's whole charge. So every driver via left single is tried again on
+    # the settled layout, and if a marker is still left after the last round, the settled layout is restored.
+    set settled $state
+    set retried 0
+    dict for {name entry} $state {
+        lassign $entry ops swaps choices
+        set position 0
+        foreach swap $swaps choice $choices {
+            if {[lindex $swap 4] && $choice >= [llength [lindex $swap 2]]} {
+                lset choices $position 0
+                incr retried
+            }
+            incr position
+        }
+        dict set state $name [list $ops $swaps $choices]
+    }
+    set rounds [expr {$retried ? 4 : 0}]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        dict for {name entry} $state {
+            lassign $entry ops swaps choices
+            write_wire_ops [$block findNet $name] [chosen_ops $ops $swaps $choices]
+        }
+        lassign [flagged_vias $state $report 0] markers flagged
+        puts "two-cut vias: driver pins again, round $round, $markers markers, [expr {[llength $flagged] / 2}] swapped vias near one"
+        if {!$markers || $round == $rounds} break
+        foreach {name position} $flagged {
+            lassign [dict get $state $name] ops swaps choices
+            lset choices $position [expr {$round == $rounds - 1 ? 99 : [lindex $choices $position] + 1}]
+            dict set state $name [list $ops $swaps $choices]
+        }
+    }
+    if {$markers} {
+        set state $settled
+        dict for {name entry} $state {
+            lassign $entry ops swaps choices
+            write_wire_ops [$block findNet $name] [chosen_ops $ops $swaps $choices]
+        }
+        lassign [flagged_vias $state $report 0] markers flagged
+        puts "two-cut vias: driver pins again left markers, settled layout restored with $markers markers"
+        if {$markers} {
+            error "two-cut vias: $markers markers of the rule check remain, see $report"
+        }
+    }
     set kept 0
     set pins 0
     dict for {name entry} $state {
@@ -511,13 +602,34 @@ proc swap_clock_vias {report} {
     puts "two-cut vias: $kept of $tried single cuts on clock nets swapped, $pins of them on the pins of $drivers clock drivers"
 }
 
+# Whether a patch path's rectangles touch the Metal1 of a via at the same point
+proc patch_touches {ops range via} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
+        foreach item [lrange $ops {*}$range] {
+            if {[dict get $item op] != 8} continue
+            lassign [dict get $item rect] x0 y0 x1 y1
+            if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc chosen_ops {ops swaps choices} {
     set new $ops
+    set dropped {}
     foreach swap $swaps choice $choices {
-        lassign $swap index via candidates
+        lassign $swap index via candidates point at_driver patches
         if {$choice < [llength $candidates]} {
-            lset new $index [dict replace [lindex $ops $index] via [lindex $candidates $choice]]
+            set double [lindex $candidates $choice]
+            lset new $index [dict replace [lindex $ops $index] via $double]
+            foreach range $patches {
+                if {![patch_touches $ops $range $double]} { lappend dropped $range }
+            }
         }
+    }
+    foreach range [lsort -integer -decreasing -index 0 -unique $dropped] {
+        set new [lreplace $new {*}$range]
     }
     return $new
 }

@@ -50,6 +50,9 @@ if {$clock_load_bound} {
     estimate_parasitics -placement
     bound_clock_loads fast 3
 }
+if {$clock_sram_driver_size} {
+    size_sram_drivers $clock_sram_driver_size
+}
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1

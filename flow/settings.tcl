@@ -145,7 +145,7 @@ set hold_margin 0.1
 # Clock tree rule
 # Trunk nets, the root and the levels with at least clock_trunk_sinks registers below them, take twice the
 # width and spacing. Leaf nets that span more than clock_leaf_span um take twice the spacing on Metal4 and
-# Metal5, where they run beside the data buses, and every leaf into an SRAM clock pin twice the spacing on
+# Metal5, where they run beside the data buses, and every leaf into an SRAM clock pin three times the spacing on
 # Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's
 # output pin is measured against clock_pin_rms mA RMS at the fast corner, below the average limit of the
 # wire that leaves it, 0.8 mA at the trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um, and with
@@ -157,12 +157,15 @@ set clock_rule 1
 set clock_trunk_rule {-width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}}
 set clock_trunk_sinks 64
 set clock_leaf_rule {-spacing {Metal4:Metal5 *2}}
-set clock_sram_rule {-spacing {Metal2:Metal5 *2}}
+set clock_sram_rule {-spacing {Metal2:Metal5 *3}}
 set clock_leaf_span 60.0
 set clock_pin_rms {trunk 0.75 leaf 0.55}
 set clock_load_bound 0
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
+# Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
+# Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
+set clock_sram_driver_size 0
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
