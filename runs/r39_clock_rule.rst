@@ -199,3 +199,125 @@ Not checked
 * The relaxing of clock nets near an edge over capacity was exercised only before the stale markers were found.
   Neither final build entered it, so it is untested on the layouts of this record. It also counts the SRAM
   leaves' rule as one it may relax, so it stops early where only such a leaf lies near the edge.
+
+Second round on the merged flow
+-------------------------------
+
+With the noise fixes merged, the clock nets over the stand-in still ended at the drivers, and a leaf into an SRAM
+clock pin of the 120 MHz macro (``clknet_leaf_1`` into ``A_BIST_CLK`` of ``u_post2``) picked up 0.219 V against
+the macro's 0.216 V. We read the driver pins of the 120 MHz layout after the swap. Of 1,163 drivers, 613 had a
+two-cut via on the pin, 196 had a candidate that had gone back to its single cut, 265 had none that fits the pin
+and 89 had no Via1 on the pin at all. The heavy buf_16 drivers were nearly all in the second group. We swapped
+six of them by hand on the final layout and ran the router's checks, and each gave one marker, a loose patch: the router fills the
+notch between the single cut's Metal1 and the pin finger with a small patch, which the narrower Metal1 of a
+two-cut via no longer touches.
+
+* Driver pins: a patch on Metal1 alone at the via's point that the chosen two-cut via does not touch goes with
+  the swap, and after the swap has settled every driver via left single is tried once more, in up to four
+  rounds. If a marker is left, the settled layout is restored. This took the drivers with two cuts from 613 to
+  651 of 1,210 in the 120 MHz macro (674 in the build with the sized SRAM drivers below), and to 617 of 1,241 in the grade.
+* SRAM clock leaves at three times the spacing on Metal2 to Metal5, instead of twice.
+* Sizing every SRAM clock driver to at least 8 was tried first, and is left in behind
+  ``clock_sram_driver_size``, which is 0. It sized five drivers after the tree was built and spread the SRAM
+  pins to 0.096 ns (120 MHz) and 0.093 ns (grade) at the slow corner, over 1.2's 0.082 and 0.069 ns by more
+  than 10%.
+
+.. code-block:: text
+
+   two-cut vias: round 7, 0 markers, 0 swapped vias near one
+   two-cut vias: driver pins again, round 0, 200 markers, 182 swapped vias near one
+   two-cut vias: driver pins again, round 1, 12 markers, 9 swapped vias near one
+   two-cut vias: driver pins again, round 2, 0 markers, 0 swapped vias near one
+   two-cut vias: 12649 of 13696 single cuts on clock nets swapped, 651 of them on the pins of 1210 clock drivers
+
+Both grades were built from commit ``5e7157f`` at 4 threads from the clock tree stage on (``make final``), then
+``make views``, ``make clock_report``, the sign-off's power check in its own folder (``signoff run ... --only power
+--out build/signoff/power_only``, given to ``make em`` as ``SIGNOFF_OUT``), ``make em`` and ``make crosstalk``.
+
+.. list-table:: Merged flow (main ``65aff30``, its own build) against this round (``5e7157f``)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 65aff30
+     - 120 MHz, 5e7157f
+     - 140 MHz, 65aff30
+     - 140 MHz, 5e7157f
+   * - Register skew, slow / fast
+     - 0.133 / 0.055 ns
+     - 0.130 / 0.053 ns
+     - 0.132 / 0.044 ns
+     - 0.144 / 0.048 ns
+   * - Insertion to the registers, mean, slow / fast
+     - 1.595 / 0.685 ns
+     - 1.594 / 0.685 ns
+     - 1.621 / 0.700 ns
+     - 1.621 / 0.699 ns
+   * - Skew over the SRAM clock pins, slow / fast
+     - 0.076 / 0.024 ns
+     - 0.071 / 0.022 ns
+     - 0.066 / 0.027 ns
+     - 0.069 / 0.027 ns
+   * - Crosstalk bound, setup func / hold / setup shift
+     - +0.374 / +0.064 / -0.011 ns (19)
+     - +0.356 / +0.064 / -0.010 ns (20)
+     - +0.137 / +0.038 / +0.054 ns
+     - +0.170 / +0.044 / +0.072 ns
+   * - Worst glitch into an SRAM clock pin, slow corner
+     - 0.219 V (curve 0.216 V)
+     - 0.158 V (curve 0.216 V)
+     - under the curve
+     - 0.058 V (curve 0.216 V)
+   * - Clock nets over the average limit in RMS, slow / fast
+     - not run
+     - 0 / 18, up to 158%
+     - not run
+     - 0 / 29, up to 178%
+   * - Worst clock net average current, worst grid element
+     - not run
+     - 15.0%, 11.8%
+     - not run
+     - 13.8%, 16.6%
+
+The figures of ``65aff30`` are those of its own build at 8 threads. ``clknet_leaf_1`` into ``A_BIST_CLK`` of
+``u_post2`` now has 0.059 V at the slow corner, 27% of its curve, and the highest into any SRAM clock pin is 0.158
+V (73%), on ``u_post1``. The 120 MHz macro keeps every clock figure within 10% of release 1.2 (register skew
+0.175 / 0.067 ns, insertion 1.556 / 0.684 ns, SRAM skew 0.082 / 0.042 ns). The grade does not: its register
+skew at the slow corner is 0.144 ns against 1.2's 0.122 ns (18% over), where the merged flow had 0.132 ns and
+the build with the sized SRAM drivers (twice the spacing) also 0.132 ns. The SRAM leaves' wider spacing moved
+routes in the grade. The latest registers are read data of the posterior and edge memories
+(``u_posterior_mem.rdata[214]`` to ``[222]``, ``u_edge_mem.bist_rdata[153]``), 1.689 to 1.709 ns at the slow
+corner behind the sg13g2_buf_2 drivers of ``clknet_leaf_292`` to ``294``, and the earliest 1.565 ns, behind
+``clknet_leaf_145`` and the sg13g2_inv_16 of ``clknet_leaf_21__00556_``. Sizing those three leaf drivers up
+is the next step, not tried in this round.
+
+``make crosstalk`` fails on the 120 MHz macro on the scan-shift reset recovery (-0.010 ns on 20 endpoints) and
+on three data victims at the slow corner and two at the fast, and ends open on the grade with data victims alone,
+among them 0.218 V on ``net10285`` into a tied ``A_BIST_BM`` pin of ``u_post0`` (curve 0.216 V). Neither grade
+has a clock victim.
+
+``make em`` on the 120 MHz macro:
+
+.. code-block:: text
+
+   slow clock: 0 nets over 100%, highest clknet_2_1__f_clk_root11996 at 0.553 mA, 92% of 0.60 mA (Metal2 0.20 um at (855.84, 935.76))
+   fast clock: 18 nets over 100%, highest clknet_2_1__f_clk_root11996 at 0.948 mA, 158% of 0.60 mA (Metal2 0.20 um at (855.84, 935.76))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 18 nets over the average limit in RMS
+
+Of the 18, nine now end at a 0.2 um Metal2 or Metal3 wire on the driver's via, seven at a single Via1 cut and two
+at a two-cut Via1 that carries more than 0.8 mA (``clknet_7_13_0`` at 0.943 mA, ``clknet_2_2__f``). The 0.2 um
+wires are trunk nets, whose rule asks for 0.4 um; the router narrows a ruled wire to the default width where it
+meets a pin, so the short piece next to the driver's two cuts is now the weakest element. The single cuts are
+mostly sg13g2_inv_16 drivers whose access point lies on the 0.585 um finger at the bottom of the pin, where two
+cuts 0.41 um apart do not fit in either direction. In the grade 29 nets are over at the fast corner, up to 178%
+(``clknet_4_2_0__00557_``, 0.711 mA through a single Via1 cut), and none at the slow corner. Of the 20 that the
+report lists, 12 end at a 0.2 um Metal2 or Metal3 wire, six at a single Via1 cut, one at a two-cut Via1 and one at
+Metal1 beside the pin.
+
+Not done in this round, each with its cause above: widening the narrowed piece at each driver of a trunk net
+(checked by the same rounds as the swap), a two-cut via placed beside an access point where none fits on it, and a
+load bound on the two nets over 0.8 mA. The grade's register skew is over its bound again.
+
+Not checked in this round: the kit's DRC and the sign-off's LVS on these layouts. Dropping the router's patch
+changes Metal1 beside the driver pins, which the router's rule check and its check for opens passed in every
+round, but the kit's deck did not see it. The restore after the second swap rounds, for a marker that they leave,
+was not entered in any build, so it is untested.
