@@ -184,13 +184,15 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--bound", type=float, help="largest tie to pin distance in um, else tie_reach")
-    parser.add_argument("--sram-bound", type=float, help="the same for SRAM inputs, else sram_tie_reach")
+    parser.add_argument("--sram-bound", type=float, help="the same for SRAM inputs, else tie_reach")
+    parser.add_argument("--open", action="append", default=[], choices=["sram-far"],
+                        help="kinds of fault that are listed as open, ending with exit status 3 if no other is found")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     settings = open(args.settings).read()
     bound = args.bound if args.bound is not None else float(tcl_setting(settings, "tie_reach"))
-    sram_bound = args.sram_bound if args.sram_bound is not None else float(tcl_setting(settings, "sram_tie_reach"))
+    sram_bound = args.sram_bound if args.sram_bound is not None else bound
     cells = liberty_cells(args.liberty)
     ties, repeaters, asynchronous = cell_roles(cells)
     if not ties or not asynchronous:
@@ -280,7 +282,7 @@ def main():
 
     # Tied SRAM inputs: every pin of a macro without a Liberty cell whose net a tie cell holds
     sram_rows = []
-    for net, pins in sorted(nets.items()) if sram_bound > 0 else ():
+    for net, pins in sorted(nets.items()):
         macro_pins = [(instance, pin) for instance, pin in pins
                       if instance != "PIN" and components[instance][0] not in cells]
         if not macro_pins:
@@ -303,7 +305,7 @@ def main():
                 faults.append(("shared", distance, f"{name} shares {net} of {tie} with {len(others)} more pins, "
                                                    f"such as {others[0]}"))
             if distance > sram_bound:
-                faults.append(("far", distance, f"{name} lies {distance:.1f} um from {tie}"))
+                faults.append(("sram-far", distance, f"{name} lies {distance:.1f} um from {tie}"))
     sram_rows.sort(key=lambda row: -row[0])
 
     if not checked:
@@ -322,13 +324,10 @@ def main():
     lines.append("ties: worst pins (distance um, pin, tie cell, net, buffers, other pins, wire of the net um)")
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in rows[:10]]
-    if sram_bound <= 0:
-        lines.append("ties: tied SRAM inputs not checked, since sram_tie_reach is 0")
-    else:
-        lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
-                     + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
-                        f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
-                        f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
+    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
+                 + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
+                    f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
+                    f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in sram_rows[:5]]
     kinds = defaultdict(int)
@@ -337,14 +336,18 @@ def main():
     if faults:
         lines.append("ties: faults " + ", ".join(f"{kinds[kind]} {text}" for kind, text in (
             ("buffered", "behind buffers"), ("shared", "on a shared tie net"), ("far", "beyond the bound"),
+            ("sram-far", "SRAM inputs beyond the bound"),
             ("asserted", "held asserted"), ("open", "on no net"), ("none", "with nothing found")) if kinds[kind]))
     lines += [f"ties: {message}" for _, _, message in faults[:20]]
-    lines.append(f"ties: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    closed = [fault for fault in faults if fault[0] not in args.open]
+    verdict = "FAIL" if closed else "OPEN" if faults else "PASS"
+    lines.append(f"ties: {verdict}, {len(faults)} faults" + (f", every one of a kind named open: {' '.join(args.open)}"
+                                                             if verdict == "OPEN" else ""))
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    sys.exit(1 if faults else 0)
+    sys.exit(1 if closed else 3 if faults else 0)
 
 
 if __name__ == "__main__":
