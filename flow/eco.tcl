@@ -73,6 +73,13 @@ foreach name $crowded {
     incr touched
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $crowded] nets with crowded junctions, $touched nets to route again"
+
+# The routing stage's two-cut vias are not made again here, so a clock net may not be routed again
+foreach net [$block getNets] {
+    if {$clock_two_cut_vias && [$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        error "eco: clock net [$net getName] would be routed again with single cuts"
+    }
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $reports/drc_eco.rpt -verbose 1
