@@ -393,7 +393,7 @@ longer stops at 5 ns, where their curves were not yet flat. At 20 ns they are, w
 r37). A transient that ngspice stops for a too small time step, which the trapezoidal rule can meet on a flop's
 internal node held near its switching point by a long glitch, runs once more with Gear integration and a tenth of
 the step, and a second stop fails the run. ``make noise_tables_check`` checks that the tables cover every cell and
-pin of the Liberty, simulates a sample of five cells again (within 2 mV of each curve and 1% of each resistance),
+pin of the Liberty, simulates a sample of nine cells again (within 2 mV of each curve and 1% of each resistance),
 and simulates the same sample at the geometric midpoints of the width grid, where the curves must lie at or above
 the analysis's reading.
 
@@ -442,24 +442,35 @@ would read high, since most curves are convex there (design review R47). For exa
 1.026 V at 35 ps in simulation (fast corner, falling glitch), where a line between 0.02 and 0.05 ns reads 1.056 V,
 one between 0.03 and 0.05 ns still 1.032 V, and the lower grid value 0.918 V. A curve that runs one way between two
 grid widths never lies below the lower of their values, and a few curves rise with width over part of the grid (the
-three-state inverters' data inputs below 0.1 ns), so the lower value is taken rather than always the wider one's.
-``make noise_tables_check`` simulates its sample cells at the grid's midpoints to confirm it. The SRAMs have no
-netlist, so their pins keep a static margin of 20% of the supply. A passive pin (the antenna diode) cannot fail,
-and a pin missing from the table fails the check. Output ports lead to receivers outside the block and are not
-judged here.
+three-state inverters' data inputs below 0.1 ns), so the lower value is taken rather than always the wider one's. A
+few curves also dip between two short grid widths, below both values, by up to 3 mV where it was simulated
+(``sg13g2_inv_4`` A at the slow corner reads 0.512 V at 24.5 ps from its 0.513 and 0.512 V grid values and takes
+0.509 V). Between grid widths the reading is therefore lowered by 6 mV. ``make noise_tables_check`` simulates its
+sample cells at the grid's midpoints to confirm it. The sample holds the cells in which such dips were found
+(``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_nor2b_2``, ``sg13g2_einvn_4``) besides the five of every kind. The
+SRAMs have no netlist, so their pins keep a static margin of 20% of the supply. A passive pin (the antenna diode)
+cannot fail, and a pin missing from the table fails the check. Output ports lead to receivers outside the block and
+are not judged here.
 
 A glitch into a clock or asynchronous pin is judged with every switching aggressor at once, at any time of the
 cycle. These pins are the Liberty's clock, clear and preset pins, the table's ``clock`` and ``async`` kinds, and
-every load of a net that the timer counts in the clock network. A buffer, inverter or delay gate on the way to such
-pins is judged the same way (design review R48). The analysis follows each repeater forward through any further
-repeaters to the pins it serves, and one that reaches a clock or asynchronous pin is judged at any time, as
-``combinational to async`` or ``to clock`` in the report. Its own curve decides, because a glitch under it moves
-the repeater's output by less than the table's failure threshold of 20% of the supply, and every clock and
-asynchronous curve of the table lies above that. Were a pin behind the chain to take less, its lowest curve would
-be used instead. On the release 1.3 layouts 296 (120 MHz) and 238 (140 MHz) victims outside the clock tree
-reach asynchronous pins this way at the slow corner, mostly the reset distribution between its buffers.
-``net6917``, for one, drives ``rebuffer7028`` (``sg13g2_buf_16``), which drives the ``RESET_B`` pins of
-``u_llr.llr_table[48..93]``.
+every load of a net that the timer counts in the clock network. A combinational input on the way to such pins is
+judged the same way (design review R48). The analysis follows each combinational cell forward to the pins it serves,
+through every further cell that passes the glitch under the mode's constants, and an input that reaches a clock or
+asynchronous pin is judged at any time, as ``combinational to async`` or ``to clock`` in the report. Buffers,
+inverters and delay gates always pass. A multiplexer passes only the data input that its constant select picks, and
+an AND or OR gate is blocked by a controlling constant on another input. Any other gate is taken to pass, and no
+gate passes when its output is itself a constant. The scan-mode reset multiplexers are the case that matters: every
+functional ``RESET_B`` pin lies behind ``_32797_`` or ``_40503_`` (``sg13g2_mux2_2``), whose select follows
+``scan_mode``. In the functional mode both select their ``A0`` input, so the synchronizer outputs
+``u_reset_sync.stage2`` and ``u_reset_sync.test_stage2`` and the repeater output ``net9120`` between them are judged
+at any time. In shift both select the held ``rst_n`` side, so no glitch on those nets passes them. The input's own
+curve decides, because a glitch under it moves the cell's output by less than the table's failure threshold of 20%
+of the supply, and every clock and asynchronous curve of the table lies above that. Were a pin behind the chain to
+take less, its lowest curve would be used instead. On the release 1.3 layouts 296 (120 MHz) and 238 (140 MHz)
+victims outside the clock tree reach asynchronous pins this way at the slow corner, mostly the reset distribution
+between its buffers. ``net6917``, for one, drives ``rebuffer7028`` (``sg13g2_buf_16``), which drives the ``RESET_B``
+pins of ``u_llr.llr_table[48..93]``.
 
 Into data, aggressors switch together only where their timing windows meet. The functional sessions write each
 driver's window, from its earliest arrival with the coupling at zero to its latest with every coupling counted
@@ -486,14 +497,16 @@ that count in shift are judged there:
 * the scan inputs and scan enables of the registers and clock gates (``SCD``, ``SCE``), with the windows of the
   shift mode,
 * every clock and asynchronous pin, at any time,
-* the repeaters that lead to either, as above.
+* the repeaters and gates that lead to either, as above.
 
 The functional data pins are left out in shift. These are the registers' ``D`` inputs, the clock gates' ``GATE``
 inputs, the SRAMs' inputs other than their clocks, and every combinational input that leads only to them. With
-``scan_en`` high each register loads ``SCD`` and never ``D``, ``scan_mode`` holds every clock gate open whatever
-its ``GATE`` input does, and what the memories hold or read is not part of the shift. Every ``SCD`` pin of both
-grades is driven by a register, a buffer, an inverter, a delay gate or a spare register's tie cell, so no scan path
-runs through other logic that the shift mode would miss.
+``scan_en`` high each register loads ``SCD`` and never ``D``, ``scan_mode`` holds every clock gate open whatever its
+``GATE`` input does, and what the memories hold or read is not part of the shift. Every ``SCD`` pin of both grades
+is driven by a register, a buffer, an inverter, a delay gate or a spare register's tie cell, so no scan path runs
+through other logic that the shift mode would miss. The other way round, the functional mode leaves out every
+``SCD`` pin whose register's ``SCE`` is a constant 0 there (5,951 pins at the slow corner of the 120 MHz layout read
+in run r37). Those pins are judged in shift alone.
 
 The check fails on any such glitch. Glitches into clock or asynchronous pins in either mode, glitches into data in
 the functional mode and glitches into the scan pins in the shift mode are three kinds of miss

@@ -541,6 +541,9 @@ HOLDING_HEADER = ["corner", "cell", "pin", "level", "excursion", "resistance"]
 PIN_KINDS = ("combinational", "flop_data", "clock", "async", "passive")
 SRAM = re.compile(r"^RM_IHPSG13_")
 
+# Largest dip of a curve below both grid values around it, 3 mV on the cells simulated at the midpoints, with room
+BETWEEN_GRID = 0.006
+
 
 def read_table(path, header):
     if not path.exists():
@@ -593,14 +596,15 @@ class Immunity:
         """The curve at a width: the lower of the two grid values around it, and the end values beyond the grid.
 
         A line between grid widths reads high where the curve bends between them (design review R47), while
-        a curve that runs one way between two grid widths never lies below the lower of their values."""
+        a curve that runs one way between two grid widths never lies below the lower of their values. A few
+        curves dip a little below both between short widths, so the reading there is lowered by a margin."""
         curve = self.curves[key]
         position = math.log(width) if width > 0 else -math.inf
         if position <= curve[0][0] + 1e-9:
             return curve[0][1]
         for (_, low), (right, high) in zip(curve, curve[1:]):
             if position <= right + 1e-9:
-                return high if position >= right - 1e-9 else min(low, high)
+                return high if position >= right - 1e-9 else min(low, high) - BETWEEN_GRID
         return curve[-1][1]
 
     def lowest(self, key, width):
@@ -778,7 +782,7 @@ class Noise:
             self.capacitance.update(library.capacitance)
             self.sensitive.update(library.sensitive)
             self.slopes.update(library.resistance)
-        self.missing, self.chains = {}, {}
+        self.missing, self.chains, self.scan_held = {}, {}, set()
 
     def victim(self, net):
         """The victim's capacitance, wire resistance, holding tables and Liberty slope at each level it can hold."""
@@ -819,13 +823,58 @@ class Noise:
     def sensitive_pin(self, cell, pin, kind, clock):
         return clock or kind in ("clock", "async") or (cell, bit_free(pin)) in self.sensitive
 
-    def served(self, instance):
-        """Pins that a repeater serves through any further repeaters and inverters: the clock and asynchronous
-        ones, and the scan pins in the shift mode, each as (cell, pin, kind, whether the chain inverts)."""
+    def held(self, instance, pin):
+        net = self.parasitics.pins.get(instance, {}).get(pin)
+        return None if net is None else self.states.get(net, (None, False))[0]
+
+    def passes(self, instance, pin):
+        """Whether a glitch at a combinational input reaches the output under the mode's constants, as the set of
+        its possible inversions (empty if blocked). Gates of other functions are taken to pass both ways."""
+        cell = self.parasitics.cells[instance]
+        if REPEATER.match(cell):
+            return {"_inv_" in cell}
+        outputs = self.parasitics.outputs.get(instance, [])
+        if not outputs or all(self.states.get(net, (None, False))[0] is not None for net in outputs):
+            return set()
+        family = cell[len("sg13g2_"):].rsplit("_", 1)[0]
+        others = [name for name in self.parasitics.pins[instance] if name != pin
+                  and self.parasitics.driver.get(self.parasitics.pins[instance][name]) != (instance, name)]
+
+        # Multiplexers by their select constants, as the scan-mode reset multiplexers
+        if family in ("mux2", "mux4"):
+            if pin.startswith("S"):
+                data = {self.held(instance, name) for name in others if name.startswith("A")}
+                return set() if len(data) == 1 and None not in data else {False, True}
+            index = int(pin[1:])
+            for bit, name in enumerate(("S0", "S1") if family == "mux4" else ("S",)):
+                select = self.held(instance, name)
+                if select is not None and select != (index >> bit) & 1:
+                    return set()
+            return {False}
+
+        # Simple gates, blocked by a controlling constant on another input
+        simple = re.match(r"^(n?)(and|or)\d+(b?)$", family)
+        if simple:
+            controlling = 0 if simple.group(2) == "and" else 1
+            for name in others:
+                value = self.held(instance, name)
+                if value is not None and value ^ name.endswith("_N") == controlling:
+                    return set()
+            return {bool(simple.group(1)) != pin.endswith("_N")}
+        return {False, True}
+
+    def through(self, instance, pin):
+        """Clock, asynchronous and (in shift) scan pins that a glitch at this input reaches, each as (cell, pin,
+        kind, whether the path inverts)."""
+        return {(end, name, sort, flipped != inverted)
+                for inverted in self.passes(instance, pin) for end, name, sort, flipped in self.beyond(instance)}
+
+    def beyond(self, instance):
+        """Pins that a combinational cell's output serves through any further combinational cells that pass it
+        under the mode's constants. Not only repeaters: the scan-mode multiplexers sit in the reset's path."""
         if instance in self.chains:
             return self.chains[instance]
         self.chains[instance] = set()
-        inverting = "_inv_" in self.parasitics.cells[instance]
         found = set()
         for net in self.parasitics.outputs.get(instance, []):
             clock = self.states.get(net, (None, False))[1]
@@ -837,18 +886,20 @@ class Noise:
                 if kind in (None, "passive"):
                     continue
                 if kind == "combinational" and REPEATER.match(cell):
-                    found |= {(end, name, sort, flipped != inverting)
-                              for end, name, sort, flipped in self.served(load)}
+                    found |= self.through(load, pin)
                 elif self.sensitive_pin(cell, pin, kind, clock):
-                    found.add((cell, pin, "clock" if clock or kind == "clock" else "async", inverting))
+                    found.add((cell, pin, "clock" if clock or kind == "clock" else "async", False))
+                elif kind == "combinational":
+                    found |= self.through(load, pin)
                 elif self.mode == "shift" and pin in SCAN_PINS and kind == "flop_data":
-                    found.add((cell, pin, "scan", inverting))
+                    found.add((cell, pin, "scan", False))
         self.chains[instance] = found
         return found
 
     def receivers(self, net, clock):
-        """Load pins judged in this mode. A repeater whose chain reaches clock or asynchronous pins is judged at
-        any time, as those pins are (design review R48)."""
+        """Load pins judged in this mode. A combinational input whose path reaches clock or asynchronous pins is
+        judged at any time, as those pins are (design review R48). In the functional mode a scan input whose
+        register's SCE is held at 0 is left out, and judged in shift."""
         found = []
         for instance, pin in self.parasitics.loads[net]:
             if pin is None:
@@ -860,7 +911,11 @@ class Noise:
                 continue
             if kind == "passive":
                 continue
-            served = self.served(instance) if kind == "combinational" and REPEATER.match(cell) else set()
+            if self.mode == "func" and kind == "flop_data" and bit_free(pin) == "SCD" and \
+                    self.held(instance, "SCE") == 0:
+                self.scan_held.add(f"{instance}/{pin}")
+                continue
+            served = self.through(instance, pin) if kind == "combinational" else set()
             behind = sorted(entry for entry in served if entry[2] != "scan")
             anytime = self.sensitive_pin(cell, pin, kind, clock) or bool(behind)
             label = kind
@@ -1120,9 +1175,11 @@ def noise_report(analyses, arguments):
             + (" (those into scan, clock and asynchronous pins)" if noise.mode == "shift" else "") +
             f", {constant} of them constant in this mode"
             + (f", and {len(unheld)} more not analysed for want of a holding row" if unheld else "") +
-            f". {behind} outside the clock tree reach clock or asynchronous pins through repeaters and are judged "
-            f"at any time"
-            f". {len(failing[view])} failing"
+            f". {behind} outside the clock tree reach clock or asynchronous pins through repeaters or gates and are "
+            f"judged at any time"
+            + (f". {len(noise.scan_held)} SCD pins left out, their SCE held at 0 (judged in shift)"
+               if noise.scan_held else "")
+            + f". {len(failing[view])} failing"
             + (" (" + ", ".join(f"{reasons[reason]} {reason}" for reason in FAILING if reason in reasons) + ")"
                if failing[view] else "")
             + f". Over a curve with every aggressor at once: {over}. "
