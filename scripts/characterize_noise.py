@@ -52,7 +52,8 @@ FIRST_STEP = 0.008
 EXCURSIONS = tuple(round(0.05 * step, 2) for step in range(1, 17))
 SWEEP_STEP = 0.005
 HOLDING_ONLY = False
-SAMPLE = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_dfrbpq_1", "sg13g2_tiehi", "sg13g2_buf_16")
+SAMPLE = ("sg13g2_inv_1", "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_nand2_1", "sg13g2_nor2b_2", "sg13g2_einvn_4",
+          "sg13g2_dfrbpq_1", "sg13g2_tiehi", "sg13g2_buf_16")
 
 # Set from the Liberty: output load in pF, failure threshold as a share of the supply
 LOAD = 0.0
