@@ -158,8 +158,73 @@ Seen to fail
   pins, raised 100 times, none of them failed, because those nets are short (0.4 to 5.3 fF of wire, at most six
   neighbours) and reached at most 0.89 of a curve even so.
 
+Second reading: gates before the reset pins, scan inputs and the grid margin
+---------------------------------------------------------------------------
+
+Every functional ``RESET_B`` pin lies behind one of the scan-mode reset multiplexers ``_32797_`` and ``_40503_``
+(``sg13g2_mux2_2``). The analysis followed buffers, inverters and delay gates only, so it stopped there, and the
+synchronizer outputs before them (``u_reset_sync.stage2``, ``net9120``, ``u_reset_sync.test_stage2``) were judged
+as data inside capture windows. It now follows every combinational cell that passes a glitch under the mode's
+constants. In the functional mode ``scan_mode`` holds both selects at 0, so ``A0`` passes. Two smaller changes
+went in with it. The functional mode leaves out ``SCD`` pins whose ``SCE`` is held at 0, since they are judged in
+shift. Between grid widths the curves are read 6 mV below the lower grid value, because ``sg13g2_inv_2``,
+``sg13g2_inv_4``, ``sg13g2_nor2b_2`` and ``sg13g2_einvn_4`` dip there by up to 3 mV below both grid values. Those
+four cells joined the sample of ``make noise_tables_check``.
+
+The layouts are the integrated builds of both grades at main 65aff30, with their final databases and hand-off SPEFs
+copied into a build folder of their own. ``make crosstalk`` ran on each with its layout stages held, at two
+threads. The analysis before the change is the committed one run on the same timing reports.
+
+.. list-table:: Failing glitch victims, slow func / slow shift / fast func / fast shift
+   :header-rows: 1
+
+   * - Layout
+     - Before
+     - After
+   * - 120 MHz
+     - 3 / 1 / 1 / 0
+     - 3 / 1 / 1 / 0
+   * - 140 MHz
+     - 7 / 2 / 2 / 1
+     - 5 / 2 / 3 / 1
+   * - 120 MHz, victims judged at any time outside the clock tree (slow func)
+     - 231
+     - 238
+   * - 140 MHz, the same
+     - 182
+     - 191
+
+At 120 MHz the victims are the same before and after: ``net14562`` and ``net14626`` into repeaters (hold, up to
+1.031 times over) and the SRAM clock leaf ``clknet_leaf_1_clk_root11996`` (0.219 V into ``A_BIST_CLK`` against
+0.216 V, both modes). In the grade, three functional victims went because their only failing pin was an ``SCD``
+held by ``SCE`` at 0: ``net13101`` (slow and fast), ``u_posterior_mem.rdata[28]`` and
+``u_lane[28].u_node.posterior_out[2]``. ``net13101`` and ``posterior_out[2]`` still fail in shift, where they
+belong. The margin added three victims, each within 1% of its curve: ``net14970`` (slow, setup, 1.002),
+``net14573`` and ``net11437`` (fast, hold, 1.008 and 1.004), all ``sg13g2_buf_8`` runs into repeaters. The
+synchronizer outputs pass in both grades, with ``u_reset_sync.stage2`` at 0.28 of its curve at 120 MHz.
+
+.. code-block:: text
+
+   func slow u_reset_sync.stage2  rebuffer9120/A  combinational to async  curve 0.833 V  ratio 0.280  under the curve
+
+Each change was seen to fail once. With every curve scaled by 0.25 and ``net10106`` (the ``rst_n`` root, which
+has no early arrival) given a window, the committed analysis passed ``u_reset_sync.stage2`` at 1.064 times over as
+``outside the capture window``. The new one fails it as ``clock or asynchronous pin``, 1.119 times over with every
+aggressor at once (120 MHz, slow, functional). The table check with the margin set to zero failed on
+``sg13g2_inv_4`` with ``slow sg13g2_inv_4 A rise at 0.02449 ns reads 0.512 V, simulated 0.509 V``, and passed on
+the four cells with it (``closest fast sg13g2_nor2b_2 A rise at 0.02449 ns: read 0.599 V, simulated 0.602 V``,
+about 2 minutes at one session).
+With the ``SCE`` net of ``u_history_mem.hist_rdata[33]$_DFF_P_`` (``net4958``) made a switching net in the
+grade's functional sessions, ``net13101`` failed there again into that ``SCD``, 1.075 and 1.064 times over (slow
+and fast, hold).
+
 Not run or not checked
 ----------------------
 
 No layout was rebuilt, and the full sign-off was not run. The analysis does not yet read a layout with the
 fixes made in parallel for the remaining victims. The characterization's ``--check`` is still not part of CI.
+In the second reading, ``make crosstalk`` still fails on both integrated layouts, as it did before the change: at
+120 MHz on ``glitch-sensitive`` (the SRAM clock leaf) and ``setup-shift`` (-0.011 ns on 19 endpoints), and at
+140 MHz on ``glitch-shift``. The reset distribution's spacing in the global routing stage still stops at the reset
+multiplexers, so the synchronizer outputs carry no rule. They pass here on their own. The midpoint check covers
+nine cells, not every cell, so a dip in a cell outside the sample is covered only by the 6 mV margin.
