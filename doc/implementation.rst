@@ -463,8 +463,7 @@ an AND or OR gate is blocked by a controlling constant on another input. Any oth
 gate passes when its output is itself a constant. The scan-mode reset multiplexers are the case that matters: every
 functional ``RESET_B`` pin lies behind ``_32797_`` or ``_40503_`` (``sg13g2_mux2_2``), whose select follows
 ``scan_mode``. In the functional mode both select their ``A0`` input, so the synchronizer outputs
-``u_reset_sync.stage2`` and ``u_reset_sync.test_stage2`` and the repeater output ``net9120`` between them are judged
-at any time. In shift both select the held ``rst_n`` side, so no glitch on those nets passes them. The input's own
+``u_reset_sync.stage2`` and ``u_reset_sync.test_stage2`` and the repeaters behind them are judged at any time. In shift both select the held ``rst_n`` side, so no glitch on those nets passes them. The input's own
 curve decides, because a glitch under it moves the cell's output by less than the table's failure threshold of 20%
 of the supply, and every clock and asynchronous curve of the table lies above that. Were a pin behind the chain to
 take less, its lowest curve would be used instead. On the release 1.3 layouts 296 (120 MHz) and 238 (140 MHz)

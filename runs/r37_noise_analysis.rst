@@ -163,15 +163,15 @@ Second reading: gates before the reset pins, scan inputs and the grid margin
 
 Every functional ``RESET_B`` pin lies behind one of the scan-mode reset multiplexers ``_32797_`` and ``_40503_``
 (``sg13g2_mux2_2``). The analysis followed buffers, inverters and delay gates only, so it stopped there, and the
-synchronizer outputs before them (``u_reset_sync.stage2``, ``net9120``, ``u_reset_sync.test_stage2``) were judged
-as data inside capture windows. It now follows every combinational cell that passes a glitch under the mode's
-constants. In the functional mode ``scan_mode`` holds both selects at 0, so ``A0`` passes. Two smaller changes
-went in with it. The functional mode leaves out ``SCD`` pins whose ``SCE`` is held at 0, since they are judged in
-shift. Between grid widths the curves are read 6 mV below the lower grid value, because ``sg13g2_inv_2``,
-``sg13g2_inv_4``, ``sg13g2_nor2b_2`` and ``sg13g2_einvn_4`` dip there by up to 3 mV below both grid values. Those
-four cells joined the sample of ``make noise_tables_check``.
+synchronizer outputs before them (``u_reset_sync.stage2``, ``u_reset_sync.test_stage2`` and, at 120 MHz, ``net9120``
+behind ``rebuffer9120``) were judged as data inside capture windows. It now follows every combinational cell that
+passes a glitch under the mode's constants. In the functional mode ``scan_mode`` holds both selects at 0, so ``A0``
+passes. Two smaller changes went in with it. The functional mode leaves out ``SCD`` pins whose ``SCE`` is held at 0,
+since they are judged in shift. Between grid widths the curves are read 6 mV below the lower grid value, because
+``sg13g2_inv_2``, ``sg13g2_inv_4``, ``sg13g2_nor2b_2`` and ``sg13g2_einvn_4`` dip there by up to 3 mV below both
+grid values. Those four cells joined the sample of ``make noise_tables_check``.
 
-The layouts are the integrated builds of both grades at main 65aff30, with their final databases and hand-off SPEFs
+The layouts are the current integrated builds of both grades, whose final databases and hand-off SPEFs were
 copied into a build folder of their own. ``make crosstalk`` ran on each with its layout stages held, at two
 threads. The analysis before the change is the committed one run on the same timing reports.
 
