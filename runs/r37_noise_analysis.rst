@@ -215,8 +215,9 @@ aggressor at once (120 MHz, slow, functional). The table check with the margin s
 the four cells with it (``closest fast sg13g2_nor2b_2 A rise at 0.02449 ns: read 0.599 V, simulated 0.602 V``,
 about 2 minutes at one session). ``make noise_tables_check`` with the nine sample cells passed in 2 min 42 s at
 two sessions.
+
 With the ``SCE`` net of ``u_history_mem.hist_rdata[33]$_DFF_P_`` (``net4958``) made a switching net in the
-grade's functional sessions, ``net13101`` failed there again into that ``SCD``, 1.075 and 1.064 times over (slow
+grade's functional sessions (a 0.05 ns slew and no window), ``net13101`` failed there again into that ``SCD``, 1.075 and 1.064 times over (slow
 and fast, hold).
 
 Not run or not checked
