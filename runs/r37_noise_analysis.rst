@@ -159,7 +159,7 @@ Seen to fail
   neighbours) and reached at most 0.89 of a curve even so.
 
 Second reading: gates before the reset pins, scan inputs and the grid margin
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 Every functional ``RESET_B`` pin lies behind one of the scan-mode reset multiplexers ``_32797_`` and ``_40503_``
 (``sg13g2_mux2_2``). The analysis followed buffers, inverters and delay gates only, so it stopped there, and the
