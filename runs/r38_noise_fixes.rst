@@ -157,6 +157,14 @@ Attempts
      - as 14, split runs' repeaters kept
      - 4 / 4, shift 0 / 0; shift +0.043, setup +0.582, hold +0.052; 57,806 cells, 955,024 um2
      - 9 / 7 + 1 tie net, shift 0 / 0; shift +0.132, setup +0.081, hold +0.047; 58,431 cells, 970,007 um2
+   * - 16
+     - last noise pass judges each driver as the analysis does, 0.95 of the curve
+     - 0 / 0, shift 0 / 0; shift +0.041, setup +0.582, hold +0.052; 57,822 cells, 958,749 um2
+     - 1 / 1 + 1 tie net, shift 0 / 0; shift +0.139, setup +0.079, hold +0.047; 58,444 cells, 974,150 um2
+   * - 17
+     - as 16, victims judged again after their nets are routed again
+     - 0 / 1, shift 0 / 0; shift +0.042, setup +0.580, hold +0.052; 57,826 cells, 959,420 um2
+     - 0 / 0 + 1 tie net, shift 0 / 0; shift +0.142, setup +0.081, hold +0.047; 58,446 cells, 975,245 um2
 
 Attempts 14 and 15 were built at 4 threads from the merge of the clock rule. Its own build at 8 threads gave
 -0.011 ns (19 ends) and 2 / 1 victims at 120 MHz, and +0.054 ns with 7 / 2 victims (2 / 1 in shift) in the
@@ -170,11 +178,104 @@ register skew of these builds is 0.151 / 0.058 ns (120 MHz) and 0.148 / 0.050 ns
 and 0.132 / 0.044 ns in the 8-thread build of the merge. The share of the thread count and of the changed
 routes in that was not separated. No EM run was made on these layouts.
 
-The last noise pass leaves those ``sg13g2_buf_8`` and ``sg13g2_inv_8`` runs because its own figure is lower
-than the analysis's. On ``net2999`` (120 MHz) it reads 0.683 kohm from the holding table at 0.65 V and 142 fF
-extracted, 0.097 ns against its 0.12 ns, where the analysis reads 1.0 kohm and 158 fF, 0.158 ns. Taking the
-pass to the analysis's figure was not tried, since at the analysis's own values about 2,450 more buffers and
-inverters lie between 0.075 and 0.12 ns.
+The last noise pass left those ``sg13g2_buf_8`` and ``sg13g2_inv_8`` runs because its own figure was lower
+than the analysis's. On ``net2999`` (120 MHz) it read 0.683 kohm from the holding table at 0.65 V and 142 fF
+extracted, 0.097 ns against its 0.12 ns, where the analysis read 1.0 kohm and 158 fF, 0.158 ns. The analysis
+adds the net's own wire resistance (0.32 kohm on ``net2999``) to the holding resistance and scales the wire
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, as the hand-off parasitics are. A lower time
+constant over every cell was not tried, since at the analysis's values about 2,450 more buffers and inverters
+lie between 0.075 and 0.12 ns, nearly all of them well under their curves.
+
+Victims judged as the analysis judges them
+------------------------------------------
+
+From attempt 16 on, the routing stage's last noise pass also judges every buffer, inverter and register output
+with more than 10 fF of coupling as the analysis does. It takes each neighbour's coupling from the extraction
+and its sharpest edge from the timer, and sums their parts into the victim's RC at both corners and both
+levels. The holding resistance climbs the table to the excursion of the glitch's own peak, with the wire
+resistance added, and the capacitance is scaled as above. The glitch is set against the lowest curve of the
+net's receivers at the next wider grid width, or 20% of the supply at an SRAM pin. Every neighbour switches at
+once here and the edges are the fast corner's at both corners, so this reading lies 5 to 15% above the
+analysis's, which times the neighbours apart. On attempt 15's 120 MHz route it put the six victims that the
+analysis found at 1.003 to 1.078 of their curves at 1.06 to 1.23, and about 110 drivers over 1.0 in all.
+
+A driver at 0.95 of its curve or more (``noise_victim_share``) is made stronger. A buffer or inverter takes
+the next size up under the same hold guard as the other noise passes. A register gets an ``sg13g2_buf_8``
+beside its output, which leaves it only a short stub, where the output has 0.2 ns of setup slack. About 7,500
+drivers are judged in each grade, and 204 (120 MHz) and 218 (grade) were changed, 13 to 16 of them registers.
+Drivers that are already ``sg13g2_buf_16`` or ``sg13g2_inv_16`` are left.
+
+Routing the changed nets again moves their neighbours. In attempt 16 that left a register output
+(``u_posterior_mem.rdata[80]``, 60 fF behind ``sg13g2_sdfrbpq_1``, 0.615 V against 0.537 V) and an
+``sg13g2_buf_8`` run (``net14601``, 101 fF, 0.638 V against 0.627 V) over their curves in the grade. The pass
+had not changed either, and on the final route it reads them at 1.21 and 1.14. Attempt 17 judges the victims
+once more after that route and routes the nets that it changed again (58 cells and 509 nets in the grade).
+
+.. list-table:: Attempt 15 against attempt 17 (victims slow / fast; bounds under the doubled coupling, in ns)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 15
+     - 120 MHz, 17
+     - 140 MHz, 15
+     - 140 MHz, 17
+   * - Data victims, functional mode
+     - 4 / 4
+     - 0 / 1
+     - 9 / 7 + 1 tie net
+     - 0 / 0 + 1 tie net
+   * - Victims, shift mode
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - Setup, functional, slow
+     - +0.582
+     - +0.580
+     - +0.081
+     - +0.081
+   * - Setup, scan shift, slow
+     - +0.043
+     - +0.042
+     - +0.132
+     - +0.142
+   * - Hold, fast
+     - +0.052
+     - +0.052
+     - +0.047
+     - +0.047
+   * - Register skew, slow / fast
+     - 0.151 / 0.058
+     - 0.142 / 0.046
+     - 0.148 / 0.050
+     - 0.140 / 0.048
+   * - Standard cells placed
+     - 57,806
+     - 57,826
+     - 58,431
+     - 58,446
+   * - Cell area (um2), utilization
+     - 955,024, 61.3%
+     - 959,420, 61.5%
+     - 970,007
+     - 975,245, 62.1%
+
+The pass costs about 4,400 and 5,200 um2 (0.5%), and the hold and crosstalk bounds stay where they were. Detailed
+routing and antennas are clean in both grades, and ``make ties`` passes. The victims left are the clock leaf
+into ``A_BIST_CLK`` of an SRAM in the 120 MHz macro, which belongs to the clock rule, the SRAM tie net
+``net10281`` in the grade, and in the 120 MHz macro one run behind an ``sg13g2_buf_16``:
+
+.. code-block:: text
+
+   u_lane[5].u_node.edge_out[4]  sg13g2_buf_16  func  fast  high  154.0 fF  0.5 kohm  24 of 30  0.637 V  curve 0.625 V  hold
+
+The pass leaves every ``sg13g2_buf_16`` and ``sg13g2_inv_16``, since they have no larger size, and this run
+went over its curve when the second round routed its neighbours again (attempt 16 had no victim at 120 MHz).
+Such a run needs a repeater on it, which was not built. Attempts 16 and 17 changed the routing stage alone
+(the earlier stages were rebuilt from the same inputs at 4 threads, but their layouts were not compared with
+attempt 15's), and the register skew fell by 0.008 to 0.012 ns in both grades. The later routes seem to move
+the skew by that much. How much of the gap to the 8-thread build of the clock rule's merge (0.132 ns slow in
+the grade) comes from the thread count was not measured here.
 
 Result
 ------
@@ -255,3 +356,9 @@ noise tables were not regenerated here. The clock rule of the same release was n
 and the tree builder's response to it will move the clock's mean arrival that the reset recovery is bounded
 from. The SRAM tie placement is kept behind its setting; the way to keep the tree builder's SRAM clock branches
 clear of the ties was not found.
+
+Attempts 16 and 17 were built with the same targets (``make -k`` from attempt 16's 120 MHz build on), and the
+views of both grades passed. The grade's build of attempt 16 stopped at the crosstalk check, so its ties,
+path and clock reports were not made. No EM run was made on these layouts either. The pass's reading was
+compared with the analysis's only on attempt 15's six victims of the 120 MHz macro and attempt 16's two of the
+grade. ``make crosstalk`` still ends open in both grades, on the victims named above.
