@@ -163,14 +163,30 @@ proc victim_ratio {net grids curves} {
     return $worst
 }
 
+# Middle of a net's load pins, in database units
+proc load_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {([tcl::mathop::+ {*}$xs] + 0.0) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys] + 0.0) / [llength $ys]}]]
+}
+
 # Size up or buffer the victims
 # Every buffer, inverter and register output whose glitch reaches noise_victim_share of its lowest curve is
 # made stronger: a buffer or inverter takes the next size up, a register gets a strong buffer beside its
 # output, which leaves it a short stub. Cells within the hold guard are left, and so is a register whose
-# output has less setup slack than the buffer's delay. Returns the counts.
+# output has less setup slack than the buffer's delay. A size-16 driver has no larger size, so with
+# noise_victim_split its run gets a second size-16 buffer at the middle of its loads, which halves the
+# victim's time constant. Prints the counts.
 proc repair_noise_victims {share} {
-    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer
+    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer noise_victim_split
     set grids [holding_grids]
+    set split 0
     set curves [immunity_curves]
     set sized 0
     set buffered 0
@@ -184,14 +200,28 @@ proc repair_noise_victims {share} {
         if {[string match spare_* [$inst getName]]} continue
         set repeater [dict exists $next_size $master]
         set register [regexp {^sg13g2_s?df} $master]
-        if {!$repeater && !$register} continue
-        if {$repeater && $master in {sg13g2_buf_16 sg13g2_inv_16}} continue
+        set strongest [expr {$master in {sg13g2_buf_16 sg13g2_inv_16} && $noise_victim_split}]
+        if {!$repeater && !$register && !$strongest} continue
         if {[$net getTotalCouplingCap 0] < 10.0} continue
         incr judged
         set ratio [victim_ratio $net $grids $curves]
         if {$ratio < $share} continue
         set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-        if {$repeater} {
+        if {$strongest} {
+            if {[$net isDoNotTouch] || [get_property $pin slack_max] < $setup_margin + 0.15} continue
+            set held [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] ? 1 : [continue]}
+            }]
+            if {[llength $held]} continue
+            lassign [load_centre $net] x y
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+                -buffer_name noise_split -net_name noise_split -location [list [microns $x] [microns $y]]]
+            $inst setDoNotTouch $kept
+            set_dont_touch $buffer
+            incr split
+        } elseif {$repeater} {
             if {[get_property $pin slack_min] < $hold_margin + $noise_hold_guard} continue
             set kept [$inst isDoNotTouch]
             $inst setDoNotTouch 0
@@ -208,5 +238,6 @@ proc repair_noise_victims {share} {
         }
         puts [format "noise victim %s (%s): %.3f of its curve" [$net getName] $master $ratio]
     }
-    puts "noise victims: $judged nets judged, $sized repeaters sized up, $buffered registers buffered"
+    puts "noise victims: $judged nets judged, $sized repeaters sized up, $buffered registers buffered,\
+        $split size-16 runs split"
 }

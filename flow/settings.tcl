@@ -191,6 +191,9 @@ set bus_segment_length 400.0
 # analysis's, which times the neighbours apart.
 set noise_victim_share 0.95
 set noise_victim_buffer sg13g2_buf_8
+# A size-16 driver over that share gets a second size-16 buffer at the middle of its loads (1), or is left (0).
+# Off, since it has not been built with a run that it split.
+set noise_victim_split 0
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
