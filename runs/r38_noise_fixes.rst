@@ -165,6 +165,14 @@ Attempts
      - as 16, victims judged again after their nets are routed again
      - 0 / 1, shift 0 / 0; shift +0.042, setup +0.580, hold +0.052; 57,826 cells, 959,420 um2
      - 0 / 0 + 1 tie net, shift 0 / 0; shift +0.142, setup +0.081, hold +0.047; 58,446 cells, 975,245 um2
+   * - 18
+     - size-16 drivers over their curves split by a second size-16 buffer
+     - failed, then found no driver that it could split (every one kept), stopped
+     - not run
+   * - 19
+     - as 18 with the kept driver released for the split (``noise_victim_split`` 1)
+     - 0 / 1, shift 0 / 0; shift +0.046, setup +0.589, hold +0.052; 57,848 cells, 960,485 um2; 24 runs split, dropped
+     - not run
 
 Attempts 14 and 15 were built at 4 threads from the merge of the clock rule. Its own build at 8 threads gave
 -0.011 ns (19 ends) and 2 / 1 victims at 120 MHz, and +0.054 ns with 7 / 2 victims (2 / 1 in shift) in the
@@ -203,7 +211,7 @@ A driver at 0.95 of its curve or more (``noise_victim_share``) is made stronger.
 the next size up under the same hold guard as the other noise passes. A register gets an ``sg13g2_buf_8``
 beside its output, which leaves it only a short stub, where the output has 0.2 ns of setup slack. About 7,500
 drivers are judged in each grade, and 204 (120 MHz) and 218 (grade) were changed, 13 to 16 of them registers.
-Drivers that are already ``sg13g2_buf_16`` or ``sg13g2_inv_16`` are left.
+Drivers that are already ``sg13g2_buf_16`` or ``sg13g2_inv_16`` are left (but see attempt 19 below).
 
 Routing the changed nets again moves their neighbours. In attempt 16 that left a register output
 (``u_posterior_mem.rdata[80]``, 60 fF behind ``sg13g2_sdfrbpq_1``, 0.615 V against 0.537 V) and an
@@ -271,7 +279,12 @@ into ``A_BIST_CLK`` of an SRAM in the 120 MHz macro, which belongs to the clock 
 
 The pass leaves every ``sg13g2_buf_16`` and ``sg13g2_inv_16``, since they have no larger size, and this run
 went over its curve when the second round routed its neighbours again (attempt 16 had no victim at 120 MHz).
-Such a run needs a repeater on it, which was not built. Attempts 16 and 17 changed the routing stage alone
+Attempts 18 and 19 gave such runs a second ``sg13g2_buf_16`` at the middle of their loads. The first form
+failed on the repeaters of the split runs, which are kept from changes, and then skipped them all. Attempt 19
+split 24 runs, but ``u_lane[5].u_node.edge_out[4]`` kept 152 fF and stayed over its curve (0.650 V against
+0.634 V). Why the buffer left the run its length was not found (its loads include the scan input of a
+register in another lane). The split stays in the flow behind ``noise_victim_split``, which is 0, and such a run needs a
+repeater placed by the coupled length instead. Attempts 16 and 17 changed the routing stage alone
 (the earlier stages were rebuilt from the same inputs at 4 threads, but their layouts were not compared with
 attempt 15's), and the register skew fell by 0.008 to 0.012 ns in both grades. The later routes seem to move
 the skew by that much. How much of the gap to the 8-thread build of the clock rule's merge (0.132 ns slow in
@@ -361,4 +374,6 @@ Attempts 16 and 17 were built with the same targets (``make -k`` from attempt 16
 views of both grades passed. The grade's build of attempt 16 stopped at the crosstalk check, so its ties,
 path and clock reports were not made. No EM run was made on these layouts either. The pass's reading was
 compared with the analysis's only on attempt 15's six victims of the 120 MHz macro and attempt 16's two of the
-grade. ``make crosstalk`` still ends open in both grades, on the victims named above.
+grade. ``make crosstalk`` still ends open in both grades, on the victims named above. The 120 MHz build folder holds
+attempt 19's layout and the grade's attempt 17's, so the 120 MHz figures of attempt 17 above come from its
+build before attempt 19 replaced it.
