@@ -430,36 +430,102 @@ fix that the specification now carries, and the test or run that covers it.
        hold buffers after. ``hold24594``, an ``sg13g2_buf_1`` added there, drives ``net24593`` (14.9 fF) into
        ``A_DIN[30]`` of ``u_post2`` at 0.316 V against the SRAM's 0.216 V (120 MHz, slow).
      - medium
-     - Open. The noise sizing and the SRAM input buffers must run again after the hold repair, and no size-1
-       buffer may drive an SRAM pin.
-     - ``tb/pending`` row ``crosstalk``.
+     - The noise sizing and the SRAM input buffers run again after every hold repair of the routing stage, the
+       last time on extracted wires, the routing stage's repairs use no ``sg13g2_buf_1``, and no size-1 cell
+       drives an SRAM data or control pin.
+     - ``make crosstalk``; run r38.
    * - R46
      - The open row first said that every victim left is a bus run behind a size-8 or size-16 repeater. Four are
        not: the hold buffer of R45, size-4 buffers on ``u_shift.fine[27]`` and ``net11385``, and a tie cell into
        an SRAM mask pin (``net10285``, 0.239 V against 0.216 V).
      - medium
-     - The row now names them. Sizing them up and tie cells beside the SRAM mask pins are left for the next
-       release.
-     - ``tb/pending`` row ``crosstalk``.
+     - The split of long runs and the last noise pass, which now judges each driver as the analysis does,
+       clear the size-4 buffers. Tie cells beside the SRAM pins slowed the clock tree by 0.3 ns and stay off
+       (``sram_tie_reach``), so the tied SRAM inputs stay open (R49).
+     - ``make crosstalk``; run r38; ``tb/pending`` row ``ties``.
    * - R47
      - The curves are convex in log width, so linear interpolation between grid widths reads slightly high:
        ``sg13g2_buf_16`` A at 35 ps takes 1.026 V in simulation against 1.056 V interpolated (fast, falling).
        With simulated values five of the grade's victims go past a curve with every aggressor at once; the
        window test clears all five.
      - low
-     - Open. Taking the value at the next wider grid width, or a finer grid, would make the interpolation safe.
-       No verdict of these layouts changes.
-     - Noted in the implementation notes.
+     - The curve is read at the lower grid value around a width, on a grid of 13 widths from 0.02 to 20 ns, and
+       ``make noise_tables_check`` simulates a sample of cells at the midpoints and fails where a curve lies
+       below the reading (R54 adds a margin).
+     - ``make noise_tables_check``; run r37.
    * - R48
      - A combinational receiver whose output reaches ``RESET_B`` pins through repeaters is judged as data, with a
        capture window, while an asynchronous pin must be judged at any time. ``rebuffer7028`` (``sg13g2_buf_16``)
        drives the reset pins of ``u_llr.llr_table[48..93]``; with the curves scaled by 0.15, ``net6917`` goes 1.23
        times over its curve and passes as outside the capture window.
      - low
-     - Open. Reset victims reach at most 0.19 of their curves at 120 MHz and 0.24 in the grade, so none fails.
-       The analysis should follow repeaters to the pins they serve.
-     - Noted in the implementation notes.
+     - The analysis follows repeaters, and since R50 every gate that passes a glitch under the mode's constants,
+       to the clock and asynchronous pins they serve, and judges those nets at any time.
+     - ``make crosstalk``; run r37.
 
+   * - R49
+     - ``make ties`` passed without judging the tied SRAM inputs, since their placement setting was off: 1,024 of
+       the 1,032 lie beyond 10 um of their tie (51.8 um at most) at 120 MHz, and two such nets of the grade reach
+       0.98 and 0.97 of the SRAM's margin.
+     - medium
+     - The check always holds the SRAM inputs to the registers' 10 um and reports their distance as an open
+       kind while the placement pass is off. Ties beside the pins before the clock tree slowed it by 0.3 ns,
+       and the halo's cut rows leave no site nearer than about 10 um.
+     - ``make ties``; ``tb/pending`` row ``ties``.
+   * - R50
+     - The asynchronous tracing of R48 stopped at the first cell that is not a repeater. Every functional
+       ``RESET_B`` pin lies behind the scan-mode reset multiplexers, so the synchronizer outputs were judged as
+       data: with the curves scaled by 0.25, ``u_reset_sync.stage2`` went 1.06 times over and passed as outside
+       the capture window.
+     - medium
+     - The analysis follows every gate that passes a glitch under the mode's constants (a multiplexer only on its
+       selected input, an AND or OR gate unless another input holds it). The case now fails at 1.12 times over.
+       The layout's reset distribution still stops at the multiplexer, so the synchronizer outputs carry no
+       spacing rule; they reach 0.28 of their curve.
+     - ``make crosstalk``; run r37.
+   * - R51
+     - In the functional mode, ``SCD`` pins were judged as data though every ``SCE`` is held at 0 there: in the
+       grade, three of the failing functional nets failed only at such a pin.
+     - low
+     - Those pins are left out of the functional mode and judged in shift.
+     - ``make crosstalk``; run r37.
+   * - R52
+     - The rule that no size-1 cell drives an SRAM pin leaves out the SRAM clock pins: an ``sg13g2_inv_1`` leaf
+       drives one at 120 MHz and five ``sg13g2_buf_1`` leaves in the grade (0.29 of the margin at most).
+     - low
+     - Open. Sizing every SRAM clock driver to size 8 spread the SRAM pins past release 1.2's skew, and it stays
+       behind ``clock_sram_driver_size``.
+     - ``make crosstalk`` judges these nets at any time.
+   * - R53
+     - The clock rule counts a clock gate as one sink, so the short nets into the lane, LLR and BIST gates (151 to
+       768 registers below) stay at the default rule.
+     - low
+     - Open. The nets are two-pin and short, and none is over a limit.
+     - ``make em``; ``make crosstalk``.
+   * - R54
+     - Some curves dip between two grid widths below both values: ``sg13g2_inv_4`` A, rising, reads 0.512 V at
+       24 ps and takes 0.509 V in simulation. The midpoint check simulated five sample cells only.
+     - low
+     - Between grid widths the curve is read 6 mV below the lower grid value, and the sample has nine cells,
+       the four with dips among them. The check fails on ``sg13g2_inv_4`` with the margin at zero.
+     - ``make noise_tables_check``; run r37.
+   * - R55
+     - The routing stage's incremental global routes are not checked for overflow: its log reads an overflow of
+       116 after one session and 624 tracks in memory before another, where the detailed routes end clean.
+     - low
+     - Open. The detours are not judged apart from the timing and noise checks of the routed layout.
+     - Noted here.
+   * - R56
+     - The ECO round after fill routes its touched nets again without the two-cut vias of the clock rule.
+     - low
+     - The round stops if a clock net loses its wires there. No clock net is touched on these layouts.
+     - ``flow/eco.tcl``, seen to stop on a 120 MHz layout with ``clk_root11996`` listed for routing again.
+   * - R57
+     - The EM check takes the gated clock nets at the workload's activity, 45.5% for the lanes, where codewords at
+       the iteration cap keep the lane gates open about 75% of the time, about 1.28 times the RMS.
+     - low
+     - Open. The RMS stand-in is judged at the workload's activity, as the power figure is.
+     - ``make em``.
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
 read paths registered at the macro pins, the shift network in two stages, the port budgets, the outline, the pin
@@ -495,4 +561,11 @@ through the generator within 1 mV of the table, confirmed the holding loop and t
 (every SRAM read-data victim peaks at 0.10 V or less, below where a cell's holding exceeds its slope), found no
 glitch into a clock or asynchronous pin past half of its curve in either grade (0.60 and 0.68 at most), passed
 the tie check on both grades, and found the EM check's reading of the kit's temperature rule correct. R45 to R48
-were found after the release's sign-off run had started and stay open.
+were found after the release's sign-off run had started, and release 1.4 answers them.
+
+R49 to R57 come from an independent reading of the clock rule, the noise fixes and the analysis changes of
+release 1.4 on layouts built from its flow, separate from their making. Each case was shown on those layouts, on
+their reports or tables, or by feeding a check a bad input. R49 to R51, R54 and R56 changed the checks, and the
+rest stay open as low. That reading also found the window verdicts steady under 0.03 and 0.1 ns added to every
+aggressor's late edge, every ``SCD`` pin driven by a register, a repeater, a scan input or a spare's tie, the
+cut counts of the EM check's vias right, and the clock rule's widths kept by the via swap.
