@@ -184,6 +184,14 @@ spares:
 	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(BUILD)/reports/spares.txt \
 		$(if $(filter final,$(SPARE_STAGE)),$(FINAL)/$(DESIGN).def --placed $(BUILD)/6_placed.def,$(BUILD)/$(SPARE_STAGE).def)
 
+# Cells and area of the final layout by the step that placed them, against an earlier release's final DEF
+# (RECOUNT_BEFORE, such as a build of that release's commit)
+.PHONY: recount
+recount: $(BUILD)/12_final.odb
+	@test -n "$(RECOUNT_BEFORE)" || { echo "recount: give RECOUNT_BEFORE, the earlier final DEF"; exit 1; }
+	python3 flow/recount.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --before $(RECOUNT_BEFORE) \
+		$(FINAL)/$(DESIGN).def
+
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
 # The SRAMs' tied inputs are held to the same reach, which the halo's cut rows put out of reach of a tie placed
