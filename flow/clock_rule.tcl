@@ -600,6 +600,8 @@ proc swap_clock_vias {report} {
         if {[$net getWire] ne "NULL" && [$net getFirstOutput] ne "NULL"} { incr drivers }
     }
     puts "two-cut vias: $kept of $tried single cuts on clock nets swapped, $pins of them on the pins of $drivers clock drivers"
+    global clock_wide_tapers
+    if {$clock_wide_tapers} { widen_driver_tapers $report }
 }
 
 # Whether a patch path's rectangles touch the Metal1 of a via at the same point
@@ -703,4 +705,128 @@ proc flagged_vias {state report wide} {
     }
     set flagged [concat {*}[dict values $flagged]]
     return [list [llength $markers] $flagged]
+}
+
+# Tapers at the drivers
+# The router narrows a ruled wire to the default width where it meets a pin, so the short piece that leaves
+# a trunk driver's via is 0.2 um wide and carries the net's whole charge. Each such piece within
+# clock_taper_reach um of the driver's pin takes the trunk width again. A piece near a marker of the rule
+# check or the router's own check goes back to its taper.
+proc driver_tapers {net reach} {
+    set driver [$net getFirstOutput]
+    set rule [$net getNonDefaultRule]
+    if {$driver eq "NULL" || $rule eq "NULL" || [$rule getName] ne "clock_trunk"} { return {} }
+    set pin [$driver getBBox]
+    set x0 [expr {[$pin xMin] - $reach}]
+    set y0 [expr {[$pin yMin] - $reach}]
+    set x1 [expr {[$pin xMax] + $reach}]
+    set y1 [expr {[$pin yMax] + $reach}]
+    set ops [wire_ops [$net getWire]]
+    set count [llength $ops]
+    set tapers {}
+    for {set index 0} {$index < $count} {incr index} {
+        set item [lindex $ops $index]
+        if {[dict get $item op] != 0} continue
+        if {$index + 1 < $count && [dict get [lindex $ops [expr {$index + 1}]] op] == 11} continue
+        set layer_rule [$rule getLayerRule [dict get $item layer]]
+        if {$layer_rule eq "NULL"} continue
+
+        # A plain run of two or more points, one of them beside the pin
+        set points {}
+        set plain 1
+        for {set next [expr {$index + 1}]} {$next < $count && [dict get [lindex $ops $next] op] != 0} {incr next} {
+            set op [dict get [lindex $ops $next] op]
+            if {$op == 4} {
+                lappend points [lrange [dict get [lindex $ops $next] point] 0 1]
+            } else {
+                set plain 0
+            }
+        }
+        if {!$plain || [llength $points] < 2} continue
+        set near 0
+        foreach point $points {
+            lassign $point x y
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set near 1 }
+        }
+        if {!$near} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        lappend tapers [list $index $layer_rule [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    return [list $ops $tapers]
+}
+
+proc widened_ops {ops tapers kept} {
+    set new $ops
+    foreach taper [lsort -integer -decreasing -index 0 $tapers] {
+        lassign $taper index layer_rule
+        if {[lsearch -exact $kept $index] < 0} continue
+        set new [linsert $new [expr {$index + 1}] [list op 11 rule $layer_rule]]
+    }
+    return $new
+}
+
+proc widen_driver_tapers {report} {
+    global clock_taper_reach
+    set block [ord::get_db_block]
+    set state {}
+    set total 0
+    foreach net [clock_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        set found [driver_tapers $net [dbu $clock_taper_reach]]
+        if {![llength $found] || ![llength [lindex $found 1]]} continue
+        lassign $found ops tapers
+        dict set state [$net getName] [list $ops $tapers [lmap taper $tapers {lindex $taper 0}]]
+        incr total [llength $tapers]
+    }
+
+    # Each round drops the widened pieces near a marker; the last drops every one near any marker
+    set rounds 4
+    for {set round 0} {$round <= $rounds} {incr round} {
+        dict for {name entry} $state {
+            lassign $entry ops tapers kept
+            write_wire_ops [$block findNet $name] [widened_ops $ops $tapers $kept]
+        }
+        drt::check_drc -output_file $report -marker_name clock_tapers
+        set markers [read_markers $report [dbu 0.8] 0]
+        detailed_route -check_only -output_drc $report.open -verbose 0
+        set markers [concat $markers [read_markers $report.open [dbu 2.0] 1]]
+        puts "driver tapers: round $round, [llength $markers] markers"
+        if {![llength $markers] || $round == $rounds} break
+        set wide [expr {$round >= $rounds - 1}]
+        dict for {name entry} $state {
+            lassign $entry ops tapers kept
+            set left {}
+            foreach taper $tapers {
+                lassign $taper index layer_rule x0 y0 x1 y1
+                if {[lsearch -exact $kept $index] < 0} continue
+                set hit 0
+                foreach box $markers {
+                    lassign $box mx0 my0 mx1 my1 nets reach
+                    if {$wide} { set reach [dbu 3.0]; set nets {} }
+                    if {[llength $nets] && [string map {\\ ""} $name] ni $nets} continue
+                    if {$x0 <= $mx1 + $reach && $x1 >= $mx0 - $reach && $y0 <= $my1 + $reach && $y1 >= $my0 - $reach} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {!$hit} { lappend left $index }
+            }
+            dict set state $name [list $ops $tapers $left]
+        }
+    }
+
+    # Markers left: every taper goes back
+    if {[llength $markers]} {
+        dict for {name entry} $state {
+            lassign $entry ops tapers kept
+            write_wire_ops [$block findNet $name] $ops
+        }
+        puts "driver tapers: markers left, every taper restored"
+        return
+    }
+    set widened 0
+    dict for {name entry} $state { incr widened [llength [lindex $entry 2]] }
+    puts "driver tapers: $widened of $total pieces beside trunk drivers widened on [dict size $state] nets"
 }
