@@ -321,3 +321,114 @@ Not checked in this round: the kit's DRC and the sign-off's LVS on these layouts
 changes Metal1 beside the driver pins, which the router's rule check and its check for opens passed in every
 round, but the kit's deck did not see it. The restore after the second swap rounds, for a marker that they leave,
 was not entered in any build, so it is untested.
+
+Third round: the narrowed pieces at the trunk drivers
+-----------------------------------------------------
+
+The router writes the short wire that leaves a ruled net's pin at the default width (``TAPER`` in the DEF), so
+on a trunk net the 0.2 um Metal2 or Metal3 piece between the driver's Via1 and the next via carried the net's
+whole charge at half the rule's width. After the via swap, every such piece within ``clock_taper_reach``
+(1.5 um) of a trunk driver's pin now takes the trunk rule's width again (``clock_wide_tapers``). The router's
+rule check and its check for opens then run as for the swap, and a widened piece near a marker goes back to its
+taper. Every marker on both layouts was a Metal2 spacing to a data wire passing the driver's pin:
+
+.. code-block:: text
+
+   driver tapers: round 0, 9 markers
+   driver tapers: round 1, 0 markers
+   driver tapers: 144 of 159 pieces beside trunk drivers widened on 97 nets        (120 MHz)
+   driver tapers: 129 of 145 pieces beside trunk drivers widened on 85 nets        (140 MHz)
+
+Both grades were built from commit ``c0f4f72`` at 4 threads (``make final``, then ``make views clock_report``,
+``make crosstalk``, the sign-off's power check in ``build/signoff/power_only`` and ``make em``). The build of
+main ``156b54c`` at 4 threads is the same layout without the widening, so the columns of each grade compare the
+two directly. Release 1.2's figures are register skew 0.175 / 0.067 ns and 0.122 / 0.050 ns, mean insertion 1.556 /
+0.684 ns and 1.641 / 0.722 ns, and SRAM skew 0.082 / 0.042 ns and 0.069 / 0.041 ns.
+
+.. list-table:: Main ``156b54c`` against this round (``c0f4f72``)
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz, 156b54c
+     - 120 MHz, c0f4f72
+     - 140 MHz, 156b54c
+     - 140 MHz, c0f4f72
+   * - Register skew, slow / fast
+     - 0.151 / 0.053 ns
+     - 0.151 / 0.053 ns
+     - 0.142 / 0.046 ns
+     - 0.141 / 0.046 ns
+   * - Insertion to the registers, mean, slow / fast
+     - 1.594 / 0.685 ns
+     - 1.594 / 0.685 ns
+     - 1.617 / 0.698 ns
+     - 1.617 / 0.698 ns
+   * - Skew over the SRAM clock pins, slow / fast
+     - 0.061 / 0.018 ns
+     - 0.061 / 0.018 ns
+     - 0.072 / 0.027 ns
+     - 0.072 / 0.027 ns
+   * - Crosstalk bound, setup func / hold / setup shift
+     - +0.518 / +0.036 / +0.056 ns
+     - +0.518 / +0.036 / +0.055 ns
+     - +0.119 / +0.037 / +0.132 ns
+     - +0.119 / +0.037 / +0.131 ns
+   * - Failing victims, slow / fast
+     - 0 / 0
+     - 0 / 0
+     - 1 / 1
+     - 0 / 1
+   * - Clock nets over the average limit in RMS, slow / fast
+     - 0 / 16, up to 160%
+     - 0 / 12, up to 160%
+     - 1 / 33, up to 189%
+     - 1 / 27, up to 189%
+
+On the 120 MHz macro the widening took four nets off the list (``clknet_2_3__f``, ``clknet_7_9_0``,
+``clknet_7_13_0`` and the root net ``clk_root11996``, 101% to 129% before) and left the tree's timing as it was.
+The 12 that remain are over for four reasons:
+
+* six at a single Via1 cut on a driver's pin where no two-cut via lands within the rules, up to 122%
+  (``clknet_4_2_0__00557_``);
+* two at a two-cut Via1 carrying more than 0.8 mA (``clknet_2_1__f`` at 118%, ``clknet_2_2__f`` at 107%);
+* two at a 0.2 um Metal2 piece that kept its taper (``clknet_2_0__f`` at 150% and
+  ``clknet_7_3_0`` at 106%);
+* two that the second round's layout did not have, a single Via2 cut (``clknet_3_0_0__00554_``, 160%) and a
+  0.16 um Metal1 wire beside the pin (``clknet_8_7_0``, 160%).
+
+.. code-block:: text
+
+   fast clock: 12 nets over 100%, highest clknet_3_0_0__00554_ at 0.640 mA, 160% of 0.40 mA (Via2 1 cut at (517.92, 886.20))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 12 nets over the average limit in RMS
+
+In the grade the widening took six nets off at the fast corner, 33 to 27. The highest, at both corners, is a
+single Via2 cut on ``clknet_8_6_0`` (0.755 mA at the fast corner, 0.441 mA and 110% at the slow), which the
+main build has as well. It is the only clock net over the stand-in at the slow corner, and the swap leaves the
+cut single there.
+
+.. code-block:: text
+
+   slow clock: 1 nets over 100%, highest clknet_8_6_0_clk_root11775 at 0.441 mA, 110% of 0.40 mA (Via2 1 cut at (1239.36, 512.82))
+   fast clock: 27 nets over 100%, highest clknet_8_6_0_clk_root11775 at 0.755 mA, 189% of 0.40 mA (Via2 1 cut at (1239.36, 512.82))
+   EM OPEN: every grid element and every net within its average limit at 105 C; 28 nets over the average limit in RMS
+
+The 120 MHz macro keeps every clock figure within 10% of release 1.2. In the grade the register skew at the slow
+corner is 0.141 ns against 1.2's 0.122 ns, 16% over, and every other figure is within. The widening does not
+move the tree's timing, so the cause is the one read in the second round (the late read-data registers behind
+the sg13g2_buf_2 leaf drivers, against early leaves behind sg13g2_inv_16), and the balancing after routing was
+not tried in this round. ``make crosstalk`` passes on the 120 MHz macro. On the grade it ends open on one data
+victim at the fast corner (``net2390`` into ``rebuffer2382/A``, 0.655 V against 0.627 V), which the main
+build has at both corners. Every timing bound under the doubled coupling holds in both grades, the shift-mode
+reset recovery included (+0.055 and +0.131 ns).
+
+Open after this round, each with its cause above: the single Via2 cuts that the swap leaves on the two
+highest nets, the single Via1 cuts on pins too narrow for two cuts, the two
+nets over 0.8 mA through two cuts, the pieces kept narrow beside data Metal2 (a two-sided widening does not fit
+there), the Metal1 beside the pins of ``clknet_8_7_0`` and two of the grade's nets, and the grade's register skew.
+
+Not checked in this round: the kit's DRC and the sign-off's LVS on these layouts. The widened pieces passed the
+router's rule check and its check for opens on both layouts, but the kit's deck did not see them.
+
+Final DEFs of this round (SHA-256 of ``final/ambleside_fec.def``, commit ``c0f4f72``): 120 MHz
+``398b9e2f830d7f3a4d473c10a84066985959c121ec4e0cc60c5bc47cc6855b28``, 140 MHz
+``7d0c57a953f1c4a0ba0d80e5fcdb1d2bc3d3589563bdb8aa9aa58019d6fc35d9``.
