@@ -426,7 +426,9 @@ highest nets, the single Via1 cuts on pins too narrow for two cuts, the two
 nets over 0.8 mA through two cuts, the pieces kept narrow beside data Metal2 (a two-sided widening does not fit
 there), the Metal1 beside the pins of ``clknet_8_7_0`` and two of the grade's nets, and the grade's register skew.
 
-Not checked in this round: the kit's DRC and the sign-off's LVS on these layouts. The widened pieces passed the
+The sign-off's LVS (``signoff run signoff/ambleside_fec.toml --only lvs --out build/signoff/lvs_only -j 4``)
+passed on the GDS of this round's 120 MHz layout, 12 of 12 items in 700 s, the SRAMs taken as black boxes. Not
+checked in this round: the kit's DRC on either layout and LVS on the grade's. The widened pieces passed the
 router's rule check and its check for opens on both layouts, but the kit's deck did not see them.
 
 Final DEFs of this round (SHA-256 of ``final/ambleside_fec.def``, commit ``c0f4f72``): 120 MHz
