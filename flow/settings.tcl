@@ -163,8 +163,10 @@ set clock_pin_rms {trunk 0.75 leaf 0.55}
 set clock_load_bound 0
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
-# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width
-set clock_wide_tapers 1
+# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width.
+# Off: it takes the clock nets over the RMS stand-in from 16 to 12 and 33 to 27, but the kit's DRC has not
+# yet run on a layout with the widened pieces.
+set clock_wide_tapers 0
 set clock_taper_reach 1.5
 # Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
 # Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
