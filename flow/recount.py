@@ -11,6 +11,7 @@ CLASSES = [
     ("long-run repeaters", r"^long_run"),
     ("SRAM input buffers", r"^sram_input"),
     ("hold buffers", r"^hold"),
+    ("noise buffers", r"^noise_"),
     ("timing and noise repeaters", r"^(rebuffer|split|fanout|load_slew|wire|buffer|gate_buffer)"),
     ("clock tree", r"^(clkbuf|clkload|clk_root|clknet|delaybuf|cts)"),
     ("ties", r"^(tie_|held_)"),
