@@ -37,7 +37,8 @@ proc net_span {net} {
 # multiplexer, each about 0.14 ns, where the coupling adds only 0.05 ns over the whole path. That depth, not
 # the coupling, took the scan-shift recovery below its bound once the clock's mean arrival grew. A buffer fed
 # by another buffer of the distribution is therefore taken out wherever the net that it joins stays within
-# reset_merge_fanout pins and reset_merge_load, the lightest such buffer of each net first.
+# reset_merge_fanout loads and reset_merge_load, the lightest such buffer of each net first. The nets are kept
+# from the later repairs, so the fanout bound is the library's own.
 proc reset_buffers {} {
     global block reset_pin_names
     set pending {}
@@ -69,6 +70,14 @@ proc net_load {net} {
     get_property [get_nets [$net getName]] capacitance
 }
 
+proc net_fanout {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    expr {$loads + [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]}
+}
+
 if {$reset_merge_fanout > 0} {
     estimate_parasitics -placement
     set removed 0
@@ -82,17 +91,20 @@ if {$reset_merge_fanout > 0} {
         foreach entry $buffers {
             lassign $entry inst input output
             if {![dict exists $fed [$input getName]] || [$inst isDoNotTouch]} continue
-            set pins [expr {[llength [$input getITerms]] + [llength [$output getITerms]] - 2}]
+            set fanout [expr {[net_fanout $input] - 1 + [net_fanout $output]}]
             set load [expr {[net_load $input] + [net_load $output]}]
-            if {$pins > $reset_merge_fanout || $load > $reset_merge_load} continue
-            lappend candidates [list $load [$inst getName] [$input getName]]
+            if {$fanout > $reset_merge_fanout || $load > $reset_merge_load} continue
+            lappend candidates [list $load [$inst getName] [$input getName] [$output getName]]
         }
+
+        # A net takes part in one join a pass, since two joins on a chain would add their fanouts
         set joined {}
         set names {}
         foreach candidate [lsort -real -index 0 $candidates] {
-            lassign $candidate load name input
-            if {[dict exists $joined $input]} continue
+            lassign $candidate load name input output
+            if {[dict exists $joined $input] || [dict exists $joined $output]} continue
             dict set joined $input 1
+            dict set joined $output 1
             lappend names $name
         }
         if {![llength $names]} break

@@ -181,8 +181,8 @@ set reset_driver_cells {
 }
 set reset_strong_span 50.0
 set reset_spacing_span 100.0
-# Most pins, and load in pF, of a distribution net that a buffer taken out of the chain may leave behind
-set reset_merge_fanout 10
+# Most loads, and load in pF, of a distribution net that a buffer taken out of the chain may leave behind
+set reset_merge_fanout 8
 set reset_merge_load 0.12
 
 # Global routing
