@@ -18,3 +18,4 @@ after the codeword's last slot.
    release_1.1
    release_1.2
    release_1.3
+   release_1.4

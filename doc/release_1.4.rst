@@ -1,15 +1,16 @@
 Release 1.4
 ===========
 
-Release 1.4 of Ambleside-FEC is commit ``50680a5``. The RTL, the bench, the outline and the pins are those of
+Release 1.4 of Ambleside-FEC is commit ``afd7b67``. The RTL, the bench, the outline and the pins are those of
 release 1.3 (RTL freeze ``e3c74d7``, the footprint of release 1.0). The clock tree now has a rule designed from its
 structure, with two-cut vias swapped in after routing; the noise victims of release 1.3 were fixed at their causes,
 and the noise analysis answers the weaknesses that its independent reading had found. ``make signoff`` from clean
 clones of the release commit rebuilt both grades and gave SIGNOFF PASS for each (run r40), and the sign-off
 command's release bars passed on both builds (run r41). The 120 MHz macro passes every project check but two,
-the grade every one but three, and what stays open is listed in ``tb/pending``: one noise victim of the grade
-behind a size-16 driver, clock nets over the RMS stand-in at the heaviest drivers' pins, and the tied SRAM inputs
-beyond the registers' tie reach. The grade's register skew at the slow corner is 16% over release 1.2's.
+the grade every one but three, and what stays open is listed in ``tb/pending``: a few noise victims behind
+size-16 drivers and on tie nets into SRAM pins, clock nets over the RMS stand-in at the heaviest drivers' pins,
+and the tied SRAM inputs beyond the registers' tie reach. The grade's register skew at the slow corner is 12% over
+release 1.2's.
 
 
 What changed from 1.3
@@ -60,24 +61,24 @@ Results
      - 140 MHz, 1.4
    * - Setup at the slow corner, functional / scan shift (sign-off)
      - +1.571 / +0.401 ns
-     - @SETUP120@
+     - +1.609 / +0.337 ns
      - +0.448 / +0.260 ns
-     - @SETUP140@
+     - +0.383 / +0.338 ns
    * - Hold at the fast corner (sign-off)
      - +0.114 ns
-     - @HOLD120@
+     - +0.116 ns
      - +0.105 ns
-     - @HOLD140@
+     - +0.103 ns
    * - Crosstalk bound: setup functional, setup shift, hold
      - +0.796, +0.200, +0.010 ns
-     - +0.518, +0.056, +0.036 ns
+     - +0.680, +0.007, +0.061 ns
      - +0.023, -0.037 (open), +0.029 ns
-     - +0.119, +0.132, +0.037 ns
+     - +0.231, +0.182, +0.036 ns
    * - Noise analysis, failing victims, slow / fast
      - 8 / 21 data (open)
-     - none
+     - 2 / 2 (open), and 0 / 1 in shift
      - 17 / 40 data (open)
-     - 1 / 1 data (open, ``net2390``)
+     - 2 / 2 (open)
    * - Victims into clock or asynchronous pins, either mode
      - none (functional mode only)
      - none
@@ -85,24 +86,24 @@ Results
      - none
    * - Register skew, slow / fast (``make clock_report``; 1.2: 0.175 / 0.067 and 0.122 / 0.050 ns)
      - 0.118 / 0.064 ns
-     - 0.151 / 0.053 ns
+     - 0.152 / 0.050 ns
      - 0.157 / 0.091 ns
-     - 0.142 / 0.046 ns (16% over 1.2 at slow, open)
+     - 0.137 / 0.044 ns (12% over 1.2 at slow, open)
    * - Mean insertion, slow / fast (1.2: 1.556 / 0.684 and 1.641 / 0.722 ns)
      - 1.508 / 0.671 ns
-     - 1.594 / 0.685 ns
+     - 1.591 / 0.684 ns
      - 1.712 / 0.744 ns
-     - 1.617 / 0.698 ns
+     - 1.620 / 0.699 ns
    * - Skew over the SRAM clock pins, slow / fast (1.2: 0.082 / 0.042 and 0.069 / 0.041 ns)
      - 0.022 / 0.036 ns
-     - 0.061 / 0.018 ns
+     - 0.069 / 0.015 ns
      - 0.069 / 0.044 ns
-     - 0.072 / 0.027 ns
+     - 0.078 / 0.029 ns
    * - Clock nets over the RMS stand-in, fast corner
      - 60, up to 235% (open)
-     - 16, up to 160% (open)
+     - 20, up to 158% (open)
      - 99, up to 275% (open)
-     - 34, up to 189% (open)
+     - 29, up to 227% (open)
    * - Every average current within its limit at 105 C
      - yes
      - yes
@@ -115,29 +116,29 @@ Results
      - 4,340
    * - Tied SRAM inputs within 10 um of their tie
      - not judged
-     - 12 of 1,032 (open)
+     - 7 of 1,032 (open)
      - not judged
-     - 4 of 1,032 (open)
+     - 6 of 1,032 (open)
    * - Cells placed, standard-cell area
      - 56,546, 931,373 um2
-     - 57,650, 956,759 um2
+     - 57,855, 960,355 um2
      - 56,200, 939,504 um2
-     - 58,466, 976,289 um2
+     - 58,456, 975,559 um2
    * - Utilization
      - 59.5%
-     - @UTIL120@
+     - 60.6%
      - 59.8%
-     - @UTIL140@
+     - 61.2%
    * - Power, typical corner, sustained workload
      - 29.3 mW
-     - @POWER120@
+     - 29.8 mW
      - 34.4 mW
-     - @POWER140@
+     - 35.2 mW
    * - Static IR drop, VDD / VSS
      - 0.067% / 0.076%
-     - @IR120@
+     - 0.055% / 0.051%
      - 0.062% / 0.066%
-     - @IR140@
+     - 0.060% / 0.065%
    * - DRC, LVS, routing, antennas
      - clean
      - clean
@@ -153,9 +154,10 @@ Cells and area
 
 ``make recount`` counts the final layout's standard cells by the step that placed them (fill, decap and SRAMs
 left out). Against release 1.3 both grades grew by the split of long runs, about 2,000 ``sg13g2_buf_8`` repeaters
-and 49,000 to 54,000 um2, of which the repairs then needed less: fewer long-run repeaters, hold buffers (at
-120 MHz) and timing repeaters. The clock rule added 47 and 178 tree cells, the noise pass 23 and 17 register
-buffers, and the tie cells did not change.
+and 49,000 to 53,000 um2, after which the repairs needed less: fewer long-run repeaters and timing repeaters, and
+at 120 MHz fewer hold buffers. The clock rule added 47 and 178 tree cells, the noise pass 12 and 20 register
+buffers and the SRAM input rule about 170 buffers, and the tie cells did not change. In all, 120 MHz grew by 1,309
+cells and 3.1% of area, and the grade by 2,256 cells and 3.8%.
 
 .. list-table:: Cells and area by step, 1.3 against 1.4 (``make recount`` on the builds of runs r35 and r40)
    :header-rows: 1
@@ -165,23 +167,23 @@ buffers, and the tie cells did not change.
      - 120 MHz
      - 140 MHz
    * - Split repeaters
-     - 0 to 2,002 cells, 0 to 48,876 um2
-     - 0 to 2,119 cells, 0 to 53,508 um2
+     - 0 to 2,002 cells, 0 to 48,963 um2
+     - 0 to 2,119 cells, 0 to 53,182 um2
    * - Long-run repeaters
-     - 4,181 to 3,989 cells, 68,561 to 61,035 um2
-     - 4,469 to 4,292 cells, 73,382 to 66,826 um2
+     - 4,181 to 3,998 cells, 68,561 to 61,075 um2
+     - 4,469 to 4,280 cells, 73,382 to 66,264 um2
    * - SRAM input buffers
-     - 919 to 1,081 cells, 8,337 to 9,807 um2
-     - 916 to 1,087 cells, 8,310 to 9,861 um2
+     - 919 to 1,099 cells, 8,337 to 9,970 um2
+     - 916 to 1,072 cells, 8,310 to 9,725 um2
    * - Hold buffers
-     - 1,788 to 1,323 cells, 16,059 to 13,463 um2
-     - 1,465 to 1,772 cells, 12,173 to 18,797 um2
+     - 1,788 to 1,458 cells, 16,059 to 14,702 um2
+     - 1,465 to 1,758 cells, 12,173 to 18,438 um2
    * - Noise buffers
-     - 0 to 23 cells, 0 to 543 um2
-     - 0 to 17 cells, 0 to 401 um2
+     - 0 to 12 cells, 0 to 283 um2
+     - 0 to 20 cells, 0 to 472 um2
    * - Timing and noise repeaters
-     - 8,163 to 7,664 cells, 125,348 to 108,028 um2
-     - 7,936 to 7,564 cells, 129,668 to 107,989 um2
+     - 8,163 to 7,713 cells, 125,348 to 110,167 um2
+     - 7,936 to 7,593 cells, 129,668 to 108,880 um2
    * - Clock tree
      - 1,153 to 1,200 cells, 17,788 to 18,345 um2
      - 1,053 to 1,231 cells, 17,507 to 18,434 um2
@@ -192,17 +194,17 @@ buffers, and the tie cells did not change.
      - 1,092 to 1,092 cells, 16,700 to 16,700 um2
      - 1,134 to 1,134 cells, 17,342 to 17,342 um2
    * - Port buffers
-     - 220 to 220 cells, 2,497 to 2,765 um2
-     - 221 to 221 cells, 2,654 to 2,515 um2
+     - 220 to 220 cells, 2,497 to 2,820 um2
+     - 221 to 221 cells, 2,654 to 2,508 um2
    * - Antenna diodes
-     - 3 to 1 cells, 16 to 5 um2
+     - 3 to 0 cells, 16 to 0 um2
      - 0 to 0 cells, 0 to 0 um2
    * - Logic and registers
-     - 34,696 to 34,724 cells, 644,635 to 645,759 um2
-     - 34,686 to 34,709 cells, 647,115 to 649,261 um2
+     - 34,696 to 34,730 cells, 644,635 to 645,897 um2
+     - 34,686 to 34,708 cells, 647,115 to 648,962 um2
    * - Total
-     - 56,546 to 57,650 cells, 931,373 to 956,759 um2
-     - 56,200 to 58,466 cells, 939,504 to 976,289 um2
+     - 56,546 to 57,855 cells, 931,373 to 960,355 um2
+     - 56,200 to 58,456 cells, 939,504 to 975,559 um2
 
 .. list-table:: Final DEFs (run r40)
    :header-rows: 1
@@ -211,9 +213,9 @@ buffers, and the tie cells did not change.
    * - Grade
      - SHA-256 of ``final/ambleside_fec.def``
    * - 120 MHz
-     - e9baae04ba736422365322c6dcd425b80c70edb84044a0b9199155d3086272a9
+     - 9bdd5ab8b61ad33fbc83be953238af845d48187d45dbf7d80ca1bff117674a5f
    * - 140 MHz
-     - 17e529f934daa7f6cc99fa8b756dc3310b2c6473872f9b1ecbbf79a408ebb4ad
+     - 36ba443076d8f68a7346d569f546e850f44d3fe4464c4f8b65b6bfbae9104db8
 
 Releases 1.0 (commit ``c810c77``), 1.1 (commit ``f762f34``), 1.2 (commit ``b8a55b4``) and 1.3 (commit ``1b60fd6``)
 stay buildable from their commits. Release 1.3's final DEFs were rebuilt from its commit for the comparisons of
@@ -223,21 +225,24 @@ runs r37 and r38, with its hashes.
 Open and not checked
 --------------------
 
-* The grade has one noise victim, ``net2390`` behind an ``sg13g2_inv_16`` with 59 of 63 neighbours switching
-  together, 0.655 V against a curve of 0.621 V at the fast corner. A size-16 driver has no larger size, a second
-  size-16 buffer on such a run did not clear the one it was tried on, and spacing only the named runs was not
-  done.
-* Clock current. 16 clock nets of the 120 MHz macro and 34 of the grade exceed the RMS stand-in at the fast
-  corner, up to 160% and 189%, at single Via2 cuts the swap could not double, driver pins too narrow for two
-  Via1 cuts, two-cut Via1s over 0.8 mA, the router's narrowed pieces beside trunk drivers and Metal1 beside the
-  pins. Widening those pieces took the counts to 12 and 27 but stays off until the kit's DRC has run on it. A
+* Noise victims remain behind size-16 drivers, which the last noise pass cannot size up, and on tie nets into
+  SRAM pins: two runs and one tie net in the 120 MHz macro (``u_lane[27].u_node.edge_out[3]``, 0.749 V against a
+  curve of 0.619 V, also into a scan input in shift), one run and one tie net in the grade. A second size-16
+  buffer on such a run did not clear the one it was tried on, and spacing only the named runs was not done. The
+  victims move with each change of the layout: the build before the reset distribution's fanout fix had none at
+  120 MHz.
+* Clock current. 20 clock nets of the 120 MHz macro and 29 of the grade exceed the RMS stand-in at the fast
+  corner, up to 158% and 227%, at single cuts the swap could not double, driver pins too narrow for two Via1
+  cuts, two-cut Via1s over 0.8 mA, the router's narrowed pieces beside trunk drivers and Metal1 beside the pins.
+  Widening those pieces took the counts from 16 to 12 and 33 to 27 on an earlier build but stays off until the
+  kit's DRC has run on it. A
   bound on the drivers' load was tried three ways and is off. The gated clocks are judged at the workload's
   activity (R57). The kit gives no RMS limit and no temperature rule.
-* The grade's register skew at the slow corner is 0.142 ns against release 1.2's 0.122 ns (16% over). The
+* The grade's register skew at the slow corner is 0.137 ns against release 1.2's 0.122 ns (12% over). The
   latest registers are read-data registers of the posterior and edge memories behind ``sg13g2_buf_2`` leaf
   drivers, and the spread comes with routing; balancing those leaves after routing was not tried. Every other
   clock figure of both grades is within 10% of release 1.2.
-* The tied SRAM inputs lie up to 51.2 um (120 MHz) and 66.0 um (grade) from their tie cells, against the
+* The tied SRAM inputs lie up to 59.4 um (120 MHz) and 57.5 um (grade) from their tie cells, against the
   registers' 10 um. Ties placed beside the pins before the clock tree slowed it by 0.3 ns.
 * Low findings of the independent reading stay open: R50's layout part (the synchronizer outputs carry no spacing
   rule; they reach 0.28 of their curve), R52, R53 and R55.

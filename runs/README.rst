@@ -369,3 +369,21 @@ its cause and fix, is in the file named in the last column.
      - 0 (router); kit's deck in r39
      - 
      - :doc:`r39_clock_rule`
+   * - r40
+     - sign-off of release 1.4, both grades from clean clones (``make signoff --record``): SIGNOFF PASS; ties, crosstalk and em open
+     - 120: +1.609 (shift +0.337); 140: +0.383 (shift +0.338)
+     - 0
+     - 120: +0.116; 140: +0.103
+     - 0
+     - 0
+     - 120: 960,355 (57,855 cells); 140: 975,559 (58,456 cells)
+     - :doc:`r40_release`
+   * - r41
+     - release bars (``--release``) on both builds of r40
+     - as r40
+     - 0
+     - as r40
+     - 0
+     - 0
+     - as r40
+     - :doc:`r40_release`

@@ -83,6 +83,12 @@ where the joined net stays within 10 pins and 0.12 pF after placement, the light
 took out 436 buffers in the 120 MHz macro and 331 in the grade, and the 120 MHz chain has eight stages. The
 nets that it leaves are longer (up to 19 loads and 0.21 pF), and they are spaced and kept as before.
 
+Those 19 loads broke the library's fanout limit of 8, which no later repair could mend on a kept net. The first
+sign-off attempt of run r40 failed its electrical check on 46 such drivers. The join now keeps each net within 8
+loads and lets a net take part in one join a pass, since two joins along a chain in the same pass added their
+fanouts. It takes out 388 buffers in the 120 MHz macro and 304 in the grade, and the shift recovery under the
+bound is +0.007 ns and +0.182 ns.
+
 The grade's last bus victims (``net14591``, ``net14622`` and the scan input run ``net13101``) were repeaters of
 the split runs that later repairs had sized down from ``sg13g2_buf_8`` to ``sg13g2_buf_4``. Those repeaters are
 now kept, and the noise passes may still size them up.

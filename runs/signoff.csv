@@ -1,33 +1,33 @@
 name,figure,value
 ambleside_fec,bench_codeword_cycles,12288
 ambleside_fec,bench_latency_cycles,12160
-ambleside_fec,cell_area_um2,931373
+ambleside_fec,cell_area_um2,960355
 ambleside_fec,core_area_um2,2.6278e+06
 ambleside_fec,decoded_mbps,5
 ambleside_fec,die_area_um2,2.69997e+06
 ambleside_fec,excepted_endpoints,3488
 ambleside_fec,exceptions,6
-ambleside_fec,hold_slack_ns,0.113748
+ambleside_fec,hold_slack_ns,0.115706
 ambleside_fec,max_delays_ns,4
 ambleside_fec,period_ns,8.333
-ambleside_fec,power_mw,29.3109
-ambleside_fec,setup_slack_ns,0.400956
+ambleside_fec,power_mw,29.7939
+ambleside_fec,setup_slack_ns,0.337099
 ambleside_fec,synth_cells,38154
 ambleside_fec,timed_endpoints,30086
-ambleside_fec,wire_length_um,3.49722e+06
+ambleside_fec,wire_length_um,3.50097e+06
 ambleside_fec_140,bench_codeword_cycles,12288
 ambleside_fec_140,bench_latency_cycles,12160
-ambleside_fec_140,cell_area_um2,939504
+ambleside_fec_140,cell_area_um2,975559
 ambleside_fec_140,core_area_um2,2.6278e+06
 ambleside_fec_140,decoded_mbps,5.83403
 ambleside_fec_140,die_area_um2,2.69997e+06
 ambleside_fec_140,excepted_endpoints,3488
 ambleside_fec_140,exceptions,6
-ambleside_fec_140,hold_slack_ns,0.10508
+ambleside_fec_140,hold_slack_ns,0.102599
 ambleside_fec_140,max_delays_ns,4
 ambleside_fec_140,period_ns,7.142
-ambleside_fec_140,power_mw,34.3879
-ambleside_fec_140,setup_slack_ns,0.259836
+ambleside_fec_140,power_mw,35.2113
+ambleside_fec_140,setup_slack_ns,0.337948
 ambleside_fec_140,synth_cells,36628
 ambleside_fec_140,timed_endpoints,30086
-ambleside_fec_140,wire_length_um,3.55628e+06
+ambleside_fec_140,wire_length_um,3.58337e+06
