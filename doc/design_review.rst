@@ -456,6 +456,20 @@ fix that the specification now carries, and the test or run that covers it.
      - Open. Reset victims reach at most 0.19 of their curves at 120 MHz and 0.24 in the grade, so none fails.
        The analysis should follow repeaters to the pins they serve.
      - Noted in the implementation notes.
+   * - C1
+     - Change request of release 1.5. The front end cannot tell from the block's outputs whether the loop filter
+       clamped the phase correction. A ``phase_corr`` of 2047 comes from a sum of exactly 2047 or from one of
+       5,000, and only in the second case has the loop run out of range. The base layers of both grades are
+       already on masks.
+     - medium
+     - Status word bit 13 ``phase_limit``, taken with the filter's update and sent with the codeword whose first
+       output word carries the correction. The schedule allows no update while a codeword's words are leaving,
+       since the next codeword is accepted no sooner than 12,288 edges after the last, so one register loaded at
+       the update is enough. The RTL change is a patch applied to a copy, and the layouts take it as a metal-only
+       change through spare cells.
+     - New bench cases at both ends of the clamp, one below each limit, early stop and the caps, a reset between
+       the clamp and the status word, and back-to-back codewords. The ECO configurations' frozen, equivalence
+       and RTL checks and the mask comparison on both grades.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -493,3 +507,7 @@ through the generator within 1 mV of the table, confirmed the holding loop and t
 glitch into a clock or asynchronous pin past half of its curve in either grade (0.60 and 0.68 at most), passed
 the tie check on both grades, and found the EM check's reading of the kit's temperature rule correct. R45 to R48
 were found after the release's sign-off run had started and stay open.
+
+C1 is a change asked for after tape-out. Its case was worked through the interface before any RTL, against the
+loop filter's update, the first output word, back-to-back codewords and a reset between the clamp and the status
+word.

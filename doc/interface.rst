@@ -236,18 +236,25 @@ did. Word i (0 to 15) holds the decisions of information bits 32i to 32i + 31, w
    * - 12
      - ``no_pulse``
      - No slot of the codeword was decided a pulse at the end of decoding
-   * - 15:13
+   * - 13
+     - ``phase_limit``
+     - The loop filter clamped the value that ``phase_corr`` took with this codeword's first output word
+   * - 15:14
      -
      - 0
    * - 31:16
      - ``sequence``
      - Number of status words sent since reset before this one, wrapping at 65,536
 
-Bits 0 to 8 and bit 12 describe the codeword being sent. The flags in bits 9 to 11 are sticky and are cleared as the status
+Bits 0 to 8, 12 and 13 describe the codeword being sent. The flags in bits 9 to 11 are sticky and are cleared as the status
 word that carries them is formed. Each event sets its flag in exactly one status word. An event sampled at or
 before the edge of a codeword's first output word (n + 12,160) shows in that codeword's status word. An event
 sampled in the 16 edges after it, up to the status word's own edge, may show in that word or in the next one, and
 this order is free.
+
+``phase_limit`` belongs to the phase correction sent with the same codeword (see Phase correction below). It is not
+sticky. It is 0 after reset, and it is 0 in the status word of a codeword whose loop-filter sum lay within −2048 to
+2047, however earlier codewords went.
 
 
 Phase correction
@@ -265,6 +272,23 @@ The sign follows from the error. Pulses that fall early in their slots put more 
 error and then the correction grow positive, and moving the boundaries earlier centres the pulses again. Once the
 loop has settled the error averages zero and the correction holds the offset. The loop filter and its gains are
 given in the specification.
+
+The loop filter updates once for each codeword that is sent, after that codeword's decoding and before its first
+output word, and the filter's sum of the two terms is clamped to −2048 to 2047 (see the specification's Timing loop).
+The update also decides ``phase_limit``, which is 1 when the sum lay above 2047 or below −2048, so that the clamp
+changed it, and 0 otherwise. A sum of exactly 2047 or −2048 is sent unchanged and gives 0. Only this clamp counts,
+and the saturation of the loop's integrator never sets the flag by itself. The flag waits with the correction and
+goes out with it, the correction on ``phase_corr`` at the first output word's edge (n + 12,160) and the flag in bit
+13 of the status word at edge n + 12,176. ``phase_corr`` still holds the same value at the status word's edge, so
+the flag always describes the value on the port while the status word is sent.
+
+The next update belongs to the next accepted codeword and comes after its decoding. That codeword's last beat is
+sampled no sooner than n + 12,288, after the 17 words of the codeword before it have left, so the schedule allows
+no update while a codeword's words are leaving. A codeword that is dropped is never decoded and leaves the
+correction and the flag as they were. A reset clears both, along with the loop's integrator, and drops any
+codeword whose status word has not been sent, so a flag taken before the reset is never reported. For example,
+if the clamp acts for a codeword and ``rst_n`` falls before its status word, that codeword's remaining words are
+not sent, and the next status word carries the flag of the next codeword decoded after reset.
 
 
 Configuration packets

@@ -363,6 +363,41 @@ The correction is sent on ``phase_corr`` with the first output word. For example
 ki = 6) and integ = 0, err = 100 gives integ = 1 and corr = 6, and err = −100 gives integ = −2 and
 corr = −7 + (−1) = −8.
 
+The same update notes whether the clamp of corr acted, that is whether (err >>> kp) + (integ >>> 4) lay
+above 2047 or below −2048. This is ``phase_limit``, which is 0 after reset, is held with corr and is reported in
+bit 13 of the status word of the codeword whose first output word carries corr (see :doc:`interface`). The
+integrator's own saturation does not set it. With kp = 0, ki = 15 and integ = 0 before the update, for example:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - err
+     - integ after
+     - Sum
+     - corr
+     - ``phase_limit``
+   * - 2047
+     - 0
+     - 2047
+     - 2047
+     - 0
+   * - 2048
+     - 0
+     - 2048
+     - 2047
+     - 1
+   * - −2047
+     - −1
+     - −2048
+     - −2048
+     - 0
+   * - −2048
+     - −1
+     - −2049
+     - −2048
+     - 1
+
 The front end replaces its slot offset with corr at each update, in units of 1/1024 slot, and a positive value
 moves the slot boundaries earlier (see :doc:`interface`). The loop is closed through the front end, and its gain
 depends on the light. We take the pulse as a rectangle half a slot (512 units) wide. If its centre lies x units
