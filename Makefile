@@ -55,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place clock_tree global_route route fill eco metal_fill final gds clock_report timing picture layout_picture check clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route route fill eco_round metal_fill final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
 # Synthesis
@@ -122,7 +122,7 @@ clock_tree: $(BUILD)/7_clock_tree.odb
 global_route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
 fill: $(BUILD)/10_fill.odb
-eco: $(BUILD)/11_eco.odb
+eco_round: $(BUILD)/11_eco.odb
 metal_fill: $(BUILD)/11_metal_fill.odb
 final: $(BUILD)/12_final.odb
 
@@ -605,3 +605,39 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
+
+# Functional ECO of release 1.5, metal-only through the spare cells
+# The RTL and bench changes are patches under eco/, applied to copies under the grade's build folder, and the
+# copy of the RTL is synthesized for the equivalence checks. The ECO stage then edits the final database of
+# the base, which ECO_BASE names (the grade's own build folder unless given), so the same committed files
+# rerun on another base unchanged. make eco builds both grades.
+ECO := $(BUILD)/eco
+ECO_BASE ?= $(BUILD)
+ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb/*.patch))
+ECO_DESIGN := $(if $(filter 140,$(GRADE)),design_140.json,design.json)
+ECO_GRADES ?= 120 140
+
+.PHONY: eco eco-grade eco-rtl eco-synth
+eco:
+	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
+
+$(STAMPS)/eco_rtl.in: $(RTL_FILES) $(ECO_RTL_PATCHES) $(sort $(wildcard tb/*)) $(ECO_BENCH_PATCHES) $(ECO_DESIGN) \
+		eco/stage/design_copy.py FORCE
+	$(stamp)
+$(ECO)/design.json: $(STAMPS)/eco_rtl.in
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)/rtl $(ECO)/tb
+	cp $(RTL_FILES) $(ECO)/rtl/
+	cp tb/*.sv $(ECO)/tb/
+	for change in $(ECO_RTL_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
+	for change in $(ECO_BENCH_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
+	python3 eco/stage/design_copy.py --copy $(ECO) $(ECO_DESIGN) > $@
+eco-rtl: $(ECO)/design.json
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@mkdir -p $(ECO)/synth $(BUILD)/logs
+	$(SYNTH) tools/synth.tcl $(ECO)/synth constraints/flow.sdc $(sort $(wildcard $(ECO)/rtl/*.v)) \
+		> $(BUILD)/logs/eco_synth.log 2>&1 || { tail -20 $(BUILD)/logs/eco_synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst|total)' $(ECO)/synth/results.rpt
+eco-synth: $(ECO)/synth/$(DESIGN).v
