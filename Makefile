@@ -618,7 +618,7 @@ ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb/*.patch))
 ECO_DESIGN := $(if $(filter 140,$(GRADE)),design_140.json,design.json)
 ECO_GRADES ?= 120 140
 
-.PHONY: eco eco-grade eco-rtl eco-synth
+.PHONY: eco eco-grade eco-rtl eco-synth eco-stage
 eco:
 	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
 
@@ -641,3 +641,38 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(CO
 		> $(BUILD)/logs/eco_synth.log 2>&1 || { tail -20 $(BUILD)/logs/eco_synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst|total)' $(ECO)/synth/results.rpt
 eco-synth: $(ECO)/synth/$(DESIGN).v
+
+# The ECO stage on the base's final database: nets of the base found by function, then the change
+$(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
+		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
+	@mkdir -p $(ECO)/final $(BUILD)/logs
+	python3 eco/stage/taps.py --liberty $(CELL_LIBERTY) $(ECO_BASE)/final/$(DESIGN).v > $(ECO)/taps.tcl
+	python3 eco/stage/upper_nets.py $(ECO_BASE)/final/$(DESIGN).def > $(ECO)/upper_nets.tcl
+	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
+	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
+eco-stage: $(ECO)/final/$(DESIGN).odb
+
+# GDS of the ECO, and its masks against the base's
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
+	python3 flow/junction_nets.py --none $(ECO)/final/$(DESIGN).def
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 \
+		> $(BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/eco_gds.log
+eco-gds: $(ECO)/final/$(DESIGN).gds
+
+.PHONY: eco-gds eco-masks eco-masks-fault
+eco-masks: $(ECO)/final/$(DESIGN).gds
+	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
+		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<
+
+# The mask check seen failing: the ECO's GDS with one cell moved by a site must fail it
+eco-masks-fault: $(ECO)/final/$(DESIGN).gds
+	$(LAYOUT_PYTHON) eco/stage/move_cell.py --top $(DESIGN) $< $(ECO)/reports/moved_cell.gds
+	@if $(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
+		--report $(ECO)/reports/masks_moved_cell.txt $< $(ECO)/reports/moved_cell.gds; then \
+		echo "eco-masks-fault: the mask check passed a GDS with a moved cell"; exit 1; \
+	else echo "eco-masks-fault: the mask check failed the GDS with a moved cell, as it must"; fi

@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+"""The base's metal fill rules cut down to the layers that the ECO routes on."""
+import argparse
+import json
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("rules")
+parser.add_argument("layers", nargs="+")
+options = parser.parse_args()
+
+with open(options.rules) as source:
+    rules = json.load(source)
+missing = [layer for layer in options.layers if layer not in rules["layers"]]
+if missing:
+    sys.exit(f"fill_rules: {options.rules} has no rule for {', '.join(missing)}")
+rules["layers"] = {layer: rule for layer, rule in rules["layers"].items() if layer in options.layers}
+json.dump(rules, sys.stdout, indent=1)
+print()

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Masks that an ECO changed: the base's GDS and the ECO's compared layer by layer.
+
+A metal-only change may touch no layer that the kit's layer table lists before Metal1, Cont included. Every
+layer of either GDS is XORed over the whole top cell. A difference on a layer below Metal1, or on a layer that
+the table does not know, fails the check; the changed metal and via layers are listed, and their count is the
+number of masks that the change needs.
+"""
+import argparse
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+
+def layer_table(path):
+    """(layer, datatype) to (mask name, position of the mask in the table)"""
+    table = {}
+    masks = []
+    for properties in ElementTree.parse(path).getroot().iter("properties"):
+        name = properties.findtext("name") or ""
+        source = properties.findtext("source") or ""
+        match = re.match(r"(\d+)/(\d+)", source)
+        if not match or "." not in name:
+            continue
+        mask = name.split(".")[0]
+        if mask not in masks:
+            masks.append(mask)
+        table[(int(match.group(1)), int(match.group(2)))] = (mask, masks.index(mask))
+    if "Metal1" not in masks:
+        sys.exit(f"mask_check: {path} has no Metal1")
+    return table, masks.index("Metal1")
+
+
+def top_cell(layout, name, path):
+    cell = layout.cell(name) if name else layout.top_cell()
+    if cell is None:
+        sys.exit(f"mask_check: {path} has no cell {name}")
+    return cell
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--layers", required=True, help="the kit's KLayout layer table (.lyp)")
+parser.add_argument("--top", default=None)
+parser.add_argument("--report", required=True)
+parser.add_argument("--threads", type=int, default=1)
+parser.add_argument("base")
+parser.add_argument("eco")
+options = parser.parse_args()
+
+table, metal1 = layer_table(options.layers)
+layouts = []
+for path in (options.base, options.eco):
+    layout = db.Layout()
+    layout.read(path)
+    layouts.append((layout, top_cell(layout, options.top, path)))
+
+keys = set()
+for layout, _ in layouts:
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        keys.add((info.layer, info.datatype))
+
+store = db.DeepShapeStore()
+store.threads = options.threads
+lines = []
+faults = []
+changed = []
+for layer, datatype in sorted(keys):
+    regions = []
+    for layout, cell in layouts:
+        index = layout.find_layer(layer, datatype)
+        regions.append(db.Region() if index is None else db.Region(cell.begin_shapes_rec(index), store))
+    difference = regions[0] ^ regions[1]
+    if difference.is_empty():
+        continue
+    mask, position = table.get((layer, datatype), (None, -1))
+    area = difference.area() / 1e6
+    label = f"{mask or 'unknown'} {layer}/{datatype}"
+    lines.append(f"mask_check: {label} differs, {difference.count()} polygons, {area:.2f} um2")
+    if mask is None:
+        faults.append(f"{label} is not in the kit's layer table")
+    elif position < metal1:
+        faults.append(f"{label} lies below Metal1")
+    elif mask not in changed:
+        changed.append(mask)
+
+lines.append(f"mask_check: {len(changed)} masks changed: {', '.join(changed) or 'none'}")
+for fault in faults:
+    lines.append(f"mask_check: FAIL, {fault}")
+lines.append("mask_check: " + ("FAIL" if faults else "pass, no layer below Metal1 changed"))
+with open(options.report, "w") as report:
+    report.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(1 if faults else 0)

@@ -1,0 +1,42 @@
+# Sign-off configuration of release 1.5 in the 140 MHz grade: the grade's base layout with status bit 13
+# phase_limit made from spare cells by metal alone (make eco). The targets are the grade's locked limits, the
+# change's own below.
+include = ["signoff/ambleside_fec_140.limits.toml", "signoff/ambleside_fec.implementation.toml", "$feed_points", "$decks"]
+design = "$eco/design.json"
+
+# -D base=FOLDER names the build folder of the base layout, -D eco=FOLDER that of the ECO made on it
+[vars]
+clock_period = "7.142"
+base = "build/grade_140"
+eco = "build/grade_140/eco"
+feed_points = "signoff/ambleside_fec.power.toml"
+decks = "signoff/ambleside_fec.decks.toml"
+
+# The patched RTL resynthesized, and the ECO's layout
+[files]
+synth = "$eco/synth/ambleside_fec.v"
+def = "$eco/final/ambleside_fec.def"
+gds = "$eco/final/ambleside_fec.gds"
+
+# Every cell, fill cells too, where the base has it, and the same pins and outline
+[frozen]
+start = "$base/final/ambleside_fec.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the base layers are on masks, so the change may touch metal and via layers alone"
+
+# The change takes spare cells and adds, removes, resizes and moves none
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
