@@ -609,18 +609,32 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 # Functional ECO of release 1.5, metal-only through the spare cells
 # The RTL and bench changes are patches under eco/, applied to copies under the grade's build folder, and the
 # copy of the RTL is synthesized for the equivalence checks. The ECO stage then edits the final database of
-# the base, which ECO_BASE names (the grade's own build folder unless given), so the same committed files
-# rerun on another base unchanged. make eco builds both grades.
+# the base, which ECO_BASE_120 and ECO_BASE_140 name (each grade's own build folder unless given), so the same
+# committed files rerun on another base unchanged. make eco builds both grades and checks their masks.
 ECO := $(BUILD)/eco
-ECO_BASE ?= $(BUILD)
+ECO_BASE_120 ?= build
+ECO_BASE_140 ?= build/grade_140
+ECO_BASE := $(if $(filter 140,$(GRADE)),$(ECO_BASE_140),$(ECO_BASE_120))
+ECO_CONFIG := signoff/$(CONFIG)_eco.toml
 ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
 ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb/*.patch))
 ECO_DESIGN := $(if $(filter 140,$(GRADE)),design_140.json,design.json)
 ECO_GRADES ?= 120 140
 
-.PHONY: eco eco-grade eco-rtl eco-synth eco-stage
+.PHONY: eco eco-grade eco-rtl eco-synth eco-stage eco-signoff
 eco:
 	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
+
+eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory eco-masks
+
+# The change's checks of the sign-off command on the ECO layout, in a folder of their own
+ECO_CHECKS ?= frozen,equiv,rtl
+eco-signoff:
+	@mkdir -p $(BUILD)/logs
+	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(THREADS) \
+		--out $(BUILD)/signoff/eco_checks > $(BUILD)/logs/eco_signoff.log 2>&1; status=$$?; \
+	cat $(BUILD)/logs/eco_signoff.log; exit $$status
 
 $(STAMPS)/eco_rtl.in: $(RTL_FILES) $(ECO_RTL_PATCHES) $(sort $(wildcard tb/*)) $(ECO_BENCH_PATCHES) $(ECO_DESIGN) \
 		eco/stage/design_copy.py FORCE

@@ -73,9 +73,16 @@ class Netlist:
 
 def trace(netlist):
     faults = []
-    # Spare flops stay out of the chains until a change takes one
-    flops = [name for name, master in netlist.masters.items()
-             if SCAN_FLOP.match(master) and not name.startswith("spare_")]
+    # Spare flops stay out of the chains until a change takes one and stitches its scan input
+    flops = []
+    for name, master in netlist.masters.items():
+        if not SCAN_FLOP.match(master):
+            continue
+        if name.startswith("spare_"):
+            kind, source, _ = netlist.source(netlist.pins[name].get("SCD", ""))
+            if kind != "flop" and not (kind == "port" and source.startswith("scan_in[")):
+                continue
+        flops.append(name)
     following = {}
     heads = {}
     for flop in flops:
