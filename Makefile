@@ -630,11 +630,11 @@ eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
 
 # The change's checks of the sign-off command on the ECO layout, in a folder of their own
 ECO_CHECKS ?= frozen,equiv,rtl
+ECO_OUT ?= $(BUILD)/signoff/eco_checks
 eco-signoff:
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(dir $(ECO_OUT))
 	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(THREADS) \
-		--out $(BUILD)/signoff/eco_checks > $(BUILD)/logs/eco_signoff.log 2>&1; status=$$?; \
-	cat $(BUILD)/logs/eco_signoff.log; exit $$status
+		--out $(ECO_OUT) > $(ECO_OUT).log 2>&1; status=$$?; cat $(ECO_OUT).log; exit $$status
 
 $(STAMPS)/eco_rtl.in: $(RTL_FILES) $(ECO_RTL_PATCHES) $(sort $(wildcard tb/*)) $(ECO_BENCH_PATCHES) $(ECO_DESIGN) \
 		eco/stage/design_copy.py FORCE
@@ -678,7 +678,12 @@ $(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
 	@tail -1 $(BUILD)/logs/eco_gds.log
 eco-gds: $(ECO)/final/$(DESIGN).gds
 
-.PHONY: eco-gds eco-masks eco-masks-fault
+.PHONY: eco-gds eco-masks eco-masks-fault eco-spares
+# Spare modules of the ECO layout against the base's placed layout, with the cells the change took
+eco-spares: $(ECO)/final/$(DESIGN).odb
+	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(ECO)/reports/spares.txt \
+		--used $(ECO)/reports/spares_used.txt --placed $(ECO_BASE)/6_placed.def $(ECO)/final/$(DESIGN).def
+
 eco-masks: $(ECO)/final/$(DESIGN).gds
 	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
 		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<

@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--used", help="file of the spare cells that a change took, one a line")
     args = parser.parse_args()
 
     settings = open(args.settings).read()
@@ -128,6 +129,9 @@ def main():
     sizes, directions = lef_cells(args.lef)
     registers = sequential_cells(args.liberty)
     components, pins, die, rows = read_def(args.layout_def)
+    used = set()
+    if args.used:
+        used = {line.strip() for line in open(args.used) if line.strip()}
     site = tcl_setting(settings, "site")[0]
     if site not in sizes:
         raise ValueError(f"the LEF files give no size for the site {site}")
@@ -141,6 +145,11 @@ def main():
             modules[int(match.group(1))].append(name)
     if not modules:
         faults.append("no spare modules")
+    for name in sorted(used):
+        if name not in components or not name.startswith("spare_"):
+            faults.append(f"{name}, listed as used, is no spare cell of the layout")
+        elif components[name][0] in tie_masters:
+            faults.append(f"{name}, listed as used, is a tie cell")
 
     def center(name):
         master, status, x, y = components[name]
@@ -148,6 +157,7 @@ def main():
         return x + width / 2, y + height / 2
 
     centers = {}
+    module_centers = {}
     for module, names in sorted(modules.items()):
         prefix = f"spare_{module}_"
         for kind, masters in kinds.items():
@@ -161,7 +171,7 @@ def main():
             master, status, x, y = components[name]
             if status != "FIXED":
                 faults.append(f"{name} is {status}, not FIXED")
-            if master in tie_masters:
+            if master in tie_masters or name in used:
                 continue
             for pin, direction in directions[master].items():
                 net = pins.get((name, pin))
@@ -174,13 +184,18 @@ def main():
                 elif net is not None:
                     faults.append(f"{name}/{pin} is not open: on {net}")
         places = [center(name) for name in names]
+        module_centers[module] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+        # A module that a change has drawn on no longer counts for the reach of registers
+        if any(name in used for name in names):
+            continue
         centers[module] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
 
     # Modules against the grid: every point that takes one has its module, and the numbers run without a gap
     if not points:
         faults.append("the placement grid gives no point for a module")
     unmatched = [point for point in points
-                 if min((math.hypot(point[0] - cx, point[1] - cy) for cx, cy in centers.values()), default=math.inf) > drift]
+                 if min((math.hypot(point[0] - cx, point[1] - cy) for cx, cy in module_centers.values()),
+                        default=math.inf) > drift]
     for x, y in unmatched[:10]:
         faults.append(f"no module within {drift} um of the grid point ({x:.1f}, {y:.1f})")
     if unmatched:
@@ -201,14 +216,24 @@ def main():
             if placed[name][1:] != components[name][1:] or placed[name][0] != components[name][0]:
                 faults.append(f"{name} moved or changed since placement")
 
+    # A register beyond every untouched module but within reach of one that a change drew on is a stated
+    # exception: that module still holds the cells the change left, and the report counts such registers.
     farthest, far_register, beyond = 0.0, None, 0
     register_count = 0
+    leaning = defaultdict(int)
     for name, (master, status, x, y) in components.items():
-        if master not in registers or name.startswith("spare_"):
+        if master not in registers or (name.startswith("spare_") and name not in used):
             continue
         register_count += 1
         px, py = center(name)
         distance = min((math.hypot(px - cx, py - cy) for cx, cy in centers.values()), default=math.inf)
+        if distance > reach:
+            drawn = {module: math.hypot(px - cx, py - cy) for module, (cx, cy) in module_centers.items()
+                     if module not in centers}
+            nearest = min(drawn, key=drawn.get, default=None)
+            if nearest is not None and drawn[nearest] <= reach:
+                leaning[nearest] += 1
+                continue
         if distance > farthest:
             farthest, far_register = distance, name
         if distance > reach:
@@ -223,7 +248,23 @@ def main():
               f"spares: grid of {columns} by {lines} points, {len(points)} of them on rows that take a module, "
               f"{len(points) - len(unmatched)} with their module; {len(modules) - len(points) + len(unmatched)} "
               f"modules more for registers the grid leaves too far",
-              f"spares: {register_count} registers, farthest {far_register} at {farthest:.1f} um from a module centre (reach {reach} um)"]
+              f"spares: {register_count} registers, farthest {far_register} at {farthest:.1f} um from a module centre (reach {reach} um)"
+              + (f", {sum(leaning.values())} more as exceptions below" if leaning else "")]
+    if used:
+        report.append(f"spares: {len(used)} cells used by changes, {len(modules) - len(centers)} modules drawn on: "
+                      + ", ".join(sorted(used)))
+        left = defaultdict(int)
+        for names in modules.values():
+            for name in names:
+                kind = re.match(r"spare_\d+_([a-z0-9]+)_\d+$", name)
+                if kind and name not in used and components[name][0] not in tie_masters:
+                    left[kind.group(1)] += 1
+        report.append("spares: left unused, " + ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())))
+        for module, count in sorted(leaning.items()):
+            report.append(f"spares: exception, {count} registers are within reach only of spare_{module}, which a "
+                          f"change drew on and which keeps "
+                          f"{sum(name not in used and components[name][0] not in tie_masters for name in modules[module])} "
+                          f"unused gates and flops")
     report += [f"spares: {fault}" for fault in faults[:20]]
     report.append(f"spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
     print("\n".join(report))

@@ -302,6 +302,9 @@ puts $channel "scan [$predecessor getName] -> [$flag getName] -> [$successor get
 close $channel
 puts [string trim [read [set channel [open $reports/eco_cells.txt]]]]
 close $channel
+set channel [open $reports/spares_used.txt w]
+puts $channel [join [lmap inst $used {$inst getName}] "\n"]
+close $channel
 
 # Routing of the touched nets on the lowest layers, which bounds the masks that change
 # The touched nets are held to Metal2 and Metal3 and routed first, by the router's own ECO procedure. Metal
