@@ -1,7 +1,4 @@
-# Routing of an ECO's nets on a routed database, for eco/stage/*.tcl: route_eco_nets NETS LAYERS REPORT
-# The nets keep to LAYERS (set_net_routing) and are routed without timing (detailed_route -no_timing) among the
-# wires already there. The router's layer range stays the base's, because it routes anew every net with wire
-# above its top layer.
+# Routing of an ECO's nets on a routed database, for eco/stage/*.tcl
 
 proc route_eco_nets {names layers report} {
     global signal_layers
@@ -12,6 +9,9 @@ proc route_eco_nets {names layers report} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+
+    # The layer range stays the base's, because the router routes anew every net with wire above its top
+    # layer. The new wires keep to their layers by set_net_routing instead, and go in among the old ones.
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
         -no_timing -output_drc $report -verbose 1
 }
