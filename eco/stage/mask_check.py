@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Masks that an ECO changed: the base's GDS and the ECO's compared layer by layer.
-
-A metal-only change may touch no layer that the kit's layer table lists before Metal1, Cont included. Every
-layer of either GDS is XORed over the whole top cell. A difference on a layer below Metal1, or on a layer that
-the table does not know, fails the check; the changed metal and via layers are listed, and their count is the
-number of masks that the change needs.
-"""
+"""Masks that an ECO changed, from the base's GDS and the ECO's XORed layer by layer."""
 import argparse
 import re
 import sys
@@ -49,6 +43,8 @@ parser.add_argument("base")
 parser.add_argument("eco")
 options = parser.parse_args()
 
+# A metal-only change may touch no layer that the kit's table lists before Metal1 (Cont included), nor one that
+# the table lacks. The changed layers above count as masks, by the name before the purpose.
 table, metal1 = layer_table(options.layers)
 layouts = []
 for path in (options.base, options.eco):

@@ -1,8 +1,4 @@
-# Metal-only ECO of release 1.5: status word bit 13 phase_limit, built from spare cells of the base's final layout
-#
-# The new register sits in the spare module nearest the loop filter's correction registers and loads the clamp
-# while filter_output is high (mux2 and or2 of that module). The status word's bit 13 takes it through the and2
-# and or2 of the module nearest the output register. No cell is added, removed, moved or resized.
+# Metal-only ECO of release 1.5: status word bit 13 phase_limit from spare cells of the base's final layout
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -188,7 +184,7 @@ foreach inst $used {
 set flag [dict get $filter_cells flop]
 set flag_point [centre $flag]
 
-# Clamp flag: loads the clamp while filter_output is high, and holds otherwise
+# Clamp flag in the spare module nearest the correction registers, loaded while filter_output is high
 set hold [dict get $filter_cells mux2]
 set either [dict get $filter_cells or2]
 set flag_net [odb::dbNet_create $block eco_phase_limit]
@@ -199,10 +195,13 @@ join_pin $flag D $flag_next
 join_pin $hold X $flag_next
 join_pin $hold A0 $flag_net
 join_pin $hold A1 $clamp
-join_pin $hold S [nearest_net $taps(filter_output) $flag_point]
+set tapped(filter_output) [nearest_net $taps(filter_output) $flag_point]
+join_pin $hold S $tapped(filter_output)
 join_pin $either X $clamp
-join_pin $either A [nearest_net $taps(clamp_high) $flag_point]
-join_pin $either B [nearest_net $taps(clamp_low) $flag_point]
+set tapped(clamp_high) [nearest_net $taps(clamp_high) $flag_point]
+set tapped(clamp_low) [nearest_net $taps(clamp_low) $flag_point]
+join_pin $either A $tapped(clamp_high)
+join_pin $either B $tapped(clamp_low)
 
 # Clock, reset and scan enable from the nets of the filter's registers, which share the RTL's clock gate
 # Each is the one whose driver lies nearest the flag among those with a load to spare under the cells'
@@ -265,7 +264,7 @@ set predecessor [driver_of [pin_net $successor SCD]]
 join_pin $flag SCD [pin_net $successor SCD]
 join_pin $successor SCD $flag_net
 
-# Status word bit 13: the old next state, or the flag in the status word's cycle
+# Status word bit 13 in the module nearest its register: the old next state, or the flag in the status word's cycle
 set repeater [dict get $filter_cells buf]
 set flag_far [odb::dbNet_create $block eco_phase_limit_far]
 join_pin $repeater A $flag_net
@@ -280,7 +279,8 @@ set selected [odb::dbNet_create $block eco_phase_limit_selected]
 set status_next [odb::dbNet_create $block eco_status_bit13_next]
 set status_old [pin_net $status_register D]
 join_pin $select A $flag_far
-join_pin $select B [nearest_net $taps(status_strobe) [centre $select]]
+set tapped(status_strobe) [nearest_net $taps(status_strobe) [centre $select]]
+join_pin $select B $tapped(status_strobe)
 join_pin $select X $selected
 join_pin $merge A $status_old
 join_pin $merge B $selected
@@ -299,6 +299,9 @@ puts $channel "clock [$clock_net getName] from [[driver_of $clock_net] getName],
 puts $channel "reset [$reset_net getName] from [[driver_of $reset_net] getName], [loads $reset_net] loads"
 puts $channel "scan enable [$enable_net getName] from [[driver_of $enable_net] getName], [loads $enable_net] loads"
 puts $channel "scan [$predecessor getName] -> [$flag getName] -> [$successor getName]"
+foreach function {filter_output clamp_high clamp_low status_strobe} {
+    puts $channel "tap $function [$tapped($function) getName] from [[driver_of $tapped($function)] getName]"
+}
 close $channel
 puts [string trim [read [set channel [open $reports/eco_cells.txt]]]]
 close $channel

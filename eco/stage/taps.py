@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Nets of the base's final netlist that the phase_limit ECO joins, found by simulating their cones.
-
-The loop filter's clamp has no net of its own in the synthesized logic, so we look for nets that carry it
-while filter_output is high. Every net in the fan-in of the correction registers and of the status word's
-registers is simulated on random register values, with the filter sum also placed on and beside each clamp
-limit, and compared with the functions that the change needs. The result is a Tcl file of candidate nets by
-function, and the ECO stage picks the ones nearest to its spares.
-"""
+"""Nets of the base's final netlist that the phase_limit ECO joins, found by simulating their cones."""
 import argparse
 import collections
 import random
@@ -115,7 +108,10 @@ cells = read_netlist(options.netlist)
 simulation = Simulation(cells, read_functions(options.liberty))
 generator = random.Random(options.seed)
 
-# Filter sums on and beside both limits, and spread over the whole range
+# The clamp has no net of its own in the synthesized logic, so we look for nets that carry it while
+# filter_output is high. Random register values are applied, a quarter of them with the filter sum on or
+# beside a clamp limit, and every net in the fan-in of the correction and status registers is compared with
+# the functions that the change needs. The ECO stage picks the candidates nearest its spares.
 proportional = []
 integrator = []
 for sample in range(SAMPLES):
