@@ -785,6 +785,118 @@ nets rerouted, and its equivalence check proved the changed layout equal to the 
 inverted (a patch applied to a copy). The trial is not part of the release.
 
 
+Release 1.5 change by spare cells
+---------------------------------
+
+Release 1.5 adds ``phase_limit`` to the status word (bit 13, see :doc:`interface`) after tape-out. The RTL change
+is a patch under ``eco/rtl``, and ``make eco`` applies it to a copy under each grade's build folder, synthesizes
+the copy for the equivalence checks, and runs the ECO stage (``eco/stage/phase_limit.tcl``) on the base's final
+database. ``rtl/``, the constraints and the base's flow scripts are unchanged, so the base rebuilds with its own
+DEF hashes. The base is named by ``ECO_BASE_120`` and ``ECO_BASE_140``, each grade's own build folder unless
+given, so the same files run on any base.
+
+The patched RTL gains one register, ``u_timing.phase_limit``, on the timing tracker's gated clock. It loads the
+clamp condition while ``filter_output`` is high and holds otherwise, and bit 13 of the status word takes it in the
+status word's cycle. In gates that is a flop with a hold multiplexer and an OR of the two clamp conditions, and an
+AND with the status strobe ORed into the next state of ``m_axis_tdata[13]``. Synthesis of the patched copy gives
+5,998 registers.
+
+The clamp conditions have no net of their own in the base's netlist, because synthesis folded them into the
+correction's next-state logic. ``eco/stage/taps.py`` finds them by simulating every net in the fan-in of the
+correction and status registers on random register values, a quarter of them with the filter sum on or beside a
+limit, and keeping the nets that equal a needed function while ``filter_output`` is high. Both grades have nets
+for the high and the low clamp and for the status strobe. The stage takes, for each function, the candidate
+nearest its spare that has a load to spare under the library's fanout limit of 8, and prefers nets that the base
+routes below Metal4.
+
+.. list-table:: Spare cells used (``build/eco/reports/eco_cells.txt``, distance from the logic they join)
+   :header-rows: 1
+   :widths: 22 22 16 20 20
+
+   * - Cell
+     - Master
+     - Joins
+     - 120 MHz
+     - 140 MHz
+   * - ``spare_8_flop_0``
+     - ``sg13g2_sdfrbp_1``
+     - filter
+     - 57.0 um
+     - 72.2 um
+   * - ``spare_8_mux2_0``
+     - ``sg13g2_mux2_2``
+     - filter
+     - 53.3 um
+     - 69.2 um
+   * - ``spare_8_or2_0``
+     - ``sg13g2_or2_2``
+     - filter
+     - 52.3 um
+     - 68.4 um
+   * - ``spare_8_buf_0``
+     - ``sg13g2_buf_8``
+     - filter
+     - 54.7 um
+     - 70.3 um
+   * - ``spare_16_and2_0``
+     - ``sg13g2_and2_2``
+     - status bit
+     - 54.5 um
+     - 98.2 um
+   * - ``spare_16_or2_0``
+     - ``sg13g2_or2_2``
+     - status bit
+     - 51.7 um
+     - 96.3 um
+
+The filter's distances are to the centre of the twelve correction registers, the status bit's to
+``m_axis_tdata[13]``. In both grades module 8 is the nearest module to the loop filter and module 16 the nearest
+other module to the output register, since the filter sits at the band's west end and the output unit at its east
+end, 1.6 mm apart. The strong buffer of module 8 drives the flag across the band.
+
+The flag takes its clock from a leaf of the timing gate's tree, its reset from the synchronized reset that the
+filter's registers use, and its scan enable from the ``scan_en`` tree, each the nearest net with a load to spare.
+It joins scan chain 0 between two integrator registers, so chain 0 grows from 749 to 750 flops in both grades and
+the chains stay balanced within one flop.
+
+.. list-table:: Connections of the flag
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - 120 MHz
+     - 140 MHz
+   * - ``CLK``
+     - ``clknet_leaf_2__00559_``, 7 loads
+     - ``clknet_leaf_5__00559_``, 8 loads
+   * - ``RESET_B``
+     - ``net12678``, 4 loads
+     - ``net12321``, 2 loads
+   * - ``SCE``
+     - ``net9603``, 6 loads
+     - ``net12792``, 8 loads
+   * - ``SCD``, ``Q``
+     - after ``u_timing.integrator[8]``, before ``u_timing.integrator[13]``
+     - after ``u_timing.integrator[3]``, before ``u_timing.integrator[5]``
+
+The touched nets lose their wires and are routed again on Metal2 and Metal3 only (``tools/eco_route.tcl``), with
+the router's layer range left at the base's, because a lower top layer has the router route anew every net that
+reaches above it (10,288 nets in the first try). The metal fill comes off Metal1 to Metal3 for the routing and goes
+back there with the base's rules, while the fill of Metal4 to TopMetal1 stays as it was.
+
+Nine masks change in both grades: Metal1 to Metal5 and Via1 to Via4. Only the new and touched wires would change
+Metal1 to Metal3 and Via1 and Via2. What sets the other four is the flag's 1.6 mm run across the band, whose Metal2
+and Metal3 tracks near the shift network are full. The router makes room by moving about 65 neighbouring wires,
+and a few of those climb to Metal4 and Metal5. Holding every other net to Metal2 and Metal3 made it worse (several
+thousand changed shapes), and nets that the base routes above Metal3 are avoided as taps, which kept the touched
+nets themselves below Metal4.
+
+The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer and fails on any change to a
+layer that the kit's layer table lists before Metal1, Cont included, or to a layer that the table lacks. It was
+seen failing on a copy of the ECO's GDS with one inverter moved by a site (``make eco-masks-fault``), with
+differences on Activ, GatPoly, Cont and pSD.
+
+
 Not checked
 -----------
 

@@ -630,7 +630,9 @@ Scan
 
 Scan replaces every flop except the four of the two reset synchronizers, in eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. They are stitched by placement, so their order is in the final netlist, and ``make scan-final``
-traces and shifts them there: seven chains of 749 flops and one of 750 on the layout of run r19.
+traces and shifts them there: seven chains of 749 flops and one of 750 on the layout of run r19. Release 1.5
+adds its new register to chain 0 in both grades, so that chain has 750 flops and its order changes around
+``u_timing``, and the test patterns must be made again from the release's final netlist.
 
 .. list-table:: Test inputs in each use
    :header-rows: 1
@@ -704,3 +706,8 @@ since that leaf's load grows. The flop is a scan flop, so it can join a chain by
 ``scan_en`` tree and ``SCD`` between two neighbours of a chain. That lengthens one chain by one flop and changes
 the chain's order, so the test patterns must be made again. Without such a change the spares stay out of the
 chains, and the chain lengths are those given under Scan.
+
+Release 1.5 uses six spares in each grade, the flop, multiplexer, OR gate and strong buffer of module 8 and the AND
+and OR gates of module 16, as the implementation notes list. Its tie cells stay in place with nothing to drive.
+The change alters Metal1 to Metal5 and Via1 to Via4 and no layer below Metal1, and every cell, the pins and the
+outline stay where the base has them, which the sign-off's ``frozen`` check holds.

@@ -117,6 +117,12 @@ proc nearest_module {point kinds taken} {
     return $best
 }
 
+# Every net that the change loads must keep within the cells' fanout limit (default_max_fanout of the library)
+set fanout_limit 8
+proc loads {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 # A net that the base routes above Metal3 would change those masks when it is routed again, so it is taken
 # only where no other candidate serves
 proc cost {net point} {
@@ -125,21 +131,22 @@ proc cost {net point} {
     expr {[dict exists $upper_nets [$net getName]] ? $gap + 1e12 : $gap}
 }
 
-# Of the candidate nets, the one whose driver lies nearest the point
+# Of the candidate nets with a load to spare, the one whose driver lies nearest the point
 proc nearest_net {names point} {
+    global fanout_limit
     set best ""
     set nearest inf
     foreach name $names {
         set net [named_net $name]
         set driver [driver_of $net]
-        if {$driver eq ""} continue
+        if {$driver eq "" || [loads $net] >= $fanout_limit} continue
         set gap [cost $net $point]
         if {$gap < $nearest} {
             set nearest $gap
             set best $net
         }
     }
-    if {$best eq ""} { error "none of $names has a driver" }
+    if {$best eq ""} { error "none of $names has a driver with a load to spare" }
     return $best
 }
 
@@ -203,13 +210,8 @@ set tapped(clamp_low) [nearest_net $taps(clamp_low) $flag_point]
 join_pin $either A $tapped(clamp_high)
 join_pin $either B $tapped(clamp_low)
 
-# Clock, reset and scan enable from the nets of the filter's registers, which share the RTL's clock gate
-# Each is the one whose driver lies nearest the flag among those with a load to spare under the cells'
-# fanout limit (default_max_fanout of the library).
-set fanout_limit 8
-proc loads {net} {
-    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
+# Clock, reset and scan enable from the nets of the filter's registers, which share the RTL's clock gate, each
+# the nearest with a load to spare
 proc net_with_room {insts pin point} {
     global fanout_limit
     set best ""
