@@ -886,10 +886,16 @@ back there with the base's rules, while the fill of Metal4 to TopMetal1 stays as
 
 Nine masks change in both grades: Metal1 to Metal5 and Via1 to Via4. Only the new and touched wires would change
 Metal1 to Metal3 and Via1 and Via2. What sets the other four is the flag's 1.6 mm run across the band, whose Metal2
-and Metal3 tracks near the shift network are full. The router makes room by moving about 65 neighbouring wires,
-and a few of those climb to Metal4 and Metal5. Holding every other net to Metal2 and Metal3 made it worse (several
+and Metal3 tracks near the shift network are full. The router makes room by moving 67 neighbouring nets at
+120 MHz and 110 in the grade, beside the 20 that the change touches, and a few of those climb to Metal4 and
+Metal5. Holding every other net to Metal2 and Metal3 made it worse (several
 thousand changed shapes), and nets that the base routes above Metal3 are avoided as taps, which kept the touched
 nets themselves below Metal4.
+
+The change moves no slack of either mode at any corner by more than 0.2 ps in the sign-off's timing (run e01).
+The worst new path runs from the integrator through the filter's sum and the clamp test into the spare OR gate,
+multiplexer and the flag, with 1.588 ns of slack at the slow corner at 120 MHz and 0.988 ns in the grade, in the
+flow's own extraction. The flag's run across the band is not the worst path into ``m_axis_tdata[13]``.
 
 The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer and fails on any change to a
 layer that the kit's layer table lists before Metal1, Cont included, or to a layer that the table lacks. It was

@@ -342,3 +342,13 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r35
      - :doc:`r35_release`
+   * - e01
+     - release 1.5 change by spare cells on release 1.3's final layouts of both grades, routed; ``frozen``,
+       ``equiv``, ``rtl``, ``slack``, ``electrical``, ``clocks``, ``routing`` and ``antenna`` pass, nine masks change
+     - as r35
+     - 0
+     - as r35
+     - 0
+     - 0 (router's check)
+     - as r35, six spare cells used
+     - :doc:`e01_eco`
