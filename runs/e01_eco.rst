@@ -100,9 +100,21 @@ as follows, and the figures of ``frozen`` in its report are those of the table:
 ``make eco-masks`` passed on both grades, with differences on Metal1 to Metal5 and Via1 to Via4 only, and
 ``make eco-masks-fault`` saw it fail on a copy with one inverter moved by a site. ``make eco-spares`` passed with
 the six used cells listed, 52 registers at 120 MHz and 22 in the grade counted as exceptions beside the two
-modules drawn on, and no register beyond reach of any module. The scan trace gives chains of 750, 749 (six) and
-750 flops on both grades.
+modules drawn on, and no register beyond reach of any module. The scan shift simulation (``make scan-sim`` on
+each ECO netlist) passed on both grades with chains of 750, 749 (six times) and 750 flops.
 
-Not run on these layouts: the full sign-off, DRC and LVS of the kit's decks, the bench, gate-level simulation,
-coverage and mutants on the patched RTL and bench (the bench changes are not part of this run), the scan shift
-simulation, the project's crosstalk, current and clock reports, and the hand-off views.
+The released bench and cases, run on the patched RTL (``ECO_CHECKS=design,bench``), fail in one run only, as they
+must, since the change is seen there:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 15 items passed, 16 s
+           fail run/test=extremes: BENCH FAIL test=extremes: 6 mismatches, after: MISMATCH edge 24528:
+           word 16 is 0x00002043 tlast 1, expected 0x00000043 tlast 1
+
+All six mismatches are bit 13 of a status word whose correction the loop filter clamps, so the bench changes
+under ``eco/`` must give ``extremes`` new expected status words.
+
+Not run on these layouts: the full sign-off, gate-level simulation, coverage and mutants on the patched RTL and
+a patched bench (the bench changes are not part of this run), the project's crosstalk, current and clock reports,
+and the hand-off views.
