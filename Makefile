@@ -657,6 +657,8 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(CO
 eco-synth: $(ECO)/synth/$(DESIGN).v
 
 # The ECO stage on the base's final database: nets of the base found by function, then the change
+# A base in this checkout's build folder is made first. The final stage writes these files beside its database.
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
 		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -684,7 +686,7 @@ eco-spares: $(ECO)/final/$(DESIGN).odb
 	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(ECO)/reports/spares.txt \
 		--used $(ECO)/reports/spares_used.txt --placed $(ECO_BASE)/6_placed.def $(ECO)/final/$(DESIGN).def
 
-eco-masks: $(ECO)/final/$(DESIGN).gds
+eco-masks: $(ECO)/final/$(DESIGN).gds $(ECO_BASE)/final/$(DESIGN).gds
 	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
 		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<
 

@@ -469,7 +469,7 @@ fix that the specification now carries, and the test or run that covers it.
        change through spare cells.
      - New bench cases at both ends of the clamp, one below each limit, early stop and the caps, a reset between
        the clamp and the status word, and back-to-back codewords. The ECO configurations' frozen, equivalence
-       and RTL checks and the mask comparison on both grades.
+       and RTL checks and the mask comparison on both grades (run e01).
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
