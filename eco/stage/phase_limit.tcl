@@ -266,15 +266,15 @@ set predecessor [driver_of [pin_net $successor SCD]]
 join_pin $flag SCD [pin_net $successor SCD]
 join_pin $successor SCD $flag_net
 
-# Status word bit 13 in the module nearest its register: the old next state, or the flag in the status word's cycle
+# The flag crosses the band behind the module's strong buffer, at the base's double spacing of heavy runs
 set repeater [dict get $filter_cells buf]
 set flag_far [odb::dbNet_create $block eco_phase_limit_far]
 join_pin $repeater A $flag_net
 join_pin $repeater X $flag_far
-
-# The long run across the band takes the base's double spacing of heavy runs
 set spacing [$block findNonDefaultRule reset_spacing]
 if {$spacing ne "NULL"} { $flag_far setNonDefaultRule $spacing }
+
+# Status word bit 13 in the module nearest its register: the old next state, or the flag in the status word's cycle
 set select [dict get $status_cells and2]
 set merge [dict get $status_cells or2]
 set selected [odb::dbNet_create $block eco_phase_limit_selected]
@@ -311,9 +311,8 @@ set channel [open $reports/spares_used.txt w]
 puts $channel [join [lmap inst $used {$inst getName}] "\n"]
 close $channel
 
-# Routing of the touched nets on the lowest layers, which bounds the masks that change
-# The touched nets are held to Metal2 and Metal3 and routed first, by the router's own ECO procedure. Metal
-# fill comes off those layers for the routing and goes back with the base's rules.
+# Routing of the touched nets on Metal2 and Metal3, which bounds the masks that they change
+# Metal fill comes off Metal1 to Metal3 for the routing and goes back with the base's rules.
 set eco_layers {Metal1 Metal2 Metal3}
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $eco_layers} { odb::dbFill_destroy $fill }
