@@ -607,8 +607,9 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
 
 # Functional ECO of release 1.5, metal-only through the spare cells
-# The RTL and bench changes are patches under eco/, applied to copies under the grade's build folder, and the
-# copy of the RTL is synthesized for the equivalence checks. The ECO stage then edits the final database of
+# The RTL and bench changes are patches under eco/rtl and eco/tb (paths rtl/NAME and tb/NAME), applied to copies
+# under the grade's build folder, and the copy of the RTL is synthesized for the equivalence checks. New bench
+# cases stand in eco/cases, which the ECO's design description adds to the bench's data. The ECO stage then edits the final database of
 # the base, which ECO_BASE_120 and ECO_BASE_140 name (each grade's own build folder unless given), so the same
 # committed files rerun on another base unchanged. make eco builds both grades and checks their masks.
 ECO := $(BUILD)/eco
