@@ -312,10 +312,12 @@ puts $channel [join [lmap inst $used {$inst getName}] "\n"]
 close $channel
 
 # Routing of the touched nets on Metal2 and Metal3, which bounds the masks that they change
-# Metal fill comes off Metal1 to Metal3 for the routing and goes back with the base's rules.
-set eco_layers {Metal1 Metal2 Metal3}
+# Metal fill comes off Metal1 to Metal5 for the routing and goes back with the base's rules. The router does not
+# see fill, and the wires that it moves to make room can climb to Metal4 and Metal5, where fill left in place
+# stood too close to them (rule M4Fil.c in run e01). TopMetal1 keeps its fill.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] in $eco_layers} { odb::dbFill_destroy $fill }
+    if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
 }
 set touched_names [dict keys $touched]
 
@@ -327,7 +329,7 @@ puts "eco: [llength $touched_names] nets routed again"
 
 # Fill again on the same layers, with the base's rules
 set eco_rules $reports/metal_fill_eco.json
-exec python3 eco/stage/fill_rules.py $base_dir/reports/metal_fill.json {*}$eco_layers > $eco_rules
+exec python3 eco/stage/fill_rules.py $base_dir/reports/metal_fill.json {*}$fill_layers > $eco_rules
 set core [$block getCoreArea]
 density_fill -rules $eco_rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
     [microns [$core xMax]] [microns [$core yMax]]]
