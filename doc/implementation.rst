@@ -881,13 +881,15 @@ the chains stay balanced within one flop.
 
 The touched nets lose their wires and are routed again on Metal2 and Metal3 only (``tools/eco_route.tcl``), with
 the router's layer range left at the base's, because a lower top layer has the router route anew every net that
-reaches above it (10,288 nets in the first try). The metal fill comes off Metal1 to Metal3 for the routing and goes
-back there with the base's rules, while the fill of Metal4 to TopMetal1 stays as it was.
+reaches above it (10,288 nets in the first try). The metal fill of Metal1 to Metal5 comes off for the routing and
+goes back with the base's rules, while TopMetal1 keeps its fill. Fill on Metal4 and Metal5 was first left in
+place, but the router does not see fill, and four wires that it moved up to Metal4 came within 0.42 um of a fill
+square (rule M4Fil.c of the kit's deck, run e01).
 
 Nine masks change in both grades: Metal1 to Metal5 and Via1 to Via4. Only the new and touched wires would change
 Metal1 to Metal3 and Via1 and Via2. What sets the other four is the flag's 1.6 mm run across the band, whose Metal2
-and Metal3 tracks near the shift network are full. The router makes room by moving 67 neighbouring nets at
-120 MHz and 110 in the grade, beside the 20 that the change touches, and a few of those climb to Metal4 and
+and Metal3 tracks near the shift network are full. The router makes room by moving 65 neighbouring nets at
+120 MHz and 104 in the grade, beside the 20 that the change touches, and a few of those climb to Metal4 and
 Metal5. Holding every other net to Metal2 and Metal3 made it worse (several
 thousand changed shapes), and nets that the base routes above Metal3 are avoided as taps, which kept the touched
 nets themselves below Metal4.

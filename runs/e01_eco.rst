@@ -46,9 +46,9 @@ too.
      - 0, 0, 0, 0
    * - Nets rerouted (``frozen``)
      -
-     - 87
+     - 85
      -
-     - 130
+     - 124
    * - Scan chain 0
      - 749
      - 750
@@ -82,10 +82,13 @@ too.
 
 The base figures are those of the release sign-off of run r35. The ECO's come from ``make eco-signoff`` with
 ``ECO_CHECKS=slack,electrical,clocks,routing,antenna``, which passed on both grades, and the ECO moved no slack by
-more than 0.2 ps. The worst new path, in the flow's own extraction at the slow corner, runs from
-``u_timing.integrator[5]`` through the filter's sum and the clamp test into ``spare_8_or2_0``, ``spare_8_mux2_0``
-and the flag's D pin, with 1.588 ns of slack at 120 MHz (from ``u_timing.integrator[4]``, 0.988 ns, in the
-grade). The flag's run across the band to ``m_axis_tdata[13]`` is not the worst path into that register.
+more than 0.2 ps. These timing runs were made on the layouts before the fill fix below, which moved a few of the
+displaced wires; at 120 MHz ``slack`` and ``electrical`` were run again on the final layout and passed with the
+same figures to the nearest picosecond (setup 0.401 ns in shift at the slow corner, hold 0.114 ns at the fast one).
+The worst new path, in the flow's own extraction at the slow corner, runs from ``u_timing.integrator[5]`` through
+the filter's sum and the clamp test into ``spare_8_or2_0``, ``spare_8_mux2_0`` and the flag's D pin, with 1.588 ns
+of slack at 120 MHz (from ``u_timing.integrator[4]``, 0.988 ns, in the grade). The flag's run across the band to
+``m_axis_tdata[13]`` is not the worst path into that register.
 
 ``make eco-signoff`` with its default checks passed ``frozen``, ``equiv`` and ``rtl`` on both grades, at 120 MHz
 as follows, and the figures of ``frozen`` in its report are those of the table:
@@ -93,8 +96,8 @@ as follows, and the figures of ``frozen`` in its report are those of the table:
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 74 s
-   PASS  rtl          6 of 6 items passed, 130 s
-   PASS  frozen       4 of 4 items passed, 146 s
+   PASS  rtl          6 of 6 items passed, 124 s
+   PASS  frozen       4 of 4 items passed, 140 s
    SIGNOFF PARTIAL ambleside_fec_eco (not signed off): 3 passed; not run: lock, design, bench, ...
 
 ``make eco-masks`` passed on both grades, with differences on Metal1 to Metal5 and Via1 to Via4 only, and
@@ -115,6 +118,23 @@ must, since the change is seen there:
 All six mismatches are bit 13 of a status word whose correction the loop filter clamps, so the bench changes
 under ``eco/`` must give ``extremes`` new expected status words.
 
-Not run on these layouts: the full sign-off, gate-level simulation, coverage and mutants on the patched RTL and
+The kit's decks through the sign-off command (``ECO_CHECKS=drc,lvs``, 120 MHz only, 75 minutes at 3 threads)
+passed LVS and failed DRC on four fill markers:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1088 s
+   FAIL  drc          3 of 4 items passed, 2692 s
+           fail rule/M4Fil.c: 4 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um' at
+           (231.58, 477.54) in ambleside_fec, (231.58, 476.98) in ambleside_fec, (481.64, 262.72) ...
+
+The stage had taken the fill off Metal1 to Metal3 only. The router does not see fill, and wires that it moved to
+make room for the new ones climbed to Metal4 beside fill squares left in place. The stage now takes the fill off
+Metal1 to Metal5 and puts it back with the base's rules, which changes no further mask, since Metal4 and Metal5
+change in both grades anyway. On the new layouts the kit's metal fill table alone (``run_drc.py
+--table=metalnfiller``) found nothing on either grade, and the ``frozen``, ``equiv`` and ``rtl`` checks and the
+mask, spare and scan checks were run again with the results above. The whole DRC deck has not been run again.
+
+Not run on these layouts: the full sign-off, the 140 MHz grade's DRC and LVS, gate-level simulation, coverage and mutants on the patched RTL and
 a patched bench (the bench changes are not part of this run), the project's crosstalk, current and clock reports,
 and the hand-off views.
