@@ -83,7 +83,7 @@ too.
 The base figures are those of the release sign-off of run r35. The ECO's come from ``make eco-signoff`` with
 ``ECO_CHECKS=slack,electrical,clocks,routing,antenna``, which passed on both grades, and the ECO moved no slack by
 more than 0.2 ps. These timing runs were made on the layouts before the fill fix below, which moved a few of the
-displaced wires; at 120 MHz ``slack`` and ``electrical`` were run again on the final layout and passed with the
+displaced wires. At 120 MHz ``slack`` and ``electrical`` were run again on the final layout and passed with the
 same figures to the nearest picosecond (setup 0.401 ns in shift at the slow corner, hold 0.114 ns at the fast one).
 The worst new path, in the flow's own extraction at the slow corner, runs from ``u_timing.integrator[5]`` through
 the filter's sum and the clamp test into ``spare_8_or2_0``, ``spare_8_mux2_0`` and the flag's D pin, with 1.588 ns
@@ -118,7 +118,7 @@ must, since the change is seen there:
 All six mismatches are bit 13 of a status word whose correction the loop filter clamps, so the bench changes
 under ``eco/`` must give ``extremes`` new expected status words.
 
-The kit's decks through the sign-off command (``ECO_CHECKS=drc,lvs``, 120 MHz only, 75 minutes at 3 threads)
+The kit's decks through the sign-off command (``ECO_CHECKS=drc,lvs``, 120 MHz only, 53 minutes at 3 threads)
 passed LVS and failed DRC on four fill markers:
 
 .. code-block:: text
