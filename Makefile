@@ -55,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place clock_tree global_route route fill eco metal_fill final gds clock_report timing picture layout_picture check clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route route fill eco_round metal_fill final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
 # Synthesis
@@ -122,7 +122,7 @@ clock_tree: $(BUILD)/7_clock_tree.odb
 global_route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
 fill: $(BUILD)/10_fill.odb
-eco: $(BUILD)/11_eco.odb
+eco_round: $(BUILD)/11_eco.odb
 metal_fill: $(BUILD)/11_metal_fill.odb
 final: $(BUILD)/12_final.odb
 
@@ -621,3 +621,96 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
+
+# Functional ECO of release 1.5, metal-only through the spare cells
+# The RTL and bench changes are patches under eco/rtl and eco/tb (paths rtl/NAME and tb/NAME), applied to copies
+# under the grade's build folder, and the copy of the RTL is synthesized for the equivalence checks. New bench
+# cases stand in eco/cases, which the ECO's design description adds to the bench's data. The ECO stage then edits the final database of
+# the base, which ECO_BASE_120 and ECO_BASE_140 name (each grade's own build folder unless given), so the same
+# committed files rerun on another base unchanged. make eco builds both grades and checks their masks.
+ECO := $(BUILD)/eco
+ECO_BASE_120 ?= build
+ECO_BASE_140 ?= build/grade_140
+ECO_BASE := $(if $(filter 140,$(GRADE)),$(ECO_BASE_140),$(ECO_BASE_120))
+ECO_CONFIG := signoff/$(CONFIG)_eco.toml
+ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb/*.patch))
+ECO_DESIGN := $(if $(filter 140,$(GRADE)),design_140.json,design.json)
+ECO_GRADES ?= 120 140
+
+.PHONY: eco eco-grade eco-rtl eco-synth eco-stage eco-signoff
+eco:
+	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
+
+eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory eco-masks
+
+# The change's checks of the sign-off command on the ECO layout, in a folder of their own
+ECO_CHECKS ?= frozen,equiv,rtl
+ECO_OUT ?= $(BUILD)/signoff/eco_checks
+eco-signoff:
+	@mkdir -p $(dir $(ECO_OUT))
+	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(THREADS) \
+		--out $(ECO_OUT) > $(ECO_OUT).log 2>&1; status=$$?; cat $(ECO_OUT).log; exit $$status
+
+$(STAMPS)/eco_rtl.in: $(RTL_FILES) $(ECO_RTL_PATCHES) $(sort $(wildcard tb/*)) $(ECO_BENCH_PATCHES) $(ECO_DESIGN) \
+		eco/stage/design_copy.py FORCE
+	$(stamp)
+$(ECO)/design.json: $(STAMPS)/eco_rtl.in
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	mkdir -p $(ECO)/rtl $(ECO)/tb
+	cp $(RTL_FILES) $(ECO)/rtl/
+	cp tb/*.sv $(ECO)/tb/
+	for change in $(ECO_RTL_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
+	for change in $(ECO_BENCH_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
+	python3 eco/stage/design_copy.py --copy $(ECO) $(ECO_DESIGN) > $@
+eco-rtl: $(ECO)/design.json
+
+$(ECO)/synth/$(DESIGN).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@mkdir -p $(ECO)/synth $(BUILD)/logs
+	$(SYNTH) tools/synth.tcl $(ECO)/synth constraints/flow.sdc $(sort $(wildcard $(ECO)/rtl/*.v)) \
+		> $(BUILD)/logs/eco_synth.log 2>&1 || { tail -20 $(BUILD)/logs/eco_synth.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst|total)' $(ECO)/synth/results.rpt
+eco-synth: $(ECO)/synth/$(DESIGN).v
+
+# The ECO stage on the base's final database: nets of the base found by function, then the change
+# A base in this checkout's build folder is made first. The final stage writes these files beside its database.
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
+$(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
+		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
+	@mkdir -p $(ECO)/final $(BUILD)/logs
+	python3 eco/stage/taps.py --liberty $(CELL_LIBERTY) $(ECO_BASE)/final/$(DESIGN).v > $(ECO)/taps.tcl
+	python3 eco/stage/upper_nets.py $(ECO_BASE)/final/$(DESIGN).def > $(ECO)/upper_nets.tcl
+	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
+	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
+eco-stage: $(ECO)/final/$(DESIGN).odb
+
+# GDS of the ECO, and its masks against the base's
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
+	python3 flow/junction_nets.py --none $(ECO)/final/$(DESIGN).def
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 \
+		> $(BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/eco_gds.log
+eco-gds: $(ECO)/final/$(DESIGN).gds
+
+.PHONY: eco-gds eco-masks eco-masks-fault eco-spares
+# Spare modules of the ECO layout against the base's placed layout, with the cells the change took
+eco-spares: $(ECO)/final/$(DESIGN).odb
+	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(ECO)/reports/spares.txt \
+		--used $(ECO)/reports/spares_used.txt --placed $(ECO_BASE)/6_placed.def $(ECO)/final/$(DESIGN).def
+
+eco-masks: $(ECO)/final/$(DESIGN).gds $(ECO_BASE)/final/$(DESIGN).gds
+	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
+		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<
+
+# The mask check seen failing: the ECO's GDS with one cell moved by a site must fail it
+eco-masks-fault: $(ECO)/final/$(DESIGN).gds
+	$(LAYOUT_PYTHON) eco/stage/move_cell.py --top $(DESIGN) $< $(ECO)/reports/moved_cell.gds
+	@if $(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
+		--report $(ECO)/reports/masks_moved_cell.txt $< $(ECO)/reports/moved_cell.gds; then \
+		echo "eco-masks-fault: the mask check passed a GDS with a moved cell"; exit 1; \
+	else echo "eco-masks-fault: the mask check failed the GDS with a moved cell, as it must"; fi

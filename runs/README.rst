@@ -369,3 +369,13 @@ its cause and fix, is in the file named in the last column.
      - 0 (router); kit's deck in r39
      - 
      - :doc:`r39_clock_rule`
+   * - e01
+     - release 1.5 change by spare cells on release 1.3's final layouts of both grades, routed; ``frozen``,
+       ``equiv``, ``rtl``, ``slack``, ``electrical``, ``clocks``, ``routing`` and ``antenna`` pass, nine masks change
+     - as r35
+     - 0
+     - as r35
+     - 0
+     - 0 (router's check)
+     - as r35, six spare cells used
+     - :doc:`e01_eco`
