@@ -605,3 +605,73 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
+
+# Functional ECO: status word bit 13, phase_limit
+# The ECO's RTL, model, case generator and bench are the released files with the patches under eco/ applied,
+# copied to build/eco_source, so the released files stay as they are and the base rebuilds from them. The
+# patched model's cases are committed in eco/tests/cases beside the generator's patch. The released bench's
+# twelve runs are all the sign-off bench takes, so each new case runs after a released one in the same run.
+ECO_SOURCE := build/eco_source
+ECO_PATCHES := $(sort $(wildcard eco/model/*.patch eco/tests/*.patch eco/tb/*.patch eco/rtl/*.patch))
+ECO_RTL_PATCHES := $(wildcard eco/rtl/*.patch)
+ECO_BENCH ?= bash tools/eco_bench.sh
+ECO_BENCH_OUT := $(BUILD)/eco_bench
+ECO_NEW_CASES := limit_ends limit_edges limit_stop limit_reset limit_back_to_back
+# released cases whose expected words the flag changes
+ECO_CHANGED_CASES := extremes
+ECO_BASE_NETLIST ?= $(FINAL)/$(DESIGN).v
+ECO_SINGLE_RUNS = $(shell sed -n 's/.*"+test=\([a-z_]*\).*/\1/p' design.json) $(ECO_NEW_CASES)
+
+$(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py tb/ambleside_fec_tb.sv \
+		design.json design_140.json scripts/eco_design.py
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/tb
+	cp -r model rtl $(ECO_SOURCE)/
+	cp tests/gen_cases.py $(ECO_SOURCE)/tests/
+	cp tb/ambleside_fec_tb.sv $(ECO_SOURCE)/tb/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) design.json $(ECO_SOURCE)/design.json
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) design_140.json $(ECO_SOURCE)/design_140.json
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) --rtl base design.json $(ECO_SOURCE)/design_base.json
+	touch $@
+
+.PHONY: eco-source eco-model eco-cases eco-cases-check eco-bench eco-bench-base eco-bench-netlist
+eco-source: $(ECO_SOURCE)/stamp
+
+eco-model: $(ECO_SOURCE)/stamp
+	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
+
+eco-cases: $(ECO_SOURCE)/stamp
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --out eco/tests/cases
+
+eco-cases-check: $(ECO_SOURCE)/stamp
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --check --out eco/tests/cases
+
+# The sign-off's runs on the patched RTL, every one to pass
+eco-bench: $(ECO_SOURCE)/stamp
+	@test -n "$(ECO_RTL_PATCHES)" || { echo "eco-bench: no RTL patch under eco/rtl"; exit 1; }
+	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/patched \
+		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
+		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+# eco_expect_failures WORK, SOURCES, NAME: every case alone on a base design, which must fail exactly the new and
+# the changed cases, each on phase_limit, and pass the rest
+define eco_expect_failures
+	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(1) "$(ECO_SINGLE_RUNS)" $(ECO_SOURCE)/tb/ambleside_fec_tb.sv \
+		$(2) || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "eco: some run on $(3) gave no verdict"; exit 1; fi; \
+	wrong=""; while read -r result name rest; do \
+		name=$${name%:}; want=PASS; \
+		case " $(ECO_NEW_CASES) $(ECO_CHANGED_CASES) " in *" $$name "*) want=FAIL;; esac; \
+		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
+		elif [ $$want = FAIL ] && ! echo "$$rest" | grep -q 'phase_limit 0, expected 1'; then wrong="$$wrong $$name"; fi; \
+	done < $(1)/results.txt; \
+	if [ -n "$$wrong" ]; then echo "eco: unexpected results on $(3) for:$$wrong"; exit 1; fi; \
+	echo "eco: on $(3) exactly the new and changed cases fail, on phase_limit: $(ECO_NEW_CASES) $(ECO_CHANGED_CASES)"
+endef
+
+eco-bench-base: $(ECO_SOURCE)/stamp
+	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_rtl,$(RTL_FILES),the released RTL)
+
+eco-bench-netlist: $(ECO_SOURCE)/stamp
+	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_netlist,$(ECO_BASE_NETLIST),the netlist $(ECO_BASE_NETLIST))
