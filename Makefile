@@ -612,8 +612,8 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 # patched model's cases are committed in eco/tests/cases beside the generator's patch. The released bench's
 # twelve runs are all the sign-off bench takes, so each new case runs after a released one in the same run.
 ECO_SOURCE := build/eco_source
-ECO_PATCHES := $(sort $(wildcard eco/model/*.patch eco/tests/*.patch eco/tb/*.patch eco/rtl/*.patch))
-ECO_RTL_PATCHES := $(wildcard eco/rtl/*.patch)
+ECO_RTL_PATCHES ?= $(wildcard eco/rtl/*.patch)
+ECO_PATCHES := $(sort $(wildcard eco/model/*.patch eco/tests/*.patch eco/tb/*.patch) $(ECO_RTL_PATCHES))
 ECO_BENCH ?= bash tools/eco_bench.sh
 ECO_BENCH_OUT := $(BUILD)/eco_bench
 ECO_NEW_CASES := limit_ends limit_edges limit_stop limit_reset limit_back_to_back
@@ -622,8 +622,11 @@ ECO_CHANGED_CASES := extremes
 ECO_BASE_NETLIST ?= $(FINAL)/$(DESIGN).v
 ECO_SINGLE_RUNS = $(shell sed -n 's/.*"+test=\([a-z_]*\).*/\1/p' design.json) $(ECO_NEW_CASES)
 
-$(ECO_SOURCE)/stamp: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py tb/ambleside_fec_tb.sv \
-		design.json design_140.json scripts/eco_design.py
+# The copies are made again when a patch or a released source changes, or a patch is added or taken away.
+build/eco_source.in: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py tb/ambleside_fec_tb.sv \
+		design.json design_140.json scripts/eco_design.py FORCE
+	$(stamp)
+$(ECO_SOURCE)/stamp: build/eco_source.in
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/tb
 	cp -r model rtl $(ECO_SOURCE)/
