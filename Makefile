@@ -334,6 +334,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/steps.txt
 	@$(call ci_step,model,$(MAKE) --no-print-directory ci-model)
+	@$(call ci_step,eco bench,$(MAKE) --no-print-directory ci-eco)
 	@{ $(call ci_step,function,$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.out 2>&1); } & function=$$!; \
 	flow=0; \
 	{ $(call ci_step,place,$(MAKE) --no-print-directory place) && \
@@ -678,3 +679,13 @@ eco-bench-base: $(ECO_SOURCE)/stamp
 
 eco-bench-netlist: $(ECO_SOURCE)/stamp
 	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_netlist,$(ECO_BASE_NETLIST),the netlist $(ECO_BASE_NETLIST))
+
+# In CI: the patched model and its cases, the new cases failing on the released RTL, and the bench on the patched
+# RTL, which fails while eco/rtl holds no patch
+.PHONY: ci-eco
+ci-eco:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory eco-cases-check > $(BUILD)/logs/eco_cases.log || { tail -5 $(BUILD)/logs/eco_cases.log; exit 1; }
+	$(MAKE) --no-print-directory eco-bench-base
+	$(MAKE) --no-print-directory eco-bench
