@@ -124,3 +124,55 @@ Running
 
 The simulator runs these from a start of zeros. The RTL's assertions can fire at the first edges, before the bench
 asserts ``rst_n``, and those are left out. Any later one fails the run.
+
+Results
+-------
+
+The base is the released RTL and the final netlists of release 1.3, until release 1.4 lands. Every case alone on
+each base gives the table below (``make eco-bench-base``, and ``make eco-bench-netlist`` with ``ECO_BASE_NETLIST``
+set to the 1.3 netlist of each grade, at 8.333 ns and 7.142 ns). The eleven other released cases pass on all
+three, and each failing case fails first on a status word with ``phase_limit 0, expected 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Case
+     - Released RTL
+     - 1.3 netlist, 120 MHz
+     - 1.3 netlist, 140 MHz
+   * - ``limit_ends``
+     - fails, 10 words
+     - fails, 10 words
+     - fails, 10 words
+   * - ``limit_edges``
+     - fails, 9 words
+     - fails, 9 words
+     - fails, 9 words
+   * - ``limit_stop``
+     - fails, 7 words
+     - fails, 7 words
+     - fails, 7 words
+   * - ``limit_reset``
+     - fails, 1 word
+     - fails, 1 word
+     - fails, 1 word
+   * - ``limit_back_to_back``
+     - fails, 8 words
+     - fails, 8 words
+     - fails, 8 words
+   * - ``extremes``
+     - fails, 6 words
+     - fails, 6 words
+     - fails, 6 words
+
+On the patched RTL the twelve runs pass, both in ``make eco-bench`` and in the sign-off command's bench check on
+a configuration that names ``build/eco_source/design.json``. That run's figures are a latency of 12,160 cycles in
+every run and 12,288 cycles between codewords in the sustained run. Its coverage check passed, and its mutants
+check passed with the same three survivors over all modules and five in control logic as release 1.3. None of its
+drawn mutants lies in the logic of the flag.
+
+The bench's two checks of its own were seen to fail on copies of the released RTL with the status word's bit 13,
+and then bit 14, tied to 1: the workload run reports ``phase_limit set with phase_corr 28, not at a bound`` and
+``status bits 15:14 are 01``. The check of ``make eco-bench-base`` was seen to fail with the patched RTL in place
+of the released one, on the six cases that then pass.
