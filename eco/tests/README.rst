@@ -169,8 +169,9 @@ three, and each failing case fails first on a status word with ``phase_limit 0, 
 On the patched RTL the twelve runs pass, both in ``make eco-bench`` and in the sign-off command's bench check on
 a configuration that names ``build/eco_source/design.json``. That run's figures are a latency of 12,160 cycles in
 every run and 12,288 cycles between codewords in the sustained run. Its coverage check passed, and its mutants
-check passed with the same three survivors over all modules and five in control logic as release 1.3. None of its
-drawn mutants lies in the logic of the flag.
+check passed with the same three survivors over all modules and five in control logic as release 1.3. Three more
+draws (``--seed`` 2, 3 and 4) passed too, with at most four survivors over all modules and two in control logic.
+None of the 200 mutants of the four draws lies in the logic of the flag, so no survivor there asked for a test.
 
 The bench's two checks of its own were seen to fail on copies of the released RTL with the status word's bit 13,
 and then bit 14, tied to 1: the workload run reports ``phase_limit set with phase_corr 28, not at a bound`` and
