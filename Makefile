@@ -31,6 +31,13 @@ else
 $(error GRADE is 120 or 140, not $(GRADE))
 endif
 export GRADE CLOCK_PERIOD
+
+# An ECO's layout judged in its own folder (BUILD=build/eco ECO_LAYOUT=1, see eco-scripts). No stage or synthesis
+# runs there, because the final database is the ECO's and the base's stages stay in the base's folder.
+ECO_LAYOUT ?=
+ifeq ($(ECO_LAYOUT),1)
+CONFIG := $(CONFIG)_eco
+endif
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -58,6 +65,7 @@ endef
 .PHONY: all synth floorplan place clock_tree global_route route fill eco_round metal_fill final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
+ifneq ($(ECO_LAYOUT),1)
 # Synthesis
 $(STAMPS)/synth.in: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -115,6 +123,10 @@ $(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py |
 	@echo "junction_nets: $$(wc -l < $@) nets to route again"
 $(STAMPS)/11_metal_fill.in: | $(BUILD)/11_eco.odb
 $(STAMPS)/12_final.in: | $(BUILD)/11_metal_fill.odb
+else
+$(BUILD)/12_final.odb: $(FINAL)/$(DESIGN).odb
+	ln -sf final/$(DESIGN).odb $@
+endif
 
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
@@ -214,12 +226,18 @@ SIGNOFF_SCRIPTS ?= footprint spares ties check clock_report xprop scan-final shi
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
+# The ECO of release 1.5 on each grade's new layout, signed off after the base with SIGNOFF_ECO=1 (the default)
+SIGNOFF_ECO ?= 1
+SIGNOFF_ECO_GRADES := $(if $(filter 1,$(SIGNOFF_ECO)),$(SIGNOFF_GRADES))
 
 .PHONY: signoff signoff-run signoff-scripts
 signoff:
 	@for grade in $(SIGNOFF_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade clean || exit 1; done
 	@for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade gds layout_picture views || exit 1; \
+	done
+	@for grade in $(SIGNOFF_ECO_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade eco-grade eco-views || exit 1; \
 	done
 	@failed=""; \
 	if [ -n "$(findstring --record,$(SIGNOFF_FLAGS))" ]; then \
@@ -233,13 +251,27 @@ signoff:
 		done; \
 		for run in $$runs; do wait $${run#*:} || failed="$$failed sign-off-$${run%%:*}"; done; \
 	fi; \
+	if [ -n "$(findstring --record,$(SIGNOFF_FLAGS))" ]; then \
+		for grade in $(SIGNOFF_ECO_GRADES); do \
+			$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-run || failed="$$failed eco-sign-off-$$grade"; \
+		done; \
+	else \
+		runs=""; \
+		for grade in $(SIGNOFF_ECO_GRADES); do \
+			$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-run & runs="$$runs $$grade:$$!"; \
+		done; \
+		for run in $$runs; do wait $${run#*:} || failed="$$failed eco-sign-off-$${run%%:*}"; done; \
+	fi; \
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade signoff-scripts || failed="$$failed scripts-$$grade"; \
 	done; \
+	for grade in $(SIGNOFF_ECO_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-scripts || failed="$$failed eco-scripts-$$grade"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	if [ -s tb/pending ]; then \
-		echo "signoff: nothing failed for grades $(SIGNOFF_GRADES) but the open items of tb/pending:"; cat tb/pending; \
-	else echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES)"; fi
+		echo "signoff: nothing failed for grades $(SIGNOFF_GRADES) (ECO: $(or $(SIGNOFF_ECO_GRADES),none)) but the open items of tb/pending:"; cat tb/pending; \
+	else echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES) (ECO: $(or $(SIGNOFF_ECO_GRADES),none))"; fi
 
 # One grade's sign-off run, its output kept in the grade's logs
 signoff-run:
@@ -334,6 +366,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/steps.txt
 	@$(call ci_step,model,$(MAKE) --no-print-directory ci-model)
+	@$(call ci_step,eco bench,$(MAKE) --no-print-directory ci-eco)
 	@{ $(call ci_step,function,$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.out 2>&1); } & function=$$!; \
 	flow=0; \
 	{ $(call ci_step,place,$(MAKE) --no-print-directory place) && \
@@ -622,10 +655,91 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
 
-# Functional ECO of release 1.5, metal-only through the spare cells
-# The RTL and bench changes are patches under eco/rtl and eco/tb (paths rtl/NAME and tb/NAME), applied to copies
-# under the grade's build folder, and the copy of the RTL is synthesized for the equivalence checks. New bench
-# cases stand in eco/cases, which the ECO's design description adds to the bench's data. The ECO stage then edits the final database of
+# Functional ECO: status word bit 13, phase_limit
+# The ECO's RTL, model, case generator and bench are the released files with the patches under eco/ applied,
+# copied to build/eco_source, so the released files stay as they are and the base rebuilds from them. The
+# patched model's cases are committed in eco/tests/cases beside the generator's patch. The released bench's
+# twelve runs are all the sign-off bench takes, so each new case runs after a released one in the same run.
+ECO_SOURCE := build/eco_source
+ECO_RTL_PATCHES ?= $(sort $(wildcard eco/rtl/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/model/*.patch eco/tests/*.patch eco/tb/*.patch) $(ECO_RTL_PATCHES))
+ECO_BENCH ?= bash tools/eco_bench.sh
+ECO_BENCH_OUT := $(BUILD)/eco_bench
+ECO_NEW_CASES := limit_ends limit_edges limit_stop limit_reset limit_back_to_back
+# released cases whose expected words the flag changes
+ECO_CHANGED_CASES := extremes
+ECO_BASE_NETLIST ?= $(FINAL)/$(DESIGN).v
+ECO_SINGLE_RUNS = $(shell sed -n 's/.*"+test=\([a-z_]*\).*/\1/p' design.json) $(ECO_NEW_CASES)
+
+# The copies are made again when a patch or a released source changes, or a patch is added or taken away.
+build/eco_source.in: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py tb/ambleside_fec_tb.sv \
+		design.json design_140.json scripts/eco_design.py FORCE
+	$(stamp)
+$(ECO_SOURCE)/stamp: build/eco_source.in
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/tb
+	cp -r model rtl $(ECO_SOURCE)/
+	cp tests/gen_cases.py $(ECO_SOURCE)/tests/
+	cp tb/ambleside_fec_tb.sv $(ECO_SOURCE)/tb/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) design.json $(ECO_SOURCE)/design.json
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) design_140.json $(ECO_SOURCE)/design_140.json
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) --rtl base design.json $(ECO_SOURCE)/design_base.json
+	touch $@
+
+.PHONY: eco-source eco-model eco-cases eco-cases-check eco-bench eco-bench-base eco-bench-netlist
+eco-source: $(ECO_SOURCE)/stamp
+
+eco-model: $(ECO_SOURCE)/stamp
+	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
+
+eco-cases: $(ECO_SOURCE)/stamp
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --out eco/tests/cases
+
+eco-cases-check: $(ECO_SOURCE)/stamp
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --check --out eco/tests/cases
+
+# The sign-off's runs on the patched RTL, every one to pass
+eco-bench: $(ECO_SOURCE)/stamp
+	@test -n "$(ECO_RTL_PATCHES)" || { echo "eco-bench: no RTL patch under eco/rtl"; exit 1; }
+	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/patched \
+		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
+		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+# eco_expect_failures WORK, SOURCES, NAME: every case alone on a base design, which must fail exactly the new and
+# the changed cases, each on phase_limit, and pass the rest
+define eco_expect_failures
+	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(1) "$(ECO_SINGLE_RUNS)" $(ECO_SOURCE)/tb/ambleside_fec_tb.sv \
+		$(2) || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "eco: some run on $(3) gave no verdict"; exit 1; fi; \
+	wrong=""; while read -r result name rest; do \
+		name=$${name%:}; want=PASS; \
+		case " $(ECO_NEW_CASES) $(ECO_CHANGED_CASES) " in *" $$name "*) want=FAIL;; esac; \
+		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
+		elif [ $$want = FAIL ] && ! echo "$$rest" | grep -q 'phase_limit 0, expected 1'; then wrong="$$wrong $$name"; fi; \
+	done < $(1)/results.txt; \
+	if [ -n "$$wrong" ]; then echo "eco: unexpected results on $(3) for:$$wrong"; exit 1; fi; \
+	echo "eco: on $(3) exactly the new and changed cases fail, on phase_limit: $(ECO_NEW_CASES) $(ECO_CHANGED_CASES)"
+endef
+
+eco-bench-base: $(ECO_SOURCE)/stamp
+	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_rtl,$(RTL_FILES),the released RTL)
+
+eco-bench-netlist: $(ECO_SOURCE)/stamp
+	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_netlist,$(ECO_BASE_NETLIST),the netlist $(ECO_BASE_NETLIST))
+
+# In CI: the patched model and its cases, the new cases failing on the released RTL, and the bench on the patched
+# RTL, which fails while eco/rtl holds no patch
+.PHONY: ci-eco
+ci-eco:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory eco-cases-check > $(BUILD)/logs/eco_cases.log || { tail -5 $(BUILD)/logs/eco_cases.log; exit 1; }
+	$(MAKE) --no-print-directory eco-bench-base
+	$(MAKE) --no-print-directory eco-bench
+
+# ECO layout, metal-only through the spare cells
+# The patched RTL copy is synthesized for the equivalence checks. The ECO stage then edits the final database of
 # the base, which ECO_BASE_120 and ECO_BASE_140 name (each grade's own build folder unless given), so the same
 # committed files rerun on another base unchanged. make eco builds both grades and checks their masks.
 ECO := $(BUILD)/eco
@@ -633,12 +747,9 @@ ECO_BASE_120 ?= build
 ECO_BASE_140 ?= build/grade_140
 ECO_BASE := $(if $(filter 140,$(GRADE)),$(ECO_BASE_140),$(ECO_BASE_120))
 ECO_CONFIG := signoff/$(CONFIG)_eco.toml
-ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
-ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb/*.patch))
-ECO_DESIGN := $(if $(filter 140,$(GRADE)),design_140.json,design.json)
 ECO_GRADES ?= 120 140
 
-.PHONY: eco eco-grade eco-rtl eco-synth eco-stage eco-signoff
+.PHONY: eco eco-grade eco-synth eco-stage eco-signoff
 eco:
 	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
 
@@ -653,29 +764,44 @@ eco-signoff:
 	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(THREADS) \
 		--out $(ECO_OUT) > $(ECO_OUT).log 2>&1; status=$$?; cat $(ECO_OUT).log; exit $$status
 
-$(STAMPS)/eco_rtl.in: $(RTL_FILES) $(ECO_RTL_PATCHES) $(sort $(wildcard tb/*)) $(ECO_BENCH_PATCHES) $(ECO_DESIGN) \
-		eco/stage/design_copy.py FORCE
-	$(stamp)
-$(ECO)/design.json: $(STAMPS)/eco_rtl.in
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	mkdir -p $(ECO)/rtl $(ECO)/tb
-	cp $(RTL_FILES) $(ECO)/rtl/
-	cp tb/*.sv $(ECO)/tb/
-	for change in $(ECO_RTL_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
-	for change in $(ECO_BENCH_PATCHES); do patch -s -d $(ECO) -p1 < $$change || exit 1; done
-	python3 eco/stage/design_copy.py --copy $(ECO) $(ECO_DESIGN) > $@
-eco-rtl: $(ECO)/design.json
+# The ECO's full sign-off: views of the ECO layout, the sign-off command on its configuration, then the
+# project's checks, those of the layout alone run in the ECO's folder (ECO_LAYOUT=1) and those that compare it
+# with the base run here
+ECO_SCRIPTS ?= footprint ties clock_report crosstalk em
+ECO_BASE_SCRIPTS ?= eco-spares eco-masks eco-masks-fault
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ECO_LAYOUT=1
 
-$(ECO)/synth/$(DESIGN).v: $(ECO)/design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+.PHONY: eco-views eco-signoff-run eco-signoff-scripts
+eco-views: $(ECO)/final/$(DESIGN).gds
+	$(ECO_LAYOUT_MAKE) views
+
+eco-signoff-run:
+	@mkdir -p $(ECO)/logs
+	@status=0; signoff run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> $(ECO)/logs/signoff.log 2>&1 || status=$$?; \
+	sed 's/^/$(CONFIG)_eco: /' $(ECO)/logs/signoff.log; \
+	exit $$status
+
+eco-signoff-scripts:
+	@failed=""; \
+	$(ECO_LAYOUT_MAKE) SIGNOFF_SCRIPTS="$(ECO_SCRIPTS)" signoff-scripts || failed="$$failed layout"; \
+	for script in $(ECO_BASE_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(CONFIG)_eco failed:$$failed"; exit 1; fi; \
+	echo "signoff: every project check of the ECO passed for $(CONFIG)_eco"
+
+
+$(ECO)/synth/$(DESIGN).v: $(ECO_SOURCE)/stamp tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 	@mkdir -p $(ECO)/synth $(BUILD)/logs
-	$(SYNTH) tools/synth.tcl $(ECO)/synth constraints/flow.sdc $(sort $(wildcard $(ECO)/rtl/*.v)) \
+	$(SYNTH) tools/synth.tcl $(ECO)/synth constraints/flow.sdc $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
 		> $(BUILD)/logs/eco_synth.log 2>&1 || { tail -20 $(BUILD)/logs/eco_synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst|total)' $(ECO)/synth/results.rpt
 eco-synth: $(ECO)/synth/$(DESIGN).v
 
 # The ECO stage on the base's final database: nets of the base found by function, then the change
 # A base in this checkout's build folder is made first. The final stage writes these files beside its database.
+ifneq ($(ECO_LAYOUT),1)
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
+endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
 		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
