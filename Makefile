@@ -377,7 +377,8 @@ ci:
 	  $(call ci_step,spares,$(MAKE) --no-print-directory spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,ties,$(MAKE) --no-print-directory ties TIE_STAGE=6_placed) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
-	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
+	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop) && \
+	  $(call ci_step,base def,$(MAKE) --no-print-directory base-def-check); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
 	  $(call ci_step,grade-140 equiv,$(MAKE) --no-print-directory GRADE=140 equiv) && \
 	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
@@ -385,12 +386,27 @@ ci:
 	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 spares,$(MAKE) --no-print-directory GRADE=140 spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 ties,$(MAKE) --no-print-directory GRADE=140 ties TIE_STAGE=6_placed) && \
-	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
+	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim) && \
+	  $(call ci_step,grade-140 base def,$(MAKE) --no-print-directory GRADE=140 base-def-check); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
 	echo "ci: steps"; cat $(CI_LOGS)/steps.txt; \
 	echo "ci: $$(grep -c ' passed in ' $(CI_LOGS)/steps.txt) passed, $$(grep -c ' FAILED in ' $(CI_LOGS)/steps.txt) failed"; \
 	exit $$flow
+
+# The released base rebuilt
+# The ECO's base is the release's final layout, so the sources on main must still rebuild it exactly. Each
+# grade's final DEF is compared with its released hash in signoff/base_def.sha256, a line in sha256sum's format
+# for each grade. The released layouts were built at 8 threads, and the router's result depends on the count.
+BASE_DEF_HASHES := signoff/base_def.sha256
+BASE_DEF_THREADS := 8
+
+.PHONY: base-def-check
+base-def-check:
+	@$(MAKE) --no-print-directory THREADS=$(BASE_DEF_THREADS) final
+	@line=$$(grep -E '^[0-9a-f]{64}  $(FINAL)/$(DESIGN).def$$' $(BASE_DEF_HASHES)); \
+	if [ -z "$$line" ]; then echo "base-def-check: $(BASE_DEF_HASHES) has no released hash for $(FINAL)/$(DESIGN).def"; exit 1; fi; \
+	echo "$$line" | sha256sum --check --strict
 
 # Scan shift and four-state reset simulations
 # The scan simulation reads a stitched netlist, the placed one unless SCAN_NETLIST names another
