@@ -958,9 +958,11 @@ Release 1.5 change by spare cells
 ---------------------------------
 
 Release 1.5 adds ``phase_limit`` to the status word (bit 13, see :doc:`interface`) after tape-out. The RTL change
-is a patch under ``eco/rtl``, and ``make eco`` applies it to a copy under each grade's build folder, synthesizes
-the copy for the equivalence checks, and runs the ECO stage (``eco/stage/phase_limit.tcl``) on the base's final
-database. ``rtl/``, the constraints and the base's flow scripts are unchanged, so the base rebuilds with its own
+is a patch under ``eco/rtl``. ``make eco`` applies it with the model, generator and bench patches to copies in
+``build/eco_source`` (``make eco-source``), synthesizes the patched RTL for the equivalence checks, and runs the ECO
+stage (``eco/stage/phase_limit.tcl``) on the base's final database. The same copies carry the ECO's design
+descriptions, which the ECO configurations name, so the sign-off command runs the patched bench with the new cases
+on the patched RTL. ``rtl/``, the constraints and the base's flow scripts are unchanged, so the base rebuilds with its own
 DEF hashes. The base is named by ``ECO_BASE_120`` and ``ECO_BASE_140``, each grade's own build folder unless
 given, so the same files run on any base.
 

@@ -783,7 +783,7 @@ With R11 and R14, synthesis gives 37,612 cells with 5,997 registers, 20 cells an
 freeze. R18 moves a wire and leaves the cell count as it was.
 
 Release 1.5 changes the function after tape-out, as asked in review case C1, without touching ``rtl/``. The RTL
-change is ``eco/rtl/phase_limit.patch``, which ``make eco`` applies to a copy of the RTL under the build folder.
+change is ``eco/rtl/phase_limit.patch``, which ``make eco`` applies to a copy of the RTL in ``build/eco_source``.
 It adds the register ``phase_limit`` to ``timing_tracker`` and bit 13 of the status word to ``output_unit``, and
 synthesis of the patched copy gives 5,998 registers, one more than the base. The layouts take the change through
 spare cells, as the implementation notes describe.
