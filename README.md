@@ -83,6 +83,7 @@ from 1,000 model sets (largest 11).
 | `flow/` | Layout scripts, one stage each, from floorplan to GDS, and the crosstalk, electromigration and spare-cell checks |
 | `tools/` | Everything that names a tool of the flow: synthesis script, tool commands, versions |
 | `signoff/` | Sign-off configuration of each grade, their shared settings and locked limits, and release 1.0's footprint (`scripts/gen_footprint.py`) |
+| `eco/` | Release 1.5's change: patches of the RTL, model, case generator and bench, the new cases, and the ECO stage with its mask check |
 | `trials/` | The metal-only trial change through a spare inverter (`make spare_trial`), not part of the design |
 | `design.json`, `design_140.json` | Design description of each grade for the sign-off; the second is written from the first by `scripts/gen_grade_design.py` |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -102,6 +103,11 @@ and the kit's models, which the rest of the flow does not need.
 | `make gds` | Synthesis to GDS of the 120 MHz macro under `build/` |
 | `make GRADE=140 gds` | The same for the 140 MHz grade under `build/grade_140/`; every target below takes `GRADE=140` |
 | `make signoff` | Rebuilds both grades from nothing, then runs `signoff run` on `signoff/ambleside_fec.toml` and `signoff/ambleside_fec_140.toml` and the project's own checks on each; a check that ends open is reported as such when `tb/pending` lists it |
+| `make eco` | Release 1.5's change (status bit 13, `phase_limit`) through the spare cells of both grades: the patched sources in `build/eco_source`, the patched RTL synthesized, the ECO stage on each grade's final layout (`ECO_BASE_120`, `ECO_BASE_140` name another base) and the mask check against the base; the ECO's layout lies in `build/eco/` and `build/grade_140/eco/` |
+| `make eco-views`, `make eco-signoff-run`, `make eco-signoff-scripts` | For one grade's ECO: its hand-off views, `signoff run` on `signoff/ambleside_fec_eco.toml` (`ambleside_fec_140_eco.toml` with `GRADE=140`), and the project's checks on its layout with the spare and mask checks; `make signoff` runs all three after the base unless `SIGNOFF_ECO=0` |
+| `make eco-bench`, `make eco-bench-base`, `make eco-bench-netlist` | The bench with the new cases on the patched RTL, and every case alone on the released RTL and on a base netlist, where exactly the new and changed cases must fail |
+| `make eco_round` | The base's own routing round after fill (stage `11_eco`), which `make eco` named before release 1.5 |
+| `make base-def-check` | Rebuilds the grade's base at 8 threads and compares its final DEF with the released hash in `signoff/base_def.sha256` |
 | `make views` | Hand-off views of the final layout: LEF, Liberty and SDC of both modes, SPEF, netlist, feed points |
 | `make scan-final`, `make xprop`, `make clock_report`, `make check` | The project's own checks, one at a time |
 | `make crosstalk`, `make em` | Timing under the crosstalk bound and the noise analysis against the cells' immunity curves, with the old glitch bound and its window estimate beside it; electromigration against the kit's limits (`make em` reads the sign-off's output folder of the same layout) |
