@@ -99,7 +99,7 @@ and the kit's models, which the rest of the flow does not need.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the footprint, spare-cell and tie checks, scan shift and four-state reset simulations; for the 140 MHz grade the same but the four-state simulation |
+| `make ci` | The test command: model tests, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the footprint, spare-cell and tie checks, scan shift and four-state reset simulations, then the base rebuilt to its final layout and its DEF against the released hash; for the 140 MHz grade the same but the four-state simulation; the ECO's model, cases and bench (`make ci-eco`) |
 | `make gds` | Synthesis to GDS of the 120 MHz macro under `build/` |
 | `make GRADE=140 gds` | The same for the 140 MHz grade under `build/grade_140/`; every target below takes `GRADE=140` |
 | `make signoff` | Rebuilds both grades from nothing, then runs `signoff run` on `signoff/ambleside_fec.toml` and `signoff/ambleside_fec_140.toml` and the project's own checks on each; a check that ends open is reported as such when `tb/pending` lists it |
