@@ -152,6 +152,8 @@ proc nearest_net {names point} {
 
 # Joins a pin to a net, and notes both the pin's old net and its new one for routing
 set touched {}
+# The base keeps its reset distribution and some ties as dont_touch nets. A pin joins such a net with the flag
+# lifted for the edit and set again, so the net stays kept for any later repair.
 proc join_pin {inst pin net} {
     global touched
     set iterm [$inst findITerm $pin]
@@ -161,7 +163,10 @@ proc join_pin {inst pin net} {
         $iterm disconnect
         dict set touched [$old getName] 1
     }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     dict set touched [$net getName] 1
 }
 
