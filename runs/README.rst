@@ -379,3 +379,14 @@ its cause and fix, is in the file named in the last column.
      - 0 (router's check)
      - as r35, six spare cells used
      - :doc:`e01_eco`
+   * - e02
+     - the joined ECO on bases built from the sources after the clock rule and noise fixes at 3 threads; ``frozen``,
+       ``equiv``, ``rtl``, ``design`` and ``bench`` pass on both grades, the project's checks at 120 MHz but ``em`` (not
+       run) and ``crosstalk`` (the base's failure), nine masks change
+     - 120: +0.443; 140: +0.380 (stage's extraction)
+     - 0
+     - 120: +0.118; 140: +0.113
+     - 0
+     - 0 (router's check)
+     - as the base, six spare cells used
+     - :doc:`e02_eco_merge`

@@ -1,0 +1,82 @@
+e02: the release 1.5 change on the layouts after the clock rule and noise fixes
+==============================================================================
+
+This run tried the joined ECO (stage, bench and configurations) on a base built from the sources after the clock
+tree rule and the noise fixes (``0e4371d``), before release 1.4 had its final layouts. Both grades were built with
+``make THREADS=3 final``, so their DEF files are not the release's, which are built at 8 threads. Then ``make
+THREADS=3 eco`` made both grades' ECO layouts on those bases.
+
+The first try stopped in the ECO stage, because the base now keeps its reset distribution as dont_touch nets:
+
+.. code-block:: text
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net12756
+
+The stage lifted the flag only on the net that a pin left. It now lifts it on the net that the pin joins too, for
+the edit alone, and sets it again, so the flag's RESET_B joins a leaf net of the reset distribution and that net
+stays kept. The second try made both grades, as follows.
+
+.. list-table:: ECO stage of each grade (``build/eco/reports/eco_cells.txt``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Spare modules used
+     - spare_8 at 52.7 um, spare_16 at 53.1 um
+     - spare_8 at 68.4 um, spare_16 at 96.4 um
+   * - Reset net joined
+     - net12756 (rebuffer12777)
+     - net6840 (rebuffer6840)
+   * - Scan position of the flag
+     - after u_timing.correction[2]
+     - after u_timing.integrator[3]
+   * - Setup / hold slack, slow (ns)
+     - 0.443 / 0.281
+     - 0.380 / 0.265
+   * - Setup / hold slack, fast (ns)
+     - 2.463 / 0.118
+     - 2.228 / 0.113
+   * - Worst new path, slow corner
+     - u_timing.proportional[1] to spare_8_flop_0, 1.932 ns
+     - u_timing.integrator[4] to spare_8_flop_0, 1.098 ns
+   * - Masks changed
+     - 9 (Metal1 to Metal5, Via1 to Via4)
+     - 9 (Metal1 to Metal5, Via1 to Via4)
+
+The stage uses the same six spare cells in each grade as in run e01. The slack figures are the stage's own, from
+the flow's extraction.
+
+The sign-off command on each ECO configuration, with ``--only frozen,equiv,rtl,design,bench`` at 3 threads, passed
+on both grades. The bench ran the patched bench with the new cases beside their released companions on the
+patched RTL, from the ECO's design description in ``build/eco_source``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  rtl          6 of 6 items passed, 134 s
+   PASS  frozen       4 of 4 items passed, 150 s
+   figures: bench_latency_cycles=12160 bench_codeword_cycles=12288
+
+The 140 MHz grade gave the same items and figures. ``make eco-views`` made the hand-off views of the 120 MHz ECO,
+and its feed points equal the committed ones, so the ECO configurations' ``[[rebuilt]]`` entries hold. ``make
+eco-signoff-scripts`` then ran the project's checks on the 120 MHz ECO layout. ``footprint``, ``ties``,
+``clock_report``, ``eco-spares``, ``eco-masks`` and ``eco-masks-fault`` passed (the last one by seeing the mask
+check fail on a copy with an ``sg13g2_a22oi_1`` moved by 0.48 um, on Activ, GatPoly, Cont and pSD). ``em`` could
+not run, since no whole sign-off of the ECO configuration had left its power figures, and ``crosstalk`` failed.
+
+The crosstalk failure is the base's. ``make crosstalk`` on the base of this run fails with the same twelve
+glitches on the same nets, to the millivolt but one. They are the data victims of the crosstalk row of
+``tb/pending``, and a clock victim into the BIST clock pin of ``u_posterior_mem.u_post2`` in both modes, which that
+row does not name. The timing under the bound moved by at most 3 ps (shift, slow, setup: +0.043 ns on the base,
++0.046 ns on the ECO).
+
+The base's CI step ``make base-def-check`` was seen to fail on the committed file, whose lines are not yet hashes,
+and on a file with one digit of the right hash changed, and to pass with the right hash.
+
+Not run in this run: the whole sign-off of either ECO configuration, ``em``, the gate-level simulation, coverage
+and mutants on the patched RTL (run e01's bench record has them), the 140 MHz grade's decks, and ``make signoff``
+from a clean checkout.
