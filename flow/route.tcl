@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 source flow/noise.tcl
+source flow/noise_victims.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 open_stage 8_global_route
@@ -57,12 +58,30 @@ extract_parasitics {*}$extraction
 set before [net_signatures]
 global_route -start_incremental
 repair_noise_after_hold [holding_resistance $noise_repair_excursion]
+if {$noise_victim_share > 0} { repair_noise_victims $noise_victim_share }
 detailed_placement
 place_ties_near
 check_placement -verbose
 puts "noise after hold repair: [unroute_changed_nets $before] nets to route again"
 global_route -end_incremental
 detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
+
+# Noise victims on the rerouted layout
+# Routing the changed nets again moves their neighbours, which left a register output and a size-8 run
+# over their curves in the 140 MHz grade, so the victims are judged once more on the new routes.
+if {$noise_victim_share > 0} {
+    extract_parasitics -for_timing {*}$extraction
+    extract_parasitics {*}$extraction
+    set before [net_signatures]
+    global_route -start_incremental
+    repair_noise_victims $noise_victim_share
+    detailed_placement
+    place_ties_near
+    check_placement -verbose
+    puts "noise victims: [unroute_changed_nets $before] nets to route again"
+    global_route -end_incremental
+    detailed_route {*}$route_layers -output_drc $reports/drc_route_victims.rpt -verbose 1
+}
 
 source flow/clock_rule.tcl
 if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
