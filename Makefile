@@ -748,6 +748,13 @@ eco-bench-base: $(ECO_SOURCE)/stamp
 eco-bench-netlist: $(ECO_SOURCE)/stamp
 	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_netlist,$(ECO_BASE_NETLIST),the netlist $(ECO_BASE_NETLIST))
 
+# The patched bench on the ECO's final netlist, every run to pass
+.PHONY: eco-bench-layout
+eco-bench-layout: $(ECO_SOURCE)/stamp $(ECO)/final/$(DESIGN).odb
+	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/eco_netlist \
+		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
+		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(ECO)/final/$(DESIGN).v
+
 # In CI: the patched model and its cases, the new cases failing on the released RTL, and the bench on the patched
 # RTL, which fails while eco/rtl holds no patch
 .PHONY: ci-eco
