@@ -750,7 +750,7 @@ eco-bench-netlist: $(ECO_SOURCE)/stamp
 
 # The patched bench on the ECO's final netlist, every run to pass
 .PHONY: eco-bench-layout
-eco-bench-layout: $(ECO_SOURCE)/stamp $(ECO)/final/$(DESIGN).odb
+eco-bench-layout: $(ECO_SOURCE)/stamp $(BUILD)/eco/final/$(DESIGN).odb
 	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/eco_netlist \
 		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
 		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(ECO)/final/$(DESIGN).v
