@@ -381,8 +381,8 @@ its cause and fix, is in the file named in the last column.
      - :doc:`e01_eco`
    * - e02
      - the joined ECO on bases built from the sources after the clock rule and noise fixes at 3 threads; ``frozen``,
-       ``equiv``, ``rtl``, ``design`` and ``bench`` pass on both grades, the project's checks at 120 MHz but ``em`` (not
-       run) and ``crosstalk`` (the base's failure), nine masks change
+       ``equiv``, ``rtl``, ``design`` and ``bench`` pass on both grades, DRC at 120 MHz, the project's checks but ``em``
+       (not run) and ``crosstalk`` (the base's, failing at 120 MHz and open at 140), nine masks change
      - 120: +0.443; 140: +0.380 (stage's extraction)
      - 0
      - 120: +0.118; 140: +0.113

@@ -61,8 +61,8 @@ patched RTL, from the ECO's design description in ``build/eco_source``:
    PASS  frozen       4 of 4 items passed, 150 s
    figures: bench_latency_cycles=12160 bench_codeword_cycles=12288
 
-The 140 MHz grade gave the same items and figures. ``make eco-views`` made the hand-off views of the 120 MHz ECO,
-and its feed points equal the committed ones, so the ECO configurations' ``[[rebuilt]]`` entries hold. ``make
+The 140 MHz grade gave the same items and figures. ``make eco-views`` made the hand-off views of both ECO layouts,
+and both ECOs' feed points equal the committed ones, so the ECO configurations' ``[[rebuilt]]`` entries hold. ``make
 eco-signoff-scripts`` then ran the project's checks on the 120 MHz ECO layout. ``footprint``, ``ties``,
 ``clock_report``, ``eco-spares``, ``eco-masks`` and ``eco-masks-fault`` passed (the last one by seeing the mask
 check fail on a copy with an ``sg13g2_a22oi_1`` moved by 0.48 um, on Activ, GatPoly, Cont and pSD). ``em`` could
@@ -74,9 +74,30 @@ glitches on the same nets, to the millivolt but one. They are the data victims o
 row does not name. The timing under the bound moved by at most 3 ps (shift, slow, setup: +0.043 ns on the base,
 +0.046 ns on the ECO).
 
+At 140 MHz ``footprint``, ``ties`` and ``clock_report`` passed on the ECO layout and ``crosstalk`` ended open,
+every miss of the kind ``glitch-data`` that the crosstalk row of ``tb/pending`` holds. Sources from main with the
+noise analysis fixes (``59e22a5``) were joined while that check ran, so its spare and mask checks rebuilt the grade's
+base and ECO first. That ECO took the same cells and nets, with a slow setup slack of 0.380 ns and a fast hold slack
+of 0.113 ns, and ``eco-spares``, ``eco-masks`` and ``eco-masks-fault`` passed on it, with nine masks again and 22
+registers counted as exceptions beside the two modules drawn on (51 at 120 MHz).
+
+The kit's DRC deck through the sign-off command (``--only drc`` at 3 threads, 120 MHz, 48 minutes) passed on the
+ECO layout with the fill fix of run e01:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2858 s
+           note: density was not checked
+
+``make ci-eco`` passed in 71 s: the patched model's tests, the committed cases against the patched generator,
+exactly the five new cases and ``extremes`` failing alone on the released RTL, each on ``phase_limit``, and the
+twelve runs on the patched RTL. ``make eco-bench-netlist`` gave the same failures on this run's 120 MHz base
+netlist, and the patched bench passed its twelve runs on the 120 MHz ECO's final netlist (now ``make
+eco-bench-layout``, 2 min 12 s).
+
 The base's CI step ``make base-def-check`` was seen to fail on the committed file, whose lines are not yet hashes,
 and on a file with one digit of the right hash changed, and to pass with the right hash.
 
-Not run in this run: the whole sign-off of either ECO configuration, ``em``, the gate-level simulation, coverage
-and mutants on the patched RTL (run e01's bench record has them), the 140 MHz grade's decks, and ``make signoff``
-from a clean checkout.
+Not run in this run: the whole sign-off of either ECO configuration, ``em``, the sign-off's gate-level
+simulation, coverage and mutants on the patched RTL (the ECO bench's notes have the last two), LVS of either grade,
+the 140 MHz grade's DRC, and ``make signoff`` from a clean checkout.
