@@ -1042,6 +1042,9 @@ filter's registers use, and its scan enable from the ``scan_en`` tree, each the 
 It joins scan chain 0 between two integrator registers, so chain 0 grows from 749 to 750 flops in both grades and
 the chains stay balanced within one flop.
 
+The base keeps the nets of its reset distribution as dont_touch nets, so that no later repair buffers them. The
+stage lifts that flag on the reset net only while the flag's ``RESET_B`` joins it, and sets it again.
+
 .. list-table:: Connections of the flag
    :header-rows: 1
    :widths: 20 40 40
