@@ -89,6 +89,11 @@ ECO layout with the fill fix of run e01:
    PASS  drc          3 of 3 items passed, 2858 s
            note: density was not checked
 
+The 120 MHz base was then rebuilt from those sources too (``make THREADS=3 ECO_GRADES=120 eco``, from the clock tree
+stage on). Its ECO took the same cells and nets again, with slow setup and hold slack of 0.459 and 0.250 ns, fast
+hold slack of 0.119 ns and nine masks. The sign-off command with ``--only frozen,equiv,rtl,design,bench`` passed again
+on both grades' ECO layouts from these bases, with the same items and figures as above.
+
 ``make ci-eco`` passed in 71 s: the patched model's tests, the committed cases against the patched generator,
 exactly the five new cases and ``extremes`` failing alone on the released RTL, each on ``phase_limit``, and the
 twelve runs on the patched RTL. ``make eco-bench-netlist`` gave the same failures on this run's 120 MHz base
