@@ -409,7 +409,7 @@ ci:
 # The released base rebuilt
 # The ECO's base is the release's final layout, so the sources on main must still rebuild it exactly. Each
 # grade's final DEF is compared with its released hash in signoff/base_def.sha256, a line in sha256sum's format
-# for each grade. The released layouts were built at 8 threads, and the router's result depends on the count.
+# for each grade, rebuilt at the release's 8 threads.
 BASE_DEF_HASHES := signoff/base_def.sha256
 BASE_DEF_THREADS := 8
 
