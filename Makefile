@@ -789,6 +789,7 @@ eco:
 	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
 
 eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory eco-nets
 	@$(MAKE) --no-print-directory eco-masks
 
 # The change's checks of the sign-off command on the ECO layout, in a folder of their own
@@ -803,7 +804,7 @@ eco-signoff:
 # project's checks, those of the layout alone run in the ECO's folder (ECO_LAYOUT=1) and those that compare it
 # with the base run here
 ECO_SCRIPTS ?= footprint ties clock_report crosstalk em
-ECO_BASE_SCRIPTS ?= eco-spares eco-masks eco-masks-fault
+ECO_BASE_SCRIPTS ?= eco-spares eco-nets eco-masks eco-masks-fault eco-masks-layers
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ECO_LAYOUT=1
 
 .PHONY: eco-views eco-signoff-run eco-signoff-scripts
@@ -838,8 +839,27 @@ ifneq ($(ECO_LAYOUT),1)
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
-		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/corners.tcl $(FLOW_COMMON) FORCE
+		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/clock_rule.tcl flow/corners.tcl $(FLOW_COMMON) \
+		FORCE | eco-base-check
 	$(stamp)
+
+# The base must be the release's own layout: its final DEF, and its GDS where the hash file lists one, must
+# match the released hashes, whichever folder ECO_BASE names
+.PHONY: eco-base-check
+eco-base-check:
+	@status=0; for kind in def gds; do \
+		file=$(ECO_BASE)/final/$(DESIGN).$$kind; \
+		released=$$(awk -v name=$(FINAL)/$(DESIGN).$$kind '$$2 == name { print $$1 }' $(BASE_DEF_HASHES)); \
+		if [ -z "$$released" ]; then \
+			if [ $$kind = def ]; then echo "eco-base-check: $(BASE_DEF_HASHES) has no hash for $(FINAL)/$(DESIGN).def"; status=1; fi; \
+			continue; \
+		fi; \
+		if [ ! -f $$file ]; then echo "eco-base-check: FAIL, $$file is missing"; status=1; continue; fi; \
+		actual=$$(sha256sum $$file | cut -d' ' -f1); \
+		if [ "$$actual" = "$$released" ]; then echo "eco-base-check: $$file is the released $$released"; \
+		else echo "eco-base-check: FAIL, $$file has $$actual, the release has $$released"; status=1; fi; \
+	done; exit $$status
+
 $(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
 	@mkdir -p $(ECO)/final $(BUILD)/logs
 	python3 eco/stage/taps.py --liberty $(CELL_LIBERTY) $(ECO_BASE)/final/$(DESIGN).v > $(ECO)/taps.tcl
@@ -858,7 +878,11 @@ $(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
 	@tail -1 $(BUILD)/logs/eco_gds.log
 eco-gds: $(ECO)/final/$(DESIGN).gds
 
-.PHONY: eco-gds eco-masks eco-masks-fault eco-spares
+.PHONY: eco-gds eco-masks eco-masks-fault eco-masks-layers eco-spares eco-nets
+# Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
+eco-nets: $(ECO)/final/$(DESIGN).odb
+	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt $(ECO_BASE)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).def
+
 # Spare modules of the ECO layout against the base's placed layout, with the cells the change took
 eco-spares: $(ECO)/final/$(DESIGN).odb
 	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(ECO)/reports/spares.txt \
@@ -867,6 +891,21 @@ eco-spares: $(ECO)/final/$(DESIGN).odb
 eco-masks: $(ECO)/final/$(DESIGN).gds $(ECO_BASE)/final/$(DESIGN).gds
 	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
 		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<
+
+# The mask check seen failing on a box added on a front-end layer that the kit's table lists after Metal1
+# (PLDD, isoNWell), and passing on one on Metal2
+MASK_FAULT_LAYERS := PLDD:113/0 isoNWell:257/0
+eco-masks-layers:
+	@mkdir -p $(ECO)/reports/layers; status=0; \
+	for entry in $(MASK_FAULT_LAYERS) Metal2:10/0; do \
+		name=$${entry%%:*}; pair=$(ECO)/reports/layers/$$name; \
+		$(LAYOUT_PYTHON) eco/stage/layer_pair.py --top $(DESIGN) --layer $${entry#*:} $$pair.base.gds $$pair.gds || exit 1; \
+		if $(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --report $$pair.txt \
+			$$pair.base.gds $$pair.gds > /dev/null; then verdict=pass; else verdict=fail; fi; \
+		want=$$([ $$name = Metal2 ] && echo pass || echo fail); \
+		echo "eco-masks-layers: a box on $$name: mask check $$verdict, $$([ $$verdict = $$want ] && echo "as it must" || echo "WRONG, it must $$want")"; \
+		[ $$verdict = $$want ] || status=1; \
+	done; exit $$status
 
 # The mask check seen failing: the ECO's GDS with one cell moved by a site must fail it
 eco-masks-fault: $(ECO)/final/$(DESIGN).gds

@@ -8,23 +8,25 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 
+# Masks that a metal-only change may alter, each with every purpose that the kit's table gives it
+METAL_MASKS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+               "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+
 def layer_table(path):
-    """(layer, datatype) to (mask name, position of the mask in the table)"""
+    """(layer, datatype) to mask name"""
     table = {}
-    masks = []
     for properties in ElementTree.parse(path).getroot().iter("properties"):
         name = properties.findtext("name") or ""
         source = properties.findtext("source") or ""
         match = re.match(r"(\d+)/(\d+)", source)
         if not match or "." not in name:
             continue
-        mask = name.split(".")[0]
-        if mask not in masks:
-            masks.append(mask)
-        table[(int(match.group(1)), int(match.group(2)))] = (mask, masks.index(mask))
-    if "Metal1" not in masks:
-        sys.exit(f"mask_check: {path} has no Metal1")
-    return table, masks.index("Metal1")
+        table[(int(match.group(1)), int(match.group(2)))] = name.split(".")[0]
+    missing = [mask for mask in METAL_MASKS if mask not in table.values()]
+    if missing:
+        sys.exit(f"mask_check: {path} lacks {', '.join(missing)}")
+    return table
 
 
 def top_cell(layout, name, path):
@@ -43,9 +45,9 @@ parser.add_argument("base")
 parser.add_argument("eco")
 options = parser.parse_args()
 
-# A metal-only change may touch no layer that the kit's table lists before Metal1 (Cont included), nor one that
-# the table lacks. The changed layers above count as masks, by the name before the purpose.
-table, metal1 = layer_table(options.layers)
+# A metal-only change may alter the metal and via masks alone. Any other layer that differs fails, as does one
+# that the kit's table lacks. The table lists front-end masks such as PLDD after Metal1, so its order is no guide.
+table = layer_table(options.layers)
 layouts = []
 for path in (options.base, options.eco):
     layout = db.Layout()
@@ -71,21 +73,21 @@ for layer, datatype in sorted(keys):
     difference = regions[0] ^ regions[1]
     if difference.is_empty():
         continue
-    mask, position = table.get((layer, datatype), (None, -1))
+    mask = table.get((layer, datatype))
     area = difference.area() / 1e6
     label = f"{mask or 'unknown'} {layer}/{datatype}"
     lines.append(f"mask_check: {label} differs, {difference.count()} polygons, {area:.2f} um2")
     if mask is None:
         faults.append(f"{label} is not in the kit's layer table")
-    elif position < metal1:
-        faults.append(f"{label} lies below Metal1")
+    elif mask not in METAL_MASKS:
+        faults.append(f"{label} is not a metal or via mask")
     elif mask not in changed:
         changed.append(mask)
 
 lines.append(f"mask_check: {len(changed)} masks changed: {', '.join(changed) or 'none'}")
 for fault in faults:
     lines.append(f"mask_check: FAIL, {fault}")
-lines.append("mask_check: " + ("FAIL" if faults else "pass, no layer below Metal1 changed"))
+lines.append("mask_check: " + ("FAIL" if faults else "pass, only metal and via masks changed"))
 with open(options.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
