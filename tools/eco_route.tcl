@@ -1,30 +1,17 @@
 # Routing of an ECO's nets on a routed database, for eco/stage/*.tcl
 
-# Every routed net outside the change is held as it is: it becomes a special net whose shapes are copied into
-# special wires, which the detailed router and its rule check take as fixed. The router otherwise rips up and
-# moves hundreds of neighbours, clock nets among them, and they lose the clock rule's two-cut vias. Their own
-# wires are never written, so they come out exactly as in the base once the copies are gone.
+source flow/clock_rule.tcl
+
+# Every routed net outside the change is held as it is by making it special for the detailed route, which
+# then takes its wire as fixed. The router otherwise rips up and moves hundreds of neighbours, clock nets among
+# them, and they lose the clock rule's two-cut vias. A copy of the shapes as special wires beside the wire gave
+# every cut twice (454,410 cut markers in the rule check), so the wire alone stands.
 proc hold_nets {names} {
-    set block [ord::get_db_block]
     set keep [dict create]
     foreach name $names { dict set keep $name 1 }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
     set held {}
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $keep [$net getName]]} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        $iterator begin [$net getWire]
-        while {[$iterator next $shape]} {
-            if {![$shape isVia]} {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        }
         $net setSpecial
         lappend held $net
     }
@@ -32,10 +19,7 @@ proc hold_nets {names} {
 }
 
 proc release_nets {held} {
-    foreach net $held {
-        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-        $net clearSpecial
-    }
+    foreach net $held { $net clearSpecial }
 }
 
 proc route_eco_nets {names layers report} {
@@ -56,7 +40,6 @@ proc route_eco_nets {names layers report} {
 
     # The clock rule's two-cut vias on the change's clock nets, which alone are not special now
     if {$clock_two_cut_vias} {
-        source flow/clock_rule.tcl
         swap_clock_vias [file rootname $report]_clock_vias.rpt
     }
     release_nets $held
