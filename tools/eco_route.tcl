@@ -23,7 +23,7 @@ proc release_nets {held} {
 }
 
 proc route_eco_nets {names layers report} {
-    global signal_layers clock_two_cut_vias
+    global clock_two_cut_vias
     set block [ord::get_db_block]
     set_net_routing -layers $layers [get_nets $names]
     foreach name $names {
@@ -32,10 +32,12 @@ proc route_eco_nets {names layers report} {
     }
     global_route -end_incremental
 
-    # The layer range stays the base's, and the new wires keep to their layers by set_net_routing
+    # The detailed route keeps to the change's own layers. With every other net held, a lower top layer no
+    # longer routes anew the nets that reach above it, and the long flag net climbed to Metal4 and Metal5 for
+    # short jogs under the base's range, which changed Via3, Metal4 and more for a few shapes.
     set held [hold_nets $names]
     puts "eco: [llength $held] routed nets held"
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $layers -] end] \
         -no_timing -output_drc $report -verbose 1
 
     # The clock rule's two-cut vias on the change's clock nets, which alone are not special now
