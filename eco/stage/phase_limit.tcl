@@ -317,10 +317,10 @@ puts $channel [join [lmap inst $used {$inst getName}] "\n"]
 close $channel
 
 # Routing of the touched nets on Metal2 and Metal3, which bounds the masks that they change
-# Metal fill comes off Metal1 to Metal5 for the routing and goes back with the base's rules. The router does not
-# see fill, and the wires that it moves to make room can climb to Metal4 and Metal5, where fill left in place
-# stood too close to them (rule M4Fil.c in run e01). TopMetal1 keeps its fill.
-set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Metal fill comes off Metal1 to Metal3 for the routing and goes back with the base's rules, because the router
+# does not see fill. Every other net is held, so nothing reaches Metal4 and the fill above keeps the base's
+# shapes. Filling Metal4 and Metal5 again moved some 50 of their fill squares far from any change.
+set fill_layers {Metal1 Metal2 Metal3}
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
 }
