@@ -992,7 +992,7 @@ for the high and the low clamp and for the status strobe. The stage takes, for e
 nearest its spare that has a load to spare under the library's fanout limit of 8, and prefers nets that the base
 routes below Metal4.
 
-.. list-table:: Spare cells used (``build/eco/reports/eco_cells.txt``, distance from the logic they join)
+.. list-table:: Spare cells used (``build/eco/reports/eco_cells.txt`` of run e03, distance from the logic they join)
    :header-rows: 1
    :widths: 22 22 16 20 20
 
@@ -1009,7 +1009,7 @@ routes below Metal4.
    * - ``spare_8_mux2_0``
      - ``sg13g2_mux2_2``
      - filter
-     - 53.3 um
+     - 53.2 um
      - 69.2 um
    * - ``spare_8_or2_0``
      - ``sg13g2_or2_2``
@@ -1019,7 +1019,7 @@ routes below Metal4.
    * - ``spare_8_buf_0``
      - ``sg13g2_buf_8``
      - filter
-     - 54.7 um
+     - 54.6 um
      - 70.3 um
    * - ``spare_16_and2_0``
      - ``sg13g2_and2_2``
@@ -1039,7 +1039,7 @@ end, 1.6 mm apart. The strong buffer of module 8 drives the flag across the band
 
 The flag takes its clock from a leaf of the timing gate's tree, its reset from the synchronized reset that the
 filter's registers use, and its scan enable from the ``scan_en`` tree, each the nearest net with a load to spare.
-It joins scan chain 0 between two integrator registers, so chain 0 grows from 749 to 750 flops in both grades and
+It joins scan chain 0 between two registers of the loop filter, so chain 0 grows from 749 to 750 flops in both grades and
 the chains stay balanced within one flop.
 
 The base keeps the nets of its reset distribution as dont_touch nets, so that no later repair buffers them. The
@@ -1053,42 +1053,75 @@ stage lifts that flag on the reset net only while the flag's ``RESET_B`` joins i
      - 120 MHz
      - 140 MHz
    * - ``CLK``
-     - ``clknet_leaf_2__00559_``, 7 loads
+     - ``clknet_leaf_1__00559_``, 8 loads
      - ``clknet_leaf_5__00559_``, 8 loads
    * - ``RESET_B``
-     - ``net12678``, 4 loads
-     - ``net12321``, 2 loads
+     - ``net12734``, 7 loads
+     - ``net6840``, 8 loads
    * - ``SCE``
-     - ``net9603``, 6 loads
-     - ``net12792``, 8 loads
+     - ``net5341``, 6 loads
+     - ``net4945``, 7 loads
    * - ``SCD``, ``Q``
-     - after ``u_timing.integrator[8]``, before ``u_timing.integrator[13]``
+     - after ``u_timing.correction[2]``, before ``u_timing.proportional[4]``
      - after ``u_timing.integrator[3]``, before ``u_timing.integrator[5]``
 
-The touched nets lose their wires and are routed again on Metal2 and Metal3 only (``tools/eco_route.tcl``), with
-the router's layer range left at the base's, because a lower top layer has the router route anew every net that
-reaches above it (10,288 nets in the first try). The metal fill of Metal1 to Metal5 comes off for the routing and
-goes back with the base's rules, while TopMetal1 keeps its fill. Fill on Metal4 and Metal5 was first left in
-place, but the router does not see fill, and four wires that it moved up to Metal4 came within 0.42 um of a fill
-square (rule M4Fil.c of the kit's deck, run e01).
+The touched nets lose their wires and are routed again on Metal1 to Metal3 only (``tools/eco_route.tcl``). Every
+other routed net is made special for the detailed route, so the router takes its wire as fixed and works around
+it. Without that it ripped up and moved 491 nets at 120 MHz and 579 in the grade beside the 20 that the change
+touches, 244 and 275 of them clock nets, and took 775 and 901 of the clock rule's two-cut vias with them. An
+earlier try that lowered the router's top layer without holding the other nets routed 10,288 nets anew, because
+the router reroutes every net that reaches above its top layer. With the nets held, the top layer is Metal3. After the route the clock rule's via swap runs on the
+change's own clock net, the only clock net left that is not special, and then the held nets become ordinary
+nets again with their wires exactly as in the base. The metal fill of Metal1 to Metal3 comes off for the
+routing and goes back with the base's rules, while Metal4, Metal5 and TopMetal1 keep the base's fill.
 
-Nine masks change in both grades: Metal1 to Metal5 and Via1 to Via4. Only the new and touched wires would change
-Metal1 to Metal3 and Via1 and Via2. What sets the other four is the flag's 1.6 mm run across the band, whose Metal2
-and Metal3 tracks near the shift network are full. The router makes room by moving 65 neighbouring nets at
-120 MHz and 104 in the grade, beside the 20 that the change touches, and a few of those climb to Metal4 and
-Metal5. Holding every other net to Metal2 and Metal3 made it worse (several
-thousand changed shapes), and nets that the base routes above Metal3 are avoided as taps, which kept the touched
-nets themselves below Metal4.
+``make eco-nets`` compares the ECO's DEF with the base's net by net. It fails when any net other than the
+change's own (the new nets and those whose pins changed) has different wiring, or when the clock nets hold fewer
+two-cut vias than in the base.
+
+.. list-table:: Routing of the change (run e03)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Nets of the change
+     - 20
+     - 20
+   * - Other nets with changed wiring
+     - 0
+     - 0
+   * - Two-cut vias on clock nets, base and ECO
+     - 12,600 and 12,603
+     - 13,049 and 13,051
+   * - Changed masks
+     - 5 (Metal1 to Metal3, Via1, Via2)
+     - 7 (Metal1 to Metal4, Via1 to Via3)
+
+Five masks change at 120 MHz: Metal1 to Metal3, Via1 and Via2, which the new and touched wires and the fill put
+back on Metal1 to Metal3 need in any case. The grade adds Via3 and Metal4 (two cuts and three shapes, 1.6 um2).
+They come from ``spare_16_low_1``, the tie net of module 16 that the used spares' inputs leave. The base routes it
+with a 7.6 um hop on Metal4, and the router takes the whole net up again on Metal2 and Metal3 once a pin leaves it.
+Trimming such a net at the pin it loses, instead of routing it again, would keep the grade at five masks as well.
 
 The change moves no slack of either mode at any corner by more than 0.2 ps in the sign-off's timing (run e01).
-The worst new path runs from the integrator through the filter's sum and the clamp test into the spare OR gate,
-multiplexer and the flag, with 1.588 ns of slack at the slow corner at 120 MHz and 0.988 ns in the grade, in the
-flow's own extraction. The flag's run across the band is not the worst path into ``m_axis_tdata[13]``.
+The worst new path runs from the filter's registers through the filter's sum and the clamp test into the spare
+OR gate, multiplexer and the flag. In the flow's own extraction it starts at ``u_timing.proportional[0]`` with 1.950 ns of slack at
+the slow corner at 120 MHz, and at ``u_timing.integrator[4]`` with 1.077 ns in the grade (run e03). The flag's run across the band is
+not the worst path into ``m_axis_tdata[13]``.
 
-The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer and fails on any change to a
-layer that the kit's layer table lists before Metal1, Cont included, or to a layer that the table lacks. It was
-seen failing on a copy of the ECO's GDS with one inverter moved by a site (``make eco-masks-fault``), with
-differences on Activ, GatPoly, Cont and pSD.
+The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer. It passes a difference
+only on the metal and via masks (Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, with
+every purpose of each) and fails on any other layer, or on one that the kit's layer table lacks. The table's own
+order is no guide, because it lists front-end masks such as PLDD and isoNWell after Metal1. The check was seen
+failing on a copy of the ECO's GDS with one inverter moved by a site (``make eco-masks-fault``), with
+differences on Activ, GatPoly, Cont and pSD, and on a box added on PLDD and on isoNWell (``make
+eco-masks-layers``).
+
+Before the stage runs, ``make eco-base-check`` compares the base's final DEF, and its GDS where the hash file
+lists one, with release 1.4's hashes, whichever folder ``ECO_BASE_120`` or ``ECO_BASE_140`` names. A base built
+at 3 threads fails it, since the release is built at 8.
 
 
 Not checked
