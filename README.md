@@ -103,7 +103,7 @@ and the kit's models, which the rest of the flow does not need.
 | `make gds` | Synthesis to GDS of the 120 MHz macro under `build/` |
 | `make GRADE=140 gds` | The same for the 140 MHz grade under `build/grade_140/`; every target below takes `GRADE=140` |
 | `make signoff` | Rebuilds both grades from nothing, then runs `signoff run` on `signoff/ambleside_fec.toml` and `signoff/ambleside_fec_140.toml` and the project's own checks on each; a check that ends open is reported as such when `tb/pending` lists it |
-| `make eco` | Release 1.5's change (status bit 13, `phase_limit`) through the spare cells of both grades: the patched sources in `build/eco_source`, the patched RTL synthesized, the ECO stage on each grade's final layout (`ECO_BASE_120`, `ECO_BASE_140` name another base) and the mask check against the base; the ECO's layout lies in `build/eco/` and `build/grade_140/eco/` |
+| `make eco` | Release 1.5's change (status bit 13, `phase_limit`) through the spare cells of both grades: the patched sources in `build/eco_source`, the patched RTL synthesized, the ECO stage on each grade's final layout (`ECO_BASE_120`, `ECO_BASE_140` name another base, whose final DEF must match `signoff/base_def.sha256`, see `make eco-base-check`), the net check (`make eco-nets`: no other net moved, no two-cut clock via lost) and the mask check against the base; the ECO's layout lies in `build/eco/` and `build/grade_140/eco/` |
 | `make eco-views`, `make eco-signoff-run`, `make eco-signoff-scripts` | For one grade's ECO: its hand-off views, `signoff run` on `signoff/ambleside_fec_eco.toml` (`ambleside_fec_140_eco.toml` with `GRADE=140`), and the project's checks on its layout with the spare and mask checks; `make signoff` runs all three after the base unless `SIGNOFF_ECO=0` |
 | `make eco-bench`, `make eco-bench-layout`, `make eco-bench-base`, `make eco-bench-netlist` | The bench with the new cases on the patched RTL and on the ECO's final netlist, and every case alone on the released RTL and on a base netlist, where exactly the new and changed cases must fail |
 | `make eco_round` | The base's own routing round after fill (stage `11_eco`), which `make eco` named before release 1.5 |
