@@ -142,10 +142,18 @@ The hash file lists no GDS, so only the DEF is checked.
 The router's own rule check (``drt::check_drc`` on the final database of each ECO, every net ordinary) found no
 marker on either grade, the same as on the bases. The kit's DRC deck has not run on these layouts.
 
+The sign-off command's frozen check passed on both grades' new layouts (``--only frozen`` at 3 threads, own output
+folders ``e03_frozen_120`` and ``e03_frozen_140``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 113 s      (120 MHz)
+   PASS  frozen       4 of 4 items passed, 109 s      (140 MHz)
+
 Not run
 -------
 
-The sign-off command on either ECO configuration (frozen, equiv, rtl, DRC, LVS and the rest), the views, and the
+The rest of the sign-off command on either ECO configuration (equiv, rtl, DRC, LVS and the others), the views, and the
 project's layout checks of the new ECO layouts (crosstalk, em, ties, spares, clock_report, footprint) were not run
 in this run. They must run again on these layouts, since every check made before this run saw layouts whose other
 nets had moved. doc/release_1.5.rst does not exist yet.
