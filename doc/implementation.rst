@@ -1039,8 +1039,8 @@ end, 1.6 mm apart. The strong buffer of module 8 drives the flag across the band
 
 The flag takes its clock from a leaf of the timing gate's tree, its reset from the synchronized reset that the
 filter's registers use, and its scan enable from the ``scan_en`` tree, each the nearest net with a load to spare.
-It joins scan chain 0 between two registers of the loop filter, so chain 0 grows from 749 to 750 flops in both grades and
-the chains stay balanced within one flop.
+It joins scan chain 0 between two registers of the loop filter, so chain 0 grows from 749 to 750 flops in both
+grades and the chains stay balanced within one flop.
 
 The base keeps the nets of its reset distribution as dont_touch nets, so that no later repair buffers them. The
 stage lifts that flag on the reset net only while the flag's ``RESET_B`` joins it, and sets it again.
@@ -1070,10 +1070,11 @@ other routed net is made special for the detailed route, so the router takes its
 it. Without that it ripped up and moved 491 nets at 120 MHz and 579 in the grade beside the 20 that the change
 touches, 244 and 275 of them clock nets, and took 775 and 901 of the clock rule's two-cut vias with them. An
 earlier try that lowered the router's top layer without holding the other nets routed 10,288 nets anew, because
-the router reroutes every net that reaches above its top layer. With the nets held, the top layer is Metal3. After the route the clock rule's via swap runs on the
-change's own clock net, the only clock net left that is not special, and then the held nets become ordinary
-nets again with their wires exactly as in the base. The metal fill of Metal1 to Metal3 comes off for the
-routing and goes back with the base's rules, while Metal4, Metal5 and TopMetal1 keep the base's fill.
+the router reroutes every net that reaches above its top layer. With the nets held, the top layer is Metal3.
+After the route the clock rule's via swap runs on the change's own clock net, the only clock net left that is
+not special, and then the held nets become ordinary nets again with their wires exactly as in the base. The
+metal fill of Metal1 to Metal3 comes off for the routing and goes back with the base's rules, while Metal4, Metal5
+and TopMetal1 keep the base's fill.
 
 ``make eco-nets`` compares the ECO's DEF with the base's net by net. It fails when any net other than the
 change's own (the new nets and those whose pins changed) has different wiring, or when the clock nets hold fewer
@@ -1107,9 +1108,9 @@ Trimming such a net at the pin it loses, instead of routing it again, would keep
 
 The change moves no slack of either mode at any corner by more than 0.2 ps in the sign-off's timing (run e01).
 The worst new path runs from the filter's registers through the filter's sum and the clamp test into the spare
-OR gate, multiplexer and the flag. In the flow's own extraction it starts at ``u_timing.proportional[0]`` with 1.950 ns of slack at
-the slow corner at 120 MHz, and at ``u_timing.integrator[4]`` with 1.077 ns in the grade (run e03). The flag's run across the band is
-not the worst path into ``m_axis_tdata[13]``.
+OR gate, multiplexer and the flag. In the flow's own extraction it starts at ``u_timing.proportional[0]`` with
+1.950 ns of slack at the slow corner at 120 MHz, and at ``u_timing.integrator[4]`` with 1.077 ns in the grade
+(run e03). The flag's run across the band is not the worst path into ``m_axis_tdata[13]``.
 
 The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer. It passes a difference
 only on the metal and via masks (Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, with
