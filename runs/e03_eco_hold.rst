@@ -150,10 +150,17 @@ folders ``e03_frozen_120`` and ``e03_frozen_140``):
    PASS  frozen       4 of 4 items passed, 113 s      (120 MHz)
    PASS  frozen       4 of 4 items passed, 109 s      (140 MHz)
 
+``--only equiv,rtl`` passed on the 120 MHz layout (folder ``e03_equiv_120``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 35 s
+   PASS  rtl          6 of 6 items passed, 64 s
+
 Not run
 -------
 
-The rest of the sign-off command on either ECO configuration (equiv, rtl, DRC, LVS and the others), the views, and the
+The rest of the sign-off command on either ECO configuration (equiv and rtl of the grade, DRC, LVS and the others), the views, and the
 project's layout checks of the new ECO layouts (crosstalk, em, ties, spares, clock_report, footprint) were not run
 in this run. They must run again on these layouts, since every check made before this run saw layouts whose other
 nets had moved. doc/release_1.5.rst does not exist yet.
