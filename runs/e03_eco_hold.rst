@@ -160,7 +160,11 @@ folders ``e03_frozen_120`` and ``e03_frozen_140``):
 Not run
 -------
 
-The rest of the sign-off command on either ECO configuration (equiv and rtl of the grade, DRC, LVS and the others), the views, and the
-project's layout checks of the new ECO layouts (crosstalk, em, ties, spares, clock_report, footprint) were not run
-in this run. They must run again on these layouts, since every check made before this run saw layouts whose other
-nets had moved. doc/release_1.5.rst does not exist yet.
+The rest of the sign-off command on either ECO configuration (equiv and rtl of the grade, DRC, LVS and the
+others), the views, and the project's layout checks of the new ECO layouts (crosstalk, em, ties, spares,
+clock_report, footprint) were not run in this run. They must run again on these layouts, since every check made
+before this run saw layouts whose other nets had moved. doc/release_1.5.rst does not exist yet.
+
+Two weaknesses stay. The grade's tie net ``spare_16_low_1`` is routed again in full, which costs Via3 and Metal4.
+The router also warns that ``eco_phase_limit_far`` leaves the layers that ``set_net_routing`` gives it (Metal2 and
+Metal3), since its pins are reached on Metal1.
