@@ -526,6 +526,21 @@ fix that the specification now carries, and the test or run that covers it.
      - low
      - Open. The RMS stand-in is judged at the workload's activity, as the power figure is.
      - ``make em``.
+   * - C1
+     - Change request of release 1.5. The front end cannot tell from the block's outputs whether the loop filter
+       clamped the phase correction. A ``phase_corr`` of 2047 comes from a sum of exactly 2047 or from one of
+       5,000, and only in the second case has the loop run out of range. The base layers of both grades are
+       already on masks.
+     - medium
+     - Status word bit 13 ``phase_limit``, taken with the filter's update and sent with the codeword whose first
+       output word carries the correction. The schedule allows no update while a codeword's words are leaving,
+       since the next codeword is accepted no sooner than 12,288 edges after the last, so one register loaded at
+       the update is enough. The RTL change is a patch applied to a copy, and the layouts take it as a metal-only
+       change through spare cells.
+     - New bench cases at both ends of the clamp, one below each limit, early stop and the caps, a reset between
+       the clamp and the status word, and back-to-back codewords. The ECO configurations' frozen, equivalence
+       and RTL checks and the mask comparison on both grades (run e01).
+
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
 read paths registered at the macro pins, the shift network in two stages, the port budgets, the outline, the pin
@@ -569,3 +584,7 @@ their reports or tables, or by feeding a check a bad input. R49 to R51, R54 and 
 rest stay open as low. That reading also found the window verdicts steady under 0.03 and 0.1 ns added to every
 aggressor's late edge, every ``SCD`` pin driven by a register, a repeater, a scan input or a spare's tie, the
 cut counts of the EM check's vias right, and the clock rule's widths kept by the via swap.
+
+C1 is a change asked for after tape-out. Its case was worked through the interface before any RTL, against the
+loop filter's update, the first output word, back-to-back codewords and a reset between the clamp and the status
+word.

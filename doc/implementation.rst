@@ -966,6 +966,165 @@ nets rerouted, and its equivalence check proved the changed layout equal to the 
 inverted (a patch applied to a copy). The trial is not part of the release.
 
 
+Release 1.5 change by spare cells
+---------------------------------
+
+Release 1.5 adds ``phase_limit`` to the status word (bit 13, see :doc:`interface`) after tape-out. The RTL change
+is a patch under ``eco/rtl``. ``make eco`` applies it with the model, generator and bench patches to copies in
+``build/eco_source`` (``make eco-source``), synthesizes the patched RTL for the equivalence checks, and runs the ECO
+stage (``eco/stage/phase_limit.tcl``) on the base's final database. The same copies carry the ECO's design
+descriptions, which the ECO configurations name, so the sign-off command runs the patched bench with the new cases
+on the patched RTL. ``rtl/``, the constraints and the base's flow scripts are unchanged, so the base rebuilds with its own
+DEF hashes. The base is named by ``ECO_BASE_120`` and ``ECO_BASE_140``, each grade's own build folder unless
+given, so the same files run on any base.
+
+The patched RTL gains one register, ``u_timing.phase_limit``, on the timing tracker's gated clock. It loads the
+clamp condition while ``filter_output`` is high and holds otherwise, and bit 13 of the status word takes it in the
+status word's cycle. In gates that is a flop with a hold multiplexer and an OR of the two clamp conditions, and an
+AND with the status strobe ORed into the next state of ``m_axis_tdata[13]``. Synthesis of the patched copy gives
+5,998 registers.
+
+The clamp conditions have no net of their own in the base's netlist, because synthesis folded them into the
+correction's next-state logic. ``eco/stage/taps.py`` finds them by simulating every net in the fan-in of the
+correction and status registers on random register values, a quarter of them with the filter sum on or beside a
+limit, and keeping the nets that equal a needed function while ``filter_output`` is high. Both grades have nets
+for the high and the low clamp and for the status strobe. The stage takes, for each function, the candidate
+nearest its spare that has a load to spare under the library's fanout limit of 8, and prefers nets that the base
+routes below Metal4.
+
+.. list-table:: Spare cells used (``build/eco/reports/eco_cells.txt`` of run e03, distance from the logic they join)
+   :header-rows: 1
+   :widths: 22 22 16 20 20
+
+   * - Cell
+     - Master
+     - Joins
+     - 120 MHz
+     - 140 MHz
+   * - ``spare_8_flop_0``
+     - ``sg13g2_sdfrbp_1``
+     - filter
+     - 57.0 um
+     - 72.2 um
+   * - ``spare_8_mux2_0``
+     - ``sg13g2_mux2_2``
+     - filter
+     - 53.2 um
+     - 69.2 um
+   * - ``spare_8_or2_0``
+     - ``sg13g2_or2_2``
+     - filter
+     - 52.3 um
+     - 68.4 um
+   * - ``spare_8_buf_0``
+     - ``sg13g2_buf_8``
+     - filter
+     - 54.6 um
+     - 70.3 um
+   * - ``spare_16_and2_0``
+     - ``sg13g2_and2_2``
+     - status bit
+     - 54.5 um
+     - 98.2 um
+   * - ``spare_16_or2_0``
+     - ``sg13g2_or2_2``
+     - status bit
+     - 51.7 um
+     - 96.3 um
+
+The filter's distances are to the centre of the twelve correction registers, the status bit's to
+``m_axis_tdata[13]``. In both grades module 8 is the nearest module to the loop filter and module 16 the nearest
+other module to the output register, since the filter sits at the band's west end and the output unit at its east
+end, 1.6 mm apart. The strong buffer of module 8 drives the flag across the band.
+
+The flag takes its clock from a leaf of the timing gate's tree, its reset from the synchronized reset that the
+filter's registers use, and its scan enable from the ``scan_en`` tree, each the nearest net with a load to spare.
+It joins scan chain 0 between two registers of the loop filter, so chain 0 grows from 749 to 750 flops in both
+grades and the chains stay balanced within one flop.
+
+The base keeps the nets of its reset distribution as dont_touch nets, so that no later repair buffers them. The
+stage lifts that flag on the reset net only while the flag's ``RESET_B`` joins it, and sets it again.
+
+.. list-table:: Connections of the flag
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - 120 MHz
+     - 140 MHz
+   * - ``CLK``
+     - ``clknet_leaf_1__00559_``, 8 loads
+     - ``clknet_leaf_5__00559_``, 8 loads
+   * - ``RESET_B``
+     - ``net12734``, 7 loads
+     - ``net6840``, 8 loads
+   * - ``SCE``
+     - ``net5341``, 6 loads
+     - ``net4945``, 7 loads
+   * - ``SCD``, ``Q``
+     - after ``u_timing.correction[2]``, before ``u_timing.proportional[4]``
+     - after ``u_timing.integrator[3]``, before ``u_timing.integrator[5]``
+
+The touched nets lose their wires and are routed again on Metal1 to Metal3 only (``tools/eco_route.tcl``). Every
+other routed net is made special for the detailed route, so the router takes its wire as fixed and works around
+it. Without that it ripped up and moved 491 nets at 120 MHz and 579 in the grade beside the 20 that the change
+touches, 244 and 275 of them clock nets, and took 775 and 901 of the clock rule's two-cut vias with them. An
+earlier try that lowered the router's top layer without holding the other nets routed 10,288 nets anew, because
+the router reroutes every net that reaches above its top layer. With the nets held, the top layer is Metal3.
+After the route the clock rule's via swap runs on the change's own clock net, the only clock net left that is
+not special, and then the held nets become ordinary nets again with their wires exactly as in the base. The
+metal fill of Metal1 to Metal3 comes off for the routing and goes back with the base's rules, while Metal4, Metal5
+and TopMetal1 keep the base's fill.
+
+``make eco-nets`` compares the ECO's DEF with the base's net by net. It fails when any net other than the
+change's own (the new nets and those whose pins changed) has different wiring, or when the clock nets hold fewer
+two-cut vias than in the base.
+
+.. list-table:: Routing of the change (run e03)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Nets of the change
+     - 20
+     - 20
+   * - Other nets with changed wiring
+     - 0
+     - 0
+   * - Two-cut vias on clock nets, base and ECO
+     - 12,600 and 12,603
+     - 13,049 and 13,051
+   * - Changed masks
+     - 5 (Metal1 to Metal3, Via1, Via2)
+     - 7 (Metal1 to Metal4, Via1 to Via3)
+
+Five masks change at 120 MHz: Metal1 to Metal3, Via1 and Via2, which the new and touched wires and the fill put
+back on Metal1 to Metal3 need in any case. The grade adds Via3 and Metal4 (two cuts and three shapes, 1.6 um2).
+They come from ``spare_16_low_1``, the tie net of module 16 that the used spares' inputs leave. The base routes it
+with a 7.6 um hop on Metal4, and the router takes the whole net up again on Metal2 and Metal3 once a pin leaves it.
+Trimming such a net at the pin it loses, instead of routing it again, would keep the grade at five masks as well.
+
+The change moves no slack of either mode at any corner by more than 0.2 ps in the sign-off's timing (run e01).
+The worst new path runs from the filter's registers through the filter's sum and the clamp test into the spare
+OR gate, multiplexer and the flag. In the flow's own extraction it starts at ``u_timing.proportional[0]`` with
+1.950 ns of slack at the slow corner at 120 MHz, and at ``u_timing.integrator[4]`` with 1.077 ns in the grade
+(run e03). The flag's run across the band is not the worst path into ``m_axis_tdata[13]``.
+
+The mask check (``make eco-masks``) XORs the base's GDS with the ECO's layer by layer. It passes a difference
+only on the metal and via masks (Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, with
+every purpose of each) and fails on any other layer, or on one that the kit's layer table lacks. The table's own
+order is no guide, because it lists front-end masks such as PLDD and isoNWell after Metal1. The check was seen
+failing on a copy of the ECO's GDS with one inverter moved by a site (``make eco-masks-fault``), with
+differences on Activ, GatPoly, Cont and pSD, and on a box added on PLDD and on isoNWell (``make
+eco-masks-layers``).
+
+Before the stage runs, ``make eco-base-check`` compares the base's final DEF, and its GDS where the hash file
+lists one, with release 1.4's hashes, whichever folder ``ECO_BASE_120`` or ``ECO_BASE_140`` names. A base built
+at 3 threads fails it, since the release is built at 8.
+
+
 Not checked
 -----------
 

@@ -387,3 +387,24 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r40
      - :doc:`r40_release`
+   * - e01
+     - release 1.5 change by spare cells on release 1.3's final layouts of both grades, routed; ``frozen``,
+       ``equiv``, ``rtl``, ``slack``, ``electrical``, ``clocks``, ``routing`` and ``antenna`` pass, nine masks change
+     - as r35
+     - 0
+     - as r35
+     - 0
+     - 0 (router's check)
+     - as r35, six spare cells used
+     - :doc:`e01_eco`
+   * - e02
+     - the joined ECO on bases built from the sources after the clock rule and noise fixes at 3 threads; ``frozen``,
+       ``equiv``, ``rtl``, ``design`` and ``bench`` pass on both grades, DRC at 120 MHz, the project's checks but ``em``
+       (not run) and ``crosstalk`` (the base's, failing at 120 MHz and open at 140), nine masks change
+     - 120: +0.443; 140: +0.380 (stage's extraction)
+     - 0
+     - 120: +0.118; 140: +0.113
+     - 0
+     - 0 (router's check)
+     - as the base, six spare cells used
+     - :doc:`e02_eco_merge`
