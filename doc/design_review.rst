@@ -540,6 +540,39 @@ fix that the specification now carries, and the test or run that covers it.
      - New bench cases at both ends of the clamp, one below each limit, early stop and the caps, a reset between
        the clamp and the status word, and back-to-back codewords. The ECO configurations' frozen, equivalence
        and RTL checks and the mask comparison on both grades (run e01).
+   * - C2
+     - The ECO's detailed route rerouted about 500 nets beyond the change in each grade, 244 and 275 of them clock
+       nets with the root, and they came back with single cuts: the clock nets lost 775 and 901 two-cut vias, and
+       every Metal4, Via3, Via4 and Metal5 difference came from them.
+     - high
+     - Every routed net outside the change is held as fixed wiring during the ECO's route, the via swap runs on
+       the change's clock net, and the route's top layer is Metal3. No other net changes, the clock nets keep at
+       least the base's two-cut vias, and the masks fell from 9 to 5 (120 MHz) and 7 (grade).
+     - ``make eco-nets``, failing on the unheld layouts; run e03.
+   * - C3
+     - The mask check ranked masks by their order in the kit's layer table, which is a display list, so a change
+       on PLDD or isoNWell passed.
+     - medium
+     - The check passes differences only on the metal and via masks and fails on any other layer.
+     - ``make eco-masks-layers`` (PLDD, isoNWell and Metal2 cases); run e03.
+   * - C4
+     - Nothing tied the ECO's base to the released layout: ECOs made on bases built at another thread count
+       passed the frozen and mask checks.
+     - medium
+     - The ECO stage first compares the base's final DEF with the released hashes in
+       ``signoff/base_def.sha256``, and CI rebuilds both bases from the sources and compares them.
+     - ``make eco-base-check``, failing on a base built at 3 threads and on a changed DEF; CI step
+       ``base-def-check``.
+   * - C5
+     - The implementation notes' ECO tables described an earlier build (nets, scan position, slacks).
+     - low
+     - The tables were written again from run e03's reports.
+     - Run e03.
+   * - C6
+     - The checks and views of the ECO layouts were older than the layouts.
+     - low
+     - Everything ran again on the final ECO layouts in the ECO sign-off.
+     - Run e04.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -588,3 +621,10 @@ cut counts of the EM check's vias right, and the clock rule's widths kept by the
 C1 is a change asked for after tape-out. Its case was worked through the interface before any RTL, against the
 loop filter's update, the first output word, back-to-back codewords and a reset between the clamp and the status
 word.
+
+C2 to C6 come from an independent reading of the change, the ECO stage and the ECO layouts of both grades,
+separate from their making. That reading also simulated both ECO netlists' new logic against the patched RTL on
+4,096 samples near the clamp limits with no mismatch (and 32 against a reference made wrong on purpose), and
+found the placement equal to the base's, fill included, the new register on the filter's gated clock leaf, reset
+tree and scan chain 0 (749 to 750), every tapped net within the fanout of 8, and the configurations' frozen and
+inserted entries right.
