@@ -19,3 +19,4 @@ after the codeword's last slot.
    release_1.2
    release_1.3
    release_1.4
+   release_1.5

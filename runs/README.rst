@@ -408,3 +408,32 @@ its cause and fix, is in the file named in the last column.
      - 0 (router's check)
      - as the base, six spare cells used
      - :doc:`e02_eco_merge`
+   * - e03
+     - the ECO on release 1.4's bases with every other net held during its route; ``make eco-nets`` passes, five
+       masks change at 120 MHz and seven in the grade
+     - 120: +0.380; 140: +0.389 (stage's extraction)
+     - 0
+     - 120: +0.118; 140: +0.113
+     - 0
+     - 0 (router's check)
+     - as the base, six spare cells used
+     - :doc:`e03_eco_hold`
+   * - e04
+     - sign-off of release 1.5's ECO configurations on release 1.4's signed-off bases: SIGNOFF PASS on both grades;
+       ties, crosstalk and em open as on the base
+     - as r40
+     - 0
+     - as r40
+     - 0
+     - 0
+     - as r40, six spare cells used
+     - :doc:`e04_eco_signoff`
+   * - e05
+     - release bars (``--release``) on both ECO builds of e04
+     - as r40
+     - 0
+     - as r40
+     - 0
+     - 0
+     - as r40
+     - :doc:`e04_eco_signoff`

@@ -11,6 +11,17 @@ lanes. It comes in two grades from the same sources: the 120 MHz macro, and a 14
 
 ![Routed layout of the 120 MHz macro, spare modules marked by squares](doc/layout.png)
 
+**Release 1.5 is release 1.4's layouts (commit `afd7b67`) with a metal-only change, commit `b809bfc`.** It adds
+`phase_limit` to the status word (bit 13: the loop filter clamped the phase correction sent with the codeword) as
+an ECO through the spare cells of both grades, with the base layers of release 1.4 unchanged. The RTL, model,
+bench and case changes are patches under `eco/`, applied by `make eco` to copies under `build/`, so release 1.4
+still rebuilds from main with its own DEF hashes, which CI checks. `signoff run` of each grade's ECO configuration gave SIGNOFF PASS on the
+ECO layouts (run e04): no cell added, removed, resized or moved, 20 nets routed again and no other, five masks
+changed at 120 MHz (Metal1 to Metal3, Via1, Via2) and seven in the grade (Metal4 and Via3 too), every slack equal to
+the base's, and the project's checks ending as on the base. Its release bars passed on both ECO builds (run e05). The targets
+and results below are release 1.4's (run r40), which the ECO layouts keep. The change's notes are in
+[doc/release_1.5.rst](doc/release_1.5.rst).
+
 **Release 1.4 is commit `afd7b67`.** It keeps release 1.3's RTL, bench, outline and pins. The clock tree has a
 rule designed from its structure, with two-cut vias swapped in after routing, the noise victims of release 1.3
 were fixed at their causes, and the noise analysis now also judges the scan shift mode and follows glitches
