@@ -51,7 +51,7 @@ OpenROAD's power at the typical corner, on the sign-off's activity and parasitic
 
 Three things failed on the way and shaped the scripts:
 
-* laypnr's power analysis gave 23.4 mW on the same inputs, with the scan flops' internal power a third low, and
+* The layout tool's power analysis gave 23.4 mW on the same inputs, with the scan flops' internal power a third low, and
   its grid solver puts Metal1 nodes at the straps' vias only (52,072 resistors against 268,843), so it reports no
   rail current between straps. Power and grid run in OpenROAD (``tools/README.rst``).
 * With the cells' Liberty loaded in the grid session, the worst VDD drop came out at 1.40 mV and the via currents
