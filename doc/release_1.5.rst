@@ -115,6 +115,9 @@ Results
    * - Power, IR drop
      - 29.8 mW, 0.055%
      - 35.2 mW, 0.065%
+   * - Hand-off views (``make eco-views``), footprint against release 1.0's abstract
+     - pass
+     - pass
 
 Every sign-off slack of the ECO equals the base's to the picosecond, since no path of the base runs through the new
 logic and the worst new path has over a nanosecond to spare. The masks changed are set by the flag's run from the
@@ -125,7 +128,7 @@ nets at the pins they lose, rather than routing them again, would keep the grade
 
 The new bench cases (both ends of the clamp, one inside and outside each limit, early stop and the caps, a reset
 between the clamp and the status word, back-to-back codewords) fail on the released RTL and on both grades'
-release 1.4 netlists and pass on the patched RTL and on both ECO netlists (run e02 and ``make eco-bench-layout``).
+release 1.4 netlists and pass on the patched RTL and on both ECO netlists (run e04).
 The sustained run still shows every codeword at exactly 12,160 cycles.
 
 .. list-table:: Final files of the ECO (run e04, SHA-256)

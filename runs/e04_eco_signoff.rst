@@ -43,10 +43,9 @@ The worst new path, timed in the flow's extraction at the slow corner, runs from
 the flag's flop ``spare_8_flop_0`` with +1.950 ns at 120 MHz, and from ``u_timing.integrator[4]`` with +1.077 ns in
 the grade.
 
-On the 120 MHz clone, ``make eco-bench-netlist`` ran every case alone on release 1.4's final netlist, where exactly
-the new cases and the changed ``extremes`` fail on ``phase_limit``, and ``make eco-bench-layout`` ran the patched
-bench on the ECO's final netlist: its 12 runs passed, ``full_rate_packets,limit_back_to_back``
-among them.
+On each grade, ``make eco-bench-netlist`` ran every case alone on release 1.4's final netlist, where exactly the
+new cases and the changed ``extremes`` fail on ``phase_limit``, and ``make eco-bench-layout`` ran the patched bench
+on the ECO's final netlist, where its 12 runs passed, ``full_rate_packets,limit_back_to_back`` among them.
 
 Run e05 is the sign-off command with ``--release`` on both ECO builds of e04, with output folders of their own,
 at 6 threads each beside the project's checks.
@@ -58,9 +57,11 @@ at 6 threads each beside the project's checks.
 
 Each took about 21 minutes.
 
+``make eco-views`` made the hand-off views of both ECO layouts, and ``flow/check_views.py --footprint`` passed on
+both against release 1.0's abstract rebuilt for run r40: same size, the same 224 pins, no obstruction that differs.
+
 CI (``.ci/run`` on a clean clone of ``b809bfc`` with an empty ``HOME``, beside the two ECO sign-offs) passed its
 22 steps in 10 min 49 s. Its ``base def`` steps rebuilt both grades' bases from the sources at 8 threads and found
 release 1.4's final DEF hashes.
 
-Not run: the density deck, DRC with the kit's extra rules beyond the sign-off's own, and ``make eco-bench-layout``
-on the grade's ECO netlist.
+Not run: the density deck, and DRC with the kit's extra rules beyond the sign-off's own.
