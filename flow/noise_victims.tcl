@@ -182,11 +182,14 @@ proc load_centre {net} {
 # output, which leaves it a short stub. Cells within the hold guard are left, and so is a register whose
 # output has less setup slack than the buffer's delay. A size-16 driver has no larger size, so with
 # noise_victim_split its run gets a second size-16 buffer at the middle of its loads, which halves the
-# victim's time constant. Prints the counts.
+# victim's time constant, and with noise_victim_spacing its run is routed again under that rule, wider from
+# its neighbours. Prints the counts.
 proc repair_noise_victims {share} {
-    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer noise_victim_split
+    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer noise_victim_split \
+        noise_victim_spacing
     set grids [holding_grids]
     set split 0
+    set spaced 0
     set curves [immunity_curves]
     set sized 0
     set buffered 0
@@ -200,14 +203,29 @@ proc repair_noise_victims {share} {
         if {[string match spare_* [$inst getName]]} continue
         set repeater [dict exists $next_size $master]
         set register [regexp {^sg13g2_s?df} $master]
-        set strongest [expr {$master in {sg13g2_buf_16 sg13g2_inv_16} && $noise_victim_split}]
+        set strongest [expr {$master in {sg13g2_buf_16 sg13g2_inv_16} &&
+            ($noise_victim_split || $noise_victim_spacing ne "")}]
         if {!$repeater && !$register && !$strongest} continue
         if {[$net getTotalCouplingCap 0] < 10.0} continue
         incr judged
         set ratio [victim_ratio $net $grids $curves]
         if {$ratio < $share} continue
         set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-        if {$strongest} {
+        if {$strongest && $noise_victim_spacing ne ""} {
+            # The rule moves the run's wires away from the bus beside it. Taking the driver's pin off and on
+            # again marks the net for the incremental global route, which would keep its old guide otherwise.
+            if {[$net getNonDefaultRule] ne "NULL"} continue
+            assign_ndr -ndr $noise_victim_spacing -net [$net getName]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $driver disconnect
+            $driver connect $net
+            $inst setDoNotTouch [lindex $kept 0]
+            $net setDoNotTouch [lindex $kept 1]
+            incr spaced
+        } elseif {$strongest} {
             if {[$net isDoNotTouch] || [get_property $pin slack_max] < $setup_margin + 0.15} continue
             set held [lmap iterm [$net getITerms] {
                 expr {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] ? 1 : [continue]}
@@ -239,5 +257,5 @@ proc repair_noise_victims {share} {
         puts [format "noise victim %s (%s): %.3f of its curve" [$net getName] $master $ratio]
     }
     puts "noise victims: $judged nets judged, $sized repeaters sized up, $buffered registers buffered,\
-        $split size-16 runs split"
+        $split size-16 runs split, $spaced size-16 runs spaced"
 }

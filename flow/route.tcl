@@ -54,6 +54,7 @@ unset_dont_use sg13g2_buf_1
 # 0.57 V on u_shift.fine[27] behind an sg13g2_buf_4 (release 1.3).
 set noise_repair_excursion 0.65
 set block [ord::get_db_block]
+if {$noise_victim_spacing ne ""} { create_ndr -name $noise_victim_spacing {*}$noise_spacing_rule }
 extract_parasitics {*}$extraction
 set before [net_signatures]
 global_route -start_incremental

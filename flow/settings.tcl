@@ -202,6 +202,9 @@ set noise_victim_buffer sg13g2_buf_8
 # A size-16 driver over that share gets a second size-16 buffer at the middle of its loads (1), or is left (0).
 # Off, since it has not been built with a run that it split.
 set noise_victim_split 0
+# Rule under which such a run is routed again instead (noise_spacing, created by the routing stage), or none
+set noise_victim_spacing ""
+set noise_spacing_rule {-spacing {Metal2:Metal5 *2}}
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
