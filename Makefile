@@ -839,7 +839,8 @@ ifneq ($(ECO_LAYOUT),1)
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
-		eco/stage/phase_limit.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/clock_rule.tcl flow/corners.tcl $(FLOW_COMMON) \
+		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/clock_rule.tcl \
+		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) \
 		FORCE | eco-base-check
 	$(stamp)
 
@@ -867,6 +868,9 @@ $(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
 	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
 	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
+	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/noise_spacing.tcl > $(BUILD)/logs/eco_spacing.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/eco_spacing.log; exit 1; }
+	@grep '^eco:' $(BUILD)/logs/eco_spacing.log; cat $(ECO)/reports/timing_spacing.txt
 eco-stage: $(ECO)/final/$(DESIGN).odb
 
 # GDS of the ECO, and its masks against the base's

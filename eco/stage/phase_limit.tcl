@@ -339,11 +339,11 @@ set core [$block getCoreArea]
 density_fill -rules $eco_rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
     [microns [$core xMax]] [microns [$core yMax]]]
 
-# Final database, DEF and netlist of the ECO
-file mkdir $eco_dir/final
-write_db $eco_dir/final/$design.odb
-write_def $eco_dir/final/$design.def
-write_verilog -remove_cells $fill_cells $eco_dir/final/$design.v
+# Database, DEF and netlist of the change, for the spacing step
+file mkdir $eco_dir/phase_limit
+write_db $eco_dir/phase_limit/$design.odb
+write_def $eco_dir/phase_limit/$design.def
+write_verilog -remove_cells $fill_cells $eco_dir/phase_limit/$design.v
 
 # Timing on extracted wires, both corners, with the new paths
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

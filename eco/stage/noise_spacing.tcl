@@ -1,0 +1,122 @@
+# Metal-only step of release 1.6: the runs over their receivers' noise margin routed again, wider apart
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+source flow/noise_victims.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+set eco_dir $::env(ECO_DIR)
+read_db $eco_dir/phase_limit/$design.odb
+read_constraints $flow_sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set reports $eco_dir/reports
+file mkdir $reports
+
+# Victims
+# Every signal net outside the clock tree is judged as the routing stage's last noise pass judges it, every
+# neighbour switching at once. No cell may change, so each net at noise_victim_share of its curve or more is
+# routed again under the spacing rule, whatever drives it. Nets that already carry a rule (clock and reset
+# distribution) keep it.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+proc judge_victims {share} {
+    set grids [holding_grids]
+    set curves [immunity_curves]
+    set victims {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        if {[$net getFirstOutput] eq "NULL" || [$net getTotalCouplingCap 0] < 10.0} continue
+        set ratio [victim_ratio $net $grids $curves]
+        if {$ratio >= $share} { dict set victims [$net getName] $ratio }
+    }
+    return $victims
+}
+extract_parasitics -for_timing {*}$extraction
+extract_parasitics {*}$extraction
+set victims [judge_victims $noise_victim_share]
+
+# Spacing rule and the global router's session
+create_ndr -name noise_spacing {*}$noise_spacing_rule
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Each victim takes the rule. Its driver's pin goes off and on again, which marks the net for the incremental
+# global route; a kept net or cell has its flag lifted for that and set again.
+set channel [open $reports/noise_spacing.txt w]
+dict for {name ratio} $victims {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    assign_ndr -ndr noise_spacing -net $name
+    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $net
+    $inst setDoNotTouch [lindex $kept 0]
+    $net setDoNotTouch [lindex $kept 1]
+    puts $channel [format "before %s %s %.3f" $name [[$inst getMaster] getName] $ratio]
+}
+
+# Routing on the signal layers, every other net held
+# Fill comes off those layers for the routing and goes back with the base's rules, since the router does not
+# see it.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
+}
+source $::env(ECO_ROUTE)
+if {[dict size $victims]} {
+    route_eco_nets [dict keys $victims] [join $signal_layers -] $reports/drc_noise_spacing.rpt
+    require_clean_route $reports/drc_noise_spacing.rpt
+    require_no_antennas $reports/antenna_noise_spacing.rpt
+} else {
+    global_route -end_incremental
+}
+puts "eco: [dict size $victims] nets routed again under noise_spacing"
+
+set rules $reports/metal_fill_spacing.json
+exec python3 eco/stage/fill_rules.py $::env(ECO_BASE)/reports/metal_fill.json {*}$fill_layers > $rules
+set core [$block getCoreArea]
+density_fill -rules $rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
+    [microns [$core xMax]] [microns [$core yMax]]]
+
+# The same judgement on the new routes
+extract_parasitics -for_timing {*}$extraction
+extract_parasitics {*}$extraction
+set grids [holding_grids]
+set curves [immunity_curves]
+dict for {name ratio} $victims {
+    puts $channel [format "after %s %.3f" $name [victim_ratio [$block findNet $name] $grids $curves]]
+}
+set left [judge_victims $noise_victim_share]
+dict for {name ratio} $left {
+    puts $channel [format "left %s %.3f" $name $ratio]
+}
+close $channel
+puts "eco: [dict size $left] nets at $noise_victim_share of their curve or more after spacing"
+
+# Final database, DEF and netlist
+file mkdir $eco_dir/final
+write_db $eco_dir/final/$design.odb
+write_def $eco_dir/final/$design.def
+write_verilog -remove_cells $fill_cells $eco_dir/final/$design.v
+set channel [open $eco_dir/final/respaced.txt w]
+puts $channel [join [dict keys $victims] "\n"]
+close $channel
+
+# Timing on extracted wires, both corners
+extract_parasitics -for_timing {*}$extraction
+set channel [open $reports/timing_spacing.txt w]
+foreach corner [dict keys $timing_corners] {
+    foreach {side label} {max setup min hold} {
+        puts $channel [format "%s %s wns_ns %.3f tns_ns %.3f" $corner $label \
+            [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
+    }
+}
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_spacing.rpt
