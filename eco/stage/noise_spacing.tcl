@@ -17,67 +17,85 @@ file mkdir $reports
 # Victims
 # Every signal net outside the clock tree is judged as the routing stage's last noise pass judges it, every
 # neighbour switching at once. No cell may change, so each net at noise_victim_share of its curve or more is
-# routed again under the spacing rule, whatever drives it. Nets that already carry a rule (clock and reset
-# distribution) keep it.
+# routed again under the spacing rule, whatever drives it. Nets that already carry a rule (reset distribution
+# and nets spaced in an earlier round) are left out of the choice, but not out of the last count. A net into an
+# SRAM pin is judged from 1 fF of coupling, since its curve is a fifth of the supply.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-proc judge_victims {share} {
+proc judge_victims {share with_rules} {
     set grids [holding_grids]
     set curves [immunity_curves]
     set victims {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
-        if {[$net getFirstOutput] eq "NULL" || [$net getTotalCouplingCap 0] < 10.0} continue
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+        if {!$with_rules && [$net getNonDefaultRule] ne "NULL"} continue
+        set least [expr {[string match *RM_IHPSG13_* [net_receivers $net]] ? 1.0 : 10.0}]
+        if {[$net getTotalCouplingCap 0] < $least} continue
         set ratio [victim_ratio $net $grids $curves]
         if {$ratio >= $share} { dict set victims [$net getName] $ratio }
     }
     return $victims
 }
-extract_parasitics -for_timing {*}$extraction
-extract_parasitics {*}$extraction
-set victims [judge_victims $noise_victim_share]
+proc extract_both {} {
+    global extraction
+    extract_parasitics -for_timing {*}$extraction
+    extract_parasitics {*}$extraction
+}
 
-# Spacing rule and the global router's session
 create_ndr -name noise_spacing {*}$noise_spacing_rule
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+source $::env(ECO_ROUTE)
 
-# Each victim takes the rule. Its driver's pin goes off and on again, which marks the net for the incremental
-# global route; a kept net or cell has its flag lifted for that and set again.
-set channel [open $reports/noise_spacing.txt w]
-dict for {name ratio} $victims {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    assign_ndr -ndr noise_spacing -net $name
-    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $driver disconnect
-    $driver connect $net
-    $inst setDoNotTouch [lindex $kept 0]
-    $net setDoNotTouch [lindex $kept 1]
-    puts $channel [format "before %s %s %.3f" $name [[$inst getMaster] getName] $ratio]
-}
-
-# Routing on the signal layers, every other net held
-# Fill comes off those layers for the routing and goes back with the base's rules, since the router does not
-# see it.
+# Fill comes off the routing layers until the last round and goes back with the base's rules, since the router
+# does not see it
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
 }
-source $::env(ECO_ROUTE)
-if {[dict size $victims]} {
-    route_eco_nets [dict keys $victims] [join $signal_layers -] $reports/drc_noise_spacing.rpt
-    require_clean_route $reports/drc_noise_spacing.rpt
-    require_no_antennas $reports/antenna_noise_spacing.rpt
-} else {
-    global_route -end_incremental
+
+# Rounds of spacing
+# Routing a victim again moves its neighbours, which can take another net over the share, so the judgement
+# runs again after each round, three at most.
+set channel [open $reports/noise_spacing.txt w]
+set spaced {}
+extract_both
+set victims [judge_victims $noise_victim_share 0]
+for {set round 1} {$round <= 3 && [dict size $victims]} {incr round} {
+    global_route -start_incremental
+
+    # The driver's pin goes off and on again, which marks the net for the incremental global route. A kept
+    # net or cell has its flag lifted for that and set again.
+    dict for {name ratio} $victims {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        assign_ndr -ndr noise_spacing -net $name
+        set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $driver disconnect
+        $driver connect $net
+        $inst setDoNotTouch [lindex $kept 0]
+        $net setDoNotTouch [lindex $kept 1]
+        puts $channel [format "round %d before %s %s %.3f" $round $name [[$inst getMaster] getName] $ratio]
+        lappend spaced $name
+    }
+
+    route_eco_nets [dict keys $victims] [join $signal_layers -] $reports/drc_noise_spacing_$round.rpt
+    require_clean_route $reports/drc_noise_spacing_$round.rpt
+    require_no_antennas $reports/antenna_noise_spacing_$round.rpt
+    puts "eco: round $round, [dict size $victims] nets routed again under noise_spacing"
+
+    extract_both
+    set grids [holding_grids]
+    set curves [immunity_curves]
+    dict for {name ratio} $victims {
+        puts $channel [format "round %d after %s %.3f" $round $name [victim_ratio [$block findNet $name] $grids $curves]]
+    }
+    set victims [judge_victims $noise_victim_share 0]
 }
-puts "eco: [dict size $victims] nets routed again under noise_spacing"
 
 set rules $reports/metal_fill_spacing.json
 exec python3 eco/stage/fill_rules.py $::env(ECO_BASE)/reports/metal_fill.json {*}$fill_layers > $rules
@@ -85,20 +103,14 @@ set core [$block getCoreArea]
 density_fill -rules $rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
     [microns [$core xMax]] [microns [$core yMax]]]
 
-# The same judgement on the new routes
-extract_parasitics -for_timing {*}$extraction
-extract_parasitics {*}$extraction
-set grids [holding_grids]
-set curves [immunity_curves]
-dict for {name ratio} $victims {
-    puts $channel [format "after %s %.3f" $name [victim_ratio [$block findNet $name] $grids $curves]]
-}
-set left [judge_victims $noise_victim_share]
+# Every signal net judged once more, with the fill
+extract_both
+set left [judge_victims $noise_victim_share 1]
 dict for {name ratio} $left {
     puts $channel [format "left %s %.3f" $name $ratio]
 }
 close $channel
-puts "eco: [dict size $left] nets at $noise_victim_share of their curve or more after spacing"
+puts "eco: [llength $spaced] nets spaced, [dict size $left] at $noise_victim_share of their curve or more after it"
 
 # Final database, DEF and netlist
 file mkdir $eco_dir/final
@@ -106,7 +118,7 @@ write_db $eco_dir/final/$design.odb
 write_def $eco_dir/final/$design.def
 write_verilog -remove_cells $fill_cells $eco_dir/final/$design.v
 set channel [open $eco_dir/final/respaced.txt w]
-puts $channel [join [dict keys $victims] "\n"]
+puts $channel [join $spaced "\n"]
 close $channel
 
 # Timing on extracted wires, both corners
