@@ -885,7 +885,8 @@ eco-gds: $(ECO)/final/$(DESIGN).gds
 .PHONY: eco-gds eco-masks eco-masks-fault eco-masks-layers eco-spares eco-nets
 # Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
 eco-nets: $(ECO)/final/$(DESIGN).odb
-	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt $(ECO_BASE)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).def
+	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt --respaced $(ECO)/final/respaced.txt \
+		$(ECO_BASE)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).def
 
 # Spare modules of the ECO layout against the base's placed layout, with the cells the change took
 eco-spares: $(ECO)/final/$(DESIGN).odb

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Routed nets of an ECO's DEF against the base's: nets moved beyond the change, two-cut vias on clock nets."""
+"""Routed nets of an ECO's DEF against the base's: nets moved beyond the change and its spaced nets, two-cut vias
+on clock nets."""
 import argparse
 import re
 import sys
@@ -32,12 +33,26 @@ def read_nets(path):
     return {name: ("".join(connections), "".join(wiring), clock) for name, (connections, wiring, clock) in nets.items()}
 
 
+RULE = re.compile(r" \+ NONDEFAULTRULE (\S+)")
+
+
+def pins(connections):
+    return sorted(re.findall(r"\( (\S+) (\S+) \)", connections))
+
+
+def rule(connections):
+    found = RULE.search(connections)
+    return found.group(1) if found else None
+
+
 def two_cut_vias(wiring):
     return len(re.findall(r"\) Via\d_DC\w*", wiring))
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
+parser.add_argument("--respaced", help="nets that the ECO routed again under SPACING_RULE, one a line")
+parser.add_argument("--spacing-rule", default="noise_spacing")
 parser.add_argument("base")
 parser.add_argument("eco")
 options = parser.parse_args()
@@ -45,10 +60,19 @@ options = parser.parse_args()
 base = read_nets(options.base)
 eco = read_nets(options.eco)
 
-# The change's own nets are those it created or whose pins it changed; every other net keeps the base's wiring
-own = sorted(name for name in eco if name not in base or eco[name][0] != base[name][0])
+# The change's own nets are those it created or whose pins it changed. The spaced nets keep their pins and take
+# the spacing rule. Every other net keeps the base's wiring and rule.
+respaced = set()
+if options.respaced:
+    with open(options.respaced) as listing:
+        respaced = {line.strip() for line in listing if line.strip()}
+own = sorted(name for name in eco if name not in base or pins(eco[name][0]) != pins(base[name][0]))
 removed = sorted(name for name in base if name not in eco)
-moved = sorted(name for name in eco if name in base and name not in own and eco[name][1] != base[name][1])
+moved = sorted(name for name in eco if name in base and name not in own and name not in respaced
+               and (eco[name][1] != base[name][1] or rule(eco[name][0]) != rule(base[name][0])))
+unknown = sorted(name for name in respaced if name not in eco or name not in base)
+unruled = sorted(name for name in respaced if name in eco and rule(eco[name][0]) != options.spacing_rule)
+stray = sorted(name for name in eco if name not in respaced and rule(eco[name][0]) == options.spacing_rule)
 moved_clock = [name for name in moved if eco[name][2]]
 
 base_vias = sum(two_cut_vias(wiring) for _, wiring, clock in base.values() if clock)
@@ -60,6 +84,8 @@ lines = [f"net_check: {len(own)} nets of the change: {' '.join(own)}"]
 for name, before, after in own_vias:
     lines.append(f"net_check: clock net {name} of the change, two-cut vias {before} -> {after}")
 lines.append(f"net_check: two-cut vias on clock nets, base {base_vias}, eco {eco_vias}")
+if options.respaced:
+    lines.append(f"net_check: {len(respaced)} nets routed again under {options.spacing_rule}")
 lines.append(f"net_check: {len(moved)} other nets with changed wiring, {len(moved_clock)} of them clock nets")
 for name in moved[:50]:
     lines.append(f"net_check: moved {name}{' (clock)' if eco[name][2] else ''}")
@@ -71,11 +97,17 @@ if removed:
     faults.append(f"{len(removed)} nets of the base are missing, such as {removed[0]}")
 if moved:
     faults.append(f"{len(moved)} nets beyond the change were routed again")
+if unknown:
+    faults.append(f"{len(unknown)} spaced nets are not nets of both layouts, such as {unknown[0]}")
+if unruled:
+    faults.append(f"{len(unruled)} spaced nets lack {options.spacing_rule}, such as {unruled[0]}")
+if stray:
+    faults.append(f"{len(stray)} nets carry {options.spacing_rule} but are not listed, such as {stray[0]}")
 if eco_vias < base_vias:
     faults.append(f"the clock nets lost {base_vias - eco_vias} two-cut vias")
 for fault in faults:
     lines.append(f"net_check: FAIL, {fault}")
-lines.append("net_check: " + ("FAIL" if faults else "pass, only the change's nets were routed again"))
+lines.append("net_check: " + ("FAIL" if faults else "pass, only the change's nets and the spaced nets were routed again"))
 with open(options.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
