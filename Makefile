@@ -783,6 +783,8 @@ ECO_BASE_140 ?= build/grade_140
 ECO_BASE := $(if $(filter 140,$(GRADE)),$(ECO_BASE_140),$(ECO_BASE_120))
 ECO_CONFIG := signoff/$(CONFIG)_eco.toml
 ECO_GRADES ?= 120 140
+# Trunk drivers' tapers at the trunk's width in the spacing step (1), or left (0)
+ECO_CLOCK_TAPERS ?= 1
 
 .PHONY: eco eco-grade eco-synth eco-stage eco-signoff
 eco:
@@ -840,9 +842,13 @@ $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_
 endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
 		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/clock_rule.tcl \
-		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) \
+		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) $(STAMPS)/eco_tapers.var \
 		FORCE | eco-base-check
 	$(stamp)
+$(STAMPS)/eco_tapers.var: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "ECO_CLOCK_TAPERS=$(ECO_CLOCK_TAPERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The base must be the release's own layout: its final DEF, and its GDS where the hash file lists one, must
 # match the released hashes, whichever folder ECO_BASE names
@@ -868,7 +874,8 @@ $(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
 	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
 	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
-	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/noise_spacing.tcl > $(BUILD)/logs/eco_spacing.log 2>&1 \
+	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) ECO_CLOCK_TAPERS=$(ECO_CLOCK_TAPERS) $(PNR) eco/stage/noise_spacing.tcl \
+		> $(BUILD)/logs/eco_spacing.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_spacing.log; exit 1; }
 	@grep '^eco:' $(BUILD)/logs/eco_spacing.log; cat $(ECO)/reports/timing_spacing.txt
 eco-stage: $(ECO)/final/$(DESIGN).odb

@@ -40,6 +40,10 @@ def pins(connections):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", connections))
 
 
+def untapered(wiring):
+    return [token for token in wiring.split() if token != "TAPER"]
+
+
 def rule(connections):
     found = RULE.search(connections)
     return found.group(1) if found else None
@@ -70,6 +74,10 @@ own = sorted(name for name in eco if name not in base or pins(eco[name][0]) != p
 removed = sorted(name for name in base if name not in eco)
 moved = sorted(name for name in eco if name in base and name not in own and name not in respaced
                and (eco[name][1] != base[name][1] or rule(eco[name][0]) != rule(base[name][0])))
+# A clock net whose wiring differs only in pieces that lost their taper keeps its path at the trunk's width
+widened = sorted(name for name in moved if eco[name][2] and rule(eco[name][0]) == rule(base[name][0])
+                 and untapered(eco[name][1]) == untapered(base[name][1]))
+moved = [name for name in moved if name not in widened]
 unknown = sorted(name for name in respaced if name not in eco or name not in base)
 unruled = sorted(name for name in respaced if name in eco and rule(eco[name][0]) != options.spacing_rule)
 stray = sorted(name for name in eco if name not in respaced and rule(eco[name][0]) == options.spacing_rule)
@@ -86,6 +94,7 @@ for name, before, after in own_vias:
 lines.append(f"net_check: two-cut vias on clock nets, base {base_vias}, eco {eco_vias}")
 if options.respaced:
     lines.append(f"net_check: {len(respaced)} nets routed again under {options.spacing_rule}")
+lines.append(f"net_check: {len(widened)} clock nets with tapers widened and no other change")
 lines.append(f"net_check: {len(moved)} other nets with changed wiring, {len(moved_clock)} of them clock nets")
 for name in moved[:50]:
     lines.append(f"net_check: moved {name}{' (clock)' if eco[name][2] else ''}")
