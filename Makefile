@@ -37,6 +37,8 @@ export GRADE CLOCK_PERIOD
 ECO_LAYOUT ?=
 ifeq ($(ECO_LAYOUT),1)
 CONFIG := $(CONFIG)_eco
+# The ECO's spacing step leaves no noise victim in either grade
+CROSSTALK_OPEN :=
 endif
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow

@@ -116,7 +116,7 @@ if eco_vias < base_vias:
     faults.append(f"the clock nets lost {base_vias - eco_vias} two-cut vias")
 for fault in faults:
     lines.append(f"net_check: FAIL, {fault}")
-lines.append("net_check: " + ("FAIL" if faults else "pass, only the change's nets and the spaced nets were routed again"))
+lines.append("net_check: " + ("FAIL" if faults else "pass, only the change's nets, the spaced nets and the widened tapers changed"))
 with open(options.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
