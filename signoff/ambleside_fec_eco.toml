@@ -1,5 +1,6 @@
-# Sign-off configuration of release 1.5 at 120 MHz: the base's final layout with status bit 13 phase_limit made
-# from spare cells by metal alone (make eco). The targets are the grade's locked limits, the change's own below.
+# Sign-off configuration of the ECO releases at 120 MHz: the base's final layout with status bit 13 phase_limit made
+# from spare cells by metal alone (release 1.5), and the noise victims spaced and the trunk tapers widened (1.6)
+# (make eco). The targets are the grade's locked limits, the change's own below.
 include = ["signoff/ambleside_fec.limits.toml", "signoff/ambleside_fec.implementation.toml", "$feed_points", "$decks"]
 design = "$source/design.json"
 
