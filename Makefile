@@ -37,7 +37,8 @@ export GRADE CLOCK_PERIOD
 ECO_LAYOUT ?=
 ifeq ($(ECO_LAYOUT),1)
 CONFIG := $(CONFIG)_eco
-# The ECO's spacing step leaves no noise victim in either grade
+# make crosstalk finds no victim on either grade's ECO layout, whose spacing step routed the runs near their
+# curves again
 CROSSTALK_OPEN :=
 endif
 THREADS := 8
@@ -787,6 +788,9 @@ ECO_CONFIG := signoff/$(CONFIG)_eco.toml
 ECO_GRADES ?= 120 140
 # Trunk drivers' tapers at the trunk's width in the spacing step (1), or left (0)
 ECO_CLOCK_TAPERS ?= 1
+# Layers whose density windows under 25.3% are filled again more densely after the spacing step. Only Metal2 came
+# near the minimum on either grade's layouts of releases 1.4 to 1.6; make eco-density judges every metal.
+ECO_MEND_LAYERS := Metal2
 
 .PHONY: eco eco-grade eco-synth eco-stage eco-signoff
 eco:
@@ -795,6 +799,7 @@ eco:
 eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
 	@$(MAKE) --no-print-directory eco-nets
 	@$(MAKE) --no-print-directory eco-masks
+	@$(MAKE) --no-print-directory eco-density
 
 # The change's checks of the sign-off command on the ECO layout, in a folder of their own
 ECO_CHECKS ?= frozen,equiv,rtl
@@ -808,7 +813,7 @@ eco-signoff:
 # project's checks, those of the layout alone run in the ECO's folder (ECO_LAYOUT=1) and those that compare it
 # with the base run here
 ECO_SCRIPTS ?= footprint ties clock_report crosstalk em
-ECO_BASE_SCRIPTS ?= eco-spares eco-nets eco-masks eco-masks-fault eco-masks-layers
+ECO_BASE_SCRIPTS ?= eco-spares eco-nets eco-masks eco-masks-fault eco-masks-layers eco-density
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ECO_LAYOUT=1
 
 .PHONY: eco-views eco-signoff-run eco-signoff-scripts
@@ -843,7 +848,8 @@ ifneq ($(ECO_LAYOUT),1)
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
-		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/fill_rules.py $(ECO_ROUTE) flow/clock_rule.tcl \
+		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/metal_mend.tcl eco/stage/metal_windows.py \
+		eco/stage/fill_rules.py signoff/phase_limit_def.sha256 flow/gds_merge.py $(ECO_ROUTE) flow/clock_rule.tcl \
 		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) $(STAMPS)/eco_tapers.var \
 		FORCE | eco-base-check
 	$(stamp)
@@ -876,10 +882,19 @@ $(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
 	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
 	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
+	@grep -E '^[0-9a-f]{64}  $(ECO)/phase_limit/$(DESIGN).def$$' signoff/phase_limit_def.sha256 | sha256sum --check --strict \
+		|| { echo "eco: the phase_limit step no longer gives release 1.5's layout"; exit 1; }
 	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) ECO_CLOCK_TAPERS=$(ECO_CLOCK_TAPERS) $(PNR) eco/stage/noise_spacing.tcl \
 		> $(BUILD)/logs/eco_spacing.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_spacing.log; exit 1; }
 	@grep '^eco:' $(BUILD)/logs/eco_spacing.log; cat $(ECO)/reports/timing_spacing.txt
+	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $(ECO)/spacing.gds $(FLOW_HOME)/platforms/ihp-sg13g2 \
+		> $(BUILD)/logs/eco_spacing_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_spacing_gds.log; exit 1; }
+	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $(ECO)/spacing.gds --layers $(ECO_MEND_LAYERS) \
+		--report $(ECO)/reports/windows_spacing.tsv --low $(ECO)/reports/windows_low.tsv
+	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/metal_mend.tcl > $(BUILD)/logs/eco_mend.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/eco_mend.log; exit 1; }
+	@grep '^metal mend:' $(BUILD)/logs/eco_mend.log
 eco-stage: $(ECO)/final/$(DESIGN).odb
 
 # GDS of the ECO, and its masks against the base's
@@ -891,7 +906,12 @@ $(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
 	@tail -1 $(BUILD)/logs/eco_gds.log
 eco-gds: $(ECO)/final/$(DESIGN).gds
 
-.PHONY: eco-gds eco-masks eco-masks-fault eco-masks-layers eco-spares eco-nets
+.PHONY: eco-gds eco-masks eco-masks-fault eco-masks-layers eco-spares eco-nets eco-density
+# Every 800 um window of Metal1 to Metal5 at 25% coverage or more, drawn metal and fill together, as the kit's
+# density deck judges them (M1Fil.h to M5Fil.h). The deck's chip-wide rules on Activ and TopMetal2 are the chip's.
+eco-density: $(ECO)/final/$(DESIGN).gds
+	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $< --report $(ECO)/reports/windows.tsv --check
+
 # Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
 eco-nets: $(ECO)/final/$(DESIGN).odb
 	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt --respaced $(ECO)/final/respaced.txt \

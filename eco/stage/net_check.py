@@ -40,8 +40,17 @@ def pins(connections):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", connections))
 
 
-def untapered(wiring):
-    return [token for token in wiring.split() if token != "TAPER"]
+def tapers_dropped(base_wiring, eco_wiring):
+    """True if the ECO's wiring is the base's with some TAPER keywords taken out and nothing else changed"""
+    base_tokens = base_wiring.split()
+    eco_tokens = eco_wiring.split()
+    position = 0
+    for token in base_tokens:
+        if position < len(eco_tokens) and eco_tokens[position] == token:
+            position += 1
+        elif token != "TAPER":
+            return False
+    return position == len(eco_tokens)
 
 
 def rule(connections):
@@ -76,7 +85,7 @@ moved = sorted(name for name in eco if name in base and name not in own and name
                and (eco[name][1] != base[name][1] or rule(eco[name][0]) != rule(base[name][0])))
 # A clock net whose wiring differs only in pieces that lost their taper keeps its path at the trunk's width
 widened = sorted(name for name in moved if eco[name][2] and rule(eco[name][0]) == rule(base[name][0])
-                 and untapered(eco[name][1]) == untapered(base[name][1]))
+                 and tapers_dropped(base[name][1], eco[name][1]))
 moved = [name for name in moved if name not in widened]
 unknown = sorted(name for name in respaced if name not in eco or name not in base)
 unruled = sorted(name for name in respaced if name in eco and rule(eco[name][0]) != options.spacing_rule)

@@ -19,8 +19,9 @@ file mkdir $reports
 # Every signal net outside the clock tree is judged as the routing stage's last noise pass judges it, every
 # neighbour switching at once. No cell may change, so each net at noise_victim_share of its curve or more is
 # routed again under the spacing rule, whatever drives it. Nets that already carry a rule (reset distribution
-# and nets spaced in an earlier round) are left out of the choice, but not out of the last count. A net into an
-# SRAM pin is judged from 1 fF of coupling, since its curve is a fifth of the supply.
+# and nets spaced in an earlier round) are left out of the choice, but not out of the last count. Every net with
+# 1 fF of coupling or more is judged, since an SRAM input keeps only a fifth of the supply and a weak gate's
+# net goes over its curve from about 6 fF.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 proc judge_victims {share with_rules} {
     set grids [holding_grids]
@@ -29,8 +30,7 @@ proc judge_victims {share with_rules} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
         if {!$with_rules && [$net getNonDefaultRule] ne "NULL"} continue
-        set least [expr {[string match *RM_IHPSG13_* [net_receivers $net]] ? 1.0 : 10.0}]
-        if {[$net getTotalCouplingCap 0] < $least} continue
+        if {[$net getTotalCouplingCap 0] < 1.0} continue
         set ratio [victim_ratio $net $grids $curves]
         if {$ratio >= $share} { dict set victims [$net getName] $ratio }
     }
