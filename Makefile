@@ -915,6 +915,7 @@ eco-density: $(ECO)/final/$(DESIGN).gds
 # Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
 eco-nets: $(ECO)/final/$(DESIGN).odb
 	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt --respaced $(ECO)/final/respaced.txt \
+		--victims $(ECO)/reports/noise_spacing.txt --share $$(sed -n 's/^set noise_victim_share //p' flow/settings.tcl) \
 		$(ECO_BASE)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).def
 
 # Spare modules of the ECO layout against the base's placed layout, with the cells the change took

@@ -66,6 +66,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--respaced", help="nets that the ECO routed again under SPACING_RULE, one a line")
 parser.add_argument("--spacing-rule", default="noise_spacing")
+parser.add_argument("--victims", help="the spacing step's report, whose 'before' lines give each spaced net's share")
+parser.add_argument("--share", type=float, help="least share of its curve at which the step spaces a net")
 parser.add_argument("base")
 parser.add_argument("eco")
 options = parser.parse_args()
@@ -88,6 +90,15 @@ widened = sorted(name for name in moved if eco[name][2] and rule(eco[name][0]) =
                  and tapers_dropped(base[name][1], eco[name][1]))
 moved = [name for name in moved if name not in widened]
 unknown = sorted(name for name in respaced if name not in eco or name not in base)
+unjudged = []
+if options.victims:
+    judged = {}
+    with open(options.victims) as report:
+        for line in report:
+            fields = line.split()
+            if len(fields) == 6 and fields[0] == "round" and fields[2] == "before":
+                judged[fields[3]] = float(fields[5])
+    unjudged = sorted(name for name in respaced if judged.get(name, -1.0) < (options.share or 0.0))
 unruled = sorted(name for name in respaced if name in eco and rule(eco[name][0]) != options.spacing_rule)
 stray = sorted(name for name in eco if name not in respaced and rule(eco[name][0]) == options.spacing_rule)
 moved_clock = [name for name in moved if eco[name][2]]
@@ -117,6 +128,8 @@ if moved:
     faults.append(f"{len(moved)} nets beyond the change were routed again")
 if unknown:
     faults.append(f"{len(unknown)} spaced nets are not nets of both layouts, such as {unknown[0]}")
+if unjudged:
+    faults.append(f"{len(unjudged)} spaced nets were not judged at the share or more, such as {unjudged[0]}")
 if unruled:
     faults.append(f"{len(unruled)} spaced nets lack {options.spacing_rule}, such as {unruled[0]}")
 if stray:
