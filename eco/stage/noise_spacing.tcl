@@ -56,6 +56,16 @@ foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
 }
 
+# Trunk drivers' tapers
+# The router narrows a trunk net to the default width for its last 0.2 um pieces at the driver's pin, and
+# those pieces carry the highest clock currents of the block. With ECO_CLOCK_TAPERS set they take the trunk's
+# width wherever the router's rule check allows it. This comes ahead of the spacing, since a wider piece
+# couples more to the nets beside it.
+if {$::env(ECO_CLOCK_TAPERS)} {
+    widen_driver_tapers $reports/drc_clock_tapers.rpt
+    require_clean_route $reports/drc_spacing_tapers.rpt
+}
+
 # Rounds of spacing
 # Routing a victim again moves its neighbours, which can take another net over the share, so the judgement
 # runs again after each round, three at most.
@@ -96,15 +106,6 @@ for {set round 1} {$round <= 3 && [dict size $victims]} {incr round} {
         puts $channel [format "round %d after %s %.3f" $round $name [victim_ratio [$block findNet $name] $grids $curves]]
     }
     set victims [judge_victims $noise_victim_share 0]
-}
-
-# Trunk drivers' tapers
-# The router narrows a trunk net to the default width for its last 0.2 um pieces at the driver's pin, and
-# those pieces carry the highest clock currents of the block. With ECO_CLOCK_TAPERS set they take the trunk's
-# width wherever the router's rule check allows it.
-if {$::env(ECO_CLOCK_TAPERS)} {
-    widen_driver_tapers $reports/drc_clock_tapers.rpt
-    require_clean_route $reports/drc_spacing_tapers.rpt
 }
 
 set rules $reports/metal_fill_spacing.json
