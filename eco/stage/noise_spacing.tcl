@@ -49,11 +49,22 @@ foreach {layer adjustment} $layer_adjustments {
 }
 source $::env(ECO_ROUTE)
 
-# Fill comes off the routing layers until the last round and goes back with the base's rules, since the router
-# does not see it
+# Fill comes off the routing layers for each round and goes back with the base's rules, since the router does
+# not see it. The judgement runs with the fill in place, because it adds to the nets' extracted capacitance.
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
+set rules $reports/metal_fill_spacing.json
+exec python3 eco/stage/fill_rules.py $::env(ECO_BASE)/reports/metal_fill.json {*}$fill_layers > $rules
+proc remove_fill {} {
+    global fill_layers block
+    foreach fill [$block getFills] {
+        if {[[$fill getTechLayer] getName] in $fill_layers} { odb::dbFill_destroy $fill }
+    }
+}
+proc refill {} {
+    global rules block
+    set core [$block getCoreArea]
+    density_fill -rules $rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
+        [microns [$core xMax]] [microns [$core yMax]]]
 }
 
 # Trunk drivers' tapers
@@ -62,8 +73,10 @@ foreach fill [$block getFills] {
 # width wherever the router's rule check allows it. This comes ahead of the spacing, since a wider piece
 # couples more to the nets beside it.
 if {$::env(ECO_CLOCK_TAPERS)} {
+    remove_fill
     widen_driver_tapers $reports/drc_clock_tapers.rpt
     require_clean_route $reports/drc_spacing_tapers.rpt
+    refill
 }
 
 # Rounds of spacing
@@ -74,6 +87,7 @@ set spaced {}
 extract_both
 set victims [judge_victims $noise_victim_share 0]
 for {set round 1} {$round <= 3 && [dict size $victims]} {incr round} {
+    remove_fill
     global_route -start_incremental
 
     # The driver's pin goes off and on again, which marks the net for the incremental global route. A kept
@@ -99,6 +113,7 @@ for {set round 1} {$round <= 3 && [dict size $victims]} {incr round} {
     require_no_antennas $reports/antenna_noise_spacing_$round.rpt
     puts "eco: round $round, [dict size $victims] nets routed again under noise_spacing"
 
+    refill
     extract_both
     set grids [holding_grids]
     set curves [immunity_curves]
@@ -108,14 +123,7 @@ for {set round 1} {$round <= 3 && [dict size $victims]} {incr round} {
     set victims [judge_victims $noise_victim_share 0]
 }
 
-set rules $reports/metal_fill_spacing.json
-exec python3 eco/stage/fill_rules.py $::env(ECO_BASE)/reports/metal_fill.json {*}$fill_layers > $rules
-set core [$block getCoreArea]
-density_fill -rules $rules -area [list [microns [$core xMin]] [microns [$core yMin]] \
-    [microns [$core xMax]] [microns [$core yMax]]]
-
-# Every signal net judged once more, with the fill
-extract_both
+# Every signal net judged once more, those with a rule too
 set left [judge_victims $noise_victim_share 1]
 dict for {name ratio} $left {
     puts $channel [format "left %s %.3f" $name $ratio]
