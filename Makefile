@@ -101,7 +101,7 @@ $(STAMPS)/4_global_place.in: | $(BUILD)/3_grid.odb
 $(STAMPS)/5_scan_chains.in: | $(BUILD)/4_global_place.odb
 $(STAMPS)/6_placed.in: | $(BUILD)/5_scan_chains.odb
 
-$(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl flow/clock_rule.tcl flow/em_corners.tcl))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl flow/clock_rule.tcl flow/em_corners.tcl flow/sram_ties.tcl))
 $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl flow/noise.tcl flow/noise/holding.tsv flow/clock_rule.tcl))
 
 $(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/noise.tcl flow/noise_victims.tcl flow/noise/holding.tsv flow/noise/immunity.tsv flow/clock_rule.tcl))
@@ -206,8 +206,8 @@ recount: $(BUILD)/12_final.odb
 
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
-# The SRAMs' tied inputs are held to the same reach, which the halo's cut rows put out of reach of a tie placed
-# before the clock tree, so their distance is an open kind while sram_tie_reach is 0.
+# The SRAMs' tied inputs are held to the same reach, which the halo's cut rows put out of reach of the repair's
+# ties, so their distance is an open kind while sram_tie_reach is 0 (give TIES_OPEN= with it on).
 TIES_OPEN ?= sram-far
 SRAM_LEFS := $(foreach master,$(shell sed -n 's/^set sram_masters {\(.*\)}/\1/p' flow/settings.tcl),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef)

@@ -98,25 +98,39 @@ foreach stack [dict keys $stack_boxes] {
 judge read_channels [expr {[llength $channels] == 4 && ![llength $channel_faults]}] \
     [expr {[llength $channel_faults] ? [join $channel_faults "; "] : [join $channels ", "]}]
 
-# No standard cell inside a macro's halo
+# No standard cell inside a macro's halo, which macro_pin_halo narrows along the pin edge over the macro's width
 set halo [dbu $macro_halo]
+set pin_halo [dbu [expr {$macro_pin_halo > 0 ? $macro_pin_halo : $macro_halo}]]
 set intruders 0
 set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    if {![[$inst getMaster] isBlock]} continue
+    set pins_below 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pins_below [expr {[lindex [$iterm getAvgXY] 2] < [[$inst getBBox] yCenter]}]
+        break
+    }
+    lappend macros [list [$inst getBBox] $pins_below]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    foreach macro $macros {
+    foreach entry $macros {
+        lassign $entry macro pins_below
+        set within_x [expr {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]}]
+        set below [expr {$pins_below && $within_x ? $pin_halo : $halo}]
+        set above [expr {!$pins_below && $within_x ? $pin_halo : $halo}]
         if {[$box xMin] < [$macro xMax] + $halo && [$macro xMin] - $halo < [$box xMax] &&
-            [$box yMin] < [$macro yMax] + $halo && [$macro yMin] - $halo < [$box yMax]} {
+            [$box yMin] < [$macro yMax] + $above && [$macro yMin] - $below < [$box yMax]} {
             incr intruders
             break
         }
     }
 }
-judge keep_outs [expr {$intruders == 0}] "$intruders cells inside a halo of $macro_halo um"
+judge keep_outs [expr {$intruders == 0}] [expr {$macro_pin_halo > 0 ?
+    "$intruders cells inside a halo of $macro_halo um, $macro_pin_halo um along the pin edges" :
+    "$intruders cells inside a halo of $macro_halo um"}]
 
 # Pins on their edges and layers
 set wrong_side {}

@@ -1,13 +1,15 @@
 # Macro placement rules, shared by the floorplan and its check
 
 proc macro_faults {} {
-    global macro_stacks macro_halo
+    global macro_stacks macro_halo macro_pin_halo
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set grid [[ord::get_db_tech] getManufacturingGrid]
     set halo [dbu $macro_halo]
+    set pin_halo [dbu [expr {$macro_pin_halo > 0 ? $macro_pin_halo : $macro_halo}]]
     set faults {}
     set boxes {}
+    set pin_boxes {}
 
     foreach {wrapper stack row orientation} $macro_stacks {
         if {[catch {find_macro $wrapper} inst]} {
@@ -31,6 +33,16 @@ proc macro_faults {} {
         }
         lappend boxes [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+
+        # Rows over the macro's width may come nearer its pin edge, to macro_pin_halo
+        set pins_below 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pins_below [expr {[lindex [$iterm getAvgXY] 2] < [$box yCenter]}]
+            break
+        }
+        dict set pin_boxes $name [list [$box xMin] [expr {[$box yMin] - ($pins_below ? $pin_halo : $halo)}] \
+            [$box xMax] [expr {[$box yMax] + ($pins_below ? $halo : $pin_halo)}]]
     }
 
     foreach first $boxes {
@@ -44,6 +56,14 @@ proc macro_faults {} {
         }
         foreach row [$block getRows] {
             set area [$row getBBox]
+            lassign [dict get $pin_boxes $name1] px0 py0 px1 py1
+            if {[$area xMin] >= $px0 && [$area xMax] <= $px1} {
+                if {[$area yMin] < $py1 && $py0 < [$area yMax]} {
+                    lappend faults "row [$row getName] enters the halo of $name1"
+                    break
+                }
+                continue
+            }
             if {[$area xMin] < $ax1 && $ax0 < [$area xMax] && [$area yMin] < $ay1 && $ay0 < [$area yMax]} {
                 lappend faults "row [$row getName] enters the halo of $name1"
                 break

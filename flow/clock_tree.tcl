@@ -43,6 +43,11 @@ if {$top ne "" && [$top getName] ne [$root getName]} {
 }
 report_clock_tree_root clk
 
+# Tied SRAM inputs, around the tree's own cells
+if {$sram_tie_reach > 0} {
+    source flow/sram_ties.tcl
+}
+
 # Clock driver loads
 source flow/clock_rule.tcl
 source flow/em_corners.tcl

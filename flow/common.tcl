@@ -324,20 +324,35 @@ proc tied_inputs {inst} {
     return $loads
 }
 
-# Site for a tie cell whose output lies nearest its pin, in the pin's row or up to three rows over or under it,
-# clear of the cells in taken (row to intervals); {distance x y orient}, or {} where none lies within reach
-proc tie_site {tie load taken rows reach} {
+# Site for a tie cell whose output lies nearest its pins, in the pins' row or up to three rows over or under it,
+# clear of the cells in taken (row to intervals); {distance x y orient}, or {} where none lies within reach.
+# Pins that share the tie are reached from their middle, less the furthest pin's offset from it.
+proc tie_site {tie loads taken rows reach} {
     set reach [dbu $reach]
     set master [$tie getMaster]
     set width [$master getWidth]
     set output [[$tie getFirstOutput] getMTerm]
     set offset_x [[$output getBBox] xCenter]
     set offset_y [[$output getBBox] yCenter]
-    set pin [$load getBBox]
-    set target [expr {[$pin xCenter] - $offset_x}]
+    set pin_x 0
+    set pin_y 0
+    foreach load $loads {
+        set box [$load getBBox]
+        incr pin_x [$box xCenter]
+        incr pin_y [$box yCenter]
+    }
+    set pin_x [expr {$pin_x / [llength $loads]}]
+    set pin_y [expr {$pin_y / [llength $loads]}]
+    set spread 0
+    foreach load $loads {
+        set box [$load getBBox]
+        set spread [expr {max($spread, abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y))}]
+    }
+    set reach [expr {$reach - $spread}]
+    set target [expr {$pin_x - $offset_x}]
     set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
     set height [$master getHeight]
-    set middle [expr {$bottom + (([$pin yCenter] - $bottom) / $height) * $height}]
+    set middle [expr {$bottom + (($pin_y - $bottom) / $height) * $height}]
     set best {}
     foreach step {0 1 -1 2 -2 3 -3} {
         set y [expr {$middle + $step * $height}]
@@ -346,7 +361,7 @@ proc tie_site {tie load taken rows reach} {
         foreach segment [dict get $rows $y] {
             lassign $segment left right orient site
             set tie_y [expr {$y + ($orient eq "MX" ? $height - $offset_y : $offset_y)}]
-            set budget [expr {$reach - abs($tie_y - [$pin yCenter])}]
+            set budget [expr {$reach - abs($tie_y - $pin_y)}]
             if {$budget < 0} continue
             set cursor $left
             foreach cell [concat $cells [list [list $right $right]]] {
@@ -360,7 +375,7 @@ proc tie_site {tie load taken rows reach} {
                 if {$low <= $high} {
                     set x [expr {$left + ((min(max($target, $low), $high) - $left) / $site) * $site}]
                     set x [expr {max($x, $low)}]
-                    set distance [expr {abs($x - $target) + abs($tie_y - [$pin yCenter])}]
+                    set distance [expr {abs($x - $target) + abs($tie_y - $pin_y)}]
                     if {$best eq "" || $distance < [lindex $best 0]} {
                         set best [list $distance $x $y $orient]
                     }
@@ -373,17 +388,56 @@ proc tie_site {tie load taken rows reach} {
     return $best
 }
 
+# Row pieces between macro_pin_halo and macro_halo on each macro's pin side, over the macro's width, named
+# ROW_PIN_*; returns how many were made
+proc create_pin_edge_rows {} {
+    global macro_halo macro_pin_halo
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_master [[lindex [$block getRows] 0] getSite]
+    set site_width [$site_master getWidth]
+    set pitch [$site_master getHeight]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set pins_below 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pins_below [expr {[lindex [$iterm getAvgXY] 2] < [$box yCenter]}]
+            break
+        }
+        set left [expr {[$core xMin] + (([$box xMin] - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set sites [expr {([$box xMax] - $left) / $site_width}]
+        for {set index 0} {[$core yMin] + ($index + 1) * $pitch <= [$core yMax]} {incr index} {
+            set bottom [expr {[$core yMin] + $index * $pitch}]
+            set gap [expr {$pins_below ? [$box yMin] - $bottom - $pitch : $bottom - [$box yMax]}]
+            if {$gap < [dbu $macro_pin_halo] || $gap >= [dbu $macro_halo]} continue
+            odb::dbRow_create $block ROW_PIN_[$inst getName]_$index $site_master $left $bottom \
+                [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_width
+            incr added
+        }
+    }
+    return $added
+}
+
+# Rows by their bottom edge, each a list of {left right orient site_width}
+proc row_segments {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    return $rows
+}
+
 # Each such tie cell moves to the free sites nearest its pin. Where none are free within reach, it takes the
 # nearest sites that no fixed cell holds and is fixed there while the placement is legalized again, so that
 # the cells under it make room. A tie keeps its placement status, and one whose register is fixed stays.
 # Macros never move, so their ties alone move towards them and stay fixed once beside them.
 proc place_ties_near {} {
     set block [ord::get_db_block]
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
-    }
+    set rows [row_segments]
     set bottom [tcl::mathfunc::min {*}[dict keys $rows]]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     # Moving a register beside its tie can push it away again in a crowded row, so the rounds and that move
@@ -415,12 +469,24 @@ proc place_ties_near {} {
             }
 
             set moved {}
+            set shared {}
             foreach entry $far {
                 lassign $entry tie load distance reach
                 set macro [[[$load getInst] getMaster] isBlock]
                 if {!$macro && [[$load getInst] getPlacementStatus] in {FIRM LOCKED COVER}} continue
+
+                # A tie that several SRAM pins share moves once a round, for all of them
+                set loads $load
+                if {$macro} {
+                    if {[dict exists $shared $tie]} continue
+                    dict set shared $tie 1
+                    set loads {}
+                    foreach iterm [[[$tie getFirstOutput] getNet] getITerms] {
+                        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend loads $iterm }
+                    }
+                }
                 set status PLACED
-                set site [tie_site $tie $load $taken $rows $reach]
+                set site [tie_site $tie $loads $taken $rows $reach]
                 # Clear of the register itself, which legalization would otherwise push away from its tie
                 if {$site eq ""} {
                     set status FIRM
@@ -432,7 +498,7 @@ proc place_ties_near {} {
                             dict lappend avoid $y [list [$box xMin] [$box xMax]]
                         }
                     }
-                    set site [tie_site $tie $load $avoid $rows $reach]
+                    set site [tie_site $tie $loads $avoid $rows $reach]
                 }
                 if {$site eq "" && $macro} continue
 

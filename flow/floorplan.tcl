@@ -89,6 +89,14 @@ foreach {wrapper stack row orientation} $macro_stacks {
 # No rows within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Rows back along the pin edges
+# With macro_pin_halo set, the rows that lie between it and the halo on a macro's pin side come back over the
+# macro's width, so that the first row lies nearer the pins for the SRAM ties. The corners keep the full halo.
+if {$macro_pin_halo > 0} {
+    set added [create_pin_edge_rows]
+    puts "floorplan: $added row pieces along the pin edges, [format %.1f $macro_pin_halo] um from the macros"
+}
+
 # Side gaps beside the stacks stay free of cells, for routing
 foreach {wrapper stack row orientation} $macro_stacks {
     set box [[find_macro $wrapper] getBBox]
@@ -165,6 +173,11 @@ puts [format "floorplan: band %.1f to %.1f um, corridor %.1f to %.1f um" $band_b
 # The 140 MHz grade takes every pin from the 120 MHz macro's floorplan instead, so that either grade
 # fits the same place on the chip.
 set die_width [expr {$core_x1 + $margin_x}]
+# The pin placer reads the rows, so with rows back along the pin edges the pins come from release 1.0's
+# footprint as the grade's do
+if {$macro_pin_halo > 0 && $footprint_def eq ""} {
+    set footprint_def signoff/$design.footprint.def
+}
 if {$footprint_def ne ""} {
     copy_pins $footprint_def
 } else {

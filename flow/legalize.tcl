@@ -158,42 +158,6 @@ puts "tied pins: [expr {[llength $held] / 2}] asynchronous pins and [llength $lo
 estimate_parasitics -placement
 repair_design
 
-# Tied SRAM inputs
-# The SRAMs keep only a static margin, and the repair gave their tied inputs tie cells that legalization put
-# up to 50 um away. With sram_tie_reach above 0, each such pin keeps a tie cell of its own on a net kept from
-# the later repairs, and the tie is brought beside the pin with the registers' ties below.
-set sram_ties {}
-if {$sram_tie_reach > 0} {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set role [cell_role [[$driver getInst] getMaster]]
-            if {[lindex $role 0] ne "tie"} continue
-            if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} {
-                set master [$db findMaster [expr {[lindex $role 1] ? $tie_high_cell : $tie_low_cell}]]
-                set tie [odb::dbInst_create $block $master tie_sram_$index]
-                set net [odb::dbNet_create $block sram_tied_$index]
-                [$tie getFirstOutput] connect $net
-                $iterm disconnect
-                $iterm connect $net
-                lassign [$iterm getAvgXY] found x y
-                $tie setLocation $x $y
-                $tie setPlacementStatus PLACED
-                set driver [$tie getFirstOutput]
-                incr index
-            }
-            $net setDoNotTouch 1
-            [$driver getInst] setDoNotTouch 1
-            lappend sram_ties [$driver getInst]
-        }
-    }
-    puts "tied SRAM inputs: [llength $sram_ties] tie cells of their own, kept"
-}
-
 # Spare cells among the placed logic, fixed where legalization puts them
 source flow/spare_cells.tcl
 detailed_placement
@@ -207,9 +171,6 @@ place_ties_near
 # stage's repair from closing the recovery checks of the reset tree.
 foreach {iterm level} $held {
     [[[$iterm getNet] getFirstOutput] getInst] setPlacementStatus FIRM
-}
-foreach tie $sram_ties {
-    $tie setPlacementStatus FIRM
 }
 file mkdir $build_dir/reports
 fix_spare_modules $modules $build_dir/reports/spares_6_placed.txt

@@ -38,4 +38,12 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $build_dir/grid_$net.rpt
 }
 
+# The row pieces along the pin edges keep their rails but go until the SRAM ties are placed on the built clock
+# tree, so that placement and the tree see the rows of release 1.0
+if {$macro_pin_halo > 0} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[string match ROW_PIN_* [$row getName]]} { odb::dbRow_destroy $row }
+    }
+}
+
 save_stage 3_grid

@@ -23,6 +23,10 @@ set footprint_def [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_D
 set site CoreSite
 set die_margin 10.0
 set macro_halo 6.0
+# Halo along each macro's pin edge, over the macro's width (0 keeps macro_halo there too). The 6 um halo cuts
+# whole rows and leaves the first row 8.3 to 9.7 um from the SRAM pins, and 4.5 um brings one row nearer on
+# every macro, for the SRAM ties. Off: the rows it adds are not release 1.0's.
+set macro_pin_halo 0.0
 # Every signal pin of an outer macro leaves its read channel sideways, on Metal3 and Metal5 alone,
 # so the channel is sized for that traffic (about 280 nets at the corridor end). The stacks also
 # keep a gap free of cells at the die's side edges, where the channels' outer ends turn north or south.
@@ -83,11 +87,18 @@ set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set held_pins {RESET_B 1 SET_B 1}
 set tie_reach 10.0
-# Tied SRAM inputs get a tie cell of their own too. The rows cut back by the macro halo put the nearest tie
-# output 9.6 to 12.4 um from an SRAM pin, so these ties would be held to 14 um. That is off (0) for now:
-# with the ties beside the pins before the clock tree, the tree builder brought every register's clock about
-# 0.3 ns later, and brought in after it, 27 ties found no site within reach.
+# Tied SRAM inputs get tie cells of their own too, within sram_tie_reach um of their pins (0 leaves them to the
+# repair). They are placed once the clock tree is built, in the row pieces along the pin edges, which the grid
+# stage takes out again until then so that placement and the tree see release 1.0's rows. Pins of one macro at
+# one level within sram_tie_span um of each other share a tie, up to sram_tie_fanout pins (1, each its own).
+# Off: the tree builder moved every register's clock by up to 0.3 ns whenever the placement before it changed,
+# with the ties or without them, and on the unchanged tree the grade's setup bound under doubled coupling still
+# fell to -0.062 ns (run r43).
 set sram_tie_reach 0.0
+set sram_tie_fanout 1
+set sram_tie_span 2.0
+# The level of each tied SRAM input, which make ties holds them to
+set sram_tied_levels {A_BM 1 A_BIST_BM 1 A_DLY 1}
 
 # Spare cells
 # Modules of gates, a strong buffer and a scan flop with reset, each with tie cells for its inputs,

@@ -52,6 +52,13 @@ def liberty_cells(path):
     return cells
 
 
+def liberty_max_fanout(path):
+    match = re.search(r"\bdefault_max_fanout\s*:\s*([\d.]+)", open(path).read())
+    if not match:
+        fail(f"{path} gives no default_max_fanout")
+    return int(float(match.group(1)))
+
+
 def group_body(text, start):
     depth = 1
     position = start
@@ -193,6 +200,13 @@ def main():
     settings = open(args.settings).read()
     bound = args.bound if args.bound is not None else float(tcl_setting(settings, "tie_reach"))
     sram_bound = args.sram_bound if args.sram_bound is not None else bound
+    sram_fanout = int(tcl_setting(settings, "sram_tie_fanout"))
+    levels = re.search(r"^set sram_tied_levels \{([^}]*)\}", settings, re.M)
+    if not levels or len(levels.group(1).split()) % 2:
+        fail("sram_tied_levels is not set in the settings as pairs of pin and level")
+    words = levels.group(1).split()
+    sram_levels = {pin: int(level) for pin, level in zip(words[::2], words[1::2])}
+    max_fanout = liberty_max_fanout(args.liberty)
     cells = liberty_cells(args.liberty)
     ties, repeaters, asynchronous = cell_roles(cells)
     if not ties or not asynchronous:
@@ -280,8 +294,10 @@ def main():
             if distance > bound:
                 faults.append(("far", distance, f"{name} lies {distance:.1f} um from {tie}"))
 
-    # Tied SRAM inputs: every pin of a macro without a Liberty cell whose net a tie cell holds
-    sram_rows = []
+    # Tied SRAM inputs: every pin of a macro without a Liberty cell whose net a tie cell holds. Pins of one
+    # macro may share a tie up to sram_tie_fanout pins and the library's fanout limit, and nothing else may.
+    sram_rows, sram_ties = [], defaultdict(int)
+    share_limit = min(sram_fanout, max_fanout)
     for net, pins in sorted(nets.items()):
         macro_pins = [(instance, pin) for instance, pin in pins
                       if instance != "PIN" and components[instance][0] not in cells]
@@ -291,6 +307,7 @@ def main():
         if level is None:
             continue
         tie = chain[-1]
+        sram_ties[tie] += len(macro_pins)
         source = pin_point(tie, ties[components[tie][0]][0])
         for instance, pin in macro_pins:
             name = f"{instance}/{pin}"
@@ -298,12 +315,22 @@ def main():
             distance = abs(point[0] - source[0]) + abs(point[1] - source[1]) if point and source else float("inf")
             others = [f"{other}/{other_pin}" for other, other_pin in pins
                       if (other, other_pin) != (instance, pin) and other != chain[0]]
+            strangers = [f"{other}/{other_pin}" for other, other_pin in pins
+                         if other != instance and other != chain[0]]
             sram_rows.append((distance, name, tie, net, len(chain) - 1, len(others), wire[net]))
+            expected = sram_levels.get(re.sub(r"\[\d+\]$", "", pin))
+            if expected is None:
+                faults.append(("level", float("inf"), f"{name} is held at {level} and has no level in the settings"))
+            elif level != expected:
+                faults.append(("level", float("inf"), f"{name} is held at {level}, not {expected}"))
             if len(chain) > 1:
                 faults.append(("buffered", distance, f"{name} is tied through {len(chain) - 1} buffers from {tie}"))
-            elif others:
+            elif others and (share_limit < 2 or strangers):
                 faults.append(("shared", distance, f"{name} shares {net} of {tie} with {len(others)} more pins, "
-                                                   f"such as {others[0]}"))
+                                                   f"such as {(strangers or others)[0]}"))
+            elif len(others) + 1 > share_limit:
+                faults.append(("fanout", distance, f"{name} shares {net} of {tie} with {len(others)} more pins, "
+                                                   f"beyond {share_limit}"))
             if distance > sram_bound:
                 faults.append(("sram-far", distance, f"{name} lies {distance:.1f} um from {tie}"))
     sram_rows.sort(key=lambda row: -row[0])
@@ -324,7 +351,9 @@ def main():
     lines.append("ties: worst pins (distance um, pin, tie cell, net, buffers, other pins, wire of the net um)")
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in rows[:10]]
-    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs, bound {sram_bound:.1f} um"
+    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs on {len(sram_ties)} tie cells "
+                 f"({sum(1 for count in sram_ties.values() if count > 1)} shared, at most "
+                 f"{max(sram_ties.values(), default=0)} pins, limit {share_limit}), bound {sram_bound:.1f} um"
                  + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
                     f"{sum(1 for row in sram_rows if row[0] > sram_bound)} beyond the bound, "
                     f"{sum(1 for row in sram_rows if row[4])} behind buffers" if sram_rows else ""))
@@ -336,7 +365,8 @@ def main():
     if faults:
         lines.append("ties: faults " + ", ".join(f"{kinds[kind]} {text}" for kind, text in (
             ("buffered", "behind buffers"), ("shared", "on a shared tie net"), ("far", "beyond the bound"),
-            ("sram-far", "SRAM inputs beyond the bound"),
+            ("sram-far", "SRAM inputs beyond the bound"), ("fanout", "on a tie beyond its fanout"),
+            ("level", "held at the wrong level"),
             ("asserted", "held asserted"), ("open", "on no net"), ("none", "with nothing found")) if kinds[kind]))
     lines += [f"ties: {message}" for _, _, message in faults[:20]]
     closed = [fault for fault in faults if fault[0] not in args.open]
