@@ -641,12 +641,14 @@ factor and the curves alone.
   edge over capacity gives up its spacing, over up to three rounds.
 * Every asynchronous pin held inactive has a tie cell of its own within 10 um, with no buffer on the tie net,
   kept from every repair (``make ties`` checks it on the final layout).
-* Every tied SRAM input (the mask pins, 1,032 of them) has a tie cell of its own on a net kept from the repairs.
-  The halo leaves the first row 8.3 to 9.7 um from the SRAM pin edge, which puts a tie's output 9.6 to 12.4 um
-  from the pin at best, so these ties could keep to 14 um but not to 10 um. With ``sram_tie_reach`` above 0 the
-  placement brings them that close and ``make ties`` checks them, but beside the pins before the clock tree they
-  cost every register's clock about 0.3 ns of insertion, so the setting is 0 and the ties stay where
-  legalization puts them, up to about 50 um away (run r38).
+* Every tied SRAM input (the mask pins and ``A_DLY``, 1,032 of them) has a tie cell of its own from the repair,
+  which legalization puts up to about 60 um away. The halo leaves the first row 8.3 to 9.7 um from the SRAM pin
+  edge, which puts a tie's output 9.6 to 12.4 um from the pin at best. With ``macro_pin_halo`` the halo narrows to
+  4.5 um along the pin edges and a row piece comes back beside each macro's pins, and with ``sram_tie_reach`` the
+  clock tree stage places the ties in those rows on the built tree, one for each pair of ``A_BIST_BM[i]`` and
+  ``A_BM[i]``. That keeps all 1,032 within 8.8 um of 520 ties and leaves the placement and the tree as they were,
+  but the added rows are not release 1.0's and the grade's setup bound under doubled coupling fell below zero,
+  so both settings are off (run r43).
 
 What they leave, and what was tried beyond them, is in run r34 and ``tb/pending``.
 
