@@ -178,6 +178,15 @@ Checks seen failing
    the tie of A_DLY of u_post0 made an sg13g2_tielo: A_DLY is held at 0, not 1, FAIL
    the first tie of u_edge0 moved 6 um along its row: 2 SRAM inputs beyond the bound (14.0 and 12.6 um), FAIL
 
+The floorplan check's keep-outs and macro rules were run on the grade's layout after global routing, once with
+``macro_pin_halo`` 4.5 (both pass) and once with it at 0, where they fail on the eight row pieces and the 1,892
+cells within 6 um of a macro:
+
+.. code-block:: text
+
+   macros_legal             FAIL row ROW_PIN_u_edge_mem.u_edge0.g_256.u_macro_316 enters the halo of u_edge_mem.u_edge0.g_256.u_macro; ...
+   keep_outs                FAIL 1892 cells inside a halo of 6.0 um
+
 Not run or not checked
 ----------------------
 
