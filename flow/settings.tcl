@@ -89,11 +89,10 @@ set held_pins {RESET_B 1 SET_B 1}
 set tie_reach 10.0
 # Tied SRAM inputs get tie cells of their own too, within sram_tie_reach um of their pins (0 leaves them to the
 # repair). They are placed once the clock tree is built, in the row pieces along the pin edges, which the grid
-# stage takes out again until then so that placement and the tree see release 1.0's rows. Pins of one macro at
-# one level within sram_tie_span um of each other share a tie, up to sram_tie_fanout pins (1, each its own).
-# Off: the tree builder moved every register's clock by up to 0.3 ns whenever the placement before it changed,
-# with the ties or without them, and on the unchanged tree the grade's setup bound under doubled coupling still
-# fell to -0.062 ns (run r43).
+# stage takes out again until then so that placement and the tree see release 1.0's rows, and which then hold
+# the ties alone. Pins of one macro at one level within sram_tie_span um of each other share a tie, up to
+# sram_tie_fanout pins (1, each its own). Off: release 1.5 is an ECO on release 1.4's layout, and the row pieces
+# of macro_pin_halo are not among release 1.0's rows (run r43 has the settings' results).
 set sram_tie_reach 0.0
 set sram_tie_fanout 1
 set sram_tie_span 2.0

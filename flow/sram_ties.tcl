@@ -207,3 +207,34 @@ place_ties_near
 foreach tie $sram_ties {
     $tie setPlacementStatus FIRM
 }
+
+# The row pieces along the pin edges keep the cells they hold now, the ties and any register's tie, and take
+# no more, so that the repairs after the tree place their cells where they did without them
+if {$macro_pin_halo > 0} {
+    set pieces {}
+    foreach row [$block getRows] {
+        if {[string match ROW_PIN_* [$row getName]]} { lappend pieces [$row getBBox] }
+    }
+    set taken_in {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set cell_box [$inst getBBox]
+        foreach box $pieces {
+            if {[$cell_box yMin] < [$box yMax] && [$box yMin] < [$cell_box yMax] &&
+                [$cell_box xMin] < [$box xMax] && [$box xMin] < [$cell_box xMax]} {
+                dict lappend taken_in $box [list [$cell_box xMin] [$cell_box xMax]]
+            }
+        }
+    }
+    foreach box $pieces {
+        set cursor [$box xMin]
+        set taken [expr {[dict exists $taken_in $box] ? [dict get $taken_in $box] : {}}]
+        foreach interval [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+            lassign $interval start end
+            if {$start > $cursor} {
+                odb::dbBlockage_create $block $cursor [$box yMin] $start [$box yMax]
+            }
+            set cursor [expr {max($cursor, $end)}]
+        }
+    }
+}
