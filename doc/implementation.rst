@@ -646,9 +646,9 @@ factor and the curves alone.
   edge, which puts a tie's output 9.6 to 12.4 um from the pin at best. With ``macro_pin_halo`` the halo narrows to
   4.5 um along the pin edges and a row piece comes back beside each macro's pins, and with ``sram_tie_reach`` the
   clock tree stage places the ties in those rows on the built tree, one for each pair of ``A_BIST_BM[i]`` and
-  ``A_BM[i]``. That keeps all 1,032 within 8.8 um of 520 ties and leaves the placement and the tree as they were,
-  but the added rows are not release 1.0's and the grade's setup bound under doubled coupling fell below zero,
-  so both settings are off (run r43).
+  ``A_BM[i]``, and blocks the rest of those rows. That keeps all 1,032 within 8.8 um of 520 ties and leaves the
+  placement and the tree as they were, but the added rows are not release 1.0's, so both settings are off
+  (run r43).
 
 What they leave, and what was tried beyond them, is in run r34 and ``tb/pending``.
 

@@ -389,14 +389,14 @@ its cause and fix, is in the file named in the last column.
      - :doc:`r40_release`
    * - r43
      - tied SRAM inputs within 10 um behind ``macro_pin_halo`` and ``sram_tie_reach`` (off), both grades to the final
-       layout with them on: ties pass, no tie-net victim, ``footprint`` fails on eight row pieces, the grade's
-       functional setup bound -0.062 ns (7 ends)
-     - 120: +0.403; 140: +0.297 (flow's own extraction)
+       layout with them on: ties pass, no tie-net victim, every timing bound held, ``footprint`` fails on eight
+       row pieces
+     - 120: +0.502; 140: +0.398 (flow's own extraction)
      - 0
      - 120: +0.120; 140: +0.113
      - 0
      - 0 (router)
-     - 120: 954,806 (57,152 cells); 140: 973,485 (58,223 cells)
+     - 120: 957,190 (57,313 cells); 140: 972,451 (58,234 cells)
      - :doc:`r43_sram_ties`
    * - e01
      - release 1.5 change by spare cells on release 1.3's final layouts of both grades, routed; ``frozen``,

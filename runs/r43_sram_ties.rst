@@ -8,7 +8,7 @@ Each SRAM has 129 inputs held high by tie cells: the byte masks ``A_BM[63:0]`` a
 nets were noise victims: ``net10521`` into ``A_BIST_BM[5]`` of ``u_post3`` at 120 MHz (0.233 V against the
 SRAM's 0.216 V) and ``net10916`` into ``A_BM[56]`` of ``u_post2`` in the grade (0.288 V). This run places those
 ties beside their pins behind two settings, ``macro_pin_halo`` and ``sram_tie_reach``, which stay off because
-release 1.5 is a metal-only ECO on release 1.4. Every layout was built from synthesis at 4 threads with the
+release 1.5 is a metal-only ECO on release 1.4 and the rows they add are not release 1.0's. Every layout was built from synthesis at 4 threads with the
 settings turned on in an uncommitted edit (``macro_pin_halo`` 4.5, ``sram_tie_reach`` 10.0,
 ``sram_tie_fanout`` 2), then ``make ties TIES_OPEN= clock_report crosstalk check footprint spares`` ran on it.
 
@@ -46,6 +46,8 @@ Fix
   and ``A_BM[i]`` lie 1.375 um apart, so one tie serves both where a site reaches both, which leaves 65 ties a macro
   (520 in all). Each tie takes the free site nearest its pins, left to right along the edge, and it and its net are
   kept from the later repairs. No register or clock cell is moved for them.
+* The rest of each row piece is then blocked, so the repairs after the tree place their cells as they did
+  without the pieces (attempt 5 shows why).
 * ``make ties`` holds each tied SRAM input to its level in ``sram_tied_levels`` and lets the pins of one macro
   share a tie up to ``sram_tie_fanout`` and the library's fanout limit of 8, with nothing else on the net, no
   buffer, and every pin within 10 um of the tie's output.
@@ -84,8 +86,12 @@ Attempts
      - 520 ties, all within 8.8 um; 120 MHz tree 764 to 1,713 ps, bounds held, register skew 0.197 ns at slow; grade
        tree 924 to 1,841 ps, functional setup bound -0.084 ns (12 ends) and shift recovery -0.302 ns (927 ends)
    * - 5
-     - as 4, with the rows out of the layout from the grid stage until the tree stands (committed)
-     - trees and placement exactly release 1.4's; results below
+     - as 4, with the rows out of the layout from the grid stage until the tree stands
+     - trees and placement exactly release 1.4's, every SRAM input within 8.8 um in both grades; 120 MHz bounds
+       +1.018, +0.010, +0.031 ns; grade functional setup bound -0.062 ns (7 ends)
+   * - 6
+     - as 5, the free parts of the row pieces blocked once the ties stand (committed)
+     - results below
 
 Two layouts built while trying rows kept for the ties stopped at the routing stage's final check on one ``Tie``
 marker of the router on a clock net, away from the ties. The clock via swap reads only ``LoosePatch`` and ``Open`` markers from the
@@ -95,7 +101,7 @@ router's own check. Reading ``Tie`` markers too cleared it, but it also changes 
 Result
 ------
 
-.. list-table:: Release 1.4 (run r40) against this run's attempt 5, settings on
+.. list-table:: Release 1.4 (run r40) against this run's attempt 6, settings on
    :header-rows: 1
 
    * - Figure
@@ -120,29 +126,29 @@ Result
      - 0
    * - Failing victims, functional slow / fast, shift slow / fast
      - 2 / 2, 0 / 1
-     - 1 / 1, 0 / 0
+     - 1 / 2, 0 / 0
      - 2 / 2, 0 / 0
      - 0 / 1, 0 / 0
    * - Bound: setup functional, setup shift, hold (ns)
      - +0.680, +0.007, +0.061
-     - +1.018, +0.010, +0.031
+     - +0.846, +0.150, +0.037
      - +0.231, +0.182, +0.036
-     - -0.062 (7 ends), +0.126, +0.051
+     - +0.265, +0.213, +0.045
    * - Final timing, setup slow / hold fast (ns)
      - +0.380 / +0.118
-     - +0.403 / +0.120
+     - +0.502 / +0.120
      - +0.389 / +0.113
-     - +0.297 / +0.113
+     - +0.398 / +0.113
    * - Register skew slow / fast (ns)
      - 0.152 / 0.050
-     - 0.139 / 0.049
+     - 0.159 / 0.048
      - 0.137 / 0.044
-     - 0.132 / 0.047
+     - 0.130 / 0.041
    * - SRAM clock lead slow / fast (ns)
      - 0.848 to 0.917 / 0.368 to 0.383
-     - 0.851 to 0.914 / 0.365 to 0.394
+     - 0.848 to 0.921 / 0.366 to 0.393
      - 0.786 to 0.864 / 0.341 to 0.371
-     - 0.786 to 0.864 / 0.342 to 0.371
+     - 0.789 to 0.860 / 0.343 to 0.369
    * - Global route overflow, router DRC, antennas
      - 0, 0, 0
      - 0, 0, 0
@@ -150,17 +156,22 @@ Result
      - 0, 0, 0
    * - Cells placed, standard-cell area
      - 57,855, 960,355 um2
-     - 57,152, 954,806 um2
+     - 57,313, 957,190 um2
      - 58,456, 975,559 um2
-     - 58,223, 973,485 um2
+     - 58,234, 972,451 um2
 
-The tie nets are gone from the victims, and the ties fell from 1,032 to 520. In the 120 MHz macro every bound holds.
-In the grade the functional setup bound under doubled coupling ends at -0.062 ns on seven paths from the edge read
-registers (``u_edge_mem.rdata[43]``) into ``u_lane[7].u_node.min2``, where release 1.4 had +0.231 ns. Its nominal
-slack is +0.315 ns (release 1.4's worst path: +0.412 ns) and the doubled coupling takes 0.377 ns of it. Under the
-bound the launching register's clock arrives at 1.949 ns and the capturing one's at 1.472 ns. The placement and
-tree are release 1.4's, so the difference comes from the repairs and routes after the tree. Why those paths pick up twice the coupling
-was not found, and it is why the settings stay off.
+The tie nets are gone from the victims, the ties fell from 1,032 to 520, and every bound holds in both grades.
+``make crosstalk`` ends open on glitches into data alone in both grades, as release 1.4's grade did, and neither
+grade has a victim in the shift mode. The 120 MHz hold bound is lower than release 1.4's (+0.037 against +0.061 ns,
+on ``u_ingest.write_data[43]`` into ``A_DIN[43]`` of the history SRAM) and its register skew at the slow corner is
+5% higher. The cells fall by 542 and 222, mostly the 512 ties that the pairs save.
+
+In attempt 5 the row pieces stayed open after the ties, and the repairs after the tree filled them. The grade's
+functional setup bound under doubled coupling then ended at -0.062 ns on seven paths from the edge read registers
+(``u_edge_mem.rdata[43]``) into ``u_lane[7].u_node.min2``. Their nominal slack was +0.315 ns and the doubled
+coupling took 0.377 ns of it. Under the bound the launching register's clock arrived at 1.949 ns and the
+capturing one's at 1.472 ns. Blocking the pieces took that bound to +0.265 ns, but which of the repairs' cells in
+them cost it was not traced.
 
 With the settings on, ``make footprint`` fails on both grades on the eight row pieces, which are not among release
 1.0's rows (pins and die are unchanged). ``make check`` (keep-outs at 4.5 um along the pin edges, macro stacks,
@@ -191,8 +202,7 @@ Not run or not checked
 ----------------------
 
 No sign-off run, kit DRC or LVS, ``make em``, scan simulation or view check was made on these layouts. Pin access
-to the SRAMs with the narrower halo was judged by the router alone (no overflow, no marker). The grade's setup
-bound was not mended. The tree builder's shifts were not traced beyond the cells it chose (a weaker pair of
-inverters from the clock port to the root, and deeper SRAM branches). ``make base-def-check`` passed on the
-120 MHz macro with the settings off; the grade's was not run. The bad copies of the final DEF were made in the
-build folder and are not kept.
+to the SRAMs with the narrower halo was judged by the router alone (no overflow, no marker). The tree builder's
+shifts were not traced beyond the cells it chose (a weaker pair of inverters from the clock port to the root, and
+deeper SRAM branches). ``make base-def-check`` passed on the 120 MHz macro with the settings off, as committed;
+the grade's was not run. The bad copies of the final DEF were made in the build folder and are not kept.
