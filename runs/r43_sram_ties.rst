@@ -78,7 +78,7 @@ Attempts
      - ``make check`` failed ``macro_stacks`` (outer macros off the core edge); tree 1,024 to 1,974 ps; shift
        recovery -0.124 ns at the final timing
    * - 3
-     - ties placed on the built tree, with no row kept for them
+     - on attempt 2's floorplan, ties placed on the built tree with no row kept for them
      - fixed spare cells filled the only row within reach of two pins; keeping the spare modules off that row gave a
        tree of 923 to 1,867 ps
    * - 4
@@ -94,9 +94,9 @@ Attempts
      - results below
 
 Two layouts built while trying rows kept for the ties stopped at the routing stage's final check on one ``Tie``
-marker of the router on a clock net, away from the ties. The clock via swap reads only ``LoosePatch`` and ``Open`` markers from the
-router's own check. Reading ``Tie`` markers too cleared it, but it also changes the swap on release 1.4's layout
-(four more markers in its first round), so that change was not kept.
+marker of the router on a clock net, away from the ties. The clock via swap reads only ``LoosePatch`` and
+``Open`` markers from the router's own check. Reading ``Tie`` markers too cleared it, but it also changes the
+swap on release 1.4's layout (four more markers in its first round), so that change was not kept.
 
 Result
 ------
