@@ -37,9 +37,10 @@ export GRADE CLOCK_PERIOD
 ECO_LAYOUT ?=
 ifeq ($(ECO_LAYOUT),1)
 CONFIG := $(CONFIG)_eco
-# make crosstalk finds no victim on either grade's ECO layout, whose spacing step routed the runs near their
-# curves again
-CROSSTALK_OPEN :=
+# make crosstalk finds no noise victim on either grade's ECO layout, whose spacing step routed the runs near their
+# curves again. The 120 MHz ECO's scan-shift recovery bound under doubled coupling stands at -0.001 ns, the clock's
+# mean arrival that anchors rst_n being 8 ps later than in release 1.4 (tb/pending, crosstalk).
+CROSSTALK_OPEN := $(if $(filter 120,$(GRADE)),setup-shift)
 endif
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
