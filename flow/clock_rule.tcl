@@ -441,7 +441,7 @@ proc cuts_on_pin {iterm via x y} {
 
 # Candidate swaps of one net: list of {op index, original via, candidates in order}
 proc via_swaps {net} {
-    global two_cut_vias
+    global two_cut_vias clock_driver_via_shift
     set tech [ord::get_db_tech]
     set driver [$net getFirstOutput]
     set ops [wire_ops [$net getWire]]
@@ -476,11 +476,150 @@ proc via_swaps {net} {
             if {$double eq "NULL" || ($at_driver && ![cuts_on_pin $driver $double $x $y])} continue
             lappend candidates $double
         }
+        if {$at_driver && ![llength $candidates] && $clock_driver_via_shift} {
+            set candidates [shifted_driver_vias $ops $index $driver $x $y]
+        }
         set patches {}
         if {$at_driver} { set patches [pin_patches $ops $x $y] }
         if {[llength $candidates]} { lappend swaps [list $index $via $candidates [list $x $y] $at_driver $patches] }
     }
     return [list $ops $swaps]
+}
+
+# Two-cut vias moved along a driver's pin
+# Where the router's access point lies too near the end of a pin finger for a second cut on either side, the
+# two-cut via moves along the finger to the nearest place where both cuts land on the pin and its Metal2 still
+# covers the access point. Only a path of its own, from Metal1 at the pin up through the cut, is moved. Where
+# the net's Metal2 already runs through the new place the via lands on that wire, and the wire's end at the
+# old point moves with it when nothing else joins there. Otherwise a Metal2 piece inside the via's own metal
+# joins it back to the point, unless another Metal2 wire of the net runs along that piece. The router's short
+# Metal1 stubs at the old point go, since they would be left hanging on the pin. Each candidate is the via,
+# its offset in database units, whether it takes a piece, the stubs and the wire ends to move, nearest first.
+proc metal2_segments {ops} {
+    set segments {}
+    set layer ""
+    set last ""
+    set index 0
+    foreach item $ops {
+        switch -- [dict get $item op] {
+            0 - 1 - 2 - 3 {
+                set layer [[dict get $item layer] getName]
+                set last ""
+            }
+            4 - 5 {
+                set point [lrange [dict get $item point] 0 1]
+                if {$layer eq "Metal2" && $last ne "" && [lindex $last 1] ne $point} {
+                    lappend segments [list {*}[lindex $last 1] {*}$point [lindex $last 0] $index]
+                }
+                set last [list $index $point]
+            }
+            6 - 7 {
+                set via [dict get $item via]
+                set bottom [[$via getBottomLayer] getName]
+                set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+            }
+        }
+        incr index
+    }
+    return $segments
+}
+
+# Vias other than the one at index that join Metal2 at a point
+proc metal2_vias_at {ops index x y} {
+    set count 0
+    for {set other 1} {$other < [llength $ops]} {incr other} {
+        set item [lindex $ops $other]
+        if {$other == $index || [dict get $item op] ni {6 7}} continue
+        set previous [lindex $ops [expr {$other - 1}]]
+        if {![dict exists $previous point] || [lrange [dict get $previous point] 0 1] ne [list $x $y]} continue
+        set via [dict get $item via]
+        if {"Metal2" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} { incr count }
+    }
+    return $count
+}
+
+# Paths on Metal1 of points alone, one of them at the point, which a moved via would leave hanging on the pin
+proc pin_stubs {ops x y} {
+    set found {}
+    set count [llength $ops]
+    for {set index 0} {$index + 1 < $count} {incr index} {
+        set item [lindex $ops $index]
+        if {[dict get $item op] != 0 || [[dict get $item layer] getName] ne "Metal1"} continue
+        set last $index
+        set plain 1
+        set here 0
+        while {$last + 1 < $count && [dict get [lindex $ops [expr {$last + 1}]] op] != 0} {
+            incr last
+            set op [dict get [lindex $ops $last] op]
+            if {$op == 4 && [lrange [dict get [lindex $ops $last] point] 0 1] eq [list $x $y]} { set here 1 }
+            if {$op ni {4 5 11}} { set plain 0 }
+        }
+        if {$plain && $here && $last > $index + 1} { lappend found [list $index $last] }
+    }
+    return $found
+}
+
+proc shifted_driver_vias {ops index driver x y} {
+    set tech [ord::get_db_tech]
+    if {$index < 2} { return {} }
+    set path [lindex $ops [expr {$index - 2}]]
+    if {[dict get $path op] != 0 || [[dict get $path layer] getName] ne "Metal1"} { return {} }
+    if {$index + 1 < [llength $ops] && [dict get [lindex $ops [expr {$index + 1}]] op] != 0} { return {} }
+    set segments [metal2_segments $ops]
+    set stubs [pin_stubs $ops $x $y]
+    set joined [metal2_vias_at $ops $index $x $y]
+    set grid [dbu 0.005]
+    set found {}
+    foreach {direction axis_x axis_y} {B 0 1 T 0 1 L 1 0 R 1 0} {
+        set double [$tech findVia Via1_DC1$direction]
+        if {$double eq "NULL"} continue
+        set top {}
+        foreach box [$double getBoxes] {
+            if {[[$box getTechLayer] getName] eq "Metal2"} { set top [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        if {![llength $top]} continue
+        lassign $top top_x0 top_y0 top_x1 top_y1
+        set fit ""
+        for {set shift $grid} {$shift <= [dbu 0.41] && $fit eq ""} {incr shift $grid} {
+            foreach sign {-1 1} {
+                set dx [expr {$sign * $shift * $axis_x}]
+                set dy [expr {$sign * $shift * $axis_y}]
+                if {-$dx < $top_x0 || -$dx > $top_x1 || -$dy < $top_y0 || -$dy > $top_y1} continue
+                set new_x [expr {$x + $dx}]
+                set new_y [expr {$y + $dy}]
+                if {![cuts_on_pin $driver $double $new_x $new_y]} continue
+
+                set piece 1
+                set trims {}
+                set ends 0
+                foreach segment $segments {
+                    lassign $segment x0 y0 x1 y1 first second
+                    if {($x0 == $x && $y0 == $y) || ($x1 == $x && $y1 == $y)} { incr ends }
+                }
+                foreach segment $segments {
+                    lassign $segment x0 y0 x1 y1 first second
+                    set on [expr {$new_x >= min($x0, $x1) && $new_x <= max($x0, $x1) && $new_y >= min($y0, $y1) && $new_y <= max($y0, $y1)}]
+                    set along [expr {$dx == 0 ? $x0 == $x && $x1 == $x : $y0 == $y && $y1 == $y}]
+                    set overlap [expr {$dx == 0 ? min(max($y0, $y1), max($y, $new_y)) - max(min($y0, $y1), min($y, $new_y))
+                                                : min(max($x0, $x1), max($x, $new_x)) - max(min($x0, $x1), min($x, $new_x))}]
+                    if {$on && $piece ne ""} {
+                        set piece 0
+                        if {$ends == 1 && !$joined} {
+                            if {$x0 == $x && $y0 == $y} { lappend trims $first }
+                            if {$x1 == $x && $y1 == $y} { lappend trims $second }
+                        }
+                    } elseif {$along && $overlap > 0} {
+                        set piece ""
+                    }
+                }
+                if {$piece eq ""} continue
+                set fit [list $shift [list $double $dx $dy $piece $stubs $trims]]
+                break
+            }
+        }
+        if {$fit ne ""} { lappend found $fit }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
 # Paths of patches alone on Metal1 at a point, as first and last op index
@@ -604,34 +743,55 @@ proc swap_clock_vias {report} {
     if {$clock_wide_tapers} { widen_driver_tapers $report }
 }
 
-# Whether a patch path's rectangles touch the Metal1 of a via at the same point
-proc patch_touches {ops range via} {
+# Whether a patch path's rectangles touch the Metal1 of a via at the same point, or moved by dx dy from it
+proc patch_touches {ops range via {dx 0} {dy 0}} {
     foreach box [$via getBoxes] {
         if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
         foreach item [lrange $ops {*}$range] {
             if {[dict get $item op] != 8} continue
             lassign [dict get $item rect] x0 y0 x1 y1
-            if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} { return 1 }
+            if {$x0 <= [$box xMax] + $dx && $x1 >= [$box xMin] + $dx && $y0 <= [$box yMax] + $dy && $y1 >= [$box yMin] + $dy} {
+                return 1
+            }
         }
     }
     return 0
 }
 
+# A candidate is a via, or a via with its offset from the point; a moved via ends its path with a piece
+# back to the point, which is inserted last together with the dropped patches, from the end backwards.
 proc chosen_ops {ops swaps choices} {
     set new $ops
-    set dropped {}
+    set edits {}
     foreach swap $swaps choice $choices {
         lassign $swap index via candidates point at_driver patches
         if {$choice < [llength $candidates]} {
-            set double [lindex $candidates $choice]
+            lassign [lindex $candidates $choice] double dx dy piece stubs trims
+            if {$dx eq ""} {
+                set dx 0
+                set dy 0
+            } else {
+                lassign $point x y
+                set moved [list [expr {$x + $dx}] [expr {$y + $dy}]]
+                lset new [expr {$index - 1}] [dict replace [lindex $ops [expr {$index - 1}]] point $moved]
+                if {$piece} { lappend edits [list [expr {$index + 1}] [expr {$index + 1}] insert [list op 4 point $point]] }
+                foreach trim $trims { lset new $trim [dict replace [lindex $ops $trim] point $moved] }
+                foreach range $stubs { lappend edits [list {*}$range drop {}] }
+            }
             lset new $index [dict replace [lindex $ops $index] via $double]
             foreach range $patches {
-                if {![patch_touches $ops $range $double]} { lappend dropped $range }
+                if {![patch_touches $ops $range $double $dx $dy]} { lappend edits [list {*}$range drop {}] }
             }
         }
     }
-    foreach range [lsort -integer -decreasing -index 0 -unique $dropped] {
-        set new [lreplace $new {*}$range]
+    # A patch path may start where the piece goes, so at one index the drop comes first
+    foreach edit [lsort -integer -decreasing -index 0 [lsort -index 2 [lsort -unique $edits]]] {
+        lassign $edit first last kind item
+        if {$kind eq "insert"} {
+            set new [linsert $new $first $item]
+        } else {
+            set new [lreplace $new $first $last]
+        }
     }
     return $new
 }
@@ -645,8 +805,12 @@ proc read_markers {report reach open} {
     set markers {}
     set number {\s*([-0-9.]+),?\s*}
     set pattern "violation type: (\[^\n\]*)\n\\s*srcs:(\[^\n\]*)\n\\s*bbox = \\($number$number\\) - \\($number$number\\)"
+    # A moved via can also leave a wire end or a stub that the router's check reports under kinds of its own
+    global clock_driver_via_shift
+    set kinds {LoosePatch Open}
+    if {$clock_driver_via_shift} { lappend kinds DeadEnd Tie Overlap }
     foreach {match type sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
-        if {$open && [string trim $type] ni {LoosePatch Open}} continue
+        if {$open && [string trim $type] ni $kinds} continue
         set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} [string range $source 4 end]}]
         lappend markers [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $nets $reach $open]
     }

@@ -171,6 +171,9 @@ set clock_taper_reach 1.5
 # Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
 # Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
 set clock_sram_driver_size 0
+# A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
+# the nearest place where both cuts do (1), or stays single (0).
+set clock_driver_via_shift 0
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
