@@ -104,7 +104,7 @@ $(STAMPS)/6_placed.in: | $(BUILD)/5_scan_chains.odb
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(STAMPS)/6_placed.in,flow/corners.tcl flow/clock_rule.tcl flow/em_corners.tcl))
 $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in,flow/corners.tcl flow/noise.tcl flow/noise/holding.tsv flow/clock_rule.tcl))
 
-$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/noise.tcl flow/noise_victims.tcl flow/noise/holding.tsv flow/noise/immunity.tsv flow/clock_rule.tcl))
+$(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/clock_balance.tcl flow/noise.tcl flow/noise_victims.tcl flow/noise/holding.tsv flow/noise/immunity.tsv flow/clock_rule.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
 $(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))

@@ -86,6 +86,41 @@ if {$noise_victim_share > 0} {
 source flow/clock_rule.tcl
 if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 
+# Leaf drivers balanced
+# The spread of the registers' clock comes with routing and moves again with the two-cut vias and the metal
+# fill, which brought the grade's registers 40 to 50 ps later and changed its earliest and latest leaves. So
+# the leaf drivers are sized on the routed wires after the swap with the fill drawn, the fill is taken off,
+# and their nets are routed again and swapped once more.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
+set balance_skew [expr {[dict exists $clock_balance_skew $grade] ? [dict get $clock_balance_skew $grade] : 0.0}]
+if {$balance_skew > 0} {
+    source flow/clock_balance.tcl
+    draw_metal_fill $reports/metal_fill_balance.json
+    extract_parasitics -for_timing {*}$extraction
+    set before [net_signatures]
+    global_route -start_incremental
+    set sized [balance_leaf_drivers slow $balance_skew 60]
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    detailed_placement
+    place_ties_near
+    check_placement -verbose
+
+    # A new master in the same place keeps its pins' signature, so its nets are taken off by name
+    set unrouted [unroute_changed_nets $before]
+    foreach name [dict keys $sized] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "leaf drivers: $unrouted nets to route again"
+    global_route -end_incremental
+    detailed_route {*}$route_layers -output_drc $reports/drc_route_balance.rpt -verbose 1
+    if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
+}
+
 # Antennas on the rerouted nets
 # The noise pass routes its nets again after the antenna repair, and the two-cut vias add metal to the clock
 # nets, which took one gate of a trunk past the ratio (201 against 200). Such a net gets its diode here, is

@@ -174,6 +174,9 @@ set clock_sram_driver_size 0
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
 # the nearest place where both cuts do (1), or stays single (0).
 set clock_driver_via_shift 0
+# Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
+# in ns for each grade; 0 leaves them as the tree builder sized them.
+set clock_balance_skew {120 0.0 140 0.0}
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
