@@ -145,3 +145,51 @@ proc balance_leaf_drivers {corner target steps} {
     }
     return $sized
 }
+
+# Trunk edges
+# A trunk driver's RMS current at its pin grows with the square root of its edge rate, and the heaviest
+# nets below the root carried more than a two-cut via and the trunk's 0.4 um Metal2 take (0.8 mA) behind
+# sg13g2_buf_16. Such a driver, and every driver of the same master on the net above it, takes the next
+# smaller size, so that the branches below that net stay even. Currents are taken at the corner from the
+# routed wires as the electromigration check takes them, but at the clock's full rate, which overstates the
+# branches behind clock gates.
+proc ease_trunk_edges {corner bound} {
+    global em_corners clock_sinks_below_memo
+    array unset clock_sinks_below_memo
+    set block [ord::get_db_block]
+    set rate [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
+    set volts [dict get $em_corners $corner volts]
+    set scene [sta::find_scene $corner]
+    set sized {}
+    foreach net [clock_nets] {
+        if {[clock_net_kind $net] ne "trunk"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+        set sta_net [get_nets [$net getName]]
+        set farads [expr {[$sta_net wire_capacitance $scene max] + [$sta_net pin_capacitance $scene max]}]
+        set edge [expr {1e-9 * min([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+        if {$edge <= 0} continue
+        set milliamps [expr {1e3 * $farads * $volts * sqrt(4.0 * $rate / (3.0 * $edge))}]
+        if {$milliamps <= $bound} continue
+        puts [format "trunk edges: %s at %.3f mA behind %s" [$net getName] $milliamps [[$inst getMaster] getName]]
+        if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind strength] || $strength <= 2} continue
+        set smaller [[ord::get_db] findMaster ${kind}_[expr {$strength / 2}]]
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} continue
+        foreach load [$input getITerms] {
+            set sibling [$load getInst]
+            if {![$load isInputSignal] || [$sibling getMaster] ne [$inst getMaster] || [$sibling isDoNotTouch]} continue
+            dict set sized [$sibling getName] [list [$input getName] [[$sibling getMaster] getName] [$smaller getName]]
+        }
+    }
+    dict for {name change} $sized {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $change 2]]
+        puts "  $name [lindex $change 1] to [lindex $change 2]"
+    }
+    return $sized
+}

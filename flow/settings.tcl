@@ -177,6 +177,11 @@ set clock_driver_via_shift 0
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
 # in ns for each grade; 0 leaves them as the tree builder sized them.
 set clock_balance_skew {120 0.0 140 0.0}
+# A trunk driver whose RMS current at the fast corner exceeds the trunk's clock_pin_rms on the routed wires
+# takes the next smaller size, with the drivers of the same master beside it, for a slower edge (1), or
+# keeps its size (0). Off: it sized 25 drivers of the 120 MHz macro and 46 of the grade, most of them behind
+# clock gates, and the slow register skew rose to 0.242 and 0.249 ns, with an SRAM lead of 1.004 ns.
+set clock_trunk_edges 0
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
