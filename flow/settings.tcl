@@ -164,18 +164,21 @@ set clock_load_bound 0
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
 # The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width.
-# Off: it takes the clock nets over the RMS stand-in from 16 to 12 and 33 to 27, but the kit's DRC has not
-# yet run on a layout with the widened pieces.
+# Off, as are the via move and the leaf balancing below, because release 1.5 is an ECO on release 1.4's
+# layouts. On its flow this takes the clock nets over the RMS stand-in from 20 to 13 and 29 to 25, and the
+# kit's DRC and the sign-off's LVS pass on those layouts (run r42).
 set clock_wide_tapers 0
 set clock_taper_reach 1.5
 # Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
 # Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
 set clock_sram_driver_size 0
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
-# the nearest place where both cuts do (1), or stays single (0).
+# the nearest place where both cuts do (1), or stays single (0). With the widened pieces it takes the 120 MHz
+# macro's clock nets over the stand-in to 6 (run r42); the kit's DRC has not run on the moved vias.
 set clock_driver_via_shift 0
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
-# in ns for each grade; 0 leaves them as the tree builder sized them.
+# in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized three
+# drivers and took the grade's slow register skew from 0.136 to 0.129 ns (run r42).
 set clock_balance_skew {120 0.0 140 0.0}
 # A trunk driver whose RMS current at the fast corner exceeds the trunk's clock_pin_rms on the routed wires
 # takes the next smaller size, with the drivers of the same master beside it, for a slower edge (1), or
