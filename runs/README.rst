@@ -437,3 +437,15 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r40
      - :doc:`e04_eco_signoff`
+   * - r42
+     - both grades to the final layout with the settings for clock current and skew turned on in turn (all off in
+       the release): widened driver pieces (kit's DRC and LVS pass), moved two-cut vias, leaves balanced in the
+       grade; clock nets over the RMS stand-in 20 to 6 (120 MHz) and 29 to 20 (140 MHz), grade's slow skew
+       0.136 to 0.129 ns
+     - 120: +0.380; 140: +0.389 (flow's own extraction)
+     - 0
+     - 120: +0.118; 140: +0.113
+     - 0
+     - 0 (router's check); kit's deck on the tapered layouts
+     - 120: as r40; 140: 975,545 (58,456 cells)
+     - :doc:`r42_clock_current`
