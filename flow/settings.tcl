@@ -174,7 +174,8 @@ set clock_taper_reach 1.5
 set clock_sram_driver_size 0
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
 # the nearest place where both cuts do (1), or stays single (0). With the widened pieces it takes the 120 MHz
-# macro's clock nets over the stand-in to 6 (run r42); the kit's DRC has not run on the moved vias.
+# macro's clock nets over the stand-in to 6 (run r42), and the kit's DRC and LVS pass on the grade's layout
+# with moved vias.
 set clock_driver_via_shift 0
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
 # in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized three

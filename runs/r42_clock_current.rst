@@ -254,10 +254,12 @@ kinds, and passed every item of the clock report. The full hashes of the last co
 Not checked and open
 --------------------
 
-* The kit's DRC and the sign-off's LVS ran on the tapered layouts alone. The moved vias and the balanced
-  leaves passed the router's rule check and its check for opens and wiring in every round, but the kit's
-  deck has not seen them. The settings' own timing came from the flow's final report and ``make crosstalk``,
-  not from the sign-off's timing checks.
+* The sign-off's DRC and LVS also ran on the grade's layout with moved vias and balanced leaves
+  (``e4a29955a2ab``, its GDS merged from that DEF as ``make gds`` does), with ``--only drc,lvs`` and
+  ``-D final=build/exp140/final``: DRC 3 of 3 items passed in 1,920 s, LVS 12 of 12 in 953 s. The 120 MHz
+  macro's layout with moved vias did not go through the kit's deck, only through the router's rule check and
+  its check for opens and wiring in every round. The settings' own timing came from the flow's final report
+  and ``make crosstalk``, not from the sign-off's timing checks.
 * The moved vias were not built on the grade without the balancing, so the grade's column gives both
   together. The balancing was not tried on the 120 MHz macro, whose skew is within 10% of release 1.2's.
 * Not entered in any build: the balancing's step back when the whole spread ends wider, and the widening's
@@ -269,7 +271,7 @@ Not checked and open
   over 0.8 mA was not tried again in this run.
 
 With every setting of this run off, ``make base-def-check`` rebuilt both grades at 8 threads from commit
-``c6f4a6f`` and matched release 1.4's final DEFs:
+``c6f4a6f``, and again after the last note in the settings, and matched release 1.4's final DEFs:
 
 .. code-block:: text
 
