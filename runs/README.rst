@@ -446,6 +446,6 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 120: +0.118; 140: +0.113
      - 0
-     - 0 (router's check); kit's deck on the tapered layouts
+     - 0 (router's check); kit's deck passes on both tapered layouts and the grade's final one
      - 120: as r40; 140: 975,545 (58,456 cells)
      - :doc:`r42_clock_current`

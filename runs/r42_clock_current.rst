@@ -271,7 +271,8 @@ Not checked and open
   over 0.8 mA was not tried again in this run.
 
 With every setting of this run off, ``make base-def-check`` rebuilt both grades at 8 threads from commit
-``c6f4a6f``, and again after the last note in the settings, and matched release 1.4's final DEFs:
+``c6f4a6f``, and again from ``17384d7`` after the last note in the settings, and matched release 1.4's final
+DEFs:
 
 .. code-block:: text
 
