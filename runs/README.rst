@@ -460,3 +460,33 @@ its cause and fix, is in the file named in the last column.
      - 0 (router's check); kit's deck passes on both tapered layouts and the grade's final one
      - 120: as r40; 140: 975,545 (58,456 cells)
      - :doc:`r42_clock_current`
+   * - e06
+     - release 1.6's spacing step: the base flow with ``noise_victim_spacing`` on (no data victim left, the tie nets
+       stay), then the ECO step on release 1.4's bases; no noise victim on either ECO layout, Metal2 windows mended,
+       the 120 MHz shift-mode recovery bound at -0.001 ns
+     - as e04 (sign-off's slack within 2 ps)
+     - 0
+     - as e04
+     - 0
+     - 0 (router's check)
+     - as r40, no cell changed
+     - :doc:`e06_noise_spacing`
+   * - e07
+     - sign-off of release 1.6's ECO configurations: SIGNOFF PASS on both grades; ties and em open, and crosstalk at
+       120 MHz on the shift-mode bound
+     - 120: +1.609 (shift +0.336); 140: +0.384 (shift +0.336)
+     - 0
+     - 120: +0.116; 140: +0.102
+     - 0
+     - 0
+     - as r40, no cell changed
+     - :doc:`e07_eco_signoff`
+   * - e08
+     - release bars (``--release``) on both ECO builds of e07
+     - as e07
+     - 0
+     - as e07
+     - 0
+     - 0
+     - as e07
+     - :doc:`e07_eco_signoff`

@@ -42,11 +42,11 @@ ambleside_fec_eco,exceptions,6
 ambleside_fec_eco,hold_slack_ns,0.115706
 ambleside_fec_eco,max_delays_ns,4
 ambleside_fec_eco,period_ns,8.333
-ambleside_fec_eco,power_mw,29.7944
-ambleside_fec_eco,setup_slack_ns,0.336851
+ambleside_fec_eco,power_mw,29.7934
+ambleside_fec_eco,setup_slack_ns,0.33562
 ambleside_fec_eco,synth_cells,37707
 ambleside_fec_eco,timed_endpoints,30092
-ambleside_fec_eco,wire_length_um,3.50338e+06
+ambleside_fec_eco,wire_length_um,3.50605e+06
 ambleside_fec_140_eco,bench_codeword_cycles,12288
 ambleside_fec_140_eco,bench_latency_cycles,12160
 ambleside_fec_140_eco,cell_area_um2,975559
@@ -55,11 +55,11 @@ ambleside_fec_140_eco,decoded_mbps,5.83403
 ambleside_fec_140_eco,die_area_um2,2.69997e+06
 ambleside_fec_140_eco,excepted_endpoints,3490
 ambleside_fec_140_eco,exceptions,6
-ambleside_fec_140_eco,hold_slack_ns,0.102591
+ambleside_fec_140_eco,hold_slack_ns,0.102195
 ambleside_fec_140_eco,max_delays_ns,4
 ambleside_fec_140_eco,period_ns,7.142
-ambleside_fec_140_eco,power_mw,35.2121
-ambleside_fec_140_eco,setup_slack_ns,0.337863
+ambleside_fec_140_eco,power_mw,35.2126
+ambleside_fec_140_eco,setup_slack_ns,0.33643
 ambleside_fec_140_eco,synth_cells,36658
 ambleside_fec_140_eco,timed_endpoints,30092
-ambleside_fec_140_eco,wire_length_um,3.58616e+06
+ambleside_fec_140_eco,wire_length_um,3.59088e+06
