@@ -573,6 +573,90 @@ fix that the specification now carries, and the test or run that covers it.
      - low
      - Everything ran again on the final ECO layouts in the ECO sign-off.
      - Run e04.
+   * - D1
+     - The spacing step filled Metal1 to Metal5 again across the block and took 625 um² of Metal2 fill out of the
+       window (800, 400) to (1600, 1200) at 120 MHz, which fell from 25.017% to 24.927% against the kit's 25%
+       (``M2Fil.h``). The grade's window was at 24.151% in release 1.4 and 24.128% in 1.5, and nothing in the flow
+       judged the windows.
+     - high
+     - ``eco/stage/metal_windows.py`` measures every 800 um window as the kit's deck places them, equal to its
+       figures on these layouts. Windows of Metal2 under 25.3% are filled again at 0.45 um spacing
+       (``metal_mend.tcl``), and ``make eco-density`` fails any window of Metal1 to Metal5 under 25%. Release 1.4's
+       base layout of the grade keeps its miss.
+     - ``make eco-density``, failing on release 1.5's and the first 1.6 layouts; runs e06 and e07.
+   * - D2
+     - The step judged only nets with 10 fF of coupling or more, which left 10 and 13 nets at 0.95 to 1.07 of
+       their curves under its own reading, and its log still read "0 at 0.95".
+     - medium
+     - Every net from 1 fF is judged. The step lists the nets left over the share with their figures, and the
+       analysis judges the layout.
+     - ``reports/noise_spacing.txt``; ``make crosstalk`` on the ECO layouts, run e07.
+   * - D3
+     - ``make eco-nets`` passed a clock trunk piece narrowed by an added ``TAPER`` as a widened taper.
+     - medium
+     - Only wiring equal to the base's with ``TAPER`` keywords taken out counts as widened.
+     - Fails on ``clknet_0_clk`` with a Metal5 piece given ``TAPER``; run e06.
+   * - D4
+     - ``make eco-nets`` trusted the list of spaced nets, so any listed net with the rule could move.
+     - medium
+     - Each listed net must stand in the step's report at the share or more.
+     - Fails with one net's line taken out of the report; run e06.
+   * - D5
+     - Nine masks change (five and seven in release 1.5), and the mask check accepts any metal or via layer.
+     - medium
+     - Taken as a decision: 54 of the 70 first victims ran on Metal4 or Metal5, so no spacing kept to Metal1 to
+       Metal3 could reach them. The mask check keeps no budget of layers.
+     - Release notes of 1.6.
+   * - D6
+     - No sign-off, DRC, LVS, antenna or frozen check had run on the release 1.6 layouts.
+     - medium
+     - The ECO configurations were signed off on both grades.
+     - Runs e07 and e08.
+   * - D7
+     - The taper widening misses the worst clock currents: two quadrant trunk pieces at 120 MHz met a rule
+       marker, the grade's worst is 0.16 um Metal1 at a pin, and the trunk rule gives Metal1 no more than the
+       default width, so those pieces do not widen.
+     - medium
+     - Open in ``tb/pending`` row ``em`` with the new figures. The step's count still includes Metal1 pieces.
+     - ``make em``, run e07.
+   * - D8
+     - The shift-mode recovery bound under doubled coupling at 120 MHz is +0.004 ns, set by the clock's arrival at
+       one register, and ``make eco`` does not judge it.
+     - low
+     - ``make crosstalk`` in the ECO's checks judges it after the sign-off.
+     - Run e07.
+   * - D9
+     - Release 1.6 had no release notes or run record, and the README, implementation and integration notes and
+       some comments of the ECO scripts were out of date.
+     - low
+     - Written for the release.
+     - This commit's documents.
+   * - D10
+     - The step's last judgement was said to count the fill, which the reading took the extraction to leave out.
+     - low
+     - The extraction does count it: the refill after the rounds took ``_04502_`` from under the share to 1.002.
+       Each round now judges with the fill in place.
+     - Run e06.
+   * - D11
+     - The step judges no net driven by an SRAM output, and reads no Liberty slope, where the analysis does.
+     - low
+     - Open. The analysis judges those nets on the layout.
+     - ``make crosstalk``.
+   * - D12
+     - Reports in the trial layouts' folders came from earlier commits.
+     - low
+     - The release's reports come from the sign-off clones' builds of the release commit.
+     - Run e07.
+   * - D13
+     - Nothing checked that the spacing step's input is still release 1.5's layout.
+     - low
+     - The ``phase_limit`` step's DEF must match ``signoff/phase_limit_def.sha256``.
+     - ``make eco``.
+   * - D14
+     - The base flow's spacing setting had not been seen to run.
+     - low
+     - It ran in both grades from nothing with the setting on (run e06) and stays off.
+     - Run e06.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -628,3 +712,9 @@ separate from their making. That reading also simulated both ECO netlists' new l
 found the placement equal to the base's, fill included, the new register on the filter's gated clock leaf, reset
 tree and scan chain 0 (749 to 750), every tapped net within the fanout of 8, and the configurations' frozen and
 inserted entries right.
+
+D1 to D14 come from an independent reading of release 1.6's spacing step, its checks and the layouts it made on
+both grades, separate from their making. That reading also found the ECO netlist unchanged by the step, the
+``dont_touch`` flags of every spaced net kept, the step's input equal to release 1.5's layout, a run with no victim
+leaving the layout as it was, and the wire of the first 70 spaced nets grown from 29,608 to 34,036 um with their
+setup slack moved by -0.017 to +0.142 ns and hold by -0.028 to +0.012 ns.

@@ -1126,13 +1126,36 @@ Before the stage runs, ``make eco-base-check`` compares the base's final DEF, an
 lists one, with release 1.4's hashes, whichever folder ``ECO_BASE_120`` or ``ECO_BASE_140`` names. A base built
 at 3 threads fails it, since the release is built at 8.
 
+Noise spacing and density windows (release 1.6)
+-----------------------------------------------
+
+A second step, ``eco/stage/noise_spacing.tcl``, runs on the ``phase_limit`` step's layout, which must equal
+release 1.5's ECO DEF (``signoff/phase_limit_def.sha256``). It first widens the trunk drivers' taper pieces where
+the router's rule check allows it. It then judges every signal net with 1 fF of coupling or more as the routing
+stage's last noise pass does, every neighbour switching at once, and routes each net at 0.95 of its curve or more
+again under ``noise_spacing`` (twice the spacing on Metal2 to Metal5) with every other net held, as the change's
+nets are routed. The fill of Metal1 to Metal5 comes off for each round and goes back with the base's rules
+before the next judgement, because it adds to the nets' extracted capacitance. The rounds stop when no net
+without a rule is over the share, after three at most, and the report lists every net still over it.
+
+The refill moves the fill of every metal across the block, and Metal2 comes near the kit's 25% in one 800 um
+window. ``eco/stage/metal_windows.py`` measures each window of the GDS as the kit's density deck places them, and
+``eco/stage/metal_mend.tcl`` fills each Metal2 window under 25.3% again at 0.45 um spacing, the kit's 0.42 um and a
+little, in place of the base's 0.6 um. ``make eco-density`` then judges every window of Metal1 to Metal5.
+
+``make eco-nets`` accepts three kinds of change beside the change's own nets: a net listed by the step, carrying
+``noise_spacing`` and standing in its report at the share or more, and a clock net whose wiring is the base's with
+``TAPER`` keywords taken out. The figures are in the release notes of 1.6 and in runs e06 and e07.
+
 
 Not checked
 -----------
 
-* Two of the kit's density rules. With the metal fill every metal meets its global and window bounds, but the
-  chip-wide minimums of Activ (32.5% against 35%) and TopMetal2 (the chip's layer, empty in the block) fail at the
-  block, so the density deck runs on its own (runs r15 and r20) and not in the default sign-off.
+* Two of the kit's density rules. With the metal fill every metal meets its global bounds, but the chip-wide
+  minimums of Activ (32.5% against 35%) and TopMetal2 (the chip's layer, empty in the block) fail at the block, so
+  the density deck runs on its own (runs r15 and r20) and not in the default sign-off. The metal windows are
+  judged on the ECO layouts by ``make eco-density``; the base layouts of the 140 MHz grade miss ``M2Fil.h`` in one
+  window (24.15%).
 * The fill's capacitance in the sign-off's timing, which its extraction leaves out. The flow's extraction counts
   it, about 6% of the wire capacitance, and the hand-off SPEF carries it.
 * The inside of the SRAM macros, which are the kit's black boxes in DRC and LVS.

@@ -20,3 +20,4 @@ after the codeword's last slot.
    release_1.3
    release_1.4
    release_1.5
+   release_1.6

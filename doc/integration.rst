@@ -407,6 +407,13 @@ average limit as a stand-in, 4 clock nets at the slow corner and 63 at the fast 
 limits from the foundry of at least 0.92 mA for a 0.16 um Metal1 wire and 0.88 mA for one Via1 cut would cover
 both grades as laid out. Run r30 gives the same check on the layouts of release 1.1.
 
+Release 1.4's clock rule and two-cut vias took the nets over the stand-in to 20 at 120 MHz and 29 in the grade,
+and release 1.6 widens the trunk drivers' taper pieces, which leaves 13 and 25 (run e07). At 120 MHz the worst is a
+0.20 um Metal2 piece that could not be widened beside a data wire, and in the grade 0.16 um Metal1 at a driver's
+pin. The rest sit on single and two-cut Via1s beside the drivers. RMS limits of at least 0.96 mA for a 0.20 um
+Metal2 wire, 0.83 mA for a 0.16 um Metal1 wire, 0.82 mA for one Via1 cut and 0.94 mA for two would cover
+release 1.6 as laid out.
+
 Metal density and fill
 ----------------------
 
@@ -475,7 +482,11 @@ die edge has none, and neither has TopMetal2, which is the chip's.
 The window figures were measured on the layout of r13 with the same fill. On the release layout every window
 rule passed again (run r20), with no figure reported for passing windows.
 
-Every window rule holds inside the block. Two global rules, which the kit sets for the whole die, are left to the
+The 140 MHz grade's layouts of releases 1.4 and 1.5 miss one window rule: Metal2 covers 24.15% and 24.13% of the
+window from (800, 400) to (1600, 1200), against the kit's 25% (``M2Fil.h``), and release 1.5's 120 MHz layout has
+25.02% there. Release 1.6 fills such windows again more densely and judges every window of Metal1 to Metal5 with
+``make eco-density``, so its layouts of both grades keep every window at 25% or more (run e07). On release 1.6
+every window rule holds inside the block. Two global rules, which the kit sets for the whole die, are left to the
 chip. The block's Activ comes from its cells and SRAMs and stays at 32.5% of its area, so the rest of the chip must
 carry the 0.068 mm2 that the block lacks to reach 35%. TopMetal2 over the block is the chip's grid and the chip's
 fill, and counts toward the chip's own 25 to 70%. The sign-off of the block runs the density rules only with
