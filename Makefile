@@ -833,7 +833,7 @@ eco-signoff-scripts:
 	$(ECO_LAYOUT_MAKE) SIGNOFF_SCRIPTS="$(ECO_SCRIPTS)" signoff-scripts || failed="$$failed layout"; \
 	for script in $(ECO_BASE_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: $(CONFIG)_eco failed:$$failed"; exit 1; fi; \
-	echo "signoff: every project check of the ECO passed for $(CONFIG)_eco"
+	echo "signoff: no project check of the ECO failed for $(CONFIG)_eco (open ones are named above)"
 
 
 $(ECO)/synth/$(DESIGN).v: $(ECO_SOURCE)/stamp tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
