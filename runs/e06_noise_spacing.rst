@@ -81,8 +81,8 @@ the kit's deck on the layouts of releases 1.5 and 1.6, and ``metal_mend.tcl`` fi
 The shift-mode recovery from ``rst_n`` under doubled coupling ends 1 ps short at 120 MHz, on
 ``u_timing.word_error[2]`` and ``[4]``. Its path delay is the same as in release 1.5 to the picosecond (1.776 ns), and
 the input delay that anchors it, the clock's mean arrival under doubled coupling, is 2.023 ns against 2.015 ns.
-Built without the mending, and with the mending kept 0.6 um from wires, the same layout ended at -0.000 ns, so the
-fill is not the cause. The first version of the step had left +0.004 ns. The bound stands open in ``tb/pending``.
+Built without the mending, with the mending kept 0.6 um from wires, and without the taper widening, the same
+layout ended at -0.000 ns each time, so neither the fill nor the tapers is the cause; the spaced routes move it. The first version of the step had left +0.004 ns. The bound stands open in ``tb/pending``.
 
 ``eco/stage/net_check.py`` was seen to fail with one name taken off the list of spaced nets, with one net's line
 taken out of the step's report, and with a Metal5 trunk piece of ``clknet_0_clk`` given ``TAPER``.
