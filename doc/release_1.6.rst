@@ -89,7 +89,8 @@ Open and not checked
 * At 120 MHz the scan-shift recovery from ``rst_n`` under doubled coupling ends at -0.001 ns on two registers
   (+0.007 ns in release 1.4). The path's delay is unchanged, and the clock's mean arrival, which anchors the
   input delay, is 8 ps later under the doubled coupling. Builds without the mending or the tapers end at -0.000 ns.
-  The sign-off's own recovery slack is met. Spacing the reset distribution's trunk wider was not tried.
+  The sign-off's own recovery slack is met. Routing the reset distribution's trunk again at three times the spacing
+  made it longer and the bound worse (-0.020 ns, run e06).
 * The clock nets over the RMS stand-in (``tb/pending`` row ``em``). The worst sit on two-cut Via1s over 0.8 mA,
   single Via1 cuts and 0.16 um Metal1 at the drivers' pins, and two quadrant trunk pieces whose widening met a
   rule marker. Moving the drivers' vias along their pins takes them further on the base flow (run r42), and

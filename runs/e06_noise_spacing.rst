@@ -82,7 +82,9 @@ The shift-mode recovery from ``rst_n`` under doubled coupling ends 1 ps short at
 ``u_timing.word_error[2]`` and ``[4]``. Its path delay is the same as in release 1.5 to the picosecond (1.776 ns), and
 the input delay that anchors it, the clock's mean arrival under doubled coupling, is 2.023 ns against 2.015 ns.
 Built without the mending, with the mending kept 0.6 um from wires, and without the taper widening, the same
-layout ended at -0.000 ns each time, so neither the fill nor the tapers is the cause; the spaced routes move it. The first version of the step had left +0.004 ns. The bound stands open in ``tb/pending``.
+layout ended at -0.000 ns each time, so neither the fill nor the tapers is the cause; the spaced routes move it. A
+trial that routed the reset distribution's 168 trunk nets from ``rst_n`` again at three times the spacing made them
+longer, and the bound fell to -0.020 ns on 11 registers (nominal +0.255 ns), so it was not kept. The first version of the step had left +0.004 ns. The bound stands open in ``tb/pending``.
 
 ``eco/stage/net_check.py`` was seen to fail with one name taken off the list of spaced nets, with one net's line
 taken out of the step's report, and with a Metal5 trunk piece of ``clknet_0_clk`` given ``TAPER``.
