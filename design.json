@@ -45,16 +45,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=caps",
+      "+test=caps,limit_stop",
       "+test=background",
-      "+test=reset_slot",
+      "+test=reset_slot,limit_reset",
       "+test=reset_packet",
       "+test=malformed_codeword",
       "+test=malformed_packet",
       "+test=bist",
-      "+test=extremes",
-      "+test=rounds",
-      "+test=full_rate_packets",
+      "+test=extremes,limit_ends",
+      "+test=rounds,limit_edges",
+      "+test=full_rate_packets,limit_back_to_back",
       "+test=timing_loop"
     ]
   },

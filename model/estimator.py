@@ -104,6 +104,13 @@ def timing_error(early, late, decisions):
 
 def timing_update(integrator, error, kp_shift, ki_shift):
     """PI filter step. Returns (integrator, correction)."""
-    integrator = saturate(integrator + asr(error, ki_shift), 16)
-    correction = clamp(asr(error, kp_shift) + asr(integrator, 4), -2048, 2047)
+    integrator, correction, _ = timing_step(integrator, error, kp_shift, ki_shift)
     return integrator, correction
+
+
+def timing_step(integrator, error, kp_shift, ki_shift):
+    """PI filter step. Returns (integrator, correction, phase_limit), the flag set when the clamp changed the sum."""
+    integrator = saturate(integrator + asr(error, ki_shift), 16)
+    total = asr(error, kp_shift) + asr(integrator, 4)
+    correction = clamp(total, -2048, 2047)
+    return integrator, correction, correction != total

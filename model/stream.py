@@ -46,6 +46,7 @@ class Decoded:
     config: Config
     result: object
     correction: int = 0
+    phase_limit: bool = False
     status: int = None
     words_sent: int = 0
 
@@ -187,7 +188,7 @@ class StreamModel:
 
     def _phase(self, entry):
         config = entry.config
-        self.integrator, entry.correction = estimator.timing_update(
+        self.integrator, entry.correction, entry.phase_limit = estimator.timing_step(
             self.integrator, entry.result.timing_error, config.kp_shift, config.ki_shift)
         self.result.phases.append(Phase(entry.accept_edge + LATENCY, entry.correction))
 
@@ -197,6 +198,7 @@ class StreamModel:
                         | (int(flags["dropped"]) << 9)
                         | (int(flags["overrun"]) << 10)
                         | (int(flags["config_error"]) << 11)
+                        | (int(entry.phase_limit) << 13)
                         | ((self.sequence & 0xFFFF) << 16))
         self.sequence += 1
         for name in flags:

@@ -101,6 +101,7 @@ module ambleside_fec (
 
     wire        timing_update;
     wire        st_no_pulse;
+    wire        st_phase_limit;
 
     wire        out_valid;
     wire [31:0] out_word;
@@ -334,6 +335,7 @@ module ambleside_fec (
         .out_valid(out_valid),
         .out_first(out_first),
         .no_pulse(st_no_pulse),
+        .phase_limit(st_phase_limit),
         .phase_corr(phase_corr),
         .phase_valid(phase_valid)
     );
@@ -472,6 +474,7 @@ module ambleside_fec (
         .st_rounds(st_rounds),
         .st_bound(st_bound),
         .st_no_pulse(st_no_pulse),
+        .st_phase_limit(st_phase_limit),
         .flag_dropped(flag_dropped),
         .flag_overrun(flag_overrun),
         .flag_config_error(flag_config_error),

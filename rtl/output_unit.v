@@ -13,6 +13,7 @@ module output_unit (
     input  wire [1:0]  st_rounds,
     input  wire        st_bound,
     input  wire        st_no_pulse,
+    input  wire        st_phase_limit,
     input  wire        flag_dropped,
     input  wire        flag_overrun,
     input  wire        flag_config_error,
@@ -29,7 +30,8 @@ module output_unit (
 
     wire [31:0] status = {
         sequence_number,
-        3'd0,
+        2'd0,
+        st_phase_limit,
         st_no_pulse,
         flag_config_error,
         flag_overrun,

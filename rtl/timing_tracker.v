@@ -3,8 +3,8 @@
 // A timing pass sums early minus late counts over the slots that the final decisions call
 // pulses, and notes whether there was any pulse at all. The update request then runs the
 // filter in three steps: scale the error by the two gains, add the integral part into the
-// saturating integrator, and clamp the sum to the 12-bit correction. The correction goes to
-// the port with the codeword's first output word.
+// saturating integrator, and clamp the sum to the 12-bit correction, noting whether the clamp
+// acted. The correction goes to the port with the codeword's first output word.
 module timing_tracker (
     input  wire        clk,
     input  wire        rst_n,
@@ -23,6 +23,7 @@ module timing_tracker (
     input  wire        out_valid,
     input  wire        out_first,
     output reg         no_pulse,
+    output reg         phase_limit,
 
     output reg  [11:0] phase_corr,
     output reg         phase_valid
@@ -128,6 +129,7 @@ module timing_tracker (
             proportional <= 16'sd0;
             integrator <= 16'sd0;
             correction <= 12'sd0;
+            phase_limit <= 1'b0;
             no_pulse <= 1'b0;
         end else begin
             filter_wait <= timing_update;
@@ -151,6 +153,7 @@ module timing_tracker (
                 end
             end
             if (filter_output) begin
+                phase_limit <= correction_high | correction_low;
                 if (correction_high) begin
                     correction <= 12'sd2047;
                 end else if (correction_low) begin

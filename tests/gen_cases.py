@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 from model.channel import transmit  # noqa: E402
 from model.code import LAYER_COLUMNS, LAYER_EDGES, LAYER_SHIFTS, encode  # noqa: E402
 from model.decoder import Config, Observer, decode  # noqa: E402
-from model.estimator import asr, clamp, saturate, timing_update  # noqa: E402
+from model.estimator import asr, clamp, saturate, timing_step, timing_update  # noqa: E402
 from model.front_end import LoopSlot, closed_loop, settling_run, split_slot  # noqa: E402
 from model.stream import HEADER, LATENCY, OUTPUT_WORDS, Beat, run_stream  # noqa: E402
 
@@ -219,6 +219,36 @@ class Case:
         self.sent[beats[-1].edge] = codeword
         return beats[-1].edge
 
+    def steered_codeword(self, first_edge, error, photons=4, lost=(), info=None):
+        """A codeword with dark idle slots whose timing error over its pulses is exactly `error`.
+
+        Every pulse slot carries at least `photons` photons, split so that early minus late shares the error out
+        evenly. The coded bits in lost are pulses sent dark, which add nothing to the error whether the decoder
+        finds them or not. Returns the edge of the tlast beat.
+        """
+        if info is None:
+            info = self.rng.integers(0, 2, 512, dtype=np.uint8)
+        codeword = encode(info)
+        received = codeword.copy()
+        if not all(codeword[bit] for bit in lost):
+            raise ValueError("a lost bit must be a pulse")
+        received[list(lost)] = 0
+        pulses = np.flatnonzero(received)
+        share, extra = divmod(error, len(pulses))
+        slot_bytes = np.zeros(1536, dtype=np.int64)
+        for index, slot in enumerate(pulses):
+            difference = share + int(index < extra)
+            total = max(photons, abs(difference))
+            total += (total - difference) % 2
+            if total > 15:
+                raise ValueError("an error of %d needs more than 15 photons a slot" % error)
+            slot_bytes[slot] = ((total + difference) // 2) << 4 | (total - difference) // 2
+        beats = [Beat(first_edge + SPACING * index, int(value), 0, int(index == 1535))
+                 for index, value in enumerate(slot_bytes)]
+        self.beats += beats
+        self.sent[beats[-1].edge] = codeword
+        return beats[-1].edge
+
     def loop_codeword(self, first_edge, signal, background):
         """Photon counts of one codeword for the closed loop, which the testbench's front end splits.
 
@@ -333,7 +363,8 @@ class Case:
             rows.append({"edge": record.accept_edge, "decoded": status & 1, "iterations": (status >> 1) & 31,
                          "rounds": (status >> 6) & 3, "bound": (status >> 8) & 1, "dropped": (status >> 9) & 1,
                          "overrun": (status >> 10) & 1, "config_error": (status >> 11) & 1,
-                         "no_pulse": (status >> 12) & 1, "sequence": status >> 16, "correction": record.correction,
+                         "no_pulse": (status >> 12) & 1, "phase_limit": (status >> 13) & 1,
+                         "sequence": status >> 16, "correction": record.correction,
                          "errors": int((record.result.decisions != self.sent[record.accept_edge]).sum()),
                          "words": record.words_sent})
         return rows
@@ -1038,6 +1069,281 @@ def timing_loop():
     return case
 
 
+class LoopFilter:
+    """The timing loop's filter as the stream model runs it, to plan the errors of steered codewords."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.integrator = 0
+        self.kp_shift = 4
+        self.ki_shift = 6
+
+    def gains(self, kp_shift, ki_shift):
+        self.kp_shift = kp_shift
+        self.ki_shift = ki_shift
+        return dict(kp_shift=kp_shift, ki_shift=ki_shift)
+
+    def error_for_sum(self, total):
+        """An error whose update gives exactly this sum before the clamp, the one nearest to it."""
+        guess = (total - asr(self.integrator, 4)) << self.kp_shift
+        for distance in range(64 << self.kp_shift):
+            for error in (guess - distance, guess + distance):
+                if self.sum_of(error) == total:
+                    return error
+        raise ValueError("no error gives a sum of %d" % total)
+
+    def sum_of(self, error):
+        integrator = saturate(self.integrator + asr(error, self.ki_shift), 16)
+        return asr(error, self.kp_shift) + asr(integrator, 4)
+
+    def update(self, error):
+        """Takes the update; returns (correction, phase_limit)."""
+        self.integrator, correction, limited = timing_step(self.integrator, error, self.kp_shift, self.ki_shift)
+        return correction, int(limited)
+
+
+def steered_run(case, edge, loop, errors, **options):
+    """Back-to-back steered codewords from `edge`; returns their tlast edges and the flags the filter expects."""
+    ends = []
+    flags = []
+    for error in errors:
+        ends.append(case.steered_codeword(edge, error, **options))
+        flags.append(loop.update(error)[1])
+        edge = ends[-1] + SPACING
+    return ends, flags
+
+
+def check_limits(case, rows, flags):
+    check([row["phase_limit"] for row in rows] == flags, case,
+          "phase_limit %s, planned %s" % ([row["phase_limit"] for row in rows], flags))
+    check(all(row["errors"] == 0 or row["decoded"] == 0 for row in rows), case, "a steered codeword decoded wrong")
+
+
+def limit_ends():
+    """The loop filter's sum driven past the clamp at both ends, and back, with raw and zero gains."""
+    case = Case("limit_ends", 1313, "phase_limit with the loop filter's sum far past either end of the clamp, the "
+                "integrator driven to its negative bound, then sums that come back inside")
+    loop = LoopFilter()
+
+    # raw gains: the whole error in both terms, so the sum leaves the range at either end with the integrator
+    # of either sign behind it
+    edge = case.packet(FIRST_BEAT, **loop.gains(0, 0)) + SPACING
+    errors = [9000, 9000, -3000, 0, -10000, -10000, -10000, -10000, -10000]
+    ends, flags = steered_run(case, edge, loop, errors)
+    check(loop.integrator == -32767, case, "the integrator must reach its negative bound")
+
+    # At the bound with no proportional gain, an error of -100 still adds -1 and passes the clamp, while +100
+    # leaves the sum at -2048 exactly, which is sent unchanged.
+    for fields, error in ((loop.gains(15, 0), -100), (loop.gains(15, 15), 100)):
+        case.packet(ends[-1] + 1, spacing=1, **fields)
+        more, flag = steered_run(case, ends[-1] + SPACING, loop, [error])
+        ends += more
+        flags += flag
+
+    # a moderate gain walks the sum back up through the range and out of the top
+    case.packet(ends[-1] + 1, spacing=1, **loop.gains(2, 0))
+    more, flag = steered_run(case, ends[-1] + SPACING, loop, [9000, 10000, 10000])
+    ends += more
+    flags += flag
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "every codeword must be decoded")
+    check(flags == [1, 1, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 1], case, "planned flags %s" % flags)
+    check_limits(case, rows, flags)
+    check([row["correction"] for row in rows[9:11]] == [-2048, -2048], case,
+          "both corrections at the negative bound must be -2048")
+    return case
+
+
+def limit_edges():
+    """Sums one inside and one outside each end of the clamp, and the integrator's own bound without the flag."""
+    case = Case("limit_edges", 1414, "phase_limit at sums of 2047, 2048, -2048 and -2049 and further out, then the "
+                "integrator at its positive bound with the sum at 2047 and at 2048")
+    loop = LoopFilter()
+
+    # no proportional shift and no integral gain to speak of, so the sum is the error itself
+    edge = case.packet(FIRST_BEAT, **loop.gains(0, 15)) + SPACING
+    totals = [2047, 2048, -2048, -2049, 2046, -2047, 4095, 4096, -4096, -4097, 8192, -8193, 0]
+    errors = []
+    ends = []
+    flags = []
+    for total in totals:
+        errors.append(loop.error_for_sum(total))
+        ends.append(case.steered_codeword(edge, errors[-1]))
+        flags.append(loop.update(errors[-1])[1])
+        edge = ends[-1] + SPACING
+
+    # The integrator alone reaches its bound of 32767, whose part of the sum is 2047, so the correction is 2047
+    # with the flag clear. An error of 1 then makes the sum 2048.
+    case.packet(ends[-1] + 1, spacing=1, **loop.gains(15, 0))
+    more, flag = steered_run(case, ends[-1] + SPACING, loop, [10000] * 4 + [200])
+    ends += more
+    flags += flag
+    check(loop.integrator == 32767, case, "the integrator must reach its positive bound")
+    case.packet(ends[-1] + 1, spacing=1, **loop.gains(0, 15))
+    more, flag = steered_run(case, ends[-1] + SPACING, loop, [1, 0])
+    ends += more
+    flags += flag
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "every codeword must be decoded")
+    check(flags == [0, 1, 0, 1, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 1, 0], case, "planned flags %s" % flags)
+    check([record.result.timing_error for record in case.result.codewords] == errors + [10000] * 4 + [200, 1, 0],
+          case, "the steered errors must be the decoder's")
+    corrections = [clamp(total, -2048, 2047) for total in totals]
+    check([row["correction"] for row in rows[:len(totals)]] == corrections, case, "corrections must be the sums held")
+    check([row["correction"] for row in rows[len(totals) + 3:]] == [2047] * 4, case,
+          "the bound integrator must give 2047 with the flag and without it")
+    check_limits(case, rows, flags)
+    return case
+
+
+def limit_stop():
+    """The clamp's flag of codewords that stop early and of codewords that run to their caps."""
+    case = Case("limit_stop", 1515, "phase_limit of codewords that stop after one iteration or after several, "
+                "and of codewords with a lost pulse that run to caps of 3 and 18, 1 and 1, and 2 and 5")
+    loop = LoopFilter()
+    edge = case.packet(FIRST_BEAT, **loop.gains(0, 15)) + SPACING
+
+    # A pulse sent dark in the last parity column has one check, which it outweighs, so the decoder never
+    # stops. Fourteen photons a pulse hold its channel LLR at the top of the table.
+    def lost_pulse(edge, error):
+        while True:
+            info = case.rng.integers(0, 2, 512, dtype=np.uint8)
+            codeword = encode(info)
+            column = np.flatnonzero(codeword[32 * 47:])
+            if len(column):
+                break
+        end = case.steered_codeword(edge, error, photons=14, lost=[32 * 47 + int(column[0])], info=info)
+        return end, loop.update(error)[1]
+
+    def early(edge, error, **options):
+        end = case.steered_codeword(edge, error, **options)
+        return end, loop.update(error)[1]
+
+    # twenty pulses sent dark in the information columns, which the checks find again in a few iterations
+    def repaired(edge, error):
+        info = case.rng.integers(0, 2, 512, dtype=np.uint8)
+        lost = case.rng.choice(np.flatnonzero(encode(info)[:512]), 20, replace=False)
+        return early(edge, error, lost=[int(bit) for bit in lost], info=info)
+
+    plan = [(early, 5000), (lost_pulse, 1000), (lost_pulse, -5000), (early, -1000), (repaired, 3000),
+            (repaired, 500)]
+    ends = []
+    flags = []
+    for builder, error in plan:
+        end, flag = builder(edge, error)
+        ends.append(end)
+        flags.append(flag)
+        edge = end + SPACING
+
+    # caps of one round and one iteration, then two rounds and five, with the flag set and clear under each
+    for rounds, iterations in (1, 1), (2, 5):
+        case.packet(ends[-1] + 1, spacing=1, rounds=rounds, iterations=iterations, **loop.gains(0, 15))
+        edge = ends[-1] + SPACING
+        for builder, error in (lost_pulse, 3000), (early, -800), (lost_pulse, -3000):
+            end, flag = builder(edge, error)
+            ends.append(end)
+            flags.append(flag)
+            edge = end + SPACING
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "every codeword must be decoded")
+    check(flags == [1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 1], case, "planned flags %s" % flags)
+    check_limits(case, rows, flags)
+    shapes = [(row["decoded"], row["rounds"], row["iterations"]) for row in rows]
+    check(shapes[0] == (1, 1, 1) and shapes[3] == (1, 1, 1), case, "the clean codewords must stop at once")
+    check(shapes[1] == (0, 3, 18) and shapes[2] == (0, 3, 18), case, "the lost pulses must run to the caps")
+    check(all(shape[0] == 1 and shape[2] > 1 for shape in shapes[4:6]), case,
+          "the dark information pulses must take more than one iteration: %s" % shapes[4:6])
+    check(shapes[6] == (0, 1, 1) and shapes[8] == (0, 1, 1) and shapes[9] == (0, 2, 5) and shapes[11] == (0, 2, 5),
+          case, "the lost pulses must run to the caps of each packet: %s" % shapes[6:])
+    return case
+
+
+def limit_reset():
+    """Resets between the update that sets the flag and the status word that would carry it."""
+    case = Case("limit_reset", 1616, "phase_limit set, then a reset in the output words, at the status word's edge, "
+                "between the timing pass and the first word, and one edge after the status word")
+    loop = LoopFilter()
+
+    # Each clamped codeword meets a reset `cut` edges after its first word, and the codeword after the reset
+    # stays inside the range, so its flag must be clear. Only the reset one edge after the status word lets a
+    # flag out.
+    cuts = [(6, 5000), (16, -5000), (-2, 5000), (17, -5000)]
+    clamped = []
+    inside = []
+    edge = case.packet(FIRST_BEAT, **loop.gains(0, 15)) + SPACING
+    for index, (cut, error) in enumerate(cuts):
+        if index:
+            inside.append(case.steered_codeword(edge, -error // 8))
+            check(loop.update(-error // 8)[1] == 0, case, "the codeword after a reset must stay inside")
+            edge = inside[-1] + SPACING
+        clamped.append(case.steered_codeword(edge, error))
+        check(loop.update(error)[1] == 1, case, "a reset must meet a clamped codeword")
+        start = clamped[-1] + LATENCY + cut
+        release = start + 4
+        case.reset(start, release)
+        loop.reset()
+        edge = release + FIRST_BEAT - RELEASE
+        if index < len(cuts) - 1:
+            edge = case.packet(edge, **loop.gains(0, 15)) + SPACING
+
+    # the default gains after the last reset, with no packet
+    inside.append(case.steered_codeword(edge, 800))
+    check(loop.update(800)[1] == 0, case, "the last codeword must stay inside")
+    case.run()
+
+    rows = case.decoded()
+    words = {row["edge"]: row["words"] for row in rows}
+    check([words.get(end, 0) for end in clamped] == [6, 16, 0, 17], case,
+          "the resets must cut the clamped codewords at their planned words")
+    sent = [row for row in rows if row["words"] == 17]
+    check([row["edge"] for row in sent] == sorted(inside + clamped[3:]), case, "unexpected codewords sent whole")
+    check([row["phase_limit"] for row in sent] == [0, 0, 0, 1, 0], case,
+          "flags sent %s" % [row["phase_limit"] for row in sent])
+    check(all(row["errors"] == 0 for row in rows), case, "a steered codeword decoded wrong")
+    check(case.result.clears[1:] == [end + LATENCY + cut for end, (cut, _) in zip(clamped, cuts)], case,
+          "the resets must come where planned")
+    return case
+
+
+def limit_back_to_back():
+    """Back-to-back codewords at the full input rate whose flags change from one to the next, gains in the gaps."""
+    case = Case("limit_back_to_back", 1717, "back-to-back codewords whose flag is set and clear in turn, at both "
+                "ends of the clamp, with packets changing the loop gains in the seven-edge gaps")
+    loop = LoopFilter()
+
+    # (gains to set in the gap before the codeword, or None, and its error)
+    plan = [(None, 3000), ((0, 15), 6000), (None, -6000), ((1, 2), 4000), (None, 3900), (None, -2000),
+            ((0, 15), -2100), (None, -2200), (None, 2000), ((2, 1), 9000), (None, -10000)]
+    ends = []
+    flags = []
+    edge = FIRST_BEAT
+    for gains, error in plan:
+        if gains is not None and ends:
+            last = case.packet(ends[-1] + 1, spacing=1, **loop.gains(*gains))
+            check(last == ends[-1] + 7, case, "a packet must fill the gap exactly")
+        ends.append(case.steered_codeword(edge, error))
+        flags.append(loop.update(error)[1])
+        edge = ends[-1] + SPACING
+    case.run()
+
+    rows = case.decoded()
+    check([row["edge"] for row in rows] == ends, case, "every codeword must be decoded")
+    check(all(b - a == CODEWORD_CYCLES for a, b in zip(ends, ends[1:])), case, "not back-to-back")
+    check(all(row["dropped"] + row["overrun"] + row["config_error"] == 0 for row in rows), case,
+          "a packet in the gap must raise no flag")
+    check(flags == [0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 1], case, "planned flags %s" % flags)
+    check_limits(case, rows, flags)
+    return case
+
+
 def residuals(case):
     """Largest |displacement - offset| over the slots of each codeword of a closed-loop run."""
     largest = []
@@ -1108,13 +1414,15 @@ def settling(count):
 
 
 RUNS = [workload, caps, background, reset_slot, reset_packet, malformed_codeword, malformed_packet, bist,
-        extremes, rounds, full_rate_packets, timing_loop]
+        extremes, rounds, full_rate_packets, timing_loop, limit_ends, limit_edges, limit_stop, limit_reset,
+        limit_back_to_back]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", nargs="*", help="names of the runs to build")
-    parser.add_argument("--check", action="store_true", help="compare with the files in tests/cases/, write nothing")
+    parser.add_argument("--check", action="store_true", help="compare with the files in the folder, write nothing")
+    parser.add_argument("--out", default=CASES, help="folder of the case files (default tests/cases/)")
     parser.add_argument("--settling", type=int, metavar="COUNT",
                         help="measure the closed loop's settling over COUNT seeds instead, write nothing")
     arguments = parser.parse_args()
@@ -1123,13 +1431,13 @@ def main():
         sys.exit(1 if settling(arguments.settling) else 0)
 
     stale = []
-    os.makedirs(CASES, exist_ok=True)
+    os.makedirs(arguments.out, exist_ok=True)
     for builder in RUNS:
         if arguments.only and builder.__name__ not in arguments.only:
             continue
         case = builder()
         for name, text in case.files().items():
-            path = os.path.join(CASES, name)
+            path = os.path.join(arguments.out, name)
             if arguments.check:
                 if not os.path.exists(path) or open(path).read() != text:
                     stale.append(name)
@@ -1140,14 +1448,15 @@ def main():
         print("%-20s %6d edges" % (case.name, case.end_edge()))
         for row in case.decoded():
             print("    tlast %6d  rounds %d  iterations %2d  decoded %d  bound %d  flags %d%d%d  no_pulse %d  seq %d  "
-                  "corr %5d  errors %d" % (row["edge"], row["rounds"], row["iterations"], row["decoded"], row["bound"],
-                                          row["dropped"], row["overrun"], row["config_error"], row["no_pulse"],
-                                          row["sequence"], row["correction"], row["errors"]))
+                  "corr %5d  limit %d  errors %d" % (row["edge"], row["rounds"], row["iterations"], row["decoded"],
+                                                     row["bound"], row["dropped"], row["overrun"], row["config_error"],
+                                                     row["no_pulse"], row["sequence"], row["correction"],
+                                                     row["phase_limit"], row["errors"]))
         if case.loop_slots:
             print("    largest residual by codeword: %s" % " ".join(str(value) for value in residuals(case)))
 
     if stale:
-        print("stale or missing in tests/cases/: %s" % " ".join(stale))
+        print("stale or missing in %s: %s" % (arguments.out, " ".join(stale)))
         sys.exit(1)
 
 
