@@ -32,16 +32,6 @@ $(error GRADE is 120 or 140, not $(GRADE))
 endif
 export GRADE CLOCK_PERIOD
 
-# An ECO's layout judged in its own folder (BUILD=build/eco ECO_LAYOUT=1, see eco-scripts). No stage or synthesis
-# runs there, because the final database is the ECO's and the base's stages stay in the base's folder.
-ECO_LAYOUT ?=
-ifeq ($(ECO_LAYOUT),1)
-CONFIG := $(CONFIG)_eco
-# make crosstalk finds no noise victim on either grade's ECO layout, whose spacing step routed the runs near their
-# curves again. The 120 MHz ECO's scan-shift recovery bound under doubled coupling stands at -0.001 ns, the clock's
-# mean arrival that anchors rst_n being 8 ps later than in release 1.4 (tb/pending, crosstalk).
-CROSSTALK_OPEN := $(if $(filter 120,$(GRADE)),setup-shift)
-endif
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -69,7 +59,6 @@ endef
 .PHONY: all synth floorplan place clock_tree global_route route fill eco_round metal_fill final gds clock_report timing picture layout_picture check clean FORCE
 all: timing check
 
-ifneq ($(ECO_LAYOUT),1)
 # Synthesis
 $(STAMPS)/synth.in: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -127,10 +116,9 @@ $(BUILD)/reports/junction_nets.txt: $(STAMPS)/10_fill.in flow/junction_nets.py |
 	@echo "junction_nets: $$(wc -l < $@) nets to route again"
 $(STAMPS)/11_metal_fill.in: | $(BUILD)/11_eco.odb
 $(STAMPS)/12_final.in: | $(BUILD)/11_metal_fill.odb
-else
-$(BUILD)/12_final.odb: $(FINAL)/$(DESIGN).odb
-	ln -sf final/$(DESIGN).odb $@
-endif
+
+# The final stage writes these beside its database
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/6_placed.odb
@@ -242,18 +230,12 @@ SIGNOFF_SCRIPTS ?= footprint spares ties check clock_report xprop scan-final shi
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-# The ECO of release 1.5 on each grade's new layout, signed off after the base with SIGNOFF_ECO=1 (the default)
-SIGNOFF_ECO ?= 1
-SIGNOFF_ECO_GRADES := $(if $(filter 1,$(SIGNOFF_ECO)),$(SIGNOFF_GRADES))
 
 .PHONY: signoff signoff-run signoff-scripts
 signoff:
 	@for grade in $(SIGNOFF_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade clean || exit 1; done
 	@for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade gds layout_picture views || exit 1; \
-	done
-	@for grade in $(SIGNOFF_ECO_GRADES); do \
-		$(MAKE) --no-print-directory GRADE=$$grade eco-grade eco-views || exit 1; \
 	done
 	@failed=""; \
 	if [ -n "$(findstring --record,$(SIGNOFF_FLAGS))" ]; then \
@@ -267,27 +249,13 @@ signoff:
 		done; \
 		for run in $$runs; do wait $${run#*:} || failed="$$failed sign-off-$${run%%:*}"; done; \
 	fi; \
-	if [ -n "$(findstring --record,$(SIGNOFF_FLAGS))" ]; then \
-		for grade in $(SIGNOFF_ECO_GRADES); do \
-			$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-run || failed="$$failed eco-sign-off-$$grade"; \
-		done; \
-	else \
-		runs=""; \
-		for grade in $(SIGNOFF_ECO_GRADES); do \
-			$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-run & runs="$$runs $$grade:$$!"; \
-		done; \
-		for run in $$runs; do wait $${run#*:} || failed="$$failed eco-sign-off-$${run%%:*}"; done; \
-	fi; \
 	for grade in $(SIGNOFF_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade signoff-scripts || failed="$$failed scripts-$$grade"; \
 	done; \
-	for grade in $(SIGNOFF_ECO_GRADES); do \
-		$(MAKE) --no-print-directory GRADE=$$grade eco-signoff-scripts || failed="$$failed eco-scripts-$$grade"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	if [ -s tb/pending ]; then \
-		echo "signoff: nothing failed for grades $(SIGNOFF_GRADES) (ECO: $(or $(SIGNOFF_ECO_GRADES),none)) but the open items of tb/pending:"; cat tb/pending; \
-	else echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES) (ECO: $(or $(SIGNOFF_ECO_GRADES),none))"; fi
+		echo "signoff: nothing failed for grades $(SIGNOFF_GRADES) but the open items of tb/pending:"; cat tb/pending; \
+	else echo "signoff: the sign-off command and every project check passed for grades $(SIGNOFF_GRADES)"; fi
 
 # One grade's sign-off run, its output kept in the grade's logs
 signoff-run:
@@ -382,7 +350,6 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/steps.txt
 	@$(call ci_step,model,$(MAKE) --no-print-directory ci-model)
-	@$(call ci_step,eco bench,$(MAKE) --no-print-directory ci-eco)
 	@{ $(call ci_step,function,$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.out 2>&1); } & function=$$!; \
 	flow=0; \
 	{ $(call ci_step,place,$(MAKE) --no-print-directory place) && \
@@ -393,8 +360,7 @@ ci:
 	  $(call ci_step,spares,$(MAKE) --no-print-directory spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,ties,$(MAKE) --no-print-directory ties TIE_STAGE=6_placed || test -f build/reports/ties.open) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
-	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop) && \
-	  $(call ci_step,base def,$(MAKE) --no-print-directory base-def-check); } || flow=1; \
+	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
 	  $(call ci_step,grade-140 equiv,$(MAKE) --no-print-directory GRADE=140 equiv) && \
 	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
@@ -402,8 +368,7 @@ ci:
 	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 spares,$(MAKE) --no-print-directory GRADE=140 spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 ties,$(MAKE) --no-print-directory GRADE=140 ties TIE_STAGE=6_placed || test -f build/grade_140/reports/ties.open) && \
-	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim) && \
-	  $(call ci_step,grade-140 base def,$(MAKE) --no-print-directory GRADE=140 base-def-check); } || flow=1; \
+	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
 	echo "ci: steps"; cat $(CI_LOGS)/steps.txt; \
@@ -686,267 +651,3 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
-
-# Functional ECO: status word bit 13, phase_limit
-# The ECO's RTL, model, case generator and bench are the released files with the patches under eco/ applied,
-# copied to build/eco_source, so the released files stay as they are and the base rebuilds from them. The
-# patched model's cases are committed in eco/tests/cases beside the generator's patch. The released bench's
-# twelve runs are all the sign-off bench takes, so each new case runs after a released one in the same run.
-ECO_SOURCE := build/eco_source
-ECO_RTL_PATCHES ?= $(sort $(wildcard eco/rtl/*.patch))
-ECO_PATCHES := $(sort $(wildcard eco/model/*.patch eco/tests/*.patch eco/tb/*.patch) $(ECO_RTL_PATCHES))
-ECO_BENCH ?= bash tools/eco_bench.sh
-ECO_BENCH_OUT := $(BUILD)/eco_bench
-ECO_NEW_CASES := limit_ends limit_edges limit_stop limit_reset limit_back_to_back
-# released cases whose expected words the flag changes
-ECO_CHANGED_CASES := extremes
-ECO_BASE_NETLIST ?= $(FINAL)/$(DESIGN).v
-ECO_SINGLE_RUNS = $(shell sed -n 's/.*"+test=\([a-z_]*\).*/\1/p' design.json) $(ECO_NEW_CASES)
-
-# The copies are made again when a patch or a released source changes, or a patch is added or taken away.
-build/eco_source.in: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py tb/ambleside_fec_tb.sv \
-		design.json design_140.json scripts/eco_design.py FORCE
-	$(stamp)
-$(ECO_SOURCE)/stamp: build/eco_source.in
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/tb
-	cp -r model rtl $(ECO_SOURCE)/
-	cp tests/gen_cases.py $(ECO_SOURCE)/tests/
-	cp tb/ambleside_fec_tb.sv $(ECO_SOURCE)/tb/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) design.json $(ECO_SOURCE)/design.json
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) design_140.json $(ECO_SOURCE)/design_140.json
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) --rtl base design.json $(ECO_SOURCE)/design_base.json
-	touch $@
-
-.PHONY: eco-source eco-model eco-cases eco-cases-check eco-bench eco-bench-base eco-bench-netlist
-eco-source: $(ECO_SOURCE)/stamp
-
-eco-model: $(ECO_SOURCE)/stamp
-	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
-
-eco-cases: $(ECO_SOURCE)/stamp
-	python3 $(ECO_SOURCE)/tests/gen_cases.py --out eco/tests/cases
-
-eco-cases-check: $(ECO_SOURCE)/stamp
-	python3 $(ECO_SOURCE)/tests/gen_cases.py --check --out eco/tests/cases
-
-# The sign-off's runs on the patched RTL, every one to pass
-eco-bench: $(ECO_SOURCE)/stamp
-	@test -n "$(ECO_RTL_PATCHES)" || { echo "eco-bench: no RTL patch under eco/rtl"; exit 1; }
-	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/patched \
-		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
-		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-
-# eco_expect_failures WORK, SOURCES, NAME: every case alone on a base design, which must fail exactly the new and
-# the changed cases, each on phase_limit, and pass the rest
-define eco_expect_failures
-	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(1) "$(ECO_SINGLE_RUNS)" $(ECO_SOURCE)/tb/ambleside_fec_tb.sv \
-		$(2) || status=$$?; \
-	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "eco: some run on $(3) gave no verdict"; exit 1; fi; \
-	wrong=""; while read -r result name rest; do \
-		name=$${name%:}; want=PASS; \
-		case " $(ECO_NEW_CASES) $(ECO_CHANGED_CASES) " in *" $$name "*) want=FAIL;; esac; \
-		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
-		elif [ $$want = FAIL ] && ! echo "$$rest" | grep -q 'phase_limit 0, expected 1'; then wrong="$$wrong $$name"; fi; \
-	done < $(1)/results.txt; \
-	if [ -n "$$wrong" ]; then echo "eco: unexpected results on $(3) for:$$wrong"; exit 1; fi; \
-	echo "eco: on $(3) exactly the new and changed cases fail, on phase_limit: $(ECO_NEW_CASES) $(ECO_CHANGED_CASES)"
-endef
-
-eco-bench-base: $(ECO_SOURCE)/stamp
-	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_rtl,$(RTL_FILES),the released RTL)
-
-eco-bench-netlist: $(ECO_SOURCE)/stamp
-	$(call eco_expect_failures,$(ECO_BENCH_OUT)/base_netlist,$(ECO_BASE_NETLIST),the netlist $(ECO_BASE_NETLIST))
-
-# The patched bench on the ECO's final netlist, every run to pass
-.PHONY: eco-bench-layout
-eco-bench-layout: $(ECO_SOURCE)/stamp $(BUILD)/eco/final/$(DESIGN).odb
-	PERIOD_NS=$(CLOCK_PERIOD) $(ECO_BENCH) $(ECO_BENCH_OUT)/eco_netlist \
-		"$$(python3 scripts/eco_design.py --source $(ECO_SOURCE) --runs design.json)" \
-		$(ECO_SOURCE)/tb/ambleside_fec_tb.sv $(ECO)/final/$(DESIGN).v
-
-# In CI: the patched model and its cases, the new cases failing on the released RTL, and the bench on the patched
-# RTL, which fails while eco/rtl holds no patch
-.PHONY: ci-eco
-ci-eco:
-	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-cases-check > $(BUILD)/logs/eco_cases.log || { tail -5 $(BUILD)/logs/eco_cases.log; exit 1; }
-	$(MAKE) --no-print-directory eco-bench-base
-	$(MAKE) --no-print-directory eco-bench
-
-# ECO layout, metal-only through the spare cells
-# The patched RTL copy is synthesized for the equivalence checks. The ECO stage then edits the final database of
-# the base, which ECO_BASE_120 and ECO_BASE_140 name (each grade's own build folder unless given), so the same
-# committed files rerun on another base unchanged. make eco builds both grades and checks their masks.
-ECO := $(BUILD)/eco
-ECO_BASE_120 ?= build
-ECO_BASE_140 ?= build/grade_140
-ECO_BASE := $(if $(filter 140,$(GRADE)),$(ECO_BASE_140),$(ECO_BASE_120))
-ECO_CONFIG := signoff/$(CONFIG)_eco.toml
-ECO_GRADES ?= 120 140
-# Trunk drivers' tapers at the trunk's width in the spacing step (1), or left (0)
-ECO_CLOCK_TAPERS ?= 1
-# Layers whose density windows under 25.3% are filled again more densely after the spacing step. Only Metal2 came
-# near the minimum on either grade's layouts of releases 1.4 to 1.6; make eco-density judges every metal.
-ECO_MEND_LAYERS := Metal2
-
-.PHONY: eco eco-grade eco-synth eco-stage eco-signoff
-eco:
-	@for grade in $(ECO_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade eco-grade || exit 1; done
-
-eco-grade: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds
-	@$(MAKE) --no-print-directory eco-nets
-	@$(MAKE) --no-print-directory eco-masks
-	@$(MAKE) --no-print-directory eco-density
-
-# The change's checks of the sign-off command on the ECO layout, in a folder of their own
-ECO_CHECKS ?= frozen,equiv,rtl
-ECO_OUT ?= $(BUILD)/signoff/eco_checks
-eco-signoff:
-	@mkdir -p $(dir $(ECO_OUT))
-	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(THREADS) \
-		--out $(ECO_OUT) > $(ECO_OUT).log 2>&1; status=$$?; cat $(ECO_OUT).log; exit $$status
-
-# The ECO's full sign-off: views of the ECO layout, the sign-off command on its configuration, then the
-# project's checks, those of the layout alone run in the ECO's folder (ECO_LAYOUT=1) and those that compare it
-# with the base run here
-ECO_SCRIPTS ?= footprint ties clock_report crosstalk em
-ECO_BASE_SCRIPTS ?= eco-spares eco-nets eco-masks eco-masks-fault eco-masks-layers eco-density
-ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ECO_LAYOUT=1
-
-.PHONY: eco-views eco-signoff-run eco-signoff-scripts
-eco-views: $(ECO)/final/$(DESIGN).gds
-	$(ECO_LAYOUT_MAKE) views
-
-eco-signoff-run:
-	@mkdir -p $(ECO)/logs
-	@status=0; signoff run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		> $(ECO)/logs/signoff.log 2>&1 || status=$$?; \
-	sed 's/^/$(CONFIG)_eco: /' $(ECO)/logs/signoff.log; \
-	exit $$status
-
-eco-signoff-scripts:
-	@failed=""; \
-	$(ECO_LAYOUT_MAKE) SIGNOFF_SCRIPTS="$(ECO_SCRIPTS)" signoff-scripts || failed="$$failed layout"; \
-	for script in $(ECO_BASE_SCRIPTS); do $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: $(CONFIG)_eco failed:$$failed"; exit 1; fi; \
-	echo "signoff: no project check of the ECO failed for $(CONFIG)_eco (open ones are named above)"
-
-
-$(ECO)/synth/$(DESIGN).v: $(ECO_SOURCE)/stamp tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
-	@mkdir -p $(ECO)/synth $(BUILD)/logs
-	$(SYNTH) tools/synth.tcl $(ECO)/synth constraints/flow.sdc $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
-		> $(BUILD)/logs/eco_synth.log 2>&1 || { tail -20 $(BUILD)/logs/eco_synth.log; exit 1; }
-	@grep -h -E '^(cells|registers|area|worst|total)' $(ECO)/synth/results.rpt
-eco-synth: $(ECO)/synth/$(DESIGN).v
-
-# The ECO stage on the base's final database: nets of the base found by function, then the change
-# A base in this checkout's build folder is made first. The final stage writes these files beside its database.
-ifneq ($(ECO_LAYOUT),1)
-$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
-endif
-$(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
-		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/metal_mend.tcl eco/stage/metal_windows.py \
-		eco/stage/fill_rules.py signoff/phase_limit_def.sha256 flow/gds_merge.py $(ECO_ROUTE) flow/clock_rule.tcl \
-		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) $(STAMPS)/eco_tapers.var \
-		FORCE | eco-base-check
-	$(stamp)
-$(STAMPS)/eco_tapers.var: FORCE
-	@mkdir -p $(STAMPS)
-	@echo "ECO_CLOCK_TAPERS=$(ECO_CLOCK_TAPERS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# The base must be the release's own layout: its final DEF, and its GDS where the hash file lists one, must
-# match the released hashes, whichever folder ECO_BASE names
-.PHONY: eco-base-check
-eco-base-check:
-	@status=0; for kind in def gds; do \
-		file=$(ECO_BASE)/final/$(DESIGN).$$kind; \
-		released=$$(awk -v name=$(FINAL)/$(DESIGN).$$kind '$$2 == name { print $$1 }' $(BASE_DEF_HASHES)); \
-		if [ -z "$$released" ]; then \
-			if [ $$kind = def ]; then echo "eco-base-check: $(BASE_DEF_HASHES) has no hash for $(FINAL)/$(DESIGN).def"; status=1; fi; \
-			continue; \
-		fi; \
-		if [ ! -f $$file ]; then echo "eco-base-check: FAIL, $$file is missing"; status=1; continue; fi; \
-		actual=$$(sha256sum $$file | cut -d' ' -f1); \
-		if [ "$$actual" = "$$released" ]; then echo "eco-base-check: $$file is the released $$released"; \
-		else echo "eco-base-check: FAIL, $$file has $$actual, the release has $$released"; status=1; fi; \
-	done; exit $$status
-
-$(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
-	@mkdir -p $(ECO)/final $(BUILD)/logs
-	python3 eco/stage/taps.py --liberty $(CELL_LIBERTY) $(ECO_BASE)/final/$(DESIGN).v > $(ECO)/taps.tcl
-	python3 eco/stage/upper_nets.py $(ECO_BASE)/final/$(DESIGN).def > $(ECO)/upper_nets.tcl
-	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/phase_limit.tcl > $(BUILD)/logs/eco_stage.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/eco_stage.log; exit 1; }
-	@cat $(ECO)/reports/eco_cells.txt $(ECO)/reports/timing_eco.txt
-	@grep -E '^[0-9a-f]{64}  $(ECO)/phase_limit/$(DESIGN).def$$' signoff/phase_limit_def.sha256 | sha256sum --check --strict \
-		|| { echo "eco: the phase_limit step no longer gives release 1.5's layout"; exit 1; }
-	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) ECO_CLOCK_TAPERS=$(ECO_CLOCK_TAPERS) $(PNR) eco/stage/noise_spacing.tcl \
-		> $(BUILD)/logs/eco_spacing.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/eco_spacing.log; exit 1; }
-	@grep '^eco:' $(BUILD)/logs/eco_spacing.log; cat $(ECO)/reports/timing_spacing.txt
-	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $(ECO)/spacing.gds $(FLOW_HOME)/platforms/ihp-sg13g2 \
-		> $(BUILD)/logs/eco_spacing_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_spacing_gds.log; exit 1; }
-	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $(ECO)/spacing.gds --layers $(ECO_MEND_LAYERS) \
-		--report $(ECO)/reports/windows_spacing.tsv --low $(ECO)/reports/windows_low.tsv
-	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/metal_mend.tcl > $(BUILD)/logs/eco_mend.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/eco_mend.log; exit 1; }
-	@grep '^metal mend:' $(BUILD)/logs/eco_mend.log
-eco-stage: $(ECO)/final/$(DESIGN).odb
-
-# GDS of the ECO, and its masks against the base's
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-$(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).odb flow/gds_merge.py
-	python3 flow/junction_nets.py --none $(ECO)/final/$(DESIGN).def
-	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $@ $(FLOW_HOME)/platforms/ihp-sg13g2 \
-		> $(BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_gds.log; exit 1; }
-	@tail -1 $(BUILD)/logs/eco_gds.log
-eco-gds: $(ECO)/final/$(DESIGN).gds
-
-.PHONY: eco-gds eco-masks eco-masks-fault eco-masks-layers eco-spares eco-nets eco-density
-# Every 800 um window of Metal1 to Metal5 at 25% coverage or more, drawn metal and fill together, as the kit's
-# density deck judges them (M1Fil.h to M5Fil.h). The deck's chip-wide rules on Activ and TopMetal2 are the chip's.
-eco-density: $(ECO)/final/$(DESIGN).gds
-	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $< --report $(ECO)/reports/windows.tsv --check
-
-# Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
-eco-nets: $(ECO)/final/$(DESIGN).odb
-	python3 eco/stage/net_check.py --report $(ECO)/reports/nets.txt --respaced $(ECO)/final/respaced.txt \
-		--victims $(ECO)/reports/noise_spacing.txt --share $$(sed -n 's/^set noise_victim_share //p' flow/settings.tcl) \
-		$(ECO_BASE)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).def
-
-# Spare modules of the ECO layout against the base's placed layout, with the cells the change took
-eco-spares: $(ECO)/final/$(DESIGN).odb
-	python3 flow/spare_check.py --lef $(CELL_LEF) --liberty $(CELL_LIBERTY) --report $(ECO)/reports/spares.txt \
-		--used $(ECO)/reports/spares_used.txt --placed $(ECO_BASE)/6_placed.def $(ECO)/final/$(DESIGN).def
-
-eco-masks: $(ECO)/final/$(DESIGN).gds $(ECO_BASE)/final/$(DESIGN).gds
-	$(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
-		--report $(ECO)/reports/masks.txt $(ECO_BASE)/final/$(DESIGN).gds $<
-
-# The mask check seen failing on a box added on a front-end layer that the kit's table lists after Metal1
-# (PLDD, isoNWell), and passing on one on Metal2
-MASK_FAULT_LAYERS := PLDD:113/0 isoNWell:257/0
-eco-masks-layers:
-	@mkdir -p $(ECO)/reports/layers; status=0; \
-	for entry in $(MASK_FAULT_LAYERS) Metal2:10/0; do \
-		name=$${entry%%:*}; pair=$(ECO)/reports/layers/$$name; \
-		$(LAYOUT_PYTHON) eco/stage/layer_pair.py --top $(DESIGN) --layer $${entry#*:} $$pair.base.gds $$pair.gds || exit 1; \
-		if $(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --report $$pair.txt \
-			$$pair.base.gds $$pair.gds > /dev/null; then verdict=pass; else verdict=fail; fi; \
-		want=$$([ $$name = Metal2 ] && echo pass || echo fail); \
-		echo "eco-masks-layers: a box on $$name: mask check $$verdict, $$([ $$verdict = $$want ] && echo "as it must" || echo "WRONG, it must $$want")"; \
-		[ $$verdict = $$want ] || status=1; \
-	done; exit $$status
-
-# The mask check seen failing: the ECO's GDS with one cell moved by a site must fail it
-eco-masks-fault: $(ECO)/final/$(DESIGN).gds
-	$(LAYOUT_PYTHON) eco/stage/move_cell.py --top $(DESIGN) $< $(ECO)/reports/moved_cell.gds
-	@if $(LAYOUT_PYTHON) eco/stage/mask_check.py --layers $(KIT_LAYERS) --top $(DESIGN) --threads $(THREADS) \
-		--report $(ECO)/reports/masks_moved_cell.txt $< $(ECO)/reports/moved_cell.gds; then \
-		echo "eco-masks-fault: the mask check passed a GDS with a moved cell"; exit 1; \
-	else echo "eco-masks-fault: the mask check failed the GDS with a moved cell, as it must"; fi
