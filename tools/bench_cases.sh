@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The ECO's testbench on RTL or a netlist, one simulation a run, as tools/eco_bench.sh WORK_DIR RUNS BENCH SOURCES...
+# Testbench runs on RTL or a netlist, one simulation each: tools/bench_cases.sh WORK_DIR RUNS BENCH SOURCES...
 # RUNS is a space-separated list of +test values. Exit 0 when every run passes, 3 when some run ends in
 # BENCH FAIL, 1 when a run gives no verdict. WORK_DIR/results.txt gets one line a run.
 set -euo pipefail
@@ -33,7 +33,7 @@ for file in "$@"; do
 done
 for file in "${sources[@]}" "${models[@]}"; do
     if [[ ! -f $file ]]; then
-        echo "ECO BENCH FAIL: $file is missing"
+        echo "BENCH CASES FAIL: $file is missing"
         exit 1
     fi
 done
