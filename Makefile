@@ -350,6 +350,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/steps.txt
 	@$(call ci_step,model,$(MAKE) --no-print-directory ci-model)
+	@$(call ci_step,release bench,$(MAKE) --no-print-directory ci-release)
 	@{ $(call ci_step,function,$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.out 2>&1); } & function=$$!; \
 	flow=0; \
 	{ $(call ci_step,place,$(MAKE) --no-print-directory place) && \
@@ -651,3 +652,64 @@ em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
+
+# Cases on a released design and on netlists
+# Status bit 13 (phase_limit) entered the sources after release 1.4, so on release 1.4's RTL and netlists the cases
+# that the bit adds or changes must fail, each on phase_limit, and every other case must pass. Each case runs in a
+# simulation of its own, from the bench and cases of this checkout. Release 1.4's RTL comes from git, so CI needs no
+# layout of that release; a release 1.4 netlist is given as NETLIST_FILE. bench-cases and bench-final run the same
+# cases on this checkout's RTL and on the grade's final netlist, where every one must pass.
+RELEASE_COMMIT := afd7b67
+RELEASE_SOURCE := build/release_$(RELEASE_COMMIT)
+BENCH_CASES ?= bash tools/bench_cases.sh
+BENCH_OUT := $(BUILD)/bench_cases
+PHASE_LIMIT_CASES := limit_ends limit_edges limit_stop limit_reset limit_back_to_back extremes
+SINGLE_CASES = $(shell sed -n 's/.*"+test=\([a-z_,]*\)".*/\1/p' design.json | tr ',' ' ')
+NETLIST_FILE ?=
+FINAL_NETLIST ?= $(FINAL)/$(DESIGN).v
+BENCH := tb/ambleside_fec_tb.sv
+
+# bench_cases WORK, SOURCES, NAME, RELEASED: every case alone. With RELEASED set the phase_limit cases must fail, with
+# no mismatch but the missing phase_limit, and the rest pass. Without it every case must pass.
+define bench_cases
+	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(BENCH_CASES) $(1) "$(SINGLE_CASES)" $(BENCH) $(2) || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "bench: some run on $(3) gave no verdict"; exit 1; fi; \
+	wrong=""; while read -r result name rest; do \
+		name=$${name%:}; want=PASS; \
+		if [ -n "$(4)" ]; then case " $(PHASE_LIMIT_CASES) " in *" $$name "*) want=FAIL;; esac; fi; \
+		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
+		elif [ $$want = FAIL ] && grep '^MISMATCH' $(1)/run.$$name.log | grep -qv 'phase_limit 0, expected 1'; then \
+			wrong="$$wrong $$name"; fi; \
+	done < $(1)/results.txt; \
+	count=$$(wc -l < $(1)/results.txt); \
+	if [ $$count -ne $(words $(SINGLE_CASES)) ]; then echo "bench: $$count results on $(3), not $(words $(SINGLE_CASES))"; exit 1; fi; \
+	if [ -n "$$wrong" ]; then echo "bench: unexpected results on $(3) for:$$wrong"; exit 1; fi; \
+	if [ -n "$(4)" ]; then echo "bench: on $(3) exactly the phase_limit cases fail, each on phase_limit: $(PHASE_LIMIT_CASES)"; \
+	else echo "bench: every case passes alone on $(3): $(SINGLE_CASES)"; fi
+endef
+
+.PHONY: release-source bench-release bench-netlist bench-cases bench-final
+release-source:
+	rm -rf $(RELEASE_SOURCE)
+	mkdir -p $(RELEASE_SOURCE)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SOURCE)
+
+bench-release: release-source
+	$(call bench_cases,$(BENCH_OUT)/release_rtl,$(RELEASE_SOURCE)/rtl/*.v,the RTL of $(RELEASE_COMMIT),released)
+
+bench-netlist:
+	@test -n "$(NETLIST_FILE)" || { echo "bench-netlist: give NETLIST_FILE, a final netlist of release 1.4"; exit 1; }
+	$(call bench_cases,$(BENCH_OUT)/release_netlist,$(NETLIST_FILE),the netlist $(NETLIST_FILE),released)
+
+bench-cases:
+	$(call bench_cases,$(BENCH_OUT)/rtl,$(RTL_FILES),this checkout's RTL,)
+
+bench-final: $(FINAL_NETLIST)
+	$(call bench_cases,$(BENCH_OUT)/final,$(FINAL_NETLIST),the final netlist $(FINAL_NETLIST),)
+
+# In CI: the committed cases against the model, then the cases on release 1.4's RTL
+.PHONY: ci-release
+ci-release:
+	@mkdir -p $(BUILD)/logs
+	python3 tests/gen_cases.py --check > $(BUILD)/logs/cases_check.log || { tail -3 $(BUILD)/logs/cases_check.log; exit 1; }
+	$(MAKE) --no-print-directory bench-release
