@@ -35,6 +35,15 @@ SLOTS_PLAIN_FLOP = """    always @(posedge clk) begin
 """
 PULSE_SEEN = "    reg        pulse_seen;\n\n"
 PHASE_RESET = "            phase_corr <= 12'd0;\n"
+LIMIT_LOAD = """            if (filter_output) begin
+                phase_limit <= correction_high | correction_low;
+"""
+LIMIT_EVERY_CYCLE = """            phase_limit <= correction_high | correction_low;
+            if (filter_output) begin
+"""
+LIMIT_HIGH_ONLY = """            if (filter_output) begin
+                phase_limit <= correction_high;
+"""
 
 # Each change is a list of (file, text, replacement), and every text must occur exactly once.
 VARIANTS = {
@@ -62,6 +71,15 @@ VARIANTS = {
     # phase_corr keeps its value through a reset, a change that the reset runs must show
     "phase_corr_unreset": [
         (TRACKER, PHASE_RESET, ""),
+    ],
+    # phase_limit loaded at every edge instead of the filter's output step, as the mutants check inserts
+    # filter_output stuck at 1 in its logic
+    "phase_limit_every_cycle": [
+        (TRACKER, LIMIT_LOAD, LIMIT_EVERY_CYCLE),
+    ],
+    # phase_limit set by the upper clamp alone, a change that the limit cases must show
+    "phase_limit_high_only": [
+        (TRACKER, LIMIT_LOAD, LIMIT_HIGH_ONLY),
     ],
 }
 

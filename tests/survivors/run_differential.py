@@ -17,6 +17,7 @@ from make_variant import make_variant  # noqa: E402
 
 CASES = ["workload", "caps", "background", "reset_slot", "reset_packet", "malformed_codeword", "malformed_packet",
          "bist", "extremes", "rounds", "full_rate_packets", "timing_loop"]
+LIMIT_CASES = ["limit_ends", "limit_edges", "limit_stop", "limit_reset", "limit_back_to_back"]
 
 # Extra resets, placed by the count of cycles with u_timing.slots_valid at 1 in the original. Every timing pass
 # has 192 such cycles, four in every five, and the workload's second pass starts at count 193.
@@ -42,6 +43,8 @@ GROUPS = [
     ("reset", "slots_valid_unreset", 11, "survivor"),
     ("reset", "slots_valid_held", 11, "survivor"),
     ("reset", "phase_corr_unreset", 11, "control"),
+    ("limit", "phase_limit_every_cycle", 11, "survivor"),
+    ("limit", "phase_limit_high_only", 11, "control"),
 ]
 
 
@@ -57,6 +60,8 @@ DECISION_RESET_RUNS = [
 def runs_of(group):
     if group == "decision":
         return DECISION_RESET_RUNS + [(name, name, []) for name in CASES]
+    if group == "limit":
+        return [(name, name, []) for name in CASES + LIMIT_CASES]
     return RESET_RUNS + [(name, name, []) for name in CASES]
 
 
@@ -84,7 +89,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder for the copies and logs")
     parser.add_argument("--simulate", default="bash tools/differential.sh",
                         help="command that runs one differential simulation")
-    parser.add_argument("--group", choices=["decision", "reset"], action="append")
+    parser.add_argument("--group", choices=["decision", "reset", "limit"], action="append")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
     args = parser.parse_args()
     groups = [entry for entry in GROUPS if not args.group or entry[0] in args.group]
@@ -143,7 +148,7 @@ def main():
         runs = differing.get(label, [])
         if role == "survivor" and runs:
             failures.append("%s changes an output in %s" % (label, ", ".join(run for run, _ in runs)))
-        if role == "control" and group == "decision" and not runs:
+        if role == "control" and group in ("decision", "limit") and not runs:
             failures.append("control %s changed no output, so the comparison shows nothing" % label)
         if role == "control" and group == "reset" and not any(after for _, after in runs):
             failures.append("control %s changed no output after an extra reset" % label)
