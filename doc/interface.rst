@@ -252,9 +252,10 @@ before the edge of a codeword's first output word (n + 12,160) shows in that cod
 sampled in the 16 edges after it, up to the status word's own edge, may show in that word or in the next one, and
 this order is free.
 
-``phase_limit`` belongs to the phase correction sent with the same codeword (see Phase correction below). It is not
-sticky. It is 0 after reset, and it is 0 in the status word of a codeword whose loop-filter sum lay within −2048 to
-2047, however earlier codewords went.
+``phase_limit`` belongs to the phase correction sent with the same codeword (see Phase correction below). It is part
+of the RTL frozen at commit ``193b6d9``, and release 1.4's RTL sends 0 in bit 13. It is not sticky. It is 0 after
+reset, and it is 0 in the status word of a codeword whose loop-filter sum lay within −2048 to 2047, however earlier
+codewords went.
 
 
 Phase correction

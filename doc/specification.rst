@@ -738,8 +738,8 @@ cells against the planned 32,000. At 16 lanes the block would be about 26,000 ce
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e3c74d7``. Its synthesis report (``build/synth/results.rpt``) gives 37,592 cells
-with 5,995 registers, 577,788 um² of standard cells and 631,601 um² of macros, which at 46% and an aspect of 1.5
+The RTL of release 1.0 was frozen at commit ``e3c74d7``. Its synthesis report (``build/synth/results.rpt``) gives
+37,592 cells with 5,995 registers, 577,788 um² of standard cells and 631,601 um² of macros, which at 46% and an aspect of 1.5
 fix the outline. ``flow/settings.tcl`` holds it as 4,138 sites by 350 rows:
 
 .. list-table::
@@ -778,12 +778,16 @@ that reason. The outline stays as frozen.
      - ``3931a5b``
      - Every clock gate takes its test enable from ``scan_en`` instead of ``scan_mode`` (``ambleside_fec``,
        ``clock_gate``), and the scan stage ties the inferred gates the same way
+   * - C1
+     - ``193b6d9``
+     - The loop filter's update notes whether the clamp of the correction acted, and the status word carries it
+       as ``phase_limit`` in bit 13 (``timing_tracker``, ``output_unit``, ``ambleside_fec``)
 
 With R11 and R14, synthesis gives 37,612 cells with 5,997 registers, 20 cells and 2 registers more than at the
 freeze. R18 moves a wire and leaves the cell count as it was.
 
-Release 1.5 changes the function after tape-out, as asked in review case C1, without touching ``rtl/``. The RTL
-change is ``eco/rtl/phase_limit.patch``, which ``make eco`` applies to a copy of the RTL in ``build/eco_source``.
-It adds the register ``phase_limit`` to ``timing_tracker`` and bit 13 of the status word to ``output_unit``, and
-synthesis of the patched copy gives 5,998 registers, one more than the base. The layouts take the change through
-spare cells, as the implementation notes describe.
+Review case C1 adds the register ``phase_limit`` to ``timing_tracker`` and bit 13 of the status word to
+``output_unit``. The RTL of release 2.0 is frozen with this change at commit ``193b6d9``, and the outline stays the
+one fixed at ``e3c74d7``. With the synthesis script of that commit the RTL gives 37,715 cells and 5,998 registers,
+against 38,162 cells and 5,997 registers for release 1.4's RTL (run r51). The cell count moves with the synthesis
+of the surrounding logic, not with the one register and its OR gate.
