@@ -83,6 +83,30 @@ skew and insertion are unchanged.
    * - 140 MHz, ``grade_140/eco/final/ambleside_fec.gds``
      - 0c083c5dbbf83192b5a3072ed647b4a94b0d294a19a050e0a855e341c2983cba
 
+Rebuilding releases 1.5 and 1.6
+-------------------------------
+
+The sources on main hold status bit 13 since commit ``193b6d9`` and no longer carry the ECO, so both releases
+are rebuilt from release 1.6's commit, in a worktree of their own with ``build`` linked to an empty folder:
+
+.. code-block:: text
+
+   git worktree add ../release_1.6 6527d71
+   cd ../release_1.6
+   mkdir -p ../release_1.6_build && ln -s "$(realpath ../release_1.6_build)" build
+   make eco
+
+``make eco`` builds release 1.4's base layout of each grade at the commit's 8 threads, the 120 MHz macro first,
+and stops unless its final DEF matches the released hash in ``signoff/base_def.sha256``. On each base it then
+synthesizes the patched copy of the RTL and runs the ``phase_limit`` step, whose DEF must match release 1.5's
+(``signoff/phase_limit_def.sha256``), then the spacing step and the Metal2 mending, and ends with the net, mask and
+density checks. Release 1.5's DEF is ``build/eco/phase_limit/ambleside_fec.def`` (``build/grade_140/...`` for the
+grade), and release 1.6's files are those of ``build/eco/final`` and ``build/grade_140/eco/final``, whose hashes
+are in the table above. Release 1.5's GDS comes from ``make eco`` at its own commit, ``b809bfc``, which run r50 did not run. In run r50 the
+rebuild took 47 minutes on a machine shared with other runs and gave every DEF of releases 1.4 to 1.6 with its
+released hash. The GDS files carry the date they were written, so their hashes differ from the release's on every
+rebuild, and only the DEF hashes are checked.
+
 Open and not checked
 --------------------
 

@@ -490,3 +490,23 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as e07
      - :doc:`e07_eco_signoff`
+   * - r50
+     - release 1.6 rebuilt at ``6527d71`` with ``make eco``: both grades' base, ``phase_limit`` and ECO DEFs equal
+       to the released hashes
+     - as e07
+     - 0
+     - as e07
+     - 0
+     - not run
+     - as r40
+     - :doc:`r50_release_1_6_rebuild`
+   * - r51
+     - the phase_limit cases alone on release 1.4's RTL and netlists (six fail, on the bit alone) and on the sources'
+       RTL and final netlists (all pass); coverage and mutants with a draw from the new logic
+     - 120: +0.362; 140: +0.287 (flow's final stage)
+     - 0
+     - 120: +0.117; 140: +0.110
+     - 
+     - not run
+     - 
+     - :doc:`r51_cases_release`
