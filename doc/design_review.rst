@@ -535,11 +535,15 @@ fix that the specification now carries, and the test or run that covers it.
      - Status word bit 13 ``phase_limit``, taken with the filter's update and sent with the codeword whose first
        output word carries the correction. The schedule allows no update while a codeword's words are leaving,
        since the next codeword is accepted no sooner than 12,288 edges after the last, so one register loaded at
-       the update is enough. The RTL change is a patch applied to a copy, and the layouts take it as a metal-only
-       change through spare cells.
-     - New bench cases at both ends of the clamp, one below each limit, early stop and the caps, a reset between
-       the clamp and the status word, and back-to-back codewords. The ECO configurations' frozen, equivalence
-       and RTL checks and the mask comparison on both grades (run e01).
+       the update is enough. Releases 1.5 and 1.6 took the change through spare cells as a metal-only step. It is
+       now in the sources, frozen with release 2.0's RTL at commit ``193b6d9``, and the base flow builds it in
+       both grades.
+     - Bench cases ``limit_ends`` and ``limit_edges`` (both ends of the clamp and one step inside each limit),
+       ``limit_stop`` (early stop and the caps), ``limit_reset`` (a reset between the clamp and the status word),
+       ``limit_back_to_back`` and the changed ``extremes``, run by the sign-off bench. Each of the six fails on
+       release 1.4's RTL and on its final netlist with no mismatch but the missing bit, and every case passes on
+       the new RTL and on both grades' final netlists (``make bench-release`` in CI, ``make bench-netlist``,
+       ``make bench-cases``, ``make bench-final``; run r51). Mutants drawn from the new logic (run r51).
    * - C2
      - The ECO's detailed route rerouted about 500 nets beyond the change in each grade, 244 and 275 of them clock
        nets with the root, and they came back with single cuts: the clock nets lost 775 and 901 two-cut vias, and
