@@ -126,22 +126,59 @@ over all 17 cases. The copy changes no port. The control copy, with the flag set
    phase_limit_high_only    limit_reset          DIFFERS       0/0,0/0,0/0,0/0 0/0/0       m_axis_tdata in 1 cycles from edge 134918
    survivors: 34 runs, every survivor copy equal at the ports, every control seen to differ
 
-The other survivors of the ``--seed 1`` draw lie in release 1.4's logic and were not analysed in this run:
-``busy_lanes`` stuck at 1 at lane gate 1, ``test_stage2`` of the reset synchronizer without its reset,
-``layer_read`` stuck at 1 in ``post_ren``, the scheduler's layer-edge arm never taken, ``lane_push`` stuck at 1
-at lane 4's parity, ``phase >= 1`` with its constant changed in ``edge_read``, and ``table_write`` stuck at 1 in
-the LLR table. The bars pass on both draws.
+The other seven survivors of the ``--seed 1`` draw lie in release 1.4's logic. Five of them, written by hand
+into copies of the RTL as the mutants check describes them, change no port in any of the 17 cases (``make
+survivors``, new group ``seed``), and the sixth copy there is a control:
 
-The whole ``make survivors`` then ran on this commit with the new group among r23's, in 7 min 15 s:
+.. list-table:: Survivors of ``--seed 1`` in release 1.4's logic
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Copy
+     - Ports changed
+   * - 21, ``layer_read`` stuck at 1 in ``post_ren``
+     - ``post_read_always``, the posterior read register loaded in every cycle
+     - none
+   * - 103, ``phase >= 1`` with its constant changed in ``edge_read``, and 97 of the default draw, the same
+       term stuck at 1
+     - ``edge_read_from_phase_0``, edge reads from phase 0
+     - none
+   * - 100, the layer-edge reset of ``S_NEXT`` never taken
+     - ``layer_edge_kept_at_next``
+     - none
+   * - 9, ``busy_lanes`` stuck at 1 at lane gate 1
+     - ``lane_gate_1_open``
+     - none
+   * - 102, ``lane_push`` stuck at 1 for lane 4's parity
+     - ``lane_parity_every_cycle``, in all 32 lanes
+     - none
+   * - 109, ``table_write`` stuck at 1 in the LLR table
+     - ``llr_table_always_loaded``, every entry loaded whenever the index points at it (control)
+     - every case
+   * - 12, ``test_stage2`` of the reset synchronizer without its reset
+     - a plain flop, run once and not kept
+     - ``bist_dout`` in one cycle
+
+The copy of mutant 102 changes all 32 lanes where the mutant changes lane 4 alone. The copy of mutant 109 is not
+the mutant as inserted. It changes every case, so the mutant must act on one entry of the table, which the report
+does not name, and it stays unsettled. It serves as the group's control. The copy of mutant 12 changes
+``bist_dout`` in one cycle, at the edge where the bench first asserts ``rst_n``, because the BIST port's reset
+then waits for a clock edge. The interface leaves ``bist_dout`` without meaning until the first read after reset,
+so no test may demand a value there, and the mutant stays a survivor. The bars pass on both draws.
+
+The whole ``make survivors`` ran with the ``limit`` group among r23's, in 7 min 15 s, before the ``seed`` group
+was added, which then ran alone (``run_differential.py --group seed``):
 
 .. code-block:: text
 
    survivors: 12 cases and 384 random codewords compared
    survivors: 148 runs, every survivor copy equal at the ports, every control seen to differ
+   survivors: 102 runs, every survivor copy equal at the ports, every control seen to differ
 
 Not checked
 -----------
 
 The netlist runs use the kit's cell models without delays. Coverage was not measured on the ``--seed 1`` draw,
-which changes only the mutants. The seven older survivors of that draw have no test of their own yet. The model
+which changes only the mutants. Mutants 109 and 12 of that draw stay unsettled, as above. The model
 probe of ``make survivors`` still compares the twelve released cases only, not the five new ones.

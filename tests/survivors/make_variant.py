@@ -26,6 +26,25 @@ DECISION_LOAD_FED_BACK = """        if (tag_stage[4] == TAG_PASS) begin
         end
 """
 
+TOP = "ambleside_fec.v"
+LLR = "llr_generator.v"
+
+POST_READ = "post_ren <= layer_read || pass_post_read || output_read;"
+EDGE_READ = "wire edge_read = decoding && (phase >= 4'd1) && (phase <= 4'd5)"
+NEXT_DECODE = """                        state <= S_DECODE;
+                        layer <= 5'd0;
+                        layer_edge <= 8'd0;
+"""
+TABLE_LOAD = "end else if (table_write && table_index == entry) begin"
+LANE_GATE = "                .enable(busy_lanes),\n"
+LANE = "check_node_lane.v"
+PARITY_LOAD = """        end else if (push) begin
+            parity <= (layer_start ? 1'b0 : parity) ^ posterior_in[7];
+"""
+PARITY_EVERY_CYCLE = """        end else begin
+            parity <= (layer_start ? 1'b0 : parity) ^ posterior_in[7];
+"""
+
 SLOTS_RESET = "            slots_valid <= 1'b0;\n"
 SLOTS_LOAD = "            slots_valid <= timing_word;\n"
 SLOTS_PLAIN_FLOP = """    always @(posedge clk) begin
@@ -76,6 +95,27 @@ VARIANTS = {
     # filter_output stuck at 1 in its logic
     "phase_limit_every_cycle": [
         (TRACKER, LIMIT_LOAD, LIMIT_EVERY_CYCLE),
+    ],
+    # survivors of the --seed 1 draw, as the mutants check inserts them
+    "post_read_always": [
+        (SCHEDULER, POST_READ, "post_ren <= 1'b1;"),
+    ],
+    "edge_read_from_phase_0": [
+        (SCHEDULER, EDGE_READ, "wire edge_read = decoding && (phase <= 4'd5)"),
+    ],
+    "layer_edge_kept_at_next": [
+        (SCHEDULER, NEXT_DECODE, NEXT_DECODE.replace("                        layer_edge <= 8'd0;\n", "")),
+    ],
+    "lane_gate_1_open": [
+        (TOP, LANE_GATE, "                .enable(busy_lanes | (group == 1)),\n"),
+    ],
+    # lane_push stuck at 1 for the parity, in all 32 lanes where the mutant takes lane 4 alone
+    "lane_parity_every_cycle": [
+        (LANE, PARITY_LOAD, PARITY_EVERY_CYCLE),
+    ],
+    # every LLR table entry loaded whenever the index points at it, a change that every case must show
+    "llr_table_always_loaded": [
+        (LLR, TABLE_LOAD, "end else if (table_index == entry) begin"),
     ],
     # phase_limit set by the upper clamp alone, a change that the limit cases must show
     "phase_limit_high_only": [

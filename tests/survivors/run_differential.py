@@ -45,6 +45,12 @@ GROUPS = [
     ("reset", "phase_corr_unreset", 11, "control"),
     ("limit", "phase_limit_every_cycle", 11, "survivor"),
     ("limit", "phase_limit_high_only", 11, "control"),
+    ("seed", "post_read_always", 11, "survivor"),
+    ("seed", "edge_read_from_phase_0", 11, "survivor"),
+    ("seed", "layer_edge_kept_at_next", 11, "survivor"),
+    ("seed", "lane_gate_1_open", 11, "survivor"),
+    ("seed", "lane_parity_every_cycle", 11, "survivor"),
+    ("seed", "llr_table_always_loaded", 11, "control"),
 ]
 
 
@@ -60,7 +66,7 @@ DECISION_RESET_RUNS = [
 def runs_of(group):
     if group == "decision":
         return DECISION_RESET_RUNS + [(name, name, []) for name in CASES]
-    if group == "limit":
+    if group in ("limit", "seed"):
         return [(name, name, []) for name in CASES + LIMIT_CASES]
     return RESET_RUNS + [(name, name, []) for name in CASES]
 
@@ -89,7 +95,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder for the copies and logs")
     parser.add_argument("--simulate", default="bash tools/differential.sh",
                         help="command that runs one differential simulation")
-    parser.add_argument("--group", choices=["decision", "reset", "limit"], action="append")
+    parser.add_argument("--group", choices=["decision", "reset", "limit", "seed"], action="append")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
     args = parser.parse_args()
     groups = [entry for entry in GROUPS if not args.group or entry[0] in args.group]
@@ -148,7 +154,7 @@ def main():
         runs = differing.get(label, [])
         if role == "survivor" and runs:
             failures.append("%s changes an output in %s" % (label, ", ".join(run for run, _ in runs)))
-        if role == "control" and group in ("decision", "limit") and not runs:
+        if role == "control" and group in ("decision", "limit", "seed") and not runs:
             failures.append("control %s changed no output, so the comparison shows nothing" % label)
         if role == "control" and group == "reset" and not any(after for _, after in runs):
             failures.append("control %s changed no output after an extra reset" % label)
