@@ -16,8 +16,6 @@ CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
 CROSSTALK_OPEN := glitch-data glitch-shift
-FOOTPRINT_DEF :=
-unexport FOOTPRINT_DEF
 else ifeq ($(GRADE),140)
 CONFIG := $(DESIGN)_140
 BUILD ?= build/grade_140
@@ -26,10 +24,11 @@ PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
 CROSSTALK_OPEN := glitch-data
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
-export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 else
 $(error GRADE is 120 or 140, not $(GRADE))
 endif
+# Release 1.0's die, rows and pins, whose pins both grades copy
+export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 export GRADE CLOCK_PERIOD
 
 # An ECO's layout judged in its own folder (BUILD=build/eco ECO_LAYOUT=1, see eco-scripts). No stage or synthesis

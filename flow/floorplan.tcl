@@ -169,15 +169,10 @@ foreach {wrapper stack row orientation} $macro_stacks {
 puts [format "floorplan: band %.1f to %.1f um, corridor %.1f to %.1f um" $band_bottom $band_top $corridor_left $corridor_right]
 
 # Pins
-# clk enters at the middle of the south edge. The other ports spread over the free part of their edge.
-# The 140 MHz grade takes every pin from the 120 MHz macro's floorplan instead, so that either grade
-# fits the same place on the chip.
+# Every grade takes its pins from release 1.0's footprint, so that the chip takes any release in the same place.
+# Without a footprint, clk enters at the middle of the south edge and the other ports spread over the free part
+# of their edge.
 set die_width [expr {$core_x1 + $margin_x}]
-# The pin placer reads the rows, so with rows back along the pin edges the pins come from release 1.0's
-# footprint as the grade's do
-if {$macro_pin_halo > 0 && $footprint_def eq ""} {
-    set footprint_def signoff/$design.footprint.def
-}
 if {$footprint_def ne ""} {
     copy_pins $footprint_def
 } else {

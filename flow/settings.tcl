@@ -18,7 +18,8 @@ set core_aspect 1.5
 # Outline frozen with the RTL (commit e3c74d7): 4,138 sites by 350 rows, a core of 1986.24 by 1323.00 um.
 # The floorplan computes the outline from the measured area only while this is empty.
 set frozen_core {4138 350}
-# The 140 MHz grade copies its pins from the 120 MHz macro's floorplan
+# Both grades copy release 1.0's pins from its footprint. The pins are placed from port_edges only while this is
+# empty, and on the new netlist that moved 209 of the 224 pins.
 set footprint_def [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_DEF) : ""}]
 set site CoreSite
 set die_margin 10.0
