@@ -182,11 +182,17 @@ $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
 		|| { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 layout_picture: $(LAYOUT_PICTURE)
 
-# Release 1.0's die, rows and pins, on the final layout or on a stage's (FOOTPRINT_STAGE=6_placed in CI)
+# Release 1.0's die and pins and the layout's own floorplan rows, on the final layout or on a stage's
+# (FOOTPRINT_STAGE=6_placed in CI). The row pieces along the pin edges are out of the layout from the grid stage
+# until the SRAM ties are placed on the built tree. An ECO's folder has no floorplan, and its rows are held to
+# release 1.0's.
 FOOTPRINT_STAGE ?= final
+FOOTPRINT_ROWS := $(if $(filter 1,$(ECO_LAYOUT)),,--floorplan $(BUILD)/1_floorplan.def) \
+	$(if $(filter 3_grid 4_global_place 5_scan_chains 6_placed,$(FOOTPRINT_STAGE)),--rows-out 'ROW_PIN_*')
 .PHONY: footprint
 footprint:
-	python3 scripts/check_footprint.py $(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
+	python3 scripts/check_footprint.py $(FOOTPRINT_ROWS) \
+		$(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
 
 # Spare modules against the placement grid, on the final layout held to the placed one too, or on a stage's
 # layout alone (CI)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Die, rows and pins of a layout against release 1.0's footprint."""
+"""Die and pins of a layout against release 1.0's footprint, and its rows against its own floorplan."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -24,6 +25,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout_def")
     parser.add_argument("--footprint", default="signoff/ambleside_fec.footprint.def")
+    parser.add_argument("--floorplan", help="floorplan DEF whose rows the layout must have, else the footprint's")
+    parser.add_argument("--rows-out", metavar="PATTERN",
+                        help="floorplan rows that this stage must not have, such as row pieces taken out until later")
     args = parser.parse_args()
 
     expected = sections(open(args.footprint).read())
@@ -34,9 +38,25 @@ def main():
     faults = []
     if found[0] != expected[0]:
         faults.append(f"die or units differ: {found[0]} against {expected[0]}")
-    if found[1] != expected[1]:
-        changed = len(set(found[1]) ^ set(expected[1]))
-        faults.append(f"rows differ: {len(found[1])} rows against {len(expected[1])}, {changed} lines not in both")
+
+    # Rows
+    rows = expected[1]
+    source = args.footprint
+    if args.floorplan:
+        rows = sections(footprint(open(args.floorplan).read(), "-"))[1]
+        source = args.floorplan
+    if args.rows_out:
+        rows = [row for row in rows if not fnmatch.fnmatchcase(row.split()[1], args.rows_out)]
+    if found[1] != rows:
+        changed = sorted(set(found[1]) ^ set(rows))
+        faults.append(f"rows differ from {source}: {len(found[1])} rows against {len(rows)}, "
+                      f"{len(changed)} lines not in both, first {changed[0] if changed else 'none (order)'}")
+    release_rows = {row.split()[1]: row for row in expected[1]}
+    layout_rows = {row.split()[1]: row for row in found[1]}
+    added = sorted(name for name in layout_rows if layout_rows[name] != release_rows.get(name))
+    removed = sorted(name for name in release_rows if release_rows[name] != layout_rows.get(name))
+
+    # Pins
     for name in sorted(set(expected[2]) | set(found[2])):
         if name not in found[2]:
             faults.append(f"pin {name} is missing")
@@ -48,9 +68,14 @@ def main():
     if faults:
         for fault in faults[:20]:
             print(f"footprint: {fault}")
-        sys.exit(f"footprint: FAIL, {len(faults)} differences from release 1.0 in {args.layout_def}")
-    print(f"footprint: PASS, die, {len(found[1])} rows and {len(found[2])} pins of {args.layout_def} "
-          "are release 1.0's")
+        sys.exit(f"footprint: FAIL, {len(faults)} differences in {args.layout_def}")
+    for name in added:
+        print(f"footprint: row {name} is not release 1.0's")
+    for name in removed:
+        print(f"footprint: row {name} of release 1.0 is not in the layout")
+    print(f"footprint: PASS, die and {len(found[2])} pins of {args.layout_def} are release 1.0's, and its "
+          f"{len(found[1])} rows are {source}'s ({len(found[1]) - len(added)} of release 1.0's, {len(added)} new, "
+          f"{len(removed)} of release 1.0's not kept)")
 
 
 if __name__ == "__main__":
