@@ -519,14 +519,20 @@ $(VIEWS)/power_sources.toml: $(BUILD)/12_final.odb flow/feed_points.py
 	@mkdir -p $(VIEWS)
 	python3 flow/feed_points.py --pitch $(FEED_PITCH) $(FINAL)/$(DESIGN).def > $@
 
+# Release 1.0's outline and pins as a LEF abstract, which each grade's LEF must match
+RELEASE_LEF := $(BUILD)/reports/release_1.0.lef
+$(RELEASE_LEF): signoff/$(DESIGN).footprint.def scripts/footprint_lef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/footprint_lef.py --footprint $< --output $@
+
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(RELEASE_LEF)
 	python3 flow/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
 		--tech $(TECH_LEF) --lef $(VIEWS)/$(DESIGN).lef \
 		$(foreach corner,$(VIEW_CORNERS),--liberty func $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib \
 			--liberty shift $(corner) $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
 		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc \
-		--clock-period $(CLOCK_PERIOD) $(if $(FOOTPRINT_LEF),--footprint $(FOOTPRINT_LEF))
+		--clock-period $(CLOCK_PERIOD) --footprint $(RELEASE_LEF) $(if $(FOOTPRINT_LEF),--footprint $(FOOTPRINT_LEF))
 
 # Worst paths through the shift network on the final layout at the slow corner, timed once with the
 # slow view's parasitics and once with none, and the wires' share of their delay

@@ -195,7 +195,8 @@ def main():
                         help="a mode's flat SDC and the constraints it was written from")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--clock-period", help="the period in ns where the constraints set it as $clock_period")
-    parser.add_argument("--footprint", help="another grade's LEF, whose size, pins and layers this one must have")
+    parser.add_argument("--footprint", action="append", default=[],
+                        help="an earlier release's or another grade's LEF, whose size, pins and layers this one must have")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--obstructed", default="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1",
                         help="layers that the abstract must obstruct")
@@ -224,24 +225,24 @@ def main():
         if not pin or pin["use"] != use or options.supply_layer not in pin["layers"]:
             faults.append(f"LEF lacks {supply} as a {use} pin on {options.supply_layer}")
 
-    # Footprint of another grade: same size, pin names, directions, layers and shapes
+    # Footprint of release 1.0 or another grade: same size, pin names, directions, layers and shapes
     footprint_notes = []
-    if options.footprint:
-        other_size, other_pins, other_obstructions = lef_macro(options.footprint, options.top)
+    for other in options.footprint:
+        other_size, other_pins, other_obstructions = lef_macro(other, options.top)
         if other_size != size:
-            faults.append(f"LEF size {size} differs from {other_size} in {options.footprint}")
+            faults.append(f"LEF size {size} differs from {other_size} in {other}")
         for name in sorted(set(lef_pins) ^ set(other_pins)):
-            faults.append(f"pin {name} is in only one of the LEF and {options.footprint}")
+            faults.append(f"pin {name} is in only one of the LEF and {other}")
         moved = [name for name in sorted(set(lef_pins) & set(other_pins))
                  if {key: lef_pins[name][key] for key in ("direction", "use", "layers")}
                  != {key: other_pins[name][key] for key in ("direction", "use", "layers")}
                  or sorted(lef_pins[name]["shapes"]) != sorted(other_pins[name]["shapes"])]
         if moved:
-            faults.append(f"{len(moved)} pins differ from {options.footprint} in direction, use, layer or shape, first {moved[0]}")
+            faults.append(f"{len(moved)} pins differ from {other} in direction, use, layer or shape, first {moved[0]}")
         if set(obstructions) != set(other_obstructions):
-            faults.append(f"LEF obstructs {sorted(obstructions)}, {options.footprint} {sorted(other_obstructions)}")
+            faults.append(f"LEF obstructs {sorted(obstructions)}, {other} {sorted(other_obstructions)}")
         changed = [layer for layer in sorted(obstructions) if sorted(obstructions[layer]) != sorted(other_obstructions.get(layer, []))]
-        footprint_notes.append(f"views: footprint of {options.footprint}: same size, {len(lef_pins)} pins with the same "
+        footprint_notes.append(f"views: footprint of {other}: same size, {len(lef_pins)} pins with the same "
                                f"shapes and layers; obstruction rectangles differ on {' '.join(changed) or 'no layer'}")
 
     # LEF obstructions: clear of every pin of their layer by its spacing, and whole elsewhere
