@@ -805,10 +805,12 @@ proc read_markers {report reach open} {
     set markers {}
     set number {\s*([-0-9.]+),?\s*}
     set pattern "violation type: (\[^\n\]*)\n\\s*srcs:(\[^\n\]*)\n\\s*bbox = \\($number$number\\) - \\($number$number\\)"
-    # A moved via can also leave a wire end or a stub that the router's check reports under kinds of its own
+    # A moved via can also leave a wire end or a stub that the router's check reports under kinds of its own.
+    # A swap at a driver pin can leave a Tie marker without any move, as on the 120 MHz layout with the SRAM ties
+    # (run r48), where the routing stage's last check then stopped on it.
     global clock_driver_via_shift
-    set kinds {LoosePatch Open}
-    if {$clock_driver_via_shift} { lappend kinds DeadEnd Tie Overlap }
+    set kinds {LoosePatch Open Tie}
+    if {$clock_driver_via_shift} { lappend kinds DeadEnd Overlap }
     foreach {match type sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
         if {$open && [string trim $type] ni $kinds} continue
         set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} [string range $source 4 end]}]
