@@ -641,14 +641,14 @@ factor and the curves alone.
   edge over capacity gives up its spacing, over up to three rounds.
 * Every asynchronous pin held inactive has a tie cell of its own within 10 um, with no buffer on the tie net,
   kept from every repair (``make ties`` checks it on the final layout).
-* Every tied SRAM input (the mask pins and ``A_DLY``, 1,032 of them) has a tie cell of its own from the repair,
-  which legalization puts up to about 60 um away. The halo leaves the first row 8.3 to 9.7 um from the SRAM pin
-  edge, which puts a tie's output 9.6 to 12.4 um from the pin at best. With ``macro_pin_halo`` the halo narrows to
-  4.5 um along the pin edges and a row piece comes back beside each macro's pins, and with ``sram_tie_reach`` the
-  clock tree stage places the ties in those rows on the built tree, one for each pair of ``A_BIST_BM[i]`` and
-  ``A_BM[i]``, and blocks the rest of those rows. That keeps all 1,032 within 8.8 um of 520 ties and leaves the
-  placement and the tree as they were, but the added rows are not release 1.0's, so both settings are off
-  (run r43).
+* Every tied SRAM input (the mask pins and ``A_DLY``, 1,032 of them) is within 10 um of a tie cell of its own
+  macro, with no buffer. The 6 um halo leaves the first row 8.3 to 9.7 um from the SRAM pin edge, which puts a
+  tie's output 9.6 to 12.4 um from the pin at best, so ``macro_pin_halo`` narrows the halo to 4.5 um along the pin
+  edges and a row piece comes back beside each macro's pins. The grid stage takes those pieces out again, so
+  placement and the clock tree see release 1.0's rows. On the built tree the clock tree stage brings them back and
+  places the ties there (``sram_tie_reach``), one for each pair of ``A_BIST_BM[i]`` and ``A_BM[i]``, and blocks the
+  rest of the pieces. The repair's ties, which legalization had put up to 60 um away, go. That leaves 520 ties
+  within 8.8 um of their 1,032 pins in both grades (runs r43 and r48).
 
 What they leave, and what was tried beyond them, is in run r34 and ``tb/pending``.
 

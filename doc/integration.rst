@@ -154,7 +154,8 @@ under the same names, into ``build/grade_140/views/``. The grade's abstract has 
 pin layers and shapes, and obstructions, so the chip can take either grade in the same place with the same
 routes to its pins and the same supply feed. Only the pins' antenna figures differ, because they come from each
 layout's own wires. ``make views`` for the grade fails unless its LEF matches the 120 MHz one in all but those
-figures (``flow/check_views.py --footprint``). The netlist, the parasitics and the timing models are the grade's
+figures (``flow/check_views.py --footprint``), and for either grade unless its size, pins, pin layers and shapes
+are release 1.0's. The netlist, the parasitics and the timing models are the grade's
 own, and its functional SDC has a period of 7.142 ns. The chip must time the block with the views of the grade
 that it places. The port budgets are the same in nanoseconds for both grades.
 
@@ -227,6 +228,17 @@ is the same. Each signal pin is 0.2 um wide and reaches 0.72 um in from the die 
      - none
      -
      -
+
+Every release keeps release 1.0's die, pins and pin order, and both grades copy their pins from release 1.0's
+footprint (``signoff/ambleside_fec.footprint.def``). ``make footprint`` holds the final layout's die and pins to that
+footprint, and ``make views`` holds each grade's LEF to release 1.0's outline and pins, written from the same file
+as a LEF abstract by ``scripts/footprint_lef.py``.
+
+The rows are inside the macro and the chip never sees them. Release 2.0 keeps release 1.0's 589 rows and adds eight
+row pieces, one along the pin edge of each SRAM (``ROW_PIN_*``, 1,634 sites each). Each piece lies between 4.5 and
+6 um from its macro's pins, inside the 6 um halo, and holds only the tie cells of that macro's tied inputs, so
+that each tie lies within 10 um of its pins (run r48). The rest of each piece is blocked. ``make footprint`` holds
+the rows to the layout's own floorplan and names each row that is not release 1.0's.
 
 The macro uses Metal1 to Metal5 for signals and TopMetal1 for its grid, and its LEF obstructs all six layers over
 the outline except around the pins (see Views). The chip may route only TopMetal2 over the block. The south pins face the corridor between the macro
