@@ -47,6 +47,7 @@ def main():
         source = args.floorplan
     if args.rows_out:
         rows = [row for row in rows if not fnmatch.fnmatchcase(row.split()[1], args.rows_out)]
+        source += f" without {args.rows_out}"
     if found[1] != rows:
         changed = sorted(set(found[1]) ^ set(rows))
         faults.append(f"rows differ from {source}: {len(found[1])} rows against {len(rows)}, "
