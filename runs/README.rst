@@ -398,6 +398,17 @@ its cause and fix, is in the file named in the last column.
      - 0 (router)
      - 120: 957,190 (57,313 cells); 140: 972,451 (58,234 cells)
      - :doc:`r43_sram_ties`
+   * - r48
+     - release 2.0's SRAM ties on (``macro_pin_halo``, ``sram_tie_reach``), both grades from synthesis: every tied
+       SRAM input within 8.8 um, release 1.0's pins copied in both grades, eight row pieces held to the layout's
+       floorplan by ``footprint``, both LEFs held to release 1.0's outline and pins
+     - 120: +0.137; 140: +0.388 (sign-off's slack)
+     - 0
+     - 120: +0.108; 140: +0.098
+     - 0
+     - 0 (router)
+     - 120: 957,189 (56,924 cells); 140: 958,604 (56,843 cells)
+     - :doc:`r48_ties_rows`
    * - e01
      - release 1.5 change by spare cells on release 1.3's final layouts of both grades, routed; ``frozen``,
        ``equiv``, ``rtl``, ``slack``, ``electrical``, ``clocks``, ``routing`` and ``antenna`` pass, nine masks change
