@@ -234,5 +234,7 @@ was made for the 120 MHz macro alone and taken through ``ties``, ``footprint``, 
 the sign-off's slack and electrical checks, not through ``views``, ``spares`` or ``check``. Main's ``make views``
 at 120 MHz was not held to the LEF written from the footprint by its own target, which main lacks, but by the
 same script by hand. Pin access to the SRAMs with the narrower halo was judged by the router alone (no marker, no
-overflow). The layouts are in the build folders only
-and are not kept.
+overflow). ``make timing`` stops on both grades, as on main's 120 MHz placed layout with the same report, at its
+constraint check on the 76 and 78 spare flops, whose clock pins stay unconnected until an ECO takes them, so
+the placed timing was read from the later stages alone. The layouts are in the build folders only and are not
+kept.
