@@ -16,8 +16,6 @@ CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
 CROSSTALK_OPEN := glitch-data glitch-shift
-FOOTPRINT_DEF :=
-unexport FOOTPRINT_DEF
 else ifeq ($(GRADE),140)
 CONFIG := $(DESIGN)_140
 BUILD ?= build/grade_140
@@ -26,10 +24,11 @@ PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
 CROSSTALK_OPEN := glitch-data
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
-export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 else
 $(error GRADE is 120 or 140, not $(GRADE))
 endif
+# Release 1.0's die, rows and pins, whose pins both grades copy
+export FOOTPRINT_DEF := signoff/$(DESIGN).footprint.def
 export GRADE CLOCK_PERIOD
 
 THREADS := 8
@@ -171,11 +170,17 @@ $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
 		|| { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 layout_picture: $(LAYOUT_PICTURE)
 
-# Release 1.0's die, rows and pins, on the final layout or on a stage's (FOOTPRINT_STAGE=6_placed in CI)
+# Release 1.0's die and pins and the layout's own floorplan rows, on the final layout or on a stage's
+# (FOOTPRINT_STAGE=6_placed in CI). The row pieces along the pin edges are out of the layout from the grid stage
+# until the SRAM ties are placed on the built tree. An ECO's folder has no floorplan, and its rows are held to
+# release 1.0's.
 FOOTPRINT_STAGE ?= final
+FOOTPRINT_ROWS := $(if $(filter 1,$(ECO_LAYOUT)),,--floorplan $(BUILD)/1_floorplan.def) \
+	$(if $(filter 3_grid 4_global_place 5_scan_chains 6_placed,$(FOOTPRINT_STAGE)),--rows-out 'ROW_PIN_*')
 .PHONY: footprint
 footprint:
-	python3 scripts/check_footprint.py $(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
+	python3 scripts/check_footprint.py $(FOOTPRINT_ROWS) \
+		$(if $(filter final,$(FOOTPRINT_STAGE)),$(FINAL)/$(DESIGN).def,$(BUILD)/$(FOOTPRINT_STAGE).def)
 
 # Spare modules against the placement grid, on the final layout held to the placed one too, or on a stage's
 # layout alone (CI)
@@ -198,9 +203,9 @@ recount: $(BUILD)/12_final.odb
 
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
-# The SRAMs' tied inputs are held to the same reach, which the halo's cut rows put out of reach of the repair's
-# ties, so their distance is an open kind while sram_tie_reach is 0 (give TIES_OPEN= with it on).
-TIES_OPEN ?= sram-far
+# The SRAMs' tied inputs are held to the same reach. Their own ties are placed on the built tree, so on a stage
+# before it the repair's ties still serve them and their distance is an open kind.
+TIES_OPEN ?= $(if $(filter 1_floorplan 2_scan 3_grid 4_global_place 5_scan_chains 6_placed,$(TIE_STAGE)),sram-far)
 SRAM_LEFS := $(foreach master,$(shell sed -n 's/^set sram_masters {\(.*\)}/\1/p' flow/settings.tcl),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef)
 .PHONY: ties
@@ -480,14 +485,20 @@ $(VIEWS)/power_sources.toml: $(BUILD)/12_final.odb flow/feed_points.py
 	@mkdir -p $(VIEWS)
 	python3 flow/feed_points.py --pitch $(FEED_PITCH) $(FINAL)/$(DESIGN).def > $@
 
+# Release 1.0's outline and pins as a LEF abstract, which each grade's LEF must match
+RELEASE_LEF := $(BUILD)/reports/release_1.0.lef
+$(RELEASE_LEF): signoff/$(DESIGN).footprint.def scripts/footprint_lef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/footprint_lef.py --footprint $< --output $@
+
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(RELEASE_LEF)
 	python3 flow/check_views.py --top $(DESIGN) --rtl rtl/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
 		--tech $(TECH_LEF) --lef $(VIEWS)/$(DESIGN).lef \
 		$(foreach corner,$(VIEW_CORNERS),--liberty func $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib \
 			--liberty shift $(corner) $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
 		--sdc func $(VIEWS)/$(DESIGN).sdc constraints/func.sdc --sdc shift $(VIEWS)/$(DESIGN)_shift.sdc constraints/shift.sdc \
-		--clock-period $(CLOCK_PERIOD) $(if $(FOOTPRINT_LEF),--footprint $(FOOTPRINT_LEF))
+		--clock-period $(CLOCK_PERIOD) --footprint $(RELEASE_LEF) $(if $(FOOTPRINT_LEF),--footprint $(FOOTPRINT_LEF))
 
 # Worst paths through the shift network on the final layout at the slow corner, timed once with the
 # slow view's parasitics and once with none, and the wires' share of their delay
