@@ -50,6 +50,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 FINAL := $(BUILD)/final
 ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export LAYOUT_PYTHON
 
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME THREADS NETLIST
@@ -111,7 +112,7 @@ $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in
 $(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/clock_balance.tcl flow/noise.tcl flow/noise_victims.tcl flow/noise/holding.tsv flow/noise/immunity.tsv flow/clock_rule.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
-$(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))
+$(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl flow/gds_merge.py flow/metal_windows.py))
 $(eval $(call layout_stage,12_final,final,$(STAMPS)/11_metal_fill.in,flow/corners.tcl))
 
 $(STAMPS)/7_clock_tree.in: | $(BUILD)/6_placed.odb
@@ -151,6 +152,14 @@ $(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.in
 		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
 gds: $(FINAL)/$(DESIGN).gds
+
+# Every 800 um window of Metal1 to Metal5 at 25% coverage or more on the final GDS, drawn metal and fill
+# together, as the kit's density deck judges them (M1Fil.h to M5Fil.h). The deck's chip-wide rules on Activ and
+# TopMetal2 are the chip's.
+.PHONY: density
+density: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(BUILD)/reports
+	$(LAYOUT_PYTHON) flow/metal_windows.py $< --jobs $(THREADS) --report $(BUILD)/reports/windows.tsv --check
 
 # Clock skew and insertion delay of the final layout at each corner
 clock_report: $(BUILD)/12_final.odb
@@ -849,7 +858,7 @@ ifneq ($(ECO_LAYOUT),1)
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BUILD)/12_final.odb ;
 endif
 $(STAMPS)/eco_stage.in: $(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v eco/stage/taps.py eco/stage/upper_nets.py \
-		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/metal_mend.tcl eco/stage/metal_windows.py \
+		eco/stage/phase_limit.tcl eco/stage/noise_spacing.tcl eco/stage/metal_mend.tcl flow/metal_windows.py \
 		eco/stage/fill_rules.py signoff/phase_limit_def.sha256 flow/gds_merge.py $(ECO_ROUTE) flow/clock_rule.tcl \
 		flow/noise_victims.tcl $(wildcard flow/noise/*.tsv) flow/corners.tcl $(FLOW_COMMON) $(STAMPS)/eco_tapers.var \
 		FORCE | eco-base-check
@@ -891,7 +900,7 @@ $(ECO)/final/$(DESIGN).odb: $(STAMPS)/eco_stage.in
 	@grep '^eco:' $(BUILD)/logs/eco_spacing.log; cat $(ECO)/reports/timing_spacing.txt
 	$(LAYOUT_PYTHON) flow/gds_merge.py $(ECO)/final/$(DESIGN).def $(ECO)/spacing.gds $(FLOW_HOME)/platforms/ihp-sg13g2 \
 		> $(BUILD)/logs/eco_spacing_gds.log 2>&1 || { tail -20 $(BUILD)/logs/eco_spacing_gds.log; exit 1; }
-	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $(ECO)/spacing.gds --layers $(ECO_MEND_LAYERS) \
+	$(LAYOUT_PYTHON) flow/metal_windows.py $(ECO)/spacing.gds --layers $(ECO_MEND_LAYERS) \
 		--report $(ECO)/reports/windows_spacing.tsv --low $(ECO)/reports/windows_low.tsv
 	ECO_DIR=$(ECO) ECO_BASE=$(ECO_BASE) $(PNR) eco/stage/metal_mend.tcl > $(BUILD)/logs/eco_mend.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/eco_mend.log; exit 1; }
@@ -911,7 +920,7 @@ eco-gds: $(ECO)/final/$(DESIGN).gds
 # Every 800 um window of Metal1 to Metal5 at 25% coverage or more, drawn metal and fill together, as the kit's
 # density deck judges them (M1Fil.h to M5Fil.h). The deck's chip-wide rules on Activ and TopMetal2 are the chip's.
 eco-density: $(ECO)/final/$(DESIGN).gds
-	$(LAYOUT_PYTHON) eco/stage/metal_windows.py $< --report $(ECO)/reports/windows.tsv --check
+	$(LAYOUT_PYTHON) flow/metal_windows.py $< --report $(ECO)/reports/windows.tsv --check
 
 # Routed nets against the base's: none but the change's may move, and the clock nets keep their two-cut vias
 eco-nets: $(ECO)/final/$(DESIGN).odb

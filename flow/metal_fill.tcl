@@ -29,4 +29,17 @@ foreach {layer number sizes fill_space other_space} $fill_layers {
         [expr {100.0 * [dict get $areas $layer] / $die_area}]]
 }
 
+# Density windows
+# Every 800 um window of Metal1 to Metal5 must hold 25% or more, drawn metal and fill together, as the kit's
+# density deck places the windows. They are measured on a GDS merged from this database as the final one is.
+set reports $build_dir/reports
+set windows_gds $reports/metal_fill.gds
+write_def $reports/metal_fill.def
+exec $::env(LAYOUT_PYTHON) flow/gds_merge.py $reports/metal_fill.def $windows_gds $platform_dir >@ stdout 2>@ stderr
+set status [catch {exec $::env(LAYOUT_PYTHON) flow/metal_windows.py $windows_gds --jobs $::env(THREADS) \
+    --report $reports/windows_metal_fill.tsv --check 2>@ stderr} result]
+puts $result
+file delete $windows_gds $reports/metal_fill.def
+if {$status} { error "metal fill: a density window is under 25%, see $reports/windows_metal_fill.tsv" }
+
 save_stage 11_metal_fill

@@ -6,6 +6,7 @@ column against the upper and right edges where the steps fall short of them, as 
 them.
 """
 import argparse
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -35,28 +36,55 @@ parser.add_argument("--report", required=True, help="every window's coverage")
 parser.add_argument("--low", help="windows under minimum + margin, for the mending pass")
 parser.add_argument("--check", action="store_true", help="exit 1 if a window lies under the minimum")
 parser.add_argument("--layers", nargs="+", default=list(LAYERS), choices=list(LAYERS))
+parser.add_argument("--jobs", type=int, default=1, help="layers measured side by side")
 options = parser.parse_args()
 
 layout = db.Layout()
 layout.read(options.gds)
 top = layout.top_cell()
 bounds = top.dbbox()
-rows = []
-for name in options.layers:
-    number = LAYERS[name]
-    indices = [layout.find_layer(number, datatype) for datatype in (0, FILL_DATATYPE)]
+x_starts = starts(bounds.left, bounds.right, options.size, options.step)
+y_starts = starts(bounds.bottom, bounds.top, options.size, options.step)
+
+# The windows overlap, so each layer is measured once in the pieces that their edges cut, and a window's
+# coverage is the sum of its pieces. Each piece reads only the shapes that touch it.
+x_cuts = sorted({round(x, 6) for x0 in x_starts for x in (x0, x0 + options.size)})
+y_cuts = sorted({round(y, 6) for y0 in y_starts for y in (y0, y0 + options.size)})
+
+
+def measure(name):
+    indices = [layout.find_layer(LAYERS[name], datatype) for datatype in (0, FILL_DATATYPE)]
     indices = [index for index in indices if index is not None]
     if not indices:
+        return name, None
+    pieces = {}
+    for left, right in zip(x_cuts, x_cuts[1:]):
+        for bottom, upper in zip(y_cuts, y_cuts[1:]):
+            box = db.DBox(left, bottom, right, upper).to_itype(layout.dbu)
+            material = db.Region()
+            for index in indices:
+                material += db.Region(top.begin_shapes_rec_touching(index, box))
+            material.merge()
+            pieces[left, bottom] = (material & db.Region(box)).area()
+    return name, pieces
+
+
+# Layers side by side in forked processes, which share the layout as read
+if options.jobs > 1:
+    with multiprocessing.get_context("fork").Pool(min(options.jobs, len(options.layers))) as pool:
+        measured = dict(pool.map(measure, options.layers))
+else:
+    measured = dict(map(measure, options.layers))
+rows = []
+for name in options.layers:
+    pieces = measured[name]
+    if pieces is None:
         sys.exit(f"metal_windows: {options.gds} has no {name}")
-    material = db.Region()
-    for index in indices:
-        material += db.Region(top.begin_shapes_rec(index))
-    material.merge()
-    for x0 in starts(bounds.left, bounds.right, options.size, options.step):
-        for y0 in starts(bounds.bottom, bounds.top, options.size, options.step):
-            window = db.DBox(x0, y0, x0 + options.size, y0 + options.size).to_itype(layout.dbu)
-            covered = (material & db.Region(window)).area() * layout.dbu ** 2
-            rows.append((name, x0, y0, 100.0 * covered / (options.size * options.size)))
+    for x0 in x_starts:
+        for y0 in y_starts:
+            covered = sum(area for (left, bottom), area in pieces.items()
+                          if x0 - 1e-6 <= left < x0 + options.size - 1e-6 and y0 - 1e-6 <= bottom < y0 + options.size - 1e-6)
+            rows.append((name, x0, y0, 100.0 * covered * layout.dbu ** 2 / (options.size * options.size)))
 
 with open(options.report, "w") as report:
     report.write("layer\tx0\ty0\tx1\ty1\tcoverage\n")
