@@ -216,19 +216,42 @@ proc write_timing_summary {stage} {
 }
 
 # The router writes a congestion report only when some gcell edge is over its capacity, and lists
-# every such edge in it
-proc require_no_overflow {report} {
+# every such edge in it. The session names the route in the error.
+proc require_no_overflow {report {session "global routing"}} {
     if {![grt::have_routes]} {
-        error "no global routes to judge"
+        error "$session: no global routes to judge"
     }
     if {![file exists $report]} {
-        puts "global routing: no gcell edge over capacity"
+        puts "$session: no gcell edge over capacity"
         return
     }
     set channel [open $report]
     set overflow [regexp -all {violation type:} [read $channel]]
     close $channel
-    error "global routing left $overflow gcell edges over capacity, see $report"
+    error "$session: global routing left $overflow gcell edges over capacity, see $report"
+}
+
+# An incremental session closed with its own congestion report; returns the count of gcell edges over
+# capacity. The router keeps the last report's name for later routes and writes the markers of an earlier
+# route into a report of its own, so both are cleared first.
+proc close_incremental_route {session report} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $report
+    if {[catch {global_route -end_incremental -congestion_report_file $report -congestion_iterations 100} message]} {
+        error "$session: $message"
+    }
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set overflow [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $overflow
+}
+
+# The same, where no edge may be left over capacity
+proc end_incremental_route {session report} {
+    close_incremental_route $session $report
+    require_no_overflow $report $session
 }
 
 # The detailed router's own check finds no violation
@@ -618,7 +641,9 @@ proc draw_metal_fill {fill_rules} {
     # The platform's own rules (2 by 5 um shapes, 1.0 um from other metal) leave Metal2 at 24%, under the
     # kit's global minimum of 35%, and squares with the same keep-out still leave Metal1 to Metal3 near 32%.
     # The kit takes fill squares up to 5 um, 0.42 um from drawn metal, so we keep 0.6 um from every wire and
-    # pin. TopMetal2 is left alone because it belongs to the chip.
+    # pin, and metal_fill_dense_space on the layers of metal_fill_dense. TopMetal2 is left alone because it
+    # belongs to the chip.
+    global metal_fill_dense metal_fill_dense_space
     set fill_layers {
         Metal1    8   {5.0 3.0 2.0 1.0} 0.6 0.6
         Metal2    10  {5.0 3.0 2.0 1.0} 0.6 0.6
@@ -629,6 +654,10 @@ proc draw_metal_fill {fill_rules} {
     }
     set entries {}
     foreach {layer number sizes fill_space other_space} $fill_layers {
+        if {$layer in $metal_fill_dense} {
+            set fill_space $metal_fill_dense_space
+            set other_space $metal_fill_dense_space
+        }
         set sizes [join $sizes ", "]
         lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
             "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \

@@ -97,6 +97,6 @@ dict for {name signature} [net_signatures] {
     }
 }
 puts "crosstalk repair: $touched nets to route again"
-global_route -end_incremental
+end_incremental_route "crosstalk repair" $reports/congestion_crosstalk.rpt
 detailed_route {*}$route_layers -output_drc $reports/drc_route_crosstalk.rpt -verbose 1
 file delete {*}$crosstalk_spefs

@@ -80,7 +80,7 @@ foreach net [$block getNets] {
         error "eco: clock net [$net getName] would be routed again with single cuts"
     }
 }
-global_route -end_incremental
+end_incremental_route "eco round" $reports/congestion_eco.rpt
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $reports/drc_eco.rpt -verbose 1
 

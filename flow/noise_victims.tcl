@@ -163,33 +163,15 @@ proc victim_ratio {net grids curves} {
     return $worst
 }
 
-# Middle of a net's load pins, in database units
-proc load_centre {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [expr {([tcl::mathop::+ {*}$xs] + 0.0) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys] + 0.0) / [llength $ys]}]]
-}
-
 # Size up or buffer the victims
 # Every buffer, inverter and register output whose glitch reaches noise_victim_share of its lowest curve is
 # made stronger: a buffer or inverter takes the next size up, a register gets a strong buffer beside its
 # output, which leaves it a short stub. Cells within the hold guard are left, and so is a register whose
-# output has less setup slack than the buffer's delay. A size-16 driver has no larger size, so with
-# noise_victim_split its run gets a second size-16 buffer at the middle of its loads, which halves the
-# victim's time constant, and with noise_victim_spacing its run is routed again under that rule, wider from
-# its neighbours. Prints the counts.
+# output has less setup slack than the buffer's delay. Size-16 drivers and tie cells are left to the
+# spacing rounds. Prints the counts.
 proc repair_noise_victims {share} {
-    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer noise_victim_split \
-        noise_victim_spacing
+    global next_size hold_margin noise_hold_guard setup_margin noise_victim_buffer
     set grids [holding_grids]
-    set split 0
-    set spaced 0
     set curves [immunity_curves]
     set sized 0
     set buffered 0
@@ -203,43 +185,13 @@ proc repair_noise_victims {share} {
         if {[string match spare_* [$inst getName]]} continue
         set repeater [dict exists $next_size $master]
         set register [regexp {^sg13g2_s?df} $master]
-        set strongest [expr {$master in {sg13g2_buf_16 sg13g2_inv_16} &&
-            ($noise_victim_split || $noise_victim_spacing ne "")}]
-        if {!$repeater && !$register && !$strongest} continue
+        if {!$repeater && !$register} continue
         if {[$net getTotalCouplingCap 0] < 10.0} continue
         incr judged
         set ratio [victim_ratio $net $grids $curves]
         if {$ratio < $share} continue
         set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-        if {$strongest && $noise_victim_spacing ne ""} {
-            # The rule moves the run's wires away from the bus beside it. Taking the driver's pin off and on
-            # again marks the net for the incremental global route, which would keep its old guide otherwise.
-            if {[$net getNonDefaultRule] ne "NULL"} continue
-            assign_ndr -ndr $noise_victim_spacing -net [$net getName]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-            $inst setDoNotTouch 0
-            $net setDoNotTouch 0
-            $driver disconnect
-            $driver connect $net
-            $inst setDoNotTouch [lindex $kept 0]
-            $net setDoNotTouch [lindex $kept 1]
-            incr spaced
-        } elseif {$strongest} {
-            if {[$net isDoNotTouch] || [get_property $pin slack_max] < $setup_margin + 0.15} continue
-            set held [lmap iterm [$net getITerms] {
-                expr {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] ? 1 : [continue]}
-            }]
-            if {[llength $held]} continue
-            lassign [load_centre $net] x y
-            set kept [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
-                -buffer_name noise_split -net_name noise_split -location [list [microns $x] [microns $y]]]
-            $inst setDoNotTouch $kept
-            set_dont_touch $buffer
-            incr split
-        } elseif {$repeater} {
+        if {$repeater} {
             if {[get_property $pin slack_min] < $hold_margin + $noise_hold_guard} continue
             set kept [$inst isDoNotTouch]
             $inst setDoNotTouch 0
@@ -256,6 +208,63 @@ proc repair_noise_victims {share} {
         }
         puts [format "noise victim %s (%s): %.3f of its curve" [$net getName] $master $ratio]
     }
-    puts "noise victims: $judged nets judged, $sized repeaters sized up, $buffered registers buffered,\
-        $split size-16 runs split, $spaced size-16 runs spaced"
+    puts "noise victims: $judged nets judged, $sized repeaters sized up, $buffered registers buffered"
+}
+
+# Victims of any driver
+# Every signal net with 1 fF of coupling or more is judged, since an SRAM input keeps only a fifth of the
+# supply and a weak gate's net goes over its curve from about 6 fF. Nets that carry a rule already (the reset
+# distribution, nets spaced in an earlier round) are judged only with with_rules. Returns net and ratio.
+proc judge_victims {share with_rules} {
+    set grids [holding_grids]
+    set curves [immunity_curves]
+    set victims {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+        if {!$with_rules && [$net getNonDefaultRule] ne "NULL"} continue
+        if {[$net getTotalCouplingCap 0] < 1.0} continue
+        set ratio [victim_ratio $net $grids $curves]
+        if {$ratio >= $share} { dict set victims [$net getName] $ratio }
+    }
+    return $victims
+}
+
+# A net put under a rule, or none, and unrouted. Taking the driver's pin off and on again marks the net for the
+# incremental global route, which would keep its old guide otherwise. A kept net or cell has its flag
+# lifted for that and set again.
+proc respace_net {name rule} {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {$rule eq "NULL"} {
+        $net setNonDefaultRule NULL
+    } else {
+        assign_ndr -ndr $rule -net $name
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $net
+    $inst setDoNotTouch [lindex $kept 0]
+    $net setDoNotTouch [lindex $kept 1]
+}
+
+# Every routed net but the named ones held for the detailed route, which takes a special net's wire as fixed.
+# Left free, the router rips up and moves hundreds of neighbours, and the clock nets lose their two-cut vias.
+proc hold_routed_nets {names} {
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} continue
+        $net setSpecial
+        lappend held $net
+    }
+    return $held
+}
+
+proc release_held_nets {held} {
+    foreach net $held { $net clearSpecial }
 }

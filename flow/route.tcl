@@ -20,7 +20,7 @@ if {![grt::have_routes]} {
     set congestion $reports/congestion_route.rpt
     file delete -force $congestion
     global_route -congestion_report_file $congestion -congestion_iterations 100
-    require_no_overflow $congestion
+    require_no_overflow $congestion "routing stage guides"
 }
 
 # Antennas on the global routes
@@ -54,7 +54,6 @@ unset_dont_use sg13g2_buf_1
 # 0.57 V on u_shift.fine[27] behind an sg13g2_buf_4 (release 1.3).
 set noise_repair_excursion 0.65
 set block [ord::get_db_block]
-if {$noise_victim_spacing ne ""} { create_ndr -name $noise_victim_spacing {*}$noise_spacing_rule }
 extract_parasitics {*}$extraction
 set before [net_signatures]
 global_route -start_incremental
@@ -64,7 +63,7 @@ detailed_placement
 place_ties_near
 check_placement -verbose
 puts "noise after hold repair: [unroute_changed_nets $before] nets to route again"
-global_route -end_incremental
+end_incremental_route "noise after hold repair" $reports/congestion_route_noise.rpt
 detailed_route {*}$route_layers -output_drc $reports/drc_route_noise.rpt -verbose 1
 
 # Noise victims on the rerouted layout
@@ -80,9 +79,69 @@ if {$noise_victim_share > 0} {
     place_ties_near
     check_placement -verbose
     puts "noise victims: [unroute_changed_nets $before] nets to route again"
-    global_route -end_incremental
+    end_incremental_route "noise victims" $reports/congestion_route_victims.rpt
     detailed_route {*}$route_layers -output_drc $reports/drc_route_victims.rpt -verbose 1
 }
+
+# Noise victims spaced
+# A net at noise_victim_share of its curve or more that the sizing left, whatever drives it, tie nets into
+# SRAM pins too, is routed again under noise_spacing with every other routed net held. Each judgement runs with
+# the metal fill drawn, which adds to the extracted coupling, and the fill comes off again for the routing,
+# since the router does not see it. Routing a victim again moves its neighbours, so the judgement is made
+# again after each round. A victim of the round that crosses an edge left over capacity gives up the rule
+# and is routed once more, and is not chosen again.
+create_ndr -name noise_spacing {*}$noise_spacing_rule
+proc judge_with_fill {share with_rules} {
+    global reports extraction block
+    draw_metal_fill $reports/metal_fill_noise.json
+    extract_parasitics -for_timing {*}$extraction
+    extract_parasitics {*}$extraction
+    set victims [judge_victims $share $with_rules]
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    return $victims
+}
+set spacing_report [open $reports/noise_spacing.txt w]
+set spaced {}
+set released {}
+for {set round 1} {$round <= $noise_spacing_rounds} {incr round} {
+    set victims [judge_with_fill $noise_victim_share 0]
+    foreach name $released { dict unset victims $name }
+    if {![dict size $victims]} break
+    global_route -start_incremental
+    dict for {name ratio} $victims {
+        respace_net $name noise_spacing
+        set master [[[[$block findNet $name] getFirstOutput] getInst] getMaster]
+        puts $spacing_report [format "round %d %s %s %.3f" $round $name [$master getName] $ratio]
+        lappend spaced $name
+    }
+    puts "noise spacing: round $round, [dict size $victims] nets routed again under noise_spacing"
+    set congestion $reports/congestion_noise_spacing_$round.rpt
+    if {[close_incremental_route "noise spacing round $round" $congestion]} {
+        set channel [open $congestion]
+        set crossing [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+            string map {\\ ""} $name
+        }]]
+        close $channel
+        global_route -start_incremental
+        foreach name $crossing {
+            if {![dict exists $victims $name]} continue
+            respace_net $name NULL
+            lappend released $name
+            puts $spacing_report "round $round released $name"
+        }
+        puts "noise spacing: round $round, [llength $released] nets across edges over capacity give up the rule"
+        end_incremental_route "noise spacing round $round, rule released" $congestion
+    }
+    set held [hold_routed_nets [dict keys $victims]]
+    detailed_route {*}$route_layers -output_drc $reports/drc_noise_spacing_$round.rpt -verbose 1
+    release_held_nets $held
+}
+if {$noise_spacing_rounds > 0} {
+    set left [judge_with_fill $noise_victim_share 1]
+    dict for {name ratio} $left { puts $spacing_report [format "left %s %.3f" $name $ratio] }
+    puts "noise spacing: [llength $spaced] nets spaced, [dict size $left] at $noise_victim_share of their curve or more"
+}
+close $spacing_report
 
 source flow/clock_rule.tcl
 if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
@@ -120,7 +179,7 @@ if {$balance_skew > 0 || $clock_trunk_edges} {
         }
     }
     puts "leaf drivers: $unrouted nets to route again"
-    global_route -end_incremental
+    end_incremental_route "clock balance" $reports/congestion_route_balance.rpt
     detailed_route {*}$route_layers -output_drc $reports/drc_route_balance.rpt -verbose 1
     if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 }
@@ -137,7 +196,7 @@ if {[check_antennas] > 0} {
     place_ties_near
     check_placement -verbose
     puts "antennas after the noise pass: [unroute_changed_nets $before] nets to route again"
-    global_route -end_incremental
+    end_incremental_route "antennas after the noise pass" $reports/congestion_route_antenna.rpt
     global_connect
     detailed_route {*}$route_layers -output_drc $reports/drc_route_antenna.rpt -verbose 1
     if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }

@@ -224,12 +224,15 @@ set bus_segment_length 400.0
 # analysis's, which times the neighbours apart.
 set noise_victim_share 0.95
 set noise_victim_buffer sg13g2_buf_8
-# A size-16 driver over that share gets a second size-16 buffer at the middle of its loads (1), or is left (0).
-# Off, since it has not been built with a run that it split.
-set noise_victim_split 0
-# Rule under which such a run is routed again instead (noise_spacing, created by the routing stage), or none
-set noise_victim_spacing ""
+# Nets still at that share after the sizing, of any driver and with the metal fill drawn, are routed again
+# under noise_spacing_rule with every other net held, in up to noise_spacing_rounds rounds (0 for none).
+set noise_spacing_rounds 3
 set noise_spacing_rule {-spacing {Metal2:Metal5 *2}}
+# Metal fill on these layers keeps metal_fill_dense_space um from other shapes and from itself, in place of
+# 0.6 um, near the kit's 0.42 um. At 0.6 um the middle window (800, 400) to (1600, 1200) held 24.9% of Metal2
+# at 120 MHz, under the 25% of every 800 um window (build of main 193b6d9).
+set metal_fill_dense {Metal2}
+set metal_fill_dense_space 0.45
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
