@@ -32,87 +32,134 @@ proc net_span {net} {
     microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Shallower distribution
-# The earlier stages' repairs grow the distribution into a chain of up to eleven strong buffers behind the
-# multiplexer, each about 0.14 ns, where the coupling adds only 0.05 ns over the whole path. That depth, not
-# the coupling, took the scan-shift recovery below its bound once the clock's mean arrival grew. A buffer fed
-# by another buffer of the distribution is therefore taken out wherever the net that it joins stays within
-# reset_merge_fanout loads and reset_merge_load, the lightest such buffer of each net first. The nets are kept
-# from the later repairs, so the fanout bound is the library's own.
-proc reset_buffers {} {
+# Distribution rebuilt as a tree
+# The earlier stages' repairs grow the distribution into chains of up to eleven strong buffers behind the
+# multiplexer, each about 0.15 ns, where the coupling adds only 0.05 ns over the whole path. That depth, not
+# the coupling, takes the scan-shift recovery from rst_n below its bound. So every buffer below a root that a
+# gate drives is taken out, and the pins are regrouped by place into a tree of reset_tree_fanout loads a
+# buffer, level by level up to one buffer beside the root's driver: about four levels for 1,700 pins.
+proc reset_tree_loads {net buffers} {
+    upvar $buffers found
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            lappend found [$inst getName]
+            lappend loads {*}[reset_tree_loads [[$inst findITerm X] getNet] found]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc reset_tree_roots {} {
     global block reset_pin_names
-    set pending {}
+    set roots {}
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} continue
         foreach pin $reset_pin_names {
             set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
-            lappend pending [$iterm getNet]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} { set net ""; break }
+                set master [[[$driver getInst] getMaster] getName]
+                if {![string match sg13g2_buf_* $master]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$net eq "" || [string match sg13g2_tie* $master]} continue
+            dict set roots [$net getName] $net
         }
     }
-    set seen {}
-    set buffers {}
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set input [[$driver getInst] findITerm A]
-        lappend buffers [list [$driver getInst] [$input getNet] $net]
-        lappend pending [$input getNet]
+    return [dict values $roots]
+}
+
+# Groups of at most size pins, split in halves across the longer side of their spread
+proc place_groups {pins size} {
+    set count [expr {int(ceil([llength $pins] / double($size)))}]
+    if {$count <= 1} { return [list $pins] }
+    set points [lmap iterm $pins { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+    set left [expr {$count / 2}]
+    set first [expr {[llength $pins] * $left / $count}]
+    concat [place_groups [lrange $sorted 0 [expr {$first - 1}]] $size] [place_groups [lrange $sorted $first end] $size]
+}
+
+proc pin_centre {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
     }
-    return $buffers
+    list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-proc net_load {net} {
-    get_property [get_nets [$net getName]] capacitance
+proc sta_pins {iterms} {
+    get_pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 
-proc net_fanout {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-    }
-    expr {$loads + [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]}
-}
-
-if {$reset_merge_fanout > 0} {
-    estimate_parasitics -placement
+if {$reset_tree_fanout > 0} {
+    set rebuilt 0
     set removed 0
-    for {set pass 0} {$pass < 8} {incr pass} {
-        set buffers [reset_buffers]
-        set fed {}
-        foreach entry $buffers {
-            dict set fed [[lindex $entry 2] getName] 1
+    foreach root [reset_tree_roots] {
+        set name [$root getName]
+        set buffers {}
+        set loads [reset_tree_loads $root buffers]
+        if {[llength $loads] <= $reset_tree_fanout} continue
+        foreach buffer $buffers {
+            set inst [$block findInst $buffer]
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+            }
         }
-        set candidates {}
-        foreach entry $buffers {
-            lassign $entry inst input output
-            if {![dict exists $fed [$input getName]] || [$inst isDoNotTouch]} continue
-            set fanout [expr {[net_fanout $input] - 1 + [net_fanout $output]}]
-            set load [expr {[net_load $input] + [net_load $output]}]
-            if {$fanout > $reset_merge_fanout || $load > $reset_merge_load} continue
-            lappend candidates [list $load [$inst getName] [$input getName] [$output getName]]
+        set cells [get_cells $buffers]
+        if {[llength $cells] != [llength $buffers]} {
+            error "reset distribution: [llength $cells] of the [llength $buffers] buffers under $name found"
         }
-
-        # A net takes part in one join a pass, since two joins on a chain would add their fanouts
-        set joined {}
-        set names {}
-        foreach candidate [lsort -real -index 0 $candidates] {
-            lassign $candidate load name input output
-            if {[dict exists $joined $input] || [dict exists $joined $output]} continue
-            dict set joined $input 1
-            dict set joined $output 1
-            lappend names $name
+        # An empty list would take out every buffer of the design
+        if {[llength $cells]} { remove_buffers {*}$cells }
+        set root [$block findNet $name]
+        set left {}
+        reset_tree_loads $root left
+        if {[llength $left]} { error "reset distribution: [llength $left] buffers under $name stay, such as [lindex $left 0]" }
+        incr removed [llength $buffers]
+        set driver [[$root getFirstOutput] getInst]
+        set level $loads
+        while {[llength $level] > 1} {
+            set next {}
+            if {[llength $level] > $reset_tree_fanout} {
+                set groups [place_groups $level $reset_tree_fanout]
+            } else {
+                set groups [list $level]
+            }
+            foreach group $groups {
+                # The last buffer stands beside the root's driver, which is a weak gate
+                if {[llength $groups] == 1} {
+                    lassign [$driver getLocation] x y
+                    set location [list [microns $x] [microns $y]]
+                } else {
+                    set location [pin_centre $group]
+                }
+                set buffer [insert_buffer -load_pins [sta_pins $group] -buffer_cell sg13g2_buf_8 \
+                    -buffer_name reset_tree -net_name reset_tree -location $location]
+                lappend next [[$block findInst [get_full_name $buffer]] findITerm A]
+                incr rebuilt
+            }
+            set level $next
         }
-        if {![llength $names]} break
-        remove_buffers [get_cells $names]
-        incr removed [llength $names]
-        estimate_parasitics -placement
+        puts "reset distribution: $name, [llength $loads] loads, [llength $buffers] buffers taken out"
     }
-    puts "reset distribution: $removed buffers taken out in $pass passes"
+    puts "reset distribution: $removed buffers taken out, $rebuilt buffers in the rebuilt trees"
 }
 
 set reset_nets {}
@@ -310,7 +357,7 @@ proc clear_route_markers {} {
 release_spacing $congestion
 source flow/clock_rule.tcl
 relax_clock_rule $congestion
-require_no_overflow $congestion
+require_no_overflow $congestion "global route"
 
 # Repair on global wires
 estimate_parasitics -global_routing
@@ -393,7 +440,7 @@ file delete -force $congestion
 clear_route_markers
 global_route -end_incremental -congestion_report_file $congestion
 release_spacing $congestion
-require_no_overflow $congestion
+require_no_overflow $congestion "global route repair session"
 
 global_connect
 require_connected_supplies

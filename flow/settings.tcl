@@ -206,9 +206,8 @@ set reset_driver_cells {
 }
 set reset_strong_span 50.0
 set reset_spacing_span 100.0
-# Most loads, and load in pF, of a distribution net that a buffer taken out of the chain may leave behind
-set reset_merge_fanout 8
-set reset_merge_load 0.12
+# Loads of each buffer in the rebuilt distribution tree, the library's fanout limit (0 keeps the repairs' chains)
+set reset_tree_fanout 8
 
 # Global routing
 # Capacity held back on each layer for the detailed router's vias and pin access. Metal2 carries
