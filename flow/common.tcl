@@ -233,25 +233,61 @@ proc require_no_overflow {report {session "global routing"}} {
 
 # An incremental session closed with its own congestion report; returns the count of gcell edges over
 # capacity. The router keeps the last report's name for later routes and writes the markers of an earlier
-# route into a report of its own, so both are cleared first.
-proc close_incremental_route {session report} {
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-    file delete -force $report
-    if {[catch {global_route -end_incremental -congestion_report_file $report -congestion_iterations 100} message]} {
-        error "$session: $message"
+# route into a report of its own, so both are cleared first. The router's incremental update makes only a few
+# passes over its overflow, so the signal nets that cross an edge left over capacity are routed again in
+# another session, up to retries times. Clock nets are left, since they would lose their two-cut vias.
+proc close_incremental_route {session report {retries 3}} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        set category [$block findMarkerCategory "Global route"]
+        if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+        file delete -force $report
+        if {[catch {global_route -end_incremental -congestion_report_file $report -congestion_iterations 100} message]} {
+            error "$session: $message"
+        }
+        if {![file exists $report]} {
+            puts "$session: no gcell edge over capacity"
+            return 0
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set overflow [regexp -all {violation type:} $text]
+        if {$attempt >= $retries} {
+            puts "$session: $overflow gcell edges over capacity after $retries more sessions"
+            return $overflow
+        }
+
+        set crossing {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+            lappend crossing $net
+        }
+        if {![llength $crossing]} { return $overflow }
+        global_route -start_incremental
+        set marked 0
+        foreach net [lsort -unique $crossing] {
+            set driver [$net getFirstOutput]
+            set kept [list [[$driver getInst] isDoNotTouch] [$net isDoNotTouch]]
+            [$driver getInst] setDoNotTouch 0
+            $net setDoNotTouch 0
+            $driver disconnect
+            $driver connect $net
+            [$driver getInst] setDoNotTouch [lindex $kept 0]
+            $net setDoNotTouch [lindex $kept 1]
+            incr marked
+        }
+        puts "$session: $overflow gcell edges over capacity, $marked nets across them routed again"
     }
-    if {![file exists $report]} { return 0 }
-    set channel [open $report]
-    set overflow [regexp -all {violation type:} [read $channel]]
-    close $channel
-    return $overflow
 }
 
 # The same, where no edge may be left over capacity
 proc end_incremental_route {session report} {
-    close_incremental_route $session $report
-    require_no_overflow $report $session
+    set overflow [close_incremental_route $session $report]
+    if {$overflow} {
+        error "$session: global routing left $overflow gcell edges over capacity, see $report"
+    }
 }
 
 # The detailed router's own check finds no violation

@@ -229,8 +229,8 @@ set noise_spacing_rounds 3
 set noise_spacing_rule {-spacing {Metal2:Metal5 *2}}
 # Metal fill on these layers keeps metal_fill_dense_space um from other shapes and from itself, in place of
 # 0.6 um, near the kit's 0.42 um. At 0.6 um the middle window (800, 400) to (1600, 1200) held 24.9% of Metal2
-# at 120 MHz, under the 25% of every 800 um window (build of main 193b6d9).
-set metal_fill_dense {Metal2}
+# at 120 MHz and 24.7% of Metal3 in the grade, under the 25% of every 800 um window (run r44).
+set metal_fill_dense {Metal2 Metal3}
 set metal_fill_dense_space 0.45
 # Fill cells only: the decap cells break Metal1 spacing next to some cells.
 set antenna_diode sg13g2_antennanp
