@@ -15,7 +15,7 @@ BUILD ?= build
 CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
-CROSSTALK_OPEN := glitch-data glitch-shift
+CROSSTALK_OPEN :=
 FOOTPRINT_DEF :=
 unexport FOOTPRINT_DEF
 else ifeq ($(GRADE),140)
