@@ -88,8 +88,8 @@ if {$noise_victim_share > 0} {
 # SRAM pins too, is routed again under noise_spacing with every other routed net held. Each judgement runs with
 # the metal fill drawn, which adds to the extracted coupling, and the fill comes off again for the routing,
 # since the router does not see it. Routing a victim again moves its neighbours, so the judgement is made
-# again after each round. A victim of the round that crosses an edge left over capacity gives up the rule
-# and is routed once more, and is not chosen again.
+# again after each round. Where the round leaves an edge over capacity, its victim there with the lowest ratio
+# gives up the rule and is routed once more, and is not chosen again.
 create_ndr -name noise_spacing {*}$noise_spacing_rule
 proc judge_with_fill {share with_rules} {
     global reports extraction block
@@ -116,21 +116,40 @@ for {set round 1} {$round <= $noise_spacing_rounds} {incr round} {
     }
     puts "noise spacing: round $round, [dict size $victims] nets routed again under noise_spacing"
     set congestion $reports/congestion_noise_spacing_$round.rpt
-    if {[close_incremental_route "noise spacing round $round" $congestion]} {
+    set session "noise spacing round $round"
+    set overflow [close_incremental_route $session $congestion]
+    while {$overflow} {
+        # On each edge still over capacity the spaced victim of this round with the lowest ratio gives up the
+        # rule, so that the worst ones keep it
         set channel [open $congestion]
-        set crossing [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-            string map {\\ ""} $name
-        }]]
+        set text [read $channel]
         close $channel
+        set keys {}
+        dict for {name ratio} $victims { dict set keys [string map {\\ ""} $name] $name }
+        set releasing {}
+        foreach edge [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+            set lowest ""
+            foreach {match name} [regexp -all -inline {net:(\S+)} $edge] {
+                set name [string map {\\ ""} $name]
+                if {![dict exists $keys $name]} continue
+                set name [dict get $keys $name]
+                if {$name in $released || $name in $releasing} continue
+                if {$lowest eq "" || [dict get $victims $name] < [dict get $victims $lowest]} { set lowest $name }
+            }
+            if {$lowest ne ""} { lappend releasing $lowest }
+        }
+        if {![llength $releasing]} {
+            error "$session: global routing left $overflow gcell edges over capacity, see $congestion"
+        }
         global_route -start_incremental
-        foreach name $crossing {
-            if {![dict exists $victims $name]} continue
+        foreach name $releasing {
             respace_net $name NULL
             lappend released $name
             puts $spacing_report "round $round released $name"
         }
-        puts "noise spacing: round $round, [llength $released] nets across edges over capacity give up the rule"
-        end_incremental_route "noise spacing round $round, rule released" $congestion
+        set session "noise spacing round $round, [llength $released] nets released"
+        puts "noise spacing: round $round, [llength $releasing] nets across edges over capacity give up the rule"
+        set overflow [close_incremental_route $session $congestion]
     }
     set held [hold_routed_nets [dict keys $victims]]
     detailed_route {*}$route_layers -output_drc $reports/drc_noise_spacing_$round.rpt -verbose 1
