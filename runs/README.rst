@@ -490,3 +490,13 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as e07
      - :doc:`e07_eco_signoff`
+   * - r44
+     - GDS of both grades, from synthesis at 4 threads; noise spacing rounds, reset tree, fill windows judged in
+       the flow, every incremental global route read
+     - 120: +0.690 (sign-off +0.506); 140: +0.376 (sign-off +0.215)
+     - 0
+     - 120: +0.114; 140: +0.117
+     - 0 at every session
+     - 0
+     - 58,544 and 58,328 cells
+     - :doc:`r44_routing_noise`
