@@ -34,10 +34,10 @@ that follow are unchanged.
 
 .. code-block:: text
 
-   2.077  input external delay
-   2.404  _32341_/X (sg13g2_mux2_2)
+   2.073  input external delay
+   2.401  _32341_/X (sg13g2_mux2_2)
    3.495  reset_tree13310/X, the fourth buffer
-   3.753  required (4.000 less 0.247 recovery)         slack +0.203
+   3.753  required (4.000 less 0.247 recovery)         slack +0.204
 
 Noise victims spaced
 --------------------
@@ -179,9 +179,10 @@ Not run
 The kit's DRC and LVS were not run on these layouts (``signoff run --only drc,lvs`` takes about an hour), so the
 0.45 um fill keep-out on Metal3 and the spaced routes have only the router's own check behind them; the Metal2
 keep-out passed the kit's deck in run e07. The full sign-off, ``make em`` and ``make clock_report`` were not run.
-``make footprint`` fails on both builds of this run and on main at ``193b6d9`` alike (209 pins differ from release
-1.0's), and so does the grade's ``make views`` against the 120 MHz LEF, because that commit places its own pins.
-``make ties`` stays open on the tied SRAM inputs as before (1,026 beyond 10 um). ``make spares`` and ``make
+``make footprint`` fails on the 120 MHz build of this run and of ``193b6d9`` alike (209 pins differ from release
+1.0's), and so does the grade's ``make views`` against the 120 MHz LEF, because that commit places the 120 MHz
+macro's pins anew. The grade, which copies release 1.0's pins, passes ``make footprint``.
+``make ties`` stays open on the tied SRAM inputs as before (1,026 and 1,028 faults). ``make spares`` and ``make
 check`` pass. The incremental report lists the edges that a session leaves over capacity. The router also warns
 of overflow already in the routes it read back (GRT-1276, 672 tracks at 120 MHz), which no session report lists.
 ``repair_routed_timing`` makes global routes of its own, which the flow cannot read.
