@@ -71,8 +71,12 @@ in the grade, and they were spaced. ``net11642`` (``sg13g2_buf_16``, 126 fF) put
 ``rebuffer2863/A`` against 0.632 V at the fast corner, and the tie net ``data_4265`` puts 0.239 V into
 ``A_BM[62]`` of ``u_post0`` against the SRAM's 0.216 V at the slow corner. Twice the spacing in the crowded
 middle of the die is not enough for them, so the grade's noise stays open (``CROSSTALK_OPEN`` keeps
-``glitch-data`` for it), after three builds of the grade with the spacing rounds. A trial that gives a spaced net
-still over its curve three times the spacing in the next round was not finished by the end of this run.
+``glitch-data`` for it), after three builds of the grade with the spacing rounds. A trial on its own branch
+(``route_wide``, commit ``0f3adc8``) gives a spaced net still at the share three times the spacing in the next
+round. In the grade it took ``net11642``, ``data_4265`` and five others to three times the spacing in round 2,
+and ``make crosstalk`` then passed with no victim and the same bounds (+0.226, +0.205, +0.036 ns; final DEF
+``23b1e3f212f03ab05a65a46d07e4ffe0262106ec962c010f9d9787290808e40b`` at 4 threads, density lowest Metal3
+26.03%). The 120 MHz macro was not rebuilt with the trial, so it is not on this branch.
 
 Fill density
 ------------
