@@ -76,7 +76,7 @@ middle of the die is not enough for them, so the grade's noise stays open (``CRO
 round. In the grade it took ``net11642``, ``data_4265`` and five others to three times the spacing in round 2,
 and ``make crosstalk`` then passed with no victim and the same bounds (+0.226, +0.205, +0.036 ns; final DEF
 ``23b1e3f212f03ab05a65a46d07e4ffe0262106ec962c010f9d9787290808e40b`` at 4 threads, density lowest Metal3
-26.03%). The 120 MHz macro was not rebuilt with the trial, so it is not on this branch.
+26.03%, sign-off slack group +0.215 and +0.115 ns, electrical pass). The 120 MHz macro was not rebuilt with the trial, so it is not on this branch.
 
 Fill density
 ------------
