@@ -15,7 +15,7 @@ BUILD ?= build
 CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
-CROSSTALK_OPEN := glitch-data glitch-shift
+CROSSTALK_OPEN :=
 else ifeq ($(GRADE),140)
 CONFIG := $(DESIGN)_140
 BUILD ?= build/grade_140
@@ -39,6 +39,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 FINAL := $(BUILD)/final
 ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export LAYOUT_PYTHON
 
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME THREADS NETLIST
@@ -99,7 +100,7 @@ $(eval $(call layout_stage,8_global_route,global_route,$(STAMPS)/7_clock_tree.in
 $(eval $(call layout_stage,9_route,route,$(STAMPS)/8_global_route.in,flow/corners.tcl flow/crosstalk_repair.tcl flow/clock_balance.tcl flow/noise.tcl flow/noise_victims.tcl flow/noise/holding.tsv flow/noise/immunity.tsv flow/clock_rule.tcl))
 $(eval $(call layout_stage,10_fill,fill,$(STAMPS)/9_route.in,flow/corners.tcl))
 $(eval $(call layout_stage,11_eco,eco,$(STAMPS)/10_fill.in,flow/corners.tcl $(ECO_CHANGES) $(BUILD)/reports/junction_nets.txt))
-$(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl))
+$(eval $(call layout_stage,11_metal_fill,metal_fill,$(STAMPS)/11_eco.in,flow/corners.tcl flow/gds_merge.py flow/metal_windows.py))
 $(eval $(call layout_stage,12_final,final,$(STAMPS)/11_metal_fill.in,flow/corners.tcl))
 
 $(STAMPS)/7_clock_tree.in: | $(BUILD)/6_placed.odb
@@ -138,6 +139,14 @@ $(FINAL)/$(DESIGN).gds: $(STAMPS)/gds.in
 		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
 gds: $(FINAL)/$(DESIGN).gds
+
+# Every 800 um window of Metal1 to Metal5 at 25% coverage or more on the final GDS, drawn metal and fill
+# together, as the kit's density deck judges them (M1Fil.h to M5Fil.h). The deck's chip-wide rules on Activ and
+# TopMetal2 are the chip's.
+.PHONY: density
+density: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(BUILD)/reports
+	$(LAYOUT_PYTHON) flow/metal_windows.py $< --jobs $(THREADS) --report $(BUILD)/reports/windows.tsv --check
 
 # Clock skew and insertion delay of the final layout at each corner
 clock_report: $(BUILD)/12_final.odb

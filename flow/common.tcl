@@ -216,19 +216,78 @@ proc write_timing_summary {stage} {
 }
 
 # The router writes a congestion report only when some gcell edge is over its capacity, and lists
-# every such edge in it
-proc require_no_overflow {report} {
+# every such edge in it. The session names the route in the error.
+proc require_no_overflow {report {session "global routing"}} {
     if {![grt::have_routes]} {
-        error "no global routes to judge"
+        error "$session: no global routes to judge"
     }
     if {![file exists $report]} {
-        puts "global routing: no gcell edge over capacity"
+        puts "$session: no gcell edge over capacity"
         return
     }
     set channel [open $report]
     set overflow [regexp -all {violation type:} [read $channel]]
     close $channel
-    error "global routing left $overflow gcell edges over capacity, see $report"
+    error "$session: global routing left $overflow gcell edges over capacity, see $report"
+}
+
+# An incremental session closed with its own congestion report; returns the count of gcell edges over
+# capacity. The router keeps the last report's name for later routes and writes the markers of an earlier
+# route into a report of its own, so both are cleared first. The router's incremental update makes only a few
+# passes over its overflow, so the signal nets that cross an edge left over capacity are routed again in
+# another session, up to retries times. Clock nets are left, since they would lose their two-cut vias.
+proc close_incremental_route {session report {retries 3}} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        set category [$block findMarkerCategory "Global route"]
+        if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+        file delete -force $report
+        if {[catch {global_route -end_incremental -congestion_report_file $report -congestion_iterations 100} message]} {
+            error "$session: $message"
+        }
+        if {![file exists $report]} {
+            puts "$session: no gcell edge over capacity"
+            return 0
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set overflow [regexp -all {violation type:} $text]
+        if {$attempt >= $retries} {
+            puts "$session: $overflow gcell edges over capacity after $retries more sessions"
+            return $overflow
+        }
+
+        set crossing {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+            lappend crossing $net
+        }
+        if {![llength $crossing]} { return $overflow }
+        global_route -start_incremental
+        set marked 0
+        foreach net [lsort -unique $crossing] {
+            set driver [$net getFirstOutput]
+            set kept [list [[$driver getInst] isDoNotTouch] [$net isDoNotTouch]]
+            [$driver getInst] setDoNotTouch 0
+            $net setDoNotTouch 0
+            $driver disconnect
+            $driver connect $net
+            [$driver getInst] setDoNotTouch [lindex $kept 0]
+            $net setDoNotTouch [lindex $kept 1]
+            incr marked
+        }
+        puts "$session: $overflow gcell edges over capacity, $marked nets across them routed again"
+    }
+}
+
+# The same, where no edge may be left over capacity
+proc end_incremental_route {session report} {
+    set overflow [close_incremental_route $session $report]
+    if {$overflow} {
+        error "$session: global routing left $overflow gcell edges over capacity, see $report"
+    }
 }
 
 # The detailed router's own check finds no violation
@@ -618,7 +677,9 @@ proc draw_metal_fill {fill_rules} {
     # The platform's own rules (2 by 5 um shapes, 1.0 um from other metal) leave Metal2 at 24%, under the
     # kit's global minimum of 35%, and squares with the same keep-out still leave Metal1 to Metal3 near 32%.
     # The kit takes fill squares up to 5 um, 0.42 um from drawn metal, so we keep 0.6 um from every wire and
-    # pin. TopMetal2 is left alone because it belongs to the chip.
+    # pin, and metal_fill_dense_space on the layers of metal_fill_dense. TopMetal2 is left alone because it
+    # belongs to the chip.
+    global metal_fill_dense metal_fill_dense_space
     set fill_layers {
         Metal1    8   {5.0 3.0 2.0 1.0} 0.6 0.6
         Metal2    10  {5.0 3.0 2.0 1.0} 0.6 0.6
@@ -629,6 +690,10 @@ proc draw_metal_fill {fill_rules} {
     }
     set entries {}
     foreach {layer number sizes fill_space other_space} $fill_layers {
+        if {$layer in $metal_fill_dense} {
+            set fill_space $metal_fill_dense_space
+            set other_space $metal_fill_dense_space
+        }
         set sizes [join $sizes ", "]
         lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
             "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
