@@ -88,9 +88,11 @@ if {$noise_victim_share > 0} {
 # SRAM pins too, is routed again under noise_spacing with every other routed net held. Each judgement runs with
 # the metal fill drawn, which adds to the extracted coupling, and the fill comes off again for the routing,
 # since the router does not see it. Routing a victim again moves its neighbours, so the judgement is made
-# again after each round. Where the round leaves an edge over capacity, its victim there with the lowest ratio
-# gives up the rule and is routed once more, and is not chosen again.
+# again after each round. A spaced net still over its share takes three times the spacing in the next round.
+# Where the round leaves an edge over capacity, its victim there with the lowest ratio gives up the rule and is
+# routed once more, and is not chosen again.
 create_ndr -name noise_spacing {*}$noise_spacing_rule
+create_ndr -name noise_spacing_wide -spacing {Metal2:Metal5 *3}
 proc judge_with_fill {share with_rules} {
     global reports extraction block
     draw_metal_fill $reports/metal_fill_noise.json
@@ -104,12 +106,22 @@ set spacing_report [open $reports/noise_spacing.txt w]
 set spaced {}
 set released {}
 for {set round 1} {$round <= $noise_spacing_rounds} {incr round} {
-    set victims [judge_with_fill $noise_victim_share 0]
-    foreach name $released { dict unset victims $name }
+    set judged [judge_with_fill $noise_victim_share 1]
+    set victims {}
+    dict for {name ratio} $judged {
+        set rule [[$block findNet $name] getNonDefaultRule]
+        if {$rule eq "NULL"} {
+            if {$name ni $released} { dict set victims $name noise_spacing }
+        } elseif {[$rule getName] eq "noise_spacing"} {
+            dict set victims $name noise_spacing_wide
+        }
+    }
     if {![dict size $victims]} break
+    set rules $victims
+    set victims [dict map {name rule} $victims { dict get $judged $name }]
     global_route -start_incremental
     dict for {name ratio} $victims {
-        respace_net $name noise_spacing
+        respace_net $name [dict get $rules $name]
         set master [[[[$block findNet $name] getFirstOutput] getInst] getMaster]
         puts $spacing_report [format "round %d %s %s %.3f" $round $name [$master getName] $ratio]
         lappend spaced $name
