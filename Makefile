@@ -671,19 +671,32 @@ define em_sessions
 	done; status=0; for session in $$sessions; do wait $$session || status=1; done; exit $$status
 endef
 
+# Gated clocks at the caps: the workload's second and third codewords decode at 3 rounds and 18 iterations, back
+# to back, from edge 24,584 on, so the clock gates' shares are counted over those two codeword periods on the
+# RTL. EM_GATE_TABLE names a table to take instead of the simulation.
+GATE_DUTY ?= bash tools/gate_duty.sh
+EM_CAP_RUN ?= workload
+EM_CAP_WINDOW ?= 24584 24576
+EM_GATE_TABLE ?=
+
 .PHONY: em
 em: $(BUILD)/12_final.odb $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 	@rm -rf $(EM_DIR) $(BUILD)/reports/em.txt
+	@mkdir -p $(EM_DIR) $(BUILD)/logs
+	@if [ -n "$(EM_GATE_TABLE)" ]; then cp $(EM_GATE_TABLE) $(EM_DIR)/gate_duty.tsv; \
+	else PERIOD_NS=$(CLOCK_PERIOD) $(GATE_DUTY) $(BUILD)/gate_duty $(EM_DIR)/gate_duty.tsv $(EM_CAP_RUN) $(EM_CAP_WINDOW) \
+		> $(BUILD)/logs/gate_duty.log 2>&1 || { tail -20 $(BUILD)/logs/gate_duty.log; exit 1; }; fi
 	@python3 flow/signoff_inputs.py --name $(CONFIG) --def $(FINAL)/$(DESIGN).def $(SIGNOFF_OUT) \
 		activity/activity.tcl power/instances.tsv
-	@mkdir -p $(EM_DIR) $(BUILD)/logs
 	@cp $(SIGNOFF_OUT)/power/instances.tsv $(EM_DIR)/power_typ.tsv
 	$(call em_sessions,em_power,EM_CORNER=$$item EM_DIR=$(EM_DIR) EM_SPEF=$(VIEWS)/$(DESIGN)_$$item.spef \
-		EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl THREADS=2 $(POWER_ANALYSIS) flow/em_power.tcl,slow fast)
+		EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl EM_GATE_DUTY=$(EM_DIR)/gate_duty.tsv THREADS=2 \
+		$(POWER_ANALYSIS) flow/em_power.tcl,slow fast)
 	$(call em_sessions,em_grid,EM_CORNER=$$item EM_DIR=$(EM_DIR) EM_FEEDS="$(EM_FEEDS)" THREADS=1 \
 		$(POWER_ANALYSIS) flow/em_grid.tcl,typ slow fast)
 	$(call open_status,em,python3 flow/em_check.py --title "$(CONFIG) at $(CLOCK_PERIOD) ns" \
-		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --corners typ slow fast --feeds grid ends \
+		--signoff-dir $(SIGNOFF_OUT) --grid-dir $(EM_DIR) --gate-duty $(EM_DIR)/gate_duty.tsv \
+		--corners typ slow fast --feeds grid ends \
 		--nets slow=$(EM_DIR)/nets_slow.tsv fast=$(EM_DIR)/nets_fast.tsv --pins slow=$(EM_DIR)/pins_slow.tsv fast=$(EM_DIR)/pins_fast.tsv \
 		--def $(FINAL)/$(DESIGN).def --tech $(TECH_LEF) --scale $(EM_SCALE) --report $(BUILD)/reports/em.txt)
 

@@ -39,6 +39,9 @@ LIMIT_NOTES = {
     "TopMetal1": "15 mA/um",
     "TopMetal2": "16 mA/um",
 }
+# Lane gates at the caps: 18 iterations of 512 cycles in every codeword period of 12,288 cycles, the loads and
+# estimates on top (Specification, "Rounds, caps and the syndrome stop" and "Frame schedule")
+LANE_SHARE_AT_CAPS = 18 * 512 / 12288
 EPSILON = 0.0006
 VIA_REACH = 2.0
 SHAPE_KINDS = {"pin": "SRAM pin", "cell": "cell pin"}
@@ -686,6 +689,33 @@ def check_nets(table_path, routes, scale, geometry=None, pins=None):
     return results, origins, (traced, whole)
 
 
+def read_gate_duty(path):
+    """Each clock gate's share of open edges in the simulation at the caps, which must hold the lanes at
+    least as long as the iterations alone would."""
+    window = None
+    duties = {}
+    with open(path) as table:
+        for line in table:
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                window = line[1:].strip()
+                continue
+            if not line or line.startswith("instance\t"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4:
+                raise CheckError(f"{path}: unreadable line {line!r}")
+            duties[fields[0]] = float(fields[3])
+    lanes = {name: duty for name, duty in duties.items() if name.startswith("g_lane_gate")}
+    if window is None or not lanes:
+        raise CheckError(f"{path} gives no window or no lane gate")
+    short = [f"{name} {duty:.3f}" for name, duty in lanes.items() if duty < LANE_SHARE_AT_CAPS]
+    if short:
+        raise CheckError(f"{path}: lane gates open less than the {LANE_SHARE_AT_CAPS:.3f} of 18 iterations, "
+                         f"so the window holds a codeword short of the caps: {', '.join(short)}")
+    return window, duties
+
+
 # Report
 
 def main():
@@ -698,6 +728,8 @@ def main():
     parser.add_argument("--nets", nargs="+", required=True, metavar="CORNER=TABLE", help="net load tables")
     parser.add_argument("--pins", nargs="+", metavar="CORNER=TABLE",
                         help="clock net pin tables, to trace each clock net's charge along its wires")
+    parser.add_argument("--gate-duty", required=True,
+                        help="clock gates' open share in the simulation at the caps, which set the gated clocks")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--scale", type=float, default=1.0,
@@ -777,6 +809,9 @@ def main():
         # Signal nets
         widths, via_cuts = read_technology(options.tech)
         routes = read_routes(options.def_file, via_cuts, widths)
+        window, duties = read_gate_duty(options.gate_duty)
+        say(f"Gated clocks at the larger of the workload's activity and the share of open edges at the caps ({window}):")
+        say("  " + ", ".join(f"{name.split('.u_cell')[0]} {duty:.3f}" for name, duty in sorted(duties.items())))
         pin_tables = dict(entry.split("=", 1) for entry in options.pins or [])
         geometry = None
         if pin_tables:

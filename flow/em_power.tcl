@@ -1,4 +1,4 @@
-# Cell powers and net loads of the final layout on the workload's activity, at one corner
+# Cell powers on the workload's activity and net loads of the final layout, the gated clocks at the caps, at one corner
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -73,6 +73,53 @@ foreach name [array names activity] {
     }
 }
 
+# Clock gates at the caps
+# Each clock gate's share of open edges over codewords decoded at the iteration and round caps. A gated
+# clock net switches at the larger of its workload activity and the gate's clock input times that share,
+# so the lane gates count at the caps rather than at the workload's early stops. Cell powers stay on the
+# workload.
+set channel [open $::env(EM_GATE_DUTY)]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string match "instance\t*" $line]} continue
+    lassign [split $line \t] gate open_edges edges duty
+    if {![string is double -strict $duty]} { error "unreadable line in $::env(EM_GATE_DUTY): $line" }
+    set gate_duty($gate) $duty
+}
+close $channel
+set gates_found {}
+foreach inst [get_cells *] {
+    if {[string match sg13g2_slgcp_* [get_property $inst ref_name]]} {
+        set gate [string map {\\ {}} [get_full_name $inst]]
+        if {![info exists gate_duty($gate)]} { error "clock gate $gate has no share in $::env(EM_GATE_DUTY)" }
+        lappend gates_found $gate
+    }
+}
+foreach gate [array names gate_duty] {
+    if {$gate ni $gates_found} { error "$::env(EM_GATE_DUTY) names $gate, which is no clock gate of the netlist" }
+}
+puts "clock gates: [llength $gates_found], shares at the caps from $::env(EM_GATE_DUTY)"
+
+# The gate above a clock net, through the tree's buffers and inverters, or "" for the ungated tree
+proc gate_above {driver} {
+    global gate_of gate_inst
+    set inst [get_cells -quiet -of_objects $driver]
+    if {$inst eq ""} { return "" }
+    set name [get_full_name $inst]
+    if {[info exists gate_of($name)]} { return $gate_of($name) }
+    set master [get_property $inst ref_name]
+    set gate_of($name) ""
+    if {[string match sg13g2_slgcp_* $master]} {
+        set gate_of($name) [string map {\\ {}} $name]
+        set gate_inst($gate_of($name)) $inst
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set input [get_pins -of_objects $inst -filter "direction==input"]
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"] {
+            set gate_of($name) [gate_above $pin]
+        }
+    }
+    return $gate_of($name)
+}
+
 # Cell powers
 set total 0.0
 set table [open $out_dir/power_$corner.tsv w]
@@ -125,6 +172,24 @@ foreach net [get_nets *] {
         set clock [expr {[get_full_name $driver] in $clock_ports}]
     } else {
         set clock [expr {[llength [get_property $driver clocks]] > 0}]
+    }
+    if {$clock && $kind eq "pin"} {
+        set gate [gate_above $driver]
+        if {$gate ne ""} {
+            set gate_clock [get_pins -of_objects $gate_inst($gate) -filter "lib_pin_name==CLK"]
+            set clock_key [string map {\\ {} / .} [get_full_name $gate_clock]]
+            if {[info exists activity($clock_key)]} {
+                set gate_rate [lindex $activity($clock_key) 0]
+            } else {
+                set gate_rate [lindex [get_property $gate_clock activity] 0]
+            }
+            set capped [expr {$gate_rate * $gate_duty($gate)}]
+            if {$capped > $density} {
+                set density $capped
+                set duty [expr {0.5 * $gate_duty($gate)}]
+                set origin caps
+            }
+        }
     }
     puts $table [join [list [string map {\\ {}} [get_full_name $net]] $clock [string map {\\ {}} [get_full_name $driver]] \
         $density $duty $origin [$net wire_capacitance $scene max] [$net pin_capacitance $scene max] $slew $supply_volts] \t]
