@@ -53,6 +53,21 @@ if {$root eq ""} {
     judge root [expr {$offset <= 0.05 * [microns [$die dy]]}] [format "%s %.1f um from the die's centre" [$root getName] $offset]
 }
 
+# Release 1.2's figures of this grade, which skew and mean insertion may pass by clock_reference_margin at most
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
+set reference [dict get $clock_reference $grade]
+
+# Drivers of the SRAM clock pins, none of size 1
+set weak {}
+foreach pin $sram_pins {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set master [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    dict incr masters $master
+    if {$master eq "" || [regexp {_1$} $master]} { lappend weak "[get_full_name $pin] behind [expr {$master eq "" ? "no cell" : $master}]" }
+}
+judge sram_drivers [expr {![llength $weak]}] [expr {[llength $weak] ? "[llength $weak] of [llength $sram_pins] behind size 1: [join [lrange $weak 0 2] {; }]" : \
+    "[llength $sram_pins] pins behind [join [lmap {master count} $masters {expr {"$count $master"}}] {, }]"}]
+
 dict for {corner bounds} $clock_bounds {
     set times [dict values [arrivals $corner $registers]]
     if {[llength $times] < [llength $registers]} {
@@ -66,6 +81,14 @@ dict for {corner bounds} $clock_bounds {
         [format "registers %.3f to %.3f, mean %.3f ns (at most %.2f)" $low $high $mean [dict get $bounds insertion]]
     judge ${corner}_register_skew [expr {$high - $low <= [dict get $bounds register_skew]}] \
         [format "%.3f ns over %d registers (at most %.2f)" [expr {$high - $low}] [llength $times] [dict get $bounds register_skew]]
+
+    set margin [expr {1.0 + $clock_reference_margin}]
+    set skew_before [dict get $reference $corner register_skew]
+    set insertion_before [dict get $reference $corner insertion]
+    judge ${corner}_skew_to_1.2 [expr {$high - $low <= $skew_before * $margin}] \
+        [format "%.3f ns against %.3f ns, %+.1f%%" [expr {$high - $low}] $skew_before [expr {100.0 * (($high - $low) / $skew_before - 1)}]]
+    judge ${corner}_insertion_to_1.2 [expr {$mean <= $insertion_before * $margin}] \
+        [format "mean %.3f ns against %.3f ns, %+.1f%%" $mean $insertion_before [expr {100.0 * ($mean / $insertion_before - 1)}]]
 
     lassign [dict get $bounds sram_lead] least most
     set sram [arrivals $corner $sram_pins]

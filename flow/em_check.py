@@ -884,7 +884,7 @@ def main():
         if len(failures) > 20:
             say(f"EM FAIL: {len(failures) - 20} more")
     elif rms_misses:
-        for miss in rms_misses[:20]:
+        for miss in rms_misses:
             say(f"EM OPEN: {miss}")
         say(f"EM OPEN: every grid element and every net within its average limit at 105 C; {len(rms_misses)} nets "
             "over the average limit in RMS")

@@ -18,15 +18,16 @@ set core_aspect 1.5
 # Outline frozen with the RTL (commit e3c74d7): 4,138 sites by 350 rows, a core of 1986.24 by 1323.00 um.
 # The floorplan computes the outline from the measured area only while this is empty.
 set frozen_core {4138 350}
-# The 140 MHz grade copies its pins from the 120 MHz macro's floorplan
+# Both grades copy release 1.0's pins from its footprint. The pins are placed from port_edges only while this is
+# empty, and on the new netlist that moved 209 of the 224 pins.
 set footprint_def [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_DEF) : ""}]
 set site CoreSite
 set die_margin 10.0
 set macro_halo 6.0
 # Halo along each macro's pin edge, over the macro's width (0 keeps macro_halo there too). The 6 um halo cuts
-# whole rows and leaves the first row 8.3 to 9.7 um from the SRAM pins, and 4.5 um brings one row nearer on
-# every macro, for the SRAM ties. Off: the rows it adds are not release 1.0's.
-set macro_pin_halo 0.0
+# whole rows and leaves the first row 8.3 to 9.7 um from the SRAM pins, and 4.5 um brings one row piece nearer
+# on every macro, for the SRAM ties. Those eight pieces are the only rows not in release 1.0's footprint.
+set macro_pin_halo 4.5
 # Every signal pin of an outer macro leaves its read channel sideways, on Metal3 and Metal5 alone,
 # so the channel is sized for that traffic (about 280 nets at the corridor end). The stacks also
 # keep a gap free of cells at the die's side edges, where the channels' outer ends turn north or south.
@@ -91,10 +92,10 @@ set tie_reach 10.0
 # repair). They are placed once the clock tree is built, in the row pieces along the pin edges, which the grid
 # stage takes out again until then so that placement and the tree see release 1.0's rows, and which then hold
 # the ties alone. Pins of one macro at one level within sram_tie_span um of each other share a tie, up to
-# sram_tie_fanout pins (1, each its own). Off: release 1.5 is an ECO on release 1.4's layout, and the row pieces
-# of macro_pin_halo are not among release 1.0's rows (run r43 has the settings' results).
-set sram_tie_reach 0.0
-set sram_tie_fanout 1
+# sram_tie_fanout pins (1, each its own). A_BM[i] and A_BIST_BM[i] lie 1.375 um apart, so a pair shares a tie
+# and a macro needs 65 ties, which fit its row piece (runs r43 and r48).
+set sram_tie_reach 10.0
+set sram_tie_fanout 2
 set sram_tie_span 2.0
 # The level of each tied SRAM input, which make ties holds them to
 set sram_tied_levels {A_BM 1 A_BIST_BM 1 A_DLY 1}
@@ -242,3 +243,9 @@ set clock_bounds {
     slow {register_skew 0.25 insertion 2.5 sram_lead {0.6 1.0}}
     fast {register_skew 0.15 insertion 1.2 sram_lead {0.2 0.6}}
 }
+# Release 1.2's register skew and mean insertion of each grade (run r31), which the tree may pass by 10% at most
+set clock_reference {
+    120 {slow {register_skew 0.175 insertion 1.556} fast {register_skew 0.067 insertion 0.684}}
+    140 {slow {register_skew 0.122 insertion 1.641} fast {register_skew 0.050 insertion 0.722}}
+}
+set clock_reference_margin 0.10
