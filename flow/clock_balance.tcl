@@ -81,6 +81,34 @@ proc remeasure {leaves names corner} {
     return $leaves
 }
 
+# A leaf that no size of its own driver moves can sit in a branch that is late or early as a whole. The
+# driver of the net above it then takes the nearest other size that narrows the spread of every register,
+# timed over all of them, since that size reaches the branch's siblings too.
+proc balance_branch {corner leaves name} {
+    set block [ord::get_db_block]
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set above ""
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set above [$iterm getNet] }
+    }
+    if {$above eq "" || [$above getFirstOutput] eq "NULL"} { return {} }
+    set inst [[$above getFirstOutput] getInst]
+    if {[$inst isDoNotTouch]} { return {} }
+    lassign [leaf_spread $leaves] low high
+    set old [$inst getMaster]
+    foreach master [leaf_driver_sizes $inst] {
+        $inst swapMaster $master
+        set trial [leaf_arrivals $corner]
+        lassign [leaf_spread $trial] new_low new_high
+        if {$new_high - $new_low < $high - $low - 0.0005} {
+            return [list $trial [$inst getName] [list [$above getName] [$old getName] [$master getName]]]
+        }
+        $inst swapMaster $old
+    }
+    return {}
+}
+
 # The latest leaf's driver, or else the earliest leaf's, takes the nearest other size that brings its
 # registers into the spread without setting a new extreme there or on its sibling leaves, whose shared net
 # the new size loads differently, while the register skew at the corner is over the target. Each size is
@@ -94,6 +122,7 @@ proc balance_leaf_drivers {corner target steps} {
     set before [expr {$high - $low}]
     set sized {}
     set tried {}
+    set branched {}
     for {set step 0} {$step < $steps} {incr step} {
         lassign [leaf_spread $leaves] low high early late
         if {$high - $low <= $target} break
@@ -123,6 +152,19 @@ proc balance_leaf_drivers {corner target steps} {
             }
             if {$kept} break
         }
+        if {!$kept} {
+            foreach name [list $late $early] {
+                if {[dict exists $branched $name]} continue
+                dict set branched $name 1
+                set found [balance_branch $corner $leaves $name]
+                if {![llength $found]} continue
+                lassign $found leaves inst change
+                dict set sized $inst $change
+                set tried {}
+                set kept 1
+                break
+            }
+        }
         if {!$kept} break
     }
 
@@ -142,54 +184,6 @@ proc balance_leaf_drivers {corner target steps} {
         [dict size $sized] $corner $before $after $target $early $late]
     dict for {inst change} $sized {
         puts "  $inst [lindex $change 0] [lindex $change 1] to [lindex $change 2]"
-    }
-    return $sized
-}
-
-# Trunk edges
-# A trunk driver's RMS current at its pin grows with the square root of its edge rate, and the heaviest
-# nets below the root carried more than a two-cut via and the trunk's 0.4 um Metal2 take (0.8 mA) behind
-# sg13g2_buf_16. Such a driver, and every driver of the same master on the net above it, takes the next
-# smaller size, so that the branches below that net stay even. Currents are taken at the corner from the
-# routed wires as the electromigration check takes them, but at the clock's full rate, which overstates the
-# branches behind clock gates.
-proc ease_trunk_edges {corner bound} {
-    global em_corners clock_sinks_below_memo
-    array unset clock_sinks_below_memo
-    set block [ord::get_db_block]
-    set rate [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
-    set volts [dict get $em_corners $corner volts]
-    set scene [sta::find_scene $corner]
-    set sized {}
-    foreach net [clock_nets] {
-        if {[clock_net_kind $net] ne "trunk"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
-        set sta_net [get_nets [$net getName]]
-        set farads [expr {[$sta_net wire_capacitance $scene max] + [$sta_net pin_capacitance $scene max]}]
-        set edge [expr {1e-9 * min([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
-        if {$edge <= 0} continue
-        set milliamps [expr {1e3 * $farads * $volts * sqrt(4.0 * $rate / (3.0 * $edge))}]
-        if {$milliamps <= $bound} continue
-        puts [format "trunk edges: %s at %.3f mA behind %s" [$net getName] $milliamps [[$inst getMaster] getName]]
-        if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind strength] || $strength <= 2} continue
-        set smaller [[ord::get_db] findMaster ${kind}_[expr {$strength / 2}]]
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
-        }
-        if {$input eq ""} continue
-        foreach load [$input getITerms] {
-            set sibling [$load getInst]
-            if {![$load isInputSignal] || [$sibling getMaster] ne [$inst getMaster] || [$sibling isDoNotTouch]} continue
-            dict set sized [$sibling getName] [list [$input getName] [[$sibling getMaster] getName] [$smaller getName]]
-        }
-    }
-    dict for {name change} $sized {
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $change 2]]
-        puts "  $name [lindex $change 1] to [lindex $change 2]"
     }
     return $sized
 }

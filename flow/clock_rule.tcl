@@ -63,19 +63,33 @@ proc drives_macro {net} {
     return 0
 }
 
+# A leaf whose estimated RMS current at its driver's pin passes the leaf bound of clock_pin_rms takes the
+# trunk rule with clock_wide_leaves, since the default 0.2 um wire and a single cut hold 0.6 and 0.4 mA.
+# Such nets branch to a few leaf drivers over a long span behind a size-8 or size-16 cell.
 proc assign_clock_rule {} {
-    global clock_trunk_rule clock_leaf_rule clock_sram_rule clock_leaf_span clock_sinks_below_memo
+    global clock_trunk_rule clock_leaf_rule clock_sram_rule clock_leaf_span clock_sinks_below_memo clock_wide_leaves
     array unset clock_sinks_below_memo
     create_ndr -name clock_trunk {*}$clock_trunk_rule
     create_ndr -name clock_leaf {*}$clock_leaf_rule
     create_ndr -name clock_sram {*}$clock_sram_rule
-    set count {trunk 0 leaf 0 short 0 sram 0}
+    set heavy {}
+    if {$clock_wide_leaves} {
+        foreach item [clock_driver_currents fast] {
+            if {[lindex $item 4] eq "leaf"} { lappend heavy [lindex $item 0] }
+        }
+    }
+    set count {trunk 0 leaf 0 short 0 sram 0 heavy 0}
     foreach net [clock_nets] {
         set kind [clock_net_kind $net]
         if {$kind eq ""} continue
         if {$kind eq "leaf" && [drives_macro $net]} {
             assign_ndr -ndr clock_sram -net [$net getName]
             dict incr count sram
+            continue
+        }
+        if {$kind eq "leaf" && [$net getName] in $heavy} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            dict incr count heavy
             continue
         }
         if {$kind eq "leaf" && [pin_span $net] <= $clock_leaf_span} {
@@ -85,8 +99,8 @@ proc assign_clock_rule {} {
         assign_ndr -ndr clock_$kind -net [$net getName]
         dict incr count $kind
     }
-    puts "clock rule: [dict get $count trunk] trunk nets, [dict get $count leaf] leaf nets spaced,\
-        [dict get $count sram] into SRAM clock pins, [dict get $count short] leaf nets within $clock_leaf_span um\
+    puts "clock rule: [dict get $count trunk] trunk nets, [dict get $count heavy] leaf nets over the bound as trunk,\
+        [dict get $count leaf] leaf nets spaced, [dict get $count sram] into SRAM clock pins, [dict get $count short] leaf nets within $clock_leaf_span um\
         left at the default rule"
 }
 
@@ -248,74 +262,6 @@ proc clock_driver_currents {corner} {
         puts [format "  %-44s %.3f mA  %.1f fF  %.1f ps  %s" {*}$item]
     }
     return $over
-}
-
-# A leaf driver over the bound gets a copy beside it, and the half of its loads that lies furthest along
-# the net's longer side moves to the copy. Each half then has about half the charge and a sharper edge,
-# which lowers the RMS current by 30 to 50%, where a smaller cell would delay the branch and so add skew.
-# Trunk nets are left alone: their charge is mostly wire, which a copy beside the driver does not halve.
-proc split_clock_net {net} {
-    set block [ord::get_db_block]
-    set driver [$net getFirstOutput]
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    set input ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x $y]
-    }
-    if {$input eq "" || [llength $loads] < 2} { return 0 }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-
-    set name [$inst getName]_split
-    while {[$block findInst $name] ne "NULL"} { append name _1 }
-    set copy [odb::dbInst_create $block $master $name]
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    set net_name [$net getName]_split
-    while {[$block findNet $net_name] ne "NULL"} { append net_name _1 }
-    set new_net [odb::dbNet_create $block $net_name]
-    $new_net setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-    foreach load $moved {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $new_net
-    }
-    return 1
-}
-
-proc bound_clock_loads {corner rounds} {
-    set block [ord::get_db_block]
-    set split 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        set changed 0
-        foreach item [clock_driver_currents $corner] {
-            set net [$block findNet [lindex $item 0]]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set inst [$driver getInst]
-            if {[lindex $item 4] ne "leaf" || [$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-            incr changed [split_clock_net $net]
-        }
-        if {!$changed} break
-        incr split $changed
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts "clock driver bound: $split drivers copied and their loads split"
 }
 
 # Two-cut vias

@@ -51,10 +51,6 @@ if {$sram_tie_reach > 0} {
 # Clock driver loads
 source flow/clock_rule.tcl
 source flow/em_corners.tcl
-if {$clock_load_bound} {
-    estimate_parasitics -placement
-    bound_clock_loads fast 3
-}
 if {$clock_sram_driver_size} {
     size_sram_drivers $clock_sram_driver_size
 }
@@ -77,6 +73,7 @@ require_connected_supplies
 require_fanout_tree scan_en $clock_fanout
 
 # Clock rule and driver currents
+estimate_parasitics -placement
 if {$clock_rule} {
     assign_clock_rule
 }
