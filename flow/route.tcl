@@ -94,7 +94,7 @@ if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 # and their nets are routed again and swapped once more.
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
 set balance_skew [expr {[dict exists $clock_balance_skew $grade] ? [dict get $clock_balance_skew $grade] : 0.0}]
-if {$balance_skew > 0 || $clock_trunk_edges} {
+if {$balance_skew > 0} {
     source flow/clock_balance.tcl
     source flow/em_corners.tcl
     draw_metal_fill $reports/metal_fill_balance.json
@@ -102,7 +102,6 @@ if {$balance_skew > 0 || $clock_trunk_edges} {
     set before [net_signatures]
     global_route -start_incremental
     set sized {}
-    if {$clock_trunk_edges} { set sized [ease_trunk_edges fast [dict get $clock_pin_rms trunk]] }
     if {$balance_skew > 0} { set sized [dict merge $sized [balance_leaf_drivers slow $balance_skew 60]] }
     foreach fill [$block getFills] { odb::dbFill_destroy $fill }
     detailed_placement
