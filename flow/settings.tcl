@@ -18,16 +18,15 @@ set core_aspect 1.5
 # Outline frozen with the RTL (commit e3c74d7): 4,138 sites by 350 rows, a core of 1986.24 by 1323.00 um.
 # The floorplan computes the outline from the measured area only while this is empty.
 set frozen_core {4138 350}
-# Both grades copy release 1.0's pins from its footprint. The pins are placed from port_edges only while this is
-# empty, and on the new netlist that moved 209 of the 224 pins.
+# The 140 MHz grade copies its pins from the 120 MHz macro's floorplan
 set footprint_def [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_DEF) : ""}]
 set site CoreSite
 set die_margin 10.0
 set macro_halo 6.0
 # Halo along each macro's pin edge, over the macro's width (0 keeps macro_halo there too). The 6 um halo cuts
-# whole rows and leaves the first row 8.3 to 9.7 um from the SRAM pins, and 4.5 um brings one row piece nearer
-# on every macro, for the SRAM ties. Those eight pieces are the only rows not in release 1.0's footprint.
-set macro_pin_halo 4.5
+# whole rows and leaves the first row 8.3 to 9.7 um from the SRAM pins, and 4.5 um brings one row nearer on
+# every macro, for the SRAM ties. Off: the rows it adds are not release 1.0's.
+set macro_pin_halo 0.0
 # Every signal pin of an outer macro leaves its read channel sideways, on Metal3 and Metal5 alone,
 # so the channel is sized for that traffic (about 280 nets at the corridor end). The stacks also
 # keep a gap free of cells at the die's side edges, where the channels' outer ends turn north or south.
@@ -92,10 +91,10 @@ set tie_reach 10.0
 # repair). They are placed once the clock tree is built, in the row pieces along the pin edges, which the grid
 # stage takes out again until then so that placement and the tree see release 1.0's rows, and which then hold
 # the ties alone. Pins of one macro at one level within sram_tie_span um of each other share a tie, up to
-# sram_tie_fanout pins (1, each its own). A_BM[i] and A_BIST_BM[i] lie 1.375 um apart, so a pair shares a tie
-# and a macro needs 65 ties, which fit its row piece (runs r43 and r48).
-set sram_tie_reach 10.0
-set sram_tie_fanout 2
+# sram_tie_fanout pins (1, each its own). Off: release 1.5 is an ECO on release 1.4's layout, and the row pieces
+# of macro_pin_halo are not among release 1.0's rows (run r43 has the settings' results).
+set sram_tie_reach 0.0
+set sram_tie_fanout 1
 set sram_tie_span 2.0
 # The level of each tied SRAM input, which make ties holds them to
 set sram_tied_levels {A_BM 1 A_BIST_BM 1 A_DLY 1}
@@ -157,13 +156,13 @@ set hold_margin 0.1
 # Trunk nets, the root and the levels with at least clock_trunk_sinks registers below them, take twice the
 # width and spacing. Leaf nets that span more than clock_leaf_span um take twice the spacing on Metal4 and
 # Metal5, where they run beside the data buses, and every leaf into an SRAM clock pin three times the spacing on
-# Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's
-# output pin is measured against clock_pin_rms mA RMS at the fast corner, below the average limit of the
-# wire that leaves it, 0.8 mA at the trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um, and with
-# clock_load_bound a leaf driver over it is split in two. That is off: with the tree evened out after it,
-# the SRAM clock pins' lead left its bounds, and without, the routing stage's tie placement failed. Clock
-# nets routed near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After
-# routing, the clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
+# Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's output pin is estimated against
+# clock_pin_rms mA RMS at the fast corner, below the average limit of the wire that leaves it, 0.8 mA at the
+# trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um. With clock_wide_leaves a leaf over its bound takes the trunk
+# rule: these are the branching nets behind size-8 and size-16 drivers with fewer than clock_trunk_sinks
+# registers below, which carried up to 0.66 mA on 0.2 um wires and single cuts (run r46). Clock nets routed
+# near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After routing, the
+# clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
 set clock_rule 1
 set clock_trunk_rule {-width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}}
 set clock_trunk_sinks 64
@@ -171,32 +170,22 @@ set clock_leaf_rule {-spacing {Metal4:Metal5 *2}}
 set clock_sram_rule {-spacing {Metal2:Metal5 *3}}
 set clock_leaf_span 60.0
 set clock_pin_rms {trunk 0.75 leaf 0.55}
-set clock_load_bound 0
+set clock_wide_leaves 1
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
 # The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width.
-# Off, as are the via move and the leaf balancing below, because release 1.5 is an ECO on release 1.4's
-# layouts. On its flow this takes the clock nets over the RMS stand-in from 20 to 13 and 29 to 25, and the
-# kit's DRC and the sign-off's LVS pass on those layouts (run r42).
-set clock_wide_tapers 0
+set clock_wide_tapers 1
 set clock_taper_reach 1.5
-# Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
-# Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
-set clock_sram_driver_size 0
+# Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice. At 2 it
+# sizes the four and five sg13g2_buf_1 SRAM leaves of the tree and keeps the SRAM lead within its bounds (run r46).
+set clock_sram_driver_size 2
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
-# the nearest place where both cuts do (1), or stays single (0). With the widened pieces it takes the 120 MHz
-# macro's clock nets over the stand-in to 6 (run r42), and the kit's DRC and LVS pass on the grade's layout
-# with moved vias.
-set clock_driver_via_shift 0
+# the nearest place where both cuts do (1), or stays single (0).
+set clock_driver_via_shift 1
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
-# in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized three
-# drivers and took the grade's slow register skew from 0.136 to 0.129 ns (run r42).
-set clock_balance_skew {120 0.0 140 0.0}
-# A trunk driver whose RMS current at the fast corner exceeds the trunk's clock_pin_rms on the routed wires
-# takes the next smaller size, with the drivers of the same master beside it, for a slower edge (1), or
-# keeps its size (0). Off: it sized 25 drivers of the 120 MHz macro and 46 of the grade, most of them behind
-# clock gates, and the slow register skew rose to 0.242 and 0.249 ns, with an SRAM lead of 1.004 ns.
-set clock_trunk_edges 0
+# in ns for each grade; 0 leaves them as the tree builder sized them. A leaf that no size moves has the
+# driver of its branch sized instead.
+set clock_balance_skew {120 0.0 140 0.120}
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
