@@ -81,34 +81,6 @@ proc remeasure {leaves names corner} {
     return $leaves
 }
 
-# A leaf that no size of its own driver moves can sit in a branch that is late or early as a whole. The
-# driver of the net above it then takes the nearest other size that narrows the spread of every register,
-# timed over all of them, since that size reaches the branch's siblings too.
-proc balance_branch {corner leaves name} {
-    set block [ord::get_db_block]
-    set driver [[$block findNet $name] getFirstOutput]
-    if {$driver eq "NULL"} { return {} }
-    set above ""
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set above [$iterm getNet] }
-    }
-    if {$above eq "" || [$above getFirstOutput] eq "NULL"} { return {} }
-    set inst [[$above getFirstOutput] getInst]
-    if {[$inst isDoNotTouch]} { return {} }
-    lassign [leaf_spread $leaves] low high
-    set old [$inst getMaster]
-    foreach master [leaf_driver_sizes $inst] {
-        $inst swapMaster $master
-        set trial [leaf_arrivals $corner]
-        lassign [leaf_spread $trial] new_low new_high
-        if {$new_high - $new_low < $high - $low - 0.0005} {
-            return [list $trial [$inst getName] [list [$above getName] [$old getName] [$master getName]]]
-        }
-        $inst swapMaster $old
-    }
-    return {}
-}
-
 # The latest leaf's driver, or else the earliest leaf's, takes the nearest other size that brings its
 # registers into the spread without setting a new extreme there or on its sibling leaves, whose shared net
 # the new size loads differently, while the register skew at the corner is over the target. Each size is
@@ -122,7 +94,6 @@ proc balance_leaf_drivers {corner target steps} {
     set before [expr {$high - $low}]
     set sized {}
     set tried {}
-    set branched {}
     for {set step 0} {$step < $steps} {incr step} {
         lassign [leaf_spread $leaves] low high early late
         if {$high - $low <= $target} break
@@ -151,19 +122,6 @@ proc balance_leaf_drivers {corner target steps} {
                 $inst swapMaster $old
             }
             if {$kept} break
-        }
-        if {!$kept} {
-            foreach name [list $late $early] {
-                if {[dict exists $branched $name]} continue
-                dict set branched $name 1
-                set found [balance_branch $corner $leaves $name]
-                if {![llength $found]} continue
-                lassign $found leaves inst change
-                dict set sized $inst $change
-                set tried {}
-                set kept 1
-                break
-            }
         }
         if {!$kept} break
     }

@@ -159,8 +159,9 @@ set hold_margin 0.1
 # Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's output pin is estimated against
 # clock_pin_rms mA RMS at the fast corner, below the average limit of the wire that leaves it, 0.8 mA at the
 # trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um. With clock_wide_leaves a leaf over its bound takes the trunk
-# rule: these are the branching nets behind size-8 and size-16 drivers with fewer than clock_trunk_sinks
-# registers below, which carried up to 0.66 mA on 0.2 um wires and single cuts (run r46). Clock nets routed
+# rule. These are the branching nets behind size-8 and size-16 drivers with fewer than clock_trunk_sinks
+# registers below, 14 of the 33 nets over the RMS stand-in on the 120 MHz base layout. It gave 8 nets the trunk
+# rule there and took the count from 28 to 26, whose leaves are then held by single cuts (run r46). Clock nets routed
 # near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After routing, the
 # clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
 set clock_rule 1
@@ -173,18 +174,21 @@ set clock_pin_rms {trunk 0.75 leaf 0.55}
 set clock_wide_leaves 1
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
-# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width.
+# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width. With
+# the moved driver vias below, the clock nets over the RMS stand-in at the caps went from 33 to 28 (120 MHz)
+# and 38 to 22 (140 MHz) at the fast corner (run r46).
 set clock_wide_tapers 1
 set clock_taper_reach 1.5
 # Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice. At 2 it
 # sizes the four and five sg13g2_buf_1 SRAM leaves of the tree and keeps the SRAM lead within its bounds (run r46).
 set clock_sram_driver_size 2
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
-# the nearest place where both cuts do (1), or stays single (0).
+# the nearest place where both cuts do (1), or stays single (0). The Via2 stacked over the old point stays
+# single, which holds 7 of the 28 nets left over the stand-in on the 120 MHz macro (run r46).
 set clock_driver_via_shift 1
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
-# in ns for each grade; 0 leaves them as the tree builder sized them. A leaf that no size moves has the
-# driver of its branch sized instead.
+# in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized two
+# drivers and took the skew at the routing stage from 0.145 to 0.134 ns, 0.135 ns on the final layout (run r46).
 set clock_balance_skew {120 0.0 140 0.120}
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
