@@ -160,7 +160,7 @@ set hold_margin 0.1
 # clock_pin_rms mA RMS at the fast corner, below the average limit of the wire that leaves it, 0.8 mA at the
 # trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um. With clock_wide_leaves a leaf over its bound takes the trunk
 # rule. These are the branching nets behind size-8 and size-16 drivers with fewer than clock_trunk_sinks
-# registers below, 14 of the 33 nets over the RMS stand-in on the 120 MHz base layout. It gave 8 nets the trunk
+# registers below, 15 of the 33 nets over the RMS stand-in on the 120 MHz base layout. It gave 8 nets the trunk
 # rule there and took the count from 28 to 26, whose leaves are then held by single cuts (run r46). Clock nets routed
 # near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After routing, the
 # clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
