@@ -169,7 +169,9 @@ the trunk rule on the 120 MHz macro (layout B) and 42 on the grade (layout C).
 
 Every average current stays within its 105 C limit on every layout, the worst clock net at 16.8% (120 MHz, B)
 and 13.9% (140 MHz, A) of its limit at the fast corner. Every item of the clock report passed on the base
-layouts but the new SRAM driver item, and on A, B and C but the grade's skew against release 1.2 (A and C).
+layouts but the new SRAM driver item, and on A, B and C but the grade's skew against release 1.2 (A and C). The SRAM leads stay inside the bounds
+of ``clock_bounds`` on every layout, 0.790 to 0.895 ns at slow (0.6 to 1.0) and 0.337 to 0.381 ns at fast (0.2 to
+0.6), so the bounds are kept.
 
 What holds the nets that are left
 ---------------------------------
@@ -214,7 +216,8 @@ a net into an SRAM pin), sized the same two drivers at the routing stage, and th
 Not checked and open
 --------------------
 
-* The sign-off's DRC ran on B (see below); LVS did not run on any layout of this record.
+* The sign-off's DRC ran on B (``signoff run signoff/ambleside_fec.toml --only drc -j 4 --out
+  build/so/drc_c2_120 -D final=build/c2_120/final``), which had not ended when this record was written. LVS did not run on any layout of this record.
 * The grade's functional setup under doubled coupling fails on every layout of the grade (-0.200, -0.154 and
   -0.136 ns on 17, 11 and 10 registers, paths from ``u_shift.fine`` into ``u_lane[*].u_node.min2``), the base
   flow's included, and the 120 MHz macro's shift-mode bound fails on its base layout (-0.034 ns on 21
@@ -223,8 +226,11 @@ Not checked and open
   layout, SRAM tie and input nets and one or two data nets, which it lists as open kinds.
 * The slow mean insertion of the 120 MHz macro stays 9.6 to 9.9% over release 1.2's on every layout, set by
   the tree builder before routing, so it passes with almost no margin.
-* Open, with the causes above: the clock nets over the stand-in (26 and CCC at the fast corner), the grade's
-  slow register skew at 10.5% over release 1.2's.
+* Open, with the causes above: the clock nets over the stand-in (26 on B and 22 on A of the grade at the fast
+  corner), the grade's slow register skew at 10.5% over release 1.2's.
+* ``make em`` did not run on C: its power check had to wait for the DRC run below, one sign-off run at a time,
+  and did not fit before the end of the run. The grade's current figures are therefore A's, which lacks the 42
+  widened leaves and has one leaf driver sized differently.
 * The figures at the workload's activity were not taken on A, B or C.
 * Not built: the flow's head after the branch step was taken out of the balancing. That step only timed trial
   sizes and put each back, so C's layout stands for it.
