@@ -157,13 +157,14 @@ set hold_margin 0.1
 # Trunk nets, the root and the levels with at least clock_trunk_sinks registers below them, take twice the
 # width and spacing. Leaf nets that span more than clock_leaf_span um take twice the spacing on Metal4 and
 # Metal5, where they run beside the data buses, and every leaf into an SRAM clock pin three times the spacing on
-# Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's
-# output pin is measured against clock_pin_rms mA RMS at the fast corner, below the average limit of the
-# wire that leaves it, 0.8 mA at the trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um, and with
-# clock_load_bound a leaf driver over it is split in two. That is off: with the tree evened out after it,
-# the SRAM clock pins' lead left its bounds, and without, the routing stage's tie placement failed. Clock
-# nets routed near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After
-# routing, the clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
+# Metal2 to Metal5. The tree builder's own rule is left off. Each clock driver's output pin is estimated against
+# clock_pin_rms mA RMS at the fast corner, below the average limit of the wire that leaves it, 0.8 mA at the
+# trunk's 0.4 um and 0.6 mA at a leaf's 0.2 um. With clock_wide_leaves a leaf over its bound takes the trunk
+# rule. These are the branching nets behind size-8 and size-16 drivers with fewer than clock_trunk_sinks
+# registers below, 15 of the 33 nets over the RMS stand-in on the 120 MHz base layout. It gave 8 nets the trunk
+# rule there and took the count from 28 to 26, whose leaves are then held by single cuts (run r46). Clock nets routed
+# near an edge over capacity give up their extra spacing, from clock_relax_reach um on. After routing, the
+# clock nets' single cuts become two-cut vias where the rule check allows (clock_two_cut_vias).
 set clock_rule 1
 set clock_trunk_rule {-width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}}
 set clock_trunk_sinks 64
@@ -171,32 +172,25 @@ set clock_leaf_rule {-spacing {Metal4:Metal5 *2}}
 set clock_sram_rule {-spacing {Metal2:Metal5 *3}}
 set clock_leaf_span 60.0
 set clock_pin_rms {trunk 0.75 leaf 0.55}
-set clock_load_bound 0
+set clock_wide_leaves 1
 set clock_two_cut_vias 1
 set clock_relax_reach 30.0
-# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width.
-# Off, as are the via move and the leaf balancing below, because release 1.5 is an ECO on release 1.4's
-# layouts. On its flow this takes the clock nets over the RMS stand-in from 20 to 13 and 29 to 25, and the
-# kit's DRC and the sign-off's LVS pass on those layouts (run r42).
-set clock_wide_tapers 0
+# The router's narrowed pieces within clock_taper_reach um of a trunk driver's pin take the trunk width. With
+# the moved driver vias below, the clock nets over the RMS stand-in at the caps went from 33 to 28 (120 MHz)
+# and 38 to 22 (140 MHz) at the fast corner (run r46).
+set clock_wide_tapers 1
 set clock_taper_reach 1.5
-# Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice.
-# Off: sizing five of them to 8 after the tree was built spread the SRAM pins to 0.096 ns at the slow corner.
-set clock_sram_driver_size 0
+# Least size of a buffer or inverter that drives an SRAM clock pin; 0 leaves the tree builder's choice. At 2 it
+# sizes the four and five sg13g2_buf_1 SRAM leaves of the tree and keeps the SRAM lead within its bounds (run r46).
+set clock_sram_driver_size 2
 # A clock driver's single Via1 cut where no two-cut via fits around the access point moves along the pin to
-# the nearest place where both cuts do (1), or stays single (0). With the widened pieces it takes the 120 MHz
-# macro's clock nets over the stand-in to 6 (run r42), and the kit's DRC and LVS pass on the grade's layout
-# with moved vias.
-set clock_driver_via_shift 0
+# the nearest place where both cuts do (1), or stays single (0). The Via2 stacked over the old point stays
+# single, which holds 7 of the 28 nets left over the stand-in on the 120 MHz macro (run r46).
+set clock_driver_via_shift 1
 # Register skew at the slow corner toward which the routing stage sizes the leaf drivers on the routed tree,
-# in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized three
-# drivers and took the grade's slow register skew from 0.136 to 0.129 ns (run r42).
-set clock_balance_skew {120 0.0 140 0.0}
-# A trunk driver whose RMS current at the fast corner exceeds the trunk's clock_pin_rms on the routed wires
-# takes the next smaller size, with the drivers of the same master beside it, for a slower edge (1), or
-# keeps its size (0). Off: it sized 25 drivers of the 120 MHz macro and 46 of the grade, most of them behind
-# clock gates, and the slow register skew rose to 0.242 and 0.249 ns, with an SRAM lead of 1.004 ns.
-set clock_trunk_edges 0
+# in ns for each grade; 0 leaves them as the tree builder sized them. At 0.120 for the grade it sized two
+# drivers and took the skew at the routing stage from 0.145 to 0.134 ns, 0.135 ns on the final layout (run r46).
+set clock_balance_skew {120 0.0 140 0.120}
 
 # Reset distribution: the registers' asynchronous reset pins, the medium and strong buffer and inverter,
 # and the spans in um above which a net into the pins is long and above which it is routed at twice the spacing
@@ -245,3 +239,9 @@ set clock_bounds {
     slow {register_skew 0.25 insertion 2.5 sram_lead {0.6 1.0}}
     fast {register_skew 0.15 insertion 1.2 sram_lead {0.2 0.6}}
 }
+# Release 1.2's register skew and mean insertion of each grade (run r31), which the tree may pass by 10% at most
+set clock_reference {
+    120 {slow {register_skew 0.175 insertion 1.556} fast {register_skew 0.067 insertion 0.684}}
+    140 {slow {register_skew 0.122 insertion 1.641} fast {register_skew 0.050 insertion 0.722}}
+}
+set clock_reference_margin 0.10
