@@ -235,8 +235,10 @@ proc require_no_overflow {report {session "global routing"}} {
 # capacity. The router keeps the last report's name for later routes and writes the markers of an earlier
 # route into a report of its own, so both are cleared first. The router's incremental update makes only a few
 # passes over its overflow, so the signal nets that cross an edge left over capacity are routed again in
-# another session, up to retries times. Clock nets are left, since they would lose their two-cut vias.
-proc close_incremental_route {session report {retries 3}} {
+# another session, up to retries times. Clock nets are left, since they would lose their two-cut vias, unless
+# the session routes clock nets itself and swaps their vias after it (relax_clock 1): a clock net across such an
+# edge then gives up its extra spacing as in the global routing stage, a trunk all but its width.
+proc close_incremental_route {session report {retries 3} {relax_clock 0}} {
     set block [ord::get_db_block]
     for {set attempt 0} {1} {incr attempt} {
         set category [$block findMarkerCategory "Global route"]
@@ -259,11 +261,28 @@ proc close_incremental_route {session report {retries 3}} {
         }
 
         set crossing {}
+        set relaxed {}
         foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
             set net [$block findNet [string map {\\ ""} $name]]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK" && $relax_clock} {
+                set rule [$net getNonDefaultRule]
+                if {$rule eq "NULL"} continue
+                if {[$rule getName] eq "clock_trunk"} {
+                    if {[$block findNonDefaultRule clock_trunk_narrow] eq "NULL"} {
+                        create_ndr -name clock_trunk_narrow -width [dict get $::clock_trunk_rule -width]
+                    }
+                    assign_ndr -ndr clock_trunk_narrow -net [$net getName]
+                } else {
+                    $net setNonDefaultRule NULL
+                }
+                lappend relaxed [$net getName]
+            } elseif {[$net getSigType] ne "SIGNAL"} {
+                continue
+            }
             lappend crossing $net
         }
+        if {[llength $relaxed]} { puts "$session: clock nets across edges over capacity give up their spacing: $relaxed" }
         if {![llength $crossing]} { return $overflow }
         global_route -start_incremental
         set marked 0
@@ -283,8 +302,8 @@ proc close_incremental_route {session report {retries 3}} {
 }
 
 # The same, where no edge may be left over capacity
-proc end_incremental_route {session report} {
-    set overflow [close_incremental_route $session $report]
+proc end_incremental_route {session report {relax_clock 0}} {
+    set overflow [close_incremental_route $session $report 3 $relax_clock]
     if {$overflow} {
         error "$session: global routing left $overflow gcell edges over capacity, see $report"
     }

@@ -209,7 +209,7 @@ if {$balance_skew > 0} {
         }
     }
     puts "leaf drivers: $unrouted nets to route again"
-    end_incremental_route "clock balance" $reports/congestion_route_balance.rpt
+    end_incremental_route "clock balance" $reports/congestion_route_balance.rpt 1
     detailed_route {*}$route_layers -output_drc $reports/drc_route_balance.rpt -verbose 1
     if {$clock_two_cut_vias} { swap_clock_vias $reports/drc_clock_vias.rpt }
 }
