@@ -181,10 +181,9 @@ layout_picture: $(LAYOUT_PICTURE)
 
 # Release 1.0's die and pins and the layout's own floorplan rows, on the final layout or on a stage's
 # (FOOTPRINT_STAGE=6_placed in CI). The row pieces along the pin edges are out of the layout from the grid stage
-# until the SRAM ties are placed on the built tree. An ECO's folder has no floorplan, and its rows are held to
-# release 1.0's.
+# until the SRAM ties are placed on the built tree.
 FOOTPRINT_STAGE ?= final
-FOOTPRINT_ROWS := $(if $(filter 1,$(ECO_LAYOUT)),,--floorplan $(BUILD)/1_floorplan.def) \
+FOOTPRINT_ROWS := --floorplan $(BUILD)/1_floorplan.def \
 	$(if $(filter 3_grid 4_global_place 5_scan_chains 6_placed,$(FOOTPRINT_STAGE)),--rows-out 'ROW_PIN_*')
 .PHONY: footprint
 footprint:
@@ -240,7 +239,7 @@ check: $(BUILD)/1_floorplan.odb $(BUILD)/6_placed.odb
 # one fails, and any failure fails the target. With --record the two runs go one after the other,
 # because both write runs/signoff.csv.
 SIGNOFF_GRADES ?= 120 140
-SIGNOFF_SCRIPTS ?= footprint spares ties check clock_report xprop scan-final shift_path path_report lanes crosstalk em
+SIGNOFF_SCRIPTS ?= footprint spares ties check clock_report density xprop scan-final shift_path path_report lanes crosstalk em
 SIGNOFF_THREADS ?= 7
 # Options for the sign-off command, such as --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -375,7 +374,8 @@ ci:
 	  $(call ci_step,spares,$(MAKE) --no-print-directory spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,ties,$(MAKE) --no-print-directory ties TIE_STAGE=6_placed || test -f build/reports/ties.open) && \
 	  $(call ci_step,scan,$(MAKE) --no-print-directory scan-sim) && \
-	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop); } || flow=1; \
+	  $(call ci_step,xprop,$(MAKE) --no-print-directory xprop) && \
+	  $(call ci_step,base def,$(MAKE) --no-print-directory base-def-check); } || flow=1; \
 	{ $(call ci_step,grade-140 place,$(MAKE) --no-print-directory GRADE=140 place) && \
 	  $(call ci_step,grade-140 equiv,$(MAKE) --no-print-directory GRADE=140 equiv) && \
 	  $(call ci_step,grade-140 early,$(MAKE) --no-print-directory GRADE=140 ci-early) && \
@@ -383,16 +383,17 @@ ci:
 	  $(call ci_step,grade-140 footprint,$(MAKE) --no-print-directory GRADE=140 footprint FOOTPRINT_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 spares,$(MAKE) --no-print-directory GRADE=140 spares SPARE_STAGE=6_placed) && \
 	  $(call ci_step,grade-140 ties,$(MAKE) --no-print-directory GRADE=140 ties TIE_STAGE=6_placed || test -f build/grade_140/reports/ties.open) && \
-	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim); } || flow=1; \
+	  $(call ci_step,grade-140 scan,$(MAKE) --no-print-directory GRADE=140 scan-sim) && \
+	  $(call ci_step,grade-140 base def,$(MAKE) --no-print-directory GRADE=140 base-def-check); } || flow=1; \
 	wait $$function || flow=1; \
 	cat $(CI_LOGS)/function.out; \
 	echo "ci: steps"; cat $(CI_LOGS)/steps.txt; \
 	echo "ci: $$(grep -c ' passed in ' $(CI_LOGS)/steps.txt) passed, $$(grep -c ' FAILED in ' $(CI_LOGS)/steps.txt) failed"; \
 	exit $$flow
 
-# The released base rebuilt
-# The ECO's base is the release's final layout, so the sources on main must still rebuild it exactly. Each
-# grade's final DEF is compared with its released hash in signoff/base_def.sha256, a line in sha256sum's format
+# The released layout rebuilt
+# The sources on main must still rebuild the release's final layout exactly. Each grade's final DEF is compared
+# with its released hash in signoff/base_def.sha256, a line in sha256sum's format
 # for each grade, rebuilt at the release's 8 threads.
 BASE_DEF_HASHES := signoff/base_def.sha256
 BASE_DEF_THREADS := 8
