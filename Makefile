@@ -208,6 +208,29 @@ recount: $(BUILD)/12_final.odb
 	python3 flow/recount.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --before $(RECOUNT_BEFORE) \
 		$(FINAL)/$(DESIGN).def
 
+# Buffers and repeaters of a final layout by the bound that needs them, each judged as if it alone were taken
+# out, in both modes at both corners, plain and under the crosstalk bound (CAUSE_DB, the final database by default)
+CAUSE_DB ?= $(FINAL)/$(DESIGN).odb
+CAUSES := $(BUILD)/reports/buffer_causes
+CAUSE_VIEWS := func:slow:0 shift:slow:0 func:slow:1 shift:slow:1 func:fast:0 shift:fast:0 func:fast:1 shift:fast:1
+FAST_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+.PHONY: buffer_causes
+buffer_causes:
+	@test -f $(CAUSE_DB) || { echo "buffer_causes: FAIL, no $(CAUSE_DB)"; exit 1; }
+	@mkdir -p $(CAUSES) $(BUILD)/logs
+	@for view in $(CAUSE_VIEWS); do \
+		set -- $$(echo $$view | tr : ' '); \
+		CAUSE_DB=$(CAUSE_DB) CAUSE_MODE=$$1 CAUSE_CORNER=$$2 CAUSE_BOUND=$$3 CAUSE_OUT=$(CAUSES)/$$1_$$2_$$3.tsv \
+			$(PNR) flow/buffer_causes.tcl > $(BUILD)/logs/buffer_causes_$$1_$$2_$$3.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/buffer_causes_$$1_$$2_$$3.log; exit 1; }; \
+		grep -h "^timing\|^buffer causes" $(BUILD)/logs/buffer_causes_$$1_$$2_$$3.log; \
+	done
+	python3 flow/buffer_causes.py --slow-lib $(CELL_LIBERTY) --fast-lib $(FAST_LIBERTY) --lef $(CELL_LEF) \
+		--bus-segment-length $$(sed -n 's/^set bus_segment_length //p' flow/settings.tcl) \
+		$(foreach mode,func shift,--setup $(CAUSES)/$(mode)_slow_0.tsv --setup-bound $(CAUSES)/$(mode)_slow_1.tsv \
+			--hold $(CAUSES)/$(mode)_fast_0.tsv --hold-bound $(CAUSES)/$(mode)_fast_1.tsv) \
+		--cells $(CAUSES)/cells.tsv | tee $(BUILD)/reports/buffer_causes.txt
+
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
 # The SRAMs' tied inputs are held to the same reach, which the halo's cut rows put out of reach of the repair's
