@@ -831,6 +831,193 @@ Every area stays well below the placer's target density of 60%, which leaves roo
 around the macros.
 
 
+Buffers and repeaters
+---------------------
+
+About 16,000 of the placed cells are buffers, inverters and delay cells that the flow adds after synthesis, and
+they take a quarter of the standard-cell area. Each step names the cells it adds, so ``make recount`` counts them
+by the step that placed them, and ``make buffer_causes`` finds the bound that needs each one on a final layout.
+The same rules build both grades, and the grade has only 551 more of them than the 120 MHz macro at a period
+1.191 ns shorter, because almost none of them are there for setup.
+
+.. list-table:: Buffer classes and the steps that place them, release 1.4 (``make recount``, run r52)
+   :header-rows: 1
+   :widths: 20 16 40 12 12
+
+   * - Class
+     - Names
+     - Step and setting
+     - 120 MHz
+     - 140 MHz
+   * - Setup repeaters
+     - ``rebuffer``
+     - The repair inside timing-driven global placement (6,356 and 6,359 of them), then the clock tree stage's
+       setup repair with ``setup_margin``, which mends the reset's 4.0 ns bound
+     - 6,984
+     - 6,891
+   * - Fanout and load repeaters
+     - ``fanout``, ``load_slew``, ``max_cap``
+     - The electrical repair at legalization, after the clock tree and on the global routes
+     - 736
+     - 706
+   * - Bus segment repeaters
+     - ``max_length``
+     - The global routing stage's repair at ``bus_segment_length`` (400 um)
+     - 2,002
+     - 2,119
+   * - Long-run buffers
+     - ``long_run``
+     - Strong drivers at global routing, by ``noise_time_constant`` (0.12 ns) and the setup slack under half
+       the period
+     - 3,998
+     - 4,280
+   * - SRAM input buffers
+     - ``sram_input``
+     - One beside each SRAM input whose net spans more than ``sram_pin_span`` (40 um)
+     - 1,099
+     - 1,072
+   * - Hold buffers
+     - ``hold``
+     - Hold repair with ``hold_margin`` (0.1 ns) at the clock tree, global routing and routing stages, and with
+       ``crosstalk_hold_margin`` (0.07 ns) under the crosstalk bound at the routing stage (1,326 and 1,386)
+     - 1,458
+     - 1,758
+   * - Noise buffers
+     - ``noise_buffer``, ``delay_buffer``
+     - The routing stage's noise passes, beside register outputs and after the hold repair's delay cells
+     - 41
+     - 43
+
+Before run r52 the recount put the delay cells' noise buffers, the ``max_cap`` repeaters and the repair's own tie
+cells for the SRAMs' tied inputs (named after the macro, such as ``u_macro_10246``) among the logic, and counted
+setup and fanout repeaters as one class. Release 1.4's split repeaters are the bus segment repeaters.
+
+``make buffer_causes`` times the final database in both modes, setup at the slow corner and hold at the fast and
+slow corners, once plainly with the sign-off's capacitance scaling and once under the crosstalk bound. It then
+takes each cell out in turn, in the arithmetic only, so that its driver drives both nets, and asks which bound
+would break first: the library's fanout limit of 8, the driver's capacitance or transition limit, setup (the
+cell's own delay is given back, the driver's added delay and the joined wire's RC are taken), hold, the noise
+time constant on the driver's holding resistance, a span over ``bus_segment_length``, or the SRAM pin rule. A
+chain of hold cells is judged as one, and keeps the fewest cells, longest delays first, that the slack at its end
+asks for. An inverter is judged alone, although inverters only go in pairs.
+
+.. list-table:: First bound that a cell's removal would break, release 1.4, 120 / 140 MHz (``make buffer_causes``, run r52)
+   :header-rows: 1
+   :widths: 19 9 9 9 9 9 9 9 9 9
+
+   * - Class
+     - Fanout or slew
+     - Setup or hold
+     - Setup, bound
+     - Hold, bound
+     - Hold, bound at slow only
+     - Noise
+     - Long run
+     - SRAM pin
+     - None
+   * - Setup repeaters
+     - 3,819 / 3,436
+     - 0 / 0
+     - 6 / 2
+     - 5 / 13
+     - 11 / 13
+     - 445 / 527
+     - 903 / 983
+     - 0 / 0
+     - 1,795 / 1,917
+   * - Fanout and load repeaters
+     - 202 / 235
+     - 0 / 0
+     - 1 / 0
+     - 0 / 1
+     - 3 / 3
+     - 214 / 195
+     - 68 / 50
+     - 0 / 0
+     - 248 / 222
+   * - Bus segment repeaters
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 2
+     - 16 / 10
+     - 565 / 600
+     - 1,370 / 1,431
+     - 0 / 0
+     - 51 / 76
+   * - Long-run buffers
+     - 0 / 0
+     - 0 / 0
+     - 0 / 1
+     - 23 / 22
+     - 34 / 48
+     - 3,903 / 4,160
+     - 0 / 0
+     - 0 / 0
+     - 38 / 49
+   * - SRAM input buffers
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 3 / 2
+     - 12 / 3
+     - 11 / 21
+     - 6 / 9
+     - 1,067 / 1,037
+     - 0 / 0
+   * - Hold buffers
+     - 0 / 0
+     - 0 / 2
+     - 0 / 0
+     - 72 / 187
+     - 61 / 137
+     - 112 / 99
+     - 10 / 14
+     - 0 / 0
+     - 1,203 / 1,319
+   * - Noise buffers
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 1
+     - 19 / 24
+     - 0 / 0
+     - 0 / 0
+     - 22 / 18
+
+Sign-off setup needs none of them. No cell's removal takes a path of either mode below zero at either grade, and
+under the crosstalk bound only 20 cells at 120 MHz and 4 in the grade would. The one rule that scales with the
+period, the long-run buffers' slack of half the period, adds nothing that the noise rule does not, because 3,960
+of the 3,998 long-run buffers at 120 MHz guard a driver whose holding resistance times its load would reach the
+noise time constant. So the 120 MHz macro does not carry buffering for a faster clock. It carries what the
+fanout limit, the noise rules and the hold margins ask for, which are the same in ns and um for both grades.
+
+The fanout limit holds 4,021 setup and fanout repeaters at 120 MHz and 3,670 in the grade. The SRAM pin column
+is the SRAM input buffers' own rule, which every one of them meets by construction. The long-run buffers,
+the bus segment repeaters and the SRAM input buffers stand on the flow's own noise rules, which the noise analysis
+of ``make crosstalk`` set (Noise fixes above), and their count is decided by ``noise_time_constant``,
+``bus_segment_length`` and ``sram_pin_span``. Run r52 did not judge those rules against the analysis itself.
+
+The hold buffers are mostly margin. Taking out every hold cell that the repair's removal accepts (1,301 of the
+1,458 at 120 MHz, 1,577 of 1,758 in the grade) leaves the sign-off's hold at +0.046 ns at the fast corner and
++0.213 ns at the slow one (+0.028 and +0.098 ns in the grade). Only the crosstalk bound's hold at the fast corner
+then fails, at 4 endpoints by up to 0.047 ns at 120 MHz and at 47 by up to 0.077 ns in the grade. The other cells
+hold the routing stage's margins, 0.07 ns under the bound and 0.1 ns plainly, which foresee up to 0.05 ns lost to
+the noise passes and routing after the repair. On the 120 MHz layout 0.009 ns was lost (+0.061 ns under the bound
+at the end). A trial of the routing stage with margins of 0.02 and 0.05 ns placed 903 hold cells instead of
+1,458, 93 fewer SRAM input buffers and 16 fewer noise buffers (7,900 um2 less) and ended at +0.103 ns plain and
++0.045 ns under the bound on the routed layout, against +0.111 and +0.060 ns, fill not yet drawn. The repair also
+judges the slow corner's hold under the bound, which no check of the project's does, but reading that corner
+plainly saved only 25 cells.
+
+Of the setup repeaters, 1,795 at 120 MHz and 1,917 in the grade are needed by no bound, most of them from
+timing-driven placement (915 and 964 are inverters). The buffers among them that the removal accepts (804 at
+120 MHz, 801 in the grade), taken out together and timed on placement estimates, leave the functional setup at
++1.719 ns (+1.596 ns with them) and +0.499 ns in the grade (+0.347 ns), and 26 and 14 nets over the fanout limit
+where chains of them joined.
+
+
 The 140 MHz grade
 -----------------
 

@@ -308,6 +308,7 @@ def main():
     first = defaultdict(Counter)
     every = defaultdict(Counter)
     area = defaultdict(Counter)
+    inverters = Counter()
     listing = open(settings.cells, "w") if settings.cells else None
     for name, row in base.items():
         kind = classify(name)
@@ -320,6 +321,8 @@ def main():
         cause = next(cause for cause in CAUSES if cause in broken or cause == "none")
         first[kind][cause] += 1
         area[kind][cause] += areas.get(row["master"], 0.0)
+        if cause == "none" and row["master"].startswith("sg13g2_inv"):
+            inverters[kind] += 1
         for item in broken:
             every[kind][item] += 1
         if listing:
@@ -337,9 +340,10 @@ def main():
         print(f"{kind:28} {cells:7d}" + "".join(f" {first[kind][cause]:14d}" for cause in columns))
     print(f"{'total':28} {sum(totals.values()):7d}" + "".join(f" {totals[cause]:14d}" for cause in columns))
     print()
-    print("Area of the cells that no bound needs, um2")
+    print("Cells that no bound needs: area in um2, and the inverters among them, which go only in pairs")
     for kind in REPEATER_CLASSES:
-        print(f"{kind:28} {area[kind]['none']:10.0f} of {sum(area[kind].values()):10.0f}")
+        print(f"{kind:28} {area[kind]['none']:10.0f} of {sum(area[kind].values()):10.0f}"
+              f" {inverters[kind]:7d} inverters")
     print()
     print("Every bound that removal would break (a cell counts under each)")
     every_columns = [cause for cause in CAUSES[:-1] if any(every[kind][cause] for kind in REPEATER_CLASSES)]

@@ -55,17 +55,30 @@ report_corner_slacks
 
 # Trial removal: the cells listed in CAUSE_REMOVE taken out together, then timed again. The joined nets keep
 # the parasitics of their driver's side alone, which holds the removal's hold slack low and its setup slack
-# high, so only hold is judged on it.
+# high, so only hold is judged on it. With CAUSE_ESTIMATE=1 every net is estimated from the placement before
+# and after, for setup.
 if {[info exists ::env(CAUSE_REMOVE)] && $::env(CAUSE_REMOVE) ne ""} {
+    set estimate [expr {[info exists ::env(CAUSE_ESTIMATE)] && $::env(CAUSE_ESTIMATE)}]
+    if {$estimate} {
+        estimate_parasitics -placement
+        report_corner_slacks
+    }
     set channel [open $::env(CAUSE_REMOVE)]
     set names [lmap line [split [read $channel] "\n"] {expr {[llength $line] ? [lindex $line 0] : [continue]}}]
     close $channel
     foreach name $names {
         [$block findInst $name] setDoNotTouch 0
     }
+    set before [llength [$block getInsts]]
     remove_buffers [get_cells $names]
-    puts "trial removal: [llength $names] cells of $::env(CAUSE_REMOVE) taken out"
+    puts "trial removal: [expr {$before - [llength [$block getInsts]]}] of the [llength $names] cells of\
+        $::env(CAUSE_REMOVE) taken out"
+    if {$estimate} { estimate_parasitics -placement }
     report_corner_slacks
+    set ends [sta::endpoint_violation_count max]
+    puts "trial removal: $ends endpoints under zero setup slack"
+    puts "trial removal: [sta::max_fanout_violation_count] fanout, [sta::max_capacitance_violation_count]\
+        capacitance and [sta::max_slew_violation_count] slew violations"
     set ends [sta::endpoint_violation_count min]
     puts "trial removal: $ends endpoints under zero hold slack"
     report_checks -path_delay min -group_path_count 5 -format end
