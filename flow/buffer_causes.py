@@ -18,6 +18,8 @@ REPEATER_CLASSES = ["bus segment repeaters", "long-run buffers", "SRAM input buf
 # The slow corner's hold under the bound is no check of the project's, only the crosstalk repair's aim.
 CAUSES = ["fanout", "capacitance", "slew", "setup", "hold", "setup under the bound", "hold under the bound",
           "slow hold under the bound", "noise", "long run", "SRAM pin", "none"]
+HEADINGS = {"capacitance": "cap", "setup under the bound": "setup,b", "hold under the bound": "hold,b",
+            "slow hold under the bound": "slowhold,b"}
 
 # Wire resistance and capacitance per um of the platform's signal estimate, in kohm and pF
 WIRE_R = 2.07259e-3
@@ -332,13 +334,13 @@ def main():
 
     columns = [cause for cause in CAUSES if any(first[kind][cause] for kind in REPEATER_CLASSES)]
     print("First bound that each cell's removal alone would break (cells)")
-    print(f"{'class':28} {'cells':>7}" + "".join(f" {cause[:14]:>14}" for cause in columns))
+    print(f"{'class':26} {'cells':>6}" + "".join(f" {HEADINGS.get(cause, cause):>10}" for cause in columns))
     totals = Counter()
     for kind in REPEATER_CLASSES:
         cells = sum(first[kind].values())
         totals.update(first[kind])
-        print(f"{kind:28} {cells:7d}" + "".join(f" {first[kind][cause]:14d}" for cause in columns))
-    print(f"{'total':28} {sum(totals.values()):7d}" + "".join(f" {totals[cause]:14d}" for cause in columns))
+        print(f"{kind:26} {cells:6d}" + "".join(f" {first[kind][cause]:10d}" for cause in columns))
+    print(f"{'total':26} {sum(totals.values()):6d}" + "".join(f" {totals[cause]:10d}" for cause in columns))
     print()
     print("Cells that no bound needs: area in um2, and the inverters among them, which go only in pairs")
     for kind in REPEATER_CLASSES:
@@ -347,9 +349,9 @@ def main():
     print()
     print("Every bound that removal would break (a cell counts under each)")
     every_columns = [cause for cause in CAUSES[:-1] if any(every[kind][cause] for kind in REPEATER_CLASSES)]
-    print(f"{'class':28}" + "".join(f" {cause[:14]:>14}" for cause in every_columns))
+    print(f"{'class':26} {'':6}" + "".join(f" {HEADINGS.get(cause, cause):>10}" for cause in every_columns))
     for kind in REPEATER_CLASSES:
-        print(f"{kind:28}" + "".join(f" {every[kind][cause]:14d}" for cause in every_columns))
+        print(f"{kind:26} {'':6}" + "".join(f" {every[kind][cause]:10d}" for cause in every_columns))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,229 @@
+r52: buffers and repeaters of release 2.0 against release 1.4, by cause
+=======================================================================
+
+Release 1.4's 120 MHz macro has 16,318 buffers, inverters and delay cells added after synthesis, 245,978 um2 of
+its 960,355 um2 of standard cells, with +1.621 ns of setup slack. Release 2.0 may grow no class of them without
+a reason, so this run counts them on release 1.4's final layouts by the step that placed them, finds the bound
+that needs each one, and then counts release 2.0's layouts against release 1.4's.
+
+Release 1.4's base layouts were rebuilt from commit ``6527d71`` (release 1.6, whose base flow is release 1.4's)
+and gave release 1.4's final DEFs, SHA-256 ``9bdd5ab8...`` at 120 MHz and ``36ba4430...`` for the grade, as in
+run r40. Their final and stage databases were copied into ``build/r14_120`` and ``build/r14_140``, and every
+command below ran on those copies at 4 threads.
+
+Classes and the steps that place them
+-------------------------------------
+
+``make recount`` now also takes the DEFs of the stages (``--stage NAME=DEF``) and counts every cell of the final
+layout under the first stage whose DEF holds its name. The classes were split where one name belongs to more
+than one cause. The recount before this run put 1,014 flow cells at 120 MHz among the logic: the repair's own
+tie cells for the SRAMs' tied inputs (961, named after the macro, such as ``u_macro_10246``), the noise buffers
+after the hold repair's delay cells (``delay_buffer``, 29), ``max_cap`` repeaters (7) and the 17 cells of cones
+that the setup repair rebuilt, which stay in the logic.
+
+.. code-block:: text
+
+   120 MHz                    4_global_place   6_placed 7_clock_tree 8_global_route    9_route
+   bus segment repeaters                   0          0            0           2002          0
+   long-run buffers                        0          0            0           3998          0
+   SRAM input buffers                      0          0            0            937        162
+   hold buffers                            0          0          116             16       1326
+   noise buffers                           0          0            0              0         41
+   setup repeaters                      6356          0          628              0          0
+   fanout and load repeaters               0        617           55             64          0
+
+   140 MHz
+   bus segment repeaters                   0          0            0           2119          0
+   long-run buffers                        0          0            0           4280          0
+   SRAM input buffers                      0          0            0            907        165
+   hold buffers                            0          0          231            141       1386
+   noise buffers                           0          0            0              0         43
+   setup repeaters                      6359          0          532              0          0
+   fanout and load repeaters               0        589           65             52          0
+
+The setup repeaters are mostly not the setup repair's. Timing-driven global placement runs the electrical
+repair inside it and keeps what it adds, 8,286 ``rebuffer`` cells at 120 MHz (+8.39% of area in its log), of
+which 6,356 reach the final layout. The clock tree stage's setup repair added the other 628, against the reset's
+4.0 ns bound, whose 990 failing endpoints began at -0.822 ns on a ``RESET_B`` pin. The hold buffers come
+mostly from the routing stage's hold repair under the crosstalk bound, which found 485 endpoints under its
+0.07 ns margin and added 1,326 at 120 MHz.
+
+Bound of each class
+-------------------
+
+``make buffer_causes`` (``flow/buffer_causes.tcl`` and ``flow/buffer_causes.py``) times the final database in
+eight sessions, the functional and the scan shift mode at the slow and the fast corner, plainly and under the
+crosstalk bound, with the sign-off's capacitance scaling of 1.12 and 0.88. Its sessions reproduce the figures of
+run r40: +1.621 ns functional setup at 120 MHz and +0.680 ns under the bound, +0.008 ns for the scan shift mode
+under the bound, +0.115 ns hold at the fast corner and +0.061 ns under the bound, and +0.412, +0.231 and +0.036 ns
+in the grade. The script then takes each cell out alone, in the arithmetic, and names the first bound that would
+break. Chains of hold cells are judged as one.
+
+.. code-block:: text
+
+   120 MHz (build/r14_120/reports/buffer_causes.txt)
+   class                       cells     fanout    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2002          0          0          0         16        565       1370          0         51
+   long-run buffers             3998          0          0         23         34       3903          0          0         38
+   SRAM input buffers           1099          0          0          3         12         11          6       1067          0
+   hold buffers                 1458          0          0         72         61        112         10          0       1203
+   noise buffers                  41          0          0          0          0         19          0          0         22
+   setup repeaters              6984       3819          6          5         11        445        903          0       1795
+   fanout and load repeaters     736        202          1          0          3        214         68          0        248
+   total                       16318       4021          7        103        137       5269       2357       1067       3357
+
+   140 MHz (build/r14_140/reports/buffer_causes.txt)
+   class                       cells     fanout       slew       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2119          0          0          0          0          2         10        600       1431          0         76
+   long-run buffers             4280          0          0          0          1         22         48       4160          0          0         49
+   SRAM input buffers           1072          0          0          0          0          2          3         21          9       1037          0
+   hold buffers                 1758          0          0          2          0        187        137         99         14          0       1319
+   noise buffers                  43          0          0          0          0          0          1         24          0          0         18
+   setup repeaters              6891       3435          1          0          2         13         13        527        983          0       1917
+   fanout and load repeaters     706        235          0          0          0          1          3        195         50          0        222
+   total                       16869       3670          1          2          3        227        215       5626       2487       1037       3601
+
+The columns marked ``,b`` are under the crosstalk bound, and ``slowhold,b`` is the slow corner's hold under the
+bound, which no check of the project's judges. No cell of either grade is needed by plain setup, and no cell at
+120 MHz by plain hold. The implementation notes (Buffers and repeaters) give the table with the settings behind
+each class.
+
+Trials
+------
+
+``CAUSE_REMOVE`` takes a list of cells out together in one session and times the layout again. The joined nets
+keep only their driver's side of the parasitics, which makes hold look worse and setup better than it would be,
+so hold is judged there and setup on placement estimates before and after (``CAUSE_ESTIMATE=1``). The removal
+refuses some cells, those on nets that the flow keeps or next to ports.
+
+.. list-table:: Hold cells taken out together (fast corner unless named)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Hold cells taken out
+     - 1,301 of 1,458
+     - 1,577 of 1,758
+   * - Hold, plain, before and after
+     - +0.115 to +0.046 ns
+     - +0.103 to +0.028 ns
+   * - Hold, plain, slow corner
+     - +0.279 to +0.213 ns
+     - +0.291 to +0.098 ns
+   * - Hold under the bound
+     - +0.061 to -0.047 ns, 4 endpoints under zero
+     - +0.036 to -0.077 ns, 47 endpoints
+   * - Hold under the bound, slow corner (no check)
+     - +0.106 to -0.138 ns, 7 endpoints
+     - not run
+
+.. list-table:: Setup and fanout repeaters that no bound needs, the buffers among them taken out together
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - Taken out
+     - 804 of 1,123
+     - 801 of 1,154
+   * - Functional setup on placement estimates, before and after
+     - +1.596 to +1.719 ns
+     - +0.347 to +0.499 ns
+   * - Scan shift setup, the same
+     - +0.386 to +0.386 ns
+     - +0.462 to +0.462 ns
+   * - Nets over the fanout limit after
+     - 26
+     - 14
+
+The 512 capacitance violations in both trials' reports are the SRAM outputs' limit, which every stage's repair
+reports before and after as well.
+
+Two trials ran the routing stage of release 1.4's 120 MHz flow again from its ``8_global_route.odb``, from a
+copy of the flow with one edit each, and were judged on the routed layout without fill. They change only the
+routing stage's hold repairs.
+
+.. list-table:: Routing stage trials at 120 MHz (``9_route``, fill not drawn)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.4
+     - Slow corner read plainly
+     - Margins 0.02 and 0.05 ns
+   * - Hold cells added by the repair under the bound
+     - 1,326
+     - 1,301
+     - 771
+   * - Hold buffers at the end of the stage
+     - 1,458
+     - not routed to the end
+     - 903
+   * - SRAM input and noise buffers
+     - 1,099 and 41
+     -
+     - 1,006 and 25
+   * - Cells and area against release 1.4
+     -
+     -
+     - -664 cells, -7,900 um2
+   * - Hold, plain, fast corner
+     - +0.111 ns
+     -
+     - +0.103 ns
+   * - Hold under the bound, fast corner
+     - +0.060 ns
+     -
+     - +0.045 ns
+   * - Setup under the bound, functional and scan shift
+     - +0.709 and +0.075 ns
+     -
+     - +0.742 and +0.066 ns
+
+The first trial read the slow corner's early side plainly in the crosstalk repair, since no check of the project
+judges hold at the slow corner under the bound. It saved 25 hold cells, so the slow corner is not the cause, and
+the trial was stopped after that step. The second kept the repair's corners and lowered
+``crosstalk_hold_margin`` from 0.07 to 0.02 ns and the routed repair's hold margin from ``hold_margin`` (0.1 ns)
+to 0.05 ns. Both margins are for the noise passes and routing after the repair, which took 0.009 ns of the
+0.07 ns on release 1.4's final layout. The scan shift mode's bound under crosstalk lost 0.009 ns in that trial,
+and that bound is the one that release 1.6 leaves open at 120 MHz, so the margins are no free gain there.
+
+A third trial rebuilt the 120 MHz flow from ``3_grid.odb`` with global placement not timing-driven, to see how
+many setup repeaters the placement's own repair leaves that the later repairs would not add.
+
+Release 2.0 against release 1.4
+-------------------------------
+
+Release 2.0's candidate layouts were not there when this record was written.
+
+Commands
+--------
+
+.. code-block:: text
+
+   make recount BUILD=build/r14_140 RECOUNT_BEFORE=build/r14_120/final/ambleside_fec.def
+   python3 flow/recount.py --lef ... --before BEFORE.def --stage 4_global_place=... --stage 9_route=... AFTER.def
+   make buffer_causes BUILD=build/r14_120 CAUSE_DB=build/r14_120/final/ambleside_fec.odb THREADS=4
+   make buffer_causes GRADE=140 BUILD=build/r14_140 CAUSE_DB=build/r14_140/final/ambleside_fec.odb THREADS=4
+   CAUSE_REMOVE=LIST [CAUSE_ESTIMATE=1] CAUSE_MODE=func CAUSE_CORNER=fast CAUSE_BOUND=0 ... flow/buffer_causes.tcl
+
+Not checked and open
+--------------------
+
+* A cell is taken out alone and in arithmetic. Its driver's added delay and slew come from the Liberty tables at
+  the driver's input slew, the joined wire's RC from the platform's wire estimate, and the slew limit is checked
+  at the driver only. The trials above take cells out together, for hold and on placement estimates.
+* An inverter is judged alone, although inverters only go in pairs (915 of the 1,795 setup repeaters that no
+  bound needs at 120 MHz, 964 of 1,917 in the grade).
+* The noise rules are taken as the flow states them. No layout without long-run buffers, bus segment repeaters
+  or SRAM input buffers was built and judged by ``make crosstalk``, so the noise analysis's own need of them is
+  not measured.
+* The margin trial stopped at the routed layout. It had no fill, no ``make crosstalk`` noise analysis and no
+  sign-off, so it shows the count and the hold and setup figures only, and ``hold_margin`` is not changed in
+  the settings.
+* The functional mode's bound on ``rst_n`` at 4.0 ns is timed in both modes, and the flow's constraints leave
+  ``scan_en`` and ``scan_mode`` free, so the repairs time the shift paths at the functional clock. Its share of
+  the setup repeaters was not measured on its own.

@@ -140,6 +140,7 @@ and the kit's models, which the rest of the flow does not need.
 | `make ties` | Every asynchronous pin held inactive on a tie cell of its own within 10 um, with no buffer, and the tied SRAM inputs against the same reach |
 | `make noise_tables`, `make noise_tables_check` | Writes the noise tables `flow/noise/` from ngspice runs of the kit's cells (`scripts/characterize_noise.py`, about 56 minutes at four sessions), and checks a sample of cells against them, at the grid widths and between them |
 | `make recount` | Cells and area of the final layout by the step that placed them, against an earlier release's final DEF (`RECOUNT_BEFORE`) |
+| `make buffer_causes` | Each buffer and repeater of the final layout (or of `CAUSE_DB`) by the first bound that its removal would break, in both modes at both corners, plain and under the crosstalk bound |
 | `make spare_trial`, `make trial_drc` | The metal-only trial change on a scratch copy of the 120 MHz final layout, judged by the sign-off's frozen and equivalence checks, and the kit's DRC on it against the final layout's |
 | `make shift_path`, `make path_report`, `make lanes` | Reports for the implementation notes: the shift network's wire share, the worst path of each group, the lane groups |
 | `make ir_ends` | The sign-off's power and drop checks with the straps fed at their ends only |
