@@ -203,7 +203,7 @@ def judge(row, views, slow, holding, settings):
     for cause, rows, library in views["setup"]:
         other = rows.get(name)
         if other is None:
-            continue
+            fail(f"{name} is in the first dump but not in every view")
         before = library.worst(library.delay, driver, value(other, "driver_input_slew"), value(other, "input_cap"))
         merged = value(other, "input_cap") - library.input_cap.get(f"{master}/A", 0.0) + value(other, "output_cap")
         after = library.worst(library.delay, driver, value(other, "driver_input_slew"), merged)
@@ -217,7 +217,9 @@ def judge(row, views, slow, holding, settings):
     # Hold after removal: the paths through the cell lose its delay
     for cause, rows, library in views["hold"]:
         other = rows.get(name)
-        if other is not None and value(other, "slack_min") - delay(library, other, master) < settings.hold_need:
+        if other is None:
+            fail(f"{name} is in the first dump but not in every view")
+        if value(other, "slack_min") - delay(library, other, master) < settings.hold_need:
             broken.add(cause)
 
     if driver in holding and holding[driver] * merged_cap >= settings.noise_time_constant:
@@ -253,8 +255,7 @@ def hold_chains(rows, hold_views, settings):
             keep = set()
             for path in paths:
                 if any(view.get(name) is None for name in path):
-                    keep.update(path)
-                    continue
+                    fail(f"a hold chain from {root} is not in every view")
                 delays = sorted(((delay(library, view[name], view[name]["master"]), name) for name in path),
                                 reverse=True)
                 shortfall = sum(own for own, _ in delays) - (value(view[path[-1]], "slack_min") - settings.hold_need)
