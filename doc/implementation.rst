@@ -993,7 +993,9 @@ of the 3,998 long-run buffers at 120 MHz guard a driver whose holding resistance
 noise time constant. So the 120 MHz macro does not carry buffering for a faster clock. It carries what the
 fanout limit, the noise rules and the hold margins ask for, which are the same in ns and um for both grades.
 
-The fanout limit holds 4,021 setup and fanout repeaters at 120 MHz and 3,670 in the grade. The SRAM pin column
+The fanout limit holds 4,021 setup and fanout repeaters at 120 MHz and 3,670 in the grade. The electrical
+repairs run without slew or capacitance margins, and the library allows 2.5 ns and 0.3 to 4.8 pF, so no cell is
+needed for capacitance and one in the grade for slew. The SRAM pin column
 is the SRAM input buffers' own rule, which every one of them meets by construction. The long-run buffers,
 the bus segment repeaters and the SRAM input buffers stand on the flow's own noise rules, which the noise analysis
 of ``make crosstalk`` set (Noise fixes above), and their count is decided by ``noise_time_constant``,

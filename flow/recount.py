@@ -15,9 +15,9 @@ CLASSES = [
     ("setup repeaters", r"^(rebuffer|split|gate_buffer)"),
     ("fanout and load repeaters", r"^(fanout|load_slew|max_cap|wire|buffer)"),
     ("clock tree", r"^(clkbuf|clkload|clk_root|clknet|delaybuf|cts)"),
-    ("ties", r"^(tie_|held_|sram_tie)"),
-    # The repair's own tie cells for the SRAMs' tied inputs are named after the macro
-    ("SRAM ties", r"^u_macro_\d+$"),
+    # Tie cells of the SRAMs' tied inputs: the flow's own beside the pins, or the repair's, named after the macro
+    ("SRAM ties", r"^(tie_sram_|u_macro_\d+$)"),
+    ("ties", r"^(tie_|held_)"),
     ("spare cells", r"^spare_"),
     ("port buffers", r"^(input|output)\d"),
     ("antenna diodes", r"^ANTENNA"),

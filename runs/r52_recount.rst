@@ -191,8 +191,25 @@ to 0.05 ns. Both margins are for the noise passes and routing after the repair, 
 0.07 ns on release 1.4's final layout. The scan shift mode's bound under crosstalk lost 0.009 ns in that trial,
 and that bound is the one that release 1.6 leaves open at 120 MHz, so the margins are no free gain there.
 
-A third trial rebuilt the 120 MHz flow from ``3_grid.odb`` with global placement not timing-driven, to see how
-many setup repeaters the placement's own repair leaves that the later repairs would not add.
+A third trial rebuilt the 120 MHz flow from ``3_grid.odb`` with global placement not timing-driven, to see
+whether the placement's own repair adds setup repeaters that the later repairs would not. It would not pay. The
+legalization's repair then added 4,395 buffers instead of 797 and the clock tree stage's setup repair 3,460
+instead of 977, and on the global routes the layout had 479 cells and 13,615 um2 more than release 1.4's. The
+detailed router then left one violation, so that trial has no routed layout.
+
+.. code-block:: text
+
+   8_global_route, not timing-driven against release 1.4 (make recount)
+   bus segment repeaters            2002     2288     +286        47222        53968      +6746
+   long-run buffers                 3998     3983      -15        58449        57950       -499
+   SRAM input buffers                937     1185     +248         8500        10750      +2250
+   hold buffers                      132      262     +130          994         2515      +1520
+   setup repeaters                  6984     2935    -4049        87307        34691     -52616
+   fanout and load repeaters         736     3210    +2474        10360        47991     +37631
+   logic and registers             33733    35269    +1536       635983       656100     +20116
+   total                           56326    56805     +479       924611       938226     +13615
+
+The logic grew because the setup repair rebuilt 127 cones of logic instead of 13.
 
 Release 2.0 against release 1.4
 -------------------------------
