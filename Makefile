@@ -209,7 +209,8 @@ recount: $(BUILD)/12_final.odb
 		$(FINAL)/$(DESIGN).def
 
 # Buffers and repeaters of a final layout by the bound that needs them, each judged as if it alone were taken
-# out, in both modes at both corners, plain and under the crosstalk bound (CAUSE_DB, the final database by default)
+# out, in both modes at both corners, plain and under the crosstalk bound (CAUSE_DB, the final database by default),
+# and with CAUSE_BEFORE, an earlier layout's cells.tsv, the change of each class by cause
 CAUSE_DB ?= $(FINAL)/$(DESIGN).odb
 CAUSES := $(BUILD)/reports/buffer_causes
 CAUSE_VIEWS := func:slow:0 shift:slow:0 func:slow:1 shift:slow:1 func:fast:0 shift:fast:0 func:fast:1 shift:fast:1
@@ -230,6 +231,7 @@ buffer_causes:
 		$(foreach mode,func shift,--setup $(CAUSES)/$(mode)_slow_0.tsv --setup-bound $(CAUSES)/$(mode)_slow_1.tsv \
 			--hold $(CAUSES)/$(mode)_fast_0.tsv --hold-bound $(CAUSES)/$(mode)_fast_1.tsv) \
 		--cells $(CAUSES)/cells.tsv | tee $(BUILD)/reports/buffer_causes.txt
+	$(if $(CAUSE_BEFORE),python3 flow/cause_change.py $(CAUSE_BEFORE) $(CAUSES)/cells.tsv | tee -a $(BUILD)/reports/buffer_causes.txt)
 
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
