@@ -211,6 +211,43 @@ detailed router then left one violation, so that trial has no routed layout.
 
 The logic grew because the setup repair rebuilt 127 cones of logic instead of 13.
 
+The same two edits were tried on release 2.0's flow (commit ``193b6d9``), from the global routes of a
+120 MHz build of it that the clock work made (its stage databases copied). That layout's routing stage found
+1,072 endpoints under the 0.07 ns margin under the bound, against release 1.4's 485, and added 1,675 hold cells.
+
+.. list-table:: Routing stage trials on release 2.0's flow at 120 MHz (``9_route``, fill not drawn)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0's flow
+     - Slow corner read plainly
+     - Margins 0.02 and 0.05 ns
+   * - Hold buffers at the end of the stage
+     - 2,099
+     - 2,018
+     - 1,417
+   * - Cells and area against the first column
+     -
+     - -77 cells, -1,548 um2
+     - -757 cells, -12,238 um2
+   * - Hold, plain, fast corner
+     - +0.115 ns
+     - +0.115 ns
+     - +0.078 ns
+   * - Hold under the bound, fast corner
+     - +0.012 ns
+     - +0.018 ns
+     - +0.002 ns
+   * - Setup under the bound, functional and scan shift
+     - +0.572 and +0.053 ns
+     - +0.501 and +0.063 ns
+     - +0.625 and +0.056 ns
+
+On release 2.0's flow the margins matter more than on release 1.4's. The lower margins leave only 2 ps of hold
+under the bound before the fill is drawn, so 0.02 ns is too little there, and the slow corner's reading saves
+81 cells with 6 ps more hold under the bound.
+
 Release 2.0 against release 1.4
 -------------------------------
 
