@@ -177,8 +177,10 @@ def delay(library, row, master, output_cap=None):
     return library.worst(library.delay, f"{master}/X", value(row, "input_slew"), cap) or 0.0
 
 
-def judge(row, views, slow, holding, settings):
-    """Every bound that the cell's removal alone would break, as a set"""
+def judge(row, views, slow, holding, settings, worst=None):
+    """Every bound that the cell's removal alone would break, as a set, with the least slack that it would
+    leave in each view kept in worst"""
+    worst = {} if worst is None else worst
     name = row["name"]
     master = row["master"]
     driver_master = row["driver_master"]
@@ -211,7 +213,9 @@ def judge(row, views, slow, holding, settings):
         through = value(other, "slack_max") + delay(library, other, master)
         others = value(other, "driver_slack_max")
         others = others if others < value(other, "slack_max") - 0.001 else math.inf
-        if min(through, others) - driver_loss - wire_loss < settings.setup_need:
+        slack = min(through, others) - driver_loss - wire_loss
+        worst[cause] = min(worst.get(cause, math.inf), slack)
+        if slack < settings.setup_need:
             broken.add(cause)
 
     # Hold after removal: the paths through the cell lose its delay
@@ -219,7 +223,9 @@ def judge(row, views, slow, holding, settings):
         other = rows.get(name)
         if other is None:
             fail(f"{name} is in the first dump but not in every view")
-        if value(other, "slack_min") - delay(library, other, master) < settings.hold_need:
+        slack = value(other, "slack_min") - delay(library, other, master)
+        worst[cause] = min(worst.get(cause, math.inf), slack)
+        if slack < settings.hold_need:
             broken.add(cause)
 
     if driver in holding and holding[driver] * merged_cap >= settings.noise_time_constant:
@@ -312,12 +318,16 @@ def main():
     every = defaultdict(Counter)
     area = defaultdict(Counter)
     inverters = Counter()
+    least = defaultdict(dict)
     listing = open(settings.cells, "w") if settings.cells else None
     for name, row in base.items():
         kind = classify(name)
         if kind not in REPEATER_CLASSES:
             continue
-        broken = judge(row, views, slow, holding, settings)
+        worst = {}
+        broken = judge(row, views, slow, holding, settings, worst)
+        for cause, slack in worst.items():
+            least[kind][cause] = min(least[kind].get(cause, math.inf), slack)
         if name in chains:
             broken -= {"hold", "hold under the bound", "slow hold under the bound"}
             broken |= {cause for cause, needed in chains[name].items() if needed}
@@ -347,6 +357,12 @@ def main():
     for kind in REPEATER_CLASSES:
         print(f"{kind:28} {area[kind]['none']:10.0f} of {sum(area[kind].values()):10.0f}"
               f" {inverters[kind]:7d} inverters")
+    print()
+    print("Least slack that one cell's removal would leave, ns (hold cells one by one, not by chain)")
+    slack_columns = ["setup", "setup under the bound", "hold", "hold under the bound", "slow hold under the bound"]
+    print(f"{'class':26} {'':6}" + "".join(f" {HEADINGS.get(cause, cause):>10}" for cause in slack_columns))
+    for kind in REPEATER_CLASSES:
+        print(f"{kind:26} {'':6}" + "".join(f" {least[kind].get(cause, math.nan):+10.3f}" for cause in slack_columns))
     print()
     print("Every bound that removal would break (a cell counts under each)")
     every_columns = [cause for cause in CAUSES[:-1] if any(every[kind][cause] for kind in REPEATER_CLASSES)]

@@ -83,7 +83,33 @@ break. Chains of hold cells are judged as one.
    fanout and load repeaters     706        235          0          0          0          1          3        195         50          0        222
    total                       16869       3670          1          2          3        227        215       5626       2487       1037       3601
 
-The columns marked ``,b`` are under the crosstalk bound, and ``slowhold,b`` is the slow corner's hold under the
+The least slack that one cell's removal would leave, in ns, shows by how much the needed cells would miss
+(hold cells here one by one, not by chain):
+
+.. code-block:: text
+
+   120 MHz
+   class                                  setup    setup,b       hold     hold,b slowhold,b
+   bus segment repeaters                 +1.949     +1.163     +0.127     +0.000     -0.081
+   long-run buffers                      +1.378     +0.322     +0.068     -0.042     -0.197
+   SRAM input buffers                    +4.710     +4.109     +0.050     -0.008     -0.093
+   hold buffers                          +1.606     +0.664     +0.035     -0.062     -0.197
+   noise buffers                         +2.028     +1.259     +0.146     +0.070     +0.186
+   setup repeaters                       +0.205     -0.069     +0.069     -0.027     -0.176
+   fanout and load repeaters             +0.274     -0.036     +0.080     +0.006     -0.020
+
+   140 MHz
+   class                                  setup    setup,b       hold     hold,b slowhold,b
+   bus segment repeaters                 +0.917     +0.336     +0.081     -0.001     -0.068
+   long-run buffers                      +0.672     -0.014     +0.069     -0.023     -0.116
+   SRAM input buffers                    +2.153     +1.676     +0.036     -0.034     -0.120
+   hold buffers                          +0.836     +0.236     +0.014     -0.109     -0.288
+   noise buffers                         +2.050     +1.728     +0.066     +0.002     -0.055
+   setup repeaters                       +0.174     -0.349     +0.051     -0.087     -0.234
+   fanout and load repeaters             +0.298     +0.075     +0.088     -0.002     -0.017
+
+The plain setup column includes the scan shift mode's bound on ``rst_n``, which is the worst plain path of both
+grades (+0.276 and +0.396 ns). The columns marked ``,b`` are under the crosstalk bound, and ``slowhold,b`` is the slow corner's hold under the
 bound, which no check of the project's judges. No cell of either grade is needed by plain setup, and no cell at
 120 MHz by plain hold. The implementation notes (Buffers and repeaters) give the table with the settings behind
 each class.
@@ -212,7 +238,7 @@ detailed router then left one violation, so that trial has no routed layout.
 The logic grew because the setup repair rebuilt 127 cones of logic instead of 13.
 
 The same two edits were tried on release 2.0's flow (commit ``193b6d9``), from the global routes of a
-120 MHz build of it that the clock work made (its stage databases copied). That layout's routing stage found
+120 MHz build of it. That layout's routing stage found
 1,072 endpoints under the 0.07 ns margin under the bound, against release 1.4's 485, and added 1,675 hold cells.
 
 .. list-table:: Routing stage trials on release 2.0's flow at 120 MHz (``9_route``, fill not drawn)
