@@ -238,7 +238,8 @@ detailed router then left one violation, so that trial has no routed layout.
 The logic grew because the setup repair rebuilt 127 cones of logic instead of 13.
 
 The same two edits were tried on release 2.0's flow (commit ``193b6d9``), from the global routes of a
-120 MHz build of it. That layout's routing stage found
+120 MHz build of it. The routing stage run unedited from those global routes gave that build's own
+``9_route.def`` exactly (SHA-256 ``bb85bc32...``), so the first column is the flow's own result. That routing stage found
 1,072 endpoints under the 0.07 ns margin under the bound, against release 1.4's 485, and added 1,675 hold cells.
 
 .. list-table:: Routing stage trials on release 2.0's flow at 120 MHz (``9_route``, fill not drawn)
