@@ -53,8 +53,8 @@ Bound of each class
 
 ``make buffer_causes`` (``flow/buffer_causes.tcl`` and ``flow/buffer_causes.py``) times the final database in
 eight sessions, the functional and the scan shift mode at the slow and the fast corner, plainly and under the
-crosstalk bound, with the sign-off's capacitance scaling of 1.12 and 0.88. Its sessions reproduce the figures of
-run r40: +1.621 ns functional setup at 120 MHz and +0.680 ns under the bound, +0.008 ns for the scan shift mode
+crosstalk bound, with the sign-off's capacitance scaling of 1.12 and 0.88. Its sessions reproduce run r40's figures
+with the fill counted to within 1 ps: +1.621 ns functional setup at 120 MHz and +0.680 ns under the bound, +0.008 ns for the scan shift mode
 under the bound, +0.115 ns hold at the fast corner and +0.061 ns under the bound, and +0.412, +0.231 and +0.036 ns
 in the grade. The script then takes each cell out alone, in the arithmetic, and names the first bound that would
 break. Chains of hold cells are judged as one.
@@ -169,7 +169,8 @@ The 512 capacitance violations in both trials' reports are the SRAM outputs' lim
 reports before and after as well.
 
 Two trials ran the routing stage of release 1.4's 120 MHz flow again from its ``8_global_route.odb``, from a
-copy of the flow with one edit each, and were judged on the routed layout without fill. They change only the
+copy of the flow with one edit each, and were judged on the routed layout without fill. The same copy run
+unedited gave release 1.4's ``9_route.def`` exactly (SHA-256 ``d705757d...``). They change only the
 routing stage's hold repairs.
 
 .. list-table:: Routing stage trials at 120 MHz (``9_route``, fill not drawn)
