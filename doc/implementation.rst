@@ -988,18 +988,18 @@ asks for. An inverter is judged alone, although inverters only go in pairs.
 
 Sign-off setup needs none of them. No cell's removal takes a path of either mode below zero at either grade, and
 under the crosstalk bound only 20 cells at 120 MHz and 4 in the grade would. The one rule that scales with the
-period, the long-run buffers' slack of half the period, adds nothing that the noise rule does not, because 3,960
+period, the long-run buffers' slack of half the period, adds almost nothing that the noise rule does not: 3,960
 of the 3,998 long-run buffers at 120 MHz guard a driver whose holding resistance times its load would reach the
 noise time constant. So the 120 MHz macro does not carry buffering for a faster clock. It carries what the
 fanout limit, the noise rules and the hold margins ask for, which are the same in ns and um for both grades.
 
 The fanout limit holds 4,021 setup and fanout repeaters at 120 MHz and 3,670 in the grade. The electrical
 repairs run without slew or capacitance margins, and the library allows 2.5 ns and 0.3 to 4.8 pF, so no cell is
-needed for capacitance and one in the grade for slew. The SRAM pin column
-is the SRAM input buffers' own rule, which every one of them meets by construction. The long-run buffers,
-the bus segment repeaters and the SRAM input buffers stand on the flow's own noise rules, which the noise analysis
-of ``make crosstalk`` set (Noise fixes above), and their count is decided by ``noise_time_constant``,
-``bus_segment_length`` and ``sram_pin_span``. Run r52 did not judge those rules against the analysis itself.
+needed for capacitance and one in the grade for slew. The long-run buffers, the bus segment repeaters and the
+SRAM input buffers stand on the flow's own noise rules, which the noise analysis of ``make crosstalk`` set (Noise
+fixes above), and their count is decided by ``noise_time_constant``, ``bus_segment_length`` and
+``sram_pin_span``. The SRAM pin column is the SRAM input buffers' own rule, which each of them meets by
+construction. Run r52 did not judge those rules against the analysis itself.
 
 The hold buffers are mostly margin. Taking out every hold cell that the repair's removal accepts (1,301 of the
 1,458 at 120 MHz, 1,577 of 1,758 in the grade) leaves the sign-off's hold at +0.046 ns at the fast corner and
@@ -1011,13 +1011,16 @@ at the end). A trial of the routing stage with margins of 0.02 and 0.05 ns place
 1,458, 93 fewer SRAM input buffers and 16 fewer noise buffers (7,900 um2 less) and ended at +0.103 ns plain and
 +0.045 ns under the bound on the routed layout, against +0.111 and +0.060 ns, fill not yet drawn. The repair also
 judges the slow corner's hold under the bound, which no check of the project's does, but reading that corner
-plainly saved only 25 cells.
+plainly saved only 25 cells. On release 2.0's flow the same margins took its 2,099 hold cells to 1,417 but left
+only 2 ps of hold under the bound before the fill, so the margin cannot simply go. It can only shrink with a
+measure of what the steps after the repair take.
 
 Of the setup repeaters, 1,795 at 120 MHz and 1,917 in the grade are needed by no bound, most of them from
 timing-driven placement (915 and 964 are inverters). The buffers among them that the removal accepts (804 at
 120 MHz, 801 in the grade), taken out together and timed on placement estimates, leave the functional setup at
 +1.719 ns (+1.596 ns with them) and +0.499 ns in the grade (+0.347 ns), and 26 and 14 nets over the fanout limit
-where chains of them joined.
+where chains of them joined. Placement that is not timing-driven does not save them. In a trial at 120 MHz the
+later repairs then added more than the placement's repair had, 479 cells and 13,615 um2 more at global routing.
 
 
 The 140 MHz grade
