@@ -201,11 +201,13 @@ spares:
 		$(if $(filter final,$(SPARE_STAGE)),$(FINAL)/$(DESIGN).def --placed $(BUILD)/6_placed.def,$(BUILD)/$(SPARE_STAGE).def)
 
 # Cells and area of the final layout by the step that placed them, against an earlier release's final DEF
-# (RECOUNT_BEFORE, such as a build of that release's commit)
+# (RECOUNT_BEFORE, such as a build of that release's commit), and by the first stage whose DEF holds each cell
+RECOUNT_STAGES := 4_global_place 6_placed 7_clock_tree 8_global_route 9_route
 .PHONY: recount
 recount: $(BUILD)/12_final.odb
 	@test -n "$(RECOUNT_BEFORE)" || { echo "recount: give RECOUNT_BEFORE, the earlier final DEF"; exit 1; }
 	python3 flow/recount.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --before $(RECOUNT_BEFORE) \
+		$(foreach stage,$(RECOUNT_STAGES),$(if $(wildcard $(BUILD)/$(stage).def),--stage $(stage)=$(BUILD)/$(stage).def)) \
 		$(FINAL)/$(DESIGN).def
 
 # Buffers and repeaters of a final layout by the bound that needs them, each judged as if it alone were taken

@@ -286,8 +286,10 @@ Commands
 
 .. code-block:: text
 
-   make recount BUILD=build/r14_140 RECOUNT_BEFORE=build/r14_120/final/ambleside_fec.def
-   python3 flow/recount.py --lef ... --before BEFORE.def --stage 4_global_place=... --stage 9_route=... AFTER.def
+   python3 flow/recount.py --lef CELLS.lef --lef SRAM.lef ... --before build/r14_120/final/ambleside_fec.def \
+       --stage 4_global_place=build/r14_120/4_global_place.def ... --stage 9_route=build/r14_120/9_route.def \
+       build/r14_120/final/ambleside_fec.def
+   (make recount RECOUNT_BEFORE=... gives the same with the build's own stage DEFs)
    make buffer_causes BUILD=build/r14_120 CAUSE_DB=build/r14_120/final/ambleside_fec.odb THREADS=4
    make buffer_causes GRADE=140 BUILD=build/r14_140 CAUSE_DB=build/r14_140/final/ambleside_fec.odb THREADS=4
    CAUSE_REMOVE=LIST [CAUSE_ESTIMATE=1] CAUSE_MODE=func CAUSE_CORNER=fast CAUSE_BOUND=0 ... flow/buffer_causes.tcl
