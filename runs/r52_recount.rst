@@ -279,7 +279,95 @@ under the bound before the fill is drawn, so 0.02 ns is too little there, and th
 Release 2.0 against release 1.4
 -------------------------------
 
-Release 2.0's candidate layouts were not there when this record was written.
+The candidate layouts of release 2.0 counted here are those with release 1.0's pins and the SRAM ties on (final
+DEFs ``2d98441c...`` at 120 MHz and ``6cc861a6...`` for the grade). Each had ``make recount`` against release
+1.4's final DEF of its grade and ``make buffer_causes`` with ``CAUSE_BEFORE``, release 1.4's cell list.
+
+.. code-block:: text
+
+   120 MHz (make recount)
+   cells by step                  before    after   change  area before   area after     change
+   bus segment repeaters            2002     2028      +26        48963        49903       +940
+   long-run buffers                 3998     4233     +235        61075        64988      +3914
+   SRAM input buffers               1099     1052      -47         9970         9544       -426
+   hold buffers                     1458     1522      +64        14702        15607       +905
+   noise buffers                      41       48       +7          967         1132       +165
+   setup repeaters                  6984     6991       +7        97845        98451       +606
+   fanout and load repeaters         736      696      -40        12456        11995       -461
+   clock tree                       1200     1175      -25        18345        19666      +1321
+   SRAM ties                         961      520     -441         6975         3774      -3201
+   ties                             4331     4260      -71        31433        30917       -515
+   spare cells                      1092     1064      -28        16700        16272       -428
+   port buffers                      220      221       +1         2820         2716       -103
+   antenna diodes                      0        1       +1            0            5         +5
+   logic and registers             33733    33659      -74       638105       639151      +1047
+   total                           57855    57470     -385       960355       964123      +3769
+
+   140 MHz
+   cells by step                  before    after   change  area before   area after     change
+   bus segment repeaters            2119     2132      +13        53182        52356       -826
+   long-run buffers                 4280     4281       +1        66264        65852       -412
+   SRAM input buffers               1072      993      -79         9725         9008       -717
+   hold buffers                     1758     1328     -430        18438        13193      -5245
+   noise buffers                      43       52       +9         1014         1227       +212
+   setup repeaters                  6891     7016     +125        96631        97624       +992
+   fanout and load repeaters         706      693      -13        12302        12049       -252
+   clock tree                       1231     1225       -6        18434        20129      +1695
+   SRAM ties                         972      520     -452         7054         3774      -3280
+   ties                             4320     4260      -60        31353        30917       -435
+   spare cells                      1134     1092      -42        17342        16700       -642
+   port buffers                      221      220       -1         2508         2745       +238
+   antenna diodes                      0        0       +0            0            0         +0
+   logic and registers             33709    33686      -23       641312       641349        +36
+   total                           58456    57498     -958       975559       966923      -8637
+
+.. code-block:: text
+
+   Change by the first bound that needs the cells, 120 MHz (cause_change.py)
+   class                      before  after     fanout       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2002   2028         +0         +0         +0         +0        -16        +21         +0         +0        +21
+   long-run buffers             3998   4233         +0         +0         +0        -19        -22       +251         +0         +0        +25
+   SRAM input buffers           1099   1052         +0         +0         +0         -3         -9         -2         +7        -40         +0
+   hold buffers                 1458   1522         +0        +14         +0        +31        -41        -16         +2         +0        +74
+   noise buffers                  41     48         +0         +0         +0         +0         +0        +12         +0         +0         -5
+   setup repeaters              6984   6991       -172         +0         -1         +4         -5        +43         +3         +0       +135
+   fanout and load repeaters     736    696         -1         +0         +0         +2         -2         -2         -8         +0        -29
+   total                       16318  16570       -173        +14         -1        +15        -95       +307         +4        -40       +221
+
+   140 MHz
+   class                      before  after     fanout       slew       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2119   2132         +0         +0         +0         +0         -2         +7        -32        +44         +0         -4
+   long-run buffers             4280   4281         +0         +0         +0         +3         -1        -17         +3         +0         +0        +13
+   SRAM input buffers           1072    993         +0         +0         +0         +0         +6         +5        -10         -5        -75         +0
+   hold buffers                 1758   1328         +0         +0         -1         +0       -134       -111        +13         -4         +0       -193
+   noise buffers                  43     52         +0         +0         +0         +0         +0         -1         +3         +0         +0         +7
+   setup repeaters              6891   7016       +150         +1         +0         +1         +3         +4        -13        -16         +0         -5
+   fanout and load repeaters     706    693        -32         +0         +0         +0         +3         +2         -7        +18         +0         +3
+   total                       16869  16495       +118         +1         -1         +4       -125       -111        -43        +37        -75       -179
+
+Five classes grow at 120 MHz and four in the grade, each for the reason below.
+
+* Long-run buffers, +235 at 120 MHz, all of them for the noise rule (+251). 113 of them sit on the outputs of
+  the LLR generator's ``count_slots`` registers, 199 such outputs against 86. Their nets are longer (median span
+  141 um against 124 um), so more of them reach the noise time constant behind a size-1 flop. The grade has one
+  more.
+* Bus segment repeaters, +26 and +13, where more runs span over 400 um.
+* Hold buffers, +64 at 120 MHz. Plain hold now needs 14 of them and the bound 31 more, and 74 more are margin
+  only. The grade has 430 fewer. The baseline build of release 2.0 without release 1.0's pins, whose pins the pin
+  placer had moved, had 2,099 at 120 MHz (+641), with 1,072 endpoints under the margin at the routing stage.
+* Setup repeaters, +7 and +125. At 120 MHz the fanout limit needs 172 fewer and 135 more are needed by no bound.
+  31 of them come from the routing stage's setup repair under the bound, which placed none in release 1.4. In
+  the grade the fanout limit needs 150 more, and the clock tree stage's setup repair placed 770 against 532.
+* Noise buffers, +7 and +9, from the routing stage's noise passes (31 and 27 of them needed by the noise rule).
+
+The clock tree is not a buffer class of the repairs, but its area grows too (+1,321 and +1,695 um2) with 25 and
+6 cells fewer. The tree builder sized it up on the new placement, with 99 ``sg13g2_buf_8`` against 45 at 120 MHz
+and 210 ``sg13g2_buf_4`` against 32 in the grade, and every clock setting of the flow is as in release 1.4.
+
+Every other class is smaller. The SRAM ties are the flow's own tie cells beside the pins now (520 shared by up to
+two pins) in place of the repair's 961 and 972. The 120 MHz macro has 385 cells fewer than release 1.4 and 3,769
+um2 more, mostly in the long-run buffers and the clock tree (+1,321 um2), and the grade 958 cells and 8,637 um2
+fewer.
 
 Commands
 --------
