@@ -1023,6 +1023,49 @@ where chains of them joined. Placement that is not timing-driven does not save t
 later repairs then added more than the placement's repair had, 479 cells and 13,615 um2 more at global routing.
 
 
+.. list-table:: Buffer classes of release 2.0 against release 1.4 (``make recount`` and ``make buffer_causes``, run r52)
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Class
+     - 120 MHz
+     - 140 MHz
+     - Reason of a change
+   * - Setup repeaters
+     - 6,984 to 6,991
+     - 6,891 to 7,016
+     - In the grade the fanout limit needs 150 more, and the clock tree stage's setup repair placed 770 against
+       532. At 120 MHz the routing stage's setup repair under the bound placed 31.
+   * - Fanout and load repeaters
+     - 736 to 696
+     - 706 to 693
+     -
+   * - Bus segment repeaters
+     - 2,002 to 2,028
+     - 2,119 to 2,132
+     - More runs over ``bus_segment_length``.
+   * - Long-run buffers
+     - 3,998 to 4,233
+     - 4,280 to 4,281
+     - The noise rule. The LLR generator's ``count_slots`` registers drive longer nets (median span 141 um
+       against 124 um), and 199 of their outputs take a buffer against 86.
+   * - SRAM input buffers
+     - 1,099 to 1,052
+     - 1,072 to 993
+     -
+   * - Hold buffers
+     - 1,458 to 1,522
+     - 1,758 to 1,328
+     - At 120 MHz plain hold needs 14 and the bound 31 more, and 74 more are margin.
+   * - Noise buffers
+     - 41 to 48
+     - 43 to 52
+     - The routing stage's noise passes, 31 and 27 of them needed by the noise rule.
+
+The SRAM ties are now the flow's own, 520 tie cells beside the pins in place of the repair's 961 and 972. Without
+release 1.0's pins, which the pin placer had moved on the new netlist, release 2.0's flow had 2,099 hold cells at
+120 MHz, 641 more than release 1.4.
+
 The 140 MHz grade
 -----------------
 

@@ -362,7 +362,7 @@ Five classes grow at 120 MHz and four in the grade, each for the reason below.
 
 The clock tree is not a buffer class of the repairs, but its area grows too (+1,321 and +1,695 um2) with 25 and
 6 cells fewer. The tree builder sized it up on the new placement, with 99 ``sg13g2_buf_8`` against 45 at 120 MHz
-and 210 ``sg13g2_buf_4`` against 32 in the grade, and every clock setting of the flow is as in release 1.4.
+and 210 ``sg13g2_buf_4`` against 32 in the grade. The clock settings added since release 1.4 are all off.
 
 Every other class is smaller. The SRAM ties are the flow's own tie cells beside the pins now (520 shared by up to
 two pins) in place of the repair's 961 and 972. The 120 MHz macro has 385 cells fewer than release 1.4 and 3,769
