@@ -382,6 +382,10 @@ Commands
    make buffer_causes GRADE=140 BUILD=build/r14_140 CAUSE_DB=build/r14_140/final/ambleside_fec.odb THREADS=4
    CAUSE_REMOVE=LIST [CAUSE_ESTIMATE=1] CAUSE_MODE=func CAUSE_CORNER=fast CAUSE_BOUND=0 ... flow/buffer_causes.tcl
 
+Each script was seen to fail on a bad input once. ``flow/recount.py`` stopped on a DEF cut short ("has no
+complete COMPONENTS section"), ``flow/buffer_causes.py`` on a dump with a header alone ("holds no cells"),
+``flow/cause_change.py`` on a line of no known class, and ``make buffer_causes`` on a missing database.
+
 Not checked and open
 --------------------
 
@@ -393,6 +397,10 @@ Not checked and open
 * The noise rules are taken as the flow states them. No layout without long-run buffers, bus segment repeaters
   or SRAM input buffers was built and judged by ``make crosstalk``, so the noise analysis's own need of them is
   not measured.
+* The release 2.0 layouts counted are candidates. Another candidate needs ``make recount`` and ``make
+  buffer_causes`` again, which take about three minutes a grade at 4 threads.
+* The routing stage trials ran at 120 MHz only, and the trial without timing-driven placement ended at global
+  routing, its detailed route left with one violation.
 * The margin trial stopped at the routed layout. It had no fill, no ``make crosstalk`` noise analysis and no
   sign-off, so it shows the count and the hold and setup figures only, and ``hold_margin`` is not changed in
   the settings.
