@@ -12,7 +12,7 @@ sys.path.insert(0, sys.path[0])
 from recount import classify  # noqa: E402
 
 REPEATER_CLASSES = ["bus segment repeaters", "long-run buffers", "SRAM input buffers", "hold buffers",
-                    "noise buffers", "setup repeaters", "fanout and load repeaters"]
+                    "noise buffers", "reset tree buffers", "setup repeaters", "fanout and load repeaters"]
 
 # Causes in the order that they are judged, first match wins
 # The slow corner's hold under the bound is no check of the project's, only the crosstalk repair's aim.

@@ -12,6 +12,7 @@ CLASSES = [
     ("SRAM input buffers", r"^sram_input"),
     ("hold buffers", r"^hold"),
     ("noise buffers", r"^(noise_|delay_buffer)"),
+    ("reset tree buffers", r"^reset_tree"),
     ("setup repeaters", r"^(rebuffer|split|gate_buffer)"),
     ("fanout and load repeaters", r"^(fanout|load_slew|max_cap|wire|buffer)"),
     ("clock tree", r"^(clkbuf|clkload|clk_root|clknet|delaybuf|cts)"),
