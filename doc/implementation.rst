@@ -1032,39 +1032,45 @@ later repairs then added more than the placement's repair had, 479 cells and 13,
      - 140 MHz
      - Reason of a change
    * - Setup repeaters
-     - 6,984 to 6,991
-     - 6,891 to 7,016
-     - In the grade the fanout limit needs 150 more, and the clock tree stage's setup repair placed 770 against
-       532. At 120 MHz the routing stage's setup repair under the bound placed 31.
+     - 6,984 to 6,557
+     - 6,891 to 6,755
+     - The reset tree takes the place of the repairs' chains on the reset distribution.
    * - Fanout and load repeaters
-     - 736 to 696
-     - 706 to 693
+     - 736 to 695
+     - 706 to 681
      -
+   * - Reset tree buffers
+     - 0 to 252
+     - 0 to 252
+     - The reset distribution is built as a tree of ``reset_tree_fanout`` loads a buffer, and the fanout limit
+       needs 250 of them.
    * - Bus segment repeaters
-     - 2,002 to 2,028
-     - 2,119 to 2,132
+     - 2,002 to 2,039
+     - 2,119 to 2,143
      - More runs over ``bus_segment_length``.
    * - Long-run buffers
-     - 3,998 to 4,233
-     - 4,280 to 4,281
-     - The noise rule. The LLR generator's ``count_slots`` registers drive longer nets (median span 141 um
-       against 124 um), and 199 of their outputs take a buffer against 86.
+     - 3,998 to 4,296
+     - 4,280 to 4,306
+     - The noise rule. At 120 MHz, 159 of the 186 register outputs of the LLR generator's table drive 32 fF or
+       more, the load at which a size-1 flop reaches the noise time constant, against 47.
    * - SRAM input buffers
-     - 1,099 to 1,052
-     - 1,072 to 993
+     - 1,099 to 1,047
+     - 1,072 to 985
      -
    * - Hold buffers
-     - 1,458 to 1,522
-     - 1,758 to 1,328
-     - At 120 MHz plain hold needs 14 and the bound 31 more, and 74 more are margin.
+     - 1,458 to 1,555
+     - 1,758 to 1,357
+     - At 120 MHz plain hold needs 20 and the bound 23 more, and 83 more are margin.
    * - Noise buffers
-     - 41 to 48
-     - 43 to 52
-     - The routing stage's noise passes, 31 and 27 of them needed by the noise rule.
+     - 41 to 50
+     - 43 to 40
+     - The routing stage's noise passes, 19 more needed by the noise rule.
 
-The SRAM ties are now the flow's own, 520 tie cells beside the pins in place of the repair's 961 and 972. Without
-release 1.0's pins, which the pin placer had moved on the new netlist, release 2.0's flow had 2,099 hold cells at
-120 MHz, 641 more than release 1.4.
+The SRAM ties are now the flow's own, 520 tie cells beside the pins in place of the repair's 961 and 972. In
+all, release 2.0 has 465 cells and 613 um2 fewer than release 1.4 at 120 MHz and 944 cells and 10,667 um2 fewer
+in the grade. The clock tree has fewer cells but 1,323 and 1,682 um2 more, because the tree builder chose larger
+drivers on the new placement. Without release 1.0's pins, which the pin placer had moved on the new netlist,
+release 2.0's flow had 2,099 hold cells at 120 MHz, 641 more than release 1.4.
 
 The 140 MHz grade
 -----------------

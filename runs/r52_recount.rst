@@ -279,95 +279,110 @@ under the bound before the fill is drawn, so 0.02 ns is too little there, and th
 Release 2.0 against release 1.4
 -------------------------------
 
-The candidate layouts of release 2.0 counted here are those with release 1.0's pins and the SRAM ties on (final
-DEFs ``2d98441c...`` at 120 MHz and ``6cc861a6...`` for the grade). Each had ``make recount`` against release
-1.4's final DEF of its grade and ``make buffer_causes`` with ``CAUSE_BEFORE``, release 1.4's cell list.
+The release 2.0 candidates counted here are the last builds of both grades with every change merged so far
+(final DEFs ``126ed6b0...`` at 120 MHz and ``90c97511...`` for the grade). Each had ``make recount`` against
+release 1.4's final DEF of its grade and ``make buffer_causes`` with ``CAUSE_BEFORE``, release 1.4's cell list.
+The recount has a class of its own now for the reset distribution's tree (``reset_tree``), which release 2.0
+builds at global routing with ``reset_tree_fanout`` loads a buffer.
 
 .. code-block:: text
 
    120 MHz (make recount)
    cells by step                  before    after   change  area before   area after     change
-   bus segment repeaters            2002     2028      +26        48963        49903       +940
-   long-run buffers                 3998     4233     +235        61075        64988      +3914
-   SRAM input buffers               1099     1052      -47         9970         9544       -426
-   hold buffers                     1458     1522      +64        14702        15607       +905
-   noise buffers                      41       48       +7          967         1132       +165
-   setup repeaters                  6984     6991       +7        97845        98451       +606
-   fanout and load repeaters         736      696      -40        12456        11995       -461
-   clock tree                       1200     1175      -25        18345        19666      +1321
+   bus segment repeaters            2002     2039      +37        48963        50076      +1112
+   long-run buffers                 3998     4296     +298        61075        65728      +4654
+   SRAM input buffers               1099     1047      -52         9970         9498       -472
+   hold buffers                     1458     1555      +97        14702        15629       +927
+   noise buffers                      41       50       +9          967         1179       +212
+   reset tree buffers                  0      252     +252            0        11061     +11061
+   setup repeaters                  6984     6557     -427        97845        82361     -15484
+   fanout and load repeaters         736      695      -41        12456        11647       -809
+   clock tree                       1200     1175      -25        18345        19668      +1323
    SRAM ties                         961      520     -441         6975         3774      -3201
    ties                             4331     4260      -71        31433        30917       -515
    spare cells                      1092     1064      -28        16700        16272       -428
-   port buffers                      220      221       +1         2820         2716       -103
-   antenna diodes                      0        1       +1            0            5         +5
-   logic and registers             33733    33659      -74       638105       639151      +1047
-   total                           57855    57470     -385       960355       964123      +3769
+   port buffers                      220      221       +1         2820         2691       -129
+   antenna diodes                      0        0       +0            0            0         +0
+   logic and registers             33733    33659      -74       638105       639240      +1136
+   total                           57855    57390     -465       960355       959741       -613
 
    140 MHz
    cells by step                  before    after   change  area before   area after     change
-   bus segment repeaters            2119     2132      +13        53182        52356       -826
-   long-run buffers                 4280     4281       +1        66264        65852       -412
-   SRAM input buffers               1072      993      -79         9725         9008       -717
-   hold buffers                     1758     1328     -430        18438        13193      -5245
-   noise buffers                      43       52       +9         1014         1227       +212
-   setup repeaters                  6891     7016     +125        96631        97624       +992
-   fanout and load repeaters         706      693      -13        12302        12049       -252
-   clock tree                       1231     1225       -6        18434        20129      +1695
+   bus segment repeaters            2119     2143      +24        53182        52746       -435
+   long-run buffers                 4280     4306      +26        66264        66309        +45
+   SRAM input buffers               1072      985      -87         9725         8936       -789
+   hold buffers                     1758     1357     -401        18438        13485      -4953
+   noise buffers                      43       40       -3         1014          943        -71
+   reset tree buffers                  0      252     +252            0        10995     +10995
+   setup repeaters                  6891     6755     -136        96631        84397     -12234
+   fanout and load repeaters         706      681      -25        12302        11452       -849
+   clock tree                       1231     1225       -6        18434        20116      +1682
    SRAM ties                         972      520     -452         7054         3774      -3280
    ties                             4320     4260      -60        31353        30917       -435
    spare cells                      1134     1092      -42        17342        16700       -642
-   port buffers                      221      220       -1         2508         2745       +238
+   port buffers                      221      220       -1         2508         2796       +288
    antenna diodes                      0        0       +0            0            0         +0
-   logic and registers             33709    33686      -23       641312       641349        +36
-   total                           58456    57498     -958       975559       966923      -8637
+   logic and registers             33709    33676      -33       641312       641325        +13
+   total                           58456    57512     -944       975559       964892     -10667
 
 .. code-block:: text
 
    Change by the first bound that needs the cells, 120 MHz (cause_change.py)
-   class                      before  after     fanout       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
-   bus segment repeaters        2002   2028         +0         +0         +0         +0        -16        +21         +0         +0        +21
-   long-run buffers             3998   4233         +0         +0         +0        -19        -22       +251         +0         +0        +25
-   SRAM input buffers           1099   1052         +0         +0         +0         -3         -9         -2         +7        -40         +0
-   hold buffers                 1458   1522         +0        +14         +0        +31        -41        -16         +2         +0        +74
-   noise buffers                  41     48         +0         +0         +0         +0         +0        +12         +0         +0         -5
-   setup repeaters              6984   6991       -172         +0         -1         +4         -5        +43         +3         +0       +135
-   fanout and load repeaters     736    696         -1         +0         +0         +2         -2         -2         -8         +0        -29
-   total                       16318  16570       -173        +14         -1        +15        -95       +307         +4        -40       +221
+   class                      before  after     fanout       slew       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2002   2039         +0         +0         +0         +0         +0        -13        +27         -1         +0        +24
+   long-run buffers             3998   4296         +0         +0         +0         +0        -19        -24       +335         +0         +0         +6
+   SRAM input buffers           1099   1047         +0         +0         +0         +0         -3        -12         -3         +5        -39         +0
+   hold buffers                 1458   1555         +0         +0        +20         +0        +23        -26         -8         +5         +0        +83
+   noise buffers                  41     50         +0         +0         +0         +0         +0         +0        +19         +0         +0        -10
+   reset tree buffers              0    252       +250         +0         +0         +1         +0         +0         +1         +0         +0         +0
+   setup repeaters              6984   6557       -545         +1         +0         -6         +1         -5        +41        -15         +0       +101
+   fanout and load repeaters     736    695        -14         +0         +0         -1         +2         -3         +1        -15         +0        -11
+   total                       16318  16491       -309         +1        +20         -6         +4        -83       +413        -21        -39       +193
 
    140 MHz
-   class                      before  after     fanout       slew       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
-   bus segment repeaters        2119   2132         +0         +0         +0         +0         -2         +7        -32        +44         +0         -4
-   long-run buffers             4280   4281         +0         +0         +0         +3         -1        -17         +3         +0         +0        +13
-   SRAM input buffers           1072    993         +0         +0         +0         +0         +6         +5        -10         -5        -75         +0
-   hold buffers                 1758   1328         +0         +0         -1         +0       -134       -111        +13         -4         +0       -193
-   noise buffers                  43     52         +0         +0         +0         +0         +0         -1         +3         +0         +0         +7
-   setup repeaters              6891   7016       +150         +1         +0         +1         +3         +4        -13        -16         +0         -5
-   fanout and load repeaters     706    693        -32         +0         +0         +0         +3         +2         -7        +18         +0         +3
-   total                       16869  16495       +118         +1         -1         +4       -125       -111        -43        +37        -75       -179
+   class                      before  after     fanout       slew      setup       hold    setup,b     hold,b slowhold,b      noise   long run   SRAM pin       none
+   bus segment repeaters        2119   2143         +0         +0         +0         +0         +0         +0         +2        -26        +52         +0         -4
+   long-run buffers             4280   4306         +0         +0         +0         +0         +3         +3        -17        +28         +0         +0         +9
+   SRAM input buffers           1072    985         +0         +0         +0         +0         +0         +7         +6        -10         -5        -85         +0
+   hold buffers                 1758   1357         +0         +0         +0         -2         +0       -123       -104         +7         +2         +0       -181
+   noise buffers                  43     40         +0         +0         +0         +0         +0         +0         -1         -5         +0         +0         +3
+   reset tree buffers              0    252       +250         +0         +0         +0         +1         +0         +0         +1         +0         +0         +0
+   setup repeaters              6891   6755       -184         +0         +2         +0         +0         +0         +4        -13        -26         +0        +81
+   fanout and load repeaters     706    681        -42         +0         +0         +0         +0         +2         +3        -14        +22         +0         +4
+   total                       16869  16519        +24         +0         +2         -2         +4       -111       -107        -32        +45        -85        -88
 
-Five classes grow at 120 MHz and four in the grade, each for the reason below.
+The sessions of ``make buffer_causes`` time the 120 MHz candidate at +1.149 ns functional setup (+0.420 ns under
+the bound), +0.250 ns for the scan shift mode under the bound and +0.081 ns hold under the bound at the fast
+corner, and the grade at +0.410, +0.211, +0.151 and +0.049 ns.
 
-* Long-run buffers, +235 at 120 MHz, all of them for the noise rule (+251). 113 of them sit on the outputs of
-  the LLR generator's ``count_slots`` registers, 199 such outputs against 86. Their nets are longer (median span
-  141 um against 124 um), so more of them reach the noise time constant behind a size-1 flop. The grade has one
-  more.
-* Bus segment repeaters, +26 and +13, where more runs span over 400 um.
-* Hold buffers, +64 at 120 MHz. Plain hold now needs 14 of them and the bound 31 more, and 74 more are margin
-  only. The grade has 430 fewer. The baseline build of release 2.0 without release 1.0's pins, whose pins the pin
-  placer had moved, had 2,099 at 120 MHz (+641), with 1,072 endpoints under the margin at the routing stage.
-* Setup repeaters, +7 and +125. At 120 MHz the fanout limit needs 172 fewer and 135 more are needed by no bound.
-  31 of them come from the routing stage's setup repair under the bound, which placed none in release 1.4. In
-  the grade the fanout limit needs 150 more, and the clock tree stage's setup repair placed 770 against 532.
-* Noise buffers, +7 and +9, from the routing stage's noise passes (31 and 27 of them needed by the noise rule).
+Five classes grow at 120 MHz and three in the grade, each for the reason below.
 
-The clock tree is not a buffer class of the repairs, but its area grows too (+1,321 and +1,695 um2) with 25 and
+* Reset tree buffers, 252 in each grade (11,061 and 10,995 um2, 235 of them ``sg13g2_buf_16``), a class that
+  release 1.4 did not have. The fanout limit needs 250 of them. They take the place of the chains that the
+  repairs built on the reset distribution, so the setup repeaters that the fanout limit needs fell by 545 and
+  184, and the setup repeaters by 427 and 136 cells (15,484 and 12,234 um2).
+* Long-run buffers, +298 at 120 MHz and +26 in the grade, for the noise rule (+335 and +28). At 120 MHz, 112 of
+  them are on the LLR generator's table: 159 of its 186 register outputs (``llr_table``) now drive 32 fF or more,
+  the load at which a size-1 flop reaches the noise time constant, against 47 in release 1.4.
+* Bus segment repeaters, +37 and +24, where more runs span over 400 um.
+* Hold buffers, +97 at 120 MHz. Plain hold now needs 20 of them and the bound 23 more, and 83 more are margin
+  only. The grade has 401 fewer.
+* Noise buffers, +9 at 120 MHz, from the routing stage's noise passes (19 more needed by the noise rule). The
+  grade has 3 fewer.
+
+The clock tree is not a buffer class of the repairs, but its area grows too (+1,323 and +1,682 um2) with 25 and
 6 cells fewer. The tree builder sized it up on the new placement, with 99 ``sg13g2_buf_8`` against 45 at 120 MHz
-and 210 ``sg13g2_buf_4`` against 32 in the grade. The clock settings added since release 1.4 are all off.
+and 210 ``sg13g2_buf_4`` against 32 in the grade. A candidate with release 1.0's pins and the SRAM ties but no
+clock setting on had the same sizes, so the clock settings now on are not the cause.
 
-Every other class is smaller. The SRAM ties are the flow's own tie cells beside the pins now (520 shared by up to
-two pins) in place of the repair's 961 and 972. The 120 MHz macro has 385 cells fewer than release 1.4 and 3,769
-um2 more, mostly in the long-run buffers and the clock tree (+1,321 um2), and the grade 958 cells and 8,637 um2
-fewer.
+Every other class is smaller. The SRAM ties are the flow's own tie cells beside the pins now (520, shared by up
+to two pins) in place of the repair's 961 and 972. The 120 MHz candidate has 465 cells and 613 um2 fewer than
+release 1.4, and the grade 944 cells and 10,667 um2 fewer.
+
+An earlier build of release 2.0's sources with the pins that the pin placer gave the new netlist, 209 of 224
+moved from release 1.0's, had 2,099 hold cells at 120 MHz, 641 more than release 1.4, because its routing
+stage found 1,072 endpoints under the margin under the bound against 485. With release 1.0's pins the hold
+cells are back near release 1.4's count.
 
 Commands
 --------
@@ -398,7 +413,8 @@ Not checked and open
   or SRAM input buffers was built and judged by ``make crosstalk``, so the noise analysis's own need of them is
   not measured.
 * The release 2.0 layouts counted are candidates. Another candidate needs ``make recount`` and ``make
-  buffer_causes`` again, which take about three minutes a grade at 4 threads.
+  buffer_causes`` again, which take about three minutes a grade at 4 threads. Why the placement gave the LLR table's
+  registers heavier nets was not traced.
 * The routing stage trials ran at 120 MHz only, and the trial without timing-driven placement ended at global
   routing, its detailed route left with one violation.
 * The margin trial stopped at the routed layout. It had no fill, no ``make crosstalk`` noise analysis and no
