@@ -490,3 +490,13 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as e07
      - :doc:`e07_eco_signoff`
+   * - r52
+     - buffers and repeaters of release 1.4 by the step that placed them and the bound that needs them, release
+       2.0's candidates against them, and routing stage trials of the hold margins
+     - 1.4 / 2.0, 120: +1.621 / +1.149; 140: +0.412 / +0.410 (fill counted)
+     - 0
+     - 120: +0.115 / +0.117; 140: +0.103 / +0.102
+     - as built
+     - not run
+     - 120: 960,355 to 959,741 (57,855 to 57,390 cells); 140: 975,559 to 964,892 (58,456 to 57,512 cells)
+     - :doc:`r52_recount`
