@@ -70,4 +70,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $scan_chains chains of [join $lengths {, }] flops"
 
+# Ties left without a load
+# Synthesis ties scan_out low through a buffer a port, so taking the buffers off leaves their tie cell driving
+# nothing.
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $tie_high_cell $tie_low_cell]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} { lappend unloaded $inst }
+}
+foreach inst $unloaded {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    puts "scan: tie cell [$inst getName] without a load taken out"
+    odb::dbInst_destroy $inst
+    foreach net $nets { odb::dbNet_destroy $net }
+}
+
 save_stage 5_scan_chains
