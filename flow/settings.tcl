@@ -92,10 +92,10 @@ set tie_reach 10.0
 # repair). They are placed once the clock tree is built, in the row pieces along the pin edges, which the grid
 # stage takes out again until then so that placement and the tree see release 1.0's rows, and which then hold
 # the ties alone. Pins of one macro at one level within sram_tie_span um of each other share a tie, up to
-# sram_tie_fanout pins (1, each its own). A_BM[i] and A_BIST_BM[i] lie 1.375 um apart, so a pair shares a tie
-# and a macro needs 65 ties, which fit its row piece (runs r43 and r48).
+# sram_tie_fanout pins (1, each its own). With one tie a pin, A_BM[i] and A_BIST_BM[i], 1.375 um apart, take
+# two abutting ties and a macro 129, which still fit its row piece within 8.7 um of their pins (run r54).
 set sram_tie_reach 10.0
-set sram_tie_fanout 2
+set sram_tie_fanout 1
 set sram_tie_span 2.0
 # The level of each tied SRAM input, which make ties holds them to
 set sram_tied_levels {A_BM 1 A_BIST_BM 1 A_DLY 1}
