@@ -90,7 +90,8 @@ if {$noise_victim_share > 0} {
 # since the router does not see it. Routing a victim again moves its neighbours, so the judgement is made
 # again after each round. A spaced net still over its share takes three times the spacing in the next round.
 # Where the round leaves an edge over capacity, its victim there with the lowest ratio gives up the rule and is
-# routed once more, and is not chosen again.
+# routed once more. Such a net is chosen once more in a later round, since the edges fill differently by then,
+# and not again after a second release.
 create_ndr -name noise_spacing {*}$noise_spacing_rule
 create_ndr -name noise_spacing_wide -spacing {Metal2:Metal5 *3}
 proc judge_with_fill {share with_rules} {
@@ -111,7 +112,7 @@ for {set round 1} {$round <= $noise_spacing_rounds} {incr round} {
     dict for {name ratio} $judged {
         set rule [[$block findNet $name] getNonDefaultRule]
         if {$rule eq "NULL"} {
-            if {$name ni $released} { dict set victims $name noise_spacing }
+            if {[llength [lsearch -exact -all $released $name]] < 2} { dict set victims $name noise_spacing }
         } elseif {[$rule getName] eq "noise_spacing"} {
             dict set victims $name noise_spacing_wide
         }
@@ -145,7 +146,7 @@ for {set round 1} {$round <= $noise_spacing_rounds} {incr round} {
                 set name [string map {\\ ""} $name]
                 if {![dict exists $keys $name]} continue
                 set name [dict get $keys $name]
-                if {$name in $released || $name in $releasing} continue
+                if {$name in $releasing || [llength [lsearch -exact -all $released $name]] >= 2} continue
                 if {$lowest eq "" || [dict get $victims $name] < [dict get $victims $lowest]} { set lowest $name }
             }
             if {$lowest ne ""} { lappend releasing $lowest }
