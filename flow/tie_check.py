@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--bound", type=float, help="largest tie to pin distance in um, else tie_reach")
     parser.add_argument("--sram-bound", type=float, help="the same for SRAM inputs, else tie_reach")
-    parser.add_argument("--open", action="append", default=[], choices=["sram-far"],
+    parser.add_argument("--open", action="append", default=[], choices=["sram-far", "unloaded"],
                         help="kinds of fault that are listed as open, ending with exit status 3 if no other is found")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -335,6 +335,31 @@ def main():
                 faults.append(("sram-far", distance, f"{name} lies {distance:.1f} um from {tie}"))
     sram_rows.sort(key=lambda row: -row[0])
 
+    # Each SRAM's tied inputs, from its LEF view, every one found above
+    tied = {row[1] for row in sram_rows}
+    expected = [(instance, pin) for instance, (master, _) in sorted(components.items())
+                if master not in cells for pin in sorted(macros[master][1])
+                if re.sub(r"\[\d+\]$", "", pin) in sram_levels]
+    if not expected:
+        faults.append(("none", float("inf"), "no SRAM has a pin named in sram_tied_levels"))
+    for instance, pin in expected:
+        name = f"{instance}/{pin}"
+        if name in tied:
+            continue
+        net = pin_net.get((instance, pin))
+        if net is None:
+            faults.append(("open", float("inf"), f"{name} is on no signal net"))
+        else:
+            faults.append(("untied", float("inf"), f"{name} is on {net}, which no tie cell holds"))
+
+    # Tie cells without a load
+    for instance, (master, _) in sorted(components.items()):
+        if master not in ties:
+            continue
+        net = pin_net.get((instance, ties[master][0]))
+        if net is None or not [entry for entry in nets[net] if entry[0] != instance]:
+            faults.append(("unloaded", float("inf"), f"tie cell {instance} drives no pin"))
+
     if not checked:
         faults.append(("none", float("inf"), "no asynchronous pin held by a tie cell was found"))
     faults.sort(key=lambda fault: -fault[1])
@@ -351,7 +376,7 @@ def main():
     lines.append("ties: worst pins (distance um, pin, tie cell, net, buffers, other pins, wire of the net um)")
     lines += [f"ties:   {row[0]:8.1f}  {row[1]}  {row[2]}  {row[3]}  {row[4]}  {row[5]}  {row[6]:.1f}"
               for row in rows[:10]]
-    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs on {len(sram_ties)} tie cells "
+    lines.append(f"ties: {len(sram_rows)} tied SRAM inputs of {len(expected)} on {len(sram_ties)} tie cells "
                  f"({sum(1 for count in sram_ties.values() if count > 1)} shared, at most "
                  f"{max(sram_ties.values(), default=0)} pins, limit {share_limit}), bound {sram_bound:.1f} um"
                  + (f", distance largest {sram_rows[0][0]:.1f} um, median {sram_rows[len(sram_rows) // 2][0]:.1f} um; "
@@ -366,7 +391,8 @@ def main():
         lines.append("ties: faults " + ", ".join(f"{kinds[kind]} {text}" for kind, text in (
             ("buffered", "behind buffers"), ("shared", "on a shared tie net"), ("far", "beyond the bound"),
             ("sram-far", "SRAM inputs beyond the bound"), ("fanout", "on a tie beyond its fanout"),
-            ("level", "held at the wrong level"),
+            ("level", "held at the wrong level"), ("untied", "on a net no tie holds"),
+            ("unloaded", "tie cells driving nothing"),
             ("asserted", "held asserted"), ("open", "on no net"), ("none", "with nothing found")) if kinds[kind]))
     lines += [f"ties: {message}" for _, _, message in faults[:20]]
     closed = [fault for fault in faults if fault[0] not in args.open]

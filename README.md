@@ -137,7 +137,7 @@ and the kit's models, which the rest of the flow does not need.
 | `make scan-final`, `make xprop`, `make clock_report`, `make check` | The project's own checks, one at a time |
 | `make crosstalk`, `make em` | Timing under the crosstalk bound and the noise analysis against the cells' immunity curves, with the old glitch bound and its window estimate beside it; electromigration against the kit's limits (`make em` reads the sign-off's output folder of the same layout) |
 | `make spares`, `make footprint` | The spare modules of the final layout, and its die, rows and pins against release 1.0's |
-| `make ties` | Every asynchronous pin held inactive on a tie cell of its own within 10 um, with no buffer, and the tied SRAM inputs against the same reach |
+| `make ties` | Every asynchronous pin held inactive on a tie cell of its own within 10 um, with no buffer, every tied SRAM input named in the settings held at its level against the same reach, and no tie cell without a load |
 | `make noise_tables`, `make noise_tables_check` | Writes the noise tables `flow/noise/` from ngspice runs of the kit's cells (`scripts/characterize_noise.py`, about 56 minutes at four sessions), and checks a sample of cells against them, at the grid widths and between them |
 | `make recount` | Cells and area of the final layout by the step that placed them, against an earlier release's final DEF (`RECOUNT_BEFORE`) |
 | `make buffer_causes` | Each buffer and repeater of the final layout (or of `CAUSE_DB`) by the first bound that its removal would break, in both modes at both corners, plain and under the crosstalk bound |
