@@ -180,7 +180,7 @@ $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
 layout_picture: $(LAYOUT_PICTURE)
 
 # Release 1.0's die and pins and the layout's own floorplan rows, on the final layout or on a stage's
-# (FOOTPRINT_STAGE=6_placed in CI). The row pieces along the pin edges are out of the layout from the grid stage
+# (FOOTPRINT_STAGE=6_placed in CI). Those rows must keep release 1.0's and may add only the pin-edge pieces. The row pieces along the pin edges are out of the layout from the grid stage
 # until the SRAM ties are placed on the built tree.
 FOOTPRINT_STAGE ?= final
 FOOTPRINT_ROWS := --floorplan $(BUILD)/1_floorplan.def \

@@ -238,7 +238,8 @@ The rows are inside the macro and the chip never sees them. Release 2.0 keeps re
 row pieces, one along the pin edge of each SRAM (``ROW_PIN_*``, 1,634 sites each). Each piece lies between 4.5 and
 6 um from its macro's pins, inside the 6 um halo, and holds only the tie cells of that macro's tied inputs, so
 that each tie lies within 10 um of its pins (run r48). The rest of each piece is blocked. ``make footprint`` holds
-the rows to the layout's own floorplan and names each row that is not release 1.0's.
+the rows to the layout's own floorplan, and fails when a row of release 1.0 is missing or changed in name, origin,
+orientation or sites, or when a row that is not release 1.0's is named other than ``ROW_PIN_*`` (run r53).
 
 The macro uses Metal1 to Metal5 for signals and TopMetal1 for its grid, and its LEF obstructs all six layers over
 the outline except around the pins (see Views). The chip may route only TopMetal2 over the block. The south pins face the corridor between the macro

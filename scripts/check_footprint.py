@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Die and pins of a layout against release 1.0's footprint, and its rows against its own floorplan."""
+"""Die and pins of a layout against release 1.0's footprint, and its rows against its own floorplan, which keeps
+release 1.0's rows and adds only the pin-edge pieces."""
 
 import argparse
 import fnmatch
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF whose rows the layout must have, else the footprint's")
     parser.add_argument("--rows-out", metavar="PATTERN",
                         help="floorplan rows that this stage must not have, such as row pieces taken out until later")
+    parser.add_argument("--rows-new", metavar="PATTERN", default="ROW_PIN_*",
+                        help="the only rows that the floorplan may add to release 1.0's")
     args = parser.parse_args()
 
     expected = sections(open(args.footprint).read())
@@ -56,6 +59,9 @@ def main():
     layout_rows = {row.split()[1]: row for row in found[1]}
     added = sorted(name for name in layout_rows if layout_rows[name] != release_rows.get(name))
     removed = sorted(name for name in release_rows if release_rows[name] != layout_rows.get(name))
+    faults += [f"row {name} of release 1.0 is not kept: {layout_rows.get(name, 'missing')}" for name in removed]
+    faults += [f"row {name} is new and not {args.rows_new}" for name in added
+               if not fnmatch.fnmatchcase(name, args.rows_new)]
 
     # Pins
     for name in sorted(set(expected[2]) | set(found[2])):
@@ -72,11 +78,8 @@ def main():
         sys.exit(f"footprint: FAIL, {len(faults)} differences in {args.layout_def}")
     for name in added:
         print(f"footprint: row {name} is not release 1.0's")
-    for name in removed:
-        print(f"footprint: row {name} of release 1.0 is not in the layout")
     print(f"footprint: PASS, die and {len(found[2])} pins of {args.layout_def} are release 1.0's, and its "
-          f"{len(found[1])} rows are {source}'s ({len(found[1]) - len(added)} of release 1.0's, {len(added)} new, "
-          f"{len(removed)} of release 1.0's not kept)")
+          f"{len(found[1])} rows are {source}'s ({len(found[1]) - len(added)} of release 1.0's, {len(added)} new)")
 
 
 if __name__ == "__main__":
