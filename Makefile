@@ -731,8 +731,12 @@ NETLIST_FILE ?=
 FINAL_NETLIST ?= $(FINAL)/$(DESIGN).v
 BENCH := tb/ambleside_fec_tb.sv
 
-# bench_cases WORK, SOURCES, NAME, RELEASED: every case alone. With RELEASED set the phase_limit cases must fail, with
-# no mismatch but the missing phase_limit, and the rest pass. Without it every case must pass.
+# bench_cases WORK, SOURCES, NAME, RELEASED: every case alone. With RELEASED set the phase_limit cases must fail and
+# the rest pass. Each of those failures must end on its count of mismatches, with no assertion error after reset,
+# and its log must hold at least one mismatch and none but the missing phase_limit. A run stopped at the bench's
+# limit of reported mismatches is not taken, since it never reached the rest of its case. Without RELEASED every
+# case must pass.
+LIMIT_MISMATCH := MISMATCH edge [0-9]+: word [0-9]+ \(status\) has phase_limit 0, expected 1, phase_corr -?[0-9]+
 define bench_cases
 	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(BENCH_CASES) $(1) "$(SINGLE_CASES)" $(BENCH) $(2) || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "bench: some run on $(3) gave no verdict"; exit 1; fi; \
@@ -740,7 +744,12 @@ define bench_cases
 		name=$${name%:}; want=PASS; \
 		if [ -n "$(4)" ]; then case " $(PHASE_LIMIT_CASES) " in *" $$name "*) want=FAIL;; esac; fi; \
 		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
-		elif [ $$want = FAIL ] && grep '^MISMATCH' $(1)/run.$$name.log | grep -qv 'phase_limit 0, expected 1'; then \
+		elif [ $$want = FAIL ] && ! { \
+			grep -qxE "FAIL $$name: BENCH FAIL test=$$name: [0-9]+ mismatches, 0 assertion errors after reset; first $(LIMIT_MISMATCH)" $(1)/results.txt && \
+			[ "$$(grep -c '^BENCH ' $(1)/run.$$name.log)" = 1 ] && \
+			grep -qxE "BENCH FAIL test=$$name: [0-9]+ mismatches" $(1)/run.$$name.log && \
+			grep -qxE "$(LIMIT_MISMATCH)" $(1)/run.$$name.log && \
+			! grep '^MISMATCH' $(1)/run.$$name.log | grep -qvxE "$(LIMIT_MISMATCH)"; }; then \
 			wrong="$$wrong $$name"; fi; \
 	done < $(1)/results.txt; \
 	count=$$(wc -l < $(1)/results.txt); \
