@@ -541,3 +541,13 @@ its cause and fix, is in the file named in the last column.
      - not run
      - 120: 960,355 to 959,741 (57,855 to 57,390 cells); 140: 975,559 to 964,892 (58,456 to 57,512 cells)
      - :doc:`r52_recount`
+   * - r53
+     - project checks only: the tie, footprint and release bench checks on bad inputs and on the main line's final
+       layouts of both grades (ties open on one tie cell without load in each)
+     - not run
+     - 
+     - not run
+     - 
+     - not run
+     - 
+     - :doc:`r53_check_fixes`
