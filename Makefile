@@ -22,7 +22,7 @@ BUILD ?= build/grade_140
 CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
-CROSSTALK_OPEN := glitch-data
+CROSSTALK_OPEN :=
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 else
 $(error GRADE is 120 or 140, not $(GRADE))

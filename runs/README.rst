@@ -543,7 +543,8 @@ its cause and fix, is in the file named in the last column.
      - :doc:`r52_recount`
    * - r53
      - project checks only: the tie, footprint and release bench checks on bad inputs and on the main line's final
-       layouts of both grades (ties open on one tie cell without load in each)
+       layouts of both grades (ties open on one tie cell without load in each); the grade's crosstalk fails on
+       ``_19980_`` with no open kind
      - not run
      - 
      - not run

@@ -1,11 +1,12 @@
-r53: the tie, footprint and release bench checks held to their whole rule
-=========================================================================
+r53: the tie, footprint, release bench and crosstalk checks held to their whole rule
+====================================================================================
 
 Three of the project's checks passed on inputs that break the rule they stand for. ``make ties`` judged the tied
 SRAM inputs it found on tie nets and never asked whether all of them were there, ``make footprint`` held the
 layout's rows only to its own floorplan, and ``make bench-release`` took any failure of a phase_limit case that
 printed no other kind of mismatch, a watchdog stop included. Each check was changed at that point, run on bad
-inputs made for it and on good layouts, and run before the change on the same bad inputs.
+inputs made for it and on good layouts, and run before the change on the same bad inputs. The 140 MHz grade's
+crosstalk check also left a kind of miss open that its pending row no longer describes, and it is now closed.
 
 The good layouts are the final, placed and floorplan DEFs of both grades from the main line's build of 16:03
 (120 MHz, final DEF SHA-256 ``126ed6b0...``) and 16:04 (140 MHz, ``90c97511...``), copied into
@@ -164,6 +165,27 @@ cases on this commit's RTL in 31 s.
    bench: on the RTL of afd7b67 exactly the phase_limit cases fail, each on phase_limit: limit_ends limit_edges limit_stop limit_reset limit_back_to_back extremes
    bench: on the netlist .../r16b/final/ambleside_fec.v exactly the phase_limit cases fail, each on phase_limit: limit_ends limit_edges limit_stop limit_reset limit_back_to_back extremes
    bench: on the netlist .../r16b/grade_140/final/ambleside_fec.v exactly the phase_limit cases fail, each on phase_limit: limit_ends limit_edges limit_stop limit_reset limit_back_to_back extremes
+
+Crosstalk of the grade
+----------------------
+
+``make crosstalk`` of the 140 MHz grade left ``glitch-data`` open, and ``make signoff-scripts`` took the open
+result because ``tb/pending`` has a ``crosstalk`` row, although that row gives release 1.4's and 1.6's victims and
+not the grade's present one. The grade's final layout has a victim of its own, ``_19980_``, whose glitch into
+``rebuffer4809/A`` reaches the curve. The kind is no longer open for the grade, as for the 120 MHz macro, so the
+check fails on it. The session reports of the 16:04 layout were copied into ``build/xt140/reports`` and judged
+again with ``flow/crosstalk.py`` (1 min 15 s):
+
+.. code-block:: text
+
+   python3 flow/crosstalk.py --reports build/xt140/reports --views .../grade_140/views --design ambleside_fec \
+       --environment constraints/environment.sdc --open glitch-data
+   crosstalk: OPEN, every miss is of a kind named open: glitch-data
+   ... --open
+     glitch of 0.626 V, 0.071 ns on _19980_ into rebuffer4809/A (combinational, curve 0.626 V) at the fast corner in the functional mode, hold
+   crosstalk: FAIL, kinds not open: glitch-data
+
+The sessions themselves did not run again here, and ``make GRADE=140 crosstalk`` was not run in full.
 
 Commands
 --------
