@@ -22,7 +22,7 @@ BUILD ?= build/grade_140
 CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
-CROSSTALK_OPEN := glitch-data
+CROSSTALK_OPEN :=
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 else
 $(error GRADE is 120 or 140, not $(GRADE))
@@ -180,7 +180,7 @@ $(LAYOUT_PICTURE): $(STAMPS)/layout_picture.in
 layout_picture: $(LAYOUT_PICTURE)
 
 # Release 1.0's die and pins and the layout's own floorplan rows, on the final layout or on a stage's
-# (FOOTPRINT_STAGE=6_placed in CI). The row pieces along the pin edges are out of the layout from the grid stage
+# (FOOTPRINT_STAGE=6_placed in CI). Those rows must keep release 1.0's and may add only the pin-edge pieces. The row pieces along the pin edges are out of the layout from the grid stage
 # until the SRAM ties are placed on the built tree.
 FOOTPRINT_STAGE ?= final
 FOOTPRINT_ROWS := --floorplan $(BUILD)/1_floorplan.def \
@@ -239,8 +239,9 @@ buffer_causes:
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
 # The SRAMs' tied inputs are held to the same reach. Their own ties are placed on the built tree, so on a stage
-# before it the repair's ties still serve them and their distance is an open kind.
-TIES_OPEN ?= $(if $(filter 1_floorplan 2_scan 3_grid 4_global_place 5_scan_chains 6_placed,$(TIE_STAGE)),sram-far)
+# before it the repair's ties still serve them and their distance is an open kind. The scan stage leaves the tie
+# that held scan_out low in the netlist without a load (tb/pending).
+TIES_OPEN ?= unloaded $(if $(filter 1_floorplan 2_scan 3_grid 4_global_place 5_scan_chains 6_placed,$(TIE_STAGE)),sram-far)
 SRAM_LEFS := $(foreach master,$(shell sed -n 's/^set sram_masters {\(.*\)}/\1/p' flow/settings.tcl),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef)
 .PHONY: ties
@@ -730,8 +731,12 @@ NETLIST_FILE ?=
 FINAL_NETLIST ?= $(FINAL)/$(DESIGN).v
 BENCH := tb/ambleside_fec_tb.sv
 
-# bench_cases WORK, SOURCES, NAME, RELEASED: every case alone. With RELEASED set the phase_limit cases must fail, with
-# no mismatch but the missing phase_limit, and the rest pass. Without it every case must pass.
+# bench_cases WORK, SOURCES, NAME, RELEASED: every case alone. With RELEASED set the phase_limit cases must fail and
+# the rest pass. Each of those failures must end on its count of mismatches, with no assertion error after reset,
+# and its log must hold at least one mismatch and none but the missing phase_limit. A run stopped at the bench's
+# limit of reported mismatches is not taken, since it never reached the rest of its case. Without RELEASED every
+# case must pass.
+LIMIT_MISMATCH := MISMATCH edge [0-9]+: word [0-9]+ \(status\) has phase_limit 0, expected 1, phase_corr -?[0-9]+
 define bench_cases
 	@status=0; PERIOD_NS=$(CLOCK_PERIOD) $(BENCH_CASES) $(1) "$(SINGLE_CASES)" $(BENCH) $(2) || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "bench: some run on $(3) gave no verdict"; exit 1; fi; \
@@ -739,7 +744,12 @@ define bench_cases
 		name=$${name%:}; want=PASS; \
 		if [ -n "$(4)" ]; then case " $(PHASE_LIMIT_CASES) " in *" $$name "*) want=FAIL;; esac; fi; \
 		if [ "$$result" != "$$want" ]; then wrong="$$wrong $$name"; \
-		elif [ $$want = FAIL ] && grep '^MISMATCH' $(1)/run.$$name.log | grep -qv 'phase_limit 0, expected 1'; then \
+		elif [ $$want = FAIL ] && ! { \
+			grep -qxE "FAIL $$name: BENCH FAIL test=$$name: [0-9]+ mismatches, 0 assertion errors after reset; first $(LIMIT_MISMATCH)" $(1)/results.txt && \
+			[ "$$(grep -c '^BENCH ' $(1)/run.$$name.log)" = 1 ] && \
+			grep -qxE "BENCH FAIL test=$$name: [0-9]+ mismatches" $(1)/run.$$name.log && \
+			grep -qxE "$(LIMIT_MISMATCH)" $(1)/run.$$name.log && \
+			! grep '^MISMATCH' $(1)/run.$$name.log | grep -qvxE "$(LIMIT_MISMATCH)"; }; then \
 			wrong="$$wrong $$name"; fi; \
 	done < $(1)/results.txt; \
 	count=$$(wc -l < $(1)/results.txt); \
