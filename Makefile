@@ -239,9 +239,8 @@ buffer_causes:
 # Tie nets of asynchronous pins held inactive, on the final layout or on a stage's (TIE_STAGE=6_placed in CI)
 TIE_STAGE ?= final
 # The SRAMs' tied inputs are held to the same reach. Their own ties are placed on the built tree, so on a stage
-# before it the repair's ties still serve them and their distance is an open kind. The scan stage leaves the tie
-# that held scan_out low in the netlist without a load (tb/pending).
-TIES_OPEN ?= unloaded $(if $(filter 1_floorplan 2_scan 3_grid 4_global_place 5_scan_chains 6_placed,$(TIE_STAGE)),sram-far)
+# before it the repair's ties still serve them and their distance is an open kind.
+TIES_OPEN ?= $(if $(filter 1_floorplan 2_scan 3_grid 4_global_place 5_scan_chains 6_placed,$(TIE_STAGE)),sram-far)
 SRAM_LEFS := $(foreach master,$(shell sed -n 's/^set sram_masters {\(.*\)}/\1/p' flow/settings.tcl),\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef)
 .PHONY: ties
