@@ -62,10 +62,17 @@ least one pin.
 The new rule found a tie cell without a load in both good layouts, ``_63940_`` at 120 MHz and ``_61842_`` in the
 grade. Synthesis holds the eight ``scan_out`` ports low through that tie and a buffer for each port. The scan
 stage (``flow/scan_stitch.tcl``) connects each port to its chain and removes the buffer left without a load, and
-the tie behind the eight buffers stays. Taking the tie out in the scan stage would change the placed layouts of
-both grades, so that was not done in this run. The kind ``unloaded`` is listed open in ``TIES_OPEN`` with its row
-in ``tb/pending``, and the 1,032 inputs of both good layouts are all found, at their level, within 8.8 um of their
-ties.
+the tie behind the eight buffers stays. The 1,032 inputs of both layouts were all found, at their level, within
+8.8 um of their ties. The scan stage now takes that tie out too, and the kind ``unloaded`` is no longer open. The
+layouts built after that change, with one tie for each SRAM input (``sram_tie_fanout`` 1), pass ``make ties``
+and ``make footprint``. They are the 120 MHz layout of 16:30 (final DEF SHA-256 ``b598b260...``) and the grade's
+of 16:37 (``039a1f9f...``), copied into ``build/good2``:
+
+.. code-block:: text
+
+   make ties BUILD=build/good2/120
+   ties: 1032 tied SRAM inputs of 1032 on 1032 tie cells (0 shared, at most 1 pins, limit 1), bound 10.0 um, distance largest 8.7 um, median 7.4 um; 0 beyond the bound, 0 behind buffers
+   ties: PASS, 0 faults
 
 Rows
 ----
@@ -187,6 +194,28 @@ again with ``flow/crosstalk.py`` (1 min 15 s):
 
 The sessions themselves did not run again here, and ``make GRADE=140 crosstalk`` was not run in full.
 
+Bad layouts kept
+----------------
+
+``tests/cases/bad_layouts.sh BUILD WORK`` makes the four tie edits and the three row edits above from any built
+layout and runs ``make ties`` or ``make footprint`` on each. It fails unless every edit fails its check with the
+fault it was made for. It finds the tie of ``u_edge2``'s ``A_DLY`` in the layout, so it does not depend on the
+ties' names. On the 16:30 and 16:37 layouts it ends ``bad layouts: PASS, every edit fails its check`` (about 55 s
+a grade). With the tie and footprint scripts of ``0b3fd53`` in place it fails:
+
+.. code-block:: text
+
+   bad layouts: make ties does not fail ties_floating on 'A_DLY is on no signal net' (exit 0)
+   bad layouts: make ties does not fail ties_logic on 'A_DLY is on _00002_, which no tie cell holds' (exit 0)
+   bad layouts: make ties does not fail ties_supply on 'A_DLY is on no signal net' (exit 0)
+   bad layouts: make ties fails ties_level: A_DLY is held at 0, not 1
+   bad layouts: make footprint does not fail rows_removed on 'row ROW_100 of release 1.0 is not kept: missing' (exit 0)
+   bad layouts: make footprint does not fail rows_moved on 'row ROW_100 of release 1.0 is not kept: ROW ROW_100' (exit 0)
+   bad layouts: make footprint does not fail rows_extra on 'row ROW_EXTRA is new and not ROW_PIN_' (exit 0)
+   bad layouts: FAIL
+
+It is not run in CI.
+
 Commands
 --------
 
@@ -215,6 +244,6 @@ The runs before the change used the scripts and the Makefile of the main line at
 Not run
 -------
 
-No layout was built and no part of the sign-off ran. ``make bench-final`` did not run. The tie check was not run
-on a layout with a second tie cell added without a load, since the scan stage's leftover tie already shows that
-fault in every good layout.
+No layout was built and no part of the sign-off ran. ``make bench-final`` did not run. A tie cell without a load
+was seen alone only as the scan stage's leftover tie. In the edits it comes with the fault of the pin taken off it
+(``tie cell tie_sram_322 drives no pin`` on the 16:30 layout).
