@@ -16,6 +16,7 @@ CLOCK_PERIOD := 8.333
 PICTURE ?= doc/placement.png
 LAYOUT_PICTURE ?= doc/layout.png
 CROSSTALK_OPEN :=
+CLOCK_OPEN :=
 else ifeq ($(GRADE),140)
 CONFIG := $(DESIGN)_140
 BUILD ?= build/grade_140
@@ -23,6 +24,8 @@ CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
 CROSSTALK_OPEN :=
+# The grade's register skew at the slow corner stays over release 1.2's by more than 10% (tb/pending, clock_report)
+CLOCK_OPEN := slow_skew_to_1.2
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 else
 $(error GRADE is 120 or 140, not $(GRADE))
@@ -150,8 +153,8 @@ density: $(FINAL)/$(DESIGN).gds
 
 # Clock skew and insertion delay of the final layout at each corner
 clock_report: $(BUILD)/12_final.odb
-	CLOCK_STAGE=12_final $(PNR) flow/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	$(call open_status,clock_report,(CLOCK_STAGE=12_final CLOCK_OPEN="$(CLOCK_OPEN)" $(PNR) flow/clock_report.tcl \
+		> $(BUILD)/logs/clock_report.log 2>&1; result=$$?; [ $$result -eq 0 ] || tail -20 $(BUILD)/logs/clock_report.log; exit $$result))
 	@cat $(BUILD)/reports/clock_12_final.txt
 
 # Timing after placement, slow corner

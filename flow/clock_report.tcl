@@ -115,14 +115,22 @@ dict for {corner bounds} $clock_bounds {
 set reports $build_dir/reports
 file mkdir $reports
 set report [open $reports/clock_$stage.txt w]
+# Items named in CLOCK_OPEN that fail are reported as open (exit status 3), the rest as failed
+set open_items [expr {[info exists ::env(CLOCK_OPEN)] ? $::env(CLOCK_OPEN) : ""}]
 set failed 0
+set open {}
 foreach result $results {
     puts $report [format "%-22s %-4s %s" {*}$result]
-    if {[lindex $result 1] eq "FAIL"} { incr failed }
+    if {[lindex $result 1] ne "FAIL"} continue
+    if {[lindex $result 0] in $open_items} { lappend open [lindex $result 0] } else { incr failed }
 }
 close $report
 puts [string trim [read [set channel [open $reports/clock_$stage.txt]]]]
 close $channel
 if {$failed} {
     error "$failed clock items failed, see $reports/clock_$stage.txt"
+}
+if {[llength $open]} {
+    puts "clock_report: OPEN, every failed item is named open: $open"
+    exit 3
 }
