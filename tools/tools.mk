@@ -16,6 +16,3 @@ EQUIV ?= eqcheck
 # Equivalence of a layout netlist with the RTL: work folder, netlist, synthesis hints, RTL files
 EQUIVALENCE ?= bash tools/equivalence.sh
 
-# Routing of an ECO's nets, sourced by the ECO stage
-ECO_ROUTE ?= tools/eco_route.tcl
-export ECO_ROUTE
