@@ -468,10 +468,10 @@ fix that the specification now carries, and the test or run that covers it.
        the 1,032 lie beyond 10 um of their tie (51.8 um at most) at 120 MHz, and two such nets of the grade reach
        0.98 and 0.97 of the SRAM's margin.
      - medium
-     - The check always holds the SRAM inputs to the registers' 10 um and reports their distance as an open
-       kind while the placement pass is off. Ties beside the pins before the clock tree slowed it by 0.3 ns,
-       and the halo's cut rows leave no site nearer than about 10 um.
-     - ``make ties``; ``tb/pending`` row ``ties``.
+     - The check always holds the SRAM inputs to the registers' 10 um. Release 2.0 places a tie of its own for
+       each of the 1,032 inputs on the built tree, in row pieces that a 4.5 um halo along the pin edges brings
+       back, within 8.7 um of its pin in both grades.
+     - ``make ties``; runs r43, r48 and r54.
    * - R50
      - The asynchronous tracing of R48 stopped at the first cell that is not a repeater. Every functional
        ``RESET_B`` pin lies behind the scan-mode reset multiplexers, so the synchronizer outputs were judged as
@@ -493,9 +493,9 @@ fix that the specification now carries, and the test or run that covers it.
      - The rule that no size-1 cell drives an SRAM pin leaves out the SRAM clock pins: an ``sg13g2_inv_1`` leaf
        drives one at 120 MHz and five ``sg13g2_buf_1`` leaves in the grade (0.29 of the margin at most).
      - low
-     - Open. Sizing every SRAM clock driver to size 8 spread the SRAM pins past release 1.2's skew, and it stays
-       behind ``clock_sram_driver_size``.
-     - ``make crosstalk`` judges these nets at any time.
+     - Release 2.0 sizes every SRAM clock driver to size 2 at least (``clock_sram_driver_size``), which keeps the
+       SRAM leads within their bounds in both grades.
+     - ``make clock_report`` item ``sram_drivers``; runs r46 and r54.
    * - R53
      - The clock rule counts a clock gate as one sink, so the short nets into the lane, LLR and BIST gates (151 to
        768 registers below) stay at the default rule.
@@ -513,8 +513,10 @@ fix that the specification now carries, and the test or run that covers it.
      - The routing stage's incremental global routes are not checked for overflow: its log reads an overflow of
        116 after one session and 624 tracks in memory before another, where the detailed routes end clean.
      - low
-     - Open. The detours are not judged apart from the timing and noise checks of the routed layout.
-     - Noted here.
+     - Release 2.0 closes every incremental session that the flow opens with its own congestion report, routes
+       the signal nets across an edge left over capacity again up to three times, and stops the stage on any
+       overflow left (V4 gives what it does not reach).
+     - ``tests/route/starved_session.tcl``, seen to stop a scratch build; runs r44 and r54.
    * - R56
      - The ECO round after fill routes its touched nets again without the two-cut vias of the clock rule.
      - low
@@ -524,8 +526,11 @@ fix that the specification now carries, and the test or run that covers it.
      - The EM check takes the gated clock nets at the workload's activity, 45.5% for the lanes, where codewords at
        the iteration cap keep the lane gates open about 75% of the time, about 1.28 times the RMS.
      - low
-     - Open. The RMS stand-in is judged at the workload's activity, as the power figure is.
-     - ``make em``.
+     - ``make em`` takes each gated clock at the larger of its workload activity and its gate's share of open
+       edges over two codewords at the caps (lanes 86.9%, more than the 75% estimated here, because every
+       round's load of the columns also runs on the lane clock). The check refuses a share table whose lanes
+       lie below 18 iterations' 0.75. The clock nets over the stand-in stay open (``tb/pending``, row ``em``).
+     - ``make em``, failing on an early-stop codeword's shares; run r46.
    * - C1
      - Change request of release 1.5. The front end cannot tell from the block's outputs whether the loop filter
        clamped the phase correction. A ``phase_corr`` of 2047 comes from a sum of exactly 2047 or from one of

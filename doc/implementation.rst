@@ -1023,7 +1023,7 @@ where chains of them joined. Placement that is not timing-driven does not save t
 later repairs then added more than the placement's repair had, 479 cells and 13,615 um2 more at global routing.
 
 
-.. list-table:: Buffer classes of release 2.0 against release 1.4 (``make recount`` and ``make buffer_causes``, run r52)
+.. list-table:: Buffer classes of release 2.0 against release 1.4 (``make recount`` and ``make buffer_causes`` on the layouts of run r54, which run r55 rebuilt exactly)
    :header-rows: 1
    :widths: 20 14 14 52
 
@@ -1032,12 +1032,14 @@ later repairs then added more than the placement's repair had, 479 cells and 13,
      - 140 MHz
      - Reason of a change
    * - Setup repeaters
-     - 6,984 to 6,557
-     - 6,891 to 6,755
-     - The reset tree takes the place of the repairs' chains on the reset distribution.
+     - 6,984 to 6,573
+     - 6,891 to 7,175
+     - At 120 MHz the reset tree takes the place of the repairs' chains on the reset distribution (532 fewer
+       that the fanout limit needs). In the grade 472 more are needed by no bound; the setup repair after the
+       clock tree placed 1,127 of the grade's, against the tree's later arrivals (825 to 1,715 ps).
    * - Fanout and load repeaters
-     - 736 to 695
-     - 706 to 681
+     - 736 to 697
+     - 706 to 679
      -
    * - Reset tree buffers
      - 0 to 252
@@ -1045,32 +1047,36 @@ later repairs then added more than the placement's repair had, 479 cells and 13,
      - The reset distribution is built as a tree of ``reset_tree_fanout`` loads a buffer, and the fanout limit
        needs 250 of them.
    * - Bus segment repeaters
-     - 2,002 to 2,039
-     - 2,119 to 2,143
-     - More runs over ``bus_segment_length``.
+     - 2,002 to 2,027
+     - 2,119 to 2,162
+     - More runs over ``bus_segment_length``, and the noise rule (41 and 59 more).
    * - Long-run buffers
-     - 3,998 to 4,296
-     - 4,280 to 4,306
-     - The noise rule. At 120 MHz, 159 of the 186 register outputs of the LLR generator's table drive 32 fF or
-       more, the load at which a size-1 flop reaches the noise time constant, against 47.
+     - 3,998 to 4,269
+     - 4,280 to 4,327
+     - The noise rule (294 and 37 more). At 120 MHz most of the LLR generator's table registers drive 32 fF or
+       more, the load at which a size-1 flop reaches the noise time constant.
    * - SRAM input buffers
-     - 1,099 to 1,047
-     - 1,072 to 985
+     - 1,099 to 1,033
+     - 1,072 to 993
      -
    * - Hold buffers
-     - 1,458 to 1,555
-     - 1,758 to 1,357
-     - At 120 MHz plain hold needs 20 and the bound 23 more, and 83 more are margin.
+     - 1,458 to 1,536
+     - 1,758 to 1,287
+     - At 120 MHz plain hold needs 8 more and the crosstalk bound 44 more, and 76 more are margin.
    * - Noise buffers
-     - 41 to 50
-     - 43 to 40
-     - The routing stage's noise passes, 19 more needed by the noise rule.
+     - 41 to 45
+     - 43 to 57
+     - The routing stage's noise passes; the noise rule needs 16 and 4 more, and 11 more in the grade are margin.
+   * - SRAM ties
+     - 961 to 1,032
+     - 972 to 1,032
+     - A tie of the flow's own for each tied SRAM input, beside its pin, in place of the repair's ties.
 
-The SRAM ties are now the flow's own, 520 tie cells beside the pins in place of the repair's 961 and 972. In
-all, release 2.0 has 465 cells and 613 um2 fewer than release 1.4 at 120 MHz and 944 cells and 10,667 um2 fewer
-in the grade. The clock tree has fewer cells but 1,323 and 1,682 um2 more, because the tree builder chose larger
-drivers on the new placement. Without release 1.0's pins, which the pin placer had moved on the new netlist,
-release 2.0's flow had 2,099 hold cells at 120 MHz, 641 more than release 1.4.
+In all, release 2.0 has 11 cells fewer and 1,660 um2 more than release 1.4 at 120 MHz (57,844 cells), and 5 cells
+more and 3,065 um2 fewer in the grade (58,461 cells). The clock tree has 25 and 6 fewer cells but 1,323 and 1,700
+um2 more, because the tree builder chose larger drivers on the new placement. Without release 1.0's pins, which
+the pin placer had moved on the new netlist, release 2.0's flow had 2,099 hold cells at 120 MHz, 641 more than
+release 1.4.
 
 The 140 MHz grade
 -----------------

@@ -552,3 +552,14 @@ its cause and fix, is in the file named in the last column.
      - not run
      - 
      - :doc:`r53_check_fixes`
+   * - r54
+     - GDS and views of both grades at 8 threads from the joined flow (commit ``e3289aa``), with every project
+       check and the sign-off's power, slack and electrical groups; the grade's slow skew and the clock current
+       open
+     - 120: +0.530; 140: +0.345 (sign-off)
+     - 0
+     - 120: +0.109; 140: +0.092
+     - 0 in the flow's own sessions; the routed repair's open
+     - 0 (router)
+     - 962,015 and 972,495 (57,844 and 58,461 cells)
+     - :doc:`r54_integration`
