@@ -666,6 +666,67 @@ fix that the specification now carries, and the test or run that covers it.
      - low
      - It ran in both grades from nothing with the setting on (run e06) and stays off.
      - Run e06.
+   * - V1
+     - ``make ties`` counted the tied SRAM inputs that it found on tie nets: with ``A_DLY`` of ``u_edge2`` taken
+       off its tie it passed 1,031, and a tie cell driving nothing went unseen.
+     - low
+     - The check takes every SRAM's 129 tied inputs from its LEF and fails on one on no signal net, on a net no
+       tie holds, or at the wrong level, and on a tie cell without a load. That found the scan stage's leftover
+       ``scan_out`` tie, which the scan stage now takes out.
+     - ``make ties``; ``tests/cases/bad_layouts.sh``; runs r53 and r54.
+   * - V2
+     - ``make footprint`` held the rows only to the layout's own floorplan, so a floorplan without release 1.0's
+       ``ROW_100`` passed.
+     - low
+     - Every release 1.0 row must be kept with its name, origin, orientation and sites, and every other row must
+       be a pin-edge piece.
+     - ``make footprint``; ``tests/cases/bad_layouts.sh``; run r53.
+   * - V3
+     - ``make bench-release`` took a phase_limit case that failed on its watchdog, with no mismatch, as failing on
+       the bit.
+     - low
+     - Each expected failure must end on its mismatch count with no assertion error after reset, and every
+       mismatch must be the missing bit.
+     - ``tests/cases/release_bench_stand_in.sh``; run r53.
+   * - V4
+     - The router's repair on extracted wires opens global route sessions of its own after the crosstalk
+       repair's, and nothing reads them: its report, left under the crosstalk session's name, holds 439 edges,
+       111 (120 MHz) and 123 (grade) of them over capacity, by 788 and 831 tracks.
+     - medium
+     - Open. Those sessions count the detailed wires against the global router's capacity: a fresh global
+       route before the repair reads no overflow, and the repair's sessions still start 788 tracks over (59
+       with no layer adjustment) and leave 439 and 38 edges. The detailed routes end with no violation.
+     - ``tb/pending`` row ``overflow``; run r54.
+   * - V5
+     - The grade kept a noise victim, ``_19980_`` (0.626 V against 0.626 V at the fast corner), which its open
+       kind and a pending row about release 1.4's victims let pass as open.
+     - medium
+     - No noise kind is open for either grade, and a victim released for a full edge is chosen again in a later
+       round. The grade's layout has no victim.
+     - ``make crosstalk``; runs r53 and r54.
+   * - V6
+     - Clock nets over the RMS stand-in at the caps: 28 at 120 MHz (196% at most, 0.16 um Metal1 at a driver's
+       pin) and 21 in the grade (243%, a single Via1 cut of an ``sg13g2_inv_16``).
+     - medium
+     - Open, after three changes (runs r39, r42, r46).
+     - ``make em``; ``tb/pending`` row ``em``.
+   * - V7
+     - ``make clock_report`` holds register skew and insertion to release 1.2 but not the SRAM clock pins' skew,
+       which the grade has at 0.096 / 0.053 ns against release 1.2's 0.069 / 0.041 ns.
+     - low
+     - Open. The figures are in ``tb/pending`` beside the grade's register skew; the SRAM leads keep their
+       bounds.
+     - ``make clock_report``; ``tb/pending`` row ``clock_report``.
+   * - V8
+     - The grade's register skew at the slow corner is 0.163 ns against release 1.2's 0.122 ns (+34%).
+     - medium
+     - Open, after three changes to the leaf balancing (run r46).
+     - ``make clock_report``; ``tb/pending`` row ``clock_report``.
+   * - V9
+     - Project files cited rows of this reading that the table did not hold.
+     - low
+     - The rows are here.
+     - This table.
 
 The first review found these to hold: the single-port schedules of both decoder memories, the 16-cycle layer and
 the 512-cycle iteration, back-to-back codewords at 12,288 cycles, the rotation scheme, the syndrome stop rule, the
@@ -727,3 +788,11 @@ both grades, separate from their making. That reading also found the ECO netlist
 ``dont_touch`` flags of every spaced net kept, the step's input equal to release 1.5's layout, a run with no victim
 leaving the layout as it was, and the wire of the first 70 spaced nets grown from 29,608 to 34,036 um with their
 setup slack moved by -0.017 to +0.142 ns and hold by -0.028 to +0.012 ns.
+
+V1 to V9 come from an independent reading of release 2.0's sources, the folding of release 1.5's change into them
+and release 2.0's layouts, separate from their making. Each case was shown on the layouts, their reports and logs,
+or by feeding a check a bad input. That reading also ran 18 hand-made mutants of bit 13 through the bench (each
+failed a run but a lost reset of the register, which no status word can show), found the clock report's items,
+the density windows and the crosstalk bounds of both grades as reported, flushed the scan chains of the 120 MHz
+final netlist with no wrong bit, and confirmed that the gate shares of ``make em`` come from two codewords at the
+caps.
