@@ -563,3 +563,14 @@ its cause and fix, is in the file named in the last column.
      - 0 (router)
      - 962,015 and 972,495 (57,844 and 58,461 cells)
      - :doc:`r54_integration`
+   * - r55
+     - ``make signoff`` from a clean clone of ``e3289aa``: both grades rebuilt with r54's DEF hashes; every sign-off
+       check passed but ``record`` (release 1.6's figures); project checks open on ``em`` (both) and
+       ``clock_report`` (grade); the kit's density deck on both GDS (Activ and TopMetal2 only); CI passed
+     - 120: +0.530 (shift), +1.365 (func); 140: +0.345, +0.372
+     - 0
+     - 120: +0.109; 140: +0.092
+     - 0 in the flow's own sessions
+     - 0 (main and extra rules)
+     - 962,015 and 972,495
+     - :doc:`r55_signoff`
