@@ -1218,6 +1218,10 @@ inverted (a patch applied to a copy). The trial is not part of the release.
 Release 1.5 change by spare cells
 ---------------------------------
 
+This section and the next describe the metal-only steps of releases 1.5 and 1.6, whose scripts and targets are
+at commit ``6527d71`` (release 1.6's notes say how to rebuild them). Release 2.0 carries the change in its sources
+and the spacing and density filling in its routing and fill stages.
+
 Release 1.5 adds ``phase_limit`` to the status word (bit 13, see :doc:`interface`) after tape-out. The RTL change
 is a patch under ``eco/rtl``. ``make eco`` applies it with the model, generator and bench patches to copies in
 ``build/eco_source`` (``make eco-source``), synthesizes the patched RTL for the equivalence checks, and runs the ECO

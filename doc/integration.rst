@@ -499,9 +499,11 @@ The 140 MHz grade's layouts of releases 1.4 and 1.5 miss one window rule: Metal2
 window from (800, 400) to (1600, 1200), against the kit's 25% (``M2Fil.h``), and release 1.5's 120 MHz layout has
 25.02% there. Release 1.6 fills such windows again more densely and judges every window of Metal1 to Metal5 with
 ``make eco-density``, so its layouts of both grades keep every window at 25% or more (run e07). On release 1.6
-every window rule holds inside the block. Two global rules, which the kit sets for the whole die, are left to the
-chip. The block's Activ comes from its cells and SRAMs and stays at 32.5% of its area, so the rest of the chip must
-carry the 0.068 mm2 that the block lacks to reach 35%. TopMetal2 over the block is the chip's grid and the chip's
+every window rule holds inside the block. Release 2.0's fill stage keeps every window at 25% or more itself
+(``make density``; lowest Metal3 28.97% and 26.05%), and the kit's density deck on its GDS fails only the two global
+rules below (run r55). Two global rules, which the kit sets for the whole die, are left to the chip. The block's
+Activ comes from its cells and SRAMs and stays at 34.6% of its area in release 2.0 (32.5% in release 1.4), so the
+rest of the chip must carry what the block lacks to reach 35%. TopMetal2 over the block is the chip's grid and the chip's
 fill, and counts toward the chip's own 25 to 70%. The sign-off of the block runs the density rules only with
 ``-D decks=signoff/ambleside_fec.density.toml``, because these two rules fail at the block level.
 
