@@ -3,15 +3,16 @@ Release 2.0
 
 Release 2.0 of Ambleside-FEC is an all-layer revision, commit ``19d48d7``. The sources now hold status word bit
 13, ``phase_limit``, as the block's own function (RTL frozen at ``193b6d9``), and the base flow gives layouts that
-need no metal-only step: the noise spacing and density filling that release 1.6 did by ECO are part of the
-routing and fill stages, the SRAM ties lie beside their pins, and the clock settings that waited for new layers
-are either on or taken out of the flow. Die, pins, pin order and the LEF abstract's outline are release 1.0's,
-as chip integration has them. ``make signoff`` from a clean clone of commit ``e3289aa`` rebuilt both grades, and
-every check of the sign-off command passed on both but ``record``, whose figures were still release 1.6's (run
-r55). The release commit ``19d48d7`` renews that record from run r55's layouts and changes nothing they are built
-from; ``make signoff`` runs again there (run r56). Three items stay open in ``tb/pending``: clock nets over the RMS
-stand-in in both grades, the grade's register skew at the slow corner against release 1.2's, and the overflow
-that the router's repair on extracted wires counts in its own sessions.
+need no metal-only step: the noise spacing and density filling that release 1.6 did by ECO are part of the routing
+and fill stages, the SRAM ties lie beside their pins, and the clock settings that waited for new layers are either
+on or taken out of the flow. Die, pins, pin order and the LEF abstract's outline are release 1.0's, as chip
+integration has them. ``make signoff`` from a clean clone of the release commit rebuilt both grades and gave
+SIGNOFF PASS for each (run r56). A first run at commit ``e3289aa`` had passed every check of the sign-off command
+but ``record``, whose figures were still release 1.6's (run r55); the release commit renews that record from run
+r55's layouts and changes nothing they are built from, and run r56 rebuilt the same final DEFs. Three items stay
+open in ``tb/pending``: clock nets over the RMS stand-in in both grades, the grade's register skew at the slow
+corner against release 1.2's, and the overflow that the router's repair on extracted wires counts in its own
+sessions.
 
 What changed from 1.6
 ---------------------
@@ -120,8 +121,8 @@ no bound needs.
 What was not run
 ----------------
 
-* ``make signoff`` at the release commit itself (run r56) had not ended when these notes were written; the README
-  gives its outcome.
+* The sign-off command's release bars on run r56's builds (run r57) had not ended when these notes were written;
+  the README gives their outcome.
 * CI's 20-minute aim on an idle machine: its run on ``e3289aa`` passed in 29 min 50 s while run r55 shared the
   machine.
 * The kit's density deck ran on its own, not in the sign-off (``[decks] density``), on run r55's GDS.

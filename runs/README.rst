@@ -574,3 +574,13 @@ its cause and fix, is in the file named in the last column.
      - 0 (main and extra rules)
      - 962,015 and 972,495
      - :doc:`r55_signoff`
+   * - r56
+     - ``make signoff`` from a clean clone of the release commit ``19d48d7``: both grades rebuilt with the same DEF
+       hashes, SIGNOFF PASS on both; project checks open on ``em`` (both) and ``clock_report`` (grade)
+     - 120: +0.530 (shift), +1.365 (func); 140: +0.345, +0.372
+     - 0
+     - 120: +0.109; 140: +0.092
+     - 0 in the flow's own sessions
+     - 0 (main and extra rules)
+     - 962,015 and 972,495
+     - :doc:`r56_signoff`
