@@ -17,10 +17,13 @@ Both final DEFs equal run r55's and the hashes in ``signoff/base_def.sha256`` (`
    SIGNOFF PASS ambleside_fec_140: 32 passed; not applicable: levels, faults
    signoff: ambleside_fec open, listed in tb/pending: em
    signoff: every other project check passed for ambleside_fec
+   signoff: ambleside_fec_140 open, listed in tb/pending: clock_report em
+   signoff: every other project check passed for ambleside_fec_140
+   signoff: nothing failed for grades 120 140 but the open items of tb/pending:
 
 Every figure of the sign-off equals run r55's (setup +0.530 and +0.345 ns, hold +0.109 and +0.092 ns, power 30.53
-and 35.99 mW), and the 120 MHz macro's project checks end as in run r55. The grade's project checks were still running when
-this record was written.
+and 35.99 mW), and the project checks of both grades end as in run r55. ``make signoff`` exited 0 after 107
+minutes.
 
 Run r57 is the sign-off command with ``--release`` on both builds of run r56, side by side at 5 threads, each
 with an output folder of its own, started once r56's sign-off runs had ended, beside its project checks.
