@@ -121,8 +121,6 @@ no bound needs.
 What was not run
 ----------------
 
-* The sign-off command's release bars on run r56's builds (run r57) had not ended when these notes were written;
-  the README gives their outcome.
 * CI's 20-minute aim on an idle machine: its run on ``e3289aa`` passed in 29 min 50 s while run r55 shared the
   machine.
 * The kit's density deck ran on its own, not in the sign-off (``[decks] density``), on run r55's GDS.

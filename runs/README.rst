@@ -584,3 +584,12 @@ its cause and fix, is in the file named in the last column.
      - 0 (main and extra rules)
      - 962,015 and 972,495
      - :doc:`r56_signoff`
+   * - r57
+     - ``signoff run ... --release`` on both builds of r56, each with its own output folder: SIGNOFF PASS on both
+     - as r56
+     - 0
+     - as r56
+     - 
+     - 0
+     - as r56
+     - :doc:`r56_signoff`

@@ -30,7 +30,10 @@ with an output folder of its own, started once r56's sign-off runs had ended, be
 
 .. code-block:: text
 
-   (running when this record was written)
+   SIGNOFF PASS ambleside_fec: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ambleside_fec_140: 32 passed; not applicable: levels, faults
+
+Each took about 40 minutes beside the project checks.
 
 Not run: ``make signoff`` with ``--record``, since the record was renewed from run r55 and passed here; the kit's
 density deck in the sign-off (it ran on its own on run r55's GDS, whose DEFs these equal).

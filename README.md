@@ -18,14 +18,15 @@ routing stage spaces every net near its receivers' immunity curve, the fill stag
 each tied SRAM input has a tie cell of its own beside its pin, and the clock tree carries the driver tapers, moved
 driver vias and SRAM clock drivers of size 2 or more. Die, pins, pin order and the LEF outline are release 1.0's.
 `make signoff` from a clean clone of the release commit rebuilt both grades, with the same final DEFs as before,
-and gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade (run r56). A first run at commit `e3289aa`
-had passed every check of the sign-off command but `record`, whose figures were still release 1.6's (run r55); the
-release commit renews that record and changes nothing the layouts are built from. Every project check passed on
-both grades but `make em` (both) and `make clock_report` (the grade), which stay open in [tb/pending](tb/pending)
-after three attempts each with a third item: clock nets over the RMS stand-in at the caps' activity (28 and 21
-nets, up to 196% and 243%), the grade's register skew at the slow corner (0.163 ns, 34% over release 1.2's), and
-the overflow that the router's repair on extracted wires counts in sessions of its own. So the block is signed off
-by the sign-off command, and its own current, skew and overflow targets leave those items open. The notes are in
+and gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade (run r56). The sign-off command's release
+bars passed on both builds (run r57). A first run at commit `e3289aa` had passed every check of the sign-off
+command but `record`, whose figures were still release 1.6's (run r55); the release commit renews that record and
+changes nothing the layouts are built from. Every project check passed on both grades but `make em` (both) and
+`make clock_report` (the grade), which stay open in [tb/pending](tb/pending) after three attempts each with a
+third item: clock nets over the RMS stand-in at the caps' activity (28 and 21 nets, up to 196% and 243%), the
+grade's register skew at the slow corner (0.163 ns, 34% over release 1.2's), and the overflow that the router's
+repair on extracted wires counts in sessions of its own. So the block is signed off by the sign-off command, and
+its own current, skew and overflow targets leave those items open. The notes are in
 [doc/release_2.0.rst](doc/release_2.0.rst); the commits after the release add its records and documents.
 
 Earlier releases: 1.0 to 1.4 built the base layouts ([1.4](doc/release_1.4.rst) is commit `afd7b67`, run r40), and
