@@ -7,12 +7,12 @@ need no metal-only step: the noise spacing and density filling that release 1.6 
 and fill stages, the SRAM ties lie beside their pins, and the clock settings that waited for new layers are either
 on or taken out of the flow. Die, pins, pin order and the LEF abstract's outline are release 1.0's, as chip
 integration has them. ``make signoff`` from a clean clone of the release commit rebuilt both grades and gave
-SIGNOFF PASS for each (run r56). A first run at commit ``e3289aa`` had passed every check of the sign-off command
-but ``record``, whose figures were still release 1.6's (run r55); the release commit renews that record from run
-r55's layouts and changes nothing they are built from, and run r56 rebuilt the same final DEFs. Three items stay
-open in ``tb/pending``: clock nets over the RMS stand-in in both grades, the grade's register skew at the slow
-corner against release 1.2's, and the overflow that the router's repair on extracted wires counts in its own
-sessions.
+SIGNOFF PASS for each (run r56), and the sign-off command's release bars passed on both builds (run r57). A first
+run at commit ``e3289aa`` had passed every check of the sign-off command but ``record``, whose figures were still
+release 1.6's (run r55); the release commit renews that record from run r55's layouts and changes nothing they are
+built from, and run r56 rebuilt the same final DEFs. Three items stay open in ``tb/pending``: clock nets over the
+RMS stand-in in both grades, the grade's register skew at the slow corner against release 1.2's, and the overflow
+that the router's repair on extracted wires counts in its own sessions.
 
 What changed from 1.6
 ---------------------
