@@ -35,7 +35,7 @@ with an output folder of its own, started once r56's sign-off runs had ended, be
 
 Each took about 40 minutes beside the project checks. Both noted that the kit's extra DRC rules were not run in
 the release bars (``note: the kit's extra rules were not run: this is a release of over 10,000 cells``); run r56's
-own DRC ran them and passed.
+own DRC gave no such note and passed.
 
 Not run: ``make signoff`` with ``--record``, since the record was renewed from run r55 and passed here; the kit's
 density deck in the sign-off (it ran on its own on run r55's GDS, whose DEFs these equal).
