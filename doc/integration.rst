@@ -637,18 +637,17 @@ Memory test controller
 While ``bist_en`` is high, the controller owns the eight SRAMs through the ``bist_*`` ports and the functional
 logic is held in reset. The controller must keep these rules, which are given edge by edge in :doc:`interface`:
 
-* ``bist_men`` is low at every edge that samples ``bist_en`` low, at the first three edges that sample it high
-  (E1 to E3), and at the last edge that samples it high. The macros forbid any access in the cycle before and after
+* ``bist_men`` is low at every edge that samples ``bist_en`` low, at E1 to E3, and at the last edge that samples it
+  high, with the edges counted as in :doc:`interface`. The macros forbid any access in the cycle before and after
   their BIST enable changes.
-* The first access is presented at E4, three edges after ``bist_en`` is first sampled high, and the macro
-  performs it at E5.
+* The first access is presented at E4 and the macro performs it at E5.
 * Read data comes four cycles after the read. A read sampled at edge n is on ``bist_dout`` for the controller to
   sample at edge n + 4, and it holds until the next read.
 * ``rst_n`` must not be asserted while the controller is accessing a macro, because it also clears the BIST
   registers.
 
-Leaving BIST behaves as the end of a reset, so the first slot beat is accepted at the third edge after
-``bist_en`` is sampled low.
+Leaving BIST behaves as the end of a reset, so the first slot beat is accepted at X3, the third edge that samples
+``bist_en`` low.
 
 
 Scan

@@ -339,9 +339,10 @@ The background is the 13-bit mean λb with 8 fraction bits, and the offset is in
 from reset until the first good packet.
 
 A packet is discarded whole, and ``config_error`` set, when its first beat is not 0xA5, when it ends with
-``s_axis_tlast`` before its seventh beat, or when its seventh beat has no ``s_axis_tlast``. After such a long packet
-every beat up to and including the next ``s_axis_tlast`` is discarded. A data beat inside a packet discards the
-packet, sets ``config_error`` and counts as codeword data.
+``s_axis_tlast`` before its seventh beat, or when its seventh beat has no ``s_axis_tlast``. After a headerless or
+long packet every configuration beat up to and including the next one with ``s_axis_tlast`` is discarded. A data
+beat ends the discard, without a second ``config_error``, and starts a codeword. A data beat inside a packet
+discards the packet, sets ``config_error`` and counts as codeword data.
 
 A good packet updates the configuration two edges after its last beat is sampled. A codeword uses the configuration
 in force at the edge that samples its own last beat, and the decoder copies it at the codeword's acceptance. A
@@ -406,14 +407,16 @@ accessed at the edge after its inputs were sampled, when ``bist_men`` was high a
      - ``bist_addr[7:0]``, the rest ignored
 
 A write sampled at edge n (``bist_men`` and ``bist_wen`` high) is written by the macro at edge n + 1. For a read
-sampled at edge n (``bist_men`` and ``bist_ren`` high), the macro reads at n + 1, the read register takes the
-data at n + 2 and the ``bist_dout`` register at n + 3, so the controller samples the data at edge n + 4. Reads can
-follow each other every cycle, and ``bist_dout`` holds its value until the next read. Its value means nothing
-before the first read after reset. Byte masks are all ones, and the word layouts are those of the specification.
+sampled at edge n (``bist_men`` and ``bist_ren`` high), the macro reads at n + 1, the read register takes the data
+at n + 2 and the ``bist_dout`` register at n + 3, so the controller samples the data at edge n + 4. Reads can
+follow each other every cycle, and ``bist_dout`` holds its value until the next read. An access with both
+``bist_wen`` and ``bist_ren`` high is a write, and ``bist_dout`` holds. Its value means nothing before the first
+read after reset. Byte masks are all ones, and the word layouts are those of the specification.
 
 The macros forbid any access at the edge before and the edge after their BIST enable changes. The block forces
 every functional enable low before the macros switch, and the controller must keep ``bist_men`` low around the
-switch. Counting E1 as the first edge that samples ``bist_en`` high and X1 as the first that samples it low:
+switch. Counting E1 as the first edge that samples ``bist_en`` high and X1 as the first that samples it low (after
+``rst_n`` rises, E1 is the third edge or later, because the BIST port leaves its own reset after two edges):
 
 .. list-table::
    :header-rows: 1

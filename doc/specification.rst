@@ -300,7 +300,7 @@ background is held to at most T/3072, which keeps λs at least the mean count pe
 format this is:
 
 * cap = T / 12, rounded down, and λb = the smaller of the configured background and cap. The bound flag is set
-  if the cap acts.
+  if the cap is below the configured background.
 * λb is held within 1 to 8191, and the flag is set if that acts.
 * λs = T / 3 rounded down, less 2λb, held within 1 to 8191, with the flag set if that acts.
 
@@ -404,10 +404,10 @@ depends on the light. We take the pulse as a rectangle half a slot (512 units) w
 ahead of the slot's centre, a signal photon falls in the early half with probability 1/2 + x/512, so the error's
 mean is Ns·x/256, with Ns the signal photons of the codeword. At λs = 2.5 this is 7.5x. A correction sent with the
 first output word reaches only the last 16 slots of the codeword then arriving, so the loop acts with a delay of
-about two codewords, and gains that ignore this make it ring. At λs = 2.5, kp = 6 and ki = 0 bring an offset of
-100 units to within 12 units (about 1/85 slot) from the seventh codeword on, and the bench's run ``timing_loop``
-holds every slot from there to that bound. The defaults are slow and suit a front end that drifts only a little per
-codeword.
+about two codewords, and gains that ignore this make it ring. At λs = 2.5 and λb = 0.25, kp = 6 and ki = 0 bring an
+offset of 100 units to within 12 units (about 1/85 slot) from the seventh codeword on, and the bench's run
+``timing_loop`` holds every slot from there to that bound. The defaults are slow and suit a front end that drifts
+only a little per codeword.
 
 The bound has two parts. Without noise the loop leaves 4 units of the step at the seventh codeword, or 6 units when
 the codewords carry 7% more signal photons than the mean, which raises the error's slope from 7.5x to 8x. The rest is

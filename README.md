@@ -71,23 +71,23 @@ r55's on the same layouts.
 Known limits of these figures: the open items above stand in `tb/pending`, with their figures, causes and the
 changes tried, and `make signoff` reports them as open only while each check finds nothing but misses of the kinds
 named open for the grade. The noise analysis judges every coupled net in the functional and the scan shift mode
-against curves simulated from the kit's cell netlists; it lets every neighbour whose timing window meets the
-others switch the same way at once, takes the SRAMs' pins at a static 20% of the supply and their outputs at the
-Liberty's slope, and leaves glitches at the output ports to the chip. Its method, and the weaknesses found in its
-independent readings (design review R45 to R57 and V1 to V9), are in the implementation notes and the review
-table. The clock current is judged with the gated clocks open as in two codewords at the caps (lanes 86.9% of the
-edges), taken from the RTL's bench; the BIST clock gate stays shut in that run, so the BIST clock nets are judged
-at no activity. The kit gives no RMS current limit and no rule to derate its 105 C limits to the timing corner's
-125 C, so the current check holds RMS to the average limit and keeps 105 C. The SRAM macros are the kit's black
-boxes in DRC and LVS. The kit's density deck is not in the default sign-off: it ran on both final GDS on its own
-(run r55), where every metal meets its rules and the chip-wide minimums of Activ and TopMetal2 (the chip's layer)
-fail at the block, so the chip's fill must make them up. The sign-off's extraction leaves the fill out, so its
-slack does not count the fill's wire capacitance; `make path_report` and `make crosstalk` time the hand-off
-parasitics, which count it. The sign-off command's frozen table cannot hold the 120 MHz macro to release 1.0's
-footprint, which has no cells (it stops with "start.v holds no cell"), so `make footprint` and the LEF check of
-`make views` hold die, pins and outline to release 1.0 instead. The IR figures hold for the feeds named in the
-integration notes. The closed timing loop settles within 12 units from the seventh codeword on, a bound derived in
-the specification from 1,000 model sets (largest 11).
+against curves simulated from the kit's cell netlists; it lets every neighbour whose timing window meets the others
+switch the same way at once, takes the SRAMs' pins at a static 20% of the supply and their outputs at the Liberty's
+slope, and leaves glitches at the output ports to the chip. Its method, and the weaknesses found in its independent
+readings (design review R45 to R57 and V1 to V9), are in the implementation notes and the review table. The clock
+current is judged with the gated clocks open as in two codewords at the caps (lanes 86.9% of the edges), taken from
+the RTL's bench; the BIST clock gate stays shut in that run, so the BIST clock nets are judged at no activity. The
+kit gives no RMS current limit and no rule to derate its 105 C limits to the timing corner's 125 C, so the current
+check holds RMS to the average limit and keeps 105 C. The SRAM macros are the kit's black boxes in DRC and LVS. The
+kit's density deck is not in the default sign-off: it ran on both final GDS on its own (run r55), where every metal
+meets its rules and the chip-wide minimums of Activ and TopMetal2 (the chip's layer) fail at the block, so the
+chip's fill must make them up. The sign-off's extraction leaves the fill out, so its slack does not count the
+fill's wire capacitance; `make path_report` and `make crosstalk` time the hand-off parasitics, which count it. The
+sign-off command's frozen table cannot hold the 120 MHz macro to release 1.0's footprint, which has no cells (it
+stops with "start.v holds no cell"), so `make footprint` and the LEF check of `make views` hold die, pins and
+outline to release 1.0 instead. The IR figures hold for the feeds named in the integration notes. At λs = 2.5 and
+λb = 0.25 the closed timing loop settles within 12 units from the seventh codeword on, a bound derived in the
+specification from 1,000 model sets (largest 11).
 
 ## Layout of the repository
 
