@@ -13,3 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/func_interfaces.sdc
+
+# The clear of the SRAMs' functional enables, once the clock tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source constraints/enable_clear.sdc
+}

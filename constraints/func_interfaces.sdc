@@ -35,3 +35,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
 source constraints/reset.sdc
+
+# The SRAMs' switch to their BIST port, and below the clear of their functional enables, are timed once the
+# clock tree is built. Both count on the SRAM clock branch's lead over the registers, which the ideal clock
+# before the tree does not have, so a bound there would be looser than the layout's by the lead.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source constraints/bist_switch.sdc
+}

@@ -79,10 +79,13 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - Every functional enable is forced low a cycle before ``A_BIST_EN`` rises, and ``A_BIST_EN`` falls a cycle
        before the functional reset is released. The memory test controller keeps ``bist_men`` low around a change
-       of ``bist_en``. ``bist_dout`` is sampled four edges after the read is sampled at the port.
+       of ``bist_en``. ``bist_dout`` is sampled four edges after the read is sampled at the port. The constraints give
+       ``A_BIST_EN`` a setup and hold check at each macro and time the functional enables' clear through the
+       enable registers' clear pins (specification, Clocks, resets and port timing).
      - Bench run ``bist``: BIST entered and left during a layer, with a slot at the first accepted edge after,
        and a write and read of every macro checking the latency. The assertion ``no_access_near_bist_switch``
-       in each SRAM wrapper.
+       in each SRAM wrapper. ``make path_report``: the worst setup and hold of both timed paths, failing where
+       either has none.
    * - R8
      - The plan counted two added layer-loop stages as affordable in cycles, but each also lengthens the layer
        turnaround, which is 7 against the limit of 8. Two stages would make it 9.

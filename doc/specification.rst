@@ -610,6 +610,20 @@ switches to BIST a cycle after the functional reset has cleared every enable, an
 released, because the macros forbid any access in the cycle before and after a switch. The sequence is given edge by
 edge in :doc:`interface`.
 
+Two paths of the switch to BIST have one cycle each, and the kit's views time neither. ``A_BIST_EN`` changes after
+E3 and must reach each macro after the macro's hold at E3 and before its setup at E4, both at the macro's own
+clock pin, which the early SRAM branch puts about 0.8 ns ahead of the registers. The views give ``A_BIST_EN`` no
+setup or hold, so it takes the largest of the macros' enable inputs: 0.974 and 0.939 ns at the slow corner, 0.689
+and 0.677 ns at the typical one and 0.505 and 0.493 ns at the fast one, with the clock uncertainty on top. At the
+slow corner that leaves 8.333 − 0.974 − 0.25 = 7.109 ns after E3 at the macro, or 5.918 ns in the 140 MHz grade,
+for the launching register's clock arrival, its clock to output and the wires. The functional reset asserts after
+E2 and must drop every functional enable at the macros before E3, through the clear pins of the four registers
+that drive ``A_MEN`` (the scheduler's ``post_men``, ``edge_men`` and ``hist_ren`` and the ingest unit's
+``write_request``). That path is timed by ``A_MEN``'s own setup and hold, with the timer's search through clear
+arcs turned on for those four registers alone; every other clear pin is timed as recovery and removal only. Both
+bounds apply from the clock tree on, since before it the ideal clock has no SRAM lead. ``A_DLY``, the only other
+macro input without a timing check, is tied high and needs none.
+
 Every input is registered by its first flop and every output comes straight from a flop, and budgets count from
 the mean clock arrival at those registers. Every port is driven like an ``sg13g2_buf_4``, every output carries
 10 fF, and the minimum external delay is 0.
