@@ -61,6 +61,13 @@ foreach name [dict keys $macros] {
     }
 }
 
+# The SRAMs' BIST enable pins, and the functional enables reached through the clear pins of the registers that
+# drive them, which the constraints time for the BIST switch
+set bist_enables [get_pins *.u_macro/A_BIST_EN]
+set functional_enables [get_pins *.u_macro/A_MEN]
+set enable_clears [get_pins -of_objects [get_fanin -to $functional_enables -startpoints_only -only_cells -flat] \
+    -filter "lib_pin_name == RESET_B"]
+
 set groups [list \
     "register to register" [list -from $register_clocks -to $register_data] \
     "input to register" [list -from $inputs -to $register_data] \
@@ -68,6 +75,8 @@ set groups [list \
     "into the SRAMs" [list -to $sram_inputs] \
     "out of the SRAMs" [list -from [sram_clock_pins]] \
     "reset release (recovery, removal)" [list -to $clears] \
+    "BIST switch, to A_BIST_EN" [list -to $bist_enables] \
+    "enable clear, through the clear pins to A_MEN" [list -through $enable_clears -to $functional_enables] \
 ]
 
 # A register by its instance, a macro by its pin, a port by its own name
