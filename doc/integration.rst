@@ -64,7 +64,10 @@ corner is 1.08 V and 125 °C, and the fast corner 1.32 V and −40 °C with the 
      - func
      - both
      - Functional constraints, written out flat from ``constraints/func.sdc`` as read on the final layout, input
-       drivers included
+       drivers included. They carry the data checks on the SRAMs' ``A_BIST_EN`` and the clear arcs left out of
+       the search, but not the timer setting that turns that search on (``sta_preset_clear_arcs_enabled``), which
+       a flat timing of the chip must set to time the clear of the SRAM enables (specification, Clocks, resets and
+       port timing)
    * - ``build/views/ambleside_fec_shift.sdc``
      - shift
      - both
