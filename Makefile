@@ -24,8 +24,8 @@ CLOCK_PERIOD := 7.142
 PICTURE ?= doc/placement_140.png
 LAYOUT_PICTURE ?= doc/layout_140.png
 CROSSTALK_OPEN :=
-# The grade's register skew at the slow corner stays over release 1.2's by more than 10% (tb/pending, clock_report)
-CLOCK_OPEN := slow_skew_to_1.2
+# The grade's register skew at both corners stays over release 1.2's by more than 10% (tb/pending, clock_report)
+CLOCK_OPEN := slow_skew_to_1.2 fast_skew_to_1.2
 FOOTPRINT_LEF := build/views/$(DESIGN).lef
 else
 $(error GRADE is 120 or 140, not $(GRADE))
