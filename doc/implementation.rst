@@ -222,6 +222,36 @@ gives the same path +1.399 ns, against +1.194 ns here. The worst hold path goes 
 and from a BIST input port, each at +0.094 ns here and +0.091 ns in the sign-off. The scan-shift mode is not in
 these tables, and its sign-off figure is given above.
 
+The constraints time the two one-cycle paths of the switch to BIST (specification, Clocks, resets and port
+timing): the change of ``A_BIST_EN`` from the mode delay line, by a setup and hold check at each macro's clock
+pin, and the clear of the functional enables, from the reset synchronizer through the clear pins of the four
+registers that drive ``A_MEN``, by ``A_MEN``'s own setup and hold. ``make path_report`` gives the worst of each,
+and fails where either has no path.
+
+.. list-table:: The BIST switch's paths, setup at the slow corner and hold at the fast one (``make path_report``, run r59)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - 120 MHz setup (ns)
+     - 120 MHz hold (ns)
+     - 140 MHz setup (ns)
+     - 140 MHz hold (ns)
+   * - ``u_bist.mode_delay1`` or ``mode_delay3`` to ``A_BIST_EN``
+     - +3.464
+     - +0.403
+     - +1.595
+     - +0.470
+   * - ``u_reset_sync.stage2`` through the enable registers' clear pins to ``A_MEN``
+     - +3.395
+     - +1.038
+     - +2.348
+     - +1.008
+
+The worst setup paths end at ``u_posterior_mem.u_post1`` (120 MHz) and ``u_edge_mem.u_edge0`` (140 MHz) for
+``A_BIST_EN``, and at ``u_edge_mem.u_edge0``'s ``A_MEN`` for the clear, in both grades; the worst hold paths end at
+the history macro and at ``u_posterior_mem.u_post3``.
+
 
 Shift network wires
 -------------------

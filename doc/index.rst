@@ -22,3 +22,4 @@ after the codeword's last slot.
    release_1.5
    release_1.6
    release_2.0
+   release_2.1
