@@ -593,3 +593,35 @@ its cause and fix, is in the file named in the last column.
      - 0
      - as r56
      - :doc:`r56_signoff`
+   * - r58
+     - The BIST switch's two paths timed (``A_BIST_EN`` data checks, the enables' clear through the enable
+       registers' clear pins): sessions on release 2.0's layouts, trial builds, and ``make signoff`` at
+       ``fd84a71`` stopped after both builds; record renewed on its builds; project checks open on ``em`` (both)
+       and ``clock_report`` (grade, now at both corners); the kit's density deck (Activ and TopMetal2 only); CI
+       passed
+     - 120: +0.520 (shift), +1.274 (func); 140: +0.235, +0.401
+     - 0
+     - 120: +0.109; 140: +0.105
+     - 0 in the flow's own sessions
+     - 
+     - 969,233 and 966,609
+     - :doc:`r58_bist_switch`
+   * - r59
+     - ``make signoff`` from a clean clone of the release commit ``a48fdd1``: both grades rebuilt with r58's DEF
+       hashes, SIGNOFF PASS on both; project checks open on ``em`` (both) and ``clock_report`` (grade); exited 0
+     - as r58
+     - 0
+     - as r58
+     - 0 in the flow's own sessions
+     - 0 (main and extra rules)
+     - 969,233 and 966,609
+     - :doc:`r59_signoff`
+   * - r60
+     - ``signoff run ... --release`` on both builds of r59, each with its own output folder
+     - as r59
+     - 0
+     - as r59
+     - 
+     - 0
+     - as r59
+     - :doc:`r59_signoff`
