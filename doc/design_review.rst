@@ -698,8 +698,9 @@ fix that the specification now carries, and the test or run that covers it.
      - medium
      - Open. Those sessions count the detailed wires against the global router's capacity: a fresh global
        route before the repair reads no overflow, and the repair's sessions still start 788 tracks over (59
-       with no layer adjustment) and leave 439 and 38 edges. The detailed routes end with no violation.
-     - ``tb/pending`` row ``overflow``; run r54.
+       with no layer adjustment) and leave 439 and 38 edges. The detailed routes end with no violation. On
+       release 2.1's layouts they start 770 and 1,080 tracks over and leave 60 and 97 edges (run r58).
+     - ``tb/pending`` row ``overflow``; runs r54 and r58.
    * - V5
      - The grade kept a noise victim, ``_19980_`` (0.626 V against 0.626 V at the fast corner), which its open
        kind and a pending row about release 1.4's victims let pass as open.
@@ -711,19 +712,21 @@ fix that the specification now carries, and the test or run that covers it.
      - Clock nets over the RMS stand-in at the caps: 28 at 120 MHz (196% at most, 0.16 um Metal1 at a driver's
        pin) and 21 in the grade (243%, a single Via1 cut of an ``sg13g2_inv_16``).
      - medium
-     - Open, after three changes (runs r39, r42, r46).
+     - Open, after three changes (runs r39, r42, r46). Release 2.1's layouts have 24 and 21 such nets, up to
+       192% and 197% (run r59).
      - ``make em``; ``tb/pending`` row ``em``.
    * - V7
      - ``make clock_report`` holds register skew and insertion to release 1.2 but not the SRAM clock pins' skew,
        which the grade has at 0.096 / 0.053 ns against release 1.2's 0.069 / 0.041 ns.
      - low
-     - Open. The figures are in ``tb/pending`` beside the grade's register skew; the SRAM leads keep their
-       bounds.
+     - Open. The figures are in ``tb/pending`` beside the grade's register skew (release 2.1: 0.079 / 0.037 ns,
+       run r59); the SRAM leads keep their bounds.
      - ``make clock_report``; ``tb/pending`` row ``clock_report``.
    * - V8
      - The grade's register skew at the slow corner is 0.163 ns against release 1.2's 0.122 ns (+34%).
      - medium
-     - Open, after three changes to the leaf balancing (run r46).
+     - Open, after three changes to the leaf balancing (run r46). Release 2.1's layout reads 0.137 / 0.056 ns,
+       +12.3% at slow and +11.4% at fast, where the fast corner had been within 10% (run r59).
      - ``make clock_report``; ``tb/pending`` row ``clock_report``.
    * - V9
      - Project files cited rows of this reading that the table did not hold.
