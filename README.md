@@ -12,24 +12,23 @@ lanes. It comes in two grades from the same sources: the 120 MHz macro, and a 14
 ![Routed layout of the 120 MHz macro, spare modules marked by squares](doc/layout.png)
 
 **Release 2.1 is commit `a48fdd1`, an all-layer revision of release 2.0.** The constraints now time the two
-one-cycle paths of the SRAMs' switch to BIST, which nothing timed before: the change of `A_BIST_EN`, which the
-kit's SRAM views give no check, by a setup and hold check at each macro's clock pin, and the clear of the
-functional enables, from the reset synchronizer through the clear pins of the registers that drive `A_MEN`, with
-the timer's search through clear arcs turned on for those registers alone (specification, Clocks, resets and port
-timing). Both apply from the clock tree on, so synthesis and placement are release 2.0's, and the tree stage's
-repair and every stage after it see the new checks. RTL, die, pins, pin order and the LEF outline are unchanged.
-`make signoff` from a clean clone of the release commit rebuilt both grades and gave SIGNOFF PASS for the 120 MHz
-macro and for the 140 MHz grade, and exited 0 with only the open items of [tb/pending](tb/pending) (run r59). The
-sign-off command's release bars passed on both builds (run r60). Both paths are met at both corners: `A_BIST_EN`
-by +3.464 / +0.403 ns (setup at slow / hold at fast) and the clear by +3.395 / +1.038 ns in the 120 MHz macro, and
-by +1.595 / +0.470 ns and +2.348 / +1.008 ns in the grade (`make path_report`). Every other project check passed
-on both grades but `make em` (both) and `make clock_report` (the grade), which stay open after three attempts
-each with a third item: clock nets over the RMS stand-in at the caps' activity (24 and 21 nets, up to 192% and
-197%), the grade's register skew against release 1.2's (0.137 / 0.056 ns, +12.3% at slow and +11.4% at fast,
-where 10% is the target), and the overflow that the router's repair on extracted wires counts in sessions of its
-own. So the block is signed off by the sign-off command, and its own current, skew and overflow targets leave
-those items open. The notes are in [doc/release_2.1.rst](doc/release_2.1.rst); the commits after the release add
-its records and documents.
+one-cycle paths of the SRAMs' switch to BIST: the change of `A_BIST_EN`, which the kit's SRAM views give no check,
+by a setup and hold check at each macro's clock pin, and the clear of the functional enables, from the reset
+synchronizer through the clear pins of the registers that drive `A_MEN`, with the timer's search through clear arcs
+turned on for those registers alone (specification, Clocks, resets and port timing). Both apply from the clock tree
+on, so synthesis and placement are release 2.0's, and the tree stage's repair and every stage after it see the new
+checks. RTL, die, pins, pin order and the LEF outline are unchanged. `make signoff` from a clean clone of the
+release commit rebuilt both grades and gave SIGNOFF PASS for the 120 MHz macro and for the 140 MHz grade, and
+exited 0 with only the open items of [tb/pending](tb/pending) (run r59). The sign-off command's release bars passed
+on both builds (run r60). Both paths are met at both corners: `A_BIST_EN` by +3.464 / +0.403 ns (setup at slow /
+hold at fast) and the clear by +3.395 / +1.038 ns in the 120 MHz macro, and by +1.595 / +0.470 ns and +2.348 /
++1.008 ns in the grade (`make path_report`). Every other project check passed on both grades but `make em` (both)
+and `make clock_report` (the grade), which stay open after three attempts each with a third item: clock nets over
+the RMS stand-in at the caps' activity (24 and 21 nets, up to 192% and 197%), the grade's register skew against
+release 1.2's (0.137 / 0.056 ns, +12.3% at slow and +11.4% at fast, where 10% is the target), and the overflow that
+the router's repair on extracted wires counts in sessions of its own. So the block is signed off by the sign-off
+command, and its own current, skew and overflow targets leave those items open. The notes are in
+[doc/release_2.1.rst](doc/release_2.1.rst); the commits after the release add its records and documents.
 
 Earlier releases: 1.0 to 1.4 built the base layouts ([1.4](doc/release_1.4.rst) is commit `afd7b67`, run r40),
 [1.5](doc/release_1.5.rst) (`b809bfc`) and [1.6](doc/release_1.6.rst) (`6527d71`) were metal-only ECOs on release
