@@ -98,11 +98,12 @@ on, which a flat timing of the chip sets (integration notes, hand-off views). Th
 rules are unchanged; the interface now states E1 after a reset, and an access with both ``bist_wen`` and
 ``bist_ren`` high.
 
+CI (``.ci/run`` in a clean clone, empty HOME) passed 22 of 22 on ``a48fdd1`` in 1,033 s beside run r59's builds,
+and on ``d11880c``, which adds only documents and records, in 895 s on an otherwise idle machine.
+
 What was not run
 ----------------
 
-* CI's 20-minute aim on an idle machine: its run on ``a48fdd1`` passed in 1,033 s (17 min) while run r59 built
-  its layouts beside it.
 * The kit's density deck ran on its own, not in the sign-off, on run r58's GDS.
 * The SRAMs are the kit's black boxes in DRC and LVS, as before; the ``A_BIST_EN`` margins stand in for the
   timing that the kit does not give.

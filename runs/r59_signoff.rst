@@ -63,5 +63,7 @@ Both noted that the kit's extra DRC rules were not run in the release bars (``no
 run: this is a release of over 10,000 cells``) and that density was not checked there; run r59's own DRC ran the
 extra rules and passed, and the kit's density deck ran on its own on run r58's GDS.
 
-Not run: the kit's density deck inside the sign-off. CI was not timed on an idle machine (it ran beside r59's
-build phase, 1,033 s).
+CI (``.ci/run`` in a clean clone, empty HOME) passed 22 of 22 on ``d11880c``, the release commit with its
+documents and records, in 895 s with nothing else running.
+
+Not run: the kit's density deck inside the sign-off.
